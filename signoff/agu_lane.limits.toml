@@ -1,0 +1,29 @@
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[power]
+macro_mw.fakeram7_64x256 = 6.0
+
+[[goal]]
+figure = "macro_area_um2"
+min = 3112
