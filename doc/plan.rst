@@ -502,9 +502,9 @@ one module. Tags keep the full line address, so no flop changes width. Each
 instance gains about four XOR2 cells.
 
 ECO 2 adds one 5-bit idle counter to each open line in every lane. A counter
-starts at 0 when its line opens, is restarted only by a hit on that line, counts every cycle without one,
-including cycles in which the lane is idle, and closes the line when it reaches
-16. The counters must keep their clock while the lane is idle, so the base
+starts at 0 when its line opens, is restarted only by a hit on that line,
+counts every cycle without one, including cycles in which the lane is idle, and
+closes the line when it reaches 16. The counters must keep their clock while the lane is idle, so the base
 revision puts the open-line state flops behind a clock gate that is enabled
 while any line is open, and the new flops join that leaf. A counter costs about
 25 cells (five scan flops, the incrementer, the compare and the restart), so

@@ -1,0 +1,202 @@
+Bawku-AGU design review
+=======================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it and recomputing its budgets. Findings DR1 to
+DR10 come from that review and were fixed in the plan. Findings R2-1 to R2-5
+come from a second review of the plan and are settled in ``doc/plan.rst`` and
+``doc/interface.rst``.
+
+Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
+``make model``. Layout runs and their records are kept under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - DR1
+     - With one 512-bit staging access a cycle, a transposed fp32 walk over 8
+       open lines needs 128 reads a tile while 8 lines return, so it runs at
+       0.94 element a cycle (0.89 for fp64). Bypassed lines were never
+       written, so a later hit read an empty slot. After ``te0_ld_ready`` is
+       low for 20 cycles, lane 0 falls to 0.5 line a cycle, and holding its
+       returns would block the crossbar for lanes 1 to 3.
+     - serious
+     - The staging macros are addressed separately, with halves swapped on
+       odd slots. Every returned line is written. Returns always win and are
+       never refused. After a long stall the coalescer pauses until the staged
+       lines have been read back.
+     - ``+test=strided`` (transposed fp32, fp64 and 16-byte walks at 1.00
+       element a cycle), ``+test=backpressure`` (``te0_ld_ready`` low one
+       cycle in 100 and for 20 cycles, lanes 1 to 3 at one line a cycle)
+     - run not yet done
+   * - DR2
+     - With a centered 200 um strip, the 612-wire request links of lanes 0
+       and 3 ran east and west in a 22 um band. The cut at x = 100 um carried
+       about 1,330 wires against about 990 tracks. Return pins grouped by port
+       would double the center cut to 2,048.
+     - serious
+     - Lanes 0 and 3 reach the strip's short edges through the south corners.
+       Return pins are interleaved bit by bit. The band is about 28 um and is
+       a top region.
+     - ``runs/``: wire counts at x = 100, 200 and 300 um from the top netlist
+       and pin plan, and a top global route with the partition abstracts and
+       no overflow in the band
+     - run not yet done
+   * - DR3
+     - A read carries the mask of the element that opened its line, but later
+       elements of a stride-8 walk and three quarters of an unaligned
+       unit-stride beat use other bytes of the same return. A scratchpad that
+       honoured read masks would return wrong data.
+     - serious
+     - A read always returns the whole line and its mask is advisory, as
+       stated in ``doc/interface.rst`` and ``doc/integration.rst``.
+     - ``+test=unaligned`` and ``+test=strided`` (stride 8) against a
+       scratchpad model that returns whole lines, every element checked
+     - run not yet done
+   * - DR4
+     - A read of line A waits in ``merge_arb`` for a credit. A write to A then
+       allocates an entry whose drain wins the port first, so the read returns
+       data written after it. A held read and a second entry for its line
+       fail the same way.
+     - serious
+     - A drain never leaves while an older read of its line waits on the same
+       port, held or waiting for a credit.
+     - ``make model`` (``messages.m`` and ``merge_pipe.m``, with credit stalls
+       and two entries for one line), ``+test=credits`` (one port's credits
+       withheld)
+     - run not yet done
+   * - DR5
+     - The AHB-Lite slave answered OKAY while the core was in reset, so
+       descriptor beats were lost. Each half of a crossing was reset only by
+       its own domain, so a core reset alone replayed beats and built a torn
+       descriptor.
+     - serious
+     - The core reset is synchronized into the fabric domain and core accesses
+       get ERROR during it. Both halves of every crossing clear when either
+       domain resets.
+     - ``+test=corereset`` and ``+test=fabricreset`` (reset in the middle of a
+       descriptor, an AHB-Lite access every cycle through the reset and in the
+       first cycle after it, checking ``ahb_hresp`` and the queue),
+       ``+test=ahberrors``
+     - run not yet done
+   * - DR6
+     - With 20 reads in flight, a core reset reloaded the credit counter, and
+       the late credits then raised it above the scratchpad's queue depth. A
+       stale return could land in a reallocated slot.
+     - serious
+     - ``rst_n`` is the cluster's core reset and also clears the scratchpad
+       ports, as stated in ``doc/integration.rst``.
+     - ``+test=corereset`` (scratchpad model reset by the same signal,
+       assertions that no credit count exceeds 32 and that every return
+       matches an outstanding request, a load in the first cycle after the
+       reset)
+     - run not yet done
+   * - DR7
+     - Every flop but the synchronizers has a synchronous reset. A group whose
+       gate enable is 0 during reset never captures it, so credit counters or
+       slot states stay unknown.
+     - serious
+     - The reset forces every clock gate open in ``agu_clock_gate``.
+     - four-state reset simulation in Icarus (no control output unknown after
+       reset), and an assertion that every gate is enabled while reset is
+       held
+     - run not yet done
+   * - DR8
+     - The two data macros back to back at the strip's center block M1 to M4
+       and leave about 620 east-west tracks over them, while the far byte half
+       of the writes and the far lanes' check addresses need about 650.
+     - serious
+     - The far half crosses in two beats of half width, since the write path
+       takes two cycles anyway. Port pins are ordered by byte half.
+     - ``runs/``: global route of ``agu_merge`` at the planned outline and pin
+       plan, with no overflow over the macros
+     - run not yet done
+   * - DR9
+     - About 6,750 flops and 6,656 comparator cells alone fill half the core
+       less macros of a 200 by 50 um strip, before any other cell.
+     - serious
+     - The strip is planned at about 227 by 50 um.
+     - ``runs/``: ``agu_merge`` synthesized and placed at the planned outline,
+       utilization measured by the project's script (48%)
+     - run not yet done
+   * - DR10
+     - The lane row fixes the die width, so the die cannot be narrowed, and
+       the east corner held only about 200 um2 of cells.
+     - minor
+     - The east corner carries lane 3's request link and the crossbar's input
+       stage for the eastern return pins, and the strip may grow into it.
+     - ``runs/``: the top's placement density map at floorplan
+     - run not yet done
+   * - R2-1
+     - A strided descriptor whose base or strides are not multiples of the
+       element size puts an element across a line or a 32-byte half (fp32 at
+       offset 30 of a line, or 16 bytes at offset 56). The element then needs
+       two lines or both staging macros, and the lane can no longer deliver
+       one element a cycle.
+     - serious
+     - Strided element sizes are powers of two up to 32 bytes. The base, the
+       strides and the wrap window must be multiples of the size. Any other
+       descriptor is rejected with the lane's error flag.
+     - ``+test=strided`` (every size from 1 to 32 bytes, and misaligned
+       descriptors that must set the error flag and move no data)
+     - run not yet done
+   * - R2-2
+     - Software signals a barrier once lane 0's store stream has drained, but
+       the last partial write to line A is still in ``lane_req`` or
+       ``merge_in``, ahead of the same-line check. A read of A from lane 1
+       after the barrier finds no pending entry and returns the old bytes.
+     - serious
+     - ``LSTAT`` gives each lane a stores-done bit, set when every store the
+       lane has taken is visible to the same-line check. Barriers wait for it.
+       Pending entries drain by the rule at the end of ``doc/interface.rst``.
+     - ``+test=barrier``
+     - run not yet done
+   * - R2-3
+     - At unit stride with ``te0_ld_ready`` low one cycle in 100, every
+       one-cycle stall sent lane 0 to the staging macros. Returns already in
+       flight kept arriving and each needed a write while the stream needed a
+       read of the staged line, so the stream waited about one round trip (up
+       to 64 cycles) for every stall.
+     - serious
+     - A four-line flop FIFO on the bypass path absorbs short stalls, and
+       issue pauses only long enough to empty it. When it is full the lane
+       falls back to the staging macros and the coalescer pauses until the
+       staged lines have been read back.
+     - ``+test=backpressure`` (stalls of one to four cycles cost only their
+       own cycles, and the 20-cycle stall falls back to staging), and
+       ``+test=workload`` (271 GB/s)
+     - run not yet done
+   * - R2-4
+     - The master starts a write to ``DESC`` in the first ``hclk`` cycle after
+       ``hresetn`` rises. ``ahb_hreadyout`` is high, so the address phase
+       completes, but the capture register is still held by the synchronized
+       fabric reset, and the write is lost with an OKAY response.
+     - serious
+     - The address-phase capture register is not held by the delayed internal
+       fabric reset. A transfer captured before the slave leaves reset is held
+       with ``ahb_hreadyout`` low and completed afterwards.
+     - ``+test=fabricreset`` (an access in the first cycle after ``hresetn``
+       rises), four-state reset simulation
+     - run not yet done
+   * - R2-5
+     - With one 5-bit counter for the whole allocate loop, restarted by any
+       hit, a lane that keeps hitting line B never closes line A, which it
+       opened before a barrier, and a load after the barrier hits stale A. A
+       counter behind the lane's own clock gate also stops while the lane
+       waits idle at the barrier. At 12 open lines the counters alone come
+       near the 300-cell limit.
+     - serious
+     - One 5-bit counter per open line, restarted only by a hit on that line
+       and clocked while the lane is idle, closes the line after 16 idle
+       cycles. Its cells count against the 300-cell limit when
+       ``OPEN_LINES`` is chosen (at most 10).
+     - ECO 2 revision: ``+test=barrier`` (stale line after a barrier) and the
+       ECO script's report of cells added and moved in each lane
+     - run not yet done

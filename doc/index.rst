@@ -1,0 +1,12 @@
+Bawku-AGU
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   ordering
+   timing
+   integration
+   design_review
