@@ -166,7 +166,7 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
        to 64 cycles) for every stall.
      - serious
      - A four-line flop FIFO on the bypass path absorbs short stalls, and
-       issue pauses only long enough to empty it. When it is full the lane
+       requests pause only long enough to empty it. When it is full the lane
        falls back to the staging macros and the coalescer pauses until the
        staged lines have been read back.
      - ``+test=backpressure`` (stalls of one to four cycles cost only their

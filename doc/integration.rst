@@ -110,7 +110,7 @@ M9 carry no signals. Inside, the top's grid reaches down through M7 to the
 partitions' own grids, which end on M6.
 
 The static IR drop limit of 3% of the supply for each rail belongs to the
-block, from its M9 supply straps to the cells. It is shared out as 2% in the
+block, from its M9 supply straps to the cells. It is split into 2% in the
 top and 1% inside each partition. The chip's drop down to the block's M9
 straps is outside this budget.
 

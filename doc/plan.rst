@@ -46,8 +46,8 @@ Lane partition
 * ``lane_coalesce`` compares each element's line address with the open lines
   and allocates a staging slot on a miss. Match, allocation and the update of
   the open-line state complete in one cycle, so the next element sees them.
-  A miss issues one line request at once, carrying the byte mask of the element
-  or beat that opened the line. Hits issue nothing. In the base revision a
+  A miss sends one line request at once, carrying the byte mask of the element
+  or beat that opened the line. Hits send nothing. In the base revision a
   line closes when it is evicted or when the lane stores to it.
 * ``lane_staging`` holds 64 line slots in two ``fakeram7_64x256`` that are
   addressed separately. A slot keeps one 32-byte half in each macro, and the
@@ -65,8 +65,9 @@ Lane partition
 * ``lane_req`` drives the request link to the merge partition, one read or one
   partial write a cycle, in program order.
 
-A lane never refuses a return. One slow lane would otherwise stall the shared
-crossbar for the other three, so returns always win access to the staging macros.
+A lane never refuses a return. One slow lane would otherwise stall the
+crossbar for the other three, so returns always win access to the staging
+macros.
 
 Merge partition
 ~~~~~~~~~~~~~~~
@@ -165,17 +166,17 @@ so unit-stride streams started on different groups stay apart.
 
 Unit stride rests on the bypass. The staging pair gives 512 bits a cycle, and a
 line written and another read in the same cycle would need 1,024. At full rate
-every returned line is written and the stream is fed from the bypass, so the
-staging read port is not needed.
+every returned line is written and the stream is fed from the bypass, so no
+staging read is needed.
 
 When the load stream stalls, returns keep arriving, because a lane never
 refuses one. Up to four of them wait in the bypass FIFO. The coalescer then
-pauses issue for as many cycles as the FIFO holds lines, which opens a gap in
-the returns one round trip later in which the FIFO empties. A stall longer than
-the FIFO makes the lane fall back to the staging macros. The coalescer then
-pauses until the lines staged during the stall have been read back, so returns
-arrive in stream order again. A one-cycle stall therefore costs one cycle of
-issue, and only long stalls pay the staging read-back.
+stops requesting for as many cycles as the FIFO holds lines, which opens a gap
+in the returns one round trip later in which the FIFO empties. A stall longer
+than the FIFO makes the lane fall back to the staging macros. The coalescer
+then pauses until the lines staged during the stall have been read back, so
+returns arrive in stream order again. A one-cycle stall therefore costs one
+cycle of requests, and only long stalls pay the staging read-back.
 
 Strided loads reach one element a cycle because the two staging macros are
 addressed separately. An element read uses the macro that holds its half of the
@@ -202,7 +203,7 @@ Stores are limited by the pending buffer. The data macros have no byte enables,
 so a write into a new entry takes one data access, a write merged into a
 pending entry takes two (read, then write), and a drain takes one. Over the
 life of an entry this comes to about two accesses for each partial write, so
-the partition accepts one every two cycles, shared by the four lanes.
+the partition accepts one every two cycles, for all four lanes together.
 
 Ordering
 --------
@@ -471,7 +472,7 @@ Power grid
 
 Each partition has its own grid up to M6, with its supply pins on M6. The top's
 grid uses M7 to reach those pins and M8 and M9 across the die, and M8 and M9
-carry nothing else. The static IR drop limit of 3% a rail is shared out as 1%
+carry nothing else. The static IR drop limit of 3% a rail is split into 1%
 inside a partition and 2% in the top, since the drops add.
 
 ============ ============================ =====================
