@@ -1,0 +1,241 @@
+// AHB-Lite slave with the fabric registers and the descriptor staging words.
+module top_ahb (
+  input  wire         hclk,
+  input  wire         rst_n,          // fabric reset, synchronous
+  input  wire         scan_en,
+
+  input  wire         ahb_hsel,
+  input  wire [11:0]  ahb_haddr,
+  input  wire [1:0]   ahb_htrans,
+  input  wire         ahb_hwrite,
+  input  wire [2:0]   ahb_hsize,
+  input  wire [31:0]  ahb_hwdata,
+  input  wire         ahb_hready,
+  output reg  [31:0]  ahb_hrdata,
+  output wire         ahb_hreadyout,
+  output wire         ahb_hresp,
+
+  input  wire         core_in_reset,
+  output wire         start,
+  output reg  [2:0]   start_op,
+  output wire [1:0]   start_lane,
+  output wire [31:0]  start_word,
+  output wire [223:0] stage_words,
+  input  wire         cdc_ready,
+  input  wire         cdc_busy,
+  input  wire         done,
+  input  wire         done_error,
+  input  wire [31:0]  done_rdata
+);
+
+  localparam OP_LSTAT      = 3'd0;
+  localparam OP_ERRCLR     = 3'd1;
+  localparam OP_HOLD_READ  = 3'd2;
+  localparam OP_HOLD_WRITE = 3'd3;
+  localparam OP_PUSH       = 3'd4;
+
+  localparam IDLE   = 3'd0;
+  localparam LAUNCH = 3'd1;
+  localparam WAIT   = 3'd2;
+  localparam ERROR1 = 3'd3;
+  localparam ERROR2 = 3'd4;
+  localparam OKAY   = 3'd5;
+
+  // ADDRESS PHASE CAPTURE
+  // These flops have no reset. The master drives IDLE while hresetn is low,
+  // so a transfer that starts while the synchronized reset is still asserted
+  // is kept and served once the slave leaves reset.
+  reg        valid;
+  reg [11:0] address;
+  reg        write;
+  reg [2:0]  size;
+  reg        rst_q_n;
+  reg [2:0]  recent;
+
+  always @(posedge hclk) begin
+    rst_q_n <= rst_n;
+    recent <= {recent[1:0], ahb_hsel & ahb_htrans[1] & ahb_hready};
+  end
+
+  always @(posedge hclk) begin
+    if (!rst_n && rst_q_n) begin
+      valid <= 1'b0;
+    end else if (ahb_hready) begin
+      valid <= ahb_hsel & ahb_htrans[1];
+      address <= ahb_haddr;
+      write <= ahb_hwrite;
+      size <= ahb_hsize;
+    end
+  end
+
+  // DECODE
+  wire       legal = (size == 3'd2) & (address[1:0] == 2'b00);
+  wire       low_page = (address[11:5] == 7'd0);
+  wire       at_id = low_page & (address[4:2] == 3'd0);
+  wire       at_fstat = low_page & (address[4:2] == 3'd1);
+  wire       at_lstat = low_page & (address[4:2] == 3'd4);
+  wire       at_errclr = low_page & (address[4:2] == 3'd5);
+  wire       at_hold = low_page & (address[4:2] == 3'd6);
+  wire       at_lane = (address[11:8] == 4'd0) & (address[7] ^ address[6]);
+  wire [1:0] lane = {address[7], address[5]};
+  wire [2:0] word = address[4:2];
+  wire       at_desc = at_lane & (word != 3'd7);
+  wire       at_push = at_lane & (word == 3'd7);
+
+  wire fabric_read = legal & ~write & (at_id | at_fstat | at_desc);
+  wire fabric_write = legal & write & at_desc;
+  wire core_access = legal & ((~write & at_lstat) | (write & at_errclr) | at_hold | (write & at_push));
+  wire bad_access = ~fabric_read & ~fabric_write & ~core_access;
+
+  always @(*) begin
+    if (at_lstat)
+      start_op = OP_LSTAT;
+    else if (at_errclr)
+      start_op = OP_ERRCLR;
+    else if (at_hold)
+      start_op = write ? OP_HOLD_WRITE : OP_HOLD_READ;
+    else
+      start_op = OP_PUSH;
+  end
+
+  // DATA PHASE
+  reg  [2:0] state;
+  reg  [2:0] next_state;
+  wire       active = valid & (state == IDLE);
+
+  always @(*) begin
+    next_state = state;
+    case (state)
+      IDLE: begin
+        if (valid & bad_access)
+          next_state = ERROR2;
+        else if (valid & core_access)
+          next_state = core_in_reset ? ERROR2 : LAUNCH;
+      end
+      LAUNCH: begin
+        if (core_in_reset)
+          next_state = ERROR1;
+        else if (cdc_ready)
+          next_state = WAIT;
+      end
+      WAIT: begin
+        if (core_in_reset)
+          next_state = ERROR1;
+        else if (done)
+          next_state = done_error ? ERROR1 : OKAY;
+      end
+      ERROR1:  next_state = ERROR2;
+      default: next_state = IDLE;
+    endcase
+  end
+
+  always @(posedge hclk) begin
+    if (!rst_n)
+      state <= IDLE;
+    else
+      state <= next_state;
+  end
+
+  assign start = (state == LAUNCH) & ~core_in_reset & cdc_ready;
+  assign start_lane = lane;
+  assign start_word = ahb_hwdata;
+
+  // RESPONSE
+  reg ready_out;
+  reg error_out;
+
+  always @(*) begin
+    case (state)
+      IDLE: begin
+        ready_out = ~(valid & (bad_access | core_access));
+        error_out = valid & (bad_access | (core_access & core_in_reset));
+      end
+      ERROR1: begin
+        ready_out = 1'b0;
+        error_out = 1'b1;
+      end
+      ERROR2: begin
+        ready_out = 1'b1;
+        error_out = 1'b1;
+      end
+      OKAY: begin
+        ready_out = 1'b1;
+        error_out = 1'b0;
+      end
+      default: begin
+        ready_out = 1'b0;
+        error_out = 1'b0;
+      end
+    endcase
+  end
+
+  // Held low only for a transfer taken in the last cycles of the reset, see above
+  wire reset_hold = valid & (|recent) & ~rst_q_n;
+
+  assign ahb_hreadyout = rst_n ? ready_out : ~reset_hold;
+  assign ahb_hresp = rst_n & error_out;
+
+  // DESCRIPTOR STAGING
+  wire [223:0] staged [0:3];
+
+  genvar l;
+  generate
+    for (l = 0; l < 4; l = l + 1) begin : stage
+      wire        write_lane = active & fabric_write & (lane == l);
+      wire        stage_clock;
+      reg  [31:0] stage_word [0:6];
+      integer     w;
+
+      agu_clock_gate u_gate (
+        .clk     (hclk),
+        .rst_n   (rst_n),
+        .en      (write_lane),
+        .test_en (scan_en),
+        .gclk    (stage_clock)
+      );
+
+      always @(posedge stage_clock) begin
+        for (w = 0; w < 7; w = w + 1) begin
+          if (!rst_n)
+            stage_word[w] <= 32'd0;
+          else if (word == w[2:0])
+            stage_word[w] <= ahb_hwdata;
+        end
+      end
+
+      assign staged[l] = {stage_word[6], stage_word[5], stage_word[4], stage_word[3], stage_word[2], stage_word[1], stage_word[0]};
+    end
+  endgenerate
+
+  assign stage_words = staged[lane];
+
+  // READ DATA
+  reg  [31:0] desc_word;
+  wire [31:0] fabric_status = {30'd0, cdc_busy, core_in_reset};
+
+  always @(*) begin
+    case (word)
+      3'd0:    desc_word = stage_words[31:0];
+      3'd1:    desc_word = stage_words[63:32];
+      3'd2:    desc_word = stage_words[95:64];
+      3'd3:    desc_word = stage_words[127:96];
+      3'd4:    desc_word = stage_words[159:128];
+      3'd5:    desc_word = stage_words[191:160];
+      default: desc_word = stage_words[223:192];
+    endcase
+  end
+
+  always @(*) begin
+    if (state == OKAY)
+      ahb_hrdata = done_rdata;
+    else if (active & fabric_read & at_id)
+      ahb_hrdata = 32'h4147_5501;
+    else if (active & fabric_read & at_fstat)
+      ahb_hrdata = fabric_status;
+    else if (active & fabric_read)
+      ahb_hrdata = desc_word;
+    else
+      ahb_hrdata = 32'd0;
+  end
+
+endmodule
