@@ -265,8 +265,8 @@ Resets
 ``rst_n`` (core) and ``hresetn`` (fabric) are asynchronous inputs. Each passes a
 synchronizer of asynchronous-reset flops in ``top_reset`` and is synchronous
 after it. Each partition gets its own registered copy of the core reset on its
-``rst_n`` port, so the partitions leave reset one cycle after the top's core
-logic. Every other flop has a synchronous reset, since ASAP7's scan flops have
+``rst_n`` port, and the top's core logic another, so all of them leave reset in
+the same cycle. Every other flop has a synchronous reset, since ASAP7's scan flops have
 no asynchronous one. The core reset is also synchronized into the fabric
 domain, and the fabric reset into the core domain, so that both halves of every
 crossing clear when either domain resets. A descriptor is therefore either in
