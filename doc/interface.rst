@@ -102,7 +102,8 @@ Scratchpad port rules
 * Returns need not come in request order. The tag routes them: bits 7:6 name
   the lane and bits 5:0 the staging slot.
 * ``sp{g}_rsp_ready`` is high whenever the port's two-entry return buffer has a
-  free entry. It depends on no input of the same cycle.
+  free entry and the core is out of reset. It depends on no input of the same
+  cycle.
 * ``rst_n`` is also the scratchpad's reset for these ports. No credit or return
   of a request made before a core reset may arrive after it.
 
@@ -206,21 +207,21 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only word accesses
 the core domain: each such access waits while the request crosses to ``clk``
 and back (``ahb_hreadyout`` low, at most 16 ``hclk`` cycles).
 
-=============== ====== ===== ======= ==============================================
-address         name   side  access  contents
-=============== ====== ===== ======= ==============================================
-0x000           ID     fabric RO     0x4147_5501
-0x004           FSTAT  fabric RO     bit 0 core in reset, bit 1 crossing busy
-0x010           LSTAT  core  RO      byte ``l``: bit 0 busy, bit 1 stores done,
-                                     bit 2 error, bits 7:3 queue level (0 to 16)
-0x014           ERRCLR core  WO      bit ``l`` = 1 clears lane ``l``'s error flag
-0x018           HOLD   core  RW      bit ``l`` = 1 holds lane ``l``'s address
-                                     generator; reset 0
-0x040 + 0x20*l  DESC   fabric RW     words 0 to 6 of lane ``l``'s next descriptor
- + 4*w, w < 7                        (staging, read back as written)
-0x05C + 0x20*l  PUSH   core  WO      word 7; the write pushes the whole descriptor
-                                     onto lane ``l``'s queue
-=============== ====== ===== ======= ==============================================
+=============== ====== ====== ======= =============================================
+address         name   side   access  contents
+=============== ====== ====== ======= =============================================
+0x000           ID     fabric RO      0x4147_5501
+0x004           FSTAT  fabric RO      bit 0 core in reset, bit 1 crossing busy
+0x010           LSTAT  core   RO      byte ``l``: bit 0 busy, bit 1 stores done,
+                                      bit 2 error, bits 7:3 queue level (0 to 16)
+0x014           ERRCLR core   WO      bit ``l`` = 1 clears lane ``l``'s error flag
+0x018           HOLD   core   RW      bit ``l`` = 1 holds lane ``l``'s address
+                                      generator; reset 0
+0x040 + 0x20*l  DESC   fabric RW      words 0 to 6 of lane ``l``'s next descriptor
++ 4*w, w < 7                          (staging, read back as written)
+0x05C + 0x20*l  PUSH   core   WO      word 7; the write pushes the whole descriptor
+                                      onto lane ``l``'s queue
+=============== ====== ====== ======= =============================================
 
 ``busy`` is 1 while the lane holds an active descriptor or has load data in
 flight. ``stores done`` is 1 when every store that lane ``l`` has taken from
