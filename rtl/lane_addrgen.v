@@ -1,0 +1,168 @@
+// Address generator walking a four-level loop nest with running partial sums.
+module lane_addrgen (
+  input  wire         clk,
+  input  wire         rst_n,
+
+  input  wire         start,
+  input  wire         active_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [255:0] active,      // word 1 bits 31:15 are reserved
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire         hold,
+  output wire         finish,
+
+  output reg          item_valid,
+  input  wire         item_take,
+  output reg          item_store,
+  output reg          item_unit,
+  output reg  [31:0]  item_addr,
+  output reg  [2:0]   item_size,
+  output reg          item_last,
+  output reg          item_emit,   // 0 only on the first line of an unaligned unit-stride load
+  output reg          item_upper   // unit-stride load line after the first: mask below the offset
+);
+
+  // DESCRIPTOR FIELDS
+  wire [31:0] base      = active[31:0];
+  wire        op_store  = active[32];
+  wire        unit      = active[33];
+  wire [2:0]  size_log2 = active[36:34];
+  wire [4:0]  wrap_log2 = active[41:37];
+  wire        xchg      = active[42];
+  wire [1:0]  xa        = active[44:43];
+  wire [1:0]  xb        = active[46:45];
+
+  wire [15:0] count  [0:3];
+  wire [31:0] stride [0:3];
+
+  assign count[0]  = active[79:64];
+  assign count[1]  = active[95:80];
+  assign count[2]  = active[111:96];
+  assign count[3]  = active[127:112];
+  assign stride[0] = active[159:128];
+  assign stride[1] = active[191:160];
+  assign stride[2] = active[223:192];
+  assign stride[3] = active[255:224];
+
+  // STRIDES AFTER THE INDEX EXCHANGE
+  wire [31:0] step [0:3];
+
+  genvar level;
+  generate
+    for (level = 0; level < 4; level = level + 1) begin : g_step
+      wire swap_a = xchg & (xa == level);
+      wire swap_b = xchg & (xb == level);
+
+      assign step[level] = swap_a ? stride[xb] : (swap_b ? stride[xa] : stride[level]);
+    end
+  endgenerate
+
+  // WALK STATE
+  reg [15:0] index   [0:3];
+  reg [31:0] partial [0:3];
+  reg        extra;          // the closing line of an unaligned unit-stride load
+  reg        hold_q;
+
+  wire [15:0] index_next [0:3];
+  wire [3:0]  at_end;
+
+  generate
+    for (level = 0; level < 4; level = level + 1) begin : g_end
+      assign index_next[level] = index[level] + 16'd1;
+      assign at_end[level]     = index_next[level] == count[level];
+    end
+  endgenerate
+
+  wire need_extra = unit & ~op_store & (base[5:0] != 6'd0);
+  wire loop_done  = &at_end;
+  wire last_now   = extra | (loop_done & ~need_extra);
+  wire first_line = (index[0] == 16'd0) & ~extra;
+
+  // Lowest level that still counts up
+  reg [1:0] carry_level;
+
+  always @(*) begin
+    if (!at_end[0])
+      carry_level = 2'd0;
+    else if (!at_end[1])
+      carry_level = 2'd1;
+    else if (!at_end[2])
+      carry_level = 2'd2;
+    else if (!at_end[3])
+      carry_level = 2'd3;
+    else
+      carry_level = 2'd0;
+  end
+
+  wire [31:0] sum = partial[carry_level] + step[carry_level];
+
+  // OUTPUT ADDRESS
+  wire [31:0] wrap_mask = ~(32'hffffffff << wrap_log2);
+  wire [31:0] offset    = (wrap_log2 == 5'd0) ? partial[0] : (partial[0] & wrap_mask);
+  wire [31:0] address   = base + offset;
+
+  wire advance = active_valid & ~hold_q & (~item_valid | item_take);
+
+  assign finish = advance & last_now;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      hold_q <= 1'b0;
+    else
+      hold_q <= hold;
+  end
+
+  // STEP
+  integer j;
+
+  always @(posedge clk) begin
+    if (!rst_n || start) begin
+      for (j = 0; j < 4; j = j + 1) begin
+        index[j]   <= 16'd0;
+        partial[j] <= 32'd0;
+      end
+      extra <= 1'b0;
+    end else if (advance && !last_now) begin
+      if (loop_done) begin
+        extra      <= 1'b1;
+        partial[0] <= sum;
+      end else begin
+        for (j = 0; j < 4; j = j + 1) begin
+          if (j < carry_level) begin
+            index[j]   <= 16'd0;
+            partial[j] <= sum;
+          end else if (j[1:0] == carry_level) begin
+            index[j]   <= index_next[j];
+            partial[j] <= sum;
+          end
+        end
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      item_valid <= 1'b0;
+      item_store <= 1'b0;
+      item_unit  <= 1'b0;
+      item_addr  <= 32'd0;
+      item_size  <= 3'd0;
+      item_last  <= 1'b0;
+      item_emit  <= 1'b0;
+      item_upper <= 1'b0;
+    end else if (advance) begin
+      item_valid <= 1'b1;
+      item_store <= op_store;
+      item_unit  <= unit;
+      item_addr  <= address;
+      item_size  <= size_log2;
+      item_last  <= last_now;
+      item_emit  <= ~(need_extra & first_line);
+      item_upper <= need_extra & ~first_line;
+    end else if (item_take) begin
+      item_valid <= 1'b0;
+    end
+  end
+
+endmodule

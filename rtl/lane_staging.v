@@ -1,0 +1,334 @@
+// Staging buffer: return buffer, slot states, element reader and the two memories.
+module lane_staging (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         scan_en,
+
+  input  wire         alloc,
+  input  wire [5:0]   alloc_slot,
+  output reg  [63:0]  slot_used,
+
+  input  wire         rsp_valid,
+  input  wire [5:0]   rsp_slot,
+  input  wire [511:0] rsp_data,
+
+  input  wire         head_valid,
+  input  wire [25:0]  head_entry,
+  output wire         head_pop,
+
+  input  wire         issue_waiting,
+  output wire         pause,
+
+  output reg          line_valid,
+  input  wire         line_ready,
+  output wire [511:0] line_data,
+  output reg  [5:0]   line_offset,
+  output reg  [2:0]   line_size,
+  output reg          line_unit,
+  output reg          line_emit,
+  output reg          line_last
+);
+
+  // HEAD ELEMENT
+  wire       head_retire      = head_entry[25];
+  wire [5:0] head_retire_slot = head_entry[24:19];
+  wire       head_first       = head_entry[18];
+  wire       head_last        = head_entry[17];
+  wire       head_emit        = head_entry[16];
+  wire       head_unit        = head_entry[15];
+  wire [2:0] head_size        = head_entry[14:12];
+  wire [5:0] head_offset      = head_entry[11:6];
+  wire [5:0] head_slot        = head_entry[5:0];
+
+  // Slot s keeps line half p in memory p ^ s[0]
+  wire half_memory = head_offset[5] ^ head_slot[0];
+  wire need0       = head_unit | ~half_memory;
+  wire need1       = head_unit | half_memory;
+
+  // RETURN BUFFER
+  reg  [1:0]   tail;
+  reg  [3:0]   buffer_valid;
+  reg  [5:0]   buffer_slot  [0:3];
+  reg  [3:0]   dirty0;                // half for memory 0 not yet written
+  reg  [3:0]   dirty1;
+  wire [255:0] buffer_data0 [0:3];
+  wire [255:0] buffer_data1 [0:3];
+
+  wire [255:0] rsp_low  = rsp_data[255:0];
+  wire [255:0] rsp_high = rsp_data[511:256];
+
+  genvar e;
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_buffer
+      wire         buffer_clk;
+      reg  [255:0] data0;
+      reg  [255:0] data1;
+
+      agu_clock_gate u_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (rsp_valid & (tail == e)),
+        .test_en (scan_en),
+        .gclk    (buffer_clk)
+      );
+
+      always @(posedge buffer_clk) begin
+        if (!rst_n) begin
+          data0 <= 256'd0;
+          data1 <= 256'd0;
+        end else begin
+          data0 <= rsp_slot[0] ? rsp_high : rsp_low;
+          data1 <= rsp_slot[0] ? rsp_low : rsp_high;
+        end
+      end
+
+      assign buffer_data0[e] = data0;
+      assign buffer_data1[e] = data1;
+    end
+  endgenerate
+
+  // BYPASS LOOKUP
+  wire [3:0] hit_vector;
+
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_hit
+      assign hit_vector[e] = buffer_valid[e] & (buffer_slot[e] == head_slot);
+    end
+  endgenerate
+
+  wire hit = |hit_vector;
+
+  reg [255:0] hit_data0;
+  reg [255:0] hit_data1;
+
+  integer k;
+
+  always @(*) begin
+    hit_data0 = 256'd0;
+    hit_data1 = 256'd0;
+    for (k = 0; k < 4; k = k + 1) begin
+      if (hit_vector[k]) begin
+        hit_data0 = hit_data0 | buffer_data0[k];
+        hit_data1 = hit_data1 | buffer_data1[k];
+      end
+    end
+  end
+
+  // WRITE SELECTION
+  // The tail entry is written first when dirty, because the next return overwrites it.
+  wire force0 = dirty0[tail];
+  wire force1 = dirty1[tail];
+
+  wire [1:0] first_dirty0 = dirty0[0] ? 2'd0 : (dirty0[1] ? 2'd1 : (dirty0[2] ? 2'd2 : 2'd3));
+  wire [1:0] first_dirty1 = dirty1[0] ? 2'd0 : (dirty1[1] ? 2'd1 : (dirty1[2] ? 2'd2 : 2'd3));
+
+  wire [1:0] write_entry0 = force0 ? tail : first_dirty0;
+  wire [1:0] write_entry1 = force1 ? tail : first_dirty1;
+
+  // READER
+  reg  [63:0] arrived;
+  wire        advance = ~line_valid | line_ready;
+  wire        memory_ok = (~need0 | ~force0) & (~need1 | ~force1);
+  wire        data_ok   = arrived[head_slot] & (hit | memory_ok);
+
+  assign head_pop = head_valid & advance & data_ok;
+
+  wire read0  = head_pop & ~hit & need0;
+  wire read1  = head_pop & ~hit & need1;
+  wire write0 = ~read0 & (|dirty0);
+  wire write1 = ~read1 & (|dirty1);
+
+  wire bypass_load = head_pop & hit;
+  wire free        = head_pop & head_retire;
+
+  wire [3:0] free_vector;
+
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_free
+      assign free_vector[e] = free & (buffer_slot[e] == head_retire_slot);
+    end
+  endgenerate
+
+  // BUFFER STATE
+  always @(posedge clk) begin
+    if (!rst_n)
+      tail <= 2'd0;
+    else if (rsp_valid)
+      tail <= tail + 2'd1;
+  end
+
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_state
+      wire arrive_here = rsp_valid & (tail == e);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          buffer_valid[e] <= 1'b0;
+          buffer_slot[e]  <= 6'd0;
+        end else if (arrive_here) begin
+          buffer_valid[e] <= 1'b1;
+          buffer_slot[e]  <= rsp_slot;
+        end else if (free_vector[e]) begin
+          buffer_valid[e] <= 1'b0;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          dirty0[e] <= 1'b0;
+        else if (arrive_here)
+          dirty0[e] <= 1'b1;
+        else if (free_vector[e] || (write0 && write_entry0 == e))
+          dirty0[e] <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          dirty1[e] <= 1'b0;
+        else if (arrive_here)
+          dirty1[e] <= 1'b1;
+        else if (free_vector[e] || (write1 && write_entry1 == e))
+          dirty1[e] <= 1'b0;
+      end
+    end
+  endgenerate
+
+  // SLOT STATES
+  genvar s;
+  generate
+    for (s = 0; s < 64; s = s + 1) begin : g_slot
+      always @(posedge clk) begin
+        if (!rst_n)
+          slot_used[s] <= 1'b0;
+        else if (alloc && alloc_slot == s)
+          slot_used[s] <= 1'b1;
+        else if (free && head_retire_slot == s)
+          slot_used[s] <= 1'b0;
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          arrived[s] <= 1'b0;
+        else if (rsp_valid && rsp_slot == s)
+          arrived[s] <= 1'b1;
+        else if ((alloc && alloc_slot == s) || (free && head_retire_slot == s))
+          arrived[s] <= 1'b0;
+      end
+    end
+  endgenerate
+
+  // STAGING MEMORIES
+  wire [255:0] read_data0;
+  wire [255:0] read_data1;
+
+  agu_sram_64x256 u_stage_mem0 (
+    .clk   (clk),
+    .ce    (read0 | write0),
+    .we    (write0),
+    .addr  (read0 ? head_slot : buffer_slot[write_entry0]),
+    .wdata (buffer_data0[write_entry0]),
+    .rdata (read_data0)
+  );
+
+  agu_sram_64x256 u_stage_mem1 (
+    .clk   (clk),
+    .ce    (read1 | write1),
+    .we    (write1),
+    .addr  (read1 ? head_slot : buffer_slot[write_entry1]),
+    .wdata (buffer_data1[write_entry1]),
+    .rdata (read_data1)
+  );
+
+  // BYPASS REGISTER
+  reg [255:0] bypass0;
+  reg [255:0] bypass1;
+  wire        bypass_clk;
+
+  agu_clock_gate u_gate_bypass (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (bypass_load),
+    .test_en (scan_en),
+    .gclk    (bypass_clk)
+  );
+
+  always @(posedge bypass_clk) begin
+    if (!rst_n) begin
+      bypass0 <= 256'd0;
+      bypass1 <= 256'd0;
+    end else begin
+      bypass0 <= hit_data0;
+      bypass1 <= hit_data1;
+    end
+  end
+
+  // LINE STAGE
+  reg line_bypass;
+  reg low_memory;    // memory that supplies bytes 0 to 31
+  reg high_memory;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      line_valid  <= 1'b0;
+      line_bypass <= 1'b0;
+      low_memory  <= 1'b0;
+      high_memory <= 1'b0;
+      line_offset <= 6'd0;
+      line_size   <= 3'd0;
+      line_unit   <= 1'b0;
+      line_emit   <= 1'b0;
+      line_last   <= 1'b0;
+    end else if (advance) begin
+      line_valid  <= head_pop;
+      line_bypass <= hit;
+      low_memory  <= head_unit ? head_slot[0] : half_memory;
+      high_memory <= head_unit ? ~head_slot[0] : half_memory;
+      line_offset <= head_offset;
+      line_size   <= head_size;
+      line_unit   <= head_unit;
+      line_emit   <= head_emit;
+      line_last   <= head_last;
+    end
+  end
+
+  // A strided element is copied into both halves, so the rotator finds it at its offset
+  wire [255:0] source0 = line_bypass ? bypass0 : read_data0;
+  wire [255:0] source1 = line_bypass ? bypass1 : read_data1;
+
+  assign line_data = {(high_memory ? source1 : source0), (low_memory ? source1 : source0)};
+
+  // ISSUE PAUSE
+  // A stalled unit-stride stream leaves one buffered line per stalled return. The coalescer
+  // skips that many issue cycles, and stops when a line has been pushed out to the memories.
+  reg [6:0] pending;   // returned lines whose first element has not been read
+  reg [3:0] debt;
+  reg       brake;
+
+  wire stalled_unit = head_valid & head_unit & ~advance;
+
+  assign pause = brake | (debt != 4'd0);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      pending <= 7'd0;
+    else
+      pending <= pending + {6'd0, rsp_valid} - {6'd0, head_pop & head_first};
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      brake <= 1'b0;
+    else if (head_valid && head_unit && pending >= 7'd5)
+      brake <= 1'b1;
+    else if (pending <= 7'd2)
+      brake <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || brake || pending == 7'd0)
+      debt <= 4'd0;
+    else
+      debt <= debt + {3'd0, rsp_valid & stalled_unit & (debt != 4'hf)} - {3'd0, issue_waiting & (debt != 4'd0)};
+  end
+
+endmodule
