@@ -1,0 +1,62 @@
+source [file join [file dirname [info script]] agu_mode.tcl]
+
+# CLOCK
+create_clock -name clk -period $clk_period [get_ports clk]
+source [file join [file dirname [info script]] agu_variation.tcl]
+
+# PENDING BUFFER MACROS
+# The data SRAMs and the mask register file have only a typical view, so
+# their delays take 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# SCAN ENABLE
+if {$sdc_mode eq "func"} {
+  # Functional capture: every scan mux selects its data input.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+  # Shift: every scan mux selects its scan input and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# PORT GROUPS
+set scratchpad_inputs [get_ports -filter "direction == input" sp*]
+set scratchpad_outputs [get_ports -filter "direction == output" sp*]
+set link_inputs [get_ports -filter "direction == input" {rst_n scan_* lane*}]
+set link_outputs [get_ports -filter "direction == output" {scan_* lane* wr_idle*}]
+
+# DRIVERS AND LOADS
+if {$drive_ports} {
+  set_driving_cell -lib_cell $port_driver -pin Y [get_ports clk]
+  set_driving_cell -lib_cell $port_driver -pin Y $scratchpad_inputs
+  set_driving_cell -lib_cell $port_driver -pin Y $link_inputs
+}
+set_load 10 $scratchpad_outputs
+set_load 10 $link_outputs
+
+# BUDGETS
+if {$sdc_mode eq "shift"} {
+  set scratchpad_budget 2500
+  set link_input_budget 2500
+  set link_output_budget 2500
+} else {
+  set scratchpad_budget 540
+  set link_input_budget 500
+  set link_output_budget 715
+}
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+
+# SCRATCHPAD REQUEST PORTS
+set_input_delay {*}$core -max $scratchpad_budget $scratchpad_inputs
+set_input_delay {*}$core -min 0 $scratchpad_inputs
+set_output_delay {*}$core -max $scratchpad_budget $scratchpad_outputs
+set_output_delay {*}$core -min 0 $scratchpad_outputs
+
+# LANE AND TOP LINKS
+set_input_delay {*}$core -max $link_input_budget $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+set_output_delay {*}$core -max $link_output_budget $link_outputs
+set_output_delay {*}$core -min 0 $link_outputs
