@@ -1,0 +1,1459 @@
+`timescale 1ns/1ps
+
+module agu_top_tb;
+
+  import agu_ref_pkg::*;
+  import agu_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam bit [31:0] REG_ID     = 32'h000;
+  localparam bit [31:0] REG_FSTAT  = 32'h004;
+  localparam bit [31:0] REG_LSTAT  = 32'h010;
+  localparam bit [31:0] REG_ERRCLR = 32'h014;
+  localparam bit [31:0] REG_HOLD   = 32'h018;
+  localparam bit [31:0] ID_VALUE   = 32'h4147_5501;
+
+  function automatic bit [31:0] desc_register(int lane, int word);
+    return 32'h040 + 32'h20 * lane + 4 * word;
+  endfunction
+
+  function automatic bit [31:0] push_register(int lane);
+    return 32'h05C + 32'h20 * lane;
+  endfunction
+
+  // CLOCKS
+  real clk_period = 0.943;
+  localparam real HCLK_PERIOD = 2.0;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.943;
+    #(clk_period / 2.0);
+    forever begin
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      #(clk_period / 2.0);
+    end
+  end
+
+  // hclk starts off a clk edge so that the two domains drift against each other
+  initial begin
+    #0.37;
+    forever begin
+      hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0);
+      hclk = 1'b0;
+      #(HCLK_PERIOD / 2.0);
+    end
+  end
+
+  always @(negedge clk)
+    cycle <= cycle + 1;
+
+  // DUT PORTS
+  logic         te_ld_valid [LANES];
+  logic         te_ld_ready [LANES];
+  logic [511:0] te_ld_data [LANES];
+  logic         te_ld_last [LANES];
+  logic         te_st_valid [LANES];
+  logic         te_st_ready [LANES];
+  logic [511:0] te_st_data [LANES];
+  logic         te_st_last [LANES];
+
+  logic         sp_req_valid [GROUPS];
+  logic         sp_req_write [GROUPS];
+  logic [25:0]  sp_req_addr [GROUPS];
+  logic [7:0]   sp_req_tag [GROUPS];
+  logic [511:0] sp_req_data [GROUPS];
+  logic [63:0]  sp_req_mask [GROUPS];
+  logic         sp_req_credit [GROUPS];
+  logic         sp_rsp_valid [GROUPS];
+  logic         sp_rsp_ready [GROUPS];
+  logic [7:0]   sp_rsp_tag [GROUPS];
+  logic [511:0] sp_rsp_data [GROUPS];
+
+  logic         ahb_hsel = 1'b0;
+  logic [31:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'd0;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'd2;
+  logic [2:0]   ahb_hburst = 3'd0;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic [31:0]  ahb_hrdata;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+
+  logic         scan_en = 1'b0;
+  logic [8:0]   scan_in = '0;
+  logic [8:0]   scan_out;
+
+  // One slave on the bus, so its own ready is the bus ready
+  assign ahb_hready = ahb_hreadyout;
+
+  agu_top dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .te0_ld_valid    (te_ld_valid[0]),
+    .te0_ld_ready    (te_ld_ready[0]),
+    .te0_ld_data     (te_ld_data[0]),
+    .te0_ld_last     (te_ld_last[0]),
+    .te0_st_valid    (te_st_valid[0]),
+    .te0_st_ready    (te_st_ready[0]),
+    .te0_st_data     (te_st_data[0]),
+    .te0_st_last     (te_st_last[0]),
+    .te1_ld_valid    (te_ld_valid[1]),
+    .te1_ld_ready    (te_ld_ready[1]),
+    .te1_ld_data     (te_ld_data[1]),
+    .te1_ld_last     (te_ld_last[1]),
+    .te1_st_valid    (te_st_valid[1]),
+    .te1_st_ready    (te_st_ready[1]),
+    .te1_st_data     (te_st_data[1]),
+    .te1_st_last     (te_st_last[1]),
+    .te2_ld_valid    (te_ld_valid[2]),
+    .te2_ld_ready    (te_ld_ready[2]),
+    .te2_ld_data     (te_ld_data[2]),
+    .te2_ld_last     (te_ld_last[2]),
+    .te2_st_valid    (te_st_valid[2]),
+    .te2_st_ready    (te_st_ready[2]),
+    .te2_st_data     (te_st_data[2]),
+    .te2_st_last     (te_st_last[2]),
+    .te3_ld_valid    (te_ld_valid[3]),
+    .te3_ld_ready    (te_ld_ready[3]),
+    .te3_ld_data     (te_ld_data[3]),
+    .te3_ld_last     (te_ld_last[3]),
+    .te3_st_valid    (te_st_valid[3]),
+    .te3_st_ready    (te_st_ready[3]),
+    .te3_st_data     (te_st_data[3]),
+    .te3_st_last     (te_st_last[3]),
+    .sp0_req_valid   (sp_req_valid[0]),
+    .sp0_req_write   (sp_req_write[0]),
+    .sp0_req_addr    (sp_req_addr[0]),
+    .sp0_req_tag     (sp_req_tag[0]),
+    .sp0_req_data    (sp_req_data[0]),
+    .sp0_req_mask    (sp_req_mask[0]),
+    .sp0_req_credit  (sp_req_credit[0]),
+    .sp0_rsp_valid   (sp_rsp_valid[0]),
+    .sp0_rsp_ready   (sp_rsp_ready[0]),
+    .sp0_rsp_tag     (sp_rsp_tag[0]),
+    .sp0_rsp_data    (sp_rsp_data[0]),
+    .sp1_req_valid   (sp_req_valid[1]),
+    .sp1_req_write   (sp_req_write[1]),
+    .sp1_req_addr    (sp_req_addr[1]),
+    .sp1_req_tag     (sp_req_tag[1]),
+    .sp1_req_data    (sp_req_data[1]),
+    .sp1_req_mask    (sp_req_mask[1]),
+    .sp1_req_credit  (sp_req_credit[1]),
+    .sp1_rsp_valid   (sp_rsp_valid[1]),
+    .sp1_rsp_ready   (sp_rsp_ready[1]),
+    .sp1_rsp_tag     (sp_rsp_tag[1]),
+    .sp1_rsp_data    (sp_rsp_data[1]),
+    .sp2_req_valid   (sp_req_valid[2]),
+    .sp2_req_write   (sp_req_write[2]),
+    .sp2_req_addr    (sp_req_addr[2]),
+    .sp2_req_tag     (sp_req_tag[2]),
+    .sp2_req_data    (sp_req_data[2]),
+    .sp2_req_mask    (sp_req_mask[2]),
+    .sp2_req_credit  (sp_req_credit[2]),
+    .sp2_rsp_valid   (sp_rsp_valid[2]),
+    .sp2_rsp_ready   (sp_rsp_ready[2]),
+    .sp2_rsp_tag     (sp_rsp_tag[2]),
+    .sp2_rsp_data    (sp_rsp_data[2]),
+    .sp3_req_valid   (sp_req_valid[3]),
+    .sp3_req_write   (sp_req_write[3]),
+    .sp3_req_addr    (sp_req_addr[3]),
+    .sp3_req_tag     (sp_req_tag[3]),
+    .sp3_req_data    (sp_req_data[3]),
+    .sp3_req_mask    (sp_req_mask[3]),
+    .sp3_req_credit  (sp_req_credit[3]),
+    .sp3_rsp_valid   (sp_rsp_valid[3]),
+    .sp3_rsp_ready   (sp_rsp_ready[3]),
+    .sp3_rsp_tag     (sp_rsp_tag[3]),
+    .sp3_rsp_data    (sp_rsp_data[3]),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hburst      (ahb_hburst),
+    .ahb_hprot       (ahb_hprot),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp)
+  );
+
+  // ENGINES AND SCRATCHPAD
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_engine
+    agu_te_lane #(.LANE(lane)) u_engine (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .ld_valid (te_ld_valid[lane]),
+      .ld_ready (te_ld_ready[lane]),
+      .ld_data  (te_ld_data[lane]),
+      .ld_last  (te_ld_last[lane]),
+      .st_valid (te_st_valid[lane]),
+      .st_ready (te_st_ready[lane]),
+      .st_data  (te_st_data[lane]),
+      .st_last  (te_st_last[lane])
+    );
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_port
+    agu_sp_port #(.GROUP(group)) u_port (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .req_valid  (sp_req_valid[group]),
+      .req_write  (sp_req_write[group]),
+      .req_addr   (sp_req_addr[group]),
+      .req_tag    (sp_req_tag[group]),
+      .req_data   (sp_req_data[group]),
+      .req_mask   (sp_req_mask[group]),
+      .req_credit (sp_req_credit[group]),
+      .rsp_valid  (sp_rsp_valid[group]),
+      .rsp_ready  (sp_rsp_ready[group]),
+      .rsp_tag    (sp_rsp_tag[group]),
+      .rsp_data   (sp_rsp_data[group])
+    );
+  end
+
+  // PORT MONITORS
+  longint read_request_cycles [LANES][$];
+  longint write_request_cycles [$];
+  line_address_t request_lines [GROUPS][$];
+  bit     request_writes [GROUPS][$];
+  longint core_reset_fall;
+  longint core_reset_rise;
+  longint first_request_cycle;
+
+  initial begin
+    core_reset_fall = -1;
+    core_reset_rise = -1;
+    first_request_cycle = -1;
+  end
+
+  always @(posedge clk) begin
+    if (checking && rst_n)
+      for (int group = 0; group < GROUPS; group++)
+        if (sp_req_valid[group]) begin
+          if (first_request_cycle < 0)
+            first_request_cycle = cycle;
+          request_lines[group].push_back(sp_req_addr[group]);
+          request_writes[group].push_back(sp_req_write[group]);
+          if (sp_req_write[group])
+            write_request_cycles.push_back(cycle);
+          else
+            read_request_cycles[sp_req_tag[group][7:6]].push_back(cycle);
+        end
+  end
+
+  // Every port must be quiet while the core is in reset; four cycles are left for the reset to act.
+  always @(posedge clk) begin
+    if (checking && !rst_n && core_reset_fall >= 0 && cycle >= core_reset_fall + 4) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (te_ld_valid[lane])
+          fail($sformatf("te%0d_ld_valid high during the core reset", lane));
+        if (te_st_ready[lane])
+          fail($sformatf("te%0d_st_ready high during the core reset", lane));
+      end
+      for (int group = 0; group < GROUPS; group++) begin
+        if (sp_req_valid[group])
+          fail($sformatf("sp%0d_req_valid high during the core reset", group));
+        if (sp_rsp_ready[group])
+          fail($sformatf("sp%0d_rsp_ready high during the core reset", group));
+      end
+    end
+  end
+
+  // AHB-LITE MASTER
+  typedef struct {
+    bit [31:0] address;
+    bit        write;
+    bit [2:0]  size;
+    bit [1:0]  trans;
+    bit [31:0] wdata;
+  } ahb_command_t;
+
+  typedef struct {
+    bit        error;
+    bit        aborted;
+    bit [31:0] rdata;
+    int        waits;
+    real       start_time;   // the edge that ended the address phase
+    real       end_time;
+  } ahb_result_t;
+
+  ahb_command_t ahb_pending [$];
+  ahb_result_t  ahb_results [int];
+  real          ahb_start_times [int];
+  int           ahb_issued = 0;
+  int           ahb_done = 0;
+  int           ahb_popped = 0;
+  bit           ahb_release = 1'b0;     // the master lifts hresetn at its next edge
+
+  bit           address_busy = 1'b0;
+  ahb_command_t address_command;
+  int           address_id;
+  bit           data_busy = 1'b0;
+  ahb_command_t data_command;
+  int           data_id;
+  int           data_waits;
+  bit           last_hresp = 1'b0;
+  bit           last_hreadyout = 1'b1;
+
+  function automatic int ahb_queue(bit [31:0] address, bit write, bit [31:0] wdata,
+                                   bit [2:0] size = 3'd2, bit [1:0] trans = 2'd2);
+    ahb_command_t command;
+    command.address = address;
+    command.write = write;
+    command.size = size;
+    command.trans = trans;
+    command.wdata = wdata;
+    ahb_pending.push_back(command);
+    ahb_issued++;
+    return ahb_issued - 1;
+  endfunction
+
+  function automatic void ahb_complete(int id, bit error, bit aborted, bit [31:0] rdata, int waits);
+    ahb_result_t result;
+    result.error = error;
+    result.aborted = aborted;
+    result.rdata = rdata;
+    result.waits = waits;
+    result.start_time = 0.0;
+    if (ahb_start_times.exists(id))
+      result.start_time = ahb_start_times[id];
+    result.end_time = $realtime;
+    ahb_results[id] = result;
+    ahb_done++;
+  endfunction
+
+  always @(posedge hclk) begin
+    bit in_reset;
+
+    in_reset = !hresetn && !ahb_release;
+    if (ahb_release) begin
+      hresetn <= 1'b1;
+      ahb_release = 1'b0;
+    end
+
+    if (in_reset) begin
+      if (data_busy)
+        ahb_complete(data_id, 1'b0, 1'b1, '0, data_waits);
+      if (address_busy)
+        ahb_complete(address_id, 1'b0, 1'b1, '0, 0);
+      data_busy = 1'b0;
+      address_busy = 1'b0;
+      ahb_hsel <= 1'b0;
+      ahb_htrans <= 2'd0;
+    end else if (ahb_hready || !hresetn) begin
+
+      // data phase ends
+      if (data_busy) begin
+        if (ahb_hresp && !(last_hresp && !last_hreadyout))
+          fail($sformatf("AHB-Lite ERROR at %03h without its first cycle", data_command.address));
+        ahb_complete(data_id, ahb_hresp, 1'b0, ahb_hrdata, data_waits);
+      end
+
+      // address phase becomes the data phase
+      data_busy = address_busy;
+      data_command = address_command;
+      data_id = address_id;
+      data_waits = 0;
+      if (address_busy)
+        ahb_start_times[address_id] = $realtime;
+      ahb_hwdata <= address_command.wdata;
+
+      // next address phase
+      address_busy = ahb_pending.size() > 0;
+      if (address_busy) begin
+        address_command = ahb_pending.pop_front();
+        address_id = ahb_popped;
+        ahb_popped++;
+        ahb_hsel <= 1'b1;
+        ahb_haddr <= address_command.address;
+        ahb_hwrite <= address_command.write;
+        ahb_hsize <= address_command.size;
+        ahb_htrans <= address_command.trans;
+        ahb_hburst <= (address_command.trans == 2'd1) ? 3'd1 : 3'd0;
+      end else begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'd0;
+      end
+
+    end else begin
+      data_waits++;
+      if (ahb_hresp && last_hresp && !last_hreadyout)
+        fail("AHB-Lite ERROR held low for more than one cycle");
+    end
+
+    if (!hresetn && !ahb_hreadyout && checking)
+      fail("ahb_hreadyout low while hresetn is low");
+    last_hresp = ahb_hresp;
+    last_hreadyout = ahb_hreadyout;
+  end
+
+  // Ids are handed out in queue order and transfers complete in that order.
+  task automatic ahb_wait(int id);
+    while (ahb_done <= id)
+      @(posedge hclk);
+  endtask
+
+  task automatic ahb_access(bit [31:0] address, bit write, bit [31:0] wdata, output ahb_result_t result,
+                            input bit [2:0] size = 3'd2, input bit [1:0] trans = 2'd2);
+    int id = ahb_queue(address, write, wdata, size, trans);
+    ahb_wait(id);
+    result = ahb_results[id];
+  endtask
+
+  task automatic reg_write(bit [31:0] address, bit [31:0] data);
+    ahb_result_t result;
+    ahb_access(address, 1'b1, data, result);
+    if (result.error || result.aborted)
+      fail($sformatf("write of %08h to %03h was refused", data, address));
+    if (result.waits > 16)
+      fail($sformatf("write to %03h waited %0d cycles", address, result.waits));
+  endtask
+
+  task automatic reg_read(bit [31:0] address, output bit [31:0] data);
+    ahb_result_t result;
+    ahb_access(address, 1'b0, '0, result);
+    if (result.error || result.aborted)
+      fail($sformatf("read of %03h was refused", address));
+    if (result.waits > 16)
+      fail($sformatf("read of %03h waited %0d cycles", address, result.waits));
+    data = result.rdata;
+  endtask
+
+  // DESCRIPTORS
+  int  descriptors_pushed = 0;
+  bit  expected_error [LANES];
+
+  // Expectations go in before the PUSH write, because the first beat can come back before the
+  // write's response has crossed back to hclk. A refused PUSH takes them out again.
+  task automatic push_as(int lane, descriptor_t d, memory_image view, output bit accepted,
+                        input longint wrong_last = -1);
+    int        id;
+    int        load_mark;
+    int        store_mark;
+    int        position;
+    longint    count;
+    beat_t     beat;
+    line_data_t data;
+
+    load_mark = expected_loads[lane].size();
+    store_mark = store_stream[lane].size();
+    count = element_count(d);
+    descriptors_pushed++;
+
+    if (descriptor_valid(d)) begin
+      for (longint k = 0; k < count; k++) begin
+        beat.descriptor = descriptors_pushed;
+        beat.index = k;
+        beat.last = (k == count - 1) || (k == wrong_last);
+        if (d.store) begin
+          data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                  $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+          beat.data = data;
+          store_stream[lane].push_back(beat);
+        end else begin
+          beat.data = load_beat(view, d, k);
+          expected_loads[lane].push_back(beat);
+        end
+      end
+    end
+
+    for (int word = 0; word < 7; word++)
+      void'(ahb_queue(desc_register(lane, word), 1'b1, descriptor_word(d, word)));
+    id = ahb_queue(push_register(lane), 1'b1, descriptor_word(d, 7));
+    ahb_wait(id);
+    for (int word = 0; word < 7; word++)
+      if (ahb_results[id - 7 + word].error || ahb_results[id - 7 + word].aborted)
+        fail($sformatf("DESC word %0d of lane %0d was refused", word, lane));
+
+    accepted = !ahb_results[id].error && !ahb_results[id].aborted;
+    if (!accepted) begin
+      while (expected_loads[lane].size() > load_mark)
+        void'(expected_loads[lane].pop_back());
+      while (store_stream[lane].size() > store_mark)
+        void'(store_stream[lane].pop_back());
+    end else if (!descriptor_valid(d))
+      expected_error[lane] = 1'b1;
+    else if (d.store)
+      for (int k = 0; k < int'(count); k++) begin
+        position = store_mark + k;
+        beat = store_stream[lane][position];
+        store_beat(reference, d, longint'(k), beat.data);
+      end
+  endtask
+
+  task automatic push(int lane, descriptor_t d);
+    bit accepted;
+    push_as(lane, d, reference, accepted);
+    if (!accepted)
+      fail($sformatf("PUSH to lane %0d was refused", lane));
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_streams(int limit = 20000);
+    int waited = 0;
+    bit busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (expected_loads[lane].size() > 0 || store_stream[lane].size() > 0)
+          busy = 1'b1;
+      if (busy) begin
+        if (waited >= limit) begin
+          for (int lane = 0; lane < LANES; lane++)
+            if (expected_loads[lane].size() > 0 || store_stream[lane].size() > 0)
+              fail($sformatf("lane %0d stopped with %0d load beats and %0d store beats left", lane,
+                             expected_loads[lane].size(), store_stream[lane].size()));
+          clear_traffic();
+          return;
+        end
+        @(posedge clk);
+        waited++;
+      end
+    end
+  endtask
+
+  function automatic bit [7:0] lane_status(bit [31:0] lstat, int lane);
+    return lstat[8*lane +: 8];
+  endfunction
+
+  task automatic wait_stores_done(int lane);
+    bit [31:0] lstat;
+    for (int poll = 0; poll < 200; poll++) begin
+      reg_read(REG_LSTAT, lstat);
+      if (lstat[8*lane + 1])
+        return;
+    end
+    fail($sformatf("lane %0d never showed stores done", lane));
+  endtask
+
+  // All streams finished, every lane idle with stores done, drains given time, then memory compared.
+  task automatic wait_quiet();
+    bit [31:0] lstat;
+    bit settled = 1'b0;
+    line_address_t line;
+
+    wait_streams();
+    for (int poll = 0; poll < 200 && !settled; poll++) begin
+      reg_read(REG_LSTAT, lstat);
+      settled = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_status(lstat, lane)[0] || !lane_status(lstat, lane)[1] || lane_status(lstat, lane)[7:3] != 5'd0)
+          settled = 1'b0;
+    end
+    if (!settled)
+      fail($sformatf("lanes never settled, LSTAT %08h", lstat));
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_status(lstat, lane)[2] != expected_error[lane])
+        fail($sformatf("lane %0d error flag is %0d, expected %0d", lane, lane_status(lstat, lane)[2],
+                       expected_error[lane]));
+
+    wait_cycles(200);
+    if (scratchpad.first_difference(reference, line))
+      fail($sformatf("scratchpad line %07h differs from the model: %s", line,
+                     first_byte_difference(scratchpad.read_line(line), reference.read_line(line))));
+  endtask
+
+  // FIGURES
+  // The window runs from the latest first transfer of the four lanes to the earliest last transfer.
+  // Transfers are counted at clk edges, so a window of edges first to last inclusive lasts
+  // (last - first + 1) clk periods and every transfer sampled at those edges counts.
+  task automatic stream_window(output longint first, output longint last, output longint transfers);
+    first = 0;
+    last = 64'h7FFF_FFFF_FFFF_FFFF;
+    transfers = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (load_cycles[lane].size() == 0) begin
+        fail($sformatf("lane %0d moved nothing in the measured window", lane));
+        last = first - 1;
+        return;
+      end
+      if (load_cycles[lane][0] > first)
+        first = load_cycles[lane][0];
+      if (load_cycles[lane][load_cycles[lane].size() - 1] < last)
+        last = load_cycles[lane][load_cycles[lane].size() - 1];
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (load_cycles[lane][i])
+        if (load_cycles[lane][i] >= first && load_cycles[lane][i] <= last)
+          transfers++;
+  endtask
+
+  // Longest run of cycles without a transfer between a lane's first and last transfer.
+  function automatic longint longest_gap(int lane, int from_index, int to_index);
+    longint gap = 0;
+    for (int i = from_index + 1; i <= to_index && i < load_cycles[lane].size(); i++)
+      if (load_cycles[lane][i] - load_cycles[lane][i - 1] - 1 > gap)
+        gap = load_cycles[lane][i] - load_cycles[lane][i - 1] - 1;
+    return gap;
+  endfunction
+
+  // ADDRESS REGIONS
+  // Each lane works in its own megabyte so that lanes meet only where a test wants them to.
+  function automatic bit [31:0] region(int lane, int part = 0);
+    return 32'h0100_0000 + 32'h0010_0000 * lane + 32'h0001_0000 * part;
+  endfunction
+
+  // Base whose line address bits 1:0 equal the lane, so lanes released together use different groups
+  function automatic bit [31:0] phased_base(int lane, int part = 0);
+    return region(lane, part) + 32'(64 * lane);
+  endfunction
+
+  // RESETS
+  task automatic core_reset_assert();
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    core_reset_fall = cycle;
+    clear_traffic();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    rst_n <= 1'b1;
+    core_reset_rise = cycle;
+    reference.copy_from(scratchpad);
+    for (int lane = 0; lane < LANES; lane++)
+      expected_error[lane] = 1'b0;
+  endtask
+
+  task automatic fabric_reset_assert();
+    #(HCLK_PERIOD * 0.41);
+    hresetn = 1'b0;
+  endtask
+
+  // hresetn rises at the next hclk edge, together with the first queued address phase
+  task automatic fabric_reset_release();
+    ahb_release = 1'b1;
+    @(posedge hclk);
+  endtask
+
+  task automatic start_up();
+    default_settings();
+    clear_traffic();
+    clear_statistics();
+    scratchpad.clear();
+    reference.clear();
+    errors = 0;
+    checking = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      expected_error[lane] = 1'b0;
+    for (int i = 0; i < 256; i++)
+      tag_outstanding[i] = 1'b0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    wait_cycles(12);
+    @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge hclk);
+    fabric_reset_release();
+    wait_cycles(16);
+    checking = 1'b1;
+  endtask
+
+  // ===========================================================================
+  // TESTS
+  // ===========================================================================
+
+  task automatic release_all();
+    clear_statistics();
+    reg_write(REG_HOLD, 32'h0);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint first;
+    longint last;
+    longint transfers;
+
+    reg_write(REG_HOLD, 32'hF);
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, unit_descriptor(1'b0, phased_base(lane), 2000));
+    release_all();
+    wait_quiet();
+
+    stream_window(first, last, transfers);
+    if (last >= first) begin
+      $display("all four lanes stream from cycle %0d to %0d, %0d beats", first, last, transfers);
+      $display("FIGURE unit_stride_gb_per_s %0.2f", real'(transfers) * 64.0 / (real'(last - first + 1) * clk_period));
+    end
+  endtask
+
+  // STRIDED
+  // Transposed tiles of eight rows of one line each: the inner loop walks down a column.
+  function automatic descriptor_t tile_walk(int kind, bit [31:0] base);
+    case (kind)
+      0:       return exchanged(strided_descriptor(1'b0, base, 2, 8, 16, 4, 1, 4, 64, 512, 0), 0, 1);
+      1:       return exchanged(strided_descriptor(1'b0, base, 3, 8, 8, 8, 1, 8, 64, 512, 0), 0, 1);
+      default: return exchanged(strided_descriptor(1'b0, base, 4, 8, 4, 8, 2, 16, 64, 512, 4096), 0, 1);
+    endcase
+  endfunction
+
+  task automatic test_strided();
+    longint first;
+    longint last;
+    longint transfers;
+
+    reg_write(REG_HOLD, 32'hF);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int part = 0; part < 3; part++)
+        push(lane, tile_walk((lane + part) % 3, region(lane, part)));
+    release_all();
+    wait_quiet();
+
+    stream_window(first, last, transfers);
+    if (last >= first) begin
+      $display("all four lanes stream from cycle %0d to %0d, %0d elements", first, last, transfers);
+      $display("FIGURE strided_elements_per_lane_cycle %0.4f", real'(transfers) / (4.0 * real'(last - first + 1)));
+    end
+  endtask
+
+  // STORES
+  task automatic test_stores();
+    store_valid_percent[2] = 70;
+
+    // read after write and write after read in one lane
+    push(0, unit_descriptor(1'b1, region(0), 64));
+    push(0, unit_descriptor(1'b0, region(0), 64));
+    push(1, strided_descriptor(1'b1, region(1), 2, 256, 1, 1, 1, 4, 0, 0, 0));
+    push(1, tile_walk(0, region(1)));
+    push(2, unit_descriptor(1'b0, region(2), 40));
+    push(2, strided_descriptor(1'b1, region(2) + 8, 3, 32, 1, 1, 1, 72, 0, 0, 0));
+    push(2, unit_descriptor(1'b0, region(2), 40));
+    push(3, unit_descriptor(1'b1, region(3) + 5, 40));
+    push(3, unit_descriptor(1'b0, region(3), 41));
+    push(3, unit_descriptor(1'b0, region(3) + 5, 40));
+    push(3, strided_descriptor(1'b1, region(3, 1), 4, 2, 16, 1, 1, 32, 128, 0, 0));
+    push(3, strided_descriptor(1'b1, region(3, 1) + 16, 4, 2, 16, 1, 1, 32, 128, 0, 0));
+    push(3, unit_descriptor(1'b0, region(3, 1), 32));
+    wait_streams();
+
+    // another lane reads after a barrier on stores done
+    push(0, strided_descriptor(1'b1, region(0, 1), 1, 16, 16, 1, 1, 2, 64, 0, 0));
+    wait_streams();
+    wait_stores_done(0);
+    push(1, unit_descriptor(1'b0, region(0, 1), 16));
+    push(2, strided_descriptor(1'b0, region(0, 1) + 2, 1, 8, 16, 1, 1, 4, 64, 0, 0));
+    wait_quiet();
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    longint released;
+    longint stall_from;
+    longint contention = 64'h7FFF_FFFF_FFFF_FFFF;
+    int     covered;
+
+    reg_write(REG_HOLD, 32'hF);
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, unit_descriptor(1'b0, phased_base(lane), 1600));
+    release_all();
+    released = cycle;
+    stall_from = released + 300;
+    load_stall_from[0] = stall_from;
+    load_stall_until[0] = stall_from + 20;
+    while (cycle < stall_from + 400)
+      @(posedge clk);
+    load_ready_period[0] = 100;
+    wait_quiet();
+
+    // Lanes released together request different groups in every cycle until lane 0's request
+    // stream first pauses. After that lane 0 can meet another lane on a port, and the rates
+    // promise nothing while returns wait on contention. Lanes 1 to 3 must therefore deliver
+    // every line requested before that point without a gap.
+    for (int i = 1; i < read_request_cycles[0].size(); i++)
+      if (read_request_cycles[0][i] - read_request_cycles[0][i - 1] > 1) begin
+        contention = read_request_cycles[0][i];
+        break;
+      end
+    if (contention < stall_from)
+      fail($sformatf("lane 0 paused its requests at cycle %0d before its engine stalled", contention));
+    for (int lane = 1; lane < LANES; lane++) begin
+      covered = 0;
+      foreach (read_request_cycles[lane][i])
+        if (read_request_cycles[lane][i] < contention)
+          covered++;
+      if (covered < 300)
+        fail($sformatf("lane %0d had only %0d reads before contention", lane, covered));
+      if (longest_gap(lane, 0, covered - 1) != 0)
+        fail($sformatf("lane %0d left a gap of %0d cycles while lane 0 stalled", lane,
+                       longest_gap(lane, 0, covered - 1)));
+      $display("lane %0d: %0d lines gap-free through the 20-cycle stall, longest gap over the run %0d",
+               lane, covered, longest_gap(lane, 0, load_cycles[lane].size() - 1));
+    end
+    $display("lane 0 pauses its requests at cycle %0d, engine stalled from %0d", contention, stall_from);
+  endtask
+
+  // CREDITS
+  task automatic test_credits();
+    bit [31:0] line_a;
+    int        mark;
+    int        read_index;
+    int        write_index;
+    longint    waited;
+    bit        back_pressure_seen;
+
+    // A read waits for a credit on port 2 while a store of the same lane to its line drains
+    port_stalled[2] = 1'b1;
+    push(0, strided_descriptor(1'b0, region(0) + 128, 2, 33, 1, 1, 1, 256, 0, 0, 0));
+    line_a = region(0) + 128 + 32 * 256;
+    push(0, strided_descriptor(1'b1, line_a + 8, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    push(1, strided_descriptor(1'b0, region(1) + 64, 2, 64, 1, 1, 1, 256, 0, 0, 0));
+    push(3, strided_descriptor(1'b0, region(3) + 192, 2, 64, 1, 1, 1, 256, 0, 0, 0));
+    waited = 0;
+    while ((expected_loads[1].size() > 0 || expected_loads[3].size() > 0) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expected_loads[1].size() > 0 || expected_loads[3].size() > 0)
+      fail("lanes 1 and 3 stopped while port 2 had no credits");
+    wait_cycles(300);
+    if (request_lines[2].size() != PORT_CREDITS)
+      fail($sformatf("port 2 got %0d requests with its credits withheld", request_lines[2].size()));
+    port_stalled[2] = 1'b0;
+    push(0, unit_descriptor(1'b0, line_a, 1));
+    wait_quiet();
+    read_index = -1;
+    write_index = -1;
+    foreach (request_lines[2][i])
+      if (request_lines[2][i] == line_of(line_a)) begin
+        if (!request_writes[2][i] && read_index < 0)
+          read_index = i;
+        if (request_writes[2][i] && write_index < 0)
+          write_index = i;
+      end
+    if (read_index < 0 || write_index < 0 || write_index < read_index)
+      fail($sformatf("line %07h: read went out as request %0d and the write as %0d", line_of(line_a),
+                     read_index, write_index));
+
+    // A credit pulse beyond the reset value is ignored
+    port_extra_credit[2] = 1'b1;
+    wait_cycles(4);
+    port_stalled[2] = 1'b1;
+    mark = request_lines[2].size();
+    push(1, strided_descriptor(1'b0, region(1, 1) + 128, 2, 40, 1, 1, 1, 256, 0, 0, 0));
+    wait_cycles(300);
+    if (request_lines[2].size() - mark != PORT_CREDITS)
+      fail($sformatf("port 2 took %0d requests after a spare credit pulse", request_lines[2].size() - mark));
+    port_stalled[2] = 1'b0;
+    wait_quiet();
+
+    // four lanes on one bank group
+    reg_write(REG_HOLD, 32'hF);
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, strided_descriptor(1'b0, region(lane, 2) + 64, 2, 48, 1, 1, 1, 256, 0, 0, 0));
+    release_all();
+    wait_quiet();
+
+    // returns of every port for one lane at once
+    for (int group = 0; group < GROUPS; group++)
+      port_stalled[group] = 1'b1;
+    push(2, unit_descriptor(1'b0, region(2, 3), 96));
+    wait_cycles(150);
+    back_pressure_seen = 1'b0;
+    for (int group = 0; group < GROUPS; group++)
+      port_stalled[group] = 1'b0;
+    fork
+      begin
+        while (expected_loads[2].size() > 0) begin
+          @(posedge clk);
+          for (int group = 0; group < GROUPS; group++)
+            if (sp_rsp_valid[group] && !sp_rsp_ready[group])
+              back_pressure_seen = 1'b1;
+        end
+      end
+    join
+    if (!back_pressure_seen)
+      fail("no return buffer filled while four ports returned to one lane");
+    wait_quiet();
+  endtask
+
+  // UNALIGNED
+  task automatic test_unaligned();
+    for (int group = 0; group < GROUPS; group++) begin
+      port_latency_min[group] = 10;
+      port_latency_max[group] = 45;
+      port_shuffle[group] = 1'b1;
+    end
+    load_ready_percent[1] = 80;
+
+    push(0, unit_descriptor(1'b0, region(0) + 1, 100));
+    push(0, strided_descriptor(1'b0, region(0, 1) + 6, 1, 128, 1, 1, 1, 8, 0, 0, 0));
+    push(1, unit_descriptor(1'b0, region(1) + 63, 100));
+    push(1, unit_descriptor(1'b0, region(1, 1) + 32, 50));
+    push(2, strided_descriptor(1'b0, region(2), 2, 256, 1, 1, 1, 8, 0, 0, 0));
+    push(2, strided_descriptor(1'b0, region(2, 1) + 8, 3, 16, 16, 1, 1, 8, 192, 0, 0));
+    push(3, unit_descriptor(1'b1, region(3, 1) + 17, 20));
+    push(3, unit_descriptor(1'b0, region(3, 1) + 17, 20));
+    push(3, unit_descriptor(1'b0, region(3, 1), 21));
+    push(3, strided_descriptor(1'b1, region(3, 2) + 40, 3, 64, 1, 1, 1, 8, 0, 0, 0));
+    push(3, unit_descriptor(1'b0, region(3, 2) + 9, 9));
+    wait_quiet();
+  endtask
+
+  // CORE RESET
+  typedef struct {
+    int        id;
+    bit [31:0] address;
+    bit        write;
+    bit        core;
+  } stream_entry_t;
+
+  task automatic test_corereset();
+    descriptor_t   probe;
+    stream_entry_t entries [$];
+    stream_entry_t entry;
+    ahb_result_t   result;
+    real           fall_time;
+    real           rise_time;
+    bit            status_checked;
+    bit            pushed_after;
+    int            processed;
+    int            lane_one_pushes;
+
+    for (int lane = 0; lane < 3; lane++)
+      push(lane, unit_descriptor(1'b0, phased_base(lane), 1500));
+    push(3, unit_descriptor(1'b1, region(3), 300));
+    push(3, unit_descriptor(1'b0, region(3, 1), 1000));
+    wait_cycles(250);
+
+    // Lane 1 is sent the same two-beat load over and over, so a torn or replayed descriptor
+    // shows up as wrong data or extra beats.
+    probe = unit_descriptor(1'b0, region(1, 4) + 64, 2);
+    fall_time = -1.0;
+    rise_time = -1.0;
+    status_checked = 1'b0;
+    pushed_after = 1'b0;
+    processed = 0;
+    lane_one_pushes = 0;
+
+    fork
+      // an access in every hclk cycle through the reset and after it
+      begin
+        for (int round = 0; round < 24; round++) begin
+          for (int word = 0; word < 7; word++)
+            entries.push_back('{ahb_queue(desc_register(1, word), 1'b1, descriptor_word(probe, word)),
+                                desc_register(1, word), 1'b1, 1'b0});
+          entries.push_back('{ahb_queue(push_register(1), 1'b1, descriptor_word(probe, 7)),
+                              push_register(1), 1'b1, 1'b1});
+          entries.push_back('{ahb_queue(REG_LSTAT, 1'b0, '0), REG_LSTAT, 1'b0, 1'b1});
+          entries.push_back('{ahb_queue(REG_FSTAT, 1'b0, '0), REG_FSTAT, 1'b0, 1'b0});
+          entries.push_back('{ahb_queue(REG_HOLD, 1'b0, '0), REG_HOLD, 1'b0, 1'b1});
+          entries.push_back('{ahb_queue(REG_ID, 1'b0, '0), REG_ID, 1'b0, 1'b0});
+          while (ahb_pending.size() > 4)
+            @(posedge hclk);
+        end
+      end
+
+      // the core reset, asserted between clk edges in the middle of a descriptor
+      begin
+        repeat (40) @(posedge hclk);
+        core_reset_assert();
+        fall_time = $realtime;
+        wait_cycles(40);
+        core_reset_release();
+        rise_time = $realtime;
+      end
+
+      // responses, judged as they complete
+      begin
+        while (processed < 24 * 12) begin
+          while (entries.size() == 0 || ahb_done <= entries[0].id)
+            @(posedge hclk);
+          entry = entries.pop_front();
+          result = ahb_results[entry.id];
+          processed++;
+          if (result.waits > 16)
+            fail($sformatf("access to %03h waited %0d cycles", entry.address, result.waits));
+          if (!entry.core) begin
+            if (result.error)
+              fail($sformatf("fabric register %03h answered ERROR around the core reset", entry.address));
+            if (entry.address == REG_ID && result.rdata != ID_VALUE)
+              fail($sformatf("ID read %08h", result.rdata));
+          end
+          // The core is plainly in reset from three hclk cycles after rst_n falls until it rises,
+          // and plainly out of it twelve hclk cycles after it rises; between those either answer is right.
+          if (fall_time >= 0.0 && result.start_time >= fall_time + 3.0 * HCLK_PERIOD &&
+              (rise_time < 0.0 || result.end_time <= rise_time)) begin
+            if (entry.core && !result.error)
+              fail($sformatf("core access to %03h answered OKAY during the core reset", entry.address));
+            if (entry.address == REG_FSTAT && !result.rdata[0])
+              fail("FSTAT shows the core out of reset during the core reset");
+          end
+          if (rise_time >= 0.0 && result.start_time >= rise_time + 12.0 * HCLK_PERIOD) begin
+            if (entry.core && result.error)
+              fail($sformatf("core access to %03h answered ERROR after the core reset", entry.address));
+            if (entry.address == REG_FSTAT && result.rdata[0])
+              fail("FSTAT shows the core in reset after the core reset");
+          end
+          if (entry.address == REG_LSTAT && !result.error && rise_time >= 0.0 &&
+              result.start_time > rise_time && !status_checked) begin
+            status_checked = 1'b1;
+            for (int lane = 0; lane < LANES; lane++)
+              if (lane != 1 && lane_status(result.rdata, lane) != 8'h02)
+                fail($sformatf("lane %0d status %02h after the core reset", lane,
+                               lane_status(result.rdata, lane)));
+          end
+          // A PUSH that completed after the reset was queued and runs, so its beats are expected.
+          // Expectations for pushes before the reset were dropped with the queue.
+          if (entry.address == push_register(1) && !result.error && !result.aborted &&
+              (fall_time < 0.0 || (rise_time >= 0.0 && result.end_time > rise_time))) begin
+            lane_one_pushes++;
+            for (longint k = 0; k < 2; k++)
+              expected_loads[1].push_back('{load_beat(reference, probe, k), k == 1, -1, k});
+          end
+        end
+      end
+    join
+
+    if (!status_checked)
+      fail("no LSTAT read succeeded after the core reset");
+    $display("lane 1 accepted %0d descriptors after the core reset", lane_one_pushes);
+    wait_quiet();
+
+    // loads and stores after the reset, with fresh credits
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, unit_descriptor(1'b0, phased_base(lane, 5), 100));
+    push(3, unit_descriptor(1'b1, region(3, 6), 50));
+    push(3, unit_descriptor(1'b0, region(3, 6), 50));
+    wait_quiet();
+  endtask
+
+  // FABRIC RESET
+  task automatic test_fabricreset();
+    descriptor_t fresh;
+    bit [31:0]   value;
+    int          id;
+    int          first_id;
+    bit          accepted;
+    int          beats = 1200;
+
+    reg_write(REG_HOLD, 32'hF);
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, unit_descriptor(1'b0, phased_base(lane), beats));
+    release_all();
+    wait_cycles(300);
+
+    // half a descriptor staged, then a core access caught in the crossing by the reset
+    fresh = unit_descriptor(1'b0, region(2, 7) + 32, 24);
+    for (int word = 0; word < 4; word++)
+      void'(ahb_queue(desc_register(2, word), 1'b1, 32'hDEAD_0000 + word));
+    id = ahb_queue(REG_LSTAT, 1'b0, '0);
+    while (ahb_start_times.size() == 0 || !ahb_start_times.exists(id))
+      @(posedge hclk);
+    @(posedge hclk);
+    fabric_reset_assert();
+    ahb_wait(id);
+    if (!ahb_results[id].aborted && !ahb_results[id].error)
+      note("the LSTAT read finished before the fabric reset");
+    repeat (8) @(posedge hclk);
+
+    // the first access after the reset is a write in the cycle in which hresetn rises
+    first_id = ahb_queue(desc_register(2, 0), 1'b1, descriptor_word(fresh, 0));
+    fabric_reset_release();
+    ahb_wait(first_id);
+    if (ahb_results[first_id].error || ahb_results[first_id].aborted)
+      fail("the write in the first cycle after hresetn rose was refused");
+    reg_read(desc_register(2, 0), value);
+    if (value != descriptor_word(fresh, 0))
+      fail($sformatf("DESC word 0 of lane 2 reads %08h after the first write following the fabric reset", value));
+
+    // Words 1 to 6 go through push_as, which writes word 0 again, so read back word 0 first
+    push_as(2, fresh, reference, accepted);
+    if (!accepted)
+      fail("PUSH after the fabric reset was refused");
+    wait_quiet();
+
+    // the core never noticed: every lane streamed its first descriptor without a gap
+    for (int lane = 0; lane < LANES; lane++)
+      if (longest_gap(lane, 0, beats - 1) != 0)
+        fail($sformatf("lane %0d stream had a gap of %0d cycles across the fabric reset", lane,
+                       longest_gap(lane, 0, beats - 1)));
+  endtask
+
+  // AHB-LITE ERRORS AND DESCRIPTOR ERRORS
+  task automatic expect_response(bit [31:0] address, bit write, bit error, string what,
+                                 bit [2:0] size = 3'd2, bit [1:0] trans = 2'd2);
+    ahb_result_t result;
+    ahb_access(address, write, 32'h0, result, size, trans);
+    if (result.error != error)
+      fail($sformatf("%s at %03h answered %s", what, address, result.error ? "ERROR" : "OKAY"));
+    if (!error && trans < 2'd2 && result.waits != 0)
+      fail($sformatf("%s at %03h waited %0d cycles", what, address, result.waits));
+  endtask
+
+  task automatic expect_lane_error(int lane, bit flagged, string what);
+    bit [31:0] lstat;
+    wait_cycles(60);
+    reg_read(REG_LSTAT, lstat);
+    if (lstat[8*lane + 2] != flagged)
+      fail($sformatf("%s: lane %0d error flag is %0d", what, lane, lstat[8*lane + 2]));
+    if (flagged) begin
+      reg_write(REG_ERRCLR, 32'(1) << lane);
+      reg_read(REG_LSTAT, lstat);
+      if (lstat[8*lane + 2])
+        fail($sformatf("%s: ERRCLR left lane %0d error flag set", what, lane));
+    end
+    expected_error[lane] = 1'b0;
+  endtask
+
+  task automatic test_ahberrors();
+    bit [31:0]   unmapped [8] = '{32'h008, 32'h00C, 32'h01C, 32'h020, 32'h03C, 32'h0C0, 32'h100, 32'hFFC};
+    descriptor_t bad [10];
+    string       bad_name [10];
+    descriptor_t good;
+    bit [31:0]   lstat;
+    bit          accepted;
+    int          reads_before;
+    int          writes_before;
+
+    // bus responses
+    foreach (unmapped[i]) begin
+      expect_response(unmapped[i], 1'b0, 1'b1, "read of an unmapped address");
+      expect_response(unmapped[i], 1'b1, 1'b1, "write to an unmapped address");
+    end
+    expect_response(REG_ID, 1'b0, 1'b1, "byte read", 3'd0);
+    expect_response(REG_ID, 1'b0, 1'b1, "halfword read", 3'd1);
+    expect_response(REG_HOLD, 1'b1, 1'b1, "doubleword write", 3'd3);
+    expect_response(REG_LSTAT, 1'b0, 1'b1, "halfword read", 3'd1);
+    expect_response(32'h001, 1'b0, 1'b1, "misaligned read");
+    expect_response(32'h042, 1'b1, 1'b1, "misaligned write");
+    expect_response(32'h01A, 1'b0, 1'b1, "misaligned read");
+    expect_response(REG_ID, 1'b1, 1'b1, "write to ID");
+    expect_response(REG_FSTAT, 1'b1, 1'b1, "write to FSTAT");
+    expect_response(REG_LSTAT, 1'b1, 1'b1, "write to LSTAT");
+    expect_response(REG_ERRCLR, 1'b0, 1'b1, "read of ERRCLR");
+    for (int lane = 0; lane < LANES; lane++)
+      expect_response(push_register(lane), 1'b0, 1'b1, "read of PUSH");
+    expect_response(REG_ID, 1'b0, 1'b0, "IDLE", 3'd2, 2'd0);
+    expect_response(REG_LSTAT, 1'b1, 1'b0, "IDLE", 3'd2, 2'd0);
+    expect_response(32'h100, 1'b0, 1'b0, "IDLE", 3'd0, 2'd0);
+    expect_response(REG_HOLD, 1'b0, 1'b0, "BUSY", 3'd2, 2'd1);
+    expect_response(REG_ID, 1'b0, 1'b0, "read of ID");
+    expect_response(REG_HOLD, 1'b0, 1'b0, "read of HOLD");
+
+    // a full queue refuses the PUSH and drops the descriptor
+    // The lane may already hold descriptors of its own, so pushes go on until one is refused.
+    reg_write(REG_HOLD, 32'h1);
+    accepted = 1'b1;
+    for (int n = 0; n < QUEUE_DEPTH + 4 && accepted; n++) begin
+      push_as(0, unit_descriptor(1'b0, region(0) + 32'(64 * n), 1), reference, accepted);
+      if (!accepted && n < QUEUE_DEPTH)
+        fail($sformatf("PUSH %0d refused with a queue of %0d", n + 1, QUEUE_DEPTH));
+      if (!accepted)
+        $display("lane 0 accepted %0d descriptors while held", n);
+    end
+    if (accepted)
+      fail("no PUSH was refused on a full queue");
+    reg_read(REG_LSTAT, lstat);
+    if (lane_status(lstat, 0)[7:3] != 5'(QUEUE_DEPTH))
+      fail($sformatf("lane 0 queue level %0d with a full queue", lane_status(lstat, 0)[7:3]));
+    reg_write(REG_HOLD, 32'h0);
+    wait_quiet();
+
+    // invalid descriptors move nothing and set the error flag
+    bad[0] = strided_descriptor(1'b0, region(1) + 60, 3, 4, 1, 1, 1, 64, 0, 0, 0);
+    bad_name[0] = "an 8-byte element across a line";
+    bad[1] = strided_descriptor(1'b0, region(1) + 16, 5, 4, 1, 1, 1, 64, 0, 0, 0);
+    bad_name[1] = "a 32-byte element across a half";
+    bad[2] = strided_descriptor(1'b0, region(1), 2, 4, 4, 1, 1, 4, 6, 0, 0);
+    bad_name[2] = "a misaligned stride";
+    bad[3] = strided_descriptor(1'b0, region(1), 2, 4, 4, 0, 1, 4, 64, 0, 0);
+    bad_name[3] = "a zero count";
+    bad[4] = strided_descriptor(1'b0, region(1), 6, 4, 1, 1, 1, 64, 0, 0, 0);
+    bad_name[4] = "an element size code of 6";
+    bad[5] = strided_descriptor(1'b0, region(1), 3, 4, 1, 1, 1, 8, 0, 0, 0);
+    bad[5].wrap_log2 = 5'd2;
+    bad_name[5] = "a wrap smaller than the element";
+    bad[6] = unit_descriptor(1'b0, region(1), 4);
+    bad[6].stride[0] = 32'd128;
+    bad_name[6] = "a unit stride of 128";
+    bad[7] = unit_descriptor(1'b0, region(1), 4);
+    bad[7].count[1] = 16'd2;
+    bad_name[7] = "a unit-stride outer count";
+    bad[8] = exchanged(unit_descriptor(1'b0, region(1), 4), 0, 1);
+    bad_name[8] = "an exchange at unit stride";
+    bad[9] = strided_descriptor(1'b1, region(1) + 2, 2, 4, 1, 1, 1, 4, 0, 0, 0);
+    bad_name[9] = "a misaligned store";
+    good = strided_descriptor(1'b0, region(1, 2) + 8, 3, 5, 1, 1, 1, 64, 0, 0, 0);
+    foreach (bad[i]) begin
+      if (descriptor_valid(bad[i]))
+        fail($sformatf("the model takes %s as valid", bad_name[i]));
+      reads_before = read_request_cycles[1].size();
+      writes_before = write_request_cycles.size();
+      push(1, bad[i]);
+      push(1, good);
+      wait_streams();
+      expect_lane_error(1, 1'b1, bad_name[i]);
+      if (read_request_cycles[1].size() - reads_before > 5 || write_request_cycles.size() != writes_before)
+        fail($sformatf("%s moved data", bad_name[i]));
+      good.base = good.base + 32'd64 * 5;
+    end
+    push(1, strided_descriptor(1'b1, region(1, 3), 2, 6, 1, 1, 1, 4, 0, 0, 0));
+    wait_streams();
+    expect_lane_error(1, 1'b0, "a valid store after an invalid one");
+
+    // te_st_last on an early beat flags the lane and still writes every beat
+    push_as(2, unit_descriptor(1'b1, region(2), 4), reference, accepted, 1);
+    push(2, unit_descriptor(1'b0, region(2), 4));
+    wait_streams();
+    expect_lane_error(2, 1'b1, "te_st_last on beat 1 of 4");
+    wait_quiet();
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int          id;
+    real         sample_time;
+    longint      first_edge;
+    longint      worst;
+    longint      latency;
+    bit          found;
+    line_address_t line;
+    int          beats = 32;
+
+    reg_write(REG_HOLD, 32'h1);
+    push(0, unit_descriptor(1'b0, region(0), beats));
+    push(0, strided_descriptor(1'b0, region(0, 1) + 12, 2, 16, 1, 1, 1, 64, 0, 0, 0));
+    wait_cycles(100);
+    clear_statistics();
+    first_request_cycle = -1;
+
+    // Address generation itself cannot be seen at the ports. The HOLD write's data is first on
+    // ahb_hwdata at the hclk edge that ends its address phase, so the slave can register it one
+    // hclk edge later at the earliest. first_edge is the first clk edge after that; two
+    // synchronizer flops and the HOLD register take three more, after which the first address
+    // may be generated. The request bound is therefore 7 cycles plus those three.
+    id = ahb_queue(REG_HOLD, 1'b1, 32'h0);
+    while (!ahb_start_times.exists(id))
+      @(posedge hclk);
+    sample_time = ahb_start_times[id] + HCLK_PERIOD;
+    while ($realtime <= sample_time)
+      @(posedge clk);
+    first_edge = cycle;
+    ahb_wait(id);
+    wait_quiet();
+
+    if (first_request_cycle < 0)
+      fail("no request after the hold was released");
+    else begin
+      $display("FIGURE first_request_cycles_after_hold %0d", first_request_cycle - first_edge);
+      if (first_request_cycle - first_edge > 7 + 3)
+        fail($sformatf("first request %0d cycles after the hold was released", first_request_cycle - first_edge));
+    end
+
+    // Return to load port: the return's transfer is sampled at edge n and the beat's te_ld_valid
+    // is first sampled high at edge n + latency, counting the port return register as cycle 1.
+    worst = 0;
+    for (int i = 0; i < beats + 16; i++) begin
+      if (i < beats)
+        line = line_of(region(0)) + 26'(i);
+      else
+        line = line_of(region(0, 1)) + 26'(i - beats);
+      found = 1'b0;
+      foreach (returns[r])
+        if (!found && returns[r].line == line) begin
+          found = 1'b1;
+          latency = first_valid[0][i] - returns[r].cycle;
+          if (latency > worst)
+            worst = latency;
+        end
+      if (!found)
+        fail($sformatf("no return seen for line %07h", line));
+    end
+    $display("FIGURE return_to_load_cycles %0d", worst);
+    if (worst > 7)
+      fail($sformatf("a return reached te0_ld_valid after %0d cycles", worst));
+  endtask
+
+  // ORDERING
+  task automatic test_ordering();
+    memory_image stale;
+    bit [31:0]   line_x;
+    bit          accepted;
+
+    // a load of another lane after stores done sees the stores, even before they drain
+    push(0, strided_descriptor(1'b1, region(0), 2, 4, 16, 1, 1, 8, 64, 0, 0));
+    wait_streams();
+    wait_stores_done(0);
+    push(1, unit_descriptor(1'b0, region(0), 16));
+    push(2, strided_descriptor(1'b0, region(0) + 8, 2, 16, 1, 1, 1, 64, 0, 0, 0));
+    wait_streams();
+
+    // the same with unit-stride stores and a strided reader
+    push(3, unit_descriptor(1'b1, region(3) + 24, 12));
+    wait_streams();
+    wait_stores_done(3);
+    push(0, exchanged(strided_descriptor(1'b0, region(3), 2, 8, 16, 1, 1, 4, 64, 0, 0), 0, 1));
+    wait_quiet();
+
+    // Stale open line of the base revision. Lane 2 opens line X, lane 3 stores to it behind a
+    // barrier, and lane 2 still reads its open copy. Lane 2's own store then closes the line.
+    line_x = region(2, 5);
+    push(2, unit_descriptor(1'b0, line_x, 1));
+    wait_streams();
+    stale = new();
+    stale.copy_from(reference);
+    push(3, unit_descriptor(1'b1, line_x, 1));
+    wait_streams();
+    wait_stores_done(3);
+    wait_cycles(100);
+    push_as(2, unit_descriptor(1'b0, line_x, 1), stale, accepted);
+    push(2, strided_descriptor(1'b1, line_x + 12, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    push(2, unit_descriptor(1'b0, line_x, 1));
+    push(1, unit_descriptor(1'b0, line_x, 1));
+    wait_quiet();
+
+    // four lanes write one byte in the same cycle: arrival order is lane 0 first
+    reg_write(REG_HOLD, 32'hF);
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, strided_descriptor(1'b1, region(0, 6) + 5, 0, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_cycles(40);
+    release_all();
+    wait_quiet();
+  endtask
+
+  // RANDOM
+  function automatic descriptor_t random_descriptor(int lane);
+    descriptor_t d;
+    int          size_log2;
+    int          counts [4];
+    int          span;
+    int          a;
+    int          b;
+
+    if ($urandom_range(9, 0) < 3) begin
+      d = unit_descriptor($urandom_range(2, 0) == 0, region(lane, $urandom_range(3, 1)) + $urandom_range(4095, 0),
+                          $urandom_range(48, 1));
+    end else begin
+      size_log2 = $urandom_range(5, 0);
+      counts[0] = $urandom_range(16, 1);
+      counts[1] = $urandom_range(8, 1);
+      counts[2] = $urandom_range(3, 1);
+      counts[3] = $urandom_range(2, 1);
+      d = strided_descriptor($urandom_range(2, 0) == 0,
+                             region(lane, $urandom_range(3, 1)) + 32'h8000 +
+                             (32'($urandom_range(4095, 0)) & ~((32'd1 << size_log2) - 32'd1)),
+                             size_log2, counts[0], counts[1], counts[2], counts[3], 0, 0, 0, 0);
+      span = 1 << size_log2;
+      for (int level = 0; level < 4; level++)
+        d.stride[level] = 32'((int'($urandom_range(48, 0)) - 24) * span);
+      if ($urandom_range(4, 0) == 0)
+        d.wrap_log2 = 5'(size_log2 + $urandom_range(10, 0));
+      if ($urandom_range(2, 0) == 0) begin
+        a = $urandom_range(3, 0);
+        b = $urandom_range(3, 0);
+        d = exchanged(d, a, b);
+      end
+    end
+
+    // now and then an invalid one
+    case ($urandom_range(24, 0))
+      0: d.count[$urandom_range(3, 0)] = 16'd0;
+      1: if (!d.unit && d.size_log2 > 0) d.base = d.base + 32'd1;
+      2: if (!d.unit && d.size_log2 > 1) d.stride[1] = d.stride[1] + 32'd2;
+      default: ;
+    endcase
+    return d;
+  endfunction
+
+  task automatic test_random();
+    for (int group = 0; group < GROUPS; group++) begin
+      port_latency_min[group] = 6;
+      port_latency_max[group] = 60;
+      port_shuffle[group] = 1'b1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      load_ready_percent[lane] = 85;
+      store_valid_percent[lane] = 85;
+    end
+
+    for (int round = 0; round < 10; round++)
+      for (int lane = 0; lane < LANES; lane++) begin
+        if ($urandom_range(5, 0) == 0)
+          push(lane, strided_descriptor(1'b0, region(0, 9) + 32'(64 * $urandom_range(63, 0)), 2,
+                                        8, 4, 1, 1, 4, 64, 0, 0));
+        else
+          push(lane, random_descriptor(lane));
+      end
+    wait_quiet();
+    for (int lane = 0; lane < LANES; lane++)
+      if (expected_error[lane]) begin
+        reg_write(REG_ERRCLR, 32'(1) << lane);
+        expected_error[lane] = 1'b0;
+      end
+    wait_quiet();
+  endtask
+
+  // RUN
+  string test_name;
+  int    seed;
+  real   watchdog_us;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    watchdog_us = 300.0;
+
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    start_up();
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    case (test_name)
+      "workload":     test_workload();
+      "strided":      test_strided();
+      "stores":       test_stores();
+      "backpressure": test_backpressure();
+      "credits":      test_credits();
+      "unaligned":    test_unaligned();
+      "corereset":    test_corereset();
+      "fabricreset":  test_fabricreset();
+      "ahberrors":    test_ahberrors();
+      "latency":      test_latency();
+      "ordering":     test_ordering();
+      "random":       test_random();
+      default:        fail($sformatf("no test named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("cycles %0d, %0d errors", cycle, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+endmodule
