@@ -1,0 +1,102 @@
+{
+  "top": "agu_top",
+  "files": [
+    "rtl/agu_sync.v",
+    "rtl/agu_clock_gate.v",
+    "rtl/agu_sram_64x256.v",
+    "rtl/agu_regfile_64x64.v",
+    "rtl/lane_addrgen.v",
+    "rtl/lane_coalesce.v",
+    "rtl/lane_desc.v",
+    "rtl/lane_element_queue.v",
+    "rtl/lane_load_rotate.v",
+    "rtl/lane_req.v",
+    "rtl/lane_staging.v",
+    "rtl/lane_store_rotate.v",
+    "rtl/agu_lane.v",
+    "rtl/agu_merge.v",
+    "rtl/top_ahb.v",
+    "rtl/top_cdc.v",
+    "rtl/top_descq.v",
+    "rtl/top_reset.v",
+    "rtl/top_xbar.v",
+    "rtl/agu_top.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "agu_top_tb",
+    "files": [
+      "model/agu_ref_pkg.sv",
+      "tb/agu_tb_pkg.sv",
+      "tb/agu_sp_port.sv",
+      "tb/agu_te_lane.sv",
+      "tb/agu_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=strided",
+      "+test=stores",
+      "+test=backpressure",
+      "+test=credits",
+      "+test=unaligned",
+      "+test=corereset",
+      "+test=fabricreset",
+      "+test=ahberrors",
+      "+test=latency",
+      "+test=ordering",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/agu_ref_pkg.sv",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeregfile_64x64",
+    "agu_lane",
+    "agu_merge"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/agu_top/setup.tcl",
+    "sdc": [
+      "constraints/agu_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_unit_stride_gb_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Address Generation Unit as Accelerator Block in DSP"
+    ]
+  }
+}

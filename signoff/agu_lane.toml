@@ -1,0 +1,62 @@
+include = "signoff/agu_lane.limits.toml"
+name = "agu_lane-$rev"
+design = "designs/agu_lane.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/$rev/agu_lane/1_synth.v"
+odb = "build/$rev/agu_lane/6_final.odb"
+gds = "build/$rev/agu_lane/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/agu_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agu_lane.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets in doc/timing.rst. The first entry that
+# matches a port binds.
+[[timing.port]]
+name = "te_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.715]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and the chains stitched during placement; the RTL declares the scan ports and ties scan_out low"
+
+[power]
+workload = "test=workload"

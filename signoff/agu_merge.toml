@@ -1,0 +1,66 @@
+include = "signoff/agu_merge.limits.toml"
+name = "agu_merge-$rev"
+design = "designs/agu_merge.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/$rev/agu_merge/1_synth.v"
+odb = "build/$rev/agu_merge/6_final.odb"
+gds = "build/$rev/agu_merge/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/agu_merge.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agu_merge.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's budgets in doc/timing.rst. The first entry that
+# matches a port binds.
+[[timing.port]]
+name = "sp*"
+modes = ["func"]
+input_ns = [0.0, 0.540]
+output_ns = [0.0, 0.540]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.715]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and the chains stitched during placement; the RTL declares the scan ports and ties scan_out low"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,98 @@
+include = "signoff/agu_top.limits.toml"
+name = "agu_top-$rev"
+design = "designs/agu_top.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/$rev/agu_top/1_synth.v"
+odb = "build/$rev/agu_top/6_final.odb"
+gds = "build/$rev/agu_top/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/agu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agu_top.sdc"]
+
+# PORTS OUTSIDE THE LOCKED BUDGETS
+# Scan ports have no functional budget. In func they keep the share of the
+# period that they have in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "agu_lane"
+lef = "build/$rev/agu_lane/agu_lane.lef"
+gds = "build/$rev/agu_lane/6_final.gds"
+lib = { slow = "build/$rev/agu_lane/agu_lane_SS.lib", typical = "build/$rev/agu_lane/agu_lane_TT.lib", fast = "build/$rev/agu_lane/agu_lane_FF.lib" }
+report = "build/signoff/agu_lane-$rev/report.json"
+
+[[macro]]
+name = "agu_merge"
+lef = "build/$rev/agu_merge/agu_merge.lef"
+gds = "build/$rev/agu_merge/6_final.gds"
+lib = { slow = "build/$rev/agu_merge/agu_merge_SS.lib", typical = "build/$rev/agu_merge/agu_merge_TT.lib", fast = "build/$rev/agu_merge/agu_merge_FF.lib" }
+report = "build/signoff/agu_merge-$rev/report.json"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through two asynchronous-reset flops in top_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "in shift every flop behind the synchronizers takes its scan input, and the tester holds both resets inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request", "u_cdc.answer"]
+reason = "request and answer toggles of the register crossing, each into a two-stage agu_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_reset_long", "u_reset.cdc_rst_h_n"]
+reason = "the stretched core reset into hclk and the fabric half's clear into clk, each into a two-stage agu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.op_hold", "u_cdc.lane_hold", "u_cdc.word_hold", "u_cdc.answer_error", "u_cdc.answer_rdata"]
+reason = "held stable while the toggle is out, and loaded only once the synchronized toggle shows it"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and the chains stitched during placement; the RTL declares the scan ports and ties scan_out low"
+
+[power]
+workload = "test=workload"
