@@ -42,29 +42,31 @@ module top_ahb (
   localparam OKAY   = 3'd5;
 
   // ADDRESS PHASE CAPTURE
-  // These flops have no reset. The master drives IDLE while hresetn is low,
-  // so a transfer that starts while the synchronized reset is still asserted
-  // is kept and served once the slave leaves reset.
+  // These flops are not held by the synchronized reset, which ends two or
+  // three cycles after the pin. A transfer that starts in that window is kept
+  // and served once the slave leaves reset. The master drives IDLE while
+  // hresetn is low, so a capture without a transfer in the last two cycles
+  // is cleared, and so is one left over when the reset arrives.
   reg        valid;
   reg [11:0] address;
   reg        write;
   reg [2:0]  size;
   reg        rst_q_n;
-  reg [2:0]  recent;
+  reg [1:0]  recent;
 
   always @(posedge hclk) begin
     rst_q_n <= rst_n;
-    recent <= {recent[1:0], ahb_hsel & ahb_htrans[1] & ahb_hready};
+    recent <= {recent[0], ahb_hsel & ahb_htrans[1] & ahb_hready};
   end
 
   always @(posedge hclk) begin
-    if (!rst_n && rst_q_n) begin
-      valid <= 1'b0;
-    end else if (ahb_hready) begin
+    if (ahb_hready) begin
       valid <= ahb_hsel & ahb_htrans[1];
       address <= ahb_haddr;
       write <= ahb_hwrite;
       size <= ahb_hsize;
+    end else if (!rst_n && (rst_q_n || recent == 2'b00)) begin
+      valid <= 1'b0;
     end
   end
 
@@ -169,7 +171,7 @@ module top_ahb (
     endcase
   end
 
-  // Held low only for a transfer taken in the last cycles of the reset, see above
+  // Held low during reset only for a transfer taken in its last cycles
   wire reset_hold = valid & (|recent) & ~rst_q_n;
 
   assign ahb_hreadyout = rst_n ? ready_out : ~reset_hold;
@@ -179,31 +181,31 @@ module top_ahb (
   wire [223:0] staged [0:3];
 
   genvar l;
+  genvar w;
   generate
     for (l = 0; l < 4; l = l + 1) begin : stage
-      wire        write_lane = active & fabric_write & (lane == l);
-      wire        stage_clock;
-      reg  [31:0] stage_word [0:6];
-      integer     w;
+      for (w = 0; w < 7; w = w + 1) begin : slot
+        wire       write_word = active & fabric_write & (lane == l) & (word == w);
+        wire       word_clock;
+        reg [31:0] stage_word;
 
-      agu_clock_gate u_gate (
-        .clk     (hclk),
-        .rst_n   (rst_n),
-        .en      (write_lane),
-        .test_en (scan_en),
-        .gclk    (stage_clock)
-      );
+        agu_clock_gate u_gate (
+          .clk     (hclk),
+          .rst_n   (rst_n),
+          .en      (write_word),
+          .test_en (scan_en),
+          .gclk    (word_clock)
+        );
 
-      always @(posedge stage_clock) begin
-        for (w = 0; w < 7; w = w + 1) begin
+        always @(posedge word_clock) begin
           if (!rst_n)
-            stage_word[w] <= 32'd0;
-          else if (word == w[2:0])
-            stage_word[w] <= ahb_hwdata;
+            stage_word <= 32'd0;
+          else
+            stage_word <= ahb_hwdata;
         end
-      end
 
-      assign staged[l] = {stage_word[6], stage_word[5], stage_word[4], stage_word[3], stage_word[2], stage_word[1], stage_word[0]};
+        assign staged[l][32*w +: 32] = stage_word;
+      end
     end
   endgenerate
 

@@ -46,12 +46,20 @@ module top_descq (
   reg  [1:0] send_lane;
   reg  [1:0] beat;
   wire [3:0] candidate;
-  wire [7:0] doubled = {candidate, candidate};
-  wire [7:0] rotated = doubled >> pointer;
-  wire [3:0] first = rotated[3:0] & ~(rotated[3:0] - 4'd1);
-  wire [7:0] back = {first, first} << pointer;
-  wire [3:0] winner = back[7:4];
-  wire [1:0] pick = winner[1] ? 2'd1 : winner[2] ? 2'd2 : winner[3] ? 2'd3 : 2'd0;
+  reg  [1:0] pick;
+  reg  [1:0] lane_order;
+  integer    k;
+
+  // Round robin from the lane after the last one served
+  always @(*) begin
+    pick = pointer;
+    for (k = 3; k >= 0; k = k - 1) begin
+      lane_order = pointer + k[1:0];
+      if (candidate[lane_order])
+        pick = lane_order;
+    end
+  end
+
   wire       start = (state == IDLE) & (|candidate) & ~push;
 
   assign candidate[0] = (level[0] != 5'd0) & desc_ready[0];

@@ -40,6 +40,9 @@ module top_xbar (
       assign head_load[g] = head_free & (accept | spare_valid[g]);
       assign spare_load[g] = accept & ~head_free;
 
+      wire head_next = head_load[g] | (head_valid[g] & ~take[g]);
+      wire spare_next = spare_load[g] | (spare_valid[g] & ~take[g]);
+
       agu_clock_gate u_head_gate (
         .clk     (clk),
         .rst_n   (rst_n),
@@ -56,13 +59,12 @@ module top_xbar (
         .gclk    (spare_clock)
       );
 
+      // Reset enters through the selects, so clearing costs no gate per bit
+      wire from_spare = rst_n & head_from_spare[g];
+      wire from_port = rst_n & ~head_from_spare[g];
+
       always @(posedge head_clock) begin
-        if (!rst_n)
-          head_q <= 520'd0;
-        else if (head_from_spare[g])
-          head_q <= spare_q;
-        else
-          head_q <= incoming;
+        head_q <= ({520{from_spare}} & spare_q) | ({520{from_port}} & incoming);
       end
 
       always @(posedge spare_clock) begin
@@ -78,9 +80,9 @@ module top_xbar (
           spare_valid[g] <= 1'b0;
           port_ready[g] <= 1'b0;
         end else begin
-          head_valid[g] <= head_load[g] | (head_valid[g] & ~take[g]);
-          spare_valid[g] <= spare_load[g] | (spare_valid[g] & ~take[g]);
-          port_ready[g] <= ~(head_load[g] | (head_valid[g] & ~take[g])) | ~(spare_load[g] | (spare_valid[g] & ~take[g]));
+          head_valid[g] <= head_next;
+          spare_valid[g] <= spare_next;
+          port_ready[g] <= ~(head_next & spare_next);
         end
       end
 
@@ -96,15 +98,14 @@ module top_xbar (
     for (l = 0; l < 4; l = l + 1) begin : lane
       reg  [1:0]   pointer;
       wire [3:0]   request;
-      wire [7:0]   doubled;
-      wire [7:0]   rotated;
-      wire [3:0]   first;
-      wire [7:0]   back;
-      wire [3:0]   winner;
+      reg  [3:0]   winner;
+      reg  [1:0]   winner_index;
+      reg  [1:0]   candidate;
       wire         any = |request;
       wire         out_clock;
       reg  [517:0] out_q;
       reg  [517:0] chosen;
+      integer      k;
       integer      p;
 
       assign request[0] = head_valid[0] & (head[0][519:518] == l);
@@ -112,12 +113,19 @@ module top_xbar (
       assign request[2] = head_valid[2] & (head[2][519:518] == l);
       assign request[3] = head_valid[3] & (head[3][519:518] == l);
 
-      // Round robin: rotate the requests so the port after the last winner comes first
-      assign doubled = {request, request};
-      assign rotated = doubled >> pointer;
-      assign first = rotated[3:0] & ~(rotated[3:0] - 4'd1);
-      assign back = {first, first} << pointer;
-      assign winner = back[7:4];
+      // Round robin from the port after the last winner
+      always @(*) begin
+        winner = 4'd0;
+        winner_index = 2'd0;
+        for (k = 3; k >= 0; k = k - 1) begin
+          candidate = pointer + k[1:0];
+          if (request[candidate]) begin
+            winner = 4'd1 << candidate;
+            winner_index = candidate;
+          end
+        end
+      end
+
       assign grant[l] = winner & {4{rst_n}};
 
       always @(*) begin
@@ -136,11 +144,9 @@ module top_xbar (
         .gclk    (out_clock)
       );
 
+      // The grants are low during reset, so the register clears through the mux
       always @(posedge out_clock) begin
-        if (!rst_n)
-          out_q <= 518'd0;
-        else
-          out_q <= chosen;
+        out_q <= chosen;
       end
 
       always @(posedge clk) begin
@@ -150,7 +156,7 @@ module top_xbar (
         end else begin
           lane_valid[l] <= any;
           if (any)
-            pointer <= winner[0] ? 2'd1 : winner[1] ? 2'd2 : winner[2] ? 2'd3 : 2'd0;
+            pointer <= winner_index + 2'd1;
         end
       end
 
