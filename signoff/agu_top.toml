@@ -84,8 +84,13 @@ reason = "the stretched core reset into hclk and the fabric half's clear into cl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.op_hold", "u_cdc.lane_hold", "u_cdc.word_hold", "u_cdc.answer_error", "u_cdc.answer_rdata"]
-reason = "held stable while the toggle is out, and loaded only once the synchronized toggle shows it"
+from = ["u_cdc.op_hold", "u_cdc.lane_hold", "u_cdc.word_hold", "u_ahb.stage*", "u_ahb.address"]
+reason = "command words, and the staged descriptor words that the held address selects, stay stable while the request toggle is out; the core half loads them through a clock gate opened by the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.answer_error", "u_cdc.answer_rdata"]
+reason = "loaded with the answer toggle and held until the next command; the fabric half reads them only once the synchronized toggle shows the answer"
 
 # SCAN
 [[inserted]]
