@@ -135,7 +135,7 @@ module agu_lane #(
   wire [5:0]  alloc_slot;
   wire        queue_full;
   wire        queue_push;
-  wire [25:0] queue_entry;
+  wire [19:0] queue_entry;
   wire        request_free;
   wire        request_load;
   wire        request_write;
@@ -198,7 +198,7 @@ module agu_lane #(
 
   // ELEMENT QUEUE
   wire        head_valid;
-  wire [25:0] head_entry;
+  wire [19:0] head_entry;
   wire        head_pop;
 
   lane_element_queue u_element_queue (
@@ -222,7 +222,9 @@ module agu_lane #(
   wire         line_emit;
   wire         line_last;
 
-  lane_staging u_staging (
+  lane_staging #(
+    .OPEN_LINES (OPEN_LINES)
+  ) u_staging (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),

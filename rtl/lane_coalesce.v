@@ -27,7 +27,7 @@ module lane_coalesce #(
 
   input  wire         queue_full,
   output wire         queue_push,
-  output wire [25:0]  queue_entry,
+  output wire [19:0]  queue_entry,
 
   input  wire         req_free,
   output wire         req_load,
@@ -104,14 +104,17 @@ module lane_coalesce #(
   assign mask_kind = ~item_unit ? MASK_ELEMENT : ((item_store ? part : item_upper) ? MASK_UPPER : MASK_LOWER);
 
   // ELEMENT QUEUE ENTRY
-  wire       retire      = alloc & line_held[victim];
-  wire [5:0] retire_slot = line_slot[victim];
-  wire [5:0] entry_slot  = hit ? hit_slot : alloc_slot;
+  // Slots and table positions advance together, so the slot that a new line pushes out
+  // is always alloc_slot - OPEN_LINES and only the retire flag is queued.
+  wire       retire     = alloc & line_held[victim];
+  wire [5:0] entry_slot = hit ? hit_slot : alloc_slot;
 
   assign queue_push  = load_go;
-  assign queue_entry = {retire, retire_slot, alloc, item_last, item_emit, item_unit, item_size, item_addr[5:0], entry_slot};
+  assign queue_entry = {retire, alloc, item_last, item_emit, item_unit, item_size, item_addr[5:0], entry_slot};
 
   // TABLE UPDATE
+  // Every reason to close an open line is collected in line_close. A closed line keeps
+  // its slot until its table position is allocated again.
   wire [OPEN_LINES-1:0] line_close = {OPEN_LINES{store_go}} & match;
 
   generate

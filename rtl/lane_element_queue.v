@@ -1,6 +1,6 @@
 // Element queue between the coalescer and the staging reader.
 module lane_element_queue #(
-  parameter WIDTH      = 26,
+  parameter WIDTH      = 20,
   parameter DEPTH_LOG2 = 6
 ) (
   input  wire             clk,

@@ -120,8 +120,8 @@ module lane_load_rotate (
   end
 
   // OUTPUT REGISTER AND SKID
-  // te_ld_ready only reaches the two gate enables and the flags; everything upstream
-  // waits on the registered skid_valid.
+  // Only the two gate enables and the flags see te_ld_ready. Everything upstream waits
+  // on the registered skid_valid.
   reg [511:0] skid_data;
   reg         skid_last;
 

@@ -1,5 +1,7 @@
 // Staging buffer: return buffer, slot states, element reader and the two memories.
-module lane_staging (
+module lane_staging #(
+  parameter OPEN_LINES = 8
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -13,7 +15,7 @@ module lane_staging (
   input  wire [511:0] rsp_data,
 
   input  wire         head_valid,
-  input  wire [25:0]  head_entry,
+  input  wire [19:0]  head_entry,
   output wire         head_pop,
 
   input  wire         issue_waiting,
@@ -30,8 +32,10 @@ module lane_staging (
 );
 
   // HEAD ELEMENT
-  wire       head_retire      = head_entry[25];
-  wire [5:0] head_retire_slot = head_entry[24:19];
+  localparam integer DISTANCE        = OPEN_LINES;
+  localparam [5:0]   RETIRE_DISTANCE = DISTANCE[5:0];
+
+  wire       head_retire      = head_entry[19];
   wire       head_first       = head_entry[18];
   wire       head_last        = head_entry[17];
   wire       head_emit        = head_entry[16];
@@ -39,6 +43,7 @@ module lane_staging (
   wire [2:0] head_size        = head_entry[14:12];
   wire [5:0] head_offset      = head_entry[11:6];
   wire [5:0] head_slot        = head_entry[5:0];
+  wire [5:0] head_retire_slot = head_slot - RETIRE_DISTANCE;
 
   // Slot s keeps line half p in memory p ^ s[0]
   wire half_memory = head_offset[5] ^ head_slot[0];
