@@ -1,0 +1,80 @@
+set design agu_top
+
+# SYNTHESIS
+set parameters {}
+set unit_modules {top_*}
+set blackbox_modules {agu_lane agu_merge}
+set blackbox_parameters {OPEN_LINES}
+set clock_period_ps 943
+
+# The reset synchronizers in top_reset are the only flops with an
+# asynchronous reset, so the top frees that cell.
+set dont_use_cells [lsearch -all -inline -not $dont_use_cells DFFASRHQN*]
+
+# CONSTRAINTS
+# Layout times the func clocks with scan_en free, so shift paths get hold repair.
+set ::agu_sdc_mode layout
+
+# PARTITIONS
+# Abstracts and timing models are written from the partitions' placed
+# databases into build/abstract.
+set partitions {agu_lane agu_merge}
+set abstract_dir build/abstract
+if {[info exists ::env(ABSTRACT_DIR)]} {
+  set abstract_dir $::env(ABSTRACT_DIR)
+}
+foreach partition $partitions {
+  lappend macro_lefs $abstract_dir/$partition/$partition.lef
+}
+
+# FLOORPLAN
+# The die follows from the partitions' outlines and these margins.
+set core_margin 1.08
+set macro_halo 1.08
+set north_margin 2.16               ;# lane row below the north edge
+set south_margin 2.16               ;# merge strip above the south edge
+set end_channel 6.912               ;# lane row to the west and east edges
+set lane_channel 6.048              ;# between neighbouring lanes
+set band_height 28.08               ;# crossbar band between lane row and merge strip
+set placement_grid 0.432            ;# common multiple of the site and the M3 and M5 pitches
+
+# PINS
+# Return pins take every other M7 track and stay clear of the M7 straps.
+set return_pin_layer M7
+set return_pin_step 2
+set strap_clearance 0.1
+
+# POWER GRID
+set m7_strap {width 0.544 pitch 21.6 offset 5.4}
+set m8_strap {width 1.6 pitch 10.8 offset 2.7}
+set m9_strap {width 1.6 pitch 10.8 offset 2.7}
+
+# PLACEMENT
+set place_density 0.55
+
+# SCAN
+# Top chains 0 to 7 continue the partitions' chains with the top's clk flops,
+# chain 8 carries the hclk flops.
+set scan_chains 8
+set scan_sync_stages {*.meta$* *.meta}
+
+# STAGE LOADING
+# Every stage reads both corners' partition models, so that paths into and
+# out of the lanes and the merge partition are timed.
+proc read_partition_views {} {
+  global abstract_dir partitions
+  foreach partition $partitions {
+    read_liberty -corner ss $abstract_dir/$partition/${partition}_SS.lib
+    read_liberty -corner ff $abstract_dir/$partition/${partition}_FF.lib
+  }
+}
+
+proc load_top_stage {name} {
+  global out_dir
+  read_timing_views
+  read_partition_views
+  read_db $out_dir/$name.odb
+  set_layer_models
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  read_constraints
+}
