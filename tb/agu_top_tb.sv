@@ -449,7 +449,7 @@ module agu_top_tb;
     int        id;
     int        load_mark;
     int        store_mark;
-    int        position;
+    line_data_t stored [$];   // the engine may take beats before the PUSH completes
     longint    count;
     beat_t     beat;
     line_data_t data;
@@ -469,6 +469,7 @@ module agu_top_tb;
                   $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
           beat.data = data;
           store_stream[lane].push_back(beat);
+          stored.push_back(data);
         end else begin
           beat.data = load_beat(view, d, k);
           expected_loads[lane].push_back(beat);
@@ -493,11 +494,8 @@ module agu_top_tb;
     end else if (!descriptor_valid(d))
       expected_error[lane] = 1'b1;
     else if (d.store)
-      for (int k = 0; k < int'(count); k++) begin
-        position = store_mark + k;
-        beat = store_stream[lane][position];
-        store_beat(reference, d, longint'(k), beat.data);
-      end
+      foreach (stored[k])
+        store_beat(reference, d, longint'(k), stored[k]);
   endtask
 
   task automatic push(int lane, descriptor_t d);
@@ -656,6 +654,7 @@ module agu_top_tb;
     scratchpad.clear();
     reference.clear();
     errors = 0;
+    cycle = 0;
     checking = 1'b0;
     for (int lane = 0; lane < LANES; lane++)
       expected_error[lane] = 1'b0;
@@ -920,6 +919,11 @@ module agu_top_tb;
     bit        core;
   } stream_entry_t;
 
+  function automatic void expect_probe(descriptor_t probe);
+    for (int n = 0; n < 400; n++)
+      expected_loads[1].push_back('{load_beat(reference, probe, n % 2), n % 2 == 1, -1, n % 2});
+  endfunction
+
   task automatic test_corereset();
     descriptor_t   probe;
     stream_entry_t entries [$];
@@ -931,16 +935,21 @@ module agu_top_tb;
     bit            pushed_after;
     int            processed;
     int            lane_one_pushes;
+    int            delivered;
+    bit [31:0]     lstat;
 
     for (int lane = 0; lane < 3; lane++)
-      push(lane, unit_descriptor(1'b0, phased_base(lane), 1500));
+      if (lane != 1)
+        push(lane, unit_descriptor(1'b0, phased_base(lane), 1500));
     push(3, unit_descriptor(1'b1, region(3), 300));
     push(3, unit_descriptor(1'b0, region(3, 1), 1000));
     wait_cycles(250);
 
     // Lane 1 is sent the same two-beat load over and over, so a torn or replayed descriptor
-    // shows up as wrong data or extra beats.
+    // shows up as wrong data or extra beats. Its engine expects the pattern without end, and
+    // the beats are counted afterwards.
     probe = unit_descriptor(1'b0, region(1, 4) + 64, 2);
+    expect_probe(probe);
     fall_time = -1.0;
     rise_time = -1.0;
     status_checked = 1'b0;
@@ -971,6 +980,7 @@ module agu_top_tb;
         repeat (40) @(posedge hclk);
         core_reset_assert();
         fall_time = $realtime;
+        expect_probe(probe);
         wait_cycles(40);
         core_reset_release();
         rise_time = $realtime;
@@ -1015,21 +1025,32 @@ module agu_top_tb;
                 fail($sformatf("lane %0d status %02h after the core reset", lane,
                                lane_status(result.rdata, lane)));
           end
-          // A PUSH that completed after the reset was queued and runs, so its beats are expected.
-          // Expectations for pushes before the reset were dropped with the queue.
           if (entry.address == push_register(1) && !result.error && !result.aborted &&
-              (fall_time < 0.0 || (rise_time >= 0.0 && result.end_time > rise_time))) begin
+              rise_time >= 0.0 && result.end_time > rise_time)
             lane_one_pushes++;
-            for (longint k = 0; k < 2; k++)
-              expected_loads[1].push_back('{load_beat(reference, probe, k), k == 1, -1, k});
-          end
         end
       end
     join
 
     if (!status_checked)
       fail("no LSTAT read succeeded after the core reset");
-    $display("lane 1 accepted %0d descriptors after the core reset", lane_one_pushes);
+
+    // every PUSH accepted after the reset ran exactly once, and nothing else did
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(REG_LSTAT, lstat);
+      if (lane_status(lstat, 1)[0] == 1'b0 && lane_status(lstat, 1)[7:3] == 5'd0)
+        break;
+    end
+    delivered = 0;
+    foreach (load_cycles[1][i])
+      if (load_cycles[1][i] > core_reset_rise)
+        delivered++;
+    $display("lane 1 accepted %0d descriptors after the core reset and delivered %0d beats",
+             lane_one_pushes, delivered);
+    if (delivered != 2 * lane_one_pushes)
+      fail($sformatf("lane 1 delivered %0d beats for %0d descriptors after the core reset", delivered,
+                     lane_one_pushes));
+    expected_loads[1].delete();
     wait_quiet();
 
     // loads and stores after the reset, with fresh credits
