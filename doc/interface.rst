@@ -101,9 +101,9 @@ Scratchpad port rules
 * A write writes exactly the bytes whose mask bit is 1.
 * Returns need not come in request order. The tag routes them: bits 7:6 name
   the lane and bits 5:0 the staging slot.
-* ``sp{g}_rsp_ready`` is high whenever the port's two-entry return buffer has a
-  free entry and the core is out of reset. It depends on no input of the same
-  cycle.
+* ``sp{g}_rsp_ready`` is high while the core is out of reset and the port's
+  return register is empty or its entry goes to its lane in this cycle. It is
+  formed from registers only and depends on no input of the same cycle.
 * ``rst_n`` is also the scratchpad's reset for these ports. No credit or return
   of a request made before a core reset may arrive after it.
 
@@ -241,6 +241,11 @@ high):
 
 IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hreadyout`` is high while
 ``hresetn`` is low.
+
+A core access can get ERROR for up to about 8 ``hclk`` cycles after ``rst_n``
+rises, while the core's reset reaches the fabric side. FSTAT bit 0 reads 0 for
+the first 2 ``hclk`` cycles after a fabric reset, even if the core is in reset,
+because its synchronizer is cleared by that reset.
 
 Links between the partitions
 ----------------------------

@@ -49,31 +49,38 @@ module top_cdc (
     .q     (answer_seen)
   );
 
+  wire launch = start & ready;
+  wire finish = pending & (answer_seen == request);
+
   always @(posedge hclk) begin
     if (!hrst_n) begin
       request <= 1'b0;
       pending <= 1'b0;
       op_hold <= 3'd0;
-      lane_hold <= 2'd0;
-      word_hold <= 32'd0;
       done <= 1'b0;
       done_error <= 1'b0;
-      done_rdata <= 32'd0;
     end else begin
       done <= 1'b0;
-      if (start & ready) begin
+      if (launch) begin
         request <= ~request;
         pending <= 1'b1;
         op_hold <= start_op;
-        lane_hold <= start_lane;
-        word_hold <= start_word;
-      end else if (pending & (answer_seen == request)) begin
+      end else if (finish) begin
         pending <= 1'b0;
         done <= 1'b1;
         done_error <= answer_error;
-        done_rdata <= answer_rdata;
       end
     end
+  end
+
+  // Held payload, no reset
+  always @(posedge hclk) begin
+    if (launch) begin
+      lane_hold <= start_lane;
+      word_hold <= start_word;
+    end
+    if (finish)
+      done_rdata <= answer_rdata;
   end
 
   // CORE HALF
@@ -99,16 +106,18 @@ module top_cdc (
   );
 
   always @(posedge capture_clock) begin
-    if (!crst_n) begin
+    if (!crst_n)
       cmd_op <= 3'd0;
-      cmd_lane <= 2'd0;
-      cmd_data <= 256'd0;
-    end else begin
+    else
       cmd_op <= op_hold;
-      cmd_lane <= lane_hold;
-      cmd_data <= {word_hold, stage_words};
-    end
   end
+
+  always @(posedge capture_clock) begin
+    cmd_lane <= lane_hold;
+    cmd_data <= {word_hold, stage_words};
+  end
+
+  wire reply = rsp_valid & working;
 
   always @(posedge clk) begin
     if (!crst_n) begin
@@ -116,18 +125,21 @@ module top_cdc (
       cmd_valid <= 1'b0;
       answer <= 1'b0;
       answer_error <= 1'b0;
-      answer_rdata <= 32'd0;
     end else begin
       cmd_valid <= take;
       if (take)
         working <= 1'b1;
-      else if (rsp_valid & working) begin
+      else if (reply) begin
         working <= 1'b0;
         answer <= ~answer;
         answer_error <= rsp_error;
-        answer_rdata <= rsp_rdata;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    if (reply)
+      answer_rdata <= rsp_rdata;
   end
 
 endmodule

@@ -109,7 +109,6 @@ module top_descq (
       send_lane <= 2'd0;
       beat <= 2'd0;
       desc_valid <= 4'd0;
-      desc_data <= 64'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -123,7 +122,6 @@ module top_descq (
           state <= SEND;
           beat <= 2'd0;
           desc_valid <= 4'd1 << send_lane;
-          desc_data <= ram_rdata[63:0];
         end
         SEND: begin
           if (sent) begin
@@ -132,7 +130,6 @@ module top_descq (
               desc_valid <= 4'd0;
             end else begin
               beat <= next_beat;
-              desc_data <= ram_rdata[64*next_beat +: 64];
             end
           end
         end
@@ -142,6 +139,14 @@ module top_descq (
         end
       endcase
     end
+  end
+
+  // Beat data, no reset
+  always @(posedge clk) begin
+    if (state == READ)
+      desc_data <= ram_rdata[63:0];
+    else if ((state == SEND) & sent)
+      desc_data <= ram_rdata[64*next_beat +: 64];
   end
 
   // STORES DONE
@@ -175,22 +180,26 @@ module top_descq (
       err_clear <= 4'd0;
       rsp_valid <= 1'b0;
       rsp_error <= 1'b0;
-      rsp_rdata <= 32'd0;
     end else begin
       rsp_valid <= cmd_valid;
       err_clear <= 4'd0;
       if (cmd_valid) begin
         rsp_error <= (cmd_op == OP_PUSH) & (push_level == 5'd16);
-        case (cmd_op)
-          OP_LSTAT:      rsp_rdata <= lane_status;
-          OP_HOLD_READ:  rsp_rdata <= {28'd0, hold};
-          default:       rsp_rdata <= 32'd0;
-        endcase
         if (cmd_op == OP_ERRCLR)
           err_clear <= cmd_data[227:224];
         if (cmd_op == OP_HOLD_WRITE)
           hold <= cmd_data[227:224];
       end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (cmd_valid) begin
+      case (cmd_op)
+        OP_LSTAT:      rsp_rdata <= lane_status;
+        OP_HOLD_READ:  rsp_rdata <= {28'd0, hold};
+        default:       rsp_rdata <= 32'd0;
+      endcase
     end
   end
 
