@@ -97,7 +97,7 @@ Scratchpad ports
 * Each port executes its requests in order. A read that follows a write to the
   same line on the same port must return the written bytes.
 * Returns may come in any order. ``sp{g}_rsp_tag`` routes them back, and
-  ``sp{g}_rsp_ready`` comes from a register.
+  ``sp{g}_rsp_ready`` depends only on registered state.
 * The base revision maps a line to bank group ``a[1:0]``. The ECO revision
   uses the XOR mapping in ``doc/interface.rst``, and the scratchpad must decode
   the same way in each revision.

@@ -61,7 +61,7 @@ Scratchpad return, bank group ``g``.
 port                         dir   width meaning
 ============================ ===== ===== ===========================================
 ``sp{g}_rsp_valid``          in    1     a read return
-``sp{g}_rsp_ready``          out   1     the block takes it; from a register
+``sp{g}_rsp_ready``          out   1     the block takes it; from registered state
 ``sp{g}_rsp_tag``            in    8     the tag of the read
 ``sp{g}_rsp_data``           in    512   the whole line
 ============================ ===== ===== ===========================================
@@ -328,7 +328,7 @@ cycle                                           lane 0 first, then 1, 2, 3
 requests of several lanes for one port          one a cycle, round robin among lanes,
                                                 drains and released reads
 several returns for one lane in one cycle       one a cycle, round robin among ports,
-                                                the others wait in their buffers
+                                                the others wait in their port registers
 zero credits on a port                          requests for that port wait in
                                                 ``merge_arb``; other ports go on
 reset in mid-traffic                            ``rst_n`` clears lanes, merge, crossbar,
