@@ -21,12 +21,14 @@ if {$sdc_mode eq "func"} {
 # PORT GROUPS
 set engine_inputs [get_ports -filter "direction == input" te_*]
 set engine_outputs [get_ports -filter "direction == output" te_*]
-set link_inputs [get_ports -filter "direction == input" {rst_n scan_* desc_* hold err_clear req_* rsp_*}]
+set reset_input [get_ports rst_n]
+set link_inputs [get_ports -filter "direction == input" {scan_* desc_* hold err_clear req_* rsp_*}]
 set link_outputs [get_ports -filter "direction == output" {scan_* desc_* busy error st_idle req_*}]
 
 # DRIVERS AND LOADS
 if {$drive_ports} {
   set_driving_cell -lib_cell $port_driver -pin Y [get_ports clk]
+  set_driving_cell -lib_cell $port_driver -pin Y $reset_input
   set_driving_cell -lib_cell $port_driver -pin Y $engine_inputs
   set_driving_cell -lib_cell $port_driver -pin Y $link_inputs
 }
@@ -36,10 +38,12 @@ set_load 10 $link_outputs
 # BUDGETS
 if {$sdc_mode eq "shift"} {
   set engine_budget 2500
+  set reset_budget 2500
   set link_input_budget 2500
   set link_output_budget 2500
 } else {
   set engine_budget 400
+  set reset_budget 200
   set link_input_budget 500
   set link_output_budget 715
 }
@@ -57,3 +61,7 @@ set_input_delay {*}$core -max $link_input_budget $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max $link_output_budget $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
+
+# RESET COPY
+set_input_delay {*}$core -max $reset_budget $reset_input
+set_input_delay {*}$core -min 0 $reset_input

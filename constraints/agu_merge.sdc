@@ -24,12 +24,14 @@ if {$sdc_mode eq "func"} {
 # PORT GROUPS
 set scratchpad_inputs [get_ports -filter "direction == input" sp*]
 set scratchpad_outputs [get_ports -filter "direction == output" sp*]
-set link_inputs [get_ports -filter "direction == input" {rst_n scan_* lane*}]
+set reset_input [get_ports rst_n]
+set link_inputs [get_ports -filter "direction == input" {scan_* lane*}]
 set link_outputs [get_ports -filter "direction == output" {scan_* lane* wr_idle*}]
 
 # DRIVERS AND LOADS
 if {$drive_ports} {
   set_driving_cell -lib_cell $port_driver -pin Y [get_ports clk]
+  set_driving_cell -lib_cell $port_driver -pin Y $reset_input
   set_driving_cell -lib_cell $port_driver -pin Y $scratchpad_inputs
   set_driving_cell -lib_cell $port_driver -pin Y $link_inputs
 }
@@ -39,10 +41,12 @@ set_load 10 $link_outputs
 # BUDGETS
 if {$sdc_mode eq "shift"} {
   set scratchpad_budget 2500
+  set reset_budget 2500
   set link_input_budget 2500
   set link_output_budget 2500
 } else {
   set scratchpad_budget 540
+  set reset_budget 200
   set link_input_budget 500
   set link_output_budget 715
 }
@@ -60,3 +64,7 @@ set_input_delay {*}$core -max $link_input_budget $link_inputs
 set_input_delay {*}$core -min 0 $link_inputs
 set_output_delay {*}$core -max $link_output_budget $link_outputs
 set_output_delay {*}$core -min 0 $link_outputs
+
+# RESET COPY
+set_input_delay {*}$core -max $reset_budget $reset_input
+set_input_delay {*}$core -min 0 $reset_input

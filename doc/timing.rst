@@ -151,9 +151,14 @@ links of the floorplan:
   margin.
 * Returns leave the crossbar output register in the band and reach the lanes'
   south edges within about 100 um.
-* The partitions' ``rst_n`` copies come from ``top_reset`` in the west corner.
-  The top can place each copy next to its partition. Inside the partition the
-  415 ps carries a buffer tree of about six levels.
+
+The partition's ``rst_n`` is the exception. It loads every flop of the
+partition (8,660 in the lane at synthesis), so the partition needs most of the
+period for its buffer tree. Each copy is a register of ``top_reset`` that the
+top places next to its partition, so the top needs only the clock to output
+(65 ps), at most 100 um of wire (85 ps) and the margin (30 ps). The input
+delay of ``rst_n`` is therefore 200 ps, which leaves 715 ps inside the
+partition.
 
 In ``shift`` every partition port has 2.5 ns, the top's 2.0 ns plus 0.5 ns for
 the top wiring.
@@ -197,21 +202,23 @@ Crossings
 
 Every path between ``clk`` and ``hclk`` ends in one of these places.
 
-======================================================================== ======== ============ ============================================
-source                                                                   to       scheme       destination
-======================================================================== ======== ============ ============================================
-``u_cdc.request``                                                        ``clk``  synchronizer ``u_cdc.u_request_sync``
-``u_cdc.answer``                                                         ``hclk`` synchronizer ``u_cdc.u_answer_sync``
-``u_reset.core_reset_long``                                              ``hclk`` synchronizer ``u_reset.u_core_to_hclk``
-``u_reset.cdc_rst_h_n``                                                  ``clk``  synchronizer ``u_reset.u_fabric_to_clk``
-``u_cdc.op_hold``, ``lane_hold``, ``word_hold``, ``u_ahb`` staging words ``clk``  qualified    ``u_cdc.cmd_op``, ``cmd_lane``, ``cmd_data``
-``u_cdc.answer_error``, ``answer_rdata``                                 ``hclk`` qualified    ``u_cdc.done_error``, ``done_rdata``
-======================================================================== ======== ============ ============================================
+======================================================================================================================== ======== ============ ============================================
+source                                                                                                                   to       scheme       destination
+======================================================================================================================== ======== ============ ============================================
+``u_cdc.request``                                                                                                        ``clk``  synchronizer ``u_cdc.u_request_sync``
+``u_cdc.answer``                                                                                                         ``hclk`` synchronizer ``u_cdc.u_answer_sync``
+``u_reset.core_reset_long``                                                                                              ``hclk`` synchronizer ``u_reset.u_core_to_hclk``
+``u_reset.cdc_rst_h_n``                                                                                                  ``clk``  synchronizer ``u_reset.u_fabric_to_clk``
+``u_cdc.op_hold``, ``lane_hold``, ``word_hold``, ``u_ahb`` staging words and the ``u_ahb.address`` bits that select them ``clk``  qualified    ``u_cdc.cmd_op``, ``cmd_lane``, ``cmd_data``
+``u_cdc.answer_error``, ``answer_rdata``                                                                                 ``hclk`` qualified    ``u_cdc.done_error``, ``done_rdata``
+======================================================================================================================== ======== ============ ============================================
 
 The 943 ps bound on the held words is what makes the qualified crossings safe:
 
 * For a request, the fabric half loads the words and toggles ``request`` on
-  one ``hclk`` edge and holds both until ``done``. The core half loads
+  one ``hclk`` edge and holds both until ``done``. The AHB-Lite slave keeps
+  ``ahb_hreadyout`` low meanwhile, so ``u_ahb.address``, which selects the
+  staged words of one lane, and the staged words themselves cannot change. The core half loads
   ``cmd_*`` through ``u_capture_gate`` only once ``request_seen`` differs from
   ``answer``, at least two ``clk`` edges after the toggle reaches the first
   synchronizer stage. Words that arrive within 943 ps are then stable for a

@@ -31,6 +31,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.500]
