@@ -1,0 +1,113 @@
+THREADS ?= 6
+LEVELS := agu_lane agu_merge
+LEVEL ?= agu_lane
+DB ?= 3_place
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -exit
+export QT_QPA_PLATFORM := offscreen
+
+# SOURCES
+RTL_COMMON := rtl/agu_sram_64x256.v rtl/agu_regfile_64x64.v rtl/agu_clock_gate.v rtl/agu_sync.v
+RTL_agu_lane := rtl/agu_lane.v $(sort $(wildcard rtl/lane_*.v)) $(RTL_COMMON)
+RTL_agu_merge := rtl/agu_merge.v $(sort $(wildcard rtl/merge_*.v)) $(RTL_COMMON)
+SDC_SUPPORT := $(wildcard constraints/agu_*.tcl)
+
+FLOW_COMMON := flow/lib/kit.tcl flow/lib/common.tcl
+level_files = flow/$(1)/setup.tcl constraints/$(1).sdc $(SDC_SUPPORT) $(FLOW_COMMON)
+synth_inputs = $(RTL_$(1)) flow/synth/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
+floorplan_inputs = flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.tcl \
+  flow/scan/swap.tcl $(call level_files,$(1))
+global_inputs = flow/lib/global_place.tcl flow/scan/stitch.tcl $(call level_files,$(1))
+repair_inputs = flow/lib/repair_design.tcl $(call level_files,$(1))
+detail_inputs = flow/lib/detail_place.tcl $(call level_files,$(1))
+
+.PHONY: all place synth ci-flow check-floorplan check-floorplan-bad
+.SECONDARY:
+
+all: place
+
+place: $(addprefix place-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+
+synth-%: build/%/1_synth.v ;
+floorplan-%: build/%/2_floorplan.odb ;
+global-%: build/%/3_1_global.odb ;
+place-%: build/%/3_place.odb ;
+
+# CHECKSUMS
+# A stage reruns when the content of a source changes, never for a date. Each
+# stamp holds the checksums of a stage's sources and is rewritten, while make
+# reads this file, only when they differ. Stages also follow the database of
+# the stage before.
+update_stamp = $(shell mkdir -p build/$(1) && \
+  { md5sum $(3) 2>&1; echo "threads $(THREADS)"; } > build/$(1)/$(2).md5.new && \
+  if cmp -s build/$(1)/$(2).md5.new build/$(1)/$(2).md5; then rm build/$(1)/$(2).md5.new; \
+  else mv build/$(1)/$(2).md5.new build/$(1)/$(2).md5; fi)
+
+ifeq ($(filter clean-%,$(MAKECMDGOALS)),)
+$(foreach level,$(LEVELS), \
+  $(call update_stamp,$(level),synth,$(call synth_inputs,$(level))) \
+  $(call update_stamp,$(level),floorplan,$(call floorplan_inputs,$(level))) \
+  $(call update_stamp,$(level),global,$(call global_inputs,$(level))) \
+  $(call update_stamp,$(level),repair,$(call repair_inputs,$(level))) \
+  $(call update_stamp,$(level),detail,$(call detail_inputs,$(level))))
+endif
+
+# STAGES
+run_openroad = LEVEL=$(2) OUT_DIR=build/$(2) SDC_FILE=constraints/$(2).sdc THREADS=$(THREADS) \
+  $(OPENROAD) flow/lib/$(1).tcl > build/$(2)/$(1).log 2>&1 || { tail -30 build/$(2)/$(1).log; exit 1; }
+
+build/%/1_synth.v: build/%/synth.md5
+	@echo "synthesis of $*"
+	@LEVEL=$* OUT_DIR=build/$* RTL_FILES="$(RTL_$*)" YOSYS_MAX_THREADS=$(THREADS) \
+	  $(YOSYS) -c flow/synth/synth.tcl > build/$*/synth.log 2>&1 || { tail -30 build/$*/synth.log; exit 1; }
+	@cat build/$*/synth_cells.txt
+
+build/%/2_floorplan.odb: build/%/floorplan.md5 build/%/1_synth.v
+	@echo "floorplan of $*"
+	@$(call run_openroad,floorplan,$*)
+
+build/%/3_1_global.odb: build/%/global.md5 build/%/2_floorplan.odb
+	@echo "global placement of $*"
+	@$(call run_openroad,global_place,$*)
+
+build/%/3_2_repair.odb: build/%/repair.md5 build/%/3_1_global.odb
+	@echo "design repair of $*"
+	@$(call run_openroad,repair_design,$*)
+
+build/%/3_place.odb: build/%/detail.md5 build/%/3_2_repair.odb
+	@echo "detailed placement and timing repair of $*"
+	@$(call run_openroad,detail_place,$*)
+	@cat build/$*/3_place.summary
+
+# CHECKS
+# CI takes the lane through global placement, where the flow stops on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an open
+# supply, and then holds the result to the floorplan targets.
+ci-flow: build/agu_lane/3_1_global.odb
+	@$(MAKE) --no-print-directory check-floorplan LEVEL=agu_lane DB=3_1_global
+
+check_env = LEVEL=$(1) OUT_DIR=build/$(1) SDC_FILE=constraints/$(1).sdc THREADS=$(THREADS) CHECK_DB=$(2)
+
+check-floorplan: build/$(LEVEL)/$(DB).odb
+	@$(call check_env,$(LEVEL),$<) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a lane whose tensor-engine pin was moved to the south.
+check-floorplan-bad: build/agu_lane/3_1_global.odb
+	@mkdir -p build/agu_lane/bad
+	@LEVEL=agu_lane OUT_DIR=build/agu_lane/bad THREADS=$(THREADS) \
+	  $(OPENROAD) tests/cases/floorplan_pin_moved.tcl > build/agu_lane/bad/make_case.log 2>&1
+	@if $(call check_env,agu_lane,build/agu_lane/bad/pin_moved.odb) \
+	    $(OPENROAD) scripts/check_floorplan.tcl > build/agu_lane/bad/check.log 2>&1; then \
+	  echo "check_floorplan passed a lane with a misplaced pin"; exit 1; \
+	elif grep -q "FAIL pins te_ld_data\[0\]" build/agu_lane/bad/check.log; then \
+	  echo "check_floorplan rejects the misplaced pin, as it must"; \
+	else \
+	  tail -20 build/agu_lane/bad/check.log; echo "check_floorplan failed for another reason"; exit 1; \
+	fi
+
+clean-%:
+	rm -rf build/$*
+
+-include flow/agu_top/top.mk

@@ -1,0 +1,30 @@
+set design agu_lane
+
+# SYNTHESIS
+set parameters {OPEN_LINES 8}
+set unit_modules {lane_*}
+set blackbox_modules {}
+set clock_period_ps 943
+
+# FLOORPLAN
+set die_width 120.528
+set die_height 162.0
+set core_margin 1.08
+set macro_halo 2.16
+set macro_south 16.2               ;# rows kept under the memories for the request and return registers
+set top_routing_layer M6
+
+# PLACEMENT
+set place_density 0.60
+
+# PINS
+# Each entry is an edge, a span along it in um (empty for the whole edge) and
+# the ports that go there.
+set pin_plan {
+  {top    {} {te_*}}
+  {bottom {} {req_* rsp_* desc_* hold err_clear busy error st_idle clk rst_n scan_*}}
+}
+
+# SCAN
+set scan_chains 8
+set scan_sync_stages {*.meta$* *.meta}

@@ -1,0 +1,23 @@
+source flow/lib/common.tcl
+load_stage 2_floorplan
+set_dont_use $dont_use_cells
+
+# NETLIST CLEAN UP
+# Synthesis buffers go before timing-driven placement, and every port gets a
+# buffer of its own.
+remove_buffers
+buffer_ports
+
+# SCAN CHAINS
+# A first pass without pins gives the flop locations for the chains and then
+# the pins, so that scan_in and scan_out sit by their chains' ends.
+global_placement -skip_io -density $place_density
+source flow/scan/stitch.tcl
+check_constraints
+place_level_pins
+
+# PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density
+
+report_stage 3_1_global
+save_stage 3_1_global

@@ -1,0 +1,10 @@
+source flow/lib/common.tcl
+load_stage 3_1_global
+set_dont_use $dont_use_cells
+
+estimate_parasitics -placement
+repair_design -verbose
+report_floating_nets -verbose
+
+report_stage 3_2_repair
+save_stage 3_2_repair

@@ -1,0 +1,308 @@
+source flow/lib/common.tcl
+
+# TARGETS
+# Each level's targets are written here, apart from its setup, so that a
+# setting that drifts from the plan is caught too.
+set utilization_target 48.0
+set utilization_tolerance 3.0      ;# points, at placement before the clock tree
+set minimum_halo 2.0
+set max_layer M6
+set chain_count 8
+
+set targets(agu_lane) {
+  aspect 1.348
+  aspect_tolerance 0.10
+  pins {
+    {te_* top}
+    {req_* bottom} {rsp_* bottom} {desc_* bottom}
+    {hold bottom} {err_clear bottom} {busy bottom} {error bottom} {st_idle bottom}
+    {* bottom}
+  }
+}
+set targets(agu_merge) {
+  height 50.0
+  height_tolerance 1.5
+  pins {
+    {lane0_req_* left}
+    {lane1_req_* top}
+    {lane2_req_* top}
+    {lane3_req_* right}
+    {sp*_req_* bottom}
+    {* top}
+  }
+}
+
+# RESULTS
+set failures 0
+proc verdict {ok name detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name $detail"
+  } else {
+    puts "FAIL $name $detail"
+    incr failures
+  }
+}
+
+set database $::env(CHECK_DB)
+if {![file exists $database]} {
+  utl::error FLW 60 "$database does not exist."
+}
+read_db $database
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+array set target $targets($design)
+
+# OUTLINE
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+if {[info exists target(aspect)]} {
+  set aspect [expr {$die_height / $die_width}]
+  verdict [expr {abs($aspect / $target(aspect) - 1.0) <= $target(aspect_tolerance)}] outline \
+    [format "%.3f x %.3f um, height over width %.3f against %.3f" $die_width $die_height $aspect $target(aspect)]
+} else {
+  verdict [expr {abs($die_height - $target(height)) <= $target(height_tolerance)}] outline \
+    [format "%.3f x %.3f um, height against %.1f um" $die_width $die_height $target(height)]
+}
+
+# UTILIZATION
+set used [utilization]
+verdict [expr {abs($used - $utilization_target) <= $utilization_tolerance}] utilization \
+  [format "%.1f%% of the core less macros, target %.0f +/- %.0f" $used $utilization_target $utilization_tolerance]
+
+# MACROS AND KEEP-OUTS
+proc box_of {inst} {
+  global dbu
+  set box [$inst getBBox]
+  return [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
+  [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  lassign [box_of $inst] x0 y0 x1 y1
+  lassign $core_box cx0 cy0 cx1 cy1
+  set name [$inst getName]
+  verdict [expr {[$inst isFixed] && $x0 >= $cx0 && $y0 >= $cy0 && $x1 <= $cx1 && $y1 <= $cy1}] macro \
+    "$name [[$inst getMaster] getName] [$inst getOrient] at [format {%.2f %.2f} $x0 $y0], fixed inside the core"
+
+  # Rows must stop at the halo, and no cell may sit in it.
+  set intruders 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rx0 [expr {[$box xMin] / $dbu}]
+    set ry0 [expr {[$box yMin] / $dbu}]
+    set rx1 [expr {[$box xMax] / $dbu}]
+    set ry1 [expr {[$box yMax] / $dbu}]
+    if {$rx0 < $x1 + $minimum_halo && $rx1 > $x0 - $minimum_halo &&
+        $ry0 < $y1 + $minimum_halo - 0.001 && $ry1 > $y0 - $minimum_halo + 0.001} {
+      incr intruders
+    }
+  }
+  verdict [expr {$intruders == 0}] halo "$name keeps $minimum_halo um free of rows ($intruders rows inside)"
+}
+
+set lane_memories {}
+set merge_data {}
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend lane_memories $inst
+  }
+}
+if {$design eq "agu_lane"} {
+  # Side by side in the south half, pins facing each other: the western one
+  # mirrored, so that its pin edge faces east.
+  set ordered [lsort -real -index 1 [lmap inst $lane_memories {list $inst [lindex [box_of $inst] 0]}]]
+  set west [lindex $ordered 0 0]
+  set east [lindex $ordered end 0]
+  set ok [expr {[llength $lane_memories] == 2 && [$west getOrient] eq "MY" && [$east getOrient] eq "R0"}]
+  foreach inst $lane_memories {
+    lassign [box_of $inst] x0 y0 x1 y1
+    if {($y0 + $y1) / 2 > $die_height / 2} {
+      set ok 0
+    }
+  }
+  verdict $ok memories "two fakeram7_64x256 in the south half, west MY and east R0, pin edges facing"
+} else {
+  # Back to back at the centre: the western one R0 with its pins west, the
+  # eastern one mirrored with its pins east.
+  set ordered [lsort -real -index 1 [lmap inst $lane_memories {list $inst [lindex [box_of $inst] 0]}]]
+  set west [lindex $ordered 0 0]
+  set east [lindex $ordered end 0]
+  set ok [expr {[llength $lane_memories] == 2 && [$west getOrient] eq "R0" && [$east getOrient] eq "MY"}]
+  if {$ok} {
+    set gap [expr {[lindex [box_of $east] 0] - [lindex [box_of $west] 2]}]
+    set centre [expr {([lindex [box_of $west] 2] + [lindex [box_of $east] 0]) / 2}]
+    set ok [expr {$gap < 1.0 && abs($centre - $die_width / 2) < 2.0}]
+  }
+  verdict $ok memories "two fakeram7_64x256 back to back at the centre, west R0 and east MY"
+  set regfiles [lsearch -all -inline [lmap inst $macros {[$inst getMaster] getName}] fakeregfile_64x64]
+  verdict [expr {[llength $regfiles] == 1}] memories "one fakeregfile_64x64"
+}
+
+# PINS
+proc edge_of {bterm} {
+  global block dbu die_width die_height
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set layer [[$box getTechLayer] getName]
+      set distances [list \
+        left [expr {$x}] right [expr {$die_width - $x}] \
+        bottom [expr {$y}] top [expr {$die_height - $y}]]
+      set best [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+      return [list $best $layer]
+    }
+  }
+  return {none none}
+}
+
+set misplaced {}
+set high_layer {}
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  lassign [edge_of $bterm] edge layer
+  if {$edge eq "none"} {
+    incr unplaced
+    continue
+  }
+  foreach rule $target(pins) {
+    lassign $rule pattern planned
+    if {[string match $pattern $name]} {
+      break
+    }
+  }
+  if {$edge ne $planned} {
+    lappend misplaced "$name on $edge, planned $planned"
+  }
+  set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+  if {$level > [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]} {
+    lappend high_layer "$name on $layer"
+  }
+}
+verdict [expr {$unplaced == 0}] pins "$unplaced pins without a shape"
+if {[llength $misplaced] == 0} {
+  verdict 1 pins "every signal pin on its planned edge"
+} else {
+  foreach line [lrange $misplaced 0 9] {
+    verdict 0 pins $line
+  }
+}
+verdict [expr {[llength $high_layer] == 0}] layers "signal pins at or below $max_layer [lrange $high_layer 0 4]"
+
+# LAYERS
+set top_level [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
+verdict [expr {[$block getMaxRoutingLayer] == $top_level}] layers \
+  "routing stops at level [$block getMaxRoutingLayer], $max_layer is level $top_level"
+set supply_pins {}
+set high_supply 0
+foreach net {VDD VSS} {
+  set dbnet [$block findNet $net]
+  foreach swire [$dbnet getSWires] {
+    foreach sbox [$swire getWires] {
+      set layer [$sbox getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        incr high_supply
+      }
+    }
+  }
+  foreach bterm [$dbnet getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set supply_pins [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+verdict [expr {$high_supply == 0}] layers "no supply wire above $max_layer ($high_supply found)"
+verdict [expr {[dict keys $supply_pins] eq $max_layer}] layers "supply pins on [dict keys $supply_pins], planned $max_layer"
+
+# SCAN CHAINS
+# Each chain is traced from scan_in through SI and QN to scan_out.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set flops [$inst getName] 0
+  }
+}
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    verdict 0 chains "chain $chain has no scan_in or scan_out port"
+    continue
+  }
+  set net [$scan_in getNet]
+  set clocks {}
+  set length 0
+  set last ""
+  set broken ""
+  while {$net ne [$scan_out getNet]} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      set broken "stops at net [$net getName]"
+      break
+    }
+    if {[dict get $flops [$next getName]]} {
+      set broken "loops at [$next getName]"
+      break
+    }
+    dict set flops [$next getName] 1
+    dict set clocks [clock_root [[$next findITerm CLK] getNet]] 1
+    incr length
+    set last $next
+    set net [[$next findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set broken "ends at [$next getName] without QN"
+      break
+    }
+  }
+  set ends_on_sync 0
+  if {$last ne ""} {
+    foreach pattern $scan_sync_stages {
+      if {[string match $pattern [$last getName]]} {
+        set ends_on_sync 1
+      }
+    }
+  }
+  verdict [expr {$broken eq "" && $length > 0 && !$ends_on_sync && [dict size $clocks] == 1}] chains \
+    "chain $chain has $length flops on clock [dict keys $clocks] $broken"
+  lappend lengths $length
+}
+set orphans 0
+dict for {name used} $flops {
+  if {!$used} {
+    incr orphans
+  }
+}
+verdict [expr {$orphans == 0}] chains "$orphans scan flops on no chain"
+if {[llength $lengths] > 0} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  verdict [expr {$spread <= 1}] chains "lengths $lengths differ by $spread"
+}
+
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures in $database"
+  exit 1
+}
+puts "check_floorplan: $database meets the floorplan and scan targets"
