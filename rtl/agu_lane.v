@@ -85,6 +85,7 @@ module agu_lane #(
   lane_addrgen u_addrgen (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (start),
     .active_valid (active_valid),
     .active       (active),

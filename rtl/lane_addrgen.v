@@ -2,6 +2,7 @@
 module lane_addrgen (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   input  wire         start,
   input  wire         active_valid,
@@ -113,9 +114,19 @@ module lane_addrgen (
   end
 
   // STEP
+  wire walk_clk;
+
+  agu_clock_gate u_gate_walk (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (start | advance),
+    .test_en (scan_en),
+    .gclk    (walk_clk)
+  );
+
   integer j;
 
-  always @(posedge clk) begin
+  always @(posedge walk_clk) begin
     if (!rst_n || start) begin
       for (j = 0; j < 4; j = j + 1) begin
         index[j]   <= 16'd0;

@@ -53,13 +53,14 @@ module lane_coalesce #(
   reg [OPEN_LINES-1:0]  line_held;                    // entry still owns its slot
   reg [VICTIM_BITS-1:0] victim;
 
-  // Unaligned unit-stride stores leave as two writes, lower line first
-  reg part;
+  // Unaligned unit-stride stores leave as two writes, lower line first. The upper line
+  // address is registered during the lower write to keep the adder out of the match.
+  reg        part;
+  reg [25:0] upper_line;
 
   wire unaligned = item_unit & (item_addr[5:0] != 6'd0);
-  wire upper_now = item_store & part;
 
-  wire [25:0] item_line = item_addr[31:6] + {25'd0, upper_now};
+  wire [25:0] item_line = part ? upper_line : item_addr[31:6];
 
   // MATCH
   wire [OPEN_LINES-1:0] match;
@@ -161,6 +162,13 @@ module lane_coalesce #(
       part <= 1'b0;
     else if (store_go)
       part <= unaligned & ~part;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      upper_line <= 26'd0;
+    else
+      upper_line <= item_addr[31:6] + 26'd1;
   end
 
 endmodule

@@ -17,41 +17,62 @@ module lane_element_queue #(
 
   localparam DEPTH = 1 << DEPTH_LOG2;
 
-  reg [WIDTH-1:0]    entry [0:DEPTH-1];
+  // INPUT REGISTER
+  // The push is registered before the storage write, which keeps the decode of 64
+  // entries off the coalescer decision path.
+  reg             push_q;
+  reg [WIDTH-1:0] push_entry_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      push_q       <= 1'b0;
+      push_entry_q <= {WIDTH{1'b0}};
+    end else begin
+      push_q       <= push;
+      push_entry_q <= push_entry;
+    end
+  end
+
+  // POINTERS
   reg [DEPTH_LOG2:0] write_ptr;
   reg [DEPTH_LOG2:0] read_ptr;
 
   wire [DEPTH_LOG2-1:0] write_index = write_ptr[DEPTH_LOG2-1:0];
   wire [DEPTH_LOG2-1:0] read_index  = read_ptr[DEPTH_LOG2-1:0];
+  wire [DEPTH_LOG2:0]   level       = write_ptr - read_ptr;
 
-  assign full       = (write_index == read_index) & (write_ptr[DEPTH_LOG2] != read_ptr[DEPTH_LOG2]);
+  localparam [DEPTH_LOG2:0] LAST_FREE = DEPTH - 1;
+
+  assign full       = level[DEPTH_LOG2] | ((level == LAST_FREE) & push_q);
   assign head_valid = write_ptr != read_ptr;
-  assign head_entry = entry[read_index];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= {(DEPTH_LOG2 + 1){1'b0}};
+      read_ptr  <= {(DEPTH_LOG2 + 1){1'b0}};
+    end else begin
+      if (push_q)
+        write_ptr <= write_ptr + 1'b1;
+      if (pop)
+        read_ptr <= read_ptr + 1'b1;
+    end
+  end
 
   // STORAGE
+  reg [WIDTH-1:0] entry [0:DEPTH-1];
+
   genvar k;
   generate
     for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
       always @(posedge clk) begin
         if (!rst_n)
           entry[k] <= {WIDTH{1'b0}};
-        else if (push && write_index == k)
-          entry[k] <= push_entry;
+        else if (push_q && write_index == k)
+          entry[k] <= push_entry_q;
       end
     end
   endgenerate
 
-  // POINTERS
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      write_ptr <= {(DEPTH_LOG2 + 1){1'b0}};
-      read_ptr  <= {(DEPTH_LOG2 + 1){1'b0}};
-    end else begin
-      if (push)
-        write_ptr <= write_ptr + 1'b1;
-      if (pop)
-        read_ptr <= read_ptr + 1'b1;
-    end
-  end
+  assign head_entry = entry[read_index];
 
 endmodule

@@ -199,13 +199,28 @@ module lane_staging #(
   endgenerate
 
   // SLOT STATES
+  // The allocation is applied a cycle late. The next allocation takes another slot, and
+  // a slot is read or freed only many cycles after it was allocated.
+  reg       alloc_q;
+  reg [5:0] alloc_slot_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_q      <= 1'b0;
+      alloc_slot_q <= 6'd0;
+    end else begin
+      alloc_q      <= alloc;
+      alloc_slot_q <= alloc_slot;
+    end
+  end
+
   genvar s;
   generate
     for (s = 0; s < 64; s = s + 1) begin : g_slot
       always @(posedge clk) begin
         if (!rst_n)
           slot_used[s] <= 1'b0;
-        else if (alloc && alloc_slot == s)
+        else if (alloc_q && alloc_slot_q == s)
           slot_used[s] <= 1'b1;
         else if (free && head_retire_slot == s)
           slot_used[s] <= 1'b0;
@@ -216,7 +231,7 @@ module lane_staging #(
           arrived[s] <= 1'b0;
         else if (rsp_valid && rsp_slot == s)
           arrived[s] <= 1'b1;
-        else if ((alloc && alloc_slot == s) || (free && head_retire_slot == s))
+        else if ((alloc_q && alloc_slot_q == s) || (free && head_retire_slot == s))
           arrived[s] <= 1'b0;
       end
     end
