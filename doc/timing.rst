@@ -202,16 +202,16 @@ Crossings
 
 Every path between ``clk`` and ``hclk`` ends in one of these places.
 
-======================================================================================================================== ======== ============ ============================================
-source                                                                                                                   to       scheme       destination
-======================================================================================================================== ======== ============ ============================================
-``u_cdc.request``                                                                                                        ``clk``  synchronizer ``u_cdc.u_request_sync``
-``u_cdc.answer``                                                                                                         ``hclk`` synchronizer ``u_cdc.u_answer_sync``
-``u_reset.core_reset_long``                                                                                              ``hclk`` synchronizer ``u_reset.u_core_to_hclk``
-``u_reset.cdc_rst_h_n``                                                                                                  ``clk``  synchronizer ``u_reset.u_fabric_to_clk``
-``u_cdc.op_hold``, ``lane_hold``, ``word_hold``, ``u_ahb`` staging words and the ``u_ahb.address`` bits that select them ``clk``  qualified    ``u_cdc.cmd_op``, ``cmd_lane``, ``cmd_data``
-``u_cdc.answer_error``, ``answer_rdata``                                                                                 ``hclk`` qualified    ``u_cdc.done_error``, ``done_rdata``
-======================================================================================================================== ======== ============ ============================================
+========================================================================================================================================= ======== ============ ============================================
+source                                                                                                                                    to       scheme       destination
+========================================================================================================================================= ======== ============ ============================================
+``u_cdc.request``                                                                                                                         ``clk``  synchronizer ``u_cdc.u_request_sync``
+``u_cdc.answer``                                                                                                                          ``hclk`` synchronizer ``u_cdc.u_answer_sync``
+``u_reset.core_reset_long``                                                                                                               ``hclk`` synchronizer ``u_reset.u_core_to_hclk``
+``u_reset.cdc_rst_h_n``                                                                                                                   ``clk``  synchronizer ``u_reset.u_fabric_to_clk``
+``u_cdc.op_hold``, ``lane_hold``, ``word_hold``, ``u_ahb`` staging words and the ``u_ahb.address`` bits that select them (``start_lane``) ``clk``  qualified    ``u_cdc.cmd_op``, ``cmd_lane``, ``cmd_data``
+``u_cdc.answer_error``, ``answer_rdata``                                                                                                  ``hclk`` qualified    ``u_cdc.done_error``, ``done_rdata``
+========================================================================================================================================= ======== ============ ============================================
 
 The 943 ps bound on the held words is what makes the qualified crossings safe:
 

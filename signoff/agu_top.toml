@@ -4,6 +4,8 @@ design = "designs/agu_top.json"
 
 [vars]
 rev = "base"
+# Partition views; an early run can point this at views of placed partitions.
+views = "build/$rev"
 
 [files]
 synth = "build/$rev/agu_top/1_synth.v"
@@ -47,16 +49,16 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "agu_lane"
-lef = "build/$rev/agu_lane/agu_lane.lef"
+lef = "$views/agu_lane/agu_lane.lef"
 gds = "build/$rev/agu_lane/6_final.gds"
-lib = { slow = "build/$rev/agu_lane/agu_lane_SS.lib", typical = "build/$rev/agu_lane/agu_lane_TT.lib", fast = "build/$rev/agu_lane/agu_lane_FF.lib" }
+lib = { slow = "$views/agu_lane/agu_lane_SS.lib", typical = "$views/agu_lane/agu_lane_TT.lib", fast = "$views/agu_lane/agu_lane_FF.lib" }
 report = "build/signoff/agu_lane-$rev/report.json"
 
 [[macro]]
 name = "agu_merge"
-lef = "build/$rev/agu_merge/agu_merge.lef"
+lef = "$views/agu_merge/agu_merge.lef"
 gds = "build/$rev/agu_merge/6_final.gds"
-lib = { slow = "build/$rev/agu_merge/agu_merge_SS.lib", typical = "build/$rev/agu_merge/agu_merge_TT.lib", fast = "build/$rev/agu_merge/agu_merge_FF.lib" }
+lib = { slow = "$views/agu_merge/agu_merge_SS.lib", typical = "$views/agu_merge/agu_merge_TT.lib", fast = "$views/agu_merge/agu_merge_FF.lib" }
 report = "build/signoff/agu_merge-$rev/report.json"
 
 # CROSSINGS
@@ -75,7 +77,8 @@ reason = "in shift every flop behind the synchronizers takes its scan input, and
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.request", "u_cdc.answer"]
-reason = "request and answer toggles of the register crossing, each into a two-stage agu_sync"
+gated_by = ["u_reset.cdc_rst_c_n", "u_reset.cdc_rst_h_n"]
+reason = "request and answer toggles of the register crossing, each into a two-stage agu_sync that the crossing's own reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -84,7 +87,7 @@ reason = "the stretched core reset into hclk and the fabric half's clear into cl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.op_hold", "u_cdc.lane_hold", "u_cdc.word_hold", "u_ahb.stage*", "u_ahb.address"]
+from = ["u_cdc.op_hold", "u_cdc.lane_hold", "u_cdc.word_hold", "u_ahb.stage*", "u_ahb.start_lane"]
 reason = "command words, and the staged descriptor words that the held address selects, stay stable while the request toggle is out; the core half loads them through a clock gate opened by the synchronized toggle"
 
 [[crossing]]
