@@ -318,34 +318,51 @@ module lane_staging #(
   assign line_data = {(high_memory ? source1 : source0), (low_memory ? source1 : source0)};
 
   // ISSUE PAUSE
-  // A stalled unit-stride stream leaves one buffered line per stalled return. The coalescer
-  // skips that many issue cycles, and stops when a line has been pushed out to the memories.
-  reg [6:0] pending;   // returned lines whose first element has not been read
+  // A unit-stride stream that stalls while lines keep returning builds up lines in the
+  // buffer. The coalescer skips one issue cycle for each of them (debt), so that a gap in
+  // the returns drains the buffer a round trip later. Once a line is pushed out of the
+  // buffer before its first element was read, the coalescer stops (brake) until every
+  // such line has been read back from the memories, because staged reads and return
+  // writes cannot both run at one line a cycle.
+  reg [3:0] taken;      // first element of the buffered line has been read
   reg [3:0] debt;
-  reg       brake;
+  reg [6:0] staged;     // unit-stride lines pushed out of the buffer before their first read
 
-  wire stalled_unit = head_valid & head_unit & ~advance;
+  wire first_read   = head_pop & head_first;
+  wire stalled_unit = unit_head & ~advance;
+  wire unit_head    = head_valid & head_unit;
+  wire push_out     = rsp_valid & buffer_valid[tail] & ~taken[tail] & ~(first_read & hit_vector[tail]) & unit_head;
+  wire staged_read  = first_read & head_unit & ~hit;
+  wire brake        = staged != 7'd0;
 
   assign pause = brake | (debt != 4'd0);
 
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : g_taken
+      always @(posedge clk) begin
+        if (!rst_n)
+          taken[e] <= 1'b0;
+        else if (rsp_valid && tail == e)
+          taken[e] <= 1'b0;
+        else if (first_read && hit_vector[e])
+          taken[e] <= 1'b1;
+      end
+    end
+  endgenerate
+
+  // The count is dropped when no unit-stride element waits, so a strided line that was
+  // counted by mistake cannot hold the brake.
   always @(posedge clk) begin
-    if (!rst_n)
-      pending <= 7'd0;
-    else
-      pending <= pending + {6'd0, rsp_valid} - {6'd0, head_pop & head_first};
+    if (!rst_n || !unit_head)
+      staged <= 7'd0;
+    else if (push_out && !staged_read)
+      staged <= staged + 7'd1;
+    else if (staged_read && !push_out && staged != 7'd0)
+      staged <= staged - 7'd1;
   end
 
   always @(posedge clk) begin
-    if (!rst_n)
-      brake <= 1'b0;
-    else if (head_valid && head_unit && pending >= 7'd5)
-      brake <= 1'b1;
-    else if (pending <= 7'd2)
-      brake <= 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n || brake || pending == 7'd0)
+    if (!rst_n || brake)
       debt <= 4'd0;
     else
       debt <= debt + {3'd0, rsp_valid & stalled_unit & (debt != 4'hf)} - {3'd0, issue_waiting & (debt != 4'd0)};
