@@ -3,7 +3,9 @@ module agu_merge (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
-  input  wire [7:0]   scan_in,
+  // verilator lint_off UNUSEDSIGNAL
+  input  wire [7:0]   scan_in,        // chains are stitched after synthesis
+  // verilator lint_on UNUSEDSIGNAL
   output wire [7:0]   scan_out,
 
   input  wire         lane0_req_valid,
@@ -73,36 +75,308 @@ module agu_merge (
   output wire [3:0]   wr_idle
 );
 
-  // PORT-COMPLETE STAND-IN, REPLACED BY THE PIPELINE
+  // LINK BUSES
+  wire [3:0]    req_valid = {lane3_req_valid, lane2_req_valid, lane1_req_valid, lane0_req_valid};
+  wire [3:0]    req_write = {lane3_req_write, lane2_req_write, lane1_req_write, lane0_req_write};
+  wire [103:0]  req_addr = {lane3_req_addr, lane2_req_addr, lane1_req_addr, lane0_req_addr};
+  wire [23:0]   req_slot = {lane3_req_slot, lane2_req_slot, lane1_req_slot, lane0_req_slot};
+  wire [2047:0] req_data = {lane3_req_data, lane2_req_data, lane1_req_data, lane0_req_data};
+  wire [255:0]  req_mask = {lane3_req_mask, lane2_req_mask, lane1_req_mask, lane0_req_mask};
+  wire [3:0]    req_ready;
+
+  assign lane0_req_ready = req_ready[0];
+  assign lane1_req_ready = req_ready[1];
+  assign lane2_req_ready = req_ready[2];
+  assign lane3_req_ready = req_ready[3];
+
   assign scan_out = 8'd0;
-  assign wr_idle = 4'hf;
-  assign lane0_req_ready = 1'b0;
-  assign lane1_req_ready = 1'b0;
-  assign lane2_req_ready = 1'b0;
-  assign lane3_req_ready = 1'b0;
-  assign sp0_req_valid = 1'b0;
-  assign sp0_req_write = 1'b0;
-  assign sp0_req_addr = 26'd0;
-  assign sp0_req_tag = 8'd0;
-  assign sp0_req_data = 512'd0;
-  assign sp0_req_mask = 64'd0;
-  assign sp1_req_valid = 1'b0;
-  assign sp1_req_write = 1'b0;
-  assign sp1_req_addr = 26'd0;
-  assign sp1_req_tag = 8'd0;
-  assign sp1_req_data = 512'd0;
-  assign sp1_req_mask = 64'd0;
-  assign sp2_req_valid = 1'b0;
-  assign sp2_req_write = 1'b0;
-  assign sp2_req_addr = 26'd0;
-  assign sp2_req_tag = 8'd0;
-  assign sp2_req_data = 512'd0;
-  assign sp2_req_mask = 64'd0;
-  assign sp3_req_valid = 1'b0;
-  assign sp3_req_write = 1'b0;
-  assign sp3_req_addr = 26'd0;
-  assign sp3_req_tag = 8'd0;
-  assign sp3_req_data = 512'd0;
-  assign sp3_req_mask = 64'd0;
+
+  // INPUT REGISTERS
+  wire [3:0]    in_valid;
+  wire [3:0]    in_write;
+  wire [103:0]  in_addr;
+  wire [23:0]   in_slot;
+  wire [255:0]  in_mask;
+  wire [3:0]    write_oldest;
+  wire [3:0]    read_advance;
+  wire [3:0]    write_admit;
+  wire [3:0]    slot_free_next;
+  wire [255:0]  beat_data;
+
+  merge_in u_in (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_write      (req_write),
+    .req_addr       (req_addr),
+    .req_slot       (req_slot),
+    .req_data       (req_data),
+    .req_mask       (req_mask),
+    .in_valid       (in_valid),
+    .in_write       (in_write),
+    .in_addr        (in_addr),
+    .in_slot        (in_slot),
+    .in_mask        (in_mask),
+    .write_oldest   (write_oldest),
+    .read_advance   (read_advance),
+    .write_admit    (write_admit),
+    .slot_free_next (slot_free_next),
+    .beat_data      (beat_data),
+    .wr_idle        (wr_idle)
+  );
+
+  // SAME-LINE CHECK
+  wire [63:0]   entry_valid;
+  wire [63:0]   entry_newest;
+  wire [63:0]   entry_open;
+  wire [1663:0] entry_tag;
+  wire          free_valid;
+  wire [5:0]    free_entry;
+  wire          pipe_accept;
+  wire          admit;
+  wire          admit_merge;
+  wire [5:0]    admit_entry;
+  wire [25:0]   admit_addr;
+  wire [1:0]    admit_group;
+  wire [63:0]   admit_mask;
+  wire [63:0]   admit_hits;
+  wire          admit_pred_valid;
+  wire [5:0]    admit_pred;
+  wire [7:0]    admit_blockers;
+  wire [63:0]   mark_entries;
+  wire [7:0]    slot_grant;
+  wire [7:0]    slot_valid;
+  wire [7:0]    slot_held;
+  wire [7:0]    slot_released;
+  wire [207:0]  slot_addr;
+  wire [63:0]   slot_tag;
+  wire [511:0]  slot_mask;
+  wire [63:0]   slot_older;
+  wire          drain_grant;
+  wire [5:0]    candidate_entry;
+
+  merge_check u_check (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .in_valid         (in_valid),
+    .in_write         (in_write),
+    .in_addr          (in_addr),
+    .in_slot          (in_slot),
+    .in_mask          (in_mask),
+    .write_oldest     (write_oldest),
+    .read_advance     (read_advance),
+    .slot_free_next   (slot_free_next),
+    .write_admit      (write_admit),
+    .entry_valid      (entry_valid),
+    .entry_newest     (entry_newest),
+    .entry_open       (entry_open),
+    .entry_tag        (entry_tag),
+    .free_valid       (free_valid),
+    .free_entry       (free_entry),
+    .pipe_accept      (pipe_accept),
+    .drain_grant      (drain_grant),
+    .drain_entry      (candidate_entry),
+    .admit            (admit),
+    .admit_merge      (admit_merge),
+    .admit_entry      (admit_entry),
+    .admit_addr       (admit_addr),
+    .admit_group      (admit_group),
+    .admit_mask       (admit_mask),
+    .admit_hits       (admit_hits),
+    .admit_pred_valid (admit_pred_valid),
+    .admit_pred       (admit_pred),
+    .admit_blockers   (admit_blockers),
+    .mark_entries     (mark_entries),
+    .slot_grant       (slot_grant),
+    .slot_valid       (slot_valid),
+    .slot_held        (slot_held),
+    .slot_released    (slot_released),
+    .slot_addr        (slot_addr),
+    .slot_tag         (slot_tag),
+    .slot_mask        (slot_mask),
+    .slot_older       (slot_older)
+  );
+
+  // PENDING ENTRIES
+  wire [3:0]    credit_ok;
+  wire          candidate_ok;
+  wire [1:0]    candidate_group;
+  wire          candidate_first;
+  wire [25:0]   candidate_addr;
+  wire [511:0]  drain_data;
+  wire [63:0]   drain_mask;
+
+  merge_pending u_pending (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .admit            (admit),
+    .admit_merge      (admit_merge),
+    .admit_entry      (admit_entry),
+    .admit_addr       (admit_addr),
+    .admit_group      (admit_group),
+    .admit_mask       (admit_mask),
+    .admit_hits       (admit_hits),
+    .admit_pred_valid (admit_pred_valid),
+    .admit_pred       (admit_pred),
+    .admit_blockers   (admit_blockers),
+    .mark_entries     (mark_entries),
+    .beat_data        (beat_data),
+    .slot_valid       (slot_valid),
+    .slot_grant       (slot_grant),
+    .entry_valid      (entry_valid),
+    .entry_newest     (entry_newest),
+    .entry_open       (entry_open),
+    .entry_tag        (entry_tag),
+    .free_valid       (free_valid),
+    .free_entry       (free_entry),
+    .pipe_accept      (pipe_accept),
+    .credit_ok        (credit_ok),
+    .drain_grant      (drain_grant),
+    .candidate_ok     (candidate_ok),
+    .candidate_group  (candidate_group),
+    .candidate_first  (candidate_first),
+    .candidate_addr   (candidate_addr),
+    .candidate_entry  (candidate_entry),
+    .drain_data       (drain_data),
+    .drain_mask       (drain_mask)
+  );
+
+  // PORT ARBITERS
+  wire [31:0] port_slot_grant;
+  wire [3:0]  port_drain_grant;
+
+  assign slot_grant = port_slot_grant[7:0] | port_slot_grant[15:8] | port_slot_grant[23:16] | port_slot_grant[31:24];
+  assign drain_grant = |port_drain_grant;
+
+  merge_arb #(
+    .GROUP (2'd0)
+  ) u_arb0 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .slot_valid      (slot_valid),
+    .slot_held       (slot_held),
+    .slot_released   (slot_released),
+    .slot_addr       (slot_addr),
+    .slot_tag        (slot_tag),
+    .slot_mask       (slot_mask),
+    .slot_older      (slot_older),
+    .slot_grant      (port_slot_grant[7:0]),
+    .candidate_ok    (candidate_ok),
+    .candidate_group (candidate_group),
+    .candidate_first (candidate_first),
+    .candidate_addr  (candidate_addr),
+    .candidate_entry (candidate_entry),
+    .drain_data      (drain_data),
+    .drain_mask      (drain_mask),
+    .drain_grant     (port_drain_grant[0]),
+    .credit_ok       (credit_ok[0]),
+    .sp_req_valid    (sp0_req_valid),
+    .sp_req_write    (sp0_req_write),
+    .sp_req_addr     (sp0_req_addr),
+    .sp_req_tag      (sp0_req_tag),
+    .sp_req_data     (sp0_req_data),
+    .sp_req_mask     (sp0_req_mask),
+    .sp_req_credit   (sp0_req_credit)
+  );
+
+  merge_arb #(
+    .GROUP (2'd1)
+  ) u_arb1 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .slot_valid      (slot_valid),
+    .slot_held       (slot_held),
+    .slot_released   (slot_released),
+    .slot_addr       (slot_addr),
+    .slot_tag        (slot_tag),
+    .slot_mask       (slot_mask),
+    .slot_older      (slot_older),
+    .slot_grant      (port_slot_grant[15:8]),
+    .candidate_ok    (candidate_ok),
+    .candidate_group (candidate_group),
+    .candidate_first (candidate_first),
+    .candidate_addr  (candidate_addr),
+    .candidate_entry (candidate_entry),
+    .drain_data      (drain_data),
+    .drain_mask      (drain_mask),
+    .drain_grant     (port_drain_grant[1]),
+    .credit_ok       (credit_ok[1]),
+    .sp_req_valid    (sp1_req_valid),
+    .sp_req_write    (sp1_req_write),
+    .sp_req_addr     (sp1_req_addr),
+    .sp_req_tag      (sp1_req_tag),
+    .sp_req_data     (sp1_req_data),
+    .sp_req_mask     (sp1_req_mask),
+    .sp_req_credit   (sp1_req_credit)
+  );
+
+  merge_arb #(
+    .GROUP (2'd2)
+  ) u_arb2 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .slot_valid      (slot_valid),
+    .slot_held       (slot_held),
+    .slot_released   (slot_released),
+    .slot_addr       (slot_addr),
+    .slot_tag        (slot_tag),
+    .slot_mask       (slot_mask),
+    .slot_older      (slot_older),
+    .slot_grant      (port_slot_grant[23:16]),
+    .candidate_ok    (candidate_ok),
+    .candidate_group (candidate_group),
+    .candidate_first (candidate_first),
+    .candidate_addr  (candidate_addr),
+    .candidate_entry (candidate_entry),
+    .drain_data      (drain_data),
+    .drain_mask      (drain_mask),
+    .drain_grant     (port_drain_grant[2]),
+    .credit_ok       (credit_ok[2]),
+    .sp_req_valid    (sp2_req_valid),
+    .sp_req_write    (sp2_req_write),
+    .sp_req_addr     (sp2_req_addr),
+    .sp_req_tag      (sp2_req_tag),
+    .sp_req_data     (sp2_req_data),
+    .sp_req_mask     (sp2_req_mask),
+    .sp_req_credit   (sp2_req_credit)
+  );
+
+  merge_arb #(
+    .GROUP (2'd3)
+  ) u_arb3 (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .slot_valid      (slot_valid),
+    .slot_held       (slot_held),
+    .slot_released   (slot_released),
+    .slot_addr       (slot_addr),
+    .slot_tag        (slot_tag),
+    .slot_mask       (slot_mask),
+    .slot_older      (slot_older),
+    .slot_grant      (port_slot_grant[31:24]),
+    .candidate_ok    (candidate_ok),
+    .candidate_group (candidate_group),
+    .candidate_first (candidate_first),
+    .candidate_addr  (candidate_addr),
+    .candidate_entry (candidate_entry),
+    .drain_data      (drain_data),
+    .drain_mask      (drain_mask),
+    .drain_grant     (port_drain_grant[3]),
+    .credit_ok       (credit_ok[3]),
+    .sp_req_valid    (sp3_req_valid),
+    .sp_req_write    (sp3_req_write),
+    .sp_req_addr     (sp3_req_addr),
+    .sp_req_tag      (sp3_req_tag),
+    .sp_req_data     (sp3_req_data),
+    .sp_req_mask     (sp3_req_mask),
+    .sp_req_credit   (sp3_req_credit)
+  );
 
 endmodule

@@ -1,0 +1,228 @@
+// Scratchpad port arbiter with its credit counter and port output register.
+module merge_arb #(
+  parameter [1:0] GROUP = 2'd0
+) (
+  input  wire          clk,
+  input  wire          rst_n,
+  input  wire          scan_en,
+
+  // READ SLOTS
+  input  wire [7:0]    slot_valid,
+  input  wire [7:0]    slot_held,
+  input  wire [7:0]    slot_released,
+  input  wire [207:0]  slot_addr,
+  input  wire [63:0]   slot_tag,
+  input  wire [511:0]  slot_mask,
+  input  wire [63:0]   slot_older,
+  output wire [7:0]    slot_grant,
+
+  // DRAIN CANDIDATE
+  input  wire          candidate_ok,
+  input  wire [1:0]    candidate_group,
+  input  wire          candidate_first,
+  input  wire [25:0]   candidate_addr,
+  input  wire [5:0]    candidate_entry,
+  input  wire [511:0]  drain_data,
+  input  wire [63:0]   drain_mask,
+  output wire          drain_grant,
+  output wire          credit_ok,
+
+  // SCRATCHPAD PORT
+  output wire          sp_req_valid,
+  output wire          sp_req_write,
+  output wire [25:0]   sp_req_addr,
+  output wire [7:0]    sp_req_tag,
+  output wire [511:0]  sp_req_data,
+  output wire [63:0]   sp_req_mask,
+  input  wire          sp_req_credit
+);
+
+  localparam [5:0] CREDITS = 6'd32;
+
+  // REQUESTS FOR THIS PORT
+  wire [7:0] to_port;
+  wire [7:0] released_request;
+  wire [7:0] new_request;
+
+  genvar s;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_slot
+      wire [1:0] group;
+
+      merge_bank_select u_bank_select (
+        .line_addr (slot_addr[26*s +: 26]),
+        .group     (group)
+      );
+
+      assign to_port[s] = slot_valid[s] & ~slot_held[s] & (group == GROUP);
+    end
+  endgenerate
+
+  assign released_request = to_port & slot_released;
+  assign new_request = to_port & ~slot_released;
+
+  // Released reads go oldest first
+  wire [7:0] released_oldest;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_oldest
+      wire [7:0] older_than;
+      genvar o;
+      for (o = 0; o < 8; o = o + 1) begin : g_other
+        assign older_than[o] = slot_older[8*o + s];
+      end
+      assign released_oldest[s] = released_request[s] & ~(|(released_request & older_than));
+    end
+  endgenerate
+
+  // New reads go round robin among lanes, the older slot first within a lane
+  reg  [1:0] pointer_q;
+  wire [3:0] lane_request;
+  wire [3:0] lane_slot;
+  reg  [3:0] lane_pick;
+  genvar l;
+  generate
+    for (l = 0; l < 4; l = l + 1) begin : g_lane
+      assign lane_request[l] = new_request[2*l] | new_request[2*l+1];
+      assign lane_slot[l] = new_request[2*l+1] & (~new_request[2*l] | slot_older[8*(2*l+1) + 2*l]);
+    end
+  endgenerate
+
+  integer r;
+  reg [1:0] lane_index;
+  always @(*) begin
+    lane_pick = 4'd0;
+    for (r = 3; r >= 0; r = r - 1) begin
+      lane_index = pointer_q + r[1:0];
+      if (lane_request[lane_index])
+        lane_pick = 4'd1 << lane_index;
+    end
+  end
+
+  // The lane after the granted one goes first next time
+  wire [1:0] pointer_next = {lane_pick[1] | lane_pick[2], lane_pick[0] | lane_pick[2]};
+
+  wire [7:0] new_pick;
+  generate
+    for (l = 0; l < 4; l = l + 1) begin : g_new_pick
+      assign new_pick[2*l] = lane_pick[l] & ~lane_slot[l];
+      assign new_pick[2*l+1] = lane_pick[l] & lane_slot[l];
+    end
+  endgenerate
+
+  // PRIORITY
+  // Urgent drains, then released reads, then new reads, then other drains.
+  reg  [5:0] credits_q;
+  wire drain_request = candidate_ok & (candidate_group == GROUP);
+  wire urgent_drain = drain_request & candidate_first;
+  wire any_released = |released_request;
+  wire any_new = |new_request;
+
+  assign credit_ok = credits_q != 6'd0;
+  assign drain_grant = credit_ok & (urgent_drain | (drain_request & ~any_released & ~any_new));
+  assign slot_grant = {8{credit_ok & ~urgent_drain}} & (any_released ? released_oldest : new_pick);
+
+  wire grant = drain_grant | (|slot_grant);
+
+  // CREDITS
+  // A credit pulse that would take the count above 32 is ignored.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credits_q <= CREDITS;
+      pointer_q <= 2'd0;
+    end else begin
+      if (grant && !sp_req_credit)
+        credits_q <= credits_q - 6'd1;
+      else if (!grant && sp_req_credit && credits_q != CREDITS)
+        credits_q <= credits_q + 6'd1;
+      if (!any_released && !urgent_drain && any_new && credit_ok)
+        pointer_q <= pointer_next;
+    end
+  end
+
+  // ARBITRATION REGISTER, CYCLE 6
+  reg         arb_valid_q;
+  reg         arb_write_q;
+  reg  [25:0] arb_addr_q;
+  reg  [7:0]  arb_tag_q;
+  reg  [63:0] arb_mask_q;
+
+  reg  [25:0] read_addr;
+  reg  [7:0]  read_tag;
+  reg  [63:0] read_mask;
+  integer g;
+  always @(*) begin
+    read_addr = 26'd0;
+    read_tag = 8'd0;
+    read_mask = 64'd0;
+    for (g = 0; g < 8; g = g + 1) begin
+      read_addr = read_addr | (slot_addr[26*g +: 26] & {26{slot_grant[g]}});
+      read_tag = read_tag | (slot_tag[8*g +: 8] & {8{slot_grant[g]}});
+      read_mask = read_mask | (slot_mask[64*g +: 64] & {64{slot_grant[g]}});
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      arb_valid_q <= 1'b0;
+      arb_write_q <= 1'b0;
+      arb_addr_q <= 26'd0;
+      arb_tag_q <= 8'd0;
+      arb_mask_q <= 64'd0;
+    end else begin
+      arb_valid_q <= grant;
+      arb_write_q <= drain_grant;
+      arb_addr_q <= drain_grant ? candidate_addr : read_addr;
+      arb_tag_q <= drain_grant ? {2'b00, candidate_entry} : read_tag;
+      arb_mask_q <= read_mask;
+    end
+  end
+
+  // PORT OUTPUT REGISTER, CYCLE 7
+  // Drain data arrives from the macros in cycle 6, one cycle after the grant read them.
+  reg         out_valid_q;
+  reg         out_write_q;
+  reg  [25:0] out_addr_q;
+  reg  [7:0]  out_tag_q;
+  reg  [63:0] out_mask_q;
+  reg  [511:0] out_data_q;
+  wire        out_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q <= 1'b0;
+      out_write_q <= 1'b0;
+      out_addr_q <= 26'd0;
+      out_tag_q <= 8'd0;
+      out_mask_q <= 64'd0;
+    end else begin
+      out_valid_q <= arb_valid_q;
+      out_write_q <= arb_write_q;
+      out_addr_q <= arb_addr_q;
+      out_tag_q <= arb_tag_q;
+      out_mask_q <= arb_write_q ? drain_mask : arb_mask_q;
+    end
+  end
+
+  agu_clock_gate u_data_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (arb_valid_q),
+    .test_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always @(posedge out_clk) begin
+    if (!rst_n)
+      out_data_q <= 512'd0;
+    else
+      out_data_q <= arb_write_q ? drain_data : 512'd0;
+  end
+
+  assign sp_req_valid = out_valid_q;
+  assign sp_req_write = out_write_q;
+  assign sp_req_addr = out_addr_q;
+  assign sp_req_tag = out_tag_q;
+  assign sp_req_data = out_data_q;
+  assign sp_req_mask = out_mask_q;
+
+endmodule

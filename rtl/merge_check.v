@@ -1,0 +1,273 @@
+// Same-line check of the four input registers against the pending tags, and the read slots.
+module merge_check (
+  input  wire          clk,
+  input  wire          rst_n,
+
+  // INPUT REGISTERS
+  input  wire [3:0]    in_valid,
+  input  wire [3:0]    in_write,
+  input  wire [103:0]  in_addr,
+  input  wire [23:0]   in_slot,
+  input  wire [255:0]  in_mask,
+  input  wire [3:0]    write_oldest,
+  output wire [3:0]    read_advance,
+  output wire [3:0]    slot_free_next,
+  output wire [3:0]    write_admit,
+
+  // PENDING ENTRIES
+  input  wire [63:0]   entry_valid,
+  input  wire [63:0]   entry_newest,
+  input  wire [63:0]   entry_open,      // newest of its line and may take a merge
+  input  wire [1663:0] entry_tag,
+  input  wire          free_valid,
+  input  wire [5:0]    free_entry,
+  input  wire          pipe_accept,     // write pipe is free next cycle
+  input  wire          drain_grant,
+  input  wire [5:0]    drain_entry,
+
+  output wire          admit,
+  output wire          admit_merge,
+  output wire [5:0]    admit_entry,
+  output wire [25:0]   admit_addr,
+  output wire [1:0]    admit_group,
+  output wire [63:0]   admit_mask,
+  output wire [63:0]   admit_hits,
+  output wire          admit_pred_valid,
+  output wire [5:0]    admit_pred,
+  output wire [7:0]    admit_blockers,
+  output wire [63:0]   mark_entries,
+
+  // READ SLOTS, CYCLE 5
+  input  wire [7:0]    slot_grant,
+  output wire [7:0]    slot_valid,
+  output wire [7:0]    slot_held,
+  output wire [7:0]    slot_released,
+  output wire [207:0]  slot_addr,
+  output wire [63:0]   slot_tag,
+  output wire [511:0]  slot_mask,
+  output wire [63:0]   slot_older       // bit 8*i+j: slot i was loaded before slot j
+);
+
+  // SAME-LINE COMPARE
+  // Four addresses against 64 tags in one cycle; this is the deepest logic of the partition.
+  wire [255:0] hit;
+  wire [255:0] newest_hit;
+  wire [3:0]   any_hit;
+  wire [23:0]  newest_index;
+
+  genvar l;
+  genvar e;
+  generate
+    for (l = 0; l < 4; l = l + 1) begin : g_compare
+      for (e = 0; e < 64; e = e + 1) begin : g_entry
+        assign hit[64*l+e] = in_valid[l] & entry_valid[e] & (entry_tag[26*e +: 26] == in_addr[26*l +: 26]);
+      end
+
+      assign newest_hit[64*l +: 64] = hit[64*l +: 64] & entry_newest;
+      assign any_hit[l] = |hit[64*l +: 64];
+
+      merge_encode u_newest (
+        .onehot (newest_hit[64*l +: 64]),
+        .index  (newest_index[6*l +: 6])
+      );
+    end
+  endgenerate
+
+  // An entry that drains in this cycle leaves on the port ahead of anything checked now
+  wire [3:0] newest_draining;
+  generate
+    for (l = 0; l < 4; l = l + 1) begin : g_draining
+      assign newest_draining[l] = drain_grant & newest_hit[64*l + drain_entry];
+    end
+  endgenerate
+
+  // READ SLOTS
+  reg  [7:0]   valid_q;
+  reg  [7:0]   held_q;
+  reg  [7:0]   released_q;
+  reg  [47:0]  wait_q;
+  reg  [207:0] addr_q;
+  reg  [63:0]  tag_q;
+  reg  [511:0] mask_q;
+  reg  [27:0]  older_q;
+
+  wire [7:0] slot_load;
+  wire [7:0] valid_next;
+  wire [7:0] release_now;
+
+  generate
+    for (l = 0; l < 4; l = l + 1) begin : g_advance
+      wire wants = in_valid[l] & ~in_write[l];
+      assign slot_load[2*l] = wants & ~valid_q[2*l];
+      assign slot_load[2*l+1] = wants & valid_q[2*l] & ~valid_q[2*l+1];
+      assign read_advance[l] = slot_load[2*l] | slot_load[2*l+1];
+      assign slot_free_next[l] = ~valid_next[2*l] | ~valid_next[2*l+1];
+    end
+  endgenerate
+
+  assign valid_next = slot_load | (valid_q & ~slot_grant);
+
+  genvar s;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_slot
+      localparam LANE = s / 2;
+      wire [5:0] wait_entry = wait_q[6*s +: 6];
+      assign release_now[s] = held_q[s] & (~entry_valid[wait_entry] | (drain_grant & (drain_entry == wait_entry)));
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          valid_q[s] <= 1'b0;
+          held_q[s] <= 1'b0;
+          released_q[s] <= 1'b0;
+          wait_q[6*s +: 6] <= 6'd0;
+          addr_q[26*s +: 26] <= 26'd0;
+          tag_q[8*s +: 8] <= 8'd0;
+          mask_q[64*s +: 64] <= 64'd0;
+        end else if (slot_load[s]) begin
+          valid_q[s] <= 1'b1;
+          held_q[s] <= any_hit[LANE] & ~newest_draining[LANE];
+          released_q[s] <= 1'b0;
+          wait_q[6*s +: 6] <= newest_index[6*LANE +: 6];
+          addr_q[26*s +: 26] <= in_addr[26*LANE +: 26];
+          tag_q[8*s +: 8] <= {LANE[1:0], in_slot[6*LANE +: 6]};
+          mask_q[64*s +: 64] <= in_mask[64*LANE +: 64];
+        end else begin
+          valid_q[s] <= valid_q[s] & ~slot_grant[s];
+          held_q[s] <= held_q[s] & ~release_now[s];
+          released_q[s] <= released_q[s] | release_now[s];
+        end
+      end
+    end
+  endgenerate
+
+  // Held reads mark every entry of their line, which stops merges into them and drains them first
+  reg [63:0] marks;
+  integer m;
+  always @(*) begin
+    marks = 64'd0;
+    for (m = 0; m < 8; m = m + 1) begin
+      if (slot_load[m] && any_hit[m/2] && !newest_draining[m/2])
+        marks = marks | hit[64*(m/2) +: 64];
+    end
+  end
+
+  assign mark_entries = marks;
+
+  // SLOT AGE
+  // A loaded slot is younger than every other; slots loaded together go in lane order.
+  genvar i;
+  genvar j;
+  generate
+    for (i = 0; i < 8; i = i + 1) begin : g_age_row
+      for (j = 0; j < 8; j = j + 1) begin : g_age_col
+        if (i < j) begin : g_pair
+          localparam PAIR = i * (15 - i) / 2 + (j - i - 1);
+          always @(posedge clk) begin
+            if (!rst_n)
+              older_q[PAIR] <= 1'b0;
+            else if (slot_load[j])
+              older_q[PAIR] <= 1'b1;
+            else if (slot_load[i])
+              older_q[PAIR] <= 1'b0;
+          end
+          assign slot_older[8*i+j] = older_q[PAIR];
+          assign slot_older[8*j+i] = ~older_q[PAIR];
+        end else if (i == j) begin : g_self
+          assign slot_older[8*i+j] = 1'b0;
+        end
+      end
+    end
+  endgenerate
+
+  // WRITE ADMISSION
+  wire [3:0] beside_read;
+  generate
+    for (l = 0; l < 4; l = l + 1) begin : g_beside
+      wire [3:0] same_line_read;
+      genvar o;
+      for (o = 0; o < 4; o = o + 1) begin : g_other
+        if (o == l) begin : g_self
+          assign same_line_read[o] = 1'b0;
+        end else begin : g_lane
+          assign same_line_read[o] = in_valid[o] & ~in_write[o] & (in_addr[26*o +: 26] == in_addr[26*l +: 26]);
+        end
+      end
+      assign beside_read[l] = |same_line_read;
+    end
+  endgenerate
+
+  reg  [25:0] write_addr;
+  reg  [63:0] write_mask;
+  reg  [63:0] write_hits;
+  reg  [63:0] write_newest;
+  reg         write_any_hit;
+  reg         write_draining;
+  reg         write_beside_read;
+  integer w;
+  always @(*) begin
+    write_addr = 26'd0;
+    write_mask = 64'd0;
+    write_hits = 64'd0;
+    write_newest = 64'd0;
+    write_any_hit = 1'b0;
+    write_draining = 1'b0;
+    write_beside_read = 1'b0;
+    for (w = 0; w < 4; w = w + 1) begin
+      if (write_oldest[w]) begin
+        write_addr = write_addr | in_addr[26*w +: 26];
+        write_mask = write_mask | in_mask[64*w +: 64];
+        write_hits = write_hits | hit[64*w +: 64];
+        write_newest = write_newest | newest_hit[64*w +: 64];
+        write_any_hit = write_any_hit | any_hit[w];
+        write_draining = write_draining | newest_draining[w];
+        write_beside_read = write_beside_read | beside_read[w];
+      end
+    end
+  end
+
+  // A read beside the write on the same line goes first, so the write waits a cycle for it
+  wire [63:0] merge_target = write_hits & entry_open;
+  wire        target_found = |merge_target;
+  wire [5:0]  target_index;
+  wire [5:0]  newest_write_index;
+
+  merge_encode u_target (
+    .onehot (merge_target),
+    .index  (target_index)
+  );
+
+  merge_encode u_write_newest (
+    .onehot (write_newest),
+    .index  (newest_write_index)
+  );
+
+  assign admit = (|write_oldest) & pipe_accept & ~write_beside_read & (target_found | free_valid);
+  assign write_admit = write_oldest & {4{admit}};
+  assign admit_merge = target_found;
+  assign admit_entry = target_found ? target_index : free_entry;
+  assign admit_addr = write_addr;
+  assign admit_mask = write_mask;
+  assign admit_hits = write_hits;
+  assign admit_pred_valid = ~target_found & write_any_hit & ~write_draining;
+  assign admit_pred = newest_write_index;
+
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : g_blocker
+      assign admit_blockers[s] = valid_q[s] & ~slot_grant[s] & (addr_q[26*s +: 26] == write_addr);
+    end
+  endgenerate
+
+  merge_bank_select u_bank_select (
+    .line_addr (write_addr),
+    .group     (admit_group)
+  );
+
+  // OUTPUTS
+  assign slot_valid = valid_q;
+  assign slot_held = held_q;
+  assign slot_released = released_q;
+  assign slot_addr = addr_q;
+  assign slot_tag = tag_q;
+  assign slot_mask = mask_q;
+
+endmodule
