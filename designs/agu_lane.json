@@ -31,6 +31,13 @@
     "files": [
       "rtl/agu_sync.v",
       "rtl/agu_regfile_64x64.v",
+      "rtl/merge_arb.v",
+      "rtl/merge_bank_select.v",
+      "rtl/merge_check.v",
+      "rtl/merge_encode.v",
+      "rtl/merge_first.v",
+      "rtl/merge_in.v",
+      "rtl/merge_pending.v",
       "rtl/agu_merge.v",
       "rtl/top_ahb.v",
       "rtl/top_cdc.v",

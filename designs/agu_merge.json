@@ -4,6 +4,13 @@
     "rtl/agu_clock_gate.v",
     "rtl/agu_sram_64x256.v",
     "rtl/agu_regfile_64x64.v",
+    "rtl/merge_arb.v",
+    "rtl/merge_bank_select.v",
+    "rtl/merge_check.v",
+    "rtl/merge_encode.v",
+    "rtl/merge_first.v",
+    "rtl/merge_in.v",
+    "rtl/merge_pending.v",
     "rtl/agu_merge.v"
   ],
   "inc": [],

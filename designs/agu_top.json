@@ -14,6 +14,13 @@
     "rtl/lane_staging.v",
     "rtl/lane_store_rotate.v",
     "rtl/agu_lane.v",
+    "rtl/merge_arb.v",
+    "rtl/merge_bank_select.v",
+    "rtl/merge_check.v",
+    "rtl/merge_encode.v",
+    "rtl/merge_first.v",
+    "rtl/merge_in.v",
+    "rtl/merge_pending.v",
     "rtl/agu_merge.v",
     "rtl/top_ahb.v",
     "rtl/top_cdc.v",
