@@ -1261,11 +1261,13 @@ module agu_top_tb;
     clear_statistics();
     first_request_cycle = -1;
 
-    // Address generation itself cannot be seen at the ports. The HOLD write's data is first on
-    // ahb_hwdata at the hclk edge that ends its address phase, so the slave can register it one
-    // hclk edge later at the earliest. first_edge is the first clk edge after that; two
-    // synchronizer flops and the HOLD register take three more, after which the first address
-    // may be generated. The request bound is therefore 7 cycles plus those three.
+    // Address generation cannot be seen at the ports, so the request path is measured from the
+    // HOLD write. Its data is on ahb_hwdata from the hclk edge that ends its address phase, and
+    // the slave can register it one hclk edge later at the earliest; first_edge is the first clk
+    // edge after that. The figure is the count of clk edges from first_edge to the edge at which
+    // the first sp{g}_req_valid is sampled. It holds the crossing into clk, whose length the
+    // interface bounds only by the 16 hclk cycles of a core access, so the check allows 7 cycles
+    // plus that crossing.
     id = ahb_queue(REG_HOLD, 1'b1, 32'h0);
     while (!ahb_start_times.exists(id))
       @(posedge hclk);
@@ -1280,7 +1282,7 @@ module agu_top_tb;
       fail("no request after the hold was released");
     else begin
       $display("FIGURE first_request_cycles_after_hold %0d", first_request_cycle - first_edge);
-      if (first_request_cycle - first_edge > 7 + 3)
+      if (first_request_cycle - first_edge > 7 + $ceil(16.0 * HCLK_PERIOD / clk_period))
         fail($sformatf("first request %0d cycles after the hold was released", first_request_cycle - first_edge));
     end
 
@@ -1400,6 +1402,11 @@ module agu_top_tb;
   endfunction
 
   task automatic test_random();
+    descriptor_t d;
+    int          invalid = 0;
+    longint      loaded = 0;
+    longint      stored = 0;
+
     for (int group = 0; group < GROUPS; group++) begin
       port_latency_min[group] = 6;
       port_latency_max[group] = 60;
@@ -1410,14 +1417,21 @@ module agu_top_tb;
       store_valid_percent[lane] = 85;
     end
 
-    for (int round = 0; round < 10; round++)
+    for (int round = 0; round < 14; round++)
       for (int lane = 0; lane < LANES; lane++) begin
         if ($urandom_range(5, 0) == 0)
-          push(lane, strided_descriptor(1'b0, region(0, 9) + 32'(64 * $urandom_range(63, 0)), 2,
-                                        8, 4, 1, 1, 4, 64, 0, 0));
+          d = strided_descriptor(1'b0, region(0, 9) + 32'(64 * $urandom_range(63, 0)), 2, 8, 4, 1, 1, 4, 64, 0, 0);
         else
-          push(lane, random_descriptor(lane));
+          d = random_descriptor(lane);
+        push(lane, d);
+        if (!descriptor_valid(d))
+          invalid++;
+        else if (d.store)
+          stored += element_count(d);
+        else
+          loaded += element_count(d);
       end
+    $display("%0d descriptors, %0d invalid, %0d elements loaded, %0d stored", 14 * LANES, invalid, loaded, stored);
     wait_quiet();
     for (int lane = 0; lane < LANES; lane++)
       if (expected_error[lane]) begin
