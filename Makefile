@@ -39,29 +39,32 @@ place-%: build/%/3_place.odb ;
 # A stage reruns when the content of a source changes, never for a date. Each
 # stamp holds the checksums of a stage's sources and is rewritten, while make
 # reads this file, only when they differ. Stages also follow the database of
-# the stage before.
+# the stage before. Placement repeats exactly only at one thread count, so
+# the count is part of each layout stamp.
 update_stamp = $(shell mkdir -p build/$(1) && \
-  { md5sum $(3) 2>&1; echo "threads $(THREADS)"; } > build/$(1)/$(2).md5.new && \
+  { md5sum $(3) 2>&1; echo "$(4)"; } > build/$(1)/$(2).md5.new && \
   if cmp -s build/$(1)/$(2).md5.new build/$(1)/$(2).md5; then rm build/$(1)/$(2).md5.new; \
   else mv build/$(1)/$(2).md5.new build/$(1)/$(2).md5; fi)
 
 ifeq ($(filter clean-%,$(MAKECMDGOALS)),)
 $(foreach level,$(LEVELS), \
   $(call update_stamp,$(level),synth,$(call synth_inputs,$(level))) \
-  $(call update_stamp,$(level),floorplan,$(call floorplan_inputs,$(level))) \
-  $(call update_stamp,$(level),global,$(call global_inputs,$(level))) \
-  $(call update_stamp,$(level),repair,$(call repair_inputs,$(level))) \
-  $(call update_stamp,$(level),detail,$(call detail_inputs,$(level))))
+  $(call update_stamp,$(level),floorplan,$(call floorplan_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),global,$(call global_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),repair,$(call repair_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),detail,$(call detail_inputs,$(level)),threads $(THREADS)))
 endif
 
 # STAGES
-run_openroad = LEVEL=$(2) OUT_DIR=build/$(2) SDC_FILE=constraints/$(2).sdc THREADS=$(THREADS) \
-  $(OPENROAD) flow/lib/$(1).tcl > build/$(2)/$(1).log 2>&1 || { tail -30 build/$(2)/$(1).log; exit 1; }
+run_openroad = start=$$(date +%s); LEVEL=$(2) OUT_DIR=build/$(2) SDC_FILE=constraints/$(2).sdc THREADS=$(THREADS) \
+  $(OPENROAD) flow/lib/$(1).tcl > build/$(2)/$(1).log 2>&1 || { tail -30 build/$(2)/$(1).log; exit 1; }; \
+  echo "$(1) of $(2): $$(( $$(date +%s) - start )) s" | tee -a build/$(2)/runtimes.txt
 
 build/%/1_synth.v: build/%/synth.md5
 	@echo "synthesis of $*"
-	@LEVEL=$* OUT_DIR=build/$* RTL_FILES="$(RTL_$*)" YOSYS_MAX_THREADS=$(THREADS) \
-	  $(YOSYS) -c flow/synth/synth.tcl > build/$*/synth.log 2>&1 || { tail -30 build/$*/synth.log; exit 1; }
+	@start=$$(date +%s); LEVEL=$* OUT_DIR=build/$* RTL_FILES="$(RTL_$*)" YOSYS_MAX_THREADS=$(THREADS) \
+	  $(YOSYS) -c flow/synth/synth.tcl > build/$*/synth.log 2>&1 || { tail -30 build/$*/synth.log; exit 1; }; \
+	  echo "synthesis of $*: $$(( $$(date +%s) - start )) s" | tee -a build/$*/runtimes.txt
 	@cat build/$*/synth_cells.txt
 
 build/%/2_floorplan.odb: build/%/floorplan.md5 build/%/1_synth.v

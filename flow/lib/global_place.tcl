@@ -4,9 +4,11 @@ set_dont_use $dont_use_cells
 
 # NETLIST CLEAN UP
 # Synthesis buffers go before timing-driven placement, and every port gets a
-# buffer of its own.
+# buffer of its own. Outputs must drive 10 fF within about 200 ps of the
+# clock, so their buffers start at x4.
 remove_buffers
-buffer_ports
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_$primary_suffix
+buffer_ports -outputs -buffer_cell BUFx4f_ASAP7_75t_$primary_suffix
 
 # SCAN CHAINS
 # A first pass without pins gives the flop locations for the chains and then

@@ -4,7 +4,6 @@
 # its ends lie near the south edge. SDFH has only QN, so every chain inverts
 # at each stage; the shift test accounts for that.
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 proc is_sync_stage {inst} {
   global scan_sync_stages
@@ -53,19 +52,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }}} [lrange $stripe $half end]]
   set order [concat $west $east]
 
-  # A synchronizer's first stage must not drive scan_out, so it trades
-  # places with the flop before it.
-  for {set tries 0} {$tries < [llength $order] - 1} {incr tries} {
-    if {![is_sync_stage [lindex $order end]]} {
+  # A synchronizer's first stage must not drive scan_out, so the last other
+  # flop moves to the end.
+  for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+    if {![is_sync_stage [lindex $order $index]]} {
       break
     }
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
   lappend chains $order
 }
 
 # CONNECTIONS
-proc port_net {name} {
+proc scan_port {name} {
   global block
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -88,7 +87,7 @@ proc output_net {inst} {
 set report [open $out_dir/scan_chains.txt w]
 set chain 0
 foreach order $chains {
-  set scan_in [port_net scan_in\[$chain\]]
+  set scan_in [scan_port scan_in\[$chain\]]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block scan_in\[$chain\]]
@@ -100,7 +99,7 @@ foreach order $chains {
   }
 
   # scan_out is tied low in the RTL. The tie goes once nothing else uses it.
-  set scan_out [port_net scan_out\[$chain\]]
+  set scan_out [scan_port scan_out\[$chain\]]
   set old [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
