@@ -59,25 +59,31 @@ module lane_addrgen (
   endgenerate
 
   // WALK STATE
-  reg [15:0] index   [0:3];
-  reg [31:0] partial [0:3];
+  // Each level counts down the iterations it has left, so the end test is a zero
+  // detect on a register.
+  reg [15:0] remaining [0:3];
+  reg [31:0] partial   [0:3];
+  reg        first;          // first item of the descriptor
   reg        extra;          // the closing line of an unaligned unit-stride load
   reg        hold_q;
 
-  wire [15:0] index_next [0:3];
+  wire [15:0] last_index     [0:3];
+  wire [15:0] remaining_step [0:3];
   wire [3:0]  at_end;
 
+  // The counters of a new descriptor are loaded by its first step, so the first item
+  // tests the counts themselves.
   generate
     for (level = 0; level < 4; level = level + 1) begin : g_end
-      assign index_next[level] = index[level] + 16'd1;
-      assign at_end[level]     = index_next[level] == count[level];
+      assign last_index[level]     = count[level] - 16'd1;
+      assign remaining_step[level] = (first ? last_index[level] : remaining[level]) - 16'd1;
+      assign at_end[level]         = first ? (count[level] == 16'd1) : (remaining[level] == 16'd0);
     end
   endgenerate
 
   wire need_extra = unit & ~op_store & (base[5:0] != 6'd0);
   wire loop_done  = &at_end;
   wire last_now   = extra | (loop_done & ~need_extra);
-  wire first_line = (index[0] == 16'd0) & ~extra;
 
   // Lowest level that still counts up
   reg [1:0] carry_level;
@@ -129,22 +135,26 @@ module lane_addrgen (
   always @(posedge walk_clk) begin
     if (!rst_n || start) begin
       for (j = 0; j < 4; j = j + 1) begin
-        index[j]   <= 16'd0;
-        partial[j] <= 32'd0;
+        remaining[j] <= 16'd0;
+        partial[j]   <= 32'd0;
       end
+      first <= 1'b1;
       extra <= 1'b0;
     end else if (advance && !last_now) begin
+      first <= 1'b0;
       if (loop_done) begin
         extra      <= 1'b1;
         partial[0] <= sum;
       end else begin
         for (j = 0; j < 4; j = j + 1) begin
           if (j < carry_level) begin
-            index[j]   <= 16'd0;
-            partial[j] <= sum;
+            remaining[j] <= last_index[j];
+            partial[j]   <= sum;
           end else if (j[1:0] == carry_level) begin
-            index[j]   <= index_next[j];
-            partial[j] <= sum;
+            remaining[j] <= remaining_step[j];
+            partial[j]   <= sum;
+          end else if (first) begin
+            remaining[j] <= last_index[j];
           end
         end
       end
@@ -169,8 +179,8 @@ module lane_addrgen (
       item_addr  <= address;
       item_size  <= size_log2;
       item_last  <= last_now;
-      item_emit  <= ~(need_extra & first_line);
-      item_upper <= need_extra & ~first_line;
+      item_emit  <= ~(need_extra & first);
+      item_upper <= need_extra & ~first;
     end else if (item_take) begin
       item_valid <= 1'b0;
     end
