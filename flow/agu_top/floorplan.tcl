@@ -47,7 +47,6 @@ initialize_floorplan -site asap7sc7p5t \
     [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 set_layer_models
-set_routing_layers -signal M2-M7 -clock M2-M7
 read_constraints
 
 set block [ord::get_db_block]
@@ -85,10 +84,16 @@ $memory setLocation [to_dbu $core_left] [to_dbu $core_bottom]
 $memory setPlacementStatus FIRM
 set memory_top [expr {[[$memory getBBox] yMax] / double($dbu)}]
 
-# TOP REGIONS
-# The west corner holds the AHB-Lite slave, the crossing, the queue and the
-# reset synchronizers. The crossbar holds the band and the east corner, where
-# the eastern return pins enter.
+# SCAN FLOPS
+# A swapped flop leaves its group, so the swap comes before the regions.
+source flow/scan/swap.tcl
+
+# WEST CORNER
+# A fence keeps the AHB-Lite slave, the crossing, the queue and the reset
+# synchronizers in the west corner. The crossbar gets no fence: the global
+# placer bounds a region of several boxes by their outline, which would open
+# the west corner to it. Its pins alone hold it to the band and the east
+# corner.
 proc make_region {name boxes prefixes} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -115,17 +120,11 @@ proc make_region {name boxes prefixes} {
 }
 
 set west_corner [list $core_left $core_bottom $merge_x $merge_top]
-set band [list $core_left $merge_top $core_right $lane_y]
-set east_corner [list $merge_right $core_bottom $core_right $merge_top]
 make_region west [list $west_corner] {u_ahb u_cdc u_descq u_reset}
-make_region crossbar [list $band $east_corner] {u_xbar}
 
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# SCAN FLOPS
-source flow/scan/swap.tcl
 
 # POWER GRID
 # Rails and the M5 and M6 straps serve the top's own rows as in the

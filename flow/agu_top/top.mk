@@ -9,7 +9,6 @@ PLACED_agu_merge ?= build/agu_merge/3_place.odb
 RTL_agu_top := rtl/agu_top.v $(sort $(wildcard rtl/top_*.v) $(RTL_agu_lane) $(RTL_agu_merge))
 ABSTRACTS := $(foreach partition,$(PARTITIONS),$(addprefix $(ABSTRACT_DIR)/$(partition)/$(partition),.lef _SS.lib _FF.lib))
 
-TOP_SETUP := flow/agu_top/setup.tcl constraints/agu_top.sdc $(SDC_SUPPORT) $(FLOW_COMMON)
 top_env = LEVEL=agu_top OUT_DIR=$(TOP_DIR) SDC_FILE=constraints/agu_top.sdc THREADS=$(TOP_THREADS) \
   ABSTRACT_DIR=$(ABSTRACT_DIR)
 run_top = $(top_env) $(OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/$(2).log; exit 1; }
@@ -23,21 +22,35 @@ top-place: $(TOP_DIR)/3_place.odb
 abstracts: $(ABSTRACTS)
 review: review-dr2 review-dr8 review-dr9 review-dr10
 
+# STAMPS
+# As for the partitions, each stamp holds the checksums of its sources and is
+# rewritten only when they change. The abstracts follow the content of the
+# partitions' placed databases. Those are built by the partitions' own
+# targets, never from here.
+abstract_sources = $(PLACED_$(1)) flow/abstract/lef.tcl flow/abstract/timing.tcl constraints/$(1).sdc $(SDC_SUPPORT)
+TOP_SETUP := flow/agu_top/setup.tcl constraints/agu_top.sdc $(SDC_SUPPORT) $(FLOW_COMMON)
+
+ifeq ($(filter clean-%,$(MAKECMDGOALS)),)
+$(foreach partition,$(PARTITIONS),$(call update_stamp,abstract/$(partition),source,$(call abstract_sources,$(partition))))
+$(call update_stamp,agu_top,synth,$(RTL_agu_top) flow/synth/synth.tcl flow/lib/kit.tcl flow/agu_top/setup.tcl)
+$(call update_stamp,agu_top,floorplan,flow/agu_top/floorplan.tcl flow/scan/swap.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,global,flow/agu_top/global_place.tcl flow/agu_top/stitch.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,repair,flow/agu_top/repair_design.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,detail,flow/agu_top/detail_place.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+endif
+
 # ABSTRACTS
 # Each partition's LEF and its SS and FF models come from its placed
-# database, one corner a session. They are remade only when the database's
-# content changes.
+# database, one corner a session.
 define abstract_rules
-$(ABSTRACT_DIR)/$(1)/source.md5: FORCE
-	@test -f $(PLACED_$(1)) || { echo "$(PLACED_$(1)) is missing, so $(1) has no abstract"; exit 1; }
-	$$(call checksum,$(PLACED_$(1)) flow/abstract/lef.tcl flow/abstract/timing.tcl constraints/$(1).sdc $(SDC_SUPPORT))
-
 $(ABSTRACT_DIR)/$(1)/$(1).lef: $(ABSTRACT_DIR)/$(1)/source.md5
+	@test -f $(PLACED_$(1)) || { echo "$(PLACED_$(1)) is missing, so $(1) has no abstract"; exit 1; }
 	@echo "abstract of $(1)"
 	@PARTITION=$(1) PLACED_DB=$(PLACED_$(1)) OUT_DIR=$(ABSTRACT_DIR)/$(1) THREADS=$(TOP_THREADS) \
 	  $(OPENROAD) flow/abstract/lef.tcl > $(ABSTRACT_DIR)/$(1)/lef.log 2>&1 || { tail -20 $(ABSTRACT_DIR)/$(1)/lef.log; exit 1; }
 
 $(ABSTRACT_DIR)/$(1)/$(1)_%.lib: $(ABSTRACT_DIR)/$(1)/source.md5
+	@test -f $(PLACED_$(1)) || { echo "$(PLACED_$(1)) is missing, so $(1) has no timing model"; exit 1; }
 	@echo "$$* timing model of $(1)"
 	@PARTITION=$(1) PLACED_DB=$(PLACED_$(1)) OUT_DIR=$(ABSTRACT_DIR)/$(1) CORNER=$$* THREADS=$(TOP_THREADS) \
 	  $(OPENROAD) flow/abstract/timing.tcl > $(ABSTRACT_DIR)/$(1)/timing_$$*.log 2>&1 || { tail -20 $(ABSTRACT_DIR)/$(1)/timing_$$*.log; exit 1; }
@@ -45,36 +58,25 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
 
 # TOP STAGES
-$(TOP_DIR)/synth.md5: FORCE
-	$(call checksum,$(RTL_agu_top) flow/synth/synth.tcl flow/lib/kit.tcl flow/agu_top/setup.tcl)
-$(TOP_DIR)/floorplan.md5: $(TOP_DIR)/1_synth.v $(ABSTRACTS) FORCE
-	$(call checksum,$(TOP_DIR)/1_synth.v $(ABSTRACTS) flow/agu_top/floorplan.tcl flow/scan/swap.tcl $(TOP_SETUP))
-$(TOP_DIR)/global.md5: $(TOP_DIR)/2_floorplan.odb FORCE
-	$(call checksum,$(TOP_DIR)/2_floorplan.odb flow/agu_top/global_place.tcl $(TOP_SETUP))
-$(TOP_DIR)/repair.md5: $(TOP_DIR)/3_1_global.odb FORCE
-	$(call checksum,$(TOP_DIR)/3_1_global.odb flow/agu_top/repair_design.tcl $(TOP_SETUP))
-$(TOP_DIR)/detail.md5: $(TOP_DIR)/3_2_repair.odb FORCE
-	$(call checksum,$(TOP_DIR)/3_2_repair.odb flow/agu_top/detail_place.tcl $(TOP_SETUP))
-
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.md5
 	@echo "synthesis of agu_top"
 	@LEVEL=agu_top OUT_DIR=$(TOP_DIR) RTL_FILES="$(RTL_agu_top)" \
 	  $(YOSYS) -c flow/synth/synth.tcl > $(TOP_DIR)/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth.log; exit 1; }
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.md5
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.md5 $(TOP_DIR)/1_synth.v $(ABSTRACTS)
 	@echo "floorplan of agu_top"
 	@$(call run_top,flow/agu_top/floorplan.tcl,floorplan)
 	@cat $(TOP_DIR)/2_floorplan.geometry
 
-$(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/global.md5
+$(TOP_DIR)/3_1_global.odb: $(TOP_DIR)/global.md5 $(TOP_DIR)/2_floorplan.odb
 	@echo "global placement of agu_top"
 	@$(call run_top,flow/agu_top/global_place.tcl,global_place)
 
-$(TOP_DIR)/3_2_repair.odb: $(TOP_DIR)/repair.md5
+$(TOP_DIR)/3_2_repair.odb: $(TOP_DIR)/repair.md5 $(TOP_DIR)/3_1_global.odb
 	@echo "design repair of agu_top"
 	@$(call run_top,flow/agu_top/repair_design.tcl,repair_design)
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/detail.md5
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/detail.md5 $(TOP_DIR)/3_2_repair.odb
 	@echo "detailed placement and timing repair of agu_top"
 	@$(call run_top,flow/agu_top/detail_place.tcl,detail_place)
 	@cat $(TOP_DIR)/3_place.summary
@@ -92,13 +94,13 @@ review-dr2: $(TOP_DIR)/3_place.odb
 
 # DR8 and DR9: the placed merge partition at its planned outline, routed
 # globally in a copy of its own, and its utilization.
-review-dr8: $(PLACED_agu_merge)
+review-dr8:
 	@mkdir -p $(REVIEW_DIR)/dr8
 	LEVEL=agu_merge SDC_FILE=constraints/agu_merge.sdc THREADS=$(TOP_THREADS) REVIEW=dr8 DB=$(PLACED_agu_merge) \
 	  OUT_DIR=$(REVIEW_DIR)/dr8 $(OPENROAD) flow/agu_top/review_route.tcl > $(REVIEW_DIR)/dr8/route.log 2>&1 || { tail -20 $(REVIEW_DIR)/dr8/route.log; exit 1; }
 	@cat $(REVIEW_DIR)/dr8/overflow.rpt
 
-review-dr9: $(PLACED_agu_merge)
+review-dr9:
 	@mkdir -p $(REVIEW_DIR)/dr9
 	LEVEL=agu_merge SDC_FILE=constraints/agu_merge.sdc THREADS=$(TOP_THREADS) DB=$(PLACED_agu_merge) \
 	  OUT_DIR=$(REVIEW_DIR)/dr9 $(OPENROAD) flow/agu_top/review_density.tcl > $(REVIEW_DIR)/dr9/density.log 2>&1 || { tail -20 $(REVIEW_DIR)/dr9/density.log; exit 1; }
