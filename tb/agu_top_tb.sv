@@ -682,6 +682,7 @@ module agu_top_tb;
 
   // WORKLOAD
   task automatic test_workload();
+    bit [31:0] lstat;
     longint first;
     longint last;
     longint transfers;
@@ -689,7 +690,16 @@ module agu_top_tb;
     reg_write(REG_HOLD, 32'hF);
     for (int lane = 0; lane < LANES; lane++)
       push(lane, unit_descriptor(1'b0, phased_base(lane), 2000));
+    reg_read(REG_LSTAT, lstat);
+    for (int lane = 0; lane < LANES; lane++)
+      if (!lane_status(lstat, lane)[0] || lane_status(lstat, lane)[2])
+        fail($sformatf("held lane %0d with a descriptor shows status %02h", lane, lane_status(lstat, lane)));
     release_all();
+    wait_cycles(600);
+    reg_read(REG_LSTAT, lstat);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_status(lstat, lane) != 8'h03)
+        fail($sformatf("streaming lane %0d shows status %02h", lane, lane_status(lstat, lane)));
     wait_quiet();
 
     stream_window(first, last, transfers);
@@ -1146,6 +1156,7 @@ module agu_top_tb;
     descriptor_t good;
     bit [31:0]   lstat;
     bit          accepted;
+    bit [31:0]   value;
     int          reads_before;
     int          writes_before;
 
@@ -1173,6 +1184,29 @@ module agu_top_tb;
     expect_response(REG_HOLD, 1'b0, 1'b0, "BUSY", 3'd2, 2'd1);
     expect_response(REG_ID, 1'b0, 1'b0, "read of ID");
     expect_response(REG_HOLD, 1'b0, 1'b0, "read of HOLD");
+
+    // read back of the RW registers
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE)
+      fail($sformatf("ID reads %08h", value));
+    reg_write(REG_HOLD, 32'h5);
+    reg_read(REG_HOLD, value);
+    if (value[3:0] != 4'h5)
+      fail($sformatf("HOLD reads %08h after writing 5", value));
+    reg_write(REG_HOLD, 32'hA);
+    reg_read(REG_HOLD, value);
+    if (value[3:0] != 4'hA)
+      fail($sformatf("HOLD reads %08h after writing A", value));
+    reg_write(REG_HOLD, 32'h0);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int word = 0; word < 7; word++)
+        reg_write(desc_register(lane, word), 32'h1234_5678 * (lane + 1) + 32'h0101_0101 * word);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int word = 0; word < 7; word++) begin
+        reg_read(desc_register(lane, word), value);
+        if (value != 32'h1234_5678 * (lane + 1) + 32'h0101_0101 * word)
+          fail($sformatf("DESC word %0d of lane %0d reads %08h", word, lane, value));
+      end
 
     // a full queue refuses the PUSH and drops the descriptor
     // The lane may already hold descriptors of its own, so pushes go on until one is refused.
@@ -1239,6 +1273,15 @@ module agu_top_tb;
     push_as(2, unit_descriptor(1'b1, region(2), 4), reference, accepted, 1);
     push(2, unit_descriptor(1'b0, region(2), 4));
     wait_streams();
+
+    // ERRCLR clears only the lanes it names
+    push(3, bad[3]);
+    wait_cycles(60);
+    reg_write(REG_ERRCLR, 32'h8);
+    reg_read(REG_LSTAT, lstat);
+    if (lstat[8*3 + 2] || !lstat[8*2 + 2])
+      fail($sformatf("ERRCLR of lane 3 left LSTAT %08h", lstat));
+    expected_error[3] = 1'b0;
     expect_lane_error(2, 1'b1, "te_st_last on beat 1 of 4");
     wait_quiet();
   endtask
