@@ -24,9 +24,13 @@ set targets(agu_merge) {
   height_tolerance 1.5
   pins {
     {lane0_req_* left}
-    {lane1_req_* top}
-    {lane2_req_* top}
+    {lane1_req_* top {0 0.5}}
+    {lane2_req_* top {0.5 1}}
     {lane3_req_* right}
+    {sp*_req_data[0:255] bottom {0 0.5}}
+    {sp*_req_mask[0:31] bottom {0 0.5}}
+    {sp*_req_data[256:511] bottom {0.5 1}}
+    {sp*_req_mask[32:63] bottom {0.5 1}}
     {sp*_req_* bottom}
     {* top}
   }
@@ -150,6 +154,8 @@ if {$design eq "agu_lane"} {
 }
 
 # PINS
+# A rule names an edge and, optionally, the share of that edge (from west or
+# south) that the pins must keep to. The first rule that names a pin binds.
 proc edge_of {bterm} {
   global block dbu die_width die_height
   foreach bpin [$bterm getBPins] {
@@ -161,10 +167,21 @@ proc edge_of {bterm} {
         left [expr {$x}] right [expr {$die_width - $x}] \
         bottom [expr {$y}] top [expr {$die_height - $y}]]
       set best [lindex [lsort -real -stride 2 -index 1 $distances] 0]
-      return [list $best $layer]
+      set along [expr {$best in {top bottom} ? $x / $die_width : $y / $die_height}]
+      return [list $best $layer $along]
     }
   }
-  return {none none}
+  return {none none 0}
+}
+
+set plan {}
+foreach rule $target(pins) {
+  lassign $rule pattern edge span
+  foreach name [port_names $pattern] {
+    if {![dict exists $plan $name]} {
+      dict set plan $name [list $edge $span]
+    }
+  }
 }
 
 set misplaced {}
@@ -175,19 +192,16 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  lassign [edge_of $bterm] edge layer
+  lassign [edge_of $bterm] edge layer along
   if {$edge eq "none"} {
     incr unplaced
     continue
   }
-  foreach rule $target(pins) {
-    lassign $rule pattern planned
-    if {[string match $pattern $name]} {
-      break
-    }
-  }
+  lassign [dict get $plan $name] planned span
   if {$edge ne $planned} {
     lappend misplaced "$name on $edge, planned $planned"
+  } elseif {$span ne "" && ($along < [lindex $span 0] - 0.01 || $along > [lindex $span 1] + 0.01)} {
+    lappend misplaced [format "%s at %.3f of the %s edge, planned %s" $name $along $edge $span]
   }
   set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
   if {$level > [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]} {

@@ -7,14 +7,15 @@ set blackbox_modules {}
 set clock_period_ps 943
 
 # FLOORPLAN
-# The strip is as tall as a memory plus one row above and below it.
-set die_width 225.072
+# The strip is as tall as a memory plus one row above and below it. Its
+# length follows from the synthesized area at 48%.
+set die_width 479.358
 set die_height 49.68
 set core_margin 1.08
 set macro_halo 2.16
 set regfile_channel 16.2           ;# between the mask register file and the low data memory
-set low_memory *u_data_lo*         ;# bytes 0 to 31
-set high_memory *u_data_hi*        ;# bytes 32 to 63
+set low_memory *u_data_low*        ;# bytes 0 to 31
+set high_memory *u_data_high*      ;# bytes 32 to 63
 set top_routing_layer M6
 
 # Lanes 1 and 2 stand above the strip, side by side about its centre.

@@ -231,3 +231,54 @@ proc clock_root {net} {
   }
   return [expr {$net eq "NULL" ? "" : [$net getName]}]
 }
+
+# MACRO PLACEMENT
+# Every macro must be fixed inside the core, in a legal orientation and clear
+# of every other macro.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      utl::error FLW 50 "Macro $name is not fixed."
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 51 "Macro $name lies outside the core."
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+      utl::error FLW 52 "Macro $name is turned to [$inst getOrient]; its pins must stay on M4 edges."
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        utl::error FLW 53 "Macros $name and [$other getName] overlap."
+      }
+    }
+    lappend macros $inst
+  }
+  utl::report "Macro check: [llength $macros] macros legal."
+}
+
+# SUPPLIES
+# Every supply pin must be on a net, and each net's shapes must reach its pins.
+proc check_supplies {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        utl::error FLW 20 "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected."
+      }
+    }
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

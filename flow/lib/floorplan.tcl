@@ -20,6 +20,7 @@ check_constraints {*/SI}
 
 # MACROS, PINS AND KEEP-OUTS
 source flow/$level/floorplan.tcl
+check_macros
 
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

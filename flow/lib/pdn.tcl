@@ -25,15 +25,4 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
-# SUPPLY CHECKS
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
-      utl::error FLW 20 "Supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected."
-    }
-  }
-}
+check_supplies
