@@ -246,7 +246,60 @@ verdict [expr {$high_supply == 0}] layers "no supply wire above $max_layer ($hig
 verdict [expr {[dict keys $supply_pins] eq $max_layer}] layers "supply pins on [dict keys $supply_pins], planned $max_layer"
 
 # SCAN CHAINS
-# Each chain is traced from scan_in through SI and QN to scan_out.
+# Each chain is traced from scan_in through SI and QN to scan_out, across the
+# buffers that repair puts on long scan nets.
+proc next_on_chain {net} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return ""
+}
+
+proc reaches {net target} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq $target} {
+      return 1
+    }
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return 0
+}
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -266,13 +319,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length 0
   set last ""
   set broken ""
-  while {$net ne [$scan_out getNet]} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-      }
-    }
+  while {![reaches $net [$scan_out getNet]]} {
+    set next [next_on_chain $net]
     if {$next eq ""} {
       set broken "stops at net [$net getName]"
       break
