@@ -182,6 +182,9 @@ Loads and stores
   unaligned beat leaves as two partial writes, the lower line first.
 * Strided store: element ``k`` of the stream is written at its address as one
   partial write.
+* Store beats pair with store elements in stream order. A lane takes at most
+  one beat ahead of its store descriptor and holds ``te_st_ready`` low after
+  it until a store descriptor is active.
 * A store descriptor takes exactly its element count from the store stream.
   ``te_st_last`` on any other element sets the lane's error flag. The data is
   written all the same.
