@@ -329,8 +329,8 @@ module lane_staging #(
   reg [6:0] staged;     // unit-stride lines pushed out of the buffer before their first read
 
   wire first_read   = head_pop & head_first;
-  wire stalled_unit = unit_head & ~advance;
   wire unit_head    = head_valid & head_unit;
+  wire stalled_unit = unit_head & ~advance;
   wire push_out     = rsp_valid & buffer_valid[tail] & ~taken[tail] & ~(first_read & hit_vector[tail]) & unit_head;
   wire staged_read  = first_read & head_unit & ~hit;
   wire brake        = staged != 7'd0;
