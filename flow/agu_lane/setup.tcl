@@ -16,6 +16,7 @@ set top_routing_layer M6
 
 # PLACEMENT
 set place_density 0.60
+set repair_setup 1
 
 # PINS
 # Each entry is an edge, a span along it in um (empty for the whole edge) and

@@ -24,6 +24,7 @@ set lane_channel 6.048
 
 # PLACEMENT
 set place_density 0.60
+set repair_setup 0                 ;# the pending-to-arbiter loop misses by over a nanosecond
 
 # PINS
 # The first entry that names a port places it. The byte halves of the
