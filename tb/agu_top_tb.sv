@@ -510,7 +510,7 @@ module agu_top_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic wait_streams(int limit = 20000);
+  task automatic wait_streams(int limit = 10000);
     int waited = 0;
     bit busy = 1'b1;
     while (busy) begin
@@ -866,6 +866,34 @@ module agu_top_tb;
     if (request_lines[2].size() - mark != PORT_CREDITS)
       fail($sformatf("port 2 took %0d requests after a spare credit pulse", request_lines[2].size() - mark));
     port_stalled[2] = 1'b0;
+    wait_quiet();
+
+    // Port 1 withheld and its credits used up by 32 reads: lane 3 writes line B, reads it, and
+    // writes it again. The read is held on the first entry, so the second write takes an entry of
+    // its own and the read returns the first write's bytes.
+    port_stalled[1] = 1'b1;
+    push(3, strided_descriptor(1'b0, region(3, 4) + 64 + 1024, 2, 32, 1, 1, 1, 256, 0, 0, 0));
+    push(3, strided_descriptor(1'b1, region(3, 4) + 64 + 4, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    push(3, unit_descriptor(1'b0, region(3, 4) + 64, 1));
+    push(3, strided_descriptor(1'b1, region(3, 4) + 64 + 4, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    push(3, strided_descriptor(1'b1, region(3, 4) + 64 + 40, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+    while (store_stream[3].size() > 0)
+      @(posedge clk);
+    wait_cycles(100);
+    port_stalled[1] = 1'b0;
+    push(3, unit_descriptor(1'b0, region(3, 4) + 64, 1));
+    wait_quiet();
+
+    // Every port withheld while partial writes to distinct lines fill the pending buffer
+    for (int group = 0; group < GROUPS; group++)
+      port_stalled[group] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, strided_descriptor(1'b1, region(lane, 5) + 32'(8 * lane), 3, 60, 1, 1, 1, 64, 0, 0, 0));
+    wait_cycles(600);
+    for (int group = 0; group < GROUPS; group++)
+      port_stalled[group] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, unit_descriptor(1'b0, region(lane, 5), 60));
     wait_quiet();
 
     // four lanes on one bank group
@@ -1495,7 +1523,7 @@ module agu_top_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    watchdog_us = 300.0;
+    watchdog_us = 40.0;
 
     fork
       begin
