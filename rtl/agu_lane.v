@@ -177,24 +177,27 @@ module agu_lane #(
   );
 
   // REQUEST
+  wire write_held;
+
   lane_req u_req (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .free      (request_free),
-    .load      (request_load),
-    .write     (request_write),
-    .line      (request_line),
-    .slot      (request_slot),
-    .data      (store_line),
-    .mask      (request_mask),
-    .req_valid (req_valid),
-    .req_ready (req_ready),
-    .req_write (req_write),
-    .req_addr  (req_addr),
-    .req_slot  (req_slot),
-    .req_data  (req_data),
-    .req_mask  (req_mask)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .free       (request_free),
+    .load       (request_load),
+    .write      (request_write),
+    .line       (request_line),
+    .slot       (request_slot),
+    .data       (store_line),
+    .mask       (request_mask),
+    .write_held (write_held),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_write  (req_write),
+    .req_addr   (req_addr),
+    .req_slot   (req_slot),
+    .req_data   (req_data),
+    .req_mask   (req_mask)
   );
 
   // ELEMENT QUEUE
@@ -205,6 +208,7 @@ module agu_lane #(
   lane_element_queue u_element_queue (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (queue_push),
     .push_entry (queue_entry),
     .full       (queue_full),
@@ -278,7 +282,7 @@ module agu_lane #(
   reg st_idle_q;
 
   wire load_in_lane  = active_valid | next_full | (item_valid & ~item_store) | head_valid | line_valid | rotate_active;
-  wire store_in_lane = store_valid | (item_valid & item_store) | (req_valid & req_write);
+  wire store_in_lane = store_valid | (item_valid & item_store) | write_held;
 
   always @(posedge clk) begin
     if (!rst_n) begin

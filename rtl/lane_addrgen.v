@@ -166,23 +166,22 @@ module lane_addrgen (
     if (!rst_n) begin
       item_valid <= 1'b0;
       item_store <= 1'b0;
-      item_unit  <= 1'b0;
-      item_addr  <= 32'd0;
-      item_size  <= 3'd0;
-      item_last  <= 1'b0;
-      item_emit  <= 1'b0;
-      item_upper <= 1'b0;
     end else if (advance) begin
       item_valid <= 1'b1;
       item_store <= op_store;
+    end else if (item_take) begin
+      item_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
       item_unit  <= unit;
       item_addr  <= address;
       item_size  <= size_log2;
       item_last  <= last_now;
       item_emit  <= ~(need_extra & first);
       item_upper <= need_extra & ~first;
-    end else if (item_take) begin
-      item_valid <= 1'b0;
     end
   end
 

@@ -134,12 +134,14 @@ module lane_coalesce #(
       end
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
           line_held[line] <= 1'b0;
-          line_tag[line]  <= 26'd0;
-          line_slot[line] <= 6'd0;
-        end else if (allocate_here) begin
+        else if (allocate_here)
           line_held[line] <= 1'b1;
+      end
+
+      always @(posedge clk) begin
+        if (allocate_here) begin
           line_tag[line]  <= item_line;
           line_slot[line] <= alloc_slot;
         end
@@ -164,11 +166,7 @@ module lane_coalesce #(
       part <= unaligned & ~part;
   end
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      upper_line <= 26'd0;
-    else
-      upper_line <= item_addr[31:6] + 26'd1;
-  end
+  always @(posedge clk)
+    upper_line <= item_addr[31:6] + 26'd1;
 
 endmodule

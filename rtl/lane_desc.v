@@ -36,12 +36,8 @@ module lane_desc (
         .gclk    (beat_clk)
       );
 
-      always @(posedge beat_clk) begin
-        if (!rst_n)
-          words <= 64'd0;
-        else
-          words <= desc_data;
-      end
+      always @(posedge beat_clk)
+        words <= desc_data;
 
       assign next_desc[64*k+63:64*k] = words;
     end
@@ -117,11 +113,7 @@ module lane_desc (
     .gclk    (active_clk)
   );
 
-  always @(posedge active_clk) begin
-    if (!rst_n)
-      active <= 256'd0;
-    else
-      active <= next_desc;
-  end
+  always @(posedge active_clk)
+    active <= next_desc;
 
 endmodule

@@ -5,6 +5,7 @@ module lane_element_queue #(
 ) (
   input  wire             clk,
   input  wire             rst_n,
+  input  wire             scan_en,
 
   input  wire             push,
   input  wire [WIDTH-1:0] push_entry,
@@ -24,14 +25,14 @@ module lane_element_queue #(
   reg [WIDTH-1:0] push_entry_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      push_q       <= 1'b0;
-      push_entry_q <= {WIDTH{1'b0}};
-    end else begin
-      push_q       <= push;
-      push_entry_q <= push_entry;
-    end
+    if (!rst_n)
+      push_q <= 1'b0;
+    else
+      push_q <= push;
   end
+
+  always @(posedge clk)
+    push_entry_q <= push_entry;
 
   // POINTERS
   reg [DEPTH_LOG2:0] write_ptr;
@@ -59,17 +60,26 @@ module lane_element_queue #(
   end
 
   // STORAGE
-  reg [WIDTH-1:0] entry [0:DEPTH-1];
+  wire [WIDTH-1:0] entry [0:DEPTH-1];
 
   genvar k;
   generate
     for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
-      always @(posedge clk) begin
-        if (!rst_n)
-          entry[k] <= {WIDTH{1'b0}};
-        else if (push_q && write_index == k)
-          entry[k] <= push_entry_q;
-      end
+      wire            entry_clk;
+      reg [WIDTH-1:0] stored;
+
+      agu_clock_gate u_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (push_q & (write_index == k)),
+        .test_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always @(posedge entry_clk)
+        stored <= push_entry_q;
+
+      assign entry[k] = stored;
     end
   endgenerate
 

@@ -48,28 +48,26 @@ module lane_load_rotate (
     .gclk    (first_clk)
   );
 
-  always @(posedge first_clk) begin
-    if (!rst_n)
-      first_data <= 512'd0;
-    else
-      first_data <= shift8;
-  end
+  always @(posedge first_clk)
+    first_data <= shift8;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      first_valid  <= 1'b0;
-      first_offset <= 6'd0;
-      first_size   <= 3'd0;
-      first_unit   <= 1'b0;
-      first_emit   <= 1'b0;
-      first_last   <= 1'b0;
+      first_valid <= 1'b0;
+      first_emit  <= 1'b0;
+      first_last  <= 1'b0;
     end else if (in_ready) begin
-      first_valid  <= in_valid;
+      first_valid <= in_valid;
+      first_emit  <= in_emit;
+      first_last  <= in_last;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (in_ready) begin
       first_offset <= in_offset;
       first_size   <= in_size;
       first_unit   <= in_unit;
-      first_emit   <= in_emit;
-      first_last   <= in_last;
     end
   end
 
@@ -112,12 +110,8 @@ module lane_load_rotate (
     .gclk    (previous_clk)
   );
 
-  always @(posedge previous_clk) begin
-    if (!rst_n)
-      previous <= 512'd0;
-    else
-      previous <= shift1;
-  end
+  always @(posedge previous_clk)
+    previous <= shift1;
 
   // OUTPUT REGISTER AND SKID
   // Only the two gate enables and the flags see te_ld_ready. Everything upstream waits
@@ -126,6 +120,7 @@ module lane_load_rotate (
   reg         skid_last;
 
   wire output_load = ~te_ld_valid | te_ld_ready;
+  wire output_take = output_load & (skid_valid | push);
   wire skid_load   = push & ~output_load;
 
   wire output_clk;
@@ -134,7 +129,7 @@ module lane_load_rotate (
   agu_clock_gate u_gate_output (
     .clk     (clk),
     .rst_n   (rst_n),
-    .en      (output_load & (skid_valid | push)),
+    .en      (output_take),
     .test_en (scan_en),
     .gclk    (output_clk)
   );
@@ -147,19 +142,11 @@ module lane_load_rotate (
     .gclk    (skid_clk)
   );
 
-  always @(posedge output_clk) begin
-    if (!rst_n)
-      te_ld_data <= 512'd0;
-    else
-      te_ld_data <= skid_valid ? skid_data : merged;
-  end
+  always @(posedge output_clk)
+    te_ld_data <= skid_valid ? skid_data : merged;
 
-  always @(posedge skid_clk) begin
-    if (!rst_n)
-      skid_data <= 512'd0;
-    else
-      skid_data <= merged;
-  end
+  always @(posedge skid_clk)
+    skid_data <= merged;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -169,7 +156,7 @@ module lane_load_rotate (
       skid_last   <= 1'b0;
     end else begin
       te_ld_valid <= skid_valid | push | (te_ld_valid & ~te_ld_ready);
-      if (output_load)
+      if (output_take)
         te_ld_last <= skid_valid ? skid_last : first_last;
       if (skid_valid)
         skid_valid <= ~output_load;

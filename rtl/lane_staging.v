@@ -78,13 +78,8 @@ module lane_staging #(
       );
 
       always @(posedge buffer_clk) begin
-        if (!rst_n) begin
-          data0 <= 256'd0;
-          data1 <= 256'd0;
-        end else begin
-          data0 <= rsp_slot[0] ? rsp_high : rsp_low;
-          data1 <= rsp_slot[0] ? rsp_low : rsp_high;
-        end
+        data0 <= rsp_slot[0] ? rsp_high : rsp_low;
+        data1 <= rsp_slot[0] ? rsp_low : rsp_high;
       end
 
       assign buffer_data0[e] = data0;
@@ -134,7 +129,7 @@ module lane_staging #(
   reg  [63:0] arrived;
   wire        advance = ~line_valid | line_ready;
   wire        memory_ok = (~need0 | ~force0) & (~need1 | ~force1);
-  wire        data_ok   = arrived[head_slot] & (hit | memory_ok);
+  wire        data_ok   = hit | (arrived[head_slot] & memory_ok);
 
   assign head_pop = head_valid & advance & data_ok;
 
@@ -150,7 +145,7 @@ module lane_staging #(
 
   generate
     for (e = 0; e < 4; e = e + 1) begin : g_free
-      assign free_vector[e] = free & (buffer_slot[e] == head_retire_slot);
+      assign free_vector[e] = free & buffer_valid[e] & (buffer_slot[e] == head_retire_slot);
     end
   endgenerate
 
@@ -167,15 +162,17 @@ module lane_staging #(
       wire arrive_here = rsp_valid & (tail == e);
 
       always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n)
           buffer_valid[e] <= 1'b0;
-          buffer_slot[e]  <= 6'd0;
-        end else if (arrive_here) begin
+        else if (arrive_here)
           buffer_valid[e] <= 1'b1;
-          buffer_slot[e]  <= rsp_slot;
-        end else if (free_vector[e]) begin
+        else if (free_vector[e])
           buffer_valid[e] <= 1'b0;
-        end
+      end
+
+      always @(posedge clk) begin
+        if (arrive_here)
+          buffer_slot[e] <= rsp_slot;
       end
 
       always @(posedge clk) begin
@@ -198,6 +195,22 @@ module lane_staging #(
     end
   endgenerate
 
+  // RETURN REGISTER
+  // Only the buffer entry and its flags see rsp_valid in the cycle of the return. The
+  // slot's arrived flag is set a cycle later, and until then the buffer hit stands for it.
+  reg       return_valid;
+  reg [5:0] return_slot;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      return_valid <= 1'b0;
+    else
+      return_valid <= rsp_valid;
+  end
+
+  always @(posedge clk)
+    return_slot <= rsp_slot;
+
   // SLOT STATES
   // The allocation is applied a cycle late. The next allocation takes another slot, and
   // a slot is read or freed only many cycles after it was allocated.
@@ -205,14 +218,14 @@ module lane_staging #(
   reg [5:0] alloc_slot_q;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      alloc_q      <= 1'b0;
-      alloc_slot_q <= 6'd0;
-    end else begin
-      alloc_q      <= alloc;
-      alloc_slot_q <= alloc_slot;
-    end
+    if (!rst_n)
+      alloc_q <= 1'b0;
+    else
+      alloc_q <= alloc;
   end
+
+  always @(posedge clk)
+    alloc_slot_q <= alloc_slot;
 
   genvar s;
   generate
@@ -229,7 +242,7 @@ module lane_staging #(
       always @(posedge clk) begin
         if (!rst_n)
           arrived[s] <= 1'b0;
-        else if (rsp_valid && rsp_slot == s)
+        else if (return_valid && return_slot == s)
           arrived[s] <= 1'b1;
         else if ((alloc_q && alloc_slot_q == s) || (free && head_retire_slot == s))
           arrived[s] <= 1'b0;
@@ -273,13 +286,8 @@ module lane_staging #(
   );
 
   always @(posedge bypass_clk) begin
-    if (!rst_n) begin
-      bypass0 <= 256'd0;
-      bypass1 <= 256'd0;
-    end else begin
-      bypass0 <= hit_data0;
-      bypass1 <= hit_data1;
-    end
+    bypass0 <= hit_data0;
+    bypass1 <= hit_data1;
   end
 
   // LINE STAGE
@@ -289,25 +297,24 @@ module lane_staging #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      line_valid  <= 1'b0;
-      line_bypass <= 1'b0;
-      low_memory  <= 1'b0;
-      high_memory <= 1'b0;
-      line_offset <= 6'd0;
-      line_size   <= 3'd0;
-      line_unit   <= 1'b0;
-      line_emit   <= 1'b0;
-      line_last   <= 1'b0;
+      line_valid <= 1'b0;
+      line_emit  <= 1'b0;
+      line_last  <= 1'b0;
     end else if (advance) begin
-      line_valid  <= head_pop;
+      line_valid <= head_pop;
+      line_emit  <= head_emit;
+      line_last  <= head_last;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
       line_bypass <= hit;
       low_memory  <= head_unit ? head_slot[0] : half_memory;
       high_memory <= head_unit ? ~head_slot[0] : half_memory;
       line_offset <= head_offset;
       line_size   <= head_size;
       line_unit   <= head_unit;
-      line_emit   <= head_emit;
-      line_last   <= head_last;
     end
   end
 
@@ -331,9 +338,27 @@ module lane_staging #(
   wire first_read   = head_pop & head_first;
   wire unit_head    = head_valid & head_unit;
   wire stalled_unit = unit_head & ~advance;
-  wire push_out     = rsp_valid & buffer_valid[tail] & ~taken[tail] & ~(first_read & hit_vector[tail]) & unit_head;
+  wire unread       = buffer_valid[tail] & ~taken[tail] & ~(first_read & hit_vector[tail]);
   wire staged_read  = first_read & head_unit & ~hit;
   wire brake        = staged != 7'd0;
+
+  // The tail entry's state is registered beside the return, so the counters below
+  // see rsp_valid only through flops and lag the return by one cycle.
+  reg unread_q;
+  reg stalled_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      unread_q  <= 1'b0;
+      stalled_q <= 1'b0;
+    end else begin
+      unread_q  <= unread;
+      stalled_q <= stalled_unit;
+    end
+  end
+
+  wire push_out      = return_valid & unread_q & unit_head;
+  wire stall_arrival = return_valid & stalled_q;
 
   assign pause = brake | (debt != 4'd0);
 
@@ -365,7 +390,7 @@ module lane_staging #(
     if (!rst_n || brake)
       debt <= 4'd0;
     else
-      debt <= debt + {3'd0, rsp_valid & stalled_unit & (debt != 4'hf)} - {3'd0, issue_waiting & (debt != 4'd0)};
+      debt <= debt + {3'd0, stall_arrival & (debt != 4'hf)} - {3'd0, issue_waiting & (debt != 4'd0)};
   end
 
 endmodule

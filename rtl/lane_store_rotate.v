@@ -36,14 +36,14 @@ module lane_store_rotate (
   );
 
   always @(posedge held_clk) begin
-    if (!rst_n) begin
-      held_data <= 512'd0;
+    if (!rst_n)
       held_last <= 1'b0;
-    end else begin
-      held_data <= te_st_data;
+    else
       held_last <= te_st_last;
-    end
   end
+
+  always @(posedge held_clk)
+    held_data <= te_st_data;
 
   always @(posedge clk) begin
     if (!rst_n) begin
