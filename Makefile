@@ -84,6 +84,10 @@ build/%/3_place.odb: build/%/detail.md5 build/%/3_2_repair.odb
 	@$(call run_openroad,detail_place,$*)
 	@cat build/$*/3_place.summary
 
+# The global route of a placed level, for its overflow. It saves nothing.
+congestion-%: build/%/3_place.odb
+	@$(call run_openroad,congestion,$*)
+
 # CHECKS
 # CI takes the lane through global placement, where the flow stops on an
 # unconstrained endpoint, an unmatched constraint, an illegal macro or an open

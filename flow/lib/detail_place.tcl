@@ -22,7 +22,3 @@ check_placement -verbose
 report_stage 3_place
 save_stage 3_place
 
-# CONGESTION
-# A global route of the placed database, for its overflow only.
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
-global_route -allow_congestion -congestion_report_file $out_dir/3_place_congestion.rpt
