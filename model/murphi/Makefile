@@ -21,31 +21,33 @@ $(BUILD)/%.log: $(BUILD)/%
 	tail -4 $@
 
 # COUNTEREXAMPLES
-# Each ordering rule is taken out of a copy of the model, and the copy must fail.
+# Each ordering rule is taken out of a copy of a model, and the copy must fail.
 # The rule sequence of each trace is the directed test for that rule.
-BROKEN = \
-  messages:no_blockers:s/entries\[n\].blockers\[k\]\[s\] := (reads/entries[n].blockers[k][s] := false \& (reads/ \
-  messages:merge_into_held:s/return found \& !entries\[e\].closed \& !entries\[e\].marked;/return found \& !entries[e].closed;/ \
-  messages:no_predecessor:s/entries\[n\].pred_valid := found;/entries[n].pred_valid := false;/ \
-  merge_pipe:drain_in_write_cycle:s/\& drainable(m, m.candidate) \& !m.reserved;/\& drainable(m, m.candidate);/ \
-  merge_pipe:write_beside_read:s/k = lane_try | !(m.input\[k\].valid/true | !(m.input[k].valid/ \
-  merge_pipe:merge_into_candidate:s/\& !(m.candidate_valid \& m.candidate = newest_hit\[lane_try\]);/\& true;/ \
-  merge_pipe:hold_on_draining_entry:s/if any_hit\[l\] \& !(drain_grant \& drain_entry = newest_hit\[l\]) then/if any_hit[l] then/
-
 counterexamples: | $(BUILD)
-	@for item in $(BROKEN); do \
-	  model=$${item%%:*}; rest=$${item#*:}; name=$${rest%%:*}; edit=$${rest#*:}; \
-	  sed "$$edit" $$model.m > $(BUILD)/$$name.m; \
-	  if cmp -s $$model.m $(BUILD)/$$name.m; then echo "$$name: edit did not apply"; exit 1; fi; \
-	  rumur $(RUMUR_FLAGS) --output $(BUILD)/$$name.c $(BUILD)/$$name.m > /dev/null || exit 1; \
-	  cc $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || exit 1; \
-	  if timeout 300 $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; then echo "$$name: no counterexample"; exit 1; fi; \
-	  echo "== $$name"; grep -A2 "error trace for" $(BUILD)/$$name.log | tail -1; \
-	  grep "^Rule" $(BUILD)/$$name.log | sed 's/ fired\.//'; \
-	done
+	@set -e
+	while IFS='|' read -r model name edit; do
+	  sed "$$edit" $$model.m > $(BUILD)/$$model-$$name.m
+	  if cmp -s $$model.m $(BUILD)/$$model-$$name.m; then echo "$$name: edit did not apply"; exit 1; fi
+	  rumur $(RUMUR_FLAGS) --output $(BUILD)/$$model-$$name.c $(BUILD)/$$model-$$name.m > /dev/null
+	  cc $(CFLAGS) -o $(BUILD)/$$model-$$name $(BUILD)/$$model-$$name.c -lpthread
+	  if timeout 300 $(BUILD)/$$model-$$name > $(BUILD)/$$model-$$name.log 2>&1; then echo "$$name: no counterexample"; exit 1; fi
+	  echo "== $$model without $$name"
+	  grep -A2 "error trace for" $(BUILD)/$$model-$$name.log | tail -1
+	  grep "^Rule\|^Startstate" $(BUILD)/$$model-$$name.log | sed 's/ fired\.//' | uniq -c
+	done <<'LIST'
+	messages|blockers|s/entries\[n\].blockers\[k\]\[s\] := (reads/entries[n].blockers[k][s] := false \& (reads/
+	messages|held_entry_closed|s/return found \& !entries\[e\].closed \& !entries\[e\].marked;/return found \& !entries[e].closed;/
+	messages|predecessor|s/entries\[n\].pred_valid := found;/entries[n].pred_valid := false;/
+	merge_pipe|reserved_write_cycle|s/\& drainable(m, m.candidate) \& !m.reserved;/\& drainable(m, m.candidate);/
+	merge_pipe|write_waits_for_read|s/k = lane_try | !(m.input\[k\].valid/true | !(m.input[k].valid/
+	merge_pipe|candidate_closed|s/\& !(m.candidate_valid \& m.candidate = newest_hit\[lane_try\]);/\& true;/
+	merge_pipe|draining_entry_not_held|s/if any_hit\[l\] \& !(drain_grant \& drain_entry = newest_hit\[l\]) then/if any_hit[l] then/
+	merge_pipe|write_in_flight|s/return eligible(s, e) \& !s.entries\[e\].inflight \& /return eligible(s, e) \& /
+	LIST
 
 clean:
 	rm -rf $(BUILD)
 
+.ONESHELL:
 .PHONY: all counterexamples clean
 .PRECIOUS: $(BUILD)/%.c $(BUILD)/%

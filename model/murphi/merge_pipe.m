@@ -1,4 +1,3 @@
--- Merge partition pipeline, one rule firing per clock
 
 const
   LANES: 2;
@@ -213,8 +212,12 @@ var write_now: boolean;
 var in_full: boolean;
 var chosen: boolean;
 var lane_try: lane_t;
+var credit_ok: array [port_t] of boolean;
 begin
   n := m;
+  for p: port_t do
+    credit_ok[p] := ports[p].credits > 0;
+  endfor;
 
   -- drain candidate qualified by the state of this cycle
   candidate_ok := m.candidate_valid & drainable(m, m.candidate) & !m.reserved;
@@ -226,7 +229,7 @@ begin
     grant_valid[p] := false;
     grant_write[p] := false;
     undefine grant_lane[p];
-    if ports[p].credits > 0 then
+    if credit_ok[p] then
       if candidate_ok & m.entries[m.candidate].line = p & first_priority(m, m.candidate) then
         grant_valid[p] := true;
         grant_write[p] := true;
@@ -513,7 +516,7 @@ begin
   undefine n.candidate;
   for pass: 0..1 do
     for e: entry_t do
-      if !n.candidate_valid & drainable(m, e) & ports[m.entries[e].line].credits > 0
+      if !n.candidate_valid & drainable(m, e) & credit_ok[m.entries[e].line]
          & (first_priority(m, e) = (pass = 0)) & !(drain_grant & drain_entry = e) then
         n.candidate_valid := true;
         n.candidate := e;

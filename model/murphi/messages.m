@@ -1,4 +1,3 @@
--- Messages between two lanes, the merge partition and two scratchpad ports
 
 const
   LANES: 2;
