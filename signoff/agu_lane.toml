@@ -4,11 +4,13 @@ design = "designs/agu_lane.json"
 
 [vars]
 rev = "base"
+# the base revision builds in build/, the ECO revision in build/eco/ (-D rev=eco -D build=build/eco)
+build = "build"
 
 [files]
-synth = "build/$rev/agu_lane/1_synth.v"
-odb = "build/$rev/agu_lane/6_final.odb"
-gds = "build/$rev/agu_lane/6_final.gds"
+synth = "$build/agu_lane/1_synth.v"
+odb = "$build/agu_lane/6_final.odb"
+gds = "$build/agu_lane/6_final.gds"
 
 # MODES
 [[mode]]

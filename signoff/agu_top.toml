@@ -4,13 +4,15 @@ design = "designs/agu_top.json"
 
 [vars]
 rev = "base"
+# the base revision builds in build/, the ECO revision in build/eco/ (-D rev=eco -D build=build/eco)
+build = "build"
 # Partition views; an early run can point this at views of placed partitions.
-views = "build/$rev"
+views = "$build"
 
 [files]
-synth = "build/$rev/agu_top/1_synth.v"
-odb = "build/$rev/agu_top/6_final.odb"
-gds = "build/$rev/agu_top/6_final.gds"
+synth = "$build/agu_top/1_synth.v"
+odb = "$build/agu_top/6_final.odb"
+gds = "$build/agu_top/6_final.gds"
 
 # MODES
 [[mode]]
@@ -50,14 +52,14 @@ model = ["rtl/macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "agu_lane"
 lef = "$views/agu_lane/agu_lane.lef"
-gds = "build/$rev/agu_lane/6_final.gds"
+gds = "$build/agu_lane/6_final.gds"
 lib = { slow = "$views/agu_lane/agu_lane_SS.lib", typical = "$views/agu_lane/agu_lane_TT.lib", fast = "$views/agu_lane/agu_lane_FF.lib" }
 report = "build/signoff/agu_lane-$rev/report.json"
 
 [[macro]]
 name = "agu_merge"
 lef = "$views/agu_merge/agu_merge.lef"
-gds = "build/$rev/agu_merge/6_final.gds"
+gds = "$build/agu_merge/6_final.gds"
 lib = { slow = "$views/agu_merge/agu_merge_SS.lib", typical = "$views/agu_merge/agu_merge_TT.lib", fast = "$views/agu_merge/agu_merge_FF.lib" }
 report = "build/signoff/agu_merge-$rev/report.json"
 
