@@ -1,4 +1,3 @@
-
 const
   LANES: 2;
   LINES: 2;            -- line a maps to bank group a

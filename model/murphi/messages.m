@@ -1,4 +1,3 @@
-
 const
   LANES: 2;
   SLOTS: 1;          -- read tags per lane
