@@ -81,6 +81,8 @@ module agu_lane #(
   wire        item_last;
   wire        item_emit;
   wire        item_upper;
+  wire        load_held;
+  wire        store_held;
 
   lane_addrgen u_addrgen (
     .clk          (clk),
@@ -99,7 +101,9 @@ module agu_lane #(
     .item_size    (item_size),
     .item_last    (item_last),
     .item_emit    (item_emit),
-    .item_upper   (item_upper)
+    .item_upper   (item_upper),
+    .load_held    (load_held),
+    .store_held   (store_held)
   );
 
   // STORE DATA
@@ -281,8 +285,8 @@ module agu_lane #(
   reg busy_q;
   reg st_idle_q;
 
-  wire load_in_lane  = active_valid | next_full | (item_valid & ~item_store) | head_valid | line_valid | rotate_active;
-  wire store_in_lane = store_valid | (item_valid & item_store) | write_held;
+  wire load_in_lane  = active_valid | next_full | load_held | head_valid | line_valid | rotate_active;
+  wire store_in_lane = store_valid | store_held | write_held;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -20,7 +20,9 @@ module lane_addrgen (
   output reg  [2:0]   item_size,
   output reg          item_last,
   output reg          item_emit,   // 0 only on the first line of an unaligned unit-stride load
-  output reg          item_upper   // unit-stride load line after the first: mask below the offset
+  output reg          item_upper,  // unit-stride load line after the first: mask below the offset
+  output wire         load_held,
+  output wire         store_held
 );
 
   // DESCRIPTOR FIELDS
@@ -66,6 +68,7 @@ module lane_addrgen (
   reg        first;          // first item of the descriptor
   reg        extra;          // the closing line of an unaligned unit-stride load
   reg        hold_q;
+  reg        skid_valid;     // a second item waits behind the output register
 
   wire [15:0] last_index     [0:3];
   wire [15:0] remaining_step [0:3];
@@ -108,7 +111,7 @@ module lane_addrgen (
   wire [31:0] offset    = (wrap_log2 == 5'd0) ? partial[0] : (partial[0] & wrap_mask);
   wire [31:0] address   = base + offset;
 
-  wire advance = active_valid & ~hold_q & (~item_valid | item_take);
+  wire advance = active_valid & ~hold_q & ~skid_valid;
 
   assign finish = advance & last_now;
 
@@ -161,28 +164,45 @@ module lane_addrgen (
     end
   end
 
-  // OUTPUT REGISTER
+  // OUTPUT REGISTER AND SKID
+  // The coalescer's take reaches only these two entries. The walk advances while the
+  // skid entry is empty, so its enables come from flops alone.
+  reg        skid_store;
+  reg [38:0] skid_item;
+
+  wire [38:0] fresh = {unit, address, size_log2, last_now, ~(need_extra & first), need_extra & ~first};
+
+  wire item_free = ~item_valid | item_take;
+  wire item_load = item_free & (skid_valid | advance);
+  wire skid_load = advance & ~item_free;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       item_valid <= 1'b0;
       item_store <= 1'b0;
-    end else if (advance) begin
-      item_valid <= 1'b1;
-      item_store <= op_store;
-    end else if (item_take) begin
-      item_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_store <= 1'b0;
+    end else begin
+      item_valid <= skid_valid | advance | ~item_free;
+      if (item_load)
+        item_store <= skid_valid ? skid_store : op_store;
+      if (skid_valid)
+        skid_valid <= ~item_free;
+      else
+        skid_valid <= skid_load;
+      if (skid_load)
+        skid_store <= op_store;
     end
   end
 
   always @(posedge clk) begin
-    if (advance) begin
-      item_unit  <= unit;
-      item_addr  <= address;
-      item_size  <= size_log2;
-      item_last  <= last_now;
-      item_emit  <= ~(need_extra & first);
-      item_upper <= need_extra & ~first;
-    end
+    if (item_load)
+      {item_unit, item_addr, item_size, item_last, item_emit, item_upper} <= skid_valid ? skid_item : fresh;
+    if (skid_load)
+      skid_item <= fresh;
   end
+
+  assign load_held  = (item_valid & ~item_store) | (skid_valid & ~skid_store);
+  assign store_held = (item_valid & item_store) | (skid_valid & skid_store);
 
 endmodule
