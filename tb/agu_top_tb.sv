@@ -1419,12 +1419,98 @@ module agu_top_tb;
     push(1, unit_descriptor(1'b0, line_x, 1));
     wait_quiet();
 
+    test_counterexamples();
+
     // four lanes write one byte in the same cycle: arrival order is lane 0 first
     reg_write(REG_HOLD, 32'hF);
     for (int lane = 0; lane < LANES; lane++)
       push(lane, strided_descriptor(1'b1, region(0, 6) + 5, 0, 1, 1, 1, 1, 0, 0, 0, 0));
     wait_cycles(40);
     release_all();
+    wait_quiet();
+  endtask
+
+  // MERGE PROTOCOL COUNTEREXAMPLES
+  // Port g takes 32 reads of a bystander lane and executes none, so it has no credit left.
+  task automatic withhold_credits(int group, int bystander);
+    int mark = request_lines[group].size();
+    port_stalled[group] = 1'b1;
+    push(bystander, strided_descriptor(1'b0, region(bystander, 10) + 32'(64 * group), 2, PORT_CREDITS,
+                                       1, 1, 1, 256, 0, 0, 0));
+    for (int wait_count = 0; wait_count < 400 && request_lines[group].size() - mark < PORT_CREDITS; wait_count++)
+      @(posedge clk);
+    if (request_lines[group].size() - mark != PORT_CREDITS)
+      fail($sformatf("port %0d took %0d reads while its credits were being used up", group,
+                     request_lines[group].size() - mark));
+  endtask
+
+  function automatic bit [31:0] line_in_group(int group, int part);
+    return region(0, 11) + 32'(1024 * part) + 32'(64 * group);
+  endfunction
+
+  task automatic wait_for_stores(int lane);
+    while (store_stream[lane].size() > 0)
+      @(posedge clk);
+  endtask
+
+  // The first write to a line at or after position mark on port g must follow the first read.
+  task automatic expect_read_first(int group, int mark, bit [31:0] address, string what);
+    int read_index = -1;
+    int write_index = -1;
+    for (int i = mark; i < request_lines[group].size(); i++)
+      if (request_lines[group][i] == line_of(address)) begin
+        if (!request_writes[group][i] && read_index < 0)
+          read_index = i;
+        if (request_writes[group][i] && write_index < 0)
+          write_index = i;
+      end
+    if (read_index < 0 || write_index < 0 || write_index < read_index)
+      fail($sformatf("%s: the read of line %07h left as request %0d and the drain as %0d", what,
+                     line_of(address), read_index, write_index));
+  endtask
+
+  task automatic test_counterexamples();
+    bit [31:0] line_a;
+    int        mark;
+
+    // blocker bits: lane 1 reads A, lane 0 then writes A, and the drain must not pass the read
+    line_a = line_in_group(2, 0);
+    mark = request_lines[2].size();
+    withhold_credits(2, 3);
+    push(1, unit_descriptor(1'b0, line_a, 1));
+    wait_cycles(60);
+    push(0, strided_descriptor(1'b1, line_a + 8, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(0);
+    wait_cycles(40);
+    port_stalled[2] = 1'b0;
+    wait_quiet();
+    expect_read_first(2, mark, line_a, "blocker bits");
+
+    // held entry stays closed: lane 1 writes byte 0 and reads A, then lane 0 writes byte 0
+    line_a = line_in_group(1, 1);
+    withhold_credits(1, 3);
+    push(1, strided_descriptor(1'b1, line_a, 0, 1, 1, 1, 1, 0, 0, 0, 0));
+    push(1, unit_descriptor(1'b0, line_a, 1));
+    wait_cycles(60);
+    push(0, strided_descriptor(1'b1, line_a, 0, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(0);
+    wait_cycles(40);
+    port_stalled[1] = 1'b0;
+    wait_quiet();
+
+    // predecessor link: lane 0 writes byte 1 of A, then byte 0 once the entry is eligible,
+    // and lane 1 reads A after stores done
+    line_a = line_in_group(3, 2);
+    withhold_credits(3, 2);
+    push(0, strided_descriptor(1'b1, line_a + 1, 0, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(0);
+    wait_cycles(30);
+    push(0, strided_descriptor(1'b1, line_a, 0, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(0);
+    wait_stores_done(0);
+    push(1, unit_descriptor(1'b0, line_a, 1));
+    wait_cycles(60);
+    port_stalled[3] = 1'b0;
     wait_quiet();
   endtask
 
