@@ -2,11 +2,9 @@ Ordering in the merge partition
 ===============================
 
 The merge partition is the only place where requests of different lanes meet,
-so it decides the order that ``doc/interface.rst`` promises. This note gives
-the rules that ``agu_merge`` follows, the two Murphi models that check them
-(``model/murphi``), what the models leave out, and every counterexample that
-the models produced. The counterexamples are the directed cases for the
-testbench.
+so it decides the order that ``doc/interface.rst`` promises. Two Murphi models
+in ``model/murphi`` check the rules below, and every counterexample that they
+produced is a directed case for the testbench.
 
 How order is kept
 -----------------
