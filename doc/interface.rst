@@ -296,8 +296,10 @@ port                    dir   width meaning
 ``lane{l}_req_*``       \     \     request link of lane ``l``, as above, with
                                     ``lane{l}_req_ready`` an output
 ``sp{g}_req_*``         \     \     scratchpad request port ``g``, as at the top
-``wr_idle``             out   4     bit ``l``: no write of lane ``l`` is in the
-                                    partition ahead of the same-line check
+``wr_idle``             out   4     bit ``l``: no write of lane ``l`` waits in
+                                    its input register; from the cycle after
+                                    a write is admitted, the same-line check
+                                    sees its entry
 ======================= ===== ===== ============================================
 
 The read tag is ``{l, req_slot}``, formed in ``merge_in`` from the link number.
@@ -326,8 +328,10 @@ read hits a pending line                        held until that line has drained
                                                 written bytes
 two writes to one line, no held read            merged into one pending entry, later
                                                 bytes win
-two writes to one line from two lanes, same     order of arrival at ``merge_check``;
-cycle                                           lane 0 first, then 1, 2, 3
+two writes to one line from two lanes, same     order of arrival in the input
+cycle                                           registers, lane 0 first on a tie
+a read and a write of one line from two lanes   the write waits one cycle, so the
+in one cycle                                    read returns the old bytes
 requests of several lanes for one port          one a cycle, round robin among lanes,
                                                 drains and released reads
 several returns for one lane in one cycle       one a cycle, round robin among ports,
@@ -341,10 +345,17 @@ load hits a stale open line (base revision)     returns the stale bytes; a lane'
 =============================================== =====================================
 
 Pending entries drain by this rule. An entry becomes eligible once no write
-has merged into it for 8 cycles, at once when a read is held on it, and at once
-when 48 or more entries are in use. Each port chooses one request a cycle in
-this order: a drain that a held read waits for, or any drain while 48 or more
-entries are in use; then released reads, oldest first; then new reads; then
-other eligible drains, oldest first. A drain never leaves ahead of an older
-read of its line on the same port. With credits returned, every accepted write
-reaches the scratchpad within a bounded time.
+has merged into it for 8 cycles, once it has been open across two ticks of a
+64-cycle timer (so within 128 cycles even while writes keep merging into it),
+at once when a read is held on it, and at once when 48 or more entries are in
+use. The data macros have one port, so at most one drain leaves the partition
+a cycle. Each port chooses one request a cycle in this order: a drain that a
+held read waits for, or any drain while 48 or more entries are in use; then
+released reads, oldest first; then new reads; then other eligible drains,
+oldest first. The age of an entry counts from its last write in steps of four
+cycles up to 15, and the lower entry number wins a tie. A drain candidate that
+loses on its port gives the next pick to the other bank groups for one cycle,
+so one port that is busy with reads does not stop drains on the others. A
+drain never leaves ahead of an older read of its line on the same port. With
+credits returned, every accepted write reaches the scratchpad within a bounded
+time.
