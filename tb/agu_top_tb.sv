@@ -773,6 +773,7 @@ module agu_top_tb;
     longint stall_from;
     longint contention = 64'h7FFF_FFFF_FFFF_FFFF;
     int     covered;
+    int     recovered;
 
     reg_write(REG_HOLD, 32'hF);
     for (int lane = 0; lane < LANES; lane++)
@@ -812,6 +813,16 @@ module agu_top_tb;
                lane, covered, longest_gap(lane, 0, load_cycles[lane].size() - 1));
     end
     $display("lane 0 pauses its requests at cycle %0d, engine stalled from %0d", contention, stall_from);
+
+    // Lane 0 itself must be back to streaming after the long stall. Contention costs a few
+    // cycles in a hundred; a lane that stages every line after a stall runs at half rate.
+    recovered = 0;
+    foreach (load_cycles[0][i])
+      if (load_cycles[0][i] >= stall_from + 120 && load_cycles[0][i] < stall_from + 400)
+        recovered++;
+    $display("lane 0 delivers %0.3f lines a cycle after the 20-cycle stall", real'(recovered) / 280.0);
+    if (recovered < 252)
+      fail($sformatf("lane 0 delivered %0d lines in the 280 cycles after its stall", recovered));
   endtask
 
   // CREDITS
