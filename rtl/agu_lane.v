@@ -53,22 +53,26 @@ module agu_lane #(
   wire         finish;
   wire         active_valid;
   wire [255:0] active;
+  wire [3:0]   active_single;
+  wire         active_split;
   wire         next_full;
   wire         invalid;
 
   lane_desc u_desc (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .desc_valid   (desc_valid),
-    .desc_ready   (desc_ready),
-    .desc_data    (desc_data),
-    .finish       (finish),
-    .start        (start),
-    .active_valid (active_valid),
-    .active       (active),
-    .next_full    (next_full),
-    .invalid      (invalid)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_data     (desc_data),
+    .finish        (finish),
+    .start         (start),
+    .active_valid  (active_valid),
+    .active        (active),
+    .active_single (active_single),
+    .active_split  (active_split),
+    .next_full     (next_full),
+    .invalid       (invalid)
   );
 
   // ADDRESS GENERATOR
@@ -85,25 +89,27 @@ module agu_lane #(
   wire        store_held;
 
   lane_addrgen u_addrgen (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .start        (start),
-    .active_valid (active_valid),
-    .active       (active),
-    .hold         (hold),
-    .finish       (finish),
-    .item_valid   (item_valid),
-    .item_take    (item_take),
-    .item_store   (item_store),
-    .item_unit    (item_unit),
-    .item_addr    (item_addr),
-    .item_size    (item_size),
-    .item_last    (item_last),
-    .item_emit    (item_emit),
-    .item_upper   (item_upper),
-    .load_held    (load_held),
-    .store_held   (store_held)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .start         (start),
+    .active_valid  (active_valid),
+    .active        (active),
+    .active_single (active_single),
+    .active_split  (active_split),
+    .hold          (hold),
+    .finish        (finish),
+    .item_valid    (item_valid),
+    .item_take     (item_take),
+    .item_store    (item_store),
+    .item_unit     (item_unit),
+    .item_addr     (item_addr),
+    .item_size     (item_size),
+    .item_last     (item_last),
+    .item_emit     (item_emit),
+    .item_upper    (item_upper),
+    .load_held     (load_held),
+    .store_held    (store_held)
   );
 
   // STORE DATA

@@ -9,6 +9,8 @@ module lane_addrgen (
   /* verilator lint_off UNUSEDSIGNAL */
   input  wire [255:0] active,      // word 1 bits 31:15 are reserved
   /* verilator lint_on UNUSEDSIGNAL */
+  input  wire [3:0]   active_single,
+  input  wire         active_split,
   input  wire         hold,
   output wire         finish,
 
@@ -80,11 +82,11 @@ module lane_addrgen (
     for (level = 0; level < 4; level = level + 1) begin : g_end
       assign last_index[level]     = count[level] - 16'd1;
       assign remaining_step[level] = (first ? last_index[level] : remaining[level]) - 16'd1;
-      assign at_end[level]         = first ? (count[level] == 16'd1) : (remaining[level] == 16'd0);
+      assign at_end[level]         = first ? active_single[level] : (remaining[level] == 16'd0);
     end
   endgenerate
 
-  wire need_extra = unit & ~op_store & (base[5:0] != 6'd0);
+  wire need_extra = active_split;
   wire loop_done  = &at_end;
   wire last_now   = extra | (loop_done & ~need_extra);
 

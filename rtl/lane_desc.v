@@ -12,6 +12,8 @@ module lane_desc (
   output wire         start,          // the active descriptor is replaced this cycle
   output reg          active_valid,
   output reg  [255:0] active,
+  output reg  [3:0]   active_single,  // level runs once
+  output reg          active_split,   // unaligned unit-stride load, one extra line
   output reg          next_full,
   output wire         invalid         // a complete descriptor is dropped this cycle
 );
@@ -113,7 +115,14 @@ module lane_desc (
     .gclk    (active_clk)
   );
 
-  always @(posedge active_clk)
-    active <= next_desc;
+  // The end-test flags are registered with the descriptor, so that the address
+  // generator's last-item decision starts at flops.
+  wire next_split = unit & ~next_desc[32] & (next_desc[5:0] != 6'd0);
+
+  always @(posedge active_clk) begin
+    active        <= next_desc;
+    active_single <= {count3 == 16'd1, count2 == 16'd1, count1 == 16'd1, count0 == 16'd1};
+    active_split  <= next_split;
+  end
 
 endmodule
