@@ -59,6 +59,12 @@ load_ff = 4
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
 
+# The lane is tested inside the top's bench, which also needs the merge
+# partition's register file model.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
