@@ -214,6 +214,7 @@ module agu_lane #(
   wire        head_valid;
   wire [19:0] head_entry;
   wire        head_pop;
+  wire        queue_occupied;
 
   lane_element_queue u_element_queue (
     .clk        (clk),
@@ -224,7 +225,8 @@ module agu_lane #(
     .full       (queue_full),
     .pop        (head_pop),
     .head_valid (head_valid),
-    .head_entry (head_entry)
+    .head_entry (head_entry),
+    .occupied   (queue_occupied)
   );
 
   // STAGING
@@ -291,7 +293,7 @@ module agu_lane #(
   reg busy_q;
   reg st_idle_q;
 
-  wire load_in_lane  = active_valid | next_full | load_held | head_valid | line_valid | rotate_active;
+  wire load_in_lane  = active_valid | next_full | load_held | queue_occupied | line_valid | rotate_active;
   wire store_in_lane = store_valid | store_held | write_held;
 
   always @(posedge clk) begin

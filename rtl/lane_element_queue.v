@@ -12,8 +12,9 @@ module lane_element_queue #(
   output wire             full,
 
   input  wire             pop,
-  output wire             head_valid,
-  output wire [WIDTH-1:0] head_entry
+  output reg              head_valid,
+  output reg  [WIDTH-1:0] head_entry,
+  output wire             occupied     // an element is anywhere in the queue
 );
 
   localparam DEPTH = 1 << DEPTH_LOG2;
@@ -35,6 +36,8 @@ module lane_element_queue #(
     push_entry_q <= push_entry;
 
   // POINTERS
+  // Every push is written to the storage, also when it goes straight on to the head
+  // register, so the storage write never waits on the pop.
   reg [DEPTH_LOG2:0] write_ptr;
   reg [DEPTH_LOG2:0] read_ptr;
 
@@ -44,8 +47,12 @@ module lane_element_queue #(
 
   localparam [DEPTH_LOG2:0] LAST_FREE = DEPTH - 1;
 
-  assign full       = level[DEPTH_LOG2] | ((level == LAST_FREE) & push_q);
-  assign head_valid = write_ptr != read_ptr;
+  wire waiting   = write_ptr != read_ptr;
+  wire head_load = ~head_valid | pop;
+  wire take      = head_load & (waiting | push_q);
+
+  assign full     = level[DEPTH_LOG2] | ((level == LAST_FREE) & push_q);
+  assign occupied = head_valid | push_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -54,7 +61,7 @@ module lane_element_queue #(
     end else begin
       if (push_q)
         write_ptr <= write_ptr + 1'b1;
-      if (pop)
+      if (take)
         read_ptr <= read_ptr + 1'b1;
     end
   end
@@ -83,6 +90,19 @@ module lane_element_queue #(
     end
   endgenerate
 
-  assign head_entry = entry[read_index];
+  // HEAD REGISTER
+  // The staging reader decides from this register, so the 64-way read mux sits before
+  // it and not on the pop path.
+  always @(posedge clk) begin
+    if (!rst_n)
+      head_valid <= 1'b0;
+    else if (head_load)
+      head_valid <= waiting | push_q;
+  end
+
+  always @(posedge clk) begin
+    if (take)
+      head_entry <= waiting ? entry[read_index] : push_entry_q;
+  end
 
 endmodule
