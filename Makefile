@@ -118,3 +118,11 @@ clean-%:
 	rm -rf build/$*
 
 -include flow/agu_top/top.mk
+
+# TESTS AND MODELS
+.PHONY: test model
+test:
+	@bash scripts/test_suite.sh
+
+model:
+	@$(MAKE) --no-print-directory -C model/murphi

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Runs the checks of every landing and ends with 'N passed, N failed'.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out/results"
+threads="${CI_THREADS:-4}"
+
+# One check: its log, and a result line that the summary reads.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    echo "PASS  $name ($((SECONDS - start)) s)" >"$out/results/$name"
+  else
+    echo "FAIL  $name ($((SECONDS - start)) s), log $out/$name.log" >"$out/results/$name"
+  fi
+  cat "$out/results/$name"
+}
+
+# signoff exits 0 on OPEN and PARTIAL too; the verdict line decides.
+signoff_step() {
+  signoff "$@" | tee /dev/stderr | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+}
+
+# TOOLS
+tools() {
+  local missing=0
+  for tool in signoff verilator yosys openroad sta iverilog klayout; do
+    if ! command -v "$tool"; then
+      echo "missing tool: $tool"
+      missing=1
+    fi
+  done
+  return $missing
+}
+step tools tools
+step lock signoff lock
+
+# FUNCTION OF EVERY LEVEL
+function_checks() {
+  for level in agu_top agu_lane agu_merge; do
+    step "function_$level" signoff_step run "signoff/$level.toml" -j 2 \
+      --only "${FUNCTION_CHECKS:-lock,design,bench}" --out "$out/so_function_$level"
+  done
+}
+
+# LANE THROUGH GLOBAL PLACEMENT
+lane_flow() {
+  step flow_agu_lane make ci-flow THREADS="$threads"
+  step floorplan_bad_input make check-floorplan-bad THREADS="$threads"
+  step early_agu_lane signoff_step run signoff/agu_lane.toml -j 2 \
+    --early build/agu_lane/3_1_global.odb --out "$out/so_early_agu_lane"
+}
+
+# SYNTHESIZED MERGE PARTITION AND TOP
+netlists() {
+  step synth_agu_merge make synth-agu_merge THREADS=2
+  step early_agu_merge signoff_step run signoff/agu_merge.toml -j 2 \
+    --early build/agu_merge/1_synth.v --out "$out/so_early_agu_merge"
+  step synth_agu_top make top-synth
+  step early_agu_top signoff_step run signoff/agu_top.toml -j 2 \
+    --early build/agu_top/1_synth.v --out "$out/so_early_agu_top"
+}
+
+function_checks &
+lane_flow &
+netlists &
+wait
+
+# SUMMARY
+passed=$(cat "$out"/results/* | grep -c '^PASS')
+failed=$(cat "$out"/results/* | grep -c '^FAIL')
+for result in "$out"/results/*; do
+  if grep -q '^FAIL' "$result"; then
+    name=$(basename "$result")
+    echo "---- $name"
+    tail -n 30 "$out/$name.log"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
