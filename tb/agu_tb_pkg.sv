@@ -24,6 +24,7 @@ package agu_tb_pkg;
   beat_t  store_stream   [LANES][$];
   longint load_cycles    [LANES][$];   // cycle of every load transfer
   longint first_valid    [LANES][$];   // cycle each load beat was first offered
+  longint store_cycles   [LANES][$];   // cycle of every store transfer
 
   return_record_t returns [$];
   bit            tag_outstanding [256];
@@ -75,6 +76,7 @@ package agu_tb_pkg;
     for (int lane = 0; lane < LANES; lane++) begin
       load_cycles[lane].delete();
       first_valid[lane].delete();
+      store_cycles[lane].delete();
     end
     returns.delete();
   endfunction

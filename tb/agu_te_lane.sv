@@ -92,8 +92,10 @@ module agu_te_lane #(
     logic  transferred;
 
     transferred = st_valid && st_ready && rst_n;
-    if (transferred && store_stream[LANE].size() > 0)
+    if (transferred && store_stream[LANE].size() > 0) begin
       void'(store_stream[LANE].pop_front());
+      store_cycles[LANE].push_back(cycle);
+    end
 
     if (!rst_n) begin
       st_valid <= 1'b0;

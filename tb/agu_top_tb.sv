@@ -235,6 +235,7 @@ module agu_top_tb;
   longint write_request_cycles [$];
   line_address_t request_lines [GROUPS][$];
   bit     request_writes [GROUPS][$];
+  longint request_cycles [GROUPS][$];
   longint core_reset_fall;
   longint core_reset_rise;
   longint first_request_cycle;
@@ -253,6 +254,7 @@ module agu_top_tb;
             first_request_cycle = cycle;
           request_lines[group].push_back(sp_req_addr[group]);
           request_writes[group].push_back(sp_req_write[group]);
+          request_cycles[group].push_back(cycle);
           if (sp_req_write[group])
             write_request_cycles.push_back(cycle);
           else
@@ -740,6 +742,51 @@ module agu_top_tb;
 
   // STORES
   task automatic test_stores();
+    descriptor_t   wrapped;
+    line_address_t line;
+    longint        last_write;
+    longint        longest;
+    int            group;
+    int            writes;
+
+    // One lane alone streams aligned beats at the merge partition's rate of one partial write
+    // every two cycles. The first 16 beats are left out, since the lane can take some ahead.
+    clear_statistics();
+    push(0, unit_descriptor(1'b1, region(0, 2), 64));
+    wait_for_stores(0);
+    $display("FIGURE store_beats_per_cycle %0.3f", 47.0 / real'(store_cycles[0][63] - store_cycles[0][16]));
+    if (store_cycles[0][63] - store_cycles[0][16] > 2 * 47 + 2)
+      fail($sformatf("47 aligned store beats took %0d cycles", store_cycles[0][63] - store_cycles[0][16]));
+
+    // A store wrapped into one line merges every two cycles without a break, and its entry must
+    // still drain within 128 cycles of opening. Consecutive drains are held to 128 cycles and a
+    // few for the drain pick. The first is counted from the engine's first beat, and 20 cycles
+    // are left for the store path up to the same-line check and from the drain pick to the port,
+    // which the interface does not bound for writes.
+    line = line_of(region(0, 3));
+    group = bank_group(line);
+    wrapped = strided_descriptor(1'b1, region(0, 3), 2, 16, 40, 1, 1, 4, 64, 0, 0);
+    wrapped.wrap_log2 = 5'd6;
+    push(0, wrapped);
+    wait_for_stores(0);
+    longest = 0;
+    writes = 0;
+    last_write = store_cycles[0][64];
+    foreach (request_lines[group][i])
+      if (request_lines[group][i] == line && request_writes[group][i]) begin
+        writes++;
+        if (writes == 1 && request_cycles[group][i] - last_write > 128 + 20)
+          fail($sformatf("the wrapped line first drained %0d cycles after its first beat",
+                         request_cycles[group][i] - last_write));
+        if (writes > 1 && request_cycles[group][i] - last_write > longest)
+          longest = request_cycles[group][i] - last_write;
+        last_write = request_cycles[group][i];
+      end
+    $display("%0d drains of the wrapped line, at most %0d cycles apart", writes, longest);
+    if (writes < 9 || longest > 128 + 4)
+      fail($sformatf("a line written without a break drained %0d times, up to %0d cycles apart", writes, longest));
+    wait_quiet();
+
     store_valid_percent[2] = 70;
 
     // read after write and write after read in one lane
@@ -992,7 +1039,15 @@ module agu_top_tb;
         push(lane, unit_descriptor(1'b0, phased_base(lane), 1500));
     push(3, unit_descriptor(1'b1, region(3), 300));
     push(3, unit_descriptor(1'b0, region(3, 1), 1000));
-    wait_cycles(250);
+    wait_cycles(150);
+
+    // lane 2 is held in mid-stream, so the reset must also clear HOLD
+    reg_write(REG_HOLD, 32'h4);
+    wait_cycles(150);
+    if (load_cycles[2].size() > 0 && load_cycles[2][load_cycles[2].size() - 1] < cycle - 50)
+      note("lane 2 paused under HOLD");
+    else
+      fail("lane 2 kept streaming under HOLD");
 
     // Lane 1 is sent the same two-beat load over and over, so a torn or replayed descriptor
     // shows up as wrong data or extra beats. Its engine expects the pattern without end, and
@@ -1060,9 +1115,15 @@ module agu_top_tb;
             if (entry.address == REG_FSTAT && !result.rdata[0])
               fail("FSTAT shows the core out of reset during the core reset");
           end
+          // an access still waiting on the crossing once the reset has plainly arrived
+          if (fall_time >= 0.0 && entry.core && result.start_time < fall_time &&
+              result.end_time > fall_time + 3.0 * HCLK_PERIOD && !result.error)
+            fail($sformatf("core access to %03h waiting through the core reset answered OKAY", entry.address));
           if (rise_time >= 0.0 && result.start_time >= rise_time + 12.0 * HCLK_PERIOD) begin
             if (entry.core && result.error)
               fail($sformatf("core access to %03h answered ERROR after the core reset", entry.address));
+            if (entry.address == REG_HOLD && result.rdata[3:0] != 4'h0)
+              fail($sformatf("HOLD reads %08h after the core reset", result.rdata));
             if (entry.address == REG_FSTAT && result.rdata[0])
               fail("FSTAT shows the core in reset after the core reset");
           end
