@@ -71,10 +71,11 @@ def show(layer, fill, frame, pattern, width=1):
     view.insert_layer(view.end_layers(), node)
 
 
+# Layers listed later are drawn on top, so congestion over a partition shows.
 show(die_layer, 0x000000, 0x000000, 0)
+show(block_layer, 0xd8d8d8, 0x404040, 0, 2)
 for step, layer in enumerate(bin_layers):
     show(layer, colours[step], colours[step], 0)
-show(block_layer, 0xb0b0b0, 0x404040, 0, 2)
 show(region_layer, 0x0000ff, 0x0000ff, 0)
 view.max_hier()
 view.zoom_fit()

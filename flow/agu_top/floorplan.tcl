@@ -72,28 +72,44 @@ place_partition u_merge $merge_x $merge_y
 set merge_right [expr {$merge_x + $merge_width}]
 
 # DESCRIPTOR QUEUE MEMORY
-# The memory's pins are on its west edge. Mirrored in the south-west corner
-# of the die, they face the queue logic and the AHB-Lite slave east of it.
+# The memory's pins are on its west edge, so it is mirrored to face the
+# queue logic east of it. It stands in the south-west corner when the merge
+# strip leaves room there, and otherwise at the west end of the band, clear
+# of a column for the west pins. The west fence holds it and the logic.
 set memories [find_macros fakeram7_64x256]
 if {[llength $memories] != 1} {
   utl::error FLW 71 "Expected one fakeram7_64x256 in $design, found [llength $memories]."
 }
 set memory [lindex $memories 0]
+set memory_width [expr {[[$memory getMaster] getWidth] / double($dbu)}]
+set memory_height [expr {[[$memory getMaster] getHeight] / double($dbu)}]
+if {$merge_x - $core_left - $macro_halo >= $memory_width} {
+  set memory_x $core_left
+  set memory_y $core_bottom
+  set west_fence [list $core_left $core_bottom $merge_x $merge_top]
+  set west_pin_span [list [expr {$memory_y + $memory_height + 2}] [expr {$lane_y - 1}]]
+} elseif {$lane_y - $merge_top >= $memory_height + 2 * $macro_halo} {
+  set memory_x [snap_up [expr {$core_left + $west_pin_column}] $placement_grid]
+  set memory_y [snap_up [expr {$merge_top + $macro_halo}] 0.27]
+  set west_fence [list $core_left $core_bottom [expr {$core_left + $west_width}] $lane_y]
+  set west_pin_span [list [expr {$merge_top + 1}] [expr {$lane_y - 1}]]
+} else {
+  utl::error FLW 79 "The queue memory fits neither the south-west corner nor the band."
+}
 $memory setOrient MY
-$memory setLocation [to_dbu $core_left] [to_dbu $core_bottom]
+$memory setLocation [to_dbu $memory_x] [to_dbu $memory_y]
 $memory setPlacementStatus FIRM
-set memory_top [expr {[[$memory getBBox] yMax] / double($dbu)}]
 
 # SCAN FLOPS
 # A swapped flop leaves its group, so the swap comes before the regions.
 source flow/scan/swap.tcl
 
-# WEST CORNER
+# WEST FENCE
 # A fence keeps the AHB-Lite slave, the crossing, the queue and the reset
-# synchronizers in the west corner. The crossbar gets no fence: the global
-# placer bounds a region of several boxes by their outline, which would open
-# the west corner to it. Its pins alone hold it to the band and the east
-# corner.
+# synchronizers with the queue memory. The crossbar gets no fence: the global
+# placer bounds a region of several boxes by their outline, so a fence of
+# band and east corner would take in the west corner too. Its pins alone
+# hold it to the band.
 proc make_region {name boxes prefixes} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -119,8 +135,7 @@ proc make_region {name boxes prefixes} {
   utl::report "Region $name: $members cells."
 }
 
-set west_corner [list $core_left $core_bottom $merge_x $merge_top]
-make_region west [list $west_corner] {u_ahb u_cdc u_descq u_reset}
+make_region west [list $west_fence] {u_ahb u_cdc u_descq u_reset}
 
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -321,13 +336,13 @@ set tracks [free_tracks M5 [expr {$channel_middle - 1}] [expr {$channel_middle +
 make_pin clk M5 [lindex $tracks 0] $die_height
 make_pin rst_n M5 [lindex $tracks end] $die_height
 
-# AHB-Lite, fabric clock and reset and scan on the west edge, above the
-# queue memory and below the lane row.
+# AHB-Lite, fabric clock and reset and scan on the west edge, beside the
+# west fence and below the lane row.
 set west_ports [concat hclk hresetn [port_names ahb_*] scan_en [port_names scan_in*] [port_names scan_out*]]
-set tracks [free_tracks M4 [expr {$memory_top + 2}] [expr {$lane_y - 1}] 4 {}]
+set tracks [free_tracks M4 {*}$west_pin_span 4 {}]
 set first [expr {([llength $tracks] - [llength $west_ports]) / 2}]
 if {$first < 0} {
-  utl::error FLW 75 "[llength $west_ports] west pins do not fit above the queue memory."
+  utl::error FLW 75 "[llength $west_ports] west pins do not fit on the west edge."
 }
 foreach name $west_ports y [lrange $tracks $first [expr {$first + [llength $west_ports] - 1}]] {
   make_pin $name M4 0 $y

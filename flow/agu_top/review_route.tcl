@@ -1,5 +1,6 @@
 source flow/lib/common.tcl
 file mkdir $out_dir
+read_timing_views
 read_db $::env(DB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -10,8 +11,14 @@ set_layer_models
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
 # GLOBAL ROUTE
+# A short run with few rip-up rounds shows where the overflow sits.
+set iterations 50
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set iterations $::env(ROUTE_ITERATIONS)
+}
 utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_report_file $out_dir/congestion.rpt
+global_route -allow_congestion -verbose -congestion_iterations $iterations \
+  -congestion_report_file $out_dir/congestion.rpt
 set route_log [utl::teeStringEnd]
 
 # WATCHED AREAS

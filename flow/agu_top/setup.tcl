@@ -31,7 +31,9 @@ set north_margin 2.16               ;# lane row below the north edge
 set south_margin 2.16               ;# merge strip above the south edge
 set end_channel 6.912               ;# lane row to the west and east edges
 set lane_channel 6.048              ;# between neighbouring lanes
-set band_height 28.08               ;# crossbar band between lane row and merge strip
+set band_height 49.14               ;# crossbar band between lane row and merge strip
+set west_width 86.4                 ;# west fence, when the queue memory stands in the band
+set west_pin_column 8.64            ;# west pins beside the queue memory
 set placement_grid 0.432            ;# common multiple of the site and the M3 and M5 pitches
 
 # ROUTING
@@ -76,70 +78,4 @@ proc load_top_stage {name} {
   read_db $out_dir/$name.odb
   set_layer_models
   read_constraints
-}
-
-# Buffers that the flow adds join no group, and the detailed placer would
-# then move them out of the regions. Each joins the group of a cell that it
-# is wired to, repeated so that chains of buffers follow. A buffer between
-# two partitions joins the region that it stands in. Only the flow's own
-# cells, which have no unit in their name, are considered.
-proc region_group {inst} {
-  lassign [$inst getLocation] x y
-  foreach region [[ord::get_db_block] getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        return [lindex [$region getGroups] 0]
-      }
-    }
-  }
-  return NULL
-}
-
-proc join_groups {} {
-  set block [ord::get_db_block]
-  set total 0
-  set placed_by_location 0
-  while 1 {
-    set joined 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [string first / [$inst getName]] >= 0} {
-        continue
-      }
-      set group NULL
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set group [[$other getInst] getGroup]
-          if {$group ne "NULL"} {
-            break
-          }
-        }
-        if {$group ne "NULL"} {
-          break
-        }
-      }
-      if {$group ne "NULL"} {
-        $group addInst $inst
-        incr joined
-      }
-    }
-    incr total $joined
-    if {$joined == 0} {
-      break
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] || [string first / [$inst getName]] >= 0} {
-      continue
-    }
-    set group [region_group $inst]
-    if {$group ne "NULL"} {
-      $group addInst $inst
-      incr placed_by_location
-    }
-  }
-  utl::report "Groups: $total added cells joined by connection, $placed_by_location by location."
 }

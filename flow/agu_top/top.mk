@@ -30,13 +30,16 @@ review: review-dr2 review-dr8 review-dr9 review-dr10
 abstract_sources = $(PLACED_$(1)) flow/abstract/lef.tcl flow/abstract/timing.tcl constraints/$(1).sdc $(SDC_SUPPORT)
 TOP_SETUP := flow/agu_top/setup.tcl constraints/agu_top.sdc $(SDC_SUPPORT) $(FLOW_COMMON)
 
-ifeq ($(filter clean-%,$(MAKECMDGOALS)),)
+# Only the top's own goals touch these stamps, so that a partition run,
+# with its own thread count, leaves them alone.
+TOP_GOALS := top-% abstracts review review-% $(TOP_DIR)/% $(ABSTRACT_DIR)/%
+ifneq ($(filter $(TOP_GOALS),$(MAKECMDGOALS)),)
 $(foreach partition,$(PARTITIONS),$(call update_stamp,abstract/$(partition),source,$(call abstract_sources,$(partition))))
 $(call update_stamp,agu_top,synth,$(RTL_agu_top) flow/synth/synth.tcl flow/lib/kit.tcl flow/agu_top/setup.tcl)
 $(call update_stamp,agu_top,floorplan,flow/agu_top/floorplan.tcl flow/scan/swap.tcl $(TOP_SETUP),threads $(TOP_THREADS))
-$(call update_stamp,agu_top,global,flow/agu_top/global_place.tcl flow/agu_top/stitch.tcl $(TOP_SETUP),threads $(TOP_THREADS))
-$(call update_stamp,agu_top,repair,flow/agu_top/repair_design.tcl $(TOP_SETUP),threads $(TOP_THREADS))
-$(call update_stamp,agu_top,detail,flow/agu_top/detail_place.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,global,flow/agu_top/global_place.tcl flow/agu_top/stitch.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,repair,flow/agu_top/repair_design.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,detail,flow/agu_top/detail_place.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
 endif
 
 # ABSTRACTS
@@ -58,10 +61,18 @@ endef
 $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
 
 # TOP STAGES
-$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.md5
+# The top reads the partitions' whole RTL for their port lists, so it is
+# synthesized again whenever a partition changes. The netlist replaces the
+# old one only when it differs, to spare the later stages.
+$(TOP_DIR)/synth/done: $(TOP_DIR)/synth.md5
 	@echo "synthesis of agu_top"
-	@LEVEL=agu_top OUT_DIR=$(TOP_DIR) RTL_FILES="$(RTL_agu_top)" \
+	@mkdir -p $(TOP_DIR)/synth
+	@LEVEL=agu_top OUT_DIR=$(TOP_DIR)/synth RTL_FILES="$(RTL_agu_top)" \
 	  $(YOSYS) -c flow/synth/synth.tcl > $(TOP_DIR)/synth.log 2>&1 || { tail -30 $(TOP_DIR)/synth.log; exit 1; }
+	@cmp -s $(TOP_DIR)/synth/1_synth.v $(TOP_DIR)/1_synth.v || cp $(TOP_DIR)/synth/1_synth.v $(TOP_DIR)/1_synth.v
+	@touch $@
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth/done ;
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.md5 $(TOP_DIR)/1_synth.v $(ABSTRACTS)
 	@echo "floorplan of agu_top"
