@@ -2,3 +2,9 @@ run,level,stage reached,WNS ps,TNS ns,hold WNS ps,overflow,DRC count,cell area u
 lane_place_a,agu_lane,3_place,-93.4,-70.596,-8.4,,,7337.2,819d6aa,first placement at 120.528 x 162.0; req_ready and rsp_valid unregistered in the lane; output ports on BUFx2
 lane_place_b,agu_lane,3_place,-161.4,-29.019,-6.1,,,7326.7,a2fdb9c,RTL e44ef3d; x4 output buffers; req_ready cone 22 cells deep; SLVT 24.2%; global route stopped unfinished
 merge_place_a,agu_merge,3_place,-1447.1,-2992.881,0.0,,,11227.0,5d808b3,479.358 x 49.68 strip at 58.1%; pending-arbiter-pending loop 45 cells deep; setup repair stopped at -1185 ps
+lane_sizing_4,agu_lane,1_synth,,,,,,6193.4,b29bd7a,OPEN_LINES 4; 47723 cells; 8874 flops; SLVT 34.2%; coalescer 1088 cells
+lane_sizing_6,agu_lane,1_synth,,,,,,6242.6,b29bd7a,OPEN_LINES 6; 47954 cells; 8943 flops; SLVT 30.5%; coalescer 1407 cells
+lane_sizing_8,agu_lane,1_synth,,,,,,6382.9,b29bd7a,OPEN_LINES 8; 48512 cells; 9011 flops; SLVT 32.5%; coalescer 1741 cells
+lane_sizing_10,agu_lane,1_synth,,,,,,6438.2,b29bd7a,OPEN_LINES 10; 48961 cells; 9080 flops; SLVT 34.5%; coalescer 2166 cells
+lane_sizing_12,agu_lane,1_synth,,,,,,6429.8,b29bd7a,OPEN_LINES 12; 49304 cells; 9148 flops; SLVT 32.2%; coalescer 2790 cells
+lane_place_c,agu_lane,3_place,-12.6,-0.057,-9.4,,,7281,311c6e6,skid entries on req_ready and the walk; registered descriptor flags and return register; payload registers without reset; four port paths fail on the scan branch
