@@ -19,7 +19,7 @@ figure                           second run      this run
 cells after synthesis            49,820          48,512
 flops                            8,327           9,011
 SLVT share after synthesis       30.9%           32.5%
-cell area, placed (um2)          7,327           7,281
+cell area, placed (um2)          7,327           7,309
 utilization                      46.4%           46.2%
 WNS at SS, placed                -161.4 ps       -12.6 ps
 TNS at SS, placed                -29.0 ns        -0.057 ns
