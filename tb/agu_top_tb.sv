@@ -1638,12 +1638,14 @@ module agu_top_tb;
 
     for (int group = 0; group < GROUPS; group++) begin
       port_latency_min[group] = 6;
-      port_latency_max[group] = 60;
+      port_latency_max[group] = $urandom_range(100, 30);
       port_shuffle[group] = 1'b1;
+      if ($urandom_range(3, 0) == 0)
+        port_return_period[group] = $urandom_range(6, 2);
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      load_ready_percent[lane] = 85;
-      store_valid_percent[lane] = 85;
+      load_ready_percent[lane] = $urandom_range(100, 50);
+      store_valid_percent[lane] = $urandom_range(100, 50);
     end
 
     for (int round = 0; round < 14; round++)
