@@ -1,6 +1,6 @@
 // Lane partition: descriptor to element streams and line requests.
 module agu_lane #(
-  parameter OPEN_LINES = 8
+  parameter OPEN_LINES = 4
 ) (
   input  wire         clk,
   input  wire         rst_n,

@@ -1,7 +1,7 @@
 set design agu_lane
 
 # SYNTHESIS
-set parameters {OPEN_LINES 8}
+set parameters {}                 ;# the lane is built with its RTL defaults, as the top instances it
 set unit_modules {lane_*}
 set blackbox_modules {}
 set clock_period_ps 943
