@@ -126,3 +126,23 @@ test:
 
 model:
 	@$(MAKE) --no-print-directory -C model/murphi
+
+# RESET CHECK
+.PHONY: reset-xcheck reset-xcheck-bad
+reset-xcheck:
+	@bash scripts/reset_xcheck.sh
+
+# The check must fail, with exit status 1, on a lane whose te_ld_valid register
+# has lost its reset, and name that output of all four lanes.
+reset-xcheck-bad:
+	@bash tests/cases/reset_xcheck_lost_reset.sh build/xcheck/bad
+	@status=0; bash scripts/reset_xcheck.sh -o build/xcheck/bad build/xcheck/bad/lane_load_rotate.v \
+	  > build/xcheck/bad/check.log 2>&1 || status=$$?; \
+	grep '^FAIL\|^reset_xcheck' build/xcheck/bad/check.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "reset_xcheck passed a te_ld_valid register without reset"; exit 1; \
+	elif [ $$status -eq 1 ] && [ $$(grep -c '^FAIL te[0-3]_ld_valid unknown' build/xcheck/bad/check.log) -eq 4 ]; then \
+	  echo "reset_xcheck rejects the lost reset, as it must"; \
+	else \
+	  tail -20 build/xcheck/bad/check.log; echo "reset_xcheck failed for another reason"; exit 1; \
+	fi

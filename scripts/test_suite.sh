@@ -46,6 +46,8 @@ function_checks() {
     step "function_$level" signoff_step run "signoff/$level.toml" -j 2 \
       --only "${FUNCTION_CHECKS:-lock,design,bench}" --out "$out/so_function_$level"
   done
+  step reset_xcheck make reset-xcheck
+  step reset_xcheck_bad_input make reset-xcheck-bad
 }
 
 # LANE THROUGH GLOBAL PLACEMENT
