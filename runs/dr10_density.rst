@@ -1,0 +1,42 @@
+DR10: placement density of the top
+===================================
+
+We mapped the density of the top's own cells in 5 um bins, after global
+placement and after detailed placement (``make review-dr10``,
+``flow/agu_top/review_density.tcl`` and ``scripts/density_picture.py``).
+Cells are summed by the zone that their centre falls in. Taps and end caps
+are left out. Partitions and the queue memory are grey, the west fence is
+outlined in blue.
+
+After global placement:
+
+.. image:: dr10_density_global.png
+
+============== ======== ========== ========================
+zone           cells    area um2   size
+============== ======== ========== ========================
+west corner    0        0          17.3 x 51.8 um
+east corner    0        0          17.4 x 51.8 um
+band           17,743   3,238      514.1 x 49.1 um
+lane channels  301      22         the five channels
+============== ======== ========== ========================
+
+The peak bin density is 0.61, and the top's cells take 11.5% of its core
+less partitions and memory.
+
+Findings
+--------
+
+* The merge partition grew to 479 um (``runs/dr9_merge_utilization.rst``),
+  so the south corners are 17 um wide and hold no cells. The east corner
+  only carries lane 3's request link into the strip's east edge, and the
+  crossbar's eastern input stage sits in the band above the strip. The
+  plan's fix for DR10 (cells in the east corner) no longer applies, and the
+  die cannot become narrower, because the lane row sets its width.
+* The crossbar gathers in a strip about 15 um tall under the lane row,
+  where its output registers meet the lanes' return pins, and over the
+  middle 270 um, where the return pins are. The band's lower half stays
+  nearly empty. Its height is set by routing (``runs/dr2_band.rst``) and by
+  the queue memory, not by cell area.
+* The west fence (86.4 um wide) holds the AHB-Lite slave, the crossing, the
+  queue and the reset synchronizers, packed beside the queue memory's pins.
