@@ -122,7 +122,9 @@ module agu_sp_port #(
 
       // EXECUTE IN ORDER
       credit = 1'b0;
-      if (!port_stalled[GROUP] && queue.size() > 0 && queue[0].due <= cycle) begin
+      if ((!port_stalled[GROUP] || port_release[GROUP] > 0) && queue.size() > 0 && queue[0].due <= cycle) begin
+        if (port_stalled[GROUP])
+          port_release[GROUP]--;
         request = queue.pop_front();
         if (request.write)
           scratchpad.write_line(request.line, request.data, request.mask);

@@ -7,6 +7,8 @@ package agu_tb_pkg;
     bit         last;
     int         descriptor;   // bench sequence number of the descriptor
     longint     index;        // element or beat within it
+    bit         either;       // the order is free, so other is as good as data
+    line_data_t other;
   } beat_t;
 
   typedef struct {
@@ -47,6 +49,7 @@ package agu_tb_pkg;
   bit     port_shuffle [GROUPS];
   int     port_return_period [GROUPS];    // 0, or returns start only on multiples of it
   bit     port_extra_credit [GROUPS];     // one credit pulse that matches no request
+  int     port_release [GROUPS];          // requests a stalled port may still execute
 
   function automatic void fail(string message);
     errors++;
@@ -96,6 +99,7 @@ package agu_tb_pkg;
       port_shuffle[group] = 1'b0;
       port_return_period[group] = 0;
       port_extra_credit[group] = 1'b0;
+      port_release[group] = 0;
     end
   endfunction
 

@@ -461,6 +461,8 @@ module agu_top_tb;
     count = element_count(d);
     descriptors_pushed++;
 
+    beat.either = 1'b0;
+    beat.other = '0;
     if (descriptor_valid(d)) begin
       for (longint k = 0; k < count; k++) begin
         beat.descriptor = descriptors_pushed;
@@ -1017,7 +1019,7 @@ module agu_top_tb;
 
   function automatic void expect_probe(descriptor_t probe);
     for (int n = 0; n < 400; n++)
-      expected_loads[1].push_back('{load_beat(reference, probe, n % 2), n % 2 == 1, -1, n % 2});
+      expected_loads[1].push_back('{load_beat(reference, probe, n % 2), n % 2 == 1, -1, n % 2, 1'b0, '0});
   endfunction
 
   task automatic test_corereset();
@@ -1492,6 +1494,7 @@ module agu_top_tb;
     wait_quiet();
 
     test_counterexamples();
+    test_pipeline_cases();
 
     // four lanes write one byte in the same cycle: arrival order is lane 0 first
     reg_write(REG_HOLD, 32'hF);
@@ -1583,6 +1586,80 @@ module agu_top_tb;
     push(1, unit_descriptor(1'b0, line_a, 1));
     wait_cycles(60);
     port_stalled[3] = 1'b0;
+    wait_quiet();
+  endtask
+
+  // Cases of the pipeline model. Their cycle alignment cannot be forced from the ports, so each
+  // is swept over several spacings and judged by the data that comes back and the final memory.
+  task automatic test_pipeline_cases();
+    bit [31:0]   line_a;
+    bit [31:0]   line_b;
+    descriptor_t probe;
+    beat_t       beat;
+    int          last;
+
+    // drain candidate takes no merge, and no hold on a draining entry
+    for (int batch = 0; batch < 2; batch++) begin
+      reg_write(REG_HOLD, 32'h1);
+      for (int gap = 1 + 3 * batch; gap <= 3 + 3 * batch; gap++) begin
+        line_a = line_in_group(gap % 4, 10 + gap);
+        push(0, strided_descriptor(1'b1, line_a, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+        push(0, strided_descriptor(1'b1, region(0, 12) + 32'(4096 * gap), 2, gap, 1, 1, 1, 64, 0, 0, 0));
+        push(0, strided_descriptor(1'b1, line_a + 8, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+        push(0, strided_descriptor(1'b1, region(0, 13) + 32'(4096 * gap), 2, gap, 1, 1, 1, 64, 0, 0, 0));
+        push(0, unit_descriptor(1'b0, line_a, 1));
+      end
+      release_all();
+      wait_quiet();
+    end
+
+    // write waits for a read beside it: lanes 0 and 1 write byte 0 of A together and lane 0
+    // reads A right after. The read sees lane 0's byte, and lane 1's only if its write passed first.
+    line_a = line_in_group(2, 20);
+    withhold_credits(2, 3);
+    reg_write(REG_HOLD, 32'h3);
+    push(0, strided_descriptor(1'b1, line_a, 0, 1, 1, 1, 1, 0, 0, 0, 0));
+    probe = unit_descriptor(1'b0, line_a, 1);
+    push(0, probe);
+    push(1, strided_descriptor(1'b1, line_a, 0, 1, 1, 1, 1, 0, 0, 0, 0));
+    last = expected_loads[0].size() - 1;
+    beat = expected_loads[0][last];
+    beat.either = 1'b1;
+    beat.other = load_beat(reference, probe, 0);
+    expected_loads[0][last] = beat;
+    release_all();
+    wait_for_stores(0);
+    wait_for_stores(1);
+    wait_cycles(40);
+    port_stalled[2] = 1'b0;
+    wait_quiet();
+
+    // reserved write cycle and write in flight: every port without credits, 48 or more entries
+    // in use, then writes of two lanes together and a merge while single credits come back
+    // Drains of 180 single-element writes use up the 128 credits and leave about 50 entries.
+    for (int group = 0; group < GROUPS; group++)
+      port_stalled[group] = 1'b1;
+    push(2, strided_descriptor(1'b1, region(2, 14), 3, 90, 1, 1, 1, 64, 0, 0, 0));
+    push(3, strided_descriptor(1'b1, region(3, 14), 3, 90, 1, 1, 1, 64, 0, 0, 0));
+    wait_for_stores(2);
+    wait_for_stores(3);
+    wait_cycles(40);
+    for (int round = 0; round < 4; round++) begin
+      line_a = line_in_group(0, 24 + round);
+      line_b = line_in_group(1 + round % 3, 24 + round);
+      reg_write(REG_HOLD, 32'h3);
+      push(0, strided_descriptor(1'b1, line_a, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+      push(0, strided_descriptor(1'b1, line_a + 16, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+      push(1, strided_descriptor(1'b1, line_b + 8, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+      reg_write(REG_HOLD, 32'h0);
+      wait_cycles(2 + round);
+      port_release[0] = 1;
+      wait_cycles(30);
+    end
+    for (int group = 0; group < GROUPS; group++)
+      port_stalled[group] = 1'b0;
+    for (int round = 0; round < 4; round++)
+      push(1, unit_descriptor(1'b0, line_in_group(0, 24 + round), 1));
     wait_quiet();
   endtask
 
