@@ -8,3 +8,4 @@ lane_sizing_8,agu_lane,1_synth,,,,,,6382.9,b29bd7a,OPEN_LINES 8; 48512 cells; 90
 lane_sizing_10,agu_lane,1_synth,,,,,,6438.2,b29bd7a,OPEN_LINES 10; 48961 cells; 9080 flops; SLVT 34.5%; coalescer 2166 cells
 lane_sizing_12,agu_lane,1_synth,,,,,,6429.8,b29bd7a,OPEN_LINES 12; 49304 cells; 9148 flops; SLVT 32.2%; coalescer 2790 cells
 lane_place_c,agu_lane,3_place,-12.6,-0.057,-9.4,,,7309,311c6e6,skid entries on req_ready and the walk; registered descriptor flags and return register; payload registers without reset; four port paths fail on the scan branch
+lane_place_d,agu_lane,3_place,-28.8,-18.111,-6.7,,,7052,3f77f63,OPEN_LINES 4; layout-mode misses all from scan_en; func mode -18.3 ps on request-link ports
