@@ -125,6 +125,7 @@ test:
 	@bash scripts/test_suite.sh
 
 model:
+	@command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	@$(MAKE) --no-print-directory -C model/murphi
 
 # RESET CHECK
