@@ -24,6 +24,23 @@ lane channels  301      22         the five channels
 The peak bin density is 0.61, and the top's cells take 11.5% of its core
 less partitions and memory.
 
+After detailed placement, with repair and 281 hold buffers:
+
+.. image:: dr10_density_place.png
+
+============== ======== ========== ========================
+zone           cells    area um2   size
+============== ======== ========== ========================
+west corner    5        0.5        17.3 x 51.8 um
+east corner    0        0          17.4 x 51.8 um
+band           20,605   3,678      514.1 x 49.1 um
+lane channels  149      19         the five channels
+============== ======== ========== ========================
+
+Utilization is 12.7%. The peak bin (1.07, cells counted by their centre)
+lies in the west fence against the queue memory's pin edge, where the queue
+logic and the hold buffers of the memory's inputs gather.
+
 Findings
 --------
 

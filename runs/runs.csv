@@ -9,3 +9,8 @@ lane_sizing_10,agu_lane,1_synth,,,,,,6438.2,b29bd7a,OPEN_LINES 10; 48961 cells; 
 lane_sizing_12,agu_lane,1_synth,,,,,,6429.8,b29bd7a,OPEN_LINES 12; 49304 cells; 9148 flops; SLVT 32.2%; coalescer 2790 cells
 lane_place_c,agu_lane,3_place,-12.6,-0.057,-9.4,,,7309,311c6e6,skid entries on req_ready and the walk; registered descriptor flags and return register; payload registers without reset; four port paths fail on the scan branch
 lane_place_d,agu_lane,3_place,-28.8,-18.111,-6.7,,,7052,3f77f63,OPEN_LINES 4; layout-mode misses all from scan_en; func mode -18.3 ps on request-link ports
+top_band28,agu_top,3_1_global,,,,311168,,5032.5,36b9414,band 28.08 um; die 514.08 x 244.08; lane abstract from its placed database; stand-in merge abstract at 225.072 x 49.68; not repaired; global route cut at 3 rip-up rounds; 1515 congested tiles in the band
+top_place_a,agu_top,3_place,-200.7,-2.460,0.0,264338,,3963.1,a690ec5,band 49.14 um; die 514.08 x 265.14; lane_place_b and merge_place_a abstracts; worst path the merged reset flop to u_merge/rst_n; scan_en setup left out (-2596 ps apart); overflow of a 10-round global route; band clean outside its west end
+dr8_merge_route,agu_merge,3_place,,,,906700,,11227.0,a690ec5,merge_place_a database in its own folder; 10 rip-up rounds; M2 192% M4 156% M6 113% of capacity; 4170 congested tiles over the macros
+dr9_merge_util,agu_merge,3_place,,,,,,11227.0,a690ec5,merge_place_a database; utilization 58.08% against 48% at 479.358 x 49.68
+dr10_top_density,agu_top,3_place,,,,,,3963.1,a690ec5,peak 5 um bin 1.07 at the queue memory's pins; south corners 17 um wide and empty; band 20605 cells 3678 um2

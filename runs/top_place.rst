@@ -8,7 +8,10 @@ driving cells (``flow/abstract``). The top is therefore timed through the
 partitions' Liberty models: paths into and out of a partition end at its
 model's setup and hold arcs, and nothing inside a partition is seen. The
 models come from placed databases with ideal clocks, and the memories have a
-typical view only, so every figure here is an estimate.
+typical view only, so every figure here is an estimate. The lane's
+abstract comes from its placed database of run ``lane_place_b`` and the merge
+partition's from ``merge_place_a``. Both have been placed again since, and
+``make`` remakes the abstracts when a database's content changes.
 
 The stages are ``flow/agu_top/global_place.tcl``, ``repair_design.tcl`` and
 ``detail_place.tcl`` (``make top-place``), with both corners loaded: setup is
