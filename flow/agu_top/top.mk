@@ -93,13 +93,17 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/detail.md5 $(TOP_DIR)/3_2_repair.odb
 	@cat $(TOP_DIR)/3_place.summary
 
 # DESIGN REVIEW RUNS
+# The review routes are held to ten rip-up rounds. Fifty took three minutes
+# a round on the merge strip without converging.
+REVIEW_ROUNDS := 10
+
 # DR2: wires across three cuts of the band, then a global route of the top
 # with the partition abstracts.
 review-dr2: $(TOP_DIR)/3_place.odb
 	@mkdir -p $(REVIEW_DIR)/dr2
 	DB=$(TOP_DIR)/3_place.odb REPORT=$(REVIEW_DIR)/dr2/cut_count.rpt \
 	  $(OPENROAD) scripts/cut_count.tcl > $(REVIEW_DIR)/dr2/cut_count.log 2>&1 || { tail -20 $(REVIEW_DIR)/dr2/cut_count.log; exit 1; }
-	$(top_env) REVIEW=dr2 DB=$(TOP_DIR)/3_place.odb OUT_DIR=$(REVIEW_DIR)/dr2 \
+	$(top_env) REVIEW=dr2 DB=$(TOP_DIR)/3_place.odb OUT_DIR=$(REVIEW_DIR)/dr2 ROUTE_ITERATIONS=$(REVIEW_ROUNDS) \
 	  $(OPENROAD) flow/agu_top/review_route.tcl > $(REVIEW_DIR)/dr2/route.log 2>&1 || { tail -20 $(REVIEW_DIR)/dr2/route.log; exit 1; }
 	@cat $(REVIEW_DIR)/dr2/cut_count.rpt $(REVIEW_DIR)/dr2/overflow.rpt
 
@@ -107,7 +111,7 @@ review-dr2: $(TOP_DIR)/3_place.odb
 # globally in a copy of its own, and its utilization.
 review-dr8:
 	@mkdir -p $(REVIEW_DIR)/dr8
-	LEVEL=agu_merge SDC_FILE=constraints/agu_merge.sdc THREADS=$(TOP_THREADS) REVIEW=dr8 DB=$(PLACED_agu_merge) \
+	LEVEL=agu_merge SDC_FILE=constraints/agu_merge.sdc THREADS=$(TOP_THREADS) REVIEW=dr8 DB=$(PLACED_agu_merge) ROUTE_ITERATIONS=$(REVIEW_ROUNDS) \
 	  OUT_DIR=$(REVIEW_DIR)/dr8 $(OPENROAD) flow/agu_top/review_route.tcl > $(REVIEW_DIR)/dr8/route.log 2>&1 || { tail -20 $(REVIEW_DIR)/dr8/route.log; exit 1; }
 	@cat $(REVIEW_DIR)/dr8/overflow.rpt
 
