@@ -23,14 +23,14 @@ keeps request order, so the read returns the written bytes.
 
 A write is merged into the youngest entry of its line when that entry is open.
 An entry is open while no read has marked it, it has not expired and it is not
-this cycle's drain candidate. Otherwise the write takes a new entry, which
+in the second or third step of the drain choice (see below). Otherwise the write takes a new entry, which
 records two things:
 
 * its predecessor, the previous youngest entry of the line, which must drain
   first;
-* a blocker bit for every read slot that holds an unsent read of the line and
-  is not granted in this cycle. The entry may not drain while any blocker bit
-  is set, and a bit clears when its slot is granted or empty.
+* a blocker bit for every read slot that holds an unsent read of the line.
+  The entry may not drain while any blocker bit is set, and a bit clears once
+  its slot is seen empty, which is one cycle after the slot was granted.
 
 An entry may drain when it is eligible, its own write has reached the data
 macros, its predecessor has drained and no blocker bit is set. It is eligible
@@ -44,6 +44,29 @@ first, counted in steps of four up to 15, and the lowest entry number breaks a
 tie. Each port then picks one request a cycle in the order of the interface:
 a first-class drain, released reads (oldest first), new reads (round robin
 among lanes, the older slot first within a lane), any other drain.
+
+The drain is chosen in three registered steps, and the grant feeds none of
+them:
+
+* the drainable entries of the best class;
+* the lowest of them, leaving out any entry that a write merged into since the
+  first step;
+* the presented drain, which is the candidate of the second step unless a write
+  merged into it in the cycle in which it was chosen (the write pipe then holds
+  its entry).
+
+An entry held in a later step is left out of the earlier ones, so no entry is
+chosen twice. A presented drain that meets a reserved write cycle is kept for
+one more cycle instead of being replaced, because sustained writes reserve
+every other cycle and a drain that was chosen again each time could keep
+falling on them.
+
+The presented drain is granted beside the pending entries, by the order of the
+interface. A first-class drain is granted as soon as its port has a credit, and
+any other drain when its port has a credit and no read waits for it. Nothing
+is checked again at the grant. Only the presented drain can leave, an entry in
+the second or third step takes no merge, and predecessor links and blocker bits
+of an existing entry only clear.
 
 A merge reads the entry in one cycle and writes it back in the next. The
 write cycle is reserved, so no drain is granted in it and the macro output
@@ -73,6 +96,10 @@ choices below.
 * "Oldest first" among drains is measured from the last write, in the steps
   given above, and not from allocation. Correctness does not rest on it,
   because entries of one line are ordered by their predecessor links.
+* A write is admitted only while a pending entry is free, even when it would
+  merge into an open entry. This keeps the tag compare out of the admission
+  and out of the lane's ready. It matters only when all 64 entries are in use,
+  and then every entry is already a first-class drain.
 * A drain candidate that loses arbitration on its port hands the next choice
   to the other bank groups for one cycle. Without this, a port that is busy
   with reads would stop the drains of every other port.
@@ -87,8 +114,8 @@ every arbitration order and every timer setting. ``merge_pipe.m`` fires one
 rule per clock and holds the pipeline registers of the RTL: input registers,
 read slots with their held and released flags, pending tags and states, the
 write pipe, the data and byte-valid macros with their output registers, the
-drain candidate, the port arbitration and port output registers, and the
-credit counters. It has only the stalls and bypasses given above.
+three steps of the drain choice, the port arbitration and port output
+registers, and the credit counters. It has only the stalls and bypasses given above.
 
 =========================== ==================================================
 property                    how it is checked
@@ -98,7 +125,9 @@ data                        every read, when the scratchpad executes it, sees
                             order (assertion)
 ownership                   one youngest entry per line, a held read waits on
                             a live entry of its line, the write pipe owns a
-                            live entry, a read tag is used once, a return
+                            live entry, a presented drain that is offered is
+                            live with no write in the pipe, predecessor or
+                            blocker bit, a read tag is used once, a return
                             matches an outstanding tag (invariants and
                             assertions)
 order                       port queues execute in order, credits and queued
@@ -115,10 +144,10 @@ deadlock                    from every reachable state, a state with every
 =================== ===================================================== ========== ======
 model               size                                                  states     time
 =================== ===================================================== ========== ======
-``messages.m``      2 lanes with 2 requests each, 1 read tag a lane,      2,131,750  89 s
+``messages.m``      2 lanes with 2 requests each, 1 read tag a lane,      2,131,750  96 s
                     2 lines on 2 ports, 2 entries, 2 bytes a line,
                     1 credit a port
-``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,828,229  201 s
+``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,493,779  128 s
                     slot a lane, 2 lines on 2 ports, 2 entries, 2 bytes
                     a line, 1 credit a port that can start in use
 =================== ===================================================== ========== ======
@@ -142,6 +171,10 @@ Both models had to be cut to stay under five minutes.
   left out. The pipeline model picks the drain candidate by class and lowest
   entry, and it picks the free entry freely, which covers the lowest-entry
   choice of the RTL.
+* The first step of the drain choice looks at the credits and the number of
+  entries in use of the same cycle. The RTL takes both one cycle older, which
+  changes only which entry is chosen and when, since the grant checks the
+  credit again.
 * Data bytes hold the number of the write that stored them, not data values.
   The returned line is checked at execution in the scratchpad, not after the
   return path.
@@ -193,19 +226,32 @@ credit on port g until the step says so.
    * - drain candidate takes no merge (pipeline)
      - Lane 0 writes A, and writes A again 5 to 12 cycles later, so that one
        of the second writes meets the entry in the cycle in which it is the
-       drain candidate.
+       presented drain.
      - The second write takes a new entry and reaches the scratchpad.
    * - no hold on a draining entry (pipeline)
      - Lane 0 writes A, and reads A 5 to 12 cycles later, so that one of the
        reads is checked in the cycle in which the entry is granted its drain.
      - The read is sent behind the drain and never waits for a freed entry.
-   * - write in flight (pipeline)
+   * - presented drain left out of the choice (pipeline)
+     - Lane 0 writes A and nothing else follows, so the entry is chosen,
+       presented and drained.
+     - The drained entry is not chosen again. The model reads the freed entry
+       within nine cycles.
+   * - write in flight (earlier pipeline)
      - Withhold the credits of g. With 48 or more entries in use, lane 0
        writes A (group g) and lane 1 writes B of another group. Lane 0 writes
        A again, which merges, and one credit returns while that merge is in
        the write pipe.
      - The entry drains only after the merged write has reached the data
        macros.
+
+The write-in-flight case was found before a write had to wait for a free
+entry. Now that it must, a merge in the pipeline model happens only while the
+other entry is free, so there is no second drain to delay the merge's write
+cycle. Taking out the in-flight exclusion of the first two steps together with
+the write-pipe check of the third then gives no counterexample, and the case
+stays as a directed test. The RTL keeps all three, because with more entries a
+merge read that gives way to another drain moves the write cycle later.
 
 Taking the blocker bits or the predecessor link out of the pipeline model
 gives no counterexample at its size. A drain candidate is chosen only for a

@@ -134,32 +134,40 @@ module agu_merge (
   wire [1663:0] entry_tag;
   wire          free_valid;
   wire [5:0]    free_entry;
+  wire [63:0]   free_onehot;
   wire          pipe_accept;
   wire          admit;
   wire          admit_merge;
   wire [5:0]    admit_entry;
+  wire [63:0]   admit_onehot;
   wire [25:0]   admit_addr;
   wire [1:0]    admit_group;
   wire [63:0]   admit_mask;
   wire [63:0]   admit_hits;
   wire          admit_pred_valid;
+  wire          admit_pred_draining;
   wire [5:0]    admit_pred;
   wire [7:0]    admit_blockers;
   wire [63:0]   mark_entries;
   wire [7:0]    slot_grant;
+  wire [3:0]    port_read;
+  wire [3:0]    port_drain_grant;
   wire [7:0]    slot_valid;
   wire [7:0]    slot_held;
   wire [7:0]    slot_released;
+  wire [31:0]   slot_port;
   wire [207:0]  slot_addr;
-  wire [63:0]   slot_tag;
+  wire [47:0]   slot_tag;
   wire [511:0]  slot_mask;
   wire [63:0]   slot_older;
   wire          drain_grant;
   wire [5:0]    candidate_entry;
+  wire [63:0]   candidate_onehot;
 
   merge_check u_check (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .in_valid         (in_valid),
     .in_write         (in_write),
     .in_addr          (in_addr),
@@ -175,24 +183,30 @@ module agu_merge (
     .entry_tag        (entry_tag),
     .free_valid       (free_valid),
     .free_entry       (free_entry),
+    .free_onehot      (free_onehot),
     .pipe_accept      (pipe_accept),
     .drain_grant      (drain_grant),
     .drain_entry      (candidate_entry),
+    .drain_onehot     (candidate_onehot),
     .admit            (admit),
     .admit_merge      (admit_merge),
     .admit_entry      (admit_entry),
+    .admit_onehot     (admit_onehot),
     .admit_addr       (admit_addr),
     .admit_group      (admit_group),
     .admit_mask       (admit_mask),
     .admit_hits       (admit_hits),
     .admit_pred_valid (admit_pred_valid),
+    .admit_pred_draining (admit_pred_draining),
     .admit_pred       (admit_pred),
     .admit_blockers   (admit_blockers),
     .mark_entries     (mark_entries),
     .slot_grant       (slot_grant),
+    .port_read        (port_read),
     .slot_valid       (slot_valid),
     .slot_held        (slot_held),
     .slot_released    (slot_released),
+    .slot_port        (slot_port),
     .slot_addr        (slot_addr),
     .slot_tag         (slot_tag),
     .slot_mask        (slot_mask),
@@ -215,38 +229,41 @@ module agu_merge (
     .admit            (admit),
     .admit_merge      (admit_merge),
     .admit_entry      (admit_entry),
+    .admit_onehot     (admit_onehot),
     .admit_addr       (admit_addr),
     .admit_group      (admit_group),
     .admit_mask       (admit_mask),
     .admit_hits       (admit_hits),
     .admit_pred_valid (admit_pred_valid),
+    .admit_pred_draining (admit_pred_draining),
     .admit_pred       (admit_pred),
     .admit_blockers   (admit_blockers),
     .mark_entries     (mark_entries),
     .beat_data        (beat_data),
     .slot_valid       (slot_valid),
-    .slot_grant       (slot_grant),
     .entry_valid      (entry_valid),
     .entry_newest     (entry_newest),
     .entry_open       (entry_open),
     .entry_tag        (entry_tag),
     .free_valid       (free_valid),
     .free_entry       (free_entry),
+    .free_onehot      (free_onehot),
     .pipe_accept      (pipe_accept),
     .credit_ok        (credit_ok),
-    .drain_grant      (drain_grant),
+    .port_read        (port_read),
+    .drain_grant      (port_drain_grant),
     .candidate_ok     (candidate_ok),
     .candidate_group  (candidate_group),
     .candidate_first  (candidate_first),
     .candidate_addr   (candidate_addr),
     .candidate_entry  (candidate_entry),
+    .candidate_onehot (candidate_onehot),
     .drain_data       (drain_data),
     .drain_mask       (drain_mask)
   );
 
   // PORT ARBITERS
   wire [31:0] port_slot_grant;
-  wire [3:0]  port_drain_grant;
 
   assign slot_grant = port_slot_grant[7:0] | port_slot_grant[15:8] | port_slot_grant[23:16] | port_slot_grant[31:24];
   assign drain_grant = |port_drain_grant;
@@ -260,6 +277,7 @@ module agu_merge (
     .slot_valid      (slot_valid),
     .slot_held       (slot_held),
     .slot_released   (slot_released),
+    .slot_here       (slot_port[7:0]),
     .slot_addr       (slot_addr),
     .slot_tag        (slot_tag),
     .slot_mask       (slot_mask),
@@ -292,6 +310,7 @@ module agu_merge (
     .slot_valid      (slot_valid),
     .slot_held       (slot_held),
     .slot_released   (slot_released),
+    .slot_here       (slot_port[15:8]),
     .slot_addr       (slot_addr),
     .slot_tag        (slot_tag),
     .slot_mask       (slot_mask),
@@ -324,6 +343,7 @@ module agu_merge (
     .slot_valid      (slot_valid),
     .slot_held       (slot_held),
     .slot_released   (slot_released),
+    .slot_here       (slot_port[23:16]),
     .slot_addr       (slot_addr),
     .slot_tag        (slot_tag),
     .slot_mask       (slot_mask),
@@ -356,6 +376,7 @@ module agu_merge (
     .slot_valid      (slot_valid),
     .slot_held       (slot_held),
     .slot_released   (slot_released),
+    .slot_here       (slot_port[31:24]),
     .slot_addr       (slot_addr),
     .slot_tag        (slot_tag),
     .slot_mask       (slot_mask),

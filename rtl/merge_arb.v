@@ -10,8 +10,9 @@ module merge_arb #(
   input  wire [7:0]    slot_valid,
   input  wire [7:0]    slot_held,
   input  wire [7:0]    slot_released,
+  input  wire [7:0]    slot_here,       // slot's line is in this bank group
   input  wire [207:0]  slot_addr,
-  input  wire [63:0]   slot_tag,
+  input  wire [47:0]   slot_tag,
   input  wire [511:0]  slot_mask,
   input  wire [63:0]   slot_older,
   output wire [7:0]    slot_grant,
@@ -22,9 +23,9 @@ module merge_arb #(
   input  wire          candidate_first,
   input  wire [25:0]   candidate_addr,
   input  wire [5:0]    candidate_entry,
-  input  wire [511:0]  drain_data,
+  input  wire [511:0]  drain_data,      // data macro output, the cycle after the grant
   input  wire [63:0]   drain_mask,
-  output wire          drain_grant,
+  input  wire          drain_grant,     // decided beside the pending entries by the same order
   output wire          credit_ok,
 
   // SCRATCHPAD PORT
@@ -40,29 +41,13 @@ module merge_arb #(
   localparam [5:0] CREDITS = 6'd32;
 
   // REQUESTS FOR THIS PORT
-  wire [7:0] to_port;
-  wire [7:0] released_request;
-  wire [7:0] new_request;
-
-  genvar s;
-  generate
-    for (s = 0; s < 8; s = s + 1) begin : g_slot
-      wire [1:0] group;
-
-      merge_bank_select u_bank_select (
-        .line_addr (slot_addr[26*s +: 26]),
-        .group     (group)
-      );
-
-      assign to_port[s] = slot_valid[s] & ~slot_held[s] & (group == GROUP);
-    end
-  endgenerate
-
-  assign released_request = to_port & slot_released;
-  assign new_request = to_port & ~slot_released;
+  wire [7:0] to_port = slot_valid & ~slot_held & slot_here;
+  wire [7:0] released_request = to_port & slot_released;
+  wire [7:0] new_request = to_port & ~slot_released;
 
   // Released reads go oldest first
   wire [7:0] released_oldest;
+  genvar s;
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_oldest
       wire [7:0] older_than;
@@ -112,29 +97,38 @@ module merge_arb #(
   // PRIORITY
   // Urgent drains, then released reads, then new reads, then other drains.
   reg  [5:0] credits_q;
-  wire drain_request = candidate_ok & (candidate_group == GROUP);
-  wire urgent_drain = drain_request & candidate_first;
+  reg        credit_ok_q;
+  wire urgent_drain = candidate_ok & (candidate_group == GROUP) & candidate_first;
   wire any_released = |released_request;
   wire any_new = |new_request;
 
-  assign credit_ok = credits_q != 6'd0;
-  assign drain_grant = credit_ok & (urgent_drain | (drain_request & ~any_released & ~any_new));
-  assign slot_grant = {8{credit_ok & ~urgent_drain}} & (any_released ? released_oldest : new_pick);
+  assign credit_ok = credit_ok_q;
+  assign slot_grant = {8{credit_ok_q & ~urgent_drain}} & (any_released ? released_oldest : new_pick);
 
   wire grant = drain_grant | (|slot_grant);
 
   // CREDITS
-  // A credit pulse that would take the count above 32 is ignored.
+  // A credit pulse that would take the count above 32 is ignored. The
+  // nonzero flag is kept in its own register, because the drain choice and
+  // the grant both start from it.
+  reg [5:0] credits_next;
+  always @(*) begin
+    credits_next = credits_q;
+    if (grant && !sp_req_credit)
+      credits_next = credits_q - 6'd1;
+    else if (!grant && sp_req_credit && credits_q != CREDITS)
+      credits_next = credits_q + 6'd1;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       credits_q <= CREDITS;
+      credit_ok_q <= 1'b1;
       pointer_q <= 2'd0;
     end else begin
-      if (grant && !sp_req_credit)
-        credits_q <= credits_q - 6'd1;
-      else if (!grant && sp_req_credit && credits_q != CREDITS)
-        credits_q <= credits_q + 6'd1;
-      if (!any_released && !urgent_drain && any_new && credit_ok)
+      credits_q <= credits_next;
+      credit_ok_q <= credits_next != 6'd0;
+      if (!any_released && !urgent_drain && any_new && credit_ok_q)
         pointer_q <= pointer_next;
     end
   end
@@ -156,7 +150,7 @@ module merge_arb #(
     read_mask = 64'd0;
     for (g = 0; g < 8; g = g + 1) begin
       read_addr = read_addr | (slot_addr[26*g +: 26] & {26{slot_grant[g]}});
-      read_tag = read_tag | (slot_tag[8*g +: 8] & {8{slot_grant[g]}});
+      read_tag = read_tag | ({g[2:1], slot_tag[6*g +: 6]} & {8{slot_grant[g]}});
       read_mask = read_mask | (slot_mask[64*g +: 64] & {64{slot_grant[g]}});
     end
   end
@@ -165,20 +159,23 @@ module merge_arb #(
     if (!rst_n) begin
       arb_valid_q <= 1'b0;
       arb_write_q <= 1'b0;
-      arb_addr_q <= 26'd0;
-      arb_tag_q <= 8'd0;
-      arb_mask_q <= 64'd0;
     end else begin
       arb_valid_q <= grant;
       arb_write_q <= drain_grant;
-      arb_addr_q <= drain_grant ? candidate_addr : read_addr;
-      arb_tag_q <= drain_grant ? {2'b00, candidate_entry} : read_tag;
-      arb_mask_q <= read_mask;
     end
   end
 
+  always @(posedge clk) begin
+    arb_addr_q <= drain_grant ? candidate_addr : read_addr;
+    arb_tag_q <= drain_grant ? {2'b00, candidate_entry} : read_tag;
+    arb_mask_q <= read_mask;
+  end
+
   // PORT OUTPUT REGISTER, CYCLE 7
-  // Drain data arrives from the macros in cycle 6, one cycle after the grant read them.
+  // Drain data and mask arrive from the macros in cycle 6, one cycle after
+  // the grant read them. Each port keeps its own data register, because one
+  // register shared by the four ports could not reach pins spread over half
+  // the strip within the output budget.
   reg         out_valid_q;
   reg         out_write_q;
   reg  [25:0] out_addr_q;
@@ -191,19 +188,13 @@ module merge_arb #(
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_write_q <= 1'b0;
-      out_addr_q <= 26'd0;
-      out_tag_q <= 8'd0;
-      out_mask_q <= 64'd0;
     end else begin
       out_valid_q <= arb_valid_q;
       out_write_q <= arb_write_q;
-      out_addr_q <= arb_addr_q;
-      out_tag_q <= arb_tag_q;
-      out_mask_q <= arb_write_q ? drain_mask : arb_mask_q;
     end
   end
 
-  agu_clock_gate u_data_gate (
+  agu_clock_gate u_out_gate (
     .clk     (clk),
     .rst_n   (rst_n),
     .en      (arb_valid_q),
@@ -212,10 +203,10 @@ module merge_arb #(
   );
 
   always @(posedge out_clk) begin
-    if (!rst_n)
-      out_data_q <= 512'd0;
-    else
-      out_data_q <= arb_write_q ? drain_data : 512'd0;
+    out_addr_q <= arb_addr_q;
+    out_tag_q <= arb_tag_q;
+    out_mask_q <= arb_write_q ? drain_mask : arb_mask_q;
+    out_data_q <= drain_data & {512{arb_write_q}};
   end
 
   assign sp_req_valid = out_valid_q;

@@ -2,6 +2,7 @@
 module merge_check (
   input  wire          clk,
   input  wire          rst_n,
+  input  wire          scan_en,
 
   // INPUT REGISTERS
   input  wire [3:0]    in_valid,
@@ -22,28 +23,34 @@ module merge_check (
   input  wire          free_valid,
   input  wire [5:0]    free_entry,
   input  wire          pipe_accept,     // write pipe is free next cycle
+  input  wire [63:0]   free_onehot,
   input  wire          drain_grant,
   input  wire [5:0]    drain_entry,
+  input  wire [63:0]   drain_onehot,    // presented drain, granted or not
 
   output wire          admit,
   output wire          admit_merge,
   output wire [5:0]    admit_entry,
+  output wire [63:0]   admit_onehot,
   output wire [25:0]   admit_addr,
   output wire [1:0]    admit_group,
   output wire [63:0]   admit_mask,
   output wire [63:0]   admit_hits,
   output wire          admit_pred_valid,
+  output wire          admit_pred_draining,  // predecessor is the presented drain
   output wire [5:0]    admit_pred,
-  output wire [7:0]    admit_blockers,
+  output wire [7:0]    admit_blockers,  // before this cycle's slot grants
   output wire [63:0]   mark_entries,
 
   // READ SLOTS, CYCLE 5
   input  wire [7:0]    slot_grant,
+  output wire [3:0]    port_read,       // a read waits for each port
   output wire [7:0]    slot_valid,
   output wire [7:0]    slot_held,
   output wire [7:0]    slot_released,
+  output wire [31:0]   slot_port,       // bit 8*g+s: slot s is for bank group g
   output wire [207:0]  slot_addr,
-  output wire [63:0]   slot_tag,
+  output wire [47:0]   slot_tag,        // staging slot, the lane is the slot pair
   output wire [511:0]  slot_mask,
   output wire [63:0]   slot_older       // bit 8*i+j: slot i was loaded before slot j
 );
@@ -75,9 +82,16 @@ module merge_check (
 
   // An entry that drains in this cycle leaves on the port ahead of anything checked now
   wire [3:0] newest_draining;
+  wire [3:0] lane_newest_candidate;
+  wire [7:0] lane_group;
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_draining
-      assign newest_draining[l] = drain_grant & newest_hit[64*l + drain_entry];
+      assign newest_draining[l] = drain_grant & lane_newest_candidate[l];
+
+      merge_bank_select u_lane_group (
+        .line_addr (in_addr[26*l +: 26]),
+        .group     (lane_group[2*l +: 2])
+      );
     end
   endgenerate
 
@@ -85,10 +99,11 @@ module merge_check (
   reg  [7:0]   valid_q;
   reg  [7:0]   held_q;
   reg  [7:0]   released_q;
-  reg  [47:0]  wait_q;
-  reg  [207:0] addr_q;
-  reg  [63:0]  tag_q;
-  reg  [511:0] mask_q;
+  wire [47:0]  wait_q;
+  wire [207:0] addr_q;
+  wire [31:0]  port_q;
+  wire [47:0]  tag_q;
+  wire [511:0] mask_q;
   reg  [27:0]  older_q;
 
   wire [7:0] slot_load;
@@ -119,34 +134,63 @@ module merge_check (
           valid_q[s] <= 1'b0;
           held_q[s] <= 1'b0;
           released_q[s] <= 1'b0;
-          wait_q[6*s +: 6] <= 6'd0;
-          addr_q[26*s +: 26] <= 26'd0;
-          tag_q[8*s +: 8] <= 8'd0;
-          mask_q[64*s +: 64] <= 64'd0;
         end else if (slot_load[s]) begin
           valid_q[s] <= 1'b1;
           held_q[s] <= any_hit[LANE] & ~newest_draining[LANE];
           released_q[s] <= 1'b0;
-          wait_q[6*s +: 6] <= newest_index[6*LANE +: 6];
-          addr_q[26*s +: 26] <= in_addr[26*LANE +: 26];
-          tag_q[8*s +: 8] <= {LANE[1:0], in_slot[6*LANE +: 6]};
-          mask_q[64*s +: 64] <= in_mask[64*LANE +: 64];
         end else begin
           valid_q[s] <= valid_q[s] & ~slot_grant[s];
           held_q[s] <= held_q[s] & ~release_now[s];
           released_q[s] <= released_q[s] | release_now[s];
         end
       end
+
+      // Read payload, only looked at while the slot is valid
+      wire        slot_clk;
+      reg  [5:0]  slot_wait;
+      reg  [25:0] slot_line;
+      reg  [5:0]  slot_number;
+      reg  [63:0] slot_bytes;
+      reg  [3:0]  slot_group;
+
+      agu_clock_gate u_slot_gate (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .en      (slot_load[s]),
+        .test_en (scan_en),
+        .gclk    (slot_clk)
+      );
+
+      always @(posedge slot_clk) begin
+        slot_wait <= newest_index[6*LANE +: 6];
+        slot_line <= in_addr[26*LANE +: 26];
+        slot_number <= in_slot[6*LANE +: 6];
+        slot_bytes <= in_mask[64*LANE +: 64];
+        slot_group[0] <= lane_group[2*LANE +: 2] == 2'd0;
+        slot_group[1] <= lane_group[2*LANE +: 2] == 2'd1;
+        slot_group[2] <= lane_group[2*LANE +: 2] == 2'd2;
+        slot_group[3] <= lane_group[2*LANE +: 2] == 2'd3;
+      end
+
+      assign wait_q[6*s +: 6] = slot_wait;
+      assign addr_q[26*s +: 26] = slot_line;
+      assign tag_q[6*s +: 6] = slot_number;
+      assign mask_q[64*s +: 64] = slot_bytes;
+      assign port_q[s] = slot_group[0];
+      assign port_q[8+s] = slot_group[1];
+      assign port_q[16+s] = slot_group[2];
+      assign port_q[24+s] = slot_group[3];
     end
   endgenerate
 
-  // Held reads mark every entry of their line, which stops merges into them and drains them first
+  // Held reads mark every entry of their line, which stops merges into them and drains them first.
+  // A line whose newest entry drains now has no other entry, so marking it as well is harmless.
   reg [63:0] marks;
   integer m;
   always @(*) begin
     marks = 64'd0;
     for (m = 0; m < 8; m = m + 1) begin
-      if (slot_load[m] && any_hit[m/2] && !newest_draining[m/2])
+      if (slot_load[m])
         marks = marks | hit[64*(m/2) +: 64];
     end
   end
@@ -196,12 +240,26 @@ module merge_check (
     end
   endgenerate
 
+  // Each lane's merge target is reduced before the oldest write is selected
+  wire [255:0] lane_target;
+  wire [3:0]   lane_target_found;
+
+  generate
+    for (l = 0; l < 4; l = l + 1) begin : g_target
+      assign lane_target[64*l +: 64] = hit[64*l +: 64] & entry_open;
+      assign lane_target_found[l] = |lane_target[64*l +: 64];
+      assign lane_newest_candidate[l] = |(newest_hit[64*l +: 64] & drain_onehot);
+    end
+  endgenerate
+
   reg  [25:0] write_addr;
   reg  [63:0] write_mask;
   reg  [63:0] write_hits;
   reg  [63:0] write_newest;
+  reg  [63:0] merge_target;
+  reg         target_found;
   reg         write_any_hit;
-  reg         write_draining;
+  reg         write_pred_candidate;
   reg         write_beside_read;
   integer w;
   always @(*) begin
@@ -209,8 +267,10 @@ module merge_check (
     write_mask = 64'd0;
     write_hits = 64'd0;
     write_newest = 64'd0;
+    merge_target = 64'd0;
+    target_found = 1'b0;
     write_any_hit = 1'b0;
-    write_draining = 1'b0;
+    write_pred_candidate = 1'b0;
     write_beside_read = 1'b0;
     for (w = 0; w < 4; w = w + 1) begin
       if (write_oldest[w]) begin
@@ -218,16 +278,14 @@ module merge_check (
         write_mask = write_mask | in_mask[64*w +: 64];
         write_hits = write_hits | hit[64*w +: 64];
         write_newest = write_newest | newest_hit[64*w +: 64];
+        merge_target = merge_target | lane_target[64*w +: 64];
+        target_found = target_found | lane_target_found[w];
         write_any_hit = write_any_hit | any_hit[w];
-        write_draining = write_draining | newest_draining[w];
+        write_pred_candidate = write_pred_candidate | lane_newest_candidate[w];
         write_beside_read = write_beside_read | beside_read[w];
       end
     end
   end
-
-  // A read beside the write on the same line goes first, so the write waits a cycle for it
-  wire [63:0] merge_target = write_hits & entry_open;
-  wire        target_found = |merge_target;
   wire [5:0]  target_index;
   wire [5:0]  newest_write_index;
 
@@ -241,19 +299,24 @@ module merge_check (
     .index  (newest_write_index)
   );
 
-  assign admit = (|write_oldest) & pipe_accept & ~write_beside_read & (target_found | free_valid);
+  // A read beside the write on the same line goes first, so the write waits a cycle for it.
+  // A write is admitted only while an entry is free, even when it would merge, which keeps
+  // the tag compare out of the admission and of the link ready.
+  assign admit = (|write_oldest) & pipe_accept & ~write_beside_read & free_valid;
   assign write_admit = write_oldest & {4{admit}};
   assign admit_merge = target_found;
   assign admit_entry = target_found ? target_index : free_entry;
+  assign admit_onehot = {64{admit}} & (target_found ? merge_target : free_onehot);
   assign admit_addr = write_addr;
   assign admit_mask = write_mask;
   assign admit_hits = write_hits;
-  assign admit_pred_valid = ~target_found & write_any_hit & ~write_draining;
+  assign admit_pred_valid = write_any_hit;     // taken only by a new entry
+  assign admit_pred_draining = write_pred_candidate;
   assign admit_pred = newest_write_index;
 
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_blocker
-      assign admit_blockers[s] = valid_q[s] & ~slot_grant[s] & (addr_q[26*s +: 26] == write_addr);
+      assign admit_blockers[s] = valid_q[s] & (addr_q[26*s +: 26] == write_addr);
     end
   endgenerate
 
@@ -266,6 +329,11 @@ module merge_check (
   assign slot_valid = valid_q;
   assign slot_held = held_q;
   assign slot_released = released_q;
+  assign slot_port = port_q;
+  assign port_read[0] = |(valid_q & ~held_q & port_q[7:0]);
+  assign port_read[1] = |(valid_q & ~held_q & port_q[15:8]);
+  assign port_read[2] = |(valid_q & ~held_q & port_q[23:16]);
+  assign port_read[3] = |(valid_q & ~held_q & port_q[31:24]);
   assign slot_addr = addr_q;
   assign slot_tag = tag_q;
   assign slot_mask = mask_q;

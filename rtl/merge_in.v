@@ -92,17 +92,10 @@ module merge_in (
       );
 
       always @(posedge gated_clk[l]) begin
-        if (!rst_n) begin
-          lane_addr <= 26'd0;
-          lane_slot <= 6'd0;
-          lane_mask <= 64'd0;
-          lane_data <= 512'd0;
-        end else begin
-          lane_addr <= req_addr[26*l +: 26];
-          lane_slot <= req_slot[6*l +: 6];
-          lane_mask <= req_mask[64*l +: 64];
-          lane_data <= req_data[512*l +: 512];
-        end
+        lane_addr <= req_addr[26*l +: 26];
+        lane_slot <= req_slot[6*l +: 6];
+        lane_mask <= req_mask[64*l +: 64];
+        lane_data <= req_data[512*l +: 512];
       end
 
       assign addr_q[26*l +: 26] = lane_addr;
@@ -161,13 +154,16 @@ module merge_in (
 
   // HALF-WIDTH BEATS
   // Each byte half crosses the macros as two quarters, so the far half needs 128 wires, not 256.
-  wire [3:0] beat_select = write_admit | second_q;
+  // The first beat is selected by write_oldest rather than by the admission, which keeps
+  // the same-line check out of this mux; the write pipe only takes it on admission.
+  wire         second_beat = |second_q;
+  wire [3:0]   beat_select = second_beat ? second_q : write_oldest;
   reg  [255:0] beat_mux;
   integer k;
   always @(*) begin
     beat_mux = 256'd0;
     for (k = 0; k < 4; k = k + 1) begin
-      if (beat_select[k] && second_q[k])
+      if (beat_select[k] && second_beat)
         beat_mux = beat_mux | {data_q[512*k+384 +: 128], data_q[512*k+128 +: 128]};
       else if (beat_select[k])
         beat_mux = beat_mux | {data_q[512*k+256 +: 128], data_q[512*k +: 128]};

@@ -1,4 +1,4 @@
-// Pending write entries: tags and states in flops, data and byte masks in macros, and the drain choice.
+// Pending write entries: tags and states in flops, data and byte masks in macros, and the drain choice and grant.
 module merge_pending (
   input  wire          clk,
   input  wire          rst_n,
@@ -8,11 +8,13 @@ module merge_pending (
   input  wire          admit,
   input  wire          admit_merge,
   input  wire [5:0]    admit_entry,
+  input  wire [63:0]   admit_onehot,
   input  wire [25:0]   admit_addr,
   input  wire [1:0]    admit_group,
   input  wire [63:0]   admit_mask,
   input  wire [63:0]   admit_hits,
   input  wire          admit_pred_valid,
+  input  wire          admit_pred_draining,
   input  wire [5:0]    admit_pred,
   input  wire [7:0]    admit_blockers,
   input  wire [63:0]   mark_entries,
@@ -20,7 +22,6 @@ module merge_pending (
 
   // READ SLOTS
   input  wire [7:0]    slot_valid,
-  input  wire [7:0]    slot_grant,
 
   // ENTRY STATE FOR THE CHECK
   output wire [63:0]   entry_valid,
@@ -29,18 +30,21 @@ module merge_pending (
   output wire [1663:0] entry_tag,
   output wire          free_valid,
   output wire [5:0]    free_entry,
+  output wire [63:0]   free_onehot,
   output wire          pipe_accept,
 
   // DRAIN
   input  wire [3:0]    credit_ok,
-  input  wire          drain_grant,
+  input  wire [3:0]    port_read,
+  output wire [3:0]    drain_grant,
   output wire          candidate_ok,
   output wire [1:0]    candidate_group,
   output wire          candidate_first,
   output wire [25:0]   candidate_addr,
   output wire [5:0]    candidate_entry,
+  output wire [63:0]   candidate_onehot,
   output wire [511:0]  drain_data,      // the cycle after the grant
-  output wire [63:0]   drain_mask
+  output wire [63:0]   drain_mask       // the cycle after the grant
 );
 
   localparam FULL_LEVEL = 7'd48;
@@ -51,15 +55,16 @@ module merge_pending (
   reg  [63:0]   marked_q;
   reg  [63:0]   inflight_q;
   reg  [63:0]   pred_valid_q;
-  reg  [383:0]  pred_q;
   reg  [511:0]  blockers_q;
   reg  [255:0]  age_q;                 // cycles since the last write, saturating
   reg  [63:0]   seen_q;                // open across one expiry tick
   reg  [63:0]   expired_q;             // open across two ticks
+  wire [383:0]  pred_q;
   wire [1663:0] tag_q;
   wire [127:0]  group_q;
 
-  reg  [6:0]    in_use_q;
+  reg  [6:0]    in_use_q;              // one cycle behind, which only delays the full flag
+  reg           alloc_q;
   reg  [5:0]    tick_q;
   reg           free_valid_q;
   reg  [5:0]    free_entry_q;
@@ -74,75 +79,84 @@ module merge_pending (
   reg  [63:0]   pipe_mask_q;
   reg  [511:0]  pipe_data_q;
 
-  // DRAIN CANDIDATE
+  // DRAIN CHOICE, CANDIDATE AND PRESENTED DRAIN
+  reg  [3:0]    credit_seen_q;
+  reg  [63:0]   level_pick_q;
   reg           candidate_valid_q;
   reg  [63:0]   candidate_onehot_q;
   reg  [5:0]    candidate_entry_q;
   reg  [1:0]    candidate_group_q;
   reg           candidate_first_q;
-  reg  [25:0]   candidate_addr_q;
+  reg           present_valid_q;
+  reg  [63:0]   present_onehot_q;
+  reg  [5:0]    present_entry_q;
+  reg  [1:0]    present_group_q;
+  reg           present_first_q;
+  reg           offer_q;               // presented drain and no reserved write cycle
   reg           skip_valid_q;
   reg  [1:0]    skip_group_q;
+  reg           drain_read_q;
 
-  wire [63:0] admit_onehot;
-  wire [63:0] alloc_onehot;
-  wire [63:0] drain_onehot;
+  // DRAIN GRANT
+  // The presented drain is granted here, from registers only, by the rule the
+  // arbiters use for their reads: a first-class drain goes ahead of reads, any
+  // other waits until no read is left for its port.
+  wire        drain_now = offer_q & credit_ok[present_group_q] & (present_first_q | ~port_read[present_group_q]);
+  wire [63:0] claim_onehot = free_onehot & {64{admit}};
+  wire [63:0] alloc_onehot = claim_onehot & {64{~admit_merge}};
+  wire [63:0] drain_onehot = present_onehot_q & {64{drain_now}};
   wire [63:0] written_onehot;
-  wire        alloc;
-  wire        merge_read;
-  wire        write_now;
-  wire        tick;
-  wire        full;
-
-  assign alloc = admit & ~admit_merge;
-  assign merge_read = pipe_valid_q & ~reserved_q & pipe_merge_q & ~pipe_read_done_q & ~drain_grant;
-  assign write_now = pipe_valid_q & reserved_q;
-  assign tick = &tick_q;
-  assign full = in_use_q >= FULL_LEVEL;
-  assign drain_onehot = candidate_onehot_q & {64{drain_grant}};
+  wire        alloc = admit & ~admit_merge;
+  wire        merge_read = pipe_valid_q & ~reserved_q & pipe_merge_q & ~pipe_read_done_q & ~drain_now;
+  wire        write_now = pipe_valid_q & reserved_q;
+  wire        tick = &tick_q;
+  wire        full = in_use_q >= FULL_LEVEL;
 
   genvar e;
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_entry
-      assign admit_onehot[e] = admit & (admit_entry == e);
-      assign alloc_onehot[e] = alloc & (admit_entry == e);
       assign written_onehot[e] = write_now & (pipe_entry_q == e);
 
-      wire [5:0] pred = pred_q[6*e +: 6];
-      wire       pred_drains = drain_grant & (candidate_entry_q == pred);
+      wire       pred_drains = drain_now & (present_entry_q == pred_q[6*e +: 6]);
       wire [3:0] age = age_q[4*e +: 4];
       wire [7:0] blockers = blockers_q[8*e +: 8];
 
+      // A blocker bit clears once its slot is seen empty, a cycle after the
+      // grant, which keeps the arbiters out of this logic.
+      // Only valid, newest and in flight wait for the tag compare. The other
+      // fields of the free entry are set whenever a write is admitted, which
+      // is harmless when the write merges instead, since the entry stays invalid.
       always @(posedge clk) begin
         if (!rst_n) begin
           valid_q[e] <= 1'b0;
           newest_q[e] <= 1'b0;
-          marked_q[e] <= 1'b0;
           inflight_q[e] <= 1'b0;
+        end else begin
+          valid_q[e] <= alloc_onehot[e] | (valid_q[e] & ~drain_onehot[e]);
+          newest_q[e] <= alloc_onehot[e] | (newest_q[e] & ~(alloc & admit_hits[e]));
+          inflight_q[e] <= admit_onehot[e] | (inflight_q[e] & ~written_onehot[e]);
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          marked_q[e] <= 1'b0;
           pred_valid_q[e] <= 1'b0;
-          pred_q[6*e +: 6] <= 6'd0;
           blockers_q[8*e +: 8] <= 8'd0;
           age_q[4*e +: 4] <= 4'd0;
           seen_q[e] <= 1'b0;
           expired_q[e] <= 1'b0;
-        end else if (alloc_onehot[e]) begin
-          valid_q[e] <= 1'b1;
-          newest_q[e] <= 1'b1;
+        end else if (claim_onehot[e]) begin
           marked_q[e] <= 1'b0;
-          inflight_q[e] <= 1'b1;
-          pred_valid_q[e] <= admit_pred_valid;
-          pred_q[6*e +: 6] <= admit_pred;
+          pred_valid_q[e] <= admit_pred_valid & ~(drain_now & admit_pred_draining);
           blockers_q[8*e +: 8] <= admit_blockers;
           age_q[4*e +: 4] <= 4'd0;
           seen_q[e] <= 1'b0;
           expired_q[e] <= 1'b0;
         end else begin
-          valid_q[e] <= valid_q[e] & ~drain_onehot[e];
-          newest_q[e] <= newest_q[e] & ~(alloc & admit_hits[e]);
           marked_q[e] <= marked_q[e] | mark_entries[e];
-          inflight_q[e] <= admit_onehot[e] | (inflight_q[e] & ~written_onehot[e]);
           pred_valid_q[e] <= pred_valid_q[e] & ~pred_drains;
-          blockers_q[8*e +: 8] <= blockers & slot_valid & ~slot_grant;
+          blockers_q[8*e +: 8] <= blockers & slot_valid;
           if (admit_onehot[e])
             age_q[4*e +: 4] <= 4'd0;
           else if (age != 4'd15)
@@ -154,66 +168,75 @@ module merge_pending (
         end
       end
 
-      // Tag and bank group change only on allocation
+      // Tag, bank group and predecessor change only when the entry is claimed
       wire tag_clk;
       reg [25:0] tag;
       reg [1:0]  group;
+      reg [5:0]  pred;
 
       agu_clock_gate u_tag_gate (
         .clk     (clk),
         .rst_n   (rst_n),
-        .en      (alloc_onehot[e]),
+        .en      (claim_onehot[e]),
         .test_en (scan_en),
         .gclk    (tag_clk)
       );
 
       always @(posedge tag_clk) begin
-        if (!rst_n) begin
-          tag <= 26'd0;
-          group <= 2'd0;
-        end else begin
-          tag <= admit_addr;
-          group <= admit_group;
-        end
+        tag <= admit_addr;
+        group <= admit_group;
+        pred <= admit_pred;
       end
 
       assign tag_q[26*e +: 26] = tag;
       assign group_q[2*e +: 2] = group;
+      assign pred_q[6*e +: 6] = pred;
     end
   endgenerate
 
   // OCCUPANCY, FREE ENTRY AND EXPIRY TICK
   // The free entry is registered, which is safe because two admissions are at least two cycles apart.
-  wire [63:0] free_onehot;
+  wire [63:0] free_first;
   wire [5:0]  free_index;
 
   merge_first u_free_first (
     .request (~valid_q),
-    .grant   (free_onehot)
+    .grant   (free_first)
   );
 
   merge_encode u_free_encode (
-    .onehot (free_onehot),
+    .onehot (free_first),
     .index  (free_index)
   );
 
   always @(posedge clk) begin
     if (!rst_n) begin
       in_use_q <= 7'd0;
+      alloc_q <= 1'b0;
       tick_q <= 6'd0;
       free_valid_q <= 1'b0;
-      free_entry_q <= 6'd0;
     end else begin
-      in_use_q <= in_use_q + {6'd0, alloc} - {6'd0, drain_grant};
+      in_use_q <= in_use_q + {6'd0, alloc_q} - {6'd0, drain_read_q};
+      alloc_q <= alloc;
       tick_q <= tick_q + 6'd1;
       free_valid_q <= ~&valid_q;
-      free_entry_q <= free_index;
     end
   end
+
+  always @(posedge clk) begin
+    free_entry_q <= free_index;
+  end
+
+  generate
+    for (e = 0; e < 64; e = e + 1) begin : g_free
+      assign free_onehot[e] = free_entry_q == e;
+    end
+  endgenerate
 
   // WRITE PIPE
   // A merge reads the entry and writes it back in the next cycle; only the read can give way to a drain.
   wire reserved_next = pipe_valid_q & ~reserved_q & (~pipe_merge_q | merge_read);
+  wire admit_clk;
   wire pipe_clk;
 
   always @(posedge clk) begin
@@ -223,22 +246,31 @@ module merge_pending (
       pipe_first_q <= 1'b0;
       pipe_read_done_q <= 1'b0;
       reserved_q <= 1'b0;
-      pipe_entry_q <= 6'd0;
-      pipe_mask_q <= 64'd0;
     end else if (admit) begin
       pipe_valid_q <= 1'b1;
       pipe_merge_q <= admit_merge;
       pipe_first_q <= 1'b1;
       pipe_read_done_q <= 1'b0;
       reserved_q <= 1'b0;
-      pipe_entry_q <= admit_entry;
-      pipe_mask_q <= admit_mask;
     end else begin
       pipe_valid_q <= pipe_valid_q & ~write_now;
       pipe_first_q <= 1'b0;
       pipe_read_done_q <= pipe_read_done_q | merge_read;
       reserved_q <= reserved_next;
     end
+  end
+
+  agu_clock_gate u_admit_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (admit),
+    .test_en (scan_en),
+    .gclk    (admit_clk)
+  );
+
+  always @(posedge admit_clk) begin
+    pipe_entry_q <= admit_entry;
+    pipe_mask_q <= admit_mask;
   end
 
   agu_clock_gate u_pipe_gate (
@@ -251,9 +283,7 @@ module merge_pending (
 
   // First beat at admission, second beat in the first pipe cycle
   always @(posedge pipe_clk) begin
-    if (!rst_n) begin
-      pipe_data_q <= 512'd0;
-    end else if (pipe_first_q) begin
+    if (pipe_first_q) begin
       pipe_data_q[255:128] <= beat_data[127:0];
       pipe_data_q[511:384] <= beat_data[255:128];
     end else begin
@@ -265,8 +295,8 @@ module merge_pending (
   // DATA AND BYTE-VALID MACROS
   wire [511:0] sram_rdata;
   wire [511:0] sram_wdata;
-  wire         sram_ce = drain_grant | merge_read | write_now;
-  wire [5:0]   sram_addr = drain_grant ? candidate_entry_q : pipe_entry_q;
+  wire         sram_ce = drain_now | merge_read | write_now;
+  wire [5:0]   sram_addr = drain_now ? present_entry_q : pipe_entry_q;
 
   genvar b;
   generate
@@ -300,19 +330,36 @@ module merge_pending (
     .waddr (pipe_entry_q),
     .wdata (pipe_merge_q ? 64'hffff_ffff_ffff_ffff : pipe_mask_q),
     .wmask (pipe_merge_q ? pipe_mask_q : 64'hffff_ffff_ffff_ffff),
-    .re    (drain_grant),
-    .raddr (candidate_entry_q),
+    .re    (drain_now),
+    .raddr (present_entry_q),
     .rdata (drain_mask)
   );
+
+  // DRAIN DATA
+  always @(posedge clk) begin
+    if (!rst_n)
+      drain_read_q <= 1'b0;
+    else
+      drain_read_q <= drain_now;
+  end
 
   assign drain_data = sram_rdata;
 
   // DRAIN CHOICE
-  // First priority for entries with a held read or when 48 are in use, then by bucket of age, then lowest entry.
+  // The choice takes three registered steps: the best class of drainable
+  // entries, the lowest entry in it, and the presented drain with its check.
+  // Entries held in the later steps are left out of the earlier ones, so
+  // none is chosen twice and the grant never feeds the choice.
   wire [63:0] eligible;
   wire [63:0] drainable;
   wire [63:0] first_class;
-  reg  [63:0] level_vector;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      credit_seen_q <= 4'd0;
+    else
+      credit_seen_q <= credit_ok;
+  end
 
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_eligible
@@ -320,29 +367,56 @@ module merge_pending (
       assign eligible[e] = valid_q[e] & (age_q[4*e+3] | marked_q[e] | full | expired_q[e]);   // age bit 3: 8 cycles idle
       assign first_class[e] = marked_q[e] | full;
       assign drainable[e] = eligible[e] & ~inflight_q[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8])
-                          & credit_ok[group] & ~drain_onehot[e] & ~(skip_valid_q & (skip_group_q == group));
+                          & credit_seen_q[group] & ~candidate_onehot_q[e] & ~present_onehot_q[e]
+                          & ~(skip_valid_q & (skip_group_q == group));
     end
   endgenerate
 
-  reg  [63:0] level_pick;
-  integer level;
-  integer n;
+  // Step 1: first priority for entries with a held read or when 48 are in use, then by bucket of age
+  wire [511:0] level_vector;
+  wire [7:0]   level_any;
+  wire [7:0]   level_top;
+
+  genvar level;
+  generate
+    for (level = 0; level < 8; level = level + 1) begin : g_level
+      localparam [2:0] KEY = level;
+      for (e = 0; e < 64; e = e + 1) begin : g_member
+        assign level_vector[64*level+e] = drainable[e] & (first_class[e] == KEY[2]) & (age_q[4*e+2 +: 2] == KEY[1:0]);
+      end
+      assign level_any[level] = |level_vector[64*level +: 64];
+      if (level == 7) begin : g_highest
+        assign level_top[level] = level_any[level];
+      end else begin : g_lower
+        assign level_top[level] = level_any[level] & ~(|level_any[7:level+1]);
+      end
+    end
+  endgenerate
+
+  reg [63:0] level_pick;
+  integer k;
   always @(*) begin
     level_pick = 64'd0;
-    for (level = 0; level < 8; level = level + 1) begin
-      for (n = 0; n < 64; n = n + 1) begin
-        level_vector[n] = drainable[n] & (first_class[n] == level[2]) & (age_q[4*n+2 +: 2] == level[1:0]);
-      end
-      if (|level_vector)
-        level_pick = level_vector;
+    for (k = 0; k < 8; k = k + 1) begin
+      level_pick = level_pick | (level_vector[64*k +: 64] & {64{level_top[k]}});
     end
   end
 
+  always @(posedge clk) begin
+    if (!rst_n)
+      level_pick_q <= 64'd0;
+    else
+      level_pick_q <= level_pick;
+  end
+
+  // Step 2: lowest entry. An entry merged into in the last cycle, or chosen
+  // in it, has moved on since step 1.
+  wire [63:0] pick_request = level_pick_q & ~inflight_q & ~candidate_onehot_q & ~present_onehot_q;
   wire [63:0] pick_onehot;
   wire [5:0]  pick_index;
 
   merge_first u_pick_first (
-    .request (level_pick),
+    .request (pick_request),
     .grant   (pick_onehot)
   );
 
@@ -351,50 +425,98 @@ module merge_pending (
     .index  (pick_index)
   );
 
-  reg  [25:0] pick_addr;
-  reg  [1:0]  pick_group;
+  reg [1:0] pick_group;
   integer t;
   always @(*) begin
-    pick_addr = 26'd0;
     pick_group = 2'd0;
     for (t = 0; t < 64; t = t + 1) begin
-      pick_addr = pick_addr | (tag_q[26*t +: 26] & {26{pick_onehot[t]}});
       pick_group = pick_group | (group_q[2*t +: 2] & {2{pick_onehot[t]}});
     end
   end
 
-  // A candidate that lost its port hands the next choice to the other groups for one cycle
   always @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid_q <= 1'b0;
       candidate_onehot_q <= 64'd0;
-      candidate_entry_q <= 6'd0;
-      candidate_group_q <= 2'd0;
-      candidate_first_q <= 1'b0;
-      candidate_addr_q <= 26'd0;
-      skip_valid_q <= 1'b0;
-      skip_group_q <= 2'd0;
     end else begin
-      candidate_valid_q <= |drainable;
+      candidate_valid_q <= |pick_request;
       candidate_onehot_q <= pick_onehot;
-      candidate_entry_q <= pick_index;
-      candidate_group_q <= pick_group;
-      candidate_first_q <= |(pick_onehot & first_class);
-      candidate_addr_q <= pick_addr;
-      skip_valid_q <= candidate_ok & ~drain_grant;
-      skip_group_q <= candidate_group_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    candidate_entry_q <= pick_index;
+    candidate_group_q <= pick_group;
+    candidate_first_q <= |(pick_onehot & first_class);
+  end
+
+  // Step 3: the candidate is presented unless a write admitted in the cycle
+  // it was chosen merged into it; the write pipe then holds its entry. A
+  // presented drain that meets a reserved write cycle stays one more cycle,
+  // because sustained writes reserve every other cycle.
+  // The offer is registered on its own, from the next present and reserved
+  // states, so that the grant starts from one flop.
+  wire candidate_written = pipe_valid_q & (pipe_entry_q == candidate_entry_q);
+  wire present_hold = present_valid_q & reserved_q;
+  wire present_next = present_hold | (candidate_valid_q & ~candidate_written);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      present_valid_q <= 1'b0;
+      present_onehot_q <= 64'd0;
+      offer_q <= 1'b0;
+    end else begin
+      if (!present_hold) begin
+        present_valid_q <= candidate_valid_q & ~candidate_written;
+        present_onehot_q <= candidate_onehot_q & {64{~candidate_written}};
+      end
+      offer_q <= present_next & ~reserved_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!present_hold) begin
+      present_entry_q <= candidate_entry_q;
+      present_group_q <= candidate_group_q;
+      present_first_q <= candidate_first_q;
+    end
+  end
+
+  // A presented drain that lost its port hands the choice to the other groups for one cycle
+  always @(posedge clk) begin
+    if (!rst_n)
+      skip_valid_q <= 1'b0;
+    else
+      skip_valid_q <= offer_q & ~drain_now;
+  end
+
+  always @(posedge clk) begin
+    skip_group_q <= present_group_q;
+  end
+
+  // The drain's tag is read in the grant cycle, off the choice path
+  reg [25:0] present_tag;
+  always @(*) begin
+    present_tag = 26'd0;
+    for (t = 0; t < 64; t = t + 1) begin
+      present_tag = present_tag | (tag_q[26*t +: 26] & {26{present_onehot_q[t]}});
     end
   end
 
   // OUTPUTS
-  assign candidate_ok = candidate_valid_q & ~reserved_q & (|(candidate_onehot_q & valid_q & ~inflight_q));
-  assign candidate_group = candidate_group_q;
-  assign candidate_first = candidate_first_q;
-  assign candidate_addr = candidate_addr_q;
-  assign candidate_entry = candidate_entry_q;
+  assign drain_grant[0] = drain_now & (present_group_q == 2'd0);
+  assign drain_grant[1] = drain_now & (present_group_q == 2'd1);
+  assign drain_grant[2] = drain_now & (present_group_q == 2'd2);
+  assign drain_grant[3] = drain_now & (present_group_q == 2'd3);
+  assign candidate_ok = offer_q;
+  assign candidate_group = present_group_q;
+  assign candidate_first = present_first_q;
+  assign candidate_addr = present_tag;
+  assign candidate_entry = present_entry_q;
+  assign candidate_onehot = present_onehot_q;
   assign entry_valid = valid_q;
   assign entry_newest = newest_q;
-  assign entry_open = valid_q & newest_q & ~marked_q & ~expired_q & ~candidate_onehot_q;
+  assign entry_open = valid_q & newest_q & ~marked_q & ~expired_q & ~candidate_onehot_q & ~present_onehot_q;
   assign entry_tag = tag_q;
   assign free_valid = free_valid_q;
   assign free_entry = free_entry_q;

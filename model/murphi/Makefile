@@ -38,11 +38,11 @@ counterexamples: | $(BUILD)
 	messages|blockers|s/entries\[n\].blockers\[k\]\[s\] := (reads/entries[n].blockers[k][s] := false \& (reads/
 	messages|held_entry_closed|s/return found \& !entries\[e\].closed \& !entries\[e\].marked;/return found \& !entries[e].closed;/
 	messages|predecessor|s/entries\[n\].pred_valid := found;/entries[n].pred_valid := false;/
-	merge_pipe|reserved_write_cycle|s/\& drainable(m, m.candidate) \& !m.reserved;/\& drainable(m, m.candidate);/
+	merge_pipe|reserved_write_cycle|s/candidate_ok := m.present_valid \& !m.reserved;/candidate_ok := m.present_valid;/
 	merge_pipe|write_waits_for_read|s/k = lane_try | !(m.input\[k\].valid/true | !(m.input[k].valid/
-	merge_pipe|candidate_closed|s/\& !(m.candidate_valid \& m.candidate = newest_hit\[lane_try\]);/\& true;/
+	merge_pipe|candidate_closed|s/ \& !(m.present_valid \& m.present = newest_hit\[lane_try\]);/;/
 	merge_pipe|draining_entry_not_held|s/if any_hit\[l\] \& !(drain_grant \& drain_entry = newest_hit\[l\]) then/if any_hit[l] then/
-	merge_pipe|write_in_flight|s/return eligible(s, e) \& !s.entries\[e\].inflight \& /return eligible(s, e) \& /
+	merge_pipe|candidate_left_out|s/ \& !(m.present_valid \& m.present = \([ef]\)) then/ then/
 	LIST
 
 clean:

@@ -107,9 +107,14 @@ type
     byte_valid_out: enables_t;
     reserved: boolean;           -- the write pipe owns the data memory this cycle
     pipe: write_pipe_t;
-    candidate_valid: boolean;
+    level_pick: array [entry_t] of boolean;   -- drain choice, step 1
+    candidate_valid: boolean;                 -- step 2
     candidate: entry_t;
+    present_valid: boolean;                   -- step 3, offered to the ports
+    present: entry_t;
     last_writer: lane_t;         -- write arbitration among input registers
+    free_valid: boolean;         -- lowest free entry of the cycle before
+    free: entry_t;
   end;
 
 var
@@ -188,8 +193,7 @@ end;
 
 -- CLOCK
 
--- The free entry is taken as the model chooses, which covers the lowest-index choice of the RTL
-procedure clock(choice: entry_t);
+procedure clock();
 var n: merge_t;
 var grant_valid: array [port_t] of boolean;
 var grant_write: array [port_t] of boolean;
@@ -218,8 +222,14 @@ begin
     credit_ok[p] := ports[p].credits > 0;
   endfor;
 
-  -- drain candidate qualified by the state of this cycle
-  candidate_ok := m.candidate_valid & drainable(m, m.candidate) & !m.reserved;
+  -- the presented drain is offered unless the cycle is a reserved write cycle
+  candidate_ok := m.present_valid & !m.reserved;
+  if candidate_ok then
+    assert m.entries[m.present].valid & !m.entries[m.present].inflight
+      & !m.entries[m.present].pred_valid
+      & forall k: lane_t do !m.entries[m.present].blockers[k] endforall
+      "presented drain no longer drainable";
+  endif;
 
   -- PORT ARBITRATION AND CREDIT
   drain_grant := false;
@@ -229,7 +239,7 @@ begin
     grant_write[p] := false;
     undefine grant_lane[p];
     if credit_ok[p] then
-      if candidate_ok & m.entries[m.candidate].line = p & first_priority(m, m.candidate) then
+      if candidate_ok & m.entries[m.present].line = p & first_priority(m, m.present) then
         grant_valid[p] := true;
         grant_write[p] := true;
       endif;
@@ -243,14 +253,14 @@ begin
           endif;
         endfor;
       endfor;
-      if !grant_valid[p] & candidate_ok & m.entries[m.candidate].line = p then
+      if !grant_valid[p] & candidate_ok & m.entries[m.present].line = p then
         grant_valid[p] := true;
         grant_write[p] := true;
       endif;
     endif;
     if grant_valid[p] & grant_write[p] then
       drain_grant := true;
-      drain_entry := m.candidate;
+      drain_entry := m.present;
     endif;
   endfor;
 
@@ -281,8 +291,8 @@ begin
       ports[p].arb.valid := true;
       ports[p].arb.write := grant_write[p];
       if grant_write[p] then
-        ports[p].arb.entry := m.candidate;
-        ports[p].arb.line := m.entries[m.candidate].line;
+        ports[p].arb.entry := m.present;
+        ports[p].arb.line := m.entries[m.present].line;
       else
         ports[p].arb.lane := grant_lane[p];
         ports[p].arb.line := m.slots[grant_lane[p]].line;
@@ -321,7 +331,7 @@ begin
       endif;
     endif;
     for e: entry_t do
-      if m.entries[e].valid & (chosen | !m.slots[l].valid) then
+      if m.entries[e].valid & !m.slots[l].valid then
         n.entries[e].blockers[l] := false;
       endif;
     endfor;
@@ -391,16 +401,13 @@ begin
         target_found := any_hit[lane_try]
           & m.entries[newest_hit[lane_try]].newest
           & !m.entries[newest_hit[lane_try]].marked
-          & !(m.candidate_valid & m.candidate = newest_hit[lane_try]);
-        free_found := !m.entries[choice].valid;
-        free_entry := choice;
-        for e: entry_t do
-          if !free_found & !m.entries[e].valid then
-            free_found := true;
-            free_entry := e;
-          endif;
-        endfor;
-        if target_found | free_found then
+          & !(m.candidate_valid & m.candidate = newest_hit[lane_try])
+          & !(m.present_valid & m.present = newest_hit[lane_try]);
+        free_found := m.free_valid;
+        if free_found then
+          free_entry := m.free;
+        endif;
+        if free_found then
           admit := true;
           admit_lane := lane_try;
         endif;
@@ -434,15 +441,10 @@ begin
       if any_hit[admit_lane] then
         n.entries[newest_hit[admit_lane]].newest := false;
       endif;
-      -- older reads of the line still in a slot must leave first
+      -- older reads of the line still in a slot must leave first; a bit clears
+      -- once its slot is seen empty
       for k: lane_t do
-        chosen := false;
-        for p: port_t do
-          if grant_valid[p] & !grant_write[p] & grant_lane[p] = k then
-            chosen := true;
-          endif;
-        endfor;
-        n.entries[target].blockers[k] := m.slots[k].valid & m.slots[k].line = m.input[admit_lane].line & !chosen;
+        n.entries[target].blockers[k] := m.slots[k].valid & m.slots[k].line = m.input[admit_lane].line;
       endfor;
     endif;
     n.entries[target].inflight := true;
@@ -510,17 +512,56 @@ begin
     endif;
   endfor;
 
-  -- DRAIN CANDIDATE for the next cycle, first priority then lowest entry
-  n.candidate_valid := false;
-  undefine n.candidate;
+  -- DRAIN CHOICE in three registered steps; the grant is not looked at, and
+  -- entries held in a later step are left out of the earlier ones
+  -- step 1: drainable entries of the best class
+  for e: entry_t do
+    n.level_pick[e] := false;
+  endfor;
   for pass: 0..1 do
     for e: entry_t do
-      if !n.candidate_valid & drainable(m, e) & credit_ok[m.entries[e].line]
-         & (first_priority(m, e) = (pass = 0)) & !(drain_grant & drain_entry = e) then
-        n.candidate_valid := true;
-        n.candidate := e;
+      if !exists f: entry_t do n.level_pick[f] endexists
+         & drainable(m, e) & credit_ok[m.entries[e].line] & (first_priority(m, e) = (pass = 0))
+         & !(m.candidate_valid & m.candidate = e) & !(m.present_valid & m.present = e) then
+        for f: entry_t do
+          if drainable(m, f) & credit_ok[m.entries[f].line] & (first_priority(m, f) = (pass = 0))
+             & !(m.candidate_valid & m.candidate = f) & !(m.present_valid & m.present = f) then
+            n.level_pick[f] := true;
+          endif;
+        endfor;
       endif;
     endfor;
+  endfor;
+  -- step 2: lowest entry not merged into or chosen since step 1
+  n.candidate_valid := false;
+  undefine n.candidate;
+  for e: entry_t do
+    if !n.candidate_valid & m.level_pick[e] & !m.entries[e].inflight
+       & !(m.candidate_valid & m.candidate = e) & !(m.present_valid & m.present = e) then
+      n.candidate_valid := true;
+      n.candidate := e;
+    endif;
+  endfor;
+  -- step 3: present the candidate unless a write merged into it as it was chosen;
+  -- a presented drain that meets a reserved cycle stays
+  if !(m.present_valid & m.reserved) then
+    if m.candidate_valid & !(m.pipe.valid & m.pipe.entry = m.candidate) then
+      n.present_valid := true;
+      n.present := m.candidate;
+    else
+      n.present_valid := false;
+      undefine n.present;
+    endif;
+  endif;
+
+  -- FREE ENTRY, registered from the entries of this cycle
+  n.free_valid := false;
+  undefine n.free;
+  for e: entry_t do
+    if !n.free_valid & !m.entries[e].valid then
+      n.free_valid := true;
+      n.free := e;
+    endif;
   endfor;
 
   -- INPUT REGISTERS AND READY
@@ -608,17 +649,16 @@ ruleset p: port_t do
   end;
 endruleset;
 
-ruleset choice: entry_t do
-  rule "clock"
-    true
-  ==>
-  begin
-    clock(choice);
-  end;
-endruleset;
+rule "clock"
+  true
+==>
+begin
+  clock();
+end;
 
--- A port can start with its only credit held by an earlier request
-ruleset busy0: boolean; busy1: boolean do
+-- A port can start with its only credit held by an earlier request. Lines and
+-- ports are symmetric, so port 1 is busy only when port 0 is.
+ruleset busy: 0..2 do
 startstate
 begin
   ops_left := OPS;
@@ -643,9 +683,16 @@ begin
   m.reserved := false;
   undefine m.pipe;
   m.pipe.valid := false;
+  for e: entry_t do
+    m.level_pick[e] := false;
+  endfor;
   m.candidate_valid := false;
   undefine m.candidate;
+  m.present_valid := false;
+  undefine m.present;
   m.last_writer := LANES - 1;
+  m.free_valid := true;
+  m.free := 0;
   for p: port_t do
     ports[p].credits := CREDITS;
     ports[p].credit_pulse := false;
@@ -655,7 +702,7 @@ begin
     ports[p].out.valid := false;
     ports[p].count := 0;
     undefine ports[p].queue;
-    if (p = 0 & busy0) | (p = 1 & busy1) then
+    if p < busy then
       ports[p].credits := CREDITS - 1;
       ports[p].count := 1;
       ports[p].queue[0].valid := true;
