@@ -177,8 +177,26 @@ module top_ahb (
   assign ahb_hreadyout = rst_n ? ready_out : ~reset_hold;
   assign ahb_hresp = rst_n & error_out;
 
+  // READ SELECT
+  // Reads are decoded at the address phase into one select flop per staging
+  // word, so the data phase mux takes no address decode and no fanout of
+  // the lane and word bits.
+  wire next_read = (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'b00) & ~ahb_hwrite;
+  wire next_low_page = (ahb_haddr[11:5] == 7'd0);
+  wire next_lane = (ahb_haddr[11:8] == 4'd0) & (ahb_haddr[7] ^ ahb_haddr[6]);
+  reg  read_id;
+  reg  read_fstat;
+
+  always @(posedge hclk) begin
+    if (ahb_hready) begin
+      read_id <= next_read & next_low_page & (ahb_haddr[4:2] == 3'd0);
+      read_fstat <= next_read & next_low_page & (ahb_haddr[4:2] == 3'd1);
+    end
+  end
+
   // DESCRIPTOR STAGING
   wire [223:0] staged [0:3];
+  wire [895:0] read_terms;
 
   genvar l;
   genvar w;
@@ -205,6 +223,15 @@ module top_ahb (
         end
 
         assign staged[l][32*w +: 32] = stage_word;
+
+        reg read_word;
+
+        always @(posedge hclk) begin
+          if (ahb_hready)
+            read_word <= next_read & next_lane & ({ahb_haddr[7], ahb_haddr[5]} == l) & (ahb_haddr[4:2] == w);
+        end
+
+        assign read_terms[32*(7*l+w) +: 32] = {32{read_word}} & stage_word;
       end
     end
   endgenerate
@@ -212,29 +239,24 @@ module top_ahb (
   assign stage_words = staged[lane];
 
   // READ DATA
-  reg  [31:0] desc_word;
-  wire [31:0] fabric_status = {30'd0, cdc_busy, core_in_reset};
+  reg     [31:0] desc_word;
+  wire    [31:0] fabric_status = {30'd0, cdc_busy, core_in_reset};
+  integer        slot;
 
   always @(*) begin
-    case (word)
-      3'd0:    desc_word = stage_words[31:0];
-      3'd1:    desc_word = stage_words[63:32];
-      3'd2:    desc_word = stage_words[95:64];
-      3'd3:    desc_word = stage_words[127:96];
-      3'd4:    desc_word = stage_words[159:128];
-      3'd5:    desc_word = stage_words[191:160];
-      default: desc_word = stage_words[223:192];
-    endcase
+    desc_word = 32'd0;
+    for (slot = 0; slot < 28; slot = slot + 1)
+      desc_word = desc_word | read_terms[32*slot +: 32];
   end
 
   always @(*) begin
     if (state == OKAY)
       ahb_hrdata = done_rdata;
-    else if (active & fabric_read & at_id)
+    else if (active & read_id)
       ahb_hrdata = 32'h4147_5501;
-    else if (active & fabric_read & at_fstat)
+    else if (active & read_fstat)
       ahb_hrdata = fabric_status;
-    else if (active & fabric_read)
+    else if (active)
       ahb_hrdata = desc_word;
     else
       ahb_hrdata = 32'd0;

@@ -5,9 +5,9 @@ module top_reset (
   input  wire       rst_n,            // pin, asynchronous assertion
   input  wire       hresetn,          // pin, asynchronous assertion
 
-  output reg        core_rst_n,       // top's own core logic
-  output reg  [3:0] lane_rst_n,
-  output reg        merge_rst_n,
+  (* keep *) output reg        core_rst_n,  // top's own core logic
+  (* keep *) output reg  [3:0] lane_rst_n,
+  (* keep *) output reg        merge_rst_n,
   output wire       fabric_rst_n,
   output wire       core_in_reset_h,  // core reset as seen in hclk
   output reg        cdc_rst_h_n,      // hclk half of the crossing
@@ -45,6 +45,8 @@ module top_reset (
   assign fabric_rst_n = fabric_sync_n;
 
   // PARTITION COPIES
+  // Every partition has a copy of its own, placed beside its rst_n pin. The
+  // copies are marked keep so that synthesis does not merge them.
   always @(posedge clk) begin
     core_rst_n <= core_sync_n;
     lane_rst_n <= {4{core_sync_n}};

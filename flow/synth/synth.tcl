@@ -24,6 +24,13 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# REGISTER COPIES
+# A flop that drives a wire marked keep is split into single bits and kept.
+# Without this opt_merge and wreduce fold copies of one register into a
+# single flop, even with keep on the wire.
+simplemap a:keep {%ci1:+[Q]} t:\$dff %i
+setattr -set keep 1 a:keep {%ci1:+[Q]} t:\$_DFF_P_ %i
+
 # UNITS KEPT AS MODULES
 foreach pattern $unit_modules {
   setattr -mod -set keep_hierarchy 1 $pattern
