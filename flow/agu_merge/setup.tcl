@@ -24,7 +24,10 @@ set lane_channel 6.048
 
 # PLACEMENT
 set place_density 0.60
-set repair_setup 0                 ;# the pending-to-arbiter loop misses by over a nanosecond
+set repair_setup 1
+# Repair still meets paths that only an RTL change removes (runs/merge_place_b.rst),
+# so it is cut off rather than left to run for hours.
+set repair_setup_iterations 400
 
 # PINS
 # The first entry that names a port places it. The byte halves of the

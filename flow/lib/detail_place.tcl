@@ -14,7 +14,11 @@ estimate_parasitics -placement
 # A level whose misses are far beyond repair skips it, because repair_timing
 # then runs for hours without converging.
 if {$repair_setup} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  set repair_limits {}
+  if {[info exists repair_setup_iterations]} {
+    lappend repair_limits -max_iterations $repair_setup_iterations
+  }
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose {*}$repair_limits
 }
 detailed_placement -max_displacement $displacement
 check_placement -verbose
