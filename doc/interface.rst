@@ -348,8 +348,10 @@ Pending entries drain by this rule. An entry becomes eligible once no write
 has merged into it for 8 cycles, once it has been open across two ticks of a
 64-cycle timer (so within 128 cycles even while writes keep merging into it),
 at once when a read is held on it, and at once when 48 or more entries are in
-use. The data macros have one port, so at most one drain leaves the partition
-a cycle. Each port chooses one request a cycle in this order: a drain that a
+use. The count of entries in use that this rule reads is one cycle old. A
+write waits in its input register while all 64 entries are in use, even when
+it would merge into one of them. The data macros have one port, so at most one
+drain leaves the partition a cycle. Each port chooses one request a cycle in this order: a drain that a
 held read waits for, or any drain while 48 or more entries are in use; then
 released reads, oldest first; then new reads; then other eligible drains,
 oldest first. The age of an entry counts from its last write in steps of four
