@@ -8,6 +8,10 @@ rm -rf "$out"
 mkdir -p "$out/results"
 threads="${CI_THREADS:-4}"
 
+# Every make below must see one thread count, because the layout stamps hold
+# it and a make with another count would rewrite them under a running one.
+export THREADS=$threads
+
 # One check: its log, and a result line that the summary reads.
 step() {
   local name=$1
@@ -41,26 +45,31 @@ step tools tools
 step lock signoff lock
 
 # FUNCTION OF EVERY LEVEL
+function_level() {
+  step "function_$1" signoff_step run "signoff/$1.toml" -j 2 \
+    --only "${FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$out/so_function_$1"
+}
+
 function_checks() {
-  for level in agu_top agu_lane agu_merge; do
-    step "function_$level" signoff_step run "signoff/$level.toml" -j 2 \
-      --only "${FUNCTION_CHECKS:-lock,design,bench}" --out "$out/so_function_$level"
-  done
+  function_level agu_top &
+  function_level agu_lane &
+  function_level agu_merge &
+  wait
   step reset_xcheck make reset-xcheck
   step reset_xcheck_bad_input make reset-xcheck-bad
 }
 
 # LANE THROUGH GLOBAL PLACEMENT
 lane_flow() {
-  step flow_agu_lane make ci-flow THREADS="$threads"
-  step floorplan_bad_input make check-floorplan-bad THREADS="$threads"
+  step flow_agu_lane make ci-flow
+  step floorplan_bad_input make check-floorplan-bad
   step early_agu_lane signoff_step run signoff/agu_lane.toml -j 2 \
     --early build/agu_lane/3_1_global.odb --out "$out/so_early_agu_lane"
 }
 
 # SYNTHESIZED MERGE PARTITION AND TOP
 netlists() {
-  step synth_agu_merge make synth-agu_merge THREADS=2
+  step synth_agu_merge make synth-agu_merge
   step early_agu_merge signoff_step run signoff/agu_merge.toml -j 2 \
     --early build/agu_merge/1_synth.v --out "$out/so_early_agu_merge"
   step synth_agu_top make top-synth
