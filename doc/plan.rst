@@ -14,20 +14,46 @@ The ports, registers, descriptor format and ordering outcomes are specified in
 and the constraints in ``doc/timing.rst``. This note covers the structure,
 pipelines, rates, clocks and resets, test, floorplan and power grid.
 
-We harden the design in three levels.
+We harden the design in three levels. The estimates are the figures the plan
+was drawn to. The measured counts are synthesis counts without the macros.
 
-================= ============== ============================ =============== ===========================================
-level             module         instances                    estimated cells macros
-================= ============== ============================ =============== ===========================================
-lane partition    ``agu_lane``   ``u_lane0`` to ``u_lane3``   23,000 each     two ``fakeram7_64x256`` each
-merge partition   ``agu_merge``  ``u_merge``                  18,000          two ``fakeram7_64x256``, one ``fakeregfile_64x64``
-top               ``agu_top``    one                          12,000 own      one ``fakeram7_64x256``
-================= ============== ============================ =============== ===========================================
+================= ============== ============================ ========= ============ ===========================================
+level             module         instances                    estimated measured     macros
+================= ============== ============================ ========= ============ ===========================================
+lane partition    ``agu_lane``   ``u_lane0`` to ``u_lane3``   23,000    47,723 each  two ``fakeram7_64x256`` each
+merge partition   ``agu_merge``  ``u_merge``                  18,000    51,402       two ``fakeram7_64x256``, one ``fakeregfile_64x64``
+top               ``agu_top``    one                          12,000    17,852 own   one ``fakeram7_64x256``
+================= ============== ============================ ========= ============ ===========================================
 
-The total is about 122,000 cells and 12 macros. The lane's size is set by the
-number of open lines (``OPEN_LINES``, planned 8, accepted 4 to 12). It is fixed
-once, at the first synthesis, to bring the lane nearest its estimate. Fewer open
-lines lower strided throughput.
+The lane figure is at ``OPEN_LINES`` = 4 (``runs/sizing.rst``), the merge
+figure is the RTL of ``90a581d``, and the top figure is its own logic at
+``c06f4ae`` (``runs/top_floorplan.rst``). The block comes to about 260,000
+cells and 12 macros, against the 122,000 cells planned.
+
+Every level is far above its estimate, the lane by 2.1 times, the merge
+partition by 2.9 and the top by 1.5. The cells sit in a few units:
+
+* In the lane, the load rotator (13,990 cells), the staging unit (11,887) and
+  the store rotator (8,522) hold 71% of the cells at 8 open lines. The staging
+  unit includes the four-line bypass FIFO (2,048 data flops), which was added
+  after the estimate.
+* In the merge partition's first RTL (60,031 cells, ``runs/merge_place_a.rst``)
+  the pending entries took 21,734 cells, the same-line check with its tag
+  compare 17,923, the input registers 7,461 and each arbiter about 3,060. The
+  timing and area pass of ``90a581d`` removed 8,629 cells. Its split by unit
+  was not recorded.
+* In the top, the crossbar takes 12,584 of the 17,852 cells and the AHB-Lite
+  slave 2,993, most of them its ``DESC`` staging words (896 flops).
+
+``OPEN_LINES`` was accepted from 4 to 12 and is set to 4 (``3f77f63``), the
+setting nearest the lane's estimate. It moves the lane by only about 200 cells
+a line (47,723 at 4, 49,304 at 12), so no setting brings the lane near 23,000.
+At 4 open lines the transposed walks of the strided run still deliver 1.0000
+element a lane cycle in the testbench. A tile of 8 rows evicts each line
+before its column comes back to it, though, so every element opens its own
+line and the lane makes 6.9 times as many line requests (1,536 instead of 224
+a lane). The testbench scratchpad takes every request, so what those reads
+cost under port contention has not been measured.
 
 Units
 -----
@@ -77,7 +103,8 @@ Merge partition
   whole partition.
 * ``merge_check`` compares up to four requests a cycle with the 64 pending tags
   in a single cycle. A read that hits a pending line is held until that line
-  has drained on its port.
+  has drained on its port. A write is admitted only while a free entry exists,
+  so the compare reaches neither admission nor the links' ready (``90a581d``).
 * ``merge_pending`` holds 64 entries. Bytes 0 to 31 of the data are in one
   ``fakeram7_64x256`` and bytes 32 to 63 in the other. Byte-valid masks are in
   the ``fakeregfile_64x64``, which has a bit write mask. Tags, bank groups and
@@ -86,20 +113,28 @@ Merge partition
   module, instanced in the check and in each arbiter, so that ECO 1 changes one
   place.
 * ``merge_arb`` picks one request a cycle for each port among new reads,
-  released reads and drains, and keeps the port's credit count.
+  released reads and drains, and keeps the port's credit count. The drain is
+  chosen in three registered steps beside the pending entries and granted
+  there, so no grant feeds the choice (``doc/ordering.rst``). The first merge
+  RTL closed this loop in one cycle and missed timing by 1,447 ps
+  (``runs/merge_place_a.rst``).
 
 Top
 ~~~
 
 * ``top_ahb`` is the AHB-Lite slave and the fabric-side registers, on ``hclk``.
+  Its read select is registered as one flop per staging word in the address
+  phase, so ``ahb_hrdata`` does not fan out from the lane and word bits.
 * ``top_cdc`` carries register accesses and descriptors between ``hclk`` and
   ``clk``.
 * ``top_descq`` keeps 64 descriptors of 256 bits in one ``fakeram7_64x256``, as
   four rings of 16 (one per lane), and dispatches them over the 64-bit
   descriptor links.
 * ``top_xbar`` is the 4x4 read-return crossbar. It routes a return by tag bits
-  7:6 to the lane, and the lane writes it to the slot in bits 5:0.
-* ``top_reset`` holds the reset synchronizers for both domains.
+  7:6 to the lane, and the lane writes it to the slot in bits 5:0. It keeps
+  one return register per port, with ready from the registered grant.
+* ``top_reset`` holds the reset synchronizers for both domains and the
+  registered copies of the core reset.
 
 Memories, clock gates and synchronizers are instanced only through
 ``agu_sram_64x256``, ``agu_regfile_64x64``, ``agu_clock_gate`` and
@@ -122,7 +157,7 @@ cycle request path                                 placed in
 1     address generator output register            lane
 2     coalescer match and allocate, slot taken     lane
 3     lane request register                        lane, south edge
-4     merge input register                         merge, north or short edge
+4     merge input register                         merge, north edge
 5     same-line check                              merge
 6     port arbitration and credit                  merge
 7     port output register                         merge, south edge
@@ -140,9 +175,22 @@ cycle return path                                  placed in
 7     lane load output register                    lane, north edge
 ===== ============================================ ===============
 
+The tables are limits. The measured latencies are:
+
+* A return reaches ``te{l}_ld_valid`` 6 cycles after its transfer at the port,
+  one inside the limit (``+test=latency``).
+* In the merge RTL of ``90a581d`` a read reaches ``sp{g}_req_valid`` 4 cycles
+  after its transfer on the lane link, as cycles 4 to 7 of the request path
+  allow.
+* The lane's part of the request path cannot be seen at the ports. The latency
+  run measures the first request 13 cycles after the ``HOLD`` write, which
+  includes the crossing into ``clk``, and no figure for cycles 1 to 3 alone
+  has been taken.
+
 A line read back from staging enters the return path at cycle 4 in place of the
-bypass. Neither path has a spare cycle, so a register added on either must be
-paid for by merging two stages. No port output depends on a port input in the
+bypass. The request path has no spare cycle, so a register added there must be
+paid for by merging two stages. The return path has one to spare in the
+measured RTL. No port output depends on a port input in the
 same cycle, because the port budgets leave no time for it, so every ready and
 every valid comes from a register.
 
@@ -158,6 +206,11 @@ strided load               one element a cycle per lane       separately address
 stores                     one partial write every two cycles merge data macros without byte enables
                            for the block
 ========================== ================================== =============================================
+
+The testbench reaches all three rates in ``signoff run signoff/agu_top.toml
+--only design,bench``: 271.47 GB/s in ``+test=workload``, 1.0000 element a lane
+cycle in ``+test=strided`` and 0.5 store beats a cycle for a lone storing lane
+in ``+test=stores``.
 
 Four lanes moving one line each per cycle give 4 x 64 B x 1.06 GHz = 271 GB/s.
 This needs the four streams to fall on four different bank groups, because each
@@ -186,6 +239,9 @@ fp32 walk over 8 open lines needs 128 element reads and 16 half-line writes a
 tile, which two macros serve at one access each per cycle. The address
 generator and coalescer run ahead of the element stream by up to the 64 staging
 slots, so each line is fetched once while open and its round trip is hidden.
+A transposed tile with more rows than open lines is the exception. Its lines
+are evicted before their column comes back, so it fetches a line for every
+element, as at the chosen 4 open lines (see the level table).
 
 Strided descriptors are limited so that an element never needs two macro reads.
 Element sizes are powers of two from 1 to 32 bytes, and the base, the four
@@ -266,7 +322,9 @@ Resets
 synchronizer of asynchronous-reset flops in ``top_reset`` and is synchronous
 after it. Each partition gets its own registered copy of the core reset on its
 ``rst_n`` port, and the top's core logic another, so all of them leave reset in
-the same cycle. Every other flop has a synchronous reset, since ASAP7's scan flops have
+the same cycle. Synthesis first merged these copies into one flop that drove
+every partition across the die (``runs/top_place.rst``), and since ``f7511fb``
+each copy is a kept flop of its own. Every other flop has a synchronous reset, since ASAP7's scan flops have
 no asynchronous one. The core reset is also synchronized into the fabric
 domain, and the fabric reset into the core domain, so that both halves of every
 crossing clear when either domain resets. A descriptor is therefore either in
@@ -325,70 +383,76 @@ joins between partitions in ``shift`` is covered by the shift-mode timing at FF.
 Floorplan
 ---------
 
-This is a first cut. Every size is derived again from the first synthesis and
-judged at global placement and global route. The die is about 400 by 206 um.
-The four lanes stand in a row on the north edge, the merge partition is a strip
-on the south edge, and the top fills the crossbar band between them and the two
-south corners.
+The die is 514.08 by 265.14 um (1.94 to 1). The four lanes stand in a row on
+the north edge, the merge partition is a strip across the south edge, and the
+top fills the crossbar band between them. The top's floorplan script derives
+every size from the partitions' placed outlines and the margins set for the
+top (``runs/top_floorplan.rst``). The first cut of this section (a die of 400
+by 206 um with lanes of 92 by 124 um, a band of 28 um and a strip of 227 by
+50 um) rested on the estimated cell counts and is superseded.
 
 .. code-block:: text
 
-      north edge: te pins above each lane, clk and rst_n at x = 200
-    206 +---------+--+---------+--+---------+--+---------+
-        | lane 0  |  | lane 1  |  | lane 2  |  | lane 3  |
-        | 92x124  |  |         |  |         |  |         |
-     80 +---------+--+---------+--+---------+--+---------+
-        |     crossbar band, about 28 um high (top)      |
-     52 +---------+----------------------------+---------+
-        | west    |   merge strip, 227 x 50    | east    |
-        | corner  |                            | corner  |
-      0 +---------+----------------------------+---------+
-      x 0       86.5                         313.5      400
-      south edge: request pins below the strip,
-      return pins interleaved along the edge
-      west edge: AHB-Lite, hclk, hresetn, scan
+        north edge: te pins above each lane, clk and rst_n at x = 257
+  265.1 +-----------+--+-----------+--+-----------+--+-----------+
+        |  lane 0   |  |  lane 1   |  |  lane 2   |  |  lane 3   |
+        | 120.5x162 |  |           |  |           |  |           |
+  101.0 +-----------+--+-----------+--+-----------+--+-----------+
+        | queue  |                                               |
+        | memory |  crossbar band, 49.14 um high (top)           |
+   51.8 +-+------+---------------------------------------------+-+
+        | |        merge strip, 479.358 x 49.68                | |
+      0 +-+----------------------------------------------------+-+
+      x 0 17.3                                             496.6 514.1
+        south edge: request pins below the strip,
+        return pins interleaved from x = 119 to 396
+        west edge: AHB-Lite, hclk, hresetn, scan, beside the queue memory
 
 Cell area
 ~~~~~~~~~
 
-The estimates use the ASAP7 7.5-track R cells (row 0.27 um). A scan flop
-(``SDFHx1``) takes 0.365 um2, an XNOR2 0.131 um2, a NAND3 or NOR3 0.073 um2,
-and we take the general logic mix of muxes and gates at 0.11 um2. Utilization is
-standard cells and taps over the core less the macros, 48% in both partitions.
+Utilization is standard cells and taps over the core less the macros, with a
+target of 48% in both partitions. Each partition's outline was derived again
+from its first synthesis. The lane kept the first cut's aspect of 1.348, and
+the merge strip kept its height of one macro.
 
-==================================== ============== ==============
-quantity                             lane           merge
-==================================== ============== ==============
-cells                                23,000         18,000
-mean cell area (estimate)            0.165 um2      0.202 um2
-cell area                            3,795 um2      3,632 um2
-tap cells (25 um pitch)              80 um2         67 um2
-core less macros at 48%              8,070 um2      7,710 um2
-macros                               3,112 um2      3,346 um2
-core                                 11,180 um2     11,050 um2
-core width x height                  90.9 x 123.0   225.7 x 49.0
-outline (0.54 um core margin)        92 x 124       227 x 50
-==================================== ============== ==============
+=============================== =============== ================= =============== =================
+quantity                        lane, first cut lane, measured    merge, first    merge, measured
+                                                                  cut
+=============================== =============== ================= =============== =================
+cells after synthesis           23,000          47,723            18,000          60,031
+cell area after synthesis (um2) 3,795           6,193             3,632           8,140
+cell area placed (um2)                          7,052                             11,227
+utilization                     48%             44.6%             48%             58.08%
+outline (um)                    92 x 124        120.528 x 162.0   227 x 50        479.358 x 49.68
+record                                          ``lane_place_d``                  ``merge_place_a``
+=============================== =============== ================= =============== =================
 
-The lane's mean assumes that about one cell in five is a scan flop. The merge
-partition's comes from its known parts: about 6,750 flops (2,460 um2) for the
-input and port registers, tags and states, 6,656 XNOR2 cells (873 um2) for the
-four-by-64 compare of 26-bit tags, and 4,600 other cells (300 um2), most of
-them the compare's reduction gates.
+The lane outline comes from its first synthesis at 8 open lines
+(``runs/lane_place_a.rst``). About 7,300 um2 of cells after repair need
+15,200 um2 of core less macros at 48%. With the two memories and their halos
+(3,470 um2) that is about 18,700 um2 of core, or 120.528 by 162.0 um at the
+first cut's aspect. At 4 open lines the placed lane measures 44.6%, inside the
+48 +/- 3 tolerance.
 
-Note that the flop count moves the lane outline most. Each 1,000 flops add
-about 760 um2 of core at 48%, or 8 um of lane height. The four-line bypass FIFO
-was added after the 23,000-cell estimate and holds 2,048 flops. With its read
-mux it adds about 1,700 um2 of core, which would make the lane about 92 by 143
-um and the die about 400 by 225 um (1.8 to 1). The first synthesis decides,
-together with the choice of ``OPEN_LINES``.
+The merge outline comes from its first RTL (``runs/merge_place_a.rst``). About
+9,300 um2 of cells after repair need 19,300 um2 at 48%. With the three memories
+(3,346 um2) the core is about 22,700 um2, which at a core height of 47.52 um
+gives a strip of 479.358 by 49.68 um. Timing-driven placement then added about
+21,000 buffers, so the strip came out at 58.08%
+(``runs/dr9_merge_utilization.rst``). The merge RTL of ``90a581d`` is 15%
+smaller and has not been placed at this outline yet.
+
+The first cut's rule of thumb still holds. Each 1,000 flops add about 760 um2
+of core at 48%, which is about 6 um of lane height at the new lane width.
 
 Lanes
 ~~~~~
 
-The die width is set by the lane row. Four lanes of 92 um, three 6 um channels
-between them and a 7 um margin at each end give 400 um. The height is 124 um
-from the area above.
+The lane row sets the die width. Four lanes of 120.528 um, three channels of
+6.048 um and an end channel of 6.912 um at each side give 514.08 um. The
+height is the sum of 2.16 um below the strip, 49.68 um of strip, 49.14 um of
+band, 162.0 um of lanes and 2.16 um above them, 265.14 um in all.
 
 Each lane has its tensor-engine pins on its north edge and its request, return
 and descriptor pins on its south edge. Its two macros lie side by side in the
@@ -400,72 +464,92 @@ the south pins.
 Merge strip
 ~~~~~~~~~~~
 
-The macros stay in R0 or MY, so the strip is one macro high. With a 46.8 um
-macro, a 1.08 um halo above and below and the core margin, it is 50 um tall and
-about 227 um long, centered on the south edge. In a strip of 200 by 50 um the
-flops and comparators alone would fill half the core less macros, so the longer
-strip is needed for 48%.
+The strip is one macro high and stands at x = 17.28 um, 2.16 um above the
+south edge. The data macros stand back to back at its centre, bytes 0 to 31
+to the west and bytes 32 to 63 to the east in MY, with the mask register file
+west of them. The south pins are ordered by byte half. The low half's data and
+masks lie west of the centre, the high half's east of it, and the valid,
+write, address, tag and credit pins within 20 um of the centre.
 
-The data macros stand back to back at the center, with the two byte halves of
-the data path on either side and the mask register file beside them. The macros
-block M1 to M4, so east-west wiring over their 66.5 um width has only M6 for
-long runs (M5 runs north and south). That is 46.8 um / 0.064 um = 731 M6
-tracks, or about 620 usable after the power straps. The far byte half of the
-write data and the far lanes' check addresses need about 650.
-The write path takes two cycles anyway, so the byte half that must cross the
-macros goes over in two beats of half width, and the port pins are ordered by
-byte half.
+The strip now spans every lane above it, from x = 17.28 to 496.64 um. All four
+request links therefore come straight down onto the strip's north edge, 612
+pins below each lane. The merge pin plan of the recorded runs still brings
+lanes 0 and 3 in through the strip's short edges and the south corners, and
+at the band's west end that link spills onto the tiles over lane 0
+(``runs/dr2_band.rst``), so it must move to the north edge.
 
-The request links of lanes 1 and 2 land on the strip's north edge below them,
-1,224 pins over the 190 um that those lanes span. Lanes 0 and 3 stand beyond
-the strip's ends, so their request links run down through the south corners
-into the strip's short west and east edges, 612 pins each on M4 and M6. The strip's south edge carries
-the four request ports, about 2,450 pins on M5 over 227 um (11 a micron against
-20.8 tracks).
+The first cut's case for this shape (about 620 usable M6 tracks over the
+macros against about 650 east-west wires) assumed 18,000 cells and is
+superseded. On the first merge RTL the strip needs 110% of its routing
+capacity over its whole length, 192% on M2 and 156% on M4
+(``runs/dr8_merge_route.rst``), and it is placed at 58.08% against 48%. The
+shape of the strip is open. The RTL of ``90a581d`` must be placed and routed at
+this outline before we choose between less logic and a strip two macros high
+(about 100 um, which raises the die by about 50 um).
 
 Crossbar band
 ~~~~~~~~~~~~~
 
-The band between the lane row and the south strip is a top region of about 28
-um, not a channel. It holds the port return registers, the crossbar and the
-descriptor links. Every lane takes data from all four ports, so at least 1,024
-return wires cross the die's center line. That minimum holds only when the
-return pins are interleaved bit by bit along the south edge. Grouped by port, the
-center cut would double to 2,048.
+The band between the lane row and the strip is a top region of 49.14 um, not
+a channel. It holds the port return registers, the crossbar, the descriptor
+links and, at its west end, the descriptor queue memory. Above the partitions
+the top has only M7, which runs north and south, so the band is the only place
+where data can run east and west. Every lane takes data from all four ports,
+so at least 1,024 return wires cross the die's centre line. That minimum holds
+only when the return pins are interleaved bit by bit along the south edge.
+Grouped by port, the centre cut would double to 2,048.
 
-Above the partitions the top has only M7, which runs north and south, so the
-band is the only place where data can run east and west. With the descriptor
-links the center cut carries about 1,160 wires. M2, M4 and M6 give 25.9, 20.8
-and 15.6 horizontal tracks a micron (62.3 in all), of which we count about 45 as
-usable, so the cut needs 26 um. Two more microns carry the power straps and
-margin. The floorplan script counts the wires at x = 100, 200 and 300 um from
-the netlist and pin plan, and the first top global route measures the band.
-This is the main routing risk of the block.
+Two needs set the band's height:
+
+* Routing. At the first cut's 28.08 um the centre cut needed 1,353 of the
+  1,592 free band tracks. The global router derates every layer by a quarter,
+  which leaves about 1,190, and the band overflowed. At 49.14 um the centre
+  cut carries 1,244 nets, 993 of them from the crossbar, on 45% of 2,780 free
+  tracks, and the band routes clean outside its west end
+  (``runs/dr2_band.rst``).
+* The queue memory. The south corners are too narrow for it, so it stands
+  mirrored at the band's west end (x = 9.72 um), and the band must hold its
+  46.8 um and a 1.08 um halo above and below. That is 48.96 um, or 182 rows of
+  0.27 um (49.14 um).
+
+The first cut counted 45 usable tracks a micron. With the M2 rails, the M6
+straps and the router's derating, about 42 remain, and the crossbar's own
+connections take more.
 
 Corners and channels
 ~~~~~~~~~~~~~~~~~~~~
 
-The two south corners beside the strip (about 86 by 52 um each) are top regions.
-The west corner holds the AHB-Lite slave, the crossings, the descriptor queue
-with its macro and the reset synchronizers, and carries lane 0's request link.
-The east corner carries lane 3's request link and the crossbar's input stage
-for the eastern return pins. The strip grows into the corners if synthesis
-needs it.
+The south corners beside the strip are 17.28 um (west) and 17.44 um (east)
+wide and hold no logic (five cells in the west corner after detailed
+placement, ``runs/dr10_density.rst``). The first cut's corners of 86 by 52 um
+are superseded. The AHB-Lite slave, the crossings, the descriptor queue and the
+reset synchronizers (5,268 cells) are kept with the queue memory in a fence
+86.4 um wide at the west end, from the core's bottom to the lane row. The
+crossbar has no fence and is held to the band by its pins. The top's cells
+take 12.7% of its core less partitions and memory, so the band's height is set
+by routing and by the memory, not by cell area.
+
+The band's west end is still congested after ten rip-up rounds (17,131
+overflow in the fence's tiles, ``runs/dr2_band.rst``). The queue memory blocks
+M1 to M4 there, and the fence's hold buffers, the west pins and lane 0's
+request link all meet. Moving lane 0's link onto the strip's north edge takes
+one of them away.
 
 Every other gap, between two partitions or between a partition and the die
-edge, is a channel of at most 10 um. The die height is 2 um above the lanes, 124
-um of lanes, 28 um of band, 50 um of strip and 2 um below it, so 206 um, and the
-outline is 1.94 to 1.
+edge, is a channel of at most 10 um.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
 
 The pin plan by edge is in ``doc/integration.rst``. The return pins are
 interleaved bit by bit (bit b of the four ports side by side) and cross the
-strip on M7. Their 2,088 pins take half the M7 tracks (7.8 a micron), leaving
-the rest for the power grid and the top's north-south routes, so they need
-about 265 um of edge. Partitions route on M1 to M6 and the top on M1 to M7. M8
-and M9 carry only power.
+strip on M7. Their 2,088 pins take every other M7 track clear of the straps,
+from x = 119.1 to 395.7 um, against about 265 um in the first cut. Over the
+strip only M7 is open to the top. After ten rip-up rounds most return nets had
+still found no straight M7 track from their pin to the band (37,430 overflow
+over the strip, ``runs/dr2_band.rst``). A longer route must show whether that
+is a matter of rounds or of the alignment of straps and pins. Partitions route
+on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 
 Power grid
 ----------
@@ -511,7 +595,8 @@ while any line is open, and the new flops join that leaf. A counter costs about
 25 cells (five scan flops, the incrementer, the compare and the restart), so
 the ECO adds about 25 x ``OPEN_LINES`` cells to each lane. These count against
 the 300-cell limit when ``OPEN_LINES`` is chosen. With room kept for moved
-cells, ``OPEN_LINES`` must not exceed 10.
+cells, ``OPEN_LINES`` must not exceed 10, and at the chosen 4 the counters add
+about 100 cells to each lane.
 
 The same-line check is the deepest logic in the merge partition and is expected
 to need LVT cells at SS.
@@ -519,6 +604,20 @@ to need LVT cells at SS.
 What has been run
 -----------------
 
-No synthesis, placement or route has been run on the full design yet. Every
-size above is an estimate from cell counts, and every figure marked "to be
-measured" comes from the first runs listed in ``doc/design_review.rst``.
+Every level has been synthesized and placed, the top with the partitions as
+abstracts. No level has a clock tree, a detailed route or a sign-off layout
+check yet, and every slack below is from placement with ideal clocks.
+
+=================== ============= ==========================================================
+record              level         result
+=================== ============= ==========================================================
+``lane_place_d``    ``agu_lane``  -18.3 ps at SS in ``func``, all on request-link ports, 44.6%
+``merge_place_a``   ``agu_merge`` -1,447 ps at SS on the first merge RTL, 58.08%
+``top_place``       ``agu_top``   -200.7 ps at SS on the merged reset copy
+``dr2_band``        ``agu_top``   band routes, overflow left at its west end and over the strip
+``dr8_merge_route`` ``agu_merge`` 110% of routing capacity on the first merge RTL
+=================== ============= ==========================================================
+
+The records are under ``runs/``. The merge RTL of ``90a581d`` and the top RTL of
+``f7511fb`` came after these runs and have no placement record yet. The state of each
+review finding is in ``doc/design_review.rst``.
