@@ -7,8 +7,10 @@ DR10 come from that review and were fixed in the plan. Findings R2-1 to R2-5
 come from a second review of the plan and are settled in ``doc/plan.rst`` and
 ``doc/interface.rst``.
 
-Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
-``make model``. Layout runs and their records are kept under ``runs/``.
+Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``, and all twelve pass in
+``signoff run signoff/agu_top.toml --only design,bench``. Murphi models are run
+by ``make model`` and the four-state reset check by ``make reset-xcheck``.
+Layout runs and their records are kept under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -35,20 +37,23 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
      - ``+test=strided`` (transposed fp32, fp64 and 16-byte walks at 1.00
        element a cycle), ``+test=backpressure`` (``te0_ld_ready`` low one
        cycle in 100 and for 20 cycles, lanes 1 to 3 at one line a cycle)
-     - run not yet done
+     - passes: ``+test=strided`` at 1.0000 element a lane-cycle,
+       ``+test=backpressure`` with lanes 1 to 3 at one line a cycle
    * - DR2
      - With a centered 200 um strip, the 612-wire request links of lanes 0
        and 3 ran east and west in a 22 um band. The cut at x = 100 um carried
        about 1,330 wires against about 990 tracks. Return pins grouped by port
        would double the center cut to 2,048.
      - serious
-     - Lanes 0 and 3 reach the strip's short edges through the south corners.
-       Return pins are interleaved bit by bit. The band is about 28 um and is
-       a top region.
-     - ``runs/``: wire counts at x = 100, 200 and 300 um from the top netlist
-       and pin plan, and a top global route with the partition abstracts and
-       no overflow in the band
-     - run not yet done
+     - Return pins are interleaved bit by bit. The band is a top region of
+       49.14 um, because at 28.08 um the centre cut needed 1,353 of 1,592 free
+       tracks and overflowed. The strip now lies under every lane, so all
+       four request links come straight down onto its north edge.
+     - ``runs/``: wire counts at the die's quarter points on the placed top,
+       and a top global route with the partition abstracts and no overflow in
+       the band
+     - fails: the band routes at 49.14 um, but overflow is left over the
+       merge strip and at the band's west end (``runs/dr2_band.rst``)
    * - DR3
      - A read carries the mask of the element that opened its line, but later
        elements of a stride-8 walk and three quarters of an unaligned
@@ -59,7 +64,7 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
        stated in ``doc/interface.rst`` and ``doc/integration.rst``.
      - ``+test=unaligned`` and ``+test=strided`` (stride 8) against a
        scratchpad model that returns whole lines, every element checked
-     - run not yet done
+     - passes: ``+test=unaligned``, ``+test=strided``
    * - DR4
      - A read of line A waits in ``merge_arb`` for a credit. A write to A then
        allocates an entry whose drain wins the port first, so the read returns
@@ -71,7 +76,9 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
      - ``make model`` (``messages.m`` and ``merge_pipe.m``, with credit stalls
        and two entries for one line), ``+test=credits`` (one port's credits
        withheld)
-     - run not yet done
+     - passes: ``make model`` (``messages.m`` 2,131,750 states,
+       ``merge_pipe.m`` 1,493,779 states, each under five minutes),
+       ``+test=credits``
    * - DR5
      - The AHB-Lite slave answered OKAY while the core was in reset, so
        descriptor beats were lost. Each half of a crossing was reset only by
@@ -85,7 +92,8 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
        descriptor, an AHB-Lite access every cycle through the reset and in the
        first cycle after it, checking ``ahb_hresp`` and the queue),
        ``+test=ahberrors``
-     - run not yet done
+     - passes: ``+test=corereset``, ``+test=fabricreset``,
+       ``+test=ahberrors``
    * - DR6
      - With 20 reads in flight, a core reset reloaded the credit counter, and
        the late credits then raised it above the scratchpad's queue depth. A
@@ -97,17 +105,21 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
        assertions that no credit count exceeds 32 and that every return
        matches an outstanding request, a load in the first cycle after the
        reset)
-     - run not yet done
+     - passes: ``+test=corereset``
    * - DR7
      - Every flop but the synchronizers has a synchronous reset. A group whose
        gate enable is 0 during reset never captures it, so credit counters or
        slot states stay unknown.
      - serious
      - The reset forces every clock gate open in ``agu_clock_gate``.
-     - four-state reset simulation in Icarus (no control output unknown after
-       reset), and an assertion that every gate is enabled while reset is
-       held
-     - run not yet done
+     - ``make reset-xcheck``, a four-state reset simulation in Icarus (no
+       control output unknown after reset), and an assertion that every gate
+       is enabled while reset is held
+     - passes: ``make reset-xcheck``, no unknown control output in 849
+       ``clk`` and 400 ``hclk`` cycles after reset, and it fails on its
+       lost-reset case. It would not catch a credit counter that lost its
+       reset, because idle inputs never read the count. The gate assertion is
+       not yet written.
    * - DR8
      - The two data macros back to back at the strip's center block M1 to M4
        and leave about 620 east-west tracks over them, while the far byte half
@@ -117,15 +129,19 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
        takes two cycles anyway. Port pins are ordered by byte half.
      - ``runs/``: global route of ``agu_merge`` at the planned outline and pin
        plan, with no overflow over the macros
-     - run not yet done
+     - fails: 110% of routing capacity (M2 192%, M4 156%) on the first merge
+       RTL (``runs/dr8_merge_route.rst``)
    * - DR9
      - About 6,750 flops and 6,656 comparator cells alone fill half the core
        less macros of a 200 by 50 um strip, before any other cell.
      - serious
-     - The strip is planned at about 227 by 50 um.
+     - The strip's length follows from its synthesized area, 479.358 by
+       49.68 um for the first merge RTL.
      - ``runs/``: ``agu_merge`` synthesized and placed at the planned outline,
        utilization measured by the project's script (48%)
-     - run not yet done
+     - fails: 58.08% at 479.358 x 49.68 um on the first merge RTL
+       (``runs/dr9_merge_utilization.rst``). The RTL of ``90a581d`` is
+       smaller (51,402 cells) and must be measured again.
    * - DR10
      - The lane row fixes the die width, so the die cannot be narrowed, and
        the east corner held only about 200 um2 of cells.
@@ -133,7 +149,9 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
      - The east corner carries lane 3's request link and the crossbar's input
        stage for the eastern return pins, and the strip may grow into it.
      - ``runs/``: the top's placement density map at floorplan
-     - run not yet done
+     - no longer applies: the merge strip fills the die's width, and both
+       south corners are 17 um wide and hold no cells
+       (``runs/dr10_density.rst``)
    * - R2-1
      - A strided descriptor whose base or strides are not multiples of the
        element size puts an element across a line or a 32-byte half (fp32 at
@@ -144,9 +162,9 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
      - Strided element sizes are powers of two up to 32 bytes. The base, the
        strides and the wrap window must be multiples of the size. Any other
        descriptor is rejected with the lane's error flag.
-     - ``+test=strided`` (every size from 1 to 32 bytes, and misaligned
-       descriptors that must set the error flag and move no data)
-     - run not yet done
+     - ``+test=strided`` (every size from 1 to 32 bytes), ``+test=ahberrors``
+       (invalid descriptors, which must set the error flag and move no data)
+     - passes: ``+test=strided``, ``+test=ahberrors``
    * - R2-2
      - Software signals a barrier once lane 0's store stream has drained, but
        the last partial write to line A is still in ``lane_req`` or
@@ -156,8 +174,8 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
      - ``LSTAT`` gives each lane a stores-done bit, set when every store the
        lane has taken is visible to the same-line check. Barriers wait for it.
        Pending entries drain by the rule at the end of ``doc/interface.rst``.
-     - ``+test=barrier``
-     - run not yet done
+     - ``+test=ordering`` (a load of another lane after stores done)
+     - passes: ``+test=ordering``
    * - R2-3
      - At unit stride with ``te0_ld_ready`` low one cycle in 100, every
        one-cycle stall sent lane 0 to the staging macros. Returns already in
@@ -172,7 +190,7 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
      - ``+test=backpressure`` (stalls of one to four cycles cost only their
        own cycles, and the 20-cycle stall falls back to staging), and
        ``+test=workload`` (271 GB/s)
-     - run not yet done
+     - passes: ``+test=backpressure``, ``+test=workload`` at 271.47 GB/s
    * - R2-4
      - The master starts a write to ``DESC`` in the first ``hclk`` cycle after
        ``hresetn`` rises. ``ahb_hreadyout`` is high, so the address phase
@@ -183,8 +201,8 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
        fabric reset. A transfer captured before the slave leaves reset is held
        with ``ahb_hreadyout`` low and completed afterwards.
      - ``+test=fabricreset`` (an access in the first cycle after ``hresetn``
-       rises), four-state reset simulation
-     - run not yet done
+       rises), ``make reset-xcheck``
+     - passes: ``+test=fabricreset``
    * - R2-5
      - With one 5-bit counter for the whole allocate loop, restarted by any
        hit, a lane that keeps hitting line B never closes line A, which it
@@ -197,6 +215,6 @@ Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. Murphi models are run by
        and clocked while the lane is idle, closes the line after 16 idle
        cycles. Its cells count against the 300-cell limit when
        ``OPEN_LINES`` is chosen (at most 10).
-     - ECO 2 revision: ``+test=barrier`` (stale line after a barrier) and the
+     - ECO 2 revision: a bench case of a stale line after a barrier, and the
        ECO script's report of cells added and moved in each lane
-     - run not yet done
+     - not yet run: ECO 2 is not built (next stepping)
