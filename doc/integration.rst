@@ -4,7 +4,7 @@ Bawku-AGU integration notes
 One Bawku-AGU sits in each compute cluster, 16 on the chip. The four tensor
 engines abut its north edge, the scratchpad's four bank groups lie across the
 cluster channel on its south edge, and the fabric reaches its AHB-Lite slave on
-the west edge. The block is about 400 by 206 um. Its ports, registers and
+the west edge. The block is 514.08 by 265.14 um. Its ports, registers and
 ordering rules are in ``doc/interface.rst`` and its port budgets in
 ``doc/timing.rst``.
 
@@ -14,15 +14,19 @@ Pins
 =========== ================================================= ==================================================
 edge        pins                                              placement
 =========== ================================================= ==================================================
-north       ``te{l}_ld_*`` and ``te{l}_st_*``                 above lane ``l``, 1,030 pins over its 92 um
-north       ``clk``, ``rst_n``                                between lanes 1 and 2, near x = 200 um
-south       ``sp{g}_req_*``, ``sp{g}_req_credit``             below the merge strip (about x = 87 to 313 um),
+north       ``te{l}_ld_*`` and ``te{l}_st_*``                 above lane ``l``, 1,030 pins over its 120.5 um
+                                                              (lane 0 from x = 6.9 um, then every 126.6 um)
+north       ``clk``, ``rst_n``                                M5, between lanes 1 and 2 (x = 254.0 to 260.1 um)
+south       ``sp{g}_req_*``, ``sp{g}_req_credit``             below the merge strip (x = 17.3 to 496.6 um),
                                                               ordered by byte half, 613 pins a port
-south       ``sp{g}_rsp_*``                                   interleaved bit by bit over about 265 um on M7,
-                                                              522 pins a port
-west        ``ahb_*``, ``hclk``, ``hresetn``,                 south part of the edge, next to the AHB-Lite
-            ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``  slave
+south       ``sp{g}_rsp_*``                                   interleaved bit by bit on every other M7 track,
+                                                              x = 119.1 to 395.7 um, 522 pins a port
+west        ``ahb_*``, ``hclk``, ``hresetn``,                 M4, every fourth track, beside the queue memory
+            ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``  (about y = 53 to 100 um)
 =========== ================================================= ==================================================
+
+Positions are those of the top floorplan (``runs/top_floorplan.rst``), with x
+measured from the west edge and y from the south edge.
 
 The return pins are interleaved so that bit b of the four ports lies side by
 side. This keeps the wires that cross the block's center line to 1,024. The
