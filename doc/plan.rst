@@ -618,6 +618,6 @@ record              level         result
 ``dr8_merge_route`` ``agu_merge`` 110% of routing capacity on the first merge RTL
 =================== ============= ==========================================================
 
-The records are under ``runs/``. The merge RTL of ``90a581d`` and the top RTL of
-``f7511fb`` came after these runs and have no placement record yet. The state of each
-review finding is in ``doc/design_review.rst``.
+The records are under ``runs/``. The merge RTL of ``90a581d`` and the top RTL
+of ``f7511fb`` came after these runs and have no placement record yet. The
+state of each review finding is in ``doc/design_review.rst``.
