@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/agu_top/groups.tcl
 
 # NETLIST
 read_physical_views
@@ -136,6 +137,19 @@ proc make_region {name boxes prefixes} {
 }
 
 make_region west [list $west_fence] {u_ahb u_cdc u_descq u_reset}
+
+# The partitions' reset copies stay out of the fence, so that each can stand
+# beside its partition's rst_n pin.
+set freed 0
+foreach partition [partition_insts] {
+  foreach inst [reset_copy_cells $partition] {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+      incr freed
+    }
+  }
+}
+utl::report "Region west: $freed reset copy cells left free."
 
 # TAPS
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -44,5 +44,31 @@ join_groups
 # pins and partitions, so routability alone drives it, and repair follows.
 global_placement -routability_driven -density $place_density
 
+# RESET COPIES
+# The partition models ask for rst_n 630 ps (lane) and 803 ps (merge) before
+# the clock edge, which leaves no time for a wire across the band. Each
+# copy is moved out of its partition's halo beside the rst_n pin, the
+# inverter nearest the pin, and detailed placement legalises them.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set offset [expr {round(($macro_halo + 0.54) * $dbu)}]
+foreach partition [partition_insts] {
+  set outline [$partition getBBox]
+  set pin [[$partition findITerm rst_n] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set step 0
+  foreach inst [reset_copy_cells $partition] {
+    if {$y - [$outline yMin] < [$outline yMax] - $y} {
+      set location [list [expr {$x - $step}] [expr {[$outline yMin] - $offset - [[$inst getMaster] getHeight]}]]
+    } else {
+      set location [list [expr {$x - $step}] [expr {[$outline yMax] + $offset}]]
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    incr step [[$inst getMaster] getWidth]
+    utl::report "Reset copy: [$inst getName] at [lmap value $location {format %.2f [expr {double($value) / $dbu}]}] um"
+  }
+}
+
 report_stage 3_1_global
 save_stage 3_1_global

@@ -49,3 +49,44 @@ proc join_groups {} {
   }
   utl::report "Groups: $total added cells joined a fence."
 }
+
+# Cells of a partition's reset copy, from the cell that drives its rst_n
+# pin back to the flop. Only single-input cells are followed.
+proc reset_copy_cells {partition} {
+  set cells {}
+  set net [[$partition findITerm rst_n] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+      break
+    }
+    lappend cells $driver
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[[$driver getMaster] isSequential] || [llength $inputs] != 1} {
+      break
+    }
+    set net [lindex $inputs 0]
+  }
+  return $cells
+}
+
+proc partition_insts {} {
+  global partitions
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $partitions} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
