@@ -8,7 +8,7 @@ set clock_period_ps 943
 
 # FLOORPLAN
 set die_width 120.528
-set die_height 162.0
+set die_height 152.28                ;# 48% of the core less macros at four open lines (runs/lane_place_e.rst)
 set core_margin 1.08
 set macro_halo 2.16
 set macro_south 16.2               ;# rows kept under the memories for the request and return registers
