@@ -420,20 +420,21 @@ the merge strip kept its height of one macro.
 quantity                        lane, first cut lane, measured    merge, first    merge, measured
                                                                   cut
 =============================== =============== ================= =============== =================
-cells after synthesis           23,000          47,723            18,000          60,031
-cell area after synthesis (um2) 3,795           6,193             3,632           8,140
-cell area placed (um2)                          7,052                             11,227
-utilization                     48%             44.6%             48%             58.08%
-outline (um)                    92 x 124        120.528 x 162.0   227 x 50        479.358 x 49.68
-record                                          ``lane_place_d``                  ``merge_place_a``
+cells after synthesis           23,000          47,723            18,000          51,402
+cell area after synthesis (um2) 3,795           6,193             3,632           7,397
+cell area placed (um2)                          7,067                             10,615
+utilization                     48%             48.2%             48%             54.9%
+outline (um)                    92 x 124        120.528 x 152.28  227 x 50        479.358 x 49.68
+record                                          ``lane_place_e``                  ``merge_place_b``
 =============================== =============== ================= =============== =================
 
 The lane outline comes from its first synthesis at 8 open lines
 (``runs/lane_place_a.rst``). About 7,300 um2 of cells after repair need
 15,200 um2 of core less macros at 48%. With the two memories and their halos
 (3,470 um2) that is about 18,700 um2 of core, or 120.528 by 162.0 um at the
-first cut's aspect. At 4 open lines the placed lane measures 44.6%, inside the
-48 +/- 3 tolerance.
+first cut's aspect. At 4 open lines the placed lane measured 44.6%
+(``runs/lane_place_d.rst``), so we kept the width and lowered the lane to
+152.28 um, where it measures 48.2% (``runs/lane_place_e.rst``).
 
 The merge outline comes from its first RTL (``runs/merge_place_a.rst``). About
 9,300 um2 of cells after repair need 19,300 um2 at 48%. With the three memories
@@ -441,7 +442,9 @@ The merge outline comes from its first RTL (``runs/merge_place_a.rst``). About
 gives a strip of 479.358 by 49.68 um. Timing-driven placement then added about
 21,000 buffers, so the strip came out at 58.08%
 (``runs/dr9_merge_utilization.rst``). The merge RTL of ``90a581d`` is 15%
-smaller and has not been placed at this outline yet.
+smaller and measures 54.9% at the same outline (``runs/merge_place_b.rst``).
+The strip keeps its length until the same-line check is split over two
+cycles, since that change moves its area again.
 
 The first cut's rule of thumb still holds. Each 1,000 flops add about 760 um2
 of core at 48%, which is about 6 um of lane height at the new lane width.
@@ -452,7 +455,9 @@ Lanes
 The lane row sets the die width. Four lanes of 120.528 um, three channels of
 6.048 um and an end channel of 6.912 um at each side give 514.08 um. The
 height is the sum of 2.16 um below the strip, 49.68 um of strip, 49.14 um of
-band, 162.0 um of lanes and 2.16 um above them, 265.14 um in all.
+band, 162.0 um of lanes and 2.16 um above them, 265.14 um in all. The lane is
+152.28 um tall since ``runs/lane_place_e.rst``, which takes the die to about
+255.4 um (2.01:1) once the top is floorplanned again.
 
 Each lane has its tensor-engine pins on its north edge and its request, return
 and descriptor pins on its south edge. Its two macros lie side by side in the
