@@ -236,6 +236,8 @@ module agu_top_tb;
   line_address_t request_lines [GROUPS][$];
   bit     request_writes [GROUPS][$];
   longint request_cycles [GROUPS][$];
+  bit [7:0] request_tags [GROUPS][$];
+  bit [63:0] request_masks [GROUPS][$];
   longint core_reset_fall;
   longint core_reset_rise;
   longint first_request_cycle;
@@ -246,6 +248,24 @@ module agu_top_tb;
     first_request_cycle = -1;
   end
 
+  // A read carries the mask of the element or beat that opened its line: one run of bytes that is
+  // an aligned element of 1 to 32 bytes or reaches an end of the line.
+  function automatic bit read_mask_shaped(bit [63:0] mask);
+    int low = -1;
+    int high = -1;
+    int size;
+    for (int b = 0; b < LINE_BYTES; b++)
+      if (mask[b]) begin
+        if (low < 0)
+          low = b;
+        high = b;
+      end
+    if (low < 0 || $countones(mask) != high - low + 1)
+      return 1'b0;
+    size = high - low + 1;
+    return low == 0 || high == LINE_BYTES - 1 || (size <= 32 && (size & (size - 1)) == 0 && low % size == 0);
+  endfunction
+
   always @(posedge clk) begin
     if (checking && rst_n)
       for (int group = 0; group < GROUPS; group++)
@@ -255,6 +275,11 @@ module agu_top_tb;
           request_lines[group].push_back(sp_req_addr[group]);
           request_writes[group].push_back(sp_req_write[group]);
           request_cycles[group].push_back(cycle);
+          request_tags[group].push_back(sp_req_tag[group]);
+          request_masks[group].push_back(sp_req_mask[group]);
+          if (!sp_req_write[group] && !read_mask_shaped(sp_req_mask[group]))
+            fail($sformatf("port %0d read of line %07h has mask %016h, not the bytes of one element or beat",
+                           group, sp_req_addr[group], sp_req_mask[group]));
           if (sp_req_write[group])
             write_request_cycles.push_back(cycle);
           else
@@ -874,6 +899,146 @@ module agu_top_tb;
       fail($sformatf("lane 0 delivered %0d lines in the 280 cycles after its stall", recovered));
   endtask
 
+  // DRAIN TIMING
+  // A lone line written in a short burst drains once, 17 cycles after its last store beat: 8 idle
+  // cycles, the lane and merge pipes, and the three steps of the drain choice. The count is held
+  // exactly, so that an entry that turns eligible early or late shows up.
+  localparam int DRAIN_CYCLES = 17;
+
+  task automatic drain_probe(int lane, bit [31:0] address, int entry, string what);
+    line_address_t line = line_of(address);
+    int            group = bank_group(line);
+    int            mark = request_lines[group].size();
+    int            writes = 0;
+    int            found = -1;
+    longint        last_beat;
+    longint        latency;
+
+    push(lane, strided_descriptor(1'b1, address, 2, 6, 1, 1, 1, 8, 0, 0, 0));
+    wait_for_stores(lane);
+    last_beat = store_cycles[lane][store_cycles[lane].size() - 1];
+    wait_cycles(DRAIN_CYCLES + 30);
+    for (int i = mark; i < request_lines[group].size(); i++)
+      if (request_lines[group][i] == line && request_writes[group][i]) begin
+        writes++;
+        if (found < 0)
+          found = i;
+      end
+    if (writes != 1) begin
+      fail($sformatf("%s: line %07h drained %0d times", what, line, writes));
+      return;
+    end
+    latency = request_cycles[group][found] - last_beat;
+    $display("%s: entry %0d drained %0d cycles after the last beat", what, request_tags[group][found][5:0], latency);
+    if (request_tags[group][found][5:0] != 6'(entry))
+      fail($sformatf("%s: the write used entry %0d, so the case no longer reaches entry %0d", what,
+                     request_tags[group][found][5:0], entry));
+    if (request_masks[group][found] != 64'h0000_0F0F_0F0F_0F0F)
+      fail($sformatf("%s: drain mask %016h", what, request_masks[group][found]));
+    if (latency != DRAIN_CYCLES)
+      fail($sformatf("%s: drain %0d cycles after the last beat, expected %0d", what, latency, DRAIN_CYCLES));
+  endtask
+
+  // Lane 0 writes one byte to each of count new lines of bank group 0
+  task automatic fill_entries(int count, inout int filled);
+    push(0, strided_descriptor(1'b1, region(0, 7) + 32'(256 * filled), 0, count, 1, 1, 1, 256, 0, 0, 0));
+    filled += count;
+    wait_for_stores(0);
+    wait_cycles(12);
+  endtask
+
+  // Port 0 is withheld, so lines of group 0 stay pending and fill the entries from 0 up. Probes on
+  // port 1 then take the next entry, and a line of group 0 gets a second entry behind a held read.
+  task automatic pending_entries_by_number();
+    bit [31:0] line_a = region(0, 8);
+    int        mark;
+    int        filled = 0;
+    int        order [$];
+
+    withhold_credits(0, 3);
+    mark = request_lines[0].size();
+    drain_probe(2, region(2, 7) + 64, 0, "probe with no entry in use");
+    fill_entries(1, filled);
+    drain_probe(2, region(2, 7) + 64 + 256, 1, "probe with 1 entry in use");
+    fill_entries(1, filled);
+    drain_probe(2, region(2, 7) + 64 + 1280, 2, "probe with 2 entries in use");
+    fill_entries(21, filled);
+
+    push(0, strided_descriptor(1'b1, line_a, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(0);
+    wait_cycles(20);
+    push(1, unit_descriptor(1'b0, line_a, 1));
+    wait_cycles(30);
+    push(0, strided_descriptor(1'b1, line_a + 4, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(0);
+    wait_cycles(12);
+
+    fill_entries(2, filled);
+    drain_probe(2, region(2, 7) + 64 + 512, 27, "probe with 27 entries in use");
+    fill_entries(2, filled);
+    drain_probe(2, region(2, 7) + 64 + 768, 29, "probe with 29 entries in use");
+    for (int entry = 30; entry <= 40; entry++) begin
+      fill_entries(1, filled);
+      drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry - 24)), entry,
+                  $sformatf("probe with %0d entries in use", entry));
+    end
+    fill_entries(6, filled);
+    drain_probe(2, region(2, 7) + 64 + 1024, 46, "probe with 46 entries in use");
+    port_stalled[0] = 1'b0;
+    wait_quiet();
+
+    // two entries of line A drain in order, with the held read between them
+    for (int i = mark; i < request_lines[0].size(); i++)
+      if (request_lines[0][i] == line_of(line_a))
+        order.push_back(request_writes[0][i]);
+    if (order.size() != 3 || order[0] != 1 || order[1] != 0 || order[2] != 1)
+      fail($sformatf("line %07h left port 0 as %p (1 write, 0 read), expected write, read, write",
+                     line_of(line_a), order));
+  endtask
+
+  // Lanes 1 to 3 read lines of one bank group at once while lane 0 writes a line of it. New reads
+  // take the port round robin among lanes, and the write is an ordinary drain, so it waits while
+  // a read waits. With stall set, the port holds back its credits for a while, after returning
+  // them in the same cycles as requests.
+  task automatic contended_group(int group, bit stall);
+    bit [31:0] write_address = region(0, 6) + 32'(64 * group) + 8;
+    int        mark = request_lines[group].size();
+    int        lanes [$];
+    int        last_read = -1;
+    int        write_index = -1;
+
+    reg_write(REG_HOLD, 32'hE);
+    for (int lane = 1; lane < LANES; lane++)
+      push(lane, strided_descriptor(1'b0, region(lane, 6) + 32'(64 * group), 2, 40, 1, 1, 1, 256, 0, 0, 0));
+    release_all();
+    if (stall) begin
+      wait_cycles(50);
+      port_stalled[group] = 1'b1;
+      wait_cycles(40);
+      port_stalled[group] = 1'b0;
+    end
+    push(0, strided_descriptor(1'b1, write_address, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_quiet();
+
+    for (int i = mark; i < request_lines[group].size(); i++)
+      if (!request_writes[group][i] && request_tags[group][i][7:6] != 2'd0) begin
+        lanes.push_back(request_tags[group][i][7:6]);
+        last_read = i;
+      end else if (request_writes[group][i] && request_lines[group][i] == line_of(write_address))
+        write_index = i;
+    if (lanes.size() != 120)
+      fail($sformatf("port %0d took %0d reads of lanes 1 to 3", group, lanes.size()));
+    if (write_index < last_read)
+      fail($sformatf("port %0d: the drain left as request %0d, before the last read at %0d", group,
+                     write_index - mark, last_read - mark));
+    for (int i = 2; i < 90 && i < lanes.size(); i++)
+      if (lanes[i] == lanes[i - 1] || lanes[i] == lanes[i - 2] || lanes[i - 1] == lanes[i - 2]) begin
+        fail($sformatf("port %0d: reads %0d to %0d came from lanes %0d, %0d, %0d, not round robin", group,
+                       i - 2, i, lanes[i - 2], lanes[i - 1], lanes[i]));
+        break;
+      end
+  endtask
+
   // CREDITS
   task automatic test_credits();
     bit [31:0] line_a;
@@ -962,6 +1127,10 @@ module agu_top_tb;
       push(lane, strided_descriptor(1'b0, region(lane, 2) + 64, 2, 48, 1, 1, 1, 256, 0, 0, 0));
     release_all();
     wait_quiet();
+
+    pending_entries_by_number();
+    contended_group(2, 1'b1);
+    contended_group(3, 1'b0);
 
     // returns of every port for one lane at once
     for (int group = 0; group < GROUPS; group++)
@@ -1495,6 +1664,7 @@ module agu_top_tb;
 
     test_counterexamples();
     test_pipeline_cases();
+    held_read_behind_drain();
 
     // four lanes write one byte in the same cycle: arrival order is lane 0 first
     reg_write(REG_HOLD, 32'hF);
@@ -1503,6 +1673,33 @@ module agu_top_tb;
     wait_cycles(40);
     release_all();
     wait_quiet();
+  endtask
+
+  // Lane 1 writes a line of group 2 and reads it back at once. The read is held on the entry and
+  // released by the drain's grant, so on an idle port it follows the drain in the next cycle.
+  task automatic held_read_behind_drain();
+    bit [31:0] address = region(1, 7) + 128;
+    int        mark = request_lines[2].size();
+    int        write_index = -1;
+    int        read_index = -1;
+
+    reg_write(REG_HOLD, 32'h2);
+    push(1, strided_descriptor(1'b1, address + 16, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    push(1, unit_descriptor(1'b0, address, 1));
+    release_all();
+    wait_quiet();
+    for (int i = mark; i < request_lines[2].size(); i++)
+      if (request_lines[2][i] == line_of(address)) begin
+        if (request_writes[2][i] && write_index < 0)
+          write_index = i;
+        if (!request_writes[2][i] && read_index < 0)
+          read_index = i;
+      end
+    if (write_index < 0 || read_index < 0)
+      fail($sformatf("line %07h: no drain or no read on port 2", line_of(address)));
+    else if (read_index != write_index + 1 || request_cycles[2][read_index] != request_cycles[2][write_index] + 1)
+      fail($sformatf("line %07h: the held read left %0d cycles after its drain", line_of(address),
+                     request_cycles[2][read_index] - request_cycles[2][write_index]));
   endtask
 
   // MERGE PROTOCOL COUNTEREXAMPLES
