@@ -127,7 +127,7 @@ var
   memory: array [line_t] of bytes_t;
   next_value: value_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function mask_has(mask: mask_t; b: byte_t): boolean;
 begin

@@ -78,7 +78,7 @@ var
   memory: array [line_t] of bytes_t;     -- scratchpad contents
   next_value: value_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function newest_entry(line: line_t; var found: boolean): entry_t;
 var result: entry_t;
