@@ -21,19 +21,29 @@ floorplan_inputs = flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.t
 global_inputs = flow/lib/global_place.tcl flow/scan/stitch.tcl $(call level_files,$(1))
 repair_inputs = flow/lib/repair_design.tcl $(call level_files,$(1))
 detail_inputs = flow/lib/detail_place.tcl $(call level_files,$(1))
+clock_inputs = flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
+route_global_inputs = flow/lib/global_route.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
+route_inputs = flow/lib/detail_route.tcl $(call level_files,$(1))
+final_inputs = flow/lib/final.tcl $(call level_files,$(1))
+gds_inputs = flow/lib/gds.sh
 
-.PHONY: all place synth ci-flow check-floorplan check-floorplan-bad
+.PHONY: all place final synth ci-flow check-floorplan check-floorplan-bad
 .SECONDARY:
 
 all: place
 
 place: $(addprefix place-,$(LEVELS))
+final: $(addprefix final-,$(LEVELS))
 synth: $(addprefix synth-,$(LEVELS))
 
 synth-%: build/%/1_synth.v ;
 floorplan-%: build/%/2_floorplan.odb ;
 global-%: build/%/3_1_global.odb ;
 place-%: build/%/3_place.odb ;
+cts-%: build/%/4_cts.odb ;
+route-global-%: build/%/5_1_route_global.odb ;
+route-%: build/%/5_2_route.odb ;
+final-%: build/%/6_final.gds ;
 
 # CHECKSUMS
 # A stage reruns when the content of a source changes, never for a date. Each
@@ -52,7 +62,12 @@ $(foreach level,$(LEVELS), \
   $(call update_stamp,$(level),floorplan,$(call floorplan_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),global,$(call global_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),repair,$(call repair_inputs,$(level)),threads $(THREADS)) \
-  $(call update_stamp,$(level),detail,$(call detail_inputs,$(level)),threads $(THREADS)))
+  $(call update_stamp,$(level),detail,$(call detail_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),clock,$(call clock_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),route_global,$(call route_global_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),route,$(call route_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),final,$(call final_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),gds,$(call gds_inputs,$(level))))
 endif
 
 # STAGES
@@ -83,6 +98,30 @@ build/%/3_place.odb: build/%/detail.md5 build/%/3_2_repair.odb
 	@echo "detailed placement and timing repair of $*"
 	@$(call run_openroad,detail_place,$*)
 	@cat build/$*/3_place.summary
+
+build/%/4_cts.odb: build/%/clock.md5 build/%/3_place.odb
+	@echo "clock tree of $*"
+	@$(call run_openroad,clock_tree,$*)
+	@cat build/$*/4_cts.summary
+
+build/%/5_1_route_global.odb: build/%/route_global.md5 build/%/4_cts.odb
+	@echo "global route of $*"
+	@$(call run_openroad,global_route,$*)
+	@cat build/$*/5_1_route_global.summary
+
+build/%/5_2_route.odb: build/%/route.md5 build/%/5_1_route_global.odb
+	@echo "detailed route of $*"
+	@$(call run_openroad,detail_route,$*)
+	@grep -h 'Total number of violations\|DRVs' build/$*/detail_route.log | tail -3
+
+build/%/6_final.odb: build/%/final.md5 build/%/5_2_route.odb
+	@echo "fill and extraction of $*"
+	@$(call run_openroad,final,$*)
+	@cat build/$*/6_final.summary
+
+build/%/6_final.gds: build/%/gds.md5 build/%/6_final.odb
+	@echo "GDS of $*"
+	@bash flow/lib/gds.sh $* build/$* > build/$*/gds.log 2>&1 || { tail -20 build/$*/gds.log; exit 1; }
 
 # The global route of a placed level, for its overflow. It saves nothing.
 congestion-%: build/%/3_place.odb
@@ -147,3 +186,32 @@ reset-xcheck-bad:
 	else \
 	  tail -20 build/xcheck/bad/check.log; echo "reset_xcheck failed for another reason"; exit 1; \
 	fi
+
+# HAND-OFF VIEWS
+# Each level's views come from its final database: the abstract, one timing
+# model a corner, each written in a session of its own, the netlist, the
+# extracted parasitics, the functional constraints and the GDS.
+VIEW_CORNERS := SS TT FF
+VIEW_DIR := build/views
+
+define view_rules
+views-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)/$(1)_$(corner).lib) $(VIEW_DIR)/$(1)/$(1).lef $(VIEW_DIR)/$(1)/$(1).sdc
+
+$(VIEW_DIR)/$(1)/$(1).lef: build/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	@cp build/$(1)/6_final.gds $$(@D)/$(1).gds
+	@cp build/$(1)/6_final.v $$(@D)/$(1).v
+	@cp build/$(1)/6_final.spef $$(@D)/$(1).spef
+	@PARTITION=$(1) PLACED_DB=build/$(1)/6_final.odb OUT_DIR=$$(@D) THREADS=$(THREADS) \
+	  $(OPENROAD) flow/abstract/lef.tcl > $$(@D)/lef.log 2>&1 || { tail -20 $$(@D)/lef.log; exit 1; }
+
+$(VIEW_DIR)/$(1)/$(1).sdc: build/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	@LEVEL=$(1) SDC_OUT=$$@ $(OPENROAD) flow/abstract/sdc.tcl > $$(@D)/sdc.log 2>&1 || { tail -20 $$(@D)/sdc.log; exit 1; }
+
+$(VIEW_DIR)/$(1)/$(1)_%.lib: build/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	@PARTITION=$(1) PLACED_DB=build/$(1)/6_final.odb SPEF=build/$(1)/6_final.spef OUT_DIR=$$(@D) CORNER=$$* THREADS=$(THREADS) \
+	  $(OPENROAD) flow/abstract/timing.tcl > $$(@D)/timing_$$*.log 2>&1 || { tail -20 $$(@D)/timing_$$*.log; exit 1; }
+endef
+$(foreach level,$(LEVELS) agu_top,$(eval $(call view_rules,$(level))))

@@ -7,7 +7,7 @@ rev = "base"
 # the base revision builds in build/, the ECO revision in build/eco/ (-D rev=eco -D build=build/eco)
 build = "build"
 # Partition views; an early run can point this at views of placed partitions.
-views = "$build"
+views = "$build/views"
 
 [files]
 synth = "$build/agu_top/1_synth.v"

@@ -15,6 +15,12 @@ foreach file [concat [kit_liberty $corner] $macro_liberty] {
 read_db $placed_db
 source $platform_dir/setRC.tcl
 
+# A routed partition brings its clock tree and its extracted wires.
+set routed [info exists ::env(SPEF)]
+if {$routed} {
+  set ::clock_tree_built 1
+}
+
 # CONSTRAINTS
 # The views are written without driving cells, because write_timing_model
 # counts the clock driver into every arc. scan_en stays free, so that the
@@ -28,7 +34,12 @@ if {[regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $messages] > 0} {
   utl::error FLW 61 "constraints/$partition.sdc names objects that $partition does not have."
 }
 
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 report_checks -path_delay max -digits 1 > $out_dir/${partition}_$corner.rpt
 report_checks -path_delay min -digits 1 >> $out_dir/${partition}_$corner.rpt
 

@@ -6,6 +6,12 @@ set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_sink_cluster_size 20
 
-# The data memories and the mask register file need about 50 ps of hold on
-# every input at every corner.
-set memory_hold_margin_ps 50
+# REPAIR
+# Hold is met with 10 ps to spare, because the block's hold reads a few ps
+# worse in flat timing than alone.
+set hold_margin_ps 10
+set cts_setup_iterations 300
+
+# GLOBAL ROUTE
+set route_adjustment 0.25
+set route_setup_iterations 200

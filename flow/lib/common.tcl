@@ -21,6 +21,9 @@ proc read_timing_views {} {
   foreach file [concat [kit_liberty FF] $macro_liberty] {
     read_liberty -corner ff $file
   }
+  if {[llength [info procs read_level_views]] > 0} {
+    read_level_views
+  }
 }
 
 proc read_physical_views {} {
@@ -131,7 +134,7 @@ proc port_names {pattern} {
 }
 
 # REPORTS
-proc report_stage {name {timing 1}} {
+proc report_stage {name {timing 1} {parasitics placement}} {
   global out_dir
   set handle [open $out_dir/$name.summary w]
   puts $handle [format "cell_area_um2 %.1f" [cell_area]]
@@ -143,7 +146,9 @@ proc report_stage {name {timing 1}} {
   }
 
   set report $out_dir/$name.rpt
-  estimate_parasitics -placement
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   report_checks -corner ss -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -format full_clock_expanded -digits 1 > $report
   report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $report

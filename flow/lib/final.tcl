@@ -1,0 +1,23 @@
+source flow/lib/common.tcl
+load_stage 5_2_route
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+
+# FILL
+set fill_cells [list FILLER_ASAP7_75t_$primary_suffix FILLERxp5_ASAP7_75t_$primary_suffix]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 6_final
+write_def $out_dir/6_final.def
+write_verilog $out_dir/6_final.v
+
+# EXTRACTED TIMING
+# Both corners share the kit's one set of extraction rules.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/6_final.spef
+read_spef -corner ss $out_dir/6_final.spef
+read_spef -corner ff $out_dir/6_final.spef
+report_stage 6_final 1 extracted

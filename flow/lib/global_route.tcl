@@ -1,0 +1,29 @@
+source flow/lib/common.tcl
+load_stage 4_cts
+set_dont_use $dont_use_cells
+source flow/$level/clock.tcl
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+
+# GLOBAL ROUTE
+# The route must leave no overflow, so congestion is an error here.
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+pin_access
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $out_dir/5_1_congestion.rpt
+
+# REPAIR ON ROUTED PARASITICS
+set displacement {1000 100}
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20 -allow_setup_violations
+global_route -start_incremental
+detailed_placement -max_displacement $displacement
+global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
+check_placement -verbose
+
+report_stage 5_1_route_global 1 global_routing
+write_guides $out_dir/5_1_route.guide
+save_stage 5_1_route_global
