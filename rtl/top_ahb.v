@@ -195,7 +195,11 @@ module top_ahb (
   end
 
   // DESCRIPTOR STAGING
-  wire [223:0] staged [0:3];
+  // Every staging word has its own copy of the lane select for the crossing,
+  // loaded with the address. The copies are marked keep so that synthesis
+  // does not merge them, and the crossing mux then takes no fanout of the
+  // address flops.
+  wire [895:0] cross_terms;
   wire [895:0] read_terms;
 
   genvar l;
@@ -222,7 +226,14 @@ module top_ahb (
             stage_word <= ahb_hwdata;
         end
 
-        assign staged[l][32*w +: 32] = stage_word;
+        (* keep *) reg lane_select;
+
+        always @(posedge hclk) begin
+          if (ahb_hready)
+            lane_select <= ({ahb_haddr[7], ahb_haddr[5]} == l);
+        end
+
+        assign cross_terms[32*(7*l+w) +: 32] = {32{lane_select}} & stage_word;
 
         reg read_word;
 
@@ -236,7 +247,17 @@ module top_ahb (
     end
   endgenerate
 
-  assign stage_words = staged[lane];
+  // CROSSING WORDS
+  reg     [223:0] selected_words;
+  integer         lane_index;
+
+  always @(*) begin
+    selected_words = 224'd0;
+    for (lane_index = 0; lane_index < 4; lane_index = lane_index + 1)
+      selected_words = selected_words | cross_terms[224*lane_index +: 224];
+  end
+
+  assign stage_words = selected_words;
 
   // READ DATA
   reg     [31:0] desc_word;
