@@ -153,6 +153,37 @@ check-floorplan-bad: build/agu_lane/3_1_global.odb
 	  tail -20 build/agu_lane/bad/check.log; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
 
+# SCAN
+# Shift simulation through every chain of one level, on build/LEVEL/DB.odb,
+# where DB is a stage or a path. By default it takes the final database once
+# it exists and the placed one before.
+.PHONY: scan-shift scan-shift-bad
+SCAN_DIR := build/scan
+scan_db = $(if $(filter command line environment,$(origin DB)),$(if $(filter %.odb,$(DB)),$(DB),build/$(1)/$(DB).odb),$(firstword $(wildcard build/$(1)/6_final.odb) build/$(1)/3_place.odb))
+
+scan-shift:
+	@bash scripts/scan_shift.sh -o $(SCAN_DIR)/$(LEVEL) $(LEVEL) $(call scan_db,$(LEVEL))
+
+# The check must fail, with exit status 1, on a lane whose chain 3 is cut at
+# its 500th flop, name the cut, and still pass the other seven chains.
+scan-shift-bad:
+	@mkdir -p $(SCAN_DIR)/bad
+	@SOURCE_DB=$(call scan_db,agu_lane) OUT_DIR=$(SCAN_DIR)/bad $(OPENROAD) tests/cases/scan_si_moved.tcl \
+	  > $(SCAN_DIR)/bad/make_case.log 2>&1 || { tail -20 $(SCAN_DIR)/bad/make_case.log; exit 1; }
+	@status=0; bash scripts/scan_shift.sh -o $(SCAN_DIR)/bad/check -l build/agu_lane/scan_chains.txt \
+	  agu_lane $(SCAN_DIR)/bad/si_moved.odb > $(SCAN_DIR)/bad/check.log 2>&1 || status=$$?; \
+	grep '^FAIL\|^chain 3:\|^scan_shift agu_lane: [0-9]* chains' $(SCAN_DIR)/bad/check.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "scan_shift passed a lane with a cut chain"; exit 1; \
+	elif [ $$status -eq 1 ] && grep -q '^FAIL chain 3 ends after ' $(SCAN_DIR)/bad/check.log \
+	    && grep -q '^chain 3: .* FAIL .* the pattern does not come out$$' $(SCAN_DIR)/bad/check.log \
+	    && [ $$(grep -c '^chain [0-9]*: .* PASS ' $(SCAN_DIR)/bad/check.log) -eq 7 ] \
+	    && tail -n 1 $(SCAN_DIR)/bad/check.log | grep -q ', FAIL$$'; then \
+	  echo "scan_shift rejects the cut chain 3, as it must"; \
+	else \
+	  tail -20 $(SCAN_DIR)/bad/check.log; echo "scan_shift failed for another reason"; exit 1; \
+	fi
+
 clean-%:
 	rm -rf build/$*
 
@@ -168,7 +199,7 @@ model:
 	@$(MAKE) --no-print-directory -C model/murphi
 
 # RESET CHECK
-.PHONY: reset-xcheck reset-xcheck-bad
+.PHONY: reset-xcheck reset-xcheck-bad reset-xcheck-credit-bad
 reset-xcheck:
 	@bash scripts/reset_xcheck.sh
 
@@ -186,6 +217,109 @@ reset-xcheck-bad:
 	else \
 	  tail -20 build/xcheck/bad/check.log; echo "reset_xcheck failed for another reason"; exit 1; \
 	fi
+
+# With its load traffic, the check must also fail on a merge partition whose
+# port credit counters have lost their reset, and name a request valid.
+reset-xcheck-credit-bad:
+	@bash tests/cases/reset_xcheck_lost_credit.sh build/xcheck/bad_credit
+	@status=0; bash scripts/reset_xcheck.sh -o build/xcheck/bad_credit build/xcheck/bad_credit/merge_arb.v \
+	  > build/xcheck/bad_credit/check.log 2>&1 || status=$$?; \
+	grep '^FAIL\|^reset_xcheck' build/xcheck/bad_credit/check.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "reset_xcheck passed credit counters without reset"; exit 1; \
+	elif [ $$status -eq 1 ] && grep -q '^FAIL sp[0-3]_req_valid unknown' build/xcheck/bad_credit/check.log; then \
+	  echo "reset_xcheck rejects the credit counters without reset, as it must"; \
+	else \
+	  tail -20 build/xcheck/bad_credit/check.log; echo "reset_xcheck failed for another reason"; exit 1; \
+	fi
+
+# OWN CHECKS
+# The targets that signoff does not measure. The layout checks read
+# build/LEVEL/DB.odb, where DB is a stage or a path, and by default the
+# routed database once it exists and the placed one before. Without LEVEL
+# they take every level that has the target. Each check has a bad case
+# that it must reject, with exit status 1 and its own message.
+.PHONY: utilization channels outline vt-share read-latency clock-gate-assert
+.PHONY: utilization-bad channels-bad outline-bad vt-share-bad read-latency-bad clock-gate-assert-bad
+OWN_DIR := build/own
+
+own_levels = $(if $(filter command line environment,$(origin LEVEL)),$(LEVEL),$(1))
+own_db = $(if $(filter command line environment,$(origin DB)),$(if $(filter %.odb,$(DB)),$(DB),build/$(1)/$(DB).odb),$(if $(wildcard build/$(1)/6_final.odb),build/$(1)/6_final.odb,build/$(1)/3_place.odb))
+own_script = LEVEL=$(1) DB=$(call own_db,$(1)) $(OPENROAD) -no_splash scripts/$(2).tcl
+own_levels_run = status=0; $(foreach level,$(call own_levels,$(2)),$(call own_script,$(level),$(1)) || status=1;) exit $$status
+
+# Runs a check on its bad input: $(1) name, $(2) log, $(3) the line it must
+# print, $(4) the bad input, $(5) the command.
+own_expect = status=0; $(5) > $(2) 2>&1 || status=$$?; grep '^FAIL\|^PASS' $(2); \
+  if [ $$status -eq 0 ]; then \
+    echo "$(1) passed $(4)"; exit 1; \
+  elif [ $$status -eq 1 ] && grep -q '$(3)' $(2); then \
+    echo "$(1) rejects $(4), as it must"; \
+  else \
+    tail -20 $(2); echo "$(1) failed for another reason"; exit 1; \
+  fi
+
+own_case = mkdir -p $(OWN_DIR)/bad && SOURCE_DB=$(2) OUT_DIR=$(OWN_DIR)/bad $(OPENROAD) -no_splash tests/cases/$(1).tcl \
+  > $(OWN_DIR)/bad/$(1).log 2>&1 || { tail -20 $(OWN_DIR)/bad/$(1).log; exit 1; }
+
+utilization:
+	@$(call own_levels_run,utilization,agu_lane agu_merge agu_top)
+
+channels:
+	@$(call own_script,agu_top,channels)
+
+outline:
+	@$(call own_levels_run,outline,agu_lane agu_merge agu_top)
+
+vt-share:
+	@$(call own_levels_run,vt_share,agu_lane agu_merge agu_top)
+
+utilization-bad:
+	@$(call own_case,utilization_sparse,$(call own_db,agu_lane))
+	@$(call own_expect,utilization,$(OWN_DIR)/bad/utilization.log,^FAIL utilization agu_lane [0-9.]*%. below 46%,a lane with a fifth of its cells removed and its rows filled,\
+	  LEVEL=agu_lane DB=$(OWN_DIR)/bad/utilization_sparse.odb $(OPENROAD) -no_splash scripts/utilization.tcl)
+
+channels-bad:
+	@$(call own_case,channels_wide,$(call own_db,agu_top))
+	@$(call own_expect,channels,$(OWN_DIR)/bad/channels.log,^FAIL channel u_lane0 right to u_lane1 11.232 um,a channel of 11.232 um beside lane 1,\
+	  DB=$(OWN_DIR)/bad/channels_wide.odb $(OPENROAD) -no_splash scripts/channels.tcl)
+
+outline-bad:
+	@$(call own_case,outline_tall,$(call own_db,agu_top))
+	@$(call own_expect,outline,$(OWN_DIR)/bad/outline.log,^FAIL outline agu_top width over height 1.714. outside 1.8 to 2.2,a die of 300 um height,\
+	  LEVEL=agu_top DB=$(OWN_DIR)/bad/outline_tall.odb $(OPENROAD) -no_splash scripts/outline.tcl)
+
+vt-share-bad:
+	@$(call own_case,vt_share_slvt,$(call own_db,agu_lane))
+	@$(call own_expect,vt_share,$(OWN_DIR)/bad/vt_share.log,^FAIL vt_share agu_lane SLVT [0-9.]*% of [0-9]* cells. above 35%,a lane with its RVT cells swapped to SLVT,\
+	  LEVEL=agu_lane DB=$(OWN_DIR)/bad/vt_share_slvt.odb $(OPENROAD) -no_splash scripts/vt_share.tcl)
+
+read-latency:
+	@bash scripts/read_latency.sh -o $(OWN_DIR)/latency
+
+# The return path has one cycle to spare, so one more register must still
+# pass at exactly 7 cycles and two must fail at 8.
+read-latency-bad:
+	@bash tests/cases/read_latency_slow_return.sh $(OWN_DIR)/latency_one 1
+	@bash scripts/read_latency.sh -o $(OWN_DIR)/latency_one $(OWN_DIR)/latency_one/top_xbar.v \
+	  > $(OWN_DIR)/latency_one/check.log 2>&1 || { tail -20 $(OWN_DIR)/latency_one/check.log; exit 1; }
+	@grep -q '^PASS read_latency return_to_load 7 cycles' $(OWN_DIR)/latency_one/check.log || \
+	  { tail -20 $(OWN_DIR)/latency_one/check.log; echo "read_latency does not count one more register as 7 cycles"; exit 1; }
+	@echo "read_latency passes one more register on the return path at 7 cycles, as it must"
+	@bash tests/cases/read_latency_slow_return.sh $(OWN_DIR)/latency_two 2
+	@$(call own_expect,read_latency,$(OWN_DIR)/latency_two/check.log,^FAIL read_latency return_to_load 8 cycles,two more registers on the return path,\
+	  bash scripts/read_latency.sh -o $(OWN_DIR)/latency_two $(OWN_DIR)/latency_two/top_xbar.v)
+
+# The clock gate checkers run inside the four-state reset simulation.
+clock-gate-assert:
+	@mkdir -p $(OWN_DIR); status=0; bash scripts/reset_xcheck.sh -o $(OWN_DIR)/clock_gate > $(OWN_DIR)/clock_gate.log 2>&1 || status=$$?; \
+	grep 'clock gate\|clock_gates\|^reset_xcheck PASS' $(OWN_DIR)/clock_gate.log; \
+	if [ $$status -ne 0 ]; then tail -20 $(OWN_DIR)/clock_gate.log; exit 1; fi
+
+clock-gate-assert-bad:
+	@bash tests/cases/clock_gate_open_in_reset.sh $(OWN_DIR)/clock_gate_bad
+	@$(call own_expect,clock_gate,$(OWN_DIR)/clock_gate_bad/check.log,^FAIL clock gates: [0-9]* of [0-9]* closed while their reset was held,a gate wrapper without the reset override,\
+	  bash scripts/reset_xcheck.sh -o $(OWN_DIR)/clock_gate_bad $(OWN_DIR)/clock_gate_bad/agu_clock_gate.v)
 
 # HAND-OFF VIEWS
 # Each level's views come from its final database: the abstract, one timing

@@ -57,6 +57,11 @@ function_checks() {
   wait
   step reset_xcheck make reset-xcheck
   step reset_xcheck_bad_input make reset-xcheck-bad
+  step reset_xcheck_credit_bad_input make reset-xcheck-credit-bad
+  step clock_gate_assert make clock-gate-assert
+  step clock_gate_bad_input make clock-gate-assert-bad
+  step read_latency make read-latency
+  step read_latency_bad_input make read-latency-bad
 }
 
 # LANE THROUGH GLOBAL PLACEMENT

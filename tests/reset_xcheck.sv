@@ -6,6 +6,9 @@ module reset_xcheck;
   localparam real HCLK_PERIOD = 2.0;
   localparam real RESET_NS = 40.0;
   localparam int  CHECK_HCLK_CYCLES = 400;
+  localparam int  IDLE_HCLK_CYCLES = 100;   // idle inputs, then one load stream per lane
+  localparam int  BEATS = 8;
+  localparam int  ELEMENTS = 8;
 
   // The hclk edges sit 100 fs off the 500 fs grid of every clk edge, so the
   // two clocks never share a time step and each sample sees settled logic.
@@ -31,10 +34,6 @@ module reset_xcheck;
   reg         te0_st_valid = 1'b0, te1_st_valid = 1'b0, te2_st_valid = 1'b0, te3_st_valid = 1'b0;
   reg         te0_st_last = 1'b0, te1_st_last = 1'b0, te2_st_last = 1'b0, te3_st_last = 1'b0;
   reg [511:0] te0_st_data = '0, te1_st_data = '0, te2_st_data = '0, te3_st_data = '0;
-  reg         sp0_req_credit = 1'b0, sp1_req_credit = 1'b0, sp2_req_credit = 1'b0, sp3_req_credit = 1'b0;
-  reg         sp0_rsp_valid = 1'b0, sp1_rsp_valid = 1'b0, sp2_rsp_valid = 1'b0, sp3_rsp_valid = 1'b0;
-  reg [7:0]   sp0_rsp_tag = '0, sp1_rsp_tag = '0, sp2_rsp_tag = '0, sp3_rsp_tag = '0;
-  reg [511:0] sp0_rsp_data = '0, sp1_rsp_data = '0, sp2_rsp_data = '0, sp3_rsp_data = '0;
   reg         ahb_hsel = 1'b0;
   reg [31:0]  ahb_haddr = '0;
   reg [1:0]   ahb_htrans = 2'b00;  // IDLE
@@ -43,7 +42,7 @@ module reset_xcheck;
   reg [2:0]   ahb_hburst = '0;
   reg [3:0]   ahb_hprot = '0;
   reg [31:0]  ahb_hwdata = '0;
-  reg         ahb_hready = 1'b1;
+  reg         bus_driven = 1'b0;
   reg         scan_en = 1'b0;
   reg [8:0]   scan_in = '0;
 
@@ -64,7 +63,41 @@ module reset_xcheck;
   wire         ahb_hresp;
   wire [8:0]   scan_out;
 
+  // The slave's own ready drives the bus once the traffic starts. Until then
+  // ahb_hready stays high, so that no unknown reaches the slave before its
+  // reset has acted.
+  wire         ahb_hready = bus_driven ? ahb_hreadyout : 1'b1;
+
+  // SCRATCHPAD
+  // Idle until the block sends a request, and cleared by rst_n.
+  wire         sp0_req_credit, sp1_req_credit, sp2_req_credit, sp3_req_credit;
+  wire         sp0_rsp_valid, sp1_rsp_valid, sp2_rsp_valid, sp3_rsp_valid;
+  wire [7:0]   sp0_rsp_tag, sp1_rsp_tag, sp2_rsp_tag, sp3_rsp_tag;
+  wire [511:0] sp0_rsp_data, sp1_rsp_data, sp2_rsp_data, sp3_rsp_data;
+
+  check_scratchpad_port u_port0 (
+    .clk (clk), .rst_n (rst_n), .req_valid (sp0_req_valid), .req_write (sp0_req_write),
+    .req_addr (sp0_req_addr), .req_tag (sp0_req_tag), .req_credit (sp0_req_credit),
+    .rsp_valid (sp0_rsp_valid), .rsp_ready (sp0_rsp_ready), .rsp_tag (sp0_rsp_tag), .rsp_data (sp0_rsp_data));
+  check_scratchpad_port u_port1 (
+    .clk (clk), .rst_n (rst_n), .req_valid (sp1_req_valid), .req_write (sp1_req_write),
+    .req_addr (sp1_req_addr), .req_tag (sp1_req_tag), .req_credit (sp1_req_credit),
+    .rsp_valid (sp1_rsp_valid), .rsp_ready (sp1_rsp_ready), .rsp_tag (sp1_rsp_tag), .rsp_data (sp1_rsp_data));
+  check_scratchpad_port u_port2 (
+    .clk (clk), .rst_n (rst_n), .req_valid (sp2_req_valid), .req_write (sp2_req_write),
+    .req_addr (sp2_req_addr), .req_tag (sp2_req_tag), .req_credit (sp2_req_credit),
+    .rsp_valid (sp2_rsp_valid), .rsp_ready (sp2_rsp_ready), .rsp_tag (sp2_rsp_tag), .rsp_data (sp2_rsp_data));
+  check_scratchpad_port u_port3 (
+    .clk (clk), .rst_n (rst_n), .req_valid (sp3_req_valid), .req_write (sp3_req_write),
+    .req_addr (sp3_req_addr), .req_tag (sp3_req_tag), .req_credit (sp3_req_credit),
+    .rsp_valid (sp3_rsp_valid), .rsp_ready (sp3_rsp_ready), .rsp_tag (sp3_rsp_tag), .rsp_data (sp3_rsp_data));
+
   agu_top dut (.*);
+
+  // CLOCK GATES
+  // One assert_clock_gate on every agu_clock_gate instance, as listed by
+  // scripts/reset_xcheck.sh from the elaborated design.
+  `include "clock_gates.svh"
 
   // CONTROL OUTPUTS
   // Three per lane, then three per bank group.
@@ -203,10 +236,48 @@ module reset_xcheck;
              $realtime, core_edges, fabric_edges);
   end
 
+  // TRAFFIC
+  // Idle inputs never read a credit count or a slot state, so a register
+  // that lost its reset there shows only once the block works. Each lane
+  // loads one unit-stride stream and one strided stream, which reach every
+  // scratchpad port, while the outputs are still checked every cycle.
+  `include "ahb_master.svh"
+
+  bit traffic_started = 1'b0;
+  int ahb_errors = 0;
+  int beats [4];
+
+  initial begin
+    bit error;
+
+    wait (released);
+    repeat (IDLE_HCLK_CYCLES) @(posedge hclk);
+    bus_driven = 1'b1;
+    traffic_started = 1'b1;
+    {te3_ld_ready, te2_ld_ready, te1_ld_ready, te0_ld_ready} = 4'hf;
+    for (int lane = 0; lane < 4; lane++) begin
+      push_descriptor(lane, load_descriptor(32'h0100_0000 + 32'h0010_0000 * lane, 1'b1, 3'd0,
+                                            16'(BEATS), 32'd64), error);
+      ahb_errors += error;
+      push_descriptor(lane, load_descriptor(32'h0101_000c + 32'h0010_0000 * lane, 1'b0, 3'd2,
+                                            16'(ELEMENTS), 32'd64), error);
+      ahb_errors += error;
+    end
+  end
+
+  wire [3:0] ld_valid = {te3_ld_valid, te2_ld_valid, te1_ld_valid, te0_ld_valid};
+  wire [3:0] ld_ready = {te3_ld_ready, te2_ld_ready, te1_ld_ready, te0_ld_ready};
+
+  always @(posedge clk)
+    for (int lane = 0; lane < 4; lane++)
+      if (ld_valid[lane] === 1'b1 && ld_ready[lane])
+        beats[lane]++;
+
   // REPORT
   initial begin
     int    failing;
     int    violations;
+    int    incomplete;
     string level;
 
     wait (released);
@@ -233,9 +304,37 @@ module reset_xcheck;
              core_reset_checked, fabric_reset_checked);
     $display("reset_xcheck checked %0d clk and %0d hclk cycles after release",
              core_checked, fabric_checked);
+    // A stream that did not finish leaves part of the block unexercised.
+    incomplete = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (beats[lane] != BEATS + ELEMENTS) begin
+        incomplete++;
+        $display("FAIL traffic lane %0d delivered %0d of %0d beats", lane, beats[lane], BEATS + ELEMENTS);
+      end
+    end
+    if (!traffic_started || ahb_errors != 0) begin
+      incomplete++;
+      $display("FAIL traffic started %0d, %0d AHB-Lite errors", traffic_started, ahb_errors);
+    end
+    $display("reset_xcheck traffic reads %0d %0d %0d %0d at the ports, beats %0d %0d %0d %0d",
+             u_port0.reads, u_port1.reads, u_port2.reads, u_port3.reads, beats[0], beats[1], beats[2], beats[3]);
+
+    // Every gate must have been seen in reset, and open there.
+    if (assert_clock_gate_pkg::gates != CLOCK_GATES || assert_clock_gate_pkg::gates_checked != CLOCK_GATES)
+      $display("FAIL clock gates: %0d listed, %0d checkers, %0d seen in reset", CLOCK_GATES,
+               assert_clock_gate_pkg::gates, assert_clock_gate_pkg::gates_checked);
+    if (assert_clock_gate_pkg::gates_failed != 0)
+      $display("FAIL clock gates: %0d of %0d closed while their reset was held", assert_clock_gate_pkg::gates_failed,
+               CLOCK_GATES);
+    $display("reset_xcheck clock_gates %0d checked_in_reset %0d closed_in_reset %0d", CLOCK_GATES,
+             assert_clock_gate_pkg::gates_checked, assert_clock_gate_pkg::gates_failed);
+    if (assert_clock_gate_pkg::gates != CLOCK_GATES || assert_clock_gate_pkg::gates_checked != CLOCK_GATES ||
+        assert_clock_gate_pkg::gates_failed != 0)
+      incomplete++;
+
     $display("reset_xcheck unknown_outputs %0d", failing);
     $display("reset_xcheck reset_violations %0d", violations);
-    if (failing != 0 || violations != 0)
+    if (failing != 0 || violations != 0 || incomplete != 0)
       $fatal(1, "reset_xcheck FAIL");
     $display("reset_xcheck PASS");
     $finish(0);
