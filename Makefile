@@ -184,37 +184,6 @@ scan-shift-bad:
 	  tail -20 $(SCAN_DIR)/bad/check.log; echo "scan_shift failed for another reason"; exit 1; \
 	fi
 
-# SCAN
-# Shift simulation through every chain of one level, on build/LEVEL/DB.odb,
-# where DB is a stage or a path. By default it takes the final database once
-# it exists and the placed one before.
-.PHONY: scan-shift scan-shift-bad
-SCAN_DIR := build/scan
-scan_db = $(if $(filter command line environment,$(origin DB)),$(if $(filter %.odb,$(DB)),$(DB),build/$(1)/$(DB).odb),$(firstword $(wildcard build/$(1)/6_final.odb) build/$(1)/3_place.odb))
-
-scan-shift:
-	@bash scripts/scan_shift.sh -o $(SCAN_DIR)/$(LEVEL) $(LEVEL) $(call scan_db,$(LEVEL))
-
-# The check must fail, with exit status 1, on a lane whose chain 3 is cut at
-# its 500th flop, name the cut, and still pass the other seven chains.
-scan-shift-bad:
-	@mkdir -p $(SCAN_DIR)/bad
-	@SOURCE_DB=$(call scan_db,agu_lane) OUT_DIR=$(SCAN_DIR)/bad $(OPENROAD) tests/cases/scan_si_moved.tcl \
-	  > $(SCAN_DIR)/bad/make_case.log 2>&1 || { tail -20 $(SCAN_DIR)/bad/make_case.log; exit 1; }
-	@status=0; bash scripts/scan_shift.sh -o $(SCAN_DIR)/bad/check -l build/agu_lane/scan_chains.txt \
-	  agu_lane $(SCAN_DIR)/bad/si_moved.odb > $(SCAN_DIR)/bad/check.log 2>&1 || status=$$?; \
-	grep '^FAIL\|^chain 3:\|^scan_shift agu_lane: [0-9]* chains' $(SCAN_DIR)/bad/check.log; \
-	if [ $$status -eq 0 ]; then \
-	  echo "scan_shift passed a lane with a cut chain"; exit 1; \
-	elif [ $$status -eq 1 ] && grep -q '^FAIL chain 3 ends after ' $(SCAN_DIR)/bad/check.log \
-	    && grep -q '^chain 3: .* FAIL .* the pattern does not come out$$' $(SCAN_DIR)/bad/check.log \
-	    && [ $$(grep -c '^chain [0-9]*: .* PASS ' $(SCAN_DIR)/bad/check.log) -eq 7 ] \
-	    && tail -n 1 $(SCAN_DIR)/bad/check.log | grep -q ', FAIL$$'; then \
-	  echo "scan_shift rejects the cut chain 3, as it must"; \
-	else \
-	  tail -20 $(SCAN_DIR)/bad/check.log; echo "scan_shift failed for another reason"; exit 1; \
-	fi
-
 clean-%:
 	rm -rf build/$*
 
