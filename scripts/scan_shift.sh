@@ -71,6 +71,14 @@ structure_failures=$(awk '$1 == "failures" { print $2 }' "$out/structure.txt")
 if [ "${chains:-0}" -lt 1 ] || [ "${longest:-0}" -lt 1 ]; then
   finish "FAIL, no chain traced" 1
 fi
+synchronizers=$(awk '$1 == "synchronizer_flops" { print $2 }' "$out/structure.txt")
+partitions=$(awk '$1 == "partitions" { print $2 }' "$out/structure.txt")
+if [ "${synchronizers:-0}" -gt 0 ]; then
+  echo "scan_shift $level: $synchronizers asynchronous-reset synchronizer flops stay off the chains"
+fi
+if [ "${partitions:-0}" -gt 0 ]; then
+  echo "scan_shift $level: partitions are abstracts here, so each chain counts the top's own flops and passes straight through them"
+fi
 
 # The kit's models exist only in the RVT flavour. Function does not depend on it.
 sed -E 's/(_ASAP7_75t_)(L|SL) /\1R /' "$out/netlist.v" > "$out/netlist_rvt.v"
