@@ -9,7 +9,7 @@ set_thread_count $::env(SCAN_THREADS)
 read_db $database
 set block [ord::get_db_block]
 
-# Every line that starts with FAIL fails the run in scripts/scan_shift.sh.
+# Each failure is printed and counted, and any one fails the run.
 set failures 0
 proc fail {message} {
   global failures
