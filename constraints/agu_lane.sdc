@@ -16,6 +16,12 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
   # Shift: every scan mux selects its scan input and every clock gate is open.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Layout: scan_en stays free so that shift paths get hold repair. It only
+  # changes in shift, whose clock is ten times slower, so its paths get ten
+  # functional periods for setup and keep their hold check at the same edge.
+  set_multicycle_path -setup 10 -from [get_ports scan_en]
+  set_multicycle_path -hold 9 -from [get_ports scan_en]
 }
 
 # PORT GROUPS

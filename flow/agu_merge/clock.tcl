@@ -6,6 +6,13 @@ set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_sink_cluster_size 20
 
+# Every clock gate drives at most one cluster of registers.
+set gate_cluster_size 24
+set gate_clone_master ICGx3_ASAP7_75t_L
+
+# The chains are ordered again by clock leaf once the tree stands.
+set scan_reorder 1
+
 # REPAIR
 # Hold is met with 10 ps to spare, because the block's hold reads a few ps
 # worse in flat timing than alone.

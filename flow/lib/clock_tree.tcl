@@ -5,7 +5,8 @@ source flow/$level/clock.tcl
 
 # CLOCK LEAVES
 # The leaf net of a built tree whose driver stands nearest to a box, found
-# below the net that the tree was built on, through its buffers only.
+# below the net that the tree was built on, through its buffers only. A leaf
+# drives registers, not clock gates.
 proc nearest_clock_leaf {root box} {
   set pending [list [[ord::get_db_block] findNet $root]]
   set best NULL
@@ -21,7 +22,11 @@ proc nearest_clock_leaf {root box} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        continue
+      }
+      if {[regexp {^(BUF|CKINV|INV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -52,6 +57,111 @@ proc nearest_clock_leaf {root box} {
   return $best
 }
 
+# CLOCK GATE CLONES
+# A gate that drives hundreds of registers sits at the top of its own deep
+# subtree, so its clock pin arrives far ahead of the registers and its enable
+# loses that time. Each gate is cloned until every copy drives one local
+# cluster of at most $gate_cluster_size registers, and every copy takes the
+# stronger master.
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list compare_location $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_sinks [lrange $sorted $half end] $size]]
+}
+
+proc compare_location {axis a b} {
+  set first [lindex [[$a getInst] getLocation] $axis]
+  set second [lindex [[$b getInst] getLocation] $axis]
+  expr {$first < $second ? -1 : ($first > $second ? 1 : 0)}
+}
+
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $gate_clone_master]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clone_count 0
+foreach gate $gates {
+  $gate swapMaster $gate_master
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set clusters [split_sinks $sinks $gate_cluster_size]
+  for {set index 1} {$index < [llength $clusters]} {incr index} {
+    set name "[$gate getName]_clone$index"
+    set clone [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+    [$clone findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach iterm [lindex $clusters $index] {
+      $iterm disconnect
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set count [llength [lindex $clusters $index]]
+    $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $clone setPlacementStatus PLACED
+    incr clone_count
+  }
+}
+global_connect
+utl::report "[llength $gates] clock gates cloned into [expr {[llength $gates] + $clone_count}] copies."
+
+# CLOCK PORT BUFFERS
+# A clock port's outside driver is weak, so a strong buffer stands at the pin
+# and the tree starts at its output.
+set core [$block getCoreArea]
+foreach name {clk hclk} {
+  set clock_port [$block findBTerm $name]
+  if {$clock_port eq "NULL"} {
+    continue
+  }
+  set clock_net [$clock_port getNet]
+  set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] ${name}_port_buffer]
+  set root_net [odb::dbNet_create $block ${name}_root]
+  set loads [$clock_net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root_buffer findITerm A] connect $clock_net
+  [$root_buffer findITerm Y] connect $root_net
+  set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$root_buffer getMaster] getWidth], [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$root_buffer getMaster] getHeight], [$pin_box yMin]))}]
+  $root_buffer setLocation $x $y
+  $root_buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement -max_displacement {1000 100}
+
 # MEMORY CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocked memories
 # well ahead of their registers. Their clock pins leave the net for the
@@ -63,10 +173,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$iterm isOutputSignal]} {
-      continue
-    }
-    if {[llength [get_clocks -quiet -of_objects [get_nets [$net getName]]]] == 0} {
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ne "clk"} {
       continue
     }
     lappend memory_clocks [list $iterm [$net getName]]
@@ -85,6 +192,10 @@ foreach entry $memory_clocks {
   set leaf [nearest_clock_leaf $root [$iterm getBBox]]
   $iterm connect $leaf
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]."
+}
+
+if {$scan_reorder} {
+  source flow/scan/reorder.tcl
 }
 
 set_propagated_clock [all_clocks]
