@@ -56,8 +56,14 @@ update_stamp = $(shell mkdir -p build/$(1) && \
   if cmp -s build/$(1)/$(2).md5.new build/$(1)/$(2).md5; then rm build/$(1)/$(2).md5.new; \
   else mv build/$(1)/$(2).md5.new build/$(1)/$(2).md5; fi)
 
+# Only the levels that the goals build have their stamps checked, so that a
+# make of one level, or of a check, leaves the others' stamps alone.
+stamp_goals := $(if $(MAKECMDGOALS),$(MAKECMDGOALS),all)
+stamp_levels := $(foreach level,$(LEVELS),$(if $(or $(findstring $(level),$(stamp_goals)), \
+  $(filter all place final synth signoff ci-flow check-floorplan%,$(stamp_goals))),$(level)))
+
 ifeq ($(filter clean-%,$(MAKECMDGOALS)),)
-$(foreach level,$(LEVELS), \
+$(foreach level,$(stamp_levels), \
   $(call update_stamp,$(level),synth,$(call synth_inputs,$(level))) \
   $(call update_stamp,$(level),floorplan,$(call floorplan_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),global,$(call global_inputs,$(level)),threads $(THREADS)) \

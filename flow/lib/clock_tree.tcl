@@ -165,7 +165,9 @@ detailed_placement -max_displacement {1000 100}
 # MEMORY CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocked memories
 # well ahead of their registers. Their clock pins leave the net for the
-# build and join the register tree's nearest leaf afterwards.
+# build and join the register tree afterwards, on the input of the nearest
+# leaf buffer. That one stage of lead serves the memories' 50 ps hold
+# requirement on every input.
 set memory_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -183,13 +185,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::report "[llength $memory_clocks] memory clock pins taken off the tree build."
 
 # TREE
+# Only the root nets get a tree. Each gate copy drives its cluster directly,
+# so its clock pin arrives one gate delay ahead of its registers; a tree
+# below the copies took that lead to over 150 ps.
+set root_nets {}
+foreach name {clk hclk} {
+  if {[$block findNet ${name}_root] ne "NULL"} {
+    lappend root_nets ${name}_root
+  }
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
-  -repair_clock_nets
+  -repair_clock_nets -clk_nets $root_nets
 
 foreach entry $memory_clocks {
   lassign $entry iterm root
   set leaf [nearest_clock_leaf $root [$iterm getBBox]]
+  set driver [[$leaf getFirstOutput] getInst]
+  set leaf [[$driver findITerm A] getNet]
   $iterm connect $leaf
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]."
 }
