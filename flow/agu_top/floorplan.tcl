@@ -75,8 +75,11 @@ set merge_right [expr {$merge_x + $merge_width}]
 # DESCRIPTOR QUEUE MEMORY
 # The memory's pins are on its west edge, so it is mirrored to face the
 # queue logic east of it. It stands in the south-west corner when the merge
-# strip leaves room there, and otherwise at the west end of the band, clear
-# of a column for the west pins. The west fence holds it and the logic.
+# strip leaves room there, and otherwise against the west edge of the band,
+# with the west fence east of it. The global placer does not see a fixed
+# memory inside a region and spread 3,231 fence cells over it, so the fence
+# must not cover the memory. The west pins' wires cross the memory on M5
+# and M6 (runs/top_floorplan_b.rst).
 set memories [find_macros fakeram7_64x256]
 if {[llength $memories] != 1} {
   utl::error FLW 71 "Expected one fakeram7_64x256 in $design, found [llength $memories]."
@@ -87,12 +90,15 @@ set memory_height [expr {[[$memory getMaster] getHeight] / double($dbu)}]
 if {$merge_x - $core_left - $macro_halo >= $memory_width} {
   set memory_x $core_left
   set memory_y $core_bottom
+  set corner_rows 1
   set west_fence [list $core_left $core_bottom $merge_x $merge_top]
   set west_pin_span [list [expr {$memory_y + $memory_height + 2}] [expr {$lane_y - 1}]]
 } elseif {$lane_y - $merge_top >= $memory_height + 2 * $macro_halo} {
-  set memory_x [snap_up [expr {$core_left + $west_pin_column}] $placement_grid]
+  set memory_x [snap_up [expr {$core_left + $macro_halo}] $placement_grid]
   set memory_y [snap_up [expr {$merge_top + $macro_halo}] 0.27]
-  set west_fence [list $core_left $core_bottom [expr {$core_left + $west_width}] $lane_y]
+  set corner_rows 0
+  set west_fence [list [expr {$memory_x + $memory_width + $macro_halo}] $merge_top \
+    [expr {$core_left + $west_width}] $lane_y]
   set west_pin_span [list [expr {$merge_top + 1}] [expr {$lane_y - 1}]]
 } else {
   utl::error FLW 79 "The queue memory fits neither the south-west corner nor the band."
@@ -152,6 +158,21 @@ foreach partition [partition_insts] {
 utl::report "Region west: $freed reset copy cells left free."
 
 # TAPS
+# A south-west corner under the queue memory reaches the rest of the top
+# only across the memory, and its top row's rails find no strap beside the
+# memory (PDN-0179), so it gets no rows.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+if {!$corner_rows} {
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [to_dbu $merge_x] && [$box yMax] <= [to_dbu $merge_top]} {
+      odb::dbRow_destroy $row
+      incr removed
+    }
+  }
+  utl::report "Rows: $removed rows of the south-west corner removed."
+}
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

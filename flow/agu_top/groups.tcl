@@ -1,50 +1,60 @@
-# Buffers that the flow adds join no group, and the detailed placer would
-# then move them out of the fence. A buffer whose cells all belong to one
-# group joins it, repeated so that chains of buffers inside the fence
-# follow. A buffer that leads out of the fence stays free, so that it can
-# stand along its wire.
+# Buffers that the flow adds join no group. The detailed placer keeps every
+# cell outside a group out of that group's region, so a free buffer that
+# repair drops in the west fence is thrown out across the fence to its edge.
+# In top_place_b that moved buffers by up to 65 um. A buffer whose centre
+# lies in a region's box therefore joins that region's group, unless it
+# stands over a partition, where it belongs to the wire that climbs into the
+# band. The box is taken from the die's west edge, so that the west pins'
+# buffers and the buffers that repair drops over the queue memory join the
+# fence beside them. Buffers outside the fence stay free along their wires,
+# whatever they connect.
 proc added_by_flow {inst} {
-  regexp {^(input|output|wire|load_slew|rebuffer|split|max_length|max_cap|hold|clone|buffer)[0-9]+$} \
+  regexp {^(input|output|wire|load_slew|rebuffer|split|max_length|max_cap|hold|clone|buffer|fanout)[0-9]+$} \
     [lindex [split [$inst getName] /] end]
+}
+
+proc inside {box x y {west_edge ""}} {
+  set left [expr {$west_edge eq "" ? [$box xMin] : $west_edge}]
+  expr {$x >= $left && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]}
 }
 
 proc join_groups {} {
   set block [ord::get_db_block]
+  set west_edge [[$block getDieArea] xMin]
+  set outlines {}
+  foreach partition [partition_insts] {
+    lappend outlines [$partition getBBox]
+  }
   set total 0
-  while 1 {
-    set joined 0
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![added_by_flow $inst]} {
-        continue
-      }
-      set groups {}
-      set free 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst || [[$neighbour getMaster] isBlock]} {
-            continue
-          }
-          set group [$neighbour getGroup]
-          if {$group eq "NULL"} {
-            incr free
-          } else {
-            dict set groups [$group getName] $group
-          }
-        }
-      }
-      if {$free == 0 && [dict size $groups] == 1} {
-        [lindex [dict values $groups] 0] addInst $inst
-        incr joined
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![added_by_flow $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set over_partition 0
+    foreach outline $outlines {
+      if {[inside $outline $x $y]} {
+        set over_partition 1
+        break
       }
     }
-    incr total $joined
-    if {$joined == 0} {
-      break
+    if {$over_partition} {
+      continue
+    }
+    foreach region [$block getRegions] {
+      set group [$block findGroup [$region getName]]
+      foreach boundary [$region getBoundaries] {
+        if {$group ne "NULL" && [inside $boundary $x $y $west_edge]} {
+          $group addInst $inst
+          incr total
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
     }
   }
   utl::report "Groups: $total added cells joined a fence."

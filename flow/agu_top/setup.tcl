@@ -33,7 +33,6 @@ set end_channel 6.912               ;# lane row to the west and east edges
 set lane_channel 6.048              ;# between neighbouring lanes
 set band_height 49.14               ;# crossbar band between lane row and merge strip
 set west_width 86.4                 ;# west fence, when the queue memory stands in the band
-set west_pin_column 8.64            ;# west pins beside the queue memory
 set placement_grid 0.432            ;# common multiple of the site and the M3 and M5 pitches
 
 # ROUTING
@@ -53,6 +52,8 @@ set m9_strap {width 1.6 pitch 10.8 offset 2.7}
 
 # PLACEMENT
 set place_density 0.55
+set max_fanout 32                   ;# design repair only, for scan_en and the crossbar selects
+set reset_copy_flop SDFHx4_ASAP7_75t_SL
 
 # SCAN
 # Top chains 0 to 7 continue the partitions' chains with the top's clk flops,
