@@ -331,7 +331,9 @@ foreach inst [$block getInsts] {
 }
 
 # STITCH RECORD
-# The flow's own record of the chains must agree with the database.
+# The flow's record from global placement must give every chain its length.
+# The ends may differ, because the chains are ordered again by clock leaf
+# after the tree, and that step keeps each chain's flops but writes no record.
 if {$chain_list eq "none"} {
   puts "NOTE chains not compared with a stitch record"
 } elseif {![file exists $chain_list]} {
@@ -351,8 +353,11 @@ if {$chain_list eq "none"} {
       continue
     }
     lassign [dict get $recorded $chain] length first last
-    if {$now ne [list $length $first $last]} {
-      fail "chain $chain differs from $chain_list: $length flops from $first to $last recorded, [lindex $now 0] from [lindex $now 1] to [lindex $now 2] in the database"
+    lassign $now traced_length traced_first traced_last
+    if {$traced_length != $length} {
+      fail "chain $chain has $traced_length flops in the database and $length in $chain_list"
+    } elseif {$traced_first ne $first || $traced_last ne $last} {
+      puts "NOTE chain $chain runs from $traced_first to $traced_last, and from $first to $last in $chain_list"
     }
   }
   if {[dict size $recorded] != $chain_count} {
