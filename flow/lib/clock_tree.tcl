@@ -162,12 +162,19 @@ foreach name {clk hclk} {
 global_connect
 detailed_placement -max_displacement {1000 100}
 
+# The tree builder would move the port buffers to the trees' centres.
+foreach name {clk hclk} {
+  set root_buffer [$block findInst ${name}_port_buffer]
+  if {$root_buffer ne "NULL"} {
+    $root_buffer setPlacementStatus FIRM
+  }
+}
+
 # MEMORY CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocked memories
 # well ahead of their registers. Their clock pins leave the net for the
-# build and join the register tree afterwards, on the input of the nearest
-# leaf buffer. That one stage of lead serves the memories' 50 ps hold
-# requirement on every input.
+# build and join the nearest leaf of the register tree afterwards. A leaf's
+# input, one stage ahead, took 2,500 more hold buffers on the read data.
 set memory_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -201,8 +208,6 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 foreach entry $memory_clocks {
   lassign $entry iterm root
   set leaf [nearest_clock_leaf $root [$iterm getBBox]]
-  set driver [[$leaf getFirstOutput] getInst]
-  set leaf [[$driver findITerm A] getNet]
   $iterm connect $leaf
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]."
 }

@@ -10,6 +10,18 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# PORT NET NAMES
+# A net that has a port's name but not its pin, such as the one left in front
+# of a port buffer, would be written as that port and short the buffer.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    $net rename "[$bterm getName]_internal"
+    utl::report "Net [$bterm getName] renamed, because port [$bterm getName] is on [[$bterm getNet] getName]."
+  }
+}
+
 save_stage 6_final
 write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v

@@ -71,6 +71,7 @@ foreach order $chains {
 # RECONNECTION
 # Every link is made again, and port buffers stand at both ends of a chain.
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$primary_suffix]
+set report [open $out_dir/scan_chains.txt w]
 set chain 0
 set total 0
 foreach order $reordered {
@@ -103,9 +104,11 @@ foreach order $reordered {
       [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$pin_box yMin]))}]
     $buffer setPlacementStatus PLACED
   }
+  puts $report "chain $chain length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
   incr total [llength $order]
   incr chain
 }
+close $report
 
 # Buffers left without loads go, and so do nets left without pins.
 set removed 0
