@@ -355,3 +355,27 @@ $(VIEW_DIR)/$(1)/$(1)_%.lib: build/$(1)/6_final.gds
 	  $(OPENROAD) flow/abstract/timing.tcl > $$(@D)/timing_$$*.log 2>&1 || { tail -20 $$(@D)/timing_$$*.log; exit 1; }
 endef
 $(foreach level,$(LEVELS) agu_top,$(eval $(call view_rules,$(level))))
+
+# FLAT TIMING
+# Every level's final netlist and extracted parasitics in one sta session a
+# mode and corner, each copy of the lane under its own path.
+FLAT_DIR := build/flat
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner REPORT=$(FLAT_DIR)/$${mode}_$$corner.rpt \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep '^flat_timing' $(FLAT_DIR)/$${mode}_$$corner.log || { tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; status=1; }; \
+	done; done; exit $$status
+
+# The check must fail when the clock runs at twice the rate.
+flat-timing-bad:
+	@mkdir -p $(FLAT_DIR)/bad
+	@if MODE=func CORNER=SS REPORT=$(FLAT_DIR)/bad/func_SS.rpt PERIOD_SCALE=0.5 \
+	    sta -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad/func_SS.log 2>&1; then \
+	  echo "flat_timing passed a clock at twice the rate"; exit 1; \
+	elif grep -q '^flat_timing func SS: setup -.*FAIL' $(FLAT_DIR)/bad/func_SS.log; then \
+	  echo "flat_timing rejects the faster clock, as it must"; \
+	else \
+	  tail -10 $(FLAT_DIR)/bad/func_SS.log; echo "flat_timing failed for another reason"; exit 1; \
+	fi

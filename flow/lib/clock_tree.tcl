@@ -170,6 +170,36 @@ foreach name {clk hclk} {
   }
 }
 
+# PARTITION CLOCK PINS
+# A partition's registers stand a whole tree behind its clock pin. The pins
+# get a tree of their own from a second buffer at the port, and the top's
+# registers are balanced against them after the build.
+set partition_masters [expr {[info exists partitions] ? $partitions : {}}]
+set partition_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $partition_masters} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  $iterm disconnect
+  lappend partition_clocks $iterm
+}
+if {[llength $partition_clocks] > 0} {
+  set partition_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clk_partition_buffer]
+  set partition_net [odb::dbNet_create $block clk_partitions]
+  [$partition_buffer findITerm A] connect [[$block findBTerm clk] getNet]
+  [$partition_buffer findITerm Y] connect $partition_net
+  foreach iterm $partition_clocks {
+    $iterm connect $partition_net
+  }
+  set port_buffer [$block findInst clk_port_buffer]
+  lassign [$port_buffer getLocation] x y
+  $partition_buffer setLocation [expr {$x + [[$port_buffer getMaster] getWidth]}] $y
+  $partition_buffer setPlacementStatus PLACED
+  detailed_placement -max_displacement {1000 100}
+  $partition_buffer setPlacementStatus FIRM
+}
+
 # MEMORY CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocked memories
 # well ahead of their registers. Their clock pins leave the net for the
@@ -177,7 +207,7 @@ foreach name {clk hclk} {
 # input, one stage ahead, took 2,500 more hold buffers on the read data.
 set memory_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $partition_masters} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -196,9 +226,9 @@ utl::report "[llength $memory_clocks] memory clock pins taken off the tree build
 # so its clock pin arrives one gate delay ahead of its registers; a tree
 # below the copies took that lead to over 150 ps.
 set root_nets {}
-foreach name {clk hclk} {
-  if {[$block findNet ${name}_root] ne "NULL"} {
-    lappend root_nets ${name}_root
+foreach name {clk_root hclk_root clk_partitions} {
+  if {[$block findNet $name] ne "NULL"} {
+    lappend root_nets $name
   }
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
@@ -210,6 +240,78 @@ foreach entry $memory_clocks {
   set leaf [nearest_clock_leaf $root [$iterm getBBox]]
   $iterm connect $leaf
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]."
+}
+
+# PARTITION BALANCE
+# The registers of the top and of the partitions should see one mean arrival
+# at the slow corner. A partition's own latency is the clock tree path of
+# its slow view. Buffers go in front of the later side's port buffer, one at
+# a time, until the two means meet within half a buffer.
+proc view_latency {master} {
+  global abstract_dir
+  set handle [open $abstract_dir/$master/${master}_SS.lib]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\\s*cell_rise\\(scalar\\) \\x7b\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      utl::error FLW 61 "The view of $master has no $type."
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc clock_means {} {
+  global block partition_clocks
+  estimate_parasitics -placement
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  set registers [expr {$total / $count}]
+  set total 0.0
+  foreach iterm $partition_clocks {
+    set inst [$iterm getInst]
+    set total [expr {$total + [get_property [get_pins [$inst getName]/clk] arrival_max_rise] \
+      + [view_latency [[$inst getMaster] getName]]}]
+  }
+  return [list $registers [expr {$total / [llength $partition_clocks]}]]
+}
+
+if {[llength $partition_clocks] > 0} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_constraints
+  set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+  for {set stage 0} {$stage < 40} {incr stage} {
+    lassign [clock_means] registers partitions_mean
+    utl::report [format "Clock means: top registers %.1f ps, partition registers %.1f ps." $registers $partitions_mean]
+    set gap [expr {$partitions_mean - $registers}]
+    if {abs($gap) <= $clock_delay_step / 2.0} {
+      break
+    }
+    set late [expr {$gap > 0 ? "clk_port_buffer" : "clk_partition_buffer"}]
+    set target [$block findInst $late]
+    set input [$target findITerm A]
+    set net [$input getNet]
+    set delay [odb::dbInst_create $block $delay_master clk_balance_$stage]
+    set delay_net [odb::dbNet_create $block clk_balance_$stage]
+    $input disconnect
+    $input connect $delay_net
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delay_net
+    lassign [$target getLocation] x y
+    $delay setLocation $x [expr {$y + [[$target getMaster] getHeight]}]
+    $delay setPlacementStatus PLACED
+    detailed_placement -max_displacement {1000 100}
+  }
 }
 
 if {$scan_reorder} {

@@ -1,0 +1,28 @@
+# CLOCK TREE
+# Clock wires are estimated on M5, whose resistance is far below the
+# platform's default clock estimate.
+set_wire_rc -clock -layer M5
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_sink_cluster_size 20
+
+# Every clock gate drives at most one cluster of registers.
+set gate_cluster_size 24
+set gate_clone_master ICGx3_ASAP7_75t_L
+
+# The top's chains run through the partitions, so they keep their order.
+set scan_reorder 0
+
+# PARTITION BALANCE
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_delay_step 15
+
+# REPAIR
+# Hold is met with 10 ps to spare, because the block's hold reads a few ps
+# worse in flat timing than alone.
+set hold_margin_ps 10
+set cts_setup_iterations 300
+
+# GLOBAL ROUTE
+set route_adjustment 0.25
+set route_setup_iterations 200
