@@ -95,8 +95,14 @@ module agu_top_tb;
   logic [8:0]   scan_in = '0;
   logic [8:0]   scan_out;
 
-  // One slave on the bus, so its own ready is the bus ready
-  assign ahb_hready = ahb_hreadyout;
+  // OTHER SLAVE
+  // A second slave shares the bus. The bus ready follows the slave of the current data phase,
+  // so the block sees the other slave's wait states on ahb_hready.
+  logic other_phase = 1'b0;
+  logic other_ready = 1'b1;
+  int   other_waits = 0;
+
+  assign ahb_hready = other_phase ? other_ready : ahb_hreadyout;
 
   agu_top dut (
     .clk             (clk),
@@ -312,6 +318,8 @@ module agu_top_tb;
     bit [2:0]  size;
     bit [1:0]  trans;
     bit [31:0] wdata;
+    bit        other;    // addressed to the other slave, ahb_hsel low
+    int        waits;    // the other slave's wait states
   } ahb_command_t;
 
   typedef struct {
@@ -349,6 +357,22 @@ module agu_top_tb;
     command.size = size;
     command.trans = trans;
     command.wdata = wdata;
+    command.other = 1'b0;
+    command.waits = 0;
+    ahb_pending.push_back(command);
+    ahb_issued++;
+    return ahb_issued - 1;
+  endfunction
+
+  function automatic int ahb_queue_other(bit [31:0] address, bit write, bit [31:0] wdata, int waits);
+    ahb_command_t command;
+    command.address = address;
+    command.write = write;
+    command.size = 3'd2;
+    command.trans = 2'd2;
+    command.wdata = wdata;
+    command.other = 1'b1;
+    command.waits = waits;
     ahb_pending.push_back(command);
     ahb_issued++;
     return ahb_issued - 1;
@@ -370,8 +394,10 @@ module agu_top_tb;
 
   always @(posedge hclk) begin
     bit in_reset;
+    bit other_cycle;
 
     in_reset = !hresetn && !ahb_release;
+    other_cycle = data_busy && data_command.other;
     if (ahb_release) begin
       hresetn <= 1'b1;
       ahb_release = 1'b0;
@@ -386,10 +412,14 @@ module agu_top_tb;
       address_busy = 1'b0;
       ahb_hsel <= 1'b0;
       ahb_htrans <= 2'd0;
+      other_phase <= 1'b0;
+      other_ready <= 1'b1;
     end else if (ahb_hready || !hresetn) begin
 
       // data phase ends
-      if (data_busy) begin
+      if (data_busy && data_command.other)
+        ahb_complete(data_id, 1'b0, 1'b0, '0, data_waits);
+      else if (data_busy) begin
         if (ahb_hresp && !(last_hresp && !last_hreadyout))
           fail($sformatf("AHB-Lite ERROR at %03h without its first cycle", data_command.address));
         ahb_complete(data_id, ahb_hresp, 1'b0, ahb_hrdata, data_waits);
@@ -403,6 +433,9 @@ module agu_top_tb;
       if (address_busy)
         ahb_start_times[address_id] = $realtime;
       ahb_hwdata <= address_command.wdata;
+      other_phase <= address_busy && address_command.other;
+      other_ready <= !(address_busy && address_command.other && address_command.waits > 0);
+      other_waits = address_command.waits;
 
       // next address phase
       address_busy = ahb_pending.size() > 0;
@@ -410,7 +443,7 @@ module agu_top_tb;
         address_command = ahb_pending.pop_front();
         address_id = ahb_popped;
         ahb_popped++;
-        ahb_hsel <= 1'b1;
+        ahb_hsel <= !address_command.other;
         ahb_haddr <= address_command.address;
         ahb_hwrite <= address_command.write;
         ahb_hsize <= address_command.size;
@@ -423,9 +456,19 @@ module agu_top_tb;
 
     end else begin
       data_waits++;
+      if (data_busy && data_command.other) begin
+        other_waits--;
+        if (other_waits <= 0)
+          other_ready <= 1'b1;
+      end
       if (ahb_hresp && last_hresp && !last_hreadyout)
         fail("AHB-Lite ERROR held low for more than one cycle");
     end
+
+    // A slave that is not selected answers a zero-wait OKAY
+    if (other_cycle && hresetn && checking && (!ahb_hreadyout || ahb_hresp))
+      fail($sformatf("the block answered %s during a transfer to the other slave",
+                     ahb_hresp ? "ERROR" : "with a wait state"));
 
     if (!hresetn && !ahb_hreadyout && checking)
       fail("ahb_hreadyout low while hresetn is low");
@@ -1333,6 +1376,7 @@ module agu_top_tb;
                      lane_one_pushes));
     expected_loads[1].delete();
     wait_quiet();
+    core_reset_sweep();
 
     // loads and stores after the reset, with fresh credits
     for (int lane = 0; lane < LANES; lane++)
@@ -1342,12 +1386,67 @@ module agu_top_tb;
     wait_quiet();
   endtask
 
+  // A HOLD read meets a short core reset at every point of its crossing, from before its address
+  // phase to the wait for the answer, in steps of half an hclk period. Once the reset has plainly
+  // arrived the read must end in ERROR. A read that the core answered before its reset may still
+  // end OKAY, and then it carries the value written before it, never a stale or cleared one. The
+  // reset takes two clk cycles to the reset copies and two synchronizer stages into hclk, and the
+  // slave needs its response cycles, so OKAY is allowed up to five hclk cycles after rst_n falls.
+  task automatic core_reset_sweep();
+    ahb_result_t result;
+    int          id;
+    real         fall_time;
+    bit [31:0]   value;
+    bit [3:0]    written;
+    int          errors_seen = 0;
+
+    for (int step = -8; step <= 20; step++) begin
+      written = (step % 2 != 0) ? 4'h5 : 4'hA;
+      reg_write(REG_HOLD, 32'(written));
+      fork
+        begin
+          if (step > 0)
+            #(step * HCLK_PERIOD / 2.0);
+          rst_n = 1'b0;
+          core_reset_fall = cycle;
+          fall_time = $realtime;
+        end
+        begin
+          if (step < 0)
+            #(-step * HCLK_PERIOD / 2.0);
+          id = ahb_queue(REG_HOLD, 1'b0, '0);
+        end
+      join
+      ahb_wait(id);
+      result = ahb_results[id];
+      if (result.error)
+        errors_seen++;
+      else if (result.rdata[3:0] != written)
+        fail($sformatf("step %0d: HOLD read around a core reset answered OKAY with %08h, %0h was written",
+                       step, result.rdata, written));
+      if (!result.error && result.start_time >= fall_time + 3.0 * HCLK_PERIOD)
+        fail($sformatf("step %0d: HOLD read starting %0.1f ns after rst_n fell answered OKAY", step,
+                       result.start_time - fall_time));
+      if (!result.error && result.end_time > fall_time + 5.0 * HCLK_PERIOD)
+        fail($sformatf("step %0d: HOLD read ending %0.1f ns after rst_n fell answered OKAY", step,
+                       result.end_time - fall_time));
+      wait_cycles(8);
+      core_reset_release();
+      repeat (16) @(posedge hclk);
+      reg_read(REG_HOLD, value);
+      if (value[3:0] != 4'h0)
+        fail($sformatf("step %0d: HOLD reads %08h after the core reset", step, value));
+    end
+    $display("%0d of 29 HOLD reads around a core reset answered ERROR", errors_seen);
+  endtask
+
   // FABRIC RESET
   task automatic test_fabricreset();
     descriptor_t fresh;
     bit [31:0]   value;
     int          id;
     int          first_id;
+    int          read_id;
     bit          accepted;
     int          beats = 1200;
 
@@ -1392,6 +1491,30 @@ module agu_top_tb;
       if (longest_gap(lane, 0, beats - 1) != 0)
         fail($sformatf("lane %0d stream had a gap of %0d cycles across the fabric reset", lane,
                        longest_gap(lane, 0, beats - 1)));
+
+    // A second fabric reset, after which the other slave takes the first transfer. Its wait
+    // states reach the block while the block's own reset is still being released, and the
+    // block's transfers follow back to back.
+    fabric_reset_assert();
+    repeat (6) @(posedge hclk);
+    void'(ahb_queue_other(desc_register(2, 1), 1'b1, 32'hFFFF_FFFF, 3));
+    first_id = ahb_queue(REG_ID, 1'b0, '0);
+    void'(ahb_queue(desc_register(2, 1), 1'b1, 32'h0BAD_CAFE));
+    void'(ahb_queue_other(desc_register(2, 1), 1'b1, 32'hFFFF_FFFF, 2));
+    read_id = ahb_queue(desc_register(2, 1), 1'b0, '0);
+    void'(ahb_queue_other(REG_HOLD, 1'b1, 32'hF, 1));
+    id = ahb_queue(REG_HOLD, 1'b0, '0);
+    fabric_reset_release();
+    ahb_wait(id);
+    if (ahb_results[first_id].error || ahb_results[first_id].rdata != ID_VALUE)
+      fail($sformatf("ID read behind the other slave's wait states answered %s %08h",
+                     ahb_results[first_id].error ? "ERROR" : "OKAY", ahb_results[first_id].rdata));
+    if (ahb_results[read_id].error || ahb_results[read_id].rdata != 32'h0BAD_CAFE)
+      fail($sformatf("DESC word 1 of lane 2 reads %08h after a write to the other slave",
+                     ahb_results[read_id].rdata));
+    if (ahb_results[id].error || ahb_results[id].rdata[3:0] != 4'h0)
+      fail($sformatf("HOLD read after a write to the other slave answered %s %08h",
+                     ahb_results[id].error ? "ERROR" : "OKAY", ahb_results[id].rdata));
   endtask
 
   // AHB-LITE ERRORS AND DESCRIPTOR ERRORS
@@ -1478,6 +1601,21 @@ module agu_top_tb;
         if (value != 32'h1234_5678 * (lane + 1) + 32'h0101_0101 * word)
           fail($sformatf("DESC word %0d of lane %0d reads %08h", word, lane, value));
       end
+
+    // writes to the other slave on the same addresses, with and without wait states, change nothing
+    void'(ahb_queue_other(REG_HOLD, 1'b1, 32'hF, 2));
+    void'(ahb_queue_other(desc_register(3, 0), 1'b1, 32'hFFFF_FFFF, 0));
+    void'(ahb_queue_other(push_register(3), 1'b1, 32'hFFFF_FFFF, 4));
+    reg_read(REG_HOLD, value);
+    if (value[3:0] != 4'h0)
+      fail($sformatf("HOLD reads %08h after a write to the other slave", value));
+    void'(ahb_queue_other(REG_ERRCLR, 1'b1, 32'hF, 3));
+    reg_read(desc_register(3, 0), value);
+    if (value != 32'h1234_5678 * 4)
+      fail($sformatf("DESC word 0 of lane 3 reads %08h after a write to the other slave", value));
+    reg_read(REG_LSTAT, lstat);
+    if (lane_status(lstat, 3)[7:3] != 5'd0)
+      fail($sformatf("lane 3 queue level %0d after a PUSH to the other slave", lane_status(lstat, 3)[7:3]));
 
     // a full queue refuses the PUSH and drops the descriptor
     // The lane may already hold descriptors of its own, so pushes go on until one is refused.
