@@ -7,8 +7,8 @@ set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_sink_cluster_size 20
 
 # Every clock gate drives at most one cluster of registers.
-set gate_cluster_size 24
-set gate_clone_master ICGx3_ASAP7_75t_L
+set gate_cluster_size 16
+set gate_clone_master ICGx5_ASAP7_75t_L
 
 # The chains are ordered again by clock leaf once the tree stands.
 set scan_reorder 1
@@ -21,4 +21,5 @@ set cts_setup_iterations 300
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
+set route_layer_adjustments {}
 set route_setup_iterations 200

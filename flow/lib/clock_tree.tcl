@@ -134,6 +134,40 @@ foreach gate $gates {
 global_connect
 utl::report "[llength $gates] clock gates cloned into [expr {[llength $gates] + $clone_count}] copies."
 
+# PORT BUFFERS AT THEIR PINS
+# The placer pulls a port's buffer towards its loads, which leaves the long
+# wire on the weak outside driver or load. Each port buffer moves to its pin.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$bterm getBPins]] == 0} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isFixed]} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation \
+    [expr {max([$core xMin], min([$core xMax] - $width, [$pin_box xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax] - $height, [$pin_box yMin]))}]
+  incr moved
+}
+detailed_placement -max_displacement {1000 100}
+utl::report "$moved port buffers moved to their pins."
+
+# The gate enables now reach copies all over the block and need buffer trees.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {1000 100}
+
 # CLOCK PORT BUFFERS
 # A clock port's outside driver is weak, so a strong buffer stands at the pin
 # and the tree starts at its output.

@@ -9,6 +9,9 @@ read_constraints
 # GLOBAL ROUTE
 # The route must leave no overflow, so congestion is an error here.
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $out_dir/5_1_congestion.rpt
