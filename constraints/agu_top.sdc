@@ -17,6 +17,15 @@ if {$sdc_mode eq "func"} {
 } elseif {$sdc_mode eq "shift"} {
   # Shift: every scan mux selects its scan input and every clock gate is open.
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # Layout: scan_en stays free, so that repair also fixes the hold of the
+  # shift paths. It changes only in shift, whose clocks are ten times slower,
+  # so its paths get ten functional periods for setup and keep their hold
+  # check at the launch edge, as in the partitions. A bound from the port is
+  # used rather than a multicycle, because scan_en is timed against both
+  # clocks and the crossing's one-period bound would outrank a multicycle on
+  # its paths into the other clock.
+  set_max_delay [expr {10 * $clk_period}] -from [get_ports scan_en]
 }
 
 # PORT GROUPS

@@ -11,20 +11,41 @@ estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at FF.
-# scan_en reaches 5,700 top flops and the partitions through the buffer
-# chain that repair_design builds. The layout mode times its setup at the
-# functional clock, which neither sign-off mode does (func holds it at 0,
-# shift runs at 10 ns), and setup repair stalled on it for 700 passes at
-# -1,153 ps. Its setup is reported before repair and then left out; its
-# hold is repaired.
-report_checks -corner ss -path_delay max -from [get_ports scan_en] -format end -group_path_count 5 \
-  > $out_dir/3_place_scan_en.rpt
-set_false_path -setup -from [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 join_groups
+
+# LEGALISATION
+# The cells that the last legalisation moves furthest are listed, because a
+# long move there undoes the repair above.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set before {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed]} {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement -max_displacement {500 250}
 check_placement -verbose
+set moves {}
+dict for {name location} $before {
+  set inst [$block findInst $name]
+  lassign $location x0 y0
+  lassign [$inst getLocation] x1 y1
+  set group [$inst getGroup]
+  lappend moves [list [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}] $name \
+    [expr {$group eq "NULL" ? "free" : [$group getName]}]]
+}
+set handle [open $out_dir/3_place_moves.rpt w]
+foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 19] {
+  lassign $move distance name group
+  puts $handle [format "%8.2f um  %-5s %s" $distance $group $name]
+}
+close $handle
+
+report_checks -corner ss -path_delay max -from [get_ports scan_en] -format end -group_path_count 5 \
+  > $out_dir/3_place_scan_en.rpt
 
 report_stage 3_place
 save_stage 3_place

@@ -45,11 +45,14 @@ join_groups
 global_placement -routability_driven -density $place_density
 
 # RESET COPIES
-# The partition models ask for rst_n 630 ps (lane) and 803 ps (merge) before
+# The partition models ask for rst_n 567 ps (lane) and 835 ps (merge) before
 # the clock edge, which leaves no time for a wire across the band. Each
 # copy is moved out of its partition's halo beside the rst_n pin, the
-# inverter nearest the pin, and detailed placement legalises them.
+# inverter nearest the pin, and detailed placement legalises them. The
+# merge copy still missed by 13.9 ps as an SDFHx1 in LVT, and repair never
+# resizes a scan flop, so every copy is the strongest SLVT scan flop.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set copy_master [[ord::get_db] findMaster $reset_copy_flop]
 set offset [expr {round(($macro_halo + 0.54) * $dbu)}]
 foreach partition [partition_insts] {
   set outline [$partition getBBox]
@@ -58,6 +61,9 @@ foreach partition [partition_insts] {
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set step 0
   foreach inst [reset_copy_cells $partition] {
+    if {[[$inst getMaster] isSequential]} {
+      $inst swapMaster $copy_master
+    }
     if {$y - [$outline yMin] < [$outline yMax] - $y} {
       set location [list [expr {$x - $step}] [expr {[$outline yMin] - $offset - [[$inst getMaster] getHeight]}]]
     } else {
