@@ -95,6 +95,7 @@ module agu_merge (
   wire [3:0]    in_valid;
   wire [3:0]    in_write;
   wire [103:0]  in_addr;
+  wire [103:0]  check_addr;
   wire [23:0]   in_slot;
   wire [255:0]  in_mask;
   wire [3:0]    write_oldest;
@@ -117,6 +118,7 @@ module agu_merge (
     .in_valid       (in_valid),
     .in_write       (in_write),
     .in_addr        (in_addr),
+    .check_addr     (check_addr),
     .in_slot        (in_slot),
     .in_mask        (in_mask),
     .write_oldest   (write_oldest),
@@ -133,24 +135,22 @@ module agu_merge (
   wire [63:0]   entry_open;
   wire [1663:0] entry_tag;
   wire          free_valid;
-  wire [5:0]    free_entry;
-  wire [63:0]   free_onehot;
   wire          pipe_accept;
   wire          admit;
-  wire          admit_merge;
-  wire [5:0]    admit_entry;
-  wire [63:0]   admit_onehot;
-  wire [25:0]   admit_addr;
-  wire [1:0]    admit_group;
   wire [63:0]   admit_mask;
-  wire [63:0]   admit_hits;
-  wire          admit_pred_valid;
-  wire          admit_pred_draining;
-  wire [5:0]    admit_pred;
-  wire [7:0]    admit_blockers;
+  wire          apply_valid;
+  wire [5:0]    apply_entry;
+  wire [63:0]   apply_claim;
+  wire [63:0]   apply_hits;
+  wire [63:0]   apply_target;
+  wire [25:0]   apply_addr;
+  wire [1:0]    apply_group;
+  wire [7:0]    apply_blockers;
   wire [63:0]   mark_entries;
   wire [7:0]    slot_grant;
-  wire [3:0]    port_read;
+  wire [3:0]    waiting_next;
+  wire          drain_waiter;
+  wire [3:0]    fresh_waiting;
   wire [3:0]    port_drain_grant;
   wire [7:0]    slot_valid;
   wire [7:0]    slot_held;
@@ -165,56 +165,57 @@ module agu_merge (
   wire [63:0]   candidate_onehot;
 
   merge_check u_check (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .in_valid         (in_valid),
-    .in_write         (in_write),
-    .in_addr          (in_addr),
-    .in_slot          (in_slot),
-    .in_mask          (in_mask),
-    .write_oldest     (write_oldest),
-    .read_advance     (read_advance),
-    .slot_free_next   (slot_free_next),
-    .write_admit      (write_admit),
-    .entry_valid      (entry_valid),
-    .entry_newest     (entry_newest),
-    .entry_open       (entry_open),
-    .entry_tag        (entry_tag),
-    .free_valid       (free_valid),
-    .free_entry       (free_entry),
-    .free_onehot      (free_onehot),
-    .pipe_accept      (pipe_accept),
-    .drain_grant      (drain_grant),
-    .drain_entry      (candidate_entry),
-    .drain_onehot     (candidate_onehot),
-    .admit            (admit),
-    .admit_merge      (admit_merge),
-    .admit_entry      (admit_entry),
-    .admit_onehot     (admit_onehot),
-    .admit_addr       (admit_addr),
-    .admit_group      (admit_group),
-    .admit_mask       (admit_mask),
-    .admit_hits       (admit_hits),
-    .admit_pred_valid (admit_pred_valid),
-    .admit_pred_draining (admit_pred_draining),
-    .admit_pred       (admit_pred),
-    .admit_blockers   (admit_blockers),
-    .mark_entries     (mark_entries),
-    .slot_grant       (slot_grant),
-    .port_read        (port_read),
-    .slot_valid       (slot_valid),
-    .slot_held        (slot_held),
-    .slot_released    (slot_released),
-    .slot_port        (slot_port),
-    .slot_addr        (slot_addr),
-    .slot_tag         (slot_tag),
-    .slot_mask        (slot_mask),
-    .slot_older       (slot_older)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .in_valid          (in_valid),
+    .in_write          (in_write),
+    .in_addr           (in_addr),
+    .check_addr        (check_addr),
+    .in_slot           (in_slot),
+    .in_mask           (in_mask),
+    .write_oldest      (write_oldest),
+    .read_advance      (read_advance),
+    .slot_free_next    (slot_free_next),
+    .write_admit       (write_admit),
+    .entry_valid       (entry_valid),
+    .entry_newest      (entry_newest),
+    .entry_open        (entry_open),
+    .entry_tag         (entry_tag),
+    .free_valid        (free_valid),
+    .pipe_accept       (pipe_accept),
+    .drain_grant       (drain_grant),
+    .drain_entry       (candidate_entry),
+    .drain_onehot      (candidate_onehot),
+    .admit             (admit),
+    .admit_mask        (admit_mask),
+    .apply_valid       (apply_valid),
+    .apply_entry       (apply_entry),
+    .apply_claim       (apply_claim),
+    .apply_hits        (apply_hits),
+    .apply_target      (apply_target),
+    .apply_addr        (apply_addr),
+    .apply_group       (apply_group),
+    .apply_blockers    (apply_blockers),
+    .mark_entries      (mark_entries),
+    .slot_grant        (slot_grant),
+    .waiting_next      (waiting_next),
+    .drain_waiter      (drain_waiter),
+    .fresh_waiting     (fresh_waiting),
+    .slot_valid        (slot_valid),
+    .slot_held         (slot_held),
+    .slot_released     (slot_released),
+    .slot_port         (slot_port),
+    .slot_addr         (slot_addr),
+    .slot_tag          (slot_tag),
+    .slot_mask         (slot_mask),
+    .slot_older        (slot_older)
   );
 
   // PENDING ENTRIES
   wire [3:0]    credit_ok;
+  wire [3:0]    credit_kept;
+  wire [3:0]    credit_left;
   wire          candidate_ok;
   wire [1:0]    candidate_group;
   wire          candidate_first;
@@ -223,43 +224,43 @@ module agu_merge (
   wire [63:0]   drain_mask;
 
   merge_pending u_pending (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .admit            (admit),
-    .admit_merge      (admit_merge),
-    .admit_entry      (admit_entry),
-    .admit_onehot     (admit_onehot),
-    .admit_addr       (admit_addr),
-    .admit_group      (admit_group),
-    .admit_mask       (admit_mask),
-    .admit_hits       (admit_hits),
-    .admit_pred_valid (admit_pred_valid),
-    .admit_pred_draining (admit_pred_draining),
-    .admit_pred       (admit_pred),
-    .admit_blockers   (admit_blockers),
-    .mark_entries     (mark_entries),
-    .beat_data        (beat_data),
-    .slot_valid       (slot_valid),
-    .entry_valid      (entry_valid),
-    .entry_newest     (entry_newest),
-    .entry_open       (entry_open),
-    .entry_tag        (entry_tag),
-    .free_valid       (free_valid),
-    .free_entry       (free_entry),
-    .free_onehot      (free_onehot),
-    .pipe_accept      (pipe_accept),
-    .credit_ok        (credit_ok),
-    .port_read        (port_read),
-    .drain_grant      (port_drain_grant),
-    .candidate_ok     (candidate_ok),
-    .candidate_group  (candidate_group),
-    .candidate_first  (candidate_first),
-    .candidate_addr   (candidate_addr),
-    .candidate_entry  (candidate_entry),
-    .candidate_onehot (candidate_onehot),
-    .drain_data       (drain_data),
-    .drain_mask       (drain_mask)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .admit             (admit),
+    .admit_mask        (admit_mask),
+    .beat_data         (beat_data),
+    .apply_valid       (apply_valid),
+    .apply_entry       (apply_entry),
+    .apply_claim       (apply_claim),
+    .apply_hits        (apply_hits),
+    .apply_target      (apply_target),
+    .apply_addr        (apply_addr),
+    .apply_group       (apply_group),
+    .apply_blockers    (apply_blockers),
+    .mark_entries      (mark_entries),
+    .slot_valid        (slot_valid),
+    .waiting_next      (waiting_next),
+    .drain_waiter      (drain_waiter),
+    .fresh_waiting     (fresh_waiting),
+    .entry_valid       (entry_valid),
+    .entry_newest      (entry_newest),
+    .entry_open        (entry_open),
+    .entry_tag         (entry_tag),
+    .free_valid        (free_valid),
+    .pipe_accept       (pipe_accept),
+    .credit_ok         (credit_ok),
+    .credit_kept       (credit_kept),
+    .credit_left       (credit_left),
+    .drain_grant       (port_drain_grant),
+    .candidate_ok      (candidate_ok),
+    .candidate_group   (candidate_group),
+    .candidate_first   (candidate_first),
+    .candidate_addr    (candidate_addr),
+    .candidate_entry   (candidate_entry),
+    .candidate_onehot  (candidate_onehot),
+    .drain_data        (drain_data),
+    .drain_mask        (drain_mask)
   );
 
   // PORT ARBITERS
@@ -292,6 +293,8 @@ module agu_merge (
     .drain_mask      (drain_mask),
     .drain_grant     (port_drain_grant[0]),
     .credit_ok       (credit_ok[0]),
+    .credit_kept     (credit_kept[0]),
+    .credit_left     (credit_left[0]),
     .sp_req_valid    (sp0_req_valid),
     .sp_req_write    (sp0_req_write),
     .sp_req_addr     (sp0_req_addr),
@@ -325,6 +328,8 @@ module agu_merge (
     .drain_mask      (drain_mask),
     .drain_grant     (port_drain_grant[1]),
     .credit_ok       (credit_ok[1]),
+    .credit_kept     (credit_kept[1]),
+    .credit_left     (credit_left[1]),
     .sp_req_valid    (sp1_req_valid),
     .sp_req_write    (sp1_req_write),
     .sp_req_addr     (sp1_req_addr),
@@ -358,6 +363,8 @@ module agu_merge (
     .drain_mask      (drain_mask),
     .drain_grant     (port_drain_grant[2]),
     .credit_ok       (credit_ok[2]),
+    .credit_kept     (credit_kept[2]),
+    .credit_left     (credit_left[2]),
     .sp_req_valid    (sp2_req_valid),
     .sp_req_write    (sp2_req_write),
     .sp_req_addr     (sp2_req_addr),
@@ -391,6 +398,8 @@ module agu_merge (
     .drain_mask      (drain_mask),
     .drain_grant     (port_drain_grant[3]),
     .credit_ok       (credit_ok[3]),
+    .credit_kept     (credit_kept[3]),
+    .credit_left     (credit_left[3]),
     .sp_req_valid    (sp3_req_valid),
     .sp_req_write    (sp3_req_write),
     .sp_req_addr     (sp3_req_addr),

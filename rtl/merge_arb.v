@@ -27,6 +27,8 @@ module merge_arb #(
   input  wire [63:0]   drain_mask,
   input  wire          drain_grant,     // decided beside the pending entries by the same order
   output wire          credit_ok,
+  output wire          credit_kept,     // credit_ok of the next cycle, whatever is granted
+  output wire          credit_left,     // the same if nothing but a read is granted
 
   // SCRATCHPAD PORT
   output wire          sp_req_valid,
@@ -110,7 +112,8 @@ module merge_arb #(
   // CREDITS
   // A credit pulse that would take the count above 32 is ignored. The
   // nonzero flag is kept in its own register, because the drain choice and
-  // the grant both start from it.
+  // the grant both start from it. It is formed apart from the count, so that
+  // the credit input passes one gate on its way to the drain grant.
   reg [5:0] credits_next;
   always @(*) begin
     credits_next = credits_q;
@@ -120,6 +123,13 @@ module merge_arb #(
       credits_next = credits_q + 6'd1;
   end
 
+  // A grant needs a credit, so the count stays nonzero unless a grant takes the last
+  // one. The drain grant is left to the last gate, because the pending entries
+  // form the same flag for the presented drain from these two terms.
+  assign credit_kept = sp_req_credit | (|credits_q[5:1]);
+  assign credit_left = credit_ok_q & ~(|slot_grant);
+  wire   credit_next = credit_kept | (credit_left & ~drain_grant);
+
   always @(posedge clk) begin
     if (!rst_n) begin
       credits_q <= CREDITS;
@@ -127,7 +137,7 @@ module merge_arb #(
       pointer_q <= 2'd0;
     end else begin
       credits_q <= credits_next;
-      credit_ok_q <= credits_next != 6'd0;
+      credit_ok_q <= credit_next;
       if (!any_released && !urgent_drain && any_new && credit_ok_q)
         pointer_q <= pointer_next;
     end

@@ -8,6 +8,7 @@ module merge_check (
   input  wire [3:0]    in_valid,
   input  wire [3:0]    in_write,
   input  wire [103:0]  in_addr,
+  input  wire [103:0]  check_addr,      // copy of in_addr for the compare
   input  wire [23:0]   in_slot,
   input  wire [255:0]  in_mask,
   input  wire [3:0]    write_oldest,
@@ -21,30 +22,30 @@ module merge_check (
   input  wire [63:0]   entry_open,      // newest of its line and may take a merge
   input  wire [1663:0] entry_tag,
   input  wire          free_valid,
-  input  wire [5:0]    free_entry,
-  input  wire          pipe_accept,     // write pipe is free next cycle
-  input  wire [63:0]   free_onehot,
+  input  wire          pipe_accept,     // no write applied now, and the write pipe is free next cycle
   input  wire          drain_grant,
   input  wire [5:0]    drain_entry,
   input  wire [63:0]   drain_onehot,    // presented drain, granted or not
 
   output wire          admit,
-  output wire          admit_merge,
-  output wire [5:0]    admit_entry,
-  output wire [63:0]   admit_onehot,
-  output wire [25:0]   admit_addr,
-  output wire [1:0]    admit_group,
   output wire [63:0]   admit_mask,
-  output wire [63:0]   admit_hits,
-  output wire          admit_pred_valid,
-  output wire          admit_pred_draining,  // predecessor is the presented drain
-  output wire [5:0]    admit_pred,
-  output wire [7:0]    admit_blockers,  // before this cycle's slot grants
-  output wire [63:0]   mark_entries,
+
+  // ADMITTED WRITE, APPLIED ONE CYCLE LATER
+  input  wire          apply_valid,
+  input  wire [5:0]    apply_entry,     // merge target or the claimed free entry
+  input  wire [63:0]   apply_claim,     // free entry claimed by the applied write
+  output wire [63:0]   apply_hits,      // live entries of the line when it was checked
+  output wire [63:0]   apply_target,    // open entry it merges into, if any
+  output wire [25:0]   apply_addr,
+  output wire [1:0]    apply_group,
+  output wire [7:0]    apply_blockers,
+  output wire [63:0]   mark_entries,    // marks of the reads checked in the last cycle
 
   // READ SLOTS, CYCLE 5
   input  wire [7:0]    slot_grant,
-  output wire [3:0]    port_read,       // a read waits for each port
+  output wire [3:0]    waiting_next,    // unheld reads that stay for each port
+  output wire          drain_waiter,    // a held read waits for the presented drain
+  output wire [3:0]    fresh_waiting,   // unheld reads loaded in the last cycle, by port
   output wire [7:0]    slot_valid,
   output wire [7:0]    slot_held,
   output wire [7:0]    slot_released,
@@ -57,21 +58,29 @@ module merge_check (
 
   // SAME-LINE COMPARE
   // Four addresses against 64 tags in one cycle; this is the deepest logic of the partition.
+  // Only read slots and registers load from it.
   wire [255:0] hit;
   wire [255:0] newest_hit;
   wire [3:0]   any_hit;
   wire [23:0]  newest_index;
+  wire [3:0]   newest_draining;
+  wire [3:0]   bypass_hit;
+  wire [3:0]   lane_held;
 
   genvar l;
   genvar e;
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_compare
       for (e = 0; e < 64; e = e + 1) begin : g_entry
-        assign hit[64*l+e] = in_valid[l] & entry_valid[e] & (entry_tag[26*e +: 26] == in_addr[26*l +: 26]);
+        assign hit[64*l+e] = in_valid[l] & entry_valid[e] & (entry_tag[26*e +: 26] == check_addr[26*l +: 26]);
       end
 
       assign newest_hit[64*l +: 64] = hit[64*l +: 64] & entry_newest;
       assign any_hit[l] = |hit[64*l +: 64];
+
+      // An entry granted its drain now leaves ahead of anything checked now. The
+      // grant is the last input, so it is applied after the reduction.
+      assign newest_draining[l] = drain_grant & (|(newest_hit[64*l +: 64] & drain_onehot));
 
       merge_encode u_newest (
         .onehot (newest_hit[64*l +: 64]),
@@ -80,13 +89,16 @@ module merge_check (
     end
   endgenerate
 
-  // An entry that drains in this cycle leaves on the port ahead of anything checked now
-  wire [3:0] newest_draining;
-  wire [3:0] lane_newest_candidate;
-  wire [7:0] lane_group;
+  // WRITE BYPASS
+  // The write admitted in the last cycle reaches the entries only at the end of this one, so a
+  // read checked now also compares with it and is held on the entry that the write takes.
+  reg  [25:0] apply_addr_q;
+  wire [7:0]  lane_group;
+
   generate
-    for (l = 0; l < 4; l = l + 1) begin : g_draining
-      assign newest_draining[l] = drain_grant & lane_newest_candidate[l];
+    for (l = 0; l < 4; l = l + 1) begin : g_bypass
+      assign bypass_hit[l] = apply_valid & in_valid[l] & (check_addr[26*l +: 26] == apply_addr_q);
+      assign lane_held[l] = bypass_hit[l] | (any_hit[l] & ~newest_draining[l]);
 
       merge_bank_select u_lane_group (
         .line_addr (in_addr[26*l +: 26]),
@@ -106,9 +118,11 @@ module merge_check (
   wire [511:0] mask_q;
   reg  [27:0]  older_q;
 
-  wire [7:0] slot_load;
-  wire [7:0] valid_next;
-  wire [7:0] release_now;
+  wire [7:0]  slot_load;
+  wire [7:0]  valid_next;
+  wire [7:0]  held_next;
+  wire [31:0] port_next;
+  wire [7:0]  release_now;
 
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_advance
@@ -123,25 +137,28 @@ module merge_check (
   assign valid_next = slot_load | (valid_q & ~slot_grant);
 
   genvar s;
+  genvar g;
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_slot
       localparam LANE = s / 2;
       wire [5:0] wait_entry = wait_q[6*s +: 6];
-      assign release_now[s] = held_q[s] & (~entry_valid[wait_entry] | (drain_grant & (drain_entry == wait_entry)));
+      wire [5:0] wait_next = bypass_hit[LANE] ? apply_entry : newest_index[6*LANE +: 6];
+      assign release_now[s] = held_q[s] & drain_grant & (drain_entry == wait_entry);
+      assign held_next[s] = slot_load[s] ? lane_held[LANE] : held_q[s] & ~release_now[s];
+
+      for (g = 0; g < 4; g = g + 1) begin : g_port
+        assign port_next[8*g+s] = slot_load[s] ? lane_group[2*LANE +: 2] == g : port_q[8*g+s];
+      end
 
       always @(posedge clk) begin
         if (!rst_n) begin
           valid_q[s] <= 1'b0;
           held_q[s] <= 1'b0;
           released_q[s] <= 1'b0;
-        end else if (slot_load[s]) begin
-          valid_q[s] <= 1'b1;
-          held_q[s] <= any_hit[LANE] & ~newest_draining[LANE];
-          released_q[s] <= 1'b0;
         end else begin
-          valid_q[s] <= valid_q[s] & ~slot_grant[s];
-          held_q[s] <= held_q[s] & ~release_now[s];
-          released_q[s] <= released_q[s] | release_now[s];
+          valid_q[s] <= valid_next[s];
+          held_q[s] <= held_next[s];
+          released_q[s] <= ~slot_load[s] & (released_q[s] | release_now[s]);
         end
       end
 
@@ -162,14 +179,11 @@ module merge_check (
       );
 
       always @(posedge slot_clk) begin
-        slot_wait <= newest_index[6*LANE +: 6];
+        slot_wait <= wait_next;
         slot_line <= in_addr[26*LANE +: 26];
         slot_number <= in_slot[6*LANE +: 6];
         slot_bytes <= in_mask[64*LANE +: 64];
-        slot_group[0] <= lane_group[2*LANE +: 2] == 2'd0;
-        slot_group[1] <= lane_group[2*LANE +: 2] == 2'd1;
-        slot_group[2] <= lane_group[2*LANE +: 2] == 2'd2;
-        slot_group[3] <= lane_group[2*LANE +: 2] == 2'd3;
+        slot_group <= {port_next[24+s], port_next[16+s], port_next[8+s], port_next[s]};
       end
 
       assign wait_q[6*s +: 6] = slot_wait;
@@ -183,19 +197,60 @@ module merge_check (
     end
   endgenerate
 
+  // WAITING READS
+  // A read that waits for its port holds back that port's other drains. The
+  // flags are formed a cycle ahead, in three parts, so that neither the
+  // compare nor the drain grant has to reach the grant through the other.
+  reg  [3:0] fresh_q;
+  wire [7:0] waiters;
+
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_waiting
+      wire [3:0] fresh_lane;
+      for (l = 0; l < 4; l = l + 1) begin : g_lane
+        assign fresh_lane[l] = read_advance[l] & ~lane_held[l] & (lane_group[2*l +: 2] == g);
+      end
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          fresh_q[g] <= 1'b0;
+        else
+          fresh_q[g] <= |fresh_lane;
+      end
+
+      assign waiting_next[g] = |(valid_q & ~held_q & ~slot_grant & port_q[8*g +: 8]);
+    end
+
+    for (s = 0; s < 8; s = s + 1) begin : g_waiter
+      assign waiters[s] = held_q[s] & (wait_q[6*s +: 6] == drain_entry);
+    end
+  endgenerate
+
+  assign fresh_waiting = fresh_q;
+  assign drain_waiter = |waiters;
+
   // Held reads mark every entry of their line, which stops merges into them and drains them first.
   // A line whose newest entry drains now has no other entry, so marking it as well is harmless.
+  // The marks are registered here, and the entries count them at once in the next cycle.
   reg [63:0] marks;
+  reg [63:0] marks_q;
   integer m;
   always @(*) begin
     marks = 64'd0;
     for (m = 0; m < 8; m = m + 1) begin
       if (slot_load[m])
-        marks = marks | hit[64*(m/2) +: 64];
+        marks = marks | hit[64*(m/2) +: 64] | (apply_claim & {64{bypass_hit[m/2]}});
     end
   end
 
-  assign mark_entries = marks;
+  always @(posedge clk) begin
+    if (!rst_n)
+      marks_q <= 64'd0;
+    else
+      marks_q <= marks;
+  end
+
+  assign mark_entries = marks_q;
 
   // SLOT AGE
   // A loaded slot is younger than every other; slots loaded together go in lane order.
@@ -240,100 +295,80 @@ module merge_check (
     end
   endgenerate
 
-  // Each lane's merge target is reduced before the oldest write is selected
-  wire [255:0] lane_target;
-  wire [3:0]   lane_target_found;
-
-  generate
-    for (l = 0; l < 4; l = l + 1) begin : g_target
-      assign lane_target[64*l +: 64] = hit[64*l +: 64] & entry_open;
-      assign lane_target_found[l] = |lane_target[64*l +: 64];
-      assign lane_newest_candidate[l] = |(newest_hit[64*l +: 64] & drain_onehot);
-    end
-  endgenerate
-
   reg  [25:0] write_addr;
   reg  [63:0] write_mask;
   reg  [63:0] write_hits;
-  reg  [63:0] write_newest;
-  reg  [63:0] merge_target;
-  reg         target_found;
-  reg         write_any_hit;
-  reg         write_pred_candidate;
   reg         write_beside_read;
   integer w;
   always @(*) begin
     write_addr = 26'd0;
     write_mask = 64'd0;
     write_hits = 64'd0;
-    write_newest = 64'd0;
-    merge_target = 64'd0;
-    target_found = 1'b0;
-    write_any_hit = 1'b0;
-    write_pred_candidate = 1'b0;
     write_beside_read = 1'b0;
     for (w = 0; w < 4; w = w + 1) begin
       if (write_oldest[w]) begin
         write_addr = write_addr | in_addr[26*w +: 26];
         write_mask = write_mask | in_mask[64*w +: 64];
         write_hits = write_hits | hit[64*w +: 64];
-        write_newest = write_newest | newest_hit[64*w +: 64];
-        merge_target = merge_target | lane_target[64*w +: 64];
-        target_found = target_found | lane_target_found[w];
-        write_any_hit = write_any_hit | any_hit[w];
-        write_pred_candidate = write_pred_candidate | lane_newest_candidate[w];
         write_beside_read = write_beside_read | beside_read[w];
       end
     end
   end
-  wire [5:0]  target_index;
-  wire [5:0]  newest_write_index;
-
-  merge_encode u_target (
-    .onehot (merge_target),
-    .index  (target_index)
-  );
-
-  merge_encode u_write_newest (
-    .onehot (write_newest),
-    .index  (newest_write_index)
-  );
 
   // A read beside the write on the same line goes first, so the write waits a cycle for it.
   // A write is admitted only while an entry is free, even when it would merge, which keeps
   // the tag compare out of the admission and of the link ready.
   assign admit = (|write_oldest) & pipe_accept & ~write_beside_read & free_valid;
   assign write_admit = write_oldest & {4{admit}};
-  assign admit_merge = target_found;
-  assign admit_entry = target_found ? target_index : free_entry;
-  assign admit_onehot = {64{admit}} & (target_found ? merge_target : free_onehot);
-  assign admit_addr = write_addr;
   assign admit_mask = write_mask;
-  assign admit_hits = write_hits;
-  assign admit_pred_valid = write_any_hit;     // taken only by a new entry
-  assign admit_pred_draining = write_pred_candidate;
-  assign admit_pred = newest_write_index;
+
+  // ADMITTED WRITE REGISTER
+  // The check result of an admitted write is only registered here. The pending entries take
+  // it in the next cycle, so the tag compare never reaches their state. The target is
+  // cleared in other cycles, so that it needs no qualifier where it is used.
+  wire        apply_clk;
+  reg  [63:0] apply_hits_q;
+  reg  [63:0] apply_target_q;
+
+  agu_clock_gate u_apply_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (admit),
+    .test_en (scan_en),
+    .gclk    (apply_clk)
+  );
+
+  always @(posedge apply_clk) begin
+    apply_addr_q <= write_addr;
+    apply_hits_q <= write_hits;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      apply_target_q <= 64'd0;
+    else
+      apply_target_q <= write_hits & entry_open & {64{admit}};
+  end
 
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_blocker
-      assign admit_blockers[s] = valid_q[s] & (addr_q[26*s +: 26] == write_addr);
+      assign apply_blockers[s] = valid_q[s] & (addr_q[26*s +: 26] == apply_addr_q);
     end
   endgenerate
 
   merge_bank_select u_bank_select (
-    .line_addr (write_addr),
-    .group     (admit_group)
+    .line_addr (apply_addr_q),
+    .group     (apply_group)
   );
 
   // OUTPUTS
+  assign apply_hits = apply_hits_q;
+  assign apply_target = apply_target_q;
+  assign apply_addr = apply_addr_q;
   assign slot_valid = valid_q;
   assign slot_held = held_q;
   assign slot_released = released_q;
   assign slot_port = port_q;
-  assign port_read[0] = |(valid_q & ~held_q & port_q[7:0]);
-  assign port_read[1] = |(valid_q & ~held_q & port_q[15:8]);
-  assign port_read[2] = |(valid_q & ~held_q & port_q[23:16]);
-  assign port_read[3] = |(valid_q & ~held_q & port_q[31:24]);
   assign slot_addr = addr_q;
   assign slot_tag = tag_q;
   assign slot_mask = mask_q;

@@ -6,22 +6,25 @@ module merge_pending (
 
   // ADMITTED WRITE
   input  wire          admit,
-  input  wire          admit_merge,
-  input  wire [5:0]    admit_entry,
-  input  wire [63:0]   admit_onehot,
-  input  wire [25:0]   admit_addr,
-  input  wire [1:0]    admit_group,
   input  wire [63:0]   admit_mask,
-  input  wire [63:0]   admit_hits,
-  input  wire          admit_pred_valid,
-  input  wire          admit_pred_draining,
-  input  wire [5:0]    admit_pred,
-  input  wire [7:0]    admit_blockers,
-  input  wire [63:0]   mark_entries,
   input  wire [255:0]  beat_data,
+
+  // ADMITTED WRITE, APPLIED ONE CYCLE LATER
+  output wire          apply_valid,
+  output wire [5:0]    apply_entry,
+  output wire [63:0]   apply_claim,
+  input  wire [63:0]   apply_hits,
+  input  wire [63:0]   apply_target,    // zero unless a write is applied
+  input  wire [25:0]   apply_addr,
+  input  wire [1:0]    apply_group,
+  input  wire [7:0]    apply_blockers,
+  input  wire [63:0]   mark_entries,    // marks of the last cycle, not yet in marked_q
 
   // READ SLOTS
   input  wire [7:0]    slot_valid,
+  input  wire [3:0]    waiting_next,
+  input  wire          drain_waiter,
+  input  wire [3:0]    fresh_waiting,
 
   // ENTRY STATE FOR THE CHECK
   output wire [63:0]   entry_valid,
@@ -29,13 +32,12 @@ module merge_pending (
   output wire [63:0]   entry_open,
   output wire [1663:0] entry_tag,
   output wire          free_valid,
-  output wire [5:0]    free_entry,
-  output wire [63:0]   free_onehot,
   output wire          pipe_accept,
 
   // DRAIN
   input  wire [3:0]    credit_ok,
-  input  wire [3:0]    port_read,
+  input  wire [3:0]    credit_kept,
+  input  wire [3:0]    credit_left,
   output wire [3:0]    drain_grant,
   output wire          candidate_ok,
   output wire [1:0]    candidate_group,
@@ -64,15 +66,17 @@ module merge_pending (
   wire [127:0]  group_q;
 
   reg  [6:0]    in_use_q;              // one cycle behind, which only delays the full flag
-  reg           alloc_q;
+  reg           full_q;
   reg  [5:0]    tick_q;
   reg           free_valid_q;
   reg  [5:0]    free_entry_q;
 
-  // WRITE PIPE
+  // APPLY STAGE AND WRITE PIPE
+  reg           apply_valid_q;
+  reg  [5:0]    apply_free_q;          // free entry as it stood at the admission
+  reg  [63:0]   claim_q;               // the same entry, one-hot
   reg           pipe_valid_q;
   reg           pipe_merge_q;
-  reg           pipe_first_q;
   reg           pipe_read_done_q;
   reg           reserved_q;            // write cycle, no drain may use the data macros
   reg  [5:0]    pipe_entry_q;
@@ -92,6 +96,9 @@ module merge_pending (
   reg  [5:0]    present_entry_q;
   reg  [1:0]    present_group_q;
   reg           present_first_q;
+  reg  [25:0]   present_tag_q;
+  reg           present_credit_q;      // credit of the presented group
+  reg           present_waiting_q;     // a read that was in a slot waits for the presented group
   reg           offer_q;               // presented drain and no reserved write cycle
   reg           skip_valid_q;
   reg  [1:0]    skip_group_q;
@@ -101,16 +108,42 @@ module merge_pending (
   // The presented drain is granted here, from registers only, by the rule the
   // arbiters use for their reads: a first-class drain goes ahead of reads, any
   // other waits until no read is left for its port.
-  wire        drain_now = offer_q & credit_ok[present_group_q] & (present_first_q | ~port_read[present_group_q]);
-  wire [63:0] claim_onehot = free_onehot & {64{admit}};
-  wire [63:0] alloc_onehot = claim_onehot & {64{~admit_merge}};
+  wire        read_waits = present_waiting_q | fresh_waiting[present_group_q];
+  wire        drain_now = offer_q & present_credit_q & (present_first_q | ~read_waits);
   wire [63:0] drain_onehot = present_onehot_q & {64{drain_now}};
+
+  // APPLY STAGE
+  // A write admitted in the last cycle takes its entry now, from the registered check: it
+  // merges into the entry that was open for it then, or claims the free entry of that cycle.
+  wire [5:0]  target_index;
+  wire        apply_merge = |apply_target;
+  wire [63:0] claim_onehot = claim_q;
+  wire [63:0] alloc_onehot = claim_onehot & {64{~apply_merge}};
+  wire [63:0] apply_onehot = apply_merge ? apply_target : claim_onehot;
+  wire        alloc = apply_valid_q & ~apply_merge;
+  wire [63:0] marked = marked_q | mark_entries;
+
+  merge_encode u_target_encode (
+    .onehot (apply_target),
+    .index  (target_index)
+  );
+
+  // Predecessor: the newest live entry of the line, unless it drains now
+  wire [63:0] live_newest = apply_hits & newest_q & valid_q;
+  wire        pred_valid_next = |(live_newest & ~drain_onehot);
+  wire [5:0]  pred_index;
+
+  merge_encode u_pred_encode (
+    .onehot (live_newest),
+    .index  (pred_index)
+  );
+
   wire [63:0] written_onehot;
-  wire        alloc = admit & ~admit_merge;
+  wire        apply_read = apply_valid_q & apply_merge & ~drain_now;
   wire        merge_read = pipe_valid_q & ~reserved_q & pipe_merge_q & ~pipe_read_done_q & ~drain_now;
   wire        write_now = pipe_valid_q & reserved_q;
   wire        tick = &tick_q;
-  wire        full = in_use_q >= FULL_LEVEL;
+  wire        full = full_q;
 
   genvar e;
   generate
@@ -121,11 +154,6 @@ module merge_pending (
       wire [3:0] age = age_q[4*e +: 4];
       wire [7:0] blockers = blockers_q[8*e +: 8];
 
-      // A blocker bit clears once its slot is seen empty, a cycle after the
-      // grant, which keeps the arbiters out of this logic.
-      // Only valid, newest and in flight wait for the tag compare. The other
-      // fields of the free entry are set whenever a write is admitted, which
-      // is harmless when the write merges instead, since the entry stays invalid.
       always @(posedge clk) begin
         if (!rst_n) begin
           valid_q[e] <= 1'b0;
@@ -133,11 +161,18 @@ module merge_pending (
           inflight_q[e] <= 1'b0;
         end else begin
           valid_q[e] <= alloc_onehot[e] | (valid_q[e] & ~drain_onehot[e]);
-          newest_q[e] <= alloc_onehot[e] | (newest_q[e] & ~(alloc & admit_hits[e]));
-          inflight_q[e] <= admit_onehot[e] | (inflight_q[e] & ~written_onehot[e]);
+          newest_q[e] <= alloc_onehot[e] | (newest_q[e] & ~(alloc & apply_hits[e]));
+          inflight_q[e] <= apply_onehot[e] | (inflight_q[e] & ~written_onehot[e]);
         end
       end
 
+      // A blocker bit clears once its slot is seen empty, a cycle after the
+      // grant, which keeps the arbiters out of this logic.
+      // The free entry is claimed whenever a write is applied, which is harmless
+      // when the write merges instead, since the entry stays invalid. The write
+      // was admitted a cycle ago, so a claimed entry starts one cycle old and
+      // sees an expiry tick of this cycle. A read that marks it now is counted
+      // in the next cycle's marks.
       always @(posedge clk) begin
         if (!rst_n) begin
           marked_q[e] <= 1'b0;
@@ -148,17 +183,17 @@ module merge_pending (
           expired_q[e] <= 1'b0;
         end else if (claim_onehot[e]) begin
           marked_q[e] <= 1'b0;
-          pred_valid_q[e] <= admit_pred_valid & ~(drain_now & admit_pred_draining);
-          blockers_q[8*e +: 8] <= admit_blockers;
-          age_q[4*e +: 4] <= 4'd0;
-          seen_q[e] <= 1'b0;
+          pred_valid_q[e] <= pred_valid_next;
+          blockers_q[8*e +: 8] <= apply_blockers;
+          age_q[4*e +: 4] <= 4'd1;
+          seen_q[e] <= tick;
           expired_q[e] <= 1'b0;
         end else begin
-          marked_q[e] <= marked_q[e] | mark_entries[e];
+          marked_q[e] <= marked[e];
           pred_valid_q[e] <= pred_valid_q[e] & ~pred_drains;
           blockers_q[8*e +: 8] <= blockers & slot_valid;
-          if (admit_onehot[e])
-            age_q[4*e +: 4] <= 4'd0;
+          if (apply_onehot[e])
+            age_q[4*e +: 4] <= 4'd1;
           else if (age != 4'd15)
             age_q[4*e +: 4] <= age + 4'd1;
           if (tick) begin
@@ -183,9 +218,9 @@ module merge_pending (
       );
 
       always @(posedge tag_clk) begin
-        tag <= admit_addr;
-        group <= admit_group;
-        pred <= admit_pred;
+        tag <= apply_addr;
+        group <= apply_group;
+        pred <= pred_index;
       end
 
       assign tag_q[26*e +: 26] = tag;
@@ -195,12 +230,15 @@ module merge_pending (
   endgenerate
 
   // OCCUPANCY, FREE ENTRY AND EXPIRY TICK
-  // The free entry is registered, which is safe because two admissions are at least two cycles apart.
+  // The free entry is registered, which is safe because two admissions are at least two cycles
+  // apart. It counts the entry that the applied write claims now as taken.
+  wire [63:0] taken = valid_q | alloc_onehot;
+  wire [6:0]  in_use_next = in_use_q + {6'd0, alloc} - {6'd0, drain_read_q};
   wire [63:0] free_first;
   wire [5:0]  free_index;
 
   merge_first u_free_first (
-    .request (~valid_q),
+    .request (~taken),
     .grant   (free_first)
   );
 
@@ -212,14 +250,14 @@ module merge_pending (
   always @(posedge clk) begin
     if (!rst_n) begin
       in_use_q <= 7'd0;
-      alloc_q <= 1'b0;
+      full_q <= 1'b0;
       tick_q <= 6'd0;
       free_valid_q <= 1'b0;
     end else begin
-      in_use_q <= in_use_q + {6'd0, alloc_q} - {6'd0, drain_read_q};
-      alloc_q <= alloc;
+      in_use_q <= in_use_next;
+      full_q <= in_use_next >= FULL_LEVEL;
       tick_q <= tick_q + 6'd1;
-      free_valid_q <= ~&valid_q;
+      free_valid_q <= ~&taken;
     end
   end
 
@@ -227,36 +265,33 @@ module merge_pending (
     free_entry_q <= free_index;
   end
 
-  generate
-    for (e = 0; e < 64; e = e + 1) begin : g_free
-      assign free_onehot[e] = free_entry_q == e;
-    end
-  endgenerate
-
   // WRITE PIPE
-  // A merge reads the entry and writes it back in the next cycle; only the read can give way to a drain.
-  wire reserved_next = pipe_valid_q & ~reserved_q & (~pipe_merge_q | merge_read);
+  // A merge reads its entry in the apply cycle and writes it back in the next; only the read
+  // can give way to a drain, and it is then repeated from the pipe.
+  wire reserved_next = apply_valid_q ? ~apply_merge | apply_read
+                                     : pipe_valid_q & ~reserved_q & (~pipe_merge_q | merge_read);
   wire admit_clk;
+  wire apply_clk;
   wire pipe_clk;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      apply_valid_q <= 1'b0;
       pipe_valid_q <= 1'b0;
       pipe_merge_q <= 1'b0;
-      pipe_first_q <= 1'b0;
-      pipe_read_done_q <= 1'b0;
-      reserved_q <= 1'b0;
-    end else if (admit) begin
-      pipe_valid_q <= 1'b1;
-      pipe_merge_q <= admit_merge;
-      pipe_first_q <= 1'b1;
       pipe_read_done_q <= 1'b0;
       reserved_q <= 1'b0;
     end else begin
-      pipe_valid_q <= pipe_valid_q & ~write_now;
-      pipe_first_q <= 1'b0;
-      pipe_read_done_q <= pipe_read_done_q | merge_read;
+      apply_valid_q <= admit;
       reserved_q <= reserved_next;
+      if (apply_valid_q) begin
+        pipe_valid_q <= 1'b1;
+        pipe_merge_q <= apply_merge;
+        pipe_read_done_q <= apply_read;
+      end else begin
+        pipe_valid_q <= pipe_valid_q & ~write_now;
+        pipe_read_done_q <= pipe_read_done_q | merge_read;
+      end
     end
   end
 
@@ -269,21 +304,44 @@ module merge_pending (
   );
 
   always @(posedge admit_clk) begin
-    pipe_entry_q <= admit_entry;
+    apply_free_q <= free_entry_q;
     pipe_mask_q <= admit_mask;
+  end
+
+  generate
+    for (e = 0; e < 64; e = e + 1) begin : g_claim
+      always @(posedge clk) begin
+        if (!rst_n)
+          claim_q[e] <= 1'b0;
+        else
+          claim_q[e] <= admit & (free_entry_q == e);
+      end
+    end
+  endgenerate
+
+  agu_clock_gate u_apply_gate (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .en      (apply_valid_q),
+    .test_en (scan_en),
+    .gclk    (apply_clk)
+  );
+
+  always @(posedge apply_clk) begin
+    pipe_entry_q <= apply_entry;
   end
 
   agu_clock_gate u_pipe_gate (
     .clk     (clk),
     .rst_n   (rst_n),
-    .en      (admit | pipe_first_q),
+    .en      (admit | apply_valid_q),
     .test_en (scan_en),
     .gclk    (pipe_clk)
   );
 
-  // First beat at admission, second beat in the first pipe cycle
+  // First beat at admission, second beat in the apply cycle
   always @(posedge pipe_clk) begin
-    if (pipe_first_q) begin
+    if (apply_valid_q) begin
       pipe_data_q[255:128] <= beat_data[127:0];
       pipe_data_q[511:384] <= beat_data[255:128];
     end else begin
@@ -295,8 +353,8 @@ module merge_pending (
   // DATA AND BYTE-VALID MACROS
   wire [511:0] sram_rdata;
   wire [511:0] sram_wdata;
-  wire         sram_ce = drain_now | merge_read | write_now;
-  wire [5:0]   sram_addr = drain_now ? present_entry_q : pipe_entry_q;
+  wire         sram_ce = drain_now | apply_read | merge_read | write_now;
+  wire [5:0]   sram_addr = drain_now ? present_entry_q : apply_valid_q ? target_index : pipe_entry_q;
 
   genvar b;
   generate
@@ -354,6 +412,9 @@ module merge_pending (
   wire [63:0] drainable;
   wire [63:0] first_class;
 
+  // The entry that the applied write merges into counts as in flight already
+  wire [63:0] inflight = inflight_q | apply_target;
+
   always @(posedge clk) begin
     if (!rst_n)
       credit_seen_q <= 4'd0;
@@ -364,9 +425,9 @@ module merge_pending (
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_eligible
       wire [1:0] group = group_q[2*e +: 2];
-      assign eligible[e] = valid_q[e] & (age_q[4*e+3] | marked_q[e] | full | expired_q[e]);   // age bit 3: 8 cycles idle
-      assign first_class[e] = marked_q[e] | full;
-      assign drainable[e] = eligible[e] & ~inflight_q[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8])
+      assign eligible[e] = valid_q[e] & (age_q[4*e+3] | marked[e] | full | expired_q[e]);   // age bit 3: 8 cycles idle
+      assign first_class[e] = marked[e] | full;
+      assign drainable[e] = eligible[e] & ~inflight[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8])
                           & credit_seen_q[group] & ~candidate_onehot_q[e] & ~present_onehot_q[e]
                           & ~(skip_valid_q & (skip_group_q == group));
     end
@@ -411,7 +472,7 @@ module merge_pending (
 
   // Step 2: lowest entry. An entry merged into in the last cycle, or chosen
   // in it, has moved on since step 1.
-  wire [63:0] pick_request = level_pick_q & ~inflight_q & ~candidate_onehot_q & ~present_onehot_q;
+  wire [63:0] pick_request = level_pick_q & ~inflight & ~candidate_onehot_q & ~present_onehot_q;
   wire [63:0] pick_onehot;
   wire [5:0]  pick_index;
 
@@ -450,13 +511,14 @@ module merge_pending (
     candidate_first_q <= |(pick_onehot & first_class);
   end
 
-  // Step 3: the candidate is presented unless a write admitted in the cycle
-  // it was chosen merged into it; the write pipe then holds its entry. A
-  // presented drain that meets a reserved write cycle stays one more cycle,
-  // because sustained writes reserve every other cycle.
+  // Step 3: the candidate is presented unless a write applied in the cycle
+  // it was chosen merged into it; the apply stage or the write pipe then holds
+  // its entry. A presented drain that meets a reserved write cycle stays one
+  // more cycle, because sustained writes reserve every other cycle.
   // The offer is registered on its own, from the next present and reserved
   // states, so that the grant starts from one flop.
-  wire candidate_written = pipe_valid_q & (pipe_entry_q == candidate_entry_q);
+  wire candidate_written = (pipe_valid_q & (pipe_entry_q == candidate_entry_q))
+                         | (|(apply_target & candidate_onehot_q));
   wire present_hold = present_valid_q & reserved_q;
   wire present_next = present_hold | (candidate_valid_q & ~candidate_written);
 
@@ -474,11 +536,38 @@ module merge_pending (
     end
   end
 
+  // The drain's tag is read from the candidate, off the grant path
+  reg [25:0] candidate_tag;
+  always @(*) begin
+    candidate_tag = 26'd0;
+    for (t = 0; t < 64; t = t + 1) begin
+      candidate_tag = candidate_tag | (tag_q[26*t +: 26] & {26{candidate_onehot_q[t]}});
+    end
+  end
+
   always @(posedge clk) begin
     if (!present_hold) begin
       present_entry_q <= candidate_entry_q;
       present_group_q <= candidate_group_q;
       present_first_q <= candidate_first_q;
+      present_tag_q <= candidate_tag;
+    end
+  end
+
+  // The credit and the waiting reads of the group presented next cycle are
+  // taken a cycle ahead, so the grant starts from flops. Reads released by
+  // this cycle's drain wait on its group next cycle. Reads checked in this
+  // cycle are added at the grant, from the check's own flags.
+  wire [1:0] present_group_next = present_hold ? present_group_q : candidate_group_q;
+  wire       released_waiting = drain_now & drain_waiter & (present_group_q == present_group_next);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      present_credit_q <= 1'b0;
+      present_waiting_q <= 1'b0;
+    end else begin
+      present_credit_q <= credit_kept[present_group_next] | (credit_left[present_group_next] & ~drain_grant[present_group_next]);
+      present_waiting_q <= waiting_next[present_group_next] | released_waiting;
     end
   end
 
@@ -494,15 +583,6 @@ module merge_pending (
     skip_group_q <= present_group_q;
   end
 
-  // The drain's tag is read in the grant cycle, off the choice path
-  reg [25:0] present_tag;
-  always @(*) begin
-    present_tag = 26'd0;
-    for (t = 0; t < 64; t = t + 1) begin
-      present_tag = present_tag | (tag_q[26*t +: 26] & {26{present_onehot_q[t]}});
-    end
-  end
-
   // OUTPUTS
   assign drain_grant[0] = drain_now & (present_group_q == 2'd0);
   assign drain_grant[1] = drain_now & (present_group_q == 2'd1);
@@ -511,15 +591,17 @@ module merge_pending (
   assign candidate_ok = offer_q;
   assign candidate_group = present_group_q;
   assign candidate_first = present_first_q;
-  assign candidate_addr = present_tag;
+  assign candidate_addr = present_tag_q;
   assign candidate_entry = present_entry_q;
   assign candidate_onehot = present_onehot_q;
   assign entry_valid = valid_q;
   assign entry_newest = newest_q;
-  assign entry_open = valid_q & newest_q & ~marked_q & ~expired_q & ~candidate_onehot_q & ~present_onehot_q;
+  assign entry_open = valid_q & newest_q & ~marked & ~expired_q & ~candidate_onehot_q & ~present_onehot_q;
   assign entry_tag = tag_q;
   assign free_valid = free_valid_q;
-  assign free_entry = free_entry_q;
-  assign pipe_accept = ~pipe_valid_q | reserved_q;
+  assign pipe_accept = ~apply_valid_q & (~pipe_valid_q | reserved_q);
+  assign apply_valid = apply_valid_q;
+  assign apply_entry = apply_merge ? target_index : apply_free_q;
+  assign apply_claim = claim_q;
 
 endmodule

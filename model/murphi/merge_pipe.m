@@ -59,6 +59,18 @@ type
     idle: 0..IDLE_LIMIT;
   end;
 
+  apply_t: record                -- admitted write, applied to the entries a cycle later
+    valid: boolean;
+    line: line_t;
+    mask: mask_t;
+    value: value_t;
+    target_found: boolean;       -- open entry of the line when it was checked
+    target: entry_t;
+    pred_found: boolean;         -- newest entry of the line when it was checked
+    pred: entry_t;
+    free: entry_t;               -- free entry of the admission cycle
+  end;
+
   write_pipe_t: record
     valid: boolean;
     merge: boolean;
@@ -106,6 +118,7 @@ type
     sram_out: bytes_t;
     byte_valid_out: enables_t;
     reserved: boolean;           -- the write pipe owns the data memory this cycle
+    apply: apply_t;
     pipe: write_pipe_t;
     level_pick: array [entry_t] of boolean;   -- drain choice, step 1
     candidate_valid: boolean;                 -- step 2
@@ -156,9 +169,15 @@ begin
     & (s.entries[e].idle = IDLE_LIMIT | s.entries[e].marked | in_use(s) >= FULL_LIMIT);
 end;
 
+-- the entry that the applied write merges into is in flight already
+function in_flight(s: merge_t; e: entry_t): boolean;
+begin
+  return s.entries[e].inflight | (s.apply.valid & s.apply.target_found & s.apply.target = e);
+end;
+
 function drainable(s: merge_t; e: entry_t): boolean;
 begin
-  return eligible(s, e) & !s.entries[e].inflight & !s.entries[e].pred_valid
+  return eligible(s, e) & !in_flight(s, e) & !s.entries[e].pred_valid
     & forall k: lane_t do !s.entries[e].blockers[k] endforall;
 end;
 
@@ -207,9 +226,12 @@ var any_hit: array [lane_t] of boolean;
 var admit: boolean;
 var admit_lane: lane_t;
 var target_found: boolean;
-var target: entry_t;
 var free_found: boolean;
 var free_entry: entry_t;
+var bypass_hit: boolean;
+var apply_entry: entry_t;
+var mark_apply: boolean;
+var apply_read: boolean;
 var read_now: boolean;
 var write_now: boolean;
 var in_full: boolean;
@@ -225,7 +247,7 @@ begin
   -- the presented drain is offered unless the cycle is a reserved write cycle
   candidate_ok := m.present_valid & !m.reserved;
   if candidate_ok then
-    assert m.entries[m.present].valid & !m.entries[m.present].inflight
+    assert m.entries[m.present].valid & !in_flight(m, m.present)
       & !m.entries[m.present].pred_valid
       & forall k: lane_t do !m.entries[m.present].blockers[k] endforall
       "presented drain no longer drainable";
@@ -324,7 +346,8 @@ begin
     if chosen then
       clear_slot(n, l);
     elsif m.slots[l].valid & m.slots[l].held then
-      if !m.entries[m.slots[l].wait].valid | (drain_grant & drain_entry = m.slots[l].wait) then
+      -- a held read waits on a live entry, so only its drain releases it
+      if drain_grant & drain_entry = m.slots[l].wait then
         n.slots[l].held := false;
         n.slots[l].released := true;
         undefine n.slots[l].wait;
@@ -365,9 +388,16 @@ begin
     endfor;
   endfor;
 
-  -- reads enter a free slot of their lane
+  -- reads enter a free slot of their lane; the write applied in this cycle is
+  -- not among the entries yet, so a read compares with it as well
+  undefine apply_entry;
+  if m.apply.valid then
+    apply_entry := m.apply.target_found ? m.apply.target : m.apply.free;
+  endif;
+  mark_apply := false;
   for l: lane_t do
     if m.input[l].valid & !m.input[l].write & !m.slots[l].valid then
+      bypass_hit := m.apply.valid & m.apply.line = m.input[l].line;
       n.slots[l].valid := true;
       n.slots[l].line := m.input[l].line;
       n.slots[l].expect := golden[m.input[l].line];
@@ -384,6 +414,11 @@ begin
         n.slots[l].held := false;
         undefine n.slots[l].wait;
       endif;
+      if bypass_hit then
+        n.slots[l].held := true;
+        n.slots[l].wait := apply_entry;
+        mark_apply := true;
+      endif;
       clear_input(n, l);
     endif;
   endfor;
@@ -391,7 +426,7 @@ begin
   -- write admission: oldest waiting write first is reduced to alternation between two lanes
   admit := false;
   undefine admit_lane;
-  if !m.pipe.valid | m.reserved then
+  if !m.apply.valid & (!m.pipe.valid | m.reserved) then
     for i: 0..LANES-1 do
       lane_try := (m.last_writer + 1 + i) % LANES;
       if !admit & m.input[lane_try].valid & m.input[lane_try].write & !m.input[lane_try].second_beat
@@ -415,6 +450,9 @@ begin
     endfor;
   endif;
 
+  -- the check result is registered; the entries take it in the next cycle
+  undefine n.apply;
+  n.apply.valid := false;
   if admit then
     n.last_writer := admit_lane;
     n.input[admit_lane].second_beat := true;
@@ -423,38 +461,19 @@ begin
         golden[m.input[admit_lane].line][b] := m.input[admit_lane].value;
       endif;
     endfor;
+    n.apply.valid := true;
+    n.apply.line := m.input[admit_lane].line;
+    n.apply.mask := m.input[admit_lane].mask;
+    n.apply.value := m.input[admit_lane].value;
+    n.apply.target_found := target_found;
     if target_found then
-      target := newest_hit[admit_lane];
-    else
-      target := free_entry;
-      n.entries[target].valid := true;
-      n.entries[target].line := m.input[admit_lane].line;
-      n.entries[target].newest := true;
-      n.entries[target].marked := false;
-      -- an older entry of the line must drain first, unless it drains in this cycle
-      n.entries[target].pred_valid := any_hit[admit_lane] & !(drain_grant & drain_entry = newest_hit[admit_lane]);
-      if n.entries[target].pred_valid then
-        n.entries[target].pred := newest_hit[admit_lane];
-      else
-        undefine n.entries[target].pred;
-      endif;
-      if any_hit[admit_lane] then
-        n.entries[newest_hit[admit_lane]].newest := false;
-      endif;
-      -- older reads of the line still in a slot must leave first; a bit clears
-      -- once its slot is seen empty
-      for k: lane_t do
-        n.entries[target].blockers[k] := m.slots[k].valid & m.slots[k].line = m.input[admit_lane].line;
-      endfor;
+      n.apply.target := newest_hit[admit_lane];
     endif;
-    n.entries[target].inflight := true;
-    n.entries[target].idle := 0;
-    n.pipe.valid := true;
-    n.pipe.merge := target_found;
-    n.pipe.read_done := false;
-    n.pipe.entry := target;
-    n.pipe.mask := m.input[admit_lane].mask;
-    n.pipe.value := m.input[admit_lane].value;
+    n.apply.pred_found := any_hit[admit_lane];
+    if any_hit[admit_lane] then
+      n.apply.pred := newest_hit[admit_lane];
+    endif;
+    n.apply.free := free_entry;
   endif;
 
   -- second beat frees the input register
@@ -465,9 +484,11 @@ begin
   endfor;
 
   -- WRITE PIPE: merge read, then data write in a reserved cycle
+  apply_read := m.apply.valid & m.apply.target_found & !drain_grant;
   read_now := m.pipe.valid & !m.reserved & m.pipe.merge & !m.pipe.read_done & !drain_grant;
   write_now := m.pipe.valid & m.reserved;
-  assert !(drain_grant & (read_now | write_now)) "data memory accessed twice in one cycle";
+  assert !(drain_grant & (apply_read | read_now | write_now)) "data memory accessed twice in one cycle";
+  assert !(m.apply.valid & m.pipe.valid) "write pipe busy in an apply cycle";
   if read_now then
     n.sram_out := m.sram[m.pipe.entry];
     n.pipe.read_done := true;
@@ -486,28 +507,64 @@ begin
         undefine n.sram[m.pipe.entry][b];
       endif;
     endfor;
-    if !(admit & target = m.pipe.entry) then
-      n.entries[m.pipe.entry].inflight := false;
-    endif;
-    if !admit then
-      undefine n.pipe;
-      n.pipe.valid := false;
-    endif;
+    n.entries[m.pipe.entry].inflight := false;
+    undefine n.pipe;
+    n.pipe.valid := false;
   endif;
+  -- the write cycle follows the second beat and, for a merge, the read
+  n.reserved := m.pipe.valid & !m.reserved & (!m.pipe.merge | read_now);
+
+  -- APPLY STAGE: the write admitted in the last cycle merges into the entry
+  -- that was open for it then, or claims the free entry of that cycle
+  if m.apply.valid then
+    if !m.apply.target_found then
+      n.entries[apply_entry].valid := true;
+      n.entries[apply_entry].line := m.apply.line;
+      n.entries[apply_entry].newest := true;
+      n.entries[apply_entry].marked := mark_apply;
+      -- an older entry of the line must drain first, unless it has drained
+      n.entries[apply_entry].pred_valid := m.apply.pred_found & m.entries[m.apply.pred].valid
+        & !(drain_grant & drain_entry = m.apply.pred);
+      if n.entries[apply_entry].pred_valid then
+        n.entries[apply_entry].pred := m.apply.pred;
+      else
+        undefine n.entries[apply_entry].pred;
+      endif;
+      if m.apply.pred_found & n.entries[m.apply.pred].valid then
+        n.entries[m.apply.pred].newest := false;
+      endif;
+      -- older reads of the line still in a slot must leave first; a bit clears
+      -- once its slot is seen empty
+      for k: lane_t do
+        n.entries[apply_entry].blockers[k] := m.slots[k].valid & m.slots[k].line = m.apply.line;
+      endfor;
+    endif;
+    n.entries[apply_entry].inflight := true;
+    -- admitted a cycle ago, so it has been idle for one cycle at the next edge
+    n.entries[apply_entry].idle := 1;
+    if apply_read then
+      n.sram_out := m.sram[apply_entry];
+    endif;
+    n.pipe.valid := true;
+    n.pipe.merge := m.apply.target_found;
+    n.pipe.read_done := apply_read;
+    n.pipe.entry := apply_entry;
+    n.pipe.mask := m.apply.mask;
+    n.pipe.value := m.apply.value;
+    n.reserved := !m.apply.target_found | apply_read;
+  endif;
+
   -- the memory outputs hold nothing that a later cycle uses
-  if !drain_grant & !read_now then
+  if !drain_grant & !read_now & !apply_read then
     undefine n.sram_out;
     for b: byte_t do
       n.byte_valid_out[b] := false;
     endfor;
   endif;
 
-  -- the write cycle follows the second beat and, for a merge, the read
-  n.reserved := m.pipe.valid & !m.reserved & (!m.pipe.merge | read_now);
-
   -- IDLE COUNTERS
   for e: entry_t do
-    if m.entries[e].valid & n.entries[e].valid & !(admit & target = e) & m.entries[e].idle < IDLE_LIMIT then
+    if m.entries[e].valid & n.entries[e].valid & !(m.apply.valid & apply_entry = e) & m.entries[e].idle < IDLE_LIMIT then
       n.entries[e].idle := m.entries[e].idle + 1;
     endif;
   endfor;
@@ -536,7 +593,7 @@ begin
   n.candidate_valid := false;
   undefine n.candidate;
   for e: entry_t do
-    if !n.candidate_valid & m.level_pick[e] & !m.entries[e].inflight
+    if !n.candidate_valid & m.level_pick[e] & !in_flight(m, e)
        & !(m.candidate_valid & m.candidate = e) & !(m.present_valid & m.present = e) then
       n.candidate_valid := true;
       n.candidate := e;
@@ -545,7 +602,8 @@ begin
   -- step 3: present the candidate unless a write merged into it as it was chosen;
   -- a presented drain that meets a reserved cycle stays
   if !(m.present_valid & m.reserved) then
-    if m.candidate_valid & !(m.pipe.valid & m.pipe.entry = m.candidate) then
+    if m.candidate_valid & !(m.pipe.valid & m.pipe.entry = m.candidate)
+       & !(m.apply.valid & m.apply.target_found & m.apply.target = m.candidate) then
       n.present_valid := true;
       n.present := m.candidate;
     else
@@ -554,11 +612,13 @@ begin
     endif;
   endif;
 
-  -- FREE ENTRY, registered from the entries of this cycle
+  -- FREE ENTRY, registered from the entries of this cycle and the one that
+  -- the applied write claims
   n.free_valid := false;
   undefine n.free;
   for e: entry_t do
-    if !n.free_valid & !m.entries[e].valid then
+    if !n.free_valid & !m.entries[e].valid
+       & !(m.apply.valid & !m.apply.target_found & m.apply.free = e) then
       n.free_valid := true;
       n.free := e;
     endif;
@@ -681,6 +741,8 @@ begin
     m.byte_valid_out[b] := false;
   endfor;
   m.reserved := false;
+  undefine m.apply;
+  m.apply.valid := false;
   undefine m.pipe;
   m.pipe.valid := false;
   for e: entry_t do
@@ -752,9 +814,17 @@ invariant "held read waits for a live entry of its line"
 invariant "write pipe owns a live entry"
   m.pipe.valid -> (m.entries[m.pipe.entry].valid & m.entries[m.pipe.entry].inflight);
 
+invariant "applied write merges into a live entry of its line or claims a free one"
+  m.apply.valid
+  -> (m.apply.target_found
+      ? m.entries[m.apply.target].valid & m.entries[m.apply.target].newest
+        & m.entries[m.apply.target].line = m.apply.line
+      : !m.entries[m.apply.free].valid);
+
 liveness "everything drains"
   forall l: lane_t do
     ops_left = 0 & !link[l].valid & !outstanding[l] & !m.input[l].valid & !m.slots[l].valid
   endforall
+  & !m.apply.valid
   & forall e: entry_t do !m.entries[e].valid endforall
   & forall p: port_t do ports[p].count = 0 & !ports[p].out.valid & !ports[p].arb.valid endforall;
