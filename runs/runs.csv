@@ -17,3 +17,4 @@ dr10_top_density,agu_top,3_place,,,,,,3963.1,a690ec5,peak 5 um bin 1.07 at the q
 top_place_b,agu_top,3_place,-124.0,-5.623,0.0,,,4084.4,ee79ee1,separate reset copies beside the partition rst_n pins (u_merge/rst_n +16.2 ps); ahb_hrdata from registered read selects (+218.3 ps); worst u_cdc/cmd_data from the stage_words mux after hold buffers and the last legalisation; current lane abstract; merge_place_a abstract (stale against the merge RTL); scan_en setup left out (-3013 ps apart)
 merge_place_b,agu_merge,3_place,-508.0,-1217.680,-1.5,,,10615,90a581d,three-step drain choice and free-entry admission; repair capped at 400 iterations; same-line check of an admitted write 900 ps of logic and 450 ps of wire
 lane_place_e,agu_lane,3_place,-9.4,-0.338,-6.3,,,7067,b7c5627,height 152.28 um for 48.2%; func mode -0.3 ps on request-link ports; layout-mode misses from scan_en
+merge_place_c,agu_merge,3_place,-439.2,-49.533,0.0,,,10432.7,9de1337,write applied a cycle after its check with a read bypass; drain grant from registers; func TNS -351 to -49.5 ns; worst the read check with tags and compare east of the memories and the read slots at the west end
