@@ -1543,6 +1543,11 @@ module agu_top_tb;
     expected_error[lane] = 1'b0;
   endtask
 
+  function automatic bit [31:0] staging_pattern(int lane, int word, int pass);
+    bit [31:0] pattern = 32'h1234_5678 * (lane + 1) + 32'h0101_0101 * word;
+    return pass == 0 ? pattern : ~pattern;
+  endfunction
+
   task automatic test_ahberrors();
     bit [31:0]   unmapped [8] = '{32'h008, 32'h00C, 32'h01C, 32'h020, 32'h03C, 32'h0C0, 32'h100, 32'hFFC};
     descriptor_t bad [10];
@@ -1592,15 +1597,20 @@ module agu_top_tb;
     if (value[3:0] != 4'hA)
       fail($sformatf("HOLD reads %08h after writing A", value));
     reg_write(REG_HOLD, 32'h0);
-    for (int lane = 0; lane < LANES; lane++)
-      for (int word = 0; word < 7; word++)
-        reg_write(desc_register(lane, word), 32'h1234_5678 * (lane + 1) + 32'h0101_0101 * word);
-    for (int lane = 0; lane < LANES; lane++)
-      for (int word = 0; word < 7; word++) begin
-        reg_read(desc_register(lane, word), value);
-        if (value != 32'h1234_5678 * (lane + 1) + 32'h0101_0101 * word)
-          fail($sformatf("DESC word %0d of lane %0d reads %08h", word, lane, value));
-      end
+
+    // every staging bit reads back as 0 and as 1
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        for (int word = 0; word < 7; word++)
+          reg_write(desc_register(lane, word), staging_pattern(lane, word, pass));
+      for (int lane = 0; lane < LANES; lane++)
+        for (int word = 0; word < 7; word++) begin
+          reg_read(desc_register(lane, word), value);
+          if (value != staging_pattern(lane, word, pass))
+            fail($sformatf("DESC word %0d of lane %0d reads %08h, %08h was written", word, lane, value,
+                           staging_pattern(lane, word, pass)));
+        end
+    end
 
     // writes to the other slave on the same addresses, with and without wait states, change nothing
     void'(ahb_queue_other(REG_HOLD, 1'b1, 32'hF, 2));
@@ -1611,7 +1621,7 @@ module agu_top_tb;
       fail($sformatf("HOLD reads %08h after a write to the other slave", value));
     void'(ahb_queue_other(REG_ERRCLR, 1'b1, 32'hF, 3));
     reg_read(desc_register(3, 0), value);
-    if (value != 32'h1234_5678 * 4)
+    if (value != staging_pattern(3, 0, 1))
       fail($sformatf("DESC word 0 of lane 3 reads %08h after a write to the other slave", value));
     reg_read(REG_LSTAT, lstat);
     if (lane_status(lstat, 3)[7:3] != 5'd0)
