@@ -60,7 +60,7 @@ update_stamp = $(shell mkdir -p build/$(1) && \
 # make of one level, or of a check, leaves the others' stamps alone.
 stamp_goals := $(if $(MAKECMDGOALS),$(MAKECMDGOALS),all)
 stamp_levels := $(foreach level,$(LEVELS),$(if $(or $(findstring $(level),$(stamp_goals)), \
-  $(filter all place final synth signoff ci-flow check-floorplan%,$(stamp_goals))),$(level)))
+  $(filter all place final synth ci-flow check-floorplan%,$(stamp_goals))),$(level)))
 
 ifeq ($(filter clean-%,$(MAKECMDGOALS)),)
 $(foreach level,$(stamp_levels), \
@@ -194,6 +194,13 @@ clean-%:
 	rm -rf build/$*
 
 -include flow/agu_top/top.mk
+
+# SIGN-OFF
+# Rebuilds every level to GDS and runs signoff and the project's own checks.
+# It takes hours and runs outside CI.
+.PHONY: signoff flat-timing flat-timing-bad
+signoff:
+	@bash scripts/signoff_all.sh
 
 # TESTS AND MODELS
 .PHONY: test model
