@@ -47,7 +47,7 @@ step lock signoff lock
 # FUNCTION OF EVERY LEVEL
 function_level() {
   step "function_$1" signoff_step run "signoff/$1.toml" -j 2 \
-    --only "${FUNCTION_CHECKS:-lock,design,bench,mutants}" --out "$out/so_function_$1"
+    --only "${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" --out "$out/so_function_$1"
 }
 
 function_checks() {
