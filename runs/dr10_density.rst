@@ -57,3 +57,28 @@ Findings
   the queue memory, not by cell area.
 * The west fence (86.4 um wide) holds the AHB-Lite slave, the crossing, the
   queue and the reset synchronizers, packed beside the queue memory's pins.
+
+On the 255.42 um die
+--------------------
+
+We ran ``make review-dr10`` again on the placement of ``runs/top_place_c.rst``
+(lane 152.28 um tall, queue memory against the west edge, fence east of it,
+no rows in the south-west corner):
+
+============== ======== ========== ========================
+zone           cells    area um2   size
+============== ======== ========== ========================
+west corner    0        0          17.3 x 51.8 um
+east corner    0        0          17.4 x 51.8 um
+band           21,508   3,796      514.1 x 49.1 um
+lane channels  35       3.6        the five channels
+============== ======== ========== ========================
+
+Utilization is 13.08% and the peak bin 1.04, along the fence's west edge
+against the memory's pins, where the memory's hold buffers stand.
+
+.. image:: dr10_density_place_b.png
+
+DR10 still does not apply. The merge strip spans the die's width below every
+lane, so neither south corner holds cells or carries the crossbar's input
+stage, and the lane row still sets the die width.

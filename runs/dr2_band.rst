@@ -119,6 +119,141 @@ The overflow that is left has two other causes:
   the remaining overflow is a matter of rounds or of the straps' and pins'
   alignment needs a longer route.
 
+Die of 255.42 um
+----------------
+
+We ran ``make review-dr2`` again on the placement of ``runs/top_place_c.rst``:
+the lane 152.28 um tall, the band still 49.14 um, the queue memory against
+the west edge and the abstracts written from ``lane_place_e`` and
+``merge_place_b``. The cut count on the placed top::
+
+    cut_um     nets crossbar  return  queue  request  other  tracks   ratio band_nets    band   ratio
+    128.5       728      496       8     78        0    146    3048    0.24       728    2784    0.26
+    257.0      1284      856       6     72        0    350    3039    0.42      1284    2780    0.46
+    385.6       689      387      17     66        0    219    3048    0.23       689    2784    0.25
+
+The centre cut carries 1,284 nets on 46% of its free band tracks. The
+"other" nets there rose from 170 to 350 with the fanout trees of ``scan_en``
+and the crossbar selects. The global route, held to ten rip-up rounds::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              925218        334607           36.17%             7 /  0 / 3343
+    M3             1177607        540536           45.90%             1 /  5 / 79056
+    M4              891526        441958           49.57%            18 /  1 / 26294
+    M5              875544        370685           42.34%             1 /  8 / 64914
+    M6              575144        260815           45.35%            10 /  0 / 11975
+    M7              601106        126641           21.07%             1 /  3 / 46952
+    Total          5046145       2075242           41.13%            38 / 17 / 232534
+
+.. image:: dr2_band49_c_congestion.png
+
+The band east of the west fence is clean again (5 congested tiles). The
+overflow sits in the same two places as before, and each has a cause of its
+own.
+
+Over the merge strip the global router takes M7 as full. With no net routed
+at all, each gcell that we read over the strip and over lane 1 had 9 of 9 M7
+tracks used, where the band has 3 of 9 (the router's derating). The partitions'
+abstracts obstruct M6 over their whole outline, and the router closes M7
+above such an obstruction while M7 is its top layer. Splitting the merge's M6
+obstruction in two did not change that, and with M8 allowed as a trial M7
+over lane 1 still had 6 of 9 tracks used. The return nets, which cross the strip on M7, are then
+pushed onto M3 and M5, which have no capacity there. We routed the 2,088
+return nets alone to find out what limits them:
+
+====================================================== ==============
+return nets alone, three rip-up rounds                 total overflow
+====================================================== ==============
+abstracts as written                                   181,942
+no layer derating                                      181,703
+no M7 straps                                           181,954
+merge abstract without its M6 obstruction              30
+the same, with M6 over the strip closed by a region    34
+adjustment of 1.0
+====================================================== ==============
+
+So M7 has room for the return nets at their pin positions, straps included,
+and neither the pins nor the band height is the cause. The detailed router
+reads the obstruction as drawn, M1 to M6, and sees M7 open. The global route
+of the later stages will meet the same closure, so either the abstracts must
+obstruct M6 in a way that leaves M7 open to the global router, or the top's
+global route must close M6 over the partitions by region adjustments and take
+the M6 obstruction out of its copy of the abstracts. Both are outside the
+floorplan (``flow/abstract/lef.tcl``, ``flow/lib/global_route.tcl``).
+
+At the band's west end, lane 0's request link still runs from the lane's
+south edge (x = 45.8 to 125.4 um) down the 17 um west corner into the strip's
+west edge, because the merge pin plan still puts ``lane0_req_*`` there. With
+the queue memory against the west edge, its 611 wires must cross the memory
+on M6, the only horizontal layer the memory leaves open. We moved the merge
+abstract's lane 0 and lane 3 request pins onto the strip's north edge, under
+the lanes' own pins, and routed the same placement again (lane 3's pins
+squeezed into the strip's last 71 um, since lane 3 overhangs the strip).
+The west end then fell from at least 15,739 to 2,851 and the tiles over
+lane 0 from at least 2,705 to 216:
+
+.. image:: dr2_band49_pins_congestion.png
+
+What is left at the west end lies in the 5 um of the fence against the queue
+memory's pin edge, which holds the memory's hold buffers and the queue logic
+at 96% (``runs/top_place_c.rst``). A keep-out along the memory's pin edge is
+the floorplan change for it, and it has not been made.
+
+With the request pins moved and M7 open over the strip as well (the merge
+abstract's M6 obstruction replaced by a region adjustment of 1.0 on M6, as
+in the last row of the table above), the whole top routes with a total
+overflow of 13,990, most of it on M4 and M6 at the band's west end:
+
+.. image:: dr2_band49_open_congestion.png
+
+The report lists at most 10,000 congested tiles of each direction, so counts
+marked "at least" are lower bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tiles / overflow
+     - ``top_place_a``, die 265.14 um
+     - ``top_place_c``, die 255.42 um
+     - request pins on the strip's north edge (what-if)
+     - and M7 open over the strip (what-if)
+   * - band, west of x = 87.5 um
+     - 3,619 / 17,131
+     - at least 5,049 / 15,739
+     - 1,352 / 2,851
+     - 1,401 / 2,514
+   * - band, elsewhere
+     - 2 / 2
+     - 5 / 5
+     - 6 / 6
+     - 4 / 5
+   * - over lane 0
+     - 3,870 / 6,202
+     - at least 2,060 / 2,705
+     - 178 / 216
+     - 135 / 176
+   * - over the merge strip
+     - at least 12,508 / 37,430
+     - at least 12,885 / 36,550
+     - at least 10,393 / 31,817
+     - 189 / 223
+   * - total overflow (router)
+     - 264,338
+     - 232,534
+     - 195,526
+     - 13,990
+   * - centre cut, nets / free tracks
+     - 1,244 / 2,780
+     - 1,284 / 2,780
+     - same placement
+     - same placement
+
+DR2 still fails. The band itself routes at 49.14 um. The strip's overflow
+belongs to the abstracts' M6 obstruction as the global router reads it, and
+most of the west end's to the merge pin plan. ``flow/agu_merge/setup.tcl``
+should place ``lane0_req_*`` on the strip's north edge from x = 0 to
+110.08 um and ``lane3_req_*`` from 369.28 to 479.358 um (merge coordinates).
+
 Checks of the check
 -------------------
 

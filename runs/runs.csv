@@ -18,3 +18,10 @@ top_place_b,agu_top,3_place,-124.0,-5.623,0.0,,,4084.4,ee79ee1,separate reset co
 merge_place_b,agu_merge,3_place,-508.0,-1217.680,-1.5,,,10615,90a581d,three-step drain choice and free-entry admission; repair capped at 400 iterations; same-line check of an admitted write 900 ps of logic and 450 ps of wire
 lane_place_e,agu_lane,3_place,-9.4,-0.338,-6.3,,,7067,b7c5627,height 152.28 um for 48.2%; func mode -0.3 ps on request-link ports; layout-mode misses from scan_en
 merge_place_c,agu_merge,3_place,-439.2,-49.533,0.0,,,10432.7,9de1337,write applied a cycle after its check with a read bypass; drain grant from registers; func TNS -351 to -49.5 ns; worst the read check with tags and compare east of the memories and the read slots at the west end
+top_place_c1,agu_top,3_place,-13.9,-0.044,0.0,,,4036.5,9cfacb2,die 514.08 x 255.42 with the 152.28 um lane; queue memory at the west edge and fence east of it; repair buffers join the fence by location; fanout limit 32 in repair_design; per-word lane selects (cmd_data +381.8 ps); worst u_merge/rst_n (merge model asks 834.5 ps); scan_en setup left out
+top_place_c2,agu_top,3_place,-278.1,-9.108,0.0,,,4041.2,9cfacb2,trial not kept: reset copies as SDFHx4 SLVT and a layout-mode multicycle of 10 on scan_en; scan_en from hclk into clk stays under the crossing's 943 ps bound (4148 failing endpoints before repair); real paths -33.6 ps at sp0_rsp_ready
+top_place_c,agu_top,3_place,-12.0,-0.030,0.0,,,4036.3,70b672c,layout-mode bound of ten periods from scan_en; u_merge/rst_n +7.7 ps; worst sp1_rsp_ready from the crossbar request registers; hold +10.4 ps at FF; last legalisation 32.4 um at most (hold buffers at the queue memory pins); 29665 cells 13.08%
+top_dr2_c,agu_top,3_place,,,,232534,,4036.3,70b672c,global route of top_place_c at 10 rip-up rounds; centre cut 1284 nets on 46% of 2780 free band tracks; band east of the fence clean; M7 over the partitions closed by the router above their M6 obstruction; west end from lane 0's request link
+top_dr2_c_pins,agu_top,3_place,,,,195526,,4036.3,70b672c,what-if: top_place_c routed with the merge abstract's lane 0 and lane 3 request pins on its north edge; west end 2851 from at least 15739; over lane 0 216
+top_dr2_c_open,agu_top,3_place,,,,13990,,4036.3,70b672c,what-if: as top_dr2_c_pins with the merge's M6 obstruction replaced by a region adjustment of 1.0 on M6; strip 223; west end 2514 at the queue memory's pin edge
+dr10_top_density_b,agu_top,3_place,,,,,,4036.3,70b672c,top_place_c; peak 5 um bin 1.04 at the queue memory's pin edge; south corners empty; band 21508 cells 3796 um2; DR10 still does not apply
