@@ -111,6 +111,9 @@ foreach gate $gates {
   for {set index 1} {$index < [llength $clusters]} {incr index} {
     set name "[$gate getName]_clone$index"
     set clone [odb::dbInst_create $block $gate_master $name]
+    if {[$gate getGroup] ne "NULL"} {
+      [$gate getGroup] addInst $clone
+    }
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
