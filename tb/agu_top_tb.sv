@@ -973,7 +973,7 @@ module agu_top_tb;
     end
     latency = request_cycles[group][found] - last_beat;
     $display("%s: entry %0d drained %0d cycles after the last beat", what, request_tags[group][found][5:0], latency);
-    if (request_tags[group][found][5:0] != 6'(entry))
+    if (entry >= 0 && request_tags[group][found][5:0] != 6'(entry))
       fail($sformatf("%s: the write used entry %0d, so the case no longer reaches entry %0d", what,
                      request_tags[group][found][5:0], entry));
     if (request_masks[group][found] != 64'h0000_0F0F_0F0F_0F0F)
@@ -1012,6 +1012,7 @@ module agu_top_tb;
     wait_cycles(20);
     push(1, unit_descriptor(1'b0, line_a, 1));
     wait_cycles(30);
+    drain_probe(2, region(2, 9) + 64 * 5, 24, "probe with 24 entries in use");
     push(0, strided_descriptor(1'b1, line_a + 4, 2, 1, 1, 1, 1, 0, 0, 0, 0));
     wait_for_stores(0);
     wait_cycles(12);
@@ -1037,6 +1038,37 @@ module agu_top_tb;
     if (order.size() != 3 || order[0] != 1 || order[1] != 0 || order[2] != 1)
       fail($sformatf("line %07h left port 0 as %p (1 write, 0 read), expected write, read, write",
                      line_of(line_a), order));
+  endtask
+
+  // A port with one credit left still sends a request that comes after an idle spell
+  task automatic last_credit();
+    int mark;
+    for (int group = 0; group < GROUPS; group++) begin
+      mark = request_lines[group].size();
+      port_stalled[group] = 1'b1;
+      push(3, strided_descriptor(1'b0, region(3, 12) + 32'(64 * group), 2, PORT_CREDITS - 1, 1, 1, 1, 256,
+                                 0, 0, 0));
+      wait_cycles(100);
+      push(1, strided_descriptor(1'b0, region(1, 12) + 32'(64 * group), 2, 1, 1, 1, 1, 0, 0, 0, 0));
+      wait_cycles(60);
+      if (request_lines[group].size() - mark != PORT_CREDITS)
+        fail($sformatf("port %0d sent %0d requests on its %0d credits", group, request_lines[group].size() - mark,
+                       PORT_CREDITS));
+      port_stalled[group] = 1'b0;
+      wait_quiet();
+    end
+  endtask
+
+  // A port without credits holds back no drain of another bank group
+  task automatic drains_beside_empty_port();
+    withhold_credits(2, 3);
+    drain_probe(2, region(2, 9), -1, "group 0 drain while port 2 has no credit");
+    port_stalled[2] = 1'b0;
+    wait_quiet();
+    withhold_credits(3, 3);
+    drain_probe(2, region(2, 9) + 64, -1, "group 1 drain while port 3 has no credit");
+    port_stalled[3] = 1'b0;
+    wait_quiet();
   endtask
 
   // Lanes 1 to 3 read lines of one bank group at once while lane 0 writes a line of it. New reads
@@ -1172,6 +1204,8 @@ module agu_top_tb;
     wait_quiet();
 
     pending_entries_by_number();
+    last_credit();
+    drains_beside_empty_port();
     contended_group(2, 1'b1);
     contended_group(3, 1'b0);
 
