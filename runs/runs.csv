@@ -25,3 +25,6 @@ top_dr2_c,agu_top,3_place,,,,232534,,4036.3,70b672c,global route of top_place_c 
 top_dr2_c_pins,agu_top,3_place,,,,195526,,4036.3,70b672c,what-if: top_place_c routed with the merge abstract's lane 0 and lane 3 request pins on its north edge; west end 2851 from at least 15739; over lane 0 216
 top_dr2_c_open,agu_top,3_place,,,,13990,,4036.3,70b672c,what-if: as top_dr2_c_pins with the merge's M6 obstruction replaced by a region adjustment of 1.0 on M6; strip 223; west end 2514 at the queue memory's pin edge
 dr10_top_density_b,agu_top,3_place,,,,,,4036.3,70b672c,top_place_c; peak 5 um bin 1.04 at the queue memory's pin edge; south corners empty; band 21508 cells 3796 um2; DR10 still does not apply
+lane_clock_a,agu_lane,4_cts,-20.0,-0.156,0.0,,,7638.7,9151d0c,gates cloned to 16 registers on ICGx5; tree on the root net only; port buffers at pins; chains ordered by leaf; 2478 hold buffers; 52.12%
+lane_route_a,agu_lane,5_2_route (stopped),-71.4,-0.871,0.0,0,39494,7825.1,6cfaf44,global route without overflow at 0 adjustment on M3/M5; 1126 more hold buffers; detailed route pass 0 in 40 min with 39494 violations; stopped at session end
+merge_clock_a,agu_merge,4_cts,-707.1,-361.657,0.0,1181425,,11785.4,e99cfda,881 gate copies; 8400 hold buffers; 60.97%; global route probe at 0.25: 125% of capacity (M2 222%; M4 183%; M6 115%)
