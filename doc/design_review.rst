@@ -116,10 +116,11 @@ Layout runs and their records are kept under ``runs/``.
        control output unknown after reset), and an assertion that every gate
        is enabled while reset is held
      - passes: ``make reset-xcheck``, no unknown control output in 849
-       ``clk`` and 400 ``hclk`` cycles after reset, and it fails on its
-       lost-reset case. It would not catch a credit counter that lost its
-       reset, because idle inputs never read the count. The gate assertion is
-       not yet written.
+       ``clk`` and 400 ``hclk`` cycles after reset, now with a load stream
+       a lane after the idle window, so that a credit counter without reset
+       shows (``make reset-xcheck-credit-bad``). ``make clock-gate-assert``
+       finds all 449 gates open while reset is held and fails on a gate
+       without the reset override. Each check fails on its bad case.
    * - DR8
      - The two data macros back to back at the strip's center block M1 to M4
        and leave about 620 east-west tracks over them, while the far byte half
@@ -130,7 +131,9 @@ Layout runs and their records are kept under ``runs/``.
      - ``runs/``: global route of ``agu_merge`` at the planned outline and pin
        plan, with no overflow over the macros
      - fails: 110% of routing capacity (M2 192%, M4 156%) on the first merge
-       RTL (``runs/dr8_merge_route.rst``)
+       RTL (``runs/dr8_merge_route.rst``), and 125% (M2 222%, M4 183%, M6
+       115%) after the clock tree of the RTL of ``9de1337``
+       (``runs/merge_clock_a.rst``). The strip needs about twice its height.
    * - DR9
      - About 6,750 flops and 6,656 comparator cells alone fill half the core
        less macros of a 200 by 50 um strip, before any other cell.
@@ -140,8 +143,9 @@ Layout runs and their records are kept under ``runs/``.
      - ``runs/``: ``agu_merge`` synthesized and placed at the planned outline,
        utilization measured by the project's script (48%)
      - fails: 58.08% at 479.358 x 49.68 um on the first merge RTL
-       (``runs/dr9_merge_utilization.rst``). The RTL of ``90a581d`` is
-       smaller (51,402 cells) and must be measured again.
+       (``runs/dr9_merge_utilization.rst``), 53.97% placed and 60.97% after
+       the clock tree on the RTL of ``9de1337`` (``runs/merge_place_c.rst``,
+       ``runs/merge_clock_a.rst``)
    * - DR10
      - The lane row fixes the die width, so the die cannot be narrowed, and
        the east corner held only about 200 um2 of cells.
