@@ -123,19 +123,25 @@ foreach inst $macros {
   }
 }
 if {$design eq "agu_lane"} {
-  # Side by side in the south half, pins facing each other: the western one
-  # mirrored, so that its pin edge faces east.
-  set ordered [lsort -real -index 1 [lmap inst $lane_memories {list $inst [lindex [box_of $inst] 0]}]]
-  set west [lindex $ordered 0 0]
-  set east [lindex $ordered end 0]
-  set ok [expr {[llength $lane_memories] == 2 && [$west getOrient] eq "MY" && [$east getOrient] eq "R0"}]
-  foreach inst $lane_memories {
+  # Stacked against the west edge from the south half, both mirrored so
+  # that their pin edges face east.
+  set ordered [lsort -real -index 1 [lmap inst $lane_memories {list $inst [lindex [box_of $inst] 1]}]]
+  set ok [expr {[llength $lane_memories] == 2}]
+  foreach entry $ordered {
+    set inst [lindex $entry 0]
     lassign [box_of $inst] x0 y0 x1 y1
-    if {($y0 + $y1) / 2 > $die_height / 2} {
+    if {[$inst getOrient] ne "MY" || abs($x0 - $cx0) > 0.01} {
       set ok 0
     }
   }
-  verdict $ok memories "two fakeram7_64x256 in the south half, west MY and east R0, pin edges facing"
+  if {$ok} {
+    lassign [box_of [lindex $ordered 0 0]] x0 y0 x1 y1
+    lassign [box_of [lindex $ordered 1 0]] ux0 uy0 ux1 uy1
+    if {($y0 + $y1) / 2 > $die_height / 2 || $uy0 < $y1} {
+      set ok 0
+    }
+  }
+  verdict $ok memories "two fakeram7_64x256 stacked against the west edge from the south half, both MY, pin edges facing east"
 } else {
   # Back to back at the centre: the western one R0 with its pins west, the
   # eastern one mirrored with its pins east.

@@ -21,9 +21,7 @@ set cts_setup_iterations 300
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
-# Nearly all of the lane's wiring runs north and south, past the memories,
-# while M2, M4 and M6 stay below a third used. The vertical layers keep all
-# their tracks for the global route: after three rounds it overflowed 16,712
-# times at 0.25, 1,164 at 0.10 without the clock nets, and none at 0.
-set route_layer_adjustments {M3 0 M5 0}
+# Nearly all of the lane's wiring runs north and south, while M2, M4 and M6
+# stay below a third used, so the vertical layers keep more of their tracks.
+set route_layer_adjustments {M3 0.10 M5 0.10}
 set route_setup_iterations 200

@@ -108,22 +108,30 @@ foreach gate $gates {
     }
   }
   set clusters [split_sinks $sinks $gate_cluster_size]
-  for {set index 1} {$index < [llength $clusters]} {incr index} {
-    set name "[$gate getName]_clone$index"
-    set clone [odb::dbInst_create $block $gate_master $name]
-    if {[$gate getGroup] ne "NULL"} {
-      [$gate getGroup] addInst $clone
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    # The first cluster stays with the original gate.
+    if {$index == 0} {
+      set clone $gate
+    } else {
+      set name "[$gate getName]_clone$index"
+      set clone [odb::dbInst_create $block $gate_master $name]
+      if {[$gate getGroup] ne "NULL"} {
+        [$gate getGroup] addInst $clone
+      }
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+      [$clone findITerm GCLK] connect $net
+      incr clone_count
     }
-    foreach pin {CLK ENA SE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block "[$output getName]_clone$index"]
-    [$clone findITerm GCLK] connect $net
     set x 0
     set y 0
     foreach iterm [lindex $clusters $index] {
-      $iterm disconnect
-      $iterm connect $net
+      if {$index > 0} {
+        $iterm disconnect
+        $iterm connect $net
+      }
       lassign [[$iterm getInst] getLocation] sink_x sink_y
       incr x $sink_x
       incr y $sink_y
@@ -131,7 +139,6 @@ foreach gate $gates {
     set count [llength [lindex $clusters $index]]
     $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
     $clone setPlacementStatus PLACED
-    incr clone_count
   }
 }
 global_connect
