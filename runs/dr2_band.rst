@@ -248,6 +248,11 @@ marked "at least" are lower bounds.
      - same placement
      - same placement
 
+Routed again on the placement of run 4 in ``runs/top_place_c.rst`` (the
+current partition models), the top read the same: 1,290 nets at the centre
+cut, a total overflow of 232,237, at least 16,745 at the band's west end and
+at least 36,577 over the strip.
+
 DR2 still fails. The band itself routes at 49.14 um. The strip's overflow
 belongs to the abstracts' M6 obstruction as the global router reads it, and
 most of the west end's to the merge pin plan. ``flow/agu_merge/setup.tcl``

@@ -8,7 +8,10 @@ derives every size from the abstracts' outlines and the margins in
 height. The abstracts were written from the lane's placed database of
 ``lane_place_e`` and the merge partition's of ``merge_place_b``, both copied
 at the start of this work, because the merge database was about to be
-replaced by a new merge RTL with the same ports and outline.
+replaced by a new merge RTL with the same ports and outline. Floorplanned
+again with the current abstracts (the lane placed again with the layout-mode
+``scan_en`` multicycle, and ``merge_place_c``), the top came out with the same
+figures and the same supply vias.
 
 Outline
 -------

@@ -3,15 +3,18 @@ Top placement on the 255.42 um die
 
 The top was placed on the floorplan of ``runs/top_floorplan_b.rst`` with the
 usual stages (``make top-place``, four threads), both corners, ideal clocks
-and placement parasitics, so every figure here is an estimate. The lane model
-comes from ``lane_place_e`` and the merge model from ``merge_place_b``. The
-merge model is older than the merge RTL being written now, and it asks for
-its reset 834.5 ps before the clock edge (803 ps in ``top_place_a``).
+and placement parasitics, so every figure here is an estimate. Runs 1 to 3
+read the partition models written from copies of the placed databases of
+``lane_place_e`` and ``merge_place_b``. That merge model asks for its reset
+834.5 ps before the clock edge (803 ps in ``top_place_a``). Run 4 repeats
+run 3 on the partitions' current placed databases: the lane of
+``lane_place_e`` placed again with the layout-mode ``scan_en`` multicycle
+(``runs/lane_clock_a.rst``) and the merge partition of ``merge_place_c``.
 
 ``top_place_b`` ended at -124.0 ps on the staging words into the crossing
 (``u_ahb`` to ``u_cdc/cmd_data``) after the last legalisation moved cells of
 the west fence by up to 65 um, with ``scan_en`` left out of the figures.
-Three runs followed.
+Three runs of changes followed, and a fourth with the current partitions.
 
 .. image:: top_place_c.png
 
@@ -46,10 +49,11 @@ against the west edge and the fence lies east of it
 when it stands in the fence or west of it in the band, which covers the west
 pins and the memory, and stays free elsewhere.
 
-The last legalisation now moves cells by 32.4 um at most (the first one,
-after design repair, moves return-port buffers 52.3 um up from the south
-margin into the band, as before). The furthest moves are hold buffers on the
-queue memory's inputs and their neighbours (``3_place_moves.rpt``)::
+The last legalisation of run 3 moves cells by 32.4 um at most (38.1 um in
+run 4). The first one, after design repair, moves return-port buffers 52.3 um
+up from the south margin into the band, as before. The furthest moves are
+hold buffers on the queue memory's inputs and their neighbours
+(``3_place_moves.rpt`` of run 3)::
 
     32.44 um  west  u_descq/hold4491
     32.12 um  west  u_descq/hold4753
@@ -116,52 +120,60 @@ b     ``top_place_b``, 265.14 um die                          -124.0 ps -5.623 n
 2     reset copies in SDFHx4 SLVT, ``scan_en`` multicycle     -278.1 ps -9.108 ns  +10.4 ps ``u_merge/scan_en``
       of ten in the layout mode
 3     ``scan_en`` bound of ten periods from the port          -12.0 ps  -0.030 ns  +10.4 ps ``sp1_rsp_ready``
+4     run 3 with the current partition models                 -20.1 ps  -0.027 ns  +10.9 ps ``sp1_rsp_ready``
 ===== ======================================================= ========= ========== ======== =====================
 
 Run 2 read 4,148 failing endpoints before repair, all on ``scan_en`` into
 ``clk`` under the crossing's bound, and repair resized 552 cells on them in
-vain. Run 3 is the one kept.
+vain. Run 3 holds the flow as committed, and run 4 is the placed database
+that ``build/agu_top`` now holds.
 
 Results
 -------
 
-===================================== ================== ==================
-figure                                ``top_place_b``    this run
-===================================== ================== ==================
-die                                   514.08 x 265.14 um 514.08 x 255.42 um
-flops at synthesis                    5,717              5,745
-cells (with taps and end caps)        30,575             29,665
-cell area                             4,084.4 um2        4,036.3 um2
-utilization                           13.11%             13.08%
-setup WNS at SS                       -124.0 ps          -12.0 ps
-setup TNS at SS                       -5.623 ns          -0.030 ns
-hold WNS at FF                        +9.5 ps            +10.4 ps
-unplaced cells                        0                  0
-largest move, last legalisation       65.2 um            32.4 um
-``u_cdc/cmd_data`` (worst bit)        -124.0 ps          +399.6 ps
-``u_merge/rst_n``                     +16.2 ps           +7.7 ps
-``ahb_hrdata`` (worst bit)            +218.3 ps          +128.0 ps
-``scan_en``                           -3,013 ps, left    met, ten periods
-                                      out                in the layout mode
-===================================== ================== ==================
+===================================== ================== ================== ==================
+figure                                ``top_place_b``    run 3              run 4, current
+                                                                            partitions
+===================================== ================== ================== ==================
+die                                   514.08 x 265.14 um 514.08 x 255.42 um 514.08 x 255.42 um
+flops at synthesis                    5,717              5,745              5,745
+cells (with taps and end caps)        30,575             29,665             29,678
+cell area                             4,084.4 um2        4,036.3 um2        4,042.2 um2
+utilization                           13.11%             13.08%             13.10%
+setup WNS at SS                       -124.0 ps          -12.0 ps           -20.1 ps
+setup TNS at SS                       -5.623 ns          -0.030 ns          -0.027 ns
+hold WNS at FF                        +9.5 ps            +10.4 ps           +10.9 ps
+unplaced cells                        0                  0                  0
+largest move, last legalisation       65.2 um            32.4 um            38.1 um
+``u_cdc/cmd_data`` (worst bit)        -124.0 ps          +399.6 ps          +362.6 ps
+``u_merge/rst_n``                     +16.2 ps           +7.7 ps            +175.3 ps
+``ahb_hrdata`` (worst bit)            +218.3 ps          +128.0 ps          +150.7 ps
+``scan_en``                           -3,013 ps, left    met, ten periods   met, ten periods
+                                      out                in the layout mode in the layout mode
+===================================== ================== ================== ==================
 
-The worst paths at SS::
+The merge model of ``merge_place_c`` asks for its reset 634.5 ps before the
+edge. The worst paths of run 4 at SS::
 
-    sp1_rsp_ready (output)                445.0  457.0  -12.0 (VIOLATED)
-    sp0_rsp_ready (output)                445.0  451.9   -6.9 (VIOLATED)
-    u_xbar/lane_data[503]$_DFF_P_/D       886.8  892.2   -5.5 (VIOLATED)
-    sp3_rsp_ready (output)                445.0  448.0   -3.0 (VIOLATED)
-    sp2_rsp_ready (output)                445.0  447.5   -2.5 (VIOLATED)
+    sp1_rsp_ready (output)                445.0  465.1  -20.1 (VIOLATED)
+    u_xbar/lane_data[503]$_DFF_P_/D       886.7  892.2   -5.6 (VIOLATED)
+    u_merge/sp0_req_credit (agu_merge)    565.0  566.7   -1.6 (VIOLATED)
+    sp0_rsp_ready (output)                445.0  443.0    2.0 (MET)
+
+``u_merge/sp0_req_credit`` is fed straight from its port. The port's driver
+takes 96.7 ps into the merge pin, and the merge model asks for the credit
+350 ps before the edge, so the 470 ps budget leaves 1.6 ps too little. That
+belongs to the merge partition's input.
 
 The port readies come from the crossbar's request registers through the
 grant logic, and the other start point on them is the top's own core reset
 copy. That single flop stands in the fence and reaches the ready gates of all
 four ports across the band. The gate at the end of that wire took 232 ps in
-run 1, and the path read -33.6 ps in run 2.
-A copy of the core reset kept for the crossbar and placed with it, as for
-the partitions, would take this path off the fence. It needs a port on
+run 1, and the path read -33.6 ps in run 2. A copy of the core reset kept
+for the crossbar and placed with it, as for the partitions, would take this
+path off the fence. It needs a port on
 ``top_reset`` and its wiring in ``rtl/agu_top.v``.
 
 Not run: clock tree, routing, and any sign-off check beyond ``design`` and
-``bench``. The merge model rests on ``merge_place_b`` and must be written
-again from the new merge RTL's placed database.
+``bench``. The partition models come from placed databases with ideal
+clocks, and the memories have a typical view only.
