@@ -383,30 +383,36 @@ joins between partitions in ``shift`` is covered by the shift-mode timing at FF.
 Floorplan
 ---------
 
-The die is 514.08 by 265.14 um (1.94 to 1). The four lanes stand in a row on
+The die is 514.08 by 255.42 um (2.01 to 1). The four lanes stand in a row on
 the north edge, the merge partition is a strip across the south edge, and the
 top fills the crossbar band between them. The top's floorplan script derives
 every size from the partitions' placed outlines and the margins set for the
-top (``runs/top_floorplan.rst``). The first cut of this section (a die of 400
+top (``runs/top_floorplan_b.rst``). The first cut of this section (a die of 400
 by 206 um with lanes of 92 by 124 um, a band of 28 um and a strip of 227 by
 50 um) rested on the estimated cell counts and is superseded.
 
 .. code-block:: text
 
         north edge: te pins above each lane, clk and rst_n at x = 257
-  265.1 +-----------+--+-----------+--+-----------+--+-----------+
+  255.4 +-----------+--+-----------+--+-----------+--+-----------+
         |  lane 0   |  |  lane 1   |  |  lane 2   |  |  lane 3   |
-        | 120.5x162 |  |           |  |           |  |           |
+        |120.5x152.3|  |           |  |           |  |           |
   101.0 +-----------+--+-----------+--+-----------+--+-----------+
-        | queue  |                                               |
-        | memory |  crossbar band, 49.14 um high (top)           |
-   51.8 +-+------+---------------------------------------------+-+
+        |queue|  west  |                                         |
+        | mem |  fence |  crossbar band, 49.14 um high (top)     |
+   51.8 +-+---+--------+---------------------------------------+-+
         | |        merge strip, 479.358 x 49.68                | |
       0 +-+----------------------------------------------------+-+
       x 0 17.3                                             496.6 514.1
         south edge: request pins below the strip,
         return pins interleaved from x = 119 to 396
         west edge: AHB-Lite, hclk, hresetn, scan, beside the queue memory
+
+The queue memory stands against the west edge, mirrored, with the fence of
+the AHB-Lite slave and the crossing east of it (x = 36.49 to 87.48 um). Inside
+each lane the two staging memories are stacked against the lane's west edge
+from 16.2 um above its south edge, so that M3 and M5 keep the rest of the
+width for the lane's north-south wiring (``runs/lane_route_a.rst``).
 
 Cell area
 ~~~~~~~~~
