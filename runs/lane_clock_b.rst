@@ -1,0 +1,50 @@
+Lane with stacked staging memories
+==================================
+
+The lane placed again with both staging memories stacked against its west
+edge (``flow/agu_lane/floorplan.tcl`` of ``ebb4470``), then taken through the
+clock stage and the global route by ``make route-global-agu_lane THREADS=6``.
+The global route gives M3 and M5 an adjustment of 0.10 again.
+
+Results
+-------
+
+================================ ================= =================
+figure                           memories at both  stacked at the
+                                 edges (H3)        west edge
+================================ ================= =================
+cells, placed                    50,823            49,900
+utilization, placed              48.11%            47.49%
+WNS at SS, placed (layout mode)  0.0 ps            0.0 ps
+cells after the tree             56,076            52,959
+utilization after the tree       52.12%            50.36%
+WNS at SS after the tree         -20.0 ps          -22.7 ps
+TNS at SS after the tree         -0.156 ns         -1.624 ns
+hold buffers of the tree stage   2,478             2,209
+================================ ================= =================
+
+The global route of the stacked floorplan finished without overflow at an
+adjustment of 0.10 on M3 and M5, where the side-by-side floorplan needed no
+adjustment at all::
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2      363214     169564   46.68%      0
+   M3      618920     366765   59.26%      0
+   M4      401543      92001   22.91%      0
+   M5      474354     209769   44.22%      0
+   M6      297526      17815    5.99%      0
+
+Setup repair on the routed parasitics went from -68.8 ps (395 endpoints)
+to -7.0 ps (4 endpoints) before hold repair.
+
+The first run of this floorplan's clock stage read -143.7 ps. Each clock
+gate kept its first cluster of registers but stayed where the placer had put
+it, so ``u_staging/g_buffer[1].u_gate.u_icg`` drove one far register with
+256 ps of clock slew, and hold repair put seven buffers on that register's
+data path. The original gate now moves to its cluster's centre like its
+copies.
+
+.. image:: lane_clock_b.png
+
+Not run: the end of hold repair on the routed parasitics, the detailed
+route, fill, GDS and sign-off of this database.

@@ -32,7 +32,7 @@ typical-only SRAM views or on the partitions' abstracts are estimates.
 | strided loads | 1.0 element a lane-cycle | 1.0000 | bench `+test=strided` |
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
-| setup at SS, lane | 943 ps met | 0.0 ps placed, -22.7 ps after the clock tree | `runs/lane_clock_b.rst` |
+| setup at SS, lane | 943 ps met | 0.0 ps placed, -22.7 ps after the clock tree, global route without overflow | `runs/lane_clock_b.rst` |
 | setup at SS, merge | 943 ps met | -439.2 ps placed, -707.1 ps after the clock tree | `runs/merge_place_c.rst`, `runs/merge_clock_a.rst` |
 | setup at SS, top (estimate) | 943 ps met | -12.0 ps placed | `runs/top_place_c.rst` |
 | hold at FF | 0 or better | lane 0.0 ps and merge 0.0 ps after the tree, top +10.4 ps placed | same runs |
@@ -45,7 +45,7 @@ typical-only SRAM views or on the partitions' abstracts are estimates.
 | merge route (DR8) | no overflow | 125% of the routing capacity after the clock tree (M2 222%) | `runs/merge_clock_a.rst` |
 | static IR drop | 3% a rail | not run (needs routing) | |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
-| mutants | 85% of 30 and 70% of 20 | lane and top pass; merge 27 of 30 and 12 of 20 (fails) | CI |
+| mutants | 85% of 30 and 70% of 20 | every level passes; merge 27 of 30 and 14 of 20, at the bar | CI |
 | scan chains | 8 a partition, 9 at the top | all shift through, on the placed databases | `make scan-shift` |
 
 What is closed:
@@ -71,11 +71,12 @@ What is closed:
 What is open:
 
 * The lane's detailed route: the first floorplan needed 40 minutes for the
-  router's first pass with 39,494 violations (`runs/lane_route_a.rst`); the
-  memories are now stacked against the west edge.
+  router's first pass with 39,494 violations (`runs/lane_route_a.rst`). The
+  memories are now stacked against the west edge, which routes globally with
+  more margin (`runs/lane_clock_b.rst`), and its detailed route has not run.
 * The merge partition: setup (-707.1 ps after the tree) and routing (125% of
   capacity) both need a taller strip with the read check kept on one side of
-  the data memories (`runs/merge_clock_a.rst`); its control mutants (12 of 20).
+  the data memories (`runs/merge_clock_a.rst`); its control mutants, caught at exactly the bar (14 of 20).
 * The top's clock tree and routing, with the partitions' routed views.
 * Every GDS, the hand-off views, whole sign-off runs in both modes, flat
   timing and `make signoff`, which are written but have not run to the end.
