@@ -243,7 +243,10 @@ high):
 * a PUSH to a lane whose queue holds 16 descriptors. The descriptor is dropped.
 
 IDLE and BUSY transfers get a zero-wait OKAY. ``ahb_hreadyout`` is high while
-``hresetn`` is low.
+``hresetn`` is low. A transfer is taken only with ``ahb_hsel`` and
+``ahb_hready`` high, so the slave ignores transfers to other slaves on the
+bus, also while they stretch ``ahb_hready`` low. A core access still waiting
+5 ``hclk`` cycles after ``rst_n`` falls ends in ERROR.
 
 A core access can get ERROR for up to about 8 ``hclk`` cycles after ``rst_n``
 rises, while the core's reset reaches the fabric side. FSTAT bit 0 reads 0 for
@@ -354,8 +357,9 @@ it would merge into one of them. The data macros have one port, so at most one
 drain leaves the partition a cycle. Each port chooses one request a cycle in this order: a drain that a
 held read waits for, or any drain while 48 or more entries are in use; then
 released reads, oldest first; then new reads; then other eligible drains,
-oldest first. The age of an entry counts from its last write in steps of four
-cycles up to 15, and the lower entry number wins a tie. A drain candidate that
+oldest first. The age of an entry counts the cycles since its last write, up to 15, and
+drains are ordered by age in groups of four cycles (0 to 3, 4 to 7 and so on),
+with the lower entry number winning within a group. A drain candidate that
 loses on its port gives the next pick to the other bank groups for one cycle,
 so one port that is busy with reads does not stop drains on the others. A
 drain never leaves ahead of an older read of its line on the same port. With
