@@ -68,6 +68,12 @@ is checked again at the grant. Only the presented drain can leave, an entry in
 the second or third step takes no merge, and predecessor links and blocker bits
 of an existing entry only clear.
 
+An admitted write only registers the result of its check. The pending
+entries take it one cycle later, in the apply cycle. A read checked in the
+apply cycle compares its line with the write being applied through a
+one-entry bypass, and is held on the entry that the write takes, so the tag
+compare and the entry update fall in different cycles.
+
 A merge reads the entry in one cycle and writes it back in the next. The
 write cycle is reserved, so no drain is granted in it and the macro output
 still holds the old bytes. The read cycle can give way to a drain, which then
@@ -147,7 +153,7 @@ model               size                                                  states
 ``messages.m``      2 lanes with 2 requests each, 1 read tag a lane,      2,131,750  96 s
                     2 lines on 2 ports, 2 entries, 2 bytes a line,
                     1 credit a port
-``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,493,779  128 s
+``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,417,219  102 s
                     slot a lane, 2 lines on 2 ports, 2 entries, 2 bytes
                     a line, 1 credit a port that can start in use
 =================== ===================================================== ========== ======
@@ -237,6 +243,12 @@ credit on port g until the step says so.
        presented and drained.
      - The drained entry is not chosen again. The model reads the freed entry
        within nine cycles.
+   * - write bypass (pipeline)
+     - Lane 0 writes line 1, and lane 1 reads line 1 in the next cycle, so
+       that the read is checked while the write is applied.
+     - The read is held on the write's entry and returns lane 0's bytes.
+       Without the bypass it returns the old bytes. The bench has no directed
+       case for this sequence yet.
    * - write in flight (earlier pipeline)
      - Withhold the credits of g. With 48 or more entries in use, lane 0
        writes A (group g) and lane 1 writes B of another group. Lane 0 writes

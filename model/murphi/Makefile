@@ -43,6 +43,7 @@ counterexamples: | $(BUILD)
 	merge_pipe|candidate_closed|s/ \& !(m.present_valid \& m.present = newest_hit\[lane_try\]);/;/
 	merge_pipe|draining_entry_not_held|s/if any_hit\[l\] \& !(drain_grant \& drain_entry = newest_hit\[l\]) then/if any_hit[l] then/
 	merge_pipe|candidate_left_out|s/ \& !(m.present_valid \& m.present = \([ef]\)) then/ then/
+	merge_pipe|write_bypass|s/bypass_hit := m.apply.valid \& m.apply.line = m.input\[l\].line;/bypass_hit := false;/
 	LIST
 
 clean:
