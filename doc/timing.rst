@@ -42,6 +42,15 @@ variable ``::agu_sdc_mode``, else it is ``func``. Three values are accepted:
   core period and repairs their hold. The flow sets ``::agu_sdc_mode`` to
   ``layout`` before it reads the SDC.
 
+In ``layout`` the paths from ``scan_en`` get ten core periods for setup and
+keep their hold check at the same edge (a multicycle of 10 and 9 in the
+partitions, a bound from the port at the top, where the crossing's
+one-period bound would otherwise win). ``scan_en`` changes only while the
+tester shifts, and shift runs at 10 ns, which the ``shift`` mode times in
+full. Without this, repair after the clock tree spent its effort on clock
+gate ``SE`` pins that missed by up to 278 ps at the functional period
+(``runs/lane_clock_a.rst``). Sign-off never reads the ``layout`` branch.
+
 Timing views of a partition are written with ``::agu_sdc_views`` set to 1,
 which drops every ``set_driving_cell``. Otherwise ``write_timing_model`` adds
 the clock driver's delay (about 25 ps) to every arc, and the top reads hold at
