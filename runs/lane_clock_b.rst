@@ -35,7 +35,14 @@ adjustment at all::
    M6      297526      17815    5.99%      0
 
 Setup repair on the routed parasitics went from -68.8 ps (395 endpoints)
-to -7.0 ps (4 endpoints) before hold repair.
+to -7.0 ps (4 endpoints). Hold repair then added 1,049 buffers and left
+-72.0 ps (TNS -0.773 ns), 54,026 cells and 50.91% utilization. The worst
+paths run from ``rsp_slot[0]`` into the staging buffer's registers: hold
+repair may break setup (``-allow_setup_violations``), and the input's
+minimum delay of 0 at the mean arrival meets registers clocked later than the
+mean, so it takes its hold buffers on the same branch that setup needs. The
+next step is hold repair that keeps setup, and the return registers' clock
+brought to the mean arrival.
 
 The first run of this floorplan's clock stage read -143.7 ps. Each clock
 gate kept its first cluster of registers but stayed where the placer had put
@@ -46,5 +53,4 @@ copies.
 
 .. image:: lane_clock_b.png
 
-Not run: the end of hold repair on the routed parasitics, the detailed
-route, fill, GDS and sign-off of this database.
+Not run: the detailed route, fill, GDS and sign-off of this database.

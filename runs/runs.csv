@@ -29,4 +29,4 @@ lane_clock_a,agu_lane,4_cts,-20.0,-0.156,0.0,,,7638.7,9151d0c,gates cloned to 16
 lane_route_a,agu_lane,5_2_route (stopped),-71.4,-0.871,0.0,0,39494,7825.1,6cfaf44,global route without overflow at 0 adjustment on M3/M5; 1126 more hold buffers; detailed route pass 0 in 40 min with 39494 violations; stopped at session end
 merge_clock_a,agu_merge,4_cts,-707.1,-361.657,0.0,1181425,,11785.4,e99cfda,881 gate copies; 8400 hold buffers; 60.97%; global route probe at 0.25: 125% of capacity (M2 222%; M4 183%; M6 115%)
 top_place_c4,agu_top,3_place,-20.1,-0.027,0.0,,,4042.2,70b672c,top_place_c on the current partition models (lane_place_e placed again with the layout-mode scan_en multicycle; merge_place_c); worst sp1_rsp_ready; u_merge/sp0_req_credit -1.6 ps from the merge pin's load; u_merge/rst_n +175.3 ps; hold +10.9 ps
-lane_clock_b,agu_lane,5_1_route_global (repair unfinished),-22.7,-1.624,0.0,0,,7381.5,ebb4470,memories stacked at the west edge; 47.49% placed at 0.0 ps; 2209 hold buffers; 50.36% after the tree; global route without overflow at 0.10 on M3/M5; -7.0 ps before routed hold repair
+lane_clock_b,agu_lane,5_1_route_global,-72.0,-0.773,0.0,0,,7461.3,ebb4470,memories stacked at the west edge; 47.49% placed at 0.0 ps; -22.7 ps and 2209 hold buffers after the tree; global route without overflow at 0.10 on M3/M5; -7.0 ps before and -72.0 ps after 1049 routed hold buffers; 50.91%

@@ -32,12 +32,12 @@ typical-only SRAM views or on the partitions' abstracts are estimates.
 | strided loads | 1.0 element a lane-cycle | 1.0000 | bench `+test=strided` |
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
-| setup at SS, lane | 943 ps met | 0.0 ps placed, -22.7 ps after the clock tree, global route without overflow | `runs/lane_clock_b.rst` |
+| setup at SS, lane | 943 ps met | 0.0 ps placed, -22.7 ps after the clock tree, -72.0 ps after the global route (no overflow) | `runs/lane_clock_b.rst` |
 | setup at SS, merge | 943 ps met | -439.2 ps placed, -707.1 ps after the clock tree | `runs/merge_place_c.rst`, `runs/merge_clock_a.rst` |
 | setup at SS, top (estimate) | 943 ps met | -12.0 ps placed | `runs/top_place_c.rst` |
 | hold at FF | 0 or better | lane 0.0 ps and merge 0.0 ps after the tree, top +10.4 ps placed | same runs |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 53,596 / 17,852 | `runs/sizing.rst`, `runs/merge_place_c.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 47.49% placed, 50.36% after the tree; merge 53.97% placed, 60.97% after the tree | `make utilization`, same runs |
+| utilization, partitions | 48% | lane 47.49% placed, 50.91% after the global route; merge 53.97% placed, 60.97% after the tree | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 28.17%, merge 18.24%, top 17.22% (placed) | `make vt-share` |
 | outline | about 2:1 | 514.08 x 255.42 um (2.013) | `make outline`, `runs/top_floorplan_b.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
