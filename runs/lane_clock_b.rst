@@ -53,4 +53,10 @@ copies.
 
 .. image:: lane_clock_b.png
 
-Not run: the detailed route, fill, GDS and sign-off of this database.
+The detailed route was started on this database at the end of the session.
+Its first pass stood at 40% with 5,331 violations after 18 minutes, where the
+first floorplan's stood at 40% with 9,733 violations after 25 minutes; the
+session ended before the pass did.
+
+Not run to the end: the detailed route. Not run: fill, GDS and sign-off of
+this database.
