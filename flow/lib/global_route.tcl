@@ -17,11 +17,23 @@ global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $out_dir/5_1_congestion.rpt
 
 # REPAIR ON ROUTED PARASITICS
+# The constraints are read again once the wires are estimated, so that port
+# budgets count from the register nearest the routed tree's mean arrival.
 set displacement {1000 100}
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20 -allow_setup_violations
+
+# Hold buffers may not break setup. Where a port's data and a select share
+# the last gate before a register, a buffer behind that gate delays both, so
+# the repair has to take the data branch instead. Setup is then repaired
+# once more without removing buffers, and hold checked again.
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
+  -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
