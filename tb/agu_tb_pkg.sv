@@ -9,6 +9,7 @@ package agu_tb_pkg;
     longint     index;        // element or beat within it
     bit         either;       // the order is free, so other is as good as data
     line_data_t other;
+    bit         kept;         // taken as it comes and kept in delivered_loads for the test to judge
   } beat_t;
 
   typedef struct {
@@ -24,6 +25,7 @@ package agu_tb_pkg;
 
   beat_t  expected_loads [LANES][$];
   beat_t  store_stream   [LANES][$];
+  line_data_t delivered_loads [LANES][$];
   longint load_cycles    [LANES][$];   // cycle of every load transfer
   longint first_valid    [LANES][$];   // cycle each load beat was first offered
   longint store_cycles   [LANES][$];   // cycle of every store transfer
@@ -72,6 +74,7 @@ package agu_tb_pkg;
     for (int lane = 0; lane < LANES; lane++) begin
       expected_loads[lane].delete();
       store_stream[lane].delete();
+      delivered_loads[lane].delete();
     end
   endfunction
 

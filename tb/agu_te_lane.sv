@@ -60,7 +60,9 @@ module agu_te_lane #(
           fail($sformatf("lane %0d delivered a load beat that no descriptor asked for", LANE));
         else begin
           wanted = expected_loads[LANE].pop_front();
-          if (ld_data != wanted.data && !(wanted.either && ld_data == wanted.other))
+          if (wanted.kept)
+            delivered_loads[LANE].push_back(ld_data);
+          else if (ld_data != wanted.data && !(wanted.either && ld_data == wanted.other))
             fail($sformatf("lane %0d descriptor %0d element %0d: %s", LANE, wanted.descriptor,
                            wanted.index, first_byte_difference(ld_data, wanted.data)));
           if (ld_last != wanted.last)

@@ -531,6 +531,7 @@ module agu_top_tb;
 
     beat.either = 1'b0;
     beat.other = '0;
+    beat.kept = 1'b0;
     if (descriptor_valid(d)) begin
       for (longint k = 0; k < count; k++) begin
         beat.descriptor = descriptors_pushed;
@@ -1265,7 +1266,7 @@ module agu_top_tb;
 
   function automatic void expect_probe(descriptor_t probe);
     for (int n = 0; n < 400; n++)
-      expected_loads[1].push_back('{load_beat(reference, probe, n % 2), n % 2 == 1, -1, n % 2, 1'b0, '0});
+      expected_loads[1].push_back('{load_beat(reference, probe, n % 2), n % 2 == 1, -1, n % 2, 1'b0, '0, 1'b0});
   endfunction
 
   task automatic test_corereset();
@@ -1847,6 +1848,7 @@ module agu_top_tb;
     test_counterexamples();
     test_pipeline_cases();
     held_read_behind_drain();
+    write_bypass();
 
     // four lanes write one byte in the same cycle: arrival order is lane 0 first
     reg_write(REG_HOLD, 32'hF);
@@ -1882,6 +1884,176 @@ module agu_top_tb;
     else if (read_index != write_index + 1 || request_cycles[2][read_index] != request_cycles[2][write_index] + 1)
       fail($sformatf("line %07h: the held read left %0d cycles after its drain", line_of(address),
                      request_cycles[2][read_index] - request_cycles[2][write_index]));
+  endtask
+
+  // WRITE BYPASS
+  // Lanes 0 and 2 each write a line of group 0 and then line A, so lane 0's write of A is
+  // admitted second in its pair and lane 2's two cycles after it. Lane 1 reads lines R, A and Z
+  // of groups 1, 2 and 3, opening each with one element and hitting it with k more, so its read
+  // of A reaches the same-line check k + 1 cycles after its read of R, one cycle later in each
+  // trial. The admission cannot be seen at the ports, but the trial whose read sits beside lane
+  // 0's write of A delays both writes of A by a cycle, so its drain leaves one cycle later than
+  // in the trials before it. The next trial's read is checked in the apply cycle and finds the
+  // write only through the bypass, and the one after that finds the entry itself. Both must be
+  // held until the entry drains, return lane 0's bytes alone and send lane 2's write to a second
+  // entry. Earlier reads go first and return the old bytes, and the two writes merge. Later reads
+  // are held on the merged entry, the first of them through the bypass of lane 2's merge.
+  localparam int BYPASS_TRIALS = 7;
+
+  task automatic write_bypass();
+    bit [31:0]     base;
+    line_address_t line_r;
+    line_address_t line_a;
+    line_address_t line_z;
+    descriptor_t   reader;
+    memory_image   untouched;
+    memory_image   first_only;
+    line_data_t    old_element [BYPASS_TRIALS];
+    line_data_t    first_element [BYPASS_TRIALS];
+    line_data_t    both_element [BYPASS_TRIALS];
+    int            mark [BYPASS_TRIALS][GROUPS];
+    int            kept_mark [BYPASS_TRIALS];
+    int            first_beat;
+    beat_t         beat;
+    longint        read_r [BYPASS_TRIALS];
+    longint        read_z [BYPASS_TRIALS];
+    longint        drain_offset [BYPASS_TRIALS];
+    bit            held [BYPASS_TRIALS];
+    bit            between [BYPASS_TRIALS];
+    int            drains [BYPASS_TRIALS];
+    bit [63:0]     drain_mask [BYPASS_TRIALS][2];
+    int            seen [BYPASS_TRIALS];          // 0 old bytes, 1 lane 0's, 2 both lanes', 3 other
+    string         seen_name [4] = '{"the old bytes", "lane 0's bytes", "both lanes' bytes", "other bytes"};
+    int            beside;
+    int            read_index;
+    int            group_a;
+    int            group_r;
+    int            group_z;
+
+    for (int trial = 0; trial < BYPASS_TRIALS; trial++) begin
+      base = region(1, 13) + 32'(4096 * trial) + 64;
+      for (int group = 0; group < GROUPS; group++)
+        mark[trial][group] = request_lines[group].size();
+      reg_write(REG_HOLD, 32'h7);
+      untouched = new();
+      untouched.copy_from(reference);
+      push(0, strided_descriptor(1'b1, base - 64, 2, 2, 1, 1, 1, 128, 0, 0, 0));
+      first_only = new();
+      first_only.copy_from(reference);
+      push(2, strided_descriptor(1'b1, base + 192 + 8, 2, 2, 1, 1, 1, -128, 0, 0, 0));
+      reader = strided_descriptor(1'b0, base, 4, trial + 1, 3, 1, 1, 0, 64, 0, 0);
+      old_element[trial] = load_beat(untouched, reader, trial + 1);
+      first_element[trial] = load_beat(first_only, reader, trial + 1);
+      both_element[trial] = load_beat(reference, reader, trial + 1);
+      first_beat = expected_loads[1].size();
+      push(1, reader);
+      for (int k = first_beat + trial + 1; k < first_beat + 2 * (trial + 1); k++) begin
+        beat = expected_loads[1][k];
+        beat.kept = 1'b1;
+        expected_loads[1][k] = beat;
+      end
+      kept_mark[trial] = delivered_loads[1].size();
+      wait_cycles(20);
+      reg_write(REG_HOLD, 32'h0);
+      wait_streams();
+      wait_cycles(60);
+    end
+
+    // TRIAL RECORDS
+    for (int trial = 0; trial < BYPASS_TRIALS; trial++) begin
+      line_r = line_of(region(1, 13) + 32'(4096 * trial) + 64);
+      line_a = line_r + 26'd1;
+      line_z = line_r + 26'd2;
+      group_r = bank_group(line_r);
+      group_a = bank_group(line_a);
+      group_z = bank_group(line_z);
+      read_r[trial] = -1;
+      read_z[trial] = -1;
+      for (int i = mark[trial][group_r]; i < request_lines[group_r].size(); i++)
+        if (request_lines[group_r][i] == line_r && read_r[trial] < 0)
+          read_r[trial] = request_cycles[group_r][i];
+      for (int i = mark[trial][group_z]; i < request_lines[group_z].size(); i++)
+        if (request_lines[group_z][i] == line_z && read_z[trial] < 0)
+          read_z[trial] = request_cycles[group_z][i];
+      drains[trial] = 0;
+      read_index = -1;
+      drain_offset[trial] = -1;
+      held[trial] = 1'b0;
+      between[trial] = 1'b0;
+      for (int i = mark[trial][group_a]; i < request_lines[group_a].size(); i++)
+        if (request_lines[group_a][i] == line_a) begin
+          if (request_writes[group_a][i]) begin
+            if (drains[trial] == 0)
+              drain_offset[trial] = request_cycles[group_a][i] - read_r[trial];
+            if (drains[trial] < 2)
+              drain_mask[trial][drains[trial]] = request_masks[group_a][i];
+            drains[trial]++;
+          end else if (read_index < 0) begin
+            read_index = i;
+            held[trial] = drains[trial] > 0;
+            between[trial] = drains[trial] == 1;
+          end
+        end
+      if (between[trial] && drains[trial] < 2)
+        between[trial] = 1'b0;
+
+      seen[trial] = 3;
+      if (delivered_loads[1].size() >= kept_mark[trial] + trial + 1) begin
+        if (delivered_loads[1][kept_mark[trial]] == old_element[trial])
+          seen[trial] = 0;
+        else if (delivered_loads[1][kept_mark[trial]] == first_element[trial])
+          seen[trial] = 1;
+        else if (delivered_loads[1][kept_mark[trial]] == both_element[trial])
+          seen[trial] = 2;
+        for (int k = 1; k <= trial; k++)
+          if (delivered_loads[1][kept_mark[trial] + k] != delivered_loads[1][kept_mark[trial]])
+            fail($sformatf("write bypass trial %0d: lane 1's elements of line %07h differ", trial, line_a));
+      end
+
+      $display("write bypass trial %0d: read of A at R+%0d %s, returned %s, %0d drains of A from R+%0d", trial,
+               trial + 1, held[trial] ? "held" : "not held", seen_name[seen[trial]], drains[trial],
+               drain_offset[trial]);
+      if (read_r[trial] < 0 || read_z[trial] - read_r[trial] != 2 * (trial + 1))
+        fail($sformatf("write bypass trial %0d: lane 1 read R and Z %0d cycles apart, not %0d", trial,
+                       read_z[trial] - read_r[trial], 2 * (trial + 1)));
+      if (read_index < 0 || drains[trial] == 0)
+        fail($sformatf("write bypass trial %0d: line %07h has no read or no drain on port %0d", trial,
+                       line_a, group_a));
+    end
+
+    // FIND THE ADMISSION
+    beside = -1;
+    for (int trial = 1; trial < BYPASS_TRIALS && beside < 0; trial++)
+      if (!held[trial] && drain_offset[trial] == drain_offset[0] + 1)
+        beside = trial;
+    if (held[0] || beside < 0 || beside + 3 >= BYPASS_TRIALS) begin
+      fail($sformatf("write bypass: no trial put lane 1's read beside lane 0's write with trials to spare (trial %0d)",
+                     beside));
+      return;
+    end
+    $display("write bypass: trial %0d read beside lane 0's write, so trial %0d reads in its apply cycle", beside,
+             beside + 1);
+
+    // OUTCOMES
+    for (int trial = 0; trial < BYPASS_TRIALS; trial++)
+      if (trial <= beside) begin
+        if (held[trial] || drains[trial] != 1 || drain_mask[trial][0] != 64'hF0F || seen[trial] != 0)
+          fail($sformatf("write bypass trial %0d: a read ahead of both writes was %s and got %s, with %0d drains",
+                         trial, held[trial] ? "held" : "not held", seen_name[seen[trial]], drains[trial]));
+        if (trial < beside && drain_offset[trial] != drain_offset[0])
+          fail($sformatf("write bypass trial %0d: drain %0d cycles after R, not %0d", trial, drain_offset[trial],
+                         drain_offset[0]));
+      end else if (trial <= beside + 2) begin
+        if (!between[trial] || seen[trial] != 1)
+          fail($sformatf("write bypass trial %0d: the read at admission+%0d was %s and got %s, with %0d drains",
+                         trial, trial - beside, held[trial] ? "held" : "not held", seen_name[seen[trial]],
+                         drains[trial]));
+        else if (drains[trial] != 2 || drain_mask[trial][0] != 64'h00F || drain_mask[trial][1] != 64'hF00)
+          fail($sformatf("write bypass trial %0d: drains of masks %016h and %016h, not lane 0's and lane 2's", trial,
+                         drain_mask[trial][0], drain_mask[trial][1]));
+      end else if (!held[trial] || drains[trial] != 1 || drain_mask[trial][0] != 64'hF0F || seen[trial] != 2)
+        fail($sformatf("write bypass trial %0d: a read after the merge was %s and got %s, with %0d drains", trial,
+                       held[trial] ? "held" : "not held", seen_name[seen[trial]], drains[trial]));
   endtask
 
   // MERGE PROTOCOL COUNTEREXAMPLES
