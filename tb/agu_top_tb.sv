@@ -1072,6 +1072,86 @@ module agu_top_tb;
     wait_quiet();
   endtask
 
+  // A held read's drain goes ahead of a stream of new reads on its port. Lane 3 reads 48 lines of
+  // group 0, one a cycle, while lane 1 writes line A of group 0 and reads it back, and port 2 has
+  // no credit. Lane 1's write, its held read and the three steps of the drain choice take about
+  // ten cycles, so the drain must leave port 0 well inside lane 3's stream.
+  task automatic first_class_drain_beside_reads();
+    bit [31:0] address = region(1, 15) + 32'(256 * 3);
+    int        mark = request_lines[0].size();
+    int        ahead = 0;
+    int        behind = 0;
+    int        drain_index = -1;
+
+    withhold_credits(2, 0);
+    reg_write(REG_HOLD, 32'hA);
+    push(3, strided_descriptor(1'b0, region(3, 15), 2, 48, 1, 1, 1, 256, 0, 0, 0));
+    push(1, strided_descriptor(1'b1, address + 20, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    push(1, unit_descriptor(1'b0, address, 1));
+    wait_cycles(20);
+    release_all();
+    while (expected_loads[1].size() > 0 || expected_loads[3].size() > 0)
+      @(posedge clk);
+    wait_cycles(20);
+    for (int i = mark; i < request_lines[0].size(); i++)
+      if (request_writes[0][i] && request_lines[0][i] == line_of(address) && drain_index < 0)
+        drain_index = i;
+      else if (!request_writes[0][i] && request_tags[0][i][7:6] == 2'd3) begin
+        if (drain_index < 0)
+          ahead++;
+        else
+          behind++;
+      end
+    $display("held read's drain on port 0 after %0d and before %0d reads of lane 3", ahead, behind);
+    if (drain_index < 0 || ahead > 16)
+      fail($sformatf("a held read's drain left port 0 after %0d of lane 3's 48 reads", ahead));
+    port_stalled[2] = 1'b0;
+    wait_quiet();
+  endtask
+
+  // An entry above 48 that outlives a full buffer drains by its idle age. Ports 0 and 1 are
+  // withheld while lane 0 fills entries 0 to 55 with lines of group 0 and entry 56 with line P of
+  // group 1. Port 0 then executes 12 requests, so 12 drains take the buffer below 48 entries, and
+  // port 1 gets its credits back. P has been idle for more than 8 cycles, so it must drain within
+  // the credit return and the drain choice, well before its 64-cycle expiry could start it.
+  task automatic idle_drain_above_full();
+    bit [31:0] address = region(0, 15) + 64;
+    int        filled = 0;
+    int        mark;
+    int        found = -1;
+    longint    released;
+
+    withhold_credits(0, 3);
+    withhold_credits(1, 2);
+    fill_entries(56, filled);
+    mark = request_lines[1].size();
+    push(0, strided_descriptor(1'b1, address, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(0);
+    wait_cycles(8);
+    port_release[0] = 12;
+    wait_cycles(24);
+    released = cycle;
+    port_stalled[1] = 1'b0;
+    wait_cycles(40);
+    for (int i = mark; i < request_lines[1].size(); i++)
+      if (request_writes[1][i] && request_lines[1][i] == line_of(address) && found < 0)
+        found = i;
+    if (found < 0)
+      fail($sformatf("line %07h of entry 56 did not drain within 40 cycles of port 1's credits", line_of(address)));
+    else begin
+      $display("entry %0d drained %0d cycles after port 1's credits came back", request_tags[1][found][5:0],
+               request_cycles[1][found] - released);
+      if (request_tags[1][found][5:0] != 6'd56)
+        fail($sformatf("line %07h used entry %0d, so the case no longer reaches entry 56", line_of(address),
+                       request_tags[1][found][5:0]));
+      if (request_cycles[1][found] - released > 16)
+        fail($sformatf("idle entry 56 drained %0d cycles after port 1's credits came back",
+                       request_cycles[1][found] - released));
+    end
+    port_stalled[0] = 1'b0;
+    wait_quiet();
+  endtask
+
   // Lanes 1 to 3 read lines of one bank group at once while lane 0 writes a line of it. New reads
   // take the port round robin among lanes, and the write is an ordinary drain, so it waits while
   // a read waits. With stall set, the port holds back its credits for a while, after returning
@@ -1207,6 +1287,8 @@ module agu_top_tb;
     pending_entries_by_number();
     last_credit();
     drains_beside_empty_port();
+    first_class_drain_beside_reads();
+    idle_drain_above_full();
     contended_group(2, 1'b1);
     contended_group(3, 1'b0);
 
@@ -1859,31 +1941,44 @@ module agu_top_tb;
     wait_quiet();
   endtask
 
-  // Lane 1 writes a line of group 2 and reads it back at once. The read is held on the entry and
-  // released by the drain's grant, so on an idle port it follows the drain in the next cycle.
+  // Each lane writes a line and reads it back at once, lane l on group l + 1, so every lane's
+  // first read slot holds a read. The read is held on the entry and released by the drain's
+  // grant, so on an idle port it follows the drain in the next cycle.
   task automatic held_read_behind_drain();
-    bit [31:0] address = region(1, 7) + 128;
-    int        mark = request_lines[2].size();
-    int        write_index = -1;
-    int        read_index = -1;
+    bit [31:0] address [LANES];
+    int        group;
+    int        mark [LANES];
+    int        write_index;
+    int        read_index;
 
-    reg_write(REG_HOLD, 32'h2);
-    push(1, strided_descriptor(1'b1, address + 16, 2, 1, 1, 1, 1, 0, 0, 0, 0));
-    push(1, unit_descriptor(1'b0, address, 1));
+    reg_write(REG_HOLD, 32'hF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      group = (lane + 1) % GROUPS;
+      address[lane] = region(lane, 7) + 32'(64 * group);
+      mark[lane] = request_lines[group].size();
+      push(lane, strided_descriptor(1'b1, address[lane] + 16, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+      push(lane, unit_descriptor(1'b0, address[lane], 1));
+    end
     release_all();
     wait_quiet();
-    for (int i = mark; i < request_lines[2].size(); i++)
-      if (request_lines[2][i] == line_of(address)) begin
-        if (request_writes[2][i] && write_index < 0)
-          write_index = i;
-        if (!request_writes[2][i] && read_index < 0)
-          read_index = i;
-      end
-    if (write_index < 0 || read_index < 0)
-      fail($sformatf("line %07h: no drain or no read on port 2", line_of(address)));
-    else if (read_index != write_index + 1 || request_cycles[2][read_index] != request_cycles[2][write_index] + 1)
-      fail($sformatf("line %07h: the held read left %0d cycles after its drain", line_of(address),
-                     request_cycles[2][read_index] - request_cycles[2][write_index]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      group = (lane + 1) % GROUPS;
+      write_index = -1;
+      read_index = -1;
+      for (int i = mark[lane]; i < request_lines[group].size(); i++)
+        if (request_lines[group][i] == line_of(address[lane])) begin
+          if (request_writes[group][i] && write_index < 0)
+            write_index = i;
+          if (!request_writes[group][i] && read_index < 0)
+            read_index = i;
+        end
+      if (write_index < 0 || read_index < 0)
+        fail($sformatf("lane %0d line %07h: no drain or no read on port %0d", lane, line_of(address[lane]), group));
+      else if (read_index != write_index + 1 ||
+               request_cycles[group][read_index] != request_cycles[group][write_index] + 1)
+        fail($sformatf("lane %0d line %07h: the held read left %0d cycles after its drain", lane,
+                       line_of(address[lane]), request_cycles[group][read_index] - request_cycles[group][write_index]));
+    end
   endtask
 
   // WRITE BYPASS
