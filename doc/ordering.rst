@@ -247,8 +247,10 @@ credit on port g until the step says so.
      - Lane 0 writes line 1, and lane 1 reads line 1 in the next cycle, so
        that the read is checked while the write is applied.
      - The read is held on the write's entry and returns lane 0's bytes.
-       Without the bypass it returns the old bytes. The bench has no directed
-       case for this sequence yet.
+       Without the bypass it returns the old bytes. ``+test=ordering`` moves
+       such a read across the write's admission one cycle at a time, and a
+       check without the bypass fails it
+       (``tests/cases/merge_no_write_bypass.sh``).
    * - write in flight (earlier pipeline)
      - Withhold the credits of g. With 48 or more entries in use, lane 0
        writes A (group g) and lane 1 writes B of another group. Lane 0 writes

@@ -2,13 +2,17 @@ Merge partition mutants
 =======================
 
 ``signoff run signoff/agu_merge.toml --only mutants`` draws 30 mutants over
-the merge modules and 20 more in their control logic. On the merge RTL of
-``90a581d`` the bench caught 19 of 30 and 10 of 20, against bars of 26 and 14.
-The survivors changed behaviour that the bench did not look at on the
-scratchpad ports: read masks, drain timing and write tags of single entries,
-round robin among lanes on one contended port, credits after a mid-burst
-stall, two entries of one line around a held read, and a held read right
-behind its drain.
+the merge modules and 20 more in their control logic. The bars are 26 of 30
+and 14 of 20.
+
+First pass
+----------
+
+On the merge RTL of ``90a581d`` the bench caught 19 of 30 and 10 of 20. The
+survivors changed behaviour that the bench did not look at on the scratchpad
+ports: read masks, drain timing and write tags of single entries, round robin
+among lanes on one contended port, credits after a mid-burst stall, two entries
+of one line around a held read, and a held read right behind its drain.
 
 We added those checks and cases to the existing runs (``e3c4208``, no RTL
 change). Each former survivor was run against the bench built on signoff's
@@ -22,22 +26,107 @@ caught of 20, control logic      10 (50%)        14 (70%)
 bench wall time, twelve runs     about 2.3 s     about 3.7 s
 ================================ =============== ===============
 
+Write bypass and entries above 48
+---------------------------------
+
+The merge RTL with the apply cycle and its one-entry write bypass
+(``9de1337``) left 3 survivors of 30 and 6 of 20, with the control figure
+exactly at its bar. We first added the directed bypass case to
+``+test=ordering`` (``41a0f60``). Lane 1 reads line A one cycle later in each
+of seven trials while lanes 0 and 2 write it, and the trial whose read sits
+beside lane 0's write shows the admission cycle by a drain one cycle late.
+The read of the next trial is checked in the apply cycle and must be held,
+return lane 0's bytes alone and push lane 2's write into a second entry.
+
+.. code-block:: text
+
+   write bypass trial 3: read of A at R+4 not held, returned the old bytes, 1 drains of A from R+18
+   write bypass trial 4: read of A at R+5     held, returned lane 0's bytes, 2 drains of A from R+9
+   write bypass trial 5: read of A at R+6     held, returned lane 0's bytes, 2 drains of A from R+9
+
+With ``bypass_hit`` tied to 0 (``tests/cases/merge_no_write_bypass.sh``)
+trial 4 reads the old bytes and the run fails:
+
+.. code-block:: text
+
+   ERROR cycle 9741: write bypass trial 4: the read at admission+1 was not held and got the old bytes, with 1 drains
+
+No mutant of this draw sits in the bypass compare, so the figures did not
+move. We then read each survivor and added a case wherever the interface
+defines what it breaks (``494aab8``). Each case was first run against a copy
+of the RTL with the mutant written in by hand.
+
+* Slot 4's hold condition inverted (all modules, ``merge_check.v:147``). A read
+  of lane 2 that hits a pending line loses its hold a cycle after it is
+  loaded. Only lane 1 had a read-after-write case, so the held read behind its
+  drain now runs in all four lanes at once, lane l on group l + 1. Lane 2's
+  read returned the old bytes.
+* The presented drain of group 0 or 1 took the credit state of group 2 or 3
+  (control, ``merge_pending.v:569``). With port 2 withheld, a held read's drain
+  on port 0 must leave ahead of a stream of 48 new reads by lane 3. It leaves
+  after 5 of them. The mutant sent it after all 48, and later sent drains on
+  port 0 without a credit.
+* Entry 56 kept an age of 1 (control, ``merge_pending.v:198``). Entries above
+  47 are taken only while 48 or more are in use, but they can stay after that.
+  With ports 0 and 1 withheld, lane 0 fills entries 0 to 55 with lines of
+  group 0 and entry 56 with a line of group 1. Port 0 then executes 12
+  requests, so 12 drains take the buffer below 48, and port 1 gets its credits
+  back. Entry 56 has been idle for more than 8 cycles and drains 8 cycles
+  later. The mutant waited for the 64-cycle expiry.
+
+================================ =============== ===============
+figure                           before          after
+================================ =============== ===============
+caught of 30, all modules        27 (90%)        28 (93.3%)
+caught of 20, control logic      14 (70%)        16 (80%)
+bench cycles, twelve runs        52,702          56,147
+ordering run cycles              8,015           10,193
+credits run cycles               11,492          12,759
+bench wall time, twelve runs     about 3.3 s     about 4.4 s
+================================ =============== ===============
+
+The check itself reads, on ``494aab8``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 722 s
+   93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The wall times come from different runs on a shared machine, and the ordering
+run also went from 0.40 s to 0.71 s at a lower simulation speed. The cycle
+counts are the firmer measure. The benches of all three levels pass, and
+coverage over all runs stays at 100% of lines and branches in the merge and
+lane RTL, and at 99.7% of lines and 99.4% of branches in the top's.
+
 Survivors
 ---------
 
-* Three only matter at entries 48 to 57, which are in use only when 48 or
-  more entries are, and then every entry is already a first-class drain.
-* One also needs entry 59 in use.
-* One removes the blockers test of a single entry. A directed case with a
-  held read and credits returned one at a time still passed without any
-  blocker test at all, because a returned credit always goes to the waiting
-  read before the drain choice completes, so that case was not kept. Reaching
-  it needs reads of other lanes queued ahead of the blocked one.
-* Three change only the age buckets, not the cycle in which an entry becomes
-  eligible.
-* One needs a merge into a full entry that drains every cycle, and one a read
-  and a write of one line in the same cycle, which the bench cannot line up
-  from the ports.
+The four control survivors change nothing that reaches an output, but each
+was still undecided when the equivalence proof stopped.
 
-Both figures sit exactly at or just above their bars, so a change of the
-draw or of the merge RTL can take them below again.
+* The reset value of one entry's age. Claiming an entry sets its age to 1, and
+  the age of a free entry is read nowhere.
+* Entry 61 holding an age of 14 instead of 15 once it has saturated. Both are
+  in the oldest group and both are eligible.
+* The reset override of entry 48's tag clock gate. The tag, bank group and
+  predecessor flops behind that gate have no reset.
+* The reset of ``apply_valid_q``. The register takes the admission of the
+  cycle before, which is 0 from the second reset cycle on, and a core reset
+  reaches the partition for at least two cycles. In the one cycle in which it
+  can still be 1, the entry state, the claim and the write pipe are all held
+  in reset, so no entry or macro changes.
+
+Two survivors of the wider draw remain.
+
+* The blocker test of one entry. A credit that comes back goes to the waiting
+  read before the drain choice has completed, so no case with the present
+  ports has let a drain pass the read. Reaching it needs reads of other lanes
+  queued ahead of the blocked one while its line's drain is first class.
+* The written flag of entry 18 inverted, which clears its in-flight mark too
+  early when a merge read gives way to a drain. The third step of the drain
+  choice still keeps the entry back while the write pipe holds it, so the
+  entry never drains ahead of its write.
+
+Both bars are met with two control mutants to spare. A change of the draw or
+of the merge RTL can still take the figures down again.
