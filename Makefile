@@ -312,6 +312,12 @@ read-latency:
 
 # The return path has one cycle to spare, so one more register must still
 # pass at exactly 7 cycles and two must fail at 8.
+# BENCH BAD INPUT
+# The ordering run must fail on a merge partition without its write bypass.
+.PHONY: bench-bypass-bad
+bench-bypass-bad:
+	@THREADS=2 bash tests/cases/merge_no_write_bypass.sh $(OWN_DIR)/no_bypass
+
 read-latency-bad:
 	@bash tests/cases/read_latency_slow_return.sh $(OWN_DIR)/latency_one 1
 	@bash scripts/read_latency.sh -o $(OWN_DIR)/latency_one $(OWN_DIR)/latency_one/top_xbar.v \

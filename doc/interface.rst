@@ -347,6 +347,12 @@ load hits a stale open line (base revision)     returns the stale bytes; a lane'
                                                 store to an open line closes it
 =============================================== =====================================
 
+Inside the merge partition, the order of two requests for one line is their
+order at the same-line check. A write is seen there from the cycle after its
+admission, so a read of the line in that cycle or later is held and returns
+the written bytes. At the top's ports the case of two lanes without a barrier
+stays order free, because the ports do not show when a write is admitted.
+
 Pending entries drain by this rule. An entry becomes eligible once no write
 has merged into it for 8 cycles, once it has been open across two ticks of a
 64-cycle timer (so within 128 cycles even while writes keep merging into it),

@@ -62,6 +62,7 @@ function_checks() {
   step clock_gate_bad_input make clock-gate-assert-bad
   step read_latency make read-latency
   step read_latency_bad_input make read-latency-bad
+  step bench_bypass_bad_input make bench-bypass-bad
 }
 
 # LANE THROUGH GLOBAL PLACEMENT
