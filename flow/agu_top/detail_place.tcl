@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/agu_top/groups.tcl
-load_top_stage 3_2_repair
+load_stage 3_2_repair
 set_dont_use $dont_use_cells
 
 # Return-port buffers that global placement left over the merge strip must

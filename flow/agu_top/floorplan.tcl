@@ -4,7 +4,6 @@ source flow/agu_top/groups.tcl
 # NETLIST
 read_physical_views
 read_timing_views
-read_partition_views
 read_verilog $out_dir/1_synth.v
 link_design $design
 

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/agu_top/groups.tcl
-load_top_stage 2_floorplan
+load_stage 2_floorplan
 set_dont_use $dont_use_cells
 
 # NETLIST CLEAN UP
@@ -42,7 +42,10 @@ join_groups
 # Timing-driven placement stops in its rebuffering of scan_en (RSZ-2008,
 # 7,800 loads across the die). The top's critical paths run between fixed
 # pins and partitions, so routability alone drives it, and repair follows.
-global_placement -routability_driven -density $place_density
+# On the die of 264.06 um the placer diverged at the default density
+# penalty growth (GPL-0307, the band at 0.17 overflow and the west fence at
+# 0.44), so the penalty grows more slowly.
+global_placement -routability_driven -density $place_density -max_phi_coef $place_phi_coef
 
 # RESET COPIES
 # The partition models ask for rst_n 567 ps (lane) and 835 ps (merge) before

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/agu_top/groups.tcl
-load_top_stage 3_1_global
+load_stage 3_1_global
 set_dont_use $dont_use_cells
 
 # FANOUT LIMIT

@@ -52,6 +52,7 @@ set m9_strap {width 1.6 pitch 10.8 offset 2.7}
 
 # PLACEMENT
 set place_density 0.55
+set place_phi_coef 1.03
 set max_fanout 32                   ;# design repair only, for scan_en and the crossbar selects
 set reset_copy_flop SDFHx4_ASAP7_75t_SL
 
@@ -61,22 +62,13 @@ set reset_copy_flop SDFHx4_ASAP7_75t_SL
 set scan_chains 8
 set scan_sync_stages {*.meta$* *.meta}
 
-# STAGE LOADING
-# Every stage reads both corners' partition models, so that paths into and
-# out of the lanes and the merge partition are timed.
-proc read_partition_views {} {
+# PARTITION VIEWS
+# read_timing_views calls this in every stage, so that paths into and out of
+# the lanes and the merge partition are timed at both corners.
+proc read_level_views {} {
   global abstract_dir partitions
   foreach partition $partitions {
     read_liberty -corner ss $abstract_dir/$partition/${partition}_SS.lib
     read_liberty -corner ff $abstract_dir/$partition/${partition}_FF.lib
   }
-}
-
-proc load_top_stage {name} {
-  global out_dir
-  read_timing_views
-  read_partition_views
-  read_db $out_dir/$name.odb
-  set_layer_models
-  read_constraints
 }
