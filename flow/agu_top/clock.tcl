@@ -17,9 +17,34 @@ set scan_reorder 0
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 15
 
+# FEEDTHROUGHS
+# A port that runs straight into a partition has no row between its pin and
+# the partition's, so repair leaves its net alone. The hold of these links
+# rests on the partition's own input margin.
+set feedthroughs {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set top_pins 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      incr top_pins
+    }
+  }
+  if {$top_pins == 0} {
+    lappend feedthroughs [$net getName]
+  }
+}
+set_dont_touch [get_nets $feedthroughs]
+
 # REPAIR
 # Hold is met with 10 ps to spare, because the block's hold reads a few ps
-# worse in flat timing than alone.
+# worse in flat timing than alone. The kit's hold buffers are freed: a port
+# input at the mean arrival needs about 40 ps at FF on every register later
+# than the mean, which is one HB4xp67 or three BUFx2.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set hold_margin_ps 10
 set cts_setup_iterations 300
 

@@ -9,6 +9,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # The kit's adjustment of a quarter, on the level's own layers.
 set_layer_models
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+if {$design eq "agu_top"} {
+  source flow/agu_top/groups.tcl
+  source flow/agu_top/partition_m7.tcl
+}
 
 # GLOBAL ROUTE
 # A short run with few rip-up rounds shows where the overflow sits.

@@ -12,13 +12,21 @@ ABSTRACTS := $(foreach partition,$(PARTITIONS),$(addprefix $(ABSTRACT_DIR)/$(par
 top_env = LEVEL=agu_top OUT_DIR=$(TOP_DIR) SDC_FILE=constraints/agu_top.sdc THREADS=$(TOP_THREADS) \
   ABSTRACT_DIR=$(ABSTRACT_DIR)
 run_top = $(top_env) $(OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/$(2).log; exit 1; }
+run_back = for file in $(VIEW_MODELS); do test -f $$file || { echo "$$file is missing, so the top has no partition views"; exit 1; }; done; \
+  start=$$(date +%s); $(top_env) ABSTRACT_DIR=$(PARTITION_VIEWS) $(OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/$(2).log; exit 1; }; \
+  echo "$(2) of agu_top: $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/runtimes.txt
 
-.PHONY: top-synth top-floorplan top-global top-place abstracts review review-dr2 review-dr8 review-dr9 review-dr10
+.PHONY: top-synth top-floorplan top-global top-place top-cts top-route-global top-route top-final
+.PHONY: abstracts review review-dr2 review-dr8 review-dr9 review-dr10
 
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-global: $(TOP_DIR)/3_1_global.odb
 top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route-global: $(TOP_DIR)/5_1_route_global.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.gds
 abstracts: $(ABSTRACTS)
 review: review-dr2 review-dr8 review-dr9 review-dr10
 
@@ -30,6 +38,14 @@ review: review-dr2 review-dr8 review-dr9 review-dr10
 abstract_sources = $(PLACED_$(1)) flow/abstract/lef.tcl flow/abstract/timing.tcl constraints/$(1).sdc $(SDC_SUPPORT)
 TOP_SETUP := flow/agu_top/setup.tcl constraints/agu_top.sdc $(SDC_SUPPORT) $(FLOW_COMMON)
 
+# From the clock tree on, the top reads the partitions' final views. Models
+# of placed partitions can stand in for development (PARTITION_VIEWS=DIR),
+# and every figure from them is an estimate.
+PARTITION_VIEWS ?= build/views
+VIEW_MODELS := $(foreach partition,$(PARTITIONS),$(addprefix $(PARTITION_VIEWS)/$(partition)/$(partition),_SS.lib _FF.lib))
+VIEW_LAYOUTS := $(foreach partition,$(PARTITIONS),$(addprefix $(PARTITION_VIEWS)/$(partition)/$(partition),.lef .gds))
+TOP_BACK := flow/agu_top/groups.tcl flow/agu_top/back_end.tcl flow/agu_top/clock.tcl $(TOP_SETUP) $(VIEW_MODELS)
+
 # Only the top's own goals touch these stamps, so that a partition run,
 # with its own thread count, leaves them alone.
 TOP_GOALS := top-% abstracts review review-% $(TOP_DIR)/% $(ABSTRACT_DIR)/%
@@ -40,6 +56,11 @@ $(call update_stamp,agu_top,floorplan,flow/agu_top/floorplan.tcl flow/agu_top/gr
 $(call update_stamp,agu_top,global,flow/agu_top/global_place.tcl flow/agu_top/stitch.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,repair,flow/agu_top/repair_design.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,detail,flow/agu_top/detail_place.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,clock,flow/agu_top/clock_tree.tcl flow/lib/clock_tree.tcl $(TOP_BACK),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,route_global,flow/agu_top/global_route.tcl flow/agu_top/partition_m7.tcl flow/lib/global_route.tcl $(TOP_BACK),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,route,flow/lib/detail_route.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,final,flow/lib/final.tcl $(TOP_SETUP) $(VIEW_MODELS),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,gds,flow/lib/gds.sh $(VIEW_LAYOUTS))
 endif
 
 # ABSTRACTS
@@ -91,6 +112,35 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/detail.md5 $(TOP_DIR)/3_2_repair.odb
 	@echo "detailed placement and timing repair of agu_top"
 	@$(call run_top,flow/agu_top/detail_place.tcl,detail_place)
 	@cat $(TOP_DIR)/3_place.summary
+
+# CLOCK TREE, ROUTE, FILL AND GDS
+# The generic stages run through the top's own wrappers. The GDS takes in
+# the partitions' GDS from their final views.
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/clock.md5 $(TOP_DIR)/3_place.odb
+	@echo "clock tree of agu_top"
+	@$(call run_back,flow/agu_top/clock_tree.tcl,clock_tree)
+	@cat $(TOP_DIR)/4_cts.summary
+
+$(TOP_DIR)/5_1_route_global.odb: $(TOP_DIR)/route_global.md5 $(TOP_DIR)/4_cts.odb
+	@echo "global route of agu_top"
+	@$(call run_back,flow/agu_top/global_route.tcl,global_route)
+	@cat $(TOP_DIR)/5_1_route_global.summary
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.md5 $(TOP_DIR)/5_1_route_global.odb
+	@echo "detailed route of agu_top"
+	@$(call run_back,flow/lib/detail_route.tcl,detail_route)
+	@grep -h 'Total number of violations\|DRVs' $(TOP_DIR)/detail_route.log | tail -3
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.md5 $(TOP_DIR)/5_2_route.odb
+	@echo "fill and extraction of agu_top"
+	@$(call run_back,flow/lib/final.tcl,final)
+	@cat $(TOP_DIR)/6_final.summary
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.md5 $(TOP_DIR)/6_final.odb
+	@echo "GDS of agu_top"
+	@for file in $(VIEW_LAYOUTS); do test -f $$file || { echo "$$file is missing, so the top's GDS would lack a partition"; exit 1; }; done
+	@PARTITION_LEFS="$(filter %.lef,$(VIEW_LAYOUTS))" bash flow/lib/gds.sh agu_top $(TOP_DIR) $(filter %.gds,$(VIEW_LAYOUTS)) \
+	  > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 
 # DESIGN REVIEW RUNS
 # The review routes are held to ten rip-up rounds. Fifty took three minutes

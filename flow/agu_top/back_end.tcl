@@ -1,0 +1,165 @@
+# LEGALISATION AT THE TOP
+# The generic stages move every port buffer onto its pin and every clock
+# gate copy onto its cluster. Most of the top's pins have no row beside
+# them: the return pins lie below the merge strip and the AHB-Lite pins on
+# the queue memory. The detailed placer then searched for over five minutes
+# for places for the 2,185 buffers that stood off the rows, and 97 fenced
+# ones stood outside the fence. So before each legalisation, a cell that
+# stands off the rows, or outside its fence, is put on the nearest row that
+# it may use, and the cells that the flow has added inside the fence join it.
+set top_displacement {500 250}
+
+# Rows as a dict from their bottom edge to their x spans, all in dbu.
+proc row_spans {{limits {}}} {
+  set spans {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set y [$box yMin]
+    if {[llength $limits] == 0} {
+      dict lappend spans $y [list $x0 $x1]
+      continue
+    }
+    foreach limit $limits {
+      lassign $limit l0 m0 l1 m1
+      if {$y >= $m0 && [$box yMax] <= $m1 && min($x1, $l1) > max($x0, $l0)} {
+        dict lappend spans $y [list [expr {max($x0, $l0)}] [expr {min($x1, $l1)}]]
+      }
+    }
+  }
+  return $spans
+}
+
+proc region_boxes {group} {
+  set boxes {}
+  foreach box [[$group getRegion] getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+proc on_rows {x y width spans} {
+  if {![dict exists $spans $y]} {
+    return 0
+  }
+  foreach span [dict get $spans $y] {
+    lassign $span x0 x1
+    if {$x >= $x0 && $x + $width <= $x1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc nearest_on_rows {x y width spans} {
+  set best {}
+  set best_distance -1
+  dict for {row_y row_spans} $spans {
+    set dy [expr {abs($row_y - $y)}]
+    if {$best_distance >= 0 && $dy >= $best_distance} {
+      continue
+    }
+    foreach span $row_spans {
+      lassign $span x0 x1
+      if {$x1 - $x0 < $width} {
+        continue
+      }
+      set new_x [expr {max($x0, min($x1 - $width, $x))}]
+      set distance [expr {abs($new_x - $x) + $dy}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best [list $new_x $row_y]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+proc center_inside {inst boxes} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach region $boxes {
+    lassign $region x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc prepare_legalisation {} {
+  set block [ord::get_db_block]
+  join_groups
+
+  # Cells added inside a fence by this stage (clock buffers, gate copies,
+  # their enable trees) would otherwise be thrown out of it.
+  set joined 0
+  set fences {}
+  foreach group [$block getGroups] {
+    if {[$group getRegion] ne "NULL"} {
+      dict set fences $group [region_boxes $group]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict for {group boxes} $fences {
+      if {[center_inside $inst $boxes]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+
+  set all_rows [row_spans]
+  set fence_rows {}
+  dict for {group boxes} $fences {
+    dict set fence_rows $group [row_spans $boxes]
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set group [$inst getGroup]
+    set spans [expr {[dict exists $fence_rows $group] ? [dict get $fence_rows $group] : $all_rows}]
+    set width [[$inst getMaster] getWidth]
+    lassign [$inst getLocation] x y
+    if {[on_rows $x $y $width $spans]} {
+      continue
+    }
+    set location [nearest_on_rows $x $y $width $spans]
+    if {$location eq ""} {
+      utl::error FLW 90 "No row can take [$inst getName]."
+    }
+    $inst setLocation {*}$location
+    incr moved
+  }
+  utl::report "Legalisation: $joined added cells joined a fence, $moved cells put on a row."
+}
+
+rename detailed_placement generic_detailed_placement
+proc detailed_placement {args} {
+  global top_displacement
+  prepare_legalisation
+  generic_detailed_placement -max_displacement $top_displacement
+}
+
+# HOLD REPAIR LIMIT
+# Hold repair stops with an error once it has added its share of buffers
+# (RSZ-0060), and the stage would end without a database. At the top the
+# error is reported and the stage goes on, so that the hold left over is
+# seen in the stage's report.
+rename repair_timing generic_repair_timing
+proc repair_timing {args} {
+  if {[catch {generic_repair_timing {*}$args} message options]} {
+    if {![string match *RSZ-0060* $message]} {
+      return -options $options $message
+    }
+    utl::warn FLW 91 "Hold repair stopped at its buffer limit."
+  }
+}

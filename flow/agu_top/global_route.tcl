@@ -1,0 +1,5 @@
+source flow/lib/common.tcl
+source flow/agu_top/groups.tcl
+source flow/agu_top/back_end.tcl
+source flow/agu_top/partition_m7.tcl
+source flow/lib/global_route.tcl
