@@ -51,6 +51,12 @@ set low_east [expr {[[$low getBBox] xMax] / double($dbu)}]
 set regfile_x [snap_site [expr {$low_east + $regfile_channel}]]
 place_macro -macro_name [$regfile getName] -location [list $regfile_x $memory_y] -orientation R0
 
+# SCAN FLOPS
+# The scan swap builds every flop again, and a new instance belongs to no
+# group, so the flops take their scan twins here, ahead of the fence and the
+# lane bands. The floorplan stage's own swap then finds nothing left to do.
+source flow/scan/swap.tcl
+
 # CHECK FENCE
 # The same-line compare, the pending tags and entries, the drain choice and
 # the read slots stay together at the centre, next to all four lane links.
