@@ -5,7 +5,13 @@ set ::clock_tree_built 1
 read_constraints
 
 # FILL
-set fill_cells [list FILLER_ASAP7_75t_$primary_suffix FILLERxp5_ASAP7_75t_$primary_suffix]
+# A gap is filled in the threshold flavour of its neighbours, so every
+# flavour's fillers are offered.
+set fill_cells {}
+foreach vt $vt_flavours {
+  set suffix [dict get $vt_suffix $vt]
+  lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -30,6 +36,13 @@ write_verilog $out_dir/6_final.v
 # Both corners share the kit's one set of extraction rules.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+read_spef -corner ss $out_dir/6_final.spef
+read_spef -corner ff $out_dir/6_final.spef
+
+# Port budgets then count from the register nearest the extracted tree's
+# mean arrival, as in sign-off. Loads read after the parasitics are timed
+# wrongly, so the parasitics are read once more.
+read_constraints
 read_spef -corner ss $out_dir/6_final.spef
 read_spef -corner ff $out_dir/6_final.spef
 report_stage 6_final 1 extracted
