@@ -127,25 +127,30 @@ Layout runs and their records are kept under ``runs/``.
        of the writes and the far lanes' check addresses need about 650.
      - serious
      - The far half crosses in two beats of half width, since the write path
-       takes two cycles anyway. Port pins are ordered by byte half.
+       takes two cycles anyway. Port pins are ordered by byte half. The data
+       memories now stand at the strip's two ends with their pins facing
+       the centre, so no east-west wire crosses them.
      - ``runs/``: global route of ``agu_merge`` at the planned outline and pin
        plan, with no overflow over the macros
-     - fails: 110% of routing capacity (M2 192%, M4 156%) on the first merge
-       RTL (``runs/dr8_merge_route.rst``), and 125% (M2 222%, M4 183%, M6
-       115%) after the clock tree of the RTL of ``9de1337``
-       (``runs/merge_clock_a.rst``). The strip needs about twice its height.
+     - fails: nothing crosses the macros at 479.358 x 55.62 um, but about
+       3,900 nets cross the strip's middle against about 3,000 horizontal
+       tracks, and the probe overflows there by 545,076 (M2 128%, M4 125%,
+       ``runs/merge_place_d.rst``). Before: 110% of capacity on the first
+       merge RTL (``runs/dr8_merge_route.rst``) and 125% after the clock
+       tree of ``9de1337`` (``runs/merge_clock_a.rst``).
    * - DR9
      - About 6,750 flops and 6,656 comparator cells alone fill half the core
        less macros of a 200 by 50 um strip, before any other cell.
      - serious
-     - The strip's length follows from its synthesized area, 479.358 by
-       49.68 um for the first merge RTL.
+     - The strip's length follows from the lane row and its height from the
+       placed area plus what the clock tree adds, 479.358 by 55.62 um for
+       the RTL of ``9de1337``.
      - ``runs/``: ``agu_merge`` synthesized and placed at the planned outline,
        utilization measured by the project's script (48%)
-     - fails: 58.08% at 479.358 x 49.68 um on the first merge RTL
-       (``runs/dr9_merge_utilization.rst``), 53.97% placed and 60.97% after
-       the clock tree on the RTL of ``9de1337`` (``runs/merge_place_c.rst``,
-       ``runs/merge_clock_a.rst``)
+     - open: 43.84% placed at 479.358 x 55.62 um, sized for 48% after the
+       tree (``runs/merge_place_d.rst``); no final database yet. Before:
+       58.08% on the first merge RTL (``runs/dr9_merge_utilization.rst``),
+       60.97% after the tree at 49.68 um (``runs/merge_clock_a.rst``)
    * - DR10
      - The lane row fixes the die width, so the die cannot be narrowed, and
        the east corner held only about 200 um2 of cells.

@@ -420,18 +420,18 @@ Cell area
 Utilization is standard cells and taps over the core less the macros, with a
 target of 48% in both partitions. Each partition's outline was derived again
 from its first synthesis. The lane kept the first cut's aspect of 1.348, and
-the merge strip kept its height of one macro.
+the merge strip keeps the width of the lane row.
 
 =============================== =============== ================= =============== =================
 quantity                        lane, first cut lane, measured    merge, first    merge, measured
                                                                   cut
 =============================== =============== ================= =============== =================
-cells after synthesis           23,000          47,723            18,000          51,402
-cell area after synthesis (um2) 3,795           6,193             3,632           7,397
-cell area placed (um2)                          7,067                             10,615
-utilization                     48%             48.2%             48%             54.9%
-outline (um)                    92 x 124        120.528 x 152.28  227 x 50        479.358 x 49.68
-record                                          ``lane_place_e``                  ``merge_place_b``
+cells after synthesis           23,000          47,723            18,000          53,596
+cell area after synthesis (um2) 3,795           6,193             3,632           7,573
+cell area placed (um2)                          7,067                             9,718
+utilization                     48%             48.2%             48%             43.8% placed
+outline (um)                    92 x 124        120.528 x 152.28  227 x 50        479.358 x 55.62
+record                                          ``lane_place_e``                  ``merge_place_d``
 =============================== =============== ================= =============== =================
 
 The lane outline comes from its first synthesis at 8 open lines
@@ -449,8 +449,13 @@ gives a strip of 479.358 by 49.68 um. Timing-driven placement then added about
 21,000 buffers, so the strip came out at 58.08%
 (``runs/dr9_merge_utilization.rst``). The merge RTL of ``90a581d`` is 15%
 smaller and measures 54.9% at the same outline (``runs/merge_place_b.rst``).
-The strip keeps its length until the same-line check is split over two
-cycles, since that change moves its area again.
+
+The RTL of ``9de1337`` places in about 9,300 um2 once the check is kept
+together, against 10,433 um2 when it was spread along the strip, and its
+clock tree added 13% in ``runs/merge_clock_a.rst``. About 10,600 um2 after
+the tree need 22,165 um2 of core less macros at 48%. With the three memories
+(3,346 um2) that is a core 53.46 um high, so the strip is 479.358 by
+55.62 um and places at 43.8% (``runs/merge_place_d.rst``).
 
 The first cut's rule of thumb still holds. Each 1,000 flops add about 760 um2
 of core at 48%, which is about 6 um of lane height at the new lane width.
@@ -475,28 +480,34 @@ the south pins.
 Merge strip
 ~~~~~~~~~~~
 
-The strip is one macro high and stands at x = 17.28 um, 2.16 um above the
-south edge. The data macros stand back to back at its centre, bytes 0 to 31
-to the west and bytes 32 to 63 to the east in MY, with the mask register file
-west of them. The south pins are ordered by byte half. The low half's data and
-masks lie west of the centre, the high half's east of it, and the valid,
-write, address, tag and credit pins within 20 um of the centre.
+The strip is 479.358 by 55.62 um and spans every lane above it. Each data
+memory stands at one end on the south edge with its pins facing the centre,
+bytes 0 to 31 at the west end in MY and bytes 32 to 63 at the east end in
+R0. The mask register file stands east of the low memory, its pins facing
+the memory's pins across a channel of 16.2 um. Each byte half's data and
+mask pins lie on the south edge between its memory and the centre, and the
+valid, write, address, tag and credit pins within 20 um of the centre. The
+four request links come straight down onto the north edge, each below its
+own lane, and each lane's input and ready registers stand in the north rows
+below its pins.
 
-The strip now spans every lane above it, from x = 17.28 to 496.64 um. All four
-request links therefore come straight down onto the strip's north edge, 612
-pins below each lane. The merge pin plan of the recorded runs still brings
-lanes 0 and 3 in through the strip's short edges and the south corners, and
-at the band's west end that link spills onto the tiles over lane 0
-(``runs/dr2_band.rst``), so it must move to the north edge.
+The same-line compare, the tags, the pending entries with their drain
+choice and the read slots stand together at the centre in a fence of
+8.64 um columns with 2.16 um channels, from x = 84.2 to 395.2 um. The write
+pipe and the cells that drive the memories stay by the memory pins. The
+channels take the buffers that repair and the clock tree add later, because
+the placer keeps every cell outside a group out of its boxes.
 
-The first cut's case for this shape (about 620 usable M6 tracks over the
-macros against about 650 east-west wires) assumed 18,000 cells and is
-superseded. On the first merge RTL the strip needs 110% of its routing
-capacity over its whole length, 192% on M2 and 156% on M4
-(``runs/dr8_merge_route.rst``), and it is placed at 58.08% against 48%. The
-shape of the strip is open. The RTL of ``90a581d`` must be placed and routed at
-this outline before we choose between less logic and a strip two macros high
-(about 100 um, which raises the die by about 50 um).
+No east-west wire has to cross a macro any more, so the case of the first
+cut (about 620 usable M6 tracks over the macros against about 650 wires) no
+longer applies. The strip's centre is the limit instead. About 3,900 nets
+cross its middle, most of them the check's and the pending entries' own
+wiring, against about 3,000 horizontal tracks on M2, M4 and M6 in a core of
+53.46 um, and the global-route probe overflows there
+(``runs/merge_place_d.rst``). A strip near the 75 um that the die allows
+would have about 4,100 tracks but only 36% utilization, so the check and
+pending logic must shrink its cross-entry wiring, or the height and
+utilization targets must be weighed again.
 
 Crossbar band
 ~~~~~~~~~~~~~

@@ -30,3 +30,9 @@ lane_route_a,agu_lane,5_2_route (stopped),-71.4,-0.871,0.0,0,39494,7825.1,6cfaf4
 merge_clock_a,agu_merge,4_cts,-707.1,-361.657,0.0,1181425,,11785.4,e99cfda,881 gate copies; 8400 hold buffers; 60.97%; global route probe at 0.25: 125% of capacity (M2 222%; M4 183%; M6 115%)
 top_place_c4,agu_top,3_place,-20.1,-0.027,0.0,,,4042.2,70b672c,top_place_c on the current partition models (lane_place_e placed again with the layout-mode scan_en multicycle; merge_place_c); worst sp1_rsp_ready; u_merge/sp0_req_credit -1.6 ps from the merge pin's load; u_merge/rst_n +175.3 ps; hold +10.9 ps
 lane_clock_b,agu_lane,5_1_route_global,-72.0,-0.773,0.0,0,,7461.3,ebb4470,memories stacked at the west edge; 47.49% placed at 0.0 ps; -22.7 ps and 2209 hold buffers after the tree; global route without overflow at 0.10 on M3/M5; -7.0 ps before and -72.0 ps after 1049 routed hold buffers; 50.91%
+merge_place_d1,agu_merge,3_place,-373.9,-164.658,-8.9,,,10419.8,41a0f60,trial not committed: 479.358 x 58.32 with the memories at the centre and the check fence east of them; data path pushed west of the memories; worst u_pending/pred_valid_q; centre cut 4903 nets
+merge_place_d2,agu_merge,3_place,-78.7,-0.108,-7.9,205419,,9293.7,41a0f60,trial not committed: memories at the two ends and the fence at the centre at 0.60; 39.63%; worst lane0_req_ready; two-round probe M2 83% M4 85%; make congestion-agu_merge stopped with GRT-0228; centre cut 3228 nets
+merge_place_d3,agu_merge,3_place,-75.5,-0.508,-6.6,257552,,9635.2,236e8c7,479.358 x 55.62; fence at 48% and lane bands that the scan swap had left without their registers; 43.47%; two-round probe M2 99% M4 97%; centre cut 3469 nets
+merge_place_d4,agu_merge,3_1_global,-373.0,-50.034,-0.3,,,,41a0f60,trial not committed: pending entries split into four groups with the shared logic in the middle of the fence; centre cut 5208 nets; stopped after global placement
+merge_place_d,agu_merge,3_place,-96.7,-3.887,0.0,545076,,9717.9,ba2a19b,registers fenced after the scan swap; 43.84%; lane ready outputs met; two-round probe M2 128% M4 125% over x 120 to 360 um (207709 at adjustment 0); centre cut 3936 nets against about 3000 tracks
+merge_clock_b,agu_merge,4_cts,-258.5,,-100.6,,,,ba2a19b,stopped in hold repair with RSZ-0060 after 14195 hold buffers and no database written; setup skew 283.0 ps; gate copies on a tree of their own and no delay buffers (CTS-0179)
