@@ -52,8 +52,13 @@ Layout runs and their records are kept under ``runs/``.
      - ``runs/``: wire counts at the die's quarter points on the placed top,
        and a top global route with the partition abstracts and no overflow in
        the band
-     - fails: the band routes at 49.14 um, but overflow is left over the
-       merge strip and at the band's west end (``runs/dr2_band.rst``)
+     - fails: the band routes at 49.14 um, and M7 over the partitions is
+       open to the global router, which took the overflow on the old pin
+       plan from 232,237 to 47,169 in ten rounds. With all four request
+       links on the strip's north edge and the clock tree built, three
+       rounds leave 3,692, of which 589 lie in the band, 336 over the lanes,
+       188 at the west end and 59 over the strip. The stage's full route
+       has not finished (``runs/dr2_band.rst``, ``runs/top_route_a.rst``)
    * - DR3
      - A read carries the mask of the element that opened its line, but later
        elements of a stride-8 walk and three quarters of an unaligned

@@ -259,6 +259,20 @@ most of the west end's to the merge pin plan. ``flow/agu_merge/setup.tcl``
 should place ``lane0_req_*`` on the strip's north edge from x = 0 to
 110.08 um and ``lane3_req_*`` from 369.28 to 479.358 um (merge coordinates).
 
+M7 opened
+---------
+
+A small case of one merge abstract and one net across it showed that the
+global router closes M7 above an M6 obstruction only when the obstruction
+belongs to a block master. The top's global routes now take the partition
+masters as core cells for the length of each route, so M6 stays closed and
+M7 opens (``flow/agu_top/partition_m7.tcl``). On the placement of run 4 in
+``runs/top_place_c.rst`` ten rounds then left 47,169 overflow, from 232,237,
+almost all of it on lane 0's request link at the band's west end, over
+lane 0 and in the west corner. With the request links on the strip's north
+edge and the clock tree built, three rounds at an adjustment of 0.10 left
+3,692 (``runs/top_route_a.rst``).
+
 Checks of the check
 -------------------
 

@@ -36,3 +36,6 @@ merge_place_d3,agu_merge,3_place,-75.5,-0.508,-6.6,257552,,9635.2,236e8c7,479.35
 merge_place_d4,agu_merge,3_1_global,-373.0,-50.034,-0.3,,,,41a0f60,trial not committed: pending entries split into four groups with the shared logic in the middle of the fence; centre cut 5208 nets; stopped after global placement
 merge_place_d,agu_merge,3_place,-96.7,-3.887,0.0,545076,,9717.9,ba2a19b,registers fenced after the scan swap; 43.84%; lane ready outputs met; two-round probe M2 128% M4 125% over x 120 to 360 um (207709 at adjustment 0); centre cut 3936 nets against about 3000 tracks
 merge_clock_b,agu_merge,4_cts,-258.5,,-100.6,,,,ba2a19b,stopped in hold repair with RSZ-0060 after 14195 hold buffers and no database written; setup skew 283.0 ps; gate copies on a tree of their own and no delay buffers (CTS-0179)
+top_dr2_m7,agu_top,3_place,,,,47169,,4042.2,fee2b08,global route of top_place_c4 with the partitions taken as core cells during the route so that M7 above their M6 obstruction stays open; 10 rip-up rounds; M7 capacity 601106 to 2279362; left on lane 0's request link into the strip's west edge (band west end 9244; west corner 5190; over lane 0 3698); band east of the fence 1
+top_place_d,agu_top,3_place,-12.8,-0.013,0.0,,,4014.7,e51b32c,die 514.08 x 264.06 on a 58.32 um merge strip (merge placed database with lanes 0 and 3 on its north edge; the committed strip is now 55.62 um); routability placement diverged at the default max_phi_coef (GPL-0307) and placed at 1.03; worst sp0_rsp_ready; outline 1.947; widest channel 6.912 um
+top_route_a,agu_top,4_cts,-135.0,-2.120,-62.4,,,4572.5,fee2b08,development views (lane model from its clock-tree database; merge placed model with a stand-in tree of 210 to 450 ps); 381 gate copies; 16 balance buffers (top registers 356.1 to 584.4 ps against 591.3 ps); setup -13.4 ps before hold repair; 3599 hold buffers; worst hold on the te3_st_data feedthrough left to the lane; worst setup u_lane0/rst_n after hold repair; 33920 cells 14.68%; 1357 s

@@ -49,6 +49,10 @@ set hold_margin_ps 10
 set cts_setup_iterations 300
 
 # GLOBAL ROUTE
-set route_adjustment 0.25
+# The top's cells take about 15% of its rows, so the router keeps nine tenths
+# of every layer. After the tree and three rip-up rounds the overflow was
+# 24,396 at a quarter and 3,692 at a tenth, most of it in the band and at its
+# west end.
+set route_adjustment 0.10
 set route_layer_adjustments {}
 set route_setup_iterations 200
