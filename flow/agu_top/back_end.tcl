@@ -1,12 +1,10 @@
-# LEGALISATION AT THE TOP
-# The generic stages move every port buffer onto its pin and every clock
-# gate copy onto its cluster. Most of the top's pins have no row beside
-# them: the return pins lie below the merge strip and the AHB-Lite pins on
-# the queue memory. The detailed placer then searched for over five minutes
-# for places for the 2,185 buffers that stood off the rows, and 97 fenced
-# ones stood outside the fence. So before each legalisation, a cell that
-# stands off the rows, or outside its fence, is put on the nearest row that
-# it may use, and the cells that the flow has added inside the fence join it.
+# LEGALISATION
+# Most of the top's pins have no row beside them (return pins below the
+# merge strip, AHB-Lite pins on the queue memory), so the port buffers that
+# the generic stages move onto their pins stand off the rows, and the first
+# legalisation took 497 s over them. Before each legalisation, cells off the
+# rows or outside their fence go to the nearest row that they may use, and
+# cells added inside a fence join it.
 set top_displacement {500 250}
 
 # Rows as a dict from their bottom edge to their x spans, all in dbu.
