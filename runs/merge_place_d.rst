@@ -184,6 +184,35 @@ ungated registers. Setup repair had taken the tree's -332.5 ps to
 -258.5 ps, and hold stood at -100.6 ps after the 14,195 buffers (from
 -180.2 ps), on ``u_in/check_addr[40]/SI``.
 
+To see how much of this is the separate tree of the gate copies, we built
+the tree once more in a folder of our own, from a copy of the stage script
+that passes ``-no_insertion_delay`` to ``clock_tree_synthesis``. The gate
+copies and the registers then share one tree of 3,092 sinks, and the stage
+completes (33 minutes):
+
+================================ ================= =====================
+figure                           stage as it is    one tree (scratch)
+================================ ================= =====================
+setup skew                       283.0 ps          219.8 ps
+WNS at SS after setup repair     -258.5 ps         -182.2 ps
+hold endpoints before repair     3,649             3,423
+hold buffers                     14,195, stopped   12,676
+hold WNS at FF                   -100.6 ps         +8.3 ps
+WNS at SS at the end             \                 -218.7 ps
+TNS at SS at the end             \                 -44.2 ns
+cells, cell area                 \                 83,546, 11,090 um2
+utilization                      \                 50.04%
+================================ ================= =====================
+
+Its worst path is the read check again (``u_in/check_addr[5]`` to
+``u_check/fresh_waiting[1]``), 904 ps from clock to data with no hold
+buffer on it, and lane 0's gate copy clocks the address register 122 ps
+after the check's register. The hold buffers still come from skew, now
+between the leaves of one tree, and at 50.04% they leave no room in the
+utilization band. The flow has no setting for the flag, so the stage script
+needs one (a list such as ``{*}$cts_args`` on its ``clock_tree_synthesis``
+line, set in each level's ``clock.tcl``).
+
 Not run
 -------
 
