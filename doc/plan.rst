@@ -383,7 +383,7 @@ joins between partitions in ``shift`` is covered by the shift-mode timing at FF.
 Floorplan
 ---------
 
-The die is 514.08 by 255.42 um (2.01 to 1). The four lanes stand in a row on
+The die is 514.08 by 261.36 um (1.97 to 1). The four lanes stand in a row on
 the north edge, the merge partition is a strip across the south edge, and the
 top fills the crossbar band between them. The top's floorplan script derives
 every size from the partitions' placed outlines and the margins set for the
@@ -394,14 +394,14 @@ by 206 um with lanes of 92 by 124 um, a band of 28 um and a strip of 227 by
 .. code-block:: text
 
         north edge: te pins above each lane, clk and rst_n at x = 257
-  255.4 +-----------+--+-----------+--+-----------+--+-----------+
+  261.4 +-----------+--+-----------+--+-----------+--+-----------+
         |  lane 0   |  |  lane 1   |  |  lane 2   |  |  lane 3   |
         |120.5x152.3|  |           |  |           |  |           |
-  101.0 +-----------+--+-----------+--+-----------+--+-----------+
+  106.9 +-----------+--+-----------+--+-----------+--+-----------+
         |queue|  west  |                                         |
         | mem |  fence |  crossbar band, 49.14 um high (top)     |
-   51.8 +-+---+--------+---------------------------------------+-+
-        | |        merge strip, 479.358 x 49.68                | |
+   57.8 +-+---+--------+---------------------------------------+-+
+        | |        merge strip, 479.358 x 55.62                | |
       0 +-+----------------------------------------------------+-+
       x 0 17.3                                             496.6 514.1
         south edge: request pins below the strip,
@@ -465,10 +465,10 @@ Lanes
 
 The lane row sets the die width. Four lanes of 120.528 um, three channels of
 6.048 um and an end channel of 6.912 um at each side give 514.08 um. The
-height is the sum of 2.16 um below the strip, 49.68 um of strip, 49.14 um of
-band, 162.0 um of lanes and 2.16 um above them, 265.14 um in all. The lane is
-152.28 um tall since ``runs/lane_place_e.rst``, which takes the die to about
-255.4 um (2.01:1) once the top is floorplanned again.
+height is the sum of 2.16 um below the strip, 55.62 um of strip, 49.14 um of
+band, 152.28 um of lanes and 2.16 um above them, 261.36 um in all. The top was
+last placed on a strip of 58.32 um, at 264.06 um (1.95 to 1,
+``runs/top_route_a.rst``), and must be floorplanned again on the current strip.
 
 Each lane has its tensor-engine pins on its north edge and its request, return
 and descriptor pins on its south edge. Its two macros lie side by side in the
