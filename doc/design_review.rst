@@ -153,7 +153,8 @@ Layout runs and their records are kept under ``runs/``.
      - ``runs/``: ``agu_merge`` synthesized and placed at the planned outline,
        utilization measured by the project's script (48%)
      - open: 43.84% placed at 479.358 x 55.62 um, sized for 48% after the
-       tree (``runs/merge_place_d.rst``); no final database yet. Before:
+       tree, and 50.04% after a tree built in a scratch copy of the clock
+       stage (``runs/merge_place_d.rst``); no final database yet. Before:
        58.08% on the first merge RTL (``runs/dr9_merge_utilization.rst``),
        60.97% after the tree at 49.68 um (``runs/merge_clock_a.rst``)
    * - DR10

@@ -213,6 +213,20 @@ utilization band. The flow has no setting for the flag, so the stage script
 needs one (a list such as ``{*}$cts_args`` on its ``clock_tree_synthesis``
 line, set in each level's ``clock.tcl``).
 
+The same two-round probe on that database, against ``merge_clock_a``'s
+three rounds at 49.68 um::
+
+   Layer   Resource   Demand    Usage (%)   Overflow
+   M2      576607     915400    158.76%     400141
+   M3      794488     669465     84.26%      26892
+   M4      618732     839202    135.63%     282576
+   M5      618531     406655     65.75%      14910
+   M6      438446     382854     87.32%      37905
+   Total  3046804    3213576    105.47%     762424
+
+The 12,676 hold buffers add their wiring to the middle of the strip, which
+already had no room.
+
 Not run
 -------
 

@@ -39,6 +39,6 @@ merge_clock_b,agu_merge,4_cts,-258.5,,-100.6,,,,ba2a19b,stopped in hold repair w
 top_dr2_m7,agu_top,3_place,,,,47169,,4042.2,fee2b08,global route of top_place_c4 with the partitions taken as core cells during the route so that M7 above their M6 obstruction stays open; 10 rip-up rounds; M7 capacity 601106 to 2279362; left on lane 0's request link into the strip's west edge (band west end 9244; west corner 5190; over lane 0 3698); band east of the fence 1
 top_place_d,agu_top,3_place,-12.8,-0.013,0.0,,,4014.7,e51b32c,die 514.08 x 264.06 on a 58.32 um merge strip (merge placed database with lanes 0 and 3 on its north edge; the committed strip is now 55.62 um); routability placement diverged at the default max_phi_coef (GPL-0307) and placed at 1.03; worst sp0_rsp_ready; outline 1.947; widest channel 6.912 um
 top_route_a,agu_top,4_cts,-135.0,-2.120,-62.4,,,4572.5,fee2b08,development views (lane model from its clock-tree database; merge placed model with a stand-in tree of 210 to 450 ps); 381 gate copies; 16 balance buffers (top registers 356.1 to 584.4 ps against 591.3 ps); setup -13.4 ps before hold repair; 3599 hold buffers; worst hold on the te3_st_data feedthrough left to the lane; worst setup u_lane0/rst_n after hold repair; 33920 cells 14.68%; 1357 s
-merge_clock_b2,agu_merge,4_cts,-218.7,-44.152,8.3,,,11090.3,ba2a19b,scratch copy of the clock stage with -no_insertion_delay: gate copies and registers on one tree; setup skew 219.8 ps; 12676 hold buffers; 50.04%; worst the read check with 122 ps of skew against it
+merge_clock_b2,agu_merge,4_cts,-218.7,-44.152,8.3,762424,,11090.3,ba2a19b,scratch copy of the clock stage with -no_insertion_delay: gate copies and registers on one tree; setup skew 219.8 ps; 12676 hold buffers; 50.04%; worst the read check with 122 ps of skew against it; two-round probe M2 159% M4 136% (105% in all)
 lane_route_b_grt,agu_lane,5_1_route_global,-0.6,-0.001,-0.5,0,,7462.3,a188f8e,lane_clock_b's tree routed again; constraints read again on routed parasitics; hold repair without -allow_setup_violations (1059 buffers; setup -6.9 ps before and after) then setup repair with -skip_buffer_removal (+0.4 ps); 54040 cells; 50.91%; 1138 s
 lane_route_b,agu_lane,6_final,-36.1,-4.705,-0.4,0,0,7462.3,cc1dd5b,detailed route clean in 8 passes (25865 markers after pass 0; 2 h 24 min; 19.4 GB); fillers of every flavour; signoff: rsp_slot[0] into the staging buffer registers (430 endpoints); output setup -10.4 ps; 19 slew misses on scan_en; port registers 92.5 ps from the mean; SLVT 26.27%; scan shift 8 chains pass
