@@ -157,7 +157,8 @@ entries' and the check's own wiring (at x = 225 um in d3: 1,352 from
 ``u_pending``, 598 from ``u_check``, 913 between buffers). A core of
 53.46 um holds about 3,000 horizontal tracks on M2, M4 and M6 after the
 supply rails and straps, so the middle of the strip cannot route at any
-adjustment. d3, with the same outline and its registers free, overflowed by
+adjustment. With no adjustment at all the probe still overflows by 207,709
+(M2 87%, M4 87%). d3, with the same outline and its registers free, overflowed by
 257,552 (M2 99%, M4 97%). ``make congestion-agu_merge`` on d2 stopped in its
 fourth round::
 
