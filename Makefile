@@ -24,6 +24,7 @@ detail_inputs = flow/lib/detail_place.tcl $(call level_files,$(1))
 clock_inputs = flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 route_global_inputs = flow/lib/global_route.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 route_inputs = flow/lib/detail_route.tcl $(call level_files,$(1))
+route_eco_inputs = flow/lib/route_eco.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 final_inputs = flow/lib/final.tcl $(call level_files,$(1))
 gds_inputs = flow/lib/gds.sh
 
@@ -43,6 +44,7 @@ place-%: build/%/3_place.odb ;
 cts-%: build/%/4_cts.odb ;
 route-global-%: build/%/5_1_route_global.odb ;
 route-%: build/%/5_2_route.odb ;
+route-eco-%: build/%/5_3_route_eco.odb ;
 final-%: build/%/6_final.gds ;
 
 # CHECKSUMS
@@ -59,8 +61,11 @@ update_stamp = $(shell mkdir -p build/$(1) && \
 # Only the levels that the goals build have their stamps checked, so that a
 # make of one level, or of a check, leaves the others' stamps alone.
 stamp_goals := $(if $(MAKECMDGOALS),$(MAKECMDGOALS),all)
+# A floorplan check stamps only the level it reads, so that a check of one
+# partition at its own thread count leaves the other's stamps alone.
 stamp_levels := $(foreach level,$(LEVELS),$(if $(or $(findstring $(level),$(stamp_goals)), \
-  $(filter all place final synth ci-flow check-floorplan%,$(stamp_goals))),$(level)))
+  $(filter all place final synth ci-flow,$(stamp_goals)), \
+  $(and $(filter check-floorplan%,$(stamp_goals)),$(filter $(level),$(LEVEL)))),$(level)))
 
 ifeq ($(filter clean-%,$(MAKECMDGOALS)),)
 $(foreach level,$(stamp_levels), \
@@ -72,12 +77,13 @@ $(foreach level,$(stamp_levels), \
   $(call update_stamp,$(level),clock,$(call clock_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),route_global,$(call route_global_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),route,$(call route_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),route_eco,$(call route_eco_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),final,$(call final_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),gds,$(call gds_inputs,$(level))))
 endif
 
 # STAGES
-run_openroad = start=$$(date +%s); LEVEL=$(2) OUT_DIR=build/$(2) SDC_FILE=constraints/$(2).sdc THREADS=$(THREADS) \
+run_openroad = start=$$(date +%s); $(3) LEVEL=$(2) OUT_DIR=build/$(2) SDC_FILE=constraints/$(2).sdc THREADS=$(THREADS) \
   $(OPENROAD) flow/lib/$(1).tcl > build/$(2)/$(1).log 2>&1 || { tail -30 build/$(2)/$(1).log; exit 1; }; \
   echo "$(1) of $(2): $$(( $$(date +%s) - start )) s" | tee -a build/$(2)/runtimes.txt
 
@@ -120,9 +126,14 @@ build/%/5_2_route.odb: build/%/route.md5 build/%/5_1_route_global.odb
 	@$(call run_openroad,detail_route,$*)
 	@grep -h 'Total number of violations\|DRVs' build/$*/detail_route.log | tail -3
 
-build/%/6_final.odb: build/%/final.md5 build/%/5_2_route.odb
+build/%/5_3_route_eco.odb: build/%/route_eco.md5 build/%/5_2_route.odb
+	@echo "repair of the routed $*"
+	@$(call run_openroad,route_eco,$*)
+	@grep -h 'Register means\|instances new\|nets routed again\|Total number of violations' build/$*/route_eco.log | tail -6
+
+build/%/6_final.odb: build/%/final.md5 build/%/5_3_route_eco.odb
 	@echo "fill and extraction of $*"
-	@$(call run_openroad,final,$*)
+	@$(call run_openroad,final,$*,ROUTE_STAGE=5_3_route_eco)
 	@cat build/$*/6_final.summary
 
 build/%/6_final.gds: build/%/gds.md5 build/%/6_final.odb

@@ -20,13 +20,13 @@ set targets(agu_lane) {
   }
 }
 set targets(agu_merge) {
-  height 50.0
+  height 55.62
   height_tolerance 1.5
   pins {
-    {lane0_req_* left}
+    {lane0_req_* top {0 0.23}}
     {lane1_req_* top {0 0.5}}
     {lane2_req_* top {0.5 1}}
-    {lane3_req_* right}
+    {lane3_req_* top {0.77 1}}
     {sp*_req_data[0:255] bottom {0 0.5}}
     {sp*_req_mask[0:31] bottom {0 0.5}}
     {sp*_req_data[256:511] bottom {0.5 1}}
@@ -143,18 +143,16 @@ if {$design eq "agu_lane"} {
   }
   verdict $ok memories "two fakeram7_64x256 stacked against the west edge from the south half, both MY, pin edges facing east"
 } else {
-  # Back to back at the centre: the western one R0 with its pins west, the
-  # eastern one mirrored with its pins east.
+  # One at each end of the strip with its pin edge facing the centre: the
+  # low one mirrored against the west edge, the high one R0 against the east.
   set ordered [lsort -real -index 1 [lmap inst $lane_memories {list $inst [lindex [box_of $inst] 0]}]]
   set west [lindex $ordered 0 0]
   set east [lindex $ordered end 0]
-  set ok [expr {[llength $lane_memories] == 2 && [$west getOrient] eq "R0" && [$east getOrient] eq "MY"}]
+  set ok [expr {[llength $lane_memories] == 2 && [$west getOrient] eq "MY" && [$east getOrient] eq "R0"}]
   if {$ok} {
-    set gap [expr {[lindex [box_of $east] 0] - [lindex [box_of $west] 2]}]
-    set centre [expr {([lindex [box_of $west] 2] + [lindex [box_of $east] 0]) / 2}]
-    set ok [expr {$gap < 1.0 && abs($centre - $die_width / 2) < 2.0}]
+    set ok [expr {[lindex [box_of $west] 0] - $cx0 < 5.0 && $cx1 - [lindex [box_of $east] 2] < 5.0}]
   }
-  verdict $ok memories "two fakeram7_64x256 back to back at the centre, west R0 and east MY"
+  verdict $ok memories "two fakeram7_64x256 within 5 um of the strip's ends, west MY and east R0, pin edges facing the centre"
   set regfiles [lsearch -all -inline [lmap inst $macros {[$inst getMaster] getName}] fakeregfile_64x64]
   verdict [expr {[llength $regfiles] == 1}] memories "one fakeregfile_64x64"
 }

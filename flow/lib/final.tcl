@@ -1,5 +1,9 @@
 source flow/lib/common.tcl
-load_stage 5_2_route
+
+# The partitions end their routing with the repair stage, the top with the
+# detailed route.
+set route_stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "5_2_route"}]
+load_stage $route_stage
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
