@@ -57,8 +57,9 @@ Layout runs and their records are kept under ``runs/``.
        plan from 232,237 to 47,169 in ten rounds. With all four request
        links on the strip's north edge and the clock tree built, three
        rounds leave 3,692, of which 589 lie in the band, 336 over the lanes,
-       188 at the west end and 59 over the strip. The stage's full route
-       has not finished (``runs/dr2_band.rst``, ``runs/top_route_a.rst``)
+       188 at the west end and 59 over the strip. The stage's own route was
+       stopped unfinished after 23 rounds (``runs/dr2_band.rst``,
+       ``runs/top_route_a.rst``)
    * - DR3
      - A read carries the mask of the element that opened its line, but later
        elements of a stride-8 walk and three quarters of an unaligned

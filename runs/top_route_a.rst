@@ -152,15 +152,21 @@ total (router)            24,396     3,692
 
 The congested tiles listed by the router are capped at 10,000 a direction,
 so the area counts at 0.25 are lower bounds. The top's ``clock.tcl`` now
-gives the router 0.10 on M2 to M7. With that the stage's route was still in
-its rip-up rounds after 14 of at most 100 (about 2.5 minutes a round), so
-neither its overflow nor the repair on routed parasitics is known yet.
+gives the router 0.10 on M2 to M7. With that the stage's route had not
+ended after 75 minutes: pin access took about 8 minutes and the rip-up
+rounds slowed from 1.5 to 4 minutes each, and we stopped it in round 23 of
+at most 100 to report. The router prints no overflow between rounds, so
+neither its overflow at that point nor the repair on routed parasitics is
+known. The rounds would have to converge much faster for the stage to fit
+in a run of ``make signoff``. The next candidates are a keep-out along the
+queue memory's pin edge, where the fence's hold buffers crowd, and fewer
+hold buffers in the band.
 
 Not run
 -------
 
-* The end of the global route, the detailed route, fill, extraction and the
-  GDS. The GDS rule also needs the partitions' final GDS, which do not exist
+* The end of the global route (stopped in round 23), the detailed route,
+  fill, extraction and the GDS. The GDS rule also needs the partitions' final GDS, which do not exist
   yet.
 * Sign-off. ``agu_top:slack`` in ``signoff/pending`` carries the figures of
   the clock tree stage.
