@@ -8,7 +8,7 @@ AHB-Lite slave on the west edge. The block is built in ASAP7 with a 943 ps core
 clock and is hardened as a lane partition placed four times (`agu_lane`), a
 merge partition (`agu_merge`) and a top (`agu_top`), with 12 SRAM macros.
 
-![Top placement with the partition abstracts](runs/top_place_c.png)
+![The routed lane partition](runs/lane_route_b.png)
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`, `ordering.rst`,
 `timing.rst`, `integration.rst`, `design_review.rst`), the RTL in `rtl/`, the
@@ -20,11 +20,14 @@ testbench and reference model in `tb/` and `model/`, the constraints in
 The figures below were brought together at the commit that last changed this
 file; each comes from the run record named in the table (`runs/`), which gives
 its own commit, or from the command named there. The block is **not signed
-off**, and the RTL is not frozen. The lane is placed, has its clock tree and
-is routed globally; the merge partition has its clock tree but does not
-route; the top is placed with the partitions' placed abstracts. No level has
-a GDS yet, and no whole `signoff run` has been made. Figures that rest on the
-typical-only SRAM views or on the partitions' abstracts are estimates.
+off**, and the RTL is not frozen. The lane is routed to GDS, has its
+hand-off views and a whole `signoff run` (`SIGNOFF FAIL`, every miss listed in
+`signoff/pending`). The merge partition is placed on a new strip of
+479.358 x 55.62 um, which does not route: about 3,900 nets cross its middle
+against about 3,000 horizontal tracks. The top has its clock tree on
+development models of the partitions, and its global route did not finish.
+Figures that rest on the typical-only SRAM views or on the partitions'
+abstracts are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -32,21 +35,23 @@ typical-only SRAM views or on the partitions' abstracts are estimates.
 | strided loads | 1.0 element a lane-cycle | 1.0000 | bench `+test=strided` |
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
-| setup at SS, lane | 943 ps met | 0.0 ps placed, -22.7 ps after the clock tree, -72.0 ps after the global route (no overflow) | `runs/lane_clock_b.rst` |
-| setup at SS, merge | 943 ps met | -439.2 ps placed, -707.1 ps after the clock tree | `runs/merge_place_c.rst`, `runs/merge_clock_a.rst` |
-| setup at SS, top (estimate) | 943 ps met | -12.0 ps placed | `runs/top_place_c.rst` |
-| hold at FF | 0 or better | lane 0.0 ps and merge 0.0 ps after the tree, top +10.4 ps placed | same runs |
+| setup at SS, lane | 943 ps met | -0.6 ps after the global route; -36.1 ps signed off on the routed lane (430 endpoints, all from `rsp_slot[0]`) | `runs/lane_route_b.rst`, `runs/lane_signoff_a.rst` |
+| setup at SS, merge | 943 ps met | -96.7 ps placed on the 55.62 um strip; the clock stage stops in hold repair | `runs/merge_place_d.rst` |
+| setup at SS, top (estimate) | 943 ps met | -12.8 ps placed; -135.0 ps after the clock tree on development models | `runs/top_route_a.rst` |
+| hold at FF | 0 or better | lane -0.4 ps signed off; top -62.4 ps after the tree (estimate) | same runs |
+| port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 92.5 ps (ungated registers on a subtree of their own) | `runs/lane_signoff_a.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 53,596 / 17,852 | `runs/sizing.rst`, `runs/merge_place_c.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 47.49% placed, 50.91% after the global route; merge 53.97% placed, 60.97% after the tree | `make utilization`, same runs |
-| SLVT share | at most 35% | lane 28.17%, merge 18.24%, top 17.22% (placed) | `make vt-share` |
-| outline | about 2:1 | 514.08 x 255.42 um (2.013) | `make outline`, `runs/top_floorplan_b.rst` |
+| utilization, partitions | 48% | lane 50.91% on its final database; merge 43.84% placed (sized for 48% after the tree) | `make utilization`, same runs |
+| SLVT share | at most 35% | lane 26.27% routed, merge 18.24%, top 17.22% (placed) | `make vt-share` |
+| outline | about 2:1 | 514.08 x 264.06 um (1.947) placed on a 58.32 um strip; 514.08 x 261.36 um (1.97) planned on the 55.62 um strip | `make outline`, `runs/top_route_a.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
-| crossbar band (DR2) | no overflow | band routes at 49.14 um; overflow over the merge strip and the band's west end | `runs/dr2_band.rst` |
-| merge route (DR8) | no overflow | 125% of the routing capacity after the clock tree (M2 222%) | `runs/merge_clock_a.rst` |
-| static IR drop | 3% a rail | not run (needs routing) | |
+| crossbar band (DR2) | no overflow | 3,692 overflow after three rounds on the clock-tree database; the route stage stopped in round 23 | `runs/top_route_a.rst`, `runs/dr2_band.rst` |
+| merge route (DR8) | no overflow | 545,076 overflow in a two-round probe of the 55.62 um strip (M2 128%, M4 125%) | `runs/merge_place_d.rst` |
+| static IR drop | 3% a rail | lane within 1% on VDD and VSS | `runs/lane_signoff_a.rst` |
+| DRC and LVS | no class of error beyond a stock block's | lane passes both | `runs/lane_signoff_a.rst` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
-| mutants | 85% of 30 and 70% of 20 | every level passes; merge 27 of 30 and 14 of 20, at the bar | CI |
-| scan chains | 8 a partition, 9 at the top | all shift through, on the placed databases | `make scan-shift` |
+| mutants | 85% of 30 and 70% of 20 | every level passes; merge 28 of 30 and 16 of 20 | `runs/merge_mutants.rst`, CI |
+| scan chains | 8 a partition, 9 at the top | all shift through; the lane's on its final database | `make scan-shift` |
 
 What is closed:
 
@@ -54,32 +59,41 @@ What is closed:
   (`doc/design_review.rst`) and the integration notes.
 * The two Murphi models of the merge protocol pass (`make model`), and each
   ordering rule removed from a copy of a model gives a counterexample that the
-  bench repeats as a directed case (`doc/ordering.rst`).
+  bench repeats as a directed case (`doc/ordering.rst`). The merge write
+  bypass has its directed case, and `make bench-bypass-bad` shows the case
+  failing on a merge check without the bypass.
 * The whole RTL, with the reference model and a self-checking testbench that
   passes at every level, with coverage above 90% of lines and branches.
 * `make test` runs the landing checks in CI, coverage included.
-* The back-end stages after placement (`flow/lib/clock_tree.tcl`,
-  `global_route.tcl`, `detail_route.tcl`, `final.tcl`, `gds.sh`), the
-  hand-off views by make (`make views-<level>`), flat timing
-  (`scripts/flat_timing.tcl`) and `make signoff` are written. The clock tree
-  clones clock gates to local copies, keeps the clock port buffers at their
-  pins, and orders the scan chains by clock leaf (`runs/lane_clock_a.rst`).
+* The back-end stages of the partitions, from placement to GDS and views,
+  have run to the end on the lane: clock tree, global route with hold repair
+  that keeps setup, detailed route (clean after eight passes), fill,
+  extraction, GDS, LEF and Liberty at SS, TT and FF each in a session of its
+  own (`runs/lane_route_b.rst`). The top has its own clock, route and final
+  stages (`make top-cts`, `top-route-global`, `top-route`, `top-final`).
 * The project's own checks report their figures and each fails on its bad
   input: scan shift, utilization, channels, outline, SLVT share, read
   latencies, the four-state reset check with the clock-gate assertion (DR7).
 
 What is open:
 
-* The lane's detailed route: the first floorplan needed 40 minutes for the
-  router's first pass with 39,494 violations (`runs/lane_route_a.rst`). The
-  memories are now stacked against the west edge, which routes globally with
-  more margin (`runs/lane_clock_b.rst`), and its detailed route has not run.
-* The merge partition: setup (-707.1 ps after the tree) and routing (125% of
-  capacity) both need a taller strip with the read check kept on one side of
-  the data memories (`runs/merge_clock_a.rst`); its control mutants, caught at exactly the bar (14 of 20).
-* The top's clock tree and routing, with the partitions' routed views.
-* Every GDS, the hand-off views, whole sign-off runs in both modes, flat
-  timing and `make signoff`, which are written but have not run to the end.
+* The lane's sign-off misses: setup -36.1 ps and hold -0.4 ps after the
+  detailed route, the port registers' spread around the mean clock arrival,
+  19 slew misses on the `scan_en` tree, and its record in
+  `runs/signoff.csv`. A repair stage on the routed database
+  (`make route-eco-<level>`) that balances the ungated registers against the
+  gated clusters and repairs setup, hold and slew is written; its first run
+  on the lane had not finished its detailed route when these figures were
+  collected. Utilization is 50.91% against 48%.
+* The merge partition does not route in a strip that the die's outline
+  allows at 48% utilization: its check and pending entries need more
+  east-west tracks than a 55.62 um strip has (`runs/merge_place_d.rst`). Its
+  clock stage needs the gate copies and registers on one tree.
+* The top's global route does not converge, and its clock tree was built on
+  development models. It is to be placed again on the 55.62 um strip and
+  routed with the partitions' final views.
+* GDS, views and sign-off of the merge partition and the top, flat timing
+  and a whole `make signoff`.
 * Every level is far above its cell estimate (`doc/plan.rst`).
 * The RTL freeze, and the ECO revisions.
 
@@ -97,9 +111,9 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
 | `make model` | the two Murphi models of the merge protocol (about five minutes, outside CI) |
-| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, and fill, extraction and GDS, into `build/<level>/`; use one `THREADS` for a level's stages (6 for the lane, 4 for the merge partition) |
+| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, and fill, extraction and GDS, into `build/<level>/`; use one `THREADS` for a level's stages (6 for the lane, 4 for the merge partition) |
 | `make views-<level>` | the hand-off views of a level in `build/views/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
-| `make top-place` | the top with the partitions' abstracts, into `build/agu_top/` |
+| `make top-place`, `top-cts`, `top-route-global`, `top-route`, `top-final` | the top with the partitions' abstracts placed, then with their final views (`PARTITION_VIEWS`, default `build/views`) through clock tree, routing, fill and GDS, into `build/agu_top/` (`TOP_THREADS=4`) |
 | `make signoff` | every level rebuilt to its views, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make flat-timing` | every level's final netlist and parasitics in one sta session a mode and corner |
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
