@@ -131,9 +131,11 @@ build/%/5_3_route_eco.odb: build/%/route_eco.md5 build/%/5_2_route.odb
 	@$(call run_openroad,route_eco,$*)
 	@grep -h 'Register means\|instances new\|nets routed again\|Total number of violations' build/$*/route_eco.log | tail -6
 
-build/%/6_final.odb: build/%/final.md5 build/%/5_3_route_eco.odb
+# The repair stage does not yet route its changes (runs/lane_route_eco_a.rst),
+# so the final stage starts from the detailed route.
+build/%/6_final.odb: build/%/final.md5 build/%/5_2_route.odb
 	@echo "fill and extraction of $*"
-	@$(call run_openroad,final,$*,ROUTE_STAGE=5_3_route_eco)
+	@$(call run_openroad,final,$*)
 	@cat build/$*/6_final.summary
 
 build/%/6_final.gds: build/%/gds.md5 build/%/6_final.odb

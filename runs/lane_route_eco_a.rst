@@ -1,0 +1,77 @@
+Lane repair on the routed database
+==================================
+
+A first run of the repair stage ``flow/lib/route_eco.tcl`` (``make
+route-eco-agu_lane THREADS=6``, commit ``da30b3e``) on the lane's detailed
+route of ``lane_route_b``. The stage was meant to close the misses of
+``runs/lane_signoff_a.rst`` on the routed wires: the port registers' spread
+around the mean clock arrival, setup and hold on the routed parasitics, and
+the slew misses. Its repairs worked, but its detailed route did not, and the
+run was stopped.
+
+Clock balance
+-------------
+
+The tree builder put the 554 registers without a clock gate on a subtree of
+their own (``clk_root_regs``, driven by ``clkbuf_regs_0_``), which the
+extracted lane clocks at a mean of 221.1 ps at SS against 311.7 ps for the
+8,320 gated registers. Six ``BUFx4f`` went in front of ``clkbuf_regs_0_``::
+
+   Register means at SS: ungated 257.0 ps, gated 304.9 ps.
+   Register means at SS: ungated 274.2 ps, gated 304.9 ps.
+   Register means at SS: ungated 291.5 ps, gated 304.9 ps.
+   Register means at SS: ungated 308.7 ps, gated 304.9 ps.
+
+Repair
+------
+
+================================ ============ ============
+figure                           before       after
+================================ ============ ============
+slew misses                      5            0 (4 buffers)
+setup WNS at SS                  -73.3 ps     -10.7 ps
+setup endpoints                  689          7
+hold WNS at FF                   -29.1 ps     +10.0 ps
+hold buffers                                  2,347
+cell area                                     +1.6%
+instances new, resized or moved               2,481
+nets whose wires were removed                 2,455
+================================ ============ ============
+
+The setup figure before repair is the extracted -36.2 ps of the routed lane
+plus the loss on paths from the ungated registers, which now launch 88 ps
+later. The 7 endpoints left are ``scan_out[4]`` and its neighbours
+(-10.7 ps). Hold buffers went mostly to the staging memories' write data
+(``u_staging/u_stage_mem0.u_mem/wd_in``), which the later ungated
+registers now reach too early.
+
+Detailed route
+--------------
+
+``global_route -end_incremental`` printed nothing after the wires of the
+2,455 nets were removed, and the detailed router then worked through the
+whole lane again rather than the removed nets::
+
+   Completing 20% with 0 violations.
+   Completing 30% with 818307 violations.
+   Completing 50% with 818307 violations.
+
+Its first pass ran at about 5 minutes for each tenth of the lane, slower
+than the full route of ``lane_route_b``, and was stopped after 30 minutes.
+Our reading is that the incremental global route, opened in a session that
+had never routed globally, had no routing state to update, so the removed
+nets were left without guides of their own. The next run is to build the
+global route state in the session first (a global route of the routed
+database, or the guides of ``5_1_route.guide``) before the incremental
+round, and to confirm on a small number of nets that the detailed route
+keeps the other wires.
+
+The clock balance also belongs earlier. Done in the clock stage, the
+ungated registers would share the gated clusters' arrival before placement
+repair, without the 2,347 late hold buffers. ``runs/merge_place_d.rst``
+shows the tree builder doing that when the gate copies and the registers
+are one tree.
+
+The final stage starts from the detailed route again, so the lane's GDS,
+views and sign-off remain those of ``lane_route_b``. Not run: fill,
+extraction, GDS and sign-off of the repaired database.

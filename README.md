@@ -81,10 +81,11 @@ What is open:
   detailed route, the port registers' spread around the mean clock arrival,
   19 slew misses on the `scan_en` tree, and its record in
   `runs/signoff.csv`. A repair stage on the routed database
-  (`make route-eco-<level>`) that balances the ungated registers against the
-  gated clusters and repairs setup, hold and slew is written; its first run
-  on the lane had not finished its detailed route when these figures were
-  collected. Utilization is 50.91% against 48%.
+  (`make route-eco-<level>`) balances the ungated registers against the
+  gated clusters and repairs setup, hold and slew (-10.7 ps and +10.0 ps
+  before routing), but its detailed route worked through the whole lane again
+  with 818,307 markers and was stopped (`runs/lane_route_eco_a.rst`); the
+  final stage starts from the detailed route until it routes its changes. Utilization is 50.91% against 48%.
 * The merge partition does not route in a strip that the die's outline
   allows at 48% utilization: its check and pending entries need more
   east-west tracks than a 55.62 um strip has (`runs/merge_place_d.rst`). Its
