@@ -44,3 +44,4 @@ lane_route_b_grt,agu_lane,5_1_route_global,-0.6,-0.001,-0.5,0,,7462.3,a188f8e,la
 lane_route_b,agu_lane,6_final,-36.1,-4.705,-0.4,0,0,7462.3,cc1dd5b,detailed route clean in 8 passes (25865 markers after pass 0; 2 h 24 min; 19.4 GB); fillers of every flavour; signoff: rsp_slot[0] into the staging buffer registers (430 endpoints); output setup -10.4 ps; 19 slew misses on scan_en; port registers 92.5 ps from the mean; SLVT 26.27%; scan shift 8 chains pass
 top_route_a_grt,agu_top,5_1_route_global (stopped),,,,,,4572.5,df96345,global route stage on the clock-tree database of top_route_a at adjustment 0.10 on M2 to M7 with M7 open over the partitions; three-round probes left 24396 overflow at 0.25 and 3692 at 0.10 (band 589; over the lanes 336; west end 188; strip 59); the stage was stopped in rip-up round 23 of 100 after 75 min without an overflow figure
 lane_route_eco_a,agu_lane,5_3_route_eco,-10.7,,10.0,,818307,,da30b3e,stopped in the first pass of its detailed route (818307 markers at 50%); six BUFx4f ahead of the ungated registers' subtree (221.1 to 308.7 ps against 304.9 at SS); 2347 hold buffers; 2481 instances changed; figures before the route
+top_place_e,agu_top,3_place,-9.3,-0.018,0.0,,,3966.6,4a358b0,die 514.08 x 261.36 on the 55.62 um merge strip (merge_place_d abstract); outline 1.967; widest channel 6.912 um; worst ahb_hready into u_ahb lane selects; 29341 cells; SLVT 17.81%

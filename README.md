@@ -37,13 +37,13 @@ abstracts are estimates.
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -0.6 ps after the global route; -36.1 ps signed off on the routed lane (430 endpoints, all from `rsp_slot[0]`) | `runs/lane_route_b.rst`, `runs/lane_signoff_a.rst` |
 | setup at SS, merge | 943 ps met | -96.7 ps placed on the 55.62 um strip; the clock stage stops in hold repair | `runs/merge_place_d.rst` |
-| setup at SS, top (estimate) | 943 ps met | -12.8 ps placed; -135.0 ps after the clock tree on development models | `runs/top_route_a.rst` |
+| setup at SS, top (estimate) | 943 ps met | -9.3 ps placed on the 55.62 um strip; -135.0 ps after the clock tree on development models (58.32 um strip) | `runs/top_place_e.rst`, `runs/top_route_a.rst` |
 | hold at FF | 0 or better | lane -0.4 ps signed off; top -62.4 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 92.5 ps (ungated registers on a subtree of their own) | `runs/lane_signoff_a.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 53,596 / 17,852 | `runs/sizing.rst`, `runs/merge_place_c.rst`, `runs/top_floorplan.rst` |
 | utilization, partitions | 48% | lane 50.91% on its final database; merge 43.84% placed (sized for 48% after the tree) | `make utilization`, same runs |
-| SLVT share | at most 35% | lane 26.27% routed, merge 18.24%, top 17.22% (placed) | `make vt-share` |
-| outline | about 2:1 | 514.08 x 264.06 um (1.947) placed on a 58.32 um strip; 514.08 x 261.36 um (1.97) planned on the 55.62 um strip | `make outline`, `runs/top_route_a.rst` |
+| SLVT share | at most 35% | lane 26.27% routed, merge 18.24%, top 17.81% (placed) | `make vt-share` |
+| outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | 3,692 overflow after three rounds on the clock-tree database; the route stage stopped in round 23 | `runs/top_route_a.rst`, `runs/dr2_band.rst` |
 | merge route (DR8) | no overflow | 545,076 overflow in a two-round probe of the 55.62 um strip (M2 128%, M4 125%) | `runs/merge_place_d.rst` |
@@ -91,8 +91,9 @@ What is open:
   east-west tracks than a 55.62 um strip has (`runs/merge_place_d.rst`). Its
   clock stage needs the gate copies and registers on one tree.
 * The top's global route does not converge, and its clock tree was built on
-  development models. It is to be placed again on the 55.62 um strip and
-  routed with the partitions' final views.
+  development models before the top was placed again on the 55.62 um strip
+  (`runs/top_place_e.rst`). It is to be routed with the partitions' final
+  views.
 * GDS, views and sign-off of the merge partition and the top, flat timing
   and a whole `make signoff`.
 * Every level is far above its cell estimate (`doc/plan.rst`).
