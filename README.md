@@ -42,7 +42,7 @@ abstracts are estimates.
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 92.5 ps (ungated registers on a subtree of their own) | `runs/lane_signoff_a.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 53,596 / 17,852 | `runs/sizing.rst`, `runs/merge_place_c.rst`, `runs/top_floorplan.rst` |
 | utilization, partitions | 48% | lane 50.91% on its final database; merge 43.84% placed (sized for 48% after the tree) | `make utilization`, same runs |
-| SLVT share | at most 35% | lane 26.27% routed, merge 18.24%, top 17.81% (placed) | `make vt-share` |
+| SLVT share | at most 35% | lane 26.27% routed, merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | 3,692 overflow after three rounds on the clock-tree database; the route stage stopped in round 23 | `runs/top_route_a.rst`, `runs/dr2_band.rst` |
