@@ -41,6 +41,15 @@ foreach net [$block getNets] {
   }
 }
 
+# GLOBAL ROUTE STATE
+# The incremental round updates a global route made in the same session.
+# Without one the removed nets got no guides, and the detailed router worked
+# through the whole lane again (runs/lane_route_eco_a.rst).
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30
 global_route -start_incremental
 
 # UNGATED REGISTERS
