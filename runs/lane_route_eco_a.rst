@@ -60,11 +60,15 @@ Its first pass ran at about 5 minutes for each tenth of the lane, slower
 than the full route of ``lane_route_b``, and was stopped after 30 minutes.
 Our reading is that the incremental global route, opened in a session that
 had never routed globally, had no routing state to update, so the removed
-nets were left without guides of their own. The next run is to build the
-global route state in the session first (a global route of the routed
-database, or the guides of ``5_1_route.guide``) before the incremental
-round, and to confirm on a small number of nets that the detailed route
-keeps the other wires.
+nets were left without guides of their own. The fix is to build the
+global route state in the session before the incremental round.
+
+A probe on the same routed lane confirmed it: a global route of the whole
+lane in the session (30 rounds at the lane's adjustments), then the
+incremental round with the wires of 20 nets removed, and the detailed router
+stood at 8 markers at 30% of its first pass, about 1.3 minutes for each
+tenth. The stage now makes that global route before its incremental round
+(``flow/lib/route_eco.tcl``).
 
 The clock balance also belongs earlier. Done in the clock stage, the
 ungated registers would share the gated clusters' arrival before placement
