@@ -58,17 +58,25 @@ whole lane again rather than the removed nets::
 
 Its first pass ran at about 5 minutes for each tenth of the lane, slower
 than the full route of ``lane_route_b``, and was stopped after 30 minutes.
-Our reading is that the incremental global route, opened in a session that
-had never routed globally, had no routing state to update, so the removed
-nets were left without guides of their own. The fix is to build the
-global route state in the session before the incremental round.
+Our first reading was that the incremental global route, opened in a
+session that had never routed globally, had no routing state to update, so
+the removed nets were left without guides of their own.
 
-A probe on the same routed lane confirmed it: a global route of the whole
-lane in the session (30 rounds at the lane's adjustments), then the
-incremental round with the wires of 20 nets removed, and the detailed router
-stood at 8 markers at 30% of its first pass, about 1.3 minutes for each
-tenth. The stage now makes that global route before its incremental round
-(``flow/lib/route_eco.tcl``).
+A probe on the same routed lane made a global route of the whole lane in
+the session (30 rounds at the lane's adjustments), then the incremental
+round with the wires of 20 nets removed and no cell changed. Its detailed
+router stood at 8 markers at 30% of its first pass, about 1.3 minutes for
+each tenth. The stage was given that global route before its incremental
+round (``a86e737``) and run again, with the same repairs as before, and its
+detailed route stood again at exactly 818,307 markers at 30% of the first
+pass (23 GB), so it was stopped. The missing global-route state is not the
+whole cause. What differs from the probe is the cells: 2,347 hold buffers,
+six clock delay buffers and 129 resized cells put among the routed wires.
+The markers that the router prints are on M2 around the new nets (for
+example ``net7504``, 39 markers) and staging cells next to them. The next
+step is the marker report of the first pass and a round with fewer changed
+cells (the clock delay buffers alone, then the hold buffers), to find which
+change the router cannot absorb.
 
 The clock balance also belongs earlier. Done in the clock stage, the
 ungated registers would share the gated clusters' arrival before placement

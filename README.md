@@ -83,9 +83,10 @@ What is open:
   `runs/signoff.csv`. A repair stage on the routed database
   (`make route-eco-<level>`) balances the ungated registers against the
   gated clusters and repairs setup, hold and slew (-10.7 ps and +10.0 ps
-  before routing), but its detailed route worked through the whole lane again
-  with 818,307 markers and was stopped (`runs/lane_route_eco_a.rst`); the
-  final stage starts from the detailed route until it routes its changes. Utilization is 50.91% against 48%.
+  before routing), but its detailed route stood at 818,307 markers a third of the
+  way through its first pass, twice, and was stopped
+  (`runs/lane_route_eco_a.rst`); the final stage starts from the detailed
+  route until the repair stage routes its changes. Utilization is 50.91% against 48%.
 * The merge partition does not route in a strip that the die's outline
   allows at 48% utilization: its check and pending entries need more
   east-west tracks than a 55.62 um strip has (`runs/merge_place_d.rst`). Its
