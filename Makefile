@@ -24,7 +24,7 @@ detail_inputs = flow/lib/detail_place.tcl $(call level_files,$(1))
 clock_inputs = flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 route_global_inputs = flow/lib/global_route.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 route_inputs = flow/lib/detail_route.tcl $(call level_files,$(1))
-route_eco_inputs = flow/lib/route_eco.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
+route_eco_inputs = flow/lib/route_eco.tcl flow/lib/route_extract.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 final_inputs = flow/lib/final.tcl $(call level_files,$(1))
 gds_inputs = flow/lib/gds.sh
 
@@ -126,13 +126,18 @@ build/%/5_2_route.odb: build/%/route.md5 build/%/5_1_route_global.odb
 	@$(call run_openroad,detail_route,$*)
 	@grep -h 'Total number of violations\|DRVs' build/$*/detail_route.log | tail -3
 
-build/%/5_3_route_eco.odb: build/%/route_eco.md5 build/%/5_2_route.odb
+build/%/5_2_route.spef: build/%/route_eco.md5 build/%/5_2_route.odb
+	@echo "extraction of the routed $*"
+	@$(call run_openroad,route_extract,$*)
+
+build/%/5_3_route_eco.odb: build/%/route_eco.md5 build/%/5_2_route.odb build/%/5_2_route.spef
 	@echo "repair of the routed $*"
 	@$(call run_openroad,route_eco,$*)
 	@grep -h 'Register means\|instances new\|nets routed again\|Total number of violations' build/$*/route_eco.log | tail -6
 
-# The repair stage does not yet route its changes (runs/lane_route_eco_a.rst),
-# so the final stage starts from the detailed route.
+# The repair stage has not yet routed its changes to the end
+# (runs/lane_route_eco_a.rst), so the final stage starts from the detailed
+# route.
 build/%/6_final.odb: build/%/final.md5 build/%/5_2_route.odb
 	@echo "fill and extraction of $*"
 	@$(call run_openroad,final,$*)

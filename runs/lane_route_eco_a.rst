@@ -70,13 +70,24 @@ each tenth. The stage was given that global route before its incremental
 round (``a86e737``) and run again, with the same repairs as before, and its
 detailed route stood again at exactly 818,307 markers at 30% of the first
 pass (23 GB), so it was stopped. The missing global-route state is not the
-whole cause. What differs from the probe is the cells: 2,347 hold buffers,
-six clock delay buffers and 129 resized cells put among the routed wires.
-The markers that the router prints are on M2 around the new nets (for
-example ``net7504``, 39 markers) and staging cells next to them. The next
-step is the marker report of the first pass and a round with fewer changed
-cells (the clock delay buffers alone, then the hold buffers), to find which
-change the router cannot absorb.
+whole cause. The markers that the router printed were on M2 around the new nets (for
+example ``net7504``, 39 markers) and staging cells next to them. Two more probes narrowed it down:
+
+============================================== ==================
+probe, first pass of the detailed route        markers at 30%
+============================================== ==================
+20 nets' wires removed, nothing else           8
+clock delay buffers alone, extraction first    1,016,617
+clock delay buffers alone, no extraction       11
+============================================== ==================
+
+With the extractor run in the same session, even the clock delay buffers
+alone (8 instances, one net's wires removed) gave over a million markers.
+Without it they routed as cleanly as the probe. The extractor rewrites the
+routed wires in memory, so the detailed router no longer reads them as
+they were. The routed parasitics now come from a session of their own
+(``flow/lib/route_extract.tcl``, which writes ``5_2_route.spef``), and
+the repair stage only reads that file.
 
 The clock balance also belongs earlier. Done in the clock stage, the
 ungated registers would share the gated clusters' arrival before placement

@@ -46,3 +46,6 @@ top_route_a_grt,agu_top,5_1_route_global (stopped),,,,,,4572.5,df96345,global ro
 lane_route_eco_a,agu_lane,5_3_route_eco,-10.7,,10.0,,818307,,da30b3e,stopped in the first pass of its detailed route (818307 markers at 50%); six BUFx4f ahead of the ungated registers' subtree (221.1 to 308.7 ps against 304.9 at SS); 2347 hold buffers; 2481 instances changed; figures before the route
 top_place_e,agu_top,3_place,-9.3,-0.018,0.0,,,3966.6,4a358b0,die 514.08 x 261.36 on the 55.62 um merge strip (merge_place_d abstract); outline 1.967; widest channel 6.912 um; worst ahb_hready into u_ahb lane selects; 29341 cells; SLVT 17.81%
 lane_route_eco_a2,agu_lane,5_3_route_eco,-10.7,,10.0,,818307,,a86e737,as lane_route_eco_a with a global route of the whole lane ahead of the incremental round; the same 818307 markers at 30% of the first detailed-route pass; stopped
+lane_eco_probe_nets,agu_lane,5_3_route_eco,,,,,8,,a86e737,probe: global route then 20 nets' wires removed and routed again; 8 markers at 30% of the first detailed-route pass
+lane_eco_probe_clock,agu_lane,5_3_route_eco,,,,,1016617,,a86e737,probe: the clock delay buffers alone after in-session extraction; over a million markers at 30% of the first pass
+lane_eco_probe_noext,agu_lane,5_3_route_eco,,,,,11,,a86e737,probe: the clock delay buffers alone without extraction in the session; 11 markers at 30% of the first pass

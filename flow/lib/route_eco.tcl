@@ -9,14 +9,12 @@ set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
 # Repair reads the routed wires, because the global route's estimate was 25 ps
-# short on the lane's long selects.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_3_route_eco_before.spef
-read_spef -corner ss $out_dir/5_3_route_eco_before.spef
-read_spef -corner ff $out_dir/5_3_route_eco_before.spef
+# short on the lane's long selects. They come from route_extract.tcl.
+read_spef -corner ss $out_dir/5_2_route.spef
+read_spef -corner ff $out_dir/5_2_route.spef
 read_constraints
-read_spef -corner ss $out_dir/5_3_route_eco_before.spef
-read_spef -corner ff $out_dir/5_3_route_eco_before.spef
+read_spef -corner ss $out_dir/5_2_route.spef
+read_spef -corner ff $out_dir/5_2_route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
