@@ -240,3 +240,33 @@ Not run
   halo and other pin checks pass.
 
 .. image:: merge_place_d.png
+
+What-if: the tallest strip
+--------------------------
+
+The same floorplan scripts were run in a scratch checkout of ``9b7d719``
+with ``die_height`` set to 75.06 um, about the most that the top's outline
+allows (1.83 to 1), through ``make place-agu_merge THREADS=4`` and the same
+two-round probe. Nothing of it was committed.
+
+================================ ================= =================
+figure                           55.62 um strip    75.06 um strip
+================================ ================= =================
+cell area placed (um2)           9,718             9,569
+utilization placed               43.84%            30.43%
+WNS at SS, placed                -96.7 ps          -2.6 ps
+TNS at SS, placed                -3.9 ns           -0.008 ns
+probe overflow, 2 rounds         545,076           265,290
+================================ ================= =================
+
+::
+
+   Layer   Resource   Demand    Usage (%)   Overflow
+   M2      833236     667494    80.11%      135064
+   M4      866309     678624    78.34%      105981
+   M6      586553     356363    60.76%       19566
+   Total  4259267    2536266    59.55%      265290
+
+Even the tallest strip halves the overflow without removing it, at 30%
+utilization, so no height that the outline and the 48% target allow routes
+this RTL. The pending entries' cross-entry logic has to be cut in the RTL.
