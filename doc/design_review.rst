@@ -141,7 +141,9 @@ Layout runs and their records are kept under ``runs/``.
      - fails: nothing crosses the macros at 479.358 x 55.62 um, but about
        3,900 nets cross the strip's middle against about 3,000 horizontal
        tracks, and the probe overflows there by 545,076 (M2 128%, M4 125%,
-       ``runs/merge_place_d.rst``). Before: 110% of capacity on the first
+       ``runs/merge_place_d.rst``). A strip of 75.06 um, the tallest that
+       the outline allows, still overflows by 265,290 at 30% utilization.
+       Before: 110% of capacity on the first
        merge RTL (``runs/dr8_merge_route.rst``) and 125% after the clock
        tree of ``9de1337`` (``runs/merge_clock_a.rst``).
    * - DR9
