@@ -95,6 +95,12 @@ repair, without the 2,347 late hold buffers. ``runs/merge_place_d.rst``
 shows the tree builder doing that when the gate copies and the registers
 are one tree.
 
+The third run of the stage (``a3b24a5``), with the parasitics from that
+file, made the same repairs (the same six delay buffers, 2,481 instances,
+2,455 nets), and its detailed route stood at 7,852 markers at 30% and 40% of
+its first pass, against 818,307 before. It was still in its first pass when
+the session ended, so its end is not known.
+
 The final stage starts from the detailed route again, so the lane's GDS,
 views and sign-off remain those of ``lane_route_b``. Not run: fill,
 extraction, GDS and sign-off of the repaired database.
