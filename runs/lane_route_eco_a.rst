@@ -98,8 +98,10 @@ are one tree.
 The third run of the stage (``a3b24a5``), with the parasitics from that
 file, made the same repairs (the same six delay buffers, 2,481 instances,
 2,455 nets), and its detailed route stood at 7,852 markers at 30% and 40% of
-its first pass, against 818,307 before. It was still in its first pass when
-the session ended, so its end is not known.
+its first pass, against 818,307 before, and at 20,884 at 90%, close to the
+25,865 of the whole lane's first pass in ``lane_route_b``. It was still in
+its first pass when the session ended, so whether it converges, and how much
+of the lane it routes again, is not known.
 
 The final stage starts from the detailed route again, so the lane's GDS,
 views and sign-off remain those of ``lane_route_b``. Not run: fill,

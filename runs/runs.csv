@@ -50,4 +50,4 @@ lane_eco_probe_nets,agu_lane,5_3_route_eco,,,,,8,,a86e737,probe: global route th
 lane_eco_probe_clock,agu_lane,5_3_route_eco,,,,,1016617,,a86e737,probe: the clock delay buffers alone after in-session extraction; over a million markers at 30% of the first pass
 lane_eco_probe_noext,agu_lane,5_3_route_eco,,,,,11,,a86e737,probe: the clock delay buffers alone without extraction in the session; 11 markers at 30% of the first pass
 merge_place_h75,agu_merge,3_place,-2.6,-0.008,0.0,265290,,9569.1,9b7d719,what-if not committed: strip 479.358 x 75.06; 30.43%; two-round probe M2 80% M4 78% with the overflow at the centre
-lane_route_eco_c,agu_lane,5_3_route_eco,-10.7,,10.0,,7852,,a3b24a5,parasitics from route_extract.tcl in a session of their own; the same repairs; 7852 markers at 40% of the first detailed-route pass; not finished when the session ended
+lane_route_eco_c,agu_lane,5_3_route_eco,-10.7,,10.0,,20884,,a3b24a5,parasitics from route_extract.tcl in a session of their own; the same repairs; 7852 markers at 40% and 20884 at 90% of the first detailed-route pass; not finished when the session ended
