@@ -275,9 +275,14 @@ foreach name {clk_root hclk_root clk_partitions} {
     lappend root_nets $name
   }
 }
+# A level's clock.tcl may add flags in cts_args (-no_insertion_delay puts the
+# gate copies on the registers' tree instead of one of their own).
+if {![info exists cts_args]} {
+  set cts_args {}
+}
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
-  -repair_clock_nets -clk_nets $root_nets
+  -repair_clock_nets -clk_nets $root_nets {*}$cts_args
 
 foreach entry $memory_clocks {
   lassign $entry iterm root

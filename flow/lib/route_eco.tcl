@@ -113,6 +113,71 @@ if {$regs_buffer ne "NULL"} {
   global_connect
 }
 
+# CLOCK LEAVES
+# repair_design leaves clock nets alone, and a few long leaves reach more
+# than the clock slew limit at their far registers (104 ps at SS, 87 at TT,
+# against 60 at TT). Each such leaf gets a copy of its driver, same cell and
+# inputs, at the centre of its far half, so the latency stays a buffer's.
+set leaf_slew_limit 70.0
+set split_nets [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [get_pins -quiet [$inst getName]/CLK]
+  if {$pin ne "" && [get_property $pin slew_max] > $leaf_slew_limit} {
+    dict set split_nets [[$clock_pin getNet] getName] 1
+  }
+}
+set split_count 0
+foreach name [dict keys $split_nets] {
+  set net [$block findNet $name]
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 2} {
+    continue
+  }
+  set source [$driver getInst]
+  lassign [$source getLocation] source_x source_y
+  set ranked {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend ranked [list [expr {abs($x - $source_x) + abs($y - $source_y)}] $iterm $x $y]
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
+  set copy [odb::dbInst_create $block [$source getMaster] "[$source getName]_split"]
+  set copy_net [odb::dbNet_create $block "${name}_split"]
+  $copy_net setSigType CLOCK
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    lassign $entry distance iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr split_count
+}
+global_connect
+utl::report "$split_count clock leaves split at $leaf_slew_limit ps."
+
 # REPAIR
 # Hold buffers may not break setup. Buffers stay, so that repair leaves the
 # routed wires of the rest of the design alone.
