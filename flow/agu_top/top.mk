@@ -16,7 +16,7 @@ run_back = for file in $(VIEW_MODELS); do test -f $$file || { echo "$$file is mi
   start=$$(date +%s); $(top_env) ABSTRACT_DIR=$(PARTITION_VIEWS) $(OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/$(2).log; exit 1; }; \
   echo "$(2) of agu_top: $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/runtimes.txt
 
-.PHONY: top-synth top-floorplan top-global top-place top-cts top-route-global top-route top-final
+.PHONY: top-synth top-floorplan top-global top-place top-views top-cts top-route-global top-route top-final
 .PHONY: abstracts review review-dr2 review-dr8 review-dr9 review-dr10
 
 top-synth: $(TOP_DIR)/1_synth.v
@@ -38,10 +38,18 @@ review: review-dr2 review-dr8 review-dr9 review-dr10
 abstract_sources = $(PLACED_$(1)) flow/abstract/lef.tcl flow/abstract/timing.tcl constraints/$(1).sdc $(SDC_SUPPORT)
 TOP_SETUP := flow/agu_top/setup.tcl constraints/agu_top.sdc $(SDC_SUPPORT) $(FLOW_COMMON)
 
-# From the clock tree on, the top reads the partitions' final views. Models
-# of placed partitions can stand in for development (PARTITION_VIEWS=DIR),
-# and every figure from them is an estimate.
-PARTITION_VIEWS ?= build/views
+# From the clock tree on, the top reads the partitions' final views, linked
+# into one folder from VIEWS_<partition>. The merge partition has no final
+# views yet, so its placed abstract stands in, and its model gets a stand-in
+# tree of 210 to 450 ps at SS (151 to 322 ps at FF), as in top_route_a.
+# Every figure on the merge side is then an estimate. Another folder with
+# both partitions can be given as PARTITION_VIEWS=DIR.
+VIEWS_agu_lane ?= build/views/agu_lane
+VIEWS_agu_merge ?= $(TOP_DIR)/merge_standin
+PARTITION_VIEWS ?= $(TOP_DIR)/views
+STANDIN_TREE_SS := 210 450
+STANDIN_TREE_FF := 151 322
+STANDIN := $(addprefix $(TOP_DIR)/merge_standin/agu_merge,.lef _SS.lib _FF.lib)
 VIEW_MODELS := $(foreach partition,$(PARTITIONS),$(addprefix $(PARTITION_VIEWS)/$(partition)/$(partition),_SS.lib _FF.lib))
 VIEW_LAYOUTS := $(foreach partition,$(PARTITIONS),$(addprefix $(PARTITION_VIEWS)/$(partition)/$(partition),.lef .gds))
 TOP_BACK := flow/agu_top/groups.tcl flow/agu_top/back_end.tcl flow/agu_top/clock.tcl $(TOP_SETUP) $(VIEW_MODELS)
@@ -56,8 +64,11 @@ $(call update_stamp,agu_top,floorplan,flow/agu_top/floorplan.tcl flow/agu_top/gr
 $(call update_stamp,agu_top,global,flow/agu_top/global_place.tcl flow/agu_top/stitch.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,repair,flow/agu_top/repair_design.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,detail,flow/agu_top/detail_place.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+ifeq ($(origin PARTITION_VIEWS),file)
+$(foreach partition,$(PARTITIONS),$(shell mkdir -p $(PARTITION_VIEWS) && ln -sfn $(abspath $(VIEWS_$(partition))) $(PARTITION_VIEWS)/$(partition)))
+endif
 $(call update_stamp,agu_top,clock,flow/agu_top/clock_tree.tcl flow/lib/clock_tree.tcl $(TOP_BACK),threads $(TOP_THREADS))
-$(call update_stamp,agu_top,route_global,flow/agu_top/global_route.tcl flow/agu_top/partition_m7.tcl flow/lib/global_route.tcl $(TOP_BACK),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,route_global,flow/agu_top/global_route.tcl flow/agu_top/partition_m7.tcl flow/agu_top/view_obstructions.tcl flow/lib/global_route.tcl $(TOP_BACK),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,route,flow/lib/detail_route.tcl $(TOP_SETUP),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,final,flow/lib/final.tcl $(TOP_SETUP) $(VIEW_MODELS),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,gds,flow/lib/gds.sh $(VIEW_LAYOUTS))
@@ -112,6 +123,20 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/detail.md5 $(TOP_DIR)/3_2_repair.odb
 	@echo "detailed placement and timing repair of agu_top"
 	@$(call run_top,flow/agu_top/detail_place.tcl,detail_place)
 	@cat $(TOP_DIR)/3_place.summary
+
+# MERGE STAND-IN
+# Build it with make top-views before the clock tree, so that the stamps of
+# the later stages read it as it will stay.
+top-views: $(STANDIN)
+	@ls -l $(PARTITION_VIEWS)/
+
+$(TOP_DIR)/merge_standin/agu_merge.lef: $(ABSTRACT_DIR)/agu_merge/agu_merge.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_DIR)/merge_standin/agu_merge_%.lib: $(ABSTRACT_DIR)/agu_merge/agu_merge_%.lib flow/agu_top/standin_clock.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/agu_top/standin_clock.py $< $@ $(STANDIN_TREE_$*)
 
 # CLOCK TREE, ROUTE, FILL AND GDS
 # The generic stages run through the top's own wrappers. The GDS takes in
