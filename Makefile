@@ -1,4 +1,7 @@
 THREADS ?= 6
+# The detailed router's thread count, pinned like THREADS; it may differ from
+# the placement's, since it changes no placement.
+ROUTE_THREADS ?= $(THREADS)
 LEVELS := agu_lane agu_merge
 LEVEL ?= agu_lane
 DB ?= 3_place
@@ -21,10 +24,10 @@ floorplan_inputs = flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.t
 global_inputs = flow/lib/global_place.tcl flow/scan/stitch.tcl $(call level_files,$(1))
 repair_inputs = flow/lib/repair_design.tcl $(call level_files,$(1))
 detail_inputs = flow/lib/detail_place.tcl $(call level_files,$(1))
-clock_inputs = flow/lib/clock_tree.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
+clock_inputs = flow/lib/clock_tree.tcl flow/lib/clock_fixes.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 route_global_inputs = flow/lib/global_route.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 route_inputs = flow/lib/detail_route.tcl $(call level_files,$(1))
-route_eco_inputs = flow/lib/route_eco.tcl flow/lib/route_extract.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
+route_eco_inputs = flow/lib/route_eco.tcl flow/lib/clock_fixes.tcl flow/lib/route_extract.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 final_inputs = flow/lib/final.tcl $(call level_files,$(1))
 gds_inputs = flow/lib/gds.sh
 
@@ -76,14 +79,14 @@ $(foreach level,$(stamp_levels), \
   $(call update_stamp,$(level),detail,$(call detail_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),clock,$(call clock_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),route_global,$(call route_global_inputs,$(level)),threads $(THREADS)) \
-  $(call update_stamp,$(level),route,$(call route_inputs,$(level)),threads $(THREADS)) \
-  $(call update_stamp,$(level),route_eco,$(call route_eco_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),route,$(call route_inputs,$(level)),threads $(ROUTE_THREADS)) \
+  $(call update_stamp,$(level),route_eco,$(call route_eco_inputs,$(level)),threads $(THREADS) $(ROUTE_THREADS)) \
   $(call update_stamp,$(level),final,$(call final_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),gds,$(call gds_inputs,$(level))))
 endif
 
 # STAGES
-run_openroad = start=$$(date +%s); $(3) LEVEL=$(2) OUT_DIR=build/$(2) SDC_FILE=constraints/$(2).sdc THREADS=$(THREADS) \
+run_openroad = start=$$(date +%s); $(3) LEVEL=$(2) OUT_DIR=build/$(2) SDC_FILE=constraints/$(2).sdc THREADS=$(if $(4),$(4),$(THREADS)) \
   $(OPENROAD) flow/lib/$(1).tcl > build/$(2)/$(1).log 2>&1 || { tail -30 build/$(2)/$(1).log; exit 1; }; \
   echo "$(1) of $(2): $$(( $$(date +%s) - start )) s" | tee -a build/$(2)/runtimes.txt
 
@@ -123,7 +126,7 @@ build/%/5_1_route_global.odb: build/%/route_global.md5 build/%/4_cts.odb
 
 build/%/5_2_route.odb: build/%/route.md5 build/%/5_1_route_global.odb
 	@echo "detailed route of $*"
-	@$(call run_openroad,detail_route,$*)
+	@$(call run_openroad,detail_route,$*,,$(ROUTE_THREADS))
 	@grep -h 'Total number of violations\|DRVs' build/$*/detail_route.log | tail -3
 
 build/%/5_2_route.spef: build/%/route_eco.md5 build/%/5_2_route.odb
@@ -132,15 +135,14 @@ build/%/5_2_route.spef: build/%/route_eco.md5 build/%/5_2_route.odb
 
 build/%/5_3_route_eco.odb: build/%/route_eco.md5 build/%/5_2_route.odb build/%/5_2_route.spef
 	@echo "repair of the routed $*"
-	@$(call run_openroad,route_eco,$*)
+	@$(call run_openroad,route_eco,$*,,$(ROUTE_THREADS))
 	@grep -h 'Register means\|instances new\|nets routed again\|Total number of violations' build/$*/route_eco.log | tail -6
 
-# The repair stage has not yet routed its changes to the end
-# (runs/lane_route_eco_a.rst), so the final stage starts from the detailed
-# route.
-build/%/6_final.odb: build/%/final.md5 build/%/5_2_route.odb
+# The final stage starts from the routed repair, the last ECO on the routed
+# database.
+build/%/6_final.odb: build/%/final.md5 build/%/5_3_route_eco.odb
 	@echo "fill and extraction of $*"
-	@$(call run_openroad,final,$*)
+	@$(call run_openroad,final,$*,ROUTE_STAGE=5_3_route_eco)
 	@cat build/$*/6_final.summary
 
 build/%/6_final.gds: build/%/gds.md5 build/%/6_final.odb

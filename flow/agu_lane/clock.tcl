@@ -10,6 +10,17 @@ set cts_sink_cluster_size 20
 set gate_cluster_size 16
 set gate_clone_master ICGx5_ASAP7_75t_L
 
+# Tree repairs after the build (flow/lib/clock_fixes.tcl). Leaves are split
+# where their registers see more than leaf_slew_limit_cts at SS on estimated
+# wires, and leaf_slew_limit on routed ones; the estimate reads low, since
+# clock wires are estimated on M5. The ungated registers get BUFx4f delay
+# buffers, about 15 ps each at SS, until they meet the gated ones' mean.
+set clock_fixes 1
+set leaf_slew_limit_cts 55.0
+set leaf_slew_limit 70.0
+set ungated_delay_buffer BUFx4f_ASAP7_75t_L
+set ungated_delay_step 15
+
 # The chains are ordered again by clock leaf once the tree stands.
 set scan_reorder 1
 

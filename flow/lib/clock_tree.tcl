@@ -291,6 +291,23 @@ foreach entry $memory_clocks {
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]."
 }
 
+# TREE REPAIRS
+# A level's clock.tcl turns these on with clock_fixes (flow/lib/clock_fixes.tcl):
+# long leaves are split first, then the ungated registers are delayed to the
+# gated ones' mean, both on wires estimated from the placement.
+if {[info exists clock_fixes] && $clock_fixes} {
+  source flow/lib/clock_fixes.tcl
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  split_slow_clock_leaves $leaf_slew_limit_cts split
+  estimate_parasitics -placement
+  delay_ungated_registers $ungated_delay_buffer $ungated_delay_step clk_regs_delay \
+    {estimate_parasitics -placement}
+  detailed_placement -max_displacement {1000 100}
+}
+
 # PARTITION BALANCE
 # The registers of the top and of the partitions should see one mean arrival
 # at the slow corner. A partition's own latency is the clock tree path of

@@ -50,133 +50,20 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -congestion_iterations 30
 global_route -start_incremental
 
-# UNGATED REGISTERS
-# The tree builder gives the registers without a clock gate a subtree of
-# their own (clk_root_regs) that arrives a gate delay ahead of the gated
-# clusters, which takes port registers out of the window around the mean
-# arrival. Delay buffers go in front of that subtree until the two means
-# meet within half a buffer's delay.
-proc register_means {} {
-  global block
-  set sums {0.0 0.0}
-  set counts {0 0}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set clock_pin [$inst findITerm CLK]
-    if {[$master isBlock] || $clock_pin eq "NULL" || [string match ICG* [$master getName]]} {
-      continue
-    }
-    set gated 0
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set gated 1
-      }
-    }
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    lset sums $gated [expr {[lindex $sums $gated] + $arrival}]
-    lset counts $gated [expr {[lindex $counts $gated] + 1}]
-  }
-  if {[lindex $counts 0] == 0 || [lindex $counts 1] == 0} {
-    return {}
-  }
-  return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
-}
-
-set ungated_delay_buffer BUFx4f_ASAP7_75t_L
-set ungated_delay_step 15
-set regs_buffer [$block findInst clkbuf_regs_0_]
-if {$regs_buffer ne "NULL"} {
-  set delay_master [[ord::get_db] findMaster $ungated_delay_buffer]
-  for {set stage 0} {$stage < 12} {incr stage} {
-    set means [register_means]
-    if {$means eq {}} {
-      break
-    }
-    lassign $means ungated gated
-    utl::report [format "Register means at SS: ungated %.1f ps, gated %.1f ps." $ungated $gated]
-    if {$gated - $ungated <= $ungated_delay_step / 2.0} {
-      break
-    }
-    set input [$regs_buffer findITerm A]
-    set net [$input getNet]
-    set delay [odb::dbInst_create $block $delay_master clk_regs_delay_$stage]
-    set delay_net [odb::dbNet_create $block clk_regs_delay_$stage]
-    $delay_net setSigType CLOCK
-    $input disconnect
-    $input connect $delay_net
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $delay_net
-    lassign [$regs_buffer getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-  }
-  global_connect
-}
-
-# CLOCK LEAVES
-# repair_design leaves clock nets alone, and a few long leaves reach more
-# than the clock slew limit at their far registers (104 ps at SS, 87 at TT,
-# against 60 at TT). Each such leaf gets a copy of its driver, same cell and
-# inputs, at the centre of its far half, so the latency stays a buffer's.
-set leaf_slew_limit 70.0
-set split_nets [dict create]
-foreach inst [$block getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set pin [get_pins -quiet [$inst getName]/CLK]
-  if {$pin ne "" && [get_property $pin slew_max] > $leaf_slew_limit} {
-    dict set split_nets [[$clock_pin getNet] getName] 1
+# CLOCK TREE REPAIRS
+# The clock stage balanced the ungated registers and split the long leaves on
+# estimated wires (flow/lib/clock_fixes.tcl). On the extracted wires each
+# repair adds only what is still missing, under names of its own. Routed
+# leaves reached 104 ps at SS (87 at TT, against 60 at TT) before the clock
+# stage split them.
+source flow/lib/clock_fixes.tcl
+foreach {name value} {leaf_slew_limit 70.0 ungated_delay_buffer BUFx4f_ASAP7_75t_L ungated_delay_step 15} {
+  if {![info exists $name]} {
+    set $name $value
   }
 }
-set split_count 0
-foreach name [dict keys $split_nets] {
-  set net [$block findNet $name]
-  set driver NULL
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "NULL" || [llength $sinks] < 2} {
-    continue
-  }
-  set source [$driver getInst]
-  lassign [$source getLocation] source_x source_y
-  set ranked {}
-  foreach iterm $sinks {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend ranked [list [expr {abs($x - $source_x) + abs($y - $source_y)}] $iterm $x $y]
-  }
-  set far [lrange [lsort -integer -decreasing -index 0 $ranked] 0 [expr {[llength $ranked] / 2 - 1}]]
-  set copy [odb::dbInst_create $block [$source getMaster] "[$source getName]_split"]
-  set copy_net [odb::dbNet_create $block "${name}_split"]
-  $copy_net setSigType CLOCK
-  foreach iterm [$source getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-    }
-  }
-  [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach entry $far {
-    lassign $entry distance iterm x y
-    $iterm disconnect
-    $iterm connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  incr split_count
-}
-global_connect
-utl::report "$split_count clock leaves split at $leaf_slew_limit ps."
+split_slow_clock_leaves $leaf_slew_limit split_eco
+delay_ungated_registers $ungated_delay_buffer $ungated_delay_step clk_regs_delay_eco {}
 
 # REPAIR
 # Hold buffers may not break setup. Buffers stay, so that repair leaves the
