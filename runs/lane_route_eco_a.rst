@@ -106,3 +106,26 @@ of the lane it routes again, is not known.
 The final stage starts from the detailed route again, so the lane's GDS,
 views and sign-off remain those of ``lane_route_b``. Not run: fill,
 extraction, GDS and sign-off of the repaired database.
+
+Fourth run
+----------
+
+The fourth run (``3091ec4``) also split the clock leaves whose registers
+saw more than 70 ps at SS on the extracted wires, with a copy of their
+driver. Its log, before the detailed route::
+
+   worst slack at start              -36.2 ps setup, -0.2 ps hold
+   register means at SS              ungated 221.1 to 308.7 ps, gated 304.9 ps
+   clock leaves split at 70 ps       3
+   repair_design                     5 slew violations, 4 buffers
+   setup repair                      708 endpoints, -73.3 to -10.657 ps (scan_out[4])
+   hold repair                       45 endpoints, 46 buffers, to +10.19 ps
+   instances new, resized or moved   191
+   nets routed again                 317
+
+The detailed route stood at 1,599 markers at 30% of its first pass and at
+5,106 after it (28 minutes, 21.2 GB), against 25,865 after the first pass of
+the whole lane, and at 4,138 at 30% of the second pass when the machine was
+shut down. The database was lost with the machine, so the stage was not
+finished. The clock balance and the leaf splits were then moved into the
+clock stage (``runs/lane_route_c.rst``).

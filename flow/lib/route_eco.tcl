@@ -108,13 +108,29 @@ set changed [dict create]
 foreach name $changed_insts {
   dict set changed $name 1
 }
+# Nets that the detailed route left with a marker are routed again too. One
+# short on M3 against VDD beside a port buffer survived the lane's last 40
+# passes of the detailed route.
+set marked [dict create]
+if {[file exists $out_dir/5_2_route_drc.rpt]} {
+  set handle [open $out_dir/5_2_route_drc.rpt]
+  foreach name [regexp -all -inline {net:(\S+)} [read $handle]] {
+    if {![string match net:* $name]} {
+      dict set marked [string map {\\ {}} $name] 1
+    }
+  }
+  close $handle
+}
+utl::report "[dict size $marked] nets with markers after the detailed route."
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+  set touched [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]
+    || [dict exists $marked $name]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
       if {[dict exists $changed [[$iterm getInst] getName]]} {
@@ -132,8 +148,14 @@ utl::report "$rerouted nets routed again."
 global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion.rpt
 
 # DETAILED ROUTE
+# A marker that survives its first passes costs a whole-die pass of about five
+# minutes each until the router's 64th, so the repair's route stops at
+# eco_route_end_iter and leaves any marker to the DRC check.
+if {![info exists eco_route_end_iter]} {
+  set eco_route_end_iter 30
+}
 detailed_route -output_drc $out_dir/5_3_route_drc.rpt -output_maze $out_dir/5_3_maze.log \
-  -drc_report_iter_step 10 -verbose 1
+  -drc_report_iter_step 10 -verbose 1 -droute_end_iter $eco_route_end_iter
 check_antennas -report_file $out_dir/5_3_antennas.rpt
 
 save_stage 5_3_route_eco
