@@ -143,6 +143,7 @@ module agu_merge (
   wire [63:0]   apply_claim;
   wire [63:0]   apply_hits;
   wire [63:0]   apply_target;
+  wire [5:0]    apply_newest;
   wire [25:0]   apply_addr;
   wire [1:0]    apply_group;
   wire [7:0]    apply_blockers;
@@ -162,7 +163,8 @@ module agu_merge (
   wire [63:0]   slot_older;
   wire          drain_grant;
   wire [5:0]    candidate_entry;
-  wire [63:0]   candidate_onehot;
+  wire          candidate_newest;
+  wire [25:0]   candidate_addr;
 
   merge_check u_check (
     .clk               (clk),
@@ -186,7 +188,8 @@ module agu_merge (
     .pipe_accept       (pipe_accept),
     .drain_grant       (drain_grant),
     .drain_entry       (candidate_entry),
-    .drain_onehot      (candidate_onehot),
+    .drain_addr        (candidate_addr),
+    .drain_newest      (candidate_newest),
     .admit             (admit),
     .admit_mask        (admit_mask),
     .apply_valid       (apply_valid),
@@ -194,6 +197,7 @@ module agu_merge (
     .apply_claim       (apply_claim),
     .apply_hits        (apply_hits),
     .apply_target      (apply_target),
+    .apply_newest      (apply_newest),
     .apply_addr        (apply_addr),
     .apply_group       (apply_group),
     .apply_blockers    (apply_blockers),
@@ -219,7 +223,6 @@ module agu_merge (
   wire          candidate_ok;
   wire [1:0]    candidate_group;
   wire          candidate_first;
-  wire [25:0]   candidate_addr;
   wire [511:0]  drain_data;
   wire [63:0]   drain_mask;
 
@@ -235,6 +238,7 @@ module agu_merge (
     .apply_claim       (apply_claim),
     .apply_hits        (apply_hits),
     .apply_target      (apply_target),
+    .apply_newest      (apply_newest),
     .apply_addr        (apply_addr),
     .apply_group       (apply_group),
     .apply_blockers    (apply_blockers),
@@ -258,7 +262,7 @@ module agu_merge (
     .candidate_first   (candidate_first),
     .candidate_addr    (candidate_addr),
     .candidate_entry   (candidate_entry),
-    .candidate_onehot  (candidate_onehot),
+    .candidate_newest  (candidate_newest),
     .drain_data        (drain_data),
     .drain_mask        (drain_mask)
   );

@@ -25,7 +25,8 @@ module merge_check (
   input  wire          pipe_accept,     // no write applied now, and the write pipe is free next cycle
   input  wire          drain_grant,
   input  wire [5:0]    drain_entry,
-  input  wire [63:0]   drain_onehot,    // presented drain, granted or not
+  input  wire [25:0]   drain_addr,      // line of the presented drain
+  input  wire          drain_newest,    // presented drain is the newest entry of its line
 
   output wire          admit,
   output wire [63:0]   admit_mask,
@@ -36,6 +37,7 @@ module merge_check (
   input  wire [63:0]   apply_claim,     // free entry claimed by the applied write
   output wire [63:0]   apply_hits,      // live entries of the line when it was checked
   output wire [63:0]   apply_target,    // open entry it merges into, if any
+  output wire [5:0]    apply_newest,    // newest live entry of the line, if any
   output wire [25:0]   apply_addr,
   output wire [1:0]    apply_group,
   output wire [7:0]    apply_blockers,
@@ -78,9 +80,9 @@ module merge_check (
       assign newest_hit[64*l +: 64] = hit[64*l +: 64] & entry_newest;
       assign any_hit[l] = |hit[64*l +: 64];
 
-      // An entry granted its drain now leaves ahead of anything checked now. The
-      // grant is the last input, so it is applied after the reduction.
-      assign newest_draining[l] = drain_grant & (|(newest_hit[64*l +: 64] & drain_onehot));
+      // An entry granted its drain now leaves ahead of anything checked now. It is
+      // found by its line, beside the compare, rather than among the hits.
+      assign newest_draining[l] = drain_grant & drain_newest & in_valid[l] & (check_addr[26*l +: 26] == drain_addr);
 
       merge_encode u_newest (
         .onehot (newest_hit[64*l +: 64]),
@@ -123,6 +125,7 @@ module merge_check (
   wire [7:0]  held_next;
   wire [31:0] port_next;
   wire [7:0]  release_now;
+  wire [7:0]  waiters;                  // held on the presented drain
 
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_advance
@@ -141,9 +144,8 @@ module merge_check (
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_slot
       localparam LANE = s / 2;
-      wire [5:0] wait_entry = wait_q[6*s +: 6];
       wire [5:0] wait_next = bypass_hit[LANE] ? apply_entry : newest_index[6*LANE +: 6];
-      assign release_now[s] = held_q[s] & drain_grant & (drain_entry == wait_entry);
+      assign release_now[s] = waiters[s] & drain_grant;
       assign held_next[s] = slot_load[s] ? lane_held[LANE] : held_q[s] & ~release_now[s];
 
       for (g = 0; g < 4; g = g + 1) begin : g_port
@@ -202,7 +204,6 @@ module merge_check (
   // flags are formed a cycle ahead, in three parts, so that neither the
   // compare nor the drain grant has to reach the grant through the other.
   reg  [3:0] fresh_q;
-  wire [7:0] waiters;
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_waiting
@@ -279,17 +280,22 @@ module merge_check (
   endgenerate
 
   // WRITE ADMISSION
-  wire [3:0] beside_read;
+  // Each pair of lanes shares one line compare
+  wire [15:0] same_line;
+  wire [3:0]  beside_read;
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_beside
       wire [3:0] same_line_read;
       genvar o;
       for (o = 0; o < 4; o = o + 1) begin : g_other
         if (o == l) begin : g_self
-          assign same_line_read[o] = 1'b0;
-        end else begin : g_lane
-          assign same_line_read[o] = in_valid[o] & ~in_write[o] & (in_addr[26*o +: 26] == in_addr[26*l +: 26]);
+          assign same_line[4*l+o] = 1'b0;
+        end else if (o > l) begin : g_upper
+          assign same_line[4*l+o] = in_addr[26*o +: 26] == in_addr[26*l +: 26];
+        end else begin : g_lower
+          assign same_line[4*l+o] = same_line[4*o+l];
         end
+        assign same_line_read[o] = in_valid[o] & ~in_write[o] & same_line[4*l+o];
       end
       assign beside_read[l] = |same_line_read;
     end
@@ -298,18 +304,21 @@ module merge_check (
   reg  [25:0] write_addr;
   reg  [63:0] write_mask;
   reg  [63:0] write_hits;
+  reg  [5:0]  write_newest;
   reg         write_beside_read;
   integer w;
   always @(*) begin
     write_addr = 26'd0;
     write_mask = 64'd0;
     write_hits = 64'd0;
+    write_newest = 6'd0;
     write_beside_read = 1'b0;
     for (w = 0; w < 4; w = w + 1) begin
       if (write_oldest[w]) begin
         write_addr = write_addr | in_addr[26*w +: 26];
         write_mask = write_mask | in_mask[64*w +: 64];
         write_hits = write_hits | hit[64*w +: 64];
+        write_newest = write_newest | newest_index[6*w +: 6];
         write_beside_read = write_beside_read | beside_read[w];
       end
     end
@@ -329,6 +338,7 @@ module merge_check (
   wire        apply_clk;
   reg  [63:0] apply_hits_q;
   reg  [63:0] apply_target_q;
+  reg  [5:0]  apply_newest_q;
 
   agu_clock_gate u_apply_gate (
     .clk     (clk),
@@ -341,6 +351,7 @@ module merge_check (
   always @(posedge apply_clk) begin
     apply_addr_q <= write_addr;
     apply_hits_q <= write_hits;
+    apply_newest_q <= write_newest;
   end
 
   always @(posedge clk) begin
@@ -364,6 +375,7 @@ module merge_check (
   // OUTPUTS
   assign apply_hits = apply_hits_q;
   assign apply_target = apply_target_q;
+  assign apply_newest = apply_newest_q;
   assign apply_addr = apply_addr_q;
   assign slot_valid = valid_q;
   assign slot_held = held_q;

@@ -15,6 +15,7 @@ module merge_pending (
   output wire [63:0]   apply_claim,
   input  wire [63:0]   apply_hits,
   input  wire [63:0]   apply_target,    // zero unless a write is applied
+  input  wire [5:0]    apply_newest,    // newest entry of the line when it was checked
   input  wire [25:0]   apply_addr,
   input  wire [1:0]    apply_group,
   input  wire [7:0]    apply_blockers,
@@ -44,7 +45,7 @@ module merge_pending (
   output wire          candidate_first,
   output wire [25:0]   candidate_addr,
   output wire [5:0]    candidate_entry,
-  output wire [63:0]   candidate_onehot,
+  output wire          candidate_newest,
   output wire [511:0]  drain_data,      // the cycle after the grant
   output wire [63:0]   drain_mask       // the cycle after the grant
 );
@@ -74,7 +75,6 @@ module merge_pending (
   // APPLY STAGE AND WRITE PIPE
   reg           apply_valid_q;
   reg  [5:0]    apply_free_q;          // free entry as it stood at the admission
-  reg  [63:0]   claim_q;               // the same entry, one-hot
   reg           pipe_valid_q;
   reg           pipe_merge_q;
   reg           pipe_read_done_q;
@@ -84,15 +84,13 @@ module merge_pending (
   reg  [511:0]  pipe_data_q;
 
   // DRAIN CHOICE, CANDIDATE AND PRESENTED DRAIN
-  reg  [3:0]    credit_seen_q;
+  reg  [3:0]    group_ok_q;            // credit seen, and not the group that just lost its port
   reg  [63:0]   level_pick_q;
   reg           candidate_valid_q;
-  reg  [63:0]   candidate_onehot_q;
   reg  [5:0]    candidate_entry_q;
   reg  [1:0]    candidate_group_q;
   reg           candidate_first_q;
   reg           present_valid_q;
-  reg  [63:0]   present_onehot_q;
   reg  [5:0]    present_entry_q;
   reg  [1:0]    present_group_q;
   reg           present_first_q;
@@ -100,9 +98,23 @@ module merge_pending (
   reg           present_credit_q;      // credit of the presented group
   reg           present_waiting_q;     // a read that was in a slot waits for the presented group
   reg           offer_q;               // presented drain and no reserved write cycle
-  reg           skip_valid_q;
-  reg  [1:0]    skip_group_q;
   reg           drain_read_q;
+
+  // ENTRY SELECTS
+  // The claimed, candidate and presented entries are kept as numbers and
+  // decoded beside each entry, so that only six wires each run along the entries.
+  wire [63:0] claim_onehot;
+  wire [63:0] candidate_onehot;
+  wire [63:0] present_onehot;
+
+  genvar e;
+  generate
+    for (e = 0; e < 64; e = e + 1) begin : g_decode
+      assign claim_onehot[e] = apply_valid_q & (apply_free_q == e);
+      assign candidate_onehot[e] = candidate_valid_q & (candidate_entry_q == e);
+      assign present_onehot[e] = present_valid_q & (present_entry_q == e);
+    end
+  endgenerate
 
   // DRAIN GRANT
   // The presented drain is granted here, from registers only, by the rule the
@@ -110,33 +122,22 @@ module merge_pending (
   // other waits until no read is left for its port.
   wire        read_waits = present_waiting_q | fresh_waiting[present_group_q];
   wire        drain_now = offer_q & present_credit_q & (present_first_q | ~read_waits);
-  wire [63:0] drain_onehot = present_onehot_q & {64{drain_now}};
+  wire [63:0] drain_onehot = present_onehot & {64{drain_now}};
 
   // APPLY STAGE
   // A write admitted in the last cycle takes its entry now, from the registered check: it
   // merges into the entry that was open for it then, or claims the free entry of that cycle.
-  wire [5:0]  target_index;
   wire        apply_merge = |apply_target;
-  wire [63:0] claim_onehot = claim_q;
   wire [63:0] alloc_onehot = claim_onehot & {64{~apply_merge}};
   wire [63:0] apply_onehot = apply_merge ? apply_target : claim_onehot;
   wire        alloc = apply_valid_q & ~apply_merge;
   wire [63:0] marked = marked_q | mark_entries;
 
-  merge_encode u_target_encode (
-    .onehot (apply_target),
-    .index  (target_index)
-  );
-
-  // Predecessor: the newest live entry of the line, unless it drains now
+  // Predecessor: the newest live entry of the line, unless it drains now. Its
+  // number was registered by the check at admission, and no entry is claimed
+  // between admission and apply.
   wire [63:0] live_newest = apply_hits & newest_q & valid_q;
   wire        pred_valid_next = |(live_newest & ~drain_onehot);
-  wire [5:0]  pred_index;
-
-  merge_encode u_pred_encode (
-    .onehot (live_newest),
-    .index  (pred_index)
-  );
 
   wire [63:0] written_onehot;
   wire        apply_read = apply_valid_q & apply_merge & ~drain_now;
@@ -145,7 +146,6 @@ module merge_pending (
   wire        tick = &tick_q;
   wire        full = full_q;
 
-  genvar e;
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_entry
       assign written_onehot[e] = write_now & (pipe_entry_q == e);
@@ -220,7 +220,7 @@ module merge_pending (
       always @(posedge tag_clk) begin
         tag <= apply_addr;
         group <= apply_group;
-        pred <= pred_index;
+        pred <= apply_newest;
       end
 
       assign tag_q[26*e +: 26] = tag;
@@ -308,17 +308,6 @@ module merge_pending (
     pipe_mask_q <= admit_mask;
   end
 
-  generate
-    for (e = 0; e < 64; e = e + 1) begin : g_claim
-      always @(posedge clk) begin
-        if (!rst_n)
-          claim_q[e] <= 1'b0;
-        else
-          claim_q[e] <= admit & (free_entry_q == e);
-      end
-    end
-  endgenerate
-
   agu_clock_gate u_apply_gate (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -354,7 +343,7 @@ module merge_pending (
   wire [511:0] sram_rdata;
   wire [511:0] sram_wdata;
   wire         sram_ce = drain_now | apply_read | merge_read | write_now;
-  wire [5:0]   sram_addr = drain_now ? present_entry_q : apply_valid_q ? target_index : pipe_entry_q;
+  wire [5:0]   sram_addr = drain_now ? present_entry_q : apply_valid_q ? apply_newest : pipe_entry_q;
 
   genvar b;
   generate
@@ -415,12 +404,18 @@ module merge_pending (
   // The entry that the applied write merges into counts as in flight already
   wire [63:0] inflight = inflight_q | apply_target;
 
-  always @(posedge clk) begin
-    if (!rst_n)
-      credit_seen_q <= 4'd0;
-    else
-      credit_seen_q <= credit_ok;
-  end
+  // A presented drain that lost its port hands the choice to the other groups for one cycle
+  genvar g;
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_group_ok
+      always @(posedge clk) begin
+        if (!rst_n)
+          group_ok_q[g] <= 1'b0;
+        else
+          group_ok_q[g] <= credit_ok[g] & ~(offer_q & ~drain_now & (present_group_q == g));
+      end
+    end
+  endgenerate
 
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_eligible
@@ -428,8 +423,7 @@ module merge_pending (
       assign eligible[e] = valid_q[e] & (age_q[4*e+3] | marked[e] | full | expired_q[e]);   // age bit 3: 8 cycles idle
       assign first_class[e] = marked[e] | full;
       assign drainable[e] = eligible[e] & ~inflight[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8])
-                          & credit_seen_q[group] & ~candidate_onehot_q[e] & ~present_onehot_q[e]
-                          & ~(skip_valid_q & (skip_group_q == group));
+                          & group_ok_q[group] & ~candidate_onehot[e] & ~present_onehot[e];
     end
   endgenerate
 
@@ -454,14 +448,19 @@ module merge_pending (
     end
   endgenerate
 
-  reg [63:0] level_pick;
-  integer k;
-  always @(*) begin
-    level_pick = 64'd0;
-    for (k = 0; k < 8; k = k + 1) begin
-      level_pick = level_pick | (level_vector[64*k +: 64] & {64{level_top[k]}});
+  // The entries of the top level are those whose class and age bucket equal its key
+  wire [2:0]  top_key;
+  wire [63:0] level_pick;
+
+  assign top_key[2] = |level_any[7:4];
+  assign top_key[1] = level_top[7] | level_top[6] | level_top[3] | level_top[2];
+  assign top_key[0] = level_top[7] | level_top[5] | level_top[3] | level_top[1];
+
+  generate
+    for (e = 0; e < 64; e = e + 1) begin : g_pick
+      assign level_pick[e] = drainable[e] & (first_class[e] == top_key[2]) & (age_q[4*e+2 +: 2] == top_key[1:0]);
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -472,7 +471,7 @@ module merge_pending (
 
   // Step 2: lowest entry. An entry merged into in the last cycle, or chosen
   // in it, has moved on since step 1.
-  wire [63:0] pick_request = level_pick_q & ~inflight & ~candidate_onehot_q & ~present_onehot_q;
+  wire [63:0] pick_request = level_pick_q & ~inflight & ~candidate_onehot & ~present_onehot;
   wire [63:0] pick_onehot;
   wire [5:0]  pick_index;
 
@@ -496,13 +495,10 @@ module merge_pending (
   end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       candidate_valid_q <= 1'b0;
-      candidate_onehot_q <= 64'd0;
-    end else begin
+    else
       candidate_valid_q <= |pick_request;
-      candidate_onehot_q <= pick_onehot;
-    end
   end
 
   always @(posedge clk) begin
@@ -518,20 +514,17 @@ module merge_pending (
   // The offer is registered on its own, from the next present and reserved
   // states, so that the grant starts from one flop.
   wire candidate_written = (pipe_valid_q & (pipe_entry_q == candidate_entry_q))
-                         | (|(apply_target & candidate_onehot_q));
+                         | (apply_merge & candidate_valid_q & (apply_newest == candidate_entry_q));
   wire present_hold = present_valid_q & reserved_q;
   wire present_next = present_hold | (candidate_valid_q & ~candidate_written);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       present_valid_q <= 1'b0;
-      present_onehot_q <= 64'd0;
       offer_q <= 1'b0;
     end else begin
-      if (!present_hold) begin
+      if (!present_hold)
         present_valid_q <= candidate_valid_q & ~candidate_written;
-        present_onehot_q <= candidate_onehot_q & {64{~candidate_written}};
-      end
       offer_q <= present_next & ~reserved_next;
     end
   end
@@ -541,7 +534,7 @@ module merge_pending (
   always @(*) begin
     candidate_tag = 26'd0;
     for (t = 0; t < 64; t = t + 1) begin
-      candidate_tag = candidate_tag | (tag_q[26*t +: 26] & {26{candidate_onehot_q[t]}});
+      candidate_tag = candidate_tag | (tag_q[26*t +: 26] & {26{candidate_onehot[t]}});
     end
   end
 
@@ -571,18 +564,6 @@ module merge_pending (
     end
   end
 
-  // A presented drain that lost its port hands the choice to the other groups for one cycle
-  always @(posedge clk) begin
-    if (!rst_n)
-      skip_valid_q <= 1'b0;
-    else
-      skip_valid_q <= offer_q & ~drain_now;
-  end
-
-  always @(posedge clk) begin
-    skip_group_q <= present_group_q;
-  end
-
   // OUTPUTS
   assign drain_grant[0] = drain_now & (present_group_q == 2'd0);
   assign drain_grant[1] = drain_now & (present_group_q == 2'd1);
@@ -593,15 +574,15 @@ module merge_pending (
   assign candidate_first = present_first_q;
   assign candidate_addr = present_tag_q;
   assign candidate_entry = present_entry_q;
-  assign candidate_onehot = present_onehot_q;
+  assign candidate_newest = |(newest_q & present_onehot);
   assign entry_valid = valid_q;
   assign entry_newest = newest_q;
-  assign entry_open = valid_q & newest_q & ~marked & ~expired_q & ~candidate_onehot_q & ~present_onehot_q;
+  assign entry_open = valid_q & newest_q & ~marked & ~expired_q & ~candidate_onehot & ~present_onehot;
   assign entry_tag = tag_q;
   assign free_valid = free_valid_q;
   assign pipe_accept = ~apply_valid_q & (~pipe_valid_q | reserved_q);
   assign apply_valid = apply_valid_q;
-  assign apply_entry = apply_merge ? target_index : apply_free_q;
-  assign apply_claim = claim_q;
+  assign apply_entry = apply_merge ? apply_newest : apply_free_q;
+  assign apply_claim = claim_onehot;
 
 endmodule
