@@ -125,7 +125,6 @@ module merge_check (
   wire [7:0]  held_next;
   wire [31:0] port_next;
   wire [7:0]  release_now;
-  wire [7:0]  waiters;                  // held on the presented drain
 
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_advance
@@ -144,8 +143,9 @@ module merge_check (
   generate
     for (s = 0; s < 8; s = s + 1) begin : g_slot
       localparam LANE = s / 2;
+      wire [5:0] wait_entry = wait_q[6*s +: 6];
       wire [5:0] wait_next = bypass_hit[LANE] ? apply_entry : newest_index[6*LANE +: 6];
-      assign release_now[s] = waiters[s] & drain_grant;
+      assign release_now[s] = held_q[s] & drain_grant & (drain_entry == wait_entry);
       assign held_next[s] = slot_load[s] ? lane_held[LANE] : held_q[s] & ~release_now[s];
 
       for (g = 0; g < 4; g = g + 1) begin : g_port
@@ -204,6 +204,7 @@ module merge_check (
   // flags are formed a cycle ahead, in three parts, so that neither the
   // compare nor the drain grant has to reach the grant through the other.
   reg  [3:0] fresh_q;
+  wire [7:0] waiters;
 
   generate
     for (g = 0; g < 4; g = g + 1) begin : g_waiting
@@ -280,22 +281,17 @@ module merge_check (
   endgenerate
 
   // WRITE ADMISSION
-  // Each pair of lanes shares one line compare
-  wire [15:0] same_line;
-  wire [3:0]  beside_read;
+  wire [3:0] beside_read;
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_beside
       wire [3:0] same_line_read;
       genvar o;
       for (o = 0; o < 4; o = o + 1) begin : g_other
         if (o == l) begin : g_self
-          assign same_line[4*l+o] = 1'b0;
-        end else if (o > l) begin : g_upper
-          assign same_line[4*l+o] = in_addr[26*o +: 26] == in_addr[26*l +: 26];
-        end else begin : g_lower
-          assign same_line[4*l+o] = same_line[4*o+l];
+          assign same_line_read[o] = 1'b0;
+        end else begin : g_lane
+          assign same_line_read[o] = in_valid[o] & ~in_write[o] & (in_addr[26*o +: 26] == in_addr[26*l +: 26]);
         end
-        assign same_line_read[o] = in_valid[o] & ~in_write[o] & same_line[4*l+o];
       end
       assign beside_read[l] = |same_line_read;
     end
