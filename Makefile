@@ -225,6 +225,31 @@ signoff:
 test:
 	@bash scripts/test_suite.sh
 
+# MERGE RTL AGAINST AN EARLIER COMMIT
+# Random traffic into the merge RTL and that of COMPARE_BASE side by side,
+# every output compared in every cycle. The bad case must fail on a one-line
+# change to the drained-line test of the check.
+.PHONY: merge-compare merge-compare-bad
+COMPARE_BASE ?= 3091ec4
+COMPARE_CYCLES ?= 1000000
+COMPARE_SEEDS ?= 1 2 3 4
+
+merge-compare:
+	@bash tests/merge_compare.sh -b $(COMPARE_BASE) -o build/merge_compare -c $(COMPARE_CYCLES) -s "$(COMPARE_SEEDS)"
+
+merge-compare-bad:
+	@bash tests/cases/merge_compare_drain_newest.sh build/merge_compare/bad
+	@status=0; bash tests/merge_compare.sh -b $(COMPARE_BASE) -o build/merge_compare/bad -c 2000000 -s 1 \
+	  build/merge_compare/bad/merge_check.v > build/merge_compare/bad/check.log 2>&1 || status=$$?; \
+	grep '^COMPARE' build/merge_compare/bad/check.log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "merge_compare passed a check without the newest-entry test"; exit 1; \
+	elif [ $$status -eq 1 ] && grep -q '^COMPARE FAIL at cycle' build/merge_compare/bad/check.log; then \
+	  echo "merge_compare rejects the check without the newest-entry test, as it must"; \
+	else \
+	  tail -20 build/merge_compare/bad/check.log; echo "merge_compare failed for another reason"; exit 1; \
+	fi
+
 model:
 	@command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	@$(MAKE) --no-print-directory -C model/murphi
