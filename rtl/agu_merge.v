@@ -95,14 +95,15 @@ module agu_merge (
   wire [3:0]    in_valid;
   wire [3:0]    in_write;
   wire [103:0]  in_addr;
-  wire [103:0]  check_addr;
+  wire [415:0]  check_addr;
   wire [23:0]   in_slot;
   wire [255:0]  in_mask;
   wire [3:0]    write_oldest;
   wire [3:0]    read_advance;
   wire [3:0]    write_admit;
   wire [3:0]    slot_free_next;
-  wire [255:0]  beat_data;
+  wire [255:0]  beat_west;
+  wire [255:0]  beat_east;
 
   merge_in u_in (
     .clk            (clk),
@@ -125,9 +126,14 @@ module agu_merge (
     .read_advance   (read_advance),
     .write_admit    (write_admit),
     .slot_free_next (slot_free_next),
-    .beat_data      (beat_data),
+    .beat_west      (beat_west),
+    .beat_east      (beat_east),
     .wr_idle        (wr_idle)
   );
+
+  // WRITE BEAT
+  // Joined here, outside the units, so that synthesis keeps the two sides apart
+  wire [255:0]  beat_data = beat_west | beat_east;
 
   // SAME-LINE CHECK
   wire [63:0]   entry_valid;

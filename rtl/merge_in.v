@@ -17,7 +17,7 @@ module merge_in (
   output wire [3:0]    in_valid,
   output wire [3:0]    in_write,
   output wire [103:0]  in_addr,
-  output wire [103:0]  check_addr,      // copy of in_addr for the same-line compare
+  output wire [415:0]  check_addr,      // copies of in_addr for the same-line compare, one per 16 entries
   output wire [23:0]   in_slot,
   output wire [255:0]  in_mask,
   output wire [3:0]    write_oldest,    // waiting write that arrived first
@@ -26,7 +26,8 @@ module merge_in (
   input  wire [3:0]    slot_free_next,  // lane has a free read slot next cycle
 
   // WRITE BEATS
-  output wire [255:0]  beat_data,       // bytes 0-15 and 32-47, then 16-31 and 48-63
+  output wire [255:0]  beat_west,       // lanes 0 and 1: bytes 0-15 and 32-47, then 16-31 and 48-63
+  output wire [255:0]  beat_east,       // lanes 2 and 3, the same bytes
   output wire [3:0]    wr_idle
 );
 
@@ -34,7 +35,7 @@ module merge_in (
   reg  [3:0]   write_q;
   reg  [3:0]   second_q;
   wire [103:0] addr_q;
-  wire [103:0] check_q;
+  wire [415:0] check_q;
   wire [23:0]  slot_q;
   wire [255:0] mask_q;
   wire [2047:0] data_q;
@@ -77,13 +78,12 @@ module merge_in (
   end
 
   // REQUEST FIELDS
-  // The same-line compare takes its own copy of each address, kept through
-  // synthesis, so that its 64-way fanout can be placed at the compare and not
-  // at the lane's pins.
+  // The same-line compare takes its own copies of each address, kept through
+  // synthesis, one for each group of 16 entries, so that each copy can be
+  // placed among its own entries and not at the lane's pins.
   genvar l;
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_lane
-      (* keep *) reg [25:0] check_line;
       reg [25:0]  lane_addr;
       reg [5:0]   lane_slot;
       reg [63:0]  lane_mask;
@@ -98,15 +98,24 @@ module merge_in (
       );
 
       always @(posedge gated_clk[l]) begin
-        check_line <= req_addr[26*l +: 26];
         lane_addr <= req_addr[26*l +: 26];
         lane_slot <= req_slot[6*l +: 6];
         lane_mask <= req_mask[64*l +: 64];
         lane_data <= req_data[512*l +: 512];
       end
 
+      genvar c;
+      for (c = 0; c < 4; c = c + 1) begin : g_copy
+        (* keep *) reg [25:0] check_line;
+
+        always @(posedge gated_clk[l]) begin
+          check_line <= req_addr[26*l +: 26];
+        end
+
+        assign check_q[104*c+26*l +: 26] = check_line;
+      end
+
       assign addr_q[26*l +: 26] = lane_addr;
-      assign check_q[26*l +: 26] = check_line;
       assign slot_q[6*l +: 6] = lane_slot;
       assign mask_q[64*l +: 64] = lane_mask;
       assign data_q[512*l +: 512] = lane_data;
@@ -164,21 +173,24 @@ module merge_in (
   // Each byte half crosses the macros as two quarters, so the far half needs 128 wires, not 256.
   // The first beat is selected by write_oldest rather than by the admission, which keeps
   // the same-line check out of this mux; the write pipe only takes it on admission.
+  // The lanes on each side of the strip are muxed apart and joined above this module, so
+  // that a lane's data crosses the middle of the strip only as the 128 bits of one half.
   wire         second_beat = |second_q;
   wire [3:0]   beat_select = second_beat ? second_q : write_oldest;
-  reg  [255:0] beat_mux;
+  reg  [511:0] beat_mux;
   integer k;
   always @(*) begin
-    beat_mux = 256'd0;
+    beat_mux = 512'd0;
     for (k = 0; k < 4; k = k + 1) begin
       if (beat_select[k] && second_beat)
-        beat_mux = beat_mux | {data_q[512*k+384 +: 128], data_q[512*k+128 +: 128]};
+        beat_mux[256*(k/2) +: 256] = beat_mux[256*(k/2) +: 256] | {data_q[512*k+384 +: 128], data_q[512*k+128 +: 128]};
       else if (beat_select[k])
-        beat_mux = beat_mux | {data_q[512*k+256 +: 128], data_q[512*k +: 128]};
+        beat_mux[256*(k/2) +: 256] = beat_mux[256*(k/2) +: 256] | {data_q[512*k+256 +: 128], data_q[512*k +: 128]};
     end
   end
 
-  assign beat_data = beat_mux;
+  assign beat_west = beat_mux[255:0];
+  assign beat_east = beat_mux[511:256];
   assign req_ready = ready_q;
   assign in_valid = valid_q;
   assign in_write = write_q;
