@@ -151,6 +151,16 @@ build/%/6_final.gds: build/%/gds.md5 build/%/6_final.odb
 congestion-%: build/%/3_place.odb
 	@$(call run_openroad,congestion,$*)
 
+# Nets across each vertical line of a placed level, 5 um apart, and the
+# horizontal tracks at the busiest line. The report lands beside the
+# database (build/LEVEL/DB.odb, where DB is a stage or a path).
+.PHONY: crossings
+crossings_db = $(if $(filter %.odb,$(DB)),$(DB),build/$(LEVEL)/$(DB).odb)
+
+crossings:
+	@LEVEL=$(LEVEL) DB=$(crossings_db) REPORT=$(basename $(crossings_db)).crossings.rpt \
+	  $(OPENROAD) -no_splash scripts/crossings.tcl
+
 # CHECKS
 # CI takes the lane through global placement, where the flow stops on an
 # unconstrained endpoint, an unmatched constraint, an illegal macro or an open
