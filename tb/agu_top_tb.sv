@@ -991,6 +991,40 @@ module agu_top_tb;
     wait_cycles(12);
   endtask
 
+  // An ordinary drain waits while new reads wait for its port, and still leaves exactly once. Lane 0
+  // reads 48 lines of group 1, one a cycle, while lane 2 writes the line at address, which takes
+  // the given entry and turns eligible while the reads still wait.
+  task automatic drain_beside_reads(bit [31:0] address, int entry);
+    line_address_t line = line_of(address);
+    int            mark = request_lines[1].size();
+    int            writes = 0;
+    int            ahead = 0;
+    int            found = -1;
+
+    reg_write(REG_HOLD, 32'h5);
+    push(0, strided_descriptor(1'b0, region(0, 9) + 64, 2, 48, 1, 1, 1, 256, 0, 0, 0));
+    push(2, strided_descriptor(1'b1, address, 2, 6, 1, 1, 1, 8, 0, 0, 0));
+    release_all();
+    while (expected_loads[0].size() > 0)
+      @(posedge clk);
+    wait_for_stores(2);
+    wait_cycles(DRAIN_CYCLES + 30);
+    for (int i = mark; i < request_lines[1].size(); i++)
+      if (request_writes[1][i] && request_lines[1][i] == line) begin
+        writes++;
+        if (found < 0)
+          found = i;
+      end
+      else if (!request_writes[1][i] && request_tags[1][i][7:6] == 2'd0 && found < 0)
+        ahead++;
+    $display("drain beside reads: line %07h drained %0d times, after %0d of lane 0's 48 reads", line, writes, ahead);
+    if (writes != 1)
+      fail($sformatf("drain beside reads: line %07h drained %0d times", line, writes));
+    else if (request_tags[1][found][5:0] != 6'(entry))
+      fail($sformatf("drain beside reads: the write used entry %0d, so the case no longer reaches entry %0d",
+                     request_tags[1][found][5:0], entry));
+  endtask
+
   // Port 0 is withheld, so lines of group 0 stay pending and fill the entries from 0 up. Probes on
   // port 1 then take the next entry, and a line of group 0 gets a second entry behind a held read.
   task automatic pending_entries_by_number();
@@ -1006,7 +1040,12 @@ module agu_top_tb;
     drain_probe(2, region(2, 7) + 64 + 256, 1, "probe with 1 entry in use");
     fill_entries(1, filled);
     drain_probe(2, region(2, 7) + 64 + 1280, 2, "probe with 2 entries in use");
-    fill_entries(21, filled);
+    for (int entry = 3; entry <= 22; entry++) begin
+      fill_entries(1, filled);
+      drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry + 14)), entry,
+                  $sformatf("probe with %0d entries in use", entry));
+    end
+    fill_entries(1, filled);
 
     push(0, strided_descriptor(1'b1, line_a, 2, 1, 1, 1, 1, 0, 0, 0, 0));
     wait_for_stores(0);
@@ -1027,8 +1066,12 @@ module agu_top_tb;
       drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry - 24)), entry,
                   $sformatf("probe with %0d entries in use", entry));
     end
-    fill_entries(6, filled);
-    drain_probe(2, region(2, 7) + 64 + 1024, 46, "probe with 46 entries in use");
+    for (int entry = 41; entry <= 46; entry++) begin
+      fill_entries(1, filled);
+      drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry - 4)), entry,
+                  $sformatf("probe with %0d entries in use", entry));
+    end
+    drain_beside_reads(region(2, 7) + 64 + 32'(256 * 43), 46);
     port_stalled[0] = 1'b0;
     wait_quiet();
 
