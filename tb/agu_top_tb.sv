@@ -1195,6 +1195,55 @@ module agu_top_tb;
     wait_quiet();
   endtask
 
+  // An entry above 47 takes its age from its writes like any other once fewer than 48 are in use.
+  // Ports 0 and 1 are withheld while lane 0 fills the entries below the given one with lines of
+  // group 0 and the entry itself with line P of group 1. Port 0 then executes enough requests to
+  // leave 40 entries in use, lane 0 writes P again in a short burst, and port 1 gets its credits
+  // back. P must drain exactly as a probe does, DRAIN_CYCLES after the burst's last beat.
+  task automatic aged_drain_above_full(int entry);
+    bit [31:0]     address = region(0, 14) + 64 + 32'(256 * entry);
+    line_address_t line = line_of(address);
+    int            filled = 0;
+    int            mark;
+    int            writes = 0;
+    int            found = -1;
+    longint        last_beat;
+    longint        latency;
+
+    withhold_credits(0, 3);
+    withhold_credits(1, 2);
+    fill_entries(entry, filled);
+    push(0, strided_descriptor(1'b1, address + 40, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(0);
+    port_release[0] = entry - 39;
+    push(0, strided_descriptor(1'b1, address, 2, 6, 1, 1, 1, 8, 0, 0, 0));
+    wait_for_stores(0);
+    last_beat = store_cycles[0][store_cycles[0].size() - 1];
+    mark = request_lines[1].size();
+    port_stalled[1] = 1'b0;
+    wait_cycles(DRAIN_CYCLES + 30);
+    for (int i = mark; i < request_lines[1].size(); i++)
+      if (request_writes[1][i] && request_lines[1][i] == line) begin
+        writes++;
+        if (found < 0)
+          found = i;
+      end
+    if (writes != 1)
+      fail($sformatf("aged drain of entry %0d: line %07h drained %0d times", entry, line, writes));
+    else begin
+      latency = request_cycles[1][found] - last_beat;
+      $display("aged drain of entry %0d: drained %0d cycles after the last beat", request_tags[1][found][5:0], latency);
+      if (request_tags[1][found][5:0] != 6'(entry))
+        fail($sformatf("aged drain: the write used entry %0d, so the case no longer reaches entry %0d",
+                       request_tags[1][found][5:0], entry));
+      if (latency != DRAIN_CYCLES)
+        fail($sformatf("aged drain of entry %0d: drain %0d cycles after the last beat, expected %0d", entry,
+                       latency, DRAIN_CYCLES));
+    end
+    port_stalled[0] = 1'b0;
+    wait_quiet();
+  endtask
+
   // Lanes 1 to 3 read lines of one bank group at once while lane 0 writes a line of it. New reads
   // take the port round robin among lanes, and the write is an ordinary drain, so it waits while
   // a read waits. With stall set, the port holds back its credits for a while, after returning
@@ -1332,6 +1381,8 @@ module agu_top_tb;
     drains_beside_empty_port();
     first_class_drain_beside_reads();
     idle_drain_above_full();
+    for (int entry = 47; entry <= 63; entry++)
+      aged_drain_above_full(entry);
     contended_group(2, 1'b1);
     contended_group(3, 1'b0);
 
