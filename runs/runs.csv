@@ -51,6 +51,8 @@ lane_eco_probe_clock,agu_lane,5_3_route_eco,,,,,1016617,,a86e737,probe: the cloc
 lane_eco_probe_noext,agu_lane,5_3_route_eco,,,,,11,,a86e737,probe: the clock delay buffers alone without extraction in the session; 11 markers at 30% of the first pass
 merge_place_h75,agu_merge,3_place,-2.6,-0.008,0.0,265290,,9569.1,9b7d719,what-if not committed: strip 479.358 x 75.06; 30.43%; two-round probe M2 80% M4 78% with the overflow at the centre
 lane_route_eco_c,agu_lane,5_3_route_eco,-10.7,,10.0,,20884,,a3b24a5,parasitics from route_extract.tcl in a session of their own; the same repairs; 7852 markers at 40% and 20884 at 90% of the first detailed-route pass; not finished when the session ended
-merge_rtl_a,agu_merge,3_place,-5.3,-0.037,0.0,312805,,9358.2,9626f2f,entries and check restructured with four compare address copies and the write beat muxed per side of the strip; 52676 cells and 10906 flops after synthesis; 42.22%; worst u_pending/group_ok_q to level_pick_q; busiest line x 185 um 3219 nets against 3017 tracks (3933 for merge_place_d); two-round probe M2 108% M4 105% over x 122 to 350 um
-merge_rtl_a_beat,agu_merge,3_place,-5.6,-0.041,0.0,300699,,9396.1,9626f2f,what-if not committed: merge_rtl_a with the write beat terms of u_in in the lane bands; 42.39%; east-west wiring 0.897 m against 0.893 m; busiest line x 195 um 3165 nets; lane write data across it unchanged (212)
-merge_rtl_a_h75,agu_merge,2_floorplan,,,,,,,9626f2f,what-if not committed: merge_rtl_a on a 75.06 um strip; global placement diverged (GPL-0305) with the cells outside the fence and lane bands never spread (overflow 0.998); no routing figure
+merge_rtl_a_copies,agu_merge,3_place,-5.3,-0.037,0.0,312805,,9358.2,9626f2f,entries and check restructured with four compare address copies and the write beat muxed per side of the strip; 52676 cells and 10906 flops after synthesis; 42.22%; worst u_pending/group_ok_q to level_pick_q; busiest line x 185 um 3219 nets against 3017 tracks (3933 for merge_place_d); two-round probe M2 108% M4 105% over x 122 to 350 um; one round 326617
+merge_rtl_a_beat,agu_merge,3_place,-5.6,-0.041,0.0,300699,,9396.1,9626f2f,what-if not committed: merge_rtl_a_copies with the write beat terms of u_in in the lane bands; 42.39%; east-west wiring 0.897 m against 0.893 m; busiest line x 195 um 3165 nets; lane write data across it unchanged (212)
+merge_rtl_a_h75,agu_merge,2_floorplan,,,,,,,9626f2f,what-if not committed: merge_rtl_a_copies on a 75.06 um strip; global placement diverged (GPL-0305) with the cells outside the fence and lane bands never spread (overflow 0.998); no routing figure
+merge_rtl_a_one,agu_merge,3_place,-7.3,-0.077,0.0,260016,,9220.3,9626f2f,what-if not committed: merge_rtl_a_copies with one compare address register driving all four copies' ports; 52003 cells after synthesis; 41.60%; busiest line x 295 um 3217 nets; one-round probe 272697
+merge_rtl_a,agu_merge,3_place,-5.4,-0.035,0.0,313090,,9266.0,2a7b69c,one compare address register per lane again; 51990 cells and 10594 flops after synthesis; 41.81%; worst lane3_req_ready; busiest line x 305 um 3155 nets against 3017 tracks; overflow of a one-round probe (M2 106% M4 104% over x 114 to 337 um) because the two-round probe stopped in its second round with GRT-0229 (usage 65535)
