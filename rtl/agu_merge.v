@@ -102,7 +102,8 @@ module agu_merge (
   wire [3:0]    read_advance;
   wire [3:0]    write_admit;
   wire [3:0]    slot_free_next;
-  wire [255:0]  beat_data;
+  wire [255:0]  beat_west;
+  wire [255:0]  beat_east;
 
   merge_in u_in (
     .clk            (clk),
@@ -125,9 +126,14 @@ module agu_merge (
     .read_advance   (read_advance),
     .write_admit    (write_admit),
     .slot_free_next (slot_free_next),
-    .beat_data      (beat_data),
+    .beat_west      (beat_west),
+    .beat_east      (beat_east),
     .wr_idle        (wr_idle)
   );
+
+  // WRITE BEAT
+  // Joined here, outside the units, so that synthesis keeps the two sides apart
+  wire [255:0]  beat_data = beat_west | beat_east;
 
   // SAME-LINE CHECK
   wire [63:0]   entry_valid;
@@ -143,6 +149,7 @@ module agu_merge (
   wire [63:0]   apply_claim;
   wire [63:0]   apply_hits;
   wire [63:0]   apply_target;
+  wire [5:0]    apply_newest;
   wire [25:0]   apply_addr;
   wire [1:0]    apply_group;
   wire [7:0]    apply_blockers;
@@ -162,7 +169,8 @@ module agu_merge (
   wire [63:0]   slot_older;
   wire          drain_grant;
   wire [5:0]    candidate_entry;
-  wire [63:0]   candidate_onehot;
+  wire          candidate_newest;
+  wire [25:0]   candidate_addr;
 
   merge_check u_check (
     .clk               (clk),
@@ -186,7 +194,8 @@ module agu_merge (
     .pipe_accept       (pipe_accept),
     .drain_grant       (drain_grant),
     .drain_entry       (candidate_entry),
-    .drain_onehot      (candidate_onehot),
+    .drain_addr        (candidate_addr),
+    .drain_newest      (candidate_newest),
     .admit             (admit),
     .admit_mask        (admit_mask),
     .apply_valid       (apply_valid),
@@ -194,6 +203,7 @@ module agu_merge (
     .apply_claim       (apply_claim),
     .apply_hits        (apply_hits),
     .apply_target      (apply_target),
+    .apply_newest      (apply_newest),
     .apply_addr        (apply_addr),
     .apply_group       (apply_group),
     .apply_blockers    (apply_blockers),
@@ -219,7 +229,6 @@ module agu_merge (
   wire          candidate_ok;
   wire [1:0]    candidate_group;
   wire          candidate_first;
-  wire [25:0]   candidate_addr;
   wire [511:0]  drain_data;
   wire [63:0]   drain_mask;
 
@@ -235,6 +244,7 @@ module agu_merge (
     .apply_claim       (apply_claim),
     .apply_hits        (apply_hits),
     .apply_target      (apply_target),
+    .apply_newest      (apply_newest),
     .apply_addr        (apply_addr),
     .apply_group       (apply_group),
     .apply_blockers    (apply_blockers),
@@ -258,7 +268,7 @@ module agu_merge (
     .candidate_first   (candidate_first),
     .candidate_addr    (candidate_addr),
     .candidate_entry   (candidate_entry),
-    .candidate_onehot  (candidate_onehot),
+    .candidate_newest  (candidate_newest),
     .drain_data        (drain_data),
     .drain_mask        (drain_mask)
   );

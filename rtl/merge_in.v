@@ -26,7 +26,8 @@ module merge_in (
   input  wire [3:0]    slot_free_next,  // lane has a free read slot next cycle
 
   // WRITE BEATS
-  output wire [255:0]  beat_data,       // bytes 0-15 and 32-47, then 16-31 and 48-63
+  output wire [255:0]  beat_west,       // lanes 0 and 1: bytes 0-15 and 32-47, then 16-31 and 48-63
+  output wire [255:0]  beat_east,       // lanes 2 and 3, the same bytes
   output wire [3:0]    wr_idle
 );
 
@@ -164,21 +165,24 @@ module merge_in (
   // Each byte half crosses the macros as two quarters, so the far half needs 128 wires, not 256.
   // The first beat is selected by write_oldest rather than by the admission, which keeps
   // the same-line check out of this mux; the write pipe only takes it on admission.
+  // The lanes on each side of the strip are muxed apart and joined above this module, so
+  // that a lane's data crosses the middle of the strip only as the 128 bits of one half.
   wire         second_beat = |second_q;
   wire [3:0]   beat_select = second_beat ? second_q : write_oldest;
-  reg  [255:0] beat_mux;
+  reg  [511:0] beat_mux;
   integer k;
   always @(*) begin
-    beat_mux = 256'd0;
+    beat_mux = 512'd0;
     for (k = 0; k < 4; k = k + 1) begin
       if (beat_select[k] && second_beat)
-        beat_mux = beat_mux | {data_q[512*k+384 +: 128], data_q[512*k+128 +: 128]};
+        beat_mux[256*(k/2) +: 256] = beat_mux[256*(k/2) +: 256] | {data_q[512*k+384 +: 128], data_q[512*k+128 +: 128]};
       else if (beat_select[k])
-        beat_mux = beat_mux | {data_q[512*k+256 +: 128], data_q[512*k +: 128]};
+        beat_mux[256*(k/2) +: 256] = beat_mux[256*(k/2) +: 256] | {data_q[512*k+256 +: 128], data_q[512*k +: 128]};
     end
   end
 
-  assign beat_data = beat_mux;
+  assign beat_west = beat_mux[255:0];
+  assign beat_east = beat_mux[511:256];
   assign req_ready = ready_q;
   assign in_valid = valid_q;
   assign in_write = write_q;

@@ -991,6 +991,40 @@ module agu_top_tb;
     wait_cycles(12);
   endtask
 
+  // An ordinary drain waits while new reads wait for its port, and still leaves exactly once. Lane 0
+  // reads 48 lines of group 1, one a cycle, while lane 2 writes the line at address, which takes
+  // the given entry and turns eligible while the reads still wait.
+  task automatic drain_beside_reads(bit [31:0] address, int entry);
+    line_address_t line = line_of(address);
+    int            mark = request_lines[1].size();
+    int            writes = 0;
+    int            ahead = 0;
+    int            found = -1;
+
+    reg_write(REG_HOLD, 32'h5);
+    push(0, strided_descriptor(1'b0, region(0, 9) + 64, 2, 48, 1, 1, 1, 256, 0, 0, 0));
+    push(2, strided_descriptor(1'b1, address, 2, 6, 1, 1, 1, 8, 0, 0, 0));
+    release_all();
+    while (expected_loads[0].size() > 0)
+      @(posedge clk);
+    wait_for_stores(2);
+    wait_cycles(DRAIN_CYCLES + 30);
+    for (int i = mark; i < request_lines[1].size(); i++)
+      if (request_writes[1][i] && request_lines[1][i] == line) begin
+        writes++;
+        if (found < 0)
+          found = i;
+      end
+      else if (!request_writes[1][i] && request_tags[1][i][7:6] == 2'd0 && found < 0)
+        ahead++;
+    $display("drain beside reads: line %07h drained %0d times, after %0d of lane 0's 48 reads", line, writes, ahead);
+    if (writes != 1)
+      fail($sformatf("drain beside reads: line %07h drained %0d times", line, writes));
+    else if (request_tags[1][found][5:0] != 6'(entry))
+      fail($sformatf("drain beside reads: the write used entry %0d, so the case no longer reaches entry %0d",
+                     request_tags[1][found][5:0], entry));
+  endtask
+
   // Port 0 is withheld, so lines of group 0 stay pending and fill the entries from 0 up. Probes on
   // port 1 then take the next entry, and a line of group 0 gets a second entry behind a held read.
   task automatic pending_entries_by_number();
@@ -1006,7 +1040,12 @@ module agu_top_tb;
     drain_probe(2, region(2, 7) + 64 + 256, 1, "probe with 1 entry in use");
     fill_entries(1, filled);
     drain_probe(2, region(2, 7) + 64 + 1280, 2, "probe with 2 entries in use");
-    fill_entries(21, filled);
+    for (int entry = 3; entry <= 22; entry++) begin
+      fill_entries(1, filled);
+      drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry + 14)), entry,
+                  $sformatf("probe with %0d entries in use", entry));
+    end
+    fill_entries(1, filled);
 
     push(0, strided_descriptor(1'b1, line_a, 2, 1, 1, 1, 1, 0, 0, 0, 0));
     wait_for_stores(0);
@@ -1027,8 +1066,12 @@ module agu_top_tb;
       drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry - 24)), entry,
                   $sformatf("probe with %0d entries in use", entry));
     end
-    fill_entries(6, filled);
-    drain_probe(2, region(2, 7) + 64 + 1024, 46, "probe with 46 entries in use");
+    for (int entry = 41; entry <= 46; entry++) begin
+      fill_entries(1, filled);
+      drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry - 4)), entry,
+                  $sformatf("probe with %0d entries in use", entry));
+    end
+    drain_beside_reads(region(2, 7) + 64 + 32'(256 * 43), 46);
     port_stalled[0] = 1'b0;
     wait_quiet();
 
@@ -1147,6 +1190,55 @@ module agu_top_tb;
       if (request_cycles[1][found] - released > 16)
         fail($sformatf("idle entry 56 drained %0d cycles after port 1's credits came back",
                        request_cycles[1][found] - released));
+    end
+    port_stalled[0] = 1'b0;
+    wait_quiet();
+  endtask
+
+  // An entry above 47 takes its age from its writes like any other once fewer than 48 are in use.
+  // Ports 0 and 1 are withheld while lane 0 fills the entries below the given one with lines of
+  // group 0 and the entry itself with line P of group 1. Port 0 then executes enough requests to
+  // leave 40 entries in use, lane 0 writes P again in a short burst, and port 1 gets its credits
+  // back. P must drain exactly as a probe does, DRAIN_CYCLES after the burst's last beat.
+  task automatic aged_drain_above_full(int entry);
+    bit [31:0]     address = region(0, 14) + 64 + 32'(256 * entry);
+    line_address_t line = line_of(address);
+    int            filled = 0;
+    int            mark;
+    int            writes = 0;
+    int            found = -1;
+    longint        last_beat;
+    longint        latency;
+
+    withhold_credits(0, 3);
+    withhold_credits(1, 2);
+    fill_entries(entry, filled);
+    push(0, strided_descriptor(1'b1, address + 40, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(0);
+    port_release[0] = entry - 39;
+    push(0, strided_descriptor(1'b1, address, 2, 6, 1, 1, 1, 8, 0, 0, 0));
+    wait_for_stores(0);
+    last_beat = store_cycles[0][store_cycles[0].size() - 1];
+    mark = request_lines[1].size();
+    port_stalled[1] = 1'b0;
+    wait_cycles(DRAIN_CYCLES + 30);
+    for (int i = mark; i < request_lines[1].size(); i++)
+      if (request_writes[1][i] && request_lines[1][i] == line) begin
+        writes++;
+        if (found < 0)
+          found = i;
+      end
+    if (writes != 1)
+      fail($sformatf("aged drain of entry %0d: line %07h drained %0d times", entry, line, writes));
+    else begin
+      latency = request_cycles[1][found] - last_beat;
+      $display("aged drain of entry %0d: drained %0d cycles after the last beat", request_tags[1][found][5:0], latency);
+      if (request_tags[1][found][5:0] != 6'(entry))
+        fail($sformatf("aged drain: the write used entry %0d, so the case no longer reaches entry %0d",
+                       request_tags[1][found][5:0], entry));
+      if (latency != DRAIN_CYCLES)
+        fail($sformatf("aged drain of entry %0d: drain %0d cycles after the last beat, expected %0d", entry,
+                       latency, DRAIN_CYCLES));
     end
     port_stalled[0] = 1'b0;
     wait_quiet();
@@ -1289,6 +1381,8 @@ module agu_top_tb;
     drains_beside_empty_port();
     first_class_drain_beside_reads();
     idle_drain_above_full();
+    for (int entry = 47; entry <= 63; entry++)
+      aged_drain_above_full(entry);
     contended_group(2, 1'b1);
     contended_group(3, 1'b0);
 
