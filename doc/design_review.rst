@@ -138,10 +138,12 @@ Layout runs and their records are kept under ``runs/``.
        the centre, so no east-west wire crosses them.
      - ``runs/``: global route of ``agu_merge`` at the planned outline and pin
        plan, with no overflow over the macros
-     - fails: nothing crosses the macros at 479.358 x 55.62 um, but about
-       3,900 nets cross the strip's middle against about 3,000 horizontal
-       tracks, and the probe overflows there by 545,076 (M2 128%, M4 125%,
-       ``runs/merge_place_d.rst``). A strip of 75.06 um, the tallest that
+     - fails: nothing crosses the macros at 479.358 x 55.62 um, but after
+       the restructured merge RTL 3,155 nets still cross the strip's busiest
+       line against 3,017 horizontal tracks (3,933 before), and a one-round
+       probe overflows there by 313,090 (M2 106%, M4 104%,
+       ``runs/merge_rtl_a.rst``), against 545,076 in two rounds before
+       (``runs/merge_place_d.rst``). A strip of 75.06 um, the tallest that
        the outline allows, still overflows by 265,290 at 30% utilization.
        Before: 110% of capacity on the first
        merge RTL (``runs/dr8_merge_route.rst``) and 125% after the clock

@@ -22,9 +22,10 @@ file; each comes from the run record named in the table (`runs/`), which gives
 its own commit, or from the command named there. The block is **not signed
 off**, and the RTL is not frozen. The lane is routed to GDS, has its
 hand-off views and a whole `signoff run` (`SIGNOFF FAIL`, every miss listed in
-`signoff/pending`). The merge partition is placed on a new strip of
-479.358 x 55.62 um, which does not route: about 3,900 nets cross its middle
-against about 3,000 horizontal tracks. The top has its clock tree on
+`signoff/pending`). The merge partition's RTL was restructured with its ports
+cycle-exact (`make merge-compare`) and places at -5.4 ps on its strip of
+479.358 x 55.62 um, which still does not route: 3,155 nets cross its busiest
+line against 3,017 horizontal tracks. The top has its clock tree on
 development models of the partitions, and its global route did not finish.
 Figures that rest on the typical-only SRAM views or on the partitions'
 abstracts are estimates.
@@ -36,21 +37,21 @@ abstracts are estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -0.6 ps after the global route; -36.1 ps signed off on the routed lane (430 endpoints, all from `rsp_slot[0]`) | `runs/lane_route_b.rst`, `runs/lane_signoff_a.rst` |
-| setup at SS, merge | 943 ps met | -96.7 ps placed on the 55.62 um strip; the clock stage stops in hold repair | `runs/merge_place_d.rst` |
+| setup at SS, merge | 943 ps met | -5.4 ps placed on the 55.62 um strip (restructured RTL); no clock tree on it yet | `runs/merge_rtl_a.rst` |
 | setup at SS, top (estimate) | 943 ps met | -9.3 ps placed on the 55.62 um strip; -135.0 ps after the clock tree on development models (58.32 um strip) | `runs/top_place_e.rst`, `runs/top_route_a.rst` |
 | hold at FF | 0 or better | lane -0.4 ps signed off; top -62.4 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 92.5 ps (ungated registers on a subtree of their own) | `runs/lane_signoff_a.rst` |
-| cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 53,596 / 17,852 | `runs/sizing.rst`, `runs/merge_place_c.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 50.91% on its final database; merge 43.84% placed (sized for 48% after the tree) | `make utilization`, same runs |
+| cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 51,990 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_a.rst`, `runs/top_floorplan.rst` |
+| utilization, partitions | 48% | lane 50.91% on its final database; merge 41.81% placed (`runs/merge_rtl_a.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 26.27% routed, merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | 3,692 overflow after three rounds on the clock-tree database; the route stage stopped in round 23 | `runs/top_route_a.rst`, `runs/dr2_band.rst` |
-| merge route (DR8) | no overflow | 545,076 overflow in a two-round probe of the 55.62 um strip (M2 128%, M4 125%) | `runs/merge_place_d.rst` |
+| merge route (DR8) | no overflow | 313,090 overflow in a one-round probe of the 55.62 um strip (M2 106%, M4 104%), 40% of the horizontal capacity over the check fence; the two-round probe stops with GRT-0229 | `runs/merge_rtl_a.rst` |
 | static IR drop | 3% a rail | lane within 1% on VDD and VSS | `runs/lane_signoff_a.rst` |
 | DRC and LVS | no class of error beyond a stock block's | lane passes both | `runs/lane_signoff_a.rst` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
-| mutants | 85% of 30 and 70% of 20 | every level passes; merge 28 of 30 and 16 of 20 | `runs/merge_mutants.rst`, CI |
+| mutants | 85% of 30 and 70% of 20 | every level passes; merge 28 of 30 and 17 of 20 | `runs/merge_mutants.rst`, CI |
 | scan chains | 8 a partition, 9 at the top | all shift through; the lane's on its final database | `make scan-shift` |
 
 What is closed:
@@ -88,9 +89,10 @@ What is open:
   (`runs/lane_route_eco_a.rst`); the final stage starts from the detailed
   route until the repair stage routes its changes. Utilization is 50.91% against 48%.
 * The merge partition does not route in a strip that the die's outline
-  allows at 48% utilization: its check and pending entries need more
-  east-west tracks than a 55.62 um strip has (`runs/merge_place_d.rst`). Its
-  clock stage needs the gate copies and registers on one tree.
+  allows at 48% utilization: after the restructuring its middle still needs
+  at least 40% more east-west tracks than a 55.62 um strip has, mostly for the
+  pending tags and the compare addresses (`runs/merge_rtl_a.rst`). Its clock
+  stage needs the gate copies and registers on one tree.
 * The top's global route does not converge, and its clock tree was built on
   development models before the top was placed again on the 55.62 um strip
   (`runs/top_place_e.rst`). It is to be routed with the partitions' final
@@ -114,12 +116,14 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
 | `make model` | the two Murphi models of the merge protocol (about five minutes, outside CI) |
-| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, and fill, extraction and GDS, into `build/<level>/`; use one `THREADS` for a level's stages (6 for the lane, 4 for the merge partition) |
+| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, and fill, extraction and GDS, into `build/<level>/`; use one `THREADS` for a level's stages (6 for the lane, 4 for the merge partition) and one `ROUTE_THREADS` for its detailed routes (10 for the lane) |
 | `make views-<level>` | the hand-off views of a level in `build/views/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
 | `make top-place`, `top-cts`, `top-route-global`, `top-route`, `top-final` | the top with the partitions' abstracts placed, then with their final views (`PARTITION_VIEWS`, default `build/views`) through clock tree, routing, fill and GDS, into `build/agu_top/` (`TOP_THREADS=4`) |
 | `make signoff` | every level rebuilt to its views, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make flat-timing` | every level's final netlist and parasitics in one sta session a mode and corner |
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
+| `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history) |
+| `make crossings LEVEL= DB=` | nets across each vertical line of a placed level, traced to their source, against the horizontal tracks |
 | `make review` | the floorplan runs of the design review (DR2, DR8, DR9, DR10) |
 
 `build/` holds every generated file and is never committed.
