@@ -1,0 +1,88 @@
+Lane rebuilt with the clock repairs in the clock stage
+======================================================
+
+The lane was rebuilt from its RTL on a new machine with ``make
+route-global-agu_lane THREADS=6`` and ``make route-agu_lane THREADS=6
+ROUTE_THREADS=10`` at ``017248a``. Synthesis and placement repeated
+``lane_route_b`` exactly (47,723 cells after synthesis, 49,900 placed, 47.49%,
+0.0 ps setup and -8.9 ps hold with ideal clocks).
+
+Clock stage
+-----------
+
+The repairs that the routed repair made in ``runs/lane_route_eco_a.rst`` now
+run in the clock stage, on wires estimated from the placement
+(``flow/lib/clock_fixes.tcl``). The leaves are split first, where a register
+sees more than 55 ps at SS, then the ungated registers get BUFx4f delay
+buffers until their mean arrival meets the gated clusters'::
+
+   Register clock slews at SS: worst 92.4 ps; over 50, 60, 70, 80 ps: 118, 22, 6, 3.
+   5 clock leaves split at 55.0 ps (split).
+   Register means at SS: ungated 216.3 ps, gated 301.6 ps.
+   ...
+   Register means at SS: ungated 303.9 ps, gated 298.7 ps.
+   5 delay buffers ahead of the ungated registers (clk_regs_delay).
+
+The port registers now stand at the mean arrival, against which the input
+ports' minimum delay of 0 is counted, so hold repair had more to do. Most
+of its buffers sit behind the input ports, traced back through buffers from
+the global route's database (``hold*`` instances only)::
+
+   811 port te_st_data
+   610 port rsp_data
+   203 cell u_staging
+   108 cell u_element_queue
+   105 cell u_req
+
+============================== ================ ================
+figure                         ``lane_route_b`` this run
+============================== ================ ================
+hold buffers, clock stage      2,209            4,529
+setup WNS before hold repair   n/a              -2.0 ps
+setup WNS, clock stage end     n/a              -30.4 ps
+hold buffers, global route     1,059            1,247 + 4
+setup WNS, global route end    -0.6 ps          -3.5 ps
+hold WNS, global route end     -0.5 ps          0.0 ps
+overflow                       0                0
+cells, global route end        54,040           56,568
+utilization, global route end  50.91%           52.19%
+clock stage runtime            n/a              302 s
+global route runtime           1,138 s          765 s
+============================== ================ ================
+
+The global route's setup repair started at -45.5 ps on
+``u_req/u_gate_skid.u_icg_clone57/ENA`` (363 endpoints) and reached -1.6 ps
+on the staging buffer registers; hold repair that keeps setup then started
+at -22.7 ps on ``u_store_rotate/held_data[127]`` (1,678 endpoints), the
+store stream's registers behind ``te_st_data``.
+
+Detailed route
+--------------
+
+At ten threads the first four passes took 19, 22, 18 and 10 minutes, with a
+peak of 20.8 GB::
+
+   pass     0       1      2      3    4    5    6    7    8
+   markers  27,114  6,031  5,644  528  188  143  132  129  113
+
+From about pass 10 one short stood alone, ``net9967`` against VDD on M3 at
+(39.33, 3.49) um, from the hold buffer ``hold9975`` to the port buffer
+``input285`` beside the south edge. The router kept it through every pass
+to its 64th, each of the later ones walking the whole lane in two to five
+minutes. The routed repair now routes the nets of such markers again and
+stops its own route at pass 30.
+At 18:30 the router had been in its 53rd pass for 50 minutes, at 80% of
+the pass, with all its threads in the design-rule checks of the stubborn
+tiles' workers and no line written since. The stage saves its database only
+at its end, so nothing after the global route is saved yet.
+
+Not run
+-------
+
+* The routed repair, fill, extraction, GDS, views and sign-off of this
+  lane. Its sign-off figures are still those of ``lane_route_b`` and
+  ``runs/lane_signoff_a.rst``.
+* A cap on the detailed route's own passes. The lane's route converged by
+  about pass 10 and then spent its remaining passes on one marker, so the
+  next run of the stage should stop at about pass 20 and leave the marker
+  to the routed repair, which now routes such nets again.
