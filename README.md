@@ -81,13 +81,15 @@ What is open:
 * The lane's sign-off misses: setup -36.1 ps and hold -0.4 ps after the
   detailed route, the port registers' spread around the mean clock arrival,
   19 slew misses on the `scan_en` tree, and its record in
-  `runs/signoff.csv`. A repair stage on the routed database
-  (`make route-eco-<level>`) balances the ungated registers against the
-  gated clusters and repairs setup, hold and slew (-10.7 ps and +10.0 ps
-  before routing), but its detailed route stood at 818,307 markers a third of the
-  way through its first pass, twice, and was stopped
-  (`runs/lane_route_eco_a.rst`); the final stage starts from the detailed
-  route until the repair stage routes its changes. Utilization is 50.91% against 48%.
+  `runs/signoff.csv` (`runs/lane_signoff_a.rst`). The clock stage now splits
+  the long clock leaves and delays the ungated registers to the gated mean
+  (216.3 to 303.9 ps against 298.7 ps at SS), and the lane rebuilt with it
+  reads -3.5 ps setup and 0.0 ps hold after the global route, with no
+  overflow, but 52.19% utilization, since the input ports' registers now
+  need 5,780 hold buffers (`runs/lane_route_c.rst`). Its detailed route was
+  down to one marker from pass 10 and still running at 18:30; the routed
+  repair (`make route-eco-<level>`), from which the final stage now starts,
+  has not run on it.
 * The merge partition does not route in a strip that the die's outline
   allows at 48% utilization: after the restructuring its middle still needs
   at least 40% more east-west tracks than a 55.62 um strip has, mostly for the
