@@ -65,16 +65,23 @@ peak of 20.8 GB::
    pass     0       1      2      3    4    5    6    7    8
    markers  27,114  6,031  5,644  528  188  143  132  129  113
 
-From about pass 10 one short stood alone, ``net9967`` against VDD on M3 at
-(39.33, 3.49) um, from the hold buffer ``hold9975`` to the port buffer
-``input285`` beside the south edge. The router kept it through every pass
-to its 64th, each of the later ones walking the whole lane in two to five
-minutes. The routed repair now routes the nets of such markers again and
-stops its own route at pass 30.
-At 18:30 the router had been in its 53rd pass for 50 minutes, at 80% of
-the pass, with all its threads in the design-rule checks of the stubborn
-tiles' workers and no line written since. The stage saves its database only
-at its end, so nothing after the global route is saved yet.
+From pass 13 two markers were left and from pass 16 one short stood alone,
+``net9967`` against VDD on M3 at (39.33, 3.49) um, from the hold buffer
+``hold9975`` to the port buffer ``input285`` beside the south edge::
+
+   pass     9   10  11  12  13  14  15  16 to 52
+   markers  72  32  11  11  2   2   2   1
+
+The router kept it through every pass, each of the later ones walking the
+whole lane in two to five minutes. At 18:52 it had been in its 53rd pass
+for 72 minutes, at 80% of the pass, with its threads in the design-rule
+checks of the stubborn tiles' workers and no line written since, so it was
+stopped. The stage saves its database only at its end, so nothing after the
+global route was kept.
+
+The detailed route now stops after pass 20, and the routed repair routes
+the nets of the markers left again and stops its own route at pass 30.
+The stage was started again from the global route with that change.
 
 Not run
 -------
@@ -82,7 +89,3 @@ Not run
 * The routed repair, fill, extraction, GDS, views and sign-off of this
   lane. Its sign-off figures are still those of ``lane_route_b`` and
   ``runs/lane_signoff_a.rst``.
-* A cap on the detailed route's own passes. The lane's route converged by
-  about pass 10 and then spent its remaining passes on one marker, so the
-  next run of the stage should stop at about pass 20 and leave the marker
-  to the routed repair, which now routes such nets again.

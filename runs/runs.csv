@@ -56,4 +56,4 @@ merge_rtl_a_beat,agu_merge,3_place,-5.6,-0.041,0.0,300699,,9396.1,9626f2f,what-i
 merge_rtl_a_h75,agu_merge,2_floorplan,,,,,,,9626f2f,what-if not committed: merge_rtl_a_copies on a 75.06 um strip; global placement diverged (GPL-0305) with the cells outside the fence and lane bands never spread (overflow 0.998); no routing figure
 merge_rtl_a_one,agu_merge,3_place,-7.3,-0.077,0.0,260016,,9220.3,9626f2f,what-if not committed: merge_rtl_a_copies with one compare address register driving all four copies' ports; 52003 cells after synthesis; 41.60%; busiest line x 295 um 3217 nets; one-round probe 272697
 merge_rtl_a,agu_merge,3_place,-5.4,-0.035,0.0,313090,,9266.0,2a7b69c,one compare address register per lane again; 51990 cells and 10594 flops after synthesis; 41.81%; worst lane3_req_ready; busiest line x 305 um 3155 nets against 3017 tracks; overflow of a one-round probe (M2 106% M4 104% over x 114 to 337 um) because the two-round probe stopped in its second round with GRT-0229 (usage 65535)
-lane_route_c,agu_lane,5_2_route (running),-3.5,-0.007,0.0,0,1,7649.2,017248a,rebuilt on a new machine with the leaf splits (5 at 55 ps) and the ungated delay buffers (216.3 to 303.9 ps against 298.7) in the clock stage; 5780 hold buffers (input ports now at the mean); 52.19%; global route figures; detailed route at 1 marker (M3 short net9967 against VDD) from pass 10, still in pass 53 at 18:30
+lane_route_c,agu_lane,5_2_route (running),-3.5,-0.007,0.0,0,1,7649.2,017248a,rebuilt on a new machine with the leaf splits (5 at 55 ps) and the ungated delay buffers (216.3 to 303.9 ps against 298.7) in the clock stage; 5780 hold buffers (input ports now at the mean); 52.19%; global route figures; detailed route at 1 marker (M3 short net9967 against VDD) from pass 16; stopped in pass 53 after 72 min in it

@@ -87,9 +87,9 @@ What is open:
   reads -3.5 ps setup and 0.0 ps hold after the global route, with no
   overflow, but 52.19% utilization, since the input ports' registers now
   need 5,780 hold buffers (`runs/lane_route_c.rst`). Its detailed route was
-  down to one marker from pass 10 and still running at 18:30; the routed
-  repair (`make route-eco-<level>`), from which the final stage now starts,
-  has not run on it.
+  down to one marker from pass 16 and was stopped in pass 53, so the route
+  now stops after pass 20; the routed repair (`make route-eco-<level>`), from
+  which the final stage now starts, has not run on it.
 * The merge partition does not route in a strip that the die's outline
   allows at 48% utilization: after the restructuring its middle still needs
   at least 40% more east-west tracks than a 55.62 um strip has, mostly for the
