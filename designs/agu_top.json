@@ -20,6 +20,7 @@
     "rtl/merge_encode.v",
     "rtl/merge_first.v",
     "rtl/merge_in.v",
+    "rtl/merge_lines.v",
     "rtl/merge_pending.v",
     "rtl/agu_merge.v",
     "rtl/top_ahb.v",

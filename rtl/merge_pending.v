@@ -529,14 +529,22 @@ module merge_pending (
     end
   end
 
-  // The drain's tag is read from the candidate, off the grant path
-  reg [25:0] candidate_tag;
-  always @(*) begin
-    candidate_tag = 26'd0;
-    for (t = 0; t < 64; t = t + 1) begin
-      candidate_tag = candidate_tag | (tag_q[26*t +: 26] & {26{candidate_onehot[t]}});
-    end
-  end
+  // The drain's line is read by number from a copy of the tags, because a
+  // select from the tags themselves pulled each tag away from its compare.
+  // The presented line is used only with a grant, so its value while no
+  // candidate is held does not matter.
+  wire [25:0] candidate_tag;
+
+  merge_lines u_lines (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .write       (apply_valid_q),
+    .write_entry (apply_free_q),
+    .write_line  (apply_addr),
+    .read_entry  (candidate_entry_q),
+    .read_line   (candidate_tag)
+  );
 
   always @(posedge clk) begin
     if (!present_hold) begin
