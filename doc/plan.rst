@@ -108,7 +108,9 @@ Merge partition
 * ``merge_pending`` holds 64 entries. Bytes 0 to 31 of the data are in one
   ``fakeram7_64x256`` and bytes 32 to 63 in the other. Byte-valid masks are in
   the ``fakeregfile_64x64``, which has a bit write mask. Tags, bank groups and
-  states are in flops.
+  states are in flops. The drain's line is read by entry number from a second
+  copy of the tags in ``merge_lines``, so that the tags of the compare feed
+  nothing else (``runs/merge_rtl_b.rst``).
 * ``merge_bank_select`` maps a line address to its bank group. It is a single
   module, instanced in the check and in each arbiter, so that ECO 1 changes one
   place.

@@ -56,3 +56,4 @@ merge_rtl_a_beat,agu_merge,3_place,-5.6,-0.041,0.0,300699,,9396.1,9626f2f,what-i
 merge_rtl_a_h75,agu_merge,2_floorplan,,,,,,,9626f2f,what-if not committed: merge_rtl_a_copies on a 75.06 um strip; global placement diverged (GPL-0305) with the cells outside the fence and lane bands never spread (overflow 0.998); no routing figure
 merge_rtl_a_one,agu_merge,3_place,-7.3,-0.077,0.0,260016,,9220.3,9626f2f,what-if not committed: merge_rtl_a_copies with one compare address register driving all four copies' ports; 52003 cells after synthesis; 41.60%; busiest line x 295 um 3217 nets; one-round probe 272697
 merge_rtl_a,agu_merge,3_place,-5.4,-0.035,0.0,313090,,9266.0,2a7b69c,one compare address register per lane again; 51990 cells and 10594 flops after synthesis; 41.81%; worst lane3_req_ready; busiest line x 305 um 3155 nets against 3017 tracks; overflow of a one-round probe (M2 106% M4 104% over x 114 to 337 um) because the two-round probe stopped in its second round with GRT-0229 (usage 65535)
+merge_rtl_b,agu_merge,3_place,-21.9,-0.132,0.0,182221,,10055.6,b5d73bd,drain line read by entry number from a copy of the tags (merge_lines); 55947 cells and 12258 flops after synthesis; 45.37%; worst u_check/apply_target to u_pending/free_entry_q; busiest line x 295 um 2958 nets against 3017 tracks (3155 for merge_rtl_a); tag nets across it 56 (477); overflow of a one-round probe (M2 100.2% M4 98.0% over x 119 to 353 um)
