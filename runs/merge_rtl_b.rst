@@ -50,7 +50,8 @@ that line, 273 crossed it only to reach the select.
 Other 64-way trees behave alike. The drain choice of step 1 meets at
 x = 180 um with about 500 nets, from its eight trees of class and age
 bucket and the key that goes back to every entry. The compare results
-(hit flags, newest-entry numbers, marks and holds) are spread over the
+(``apply_hits``, ``apply_target``, ``apply_newest``, ``mark_entries``,
+the slots' waits and holds, and ``fresh_waiting``) are spread over the
 whole fence.
 
 Change
@@ -98,11 +99,16 @@ Verification
   equivalent. The four survivors are the blocker test of one entry, the
   written flag of entry 18, the held age of entry 46 and the reset of
   ``apply_valid_q``, as in ``runs/merge_mutants.rst``.
-* ``signoff run signoff/agu_top.toml --only lock,design,bench``
-  (``build/so_top_rtl2``) passes.
+* ``signoff run`` with ``--only lock,design,bench`` passes on
+  ``signoff/agu_top.toml`` (``build/so_top_rtl2``) and on
+  ``signoff/agu_lane.toml`` (``build/so_lane_rtl2``).
 * ``make reset-xcheck`` passes with 513 clock gates open in reset, and
   ``make read-latency`` gives 6 and 6 cycles. ``make bench-bypass-bad``
   still fails the ordering run without the write bypass.
+* The early sign-off of the synthesized netlist (``signoff run
+  signoff/agu_merge.toml --early``, ``build/so_early_rtl2``) passes its
+  lock, exceptions, constrained and sdc checks, with 31,064 timed endpoints
+  (27,608 on ``merge_rtl_a``).
 
 Placement and probe
 -------------------
@@ -186,6 +192,31 @@ presented line (``present_tag_q``)              104          55
 
 The busiest line is now where the trees of step 1 meet.
 
+Step 1 as a module of its own
+-----------------------------
+
+We tried, in a scratch copy and not committed, to move the reduction of
+step 1 into a module of its own (``merge_level``, run
+``merge_rtl_b_level``). Its ports take four signals from each entry
+(drainable, class and the two bits of the age bucket) in place of the eight
+decoded leaves, and its output is the 3-bit key. The ports stayed
+cycle-exact over one seed of 300,000 cycles, and synthesis gave 54,948
+cells (999 fewer) at 7,888.0 um2.
+
+Global placement did not finish. After its second timing-driven repair
+(worst slack -288 ps, and 471 um2 or 11.9% of cell area added, against
+-49 ps and 10.0% on ``merge_rtl_b``) the cells outside the regions never
+spread again::
+
+      5470 |   0.9804 |  1.547082e+07 |   -0.38% |  2.02e+31 |
+
+We stopped it at iteration 5,470. The cause is the module boundary. With
+ideal wires the synthesized netlist reaches ``level_pick_q`` with 110.6 ps
+of slack, against 334.8 ps on ``merge_rtl_b``, because the decode of the
+key can no longer be merged into the eligibility logic of each entry. We
+did not chase this with placer settings, so the change gives no routing
+figure.
+
 Does the strip route
 --------------------
 
@@ -202,14 +233,17 @@ What we would do next:
   is left (the step-1 keys, the newest-entry encoders, the hit flags, the
   free and pick priorities) is built in that order, and on randomly placed
   entries its cells gather at the middle of the fence. This is a change to
-  the floorplan, which assigns cells to regions by name.
+  the floorplan. The logic cells of an entry carry no entry number in their
+  names after synthesis, so it needs regions for the registers alone, or
+  names kept through synthesis.
 * Reorder the scan chains before the probe. The chains are stitched after
   the first placement pass and reordered only at the clock stage, so about
   150 nets at the busiest line belong to chains that no longer follow the
   placement.
-* The write data (about 430 nets) is close to its floor of 256 wires at a
-  line inside a lane band, since half of each beat must reach the memory
-  at the far end.
+* The write data (about 430 nets) has a floor of about 256 wires at a line
+  inside a lane band, since half of each beat must reach the memory at the
+  far end. Moving its mux terms into the lane bands gained nothing before
+  (``merge_rtl_a_beat``).
 
 Not run
 -------
@@ -220,5 +254,3 @@ Not run
   placement, the synthesis and early sign-off of the top, the scan and
   floorplan bad cases, and the coverage and mutants of the lane and the top
   were not run, since this change touches neither the lane nor the top.
-* The early sign-off of the new netlist (``signoff run --early``), and the
-  lane's bench.
