@@ -34,6 +34,16 @@ module merge_lines (
     end
   endgenerate
 
-  assign read_line = lines[26*read_entry +: 26];
+  // READ
+  reg [25:0] selected;
+  integer r;
+  always @(*) begin
+    selected = 26'd0;
+    for (r = 0; r < 64; r = r + 1) begin
+      selected = selected | (lines[26*r +: 26] & {26{read_entry == r}});
+    end
+  end
+
+  assign read_line = selected;
 
 endmodule
