@@ -106,7 +106,8 @@ named for the runs (``so_merge_rtl2`` and ``so_merge_rtl2b`` and so on).
   at cycle 20 (``sp3 addr new 3220736 old 322073f``). ``make
   merge-compare-bad`` still fails as it must.
 * ``signoff run signoff/agu_merge.toml --only lock,design,bench,coverage,mutants``
-  passes. Two mutants of each draw sit in ``merge_lines`` and are caught.
+  passes. In each run two of the drawn mutants sit in ``merge_lines``,
+  and both are caught.
   The mutants read 28 of 30 and 18 of 20 on ``merge_rtl_b``, where the
   reset override of entry 48's tag clock gate was proved equivalent, and
   28 of 30 and 17 of 20 on ``merge_rtl_b2``, where it was not and survived
