@@ -23,9 +23,10 @@ its own commit, or from the command named there. The block is **not signed
 off**, and the RTL is not frozen. The lane is routed to GDS, has its
 hand-off views and a whole `signoff run` (`SIGNOFF FAIL`, every miss listed in
 `signoff/pending`). The merge partition's RTL was restructured with its ports
-cycle-exact (`make merge-compare`) and places at -5.4 ps on its strip of
-479.358 x 55.62 um, which still does not route: 3,155 nets cross its busiest
-line against 3,017 horizontal tracks. The top has its clock tree on
+cycle-exact (`make merge-compare`), with the drain's line read from a copy
+of the tags, and places at -6.9 ps on its strip of 479.358 x 55.62 um, which
+still does not route: a one-round probe overflows by 103,882, about 12% of
+the horizontal capacity over the strip's middle. The top has its clock tree on
 development models of the partitions, and its global route did not finish.
 Figures that rest on the typical-only SRAM views or on the partitions'
 abstracts are estimates.
@@ -37,17 +38,17 @@ abstracts are estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -0.6 ps after the global route; -36.1 ps signed off on the routed lane (430 endpoints, all from `rsp_slot[0]`) | `runs/lane_route_b.rst`, `runs/lane_signoff_a.rst` |
-| setup at SS, merge | 943 ps met | -5.4 ps placed on the 55.62 um strip (restructured RTL); no clock tree on it yet | `runs/merge_rtl_a.rst` |
+| setup at SS, merge | 943 ps met | -6.9 ps placed on the 55.62 um strip (restructured RTL); no clock tree on it yet | `runs/merge_rtl_b.rst` |
 | setup at SS, top (estimate) | 943 ps met | -9.3 ps placed on the 55.62 um strip; -135.0 ps after the clock tree on development models (58.32 um strip) | `runs/top_place_e.rst`, `runs/top_route_a.rst` |
 | hold at FF | 0 or better | lane -0.4 ps signed off; top -62.4 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 92.5 ps (ungated registers on a subtree of their own) | `runs/lane_signoff_a.rst` |
-| cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 51,990 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_a.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 50.91% on its final database; merge 41.81% placed (`runs/merge_rtl_a.rst`) | `make utilization`, same runs |
+| cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 54,534 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
+| utilization, partitions | 48% | lane 50.91% on its final database; merge 44.63% placed (`runs/merge_rtl_b.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 26.27% routed, merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | 3,692 overflow after three rounds on the clock-tree database; the route stage stopped in round 23 | `runs/top_route_a.rst`, `runs/dr2_band.rst` |
-| merge route (DR8) | no overflow | 313,090 overflow in a one-round probe of the 55.62 um strip (M2 106%, M4 104%), 40% of the horizontal capacity over the check fence; the two-round probe stops with GRT-0229 | `runs/merge_rtl_a.rst` |
+| merge route (DR8) | no overflow | 103,882 overflow in a one-round probe of the 55.62 um strip (M2 90.8%, M4 92.3%), 12% of the horizontal capacity over its middle; busiest line 2,550 nets against 3,017 tracks | `runs/merge_rtl_b.rst` |
 | static IR drop | 3% a rail | lane within 1% on VDD and VSS | `runs/lane_signoff_a.rst` |
 | DRC and LVS | no class of error beyond a stock block's | lane passes both | `runs/lane_signoff_a.rst` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
@@ -91,9 +92,10 @@ What is open:
   now stops after pass 20; the routed repair (`make route-eco-<level>`), from
   which the final stage now starts, has not run on it.
 * The merge partition does not route in a strip that the die's outline
-  allows at 48% utilization: after the restructuring its middle still needs
-  at least 40% more east-west tracks than a 55.62 um strip has, mostly for the
-  pending tags and the compare addresses (`runs/merge_rtl_a.rst`). Its clock
+  allows at 48% utilization: after the restructuring and the copy of the tags its
+  middle still needs about 12% more east-west tracks than a 55.62 um strip
+  has (`runs/merge_rtl_b.rst`). The copy of the tags (`merge_lines`) changes
+  the plan and has not had its design review yet. Its clock
   stage needs the gate copies and registers on one tree.
 * The top's global route does not converge, and its clock tree was built on
   development models before the top was placed again on the 55.62 um strip
