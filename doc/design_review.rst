@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Findings DR1 to
 DR10 come from that review and were fixed in the plan. Findings R2-1 to R2-5
 come from a second review of the plan and are settled in ``doc/plan.rst`` and
-``doc/interface.rst``.
+``doc/interface.rst``. Findings R3-1 and R3-2 come from a review of the copy
+of the merge partition's tags (``merge_lines``), added so that the strip's
+middle routes (``runs/merge_rtl_b.rst``).
 
 Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``, and all twelve pass in
 ``signoff run signoff/agu_top.toml --only design,bench``. Murphi models are run
@@ -238,3 +240,32 @@ Layout runs and their records are kept under ``runs/``.
      - ECO 2 revision: a bench case of a stale line after a barrier, and the
        ECO script's report of cells added and moved in each lane
      - not yet run: ECO 2 is not built (next stepping)
+   * - R3-1
+     - The strip's height, its 48% utilization and the check fence were
+       derived without the copy. The copy adds about 651 um2 of placed cells
+       (1,664 flops, 64 clock gates and their scan cells), 2.9 points of the
+       22,165 um2 of core less macros, so the placed strip reads 44.63% and
+       about 50.4% after a tree that adds the plan's 13%. The fence grows to
+       about 32 columns and the gap beside the mask register file shrinks
+       from 25.3 um to 9 to 15 um.
+     - serious
+     - Not fixed yet. The strip is to be sized again from the clock-tree run
+       of the new RTL, and raised by about 2.4 to 3 um if it reads above 48%
+       there, with the fence columns and the gap stated in the plan.
+     - the merge partition's clock stage and ``make utilization`` on the new
+       RTL
+     - open: no clock tree on the new RTL; 44.63% placed (run
+       ``merge_rtl_b2``)
+   * - R3-2
+     - Nothing in the bench checks that an entry's copy equals its compare
+       tag. The only check is the port comparison against the RTL without
+       the copy, which stops serving once the ports are meant to differ
+       (the ECO revisions).
+     - minor
+     - A bench assertion that every held entry's copy equals its tag and that
+       every granted drain's line equals the presented entry's tag, seen to
+       fail on a copy written at the wrong entry. The Murphi model's list of
+       omissions now says why it leaves the copy out (``doc/ordering.rst``).
+     - ``make merge-compare`` (six seeds of 1,000,000 cycles pass; a copy
+       with a wrong write enable fails at cycle 20)
+     - open: the assertion is not written

@@ -177,6 +177,13 @@ Both models had to be cut to stay under five minutes.
   left out. The pipeline model picks the drain candidate by class and lowest
   entry, and it picks the free entry freely, which covers the lowest-entry
   choice of the RTL.
+* ``merge_pipe.m`` holds one tag an entry. The RTL keeps a second copy
+  (``merge_lines``) from which the presented drain reads its line. The copy
+  is written in the same cycle, with the same enable and address, as the
+  tag that the compare reads, and an entry is read at least three cycles
+  after it is claimed, so the two never differ while the entry is held.
+  The random port comparison against the RTL without the copy
+  (``make merge-compare``) is the only run that checks it.
 * The first step of the drain choice looks at the credits and the number of
   entries in use of the same cycle. The RTL takes both one cycle older, which
   changes only which entry is chosen and when, since the grant checks the
