@@ -94,8 +94,10 @@ What is open:
 * The merge partition does not route in a strip that the die's outline
   allows at 48% utilization: after the restructuring and the copy of the tags its
   middle still needs about 12% more east-west tracks than a 55.62 um strip
-  has (`runs/merge_rtl_b.rst`). The copy of the tags (`merge_lines`) changes
-  the plan and has not had its design review yet. Its clock
+  has (`runs/merge_rtl_b.rst`). The copy of the tags (`merge_lines`) was
+  reviewed as a change to the plan, and its findings R3-1 (the strip sized
+  without it) and R3-2 (no bench assertion on it) are open
+  (`doc/design_review.rst`). Its clock
   stage needs the gate copies and registers on one tree.
 * The top's global route does not converge, and its clock tree was built on
   development models before the top was placed again on the 55.62 um strip
