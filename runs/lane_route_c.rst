@@ -81,11 +81,57 @@ global route was kept.
 
 The detailed route now stops after pass 20, and the routed repair routes
 the nets of the markers left again and stops its own route at pass 30.
-The stage was started again from the global route with that change.
+The stage was started again from the global route with that change and
+repeated the first run's passes exactly, marker for marker::
+
+   pass     0       1      2      3    4    ...  13  14  15  16 to 20
+   markers  27,114  6,031  5,644  528  188  ...  2   2   2   1
+
+It ended after pass 20 with the same short left, in 6,650 s (1 h 51 min at
+ten threads, 20.99 GB peak). The routed wire length is 514,928 um with
+671,540 vias, and ``check_antennas`` found 0 net and 0 pin violations.
+
+Routed repair
+-------------
+
+``make views-agu_lane THREADS=6 ROUTE_THREADS=10`` went on into the routed
+repair (parasitics extracted in 55 s in a session of their own). On the
+extracted wires the ungated registers stayed at the gated mean, and only
+two leaves still exceeded 70 ps::
+
+   worst slack max -65.7
+   worst slack min 0.7
+   Register clock slews at SS: worst 90.3 ps; over 50, 60, 70, 80 ps: 152, 13, 3, 1.
+   2 clock leaves split at 70.0 ps (split_eco).
+   Register means at SS: ungated 326.3 ps, gated 330.6 ps.
+   0 delay buffers ahead of the ungated registers (clk_regs_delay_eco).
+
+============================== ================ ================
+figure                         ``lane_route_b`` this run
+============================== ================ ================
+setup WNS at SS, routed        -36.2 ps         -65.7 ps
+setup endpoints failing        430              475
+hold WNS at FF, routed         -0.2 ps          +0.7 ps
+ungated against gated mean     221.1 / 304.9 ps 326.3 / 330.6 ps
+setup WNS after repair         n/a              -27.7 ps (13 endpoints)
+hold buffers of the repair     n/a              32 (to +10.04 ps)
+instances new, resized, moved  n/a              158
+nets routed again              n/a              271
+============================== ================ ================
+
+Setup repair left 13 endpoints, the worst the enable of a staging buffer
+clock gate (``u_staging/g_buffer[0].u_gate.u_icg_clone4/ENA``, -27.7 ps).
+A gate's clock pin arrives a gate delay ahead of its registers, so its
+enable has that much less time. Many of the repair's buffer insertions on the
+staging select nets failed (``RSZ-0075 makeBufferedNet failed``, for
+example on ``load_slew7801/Y`` and ``u_staging/_19240_/Y``). The repair's
+detailed route stood at 2,512 markers at 80% of its first pass at 21:03.
 
 Not run
 -------
 
-* The routed repair, fill, extraction, GDS, views and sign-off of this
-  lane. Its sign-off figures are still those of ``lane_route_b`` and
-  ``runs/lane_signoff_a.rst``.
+* The end of the repair's detailed route, and the fill, extraction, GDS,
+  views and sign-off of this lane. Its sign-off figures are still those of
+  ``lane_route_b`` and ``runs/lane_signoff_a.rst``.
+* The -27.7 ps left on the clock-gate enables, which neither the clock
+  stage nor the repair closes.

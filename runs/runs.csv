@@ -56,7 +56,7 @@ merge_rtl_a_beat,agu_merge,3_place,-5.6,-0.041,0.0,300699,,9396.1,9626f2f,what-i
 merge_rtl_a_h75,agu_merge,2_floorplan,,,,,,,9626f2f,what-if not committed: merge_rtl_a_copies on a 75.06 um strip; global placement diverged (GPL-0305) with the cells outside the fence and lane bands never spread (overflow 0.998); no routing figure
 merge_rtl_a_one,agu_merge,3_place,-7.3,-0.077,0.0,260016,,9220.3,9626f2f,what-if not committed: merge_rtl_a_copies with one compare address register driving all four copies' ports; 52003 cells after synthesis; 41.60%; busiest line x 295 um 3217 nets; one-round probe 272697
 merge_rtl_a,agu_merge,3_place,-5.4,-0.035,0.0,313090,,9266.0,2a7b69c,one compare address register per lane again; 51990 cells and 10594 flops after synthesis; 41.81%; worst lane3_req_ready; busiest line x 305 um 3155 nets against 3017 tracks; overflow of a one-round probe (M2 106% M4 104% over x 114 to 337 um) because the two-round probe stopped in its second round with GRT-0229 (usage 65535)
-lane_route_c,agu_lane,5_2_route (running),-3.5,-0.007,0.0,0,1,7649.2,017248a,rebuilt on a new machine with the leaf splits (5 at 55 ps) and the ungated delay buffers (216.3 to 303.9 ps against 298.7) in the clock stage; 5780 hold buffers (input ports now at the mean); 52.19%; global route figures; detailed route at 1 marker (M3 short net9967 against VDD) from pass 16; stopped in pass 53 after 72 min in it
+lane_route_c,agu_lane,5_2_route,-65.7,,0.7,0,1,7649.2,f341fc5,rebuilt on a new machine with the leaf splits (5 at 55 ps) and the ungated delay buffers (216.3 to 303.9 ps against 298.7) in the clock stage; 5780 hold buffers (input ports now at the mean); global route -3.5 ps 0.0 ps hold 52.19%; detailed route 1 marker (M3 short net9967 against VDD) from pass 16 to its end at pass 20 (6650 s); routed and extracted -65.7 ps setup +0.7 ps hold with the registers at one mean (326.3 / 330.6 ps); routed repair to -27.7 ps on a staging clock-gate enable with 32 hold buffers before its own route (not finished)
 merge_rtl_b,agu_merge,3_place,-21.9,-0.132,0.0,182221,,10055.6,b5d73bd,drain line read by entry number from a copy of the tags (merge_lines); 55947 cells and 12258 flops after synthesis; 45.37%; worst u_check/apply_target to u_pending/free_entry_q; busiest line x 295 um 2958 nets against 3017 tracks (3155 for merge_rtl_a); tag nets across it 56 (477); overflow of a one-round probe (M2 100.2% M4 98.0% over x 119 to 353 um)
 merge_rtl_b_level,agu_merge,2_floorplan,,,,,,,b5d73bd,what-if not committed: merge_rtl_b with the step-1 reduction of the drain choice in a module of its own (four signals an entry); 54948 cells after synthesis; level_pick_q slack with ideal wires 110.6 ps against 334.8 ps; global placement stopped by hand at iteration 5470 with the cells outside the regions at overflow 0.98 after a timing-driven repair at -288 ps; no routing figure
 merge_rtl_b2,agu_merge,3_place,-6.9,-0.047,0.0,103882,,9892.3,f964a5b,the copy of the tags read as an AND-OR of the decoded entry number; 54534 cells and 12258 flops after synthesis; 44.63%; worst u_pending/candidate_entry to candidate_group_q; busiest line x 170 um 2550 nets against 3017 tracks; mean 2250 over x 115 to 340 um (2767 for merge_rtl_a); overflow of a one-round probe (M2 90.8% M4 92.3% over x 95 to 351 um)
