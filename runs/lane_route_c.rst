@@ -122,9 +122,8 @@ nets routed again              n/a              271
 Setup repair left 13 endpoints, the worst the enable of a staging buffer
 clock gate (``u_staging/g_buffer[0].u_gate.u_icg_clone4/ENA``, -27.7 ps).
 A gate's clock pin arrives a gate delay ahead of its registers, so its
-enable has that much less time. Many of the repair's buffer insertions on the
-staging select nets failed (``RSZ-0075 makeBufferedNet failed``, for
-example on ``load_slew7801/Y`` and ``u_staging/_19240_/Y``). The repair's
+enable has that much less time. Many of the repair's buffer insertions failed
+(``RSZ-0075 makeBufferedNet failed``, for example on ``load_slew7801/Y`` and ``u_staging/_19240_/Y``). The repair's
 detailed route stood at 2,512 markers at 80% of its first pass at 21:03.
 
 Not run

@@ -87,10 +87,11 @@ What is open:
   (216.3 to 303.9 ps against 298.7 ps at SS), and the lane rebuilt with it
   reads -3.5 ps setup and 0.0 ps hold after the global route, with no
   overflow, but 52.19% utilization, since the input ports' registers now
-  need 5,780 hold buffers (`runs/lane_route_c.rst`). Its detailed route was
-  down to one marker from pass 16 and was stopped in pass 53, so the route
-  now stops after pass 20; the routed repair (`make route-eco-<level>`), from
-  which the final stage now starts, has not run on it.
+  need 5,780 hold buffers (`runs/lane_route_c.rst`). Its detailed route ends
+  after pass 20 with one marker left. On extracted wires it reads -65.7 ps
+  setup and +0.7 ps hold, and the routed repair (`make route-eco-<level>`,
+  from which the final stage now starts) brings setup to -27.7 ps on a
+  staging clock-gate enable before its own route, which had not finished.
 * The merge partition does not route in a strip that the die's outline
   allows at 48% utilization: after the restructuring and the copy of the tags its
   middle still needs about 12% more east-west tracks than a 55.62 um strip
