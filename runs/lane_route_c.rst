@@ -124,7 +124,8 @@ clock gate (``u_staging/g_buffer[0].u_gate.u_icg_clone4/ENA``, -27.7 ps).
 A gate's clock pin arrives a gate delay ahead of its registers, so its
 enable has that much less time. Many of the repair's buffer insertions failed
 (``RSZ-0075 makeBufferedNet failed``, for example on ``load_slew7801/Y`` and ``u_staging/_19240_/Y``). The repair's
-detailed route stood at 2,512 markers at 80% of its first pass at 21:03.
+detailed route left 3,234 markers after its first pass and 219 after its
+second, and was at 198 at 30% of its third at 21:15.
 
 Not run
 -------
