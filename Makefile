@@ -27,7 +27,8 @@ detail_inputs = flow/lib/detail_place.tcl $(call level_files,$(1))
 clock_inputs = flow/lib/clock_tree.tcl flow/lib/clock_fixes.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 route_global_inputs = flow/lib/global_route.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 route_inputs = flow/lib/detail_route.tcl $(call level_files,$(1))
-route_eco_inputs = flow/lib/route_eco.tcl flow/lib/clock_fixes.tcl flow/lib/route_extract.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
+route_eco_inputs = flow/lib/route_eco.tcl flow/lib/clock_fixes.tcl flow/lib/gate_skew.tcl $(wildcard flow/$(1)/route_eco.tcl) \
+  flow/lib/route_extract.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 final_inputs = flow/lib/final.tcl $(call level_files,$(1))
 gds_inputs = flow/lib/gds.sh
 
@@ -136,7 +137,7 @@ build/%/5_2_route.spef: build/%/route_eco.md5 build/%/5_2_route.odb
 build/%/5_3_route_eco.odb: build/%/route_eco.md5 build/%/5_2_route.odb build/%/5_2_route.spef
 	@echo "repair of the routed $*"
 	@$(call run_openroad,route_eco,$*,,$(ROUTE_THREADS))
-	@grep -h 'Register means\|instances new\|nets routed again\|Total number of violations' build/$*/route_eco.log | tail -6
+	@grep -h 'Register means\|clock gates delayed\|delay buffers ahead of late\|instances new\|nets routed again\|Total number of violations' build/$*/route_eco.log | tail -6
 
 # The final stage starts from the routed repair, the last ECO on the routed
 # database.

@@ -65,12 +65,22 @@ foreach {name value} {leaf_slew_limit 70.0 ungated_delay_buffer BUFx4f_ASAP7_75t
 split_slow_clock_leaves $leaf_slew_limit split_eco
 delay_ungated_registers $ungated_delay_buffer $ungated_delay_step clk_regs_delay_eco {}
 
+# LEVEL SETTINGS
+if {[file exists flow/$level/route_eco.tcl]} {
+  source flow/$level/route_eco.tcl
+}
+
 # REPAIR
 # Hold buffers may not break setup. Buffers stay, so that repair leaves the
 # routed wires of the rest of the design alone.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
   -skip_buffer_removal
+if {[info exists gate_skew_pattern]} {
+  source flow/lib/gate_skew.tcl
+  delay_late_clock_gates $gate_skew_pattern $ungated_delay_buffer $ungated_delay_step \
+    $gate_skew_margin gate_skew_eco $gate_skew_stages
+}
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
   -skip_buffer_removal
