@@ -373,6 +373,35 @@ read-latency:
 bench-bypass-bad:
 	@THREADS=2 bash tests/cases/merge_no_write_bypass.sh $(OWN_DIR)/no_bypass
 
+# MERGE LINE COPY
+# The bench runs that drain pending entries, with a checker bound into
+# merge_pending that holds each held entry's line in merge_lines, and each
+# granted drain's line, to the entry's tag. Each bad case must fail the
+# stores run on its own message of that checker, with exit status 1.
+.PHONY: merge-lines merge-lines-bad
+MERGE_LINES_BAD := $(OWN_DIR)/merge_lines_bad
+
+merge-lines:
+	@THREADS=2 bash scripts/merge_lines.sh -o $(OWN_DIR)/merge_lines
+
+# Runs one bad case: $(1) case, $(2) the message it must raise, $(3) the bad copy.
+merge_lines_expect = bash tests/cases/merge_lines_$(1)_neighbour.sh $(MERGE_LINES_BAD)/$(1) && \
+  status=0; THREADS=2 bash scripts/merge_lines.sh -o $(MERGE_LINES_BAD)/$(1) -t stores \
+    $(MERGE_LINES_BAD)/$(1)/merge_lines.v > $(MERGE_LINES_BAD)/$(1)/check.log 2>&1 || status=$$?; \
+  cat $(MERGE_LINES_BAD)/$(1)/check.log; \
+  if [ $$status -eq 0 ]; then \
+    echo "merge_lines passed $(3)"; exit 1; \
+  elif [ $$status -eq 1 ] && grep -q 'Assertion failed in .*u_check_lines[.a-z0-9_]*: merge_lines: $(2)' \
+      $(MERGE_LINES_BAD)/$(1)/check.log; then \
+    echo "merge_lines rejects $(3), as it must"; \
+  else \
+    echo "merge_lines failed for another reason"; exit 1; \
+  fi
+
+merge-lines-bad:
+	@$(call merge_lines_expect,write,entry [0-9]* is held,a copy written into the neighbouring entry)
+	@$(call merge_lines_expect,read,drain of entry,a copy read from the neighbouring entry)
+
 read-latency-bad:
 	@bash tests/cases/read_latency_slow_return.sh $(OWN_DIR)/latency_one 1
 	@bash scripts/read_latency.sh -o $(OWN_DIR)/latency_one $(OWN_DIR)/latency_one/top_xbar.v \
