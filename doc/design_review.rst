@@ -262,10 +262,19 @@ Layout runs and their records are kept under ``runs/``.
        the copy, which stops serving once the ports are meant to differ
        (the ECO revisions).
      - minor
-     - A bench assertion that every held entry's copy equals its tag and that
-       every granted drain's line equals the presented entry's tag, seen to
-       fail on a copy written at the wrong entry. The Murphi model's list of
-       omissions now says why it leaves the copy out (``doc/ordering.rst``).
-     - ``make merge-compare`` (six seeds of 1,000,000 cycles pass; a copy
-       with a wrong write enable fails at cycle 20)
-     - open: the assertion is not written
+     - A checker bound into ``merge_pending`` (``tests/check_merge_lines.sv``)
+       holds, in every cycle, the copy's line of each held entry and the line
+       of each granted drain to that entry's tag. The signoff bench reaches
+       nothing inside the design, so ``make merge-lines`` builds the top
+       bench with the checker and runs it apart from signoff. The Murphi
+       model's list of omissions says why it leaves the copy out
+       (``doc/ordering.rst``).
+     - ``make merge-lines`` (the seven bench runs that drain entries, all 64
+       entries in use in ``+test=credits``), ``make merge-lines-bad`` (a line
+       written into entry ``e ^ 1``, and one read from entry ``r ^ 1``, in a
+       copy of ``merge_lines``), ``make merge-compare``
+     - passes: ``make merge-lines`` checks 4,258 granted drains and 482,351
+       held entry cycles. ``make merge-lines-bad`` fails the stores run at
+       70 ns on the held-entry message for the written neighbour and at
+       80 ns on the drain message for the read neighbour. Neither is in
+       ``make test``, because each builds the bench in over two minutes

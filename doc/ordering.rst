@@ -182,8 +182,10 @@ Both models had to be cut to stay under five minutes.
   is written in the same cycle, with the same enable and address, as the
   tag that the compare reads, and an entry is read at least three cycles
   after it is claimed, so the two never differ while the entry is held.
-  The random port comparison against the RTL without the copy
-  (``make merge-compare``) is the only run that checks it.
+  ``make merge-lines`` holds the copy to the tags in every cycle of the
+  bench runs that drain entries, with a checker bound into
+  ``merge_pending``, and ``make merge-compare`` checks it at the ports
+  against the RTL without the copy.
 * The first step of the drain choice looks at the credits and the number of
   entries in use of the same cycle. The RTL takes both one cycle older, which
   changes only which entry is chosen and when, since the grant checks the

@@ -96,9 +96,10 @@ What is open:
   allows at 48% utilization: after the restructuring and the copy of the tags its
   middle still needs about 12% more east-west tracks than a 55.62 um strip
   has (`runs/merge_rtl_b.rst`). The copy of the tags (`merge_lines`) was
-  reviewed as a change to the plan, and its findings R3-1 (the strip sized
-  without it) and R3-2 (no bench assertion on it) are open
-  (`doc/design_review.rst`). Its clock
+  reviewed as a change to the plan. Its finding R3-1 (the strip sized
+  without it) is open, and R3-2 (no bench assertion on it) is met by a
+  checker bound into the bench (`make merge-lines`, `doc/design_review.rst`).
+  Its clock
   stage needs the gate copies and registers on one tree.
 * The top's global route does not converge, and its clock tree was built on
   development models before the top was placed again on the 55.62 um strip
@@ -130,6 +131,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make flat-timing` | every level's final netlist and parasitics in one sta session a mode and corner |
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
 | `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history) |
+| `make merge-lines`, `merge-lines-bad` | the top bench's runs that drain pending entries, with a checker bound into `merge_pending` that holds the drain's copy of each line to its tag (outside CI, since each build takes over two minutes) |
 | `make crossings LEVEL= DB=` | nets across each vertical line of a placed level, traced to their source, against the horizontal tracks |
 | `make review` | the floorplan runs of the design review (DR2, DR8, DR9, DR10) |
 
