@@ -32,6 +32,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# INSTANCE NET NAMES
+# The clock repairs name a delay buffer and its output net alike, and a
+# Verilog netlist cannot hold a wire and a cell of one name.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename "${name}_net"
+    utl::report "Net $name renamed, because an instance has its name."
+  }
+}
+
 save_stage 6_final
 write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
