@@ -167,7 +167,14 @@ What this shows
   specification's 7, or the staging buffer can take the slot one cycle
   early from the top.
 * A routed repair that adds cells must time the changed nets on estimated
-  parasitics, not on none, before its figures mean anything.
+  parasitics, not on none, before its figures mean anything. The setup
+  repair cloned two drivers and split two loads, and if one of them lay on
+  the slot select's buffer tree, its 165 ps wire counted as nothing from
+  then on, and the hold repair put buffers on paths that it read as safe
+  (``hold13706`` above). We did not trace which nets the repair changed.
+  Sizing and threshold swaps keep every net's parasitics, so a repair on
+  extracted wires that only sizes, followed by a hold repair with a setup
+  margin, is the next form to try.
 * The gate skew needs a bound from the port window, or must leave gates of
   port registers alone. ``flow/agu_lane/route_eco.tcl`` now says so.
 * The south edge between x = 30 and 45 um holds the port buffers of
