@@ -66,8 +66,8 @@ module lane_staging #(
   generate
     for (e = 0; e < 4; e = e + 1) begin : g_buffer
       wire         buffer_clk;
-      reg  [255:0] data0;
-      reg  [255:0] data1;
+      reg  [255:0] low;
+      reg  [255:0] high;
 
       agu_clock_gate u_gate (
         .clk     (clk),
@@ -78,12 +78,14 @@ module lane_staging #(
       );
 
       always @(posedge buffer_clk) begin
-        data0 <= rsp_slot[0] ? rsp_high : rsp_low;
-        data1 <= rsp_slot[0] ? rsp_low : rsp_high;
+        low  <= rsp_low;
+        high <= rsp_high;
       end
 
-      assign buffer_data0[e] = data0;
-      assign buffer_data1[e] = data1;
+      // The halves are swapped behind the flops with the entry's stored slot. rsp_slot
+      // arrives on the port budget and cannot select 2,048 data flops across the lane.
+      assign buffer_data0[e] = buffer_slot[e][0] ? high : low;
+      assign buffer_data1[e] = buffer_slot[e][0] ? low : high;
     end
   endgenerate
 
