@@ -56,8 +56,8 @@ module lane_staging #(
   reg  [5:0]   buffer_slot  [0:3];
   reg  [3:0]   dirty0;                // half for memory 0 not yet written
   reg  [3:0]   dirty1;
-  wire [255:0] buffer_data0 [0:3];
-  wire [255:0] buffer_data1 [0:3];
+  wire [255:0] buffer_low   [0:3];
+  wire [255:0] buffer_high  [0:3];
 
   wire [255:0] rsp_low  = rsp_data[255:0];
   wire [255:0] rsp_high = rsp_data[511:256];
@@ -77,15 +77,15 @@ module lane_staging #(
         .gclk    (buffer_clk)
       );
 
+      // The line is kept in order and the odd-slot swap is made where it leaves the
+      // buffer. rsp_slot arrives on the port budget and cannot select 2,048 data flops.
       always @(posedge buffer_clk) begin
         low  <= rsp_low;
         high <= rsp_high;
       end
 
-      // The halves are swapped behind the flops with the entry's stored slot. rsp_slot
-      // arrives on the port budget and cannot select 2,048 data flops across the lane.
-      assign buffer_data0[e] = buffer_slot[e][0] ? high : low;
-      assign buffer_data1[e] = buffer_slot[e][0] ? low : high;
+      assign buffer_low[e]  = low;
+      assign buffer_high[e] = high;
     end
   endgenerate
 
@@ -100,18 +100,18 @@ module lane_staging #(
 
   wire hit = |hit_vector;
 
-  reg [255:0] hit_data0;
-  reg [255:0] hit_data1;
+  reg [255:0] hit_low;
+  reg [255:0] hit_high;
 
   integer k;
 
   always @(*) begin
-    hit_data0 = 256'd0;
-    hit_data1 = 256'd0;
+    hit_low  = 256'd0;
+    hit_high = 256'd0;
     for (k = 0; k < 4; k = k + 1) begin
       if (hit_vector[k]) begin
-        hit_data0 = hit_data0 | buffer_data0[k];
-        hit_data1 = hit_data1 | buffer_data1[k];
+        hit_low  = hit_low | buffer_low[k];
+        hit_high = hit_high | buffer_high[k];
       end
     end
   end
@@ -126,6 +126,12 @@ module lane_staging #(
 
   wire [1:0] write_entry0 = force0 ? tail : first_dirty0;
   wire [1:0] write_entry1 = force1 ? tail : first_dirty1;
+
+  // WRITE DATA
+  wire         write_swap0 = buffer_slot[write_entry0][0];
+  wire         write_swap1 = buffer_slot[write_entry1][0];
+  wire [255:0] write_data0 = write_swap0 ? buffer_high[write_entry0] : buffer_low[write_entry0];
+  wire [255:0] write_data1 = write_swap1 ? buffer_low[write_entry1] : buffer_high[write_entry1];
 
   // READER
   reg  [63:0] arrived;
@@ -261,7 +267,7 @@ module lane_staging #(
     .ce    (read0 | write0),
     .we    (write0),
     .addr  (read0 ? head_slot : buffer_slot[write_entry0]),
-    .wdata (buffer_data0[write_entry0]),
+    .wdata (write_data0),
     .rdata (read_data0)
   );
 
@@ -270,13 +276,13 @@ module lane_staging #(
     .ce    (read1 | write1),
     .we    (write1),
     .addr  (read1 ? head_slot : buffer_slot[write_entry1]),
-    .wdata (buffer_data1[write_entry1]),
+    .wdata (write_data1),
     .rdata (read_data1)
   );
 
   // BYPASS REGISTER
-  reg [255:0] bypass0;
-  reg [255:0] bypass1;
+  reg [255:0] bypass_low;
+  reg [255:0] bypass_high;
   wire        bypass_clk;
 
   agu_clock_gate u_gate_bypass (
@@ -288,14 +294,18 @@ module lane_staging #(
   );
 
   always @(posedge bypass_clk) begin
-    bypass0 <= hit_data0;
-    bypass1 <= hit_data1;
+    bypass_low  <= hit_low;
+    bypass_high <= hit_high;
   end
 
   // LINE STAGE
+  // The bypass holds its line in order, so only a read from the memories sees the swap.
+  wire read_swap   = head_slot[0] & ~hit;
+  wire read_source = head_offset[5] ^ read_swap;
+
   reg line_bypass;
-  reg low_memory;    // memory that supplies bytes 0 to 31
-  reg high_memory;
+  reg low_source;    // 1: bytes 0 to 31 from memory 1 or the bypass high half
+  reg high_source;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -312,8 +322,8 @@ module lane_staging #(
   always @(posedge clk) begin
     if (advance) begin
       line_bypass <= hit;
-      low_memory  <= head_unit ? head_slot[0] : half_memory;
-      high_memory <= head_unit ? ~head_slot[0] : half_memory;
+      low_source  <= head_unit ? read_swap : read_source;
+      high_source <= head_unit ? ~read_swap : read_source;
       line_offset <= head_offset;
       line_size   <= head_size;
       line_unit   <= head_unit;
@@ -321,10 +331,10 @@ module lane_staging #(
   end
 
   // A strided element is copied into both halves, so the rotator finds it at its offset
-  wire [255:0] source0 = line_bypass ? bypass0 : read_data0;
-  wire [255:0] source1 = line_bypass ? bypass1 : read_data1;
+  wire [255:0] source0 = line_bypass ? bypass_low : read_data0;
+  wire [255:0] source1 = line_bypass ? bypass_high : read_data1;
 
-  assign line_data = {(high_memory ? source1 : source0), (low_memory ? source1 : source0)};
+  assign line_data = {(high_source ? source1 : source0), (low_source ? source1 : source0)};
 
   // ISSUE PAUSE
   // A unit-stride stream that stalls while lines keep returning builds up lines in the
