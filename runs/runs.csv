@@ -60,3 +60,4 @@ lane_route_c,agu_lane,5_2_route,-65.7,,0.7,0,1,7649.2,f341fc5,rebuilt on a new m
 merge_rtl_b,agu_merge,3_place,-21.9,-0.132,0.0,182221,,10055.6,b5d73bd,drain line read by entry number from a copy of the tags (merge_lines); 55947 cells and 12258 flops after synthesis; 45.37%; worst u_check/apply_target to u_pending/free_entry_q; busiest line x 295 um 2958 nets against 3017 tracks (3155 for merge_rtl_a); tag nets across it 56 (477); overflow of a one-round probe (M2 100.2% M4 98.0% over x 119 to 353 um)
 merge_rtl_b_level,agu_merge,2_floorplan,,,,,,,b5d73bd,what-if not committed: merge_rtl_b with the step-1 reduction of the drain choice in a module of its own (four signals an entry); 54948 cells after synthesis; level_pick_q slack with ideal wires 110.6 ps against 334.8 ps; global placement stopped by hand at iteration 5470 with the cells outside the regions at overflow 0.98 after a timing-driven repair at -288 ps; no routing figure
 merge_rtl_b2,agu_merge,3_place,-6.9,-0.047,0.0,103882,,9892.3,f964a5b,the copy of the tags read as an AND-OR of the decoded entry number; 54534 cells and 12258 flops after synthesis; 44.63%; worst u_pending/candidate_entry to candidate_group_q; busiest line x 170 um 2550 nets against 3017 tracks; mean 2250 over x 115 to 340 um (2767 for merge_rtl_a); overflow of a one-round probe (M2 90.8% M4 92.3% over x 95 to 351 um)
+lane_rtl_swap,agu_lane,3_place,5.1,0.000,-9.2,,,7180.9,8a3aaed,staging buffer stores lines in order and swaps halves behind its flops (write data after the entry select; bypass through the line stage selects); 49041 cells after synthesis (47723 before; 52628 with one swap mux per entry in 82c7be5); 50941 placed; 48.99%; worst req_data[165]; rsp_slot +229.8 ps to buffer_slot and not among the 20 worst; staging write data +123.5 ps (macro typical-only); no clock tree or route
