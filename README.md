@@ -69,9 +69,10 @@ What is closed:
 * `make test` runs the landing checks in CI, coverage included.
 * The back-end stages of the partitions, from placement to GDS and views,
   have run to the end on the lane: clock tree, global route with hold repair
-  that keeps setup, detailed route (clean after eight passes), fill,
-  extraction, GDS, LEF and Liberty at SS, TT and FF each in a session of its
-  own (`runs/lane_route_b.rst`). The top has its own clock, route and final
+  that keeps setup, detailed route, routed repair, fill, extraction, GDS,
+  LEF and Liberty at SS, TT and FF each in a session of its own, and a whole
+  sign-off run with its record in `runs/signoff.csv`
+  (`runs/lane_route_d.rst`). The top has its own clock, route and final
   stages (`make top-cts`, `top-route-global`, `top-route`, `top-final`).
 * The project's own checks report their figures and each fails on its bad
   input: scan shift, utilization, channels, outline, SLVT share, read
@@ -79,19 +80,20 @@ What is closed:
 
 What is open:
 
-* The lane's sign-off misses: setup -36.1 ps and hold -0.4 ps after the
-  detailed route, the port registers' spread around the mean clock arrival,
-  19 slew misses on the `scan_en` tree, and its record in
-  `runs/signoff.csv` (`runs/lane_signoff_a.rst`). The clock stage now splits
-  the long clock leaves and delays the ungated registers to the gated mean
-  (216.3 to 303.9 ps against 298.7 ps at SS), and the lane rebuilt with it
-  reads -3.5 ps setup and 0.0 ps hold after the global route, with no
-  overflow, but 52.19% utilization, since the input ports' registers now
-  need 5,780 hold buffers (`runs/lane_route_c.rst`). Its detailed route ends
-  after pass 20 with one marker left. On extracted wires it reads -65.7 ps
-  setup and +0.7 ps hold, and the routed repair (`make route-eco-<level>`,
-  from which the final stage now starts) brings setup to -27.7 ps on a
-  staging clock-gate enable before its own route, which had not finished.
+* The lane's sign-off misses (`runs/lane_route_d.rst`, on the RTL of
+  `9c29c72`): setup -101.9 ps at SS (557 endpoints, worst from
+  `rsp_slot[0]` into the staging buffer), hold -17.8 ps at FF on a scan
+  path, port registers 56.9 ps from the mean clock arrival (69 staging
+  registers behind clock gates that the routed repair delayed), 26 slew
+  misses, 6 routing markers on M3 beside the supply via stacks near the
+  south edge with 3 LVS shorts, and 52.27% utilization. The routed repair
+  read +0.05 ps before its route because it timed the nets it changed
+  without parasitics.
+* The staging buffer now stores the returned halves unswapped and swaps
+  them behind its registers (`runs/lane_rtl_swap.rst`), which takes
+  `rsp_slot[0]` off the worst paths (+229.8 ps at placement) for 1,318 more
+  cells. This RTL has been placed but not routed or signed off, so the
+  lane's signed-off figures above are those of the RTL before it.
 * The merge partition does not route in a strip that the die's outline
   allows at 48% utilization: after the restructuring and the copy of the tags its
   middle still needs about 12% more east-west tracks than a 55.62 um strip
