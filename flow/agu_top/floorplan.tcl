@@ -96,8 +96,10 @@ if {$merge_x - $core_left - $macro_halo >= $memory_width} {
   set memory_x [snap_up [expr {$core_left + $macro_halo}] $placement_grid]
   set memory_y [snap_up [expr {$merge_top + $macro_halo}] 0.27]
   set corner_rows 0
-  set west_fence [list [expr {$memory_x + $memory_width + $macro_halo}] $merge_top \
-    [expr {$core_left + $west_width}] $lane_y]
+  set fence_left [expr {$memory_x + $memory_width + $macro_halo}]
+  set queue_right [snap_up [expr {$fence_left + $queue_width}] $placement_grid]
+  set queue_fence [list $fence_left $merge_top $queue_right $lane_y]
+  set west_fence [list $queue_right $merge_top [expr {$core_left + $west_width}] $lane_y]
   set west_pin_span [list [expr {$merge_top + 1}] [expr {$lane_y - 1}]]
 } else {
   utl::error FLW 79 "The queue memory fits neither the south-west corner nor the band."
@@ -110,8 +112,8 @@ $memory setPlacementStatus FIRM
 # A swapped flop leaves its group, so the swap comes before the regions.
 source flow/scan/swap.tcl
 
-# WEST FENCE
-# A fence keeps the AHB-Lite slave, the crossing, the queue and the reset
+# WEST FENCES
+# Fences keep the AHB-Lite slave, the crossing, the queue and the reset
 # synchronizers with the queue memory. The crossbar gets no fence: the global
 # placer bounds a region of several boxes by their outline, so a fence of
 # band and east corner would take in the west corner too. Its pins alone
@@ -141,7 +143,17 @@ proc make_region {name boxes prefixes} {
   utl::report "Region $name: $members cells."
 }
 
-make_region west [list $west_fence] {u_ahb u_cdc u_descq u_reset}
+# With the memory in the band, the queue and the crossing get a fence of
+# their own against the memory's pin edge, and the AHB-Lite slave stands east
+# of it. In one fence the slave packed the column beside the memory to 86%,
+# drawn by its pins on the west edge, and the memory's 519 wires crossed that
+# column to the queue logic at the fence's east end.
+if {[info exists queue_fence]} {
+  make_region queue [list $queue_fence] {u_descq u_cdc}
+  make_region west [list $west_fence] {u_ahb u_reset}
+} else {
+  make_region west [list $west_fence] {u_ahb u_cdc u_descq u_reset}
+}
 
 # The partitions' reset copies stay out of the fence, so that each can stand
 # beside its partition's rst_n pin.
@@ -154,7 +166,7 @@ foreach partition [partition_insts] {
     }
   }
 }
-utl::report "Region west: $freed reset copy cells left free."
+utl::report "West fences: $freed reset copy cells left free."
 
 # TAPS
 # A south-west corner under the queue memory reaches the rest of the top

@@ -25,6 +25,11 @@ proc join_groups {} {
   foreach partition [partition_insts] {
     lappend outlines [$partition getBBox]
   }
+  # Regions from west to east, so that a buffer joins the first fence whose
+  # box, stretched to the die's west edge, holds it.
+  set regions [lsort -command {apply {{a b} {
+    expr {[[lindex [$a getBoundaries] 0] xMin] - [[lindex [$b getBoundaries] 0] xMin]}
+  }}} [$block getRegions]]
   set total 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![added_by_flow $inst]} {
@@ -43,7 +48,7 @@ proc join_groups {} {
     if {$over_partition} {
       continue
     }
-    foreach region [$block getRegions] {
+    foreach region $regions {
       set group [$block findGroup [$region getName]]
       foreach boundary [$region getBoundaries] {
         if {$group ne "NULL" && [inside $boundary $x $y $west_edge]} {

@@ -6,12 +6,19 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # LAYERS
-# The kit's adjustment of a quarter, on the level's own layers.
+# The kit's adjustment of a quarter, on the level's own layers, unless the
+# probe is given the stage's own.
 set_layer_models
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+set adjustment 0.25
+if {[info exists ::env(ADJUSTMENT)]} {
+  set adjustment $::env(ADJUSTMENT)
+}
+set_global_routing_layer_adjustment M2-$top_routing_layer $adjustment
 if {$design eq "agu_top"} {
   source flow/agu_top/groups.tcl
   source flow/agu_top/partition_m7.tcl
+  source flow/agu_top/view_obstructions.tcl
+  add_view_obstructions
 }
 
 # GLOBAL ROUTE
@@ -20,19 +27,41 @@ set iterations 50
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
 }
+set step_args {}
+if {[info exists ::env(REPORT_STEP)]} {
+  set step_args [list -congestion_report_iter_step $::env(REPORT_STEP)]
+}
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $iterations \
-  -congestion_report_file $out_dir/congestion.rpt
+  -congestion_report_file $out_dir/congestion.rpt {*}$step_args
 set route_log [utl::teeStringEnd]
 
 # WATCHED AREAS
-# The top watches its crossbar band, a partition the area over its memories.
+# The top watches its crossbar band, split at the west fence's east edge,
+# and what lies over and between the partitions. A marker counts in the
+# first area that holds its centre.
 set areas {}
 if {$design eq "agu_top"} {
   set strip [[$block findInst u_merge] getBBox]
   set row_bottom [[[$block findInst u_lane0] getBBox] yMin]
   set die [$block getDieArea]
-  dict set areas band [list [list [$die xMin] [$strip yMax] [$die xMax] $row_bottom]]
+  set fence_east [$die xMin]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      set fence_east [expr {max($fence_east, [$box xMax])}]
+    }
+  }
+  dict set areas band_west [list [list [$die xMin] [$strip yMax] $fence_east $row_bottom]]
+  dict set areas band [list [list $fence_east [$strip yMax] [$die xMax] $row_bottom]]
+  set lanes {}
+  foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set box [[$block findInst $name] getBBox]
+    lappend lanes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict set areas lanes $lanes
+  dict set areas lane_row [list [list [$die xMin] $row_bottom [$die xMax] [$die yMax]]]
+  dict set areas strip [list [list [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]]]
+  dict set areas south [list [list [$die xMin] [$die yMin] [$die xMax] [$strip yMax]]]
 } else {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -68,6 +97,7 @@ foreach line [split $route_log \n] {
   }
 }
 puts $handle [format "%-10s %8s %10s %s" area markers overflow layers]
+set counted {}
 dict for {area boxes} $areas {
   set count 0
   set sum 0
@@ -76,12 +106,16 @@ dict for {area boxes} $areas {
     lassign $marker x0 y0 x1 y1 layer value
     set x [expr {($x0 + $x1) / 2}]
     set y [expr {($y0 + $y1) / 2}]
+    if {[dict exists $counted $marker]} {
+      continue
+    }
     foreach box $boxes {
       lassign $box bx0 by0 bx1 by1
       if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
         incr count
         incr sum $value
         dict incr layers $layer
+        dict set counted $marker 1
         break
       }
     }
@@ -103,6 +137,11 @@ outline $handle die [$block getName] [$block getDieArea]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     outline $handle block [$inst getName] [$inst getBBox]
+  }
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    outline $handle region [$region getName] $box
   }
 }
 foreach marker $markers {
