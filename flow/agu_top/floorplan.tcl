@@ -1,7 +1,13 @@
 source flow/lib/common.tcl
 source flow/agu_top/groups.tcl
+source flow/agu_top/partition_m7.tcl
 
 # NETLIST
+# The partitions' abstracts are read without their M6 obstruction, which the
+# top puts back as routing obstructions before its routes.
+set macro_lefs [lmap file $macro_lefs {
+  expr {[string match $abstract_dir/* $file] ? [partition_lef $file $out_dir] : $file}
+}]
 read_physical_views
 read_timing_views
 read_verilog $out_dir/1_synth.v

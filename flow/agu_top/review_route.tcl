@@ -28,8 +28,16 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set iterations $::env(ROUTE_ITERATIONS)
 }
 set step_args {}
+if {[info exists ::env(GRID_ORIGIN)]} {
+  lappend step_args -grid_origin $::env(GRID_ORIGIN)
+}
+if {[info exists ::env(LAYER_ADJUSTMENTS)]} {
+  foreach {layer value} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $value
+  }
+}
 if {[info exists ::env(REPORT_STEP)]} {
-  set step_args [list -congestion_report_iter_step $::env(REPORT_STEP)]
+  lappend step_args -congestion_report_iter_step $::env(REPORT_STEP)
 }
 utl::teeStringBegin
 global_route -allow_congestion -verbose -congestion_iterations $iterations \

@@ -60,7 +60,7 @@ TOP_GOALS := top-% abstracts review review-% $(TOP_DIR)/% $(ABSTRACT_DIR)/%
 ifneq ($(filter $(TOP_GOALS),$(MAKECMDGOALS)),)
 $(foreach partition,$(PARTITIONS),$(call update_stamp,abstract/$(partition),source,$(call abstract_sources,$(partition))))
 $(call update_stamp,agu_top,synth,$(RTL_agu_top) flow/synth/synth.tcl flow/lib/kit.tcl flow/agu_top/setup.tcl)
-$(call update_stamp,agu_top,floorplan,flow/agu_top/floorplan.tcl flow/agu_top/groups.tcl flow/scan/swap.tcl $(TOP_SETUP),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,floorplan,flow/agu_top/floorplan.tcl flow/agu_top/groups.tcl flow/agu_top/partition_m7.tcl flow/scan/swap.tcl $(TOP_SETUP),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,global,flow/agu_top/global_place.tcl flow/agu_top/stitch.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,repair,flow/agu_top/repair_design.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,detail,flow/agu_top/detail_place.tcl flow/agu_top/groups.tcl $(TOP_SETUP),threads $(TOP_THREADS))

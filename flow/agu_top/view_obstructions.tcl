@@ -5,6 +5,7 @@
 # abstract stopped at 119.448 um. Every obstruction of a view's LEF that its
 # master lacks becomes a routing obstruction of the top, before pin access,
 # so that neither router puts a top wire over the partition's own shapes.
+# M6 is closed apart, around the supply bars (partition_m7.tcl).
 proc view_obstructions {master_name} {
   global abstract_dir
   set handle [open $abstract_dir/$master_name/$master_name.lef]
@@ -55,7 +56,7 @@ proc add_view_obstructions {} {
     foreach rect [dict get $rects [$master getName]] {
       lassign $rect layer_name x0 y0 x1 y1
       set layer [$tech findLayer $layer_name]
-      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || $layer_name eq "M6"} {
         continue
       }
       set x0 [expr {round($x0 * $dbu)}]
@@ -71,6 +72,7 @@ proc add_view_obstructions {} {
     }
   }
   utl::report "View obstructions: $added routing obstructions added."
+  add_partition_m6_obstructions
 }
 
 rename pin_access generic_pin_access
