@@ -50,18 +50,21 @@ Layout runs and their records are kept under ``runs/``.
      - Return pins are interleaved bit by bit. The band is a top region of
        49.14 um, because at 28.08 um the centre cut needed 1,353 of 1,592 free
        tracks and overflowed. The strip now lies under every lane, so all
-       four request links come straight down onto its north edge.
+       four request links come straight down onto its north edge. At the
+       band's west end the queue and crossing have a fence of their own
+       against the queue memory's pin edge, and the partitions stay blocks
+       in the top's routes with M6 closed over them by the top.
      - ``runs/``: wire counts at the die's quarter points on the placed top,
        and a top global route with the partition abstracts and no overflow in
        the band
-     - fails: the band routes at 49.14 um, and M7 over the partitions is
-       open to the global router, which took the overflow on the old pin
-       plan from 232,237 to 47,169 in ten rounds. With all four request
-       links on the strip's north edge and the clock tree built, three
-       rounds leave 3,692, of which 589 lie in the band, 336 over the lanes,
-       188 at the west end and 59 over the strip. The stage's own route was
-       stopped unfinished after 23 rounds (``runs/dr2_band.rst``,
-       ``runs/top_route_a.rst``)
+     - passes at global route: on the lane's final views and the 58.32 um
+       merge strip with a stand-in tree, the stage's global route leaves no
+       overflow after 13 rounds (12 minutes). Before the fixes three rounds
+       left 3,319, of which 582 sat in the west fence and the rest spilled
+       over lane 0 and the strip, and 15 rounds kept 26 to 56 tiles at the
+       lanes' north edge. The stage stopped afterwards in its hold repair, and
+       the detailed route was not run (``runs/dr2_band.rst``,
+       ``runs/top_route_b.rst``, ``runs/top_route_c.rst``)
    * - DR3
      - A read carries the mask of the element that opened its line, but later
        elements of a stride-8 walk and three quarters of an unaligned

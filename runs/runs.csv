@@ -60,3 +60,8 @@ lane_route_c,agu_lane,5_2_route,-65.7,,0.7,0,1,7649.2,f341fc5,rebuilt on a new m
 merge_rtl_b,agu_merge,3_place,-21.9,-0.132,0.0,182221,,10055.6,b5d73bd,drain line read by entry number from a copy of the tags (merge_lines); 55947 cells and 12258 flops after synthesis; 45.37%; worst u_check/apply_target to u_pending/free_entry_q; busiest line x 295 um 2958 nets against 3017 tracks (3155 for merge_rtl_a); tag nets across it 56 (477); overflow of a one-round probe (M2 100.2% M4 98.0% over x 119 to 353 um)
 merge_rtl_b_level,agu_merge,2_floorplan,,,,,,,b5d73bd,what-if not committed: merge_rtl_b with the step-1 reduction of the drain choice in a module of its own (four signals an entry); 54948 cells after synthesis; level_pick_q slack with ideal wires 110.6 ps against 334.8 ps; global placement stopped by hand at iteration 5470 with the cells outside the regions at overflow 0.98 after a timing-driven repair at -288 ps; no routing figure
 merge_rtl_b2,agu_merge,3_place,-6.9,-0.047,0.0,103882,,9892.3,f964a5b,the copy of the tags read as an AND-OR of the decoded entry number; 54534 cells and 12258 flops after synthesis; 44.63%; worst u_pending/candidate_entry to candidate_group_q; busiest line x 170 um 2550 nets against 3017 tracks; mean 2250 over x 115 to 340 um (2767 for merge_rtl_a); overflow of a one-round probe (M2 90.8% M4 92.3% over x 95 to 351 um)
+top_route_b_cts,agu_top,4_cts,-79.7,-0.472,-27.2,3319,,4367.6,41e1567,development views (lane models from its routed database before the routed repair; merge placed model of the 55.62 um strip with the stand-in tree) on the placement of top_place_e; 3680 hold buffers; overflow of a three-round probe at 0.10: west fence 380 tiles (582) against the queue memory's pin edge and the fence's east edge; band east of the fence 0; spill over lane 0 and the strip
+top_route_b_place,agu_top,3_place,-73.8,-0.079,0.0,1481,,4055.0,ba50061,queue and crossing in a fence of their own against the queue memory's pin edge; AHB-Lite slave east of it; nets across x = 42 um 1926 to 963; busiest fence column 86% to 59%; three-round probe: west end 0; 207 tiles on one reset net between channel buffers (gone after the tree)
+top_route_b_grt,agu_top,5_1_route_global (stopped),-121.1,-9.697,-24.7,1775,,4434.7,ba50061,clock tree of top_route_b_place on development views (3531 hold buffers; 1223 s); the global route stage was stopped in round 51 after 40 min; a 15-round probe left only 26 to 56 tiles at the lanes' north edge where the partitions taken as core cells left the tensor-engine pins in tiles closed on M3 and M5; figures before the route
+top_place_f,agu_top,3_place,-87.4,-0.147,0.0,4208,,4056.6,9d9912e,die 514.08 x 264.06 on the re-placed 58.32 um merge strip (placed abstract); queue fence; partitions read without their M6 obstruction; three-round probe: lanes' north edge clean (M3 2 and M5 3 overflow); west end 32 tiles; 207 tiles on the channel reset net (gone after the tree); worst u_descq/desc_data[22] into u_lane3: one inverter drives the descriptor bit to all four lanes from the west end (2386 ps slew before the tree's repair)
+top_route_c,agu_top,5_1_route_global (stopped),-250.5,,-103.5,0,,4450.2,9d9912e,lane final views and the 58.32 um merge placed model with the stand-in tree; clock tree -172.3 ps setup (TNS -12.686 ns) and -16.1 ps hold with 3589 hold buffers (1286 s); global route without overflow after 13 rounds in 12 min; on global-route parasitics -280.1 ps before and -250.5 ps after setup repair at u_lane0/rsp_data[454]; hold -103.5 ps on 2638 endpoints before hold repair; the stage stopped with DPL-0036 in the hold repair's own legalisation (21 new design-repair buffers) after 4013 s and saved no database; cell area of the clock-tree database

@@ -152,7 +152,7 @@ proc make_region {name boxes prefixes} {
 # With the memory in the band, the queue and the crossing get a fence of
 # their own against the memory's pin edge, and the AHB-Lite slave stands east
 # of it. In one fence the slave packed the column beside the memory to 86%,
-# drawn by its pins on the west edge, and the memory's 519 wires crossed that
+# drawn by its pins on the west edge, and the memory's 520 wires crossed that
 # column to the queue logic at the fence's east end.
 if {[info exists queue_fence]} {
   make_region queue [list $queue_fence] {u_descq u_cdc}

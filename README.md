@@ -39,15 +39,15 @@ abstracts are estimates.
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -0.6 ps after the global route; -36.1 ps signed off on the routed lane (430 endpoints, all from `rsp_slot[0]`) | `runs/lane_route_b.rst`, `runs/lane_signoff_a.rst` |
 | setup at SS, merge | 943 ps met | -6.9 ps placed on the 55.62 um strip (restructured RTL); no clock tree on it yet | `runs/merge_rtl_b.rst` |
-| setup at SS, top (estimate) | 943 ps met | -9.3 ps placed on the 55.62 um strip; -135.0 ps after the clock tree on development models (58.32 um strip) | `runs/top_place_e.rst`, `runs/top_route_a.rst` |
-| hold at FF | 0 or better | lane -0.4 ps signed off; top -62.4 ps after the tree (estimate) | same runs |
+| setup at SS, top (estimate) | 943 ps met | -9.3 ps placed on the 55.62 um strip; on the lane's final views and the 58.32 um merge strip with a stand-in tree, -172.3 ps after the clock tree and -250.5 ps at global route | `runs/top_place_e.rst`, `runs/top_route_c.rst` |
+| hold at FF | 0 or better | lane -0.4 ps signed off; top -16.1 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 92.5 ps (ungated registers on a subtree of their own) | `runs/lane_signoff_a.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 54,534 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
 | utilization, partitions | 48% | lane 50.91% on its final database; merge 44.63% placed (`runs/merge_rtl_b.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 26.27% routed, merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
-| crossbar band (DR2) | no overflow | 3,692 overflow after three rounds on the clock-tree database; the route stage stopped in round 23 | `runs/top_route_a.rst`, `runs/dr2_band.rst` |
+| crossbar band (DR2) | no overflow | no overflow after 13 rounds of the top's global route stage (12 minutes); the stage then stopped in its hold repair (DPL-0036), and the detailed route was not run | `runs/top_route_c.rst`, `runs/dr2_band.rst` |
 | merge route (DR8) | no overflow | 103,882 overflow in a one-round probe of the 55.62 um strip (M2 90.8%, M4 92.3%), 12% of the horizontal capacity over its middle; busiest line 2,550 nets against 3,017 tracks | `runs/merge_rtl_b.rst` |
 | static IR drop | 3% a rail | lane within 1% on VDD and VSS | `runs/lane_signoff_a.rst` |
 | DRC and LVS | no class of error beyond a stock block's | lane passes both | `runs/lane_signoff_a.rst` |
