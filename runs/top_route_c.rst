@@ -81,7 +81,7 @@ setup WNS at SS                         -172.3 ps     -280.1 ps, -250.5
                                                       ps after repair
 setup TNS at SS                         -12.686 ns    -41.7 ns before
                                                       repair
-setup endpoints failing                                573, 46 after
+setup endpoints failing                 \             573, 46 after
                                                       repair
 hold WNS at FF                          -16.1 ps      -103.5 ps (2,638
                                                       endpoints)
