@@ -26,8 +26,9 @@ hand-off views and a whole `signoff run` (`SIGNOFF FAIL`, every miss listed in
 cycle-exact (`make merge-compare`), with the drain's line read from a copy
 of the tags, and places at -6.9 ps on its strip of 479.358 x 55.62 um, which
 still does not route: a one-round probe overflows by 103,882, about 12% of
-the horizontal capacity over the strip's middle. The top has its clock tree on
-development models of the partitions, and its global route did not finish.
+the horizontal capacity over the strip's middle. The top's global route reaches no overflow on the
+lane's final views, but its timing is far from met and it has no detailed
+route.
 Figures that rest on the typical-only SRAM views or on the partitions'
 abstracts are estimates.
 
@@ -103,10 +104,13 @@ What is open:
   checker bound into the bench (`make merge-lines`, `doc/design_review.rst`).
   Its clock
   stage needs the gate copies and registers on one tree.
-* The top's global route does not converge, and its clock tree was built on
-  development models before the top was placed again on the 55.62 um strip
-  (`runs/top_place_e.rst`). It is to be routed with the partitions' final
-  views.
+* The top's global route now reaches no overflow in 13 rounds on the
+  lane's final views, with the queue in a fence of its own against the queue
+  memory's pin edge and the partitions kept as blocks with M7 open over them
+  (`runs/top_route_b.rst`, `runs/top_route_c.rst`). Its timing is far from
+  met (-172.3 ps setup after the tree, -250.5 ps at global route, on a
+  stand-in tree for the merge partition), and the stage stopped in its hold
+  repair with DPL-0036, so there is no routed top yet.
 * GDS, views and sign-off of the merge partition and the top, flat timing
   and a whole `make signoff`.
 * Every level is far above its cell estimate (`doc/plan.rst`).
