@@ -8,10 +8,11 @@ set clock_period_ps 943
 
 # FLOORPLAN
 # The strip keeps its length under the four lanes. Its height gives 48% of
-# the core less macros for the cells after the clock tree
-# (runs/merge_place_d.rst).
+# the core less macros for the cells after the clock tree, and ten rows more
+# than merge_place_d's 55.62 um take the copy of the tags
+# (runs/merge_place_e.rst).
 set die_width 479.358
-set die_height 55.62
+set die_height 58.32
 set core_margin 1.08
 set macro_halo 2.16
 set regfile_channel 16.2           ;# between the mask register file and the low data memory
