@@ -60,3 +60,5 @@ lane_route_c,agu_lane,5_2_route,-65.7,,0.7,0,1,7649.2,f341fc5,rebuilt on a new m
 merge_rtl_b,agu_merge,3_place,-21.9,-0.132,0.0,182221,,10055.6,b5d73bd,drain line read by entry number from a copy of the tags (merge_lines); 55947 cells and 12258 flops after synthesis; 45.37%; worst u_check/apply_target to u_pending/free_entry_q; busiest line x 295 um 2958 nets against 3017 tracks (3155 for merge_rtl_a); tag nets across it 56 (477); overflow of a one-round probe (M2 100.2% M4 98.0% over x 119 to 353 um)
 merge_rtl_b_level,agu_merge,2_floorplan,,,,,,,b5d73bd,what-if not committed: merge_rtl_b with the step-1 reduction of the drain choice in a module of its own (four signals an entry); 54948 cells after synthesis; level_pick_q slack with ideal wires 110.6 ps against 334.8 ps; global placement stopped by hand at iteration 5470 with the cells outside the regions at overflow 0.98 after a timing-driven repair at -288 ps; no routing figure
 merge_rtl_b2,agu_merge,3_place,-6.9,-0.047,0.0,103882,,9892.3,f964a5b,the copy of the tags read as an AND-OR of the decoded entry number; 54534 cells and 12258 flops after synthesis; 44.63%; worst u_pending/candidate_entry to candidate_group_q; busiest line x 170 um 2550 nets against 3017 tracks; mean 2250 over x 115 to 340 um (2767 for merge_rtl_a); overflow of a one-round probe (M2 90.8% M4 92.3% over x 95 to 351 um)
+merge_place_e1,agu_merge,3_2_repair,-86.9,-1.284,,,,,ddde99c,what-if not committed: each entry's 58 registers held FIRM in a 64th of the fence in entry order during global placement; busiest line x 190 um 2609 nets after design repair (2415 with the entries free); detailed placement stopped on DPL-0033 after timing repair because tapcell left 104 endcaps inside the memories with the registers placed before it
+merge_place_e,agu_merge,3_place,-6.4,-0.025,0.0,,,9863.0,ddde99c,strip 479.358 x 58.32 (ten rows more for the copy of the tags); 42.05%; 30 fence columns; worst u_pending/candidate_entry to pred_valid_q; busiest line x 195 um 2512 nets against 3164 horizontal tracks; mean 2196 over x 115 to 340 um
