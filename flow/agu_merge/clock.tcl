@@ -10,8 +10,21 @@ set cts_sink_cluster_size 20
 set gate_cluster_size 16
 set gate_clone_master ICGx5_ASAP7_75t_L
 
-# The chains are ordered again by clock leaf once the tree stands.
+# Tree repairs after the build (flow/lib/clock_fixes.tcl), as in the lane.
+# The ungated registers keep a subtree of their own, which is delayed to the
+# gated registers' mean. With the gate copies and the registers as sinks of
+# one tree (-no_insertion_delay) there was no such subtree, and the skew was
+# no better (runs/merge_route_a.rst).
+set clock_fixes 1
+set leaf_slew_limit_cts 55.0
+set leaf_slew_limit 70.0
+set ungated_delay_buffer BUFx4f_ASAP7_75t_L
+set ungated_delay_step 15
+
+# The chains are cut again by the placed flops' x and ordered by clock leaf
+# once the tree stands.
 set scan_reorder 1
+set scan_restripe 1
 
 # REPAIR
 # Hold is met with 10 ps to spare, because the block's hold reads a few ps
@@ -21,5 +34,8 @@ set cts_setup_iterations 300
 
 # GLOBAL ROUTE
 set route_adjustment 0.25
-set route_layer_adjustments {}
+# Nearly all of the strip's wiring runs east and west, while M3 and M5 stay
+# below two thirds used, so M4 and M6 keep more of their tracks. M2 keeps the
+# quarter for pin access.
+set route_layer_adjustments {M4 0.10 M6 0.10}
 set route_setup_iterations 200

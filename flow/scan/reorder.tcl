@@ -47,6 +47,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains $order
 }
 
+# STRIPES AGAIN
+# A level that sets scan_restripe cuts its chains again into stripes of the
+# placed flops' x, with equal counts, each chain keeping its ports. The
+# stripes of the first placement pass no longer hold once timing-driven
+# placement has moved the flops, and a chain that zigzags along the strip
+# takes horizontal tracks that the routing needs.
+if {[info exists scan_restripe] && $scan_restripe} {
+  set by_x [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }}} [concat {*}$chains]]
+  set total [llength $by_x]
+  set chains {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    lappend chains [lrange $by_x [expr {$chain * $total / $scan_chains}] \
+      [expr {($chain + 1) * $total / $scan_chains - 1}]]
+  }
+}
+
 # ORDER BY LEAF
 set reordered {}
 foreach order $chains {
