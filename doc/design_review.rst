@@ -249,13 +249,15 @@ Layout runs and their records are kept under ``runs/``.
        about 32 columns and the gap beside the mask register file shrinks
        from 25.3 um to 9 to 15 um.
      - serious
-     - Not fixed yet. The strip is to be sized again from the clock-tree run
-       of the new RTL, and raised by about 2.4 to 3 um if it reads above 48%
-       there, with the fence columns and the gap stated in the plan.
-     - the merge partition's clock stage and ``make utilization`` on the new
-       RTL
-     - open: no clock tree on the new RTL; 44.63% placed (run
-       ``merge_rtl_b2``)
+     - The strip is ten rows taller, 479.358 by 58.32 um, sized for 48%
+       after a clock stage that adds 14%. The fence has 30 columns from
+       x = 78.8 to 400.6 um, 19.9 um east of the mask register file, as the
+       plan states.
+     - the merge partition's clock stage and ``make utilization`` on its
+       database (``DB=4_cts``)
+     - passes after the tree: 42.05% placed and 48.19% after the tree (runs
+       ``merge_place_e`` and ``merge_clock_c``); the strip is not routed, so
+       the final figure is still open
    * - R3-2
      - Nothing in the bench checks that an entry's copy equals its compare
        tag. The only check is the port comparison against the RTL without

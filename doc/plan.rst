@@ -396,14 +396,14 @@ by 206 um with lanes of 92 by 124 um, a band of 28 um and a strip of 227 by
 .. code-block:: text
 
         north edge: te pins above each lane, clk and rst_n at x = 257
-  261.4 +-----------+--+-----------+--+-----------+--+-----------+
+  264.1 +-----------+--+-----------+--+-----------+--+-----------+
         |  lane 0   |  |  lane 1   |  |  lane 2   |  |  lane 3   |
         |120.5x152.3|  |           |  |           |  |           |
-  106.9 +-----------+--+-----------+--+-----------+--+-----------+
+  109.6 +-----------+--+-----------+--+-----------+--+-----------+
         |queue|  west  |                                         |
         | mem |  fence |  crossbar band, 49.14 um high (top)     |
-   57.8 +-+---+--------+---------------------------------------+-+
-        | |        merge strip, 479.358 x 55.62                | |
+   60.5 +-+---+--------+---------------------------------------+-+
+        | |        merge strip, 479.358 x 58.32                | |
       0 +-+----------------------------------------------------+-+
       x 0 17.3                                             496.6 514.1
         south edge: request pins below the strip,
@@ -430,10 +430,10 @@ quantity                        lane, first cut lane, measured    merge, first  
 =============================== =============== ================= =============== =================
 cells after synthesis           23,000          47,723            18,000          53,596
 cell area after synthesis (um2) 3,795           6,193             3,632           7,573
-cell area placed (um2)                          7,067                             9,718
-utilization                     48%             48.2%             48%             43.8% placed
-outline (um)                    92 x 124        120.528 x 152.28  227 x 50        479.358 x 55.62
-record                                          ``lane_place_e``                  ``merge_place_d``
+cell area placed (um2)                          7,067                             9,863
+utilization                     48%             48.2%             48%             42.1% placed, 48.2% after the tree
+outline (um)                    92 x 124        120.528 x 152.28  227 x 50        479.358 x 58.32
+record                                          ``lane_place_e``                  ``merge_place_e``
 =============================== =============== ================= =============== =================
 
 The lane outline comes from its first synthesis at 8 open lines
@@ -456,8 +456,15 @@ The RTL of ``9de1337`` places in about 9,300 um2 once the check is kept
 together, against 10,433 um2 when it was spread along the strip, and its
 clock tree added 13% in ``runs/merge_clock_a.rst``. About 10,600 um2 after
 the tree need 22,165 um2 of core less macros at 48%. With the three memories
-(3,346 um2) that is a core 53.46 um high, so the strip is 479.358 by
-55.62 um and places at 43.8% (``runs/merge_place_d.rst``).
+(3,346 um2) that is a core 53.46 um high, so the strip was 479.358 by
+55.62 um and placed at 43.8% (``runs/merge_place_d.rst``).
+
+The copy of the tags (``merge_lines``) added about 650 um2, and the strip of
+55.62 um then placed at 44.63%. The clock stage adds about 14% to the placed
+area, so about 11,280 um2 after the tree need 23,450 um2 of core less
+macros at 48%, ten rows more. The strip is now 479.358 by 58.32 um (core
+56.16 um). It places at 42.05% and reads 48.19% after the tree
+(``runs/merge_place_e.rst``, ``runs/merge_route_a.rst``).
 
 The first cut's rule of thumb still holds. Each 1,000 flops add about 760 um2
 of core at 48%, which is about 6 um of lane height at the new lane width.
@@ -467,10 +474,10 @@ Lanes
 
 The lane row sets the die width. Four lanes of 120.528 um, three channels of
 6.048 um and an end channel of 6.912 um at each side give 514.08 um. The
-height is the sum of 2.16 um below the strip, 55.62 um of strip, 49.14 um of
-band, 152.28 um of lanes and 2.16 um above them, 261.36 um in all. The top was
-last placed on a strip of 58.32 um, at 264.06 um (1.95 to 1,
-``runs/top_route_a.rst``), and must be floorplanned again on the current strip.
+height is the sum of 2.16 um below the strip, 58.32 um of strip, 49.14 um of
+band, 152.28 um of lanes and 2.16 um above them, 264.06 um in all (1.95 to 1).
+The top's last floorplan stood on the strip of 55.62 um, at 261.36 um
+(``runs/top_place_e.rst``), and must be floorplanned again on the current strip.
 
 Each lane has its tensor-engine pins on its north edge and its request, return
 and descriptor pins on its south edge. Its two macros lie side by side in the
@@ -482,7 +489,7 @@ the south pins.
 Merge strip
 ~~~~~~~~~~~
 
-The strip is 479.358 by 55.62 um and spans every lane above it. Each data
+The strip is 479.358 by 58.32 um and spans every lane above it. Each data
 memory stands at one end on the south edge with its pins facing the centre,
 bytes 0 to 31 at the west end in MY and bytes 32 to 63 at the east end in
 R0. The mask register file stands east of the low memory, its pins facing
@@ -495,21 +502,21 @@ below its pins.
 
 The same-line compare, the tags, the pending entries with their drain
 choice and the read slots stand together at the centre in a fence of
-8.64 um columns with 2.16 um channels, from x = 84.2 to 395.2 um. The write
+8.64 um columns with 2.16 um channels, 30 columns from x = 78.8 to 400.6 um. The write
 pipe and the cells that drive the memories stay by the memory pins. The
 channels take the buffers that repair and the clock tree add later, because
 the placer keeps every cell outside a group out of its boxes.
 
 No east-west wire has to cross a macro any more, so the case of the first
 cut (about 620 usable M6 tracks over the macros against about 650 wires) no
-longer applies. The strip's centre is the limit instead. About 3,900 nets
-cross its middle, most of them the check's and the pending entries' own
-wiring, against about 3,000 horizontal tracks on M2, M4 and M6 in a core of
-53.46 um, and the global-route probe overflows there
-(``runs/merge_place_d.rst``). A strip near the 75 um that the die allows
-would have about 4,100 tracks but only 36% utilization, so the check and
-pending logic must shrink its cross-entry wiring, or the height and
-utilization targets must be weighed again.
+longer applies. The strip's centre is the limit instead. With the restructured
+entries and the copy of the tags, 2,512 nets cross the busiest vertical line
+of the placed strip against 3,164 horizontal tracks on M2, M4 and M6 in the
+core of 56.16 um (``runs/merge_place_e.rst``). The global route gives M4 and
+M6 an adjustment of 0.10, because nearly all of the strip's wiring runs east
+and west. The placed strip then comes close to routing, but the clock stage
+adds about 19% to the routing demand, most of it hold buffers on the lane
+links, and the strip does not route yet (``runs/merge_route_a.rst``).
 
 Crossbar band
 ~~~~~~~~~~~~~

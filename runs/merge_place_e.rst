@@ -29,7 +29,8 @@ raise it by the cells that the clock stage adds:
   477.198 um wide, so the core must grow by about 2.7 um, which is ten rows
   of 0.27 um.
 
-The die is therefore 58.32 um tall (``ddde99c``) (core 56.16 um, 208 rows), and
+The die is therefore 58.32 um tall, with a core of 56.16 um in 208 rows
+(``ddde99c``), and
 ``scripts/check_floorplan.tcl`` now checks that height. The ten rows add
 147 horizontal tracks (M2 60, M4 56, M6 31) at every vertical line, about
 5%. The rows of the fence at its south and north edges stay as they were,

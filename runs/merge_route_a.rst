@@ -1,0 +1,220 @@
+Merge clock tree and global route on the 58.32 um strip
+=======================================================
+
+The placement of ``runs/merge_place_e.rst`` taken through the clock stage
+and the global route in a build folder of our own, with ``THREADS=4``. The
+clock stage now runs the lane's tree repairs and cuts the scan chains again
+by the placed flops' x, and the global route keeps more of M4 and M6.
+
+Clock tree
+----------
+
+The stage was first run with the gate copies and the registers as sinks of
+one tree (``-no_insertion_delay``, run ``merge_clock_c1``). That tree had
+3,025 sinks and no subtree of its own for the ungated registers, so the
+delay buffers of ``flow/lib/clock_fixes.tcl`` had nothing to act on::
+
+   Clock clk
+     530.9 source latency u_in/check_addr[99]$_DFF_P_/CLK ^
+    -258.0 target latency u_check/apply_target[58]$_SDFF_PN0_/CLK ^
+   --------------
+     291.1 setup skew
+
+Setup repair started at -411.1 ps on 913 endpoints, the worst on the enable
+of a copy of the write pipe's clock gate, and the run was stopped there.
+
+The stage that was kept (``merge_clock_c``) builds the tree as the lane
+does. The 1,009 gate copies sit on the root tree, the 2,014 ungated
+registers on a subtree of their own, and delay buffers in front of that
+subtree bring its mean to the gated registers' mean:
+
+.. code-block:: text
+
+   148 clock gates cloned into 1009 copies.
+   Register clock slews at SS: worst 395.0 ps; over 50, 60, 70, 80 ps: 1441, 534, 245, 152.
+   101 clock leaves split at 55.0 ps (split).
+   Register means at SS: ungated 256.2 ps, gated 372.1 ps.
+   Register means at SS: ungated 378.1 ps, gated 370.4 ps.
+   7 delay buffers ahead of the ungated registers (clk_regs_delay).
+   Scan reorder: 8 chains over 12258 flops, 96 link buffers removed.
+
+Read on the stage's database with wires estimated from the placement, at
+SS, the clock arrives at the registers as follows:
+
+============================ ======= ======== ======== ========
+clock pins                   count   earliest mean     latest
+============================ ======= ======== ======== ========
+gate copies                  1,101   315.0 ps 332.3 ps 392.8 ps
+gated registers              10,218  346.9 ps 369.2 ps 423.0 ps
+ungated registers            2,040   355.1 ps 383.3 ps 571.8 ps
+============================ ======= ======== ======== ========
+
+The registers' mean is 371.5 ps, and 12,217 of the 12,258 lie within
+47.15 ps of it, which is 5% of the period. None is earlier. Of the 41 that
+are later, 36 are ungated registers behind five buffers that the tree's own
+net repair put on long leaf nets of the ungated subtree (``Inserted 7
+buffers in 5 nets``, instances ``wire22285`` to ``wire22291``, and the
+copies that the leaf split made of them), and 5 are registers of lane 2's
+clock gate at up to 423 ps. Most of the 36 are the compare address
+registers of lane 3 (``u_in/check_addr[78]`` to ``[103]``, 501 to
+572 ps), and ``u_in/req_ready[3]`` at 564.6 ps is the start of the worst
+skew::
+
+     564.6 source latency u_in/req_ready[3]$_SDFF_PN0_/CLK ^
+    -273.9 target latency u_in/g_lane[3].u_gate.u_icg_clone30/CLK ^
+   --------------
+     312.4 setup skew
+
+Setup repair went from -452.2 ps (807 endpoints) to -180.9 ps (277
+endpoints, worst ``lane3_req_ready``). Hold repair then found 3,474
+endpoints, the worst -181.0 ps on a scan input (``u_in/check_addr[97]/SI``),
+and met hold with 12,889 buffers (6.9% of the area). Most of them stand on
+the lane input ports and the shift paths. The stage ends at:
+
+============================== ================ ================
+figure                         placed           after the tree
+============================== ================ ================
+cells                          66,925           81,451
+cell area (um2)                9,863            11,302
+utilization                    42.05%           48.19%
+WNS at SS (layout mode)        -6.4 ps          -247.7 ps
+TNS at SS                      -0.025 ns        -40.030 ns
+hold WNS at FF                 0.0 ps           +7.4 ps
+============================== ================ ================
+
+The worst path after the tree runs from the last flop of chain 6 through
+seven hold buffers to ``scan_out[6]`` (-252.3 ps in our own session). The
+restriped chains run from west to east within their stripes, so the chains
+east of the centre end far from their ports at the centre of the north
+edge.
+
+The utilization of 48.19% after the tree is inside the 46% to 50% band and
+within 0.2 points of the 48% that the height was chosen for, so R3-1 is
+settled for this run.
+
+Runtime of the clock stage: 1,753 s.
+
+Scan chains
+-----------
+
+The chains were stitched after the first placement pass in stripes of that
+pass, and the timing-driven pass then moved the flops. With
+``scan_restripe`` set in ``flow/agu_merge/clock.tcl``, the clock stage cuts
+the 12,258 flops again into eight stripes of the placed x, and each chain
+keeps its ports and is ordered by clock leaf as before. Counted from the
+pins of every net on a scan input:
+
+========================================= ============= ==============
+figure                                    placed        after the tree
+========================================= ============= ==============
+east-west span of the scan nets           0.118 m       0.083 m
+scan nets across x = 195 um               284           218
+scan nets across x = 300 um               354           293
+========================================= ============= ==============
+
+Far fewer nets would cross if the flops were linked in order of x alone,
+but the leaf order is kept, because neighbours on different leaves took a
+hold buffer on most shift paths. Each leaf spans up to 50 um, so a chain
+still runs back and forth across a line once for each pair of neighbouring
+leaves.
+
+Global route
+------------
+
+``make route-global-agu_merge THREADS=4`` ran the flow's global route with
+M4 and M6 at an adjustment of 0.10 and the other layers at 0.25. Its pin
+access took about 25 minutes in one thread, and its overflow rounds about
+2.8 minutes each. It had not converged after 20 of its 100 rounds
+(83 minutes in all), and we stopped it there, since the remaining rounds
+would have run past the time we had. The router prints no overflow between
+rounds, so the figures below come from global routes of our own on the
+same databases with congestion allowed (``global_route -allow_congestion``
+with the flow's layer settings, in folders of our own, one thread). They
+save nothing.
+
+========================== ================ ================= ===============
+database and layers        rounds           overflow          M2 / M4 / M6
+========================== ================ ================= ===============
+``merge_rtl_b2`` placed,   1                103,882           90.8 / 92.3 /
+all at 0.25, 55.62 um                                         79.0%
+placed, M4 and M6 at 0.10  1                19,742            67.1 / 75.1 /
+                                                              68.2%
+after the tree, all 0.25   1                157,057           92.9 / 91.9 /
+                                                              79.4%
+after the tree, M4 and M6  1                77,469            80.5 / 83.6 /
+at 0.10                                                       74.0%
+after the tree, M4 and M6  1                33,839            69.2 / 75.8 /
+at 0                                                          68.9%
+========================== ================ ================= ===============
+
+After the tree, with the flow's settings, one round reads::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              603272        485371           80.46%            16 /  1 / 36818
+   M3              842091        550282           65.35%             1 /  9 / 6968
+   M4              734760        614247           83.60%            10 /  3 / 21233
+   M5              653717        357808           54.73%             1 /  7 / 4058
+   M6              584894        433007           74.03%             7 /  1 / 8392
+   Total          3418734       2440715           71.39%            35 / 21 / 77469
+
+Ten rounds of the same route still left overflow, and the router then began
+to drop the clock nets' non-default rule one net at a time
+(``GRT-0273 ... clknet_0_clk_root_regs``) and start ten more rounds. It was
+stopped in that loop.
+
+.. image:: merge_route_a_congestion.png
+
+The picture (``scripts/density_picture.py``) shows the 14,723 congested
+tiles of that one-round route. They lie from x = 67 to 432 um (5% to 95%),
+and 4,537 of them between x = 140 and 180 um, where the four lanes'
+compare address registers stand (mean x = 160 um) in lane 1's band, with a
+second, lighter peak from 280 to 330 um. There are also tiles around the
+mask register file's pins and by the east memory's pin edge.
+
+What the tree adds
+------------------
+
+The demand of the one-round route grows from 2,053,064 to 2,440,715 (19%)
+between the placed database and the database after the tree, and the
+overflow from 19,742 to 77,469. The cells grow from 66,925 to 81,451. Hold
+repair reports 12,889 buffers (``RSZ-0032``), and 7,221 instances named
+``hold*`` are left in the database, all ``BUFx2_ASAP7_75t_R``. Traced back
+to where their chain starts, 4,213 of them follow an input port directly,
+2,286 follow logic and 722 a flop. Most stand on the lane links, whose
+minimum input delay of 0 is counted from the registers' mean arrival, so
+every link register clocked after the mean needs buffers. The gate copies
+with their enable trees, the 318 and 112 buffers of the two trees and the
+leaf copies add the rest.
+
+Does the strip route
+--------------------
+
+Not yet. The placed strip of 58.32 um comes close: one round leaves 19,742
+overflow with M4 and M6 at 0.10, a fifth of what ``merge_rtl_b2`` left at
+55.62 um with every layer at 0.25. The clock stage takes it four times
+higher. What we would do next:
+
+* Cut the hold buffers on the lane links, which cost 4,213 cells that only
+  delay an input, before anything else. The link registers clocked after
+  the mean need them, and the tree's late leaves (lane 3's compare
+  addresses at up to 572 ps) make them worse.
+* Shorten the ungated subtree's leaves, whose longest took five buffers of
+  the tree's net repair and put 36 registers 78 to 200 ps after the mean.
+  A smaller sink cluster diameter for the merge partition is the first
+  setting to try.
+* Let M4 and M6 keep all their tracks. One round after the tree then leaves
+  33,839 overflow against 77,469, which still does not close without the
+  two items above.
+
+Not run
+-------
+
+* The detailed route, the routed repair, the final stage, the GDS and the
+  views (``make views-agu_merge``), since the global route did not finish.
+  ``make scan-shift LEVEL=agu_merge`` and the sign-off run were not run for
+  the same reason. ``make utilization LEVEL=agu_merge DB=4_cts`` passes at
+  48.19%. On ``3_place`` it fails at 42.05%, because the band is meant for
+  the strip with its tree.
+* Timing on the global route's parasitics, and its hold repair.
+* The one-tree clock stage (``merge_clock_c1``) past the start of its setup
+  repair, so its hold buffers and utilization are not known.
