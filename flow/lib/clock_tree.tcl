@@ -63,8 +63,8 @@ proc nearest_clock_leaf {root box} {
 # loses that time. Each gate is cloned until every copy drives one local
 # cluster of at most $gate_cluster_size registers, and every copy takes the
 # stronger master.
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
+proc split_sinks {sinks size span} {
+  if {[llength $sinks] < 2} {
     return [list $sinks]
   }
   set xs {}
@@ -76,11 +76,27 @@ proc split_sinks {sinks size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && ($span <= 0 || max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -command [list compare_location $axis] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_sinks [lrange $sorted $half end] $size]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_sinks [lrange $sorted $half end] $size $span]]
+}
+
+proc in_region {group x y} {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    return 1
+  }
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc compare_location {axis a b} {
@@ -89,6 +105,11 @@ proc compare_location {axis a b} {
   expr {$first < $second ? -1 : ($first > $second ? 1 : 0)}
 }
 
+# A level may also cut every cluster wider than gate_cluster_span (um).
+set cluster_span 0
+if {[info exists gate_cluster_span]} {
+  set cluster_span [expr {round($gate_cluster_span * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $gate_clone_master]
 set gates {}
@@ -107,7 +128,8 @@ foreach gate $gates {
       lappend sinks $iterm
     }
   }
-  set clusters [split_sinks $sinks $gate_cluster_size]
+  set clusters [split_sinks $sinks $gate_cluster_size $cluster_span]
+  set gate_group [$gate getGroup]
   for {set index 0} {$index < [llength $clusters]} {incr index} {
     # The first cluster stays with the original gate.
     if {$index == 0} {
@@ -115,9 +137,6 @@ foreach gate $gates {
     } else {
       set name "[$gate getName]_clone$index"
       set clone [odb::dbInst_create $block $gate_master $name]
-      if {[$gate getGroup] ne "NULL"} {
-        [$gate getGroup] addInst $clone
-      }
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
@@ -137,8 +156,23 @@ foreach gate $gates {
       incr y $sink_y
     }
     set count [llength [lindex $clusters $index]]
-    $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    $clone setLocation $x $y
     $clone setPlacementStatus PLACED
+
+    # A copy stays in its gate's group only where its cluster lies inside the
+    # group's region. In the merge partition a lane's gate also clocks the
+    # lane's compare address registers in the check fence, 200 um from the
+    # lane's band, and copies held in the band drove them over that distance.
+    if {$gate_group ne "NULL"} {
+      set inside [in_region $gate_group $x $y]
+      if {$inside && [$clone getGroup] eq "NULL"} {
+        $gate_group addInst $clone
+      } elseif {!$inside && [$clone getGroup] ne "NULL"} {
+        $gate_group removeInst $clone
+      }
+    }
   }
 }
 global_connect
