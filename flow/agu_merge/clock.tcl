@@ -9,9 +9,9 @@ set cts_sink_cluster_size 20
 # Every clock gate drives at most one cluster of registers.
 set gate_cluster_size 16
 set gate_clone_master ICGx5_ASAP7_75t_L
-# A lane's compare address registers stand in the check fence, up to 200 um
-# from the rest of its gate's registers, and are spread over 100 um of it. A
-# cluster is also cut until it spans at most this much (runs/merge_route_a.rst).
+# A lane's compare address registers stand in the check fence, far from the
+# rest of its gate's registers, and are spread over 100 um of it. A cluster
+# is also cut until it spans at most this much (runs/merge_route_a.rst).
 set gate_cluster_span 30.0
 
 # Tree repairs after the build (flow/lib/clock_fixes.tcl), as in the lane.

@@ -163,7 +163,7 @@ foreach gate $gates {
 
     # A copy stays in its gate's group only where its cluster lies inside the
     # group's region. In the merge partition a lane's gate also clocks the
-    # lane's compare address registers in the check fence, 200 um from the
+    # lane's compare address registers in the check fence, far from the
     # lane's band, and copies held in the band drove them over that distance.
     if {$gate_group ne "NULL"} {
       set inside [in_region $gate_group $x $y]
