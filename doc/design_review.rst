@@ -255,9 +255,10 @@ Layout runs and their records are kept under ``runs/``.
        plan states.
      - the merge partition's clock stage and ``make utilization`` on its
        database (``DB=4_cts``)
-     - passes after the tree: 42.05% placed and 48.19% after the tree (runs
-       ``merge_place_e`` and ``merge_clock_c``); the strip is not routed, so
-       the final figure is still open
+     - passes after the tree: 42.05% placed, 48.19% and 47.91% after the
+       tree (runs ``merge_place_e``, ``merge_clock_c`` and
+       ``merge_clock_e``); the strip is not routed, so the final figure is
+       still open
    * - R3-2
      - Nothing in the bench checks that an entry's copy equals its compare
        tag. The only check is the port comparison against the RTL without

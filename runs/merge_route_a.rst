@@ -3,8 +3,11 @@ Merge clock tree and global route on the 58.32 um strip
 
 The placement of ``runs/merge_place_e.rst`` taken through the clock stage
 and the global route in a build folder of our own, with ``THREADS=4``. The
-clock stage now runs the lane's tree repairs and cuts the scan chains again
-by the placed flops' x, and the global route keeps more of M4 and M6.
+clock stage now runs the lane's tree repairs, cuts the scan chains again by
+the placed flops' x, and keeps the copies of a gate out of its group where
+their registers lie outside it. The global route keeps more of M4 and M6.
+The strip reads 47.91% after its tree and -147.6 ps at SS, but it does not
+route yet.
 
 Clock tree
 ----------
@@ -51,11 +54,13 @@ ungated registers            2,040   355.1 ps 383.3 ps 571.8 ps
 
 The registers' mean is 371.5 ps, and 12,217 of the 12,258 lie within
 47.15 ps of it, which is 5% of the period. None is earlier. Of the 41 that
-are later, 36 are ungated registers behind five buffers that the tree's own
-net repair put on long leaf nets of the ungated subtree (``Inserted 7
-buffers in 5 nets``, instances ``wire22285`` to ``wire22291``, and the
-copies that the leaf split made of them), and 5 are registers of lane 2's
-clock gate at up to 423 ps. Most of the 36 are the compare address
+are later, 36 stand behind five buffers that the tree's own net repair put
+on long clock nets (``Inserted 7 buffers in 5 nets``, instances
+``wire22285`` to ``wire22291``, and the copies that the leaf split made of
+them), three of them nets of lane 3's gate copies and two leaves of the
+ungated subtree. The other 5 are registers of lane 2's clock gate at up to
+423 ps. A register counts as gated in the table when a clock gate drives its
+clock net directly, so the 36 are counted as ungated. Most of the 36 are the compare address
 registers of lane 3 (``u_in/check_addr[78]`` to ``[103]``, 501 to
 572 ps), and ``u_in/req_ready[3]`` at 564.6 ps is the start of the worst
 skew::
@@ -89,10 +94,68 @@ east of the centre end far from their ports at the centre of the north
 edge.
 
 The utilization of 48.19% after the tree is inside the 46% to 50% band and
-within 0.2 points of the 48% that the height was chosen for, so R3-1 is
-settled for this run.
+within 0.2 points of the 48% that the height was chosen for. The tree of
+``merge_clock_e`` below reads 47.91%.
 
 Runtime of the clock stage: 1,753 s.
+
+Gate copies outside their band
+------------------------------
+
+The late compare address registers came from the floorplan's lane bands.
+Each lane's clock gate stands in its band, in the north rows below the
+lane's pins, and the same gate clocks the lane's compare address registers
+in the check fence, for lane 3 between 150 and 370 um away. Every copy of a gate joined the
+gate's group, so the copies that drive the compare addresses were
+legalized back into the band::
+
+   LEAF wire22333 at 250.398 41.58 BUFx16f_ASAP7_75t_SL; driver u_in/g_lane\[3\].u_gate.u_icg_clone2 ICGx5_ASAP7_75t_L at 369.306 54.0; sinks x 144 151
+
+(read on the database of ``merge_clock_d`` below). The tree's net repair then put
+buffers on those long nets. Two changes followed, both in the clock
+stage and run in folders of our own from the same placed database
+(``THREADS=3``, beside a one-thread global route):
+
+* ``merge_clock_d``: ``gate_cluster_span`` (30 um) cuts every cluster of a
+  gate's registers that spans more than that, as well as every cluster of
+  more than 16. This alone changed little, because the copies still stood
+  in the band.
+* ``merge_clock_e``: a copy also joins its gate's group only if the centre
+  of its cluster lies inside the group's region
+  (``flow/lib/clock_tree.tcl``). The copies of the lane gates that drive
+  the compare addresses now stand within a few um of them, outside the
+  bands (lane 3's own gate at x = 98.9 um for registers from 95.8 to
+  111.8 um).
+
+================================ ================= ================= =================
+figure                           ``merge_clock_c`` ``merge_clock_d`` ``merge_clock_e``
+================================ ================= ================= =================
+gate copies                      1,009             1,290             1,290
+buffers of the tree's net repair 7 in 5 nets       12 in 9 nets      3 in 2 nets
+clock slews over 50 / 70 ps      1,441 / 245       577 / 63          510 / 6
+registers late / early of window 41 / 0            42 / 0            6 / 2
+setup skew                       312.4 ps          331.7 ps          271.2 ps
+setup repair, start              -452.2 ps, 807    -451.2 ps, 818    -268.6 ps, 668
+setup repair, end                -180.9 ps, 277    -156.3 ps, 246    -147.2 ps, 53
+hold buffers                     12,889            11,492            10,684
+WNS at SS after the stage        -247.7 ps         -193.0 ps         -147.6 ps
+TNS at SS after the stage        -40.030 ns        -21.347 ns        -5.624 ns
+cells after the stage            81,451            \                 79,548
+utilization after the stage      48.19%            \                 47.91%
+one round of global route        77,469            79,342            71,671
+================================ ================= ================= =================
+
+The slews are those of the registers at SS before the leaf splits, and
+the window is 47.15 ps either side of the registers' mean. The six late
+registers of ``merge_clock_e`` hang on two long leaves of
+the ungated subtree, and ``u_in/req_ready[3]`` (518.6 ps against a mean of
+355.8 ps) is still the start of the worst skew. The better tree takes the
+setup miss to -147.6 ps and its total to a seventh, but one round of the
+global route falls only from 77,469 to 71,671 (M2 79.2%, M4 82.8%), and
+the hold nets across x = 160 um only from 389 to 332. The committed flow
+is that of ``merge_clock_e``. It was run at three threads rather than the
+partition's four, so ``make cts-agu_merge THREADS=4`` may differ from it
+slightly. Runtimes: 1,862 s and 1,771 s.
 
 Scan chains
 -----------
@@ -189,22 +252,27 @@ leaf copies add the rest.
 Does the strip route
 --------------------
 
-Not yet. The placed strip of 58.32 um comes close: one round leaves 19,742
+Not yet. The placed strip of 58.32 um comes closer: one round leaves 19,742
 overflow with M4 and M6 at 0.10, a fifth of what ``merge_rtl_b2`` left at
-55.62 um with every layer at 0.25. The clock stage takes it four times
-higher. What we would do next:
+55.62 um with every layer at 0.25. It still does not converge on its own.
+A route of the placed database with 40 rounds and congestion allowed had
+passed 31 rounds without converging when we stopped it for lack of time.
+The clock stage then takes one round to between 71,671 and 79,342. What we
+would do next:
 
 * Cut the hold buffers on the lane links, which cost 4,213 cells that only
   delay an input, before anything else. The link registers clocked after
   the mean need them, and the tree's late leaves (lane 3's compare
   addresses at up to 572 ps) make them worse.
-* Shorten the ungated subtree's leaves, whose longest took five buffers of
-  the tree's net repair and put 36 registers 78 to 200 ps after the mean.
+* Shorten the two long leaves of the ungated subtree that are left in
+  ``merge_clock_e`` (``u_in/req_ready[3]`` at 163 ps after the mean).
   A smaller sink cluster diameter for the merge partition is the first
   setting to try.
-* Let M4 and M6 keep all their tracks. One round after the tree then leaves
-  33,839 overflow against 77,469, which still does not close without the
-  two items above.
+* Let M4 and M6 keep all their tracks. One round after the tree of
+  ``merge_clock_c`` then leaves 33,839 overflow against 77,469, which still
+  does not close without the items above.
+* Find what the placed strip itself lacks, from the congestion of a route
+  of the placed database that is let run to its end.
 
 Not run
 -------
@@ -218,3 +286,5 @@ Not run
 * Timing on the global route's parasitics, and its hold repair.
 * The one-tree clock stage (``merge_clock_c1``) past the start of its setup
   repair, so its hold buffers and utilization are not known.
+* ``merge_clock_e`` through ``make`` at four threads, and any global route
+  of it beyond one round.

@@ -63,5 +63,7 @@ merge_rtl_b2,agu_merge,3_place,-6.9,-0.047,0.0,103882,,9892.3,f964a5b,the copy o
 merge_place_e1,agu_merge,3_2_repair,-86.9,-1.284,,,,,ddde99c,what-if not committed: each entry's 58 registers held FIRM in a 64th of the fence in entry order during global placement; busiest line x 190 um 2609 nets after design repair (2415 with the entries free); detailed placement stopped on DPL-0033 after timing repair because tapcell left 104 endcaps inside the memories with the registers placed before it
 merge_place_e,agu_merge,3_place,-6.4,-0.025,0.0,,,9863.0,ddde99c,strip 479.358 x 58.32 (ten rows more for the copy of the tags); 42.05%; 30 fence columns; worst u_pending/candidate_entry to pred_valid_q; busiest line x 195 um 2512 nets against 3164 horizontal tracks; mean 2196 over x 115 to 340 um
 merge_clock_c1,agu_merge,4_cts,-411.1,-90.087,,,,,ddde99c,stopped in setup repair: gate copies and registers as sinks of one tree (-no_insertion_delay) on merge_place_e; 3025 sinks and no ungated subtree to delay; setup skew 291.1 ps (u_in/check_addr[99] at 530.9 ps against 258.0 ps); 913 endpoints at the start of repair; worst a copy of the write pipe's clock gate enable
-merge_clock_c,agu_merge,4_cts,-247.7,-40.030,7.4,,,11302.0,88a2cd2,1009 gate copies on the root tree and 2014 ungated registers on their own subtree delayed by 7 buffers to the gated mean (378.1 against 370.4 ps); 36 ungated registers 78 to 200 ps late on long leaves; setup skew 312.4 ps; 12889 hold buffers; 81451 cells; 48.19% after the tree; scan chains cut again by x; 1753 s
+merge_clock_c,agu_merge,4_cts,-247.7,-40.030,7.4,,,11302.0,88a2cd2,1009 gate copies on the root tree and 2014 ungated registers on their own subtree delayed by 7 buffers to the gated mean (378.1 against 370.4 ps); 36 registers 78 to 200 ps late behind net-repair buffers on long clock nets (lane 3's gate copies held in its band and two ungated leaves); setup skew 312.4 ps; 12889 hold buffers; 81451 cells; 48.19% after the tree; scan chains cut again by x; 1753 s
 merge_route_a,agu_merge,4_cts,,,,77469,,11302.0,88a2cd2,flow global route (M4 and M6 at 0.10) stopped after 20 of 100 rounds in 83 minutes without converging; overflow is that of one round with congestion allowed (M2 80.5% M4 83.6%); 19742 on the placed database and 33839 with M4 and M6 at 0; congested tiles x 67 to 432 um densest at 140 to 180 um
+merge_clock_d,agu_merge,4_cts,-193.0,-21.347,8.3,79342,,,88a2cd2,scratch folder at THREADS=3: merge_clock_c with gate clusters cut to at most 30 um; 1290 gate copies; still 42 registers late of the mean window because the lane gates' copies stood in the lane bands; 11492 hold buffers; overflow of one round of global route; 1862 s
+merge_clock_e,agu_merge,4_cts,-147.6,-5.624,9.1,71671,,11236.1,64ce2b3,scratch folder at THREADS=3: a gate copy joins its gate's group only where its cluster lies inside the group's region; 6 registers late and 2 early of the mean window (from 41 late); setup skew 271.2 ps from u_in/req_ready[3] on a long ungated leaf; 10684 hold buffers; 79548 cells; 47.91%; overflow of one round of global route (M2 79.2% M4 82.8%); 1771 s

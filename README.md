@@ -38,17 +38,17 @@ abstracts are estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -0.6 ps after the global route; -36.1 ps signed off on the routed lane (430 endpoints, all from `rsp_slot[0]`) | `runs/lane_route_b.rst`, `runs/lane_signoff_a.rst` |
-| setup at SS, merge | 943 ps met | -6.4 ps placed on the 58.32 um strip, -247.7 ps after its clock tree (late leaves of the ungated subtree); not routed | `runs/merge_place_e.rst`, `runs/merge_route_a.rst` |
+| setup at SS, merge | 943 ps met | -6.4 ps placed on the 58.32 um strip, -147.6 ps after its clock tree; not routed | `runs/merge_place_e.rst`, `runs/merge_route_a.rst` |
 | setup at SS, top (estimate) | 943 ps met | -9.3 ps placed on the 55.62 um strip; -135.0 ps after the clock tree on development models (58.32 um strip) | `runs/top_place_e.rst`, `runs/top_route_a.rst` |
 | hold at FF | 0 or better | lane -0.4 ps signed off; top -62.4 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 92.5 ps (ungated registers on a subtree of their own) | `runs/lane_signoff_a.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 54,534 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 50.91% on its final database; merge 48.19% after its clock tree (`runs/merge_route_a.rst`) | `make utilization`, same runs |
+| utilization, partitions | 48% | lane 50.91% on its final database; merge 47.91% after its clock tree (`runs/merge_route_a.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 26.27% routed, merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | 3,692 overflow after three rounds on the clock-tree database; the route stage stopped in round 23 | `runs/top_route_a.rst`, `runs/dr2_band.rst` |
-| merge route (DR8) | no overflow | the flow's global route after the clock tree did not converge in 20 rounds; one round leaves 77,469 overflow (19,742 on the placed strip); busiest line 2,512 nets against 3,164 tracks | `runs/merge_route_a.rst` |
+| merge route (DR8) | no overflow | the flow's global route after the clock tree did not converge in 20 rounds; one round leaves 71,671 overflow (19,742 on the placed strip); busiest line 2,512 nets against 3,164 tracks | `runs/merge_route_a.rst` |
 | static IR drop | 3% a rail | lane within 1% on VDD and VSS | `runs/lane_signoff_a.rst` |
 | DRC and LVS | no class of error beyond a stock block's | lane passes both | `runs/lane_signoff_a.rst` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
@@ -93,11 +93,11 @@ What is open:
   from which the final stage now starts) brings setup to -27.7 ps on a
   staging clock-gate enable before its own route, which had not finished.
 * The merge partition does not route yet. The strip is now 58.32 um tall
-  (R3-1), reads 48.19% after its clock tree, and its placed database comes
-  close to routing (19,742 overflow in one round with M4 and M6 at 0.10),
-  but the clock stage adds hold buffers on the lane links and late leaves
-  that take one round to 77,469, and the flow's global route did not
-  converge (`runs/merge_route_a.rst`). R3-2 (no bench assertion on the
+  (R3-1), reads 47.91% after its clock tree, and its placed database comes
+  closer to routing (19,742 overflow in one round with M4 and M6 at 0.10),
+  but the clock stage adds hold buffers, mostly on the lane links, that take
+  one round to 71,671, and the flow's global route did not converge
+  (`runs/merge_route_a.rst`). R3-2 (no bench assertion on the
   copy of the tags) is open (`doc/design_review.rst`).
 * The top's global route does not converge, and its clock tree was built on
   development models before the top was placed again on the 55.62 um strip
