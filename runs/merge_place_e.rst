@@ -30,8 +30,8 @@ raise it by the cells that the clock stage adds:
   of 0.27 um.
 
 The die is therefore 58.32 um tall, with a core of 56.16 um in 208 rows
-(``ddde99c``), and
-``scripts/check_floorplan.tcl`` now checks that height. The ten rows add
+(``ddde99c``), and ``scripts/check_floorplan.tcl`` now checks that height.
+The ten rows add
 147 horizontal tracks (M2 60, M4 56, M6 31) at every vertical line, about
 5%. The rows of the fence at its south and north edges stay as they were,
 so the check fence is ten rows taller and needs 30 columns instead of 31.

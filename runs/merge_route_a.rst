@@ -184,10 +184,10 @@ leaves.
 Global route
 ------------
 
-``make route-global-agu_merge THREADS=4`` ran the flow's global route with
-M4 and M6 at an adjustment of 0.10 and the other layers at 0.25. Its pin
-access took about 25 minutes in one thread, and its overflow rounds about
-2.8 minutes each. It had not converged after 20 of its 100 rounds
+``make route-global-agu_merge THREADS=4`` ran the flow's global route on the
+database of ``merge_clock_c``, with M4 and M6 at an adjustment of 0.10 and
+the other layers at 0.25. Its pin access took about 25 minutes in one
+thread, and its overflow rounds about 2.8 minutes each. It had not converged after 20 of its 100 rounds
 (83 minutes in all), and we stopped it there, since the remaining rounds
 would have run past the time we had. The router prints no overflow between
 rounds, so the figures below come from global routes of our own on the
@@ -195,22 +195,21 @@ same databases with congestion allowed (``global_route -allow_congestion``
 with the flow's layer settings, in folders of our own, one thread). They
 save nothing.
 
-========================== ================ ================= ===============
-database and layers        rounds           overflow          M2 / M4 / M6
-========================== ================ ================= ===============
-``merge_rtl_b2`` placed,   1                103,882           90.8 / 92.3 /
-all at 0.25, 55.62 um                                         79.0%
-placed, M4 and M6 at 0.10  1                19,742            67.1 / 75.1 /
-                                                              68.2%
-after the tree, all 0.25   1                157,057           92.9 / 91.9 /
-                                                              79.4%
-after the tree, M4 and M6  1                77,469            80.5 / 83.6 /
-at 0.10                                                       74.0%
-after the tree, M4 and M6  1                33,839            69.2 / 75.8 /
-at 0                                                          68.9%
-========================== ================ ================= ===============
+Every figure is that of one round.
 
-After the tree, with the flow's settings, one round reads::
+================================= ================= ======== ===================
+database                          layers            overflow M2 / M4 / M6
+================================= ================= ======== ===================
+``merge_rtl_b2`` placed, 55.62 um all at 0.25       103,882  90.8 / 92.3 / 79.0%
+placed                            M4 and M6 at 0.10 19,742   67.1 / 75.1 / 68.2%
+tree of ``merge_clock_c``         all at 0.25       157,057  92.9 / 91.9 / 79.4%
+tree of ``merge_clock_c``         M4 and M6 at 0.10 77,469   80.5 / 83.6 / 74.0%
+tree of ``merge_clock_c``         M4 and M6 at 0    33,839   69.2 / 75.8 / 68.9%
+tree of ``merge_clock_e``         M4 and M6 at 0.10 71,671   79.2 / 82.8 / 73.2%
+================================= ================= ======== ===================
+
+After the tree of ``merge_clock_c``, with the flow's settings, one round
+reads::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
    M2              603272        485371           80.46%            16 /  1 / 36818
