@@ -255,7 +255,7 @@ Not yet. The placed strip of 58.32 um comes closer: one round leaves 19,742
 overflow with M4 and M6 at 0.10, a fifth of what ``merge_rtl_b2`` left at
 55.62 um with every layer at 0.25. It still does not converge on its own.
 A route of the placed database with 40 rounds and congestion allowed had
-passed 31 rounds without converging when we stopped it for lack of time.
+passed 37 rounds without converging when we stopped it for lack of time.
 The clock stage then takes one round to between 71,671 and 79,342. What we
 would do next:
 
@@ -287,3 +287,6 @@ Not run
   repair, so its hold buffers and utilization are not known.
 * ``merge_clock_e`` through ``make`` at four threads, and any global route
   of it beyond one round.
+* ``make check-floorplan LEVEL=agu_merge`` on the new placement. Its
+  utilization rule (48% with 3 points either way, at placement) was not
+  changed with the height.
