@@ -67,3 +67,10 @@ top_route_b_place,agu_top,3_place,-73.8,-0.079,0.0,1481,,4055.0,ba50061,queue an
 top_route_b_grt,agu_top,5_1_route_global (stopped),-121.1,-9.697,-24.7,1775,,4434.7,ba50061,clock tree of top_route_b_place on development views (3531 hold buffers; 1223 s); the global route stage was stopped in round 51 after 40 min; a 15-round probe left only 26 to 56 tiles at the lanes' north edge where the partitions taken as core cells left the tensor-engine pins in tiles closed on M3 and M5; figures before the route
 top_place_f,agu_top,3_place,-87.4,-0.147,0.0,4208,,4056.6,9d9912e,die 514.08 x 264.06 on the re-placed 58.32 um merge strip (placed abstract); queue fence; partitions read without their M6 obstruction; three-round probe: lanes' north edge clean (M3 2 and M5 3 overflow); west end 32 tiles; 207 tiles on the channel reset net (gone after the tree); worst u_descq/desc_data[22] into u_lane3: one inverter drives the descriptor bit to all four lanes from the west end (2386 ps slew before the tree's repair)
 top_route_c,agu_top,5_1_route_global (stopped),-250.5,,-103.5,0,,4450.2,9d9912e,lane final views and the 58.32 um merge placed model with the stand-in tree; clock tree -172.3 ps setup (TNS -12.686 ns) and -16.1 ps hold with 3589 hold buffers (1286 s); global route without overflow after 13 rounds in 12 min; on global-route parasitics -280.1 ps before and -250.5 ps after setup repair at u_lane0/rsp_data[454]; hold -103.5 ps on 2638 endpoints before hold repair; the stage stopped with DPL-0036 in the hold repair's own legalisation (21 new design-repair buffers) after 4013 s and saved no database; cell area of the clock-tree database
+merge_place_e1,agu_merge,3_2_repair,-86.9,-1.284,,,,,ddde99c,what-if not committed: each entry's 58 registers held FIRM in a 64th of the fence in entry order during global placement; busiest line x 190 um 2609 nets after design repair (2415 with the entries free); detailed placement stopped on DPL-0033 after timing repair because tapcell left 104 endcaps inside the memories with the registers placed before it
+merge_place_e,agu_merge,3_place,-6.4,-0.025,0.0,,,9863.0,ddde99c,strip 479.358 x 58.32 (ten rows more for the copy of the tags); 42.05%; 30 fence columns; worst u_pending/candidate_entry to pred_valid_q; busiest line x 195 um 2512 nets against 3164 horizontal tracks; mean 2196 over x 115 to 340 um
+merge_clock_c1,agu_merge,4_cts,-411.1,-90.087,,,,,ddde99c,stopped in setup repair: gate copies and registers as sinks of one tree (-no_insertion_delay) on merge_place_e; 3025 sinks and no ungated subtree to delay; setup skew 291.1 ps (u_in/check_addr[99] at 530.9 ps against 258.0 ps); 913 endpoints at the start of repair; worst a copy of the write pipe's clock gate enable
+merge_clock_c,agu_merge,4_cts,-247.7,-40.030,7.4,,,11302.0,88a2cd2,1009 gate copies on the root tree and 2014 ungated registers on their own subtree delayed by 7 buffers to the gated mean (378.1 against 370.4 ps); 36 registers 78 to 200 ps late behind net-repair buffers on long clock nets (lane 3's gate copies held in its band and two ungated leaves); setup skew 312.4 ps; 12889 hold buffers; 81451 cells; 48.19% after the tree; scan chains cut again by x; 1753 s
+merge_route_a,agu_merge,4_cts,,,,77469,,11302.0,88a2cd2,flow global route (M4 and M6 at 0.10) stopped after 20 of 100 rounds in 83 minutes without converging; overflow is that of one round with congestion allowed (M2 80.5% M4 83.6%); 19742 on the placed database and 33839 with M4 and M6 at 0; congested tiles x 67 to 432 um densest at 140 to 180 um
+merge_clock_d,agu_merge,4_cts,-193.0,-21.347,8.3,79342,,,88a2cd2,scratch folder at THREADS=3: merge_clock_c with gate clusters cut to at most 30 um; 1290 gate copies; still 42 registers late of the mean window because the lane gates' copies stood in the lane bands; 11492 hold buffers; overflow of one round of global route; 1862 s
+merge_clock_e,agu_merge,4_cts,-147.6,-5.624,9.1,71671,,11236.1,64ce2b3,scratch folder at THREADS=3: a gate copy joins its gate's group only where its cluster lies inside the group's region; 6 registers late and 2 early of the mean window (from 41 late); setup skew 271.2 ps from u_in/req_ready[3] on a long ungated leaf; 10684 hold buffers; 79548 cells; 47.91%; overflow of one round of global route (M2 79.2% M4 82.8%); 1771 s
