@@ -20,17 +20,15 @@ testbench and reference model in `tb/` and `model/`, the constraints in
 The figures below were brought together at the commit that last changed this
 file; each comes from the run record named in the table (`runs/`), which gives
 its own commit, or from the command named there. The block is **not signed
-off**, and the RTL is not frozen. The lane is routed to GDS, has its
-hand-off views and a whole `signoff run` (`SIGNOFF FAIL`, every miss listed in
-`signoff/pending`). The merge partition's RTL was restructured with its ports
-cycle-exact (`make merge-compare`), with the drain's line read from a copy
-of the tags, and places at -6.9 ps on its strip of 479.358 x 55.62 um, which
-still does not route: a one-round probe overflows by 103,882, about 12% of
-the horizontal capacity over the strip's middle. The top's global route reaches no overflow on the
-lane's final views, but its timing is far from met and it has no detailed
-route.
-Figures that rest on the typical-only SRAM views or on the partitions'
-abstracts are estimates.
+off**, and the RTL is not frozen. The lane is routed to GDS, has its hand-off
+views and a whole `signoff run` (`SIGNOFF FAIL`, every miss listed in
+`signoff/pending`), on the RTL before the staging change that followed it.
+The merge partition, on a strip now 479.358 x 58.32 um, reads 47.91% after
+its clock tree but does not route yet: its global route did not converge,
+and one round leaves 71,671 overflow. The top's global route reaches no
+overflow on the lane's final views, but its timing is far from met and it
+has no detailed route. Figures that rest on the typical-only SRAM views or
+on the partitions' abstracts are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
