@@ -132,13 +132,37 @@ each: no swap in memory 1's write data (3 runs), the bypass read through
 the memory swap (12 runs), and, in ``82c7be5``, the memory-0 half never
 swapped (every run).
 
+Clock tree and global route
+---------------------------
+
+The placed database was taken on with ``make route-global-agu_lane
+THREADS=4`` at ``95053af`` (the flow of ``9c29c72``, before the merge
+partition's changes to the clock stage). The setup misses are gone, but the
+staging registers now take ``rsp_data`` without a mux in front, so their
+port inputs need more hold delay, and the clock stage put in 1,486 more
+hold buffers than on ``lane_route_c``:
+
+============================== ================ ================
+figure                         ``lane_route_c`` this RTL
+============================== ================ ================
+leaves split, delay buffers    5, 5             6, 5
+hold buffers, clock stage      4,529            6,015
+setup WNS, clock stage end     -30.4 ps         -11.9 ps
+setup WNS, global route end    -3.5 ps          0.0 ps
+hold WNS, global route end     0.0 ps           0.0 ps
+overflow                       0                0
+cells, global route end        56,568           58,458
+utilization, global route end  52.19%           54.09%
+clock stage runtime            302 s (6 thr.)   564 s (4 thr.)
+global route runtime           765 s (6 thr.)   1,400 s (4 thr.)
+============================== ================ ================
+
+The utilization figures are the flow's own at the end of each stage. We
+did not trace where the new hold buffers sit.
+
 Not run
 -------
 
-* The clock tree, routing and sign-off timing of the new RTL were not run.
-  The change adds 1,041 placed cells and 1.5 points of utilization. The
-  global routes of ``lane_route_b`` and ``lane_route_c`` stood 3.4 and 4.7
-  points above their placement (50.91% and 52.19%), so the routed lane
-  can be expected near 52.4 to 53.7%.
+* The detailed route, the routed repair and sign-off of the new RTL.
 * Gate-level simulation, equivalence and the scan shift simulation of the
   new netlist were not run.
