@@ -91,8 +91,10 @@ What is open:
 * The staging buffer now stores the returned halves unswapped and swaps
   them behind its registers (`runs/lane_rtl_swap.rst`), which takes
   `rsp_slot[0]` off the worst paths (+229.8 ps at placement) for 1,318 more
-  cells. This RTL has been placed but not routed or signed off, so the
-  lane's signed-off figures above are those of the RTL before it.
+  cells. Through the global route it meets setup and hold with no overflow,
+  but its port registers took 6,015 hold buffers in the clock stage and the
+  lane stands at 54.09%. It has not been routed in detail or signed off, so
+  the lane's signed-off figures above are those of the RTL before it.
 * The merge partition does not route yet. The strip is now 58.32 um tall
   (R3-1), reads 47.91% after its clock tree, and its placed database comes
   closer to routing (19,742 overflow in one round with M4 and M6 at 0.10),
