@@ -10,7 +10,8 @@ rm -f "$out"/results/*
 
 # Each level's layout repeats exactly only at the thread count its stamps
 # were made with.
-lane_threads=6
+lane_threads=4
+lane_route_threads=8
 merge_threads=4
 
 step() {
@@ -32,7 +33,7 @@ signoff_level() {
 }
 
 # LAYOUT
-step layout_agu_lane make THREADS=$lane_threads views-agu_lane
+step layout_agu_lane make THREADS=$lane_threads ROUTE_THREADS=$lane_route_threads views-agu_lane
 step layout_agu_merge make THREADS=$merge_threads views-agu_merge
 step layout_agu_top make top-final views-agu_top
 

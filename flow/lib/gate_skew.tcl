@@ -4,8 +4,9 @@
 # registers behind it have time to spare. Each gate matching $pattern whose
 # enable still fails after repair gets a delay buffer ahead of its clock pin,
 # one stage a round, while every register behind it launches with at least
-# $step plus $margin ps of setup slack. Paths into those registers gain the
-# same delay, and hold repair follows.
+# $step plus $margin ps of setup slack and stays within $window ps of the
+# registers' mean clock arrival, since some of them are port registers.
+# Paths into those registers gain the same delay, and hold repair follows.
 proc gated_registers {inst} {
   set registers {}
   set nets [list [[$inst findITerm GCLK] getNet]]
@@ -46,8 +47,32 @@ proc launch_slack {registers} {
   return $worst
 }
 
-proc delay_late_clock_gates {pattern master step margin prefix stages} {
+proc register_clock_arrivals {registers} {
+  set arrivals {}
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc mean_register_arrival {} {
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" \
+          && [[$inst findITerm CLK] getNet] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  set arrivals [register_clock_arrivals $registers]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc delay_late_clock_gates {pattern master step margin prefix stages window} {
   set block [ord::get_db_block]
+  set mean [mean_register_arrival]
   set delay_master [[ord::get_db] findMaster $master]
   set gates {}
   foreach inst [$block getInsts] {
@@ -63,10 +88,17 @@ proc delay_late_clock_gates {pattern master step margin prefix stages} {
       if {$enable_slack >= 0} {
         continue
       }
-      set launch [launch_slack [gated_registers $inst]]
+      set registers [gated_registers $inst]
+      set launch [launch_slack $registers]
       if {$launch < $step + $margin} {
         utl::report [format "%s: enable %.1f ps, but its registers launch with only %.1f ps." \
           [$inst getName] $enable_slack $launch]
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}[register_clock_arrivals $registers]]
+      if {$latest + $step > $mean + $window} {
+        utl::report [format "%s: enable %.1f ps, but its registers reach %.1f ps against a mean of %.1f ps." \
+          [$inst getName] $enable_slack $latest $mean]
         continue
       }
       lappend late $inst

@@ -71,19 +71,28 @@ if {[file exists flow/$level/route_eco.tcl]} {
 }
 
 # REPAIR
-# Hold buffers may not break setup. Buffers stay, so that repair leaves the
-# routed wires of the rest of the design alone.
+# A net whose pins change loses its extracted parasitics and is timed on
+# wire-load models until the next extraction (EST-0027), which read 100 ps
+# short of sign-off on rebuffered selects (run lane_route_d). Setup repair
+# therefore only resizes and swaps threshold voltage, which keeps every net
+# and its wires, and hold buffers keep a setup margin for their own new
+# nets. Buffers stay, so that repair leaves the routed wires of the rest of
+# the design alone.
+if {![info exists route_hold_setup_margin]} {
+  set route_hold_setup_margin 20
+}
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
-  -skip_buffer_removal
+  -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
 if {[info exists gate_skew_pattern]} {
   source flow/lib/gate_skew.tcl
   delay_late_clock_gates $gate_skew_pattern $ungated_delay_buffer $ungated_delay_step \
-    $gate_skew_margin gate_skew_eco $gate_skew_stages
+    $gate_skew_margin gate_skew_eco $gate_skew_stages $gate_skew_window
 }
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $route_hold_setup_margin \
+  -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
-  -skip_buffer_removal
+  -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
 
 # LEGALISATION
 # Unchanged cells are locked, so that only new and resized cells move.
