@@ -19,7 +19,7 @@ SDC_SUPPORT := $(wildcard constraints/agu_*.tcl)
 FLOW_COMMON := flow/lib/kit.tcl flow/lib/common.tcl
 level_files = flow/$(1)/setup.tcl constraints/$(1).sdc $(SDC_SUPPORT) $(FLOW_COMMON)
 synth_inputs = $(RTL_$(1)) flow/synth/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl
-floorplan_inputs = flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/$(1)/floorplan.tcl \
+floorplan_inputs = flow/lib/floorplan.tcl flow/lib/pdn.tcl flow/lib/pins.tcl flow/$(1)/floorplan.tcl \
   flow/scan/swap.tcl $(call level_files,$(1))
 global_inputs = flow/lib/global_place.tcl flow/scan/stitch.tcl $(call level_files,$(1))
 repair_inputs = flow/lib/repair_design.tcl $(call level_files,$(1))

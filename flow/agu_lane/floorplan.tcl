@@ -23,4 +23,9 @@ set upper_y [expr {$memory_y + ceil(($memory_height + 2 * $macro_halo) / $row_he
 place_macro -macro_name [[lindex $memories 0] getName] -location [list $core_left $memory_y] -orientation MY
 place_macro -macro_name [[lindex $memories 1] getName] -location [list $core_left $upper_y] -orientation MY
 
+# PINS
+source flow/lib/pins.tcl
+foreach entry $spread_pins {
+  spread_bus_pins {*}$entry
+}
 place_level_pins

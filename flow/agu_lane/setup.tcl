@@ -26,6 +26,12 @@ set pin_plan {
   {bottom {} {req_* rsp_* desc_* hold err_clear busy error st_idle clk rst_n scan_*}}
 }
 
+# The placer packed the 512 return data pins into 25 um of the south edge,
+# and with their input and hold buffers the cells there covered 84% of the
+# rows, where the detailed route left 676 markers after ten passes (run
+# lane_route_e). The bus is spread bit by bit under the staging memories.
+set spread_pins {{bottom 4.0 64.0 rsp_data* {M3 M5}}}
+
 # SCAN
 set scan_chains 8
 set scan_sync_stages {*.meta$* *.meta}
