@@ -75,3 +75,4 @@ merge_route_a,agu_merge,4_cts,,,,77469,,11302.0,88a2cd2,flow global route (M4 an
 merge_clock_d,agu_merge,4_cts,-193.0,-21.347,8.3,79342,,,88a2cd2,scratch folder at THREADS=3: merge_clock_c with gate clusters cut to at most 30 um; 1290 gate copies; still 42 registers late of the mean window because the lane gates' copies stood in the lane bands; 11492 hold buffers; overflow of one round of global route; 1862 s
 merge_clock_e,agu_merge,4_cts,-147.6,-5.624,9.1,71671,,11236.1,64ce2b3,scratch folder at THREADS=3: a gate copy joins its gate's group only where its cluster lies inside the group's region; 6 registers late and 2 early of the mean window (from 41 late); setup skew 271.2 ps from u_in/req_ready[3] on a long ungated leaf; 10684 hold buffers; 79548 cells; 47.91%; overflow of one round of global route (M2 79.2% M4 82.8%); 1771 s
 lane_rtl_swap_gr,agu_lane,5_1_route_global,0.0,0.000,0.0,0,,7927.4,95053af,staging swap RTL through the clock stage and global route at 4 threads; 6015 hold buffers in the clock stage (4529 on lane_route_c); setup -11.9 ps after the tree; 58458 cells; 54.09% (flow figure)
+lane_route_e,agu_lane,5_2_route (stopped),0.0,0.000,0.0,0,676,7927.4,4aed055,staging swap RTL; clock stage and global route repeat lane_rtl_swap_gr; detailed route at 8 threads stopped after pass 10 with 676 markers all in 12 x 7.5 um at the south edge where 512 rsp_data pins and their 837 input and hold buffers packed the rows to 84%
