@@ -20,7 +20,7 @@ set targets(agu_lane) {
   }
 }
 set targets(agu_merge) {
-  height 58.32
+  height 78.84
   height_tolerance 1.5
   pins {
     {lane0_req_* top {0 0.23}}

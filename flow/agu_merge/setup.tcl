@@ -7,12 +7,12 @@ set blackbox_modules {}
 set clock_period_ps 943
 
 # FLOORPLAN
-# The strip keeps its length under the four lanes. Its height gives 48% of
-# the core less macros for the cells after the clock tree, and ten rows more
-# than merge_place_d's 55.62 um take the copy of the tags
-# (runs/merge_place_e.rst).
+# The strip keeps its length under the four lanes. Its height is set by the
+# east-west wiring, not by the 48% target: at 58.32 um the global route did
+# not converge, so the strip takes 76 rows more, about the most that the top's
+# outline allows (runs/merge_route_b.rst).
 set die_width 479.358
-set die_height 58.32
+set die_height 78.84
 set core_margin 1.08
 set macro_halo 2.16
 set regfile_channel 16.2           ;# between the mask register file and the low data memory
@@ -40,6 +40,12 @@ set lane_channel 6.048
 # The placer packs the check fence to this density, which sets the wiring
 # density of the compare as well.
 set place_density 0.50
+# The placer's timing pass runs once, at 64% overflow. On the 78.84 um strip
+# the buffers that its second pass kept (about 7,500 new cells at 20%) made
+# the wire length grow 15 times, and the placer diverged (GPL-0305). Kept
+# from neither pass, the buffers came back in design repair with the
+# placement at -831.7 ps (runs/merge_route_b.rst).
+set place_timing_overflows 64
 set repair_setup 1
 # Repair still meets paths that only an RTL change removes (runs/merge_place_b.rst),
 # so it is cut off rather than left to run for hours.

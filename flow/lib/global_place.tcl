@@ -19,7 +19,13 @@ check_constraints
 place_level_pins
 
 # PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# A level may set the overflows (in percent) at which the placer's timing
+# passes run (place_timing_overflows).
+set timing_args {}
+if {[info exists place_timing_overflows]} {
+  set timing_args [list -timing_driven_net_reweight_overflow $place_timing_overflows]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$timing_args
 
 report_stage 3_1_global
 save_stage 3_1_global
