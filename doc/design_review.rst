@@ -143,16 +143,19 @@ Layout runs and their records are kept under ``runs/``.
        the centre, so no east-west wire crosses them.
      - ``runs/``: global route of ``agu_merge`` at the planned outline and pin
        plan, with no overflow over the macros
-     - fails: nothing crosses the macros at 479.358 x 55.62 um, but after
-       the restructured merge RTL 3,155 nets still cross the strip's busiest
-       line against 3,017 horizontal tracks (3,933 before), and a one-round
-       probe overflows there by 313,090 (M2 106%, M4 104%,
-       ``runs/merge_rtl_a.rst``), against 545,076 in two rounds before
-       (``runs/merge_place_d.rst``). A strip of 75.06 um, the tallest that
-       the outline allows, still overflows by 265,290 at 30% utilization.
-       Before: 110% of capacity on the first
-       merge RTL (``runs/dr8_merge_route.rst``) and 125% after the clock
-       tree of ``9de1337`` (``runs/merge_clock_a.rst``).
+     - open: nothing crosses the macros. At 479.358 x 58.32 um the flow's
+       global route after the tree did not converge in 20 rounds, with
+       2,806 nets across the busiest line against 3,164 horizontal tracks
+       and 71,671 overflow after one round (``runs/merge_route_a.rst``).
+       The strip is now 78.84 um tall, the most that the top's outline
+       allows less a row or two, with 4,319 tracks against 2,777 nets after
+       the tree, and the flow's global route had still not converged after
+       32 rounds when it was stopped (``runs/merge_route_b.rst``).
+       Before: 110% of capacity on the first merge RTL
+       (``runs/dr8_merge_route.rst``), 313,090 overflow in one round on the
+       restructured RTL at 55.62 um (``runs/merge_rtl_a.rst``), and 265,290
+       in two rounds at 75.06 um on the RTL before the drain's copy of the
+       tags (``runs/merge_place_d.rst``)
    * - DR9
      - About 6,750 flops and 6,656 comparator cells alone fill half the core
        less macros of a 200 by 50 um strip, before any other cell.
@@ -162,9 +165,11 @@ Layout runs and their records are kept under ``runs/``.
        the RTL of ``9de1337``.
      - ``runs/``: ``agu_merge`` synthesized and placed at the planned outline,
        utilization measured by the project's script (48%)
-     - open: 43.84% placed at 479.358 x 55.62 um, sized for 48% after the
-       tree, and 50.04% after a tree built in a scratch copy of the clock
-       stage (``runs/merge_place_d.rst``); no final database yet. Before:
+     - open: the strip's height is now set by its east-west wiring, and at
+       479.358 x 78.84 um it reads 29.67% placed and 33.46% after the tree
+       (``runs/merge_route_b.rst``), a miss listed in ``signoff/pending``;
+       no final database yet. At 58.32 um it read 47.91% after the tree but
+       did not route (``runs/merge_route_a.rst``). Before:
        58.08% on the first merge RTL (``runs/dr9_merge_utilization.rst``),
        60.97% after the tree at 49.68 um (``runs/merge_clock_a.rst``)
    * - DR10
@@ -258,10 +263,11 @@ Layout runs and their records are kept under ``runs/``.
        plan states.
      - the merge partition's clock stage and ``make utilization`` on its
        database (``DB=4_cts``)
-     - passes after the tree: 42.05% placed, 48.19% and 47.91% after the
-       tree (runs ``merge_place_e``, ``merge_clock_c`` and
-       ``merge_clock_e``); the strip is not routed, so the final figure is
-       still open
+     - open: the 58.32 um strip read 48.19% and 47.91% after the tree
+       (runs ``merge_clock_c`` and ``merge_clock_e``) but did not route. The
+       strip is now 78.84 um tall for its wiring and reads 29.67% placed and
+       33.46% after the tree (``merge_clock_f``, ``runs/merge_route_b.rst``),
+       a miss listed in ``signoff/pending``
    * - R3-2
      - Nothing in the bench checks that an entry's copy equals its compare
        tag. The only check is the port comparison against the RTL without

@@ -385,7 +385,7 @@ joins between partitions in ``shift`` is covered by the shift-mode timing at FF.
 Floorplan
 ---------
 
-The die is 514.08 by 261.36 um (1.97 to 1). The four lanes stand in a row on
+The die is 514.08 by 284.58 um (1.81 to 1). The four lanes stand in a row on
 the north edge, the merge partition is a strip across the south edge, and the
 top fills the crossbar band between them. The top's floorplan script derives
 every size from the partitions' placed outlines and the margins set for the
@@ -396,14 +396,14 @@ by 206 um with lanes of 92 by 124 um, a band of 28 um and a strip of 227 by
 .. code-block:: text
 
         north edge: te pins above each lane, clk and rst_n at x = 257
-  264.1 +-----------+--+-----------+--+-----------+--+-----------+
+  284.6 +-----------+--+-----------+--+-----------+--+-----------+
         |  lane 0   |  |  lane 1   |  |  lane 2   |  |  lane 3   |
         |120.5x152.3|  |           |  |           |  |           |
-  109.6 +-----------+--+-----------+--+-----------+--+-----------+
+  130.1 +-----------+--+-----------+--+-----------+--+-----------+
         |queue|  west  |                                         |
         | mem |  fence |  crossbar band, 49.14 um high (top)     |
-   60.5 +-+---+--------+---------------------------------------+-+
-        | |        merge strip, 479.358 x 58.32                | |
+   81.0 +-+---+--------+---------------------------------------+-+
+        | |        merge strip, 479.358 x 78.84                | |
       0 +-+----------------------------------------------------+-+
       x 0 17.3                                             496.6 514.1
         south edge: request pins below the strip,
@@ -430,10 +430,10 @@ quantity                        lane, first cut lane, measured    merge, first  
 =============================== =============== ================= =============== =================
 cells after synthesis           23,000          47,723            18,000          53,596
 cell area after synthesis (um2) 3,795           6,193             3,632           7,573
-cell area placed (um2)                          7,067                             9,863
-utilization                     48%             48.2%             48%             42.1% placed, 48.2% after the tree
-outline (um)                    92 x 124        120.528 x 152.28  227 x 50        479.358 x 58.32
-record                                          ``lane_place_e``                  ``merge_place_e``
+cell area placed (um2)                          7,067                             9,864
+utilization                     48%             48.2%             48%             29.7% placed, 33.5% after the tree
+outline (um)                    92 x 124        120.528 x 152.28  227 x 50        479.358 x 78.84
+record                                          ``lane_place_e``                  ``merge_route_b``
 =============================== =============== ================= =============== =================
 
 The lane outline comes from its first synthesis at 8 open lines
@@ -466,6 +466,16 @@ macros at 48%, ten rows more. The strip is now 479.358 by 58.32 um (core
 56.16 um). It places at 42.05% and reads 48.19% after the tree
 (``runs/merge_place_e.rst``, ``runs/merge_route_a.rst``).
 
+That strip did not route, so its height is now set by the east-west wiring
+and not by the 48% target. After the tree, 2,806 nets crossed its busiest
+vertical line against 3,164 horizontal tracks on M2, M4 and M6, and one
+round of global route used 80% of the horizontal resource. The routes of
+this project that converged stayed below about 60% on every layer, which
+needs a core at least 69 um tall. The top's outline allows at most 21.5 um
+more, and the strip takes 76 rows (20.52 um) of it. At 479.358 by 78.84 um
+(core 76.68 um, 4,319 horizontal tracks) the strip places at 29.67% and
+reads 33.46% after the tree, a miss against 48% (``runs/merge_route_b.rst``).
+
 The first cut's rule of thumb still holds. Each 1,000 flops add about 760 um2
 of core at 48%, which is about 6 um of lane height at the new lane width.
 
@@ -474,10 +484,11 @@ Lanes
 
 The lane row sets the die width. Four lanes of 120.528 um, three channels of
 6.048 um and an end channel of 6.912 um at each side give 514.08 um. The
-height is the sum of 2.16 um below the strip, 58.32 um of strip, 49.14 um of
-band, 152.28 um of lanes and 2.16 um above them, 264.06 um in all (1.95 to 1).
-The top's last floorplan stood on the strip of 55.62 um, at 261.36 um
-(``runs/top_place_e.rst``), and must be floorplanned again on the current strip.
+height is the sum of 2.16 um below the strip, 78.84 um of strip, 49.14 um of
+band, 152.28 um of lanes and 2.16 um above them, 284.58 um in all (1.81 to 1).
+The top's floorplan reads the strip's height from its abstract, and its last
+runs stood on the strips of 55.62 and 58.32 um (``runs/top_place_e.rst``,
+``runs/top_route_c.rst``).
 
 Each lane has its tensor-engine pins on its north edge and its request, return
 and descriptor pins on its south edge. Its two macros lie side by side in the
@@ -489,7 +500,7 @@ the south pins.
 Merge strip
 ~~~~~~~~~~~
 
-The strip is 479.358 by 58.32 um and spans every lane above it. Each data
+The strip is 479.358 by 78.84 um and spans every lane above it. Each data
 memory stands at one end on the south edge with its pins facing the centre,
 bytes 0 to 31 at the west end in MY and bytes 32 to 63 at the east end in
 R0. The mask register file stands east of the low memory, its pins facing
@@ -502,7 +513,7 @@ below its pins.
 
 The same-line compare, the tags, the pending entries with their drain
 choice and the read slots stand together at the centre in a fence of
-8.64 um columns with 2.16 um channels, 30 columns from x = 78.8 to 400.6 um. The write
+8.64 um columns with 2.16 um channels, 21 columns from x = 127.4 to 352.0 um. The write
 pipe and the cells that drive the memories stay by the memory pins. The
 channels take the buffers that repair and the clock tree add later, because
 the placer keeps every cell outside a group out of its boxes.
@@ -512,11 +523,12 @@ cut (about 620 usable M6 tracks over the macros against about 650 wires) no
 longer applies. The strip's centre is the limit instead. With the restructured
 entries and the copy of the tags, 2,512 nets cross the busiest vertical line
 of the placed strip against 3,164 horizontal tracks on M2, M4 and M6 in the
-core of 56.16 um (``runs/merge_place_e.rst``). The global route gives M4 and
-M6 an adjustment of 0.10, because nearly all of the strip's wiring runs east
-and west. The placed strip then comes close to routing, but the clock stage
-adds about 19% to the routing demand, most of it hold buffers on the lane
-links, and the strip does not route yet (``runs/merge_route_a.rst``).
+core of 56.16 um (``runs/merge_place_e.rst``), and 2,806 after the clock
+tree. That strip did not route (``runs/merge_route_a.rst``). At 78.84 um
+the line has 4,319 tracks, and the busiest one carries 2,549 nets placed and
+2,777 after the tree. The global route gives M4 and M6 an adjustment of
+0.10, because nearly all of the strip's wiring runs east and west. Its
+convergence on the taller strip is not yet shown (``runs/merge_route_b.rst``).
 
 Crossbar band
 ~~~~~~~~~~~~~

@@ -75,3 +75,10 @@ merge_route_a,agu_merge,4_cts,,,,77469,,11302.0,88a2cd2,flow global route (M4 an
 merge_clock_d,agu_merge,4_cts,-193.0,-21.347,8.3,79342,,,88a2cd2,scratch folder at THREADS=3: merge_clock_c with gate clusters cut to at most 30 um; 1290 gate copies; still 42 registers late of the mean window because the lane gates' copies stood in the lane bands; 11492 hold buffers; overflow of one round of global route; 1862 s
 merge_clock_e,agu_merge,4_cts,-147.6,-5.624,9.1,71671,,11236.1,64ce2b3,scratch folder at THREADS=3: a gate copy joins its gate's group only where its cluster lies inside the group's region; 6 registers late and 2 early of the mean window (from 41 late); setup skew 271.2 ps from u_in/req_ready[3] on a long ungated leaf; 10684 hold buffers; 79548 cells; 47.91%; overflow of one round of global route (M2 79.2% M4 82.8%); 1771 s
 lane_rtl_swap_gr,agu_lane,5_1_route_global,0.0,0.000,0.0,0,,7927.4,95053af,staging swap RTL through the clock stage and global route at 4 threads; 6015 hold buffers in the clock stage (4529 on lane_route_c); setup -11.9 ps after the tree; 58458 cells; 54.09% (flow figure)
+merge_place_f1,agu_merge,3_1_global,,,,,,,ce9c1a8,strip 479.358 x 78.84 (76 rows more than merge_place_e) with the flow otherwise unchanged; global placement diverged (GPL-0305) after 3360 iterations once its second timing pass had kept 10050 new cells at 19% overflow; not committed
+merge_place_f2,agu_merge,3_1_global,,,,,,,ce9c1a8,merge_place_f1 with -max_phi_coef 1.03; stopped at iteration 2190 with the HPWL at 12.7 m after the second timing pass; not committed
+merge_place_f3,agu_merge,3_1_global,,,,,,,ce9c1a8,merge_place_f1 without the routability passes; stopped at iteration 380 with the HPWL at 4.2 m after the second timing pass kept 7494 new cells; not committed
+merge_place_f4,agu_merge,3_place,-368.8,-44.863,0.0,,,10233.6,ce9c1a8,merge_place_f1 keeping no buffers of the placer's timing passes (-keep_resize_below_overflow 0); converged but -831.7 ps after design repair; 30.78%; not committed
+merge_place_f,agu_merge,3_place,-133.1,-10.945,-1.2,,,9864.2,5f02ff3,strip 479.358 x 78.84 with one timing pass at 64% overflow; 29.67%; 21 fence columns from x 127.4 to 352.0 um; busiest line x 290 um 2549 nets against 4319 horizontal tracks; mean 2086 over x 115 to 340 um; worst u_in/check_addr[76] to u_check/fresh_waiting[1]
+merge_clock_f,agu_merge,4_cts,-93.8,-10.409,0.0,,,11125.0,5f02ff3,1344 gate copies; setup skew 185.1 ps (the east data memory's clock pin); setup repair from -291.1 ps on 1133 endpoints; 8893 hold buffers; 75143 cells; 33.46% after the tree; busiest line x 310 um 2777 nets against 4319 tracks; worst candidate_entry[3] to level_pick_q[39]; 1965 s
+merge_route_b,agu_merge,4_cts,-93.8,-10.409,0.0,,,11125.0,5f02ff3,flow global route (M4 and M6 at 0.10) on merge_clock_f at 78.84 um stopped in its 33rd of 100 rounds without converging (pin access 13.5 min; rounds 2 to 3 min each; 75 min in all); no overflow figure since the router prints none between rounds; horizontal resources 40% above the 58.32 um strip; figures are those of the clock stage

@@ -23,9 +23,9 @@ its own commit, or from the command named there. The block is **not signed
 off**, and the RTL is not frozen. The lane is routed to GDS, has its hand-off
 views and a whole `signoff run` (`SIGNOFF FAIL`, every miss listed in
 `signoff/pending`), on the RTL before the staging change that followed it.
-The merge partition, on a strip now 479.358 x 58.32 um, reads 47.91% after
-its clock tree but does not route yet: its global route did not converge,
-and one round leaves 71,671 overflow. The top's global route reaches no
+The merge partition does not route yet. Its strip is now 479.358 x 78.84 um
+for its east-west wiring and reads 33.46% after its clock tree, and its
+global route had not converged after 32 rounds when it was stopped. The top's global route reaches no
 overflow on the lane's final views, but its timing is far from met and it
 has no detailed route. Figures that rest on the typical-only SRAM views or
 on the partitions' abstracts are estimates.
@@ -37,17 +37,17 @@ on the partitions' abstracts are estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -3.5 ps after the global route; -101.9 ps signed off on the final lane (557 endpoints, worst from `rsp_slot[0]`) | `runs/lane_route_c.rst`, `runs/lane_route_d.rst` |
-| setup at SS, merge | 943 ps met | -6.4 ps placed on the 58.32 um strip, -147.6 ps after its clock tree; not routed | `runs/merge_place_e.rst`, `runs/merge_route_a.rst` |
+| setup at SS, merge | 943 ps met | -133.1 ps placed on the 78.84 um strip, -93.8 ps after its clock tree; not routed | `runs/merge_route_b.rst` |
 | setup at SS, top (estimate) | 943 ps met | -9.3 ps placed on the 55.62 um strip; on the lane's final views and the 58.32 um merge strip with a stand-in tree, -172.3 ps after the clock tree and -250.5 ps at global route | `runs/top_place_e.rst`, `runs/top_route_c.rst` |
 | hold at FF | 0 or better | lane -17.8 ps signed off (a scan path); top -16.1 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 56.9 ps (69 staging registers behind delayed clock gates) | `runs/lane_route_d.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 54,534 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 52.27% on its final database (`runs/lane_route_d.rst`); merge 47.91% after its clock tree (`runs/merge_route_a.rst`) | `make utilization`, same runs |
+| utilization, partitions | 48% | lane 52.27% on its final database (`runs/lane_route_d.rst`); merge 33.46% after its clock tree on the 78.84 um strip (`runs/merge_route_b.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 25.19% on its final database, merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | no overflow after 13 rounds of the top's global route stage (12 minutes); the stage then stopped in its hold repair (DPL-0036), and the detailed route was not run | `runs/top_route_c.rst`, `runs/dr2_band.rst` |
-| merge route (DR8) | no overflow | the flow's global route after the clock tree did not converge in 20 rounds; one round leaves 71,671 overflow (19,742 on the placed strip); busiest line 2,512 nets against 3,164 tracks | `runs/merge_route_a.rst` |
+| merge route (DR8) | no overflow | on the 78.84 um strip the flow's global route after the clock tree had not converged after 32 rounds when stopped; busiest line 2,777 nets against 4,319 tracks after the tree (2,806 against 3,164 at 58.32 um, where 20 rounds did not converge) | `runs/merge_route_b.rst`, `runs/merge_route_a.rst` |
 | static IR drop | 3% a rail | lane passes | `runs/lane_route_d.rst` |
 | DRC and LVS | no class of error beyond a stock block's | lane: DRC passes, LVS fails on 3 shorts of VDD on M3 (6 routing markers) | `runs/lane_route_d.rst` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
@@ -95,12 +95,12 @@ What is open:
   but its port registers took 6,015 hold buffers in the clock stage and the
   lane stands at 54.09%. It has not been routed in detail or signed off, so
   the lane's signed-off figures above are those of the RTL before it.
-* The merge partition does not route yet. The strip is now 58.32 um tall
-  (R3-1), reads 47.91% after its clock tree, and its placed database comes
-  closer to routing (19,742 overflow in one round with M4 and M6 at 0.10),
-  but the clock stage adds hold buffers, mostly on the lane links, that take
-  one round to 71,671, and the flow's global route did not converge
-  (`runs/merge_route_a.rst`). R3-2 is met by a checker bound into
+* The merge partition does not route yet. At 58.32 um its global route did
+  not converge (`runs/merge_route_a.rst`), so the strip is now 78.84 um
+  tall, which the top's outline still allows (1.81 to 1). It reads 33.46%
+  after its clock tree, a listed miss against 48%, and -93.8 ps, and its
+  global route had not converged after 32 rounds when it was stopped
+  (`runs/merge_route_b.rst`). R3-2 is met by a checker bound into
   the bench (`make merge-lines`, `doc/design_review.rst`).
 * The top's global route now reaches no overflow in 13 rounds on the
   lane's final views, with the queue in a fence of its own against the queue
