@@ -1,14 +1,15 @@
 Merge strip at 78.84 um
 =======================
 
-The global route of the 58.32 um strip did not converge because the strip
-has too few horizontal tracks for its east-west wiring. We raised the strip
-by 76 rows to 78.84 um, about the most that the top's outline allows, and
-took it through placement, the clock stage and the flow's global route
-(``make place-agu_merge``, ``cts-agu_merge`` and ``route-global-agu_merge``
-with ``THREADS=4``). The taller strip needed one change to global placement,
-because the placer diverged on it. Utilization falls to 33.46% after the
-tree, a miss against 48%.
+The 58.32 um strip, whose global route did not converge, has too few
+horizontal tracks for its east-west wiring. We raised the strip by 76 rows
+to 78.84 um, about the most that the top's outline allows, and took it
+through placement, the clock stage and the flow's global route (``make
+place-agu_merge``, ``cts-agu_merge`` and ``route-global-agu_merge`` with
+``THREADS=4``). The taller strip needed one change to global placement,
+because the placer diverged on it. After the tree it reads -93.8 ps and
+33.46%, a miss against 48%, and its global route had still not converged
+after 32 rounds when we stopped it.
 
 Demand against capacity
 -----------------------
