@@ -149,8 +149,10 @@ Layout runs and their records are kept under ``runs/``.
        and 71,671 overflow after one round (``runs/merge_route_a.rst``).
        The strip is now 78.84 um tall, the most that the top's outline
        allows less a row or two, with 4,319 tracks against 2,777 nets after
-       the tree, and the flow's global route had still not converged after
-       32 rounds when it was stopped (``runs/merge_route_b.rst``).
+       the tree. One round now leaves 19,321 overflow, most of it in one
+       spot by lane 2's links, but the flow's global route had still not
+       converged after 32 rounds when it was stopped
+       (``runs/merge_route_b.rst``).
        Before: 110% of capacity on the first merge RTL
        (``runs/dr8_merge_route.rst``), 313,090 overflow in one round on the
        restructured RTL at 55.62 um (``runs/merge_rtl_a.rst``), and 265,290

@@ -167,21 +167,48 @@ the record could be written in the time we had. The router prints no overflow be
 stopped, so this run gives no overflow figure and no congestion map, and
 its repair on routed parasitics did not run.
 
+After it was stopped, one round with congestion allowed and the flow's
+layer settings (the probe of ``runs/merge_route_a.rst``, in a folder of our
+own at four threads, 95 s) read on the same database::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              871772        471225           54.05%             9 /  1 / 8775
+   M3             1183335        524904           44.36%             1 /  8 / 2245
+   M4             1028988        591281           57.46%             9 /  1 / 5110
+   M5              905573        270227           29.84%             0 /  7 / 1469
+   M6              790489        369710           46.77%             4 /  1 / 1722
+   Total          4780157       2227347           46.60%            23 / 18 / 19321
+
+================================ ================== ==================
+one round after the tree         ``merge_clock_e``  ``merge_clock_f``
+================================ ================== ==================
+strip                            58.32 um           78.84 um
+overflow                         71,671             19,321
+M2 / M4 / M6 usage (%)           79.2 / 82.8 / 73.2 54.1 / 57.5 / 46.8
+================================ ================== ==================
+
+The layers are now well below the usage at which the lane's routes
+converged, so what is left is local. Of the 7,543 congested tiles in the
+report, 5,507 lie between x = 280 and 360 um, most of them in the north
+half of the strip (y = 40 to 80 um), at the east end of the fence and below
+lane 2's pins. Another 1,209 lie between x = 40 and 80 um, by the pins of
+the mask register file and the west memory.
+
 Does the strip route
 --------------------
 
 Not shown yet. The taller strip has 36.5% more horizontal tracks at every
-vertical line, and the nets across its busiest line after the tree fell
-from 89% to 64% of them, but the flow's global route still needed more than
-32 rounds. The figure that would decide the next step is the overflow
-of one round on this database, which takes a probe of its own
-(``global_route -allow_congestion`` with the flow's layer settings).
+vertical line, the nets across its busiest line after the tree fell from 89%
+to 64% of them, and one round leaves a quarter of the overflow, but the
+flow's global route still needed more than 32 rounds. The overflow that
+remains sits in one hot spot by lane 2's links, where 426 of lane 2's data
+nets cross x = 310 um (below).
 
 What we would do next:
 
-* Run that one-round probe, and a bounded route of 40 rounds with
-  congestion allowed, on the database of ``merge_clock_f``, and read the
-  congestion map before changing anything.
+* Take the hot spot at x = 280 to 360 um apart first, with a bounded route
+  of 40 rounds with congestion allowed on the database of
+  ``merge_clock_f`` and its congestion map.
 * Leave each lane link's port buffer where the placer put it, or place the
   link registers under their own pins. The port buffers moved to their pins
   make the largest share of the crossings that the tree adds (426 nets at

@@ -81,4 +81,4 @@ merge_place_f3,agu_merge,3_1_global,,,,,,,ce9c1a8,merge_place_f1 without the rou
 merge_place_f4,agu_merge,3_place,-368.8,-44.863,0.0,,,10233.6,ce9c1a8,merge_place_f1 keeping no buffers of the placer's timing passes (-keep_resize_below_overflow 0); converged but -831.7 ps after design repair; 30.78%; not committed
 merge_place_f,agu_merge,3_place,-133.1,-10.945,-1.2,,,9864.2,5f02ff3,strip 479.358 x 78.84 with one timing pass at 64% overflow; 29.67%; 21 fence columns from x 127.4 to 352.0 um; busiest line x 290 um 2549 nets against 4319 horizontal tracks; mean 2086 over x 115 to 340 um; worst u_in/check_addr[76] to u_check/fresh_waiting[1]
 merge_clock_f,agu_merge,4_cts,-93.8,-10.409,0.0,,,11125.0,5f02ff3,1344 gate copies; setup skew 185.1 ps (the east data memory's clock pin); setup repair from -291.1 ps on 1133 endpoints; 8893 hold buffers; 75143 cells; 33.46% after the tree; busiest line x 310 um 2777 nets against 4319 tracks; worst candidate_entry[3] to level_pick_q[39]; 1965 s
-merge_route_b,agu_merge,4_cts,-93.8,-10.409,0.0,,,11125.0,5f02ff3,flow global route (M4 and M6 at 0.10) on merge_clock_f at 78.84 um stopped in its 33rd of 100 rounds without converging (pin access 13.5 min; rounds 2 to 3 min each; 75 min in all); no overflow figure since the router prints none between rounds; horizontal resources 40% above the 58.32 um strip; figures are those of the clock stage
+merge_route_b,agu_merge,4_cts,-93.8,-10.409,0.0,19321,,11125.0,5f02ff3,flow global route (M4 and M6 at 0.10) on merge_clock_f at 78.84 um stopped in its 33rd of 100 rounds without converging (pin access 13.5 min; rounds 2 to 3 min each; 75 min in all); overflow is that of one round with congestion allowed (M2 54.1% M4 57.5%) with 5507 of 7543 congested tiles at x 280 to 360 um; horizontal resources 40% above the 58.32 um strip; figures are those of the clock stage

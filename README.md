@@ -47,7 +47,7 @@ on the partitions' abstracts are estimates.
 | outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | no overflow after 13 rounds of the top's global route stage (12 minutes); the stage then stopped in its hold repair (DPL-0036), and the detailed route was not run | `runs/top_route_c.rst`, `runs/dr2_band.rst` |
-| merge route (DR8) | no overflow | on the 78.84 um strip the flow's global route after the clock tree had not converged after 32 rounds when stopped; busiest line 2,777 nets against 4,319 tracks after the tree (2,806 against 3,164 at 58.32 um, where 20 rounds did not converge) | `runs/merge_route_b.rst`, `runs/merge_route_a.rst` |
+| merge route (DR8) | no overflow | on the 78.84 um strip the flow's global route after the clock tree had not converged after 32 rounds when stopped, and one round leaves 19,321 overflow (71,671 at 58.32 um); busiest line 2,777 nets against 4,319 tracks after the tree (2,806 against 3,164 at 58.32 um, where 20 rounds did not converge) | `runs/merge_route_b.rst`, `runs/merge_route_a.rst` |
 | static IR drop | 3% a rail | lane passes | `runs/lane_route_d.rst` |
 | DRC and LVS | no class of error beyond a stock block's | lane: DRC passes, LVS fails on 3 shorts of VDD on M3 (6 routing markers) | `runs/lane_route_d.rst` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
