@@ -242,17 +242,47 @@ proc detailed_placement {args} {
   generic_detailed_placement -max_displacement $top_displacement
 }
 
-# HOLD REPAIR LIMIT
+# TIMING REPAIR
+# On global-route parasitics the repairs legalise the cells that they add on
+# their own, without the preparation above. In top_route_c hold repair
+# stopped there with DPL-0036 on 21 buffers that design repair had just added
+# beside the queue and on the descriptor link. Every repair therefore starts
+# from prepared rows and fences, and when its own legalisation fails, the
+# cells are prepared and the repair is run again, at most twice.
+#
 # Hold repair stops with an error once it has added its share of buffers
 # (RSZ-0060), and the stage would end without a database. At the top the
 # error is reported and the stage goes on, so that the hold left over is
 # seen in the stage's report.
+#
+# A hold buffer may not cost setup at the top. Allowed to, the clock stage
+# put one on sp1_rsp_valid ahead of the input buffer that also feeds the
+# entry gates' enables (127 ps), and three between sp1_rsp_tag[7] and a
+# request register (324 ps). Hold repair drops -allow_setup_violations and
+# keeps hold_setup_margin_ps (clock.tcl) of setup slack at the loads it
+# delays.
+
 rename repair_timing generic_repair_timing
 proc repair_timing {args} {
-  if {[catch {generic_repair_timing {*}$args} message options]} {
-    if {![string match *RSZ-0060* $message]} {
+  global hold_setup_margin_ps
+  if {"-hold" in $args} {
+    set args [lsearch -all -inline -not -exact $args -allow_setup_violations]
+    if {"-setup_margin" ni $args} {
+      lappend args -setup_margin $hold_setup_margin_ps
+    }
+  }
+  for {set attempt 1} {1} {incr attempt} {
+    prepare_legalisation
+    if {![catch {generic_repair_timing {*}$args} message options]} {
+      return
+    }
+    if {[string match *RSZ-0060* $message]} {
+      utl::warn FLW 91 "Hold repair stopped at its buffer limit."
+      return
+    }
+    if {![string match *DPL-0036* $message] || $attempt == 3} {
       return -options $options $message
     }
-    utl::warn FLW 91 "Hold repair stopped at its buffer limit."
+    utl::warn FLW 93 "The repair's own legalisation failed (attempt $attempt), so its cells are prepared again."
   }
 }

@@ -46,6 +46,7 @@ set_dont_touch [get_nets $feedthroughs]
 # than the mean, which is one HB4xp67 or three BUFx2.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set hold_margin_ps 10
+set hold_setup_margin_ps 10
 set cts_setup_iterations 300
 
 # GLOBAL ROUTE
@@ -56,3 +57,10 @@ set cts_setup_iterations 300
 set route_adjustment 0.10
 set route_layer_adjustments {}
 set route_setup_iterations 200
+
+# Clock wires run on M4 and above, as the tree was built for. On all layers
+# the router laid the trunks mostly on M2 and M3 (clknet_3_7_0_clk_root 137
+# of 201 um), and the top's registers came 31 to 119 ps later than on the M5
+# estimate, the partitions' clock pins only 26 to 57 ps later. Hold fell
+# from -16.1 to -103.5 ps, and the return ports lost setup.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
