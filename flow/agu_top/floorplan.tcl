@@ -174,6 +174,97 @@ foreach partition [partition_insts] {
 }
 utl::report "West fences: $freed reset copy cells left free."
 
+# RETURN FENCES
+# The placer stood each return register at its bit's column along the
+# strip, beside the four ports' entries, and left the wire to the lane on
+# the port side: lane 0's returns ran up to 350 um from register to pin and
+# missed by 250 ps at global route (top_route_c). A register that drives one
+# lane input and nothing else, through single-input cells, is fenced with
+# those cells under the lane's pins, so that the long wire feeds the
+# register, which has the whole period. Each fence is centred on its pins,
+# east of the west fences and of its western neighbour, and stops one row
+# short of the reset copies below the lane. Cells of the west fences stay
+# there.
+proc lane_input_chain {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  for {set hop 0} {$hop < 4} {incr hop} {
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} {
+      return {}
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      return {}
+    }
+    lappend cells $inst
+    if {[$master isSequential]} {
+      return $cells
+    }
+    set inputs {}
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        lappend inputs $input
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return {}
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return {}
+}
+
+set return_density 0.4
+set return_height 12.96
+set fence_top [expr {$lane_y - $macro_halo - 0.54 - 0.27}]
+set fence_west [expr {[info exists queue_fence] ? [lindex $west_fence 2] : $core_left}]
+foreach lane [find_macros agu_lane] {
+  set resets [reset_copy_cells $lane]
+  set members {}
+  set pin_x 0.0
+  set pins 0
+  set area 0.0
+  foreach iterm [$lane getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set chain [lane_input_chain $iterm]
+    if {[llength $chain] == 0 || [lindex $chain end] in $resets || [[lindex $chain end] getGroup] ne "NULL"} {
+      continue
+    }
+    foreach cell $chain {
+      lappend members $cell
+      set area [expr {$area + [[$cell getMaster] getWidth] * [[$cell getMaster] getHeight] / double($dbu) / $dbu}]
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    incr pins
+  }
+  if {[llength $members] == 0} {
+    continue
+  }
+  set width [expr {$area / $return_density / $return_height}]
+  set centre [expr {$pin_x / $pins}]
+  set fence_x0 [snap_up [expr {max($fence_west, $centre - $width / 2)}] $placement_grid]
+  set fence_x1 [snap_up [expr {$fence_x0 + $width}] $placement_grid]
+  set box [list $fence_x0 [expr {$fence_top - $return_height}] $fence_x1 $fence_top]
+  set region [odb::dbRegion_create $block return_[$lane getName]]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {to_dbu $value}]
+  set group [odb::dbGroup_create $region [$region getName]]
+  foreach cell $members {
+    $group addInst $cell
+  }
+  utl::report [format "Region %s: %d cells (%.1f um2) in %.3f to %.3f x %.3f to %.3f um." [$region getName] \
+    [llength $members] $area {*}[lmap index {0 2 1 3} {lindex $box $index}]]
+  set fence_west $fence_x1
+}
+
 # TAPS
 # A south-west corner under the queue memory reaches the rest of the top
 # only across the memory, and its top row's rails find no strap beside the

@@ -6,8 +6,9 @@
 # stands over a partition, where it belongs to the wire that climbs into the
 # band. The box is taken from the die's west edge, so that the west pins'
 # buffers and the buffers that repair drops over the queue memory join the
-# fence beside them. Buffers outside the fence stay free along their wires,
-# whatever they connect.
+# fence beside them. The lanes' return fences in the band are not stretched,
+# and take only buffers inside their own box. Buffers outside the fences stay
+# free along their wires, whatever they connect.
 proc added_by_flow {inst} {
   regexp {^(input|output|wire|load_slew|rebuffer|split|max_length|max_cap|hold|clone|buffer|fanout)[0-9]+$} \
     [lindex [split [$inst getName] /] end]
@@ -50,8 +51,9 @@ proc join_groups {} {
     }
     foreach region $regions {
       set group [$block findGroup [$region getName]]
+      set stretch [expr {[string match return_* [$region getName]] ? "" : $west_edge}]
       foreach boundary [$region getBoundaries] {
-        if {$group ne "NULL" && [inside $boundary $x $y $west_edge]} {
+        if {$group ne "NULL" && [inside $boundary $x $y $stretch]} {
           $group addInst $inst
           incr total
           break

@@ -55,6 +55,9 @@ if {$design eq "agu_top"} {
   set die [$block getDieArea]
   set fence_east [$die xMin]
   foreach region [$block getRegions] {
+    if {[string match return_* [$region getName]]} {
+      continue
+    }
     foreach box [$region getBoundaries] {
       set fence_east [expr {max($fence_east, [$box xMax])}]
     }
