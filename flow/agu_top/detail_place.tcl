@@ -3,8 +3,43 @@ source flow/agu_top/groups.tcl
 load_stage 3_2_repair
 set_dont_use $dont_use_cells
 
-# Return-port buffers that global placement left over the merge strip must
-# climb about 50 um to the band, further than the default 100 rows.
+# RETURN PORT BUFFERS
+# Global placement can leave a return port's buffers in a south corner: in
+# top_route_d a tenth of them stood 150 to 220 um east or west of their
+# pins, and the port wire ran there and back to its entry register. Every
+# buffer between a south-edge input pin and its first fork moves straight
+# above the pin, onto the band's bottom row, and the legalisation below
+# spreads them along it.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set band_bottom [expr {[[[$block findInst u_merge] getBBox] yMax] + round($macro_halo * $dbu)}]
+set south_edge [[$block getDieArea] yMin]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if {[$bterm getIoType] ne "INPUT" || [llength $pins] == 0 || [[[lindex $pins 0] getBBox] yMin] != $south_edge} {
+    continue
+  }
+  set x [[[lindex $pins 0] getBBox] xMin]
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] {}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+      break
+    }
+    $inst setLocation $x $band_bottom
+    incr moved
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+utl::report "Return port buffers: $moved moved above their pins."
+
+# Those buffers climb about 50 um from over the merge strip to the band,
+# further than the default 100 rows.
 detailed_placement -max_displacement {500 250}
 optimize_mirroring
 estimate_parasitics -placement
