@@ -57,14 +57,22 @@ Layout runs and their records are kept under ``runs/``.
      - ``runs/``: wire counts at the die's quarter points on the placed top,
        and a top global route with the partition abstracts and no overflow in
        the band
-     - passes at global route: on the lane's final views and the 58.32 um
-       merge strip with a stand-in tree, the stage's global route leaves no
-       overflow after 13 rounds (12 minutes). Before the fixes three rounds
-       left 3,319, of which 582 sat in the west fence and the rest spilled
-       over lane 0 and the strip, and 15 rounds kept 26 to 56 tiles at the
-       lanes' north edge. The stage stopped afterwards in its hold repair, and
-       the detailed route was not run (``runs/dr2_band.rst``,
-       ``runs/top_route_b.rst``, ``runs/top_route_c.rst``)
+     - passed at global route on ``top_route_c``'s placement: on the lane's
+       final views and the 58.32 um merge strip with a stand-in tree, the
+       stage's global route left no overflow after 13 rounds (12 minutes).
+       Before the fixes three rounds left 3,319, of which 582 sat in the west
+       fence and the rest spilled over lane 0 and the strip, and 15 rounds
+       kept 26 to 56 tiles at the lanes' north edge. The return fences of
+       ``top_route_d`` changed the placement, and its route was stopped
+       after 21 rounds, because a tenth of the return ports' buffers stood
+       in the south corners and their wires ran through the band and back
+       (three rounds left 539 congested tiles against 333).
+       ``top_route_e`` puts those buffers above their pins, and its global
+       route left no overflow after 17 rounds (16 minutes); the stage was
+       stopped in its hold repair before saving a database. The detailed
+       route was not run (``runs/dr2_band.rst``,
+       ``runs/top_route_b.rst``, ``runs/top_route_c.rst``,
+       ``runs/top_route_d.rst``, ``runs/top_route_e.rst``)
    * - DR3
      - A read carries the mask of the element that opened its line, but later
        elements of a stride-8 walk and three quarters of an unaligned

@@ -75,3 +75,10 @@ merge_route_a,agu_merge,4_cts,,,,77469,,11302.0,88a2cd2,flow global route (M4 an
 merge_clock_d,agu_merge,4_cts,-193.0,-21.347,8.3,79342,,,88a2cd2,scratch folder at THREADS=3: merge_clock_c with gate clusters cut to at most 30 um; 1290 gate copies; still 42 registers late of the mean window because the lane gates' copies stood in the lane bands; 11492 hold buffers; overflow of one round of global route; 1862 s
 merge_clock_e,agu_merge,4_cts,-147.6,-5.624,9.1,71671,,11236.1,64ce2b3,scratch folder at THREADS=3: a gate copy joins its gate's group only where its cluster lies inside the group's region; 6 registers late and 2 early of the mean window (from 41 late); setup skew 271.2 ps from u_in/req_ready[3] on a long ungated leaf; 10684 hold buffers; 79548 cells; 47.91%; overflow of one round of global route (M2 79.2% M4 82.8%); 1771 s
 lane_rtl_swap_gr,agu_lane,5_1_route_global,0.0,0.000,0.0,0,,7927.4,95053af,staging swap RTL through the clock stage and global route at 4 threads; 6015 hold buffers in the clock stage (4529 on lane_route_c); setup -11.9 ps after the tree; 58458 cells; 54.09% (flow figure)
+top_grt_probe_c,agu_top,5_1_route_global (probe),-237.7,,-70.4,4332,,4450.2,ce9c1a8,four-round global route of top_route_c's clock-tree database on all layers without repair; top registers clocked 31 to 119 ps later than on the M5 estimate and partition clock pins 26 to 57 ps later; clock trunks mostly on M2 and M3; worst setup u_lane0/rsp_data[454] from a return register 321 um east of the pin
+top_grt_probe_c_m4,agu_top,5_1_route_global (probe),-181.4,,-33.3,4464,,4450.2,72f09da,as top_grt_probe_c with clock nets on M4 to M7: top registers 8 to 81 ps later than the estimate (27 on average) and partition pins 19; worst setup u_xbar/lane_data[1603] behind a 146 ps hold buffer on the request register's output
+top_route_d_place,agu_top,3_place,-248.5,-2.391,0.0,,,4718.5,d2f2083,return fences of 41 x 12.96 um under each lane's pins (1038 cells each); worst a queue scan input strung through 47 rebuffer cells; a tenth of the return ports' buffers placed in the south corners 150 to 220 um from their pins; 32045 cells 15.15%
+top_route_d,agu_top,5_1_route_global (stopped),-137.9,-5.863,-13.9,7961,,5018.6,d2f2083,lane final views and the 58.32 um merge placed model with the stand-in tree; clock tree with setup-safe hold repair: 2797 hold buffers (1385 s) and the enable and request paths off the worst list; worst sp3_rsp_data[311] through a buffer in the south-east corner; the stage's route was stopped in round 21 after 28 min; overflow of a three-round probe (539 tiles against 333 for top_route_c); figures before the route
+top_route_e_first,agu_top,4_cts,-164.2,-5.324,-14.0,,,5009.1,d2f2083,first try of the return port buffer move (a version of the step before b8b8777): only the first buffer of each chain moved (2084) because the step counted the driver among the loads; the rest stayed in the south corners; placed -213.0 ps and TNS -0.978 ns; 2779 hold buffers; global route stopped in pin access
+top_route_e_place,agu_top,3_place,-176.9,-0.463,0.0,,,4769.8,b8b8777,every buffer between a return pin and its first fork moved above the pin (3737); worst return port -0.4 ps; worst the queue's scan inputs behind rebuffer chains (flops 0.8 um apart); 32380 cells 15.32%
+top_route_e,agu_top,5_1_route_global (stopped),-28.4,-0.176,-19.9,0,,5064.2,b8b8777,lane final views and the 58.32 um merge placed model with the stand-in tree; clock tree 590 hold buffers (1217 s) with worst the queue's scan inputs and u_descq/desc_valid[3] to lane 3; global route without overflow after 17 rounds in 16 min (1199975 um); -528.9 ps before and -425.1 ps after setup repair on its parasitics at u_lane3/err_clear; hold -47.3 ps on 1654 endpoints before hold repair (top_route_c -103.5 on 2638); stopped in its hold repair at the time limit without a database; figures of the clock-tree database

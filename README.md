@@ -38,15 +38,15 @@ on the partitions' abstracts are estimates.
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -3.5 ps after the global route; -101.9 ps signed off on the final lane (557 endpoints, worst from `rsp_slot[0]`) | `runs/lane_route_c.rst`, `runs/lane_route_d.rst` |
 | setup at SS, merge | 943 ps met | -6.4 ps placed on the 58.32 um strip, -147.6 ps after its clock tree; not routed | `runs/merge_place_e.rst`, `runs/merge_route_a.rst` |
-| setup at SS, top (estimate) | 943 ps met | -9.3 ps placed on the 55.62 um strip; on the lane's final views and the 58.32 um merge strip with a stand-in tree, -172.3 ps after the clock tree and -250.5 ps at global route | `runs/top_place_e.rst`, `runs/top_route_c.rst` |
-| hold at FF | 0 or better | lane -17.8 ps signed off (a scan path); top -16.1 ps after the tree (estimate) | same runs |
+| setup at SS, top (estimate) | 943 ps met | on the lane's final views and the 58.32 um merge strip with a stand-in tree, -28.4 ps after the clock tree (TNS -0.176 ns); -425.1 ps on global-route parasitics after setup repair (worst `u_lane3/err_clear`, from the west end); hold -47.3 ps there before hold repair | `runs/top_route_e.rst` |
+| hold at FF | 0 or better | lane -17.8 ps signed off (a scan path); top -19.9 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 56.9 ps (69 staging registers behind delayed clock gates) | `runs/lane_route_d.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 54,534 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
 | utilization, partitions | 48% | lane 52.27% on its final database (`runs/lane_route_d.rst`); merge 47.91% after its clock tree (`runs/merge_route_a.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 25.19% on its final database, merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
-| crossbar band (DR2) | no overflow | no overflow after 13 rounds of the top's global route stage (12 minutes); the stage then stopped in its hold repair (DPL-0036), and the detailed route was not run | `runs/top_route_c.rst`, `runs/dr2_band.rst` |
+| crossbar band (DR2) | no overflow | no overflow after 13 rounds on `top_route_c`'s placement; no overflow after 17 rounds on `top_route_e`'s placement with the return fences; the detailed route was not run | `runs/top_route_c.rst`, `runs/top_route_e.rst`, `runs/dr2_band.rst` |
 | merge route (DR8) | no overflow | the flow's global route after the clock tree did not converge in 20 rounds; one round leaves 71,671 overflow (19,742 on the placed strip); busiest line 2,512 nets against 3,164 tracks | `runs/merge_route_a.rst` |
 | static IR drop | 3% a rail | lane passes | `runs/lane_route_d.rst` |
 | DRC and LVS | no class of error beyond a stock block's | lane: DRC passes, LVS fails on 3 shorts of VDD on M3 (6 routing markers) | `runs/lane_route_d.rst` |
@@ -102,13 +102,14 @@ What is open:
   one round to 71,671, and the flow's global route did not converge
   (`runs/merge_route_a.rst`). R3-2 is met by a checker bound into
   the bench (`make merge-lines`, `doc/design_review.rst`).
-* The top's global route now reaches no overflow in 13 rounds on the
-  lane's final views, with the queue in a fence of its own against the queue
-  memory's pin edge and the partitions kept as blocks with M7 open over them
-  (`runs/top_route_b.rst`, `runs/top_route_c.rst`). Its timing is far from
-  met (-172.3 ps setup after the tree, -250.5 ps at global route, on a
-  stand-in tree for the merge partition), and the stage stopped in its hold
-  repair with DPL-0036, so there is no routed top yet.
+* The top's return registers are fenced under their lanes, its return
+  ports' buffers stand above their pins, its clock routes on M4 to M7 and
+  its hold repair keeps setup, which brought it to -28.4 ps after the tree
+  (from -172.3 ps) on a stand-in tree for the merge partition
+  (`runs/top_route_d.rst`, `runs/top_route_e.rst`). Its global route leaves
+  no overflow, but reads -425.1 ps after setup repair on long links from the
+  west end to lane 3, and the stage was stopped in its hold repair. There is
+  no routed top yet.
 * GDS, views and sign-off of the merge partition and the top, flat timing
   and a whole `make signoff`.
 * Every level is far above its cell estimate (`doc/plan.rst`).
