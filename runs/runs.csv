@@ -83,3 +83,10 @@ merge_place_f4,agu_merge,3_place,-368.8,-44.863,0.0,,,10233.6,ce9c1a8,merge_plac
 merge_place_f,agu_merge,3_place,-133.1,-10.945,-1.2,,,9864.2,5f02ff3,strip 479.358 x 78.84 with one timing pass at 64% overflow; 29.67%; 21 fence columns from x 127.4 to 352.0 um; busiest line x 290 um 2549 nets against 4319 horizontal tracks; mean 2086 over x 115 to 340 um; worst u_in/check_addr[76] to u_check/fresh_waiting[1]
 merge_clock_f,agu_merge,4_cts,-93.8,-10.409,0.0,,,11125.0,5f02ff3,1344 gate copies; setup skew 185.1 ps (the east data memory's clock pin); setup repair from -291.1 ps on 1133 endpoints; 8893 hold buffers; 75143 cells; 33.46% after the tree; busiest line x 310 um 2777 nets against 4319 tracks; worst candidate_entry[3] to level_pick_q[39]; 1965 s
 merge_route_b,agu_merge,4_cts,-93.8,-10.409,0.0,19321,,11125.0,5f02ff3,flow global route (M4 and M6 at 0.10) on merge_clock_f at 78.84 um stopped in its 33rd of 100 rounds without converging (pin access 13.5 min; rounds 2 to 3 min each; 75 min in all); overflow is that of one round with congestion allowed (M2 54.1% M4 57.5%) with 5507 of 7543 congested tiles at x 280 to 360 um; horizontal resources 40% above the 58.32 um strip; figures are those of the clock stage
+top_grt_probe_c,agu_top,5_1_route_global (probe),-237.7,,-70.4,4332,,4450.2,ce9c1a8,four-round global route of top_route_c's clock-tree database on all layers without repair; top registers clocked 31 to 119 ps later than on the M5 estimate and partition clock pins 26 to 57 ps later; clock trunks mostly on M2 and M3; worst setup u_lane0/rsp_data[454] from a return register 321 um east of the pin
+top_grt_probe_c_m4,agu_top,5_1_route_global (probe),-181.4,,-33.3,4464,,4450.2,72f09da,as top_grt_probe_c with clock nets on M4 to M7: top registers 8 to 81 ps later than the estimate (27 on average) and partition pins 19; worst setup u_xbar/lane_data[1603] behind a 146 ps hold buffer on the request register's output
+top_route_d_place,agu_top,3_place,-248.5,-2.391,0.0,,,4718.5,d2f2083,return fences of 41 x 12.96 um under each lane's pins (1038 cells each); worst a queue scan input strung through 47 rebuffer cells; a tenth of the return ports' buffers placed in the south corners 150 to 220 um from their pins; 32045 cells 15.15%
+top_route_d,agu_top,5_1_route_global (stopped),-137.9,-5.863,-13.9,7961,,5018.6,d2f2083,lane final views and the 58.32 um merge placed model with the stand-in tree; clock tree with setup-safe hold repair: 2797 hold buffers (1385 s) and the enable and request paths off the worst list; worst sp3_rsp_data[311] through a buffer in the south-east corner; the stage's route was stopped in round 21 after 28 min; overflow of a three-round probe (539 tiles against 333 for top_route_c); figures before the route
+top_route_e_first,agu_top,4_cts,-164.2,-5.324,-14.0,,,5009.1,d2f2083,first try of the return port buffer move (a version of the step before b8b8777): only the first buffer of each chain moved (2084) because the step counted the driver among the loads; the rest stayed in the south corners; placed -213.0 ps and TNS -0.978 ns; 2779 hold buffers; global route stopped in pin access
+top_route_e_place,agu_top,3_place,-176.9,-0.463,0.0,,,4769.8,b8b8777,every buffer between a return pin and its first fork moved above the pin (3737); worst return port -0.4 ps; worst the queue's scan inputs behind rebuffer chains (flops 0.8 um apart); 32380 cells 15.32%
+top_route_e,agu_top,5_1_route_global (stopped),-28.4,-0.176,-19.9,0,,5064.2,b8b8777,lane final views and the 58.32 um merge placed model with the stand-in tree; clock tree 590 hold buffers (1217 s) with worst the queue's scan inputs and u_descq/desc_valid[3] to lane 3; global route without overflow after 17 rounds in 16 min (1199975 um); -528.9 ps before and -425.1 ps after setup repair on its parasitics at u_lane3/err_clear; hold -47.3 ps on 1654 endpoints before hold repair (top_route_c -103.5 on 2638); stopped in its hold repair at the time limit without a database; figures of the clock-tree database
