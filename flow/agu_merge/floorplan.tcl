@@ -99,8 +99,14 @@ foreach inst [$block getInsts] {
   set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# The rows between the lane bands and the fence stay open for the link port
+# and hold buffers, which join no group. With the fence right below the bands,
+# lane 2's buffers found room only in the channels and past the fence's east
+# end, and its links ran 53 um out of their way (runs/merge_route_c.rst).
+set link_rows 16
+set band_bottom [expr {$core_top - $fence_rows_north * $row_height}]
 set fence_bottom [expr {$core_bottom + $fence_rows_south * $row_height}]
-set fence_top [expr {$core_top - $fence_rows_north * $row_height}]
+set fence_top [expr {$band_bottom - $link_rows * $row_height}]
 set column_pitch [expr {$fence_column_width + $fence_channel}]
 set fence_columns [expr {int(ceil($member_area / $fence_density / ($fence_top - $fence_bottom) / $fence_column_width))}]
 set fence_width [expr {$fence_columns * $column_pitch - $fence_channel}]
@@ -147,7 +153,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lassign [lindex $lane_spans $lane] x0 x1
   set region [odb::dbRegion_create $block lane$lane]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [to_dbu [snap_site $x0]] [to_dbu $fence_top] \
+  odb::dbBox_create $region [to_dbu [snap_site $x0]] [to_dbu $band_bottom] \
     [to_dbu [snap_site $x1]] [to_dbu $core_top]
   lappend lane_groups [odb::dbGroup_create $region lane$lane]
 }
