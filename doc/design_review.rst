@@ -160,7 +160,10 @@ Layout runs and their records are kept under ``runs/``.
        the tree. One round now leaves 19,321 overflow, most of it in one
        spot by lane 2's links, but the flow's global route had still not
        converged after 32 rounds when it was stopped
-       (``runs/merge_route_b.rst``).
+       (``runs/merge_route_b.rst``). With 16 rows kept free between the
+       lane bands and the check fence for the link buffers, the route ends
+       after 76 rounds with 1,689 overflow (``merge_route_c``,
+       ``runs/merge_route_c.rst``): still a miss.
        Before: 110% of capacity on the first merge RTL
        (``runs/dr8_merge_route.rst``), 313,090 overflow in one round on the
        restructured RTL at 55.62 um (``runs/merge_rtl_a.rst``), and 265,290

@@ -90,3 +90,4 @@ top_route_d,agu_top,5_1_route_global (stopped),-137.9,-5.863,-13.9,7961,,5018.6,
 top_route_e_first,agu_top,4_cts,-164.2,-5.324,-14.0,,,5009.1,d2f2083,first try of the return port buffer move (a version of the step before b8b8777): only the first buffer of each chain moved (2084) because the step counted the driver among the loads; the rest stayed in the south corners; placed -213.0 ps and TNS -0.978 ns; 2779 hold buffers; global route stopped in pin access
 top_route_e_place,agu_top,3_place,-176.9,-0.463,0.0,,,4769.8,b8b8777,every buffer between a return pin and its first fork moved above the pin (3737); worst return port -0.4 ps; worst the queue's scan inputs behind rebuffer chains (flops 0.8 um apart); 32380 cells 15.32%
 top_route_e,agu_top,5_1_route_global (stopped),-28.4,-0.176,-19.9,0,,5064.2,b8b8777,lane final views and the 58.32 um merge placed model with the stand-in tree; clock tree 590 hold buffers (1217 s) with worst the queue's scan inputs and u_descq/desc_valid[3] to lane 3; global route without overflow after 17 rounds in 16 min (1199975 um); -528.9 ps before and -425.1 ps after setup repair on its parasitics at u_lane3/err_clear; hold -47.3 ps on 1654 endpoints before hold repair (top_route_c -103.5 on 2638); stopped in its hold repair at the time limit without a database; figures of the clock-tree database
+merge_route_c,agu_merge,4_cts,-109.1,-7.519,0.0,1689,,11341.7,5cf8b93,16 rows kept free between the lane bands and the check fence for the link port and hold buffers; 79051 cells; 34.12% after the tree; flow global route ended in 76 rounds with 1689 overflow (GRT-0116; M3 516 and M5 618); no 5_1 database

@@ -37,17 +37,17 @@ on the partitions' abstracts are estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -3.5 ps after the global route; -101.9 ps signed off on the final lane (557 endpoints, worst from `rsp_slot[0]`) | `runs/lane_route_c.rst`, `runs/lane_route_d.rst` |
-| setup at SS, merge | 943 ps met | -133.1 ps placed on the 78.84 um strip, -93.8 ps after its clock tree; not routed | `runs/merge_route_b.rst` |
+| setup at SS, merge | 943 ps met | -109.1 ps after its clock tree on the 78.84 um strip with link rows (`merge_route_c`); not routed | `runs/merge_route_c.rst` |
 | setup at SS, top (estimate) | 943 ps met | on the lane's final views and the 58.32 um merge strip with a stand-in tree, -28.4 ps after the clock tree (TNS -0.176 ns); -425.1 ps on global-route parasitics after setup repair (worst `u_lane3/err_clear`, from the west end); hold -47.3 ps there before hold repair | `runs/top_route_e.rst` |
 | hold at FF | 0 or better | lane -17.8 ps signed off (a scan path); top -19.9 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 56.9 ps (69 staging registers behind delayed clock gates) | `runs/lane_route_d.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 54,534 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 52.27% on its final database (`runs/lane_route_d.rst`); merge 33.46% after its clock tree on the 78.84 um strip (`runs/merge_route_b.rst`) | `make utilization`, same runs |
+| utilization, partitions | 48% | lane 52.27% on its final database (`runs/lane_route_d.rst`); merge 34.12% after its clock tree on the 78.84 um strip (`runs/merge_route_c.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 25.19% on its final database, merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | no overflow after 13 rounds on `top_route_c`'s placement; no overflow after 17 rounds on `top_route_e`'s placement with the return fences; the detailed route was not run | `runs/top_route_c.rst`, `runs/top_route_e.rst`, `runs/dr2_band.rst` |
-| merge route (DR8) | no overflow | on the 78.84 um strip the flow's global route after the clock tree had not converged after 32 rounds when stopped, and one round leaves 19,321 overflow (71,671 at 58.32 um); busiest line 2,777 nets against 4,319 tracks after the tree (2,806 against 3,164 at 58.32 um, where 20 rounds did not converge) | `runs/merge_route_b.rst`, `runs/merge_route_a.rst` |
+| merge route (DR8) | no overflow | with 16 link rows under the lane bands the flow's global route ends after 76 rounds with 1,689 overflow (`merge_route_c`); before them, on the 78.84 um strip the flow's global route after the clock tree had not converged after 32 rounds when stopped, and one round leaves 19,321 overflow (71,671 at 58.32 um); busiest line 2,777 nets against 4,319 tracks after the tree (2,806 against 3,164 at 58.32 um, where 20 rounds did not converge) | `runs/merge_route_b.rst`, `runs/merge_route_a.rst` |
 | static IR drop | 3% a rail | lane passes | `runs/lane_route_d.rst` |
 | DRC and LVS | no class of error beyond a stock block's | lane: DRC passes, LVS fails on 3 shorts of VDD on M3 (6 routing markers) | `runs/lane_route_d.rst` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
