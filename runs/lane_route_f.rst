@@ -1,0 +1,54 @@
+Lane route with the response pins spread
+========================================
+
+``lane_route_e`` stopped its detailed route after pass 10 with 676 markers,
+all in x = 30.2 to 42.6 um, y = 1.7 to 9.2 um at the south edge, where the
+512 ``rsp_data`` pins stood in 25 um. ``flow/lib/pins.tcl``
+(``spread_bus_pins``) now spreads them over x = 4.0 to 64.0 um on M3 and M5,
+set in ``flow/agu_lane/setup.tcl``. This run rebuilt the lane from
+synthesis on a new machine, at commit 5a2c71a, with ``make route-agu_lane
+THREADS=4 ROUTE_THREADS=8``. The detailed route converged: 10 markers after
+pass 20, against 676 after pass 10 in ``lane_route_e``. When the session
+closed, the route had not finished, so this record has no routed, final or
+signoff figure.
+
+Stage figures
+-------------
+
+These come from the run's ``*.summary`` files and ``runtimes.txt``.
+
+=================== ========= ========= ========= ========= ======= =======
+stage               WNS ps    TNS ns    hold ps   cells     util.   time
+=================== ========= ========= ========= ========= ======= =======
+3_place             0.0       0.000     -9.1      51,033    49.02%  740 s
+4_cts               -65.7     -2.328    0.0       57,803    53.74%  446 s
+5_1_route_global    -5.4      -0.009    0.0       59,554    54.63%  1,471 s
+=================== ========= ========= ========= ========= ======= =======
+
+The 3_place time adds up global placement (509 s), design repair (81 s)
+and detail placement (72 s). Global route leaves no overflow. The lane
+repeats the placement, clock and global-route figures that the previous
+session read for this RTL and pin plan, which shows that the flow repeats
+at pinned threads on a new machine.
+
+Detailed route
+--------------
+
+``detail_route.log``, markers after each pass (``DRT-0199``):
+
+::
+
+  29473 7193 6257 898 324 270 266 243 186 186 186 53 47 47 28 28 11 11 11 10 10
+
+For ``lane_route_e``, same RTL, pins packed: 23165 7592 6925 1633 1110 ...
+676 after pass 10. Pass 20 ended after 1 h 50 min elapsed (10 h 43 min CPU)
+at 17.8 GB, with a peak of 21.2 GB.
+
+Open
+----
+
+- The route must finish. The routed ECO (``make views-agu_lane
+  THREADS=4 ROUTE_THREADS=8``), scan shift, utilization and ``signoff run
+  signoff/agu_lane.toml`` on this RTL have not run. The ``agu_lane:*``
+  pending rows still hold ``lane_route_d``'s figures, taken on the RTL from
+  before the staging swap.

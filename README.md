@@ -24,8 +24,9 @@ off**, and the RTL is not frozen. The lane is routed to GDS, has its hand-off
 views and a whole `signoff run` (`SIGNOFF FAIL`, every miss listed in
 `signoff/pending`), on the RTL before the staging change that followed it.
 The merge partition does not route yet. Its strip is now 479.358 x 78.84 um
-for its east-west wiring and reads 33.46% after its clock tree, and its
-global route had not converged after 32 rounds when it was stopped. The top's global route reaches no
+for its east-west wiring with 16 rows kept for the link buffers under the
+lane bands, and reads 34.12% after its clock tree; its global route ends
+after 76 rounds with 1,689 overflow (`runs/merge_route_c.rst`). The top's global route reaches no
 overflow on the lane's final views, but its timing is far from met and it
 has no detailed route. Figures that rest on the typical-only SRAM views or
 on the partitions' abstracts are estimates.
@@ -93,14 +94,21 @@ What is open:
   `rsp_slot[0]` off the worst paths (+229.8 ps at placement) for 1,318 more
   cells. Through the global route it meets setup and hold with no overflow,
   but its port registers took 6,015 hold buffers in the clock stage and the
-  lane stands at 54.09%. It has not been routed in detail or signed off, so
-  the lane's signed-off figures above are those of the RTL before it.
+  lane stands at 54.09%. With the 512 `rsp_data` pins spread over 60 um on
+  M3 and M5 (they stood in 25 um, where `lane_route_e` left 676 markers),
+  its detailed route converges: 10 markers after pass 20 in `lane_route_f`
+  (`runs/lane_route_f.rst`), which had not finished when the session closed.
+  It has not been signed off, so the lane's signed-off figures above are
+  those of the RTL before it.
 * The merge partition does not route yet. At 58.32 um its global route did
   not converge (`runs/merge_route_a.rst`), so the strip is now 78.84 um
-  tall, which the top's outline still allows (1.81 to 1). It reads 33.46%
-  after its clock tree, a listed miss against 48%, and -93.8 ps, and its
-  global route had not converged after 32 rounds when it was stopped
-  (`runs/merge_route_b.rst`). R3-2 is met by a checker bound into
+  tall, which the top's outline still allows (1.81 to 1). With 16 free rows
+  between the lane bands and the check fence for the link buffers, it reads
+  34.12% after its clock tree, a listed miss against 48%, and -109.1 ps, and
+  its global route ends after 76 rounds with 1,689 overflow, against 19,321
+  after one round before (`runs/merge_route_c.rst`, `runs/merge_route_b.rst`).
+  Where that overflow lies was not read. The top has not been floorplanned
+  again for the taller strip. R3-2 is met by a checker bound into
   the bench (`make merge-lines`, `doc/design_review.rst`).
 * The top's return registers are fenced under their lanes, its return
   ports' buffers stand above their pins, its clock routes on M4 to M7 and
