@@ -8,9 +8,10 @@ all in x = 30.2 to 42.6 um, y = 1.7 to 9.2 um at the south edge, where the
 set in ``flow/agu_lane/setup.tcl``. This run rebuilt the lane from
 synthesis on a new machine, at commit 5a2c71a, with ``make route-agu_lane
 THREADS=4 ROUTE_THREADS=8``. The detailed route converged: 10 markers after
-pass 20, against 676 after pass 10 in ``lane_route_e``. When the session
-closed, the route had not finished, so this record has no routed, final or
-signoff figure.
+pass 20, against 676 after pass 10 in ``lane_route_e``. The stage ended
+after pass 20 (7,005 s) and wrote ``5_2_route.odb``. It left 10 markers and
+no antenna violation. The routed ECO, final, views and signoff stages did
+not run in this session, so this record has no final or signoff figure.
 
 Stage figures
 -------------
@@ -44,10 +45,17 @@ For ``lane_route_e``, same RTL, pins packed: 23165 7592 6925 1633 1110 ...
 676 after pass 10. Pass 20 ended after 1 h 50 min elapsed (10 h 43 min CPU)
 at 17.8 GB, with a peak of 21.2 GB.
 
+The 10 markers in ``5_2_route_drc.rpt``: 8 M3 metal-spacing faults between
+signal nets and the VDD or VSS stripes at x = 93.2 to 109.6 um, y = 146.4
+to 148.8 um (north edge), and 2 M2 shorts between signal nets at
+(90.9, 148.0) and (93.3, 146.9) um. None of them is at the south edge.
+``5_2_antennas.rpt``: 0 net and 0 pin violations.
+
 Open
 ----
 
-- The route must finish. The routed ECO (``make views-agu_lane
+- The 10 markers are left for the routed ECO stage's incremental route.
+  The routed ECO (``make views-agu_lane
   THREADS=4 ROUTE_THREADS=8``), scan shift, utilization and ``signoff run
   signoff/agu_lane.toml`` on this RTL have not run. The ``agu_lane:*``
   pending rows still hold ``lane_route_d``'s figures, taken on the RTL from

@@ -91,4 +91,4 @@ top_route_e_first,agu_top,4_cts,-164.2,-5.324,-14.0,,,5009.1,d2f2083,first try o
 top_route_e_place,agu_top,3_place,-176.9,-0.463,0.0,,,4769.8,b8b8777,every buffer between a return pin and its first fork moved above the pin (3737); worst return port -0.4 ps; worst the queue's scan inputs behind rebuffer chains (flops 0.8 um apart); 32380 cells 15.32%
 top_route_e,agu_top,5_1_route_global (stopped),-28.4,-0.176,-19.9,0,,5064.2,b8b8777,lane final views and the 58.32 um merge placed model with the stand-in tree; clock tree 590 hold buffers (1217 s) with worst the queue's scan inputs and u_descq/desc_valid[3] to lane 3; global route without overflow after 17 rounds in 16 min (1199975 um); -528.9 ps before and -425.1 ps after setup repair on its parasitics at u_lane3/err_clear; hold -47.3 ps on 1654 endpoints before hold repair (top_route_c -103.5 on 2638); stopped in its hold repair at the time limit without a database; figures of the clock-tree database
 merge_route_c,agu_merge,4_cts,-109.1,-7.519,0.0,1689,,11341.7,5cf8b93,16 rows kept free between the lane bands and the check fence for the link port and hold buffers; 79051 cells; 34.12% after the tree; flow global route ended in 76 rounds with 1689 overflow (GRT-0116; M3 516 and M5 618); no 5_1 database
-lane_route_f,agu_lane,5_2_route (running),-5.4,-0.009,0.0,0,10,8007.2,5a2c71a,rsp_data pins spread over x 4 to 64 um on M3 and M5; rebuilt from synthesis on a new machine; place 0.0 ps 49.02%; tree -65.7 ps; global route -5.4 ps with no overflow 54.63%; detailed route at 8 threads 10 markers after pass 20 (676 after pass 10 in lane_route_e); not finished at the end of the session
+lane_route_f,agu_lane,5_2_route,-5.4,-0.009,0.0,0,10,8007.2,5a2c71a,rsp_data pins spread over x 4 to 64 um on M3 and M5; rebuilt from synthesis on a new machine; place 0.0 ps 49.02%; tree -65.7 ps; global route -5.4 ps with no overflow 54.63%; detailed route at 8 threads ended after pass 20 in 7005 s with 10 markers (8 M3 spacing to the supply stripes and 2 M2 shorts at x 91 to 110 um y 146 to 149 um) and no antenna violation (676 after pass 10 in lane_route_e); routed ECO and signoff not run

@@ -96,8 +96,9 @@ What is open:
   but its port registers took 6,015 hold buffers in the clock stage and the
   lane stands at 54.09%. With the 512 `rsp_data` pins spread over 60 um on
   M3 and M5 (they stood in 25 um, where `lane_route_e` left 676 markers),
-  its detailed route converges: 10 markers after pass 20 in `lane_route_f`
-  (`runs/lane_route_f.rst`), which had not finished when the session closed.
+  its detailed route converges: it ends after pass 20 with 10 markers near
+  the north edge and no antenna violation (`lane_route_f`,
+  `runs/lane_route_f.rst`); the routed ECO, views and sign-off have not run.
   It has not been signed off, so the lane's signed-off figures above are
   those of the RTL before it.
 * The merge partition does not route yet. At 58.32 um its global route did
