@@ -41,11 +41,15 @@ join_groups
 # PLACEMENT
 # Timing-driven placement stops in its rebuffering of scan_en (RSZ-2008,
 # 7,800 loads across the die). The top's critical paths run between fixed
-# pins and partitions, so routability alone drives it, and repair follows.
+# pins and partitions, so density alone drives it, and repair follows.
 # On the die of 264.06 um the placer diverged at the default density
 # penalty growth (GPL-0307, the band at 0.17 overflow and the west fence at
-# 0.44), so the penalty grows more slowly.
-global_placement -routability_driven -density $place_density -max_phi_coef $place_phi_coef
+# 0.44), so the penalty grows more slowly. On the die of 284.58 um the
+# routability mode inflated the return fences past their room (GPL-0053,
+# return_u_lane1 at 1.04) over 14 rounds, and once the fences had finished
+# the top-level cells diverged onto the partitions. The band routes with
+# room to spare, so the mode is left off.
+global_placement -density $place_density -max_phi_coef $place_phi_coef
 
 # RESET COPIES
 # The partition models ask for rst_n 567 ps (lane) and 835 ps (merge) before
