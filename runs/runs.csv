@@ -92,4 +92,4 @@ top_route_e_place,agu_top,3_place,-176.9,-0.463,0.0,,,4769.8,b8b8777,every buffe
 top_route_e,agu_top,5_1_route_global (stopped),-28.4,-0.176,-19.9,0,,5064.2,b8b8777,lane final views and the 58.32 um merge placed model with the stand-in tree; clock tree 590 hold buffers (1217 s) with worst the queue's scan inputs and u_descq/desc_valid[3] to lane 3; global route without overflow after 17 rounds in 16 min (1199975 um); -528.9 ps before and -425.1 ps after setup repair on its parasitics at u_lane3/err_clear; hold -47.3 ps on 1654 endpoints before hold repair (top_route_c -103.5 on 2638); stopped in its hold repair at the time limit without a database; figures of the clock-tree database
 merge_route_c,agu_merge,4_cts,-109.1,-7.519,0.0,1689,,11341.7,5cf8b93,16 rows kept free between the lane bands and the check fence for the link port and hold buffers; 79051 cells; 34.12% after the tree; flow global route ended in 76 rounds with 1689 overflow (GRT-0116; M3 516 and M5 618); no 5_1 database
 lane_route_f,agu_lane,5_2_route,-5.4,-0.009,0.0,0,10,8007.2,5a2c71a,rsp_data pins spread over x 4 to 64 um on M3 and M5; rebuilt from synthesis on a new machine; place 0.0 ps 49.02%; tree -65.7 ps; global route -5.4 ps with no overflow 54.63%; detailed route at 8 threads ended after pass 20 in 7005 s with 10 markers (8 M3 spacing to the supply stripes and 2 M2 shorts at x 91 to 110 um y 146 to 149 um) and no antenna violation (676 after pass 10 in lane_route_e); routed ECO and signoff not run
-top_place_f,agu_top,3_place,-44.6,-0.137,0.0,,,4526.5,HEAD,die 514.08 x 284.58 um on the 78.84 um merge strip with the placed abstracts of lane_route_f and merge_route_c; the routability-driven placement diverged (GPL-1010 after 7342 iterations; return_u_lane1 inflated to 1.04) and placement by density alone converged in 883 iterations; 3721 repair buffers; 3466 return port buffers moved; 31478 cells 14.23%
+top_place_f,agu_top,3_place,-44.6,-0.137,0.0,,,4526.5,f3bb8d3,die 514.08 x 284.58 um on the 78.84 um merge strip with the placed abstracts of lane_route_f and merge_route_c; the routability-driven placement diverged (GPL-1010 after 7342 iterations; return_u_lane1 inflated to 1.04) and placement by density alone converged in 883 iterations; 3721 repair buffers; 3466 return port buffers moved; 31478 cells 14.23%

@@ -69,3 +69,9 @@ The figures rest on the placed abstracts with ideal partition clocks and
 the typical-only memory view, so they are estimates. The clock tree needs
 the lane's final views of ``lane_route_f``, which do not exist yet, and did
 not run on this placement.
+
+On this placement, ``make outline channels vt-share`` printed::
+
+   PASS outline agu_top width over height 1.806 (1.8 to 2.2)
+   PASS channels: 10 channels, widest 6.912 um (u_lane3 right to die right edge), limit 10 um
+   PASS vt_share agu_top SLVT 15.74% of 23140 cells (at most 35%)
