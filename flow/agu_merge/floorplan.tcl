@@ -167,4 +167,9 @@ foreach group $lane_groups {
   utl::report "[$group getName] input registers: [llength [$group getInsts]] cells."
 }
 
+# PINS
+source flow/lib/pins.tcl
+foreach entry $spread_pins {
+  spread_bus_pins {*}$entry
+}
 place_level_pins

@@ -69,8 +69,18 @@ set pin_plan [list \
   [list top [list [expr {$lane2_west + $lane_pitch}] $die_width] {lane3_req_*}] \
   [list top [list [expr {$centre - 10}] [expr {$centre + 10}]] {clk rst_n scan_* wr_idle*}] \
   [list bottom [list [expr {$centre - 20}] [expr {$centre + 20}]] {sp*_req_valid sp*_req_write sp*_req_addr* sp*_req_tag* sp*_req_credit}] \
-  [list bottom [list $west_memories $centre] {sp*_req_data[0:255] sp*_req_mask[0:31]}] \
-  [list bottom [list $centre [expr {$die_width - $east_memory}]] {sp*_req_data[256:511] sp*_req_mask[32:63]}]]
+  [list bottom [list $west_memories $centre] {sp*_req_mask[0:31]}] \
+  [list bottom [list $centre [expr {$die_width - $east_memory}]] {sp*_req_mask[32:63]}]]
+
+# The placer packed 878 of the low half's data pins into x = 60 to 80 um and
+# 917 of the high half's into x = 400 to 440 um, beside the mask register
+# file and the memories, where the global route after the tree left all of
+# its 1,627 overflow (x = 52 to 80 um, y = 0 to 8 um). Each half is spread
+# bit by bit over 120 um from its memory's side, about 8.5 pins a um as in
+# the lane.
+set spread_pins [list \
+  [list bottom $west_memories [expr {$west_memories + 120}] {sp*_req_data[0:255]} {M3 M5}] \
+  [list bottom [expr {$die_width - $east_memory}] [expr {$die_width - $east_memory - 120}] {sp*_req_data[256:511]} {M3 M5}]]
 
 # SCAN
 set scan_chains 8
