@@ -151,7 +151,7 @@ Layout runs and their records are kept under ``runs/``.
        the centre, so no east-west wire crosses them.
      - ``runs/``: global route of ``agu_merge`` at the planned outline and pin
        plan, with no overflow over the macros
-     - open: nothing crosses the macros. At 479.358 x 58.32 um the flow's
+     - met at global route: nothing crosses the macros. At 479.358 x 58.32 um the flow's
        global route after the tree did not converge in 20 rounds, with
        2,806 nets across the busiest line against 3,164 horizontal tracks
        and 71,671 overflow after one round (``runs/merge_route_a.rst``).
@@ -163,7 +163,12 @@ Layout runs and their records are kept under ``runs/``.
        (``runs/merge_route_b.rst``). With 16 rows kept free between the
        lane bands and the check fence for the link buffers, the route ends
        after 76 rounds with 1,689 overflow (``merge_route_c``,
-       ``runs/merge_route_c.rst``): still a miss.
+       ``runs/merge_route_c.rst``). All of that overflow lay at the south
+       edge where the pin placer had packed 878 scratchpad data pins into
+       20 um. With each byte half's data bus spread over 120 um, the flow's
+       global route leaves no overflow (``merge_route_d``,
+       ``runs/merge_route_d.rst``): met at global route, the detailed route
+       not yet finished.
        Before: 110% of capacity on the first merge RTL
        (``runs/dr8_merge_route.rst``), 313,090 overflow in one round on the
        restructured RTL at 55.62 um (``runs/merge_rtl_a.rst``), and 265,290

@@ -75,3 +75,14 @@ On this placement, ``make outline channels vt-share`` printed::
    PASS outline agu_top width over height 1.806 (1.8 to 2.2)
    PASS channels: 10 channels, widest 6.912 um (u_lane3 right to die right edge), limit 10 um
    PASS vt_share agu_top SLVT 15.74% of 23140 cells (at most 35%)
+
+With the merge's spread data pins
+---------------------------------
+
+The merge partition's data pins moved (``runs/merge_route_d.rst``), so the
+abstract and the top were placed again on the new merge 3_place
+(``make abstracts top-place TOP_THREADS=3`` at 03a89f8's merge setup). The
+global placement converged in 877 iterations. Design repair inserted 3,366
+buffers, and 3,052 return port buffers were moved above their pins. The
+top then reads -82.7 ps at SS (TNS -0.351 ns), hold met, 31,110 cells at
+13.92%. The worst paths were not read.
