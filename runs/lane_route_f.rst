@@ -60,3 +60,29 @@ Open
   signoff/agu_lane.toml`` on this RTL have not run. The ``agu_lane:*``
   pending rows still hold ``lane_route_d``'s figures, taken on the RTL from
   before the staging swap.
+
+Rebuild on another machine
+--------------------------
+
+The lane was built again from synthesis at b6f2c51 on another machine with
+the same command. Every summary up to the global route repeats the table
+above exactly (3_place 0.0 ps and 49.02%, 4_cts -65.7 ps, 5_1 -5.4 ps and
+54.63%). The detailed route at 8 threads did not repeat pass by pass::
+
+  28477 7421 6201 947 473 445 374 322 280 142 45 30 8 7 7 7 3 3 3 3 3
+
+It ended after pass 20 in 6,199 s with 3 markers, in the same place as
+before: two M3 shorts of VDD to ``net12306`` and ``net14589`` at x = 93.3 um,
+y = 146.6 and 147.1 um, and one M3 spacing fault.
+
+The routed ECO (``make views-agu_lane THREADS=4 ROUTE_THREADS=8``) repaired
+setup and hold, took up 1,567 nets and then stopped 30% into its detailed
+route's first pass::
+
+  [ERROR DRT-1231] Pin u_staging/buffer_high\[475\]$_DFF_P_/SE does not have access point
+
+``flow/lib/route_eco.tcl`` now takes up the wire of such a pin's net
+(``net9333``) and routes again, at most three times. In the run that tried
+it, the second route started from 31,376 markers after its first pass,
+close to a whole route of the lane, since the stopped pass had left its
+work undone. Its end figures follow in this record once it has finished.

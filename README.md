@@ -23,12 +23,12 @@ its own commit, or from the command named there. The block is **not signed
 off**, and the RTL is not frozen. The lane is routed to GDS, has its hand-off
 views and a whole `signoff run` (`SIGNOFF FAIL`, every miss listed in
 `signoff/pending`), on the RTL before the staging change that followed it.
-The merge partition does not route yet. Its strip is now 479.358 x 78.84 um
-for its east-west wiring with 16 rows kept for the link buffers under the
-lane bands, and reads 34.12% after its clock tree; its global route ends
-after 76 rounds with 1,689 overflow (`runs/merge_route_c.rst`). The top's global route reaches no
-overflow on the lane's final views, but its timing is far from met and it
-has no detailed route. Figures that rest on the typical-only SRAM views or
+The merge partition's strip is 479.358 x 78.84 um for its east-west
+wiring, with 16 rows kept for the link buffers under the lane bands and its
+scratchpad data pins spread over 120 um a byte half. Its global route now
+leaves no overflow (`runs/merge_route_d.rst`), and its detailed route is
+running. The top is placed on the taller strip (`runs/top_place_f.rst`),
+but its timing is far from met and it has no detailed route. Figures that rest on the typical-only SRAM views or
 on the partitions' abstracts are estimates.
 
 | target | specification | measured | run |
@@ -38,17 +38,17 @@ on the partitions' abstracts are estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -3.5 ps after the global route; -101.9 ps signed off on the final lane (557 endpoints, worst from `rsp_slot[0]`) | `runs/lane_route_c.rst`, `runs/lane_route_d.rst` |
-| setup at SS, merge | 943 ps met | -109.1 ps after its clock tree on the 78.84 um strip with link rows (`merge_route_c`); not routed | `runs/merge_route_c.rst` |
-| setup at SS, top (estimate) | 943 ps met | on the lane's final views and the 58.32 um merge strip with a stand-in tree, -28.4 ps after the clock tree (TNS -0.176 ns); -425.1 ps on global-route parasitics after setup repair (worst `u_lane3/err_clear`, from the west end); hold -47.3 ps there before hold repair | `runs/top_route_e.rst` |
+| setup at SS, merge | 943 ps met | -113.2 ps after its clock tree and -184.2 ps on global-route parasitics after repair, worst `u_in/check_addr` into the check fence (`merge_route_d`); not routed in detail | `runs/merge_route_d.rst` |
+| setup at SS, top (estimate) | 943 ps met | placed on the 78.84 um strip, -82.7 ps (`top_place_f`); on the lane's final views and the 58.32 um merge strip with a stand-in tree, -28.4 ps after the clock tree (TNS -0.176 ns); -425.1 ps on global-route parasitics after setup repair (worst `u_lane3/err_clear`, from the west end); hold -47.3 ps there before hold repair | `runs/top_route_e.rst` |
 | hold at FF | 0 or better | lane -17.8 ps signed off (a scan path); top -19.9 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 56.9 ps (69 staging registers behind delayed clock gates) | `runs/lane_route_d.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 54,534 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 52.27% on its final database (`runs/lane_route_d.rst`); merge 34.12% after its clock tree on the 78.84 um strip (`runs/merge_route_c.rst`) | `make utilization`, same runs |
+| utilization, partitions | 48% | lane 52.27% on its final database (`runs/lane_route_d.rst`); merge 35.13% after its global route on the 78.84 um strip (`runs/merge_route_d.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 25.19% on its final database, merge 16.77% and top 17.81% placed | `make vt-share` |
-| outline | about 2:1 | 514.08 x 261.36 um (1.967), placed on the 55.62 um strip | `make outline`, `runs/top_place_e.rst` |
+| outline | about 2:1 | 514.08 x 284.58 um (1.806), placed on the 78.84 um strip | `make outline`, `runs/top_place_f.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | no overflow after 13 rounds on `top_route_c`'s placement; no overflow after 17 rounds on `top_route_e`'s placement with the return fences; the detailed route was not run | `runs/top_route_c.rst`, `runs/top_route_e.rst`, `runs/dr2_band.rst` |
-| merge route (DR8) | no overflow | with 16 link rows under the lane bands the flow's global route ends after 76 rounds with 1,689 overflow (`merge_route_c`); before them, on the 78.84 um strip the flow's global route after the clock tree had not converged after 32 rounds when stopped, and one round leaves 19,321 overflow (71,671 at 58.32 um); busiest line 2,777 nets against 4,319 tracks after the tree (2,806 against 3,164 at 58.32 um, where 20 rounds did not converge) | `runs/merge_route_b.rst`, `runs/merge_route_a.rst` |
+| merge route (DR8) | no overflow | no overflow in the flow's global route after the tree with the data pins spread (`merge_route_d`, `runs/merge_route_d.rst`); with 16 link rows under the lane bands the flow's global route ends after 76 rounds with 1,689 overflow (`merge_route_c`); before them, on the 78.84 um strip the flow's global route after the clock tree had not converged after 32 rounds when stopped, and one round leaves 19,321 overflow (71,671 at 58.32 um); busiest line 2,777 nets against 4,319 tracks after the tree (2,806 against 3,164 at 58.32 um, where 20 rounds did not converge) | `runs/merge_route_b.rst`, `runs/merge_route_a.rst` |
 | static IR drop | 3% a rail | lane passes | `runs/lane_route_d.rst` |
 | DRC and LVS | no class of error beyond a stock block's | lane: DRC passes, LVS fails on 3 shorts of VDD on M3 (6 routing markers) | `runs/lane_route_d.rst` |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
@@ -98,19 +98,27 @@ What is open:
   M3 and M5 (they stood in 25 um, where `lane_route_e` left 676 markers),
   its detailed route converges: it ends after pass 20 with 10 markers near
   the north edge and no antenna violation (`lane_route_f`,
-  `runs/lane_route_f.rst`); the routed ECO, views and sign-off have not run.
+  `runs/lane_route_f.rst`). Rebuilt on another machine it repeats every
+  figure up to the global route, and its detailed route ends with 3
+  markers. The routed ECO stopped there with DRT-1231 on a pin whose net it
+  had not touched, and now takes that net up and routes again; its views
+  and sign-off had not run at the commit of these figures.
   It has not been signed off, so the lane's signed-off figures above are
   those of the RTL before it.
-* The merge partition does not route yet. At 58.32 um its global route did
-  not converge (`runs/merge_route_a.rst`), so the strip is now 78.84 um
-  tall, which the top's outline still allows (1.81 to 1). With 16 free rows
-  between the lane bands and the check fence for the link buffers, it reads
-  34.12% after its clock tree, a listed miss against 48%, and -109.1 ps, and
-  its global route ends after 76 rounds with 1,689 overflow, against 19,321
-  after one round before (`runs/merge_route_c.rst`, `runs/merge_route_b.rst`).
-  Where that overflow lies was not read. The top has not been floorplanned
-  again for the taller strip. R3-2 is met by a checker bound into
-  the bench (`make merge-lines`, `doc/design_review.rst`).
+* The merge partition is not yet routed in detail. At 58.32 um its global
+  route did not converge (`runs/merge_route_a.rst`), so the strip is now
+  78.84 um tall, which the top's outline still allows (1.806 to 1). With 16
+  free rows between the lane bands and the check fence for the link
+  buffers, its route still ended with 1,689 overflow, all of it where the
+  pin placer had packed 878 scratchpad data pins into 20 um. With each byte
+  half's data bus spread over 120 um, the flow's global route leaves no
+  overflow (`runs/merge_route_d.rst`). On its parasitics the merge reads
+  -184.2 ps after repair, worst in the check fence's compare and the pick
+  logic, and 35.13%, a listed miss against 48%. Its detailed route had not
+  finished at the commit of these figures. R3-2 is met by a checker bound
+  into the bench (`make merge-lines`, `doc/design_review.rst`).
+* The top is placed on the 78.84 um strip by density alone, since the
+  routability-driven placement diverged there (`runs/top_place_f.rst`).
 * The top's return registers are fenced under their lanes, its return
   ports' buffers stand above their pins, its clock routes on M4 to M7 and
   its hold repair keeps setup, which brought it to -28.4 ps after the tree
