@@ -94,4 +94,4 @@ merge_route_c,agu_merge,4_cts,-109.1,-7.519,0.0,1689,,11341.7,5cf8b93,16 rows ke
 lane_route_f,agu_lane,5_2_route,-5.4,-0.009,0.0,0,10,8007.2,5a2c71a,rsp_data pins spread over x 4 to 64 um on M3 and M5; rebuilt from synthesis on a new machine; place 0.0 ps 49.02%; tree -65.7 ps; global route -5.4 ps with no overflow 54.63%; detailed route at 8 threads ended after pass 20 in 7005 s with 10 markers (8 M3 spacing to the supply stripes and 2 M2 shorts at x 91 to 110 um y 146 to 149 um) and no antenna violation (676 after pass 10 in lane_route_e); routed ECO and signoff not run
 top_place_f,agu_top,3_place,-44.6,-0.137,0.0,,,4526.5,f3bb8d3,die 514.08 x 284.58 um on the 78.84 um merge strip with the placed abstracts of lane_route_f and merge_route_c; the routability-driven placement diverged (GPL-1010 after 7342 iterations; return_u_lane1 inflated to 1.04) and placement by density alone converged in 883 iterations; 3721 repair buffers; 3466 return port buffers moved; 31478 cells 14.23%
 merge_route_d,agu_merge,5_1_route_global,-184.2,-20.138,-16.0,0,,11679.8,03a89f8,sp*_req_data spread bit by bit over 120 um of the south edge from each memory's side (878 low-half pins had stood in 20 um where all 1627 overflow of the rebuilt merge_route_c lay); after the tree -113.2 ps 34.17%; flow global route without overflow in 4 min 47 s; repair on its parasitics to -124.0 ps and after the last legalisation -184.2 ps (worst u_in/check_addr to u_check/fresh_waiting); 81859 cells 35.13%
-top_place_f2,agu_top,3_place,-82.7,-0.351,0.0,,,4428.5,03a89f8,as top_place_f on the merge abstract of merge_route_d with the spread data pins; converged in 877 iterations; 3366 repair buffers; 3052 return port buffers moved; 31110 cells 13.92%; worst paths not read
+top_place_f2,agu_top,3_place,-82.7,-0.351,0.0,,,4428.5,03a89f8,as top_place_f on the merge abstract of merge_route_d with the spread data pins; converged in 877 iterations; 3366 repair buffers; 3052 return port buffers moved; 31110 cells 13.92%; worst sp1_rsp_ready (-82.7) and u_lane3/desc_data from the west end (-63.1)

@@ -85,4 +85,16 @@ abstract and the top were placed again on the new merge 3_place
 global placement converged in 877 iterations. Design repair inserted 3,366
 buffers, and 3,052 return port buffers were moved above their pins. The
 top then reads -82.7 ps at SS (TNS -0.351 ns), hold met, 31,110 cells at
-13.92%. The worst paths were not read.
+13.92%. A timing report of that database at SS (placement parasitics,
+ideal clocks) lists as worst, in the ``clk`` group::
+
+    sp1_rsp_ready (output)                445.00  527.68  -82.68 (VIOLATED)
+    u_lane3/desc_data[50] (agu_lane)      852.30  915.41  -63.11 (VIOLATED)
+    u_lane3/desc_data[26] (agu_lane)      841.51  901.28  -59.77 (VIOLATED)
+    u_xbar/lane_data[376]$_DFF_P_/D       889.32  893.84   -4.52 (VIOLATED)
+
+``sp1_rsp_ready`` comes from the crossbar's request registers through two
+fanout buffers of 38 and 32 loads and an OR5 to a port with a 470 ps output
+budget. The ``desc_data`` paths run from the queue at the band's west end
+to lane 3 at the east end, the same links that led after the global route
+of ``top_route_e``.
