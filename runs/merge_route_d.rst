@@ -91,5 +91,15 @@ compare and pick logic that already led after the tree. That is a logic
 depth miss, not a wiring one. The stage took 4,621 s at 4 threads, most of
 it in repair.
 
-Not run in this record: the detailed route (started after it), GDS, views
-and signoff of the merge.
+Detailed route
+--------------
+
+``make route-agu_merge THREADS=4 ROUTE_THREADS=4`` started from this
+database beside the lane's routed ECO (8 threads, about 20 GB) and a CI
+run. Twelve minutes into its first pass, at 20% of the die and 20.0 GB, the
+kernel killed it for want of memory (anon-rss 23.0 GB), so the merge has
+no detailed route yet. It needs the machine to itself or a run after the
+lane's route.
+
+Not run in this record: the detailed route to its end, GDS, views and
+signoff of the merge.
