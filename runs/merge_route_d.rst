@@ -88,7 +88,12 @@ legalisation and incremental route reads -184.2 ps and -16.0 ps hold, with
 into the check fence's ``u_check/fresh_waiting`` and ``slot_held``
 registers and from ``u_pending/group_ok_q`` into ``level_pick_q``, the
 compare and pick logic that already led after the tree. That is a logic
-depth miss, not a wiring one. The stage took 4,621 s at 4 threads, most of
+depth miss, not a wiring one. On the stage's database
+``make utilization LEVEL=agu_merge DB=5_1_route_global`` prints::
+
+    FAIL utilization agu_merge 35.13%, below 46% (target 48%, 46 to 50)
+
+The stage took 4,621 s at 4 threads, most of
 it in repair.
 
 Detailed route
