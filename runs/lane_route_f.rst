@@ -85,4 +85,28 @@ route's first pass::
 (``net9333``) and routes again, at most three times. In the run that tried
 it, the second route started from 31,376 markers after its first pass,
 close to a whole route of the lane, since the stopped pass had left its
-work undone. Its end figures follow in this record once it has finished.
+work undone. It did not converge in its 20 passes::
+
+  31376 9317 8508 2930 2625 2598 2592 2537 2536 2525 2470 2406 2389 2372 2328 2320 2319 2323 2319 2319 2319
+
+The 2,319 markers lie mostly at x = 40 to 60 um, y = 0 to 100 um among the
+staging cells: 535 M3 and 286 M2 shorts and 846 end-of-line keep-out faults
+on M2 to M4. Before its route the repair had read, as in the first try::
+
+  Register means at SS: ungated 316.3 ps, gated 313.1 ps.
+  Round 0: 7 clock gates delayed (gate_skew_eco).
+  [INFO RSZ-0032] Inserted 56 hold buffers.
+  1019 instances new, resized or moved.
+  1567 nets routed again.
+
+The final stage and the views were built from that database (6_final:
+-33.7 ps setup at SS, -3.7 ps hold, TNS -0.214 ns). With that many shorts
+they are no hand-off views. They serve only as the lane's timing model
+for an estimate of the top's clock tree, kept outside the build folder.
+
+The retry in the same session was then taken out again. In its place,
+``flow/agu_lane/route_eco.tcl`` names ``net9333`` in ``eco_extra_nets``,
+and the repair takes its wire up with the others before its one detailed
+route, as a pin left without access beside changed cells calls for. That
+run was started at the end of this work; its figures are not in this
+record.

@@ -16,3 +16,9 @@ set gate_skew_window 40.0
 # ten threads. In run lane_route_d its markers fell from 287 after pass 10
 # to 10 after pass 20 and 6 after pass 30.
 set eco_route_end_iter 20
+
+# The route stopped 30% into its first pass with DRT-1231 on
+# u_staging/buffer_high[475]$_DFF_P_/SE, whose net the repair had left routed
+# (run lane_route_f). A second route in the same session, after taking up
+# that net, started from 31,376 markers and ended with 2,319.
+set eco_extra_nets {net9333}

@@ -142,6 +142,14 @@ if {[file exists $out_dir/5_2_route_drc.rpt]} {
 }
 utl::report "[dict size $marked] nets with markers after the detailed route."
 
+# A level can name nets whose pins lost their access points beside changed
+# cells (DRT-1231 in the route below). Their wires are taken up as well.
+if {[info exists eco_extra_nets]} {
+  foreach name $eco_extra_nets {
+    dict set marked $name 1
+  }
+}
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -173,38 +181,8 @@ global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion.rp
 if {![info exists eco_route_end_iter]} {
   set eco_route_end_iter 30
 }
-# The route can stop with DRT-1231 on a pin beside a changed cell whose own
-# net was left routed (lane_route_f: the scan enable of a staging flop). That
-# net's wire is taken up too and the route runs again, at most three times.
-set attempt 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $out_dir/5_3_route_drc.rpt -output_maze $out_dir/5_3_maze.log \
-      -drc_report_iter_step 10 -verbose 1 -droute_end_iter $eco_route_end_iter
-  } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {[incr attempt] > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin]} {
-    error $message
-  }
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL"} {
-    set iterm [$block findITerm [string map {\\ {}} $pin]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "DRT-1231 on $pin, which has no net to route again."
-  }
-  set net [$iterm getNet]
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  utl::report "DRT-1231 on $pin: net [$net getName] routed again, attempt $attempt."
-}
+detailed_route -output_drc $out_dir/5_3_route_drc.rpt -output_maze $out_dir/5_3_maze.log \
+  -drc_report_iter_step 10 -verbose 1 -droute_end_iter $eco_route_end_iter
 check_antennas -report_file $out_dir/5_3_antennas.rpt
 
 save_stage 5_3_route_eco
