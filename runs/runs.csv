@@ -96,3 +96,4 @@ top_place_f,agu_top,3_place,-44.6,-0.137,0.0,,,4526.5,f3bb8d3,die 514.08 x 284.5
 merge_route_d,agu_merge,5_1_route_global,-184.2,-20.138,-16.0,0,,11679.8,03a89f8,sp*_req_data spread bit by bit over 120 um of the south edge from each memory's side (878 low-half pins had stood in 20 um where all 1627 overflow of the rebuilt merge_route_c lay); after the tree -113.2 ps 34.17%; flow global route without overflow in 4 min 47 s; repair on its parasitics to -124.0 ps and after the last legalisation -184.2 ps (worst u_in/check_addr to u_check/fresh_waiting); 81859 cells 35.13%
 top_place_f2,agu_top,3_place,-82.7,-0.351,0.0,,,4428.5,03a89f8,as top_place_f on the merge abstract of merge_route_d with the spread data pins; converged in 877 iterations; 3366 repair buffers; 3052 return port buffers moved; 31110 cells 13.92%; worst sp1_rsp_ready (-82.7) and u_lane3/desc_data from the west end (-63.1)
 lane_route_f_eco,agu_lane,6_final (route ECO retry),-33.7,-0.214,-3.7,0,2319,,ed6081b,routed ECO stopped with DRT-1231 on u_staging/buffer_high[475]$_DFF_P_/SE (net9333); the in-session retry after taking up that net started from 31376 markers and ended pass 20 with 2319 (M3 535 and M2 286 shorts at x 40 to 60 um); final and views built from it serve only as a timing model for the top's clock-tree estimate
+top_route_f,agu_top,4_cts,-77.0,-1.286,-12.3,,,,7a59132,placement of top_place_f on the spread merge pins; lane views from the lane_route_f ECO retry (2319 markers; timing model only) and the merge stand-in tree; clock stage 1274 s; worst u_lane3/desc_data[12] and u_lane2/desc_data[12] from the west-end queue and u_lane1/te_ld_ready; hold -12.3 ps (u_merge/sp0_req_credit -10.0 in a one-corner report); global route not run
