@@ -39,7 +39,7 @@ on the partitions' abstracts are estimates.
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -3.5 ps after the global route; -101.9 ps signed off on the final lane (557 endpoints, worst from `rsp_slot[0]`) | `runs/lane_route_c.rst`, `runs/lane_route_d.rst` |
 | setup at SS, merge | 943 ps met | -113.2 ps after its clock tree and -184.2 ps on global-route parasitics after repair, worst `u_in/check_addr` into the check fence (`merge_route_d`); not routed in detail | `runs/merge_route_d.rst` |
-| setup at SS, top (estimate) | 943 ps met | placed on the 78.84 um strip, -82.7 ps (`top_place_f`); on the lane's final views and the 58.32 um merge strip with a stand-in tree, -28.4 ps after the clock tree (TNS -0.176 ns); -425.1 ps on global-route parasitics after setup repair (worst `u_lane3/err_clear`, from the west end); hold -47.3 ps there before hold repair | `runs/top_route_e.rst` |
+| setup at SS, top (estimate) | 943 ps met | on the 78.84 um strip, -82.7 ps placed (`top_place_f`) and -77.0 ps after the clock tree (`top_route_f`); on the lane's final views and the 58.32 um merge strip with a stand-in tree, -28.4 ps after the clock tree (TNS -0.176 ns); -425.1 ps on global-route parasitics after setup repair (worst `u_lane3/err_clear`, from the west end); hold -47.3 ps there before hold repair | `runs/top_route_e.rst` |
 | hold at FF | 0 or better | lane -17.8 ps signed off (a scan path); top -19.9 ps after the tree (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 56.9 ps (69 staging registers behind delayed clock gates) | `runs/lane_route_d.rst` |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 47,723 / 54,534 / 17,852 | `runs/sizing.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
@@ -101,8 +101,10 @@ What is open:
   `runs/lane_route_f.rst`). Rebuilt on another machine it repeats every
   figure up to the global route, and its detailed route ends with 3
   markers. The routed ECO stopped there with DRT-1231 on a pin whose net it
-  had not touched, and now takes that net up and routes again; its views
-  and sign-off had not run at the commit of these figures.
+  had not touched. A second route in the same session, after taking that
+  net up, ended with 2,319 markers, so the lane now names the net for the
+  repair to take up before its one route; that run, its views and the
+  sign-off had not finished at the commit of these figures.
   It has not been signed off, so the lane's signed-off figures above are
   those of the RTL before it.
 * The merge partition is not yet routed in detail. At 58.32 um its global
@@ -119,6 +121,9 @@ What is open:
   into the bench (`make merge-lines`, `doc/design_review.rst`).
 * The top is placed on the 78.84 um strip by density alone, since the
   routability-driven placement diverged there (`runs/top_place_f.rst`).
+  After its clock tree it reads -77.0 ps and -12.3 ps hold, an estimate on
+  a lane timing model and the merge stand-in, worst the descriptor links
+  from the west-end queue to lanes 2 and 3 (`runs/top_route_f.rst`).
 * The top's return registers are fenced under their lanes, its return
   ports' buffers stand above their pins, its clock routes on M4 to M7 and
   its hold repair keeps setup, which brought it to -28.4 ps after the tree
