@@ -107,6 +107,15 @@ for an estimate of the top's clock tree, kept outside the build folder.
 The retry in the same session was then taken out again. In its place,
 ``flow/agu_lane/route_eco.tcl`` names ``net9333`` in ``eco_extra_nets``,
 and the repair takes its wire up with the others before its one detailed
-route, as a pin left without access beside changed cells calls for. That
-run was started at the end of this work; its figures are not in this
-record.
+route, as a pin left without access beside changed cells calls for. With it
+(``make route-eco-agu_lane THREADS=4 ROUTE_THREADS=8``, 3,592 s) the repair
+read as before and took up 1,568 nets, and the route passed the point of
+the earlier stop without DRT-1231::
+
+  7337 1041 622 63 13 9 9 3 3 3 3 3 3 3 3 3 3 3
+
+It ended with the same 3 markers that the detailed route had left, two M3
+shorts of VDD at x = 93.3 um, y = 146.6 and 147.1 um, and one M3 spacing
+fault beside them, which the ECO's route does not clear. The final stage,
+GDS, views and signoff did not run on this database before the end of this
+work.

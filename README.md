@@ -103,8 +103,9 @@ What is open:
   markers. The routed ECO stopped there with DRT-1231 on a pin whose net it
   had not touched. A second route in the same session, after taking that
   net up, ended with 2,319 markers, so the lane now names the net for the
-  repair to take up before its one route; that run, its views and the
-  sign-off had not finished at the commit of these figures.
+  repair to take up before its one route. With that, the routed ECO ends
+  with the route's 3 markers (`runs/lane_route_f.rst`); its final stage,
+  views and sign-off had not run at the commit of these figures.
   It has not been signed off, so the lane's signed-off figures above are
   those of the RTL before it.
 * The merge partition is not yet routed in detail. At 58.32 um its global
