@@ -29,6 +29,7 @@ route_global_inputs = flow/lib/global_route.tcl flow/$(1)/clock.tcl $(call level
 route_inputs = flow/lib/detail_route.tcl $(call level_files,$(1))
 route_eco_inputs = flow/lib/route_eco.tcl flow/lib/clock_fixes.tcl flow/lib/gate_skew.tcl $(wildcard flow/$(1)/route_eco.tcl) \
   flow/lib/route_extract.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
+marker_eco_inputs = flow/lib/marker_eco.tcl $(call level_files,$(1))
 final_inputs = flow/lib/final.tcl $(call level_files,$(1))
 gds_inputs = flow/lib/gds.sh
 
@@ -49,6 +50,7 @@ cts-%: build/%/4_cts.odb ;
 route-global-%: build/%/5_1_route_global.odb ;
 route-%: build/%/5_2_route.odb ;
 route-eco-%: build/%/5_3_route_eco.odb ;
+marker-eco-%: build/%/5_4_marker_eco.odb ;
 final-%: build/%/6_final.gds ;
 
 # CHECKSUMS
@@ -82,6 +84,7 @@ $(foreach level,$(stamp_levels), \
   $(call update_stamp,$(level),route_global,$(call route_global_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),route,$(call route_inputs,$(level)),threads $(ROUTE_THREADS)) \
   $(call update_stamp,$(level),route_eco,$(call route_eco_inputs,$(level)),threads $(THREADS) $(ROUTE_THREADS)) \
+  $(call update_stamp,$(level),marker_eco,$(call marker_eco_inputs,$(level)),threads $(ROUTE_THREADS)) \
   $(call update_stamp,$(level),final,$(call final_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,$(level),gds,$(call gds_inputs,$(level))))
 endif
@@ -139,11 +142,18 @@ build/%/5_3_route_eco.odb: build/%/route_eco.md5 build/%/5_2_route.odb build/%/5
 	@$(call run_openroad,route_eco,$*,,$(ROUTE_THREADS))
 	@grep -h 'Register means\|clock gates delayed\|delay buffers ahead of late\|instances new\|nets routed again\|Total number of violations' build/$*/route_eco.log | tail -6
 
-# The final stage starts from the routed repair, the last ECO on the routed
-# database.
-build/%/6_final.odb: build/%/final.md5 build/%/5_3_route_eco.odb
+# Supply markers that the routed repair's route left are routed again around
+# obstructions over the supply shapes (flow/lib/marker_eco.tcl).
+build/%/5_4_marker_eco.odb: build/%/marker_eco.md5 build/%/5_3_route_eco.odb
+	@echo "supply marker repair of $*"
+	@$(call run_openroad,marker_eco,$*,,$(ROUTE_THREADS))
+	@grep -h 'markers after the routed repair\|nets routed again\|Total number of violations\|obstructions removed' build/$*/marker_eco.log | tail -5
+
+# The final stage starts from the supply marker repair, the last ECO on the
+# routed database.
+build/%/6_final.odb: build/%/final.md5 build/%/5_4_marker_eco.odb
 	@echo "fill and extraction of $*"
-	@$(call run_openroad,final,$*,ROUTE_STAGE=5_3_route_eco)
+	@$(call run_openroad,final,$*,ROUTE_STAGE=5_4_marker_eco)
 	@cat build/$*/6_final.summary
 
 build/%/6_final.gds: build/%/gds.md5 build/%/6_final.odb
