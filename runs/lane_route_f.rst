@@ -116,6 +116,56 @@ the earlier stop without DRT-1231::
 
 It ended with the same 3 markers that the detailed route had left, two M3
 shorts of VDD at x = 93.3 um, y = 146.6 and 147.1 um, and one M3 spacing
-fault beside them, which the ECO's route does not clear. The final stage,
-GDS, views and signoff did not run on this database before the end of this
-work.
+fault beside them, which the ECO's route does not clear.
+
+Final stage, views and sign-off
+-------------------------------
+
+``make views-agu_lane THREADS=4 ROUTE_THREADS=8`` then built the final
+stage from that database at 90d5ab3 (365 s: fill, extraction, GDS), the
+LEF, the SDC and the SS, TT and FF models, each corner in a session of its
+own. ``make scan-shift LEVEL=agu_lane`` shifted all eight chains (8,874
+flops, PASS) and ``make utilization LEVEL=agu_lane`` gave FAIL at 54.69%
+(8,016.4 um2 over 14,657.2 um2). ``signoff run signoff/agu_lane.toml -j 4
+--record`` took 3,664 s::
+
+  SIGNOFF FAIL agu_lane-base (not signed off): 22 passed; failed: ir, clocks;
+  open: routing, lvs, slack, electrical
+
+================================  ===============  ====================
+figure                            lane_route_d     lane_route_f
+================================  ===============  ====================
+setup at SS (endpoints)           -101.9 ps (557)  -23.4 ps (27)
+setup at TT                       -22.3 ps         +39.8 ps
+hold at FF (endpoints)            -17.8 ps (149)   -13.7 ps (35)
+port registers from the mean, SS  56.9 ps          38.6 ps (limit 47.15)
+slew misses at SS / FF            26 / 28          30 / 32
+routing markers                   6                3
+IR drop VDD / VSS                 pass             0.41% / 2.47%
+================================  ===============  ====================
+
+The staging swap took ``rsp_slot[0]`` off the worst paths, and setup now
+misses at clock-gate copies behind slew buffers (worst
+``u_coalesce/alloc_slot[1]`` into ``u_req/u_gate_skid.u_icg_clone56``, with
+136 ps on ``load_slew9421``). Hold misses by 13.7 ps on 35 data inputs of
+the staging memories (worst ``u_staging/buffer_high[796]`` into
+``u_stage_mem1`` ``wd_in[28]``). The port registers now lie within the
+window, so the ``agu_lane:clocks`` row was removed.
+
+The IR check fails on VSS, 17.3 mV at ``u_staging/place8007`` (11.664,
+15.12 um). The drop map shows one rail: the VSS rail at y = 15.12 um reads
+17.3 mV from x = 1.1 to 15 um and falls to 1.7 mV at x = 40 um. That row
+lies inside the 2.16 um halo below ``u_stage_mem0`` (y = 17.28 um), where
+pdngen stops the core grid's M5 stripes (at y = 14.603 um), so the rail has
+no via stack west of the stripe at x = 39.18 um. Rows in the halo still take
+cells. The grid's macro halo must end at the macro, or the halo's rows must
+stay empty; either needs a new floorplan of the lane.
+
+The routing markers are the 3 from the detailed route, on M3 at x = 93.3
+um, and LVS reads one short of VDD to ``net12306`` there.
+``flow/lib/marker_eco.tcl`` (stage 5_4) routes such nets again around
+obstructions over the supply pads and now stands between the routed repair
+and the final stage. It was not run on this database, because its route
+needs about 22 GB and the merge partition's detailed route held 33 GB of
+the machine at the time. The final, the views and this sign-off come from
+the routed repair's database.

@@ -98,3 +98,4 @@ top_place_f2,agu_top,3_place,-82.7,-0.351,0.0,,,4428.5,03a89f8,as top_place_f on
 lane_route_f_eco,agu_lane,6_final (route ECO retry),-33.7,-0.214,-3.7,0,2319,,ed6081b,routed ECO stopped with DRT-1231 on u_staging/buffer_high[475]$_DFF_P_/SE (net9333); the in-session retry after taking up that net started from 31376 markers and ended pass 20 with 2319 (M3 535 and M2 286 shorts at x 40 to 60 um); final and views built from it serve only as a timing model for the top's clock-tree estimate
 top_route_f,agu_top,4_cts,-77.0,-1.286,-12.3,,,,7a59132,placement of top_place_f on the spread merge pins; lane views from the lane_route_f ECO retry (2319 markers; timing model only) and the merge stand-in tree; clock stage 1274 s; worst u_lane3/desc_data[12] and u_lane2/desc_data[12] from the west-end queue and u_lane1/te_ld_ready; hold -12.3 ps (u_merge/sp0_req_credit -10.0 in a one-corner report); global route not run
 lane_route_f_eco2,agu_lane,5_3_route_eco,,,,0,3,,7a59132,routed ECO with net9333 listed in eco_extra_nets: no DRT-1231; 1568 nets routed again; markers per pass 7337 1041 622 63 13 9 9 3 ... 3; ended with the detailed route's 3 M3 markers at x 93.3 um y 146.6 to 147.2 um (2 shorts of VDD); 3592 s; final views and signoff not run on it
+lane_route_f_final,agu_lane,6_final,-23.4,-0.189,-13.7,0,3,7956.9,90d5ab3,final views and signoff on the routed ECO database (SIGNOFF FAIL: ir and clocks failed; routing lvs slack electrical open); 27 setup endpoints at SS; hold at FF on 35 staging memory data inputs; VSS IR 2.47% on the rail inside the memory halo at y 15.12 um; scan shift PASS; utilization 54.69%; signoff 3664 s at -j 4

@@ -4,15 +4,15 @@ agu_lane-base,bench_return_to_load_cycles,6
 agu_lane-base,bench_store_beats_per_cycle,0.5
 agu_lane-base,bench_strided_elements_per_lane_cycle,1
 agu_lane-base,bench_unit_stride_gb_per_s,271.47
-agu_lane-base,cell_area_um2,7602.07
+agu_lane-base,cell_area_um2,7956.9
 agu_lane-base,core_area_um2,17769.4
 agu_lane-base,die_area_um2,18354
 agu_lane-base,excepted_endpoints,0
 agu_lane-base,exceptions,2
-agu_lane-base,hold_slack_ns,-0.017809
+agu_lane-base,hold_slack_ns,-0.01367
 agu_lane-base,period_ns,0.943
-agu_lane-base,power_mw,42.133
-agu_lane-base,setup_slack_ns,-0.101877
-agu_lane-base,synth_cells,47723
-agu_lane-base,timed_endpoints,40094
-agu_lane-base,wire_length_um,516586
+agu_lane-base,power_mw,43.2709
+agu_lane-base,setup_slack_ns,-0.023411
+agu_lane-base,synth_cells,49041
+agu_lane-base,timed_endpoints,40102
+agu_lane-base,wire_length_um,532306
