@@ -5,6 +5,8 @@ ROUTE_THREADS ?= $(THREADS)
 LEVELS := agu_lane agu_merge
 LEVEL ?= agu_lane
 DB ?= 3_place
+FINAL_SOURCE_agu_lane ?= 5_4_marker_eco
+FINAL_SOURCE_agu_merge ?= 5_4_marker_eco
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
@@ -85,7 +87,7 @@ $(foreach level,$(stamp_levels), \
   $(call update_stamp,$(level),route,$(call route_inputs,$(level)),threads $(ROUTE_THREADS)) \
   $(call update_stamp,$(level),route_eco,$(call route_eco_inputs,$(level)),threads $(THREADS) $(ROUTE_THREADS)) \
   $(call update_stamp,$(level),marker_eco,$(call marker_eco_inputs,$(level)),threads $(ROUTE_THREADS)) \
-  $(call update_stamp,$(level),final,$(call final_inputs,$(level)),threads $(THREADS)) \
+  $(call update_stamp,$(level),final,$(call final_inputs,$(level)),threads $(THREADS) from $(FINAL_SOURCE_$(level))) \
   $(call update_stamp,$(level),gds,$(call gds_inputs,$(level))))
 endif
 
@@ -150,10 +152,13 @@ build/%/5_4_marker_eco.odb: build/%/marker_eco.md5 build/%/5_3_route_eco.odb
 	@grep -h 'markers after the routed repair\|nets routed again\|Total number of violations\|obstructions removed' build/$*/marker_eco.log | tail -5
 
 # The final stage starts from the supply marker repair, the last ECO on the
-# routed database.
-build/%/6_final.odb: build/%/final.md5 build/%/5_4_marker_eco.odb
-	@echo "fill and extraction of $*"
-	@$(call run_openroad,final,$*,ROUTE_STAGE=5_4_marker_eco)
+# routed database. FINAL_SOURCE_<level>=5_2_route takes it straight from the
+# detailed route instead, for a first pass on a level whose routed repair
+# has not run.
+.SECONDEXPANSION:
+build/%/6_final.odb: build/%/final.md5 build/%/$$(FINAL_SOURCE_$$*).odb
+	@echo "fill and extraction of $* from $(FINAL_SOURCE_$*)"
+	@$(call run_openroad,final,$*,ROUTE_STAGE=$(FINAL_SOURCE_$*))
 	@cat build/$*/6_final.summary
 
 build/%/6_final.gds: build/%/gds.md5 build/%/6_final.odb

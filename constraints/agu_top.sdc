@@ -57,6 +57,13 @@ set_load 5 $ahb_outputs
 set_load 4 $core_scan_outputs
 set_load 4 $fabric_scan_outputs
 
+# PARTITION INPUT SLEW
+# The partitions' timing models carry scalar setup and hold and no slew
+# limit, so a long link into a partition passes with any slew (1.7 ns at
+# u_lane3/desc_data after the clock tree of top_route_f). The kit's 320 ps
+# limit is set on the whole design, which binds the partitions' pins too.
+set_max_transition 320 [current_design]
+
 # BUDGETS
 # Scan ports have no functional budget. Outside shift they keep the share of
 # the period that they have in shift (a fifth), so their paths stay timed.
