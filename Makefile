@@ -31,7 +31,7 @@ route_global_inputs = flow/lib/global_route.tcl flow/$(1)/clock.tcl $(call level
 route_inputs = flow/lib/detail_route.tcl $(call level_files,$(1))
 route_eco_inputs = flow/lib/route_eco.tcl flow/lib/clock_fixes.tcl flow/lib/gate_skew.tcl $(wildcard flow/$(1)/route_eco.tcl) \
   flow/lib/route_extract.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
-marker_eco_inputs = flow/lib/marker_eco.tcl $(call level_files,$(1))
+marker_eco_inputs = flow/lib/marker_eco.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 final_inputs = flow/lib/final.tcl $(call level_files,$(1))
 gds_inputs = flow/lib/gds.sh
 

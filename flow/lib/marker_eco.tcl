@@ -19,6 +19,7 @@
 source flow/lib/common.tcl
 set in_stage 5_3_route_eco
 load_stage $in_stage
+source flow/$level/clock.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
