@@ -69,10 +69,13 @@ Layout runs and their records are kept under ``runs/``.
        (three rounds left 539 congested tiles against 333).
        ``top_route_e`` puts those buffers above their pins, and its global
        route left no overflow after 17 rounds (16 minutes); the stage was
-       stopped in its hold repair before saving a database. The detailed
-       route was not run (``runs/dr2_band.rst``,
-       ``runs/top_route_b.rst``, ``runs/top_route_c.rst``,
-       ``runs/top_route_d.rst``, ``runs/top_route_e.rst``)
+       stopped in its hold repair before saving a database. On the 78.84 um
+       strip, with the partitions' pins held to the kit's slew limit, the
+       global route leaves no overflow after 12 extra rounds (12 minutes,
+       ``top_route_g``). The detailed route was not run
+       (``runs/dr2_band.rst``, ``runs/top_route_b.rst``,
+       ``runs/top_route_c.rst``, ``runs/top_route_d.rst``,
+       ``runs/top_route_e.rst``, ``runs/top_route_g.rst``)
    * - DR3
      - A read carries the mask of the element that opened its line, but later
        elements of a stride-8 walk and three quarters of an unaligned
@@ -167,8 +170,10 @@ Layout runs and their records are kept under ``runs/``.
        edge where the pin placer had packed 878 scratchpad data pins into
        20 um. With each byte half's data bus spread over 120 um, the flow's
        global route leaves no overflow (``merge_route_d``,
-       ``runs/merge_route_d.rst``): met at global route, the detailed route
-       not yet finished.
+       ``runs/merge_route_d.rst``): met at global route. Its detailed route
+       then ended after 20 passes with 5 markers, four of them within 1.5 um
+       at x = 304 um beside a supply via stack (``merge_route_e``,
+       ``runs/merge_route_e.rst``).
        Before: 110% of capacity on the first merge RTL
        (``runs/dr8_merge_route.rst``), 313,090 overflow in one round on the
        restructured RTL at 55.62 um (``runs/merge_rtl_a.rst``), and 265,290
