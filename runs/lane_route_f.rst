@@ -169,3 +169,24 @@ and the final stage. It was not run on this database, because its route
 needs about 22 GB and the merge partition's detailed route held 33 GB of
 the machine at the time. The final, the views and this sign-off come from
 the routed repair's database.
+
+Supply marker repair
+--------------------
+
+Once the merge partition's detailed route had freed the memory, the stage
+ran on the routed repair's database (``make views-agu_lane THREADS=4
+ROUTE_THREADS=8`` at 3f46121, which builds it ahead of the final stage).
+It read the 3 markers, laid four M3 obstructions over the VDD pads at x =
+93.267 to 93.483 um (y = 146.58 to 146.64 and 147.12 to 147.18 um), took
+up ``net12306`` and ``net14589`` and routed again. Its markers after each
+pass, with the machine shared by the merge partition's sign-off and a CI
+run (4,220 s)::
+
+    45 44 41 33 33 25 24 24 9 9 9 5 5 5 5 2 2 2 2 2
+
+The route's whole-die passes first disturbed the neighbours: after pass 10
+two nets stood too close to the VSS pads of the next stack (``net974`` and
+``net978`` at x = 93.2 um), and the rest were spacing faults to the
+obstructions themselves. The two left at the end are ``net12306`` 9 nm
+from an obstruction's west edge, which lies 60 nm west of the VDD pad, so
+they go with the obstructions.
