@@ -55,6 +55,31 @@ merge partition's final views were ready by then and the top's clock stage
 has to be built again on them. No 5_1 database was saved, and the
 detailed route was not run.
 
+Clock tree on the partitions' final views
+-----------------------------------------
+
+With the merge partition's final views of ``merge_route_e`` in place of
+the stand-in, and the lane's views from its supply marker repair, the
+clock stage ran again at f832b0c (1,597 s)::
+
+    make top-views top-cts TOP_THREADS=4 VIEWS_agu_merge=build/views/agu_merge
+
+================================  ====================  ====================
+figure                            merge stand-in        merge final views
+================================  ====================  ====================
+setup before repair at SS         (not kept)            -235.6 ps, 332
+                                                        endpoints, worst
+                                                        u_descq/lane_status
+setup after repair at SS          -47.2 ps, -1.151 ns   -64.8 ps, -0.594 ns
+                                                        (21 endpoints, worst
+                                                        u_lane1/te_ld_ready)
+hold before repair at FF          (not kept)            -108.6 ps, 2,988
+                                                        endpoints
+hold after repair at FF           -14.8 ps              -2.0 ps (2,881 hold
+                                                        buffers)
+cells / utilization               29,915 / 15.74%       29,874 / 15.72%
+================================  ====================  ====================
+
 Open: a hold repair at the top's global route that ends in a bounded time
 (on the partitions' final views, with the clock stage's hold repair as the
 main one), then the detailed route, final stage, GDS and sign-off of the top.

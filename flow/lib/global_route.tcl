@@ -30,10 +30,15 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setu
 # the last gate before a register, a buffer behind that gate delays both, so
 # the repair has to take the data branch instead. Setup is then repaired
 # once more without removing buffers, and hold checked again.
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
-  -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+if {![info exists route_hold_repair]} {
+  set route_hold_repair 1
+}
+if {$route_hold_repair} {
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
+    -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+}
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
