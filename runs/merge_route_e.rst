@@ -65,28 +65,41 @@ Sign-off
 --------
 
 ``signoff run signoff/agu_merge.toml -j 6 --record`` ran beside the lane's
-supply marker repair and a CI run. Its checks, as far as they had ended at
-the commit of this record:
+supply marker repair and a CI run and took 6,579 s, most of it in the
+routing check::
+
+  SIGNOFF FAIL agu_merge-base (not signed off): 23 passed; failed: routing,
+  lvs, clocks, electrical; open: slack
 
 ==============  ======================================================
 check           result
 ==============  ======================================================
+routing         FAIL: the detailed route's 5 markers (4 shorts on M2,
+                M3 and M4 at x 304 um, one M3 spacing fault of VDD to
+                ``clknet_0_clk_root``)
 lvs             FAIL: 3 shorts, VDD to net1321 and u_in/net8651,
                 u_in/_4091_ to u_in/_4097_, net1285 to u_in/_4254_
 electrical      FAIL: slew 2,662 pins over at SS, 789 at TT, 835 at
                 FF, worst _202_/B 624.7 ps
+clocks          FAIL: ``u_in/req_ready[3]`` 101.5 ps after the mean
+                arrival at SS (limit 47.15 ps); clock slew 65.9 ps at
+                TT on 4 pins (limit 60 ps)
 slack           OPEN: setup -300.3 ps at SS (1,927 endpoints, -140.4 ns),
                 -30.1 ps at TT; outputs -83.3 ps at SS; hold -6.6 ps
                 at FF (3 endpoints)
-ir              PASS
+ir              PASS: VDD 0.75%, VSS 0.74% at u_pending/u_byte_valid
 drc             PASS
-equiv, bench,   PASS
-coverage, grid,
-macros, gatesim,
-crossings
+others          PASS: lock, size, structure, design, crossings, equiv,
+                placement, bench, coverage, grid, macros, rtl, power,
+                parasitics, corners, gatesim, mutants, exceptions,
+                constrained, sdc, goals
 ==============  ======================================================
 
-Most slew misses sit on the check's fan-out, which the detailed route
-stretched and no repair met after it, since the routed repair was left
-out. The IR drop passes on the merge's grid, whose memories stand at the
-strip's ends.
+The lvs and electrical rows were added to ``signoff/pending`` while the
+run was going, so it lists them as failed; routing and clocks now have
+rows as well. Most slew misses sit on the check's address fan-out, which
+the detailed route stretched and no repair met after it, since the routed
+repair was left out. The routed repair, which also takes the marked nets
+up and fixes late clock leaves, is the next stage for this database.
+
+.. image:: merge_route_e.png

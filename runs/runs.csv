@@ -99,5 +99,5 @@ lane_route_f_eco,agu_lane,6_final (route ECO retry),-33.7,-0.214,-3.7,0,2319,,ed
 top_route_f,agu_top,4_cts,-77.0,-1.286,-12.3,,,,7a59132,placement of top_place_f on the spread merge pins; lane views from the lane_route_f ECO retry (2319 markers; timing model only) and the merge stand-in tree; clock stage 1274 s; worst u_lane3/desc_data[12] and u_lane2/desc_data[12] from the west-end queue and u_lane1/te_ld_ready; hold -12.3 ps (u_merge/sp0_req_credit -10.0 in a one-corner report); global route not run
 lane_route_f_eco2,agu_lane,5_3_route_eco,,,,0,3,,7a59132,routed ECO with net9333 listed in eco_extra_nets: no DRT-1231; 1568 nets routed again; markers per pass 7337 1041 622 63 13 9 9 3 ... 3; ended with the detailed route's 3 M3 markers at x 93.3 um y 146.6 to 147.2 um (2 shorts of VDD); 3592 s; final views and signoff not run on it
 lane_route_f_final,agu_lane,6_final,-23.4,-0.189,-13.7,0,3,7956.9,90d5ab3,final views and signoff on the routed ECO database (SIGNOFF FAIL: ir and clocks failed; routing lvs slack electrical open); 27 setup endpoints at SS; hold at FF on 35 staging memory data inputs; VSS IR 2.47% on the rail inside the memory halo at y 15.12 um; scan shift PASS; utilization 54.69%; signoff 3664 s at -j 4
-merge_route_e,agu_merge,6_final (no routed repair),-300.3,-140.185,-6.6,0,5,11679.8,03a89f8,detailed route of merge_route_d at 8 threads in 15240 s (peak 34.3 GB; markers per pass 56799 20380 20065 4397 2122 1105 741 519 426 322 100 38 33 26 26 26 5 5 5 5 5); final stage from the detailed route (FINAL_SOURCE_agu_merge=5_2_route at f6f54b9) in 783 s; figures of the final stage's report; worst u_in/check_addr[99] to u_check/fresh_waiting[1] through the address fan-out; scan shift PASS; utilization 35.13%
+merge_route_e,agu_merge,6_final (no routed repair),-300.3,-140.185,-6.6,0,5,11679.8,03a89f8,detailed route of merge_route_d at 8 threads in 15240 s (peak 34.3 GB; markers per pass 56799 20380 20065 4397 2122 1105 741 519 426 322 100 38 33 26 26 26 5 5 5 5 5); final stage from the detailed route (FINAL_SOURCE_agu_merge=5_2_route at f6f54b9) in 783 s; figures of the final stage's report; worst u_in/check_addr[99] to u_check/fresh_waiting[1] through the address fan-out; scan shift PASS; utilization 35.13%; signoff 6579 s SIGNOFF FAIL (failed routing lvs clocks electrical; open slack; IR 0.75% and DRC pass)
 top_route_g,agu_top,5_1_route_global (stopped),-83.2,-2.996,-24.0,0,,5006.7,f6f54b9,top SDC with a 320 ps slew limit on the whole design (327 partition pins had read up to 1.7 ns); rebuilt from the floorplan at 4 threads on the lane_route_f final views and the merge stand-in; placed -73.5 ps; tree -47.2 ps TNS -1.151 ns hold -14.8 ps 1321 s; global route without overflow after 12 extra rounds; -153.6 ps before and -83.2 ps after setup repair (108 endpoints; worst u_lane2/rst_n); hold -24.0 ps on 1636 endpoints before hold repair; hold repair ran 1 h 50 min and stopped with DPL-0036; retry stopped; no database
