@@ -190,3 +190,16 @@ two nets stood too close to the VSS pads of the next stack (``net974`` and
 obstructions themselves. The two left at the end are ``net12306`` 9 nm
 from an obstruction's west edge, which lies 60 nm west of the VDD pad, so
 they go with the obstructions.
+
+The final stage then started from this database (6_final: -24.1 ps setup
+at SS, -13.7 ps hold), the views were built again, and ``signoff run
+signoff/agu_lane.toml -j 5 --record`` took 2,614 s::
+
+  SIGNOFF FAIL agu_lane-base (not signed off): 23 passed; failed: routing,
+  lvs; open: ir, slack, electrical
+
+Routing and LVS fail only because their pending rows had nothing left
+under them, so both rows were removed: the routing check finds no marker
+and LVS no short. Setup reads -24.1 ps at SS on the same 27 endpoints,
+hold -13.7 ps at FF on 36, the slew misses and the VSS drop are those
+above, and the port registers stay within the window.

@@ -80,6 +80,21 @@ hold after repair at FF           -14.8 ps              -2.0 ps (2,881 hold
 cells / utilization               29,915 / 15.74%       29,874 / 15.72%
 ================================  ====================  ====================
 
-Open: a hold repair at the top's global route that ends in a bounded time
+The global route then ran on those views with its hold repair left to the
+clock stage (``route_hold_repair`` set to 0 in
+``flow/agu_top/global_route.tcl``, commit 2979611), in 1,838 s::
+
+    make top-route-global TOP_THREADS=4 VIEWS_agu_merge=build/views/agu_merge
+
+It leaves no overflow. Setup reads -170.4 ps on 433 endpoints before
+repair (worst ``u_xbar/lane_data[1539]``) and -142.0 ps after it (TNS -0.917
+ns, 28 endpoints), worst ``u_lane3/rst_n``. The lane's budget gives its
+reset input 200 ps after the clock, and the top's reset reaches lane 3
+across the die from the west end, so the reset now binds where the
+descriptor links did. Hold reads -37.5 ps with no hold repair at this
+stage.
+
+Open: a retimed reset into each lane, a hold repair at the top's global
+route that ends in a bounded time
 (on the partitions' final views, with the clock stage's hold repair as the
 main one), then the detailed route, final stage, GDS and sign-off of the top.

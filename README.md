@@ -25,9 +25,8 @@ to GDS and have their hand-off views and a whole `signoff run`
 (`SIGNOFF FAIL`, every miss listed in `signoff/pending`). The merge
 partition's final stage was taken straight from its detailed route, without
 the routed repair, so its timing is that of a first pass. The top's global route
-leaves no overflow on the lane's final views and the merge stand-in, but
-the stage was stopped in its hold repair, and the top has no detailed
-route. Figures that rest on the typical-only SRAM views or on the
+leaves no overflow on the partitions' final views, and the top has no
+detailed route. Figures that rest on the typical-only SRAM views or on the
 partitions' abstracts are estimates.
 
 | target | specification | measured | run |
@@ -36,10 +35,10 @@ partitions' abstracts are estimates.
 | strided loads | 1.0 element a lane-cycle | 1.0000 | bench `+test=strided` |
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
-| setup at SS, lane | 943 ps met | -23.4 ps signed off (27 endpoints, worst into a copy of a clock gate's enable) | `runs/lane_route_f.rst` |
+| setup at SS, lane | 943 ps met | -24.1 ps signed off (27 endpoints, worst into a copy of a clock gate's enable) | `runs/lane_route_f.rst` |
 | setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; -184.2 ps at global route | `runs/merge_route_e.rst` |
-| setup at SS, top (estimate) | 943 ps met | -47.2 ps after the clock tree and -83.2 ps on global-route parasitics after setup repair (108 endpoints, worst `u_lane2/rst_n`), on the lane's final views and the merge stand-in | `runs/top_route_g.rst` |
-| hold at FF | 0 or better | lane -13.7 ps signed off (35 staging memory data inputs); merge -6.6 ps on the final database; top -14.8 ps after the tree (estimate) | same runs |
+| setup at SS, top (estimate) | 943 ps met | on the partitions' final views, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); -83.2 ps at global route on the merge stand-in | `runs/top_route_g.rst` |
+| hold at FF | 0 or better | lane -13.7 ps signed off (36 staging memory data inputs); merge -6.6 ps on the final database; top -2.0 ps after the tree and -37.5 ps at global route without its hold repair (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 38.6 ps; merge 101.5 ps on one register (`u_in/req_ready[3]`) | same runs |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 49,041 / 54,534 / 17,852 | signoff record, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
 | utilization, partitions | 48% | lane 54.69% and merge 35.13% on their final databases | `make utilization`, same runs |
@@ -49,7 +48,7 @@ partitions' abstracts are estimates.
 | crossbar band (DR2) | no overflow | no overflow after 12 extra rounds on the 78.84 um strip with the partitions' slew limit (`top_route_g`) | `runs/top_route_g.rst`, `runs/dr2_band.rst` |
 | merge route (DR8) | no overflow | no overflow at global route with the data pins spread (`merge_route_d`); detailed route ends with 5 markers after 20 passes (`merge_route_e`) | `runs/merge_route_d.rst`, `runs/merge_route_e.rst` |
 | static IR drop | 3% a rail, 1% a partition | lane VDD 0.41%, VSS 2.47% (one rail under a memory's halo); merge VDD 0.75%, VSS 0.74% | same runs |
-| DRC and LVS | no class of error beyond a stock block's | lane: DRC passes, LVS LANE_LVS; merge: DRC passes, LVS 3 shorts (5 routing markers) | same runs |
+| DRC and LVS | no class of error beyond a stock block's | lane: DRC, routing and LVS pass after the supply marker repair; merge: DRC passes, LVS 3 shorts (5 routing markers) | same runs |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
 | mutants | 85% of 30 and 70% of 20 | every level passes; merge 28 of 30 and 17 of 20 | `runs/merge_mutants.rst`, CI |
 | scan chains | 8 a partition, 9 at the top | all shift through on the lane's and the merge partition's final databases | `make scan-shift` |
@@ -79,19 +78,27 @@ What is closed:
 
 What is open:
 
-* Lane (`runs/lane_route_f.rst`): setup -23.4 ps at SS on 27 endpoints,
-  hold -13.7 ps at FF on 35 staging memory inputs, 30 to 32 slew misses,
+* Lane (`runs/lane_route_f.rst`): setup -24.1 ps at SS on 27 endpoints,
+  hold -13.7 ps at FF on 36 staging memory inputs, 30 to 32 slew misses,
   54.69% utilization, and VSS IR drop of 2.47% against 1% on one rail
   under a memory's halo. The power grid's fix for that rail
   (`flow/lib/pdn.tcl`) is committed but not yet built into a lane.
-  The 3 M3 markers beside a VDD via stack (1 LVS short) remain; the supply marker repair (`make marker-eco-agu_lane`) was run on the routed repair after the lane's sign-off and is recorded in `runs/lane_route_f.rst`.
-* Merge partition (`runs/merge_route_e.rst`): the final stage comes straight from the detailed route, without the routed repair, and reads -300.3 ps at SS. The check's address fan-out and compare take most of the period, which calls for RTL or placement work on the check fence. The detailed route leaves 5 markers (3 shorts), and utilization is 35.13% against 48% on a strip whose height its east-west wiring sets. Its whole sign-off record is in `runs/merge_route_e.rst`.
+  The supply marker repair (stage 5_4) cleared the 3 M3 markers and the LVS
+  short that the routed repair had left.
+* Merge partition (`runs/merge_route_e.rst`): the final stage comes straight
+  from the detailed route, without the routed repair, and reads -300.3 ps at
+  SS. The check's address fan-out and compare take most of the period, which
+  calls for RTL or placement work on the check fence. The detailed route
+  leaves 5 markers (3 shorts), and utilization is 35.13% against 48% on a
+  strip whose height its east-west wiring sets. Its whole sign-off record is
+  in `runs/merge_route_e.rst`.
 * Top (`runs/top_route_g.rst`): the partitions' pins now carry the kit's
   slew limit, which took the descriptor links from -419.2 to -83.2 ps at
-  global route (worst now `u_lane2/rst_n`). The hold repair at global route
-  ran almost two hours without ending, and the top has no detailed route,
-  GDS or sign-off yet. Its clock stage must be built again on the merge
-  partition's final views.
+  global route on the merge stand-in. On the partitions' final views the
+  top reads -64.8 ps after its clock tree and -142.0 ps at global route,
+  worst the reset into lane 3 against the lane's 200 ps reset budget, and
+  -37.5 ps hold, since the global route's hold repair is left out until it
+  ends in a bounded time. The top has no detailed route, GDS or sign-off.
 * Flat timing and a whole `make signoff` have not run, since the top has no
   final database.
 * Every level is far above its cell estimate (`doc/plan.rst`).
@@ -111,7 +118,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
 | `make model` | the two Murphi models of the merge protocol (about five minutes, outside CI) |
-| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, and fill, extraction and GDS, into `build/<level>/`; use one `THREADS` for a level's stages (6 for the lane, 4 for the merge partition) and one `ROUTE_THREADS` for its detailed routes (10 for the lane) |
+| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (6 for the lane, 4 for the merge partition) and one `ROUTE_THREADS` for its detailed routes (10 for the lane) |
 | `make views-<level>` | the hand-off views of a level in `build/views/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
 | `make top-place`, `top-cts`, `top-route-global`, `top-route`, `top-final` | the top with the partitions' abstracts placed, then with their final views (`PARTITION_VIEWS`, default `build/views`) through clock tree, routing, fill and GDS, into `build/agu_top/` (`TOP_THREADS=4`) |
 | `make signoff` | every level rebuilt to its views, `signoff run` on each, and the project's own checks (hours, outside CI) |
