@@ -24,10 +24,12 @@ off**, and the RTL is not frozen. The lane and the merge partition are routed
 to GDS and have their hand-off views and a whole `signoff run`
 (`SIGNOFF FAIL`, every miss listed in `signoff/pending`). The merge
 partition's final stage was taken straight from its detailed route, without
-the routed repair, so its timing is that of a first pass. The top's global route
-leaves no overflow on the partitions' final views, and the top has no
-detailed route. Figures that rest on the typical-only SRAM views or on the
-partitions' abstracts are estimates.
+the routed repair, so its timing is that of a first pass. The top's global
+route leaves no overflow on the partitions' final views, and the top has no
+detailed route. Both partitions' databases were built before the power grid
+change of f832b0c, so a rebuild from this commit differs from them. Figures
+that rest on the typical-only SRAM views or on the partitions' abstracts
+are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
