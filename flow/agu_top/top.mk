@@ -2,6 +2,9 @@ TOP_DIR := build/agu_top
 ABSTRACT_DIR := build/abstract
 REVIEW_DIR := build/review
 TOP_THREADS := 4
+# The detailed route alone runs wider; its stamp holds its own count.
+TOP_ROUTE_THREADS := 8
+FINAL_SOURCE_agu_top ?= 5_3_route_eco
 PARTITIONS := agu_lane agu_merge
 PLACED_agu_lane ?= build/agu_lane/3_place.odb
 PLACED_agu_merge ?= build/agu_merge/3_place.odb
@@ -13,10 +16,10 @@ top_env = LEVEL=agu_top OUT_DIR=$(TOP_DIR) SDC_FILE=constraints/agu_top.sdc THRE
   ABSTRACT_DIR=$(ABSTRACT_DIR)
 run_top = $(top_env) $(OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/$(2).log; exit 1; }
 run_back = for file in $(VIEW_MODELS); do test -f $$file || { echo "$$file is missing, so the top has no partition views"; exit 1; }; done; \
-  start=$$(date +%s); $(top_env) ABSTRACT_DIR=$(PARTITION_VIEWS) $(OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/$(2).log; exit 1; }; \
+  start=$$(date +%s); $(top_env) ABSTRACT_DIR=$(PARTITION_VIEWS) $(3) $(OPENROAD) $(1) > $(TOP_DIR)/$(2).log 2>&1 || { tail -30 $(TOP_DIR)/$(2).log; exit 1; }; \
   echo "$(2) of agu_top: $$(( $$(date +%s) - start )) s" | tee -a $(TOP_DIR)/runtimes.txt
 
-.PHONY: top-synth top-floorplan top-global top-place top-views top-cts top-route-global top-route top-final
+.PHONY: top-synth top-floorplan top-global top-place top-views top-cts top-route-global top-route top-route-eco top-final
 .PHONY: abstracts review review-dr2 review-dr8 review-dr9 review-dr10
 
 top-synth: $(TOP_DIR)/1_synth.v
@@ -26,6 +29,7 @@ top-place: $(TOP_DIR)/3_place.odb
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route-global: $(TOP_DIR)/5_1_route_global.odb
 top-route: $(TOP_DIR)/5_2_route.odb
+top-route-eco: $(TOP_DIR)/5_3_route_eco.odb
 top-final: $(TOP_DIR)/6_final.gds
 abstracts: $(ABSTRACTS)
 review: review-dr2 review-dr8 review-dr9 review-dr10
@@ -39,13 +43,13 @@ abstract_sources = $(PLACED_$(1)) flow/abstract/lef.tcl flow/abstract/timing.tcl
 TOP_SETUP := flow/agu_top/setup.tcl constraints/agu_top.sdc $(SDC_SUPPORT) $(FLOW_COMMON)
 
 # From the clock tree on, the top reads the partitions' final views, linked
-# into one folder from VIEWS_<partition>. The merge partition has no final
-# views yet, so its placed abstract stands in, and its model gets a stand-in
-# tree of 210 to 450 ps at SS (151 to 322 ps at FF), as in top_route_a.
-# Every figure on the merge side is then an estimate. Another folder with
-# both partitions can be given as PARTITION_VIEWS=DIR.
+# into one folder from VIEWS_<partition>. Before the merge partition had
+# final views, VIEWS_agu_merge=$(TOP_DIR)/merge_standin gave its placed
+# abstract with a stand-in tree of 210 to 450 ps at SS (151 to 322 ps at
+# FF), as in top_route_a. Another folder with both partitions can be given
+# as PARTITION_VIEWS=DIR.
 VIEWS_agu_lane ?= build/views/agu_lane
-VIEWS_agu_merge ?= $(TOP_DIR)/merge_standin
+VIEWS_agu_merge ?= build/views/agu_merge
 PARTITION_VIEWS ?= $(TOP_DIR)/views
 STANDIN_TREE_SS := 210 450
 STANDIN_TREE_FF := 151 322
@@ -69,8 +73,9 @@ $(foreach partition,$(PARTITIONS),$(shell mkdir -p $(PARTITION_VIEWS) && ln -sfn
 endif
 $(call update_stamp,agu_top,clock,flow/agu_top/clock_tree.tcl flow/lib/clock_tree.tcl $(TOP_BACK),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,route_global,flow/agu_top/global_route.tcl flow/agu_top/partition_m7.tcl flow/agu_top/view_obstructions.tcl flow/lib/global_route.tcl $(TOP_BACK),threads $(TOP_THREADS))
-$(call update_stamp,agu_top,route,flow/lib/detail_route.tcl $(TOP_SETUP),threads $(TOP_THREADS))
-$(call update_stamp,agu_top,final,flow/lib/final.tcl $(TOP_SETUP) $(VIEW_MODELS),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,route,flow/lib/detail_route.tcl $(TOP_SETUP),threads $(TOP_ROUTE_THREADS))
+$(call update_stamp,agu_top,route_eco,flow/lib/route_extract.tcl flow/agu_top/route_repair.tcl flow/lib/route_eco.tcl flow/lib/clock_fixes.tcl $(TOP_BACK),threads $(TOP_THREADS) $(TOP_ROUTE_THREADS))
+$(call update_stamp,agu_top,final,flow/lib/final.tcl $(TOP_SETUP) $(VIEW_MODELS),threads $(TOP_THREADS) from $(FINAL_SOURCE_agu_top))
 $(call update_stamp,agu_top,gds,flow/lib/gds.sh $(VIEW_LAYOUTS))
 endif
 
@@ -153,12 +158,23 @@ $(TOP_DIR)/5_1_route_global.odb: $(TOP_DIR)/route_global.md5 $(TOP_DIR)/4_cts.od
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/route.md5 $(TOP_DIR)/5_1_route_global.odb
 	@echo "detailed route of agu_top"
-	@$(call run_back,flow/lib/detail_route.tcl,detail_route)
+	@$(call run_back,flow/lib/detail_route.tcl,detail_route,THREADS=$(TOP_ROUTE_THREADS))
 	@grep -h 'Total number of violations\|DRVs' $(TOP_DIR)/detail_route.log | tail -3
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.md5 $(TOP_DIR)/5_2_route.odb
-	@echo "fill and extraction of agu_top"
-	@$(call run_back,flow/lib/final.tcl,final)
+# The routed repair, as in the partitions: clock leaves split on extracted
+# wires, design, setup and hold repair, and the changed nets routed again.
+$(TOP_DIR)/5_2_route.spef: $(TOP_DIR)/route_eco.md5 $(TOP_DIR)/5_2_route.odb
+	@echo "extraction of the routed agu_top"
+	@$(call run_back,flow/lib/route_extract.tcl,route_extract)
+
+$(TOP_DIR)/5_3_route_eco.odb: $(TOP_DIR)/route_eco.md5 $(TOP_DIR)/5_2_route.odb $(TOP_DIR)/5_2_route.spef
+	@echo "repair of the routed agu_top"
+	@$(call run_back,flow/agu_top/route_repair.tcl,route_eco,THREADS=$(TOP_ROUTE_THREADS))
+	@grep -h 'Register means\|clock leaves split\|instances new\|nets routed again\|Total number of violations' $(TOP_DIR)/route_eco.log | tail -6
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.md5 $(TOP_DIR)/$(FINAL_SOURCE_agu_top).odb
+	@echo "fill and extraction of agu_top from $(FINAL_SOURCE_agu_top)"
+	@$(call run_back,flow/lib/final.tcl,final,ROUTE_STAGE=$(FINAL_SOURCE_agu_top))
 	@cat $(TOP_DIR)/6_final.summary
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/gds.md5 $(TOP_DIR)/6_final.odb

@@ -1,7 +1,7 @@
 source flow/lib/common.tcl
 
-# The partitions end their routing with the repair stage, the top with the
-# detailed route.
+# Every level ends its routing with its repair stages. ROUTE_STAGE names the
+# last one that ran.
 set route_stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "5_2_route"}]
 load_stage $route_stage
 set_propagated_clock [all_clocks]
