@@ -95,7 +95,7 @@ module agu_merge (
   wire [3:0]    in_valid;
   wire [3:0]    in_write;
   wire [103:0]  in_addr;
-  wire [103:0]  check_addr;
+  wire [415:0]  check_addr;
   wire [23:0]   in_slot;
   wire [255:0]  in_mask;
   wire [3:0]    write_oldest;

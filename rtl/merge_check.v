@@ -8,7 +8,7 @@ module merge_check (
   input  wire [3:0]    in_valid,
   input  wire [3:0]    in_write,
   input  wire [103:0]  in_addr,
-  input  wire [103:0]  check_addr,      // copy of in_addr for the compare
+  input  wire [415:0]  check_addr,      // copy c serves entries 16*c to 16*c+15
   input  wire [23:0]   in_slot,
   input  wire [255:0]  in_mask,
   input  wire [3:0]    write_oldest,
@@ -74,15 +74,17 @@ module merge_check (
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_compare
       for (e = 0; e < 64; e = e + 1) begin : g_entry
-        assign hit[64*l+e] = in_valid[l] & entry_valid[e] & (entry_tag[26*e +: 26] == check_addr[26*l +: 26]);
+        localparam COPY = e / 16;
+        assign hit[64*l+e] = in_valid[l] & entry_valid[e] & (entry_tag[26*e +: 26] == check_addr[104*COPY + 26*l +: 26]);
       end
 
       assign newest_hit[64*l +: 64] = hit[64*l +: 64] & entry_newest;
       assign any_hit[l] = |hit[64*l +: 64];
 
       // An entry granted its drain now leaves ahead of anything checked now. It is
-      // found by its line, beside the compare, rather than among the hits.
-      assign newest_draining[l] = drain_grant & drain_newest & in_valid[l] & (check_addr[26*l +: 26] == drain_addr);
+      // found by its line, beside the compare, rather than among the hits. The drain
+      // and bypass compares read copies 1 and 2, so that no copy drives more than 17.
+      assign newest_draining[l] = drain_grant & drain_newest & in_valid[l] & (check_addr[104 + 26*l +: 26] == drain_addr);
 
       merge_encode u_newest (
         .onehot (newest_hit[64*l +: 64]),
@@ -99,7 +101,7 @@ module merge_check (
 
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_bypass
-      assign bypass_hit[l] = apply_valid & in_valid[l] & (check_addr[26*l +: 26] == apply_addr_q);
+      assign bypass_hit[l] = apply_valid & in_valid[l] & (check_addr[208 + 26*l +: 26] == apply_addr_q);
       assign lane_held[l] = bypass_hit[l] | (any_hit[l] & ~newest_draining[l]);
 
       merge_bank_select u_lane_group (

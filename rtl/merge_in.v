@@ -17,7 +17,7 @@ module merge_in (
   output wire [3:0]    in_valid,
   output wire [3:0]    in_write,
   output wire [103:0]  in_addr,
-  output wire [103:0]  check_addr,      // copy of in_addr for the same-line compare
+  output wire [415:0]  check_addr,      // four copies of in_addr for the same-line compare
   output wire [23:0]   in_slot,
   output wire [255:0]  in_mask,
   output wire [3:0]    write_oldest,    // waiting write that arrived first
@@ -35,7 +35,7 @@ module merge_in (
   reg  [3:0]   write_q;
   reg  [3:0]   second_q;
   wire [103:0] addr_q;
-  wire [103:0] check_q;
+  wire [415:0] check_q;
   wire [23:0]  slot_q;
   wire [255:0] mask_q;
   wire [2047:0] data_q;
@@ -78,14 +78,15 @@ module merge_in (
   end
 
   // REQUEST FIELDS
-  // The same-line compare takes its own copy of each address, kept through
-  // synthesis, so that its 64-way fanout can be placed at the compare and not
-  // at the lane's pins.
+  // The same-line compare takes four copies of each address, and each copy
+  // serves 16 of the 64 entries, so that it can be placed among them. The lane
+  // address is kept as well, because synthesis otherwise folds each of its bits
+  // into one of the copies, chosen bit by bit.
   genvar l;
+  genvar c;
   generate
     for (l = 0; l < 4; l = l + 1) begin : g_lane
-      (* keep *) reg [25:0] check_line;
-      reg [25:0]  lane_addr;
+      (* keep *) reg [25:0] lane_addr;
       reg [5:0]   lane_slot;
       reg [63:0]  lane_mask;
       reg [511:0] lane_data;
@@ -99,15 +100,22 @@ module merge_in (
       );
 
       always @(posedge gated_clk[l]) begin
-        check_line <= req_addr[26*l +: 26];
         lane_addr <= req_addr[26*l +: 26];
         lane_slot <= req_slot[6*l +: 6];
         lane_mask <= req_mask[64*l +: 64];
         lane_data <= req_data[512*l +: 512];
       end
 
+      for (c = 0; c < 4; c = c + 1) begin : g_check
+        (* keep *) reg [25:0] check_line;
+
+        always @(posedge gated_clk[l])
+          check_line <= req_addr[26*l +: 26];
+
+        assign check_q[104*c + 26*l +: 26] = check_line;
+      end
+
       assign addr_q[26*l +: 26] = lane_addr;
-      assign check_q[26*l +: 26] = check_line;
       assign slot_q[6*l +: 6] = lane_slot;
       assign mask_q[64*l +: 64] = lane_mask;
       assign data_q[512*l +: 512] = lane_data;
