@@ -100,7 +100,9 @@ Merge partition
 
 * ``merge_in`` registers the four lane links. It takes up to one request from
   each lane a cycle, but at most one partial write every two cycles for the
-  whole partition.
+  whole partition. Each lane address is registered five times, once for the
+  slots and the admission and four times for the compare (``check_addr``,
+  4 x 104 bits). Each copy serves 16 entries, so that it can stand among them.
 * ``merge_check`` compares up to four requests a cycle with the 64 pending tags
   in a single cycle. A read that hits a pending line is held until that line
   has drained on its port. A write is admitted only while a free entry exists,
