@@ -103,3 +103,4 @@ merge_route_e,agu_merge,6_final (no routed repair),-300.3,-140.185,-6.6,0,5,1167
 top_route_g,agu_top,5_1_route_global (stopped),-83.2,-2.996,-24.0,0,,5006.7,f6f54b9,top SDC with a 320 ps slew limit on the whole design (327 partition pins had read up to 1.7 ns); rebuilt from the floorplan at 4 threads on the lane_route_f final views and the merge stand-in; placed -73.5 ps; tree -47.2 ps TNS -1.151 ns hold -14.8 ps 1321 s; global route without overflow after 12 extra rounds; -153.6 ps before and -83.2 ps after setup repair (108 endpoints; worst u_lane2/rst_n); hold -24.0 ps on 1636 endpoints before hold repair; hold repair ran 1 h 50 min and stopped with DPL-0036; retry stopped; no database
 lane_route_f_marker,agu_lane,6_final (from 5_4_marker_eco),-24.1,-0.190,-13.7,0,0,7956.9,3f46121,supply marker repair took up net12306 and net14589 around 4 M3 obstructions over the VDD pads (4220 s; markers per pass 45 44 41 33 33 25 24 24 9 9 9 5 5 5 5 2 2 2 2 2 with the last 2 against its own obstructions); final and views again; signoff 2614 s SIGNOFF FAIL (routing and lvs pass with their rows removed; open ir slack electrical)
 top_route_h,agu_top,5_1_route_global,-142.0,-0.917,-37.5,0,,5066.6,2979611,clock stage again on the partitions final views (lane after its supply marker repair and merge_route_e) 1597 s: -235.6 ps before and -64.8 ps after setup repair; hold -108.6 ps on 2988 endpoints to -2.0 ps with 2881 hold buffers; global route without hold repair (route_hold_repair 0) in 1838 s; no overflow; -170.4 ps before and -142.0 ps after setup repair (28 endpoints; worst u_lane3/rst_n); 30315 cells 15.93%
+merge_rtl_c,agu_merge,5_1_route_global,-212.5,-18.151,0.0,0,,11770.4,869dab7,four kept copies of each compare address (one for each 16 entries) and the lane address kept apart; 55499 cells and 12674 flops after synthesis; placed -113.7 ps (check path -90.0) 30.26%; after the tree -90.8 ps 34.69%; global route without overflow in 10 extra rounds; repair to -93.1 ps and after the last legalisation -212.5 ps (worst u_in/check_addr[121] to u_check/slot_held[1]: fan-out 188.4 ps against 376.0 and compare with hit OR 764.9 ps against 558.9); 82006 cells 35.40%
