@@ -61,9 +61,13 @@ module merge_check (
   // SAME-LINE COMPARE
   // Four addresses against 64 tags in one cycle; this is the deepest logic of the partition.
   // Only read slots and registers load from it.
+  // The hits leave out in_valid, which is applied after the OR and after the encode, so that
+  // it drives a few gates rather than the 64 compares of its lane. The marks and the write
+  // hits take the hits as they are, because a slot load and write_oldest both need in_valid.
   wire [255:0] hit;
   wire [255:0] newest_hit;
   wire [3:0]   any_hit;
+  wire [23:0]  newest_found;
   wire [23:0]  newest_index;
   wire [3:0]   newest_draining;
   wire [3:0]   bypass_hit;
@@ -75,11 +79,20 @@ module merge_check (
     for (l = 0; l < 4; l = l + 1) begin : g_compare
       for (e = 0; e < 64; e = e + 1) begin : g_entry
         localparam COPY = e / 16;
-        assign hit[64*l+e] = in_valid[l] & entry_valid[e] & (entry_tag[26*e +: 26] == check_addr[104*COPY + 26*l +: 26]);
+        assign hit[64*l+e] = entry_valid[e] & (entry_tag[26*e +: 26] == check_addr[104*COPY + 26*l +: 26]);
       end
 
+      // Each copy's 16 hits are joined apart from the others, and kept, so that the OR
+      // stands beside its entries and only four wires cross the fence.
+      (* keep *) wire [3:0] copy_hit;
+      genvar c;
+      for (c = 0; c < 4; c = c + 1) begin : g_copy
+        assign copy_hit[c] = |hit[64*l + 16*c +: 16];
+      end
+
+      assign any_hit[l] = in_valid[l] & (|copy_hit);
       assign newest_hit[64*l +: 64] = hit[64*l +: 64] & entry_newest;
-      assign any_hit[l] = |hit[64*l +: 64];
+      assign newest_index[6*l +: 6] = newest_found[6*l +: 6] & {6{in_valid[l]}};
 
       // An entry granted its drain now leaves ahead of anything checked now. It is
       // found by its line, beside the compare, rather than among the hits. The drain
@@ -88,7 +101,7 @@ module merge_check (
 
       merge_encode u_newest (
         .onehot (newest_hit[64*l +: 64]),
-        .index  (newest_index[6*l +: 6])
+        .index  (newest_found[6*l +: 6])
       );
     end
   endgenerate
