@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 dict for {key count} $counts {
   lassign [split $key ,] column row
-  puts $csv [format "bin,%s,%.3f,%.3f,%.3f,%.3f,%.4f" $key [expr {$column * $bin_size}] [expr {$row * $bin_size}] \
+  puts $csv [format "bin,%s_%s,%.3f,%.3f,%.3f,%.3f,%.4f" $column $row [expr {$column * $bin_size}] [expr {$row * $bin_size}] \
     [expr {($column + 1) * $bin_size}] [expr {($row + 1) * $bin_size}] [expr {double($count) / $fullest}]]
 }
 close $csv

@@ -25,11 +25,13 @@ to GDS and have their hand-off views and a whole `signoff run`
 (`SIGNOFF FAIL`, every miss listed in `signoff/pending`). The merge
 partition's final stage was taken straight from its detailed route, without
 the routed repair, so its timing is that of a first pass. The top's global
-route leaves no overflow on the partitions' final views, and the top has no
-detailed route. Both partitions' databases were built before the power grid
-change of f832b0c, so a rebuild from this commit differs from them. Figures
-that rest on the typical-only SRAM views or on the partitions' abstracts
-are estimates.
+route leaves no overflow on the partitions' final views, but its first
+detailed route still had 33,992 markers in its fourth pass and was stopped
+(`runs/top_route_i.rst`), so the top has no GDS or sign-off. Both
+partitions' databases were built before the power grid change of f832b0c,
+and the merge partition's before its check RTL change (`runs/merge_rtl_d.rst`),
+so a rebuild from this commit differs from them. Figures that rest on the
+typical-only SRAM views or on the partitions' abstracts are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -94,17 +96,26 @@ What is open:
   leaves 5 markers (3 shorts), and utilization is 35.13% against 48% on a
   strip whose height its east-west wiring sets. Its whole sign-off record is
   in `runs/merge_route_e.rst`.
-* Top (`runs/top_route_g.rst`): the partitions' pins now carry the kit's
-  slew limit, which took the descriptor links from -419.2 to -83.2 ps at
-  global route on the merge stand-in. On the partitions' final views the
-  top reads -64.8 ps after its clock tree and -142.0 ps at global route,
-  worst the reset into lane 3 against the lane's 200 ps reset budget, and
-  -37.5 ps hold, since the global route's hold repair is left out until it
-  ends in a bounded time. The top has no detailed route, GDS or sign-off.
+* Top (`runs/top_route_g.rst`, `runs/top_route_i.rst`): on the
+  partitions' final views the top reads -64.8 ps after its clock tree and
+  -142.0 ps at global route, and -37.5 ps hold, since the global route's
+  hold repair is left out until it ends in a bounded time. The worst path,
+  the reset copy into lane 3, gets its clock through two repair buffers
+  with 254 ps of slew. The detailed route fell only from 58,089 to 33,992
+  markers in three and a half passes (2 h 46 min) and was stopped. A
+  probe of its first two passes puts 79% of the markers in one 40 x 50 um
+  box, the queue fence against the queue memory's pin edge, whose bins run
+  up to 1.07 full and where the global route, held to a tenth of each
+  layer, saw no overflow. That fence needs room for the memory's 520 wires
+  before the next route. The routed repair
+  stage (`make top-route-eco`) is in the flow and has not run. The top has
+  no GDS or sign-off.
 * Flat timing and a whole `make signoff` have not run, since the top has no
   final database.
 * Every level is far above its cell estimate (`doc/plan.rst`).
-* The RTL freeze, and the ECO revisions.
+* The RTL freeze, and the ECO revisions. The freeze waits for the top's
+  route and for a layout of the merge partition at its new check RTL
+  (`runs/merge_rtl_d.rst`), which has run only to global route.
 
 ## Tools
 
