@@ -104,3 +104,4 @@ top_route_g,agu_top,5_1_route_global (stopped),-83.2,-2.996,-24.0,0,,5006.7,f6f5
 lane_route_f_marker,agu_lane,6_final (from 5_4_marker_eco),-24.1,-0.190,-13.7,0,0,7956.9,3f46121,supply marker repair took up net12306 and net14589 around 4 M3 obstructions over the VDD pads (4220 s; markers per pass 45 44 41 33 33 25 24 24 9 9 9 5 5 5 5 2 2 2 2 2 with the last 2 against its own obstructions); final and views again; signoff 2614 s SIGNOFF FAIL (routing and lvs pass with their rows removed; open ir slack electrical)
 top_route_h,agu_top,5_1_route_global,-142.0,-0.917,-37.5,0,,5066.6,2979611,clock stage again on the partitions final views (lane after its supply marker repair and merge_route_e) 1597 s: -235.6 ps before and -64.8 ps after setup repair; hold -108.6 ps on 2988 endpoints to -2.0 ps with 2881 hold buffers; global route without hold repair (route_hold_repair 0) in 1838 s; no overflow; -170.4 ps before and -142.0 ps after setup repair (28 endpoints; worst u_lane3/rst_n); 30315 cells 15.93%
 merge_rtl_c,agu_merge,5_1_route_global,-212.5,-18.151,0.0,0,,11770.4,869dab7,four kept copies of each compare address (one for each 16 entries) and the lane address kept apart; 55499 cells and 12674 flops after synthesis; placed -113.7 ps (check path -90.0) 30.26%; after the tree -90.8 ps 34.69%; global route without overflow in 10 extra rounds; repair to -93.1 ps and after the last legalisation -212.5 ps (worst u_in/check_addr[121] to u_check/slot_held[1]: fan-out 188.4 ps against 376.0 and compare with hit OR 764.9 ps against 558.9); 82006 cells 35.40%
+merge_rtl_d,agu_merge,4_cts (global route not ended),-68.3,-3.523,0.0,,,11480.8,eb78216,hit OR in four kept parts (one for each address copy) and in_valid applied after the OR and the newest-hit encode; 54634 cells and 12674 flops after synthesis; placed -85.0 ps TNS -2.324 ns 30.13% (check into slot_held 38.3 ps; worst check path -8.0 ps into slot_wait through the encode); after the tree -68.3 ps 34.53% (check paths -12.4 ps at worst); global route without overflow in 11 extra rounds with 1369706 um; first setup repair -261.6 to -94.6 ps (worst u_pending/free_entry_q[4]); stage not ended when recorded; merge_rtl_c stage run again to its legalisation: -93.1 ps after repair and on fresh parasitics and -212.5 ps after detailed_placement and the incremental route with the path cells moved at most 1.19 um
