@@ -91,8 +91,13 @@ What is open:
   short that the routed repair had left.
 * Merge partition (`runs/merge_route_e.rst`): the final stage comes straight
   from the detailed route, without the routed repair, and reads -300.3 ps at
-  SS. The check's address fan-out and compare take most of the period, which
-  calls for RTL or placement work on the check fence. The detailed route
+  SS. The check's address fan-out and compare take most of the period. The
+  check RTL now reads four kept copies of each compare address, one for
+  each 16 entries, forms each lane's hit OR in four parts and applies
+  `in_valid` after it, with every output unchanged cycle for cycle
+  (`runs/merge_rtl_c.rst`, `runs/merge_rtl_d.rst`). Placed, the partition
+  reads -85.0 ps against -130.2 ps, and -68.3 ps against -113.2 ps after
+  the tree; its routed layout has not been built. The detailed route
   leaves 5 markers (3 shorts), and utilization is 35.13% against 48% on a
   strip whose height its east-west wiring sets. Its whole sign-off record is
   in `runs/merge_route_e.rst`.
