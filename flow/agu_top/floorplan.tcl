@@ -102,7 +102,9 @@ if {$merge_x - $core_left - $macro_halo >= $memory_width} {
   set memory_x [snap_up [expr {$core_left + $macro_halo}] $placement_grid]
   set memory_y [snap_up [expr {$merge_top + $macro_halo}] 0.27]
   set corner_rows 0
-  set fence_left [expr {$memory_x + $memory_width + $macro_halo}]
+  set fence_left [expr {$memory_x + $memory_width + $macro_halo + $queue_pin_strip}]
+  set pin_strip [list [expr {$memory_x + $memory_width + $macro_halo}] [expr {$memory_y - $macro_halo}] \
+    $fence_left [expr {$memory_y + $memory_height + $macro_halo}]]
   set queue_right [snap_up [expr {$fence_left + $queue_width}] $placement_grid]
   set queue_fence [list $fence_left $merge_top $queue_right $lane_y]
   set west_fence [list $queue_right $merge_top [expr {$core_left + $west_width}] $lane_y]
@@ -153,7 +155,13 @@ proc make_region {name boxes prefixes} {
 # their own against the memory's pin edge, and the AHB-Lite slave stands east
 # of it. In one fence the slave packed the column beside the memory to 86%,
 # drawn by its pins on the west edge, and the memory's 520 wires crossed that
-# column to the queue logic at the fence's east end.
+# column to the queue logic at the fence's east end. At 19.0 um the queue
+# fence and the slave's west end packed their 5 um bins up to 1.07 full, and
+# 79% of the first detailed route's markers stood there (top_route_i): the
+# queue fence is now 30.2 um wide and the slave's 35.9 um, both at about 30%
+# of their area when placed, and the rows of a 2.16 um strip between the
+# memory's halo and the queue fence are cut, so that the memory's wires
+# reach their first vias clear of cell pins.
 if {[info exists queue_fence]} {
   make_region queue [list $queue_fence] {u_descq u_cdc}
   make_region west [list $west_fence] {u_ahb u_reset}
@@ -270,6 +278,11 @@ foreach lane [find_macros agu_lane] {
 # only across the memory, and its top row's rails find no strap beside the
 # memory (PDN-0179), so it gets no rows.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+if {[info exists pin_strip]} {
+  set cut [cut_rows_in_box {*}[lmap value $pin_strip {to_dbu $value}]]
+  utl::report [format "Rows: %d rows cut in the queue memory's pin strip, %.3f to %.3f x %.3f to %.3f um." \
+    $cut {*}[lmap index {0 2 1 3} {lindex $pin_strip $index}]]
+}
 if {!$corner_rows} {
   set removed 0
   foreach row [$block getRows] {

@@ -107,3 +107,68 @@ proc partition_insts {} {
   }
   return $found
 }
+
+# ROW CUTS
+# The floorplan and the back-end stages cut boxes out of the rows, rather
+# than block them, because the legaliser puts fence cells into a placement
+# blockage.
+# Cuts a box out of the rows, with the taps that stand in it. A tap at the
+# row's cut edge moves to the new edge.
+proc cut_rows_in_box {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+      set inst_box [$inst getBBox]
+      if {[$inst_box xMax] > $x0 && [$inst_box xMin] < $x1 && [$inst_box yMin] >= $y0 && [$inst_box yMax] <= $y1} {
+        dict lappend fixed [$inst_box yMin] $inst
+      }
+    }
+  }
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set step [expr {[$row getSpacing] > 0 ? [$row getSpacing] : [$site getWidth]}]
+    set row_x0 [$box xMin]
+    set row_x1 [$box xMax]
+    set pieces {}
+    if {$x0 > $row_x0} {
+      lappend pieces [list $row_x0 [expr {$row_x0 + ($x0 - $row_x0) / $step * $step}]]
+    }
+    if {$x1 < $row_x1} {
+      lappend pieces [list [expr {$row_x0 + ($x1 - $row_x0 + $step - 1) / $step * $step}] $row_x1]
+    }
+    set row_insts [expr {[dict exists $fixed [$box yMin]] ? [dict get $fixed [$box yMin]] : {}}]
+    foreach inst $row_insts {
+      set inst_box [$inst getBBox]
+      if {[$inst_box xMin] == $row_x0 && [llength $pieces] > 0 && [lindex $pieces end 0] > $row_x0} {
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [lindex $pieces end 0] [lindex [$inst getLocation] 1]
+        $inst setPlacementStatus $status
+      } else {
+        odb::dbInst_destroy $inst
+      }
+    }
+    set name [$row getName]
+    set origin_y [lindex [$row getOrigin] 1]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+      lassign $piece piece_x0 piece_x1
+      set sites [expr {($piece_x1 - $piece_x0) / $step}]
+      if {$sites > 0} {
+        odb::dbRow_create $block ${name}_$index $site $piece_x0 $origin_y $orient $direction $sites $step
+        incr index
+      }
+    }
+    incr cut
+  }
+  return $cut
+}
