@@ -92,17 +92,45 @@ module merge_check (
 
       assign any_hit[l] = in_valid[l] & (|copy_hit);
       assign newest_hit[64*l +: 64] = hit[64*l +: 64] & entry_newest;
+
+      // NEWEST-HIT ENCODE
+      // The encode is split along the copies like the OR. Each part gives the low four index
+      // bits of its 16 entries and whether it holds the newest hit, and is kept, so that at
+      // most five wires a part cross the fence. The parts are ORed, which gives what one
+      // 64-bit encode gives for any input.
+      (* keep *) wire [15:0] part_index;
+      (* keep *) wire [3:1]  part_found;
+      for (c = 0; c < 4; c = c + 1) begin : g_part
+        // verilator lint_off UNUSEDSIGNAL
+        wire [15:0] part = newest_hit[64*l + 16*c +: 16];   // bit 0 of part 0 gives index 0 and needs no term
+        // verilator lint_on UNUSEDSIGNAL
+        genvar b;
+        for (b = 0; b < 4; b = b + 1) begin : g_bit
+          wire [15:0] pick;
+          genvar p;
+          for (p = 0; p < 16; p = p + 1) begin : g_entry
+            if (((p >> b) % 2) == 1) begin : g_one
+              assign pick[p] = part[p];
+            end else begin : g_zero
+              assign pick[p] = 1'b0;
+            end
+          end
+          assign part_index[4*c+b] = |pick;
+        end
+        if (c > 0) begin : g_found
+          assign part_found[c] = |part;
+        end
+      end
+
+      assign newest_found[6*l +: 4] = part_index[3:0] | part_index[7:4] | part_index[11:8] | part_index[15:12];
+      assign newest_found[6*l+4] = part_found[1] | part_found[3];
+      assign newest_found[6*l+5] = part_found[2] | part_found[3];
       assign newest_index[6*l +: 6] = newest_found[6*l +: 6] & {6{in_valid[l]}};
 
       // An entry granted its drain now leaves ahead of anything checked now. It is
       // found by its line, beside the compare, rather than among the hits. The drain
       // and bypass compares read copies 1 and 2, so that no copy drives more than 17.
       assign newest_draining[l] = drain_grant & drain_newest & in_valid[l] & (check_addr[104 + 26*l +: 26] == drain_addr);
-
-      merge_encode u_newest (
-        .onehot (newest_hit[64*l +: 64]),
-        .index  (newest_found[6*l +: 6])
-      );
     end
   endgenerate
 
