@@ -43,3 +43,7 @@ set route_adjustment 0.25
 # quarter for pin access.
 set route_layer_adjustments {M4 0.10 M6 0.10}
 set route_setup_iterations 200
+# The last legalisation's incremental route lengthened the check's nets by
+# about 100 ps of setup after the repair had run (runs/merge_rtl_d.rst), so
+# setup is repaired once more on that route.
+set route_final_repair 1

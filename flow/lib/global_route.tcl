@@ -44,6 +44,29 @@ detailed_placement -max_displacement $displacement
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
 check_placement -verbose
 
+# REPAIR AFTER THE LAST LEGALISATION
+# The incremental route takes the moved and new cells' nets again, and in a
+# crowded fence often longer than the repair estimated them. A level that sets
+# route_final_repair repairs once more on that route and legalises again, so
+# that the saved database is the one repaired. Buffers are not removed, to
+# keep the hold buffers.
+if {[info exists route_final_repair] && $route_final_repair} {
+  report_stage 5_1_route_global_first 1 global_routing
+  repair_design
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
+    -skip_buffer_removal
+  if {$route_hold_repair} {
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20
+  }
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+
+  global_route -start_incremental
+  detailed_placement -max_displacement $displacement
+  global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_final.rpt
+  check_placement -verbose
+}
+
 report_stage 5_1_route_global 1 global_routing
 write_guides $out_dir/5_1_route.guide
 save_stage 5_1_route_global
