@@ -36,7 +36,9 @@ Function
   passes, with coverage at 99.69% of lines and 99.37% of branches and
   mutants 29 of 30 and 20 of 20.
 * ``make reset-xcheck``, ``reset-xcheck-credit-bad``, ``clock-gate-assert``,
-  ``read-latency``, ``bench-bypass-bad`` and ``merge-lines`` pass.
+  ``read-latency``, ``bench-bypass-bad``, ``merge-lines`` and
+  ``merge-lines-bad`` pass.
+* ``make test`` ends with 20 passed, 0 failed.
 
 No formal equivalence between the two revisions was run.
 
@@ -154,4 +156,4 @@ What was not run
   no figure here rests on extracted parasitics.
 * The lane and the top through global route with the changed
   ``flow/lib/global_route.tcl``.
-* ``make merge-lines-bad`` and a formal equivalence check.
+* A formal equivalence check between the two revisions.
