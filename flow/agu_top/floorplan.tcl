@@ -103,8 +103,10 @@ if {$merge_x - $core_left - $macro_halo >= $memory_width} {
   set memory_y [snap_up [expr {$merge_top + $macro_halo}] 0.27]
   set corner_rows 0
   set fence_left [expr {$memory_x + $memory_width + $macro_halo + $queue_pin_strip}]
-  set pin_strip [list [expr {$memory_x + $memory_width + $macro_halo}] [expr {$memory_y - $macro_halo}] \
-    $fence_left [expr {$memory_y + $memory_height + $macro_halo}]]
+  if {$queue_pin_strip > 0} {
+    set pin_strip [list [expr {$memory_x + $memory_width + $macro_halo}] [expr {$memory_y - $macro_halo}] \
+      $fence_left [expr {$memory_y + $memory_height + $macro_halo}]]
+  }
   set queue_right [snap_up [expr {$fence_left + $queue_width}] $placement_grid]
   set queue_fence [list $fence_left $merge_top $queue_right $lane_y]
   set west_fence [list $queue_right $merge_top [expr {$core_left + $west_width}] $lane_y]
@@ -155,13 +157,17 @@ proc make_region {name boxes prefixes} {
 # their own against the memory's pin edge, and the AHB-Lite slave stands east
 # of it. In one fence the slave packed the column beside the memory to 86%,
 # drawn by its pins on the west edge, and the memory's 520 wires crossed that
-# column to the queue logic at the fence's east end. At 19.0 um the queue
+# column to the queue logic at the fence's east end. At 19.2 um the queue
 # fence and the slave's west end packed their 5 um bins up to 1.07 full, and
-# 79% of the first detailed route's markers stood there (top_route_i): the
-# queue fence is now 30.2 um wide and the slave's 35.9 um, both at about 30%
-# of their area when placed, and the rows of a 2.16 um strip between the
-# memory's halo and the queue fence are cut, so that the memory's wires
-# reach their first vias clear of cell pins.
+# 79% of the first detailed route's markers stood there (top_route_i). Wider
+# fences lengthen the horizontal runs of the memory's and the slave's wires
+# in the band: at 30.5 um and a 34.8 um slave fence five rounds of global
+# route left 8,636 overflow against 5,867 (top_route_j). The queue fence is
+# 24.4 um wide and the slave's 33.0 um, and the rows of a 2.16 um strip
+# between the memory's halo and the queue fence are cut, so that the
+# memory's wires reach their first vias clear of cell pins. That left 4,442
+# and no congested tile at the west end, and no column there above 0.59
+# full.
 if {[info exists queue_fence]} {
   make_region queue [list $queue_fence] {u_descq u_cdc}
   make_region west [list $west_fence] {u_ahb u_reset}

@@ -32,9 +32,15 @@ set south_margin 2.16               ;# merge strip above the south edge
 set end_channel 6.912               ;# lane row to the west and east edges
 set lane_channel 6.048              ;# between neighbouring lanes
 set band_height 49.14               ;# crossbar band between lane row and merge strip
-set west_width 102.816              ;# west fences, when the queue memory stands in the band
-set queue_width 30.24               ;# queue fence beside the memory's pin edge
+set west_width 95.04                ;# west fences, when the queue memory stands in the band
+set queue_width 24.192              ;# queue fence beside the memory's pin edge
 set queue_pin_strip 2.16            ;# rows cut between the memory's halo and the queue fence
+# Floorplan trials give these from the environment.
+foreach {name variable} {WEST_WIDTH west_width QUEUE_WIDTH queue_width QUEUE_PIN_STRIP queue_pin_strip} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
 set placement_grid 0.432            ;# common multiple of the site and the M3 and M5 pitches
 
 # ROUTING
