@@ -72,10 +72,17 @@ Layout runs and their records are kept under ``runs/``.
        stopped in its hold repair before saving a database. On the 78.84 um
        strip, with the partitions' pins held to the kit's slew limit, the
        global route leaves no overflow after 12 extra rounds (12 minutes,
-       ``top_route_g``). The detailed route was not run
+       ``top_route_g``). The first detailed route (``top_route_i``) was
+       stopped at 33,992 markers in its fourth pass, 79% of them at the
+       band's west end beside the queue memory, and not in the crossbar
+       band. The west end's fences were then resized, which five rounds
+       of global route judge at 4,442 overflow against 5,867, with no
+       congested tile at the west end (``top_route_j``); its detailed
+       route has not ended
        (``runs/dr2_band.rst``, ``runs/top_route_b.rst``,
        ``runs/top_route_c.rst``, ``runs/top_route_d.rst``,
-       ``runs/top_route_e.rst``, ``runs/top_route_g.rst``)
+       ``runs/top_route_e.rst``, ``runs/top_route_g.rst``,
+       ``runs/top_route_i.rst``, ``runs/top_route_j.rst``)
    * - DR3
      - A read carries the mask of the element that opened its line, but later
        elements of a stride-8 walk and three quarters of an unaligned

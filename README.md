@@ -20,7 +20,8 @@ testbench and reference model in `tb/` and `model/`, the constraints in
 The figures below were brought together at the commit that last changed this
 file; each comes from the run record named in the table (`runs/`), which gives
 its own commit, or from the command named there. The block is **not signed
-off**, and the RTL is not frozen. The lane and the merge partition are routed
+off**, and the RTL is not frozen (the candidate and its areas are under
+"RTL freeze" below). The lane and the merge partition are routed
 to GDS and have their hand-off views and a whole `signoff run`
 (`SIGNOFF FAIL`, every miss listed in `signoff/pending`). The merge
 partition's final stage was taken straight from its detailed route, without
@@ -29,8 +30,8 @@ route leaves no overflow on the partitions' final views, but its first
 detailed route still had 33,992 markers in its fourth pass and was stopped
 (`runs/top_route_i.rst`), so the top has no GDS or sign-off. Both
 partitions' databases were built before the power grid change of f832b0c,
-and the merge partition's before its check RTL change (`runs/merge_rtl_d.rst`),
-so a rebuild from this commit differs from them. Figures that rest on the
+and the merge partition's before its check RTL changes (`runs/merge_rtl_d.rst`,
+`runs/merge_rtl_e.rst`), so a rebuild from this commit differs from them. Figures that rest on the
 typical-only SRAM views or on the partitions' abstracts are estimates.
 
 | target | specification | measured | run |
@@ -40,8 +41,8 @@ typical-only SRAM views or on the partitions' abstracts are estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -24.1 ps signed off (27 endpoints, worst into a copy of a clock gate's enable) | `runs/lane_route_f.rst` |
-| setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; -184.2 ps at global route | `runs/merge_route_e.rst` |
-| setup at SS, top (estimate) | 943 ps met | on the partitions' final views, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); -83.2 ps at global route on the merge stand-in | `runs/top_route_g.rst` |
+| setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; at the candidate RTL -140.3 ps at global route (TNS -0.370 ns), worst the lane 3 ready register whose clock leaf stands 186 um away | `runs/merge_route_e.rst`, `runs/merge_rtl_e.rst` |
+| setup at SS, top (estimate) | 943 ps met | on the partitions' final views, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); -62.5 ps after the tree on the floorplan of `top_route_j` | `runs/top_route_g.rst`, `runs/top_route_j.rst` |
 | hold at FF | 0 or better | lane -13.7 ps signed off (36 staging memory data inputs); merge -6.6 ps on the final database; top -2.0 ps after the tree and -37.5 ps at global route without its hold repair (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 38.6 ps; merge 101.5 ps on one register (`u_in/req_ready[3]`) | same runs |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 49,041 / 54,534 / 17,852 | signoff record, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
@@ -95,32 +96,64 @@ What is open:
   check RTL now reads four kept copies of each compare address, one for
   each 16 entries, forms each lane's hit OR in four parts and applies
   `in_valid` after it, with every output unchanged cycle for cycle
-  (`runs/merge_rtl_c.rst`, `runs/merge_rtl_d.rst`). Placed, the partition
-  reads -85.0 ps against -130.2 ps, and -68.3 ps against -113.2 ps after
-  the tree; its routed layout has not been built. The detailed route
+  (`runs/merge_rtl_c.rst`, `runs/merge_rtl_d.rst`). The newest-hit encode
+  is now split the same way, and the global-route stage repairs once more
+  after its last legalisation (`runs/merge_rtl_e.rst`). Placed, the
+  partition reads -34.3 ps against -130.2 ps before the check changes,
+  -174.5 ps after the tree and -140.3 ps at global route (TNS -0.370 ns),
+  where every check path meets or misses by at most 0.1 ps. The worst path
+  is now lane 3's ready register `u_in/req_ready[3]`, whose clock leaf
+  stands 186 um away, the same register that `signoff/pending` lists 101.5 ps
+  late in `merge_route_e`. Its detailed route at this RTL has not run. The detailed route
   leaves 5 markers (3 shorts), and utilization is 35.13% against 48% on a
   strip whose height its east-west wiring sets. Its whole sign-off record is
   in `runs/merge_route_e.rst`.
-* Top (`runs/top_route_g.rst`, `runs/top_route_i.rst`): on the
-  partitions' final views the top reads -64.8 ps after its clock tree and
-  -142.0 ps at global route, and -37.5 ps hold, since the global route's
-  hold repair is left out until it ends in a bounded time. The worst path,
-  the reset copy into lane 3, gets its clock through two repair buffers
-  with 254 ps of slew. The detailed route fell only from 58,089 to 33,992
-  markers in three and a half passes (2 h 46 min) and was stopped. A
-  probe of its first two passes puts 79% of the markers in one 40 x 50 um
-  box, the queue fence against the queue memory's pin edge, whose bins run
-  up to 1.07 full and where the global route, held to a tenth of each
-  layer, saw no overflow. That fence needs room for the memory's 520 wires
-  before the next route. The routed repair
-  stage (`make top-route-eco`) is in the flow and has not run. The top has
-  no GDS or sign-off.
+* Top (`runs/top_route_g.rst`, `runs/top_route_i.rst`,
+  `runs/top_route_j.rst`): on the partitions' final views the top reads
+  -64.8 ps after its clock tree and -142.0 ps at global route, and -37.5 ps
+  hold, since the global route's hold repair is left out until it ends in a
+  bounded time. The worst paths are reset copies whose clock leaves have
+  200 to 250 ps of slew. The first detailed route fell only from 58,089 to
+  33,992 markers in three and a half passes and was stopped, with 79% of
+  the markers at the west end, where the queue fence meets the AHB-Lite
+  slave's fence beside the queue memory's pin edge. Wider fences there made
+  the global route worse (8,636 overflow after five rounds against 5,867,
+  on M4 and M6, with 382 congested tiles at the west end), so the
+  floorplan now keeps a 24.4 um queue fence behind a 2.16 um strip without
+  rows along the memory's pins, which leaves 4,442 and no congested tile at
+  the west end. Its tree, global and detailed route (`top_route_k`) were
+  started at f53a2fb and had not ended when this file was written. The
+  routed repair stage (`make top-route-eco`) has not run. The top has no
+  GDS or sign-off.
 * Flat timing and a whole `make signoff` have not run, since the top has no
   final database.
 * Every level is far above its cell estimate (`doc/plan.rst`).
 * The RTL freeze, and the ECO revisions. The freeze waits for the top's
-  route and for a layout of the merge partition at its new check RTL
-  (`runs/merge_rtl_d.rst`), which has run only to global route.
+  GDS and sign-off and for the merge partition's layout at the candidate
+  RTL, which has run only to global route (`runs/merge_rtl_e.rst`).
+
+## RTL freeze
+
+The RTL is not frozen yet. The candidate is `rtl/` at eb7809b, the last
+commit that changed it (the merge check's split encode,
+`runs/merge_rtl_e.rst`), and no later run has called for an RTL change:
+the misses left are in layout, clock trees and the top's floorplan. The
+freeze is declared once the top has its GDS and a whole sign-off.
+
+The outlines below are those of the current layouts. Utilization counts
+standard cells and taps over the core less macros, and the 48% outline
+keeps each partition's cells and macros and scales its core to 48%. The
+partitions' figures come from their final databases (`runs/lane_route_f.rst`,
+`runs/merge_route_e.rst`), so they are the last routed figures, not those of
+the candidate RTL. The top's outline follows from its partitions, the 49.14 um
+band and its channels (`flow/agu_top/setup.tcl`), before snapping to the
+placement grid.
+
+| level | die um | die um2 | core um | core um2 | macros um2 | cells and taps um2 | utilization | core at 48% um2 | outline at 48% um |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| `agu_lane` | 120.528 x 152.280 | 18,354.0 | 118.368 x 150.120 | 17,769.4 | 3,112.2 | 8,016.4 | 54.69% | 19,813.0 | about 127.1 x 160.7 (same aspect) |
+| `agu_merge` | 479.358 x 78.840 | 37,792.6 | 477.198 x 76.680 | 36,591.5 | 3,346.3 | 11,679.8 | 35.13% | 27,679.2 | 479.358 x 60.2 (same width), which does not route: a 58.32 um strip overflowed (`runs/merge_route_d.rst`) |
+| `agu_top` | 514.080 x 284.580 | 146,296.9 | 511.920 x 282.420 | 144,576.4 | partitions | 5,034.9 after the tree (`top_route_j`) | not a target | not a target | about 540.6 x 274.3 (148,278 um2, 1.97:1) with both partitions at 48%, or 540.6 x 293.0 (158,390 um2, 1.85:1) with the merge strip kept at 78.84 um |
 
 ## Tools
 
@@ -136,7 +169,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
 | `make model` | the two Murphi models of the merge protocol (about five minutes, outside CI) |
-| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (6 for the lane, 4 for the merge partition) and one `ROUTE_THREADS` for its detailed routes (10 for the lane) |
+| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (4 for both partitions) and one `ROUTE_THREADS` for its detailed routes (8), as `scripts/signoff_all.sh` does |
 | `make views-<level>` | the hand-off views of a level in `build/views/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
 | `make top-place`, `top-cts`, `top-route-global`, `top-route`, `top-final` | the top with the partitions' abstracts placed, then with their final views (`PARTITION_VIEWS`, default `build/views`) through clock tree, routing, fill and GDS, into `build/agu_top/` (`TOP_THREADS=4`) |
 | `make signoff` | every level rebuilt to its views, `signoff run` on each, and the project's own checks (hours, outside CI) |
