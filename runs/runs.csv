@@ -108,4 +108,4 @@ top_route_i,agu_top,5_2_route (stopped),-142.0,-0.917,-37.5,0,33992,5066.6,fe3ef
 merge_rtl_d,agu_merge,4_cts (global route not ended),-68.3,-3.523,0.0,,,11480.8,eb78216,hit OR in four kept parts (one for each address copy) and in_valid applied after the OR and the newest-hit encode; 54634 cells and 12674 flops after synthesis; placed -85.0 ps TNS -2.324 ns 30.13% (check into slot_held 38.3 ps; worst check path -8.0 ps into slot_wait through the encode); after the tree -68.3 ps 34.53% (check paths -12.4 ps at worst); global route without overflow in 11 extra rounds with 1369706 um; first setup repair -261.6 to -94.6 ps (worst u_pending/free_entry_q[4]); stage not ended when recorded; merge_rtl_c stage run again to its legalisation: -93.1 ps after repair and on fresh parasitics and -212.5 ps after detailed_placement and the incremental route with the path cells moved at most 1.19 um
 merge_rtl_e,agu_merge,5_1_route_global,-140.3,-0.370,-0.5,0,,11660.2,307fdd2,newest-hit encode in four kept parts (one for each address copy) ORed after; 54334 cells and 12674 flops after synthesis; placed -34.3 ps TNS -0.213 ns 29.91% (encode into slot_wait 18.9 ps against -8.0); after the tree -174.5 ps TNS -1.405 ns 34.15% (check paths 0.4 ps at worst and the encode 18.6 ps against -12.4; worst u_in/req_ready[3] to scan_out[7] with its clock about 113 ps late through wire12929); global route without overflow in 5 extra rounds with 1322437 um; -140.3 ps TNS -3.005 ns after the first legalisation and incremental route (worst register path -69.4 ps u_in/check_addr[218] to u_check/apply_newest[1]); repair after it (route_final_repair) to TNS -0.334 ns and -0.370 ns saved with hold -0.5 ps and the worst register path -23.2 ps; 80363 cells 35.07%
 top_route_j,agu_top,5_1_route_global (stopped),-62.5,-0.970,-0.5,,,5034.9,4c27211,queue fence 30.5 um with a 2.16 um pin strip and the slave fence 34.8 um; placed -6.8 ps 14.76% 31744 cells; tree -62.5 ps 1626 s (worst reset copy into u_merge/rst_n with 211 ps clock slew); global route stopped three times: region adjustment 0.25 on M2 to M5 (GRT-0114 capacity underflow) then on M2 only (overflow after 26 rounds) then none (overflow after 34 rounds against 12 in top_route_h); five-round probes on the placed databases: h 5867 overflow and 3 west-end tiles; j 8636 and 382; trials a 5667 and 3; d 7152 and 14; c 4442 and 0
-top_route_k,agu_top,4_cts (running),-74.3,-0.176,0.0,,,5029.8,f53a2fb,trial c of top_route_j made the default (queue fence 24.4 um behind the 2.16 um pin strip and the slave fence 33.0 um); placed -74.3 ps 15.81% 33017 cells (sp0_rsp_ready through a port buffer); peak 5 um bin 1.01; tree global route and detailed route started with make top-route TOP_THREADS=4
+top_route_k,agu_top,5_2_route (running),-201.2,-1.080,-41.2,0,10267,5395.4,f53a2fb,trial c of top_route_j made the default (queue fence 24.4 um behind the 2.16 um pin strip and the slave fence 33.0 um); placed -74.3 ps 15.81% 33017 cells; tree -119.5 ps hold -13.2 ps 1541 s (reset copy into u_lane3/rst_n through wire buffers on its clock leaf with 226 ps slew); global route no overflow 1368 s; detailed route at 8 threads: markers after passes 0 to 3 40186 21528 19795 10267 against 58089 41549 40561 and 33992 in top_route_i; not ended

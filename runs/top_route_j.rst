@@ -87,3 +87,22 @@ Not run or open
 * A detailed route of c. A probe of five global-route rounds does not show
   pin access, which is what stopped ``top_route_i``.
 * Run j's detailed route, since its global route did not end.
+
+Run k, first figures
+--------------------
+
+``make top-route TOP_THREADS=4`` on c's placement at f53a2fb: the tree
+stage reads -119.5 ps and hold -13.2 ps (1,541 s), worst the reset copy
+``u_reset/lane_rst_n[3]`` into ``u_lane3/rst_n``, whose clock leaf runs
+through the repair buffers ``wire8163`` and ``wire8162`` with 226 ps of
+slew at the flop. The global route ends with no overflow (1,368 s) and
+reads -201.2 ps (TNS -1.080 ns) and hold -41.2 ps after setup repair. The
+detailed route at 8 threads left these markers, against ``top_route_i``::
+
+    pass   top_route_k   top_route_i
+    0      40,186        58,089
+    1      21,528        41,549
+    2      19,795        40,561
+    3      10,267        33,992 (at 80% of the pass)
+
+It had not ended when this was written.
