@@ -13,6 +13,7 @@ rm -f "$out"/results/*
 lane_threads=4
 lane_route_threads=8
 merge_threads=4
+merge_route_threads=8
 
 step() {
   local name=$1
@@ -34,7 +35,7 @@ signoff_level() {
 
 # LAYOUT
 step layout_agu_lane make THREADS=$lane_threads ROUTE_THREADS=$lane_route_threads views-agu_lane
-step layout_agu_merge make THREADS=$merge_threads views-agu_merge
+step layout_agu_merge make THREADS=$merge_threads ROUTE_THREADS=$merge_route_threads views-agu_merge
 step layout_agu_top make top-final views-agu_top
 
 # SIGN-OFF

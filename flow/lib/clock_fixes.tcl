@@ -161,3 +161,182 @@ proc split_slow_clock_leaves {limit suffix} {
   utl::report "$split_count clock leaves split at $limit ps ($suffix)."
   return $split_count
 }
+
+# FAR SINKS
+# The tree builder's sink clusters are cut by count, and a register that
+# stands apart from the rest of its cluster is reached through a long leaf,
+# which repair_clock_nets then lengthens with wire buffers. In the merge,
+# u_in/req_ready[3] stood 186 um from its leaf's driver and was clocked
+# 101.5 ps after the mean arrival (runs/merge_route_e.rst); at the top the
+# reset copies beside the partitions' pins were reached through wire buffers
+# with 226 ps of slew (runs/top_route_k.rst). Each ungated register more than
+# $limit um from its leaf's driver, counted past the wire buffers, moves to
+# the leaf of the same root whose driver stands nearest to it. Wire buffers
+# left without a load are removed.
+proc clock_leaf_driver {net} {
+  # The first driver up from a register's clock net that is not a wire
+  # buffer of repair_clock_nets, and the root net above it: {inst root} or
+  # {} where a clock gate or a port comes first.
+  global clock_root_names
+  set block [ord::get_db_block]
+  set leaf_inst NULL
+  while {1} {
+    if {[lsearch -exact $clock_root_names [$net getName]] >= 0} {
+      if {$leaf_inst eq "NULL"} {
+        return {}
+      }
+      return [list $leaf_inst [$net getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || ![regexp {^(BUF|CKINV|INV)} $master]} {
+      return {}
+    }
+    if {$leaf_inst eq "NULL" && ![string match wire* [$inst getName]]} {
+      set leaf_inst $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+}
+
+proc reattach_far_sinks {limit} {
+  global clock_root_names
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set clock_root_names {}
+  foreach name {clk_root hclk_root clk_partitions} {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend clock_root_names $name
+    }
+  }
+  # Registers are listed first, since wire buffers are destroyed below.
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set clock_pin [$inst findITerm CLK]
+    if {[$master isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" \
+          || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lappend registers $inst
+  }
+  set moved 0
+  set removed 0
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    set found [clock_leaf_driver [$clock_pin getNet]]
+    if {$found eq {}} {
+      continue
+    }
+    lassign $found leaf_inst root
+    lassign [$inst getLocation] x y
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    set distance [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set target [nearest_clock_leaf $root [$inst getBBox] 1]
+    set old_net [$clock_pin getNet]
+    if {$target eq $old_net} {
+      continue
+    }
+    set driver [$target getFirstOutput]
+    lassign [[$driver getInst] getLocation] target_x target_y
+    set new_distance [expr {double(abs($x - $target_x) + abs($y - $target_y)) / $dbu}]
+    if {$new_distance >= $distance} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $target
+    utl::report [format "%s: clock leaf %s at %.1f um for %s at %.1f um." [$inst getName] \
+      [$target getName] $new_distance [$old_net getName] $distance]
+    incr moved
+    # Wire buffers left driving nothing go, up the chain.
+    set net $old_net
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set buffer [[$net getFirstOutput] getInst]
+      if {![string match wire* [$buffer getName]]} {
+        break
+      }
+      set up [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+      set net $up
+    }
+  }
+  global_connect
+  utl::report "$moved registers moved to a nearer clock leaf beyond $limit um; $removed wire buffers removed."
+  return $moved
+}
+
+# WIRES OF NEW CLOCK NETS
+# On a routed database timed from extracted parasitics, the nets that a
+# repair creates have none until the next extraction, and are timed as bare
+# pin loads. In lane_route_f the routed repair moved a staging memory's clock
+# onto such a leaf copy, fixed hold against a clock that arrived early, and
+# sign-off read -13.7 ps of hold at FF there (runs/lane_route_f.rst). Each
+# named net gets an estimated wire instead: a pi model of its estimated tree
+# length on the clock layer's resistance and capacitance a um, and an Elmore
+# delay to each load from its own distance to the driver. The estimate holds
+# until the next extraction.
+proc annotate_new_nets {names r_per_um c_per_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set loads {}
+    lassign [list $driver_x $driver_y $driver_x $driver_y] x_min y_min x_max y_max
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $distance]
+      set x_min [expr {min($x_min, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    if {[llength $loads] == 0} {
+      continue
+    }
+    # The tree's length: the half perimeter, or for many pins spread over
+    # the box the usual 0.7 sqrt(n A) of a rectilinear Steiner tree.
+    set width [expr {double($x_max - $x_min) / $dbu}]
+    set height [expr {double($y_max - $y_min) / $dbu}]
+    set pins [expr {[llength $loads] + 1}]
+    set length [expr {max($width + $height, 0.7 * sqrt($pins * $width * $height), 1.0)}]
+    set capacitance [expr {$length * $c_per_um}]
+    set resistance [expr {$length * $r_per_um}]
+    set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    sta::set_pi_model $driver_pin [expr {$capacitance / 6.0}] [expr {$resistance * 12.0 / 25.0}] \
+      [expr {$capacitance * 5.0 / 6.0}]
+    foreach load $loads {
+      lassign $load pin distance
+      set elmore [expr {max(1e-6, $distance * $r_per_um * ($capacitance / 2.0))}]
+      sta::set_elmore $driver_pin $pin $elmore
+    }
+    incr count
+  }
+  utl::report "$count new nets timed on estimated wires."
+  return $count
+}

@@ -6,8 +6,10 @@ source flow/$level/clock.tcl
 # CLOCK LEAVES
 # The leaf net of a built tree whose driver stands nearest to a box, found
 # below the net that the tree was built on, through its buffers only. A leaf
-# drives registers, not clock gates.
-proc nearest_clock_leaf {root box} {
+# drives registers, not clock gates. With skip_wire, leaves driven by the wire
+# buffers of repair_clock_nets, which arrive later than the rest, are passed
+# over.
+proc nearest_clock_leaf {root box {skip_wire 0}} {
   set pending [list [[ord::get_db_block] findNet $root]]
   set best NULL
   set best_distance -1
@@ -40,6 +42,9 @@ proc nearest_clock_leaf {root box} {
       continue
     }
     set driver [$net getFirstOutput]
+    if {$skip_wire && $driver ne "NULL" && [string match wire* [[$driver getInst] getName]]} {
+      continue
+    }
     if {$driver eq "NULL"} {
       lassign [list $x $y] driver_x driver_y
     } else {
@@ -327,13 +332,25 @@ foreach entry $memory_clocks {
 
 # TREE REPAIRS
 # A level's clock.tcl turns these on with clock_fixes (flow/lib/clock_fixes.tcl):
-# long leaves are split first, then the ungated registers are delayed to the
-# gated ones' mean, both on wires estimated from the placement.
+# registers left far from their leaf move first to a nearer leaf of the same
+# root, then long leaves are split, then the ungated registers are delayed to
+# the gated ones' mean, all on wires estimated from the placement. A level
+# without the other repairs may still move its far registers (far_sink_limit
+# alone).
+if {![info exists far_sink_limit]} {
+  set far_sink_limit 80.0
+}
+if {!([info exists clock_fixes] && $clock_fixes)} {
+  source flow/lib/clock_fixes.tcl
+  reattach_far_sinks $far_sink_limit
+}
 if {[info exists clock_fixes] && $clock_fixes} {
   source flow/lib/clock_fixes.tcl
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
   read_constraints
+  estimate_parasitics -placement
+  reattach_far_sinks $far_sink_limit
   estimate_parasitics -placement
   split_slow_clock_leaves $leaf_slew_limit_cts split
   estimate_parasitics -placement

@@ -65,6 +65,41 @@ foreach {name value} {leaf_slew_limit 70.0 ungated_delay_buffer BUFx4f_ASAP7_75t
 split_slow_clock_leaves $leaf_slew_limit split_eco
 delay_ungated_registers $ungated_delay_buffer $ungated_delay_step clk_regs_delay_eco {}
 
+# ESTIMATED WIRES
+# A net whose pins change loses its extracted parasitics. Those the repairs
+# below change get an estimated wire (annotate_new_nets in
+# flow/lib/clock_fixes.tcl) before the next step reads them: clock nets on
+# M5's resistance and capacitance a um, as the clock stage estimates them,
+# and signal nets on the platform's signal wire (both from its setRC.tcl).
+proc changed_nets {} {
+  global before_nets
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+proc annotate_changed_nets {} {
+  set clock_nets {}
+  set signal_nets {}
+  foreach name [changed_nets] {
+    if {[[[ord::get_db_block] findNet $name] getSigType] eq "CLOCK"} {
+      lappend clock_nets $name
+    } else {
+      lappend signal_nets $name
+    }
+  }
+  annotate_new_nets $clock_nets 0.0193005 0.171593
+  annotate_new_nets $signal_nets 0.0323151 0.173323
+}
+annotate_changed_nets
+
 # LEVEL SETTINGS
 if {[file exists flow/$level/route_eco.tcl]} {
   source flow/$level/route_eco.tcl
@@ -81,16 +116,24 @@ if {[file exists flow/$level/route_eco.tcl]} {
 if {![info exists route_hold_setup_margin]} {
   set route_hold_setup_margin 20
 }
+# repair_design runs again once the nets that it split have estimated wires,
+# since it read them as bare pin loads (pending agu_lane:electrical of
+# lane_route_f).
 repair_design
+annotate_changed_nets
+repair_design
+annotate_changed_nets
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
 if {[info exists gate_skew_pattern]} {
   source flow/lib/gate_skew.tcl
   delay_late_clock_gates $gate_skew_pattern $ungated_delay_buffer $ungated_delay_step \
     $gate_skew_margin gate_skew_eco $gate_skew_stages $gate_skew_window
+  annotate_changed_nets
 }
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $route_hold_setup_margin \
   -max_buffer_percent 5
+annotate_changed_nets
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
 
