@@ -15,9 +15,12 @@ foreach file [concat [kit_liberty $corner] $macro_liberty] {
 read_db $placed_db
 source $platform_dir/setRC.tcl
 
-# A routed partition brings its clock tree and its extracted wires.
+# A routed partition brings its clock tree and its extracted wires. A view
+# written early from the clock-tree database (CLOCK_TREE=1) brings the tree
+# on wires estimated from the placement.
 set routed [info exists ::env(SPEF)]
-if {$routed} {
+set tree [expr {$routed || ([info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE))}]
+if {$tree} {
   set ::clock_tree_built 1
 }
 
@@ -37,6 +40,9 @@ if {[regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $messages] > 0} {
 if {$routed} {
   set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
+} elseif {$tree} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   estimate_parasitics -placement
 }

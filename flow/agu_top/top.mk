@@ -143,6 +143,33 @@ $(TOP_DIR)/merge_standin/agu_merge_%.lib: $(ABSTRACT_DIR)/agu_merge/agu_merge_%.
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/agu_top/standin_clock.py $< $@ $(STANDIN_TREE_$*)
 
+# EARLY VIEWS
+# Before the partitions are routed, the top's clock tree and global route
+# can be tried on views written from their clock-tree databases, one corner
+# a session, with the tree propagated on wires estimated from the placement:
+# make top-early-views, then make top-route-global
+# PARTITION_VIEWS=$(TOP_DIR)/early_views. Such a run only previews the top;
+# the stamps of its clock stage hold the views' content, so the final views
+# take the top through its tree again.
+EARLY_VIEWS := $(TOP_DIR)/early_views
+EARLY_SOURCE_agu_lane ?= build/agu_lane/4_cts.odb
+EARLY_SOURCE_agu_merge ?= build/agu_merge/4_cts.odb
+.PHONY: top-early-views
+top-early-views: $(foreach partition,$(PARTITIONS),$(addprefix $(EARLY_VIEWS)/$(partition)/$(partition),.lef _SS.lib _FF.lib))
+
+define early_rules
+$(EARLY_VIEWS)/$(1)/$(1).lef: $(EARLY_SOURCE_$(1))
+	@mkdir -p $$(@D)
+	@PARTITION=$(1) PLACED_DB=$(EARLY_SOURCE_$(1)) OUT_DIR=$$(@D) THREADS=$(TOP_THREADS) \
+	  $(OPENROAD) flow/abstract/lef.tcl > $$(@D)/lef.log 2>&1 || { tail -20 $$(@D)/lef.log; exit 1; }
+
+$(EARLY_VIEWS)/$(1)/$(1)_%.lib: $(EARLY_SOURCE_$(1))
+	@mkdir -p $$(@D)
+	@PARTITION=$(1) PLACED_DB=$(EARLY_SOURCE_$(1)) OUT_DIR=$$(@D) CORNER=$$* CLOCK_TREE=1 THREADS=$(TOP_THREADS) \
+	  $(OPENROAD) flow/abstract/timing.tcl > $$(@D)/timing_$$*.log 2>&1 || { tail -20 $$(@D)/timing_$$*.log; exit 1; }
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call early_rules,$(partition))))
+
 # CLOCK TREE, ROUTE, FILL AND GDS
 # The generic stages run through the top's own wrappers. The GDS takes in
 # the partitions' GDS from their final views.
