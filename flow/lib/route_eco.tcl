@@ -50,21 +50,6 @@ foreach {layer adjustment} $route_layer_adjustments {
 global_route -congestion_iterations 30
 global_route -start_incremental
 
-# CLOCK TREE REPAIRS
-# The clock stage balanced the ungated registers and split the long leaves on
-# estimated wires (flow/lib/clock_fixes.tcl). On the extracted wires each
-# repair adds only what is still missing, under names of its own. Routed
-# leaves reached 104 ps at SS (87 at TT, against 60 at TT) before the clock
-# stage split them.
-source flow/lib/clock_fixes.tcl
-foreach {name value} {leaf_slew_limit 70.0 ungated_delay_buffer BUFx4f_ASAP7_75t_L ungated_delay_step 15} {
-  if {![info exists $name]} {
-    set $name $value
-  }
-}
-split_slow_clock_leaves $leaf_slew_limit split_eco
-delay_ungated_registers $ungated_delay_buffer $ungated_delay_step clk_regs_delay_eco {}
-
 # ESTIMATED WIRES
 # A net whose pins change loses its extracted parasitics. Those the repairs
 # below change get an estimated wire (annotate_new_nets in
@@ -98,7 +83,31 @@ proc annotate_changed_nets {} {
   annotate_new_nets $clock_nets 0.0193005 0.171593
   annotate_new_nets $signal_nets 0.0323151 0.173323
 }
+# CLOCK TREE REPAIRS
+# The clock stage balanced the ungated registers and split the long leaves on
+# estimated wires (flow/lib/clock_fixes.tcl). On the extracted wires each
+# repair adds only what is still missing, under names of its own. Routed
+# leaves reached 104 ps at SS (87 at TT, against 60 at TT) before the clock
+# stage split them.
+source flow/lib/clock_fixes.tcl
+foreach {name value} {leaf_slew_limit 70.0 ungated_delay_buffer BUFx4f_ASAP7_75t_L ungated_delay_step 15} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+# Registers that stand apart from every leaf of their tree are clocked from
+# the nearest clock gate's feed (flow/lib/clock_taps.tcl) before the leaves
+# are split.
+source flow/lib/clock_taps.tcl
+if {![info exists far_sink_limit]} {
+  set far_sink_limit 80.0
+}
+tap_lone_registers $far_sink_limit $ungated_delay_buffer $ungated_delay_step clk_tap_eco annotate_changed_nets
+split_slow_clock_leaves $leaf_slew_limit split_eco
 annotate_changed_nets
+delay_ungated_registers $ungated_delay_buffer $ungated_delay_step clk_regs_delay_eco annotate_changed_nets
+annotate_changed_nets
+
 
 # LEVEL SETTINGS
 if {[file exists flow/$level/route_eco.tcl]} {

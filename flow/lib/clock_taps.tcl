@@ -1,0 +1,137 @@
+# CLOCK TAPS FOR LONE REGISTERS
+# An ungated register with no leaf of its own tree within reach, such as the
+# merge's lane 3 ready register u_in/req_ready[3] (181 um from the nearest
+# ungated leaf after the clock stage's reattachment in 6de5db5, 101.5 ps
+# after the mean arrival in merge_route_e), takes its clock instead from the
+# nearest net that feeds a clock gate's clock pin. Those nets carry the same
+# ungated clock and run beside every gated cluster, one gate delay ahead of
+# the gated registers. A buffer beside the register stands in for the gate's
+# delay, and more follow, one at a time, while the register still arrives
+# more than half a step ahead of the gated registers' mean. Needs
+# flow/lib/clock_fixes.tcl (clock_leaf_driver, register_means) and timing on
+# propagated clocks; $update brings the parasitics up to date after each
+# buffer, and $prefix names the buffers and nets.
+
+proc nearest_gate_feed {root x y} {
+  # The net below $root, through buffers only, that feeds a clock gate's
+  # clock pin nearest to (x, y): {net distance} in database units.
+  set pending [list [[ord::get_db_block] findNet $root]]
+  set best {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        lassign [$inst getLocation] gate_x gate_y
+        set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+          set best [list $net $distance]
+        }
+      } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc tap_lone_registers {limit master step prefix update} {
+  global clock_root_names
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set clock_root_names {}
+  foreach name {clk_root hclk_root clk_partitions} {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend clock_root_names $name
+    }
+  }
+  set lone {}
+  foreach inst [$block getInsts] {
+    set inst_master [$inst getMaster]
+    set clock_pin [$inst findITerm CLK]
+    if {[$inst_master isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" \
+          || [string match ICG* [$inst_master getName]]} {
+      continue
+    }
+    set found [clock_leaf_driver [$clock_pin getNet]]
+    if {$found eq {}} {
+      continue
+    }
+    lassign $found leaf_inst root
+    lassign [$inst getLocation] x y
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $limit * $dbu} {
+      lappend lone [list $inst $root [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]]
+    }
+  }
+  set tapped 0
+  set added 0
+  foreach entry $lone {
+    lassign $entry inst root distance
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set feed [nearest_gate_feed $root $x $y]
+    if {$feed eq {}} {
+      utl::report "$name: no clock gate feed below $root."
+      continue
+    }
+    lassign $feed feed_net feed_distance
+    if {$feed_distance >= $distance * $dbu} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set upstream $feed_net
+    for {set stage 0} {$stage < 4} {incr stage} {
+      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_${tapped}_$stage]
+      set buffer_net [odb::dbNet_create $block ${prefix}_${tapped}_$stage]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $buffer_net
+      $clock_pin disconnect
+      $clock_pin connect $buffer_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+      global_connect
+      set upstream $buffer_net
+      eval $update
+      set means [register_means]
+      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      if {$means eq {} || [lindex $means 1] - $arrival <= $step / 2.0} {
+        break
+      }
+    }
+    utl::report [format "%s: clock from %s (%.1f um to its nearest gate, %.1f um to its old leaf), %d buffers, arrival %.1f ps against the gated mean %.1f ps at SS." \
+      $name [$feed_net getName] [expr {double($feed_distance) / $dbu}] $distance [expr {$stage + 1}] \
+      $arrival [lindex $means 1]]
+    # Wire buffers left driving nothing go, up the chain.
+    set net $old_net
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set wire_buffer [[$net getFirstOutput] getInst]
+      if {![string match wire* [$wire_buffer getName]]} {
+        break
+      }
+      set up [[$wire_buffer findITerm A] getNet]
+      odb::dbInst_destroy $wire_buffer
+      odb::dbNet_destroy $net
+      set net $up
+    }
+    incr tapped
+  }
+  utl::report "$tapped lone registers beyond $limit um tapped from clock gate feeds with $added buffers ($prefix)."
+  return $tapped
+}
