@@ -171,8 +171,10 @@ proc split_slow_clock_leaves {limit suffix} {
 # reset copies beside the partitions' pins were reached through wire buffers
 # with 226 ps of slew (runs/top_route_k.rst). Each ungated register more than
 # $limit um from its leaf's driver, counted past the wire buffers, moves to
-# the leaf of the same root whose driver stands nearest to it. Wire buffers
-# left without a load are removed.
+# the leaf of the same root whose driver stands nearest to it, where that
+# driver stands within $limit um. Wire buffers left without a load are
+# removed. Registers with no such leaf are left to tap_lone_registers
+# (flow/lib/clock_taps.tcl).
 proc clock_leaf_driver {net} {
   # The first driver up from a register's clock net that is not a wire
   # buffer of repair_clock_nets, and the root net above it: {inst root} or
@@ -251,7 +253,11 @@ proc reattach_far_sinks {limit} {
     set driver [$target getFirstOutput]
     lassign [[$driver getInst] getLocation] target_x target_y
     set new_distance [expr {double(abs($x - $target_x) + abs($y - $target_y)) / $dbu}]
-    if {$new_distance >= $distance} {
+    # A leaf that is itself beyond the limit would drive the register over a
+    # long unbuffered wire: in the top's first try the reset copy
+    # u_reset/lane_rst_n[3] moved from 326.6 um behind wire buffers to a leaf
+    # 249.8 um away and saw 471 ps of clock slew.
+    if {$new_distance >= $distance || $new_distance > $limit} {
       continue
     }
     $clock_pin disconnect

@@ -14,7 +14,8 @@
 
 proc nearest_gate_feed {root x y} {
   # The net below $root, through buffers only, that feeds a clock gate's
-  # clock pin nearest to (x, y): {net distance} in database units.
+  # clock pin nearest to (x, y): {net distance gate_x gate_y} in database
+  # units.
   set pending [list [[ord::get_db_block] findNet $root]]
   set best {}
   while {[llength $pending] > 0} {
@@ -33,7 +34,7 @@ proc nearest_gate_feed {root x y} {
         lassign [$inst getLocation] gate_x gate_y
         set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
         if {$best eq {} || $distance < [lindex $best 1]} {
-          set best [list $net $distance]
+          set best [list $net $distance $gate_x $gate_y]
         }
       } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
         foreach output [$inst getITerms] {
@@ -88,14 +89,18 @@ proc tap_lone_registers {limit master step prefix update} {
       utl::report "$name: no clock gate feed below $root."
       continue
     }
-    lassign $feed feed_net feed_distance
+    lassign $feed feed_net feed_distance gate_x gate_y
     if {$feed_distance >= $distance * $dbu} {
       continue
     }
+    # Buffers stand at most $limit um apart from the gate's side to the
+    # register, so that no stretch of the new branch is longer than a leaf
+    # may be; then more stand beside the register while it is early.
+    set spans [expr {max(1, int(ceil(double($feed_distance) / ($limit * $dbu))))}]
     set clock_pin [$inst findITerm CLK]
     set old_net [$clock_pin getNet]
     set upstream $feed_net
-    for {set stage 0} {$stage < 4} {incr stage} {
+    for {set stage 0} {$stage < $spans + 4} {incr stage} {
       set buffer [odb::dbInst_create $block $buffer_master ${prefix}_${tapped}_$stage]
       set buffer_net [odb::dbNet_create $block ${prefix}_${tapped}_$stage]
       $buffer_net setSigType CLOCK
@@ -103,7 +108,9 @@ proc tap_lone_registers {limit master step prefix update} {
       [$buffer findITerm Y] connect $buffer_net
       $clock_pin disconnect
       $clock_pin connect $buffer_net
-      $buffer setLocation $x $y
+      set fraction [expr {min(1.0, double($stage) / $spans)}]
+      $buffer setLocation [expr {round($gate_x + ($x - $gate_x) * $fraction)}] \
+        [expr {round($gate_y + ($y - $gate_y) * $fraction)}]
       $buffer setPlacementStatus PLACED
       incr added
       global_connect
@@ -111,7 +118,7 @@ proc tap_lone_registers {limit master step prefix update} {
       eval $update
       set means [register_means]
       set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-      if {$means eq {} || [lindex $means 1] - $arrival <= $step / 2.0} {
+      if {$stage >= $spans - 1 && ($means eq {} || [lindex $means 1] - $arrival <= $step / 2.0)} {
         break
       }
     }

@@ -333,8 +333,10 @@ foreach entry $memory_clocks {
 # TREE REPAIRS
 # A level's clock.tcl turns these on with clock_fixes (flow/lib/clock_fixes.tcl):
 # registers left far from their leaf move first to a nearer leaf of the same
-# root, then long leaves are split, then the ungated registers are delayed to
-# the gated ones' mean, all on wires estimated from the placement. A level
+# root, those with no leaf near take their clock from the nearest clock
+# gate's feed (flow/lib/clock_taps.tcl), then long leaves are split, then the
+# ungated registers are delayed to the gated ones' mean, all on wires
+# estimated from the placement. A level
 # without the other repairs may still move its far registers (far_sink_limit
 # alone).
 if {![info exists far_sink_limit]} {
@@ -352,6 +354,9 @@ if {[info exists clock_fixes] && $clock_fixes} {
   estimate_parasitics -placement
   reattach_far_sinks $far_sink_limit
   estimate_parasitics -placement
+  source flow/lib/clock_taps.tcl
+  tap_lone_registers $far_sink_limit $ungated_delay_buffer $ungated_delay_step clk_tap \
+    {estimate_parasitics -placement}
   split_slow_clock_leaves $leaf_slew_limit_cts split
   estimate_parasitics -placement
   delay_ungated_registers $ungated_delay_buffer $ungated_delay_step clk_regs_delay \
