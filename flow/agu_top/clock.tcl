@@ -17,6 +17,18 @@ set scan_reorder 0
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 15
 
+# EARLY CLOCKS
+# The reset copies stand beside each partition's reset pin, far from the
+# rest of the register tree, and the partitions' views give the reset pins
+# setup arcs of their whole reset fan-out. Reached from a far leaf they
+# missed setup by 68.8 ps with 150 ps of hold slack at FF (top_route_l).
+# Each is clocked from its tree 20 ps ahead of the registers' mean through
+# buffers of its own; on the clock-tree database of top_route_l that gave
+# setup slack of 48.7 to 122.5 ps on the five reset pins and hold of -14.1
+# to 33.0 ps before hold repair.
+set early_clock_patterns {u_reset/lane_rst_n* u_reset/merge_rst_n*}
+set early_clock_lead_ps 20.0
+
 # FEEDTHROUGHS
 # A port that runs straight into a partition has no row between its pin and
 # the partition's, so repair leaves its net alone. The hold of these links

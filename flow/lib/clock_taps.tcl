@@ -142,3 +142,159 @@ proc tap_lone_registers {limit master step prefix update} {
   utl::report "$tapped lone registers beyond $limit um tapped from clock gate feeds with $added buffers ($prefix)."
   return $tapped
 }
+
+# EARLY CLOCKS FOR RESET COPIES
+# The top's reset copies stand beside each partition's reset pin, and the
+# partition's view gives that pin a setup arc of its whole reset fan-out
+# (356.3 ps at SS on the lane's early view), while the copies are clocked
+# with the top's registers at their balanced mean. In top_route_l the copy
+# into u_lane3/rst_n missed setup by 68.8 ps after the tree, with 150 ps or
+# more of hold slack at FF on the same pin. Each register whose name
+# matches one of $patterns is clocked $lead ps ahead of the mean of the
+# other registers at SS: it takes its clock from the net of its tree whose
+# arrival, with the buffers that the distance needs (at most $limit um
+# apart), comes nearest below that target, and more buffers stand beside it
+# while it is still more than half a step early. $update brings the
+# parasitics up to date after each buffer.
+proc register_mean {skip} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [$master getName]] \
+          || [dict exists $skip [$inst getName]]} {
+      continue
+    }
+    set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+proc tap_early_registers {patterns lead limit master step prefix update} {
+  global clock_root_names
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set clock_root_names {}
+  foreach name {clk_root hclk_root clk_partitions} {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend clock_root_names $name
+    }
+  }
+  set chosen [dict create]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        dict set chosen [$inst getName] $inst
+      }
+    }
+  }
+  set mean [register_mean $chosen]
+  set target [expr {$mean - $lead}]
+  utl::report [format "Early clocks: %d registers, register mean %.1f ps at SS, target %.1f ps." \
+    [dict size $chosen] $mean $target]
+  # An estimate of one buffer and its stretch of wire, for the choice of the
+  # tap; the arrivals after each buffer decide the rest.
+  set buffer_estimate 20.0
+  set added 0
+  set index 0
+  dict for {name inst} $chosen {
+    set clock_pin [$inst findITerm CLK]
+    set found [clock_leaf_driver [$clock_pin getNet]]
+    if {$found eq {}} {
+      utl::report "$name: no buffered clock tree above it."
+      continue
+    }
+    set root [lindex $found 1]
+    lassign [$inst getLocation] x y
+    # Every net below the root through buffers, with its driver's arrival
+    # and the point on it nearest the register.
+    set best {}
+    set pending [list [$block findNet $root]]
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set driver [$net getFirstOutput]
+      set near {}
+      foreach iterm [$net getITerms] {
+        set sink [$iterm getInst]
+        if {[$iterm isInputSignal]} {
+          set sink_master [[$sink getMaster] getName]
+          if {[regexp {^(BUF|CKINV|INV)} $sink_master] && ![string match wire* [$sink getName]]} {
+            foreach output [$sink getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+              }
+            }
+          }
+        }
+        lassign [$sink getLocation] sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$near eq {} || $distance < [lindex $near 0]} {
+          set near [list $distance $sink_x $sink_y]
+        }
+      }
+      if {$driver eq "NULL" || $near eq {}} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      if {[string match wire* [$driver_inst getName]]} {
+        continue
+      }
+      set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      lassign $near distance tap_x tap_y
+      set spans [expr {max(1, int(ceil(double($distance) / ($limit * $dbu))))}]
+      set estimate [expr {$arrival + $spans * $buffer_estimate}]
+      if {$estimate <= $target && ($best eq {} || $estimate > [lindex $best 0])} {
+        set best [list $estimate $net $spans $tap_x $tap_y]
+      }
+    }
+    if {$best eq {}} {
+      utl::report "$name: no net of its tree arrives early enough."
+      continue
+    }
+    lassign $best estimate tap_net spans tap_x tap_y
+    set old_net [$clock_pin getNet]
+    set old_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set upstream $tap_net
+    for {set stage 0} {$stage < $spans + 6} {incr stage} {
+      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_${index}_$stage]
+      set buffer_net [odb::dbNet_create $block ${prefix}_${index}_$stage]
+      $buffer_net setSigType CLOCK
+      [$buffer findITerm A] connect $upstream
+      [$buffer findITerm Y] connect $buffer_net
+      $clock_pin disconnect
+      $clock_pin connect $buffer_net
+      set fraction [expr {min(1.0, double($stage) / $spans)}]
+      $buffer setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
+        [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
+      $buffer setPlacementStatus PLACED
+      incr added
+      global_connect
+      set upstream $buffer_net
+      eval $update
+      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+      if {$stage >= $spans - 1 && $target - $arrival <= $step / 2.0} {
+        break
+      }
+    }
+    utl::report [format "%s: clock from %s, %d buffers, arrival %.1f ps (was %.1f ps on %s) against the target %.1f ps at SS." \
+      $name [$tap_net getName] [expr {$stage + 1}] $arrival $old_arrival [$old_net getName] $target]
+    # Wire buffers left driving nothing go, up the chain.
+    set net $old_net
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set wire_buffer [[$net getFirstOutput] getInst]
+      if {![string match wire* [$wire_buffer getName]]} {
+        break
+      }
+      set up [[$wire_buffer findITerm A] getNet]
+      odb::dbInst_destroy $wire_buffer
+      odb::dbNet_destroy $net
+      set net $up
+    }
+    incr index
+  }
+  utl::report "$index registers clocked early with $added buffers ($prefix)."
+  return $index
+}

@@ -436,6 +436,22 @@ if {[llength $partition_clocks] > 0} {
   }
 }
 
+# EARLY CLOCKS
+# A level's clock.tcl may name registers to clock ahead of the registers'
+# mean (early_clock_patterns, early_clock_lead_ps), such as the top's reset
+# copies beside the partitions' reset pins (tap_early_registers in
+# flow/lib/clock_taps.tcl). Hold repair below then holds their paths.
+if {[info exists early_clock_patterns]} {
+  source flow/lib/clock_fixes.tcl
+  source flow/lib/clock_taps.tcl
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_constraints
+  estimate_parasitics -placement
+  tap_early_registers $early_clock_patterns $early_clock_lead_ps $far_sink_limit \
+    $clock_delay_buffer $clock_delay_step clk_early {estimate_parasitics -placement}
+}
+
 if {$scan_reorder} {
   source flow/scan/reorder.tcl
 }
