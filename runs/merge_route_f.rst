@@ -43,12 +43,13 @@ route, since the rule could also make a register worse (see
 
 The stage took 1,667 s and reads:
 
-================ ========= ========= ========= ========= =======
-stage            WNS ps    TNS ns    hold ps   cells     util.
-================ ========= ========= ========= ========= =======
-3_place          -34.3     -0.213    -7.0      64,163    29.91%
-4_cts            -52.3     -1.744    0.0       75,758    33.83%
-================ ========= ========= ========= ========= =======
+================ ========= ========= ========= ========= ======= ========
+stage            WNS ps    TNS ns    hold ps   cells     util.   time
+================ ========= ========= ========= ========= ======= ========
+3_place          -34.3     -0.213    -7.0      64,163    29.91%  1,054 s
+4_cts            -52.3     -1.744    0.0       75,758    33.83%  1,667 s
+5_1_route_global -18.1     -0.100    -4.1      78,565    34.66%  4,581 s
+================ ========= ========= ========= ========= ======= ========
 
 against -174.5 ps (TNS -1.405 ns) after the tree in ``merge_rtl_e``. The
 worst paths after the tree are the lane 2 request valid port into the
@@ -57,3 +58,20 @@ enables of its clock gate's copies (``lane2_req_valid`` into
 212.3 ps (a data memory's clock pin). 11 leaves were split at 55 ps of
 slew, and 7 delay buffers bring the ungated registers from 290.8 ps to
 396.4 ps against the gated mean of 389.9 ps.
+
+Global route
+------------
+
+The global route left no overflow after 6 extra rounds. Its repairs, the
+hold repair on 1,762 endpoints (-30.4 ps before) and the repair after the
+last legalisation (``route_final_repair``, from -79.5 ps on 84 endpoints),
+took most of the stage's 4,581 s. It ends at -18.1 ps (TNS -0.100 ns) with
+hold -4.1 ps, against -140.3 ps (TNS -0.370 ns) and -0.5 ps in
+``merge_rtl_e``. The worst paths are the tapped register's own outputs:
+``u_in/req_ready[3]`` into the port ``lane3_req_ready`` (-18.1 ps) and
+into ``scan_out[7]`` (-14.3 ps), then ``u_in/second_q[0]`` into
+``u_pending/pipe_data_q[501]`` (-10.9 ps).
+
+The detailed route (``make THREADS=4 ROUTE_THREADS=8 route-agu_merge``)
+started at 06:11 beside the lane's routed repair and the top's global
+route.

@@ -72,3 +72,71 @@ straight into the lane and is held ``dont_touch`` as a feedthrough
 (``flow/agu_top/clock.tcl``). In the early view the lane's hold arc on
 ``te_ld_ready`` is 187.7 ps at FF, because it carries the lane's clock
 tree, against -38.2 ps in the placed abstract with ideal clocks.
+
+Third try: early clocks for the reset copies
+--------------------------------------------
+
+``tap_early_registers`` (``flow/lib/clock_taps.tcl``, called from the
+clock stage where a level's ``clock.tcl`` sets ``early_clock_patterns``)
+clocks each reset copy 20 ps ahead of the registers' mean at SS, from the
+net of its tree whose arrival with the buffers that the distance needs
+comes nearest below that target, through buffers at most 80 um apart. On
+the second try's clock-tree database (a session of its own, wires estimated
+from the placement) the five reset pins went from setup slack of -93.0 to
+24.0 ps to 48.7 to 122.5 ps, with hold of -14.1 to 33.0 ps at FF before
+hold repair; a lead of 120 ps gave hold of -33.4 to -74.4 ps, so 20 ps was
+set in ``flow/agu_top/clock.tcl``. In the stage (1,825 s):
+
+::
+
+  Early clocks: 5 registers, register mean 710.4 ps at SS, target 690.4 ps.
+  u_reset/lane_rst_n\[3\]$_DFF_P_: clock from clknet_1_1_0_clk_root, 3 buffers,
+    arrival 757.2 ps (was 895.7 ps on net7070) against the target 690.4 ps at SS.
+  5 registers clocked early with 9 buffers (clk_early).
+
+================ ========= ========= ========= ========= =======
+stage            WNS ps    TNS ns    hold ps   cells     util.
+================ ========= ========= ========= ========= =======
+4_cts            -49.2     -1.838    -41.7     29,825    15.84%
+================ ========= ========= ========= ========= =======
+
+No reset pin is among the worst paths now. The worst setup path is lane 3's
+status output into the descriptor queue at the west end
+(``u_lane3`` into ``u_descq/lane_status[22]``, -49.2 ps). The worst hold
+path is new: ``u_reset/lane_rst_n[0]`` is also a scan hop into
+``u_descq/desc_data[45]/SI``, and with its earlier clock (364.7 ps at FF
+against 461.3 ps at the capturing register) it misses hold by 41.7 ps.
+Hold repair found 3,873 endpoints, inserted 43 buffers and stopped with
+``RSZ-0064``, leaving that hop. The next run needs the hop held (a delay
+on the scan input, or the early clock's target set from the copy's own
+hold paths).
+
+Global route: stopped
+---------------------
+
+The stage's global route (``flow/agu_top/global_route.tcl``) had not
+removed its overflow after 25 extra rounds (about 60 minutes, against
+1,368 s for the whole stage in ``top_route_k`` on the same floorplan), and
+was stopped by hand, because the machine's memory was then full (the
+lane's routed repair and the merge partition's detailed route held 46 GB
+with 5 GB in swap). The log prints no overflow figure a round, so the
+trend is unknown. The placement differs from ``top_route_k``'s (31,900
+cells against 33,017, on this session's placed abstracts); the early
+views' LEFs obstruct the same layers (M1 to M6) as the placed abstracts'.
+Before the next global route the placed top should be judged by the five
+round probe of ``top_route_j`` (``flow/agu_top/review_route.tcl``) against
+trial c's 4,442.
+
+Open
+----
+
+* The top's next run, on the partitions' final views: tree, a global route
+  that ends, detailed route, routed repair, final, GDS and ``signoff run
+  signoff/agu_top.toml``.
+* The scan hop from the early-clocked reset copy ``u_reset/lane_rst_n[0]``
+  into ``u_descq/desc_data[45]`` (-41.7 ps of hold at FF after hold
+  repair).
+* Feedthrough inputs into the partitions (``te3_ld_ready`` into
+  ``u_lane3``, -29.9 ps at FF in the second try) rest on the partitions'
+  input hold margins, which the early views read with the partitions'
+  trees.

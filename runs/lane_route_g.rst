@@ -1,0 +1,53 @@
+Lane rebuild with the grid fix and the routed repair's estimated wires
+======================================================================
+
+This session began on a new machine with an empty build folder. The lane
+was built again from synthesis with ``make THREADS=4 ROUTE_THREADS=8
+route-global-agu_lane`` and then ``make THREADS=4 ROUTE_THREADS=8
+views-agu_lane``, at the RTL of ``lane_route_f`` (the candidate RTL of
+eb7809b), and for the first time with:
+
+* the power grid's fix for the VSS rail under the staging memory's halo
+  (``flow/lib/pdn.tcl``, f832b0c), whose drop of 2.47% against 1% stands
+  in ``agu_lane:ir``;
+* the clock stage's far-register steps (6de5db5, 9bfa124), which found
+  nothing to do in the lane: its farthest ungated register stands 46.7 um
+  from its leaf's driver, against the limit of 80 um;
+* the routed repair's estimated wires (6de5db5, ec95cf6): every net whose
+  pins the repair changes loses its extracted parasitics, and is now timed
+  on an estimated pi model and Elmore delays (``annotate_new_nets`` in
+  ``flow/lib/clock_fixes.tcl``) before the next repair step reads it, and
+  ``repair_design`` runs a second time on those estimates. In
+  ``lane_route_f`` the repair had fixed hold against a staging memory clock
+  that arrived through an unextracted leaf copy, and sign-off then read
+  -13.7 ps of hold at FF there (``agu_lane:slack``) and 30 slew misses
+  (``agu_lane:electrical``).
+
+Stage figures
+-------------
+
+From the run's ``*.summary`` files and ``runtimes.txt``:
+
+=================== ========= ========= ========= ========= ======= =======
+stage               WNS ps    TNS ns    hold ps   cells     util.   time
+=================== ========= ========= ========= ========= ======= =======
+3_place             0.0       0.000     -9.1      51,033    49.02%  786 s
+4_cts               -65.7     -2.328    0.0       57,803    53.74%  520 s
+5_1_route_global    -16.8     -0.065    -2.7      59,665    54.69%  1,615 s
+=================== ========= ========= ========= ========= ======= =======
+
+Placement and tree repeat ``lane_route_f`` exactly. The global route reads
+-16.8 ps (``rsp_valid`` into the enable of a staging clock gate's copy,
+``u_staging/g_buffer[3].u_gate.u_icg_clone8``) against -5.4 ps, on the
+changed grid.
+
+Detailed route
+--------------
+
+Markers after each pass (``DRT-0199`` in ``detail_route.log``), at 8
+threads, beside the merge partition's global route and the top's clock
+stage (load about 13 on 15 cores)::
+
+  29516 7329 6620 1194 650 362 279 274 252 232 162 73 42 25 25 25 9
+
+Peak memory about 20 GB.
