@@ -77,12 +77,19 @@ Layout runs and their records are kept under ``runs/``.
        band's west end beside the queue memory, and not in the crossbar
        band. The west end's fences were then resized, which five rounds
        of global route judge at 4,442 overflow against 5,867, with no
-       congested tile at the west end (``top_route_j``); its detailed
-       route has not ended
+       congested tile at the west end (``top_route_j``). On that floorplan
+       the global route ended without overflow, and the detailed route fell
+       to 10,267 markers after pass 3 against 33,992 (``top_route_k``,
+       stopped with the session, figures in ``runs/runs.csv``). On a new
+       machine, with the partitions rebuilt and their early views
+       (``top_route_l``), the global route had not ended after 25 extra
+       rounds and was stopped with the machine's memory full; the band's
+       route on the final views is still open
        (``runs/dr2_band.rst``, ``runs/top_route_b.rst``,
        ``runs/top_route_c.rst``, ``runs/top_route_d.rst``,
        ``runs/top_route_e.rst``, ``runs/top_route_g.rst``,
-       ``runs/top_route_i.rst``, ``runs/top_route_j.rst``)
+       ``runs/top_route_i.rst``, ``runs/top_route_j.rst``,
+       ``runs/top_route_l.rst``)
    * - DR3
      - A read carries the mask of the element that opened its line, but later
        elements of a stride-8 walk and three quarters of an unaligned

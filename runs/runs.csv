@@ -109,3 +109,5 @@ merge_rtl_d,agu_merge,4_cts (global route not ended),-68.3,-3.523,0.0,,,11480.8,
 merge_rtl_e,agu_merge,5_1_route_global,-140.3,-0.370,-0.5,0,,11660.2,307fdd2,newest-hit encode in four kept parts (one for each address copy) ORed after; 54334 cells and 12674 flops after synthesis; placed -34.3 ps TNS -0.213 ns 29.91% (encode into slot_wait 18.9 ps against -8.0); after the tree -174.5 ps TNS -1.405 ns 34.15% (check paths 0.4 ps at worst and the encode 18.6 ps against -12.4; worst u_in/req_ready[3] to scan_out[7] with its clock about 113 ps late through wire12929); global route without overflow in 5 extra rounds with 1322437 um; -140.3 ps TNS -3.005 ns after the first legalisation and incremental route (worst register path -69.4 ps u_in/check_addr[218] to u_check/apply_newest[1]); repair after it (route_final_repair) to TNS -0.334 ns and -0.370 ns saved with hold -0.5 ps and the worst register path -23.2 ps; 80363 cells 35.07%
 top_route_j,agu_top,5_1_route_global (stopped),-62.5,-0.970,-0.5,,,5034.9,4c27211,queue fence 30.5 um with a 2.16 um pin strip and the slave fence 34.8 um; placed -6.8 ps 14.76% 31744 cells; tree -62.5 ps 1626 s (worst reset copy into u_merge/rst_n with 211 ps clock slew); global route stopped three times: region adjustment 0.25 on M2 to M5 (GRT-0114 capacity underflow) then on M2 only (overflow after 26 rounds) then none (overflow after 34 rounds against 12 in top_route_h); five-round probes on the placed databases: h 5867 overflow and 3 west-end tiles; j 8636 and 382; trials a 5667 and 3; d 7152 and 14; c 4442 and 0
 top_route_k,agu_top,5_2_route (running),-201.2,-1.080,-41.2,0,10267,5395.4,f53a2fb,trial c of top_route_j made the default (queue fence 24.4 um behind the 2.16 um pin strip and the slave fence 33.0 um); placed -74.3 ps 15.81% 33017 cells; tree -119.5 ps hold -13.2 ps 1541 s (reset copy into u_lane3/rst_n through wire buffers on its clock leaf with 226 ps slew); global route no overflow 1368 s; detailed route at 8 threads: markers after passes 0 to 3 40186 21528 19795 10267 against 58089 41549 40561 and 33992 in top_route_i; not ended
+merge_route_f,agu_merge,5_1_route_global,-18.1,-0.100,-4.1,0,,11522.2,9bfa124,candidate RTL rebuilt from synthesis on a new machine; placement repeats merge_rtl_e (-34.3 ps 29.91%); clock stage taps u_in/req_ready[3] from a clock gate's feed 3.1 um away with 2 buffers (393.1 ps against the gated mean 391.1 ps; 185.1 um from its old leaf); after the tree -52.3 ps TNS -1.744 ns 33.83% (a first try with the reattachment alone read -147.5 ps with the register's clock at 476.2 ps and 193.9 ps of slew); global route without overflow after 6 extra rounds in 4581 s; worst u_in/req_ready[3] into lane3_req_ready; detailed route at 8 threads started
+top_route_l,agu_top,4_cts (global route stopped),-49.2,-1.838,-41.7,,,5038.5,9bfa124,early views of the partitions' clock-tree databases (make top-early-views); placed -10.7 ps 14.83% 31900 cells; tree first try -109.0 ps (reset copy moved to a leaf 249.8 um away with 471 ps of clock slew) second -68.8 ps (reattachment within 80 um) third -49.2 ps with the five reset copies clocked 20 ps ahead of the mean (setup on the reset pins 48.7 to 122.5 ps on the second try's database); hold -41.7 ps on the scan hop u_reset/lane_rst_n[0] into u_descq/desc_data[45] after hold repair stopped with RSZ-0064; global route stopped after 25 extra rounds with the machine's memory full

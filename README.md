@@ -21,18 +21,19 @@ The figures below were brought together at the commit that last changed this
 file; each comes from the run record named in the table (`runs/`), which gives
 its own commit, or from the command named there. The block is **not signed
 off**, and the RTL is not frozen (the candidate and its areas are under
-"RTL freeze" below). The lane and the merge partition are routed
-to GDS and have their hand-off views and a whole `signoff run`
-(`SIGNOFF FAIL`, every miss listed in `signoff/pending`). The merge
-partition's final stage was taken straight from its detailed route, without
-the routed repair, so its timing is that of a first pass. The top's global
-route leaves no overflow on the partitions' final views, but its first
-detailed route still had 33,992 markers in its fourth pass and was stopped
-(`runs/top_route_i.rst`), so the top has no GDS or sign-off. Both
-partitions' databases were built before the power grid change of f832b0c,
-and the merge partition's before its check RTL changes (`runs/merge_rtl_d.rst`,
-`runs/merge_rtl_e.rst`), so a rebuild from this commit differs from them. Figures that rest on the
-typical-only SRAM views or on the partitions' abstracts are estimates.
+"RTL freeze" below). The last session began on a new machine with an empty
+build folder, and rebuilt every level from synthesis at the candidate RTL
+with the clock stage's new steps for far registers (`flow/lib/clock_taps.tcl`)
+and the routed repair's estimated wires. The lane was routed again with the
+power grid's fix (`runs/lane_route_g.rst`); the merge partition reached its
+global route at -18.1 ps and its detailed route was running
+(`runs/merge_route_f.rst`); the top was taken through its clock tree on early
+views of the partitions (`runs/top_route_l.rst`). The signed-off figures
+below are still those of the previous layouts (`runs/lane_route_f.rst`,
+`runs/merge_route_e.rst`), which came from older flow and, for the merge
+partition, older RTL, so a rebuild from this commit differs from them. The
+top has no GDS or sign-off. Figures that rest on the typical-only SRAM views
+or on the partitions' abstracts or early views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -41,10 +42,10 @@ typical-only SRAM views or on the partitions' abstracts are estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | -24.1 ps signed off (27 endpoints, worst into a copy of a clock gate's enable) | `runs/lane_route_f.rst` |
-| setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; at the candidate RTL -140.3 ps at global route (TNS -0.370 ns), worst the lane 3 ready register whose clock leaf stands 186 um away | `runs/merge_route_e.rst`, `runs/merge_rtl_e.rst` |
-| setup at SS, top (estimate) | 943 ps met | on the partitions' final views, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); -62.5 ps after the tree on the floorplan of `top_route_j` | `runs/top_route_g.rst`, `runs/top_route_j.rst` |
+| setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; at the candidate RTL -18.1 ps at global route (TNS -0.100 ns), worst the tapped lane 3 ready register into its port | `runs/merge_route_e.rst`, `runs/merge_route_f.rst` |
+| setup at SS, top (estimate) | 943 ps met | on the partitions' final views of the previous layouts, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); on early views of the rebuilt partitions with the reset copies clocked early, -49.2 ps after the tree (worst lane 3's status into the descriptor queue) | `runs/top_route_g.rst`, `runs/top_route_l.rst` |
 | hold at FF | 0 or better | lane -13.7 ps signed off (36 staging memory data inputs); merge -6.6 ps on the final database; top -2.0 ps after the tree and -37.5 ps at global route without its hold repair (estimate) | same runs |
-| port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 38.6 ps; merge 101.5 ps on one register (`u_in/req_ready[3]`) | same runs |
+| port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 38.6 ps; merge 101.5 ps on one register (`u_in/req_ready[3]`), which the clock stage now taps from a clock gate's feed (2.0 ps from the gated mean on estimated wires, `runs/merge_route_f.rst`) | same runs |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 49,041 / 54,534 / 17,852 | signoff record, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
 | utilization, partitions | 48% | lane 54.69% and merge 35.13% on their final databases | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 25.19% on the final database of `lane_route_d`, merge 16.77% and top 17.81% placed | `make vt-share` |
@@ -90,47 +91,34 @@ What is open:
   (`flow/lib/pdn.tcl`) is committed but not yet built into a lane.
   The supply marker repair (stage 5_4) cleared the 3 M3 markers and the LVS
   short that the routed repair had left.
-* Merge partition (`runs/merge_route_e.rst`): the final stage comes straight
-  from the detailed route, without the routed repair, and reads -300.3 ps at
-  SS. The check's address fan-out and compare take most of the period. The
-  check RTL now reads four kept copies of each compare address, one for
-  each 16 entries, forms each lane's hit OR in four parts and applies
-  `in_valid` after it, with every output unchanged cycle for cycle
-  (`runs/merge_rtl_c.rst`, `runs/merge_rtl_d.rst`). The newest-hit encode
-  is now split the same way, and the global-route stage repairs once more
-  after its last legalisation (`runs/merge_rtl_e.rst`). Placed, the
-  partition reads -34.3 ps against -130.2 ps before the check changes,
-  -174.5 ps after the tree and -140.3 ps at global route (TNS -0.370 ns),
-  where every check path meets or misses by at most 0.1 ps. The worst path
-  is now lane 3's ready register `u_in/req_ready[3]`, whose clock leaf
-  stands 186 um away, the same register that `signoff/pending` lists 101.5 ps
-  late in `merge_route_e`. Its detailed route at this RTL has not run. The detailed route
-  leaves 5 markers (3 shorts), and utilization is 35.13% against 48% on a
-  strip whose height its east-west wiring sets. Its whole sign-off record is
-  in `runs/merge_route_e.rst`.
-* Top (`runs/top_route_g.rst`, `runs/top_route_i.rst`,
-  `runs/top_route_j.rst`): on the partitions' final views the top reads
-  -64.8 ps after its clock tree and -142.0 ps at global route, and -37.5 ps
-  hold, since the global route's hold repair is left out until it ends in a
-  bounded time. The worst paths are reset copies whose clock leaves have
-  200 to 250 ps of slew. The first detailed route fell only from 58,089 to
-  33,992 markers in three and a half passes and was stopped, with 79% of
-  the markers at the west end, where the queue fence meets the AHB-Lite
-  slave's fence beside the queue memory's pin edge. Wider fences there made
-  the global route worse (8,636 overflow after five rounds against 5,867,
-  on M4 and M6, with 382 congested tiles at the west end), so the
-  floorplan now keeps a 24.4 um queue fence behind a 2.16 um strip without
-  rows along the memory's pins, which leaves 4,442 and no congested tile at
-  the west end. Its tree, global and detailed route (`top_route_k`) were
-  started at f53a2fb and had not ended when this file was written. The
-  routed repair stage (`make top-route-eco`) has not run. The top has no
-  GDS or sign-off.
+* Merge partition (`runs/merge_route_e.rst`, `runs/merge_route_f.rst`): the
+  signed-off layout is at older RTL and its final stage came straight from
+  the detailed route, without the routed repair (-300.3 ps at SS, 5
+  routing markers with 3 LVS shorts, 35.13% utilization on a strip whose
+  height its east-west wiring sets). At the candidate RTL the check's split
+  address copies and encode (`runs/merge_rtl_c.rst` to `runs/merge_rtl_e.rst`)
+  and the clock stage's tap for the lane 3 ready register bring the
+  partition to -52.3 ps after the tree and -18.1 ps at global route (TNS
+  -0.100 ns, hold -4.1 ps, no overflow). Its detailed route (about four
+  hours and 34 GB at 8 threads), routed repair, final stage and sign-off
+  are open.
+* Top (`runs/top_route_i.rst` to `runs/top_route_l.rst`): the floorplan keeps
+  a 24.4 um queue fence behind a 2.16 um strip without rows along the
+  queue memory's pins; on it the previous partitions' final views gave a
+  global route without overflow and a detailed route at 10,267 markers
+  after pass 3, stopped with its session (`top_route_k`). On early views of
+  the rebuilt partitions the top's clock stage now clocks the reset copies
+  20 ps ahead of the registers' mean, which takes them off the worst paths
+  (-49.2 ps after the tree against -119.5 ps), but leaves a scan hop from a
+  reset copy 41.7 ps short of hold at FF, and that run's global route was
+  stopped unfinished. The routed repair stage (`make top-route-eco`) has not
+  run. The top has no GDS or sign-off.
 * Flat timing and a whole `make signoff` have not run, since the top has no
   final database.
 * Every level is far above its cell estimate (`doc/plan.rst`).
 * The RTL freeze, and the ECO revisions. The freeze waits for the top's
   GDS and sign-off and for the merge partition's layout at the candidate
-  RTL, which has run only to global route (`runs/merge_rtl_e.rst`).
+  RTL, whose detailed route was running (`runs/merge_route_f.rst`).
 
 ## RTL freeze
 
