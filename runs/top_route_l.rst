@@ -123,9 +123,17 @@ with 5 GB in swap). The log prints no overflow figure a round, so the
 trend is unknown. The placement differs from ``top_route_k``'s (31,900
 cells against 33,017, on this session's placed abstracts); the early
 views' LEFs obstruct the same layers (M1 to M6) as the placed abstracts'.
-Before the next global route the placed top should be judged by the five
-round probe of ``top_route_j`` (``flow/agu_top/review_route.tcl``) against
-trial c's 4,442.
+
+The five-round probe of ``top_route_j`` on this placement
+(``flow/agu_top/review_route.tcl`` with ``ADJUSTMENT=0.10
+ROUTE_ITERATIONS=5`` on ``3_place.odb`` and the placed abstracts, 2
+threads) leaves 6,431 overflow (M4 3,789, M6 2,423, M2 217) with 71
+congested tiles at the band's west end, 2 in the band and 220 over the
+lanes, against 4,442 and no west-end tile for trial c's placement in
+``top_route_j``. The same floorplan placed with this session's abstracts
+(the merge partition's at the candidate RTL) congests the west end again,
+so that floorplan leaves too little margin there; the next top run starts
+from the west end's fences, judged by this probe before its tree.
 
 Open
 ----
