@@ -51,3 +51,38 @@ stage (load about 13 on 15 cores)::
   29516 7329 6620 1194 650 362 279 274 252 232 162 73 42 25 25 25 9
 
 Peak memory about 20 GB.
+
+It ended after pass 20 in 8,274 s with 3 markers, in the same place as in
+``lane_route_f``: two M3 faults against the VSS and VDD stripes at x =
+93.2 to 93.3 um, y = 147.1 to 148.0 um, and one M3 short between two
+signal nets at (91.19, 148.12) um.
+
+Routed repair
+-------------
+
+``make views-agu_lane`` went on with extraction (61 s) and the routed
+repair (4,491 s, at 4 threads for repair and 8 for its route), beside the
+merge partition's detailed route, with the machine's memory full (up to
+16 GB in swap). From ``route_eco.log``:
+
+* On the extracted wires: setup -39.5 ps, hold 2.8 ps.
+* Clock repairs: no lone register; 2 leaves split at 70 ps; one delay
+  buffer ahead of the ungated registers (means 300.7 and 319.4 ps, then
+  318.0 and 319.4 ps). After each step the changed nets were timed on
+  estimated wires (6 and 2 nets after the split, 619 signal nets after
+  hold repair).
+* ``repair_design``: 17 buffers on 11 nets in its first pass; its second
+  pass, on the estimated wires of the nets that the first one changed,
+  found nothing more.
+* Setup repair by sizing: -29.5 ps on 20 endpoints; 20 staging clock
+  gates delayed; hold repair on 269 endpoints with 15 buffers to its 10 ps
+  margin (worst ``u_staging/u_stage_mem0.u_mem/wd_in[251]``); setup repair
+  again: -14.0 ps on 5 endpoints, all into the enables of staging clock
+  gate copies (``u_staging/g_buffer[3].u_gate.u_icg_clone8``).
+* 744 instances new, resized or moved; 979 nets routed again. Markers per
+  pass::
+
+    5682 655 409 38 12 12 6 6 1 1 1 1 1 1 1 1 1 1 ...
+
+  ending with one M3 short of ``net1064`` to VDD at (93.33, 147.13) um, the
+  supply marker that the next stage (5_4) takes up.

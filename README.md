@@ -84,13 +84,16 @@ What is closed:
 
 What is open:
 
-* Lane (`runs/lane_route_f.rst`): setup -24.1 ps at SS on 27 endpoints,
-  hold -13.7 ps at FF on 36 staging memory inputs, 30 to 32 slew misses,
-  54.69% utilization, and VSS IR drop of 2.47% against 1% on one rail
-  under a memory's halo. The power grid's fix for that rail
-  (`flow/lib/pdn.tcl`) is committed but not yet built into a lane.
-  The supply marker repair (stage 5_4) cleared the 3 M3 markers and the LVS
-  short that the routed repair had left.
+* Lane (`runs/lane_route_f.rst`, `runs/lane_route_g.rst`): the signed-off
+  layout reads setup -24.1 ps at SS on 27 endpoints, hold -13.7 ps at FF on
+  36 staging memory inputs, 30 to 32 slew misses, 54.69% utilization, and
+  VSS IR drop of 2.47% against 1% on one rail under a memory's halo. The
+  rebuild with the power grid's fix for that rail and the routed repair's
+  estimated wires (`lane_route_g`) ends its detailed route with 3 markers,
+  and its routed repair reads -14.0 ps on 5 staging clock gate enables with
+  hold met to its 10 ps margin on those estimates, leaving one supply
+  marker for the supply marker repair (stage 5_4). Its final stage, views
+  and sign-off are open.
 * Merge partition (`runs/merge_route_e.rst`, `runs/merge_route_f.rst`): the
   signed-off layout is at older RTL and its final stage came straight from
   the detailed route, without the routed repair (-300.3 ps at SS, 5
