@@ -86,3 +86,33 @@ merge partition's detailed route, with the machine's memory full (up to
 
   ending with one M3 short of ``net1064`` to VDD at (93.33, 147.13) um, the
   supply marker that the next stage (5_4) takes up.
+
+Supply marker repair, final stage and views
+-------------------------------------------
+
+The supply marker repair (stage 5_4, 4,455 s) covered the VDD shape under
+``net1064``'s marker, routed that net again and removed the 2
+obstructions. Its route's markers per pass::
+
+  18 22 22 16 16 7 7 6 6 4 4 2 2 2 2 2 2 2 2 2
+
+The 2 left (``5_4_route_drc.rpt``) are M3 spacing faults of ``net14562``
+against the stage's own obstructions at x = 93.48 um, y = 147.1 um, which
+are gone from the saved database, as in ``lane_route_f``.
+
+The final stage (fill and extraction, 370 s) reads -32.3 ps at SS (TNS
+-1.105 ns), worst ``rsp_valid`` into the staging clock gate copies
+``u_staging/g_buffer[2].u_gate.u_icg_clone4_split`` and
+``g_buffer[3].u_gate.u_icg_clone4`` (-28.8 to -32.3 ps), then
+``u_staging/line_bypass`` into ``u_load_rotate/first_data[70]`` (-28.5
+ps); hold -7.7 ps. These are the flow's figures; sign-off's follow below.
+GDS, LEF and the SS, TT and FF views (one corner a session) were written
+by ``make views-agu_lane``.
+
+The project's own checks on the final database:
+
+* ``make utilization LEVEL=agu_lane``: FAIL, 54.90% against 48% (46 to
+  50), against 54.69% in ``lane_route_f``.
+* ``make vt-share LEVEL=agu_lane``: PASS, SLVT 22.65% of 57,995 cells.
+* ``make scan-shift LEVEL=agu_lane``: PASS, 8 chains, 8,874 flops
+  (162 s).
