@@ -116,3 +116,27 @@ The project's own checks on the final database:
 * ``make vt-share LEVEL=agu_lane``: PASS, SLVT 22.65% of 57,995 cells.
 * ``make scan-shift LEVEL=agu_lane``: PASS, 8 chains, 8,874 flops
   (162 s).
+
+Sign-off
+--------
+
+``signoff run signoff/agu_lane.toml -j 4 --record`` on the final database,
+about 45 minutes beside the merge partition's detailed route:
+``SIGNOFF FAIL agu_lane-base (not signed off): 25 passed; failed: ir;
+open: slack, electrical``. The one failure is the pending row itself:
+``ir`` now passes (static drop 0.39% on VDD and 0.38% on VSS, against
+2.47% on VSS in ``lane_route_f``), so the grid fix closes ``agu_lane:ir``,
+and the row was removed. DRC, LVS, routing, clocks, equivalence and the
+rest pass. Open:
+
+* slack: setup -33.1 ps at SS on 111 endpoints (TNS -1.138 ns), worst
+  ``rsp_valid`` into staging clock gate copies made by the routed repair's
+  leaf split; hold -7.7 ps at FF on 12 endpoints (staging memory data
+  inputs), against -24.1 ps on 27 and -13.7 ps on 36 in ``lane_route_f``.
+  Hold improved with the estimated wires; setup into the gate copies got
+  worse.
+* electrical: 26, 28 and 31 pins over the 320 ps slew limit at SS, TT and
+  FF (worst ``u_staging/place7700/A``, 353.0 ps at SS), against 30, 30 and
+  32.
+
+The figures went to ``runs/signoff.csv`` (``--record``).

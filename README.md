@@ -41,10 +41,10 @@ or on the partitions' abstracts or early views are estimates.
 | strided loads | 1.0 element a lane-cycle | 1.0000 | bench `+test=strided` |
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
-| setup at SS, lane | 943 ps met | -24.1 ps signed off (27 endpoints, worst into a copy of a clock gate's enable) | `runs/lane_route_f.rst` |
+| setup at SS, lane | 943 ps met | -33.1 ps signed off (111 endpoints, worst `rsp_valid` into staging clock gate copies) | `runs/lane_route_g.rst` |
 | setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; at the candidate RTL -18.1 ps at global route (TNS -0.100 ns), worst the tapped lane 3 ready register into its port | `runs/merge_route_e.rst`, `runs/merge_route_f.rst` |
 | setup at SS, top (estimate) | 943 ps met | on the partitions' final views of the previous layouts, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); on early views of the rebuilt partitions with the reset copies clocked early, -49.2 ps after the tree (worst lane 3's status into the descriptor queue) | `runs/top_route_g.rst`, `runs/top_route_l.rst` |
-| hold at FF | 0 or better | lane -13.7 ps signed off (36 staging memory data inputs); merge -6.6 ps on the final database; top -2.0 ps after the tree and -37.5 ps at global route without its hold repair (estimate) | same runs |
+| hold at FF | 0 or better | lane -7.7 ps signed off (12 staging memory data inputs, `runs/lane_route_g.rst`); merge -6.6 ps on the final database; top -2.0 ps after the tree and -37.5 ps at global route without its hold repair (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 38.6 ps; merge 101.5 ps on one register (`u_in/req_ready[3]`), which the clock stage now taps from a clock gate's feed (2.0 ps from the gated mean on estimated wires, `runs/merge_route_f.rst`) | same runs |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 49,041 / 54,534 / 17,852 | signoff record, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
 | utilization, partitions | 48% | lane 54.69% and merge 35.13% on their final databases | `make utilization`, same runs |
@@ -53,7 +53,7 @@ or on the partitions' abstracts or early views are estimates.
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | no overflow after 12 extra rounds on the 78.84 um strip with the partitions' slew limit (`top_route_g`) | `runs/top_route_g.rst`, `runs/dr2_band.rst` |
 | merge route (DR8) | no overflow | no overflow at global route with the data pins spread (`merge_route_d`); detailed route ends with 5 markers after 20 passes (`merge_route_e`) | `runs/merge_route_d.rst`, `runs/merge_route_e.rst` |
-| static IR drop | 3% a rail, 1% a partition | lane VDD 0.41%, VSS 2.47% (one rail under a memory's halo); merge VDD 0.75%, VSS 0.74% | same runs |
+| static IR drop | 3% a rail, 1% a partition | lane VDD 0.39%, VSS 0.38% (`runs/lane_route_g.rst`); merge VDD 0.75%, VSS 0.74% | same runs |
 | DRC and LVS | no class of error beyond a stock block's | lane: DRC, routing and LVS pass after the supply marker repair; merge: DRC passes, LVS 3 shorts (5 routing markers) | same runs |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
 | mutants | 85% of 30 and 70% of 20 | every level passes; merge 28 of 30 and 17 of 20 | `runs/merge_mutants.rst`, CI |
@@ -92,8 +92,11 @@ What is open:
   estimated wires (`lane_route_g`) ends its detailed route with 3 markers,
   and its routed repair reads -14.0 ps on 5 staging clock gate enables with
   hold met to its 10 ps margin on those estimates, leaving one supply
-  marker for the supply marker repair (stage 5_4). Its final stage, views
-  and sign-off are open.
+  marker for the supply marker repair (stage 5_4). Its whole sign-off
+  passes IR (0.39%), DRC, LVS, routing and clocks, and leaves setup -33.1
+  ps at SS on 111 endpoints (staging clock gate copies from the routed
+  repair's leaf split), hold -7.7 ps at FF on 12 and 26 to 31 slew misses
+  open; utilization 54.90%.
 * Merge partition (`runs/merge_route_e.rst`, `runs/merge_route_f.rst`): the
   signed-off layout is at older RTL and its final stage came straight from
   the detailed route, without the routed repair (-300.3 ps at SS, 5
