@@ -95,9 +95,10 @@ Scratchpad ports
   only when it holds a credit, and the scratchpad returns one credit pulse for
   each slot it frees. It must never return more credits than requests it
   received. A pulse that would raise the count above 32 is ignored.
-* Full rate needs a credit back within 32 cycles of its request, and a return
-  within about 50 cycles, which is what the 64 staging slots of a lane leave
-  after the block's own pipelines.
+* Full rate needs a credit pulse within 29 cycles of the cycle in which its
+  request is on ``sp{g}_req_valid``, and a return within about 50 cycles,
+  which is what the 64 staging slots of a lane leave after the block's own
+  pipelines.
 * Each port executes its requests in order. A read that follows a write to the
   same line on the same port must return the written bytes.
 * Returns may come in any order. ``sp{g}_rsp_tag`` routes them back, and
@@ -141,7 +142,8 @@ Software
   up to 16 ``hclk`` cycles for the crossing and get ERROR while the core is in
   reset. ``FSTAT`` bit 0 shows the core reset without waiting.
 * To start several lanes together, set their ``HOLD`` bits, push their
-  descriptors, and clear the bits in one write.
+  descriptors, and clear the bits in one write. The lanes then start in the
+  same cycle.
 * A lane that receives an invalid descriptor sets its error flag, moves no
   data for it and goes on with the next one. Clear the flag with ``ERRCLR``.
 * Between lanes, order needs a barrier. After the producing lanes' stores,

@@ -170,7 +170,9 @@ A descriptor is valid when all of these hold:
 
 A strided element is therefore never split across a line or a 32-byte half.
 A lane that receives an invalid descriptor moves no data for it, sets its error
-flag and goes on with the next descriptor.
+flag and goes on with the next descriptor. An invalid store descriptor takes no
+beats from the store stream. The error flag is set when the lane takes the
+descriptor from its queue, also while HOLD holds the lane.
 
 Loads and stores
 ----------------
@@ -208,18 +210,26 @@ Registers
 The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only word accesses
 (``ahb_hsize`` = 2) to aligned addresses are legal. Registers marked core need
 the core domain: each such access waits while the request crosses to ``clk``
-and back (``ahb_hreadyout`` low, at most 16 ``hclk`` cycles).
+and back (``ahb_hreadyout`` low, at most 16 ``hclk`` cycles). Fabric registers
+answer without wait states.
 
 =============== ====== ====== ======= =============================================
 address         name   side   access  contents
 =============== ====== ====== ======= =============================================
 0x000           ID     fabric RO      0x4147_5501
 0x004           FSTAT  fabric RO      bit 0 core in reset, bit 1 crossing busy
+                                      (1 while a core access is on the
+                                      crossing); bits 31:2 read 0
 0x010           LSTAT  core   RO      byte ``l``: bit 0 busy, bit 1 stores done,
                                       bit 2 error, bits 7:3 queue level (0 to 16)
-0x014           ERRCLR core   WO      bit ``l`` = 1 clears lane ``l``'s error flag
+0x014           ERRCLR core   WO      bit ``l`` = 1 clears lane ``l``'s error
+                                      flag; an error raised in the same cycle
+                                      stays set
 0x018           HOLD   core   RW      bit ``l`` = 1 holds lane ``l``'s address
-                                      generator; reset 0
+                                      generator; reset 0; bits 31:4 read 0 and
+                                      are ignored on write; a held lane still
+                                      takes up to two descriptors from its
+                                      queue, so its queue level can fall by two
 0x040 + 0x20*l  DESC   fabric RW      words 0 to 6 of lane ``l``'s next descriptor
 + 4*w, w < 7                          (staging, read back as written)
 0x05C + 0x20*l  PUSH   core   WO      word 7; the write pushes the whole descriptor
@@ -271,7 +281,8 @@ port                dir   width meaning
 ``desc_ready``      out   1     from a register
 ``desc_data``       in    64    beat ``k`` carries words ``2k+1`` and ``2k``
 ``hold``            in    1     1: the address generator issues nothing
-``err_clear``       in    1     one-cycle pulse, clears ``error``
+``err_clear``       in    1     one-cycle pulse, clears ``error``; an error
+                                raised in the same cycle stays set
 ``busy``            out   1     registered
 ``error``           out   1     registered, sticky
 ``st_idle``         out   1     registered: no store in the lane
@@ -282,7 +293,8 @@ port                dir   width meaning
 ``req_slot``        out   6     staging slot of a read, 0 on writes
 ``req_data``        out   512
 ``req_mask``        out   64
-``rsp_valid``       in    1     a return, never refused
+``rsp_valid``       in    1     a return, never refused; it may arrive from
+                                the cycle after its request's transfer
 ``rsp_slot``        in    6
 ``rsp_data``        in    512
 =================== ===== ===== ================================================
@@ -340,7 +352,10 @@ requests of several lanes for one port          one a cycle, round robin among l
 several returns for one lane in one cycle       one a cycle, round robin among ports,
                                                 the others wait in their port registers
 zero credits on a port                          requests for that port wait in
-                                                ``merge_arb``; other ports go on
+                                                ``merge_arb``; other ports go on,
+                                                except that writes to every port
+                                                wait while all 64 entries are in
+                                                use
 reset in mid-traffic                            ``rst_n`` clears lanes, merge, crossbar,
                                                 queue and the scratchpad ports
 load hits a stale open line (base revision)     returns the stale bytes; a lane's own
@@ -370,4 +385,4 @@ loses on its port gives the next pick to the other bank groups for one cycle,
 so one port that is busy with reads does not stop drains on the others. A
 drain never leaves ahead of an older read of its line on the same port. With
 credits returned, every accepted write reaches the scratchpad within a bounded
-time.
+time. Under contention a read has no latency bound.

@@ -73,8 +73,10 @@ Lane partition
   and allocates a staging slot on a miss. Match, allocation and the update of
   the open-line state complete in one cycle, so the next element sees them.
   A miss sends one line request at once, carrying the byte mask of the element
-  or beat that opened the line. Hits send nothing. In the base revision a
-  line closes when it is evicted or when the lane stores to it.
+  or beat that opened the line. Hits send nothing. Allocations take the
+  positions of the open-line table in turn, so ``OPEN_LINES`` new lines close
+  every older one. In the base revision a line closes when it is evicted or
+  when the lane stores to it.
 * ``lane_staging`` holds 64 line slots in two ``fakeram7_64x256`` that are
   addressed separately. A slot keeps one 32-byte half in each macro, and the
   halves are swapped on odd slots. Slot tags and states are in flops. Every
@@ -186,10 +188,11 @@ The tables are limits. The measured latencies are:
 * In the merge RTL of ``90a581d`` a read reaches ``sp{g}_req_valid`` 4 cycles
   after its transfer on the lane link, as cycles 4 to 7 of the request path
   allow.
-* The lane's part of the request path cannot be seen at the ports. The latency
-  run measures the first request 13 cycles after the ``HOLD`` write, which
-  includes the crossing into ``clk``, and no figure for cycles 1 to 3 alone
-  has been taken.
+* The first read of a lane released by hold reaches the request link
+  (``req_valid`` of the lane partition) 4 cycles after ``hold`` falls, so
+  cycles 1 to 3 can be checked at the lane partition's ports. At the top the
+  latency run measures the first request 13 cycles after the ``HOLD`` write,
+  which includes the crossing into ``clk``.
 
 A line read back from staging enters the return path at cycle 4 in place of the
 bypass. The request path has no spare cycle, so a register added there must be
@@ -229,11 +232,15 @@ staging read is needed.
 When the load stream stalls, returns keep arriving, because a lane never
 refuses one. Up to four of them wait in the bypass FIFO. The coalescer then
 stops requesting for as many cycles as the FIFO holds lines, which opens a gap
-in the returns one round trip later in which the FIFO empties. A stall longer
-than the FIFO makes the lane fall back to the staging macros. The coalescer
-then pauses until the lines staged during the stall have been read back, so
-returns arrive in stream order again. A one-cycle stall therefore costs one
-cycle of requests, and only long stalls pay the staging read-back.
+in the returns one round trip later in which the FIFO empties. A longer stall
+makes the lane fall back to the staging macros, and the coalescer then pauses
+until the lines staged during the stall have been read back, so returns arrive
+in stream order again. This issue pause serves unit-stride loads only.
+
+The FIFO absorbs stalls of up to three cycles on unit-stride loads. On a
+strided load that opens a line for every element (a transposed fp32 walk), a
+stall of two cycles or more costs about 30 to 80 cycles at a scratchpad
+latency of 6 cycles.
 
 Strided loads reach one element a cycle because the two staging macros are
 addressed separately. An element read uses the macro that holds its half of the
@@ -256,8 +263,10 @@ on with its next descriptor.
 
 The 64 slots cover a round trip of up to 64 cycles at full rate. The block's
 own pipelines take 14 of them, which leaves about 50 cycles for the scratchpad.
-Each port starts with 32 credits, so full rate also needs a credit to return
-within 32 cycles of its request.
+Each port starts with 32 credits, so a credit must be back in use 32 cycles
+after the request that spent it. The block's own credit loop takes 3 of those
+cycles, so full rate needs a credit pulse within 29 cycles of the cycle in
+which its request is on ``sp{g}_req_valid``.
 
 Stores are limited by the pending buffer. The data macros have no byte enables,
 so a write into a new entry takes one data access, a write merged into a
