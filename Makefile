@@ -278,6 +278,32 @@ merge-compare-bad:
 	  tail -20 build/merge_compare/bad/check.log; echo "merge_compare failed for another reason"; exit 1; \
 	fi
 
+# DIRECTED RUNS
+# The runs of the top's testbench for stores done with a beat taken ahead, a
+# write beside read streams, busy during a store, a fabric reset during a
+# PUSH and short core resets. directed-base runs them on the RTL of
+# DIRECTED_BASE, read from git, where each must fail; it needs the history,
+# so it runs outside CI.
+.PHONY: directed directed-base
+DIRECTED_BASE ?= b25773c
+DIRECTED_RUNS := storesahead writedrain storebusy pushreset shortreset
+
+directed:
+	@bash tests/directed.sh -o build/directed -t "$(DIRECTED_RUNS)"
+
+directed-base:
+	@mkdir -p build/directed_base
+	@status=0; bash tests/directed.sh -b $(DIRECTED_BASE) -o build/directed_base -t "$(DIRECTED_RUNS)" \
+	  > build/directed_base/check.log 2>&1 || status=$$?; \
+	grep -v '^directed: RTL of' build/directed_base/check.log; \
+	if [ $$status -eq 1 ] && [ $$(grep -c '^directed: [a-z]* FAIL ' build/directed_base/check.log) -eq $(words $(DIRECTED_RUNS)) ]; then \
+	  echo "every directed run fails on $(DIRECTED_BASE), as it must"; \
+	elif [ $$status -le 1 ]; then \
+	  echo "a directed run passed on $(DIRECTED_BASE)"; exit 1; \
+	else \
+	  echo "the directed runs could not be built on $(DIRECTED_BASE)"; exit 1; \
+	fi
+
 model:
 	@command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	@$(MAKE) --no-print-directory -C model/murphi

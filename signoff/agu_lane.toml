@@ -72,5 +72,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and the chains stitched during placement; the RTL declares the scan ports and ties scan_out low"
 
+# DIRECTED RUNS
+# The design's bench holds twelve runs, so the directed runs of the same
+# testbench stand here.
+[[extra_bench]]
+top = "agu_top_tb"
+files = [
+  "rtl/agu_sync.v",
+  "rtl/agu_regfile_64x64.v",
+  "rtl/merge_arb.v",
+  "rtl/merge_bank_select.v",
+  "rtl/merge_check.v",
+  "rtl/merge_encode.v",
+  "rtl/merge_first.v",
+  "rtl/merge_in.v",
+  "rtl/merge_lines.v",
+  "rtl/merge_pending.v",
+  "rtl/agu_merge.v",
+  "rtl/top_ahb.v",
+  "rtl/top_cdc.v",
+  "rtl/top_descq.v",
+  "rtl/top_reset.v",
+  "rtl/top_xbar.v",
+  "rtl/agu_top.v",
+  "model/agu_ref_pkg.sv",
+  "tb/agu_tb_pkg.sv",
+  "tb/agu_sp_port.sv",
+  "tb/agu_te_lane.sv",
+  "tb/agu_top_tb.sv"
+]
+plusargs = ["+test=storesahead", "+test=writedrain", "+test=storebusy", "+test=pushreset", "+test=shortreset"]
+
 [power]
 workload = "test=workload"

@@ -70,5 +70,35 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and the chains stitched during placement; the RTL declares the scan ports and ties scan_out low"
 
+# DIRECTED RUNS
+# The design's bench holds twelve runs, so the directed runs of the same
+# testbench stand here.
+[[extra_bench]]
+top = "agu_top_tb"
+files = [
+  "rtl/agu_sync.v",
+  "rtl/lane_addrgen.v",
+  "rtl/lane_coalesce.v",
+  "rtl/lane_desc.v",
+  "rtl/lane_element_queue.v",
+  "rtl/lane_load_rotate.v",
+  "rtl/lane_req.v",
+  "rtl/lane_staging.v",
+  "rtl/lane_store_rotate.v",
+  "rtl/agu_lane.v",
+  "rtl/top_ahb.v",
+  "rtl/top_cdc.v",
+  "rtl/top_descq.v",
+  "rtl/top_reset.v",
+  "rtl/top_xbar.v",
+  "rtl/agu_top.v",
+  "model/agu_ref_pkg.sv",
+  "tb/agu_tb_pkg.sv",
+  "tb/agu_sp_port.sv",
+  "tb/agu_te_lane.sv",
+  "tb/agu_top_tb.sv"
+]
+plusargs = ["+test=storesahead", "+test=writedrain", "+test=storebusy", "+test=pushreset", "+test=shortreset"]
+
 [power]
 workload = "test=workload"

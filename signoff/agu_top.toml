@@ -104,5 +104,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and the chains stitched during placement; the RTL declares the scan ports and ties scan_out low"
 
+# DIRECTED RUNS
+# The design's bench holds twelve runs, so the directed runs of the same
+# testbench stand here.
+[[extra_bench]]
+top = "agu_top_tb"
+files = [
+  "model/agu_ref_pkg.sv",
+  "tb/agu_tb_pkg.sv",
+  "tb/agu_sp_port.sv",
+  "tb/agu_te_lane.sv",
+  "tb/agu_top_tb.sv"
+]
+plusargs = ["+test=storesahead", "+test=writedrain", "+test=storebusy", "+test=pushreset", "+test=shortreset"]
+
 [power]
 workload = "test=workload"

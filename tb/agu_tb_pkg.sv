@@ -44,6 +44,7 @@ package agu_tb_pkg;
   longint load_stall_from [LANES];
   longint load_stall_until [LANES];
   int     store_valid_percent [LANES];
+  int     store_beats_allowed [LANES];    // beats the engine may still offer, -1 for no limit
 
   int     port_latency_min [GROUPS];
   int     port_latency_max [GROUPS];
@@ -94,6 +95,7 @@ package agu_tb_pkg;
       load_stall_from[lane] = 0;
       load_stall_until[lane] = 0;
       store_valid_percent[lane] = 100;
+      store_beats_allowed[lane] = -1;
     end
     for (int group = 0; group < GROUPS; group++) begin
       port_latency_min[group] = 24;

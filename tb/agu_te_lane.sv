@@ -102,9 +102,11 @@ module agu_te_lane #(
     if (!rst_n) begin
       st_valid <= 1'b0;
     end else if (!st_valid || transferred) begin
-      if (store_stream[LANE].size() > 0 &&
+      if (store_stream[LANE].size() > 0 && store_beats_allowed[LANE] != 0 &&
           (store_valid_percent[LANE] >= 100 || $urandom_range(99, 0) < store_valid_percent[LANE])) begin
         beat = store_stream[LANE][0];
+        if (store_beats_allowed[LANE] > 0)
+          store_beats_allowed[LANE]--;
         st_valid <= 1'b1;
         st_data <= beat.data;
         st_last <= beat.last;

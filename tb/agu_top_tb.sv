@@ -511,11 +511,31 @@ module agu_top_tb;
   // DESCRIPTORS
   int  descriptors_pushed = 0;
   bit  expected_error [LANES];
+  line_data_t ahead_beats [LANES][$];   // store beats the engine offered before their PUSH
+
+  // The engine offers the first beats of a store descriptor that software has not pushed yet.
+  // The PUSH of that descriptor later takes them as its first elements.
+  function automatic void offer_ahead(int lane, descriptor_t d, int count);
+    beat_t beat;
+    beat.either = 1'b0;
+    beat.other = '0;
+    beat.kept = 1'b0;
+    beat.descriptor = -1;
+    for (int k = 0; k < count; k++) begin
+      beat.index = k;
+      beat.last = (k == element_count(d) - 1);
+      beat.data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+                   $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      store_stream[lane].push_back(beat);
+      ahead_beats[lane].push_back(beat.data);
+    end
+  endfunction
 
   // Expectations go in before the PUSH write, because the first beat can come back before the
-  // write's response has crossed back to hclk. A refused PUSH takes them out again.
+  // write's response has crossed back to hclk. A refused PUSH takes them out again. With staged
+  // set, only the PUSH is written and words 0 to 6 are those already in DESC.
   task automatic push_as(int lane, descriptor_t d, memory_image view, output bit accepted,
-                        input longint wrong_last = -1);
+                        input longint wrong_last = -1, input bit staged = 1'b0);
     int        id;
     int        load_mark;
     int        store_mark;
@@ -537,7 +557,9 @@ module agu_top_tb;
         beat.descriptor = descriptors_pushed;
         beat.index = k;
         beat.last = (k == count - 1) || (k == wrong_last);
-        if (d.store) begin
+        if (d.store && ahead_beats[lane].size() > 0) begin
+          stored.push_back(ahead_beats[lane].pop_front());
+        end else if (d.store) begin
           data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
                   $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
           beat.data = data;
@@ -550,13 +572,15 @@ module agu_top_tb;
       end
     end
 
-    for (int word = 0; word < 7; word++)
-      void'(ahb_queue(desc_register(lane, word), 1'b1, descriptor_word(d, word)));
+    if (!staged)
+      for (int word = 0; word < 7; word++)
+        void'(ahb_queue(desc_register(lane, word), 1'b1, descriptor_word(d, word)));
     id = ahb_queue(push_register(lane), 1'b1, descriptor_word(d, 7));
     ahb_wait(id);
-    for (int word = 0; word < 7; word++)
-      if (ahb_results[id - 7 + word].error || ahb_results[id - 7 + word].aborted)
-        fail($sformatf("DESC word %0d of lane %0d was refused", word, lane));
+    if (!staged)
+      for (int word = 0; word < 7; word++)
+        if (ahb_results[id - 7 + word].error || ahb_results[id - 7 + word].aborted)
+          fail($sformatf("DESC word %0d of lane %0d was refused", word, lane));
 
     accepted = !ahb_results[id].error && !ahb_results[id].aborted;
     if (!accepted) begin
@@ -2489,6 +2513,491 @@ module agu_top_tb;
     wait_quiet();
   endtask
 
+  // ===========================================================================
+  // DIRECTED CASES
+  // ===========================================================================
+
+  real clk_edge_time = 0.0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  task automatic read_status(int lane, output bit [7:0] status);
+    bit [31:0] lstat;
+    reg_read(REG_LSTAT, lstat);
+    status = lane_status(lstat, lane);
+  endtask
+
+  // Waits for the hclk edge at which clk last rose close to the given phase. Successive hclk
+  // edges move that phase on by 114 ps, so nine edges at most reach any phase.
+  task automatic align_clk_phase(real phase);
+    real seen;
+    for (int tries = 0; tries < 12; tries++) begin
+      @(posedge hclk);
+      #0.001;
+      seen = $realtime - 0.001 - clk_edge_time;
+      if (seen < 0.0)
+        seen = seen + clk_period;
+      if (seen > phase - 0.06 && seen < phase + 0.06)
+        return;
+    end
+  endtask
+
+  // STORES AHEAD OF THEIR DESCRIPTOR
+  task automatic test_storesahead();
+    descriptor_t tile = unit_descriptor(1'b1, region(1), 4);
+    descriptor_t next_tile = unit_descriptor(1'b1, region(1) + 32'd256, 4);
+    descriptor_t long_load = unit_descriptor(1'b0, region(2), 200);
+    descriptor_t short_store = strided_descriptor(1'b1, region(2, 1) + 8, 3, 1, 1, 1, 1, 0, 0, 0, 0);
+    bit [7:0]    status;
+    int          mark;
+    int          taken;
+    int          zero_reads = 0;
+    bit [7:0]    zero_status;
+    longint      ahead_cycle;
+
+    // Lane 1 finishes a store, and then its engine offers two beats of its next tile, for which
+    // nothing is pushed. The lane takes one and must show stores done, since every store pushed
+    // to it is visible.
+    push(1, tile);
+    wait_for_stores(1);
+    wait_stores_done(1);
+    mark = store_cycles[1].size();
+    offer_ahead(1, next_tile, 2);
+    wait_cycles(30);
+    taken = store_cycles[1].size() - mark;
+    if (taken > 1)
+      fail($sformatf("lane 1 took %0d beats ahead of its next store descriptor", taken));
+    if (taken == 0) begin
+      fail("lane 1 took no beat ahead of its next store descriptor, so the case no longer reaches a held beat");
+      return;
+    end
+    ahead_cycle = store_cycles[1][mark];
+
+    // software reads LSTAT every 100 cycles for 2,000 cycles
+    for (int poll = 0; poll < 20; poll++) begin
+      wait_cycles(100);
+      read_status(1, status);
+      if (!status[1]) begin
+        if (zero_reads == 0)
+          zero_status = status;
+        zero_reads++;
+      end
+      if (status[2] || status[7:3] != 5'd0)
+        fail($sformatf("lane 1 shows LSTAT byte %02h with one beat held and nothing queued", status));
+    end
+    $display("lane 1 holds a beat taken at cycle %0d with no store pushed: stores done 0 in %0d of 20 reads",
+             ahead_cycle, zero_reads);
+    if (zero_reads > 0)
+      fail($sformatf("lane 1 stores done read 0 in %0d of 20 reads over 2,000 cycles (first LSTAT byte %02h), although every store pushed to it is visible; the lane holds one beat taken ahead of any store descriptor",
+                     zero_reads, zero_status));
+
+    // The tile's store is pushed at last and takes the held beat first
+    push(1, next_tile);
+    wait_for_stores(1);
+    wait_stores_done(1);
+
+    // Lane 2 queues a one-beat store behind a load that its engine does not take, so the store
+    // cannot start. Its engine offers the store's beat at once and the lane may take it ahead.
+    // Stores done must stay 0 until that store is visible, or another lane could read old bytes
+    // after a barrier.
+    load_stall_from[2] = cycle;
+    load_stall_until[2] = cycle + 64'd1_000_000;
+    mark = store_cycles[2].size();
+    push(2, long_load);
+    push(2, short_store);
+    wait_cycles(30);
+    $display("lane 2 took %0d beat ahead of its store queued behind a stalled load", store_cycles[2].size() - mark);
+    for (int poll = 0; poll < 5; poll++) begin
+      wait_cycles(100);
+      read_status(2, status);
+      if (status[1])
+        fail($sformatf("lane 2 stores done read 1 while its pushed store waited behind a load, so the store was not yet visible (read %0d, LSTAT byte %02h)",
+                       poll, status));
+    end
+    load_stall_until[2] = cycle;
+    wait_streams();
+    wait_stores_done(2);
+    wait_quiet();
+  endtask
+
+  // WRITE BESIDE READ STREAMS
+  // Every port returns a credit 1 to 3 cycles after each request. Lanes 0 to 2 each read 2,000
+  // elements of 32 bytes, one a line, from lines of bank group 2, so port 2 has a new read waiting
+  // in every cycle. Lane 3 then stores one element to a line of group 2 that nothing else touches.
+  // Its entry is eligible after 8 idle cycles and has expired within 128 cycles, and the stores
+  // run allows 20 cycles for the pipes on both sides of the pending buffer, so about 150 cycles
+  // bound the write. The check allows twice that.
+  localparam int WRITE_BOUND = 300;
+
+  task automatic test_writedrain();
+    int            group = 2;
+    bit [31:0]     address = region(3) + 32'(64 * group) + 8;
+    line_address_t line = line_of(address);
+    int            mark;
+    int            found = -1;
+    int            reads = 0;
+    int            scanned;
+    longint        beat_cycle;
+    longint        window_end;
+
+    for (int port = 0; port < GROUPS; port++) begin
+      port_latency_min[port] = 1;
+      port_latency_max[port] = 3;
+    end
+    reg_write(REG_HOLD, 32'h7);
+    for (int lane = 0; lane < 3; lane++)
+      push(lane, strided_descriptor(1'b0, region(lane) + 32'(64 * group), 5, 2000, 1, 1, 1, 256, 0, 0, 0));
+    release_all();
+    wait_cycles(200);
+
+    mark = request_lines[group].size();
+    push(3, strided_descriptor(1'b1, address, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(3);
+    beat_cycle = store_cycles[3][store_cycles[3].size() - 1];
+    scanned = mark;
+    while (found < 0 && cycle <= beat_cycle + WRITE_BOUND) begin
+      @(posedge clk);
+      for (; scanned < request_lines[group].size(); scanned++)
+        if (found < 0 && request_writes[group][scanned] && request_lines[group][scanned] == line)
+          found = scanned;
+    end
+    window_end = found < 0 ? beat_cycle + WRITE_BOUND : request_cycles[group][found];
+    for (int i = mark; i < request_lines[group].size(); i++)
+      if (!request_writes[group][i] && request_cycles[group][i] > beat_cycle && request_cycles[group][i] < window_end)
+        reads++;
+    if (found < 0)
+      fail($sformatf("the write of line %07h was not on sp%0d_req_valid within %0d cycles of its beat, while lanes 0 to 2 read on the port; with credits returned an accepted write must reach the scratchpad in bounded time",
+                     line, group, WRITE_BOUND));
+    if (reads < (window_end - beat_cycle - 1) * 9 / 10)
+      fail($sformatf("port %0d carried only %0d reads in the %0d cycles after the beat, so the case no longer keeps it busy",
+                     group, reads, window_end - beat_cycle - 1));
+
+    wait_quiet();
+    if (found < 0)
+      for (int i = mark; i < request_lines[group].size(); i++)
+        if (found < 0 && request_writes[group][i] && request_lines[group][i] == line)
+          found = i;
+    if (found < 0)
+      fail($sformatf("the write of line %07h never reached port %0d", line, group));
+    else
+      $display("the write of line %07h reached port %0d %0d cycles after its beat (bound %0d), %0d reads of lanes 0 to 2 on the port meanwhile",
+               line, group, request_cycles[group][found] - beat_cycle, WRITE_BOUND, reads);
+  endtask
+
+  // BUSY DURING A STORE
+  // The engine presents the first two beats and then nothing for 300 cycles.
+  task automatic store_waits_for_beats(int lane, descriptor_t d, string what);
+    bit [7:0] status;
+    int       mark = store_cycles[lane].size();
+    int       settled = -1;
+
+    store_beats_allowed[lane] = 0;
+    push(lane, d);
+    wait_cycles(20);
+    read_status(lane, status);
+    if (!status[0])
+      fail($sformatf("%s: lane %0d busy 0 while its store waits for its first beat (LSTAT byte %02h)", what, lane,
+                     status));
+
+    store_beats_allowed[lane] = 2;
+    for (int waited = 0; waited < 100 && store_cycles[lane].size() - mark < 2; waited++)
+      @(posedge clk);
+    if (store_cycles[lane].size() - mark != 2) begin
+      fail($sformatf("%s: lane %0d took %0d of the first two beats", what, lane, store_cycles[lane].size() - mark));
+      store_beats_allowed[lane] = -1;
+      return;
+    end
+    for (int poll = 0; poll < 3; poll++) begin
+      wait_cycles(80);
+      read_status(lane, status);
+      if (!status[0])
+        fail($sformatf("%s: lane %0d busy 0 %0d cycles after beat 2 while its active store descriptor waits for beats 3 and 4 (LSTAT byte %02h)",
+                       what, lane, cycle - store_cycles[lane][mark + 1], status));
+    end
+    if (store_cycles[lane].size() - mark != 2)
+      fail($sformatf("%s: lane %0d took a beat that the engine did not offer", what, lane));
+
+    // busy falls once the last beat is taken and written
+    store_beats_allowed[lane] = -1;
+    wait_for_stores(lane);
+    for (int poll = 0; poll < 20 && settled < 0; poll++) begin
+      read_status(lane, status);
+      if (!status[0] && status[1] && status[7:3] == 5'd0)
+        settled = poll;
+    end
+    if (settled < 0)
+      fail($sformatf("%s: lane %0d still shows LSTAT byte %02h after its last beat", what, lane, status));
+    else
+      $display("%s: lane %0d idle with stores done at read %0d after its last beat", what, lane, settled);
+  endtask
+
+  task automatic test_storebusy();
+    store_waits_for_beats(2, unit_descriptor(1'b1, region(2) + 32'd64, 4), "unit-stride store");
+    store_waits_for_beats(0, strided_descriptor(1'b1, region(0) + 16, 3, 4, 1, 1, 1, 64, 0, 0, 0), "strided store");
+    wait_quiet();
+  endtask
+
+  // FABRIC RESET DURING A PUSH
+  // hresetn falls in steps of 100 ps over the whole wait of a PUSH for the crossing, as a PUSH
+  // alone shows it, and rises three hclk cycles later. Each case starts at an hclk edge at one of
+  // eight clk phases in turn, so the falls meet many clk phases too. In every other case lane 2's
+  // DESC words are staged and a read of them follows the PUSH on the bus, so the address moves to
+  // another lane while the PUSH waits. The descriptor must arrive whole, as two beats of its own
+  // lines, or not at all, and HOLD and the error flags must not change.
+  int pushreset_queued;
+  int pushreset_dropped;
+  bit pushreset_phases [8];
+
+  task automatic push_under_fabric_reset(int index, real offset, output int waits);
+    descriptor_t d = unit_descriptor(1'b0, region(1, 3) + 32'(128 * index), 2);
+    descriptor_t other = unit_descriptor(1'b0, region(2, 3) + 32'(128 * index), 3);
+    bit          other_lane = index % 2 == 1;
+    int          mark = delivered_loads[1].size();
+    int          push_id;
+    int          last_id;
+    int          delivered;
+    real         phase;
+    bit [31:0]   lstat;
+    string       what;
+
+    what = offset < 0.0 ? "PUSH without reset" : $sformatf("fabric reset %0.2f ns into the PUSH", offset);
+    align_clk_phase((real'((index * 3) % 8) + 0.5) * clk_period / 8.0);
+    for (int k = 0; k < 2; k++)
+      expected_loads[1].push_back('{load_beat(reference, d, k), k == 1, -1, k, 1'b0, '0, 1'b1});
+    if (other_lane)
+      for (int word = 0; word < 7; word++)
+        void'(ahb_queue(desc_register(2, word), 1'b1, descriptor_word(other, word)));
+    for (int word = 0; word < 7; word++)
+      void'(ahb_queue(desc_register(1, word), 1'b1, descriptor_word(d, word)));
+    push_id = ahb_queue(push_register(1), 1'b1, descriptor_word(d, 7));
+    last_id = push_id;
+    if (other_lane)
+      last_id = ahb_queue(desc_register(2, 0), 1'b0, '0);
+
+    if (offset >= 0.0) begin
+      while (!ahb_start_times.exists(push_id)) begin
+        @(posedge hclk);
+        #0.001;
+      end
+      #(ahb_start_times[push_id] + offset - $realtime);
+
+      // The master's reset is asynchronous as well, so the bus is IDLE from the fall on. The
+      // address stays, and the slave sees ahb_hready high while hresetn is low.
+      hresetn = 1'b0;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'd0;
+      phase = $realtime - clk_edge_time;
+      pushreset_phases[int'($floor(phase / clk_period * 8.0)) % 8] = 1'b1;
+      repeat (3) @(posedge hclk);
+      fabric_reset_release();
+    end
+    ahb_wait(last_id);
+    waits = ahb_results[push_id].waits;
+    wait_cycles(30);
+    reg_read(REG_LSTAT, lstat);
+
+    delivered = delivered_loads[1].size() - mark;
+    if (ahb_results[push_id].error)
+      fail($sformatf("case %0d, %s: the PUSH answered ERROR", index, what));
+    if (delivered == 2) begin
+      pushreset_queued++;
+      for (int k = 0; k < 2; k++)
+        if (delivered_loads[1][mark + k] != load_beat(reference, d, k))
+          fail($sformatf("case %0d, %s: lane 1 beat %0d is not of the pushed descriptor, so it was not queued whole: %s", index, what, k,
+                         first_byte_difference(delivered_loads[1][mark + k], load_beat(reference, d, k))));
+    end else if (delivered == 0) begin
+      pushreset_dropped++;
+      if (!ahb_results[push_id].aborted)
+        fail($sformatf("case %0d, %s: the PUSH answered OKAY and its descriptor never ran", index, what));
+    end else
+      fail($sformatf("case %0d, %s: lane 1 delivered %0d beats for a descriptor of 2, so it was neither queued whole nor dropped",
+                     index, what, delivered));
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_status(lstat, lane)[2]) begin
+        fail($sformatf("case %0d, %s: lane %0d error flag set (LSTAT %08h), so a torn descriptor was queued or an error flag changed",
+                       index, what, lane, lstat));
+        reg_write(REG_ERRCLR, 32'(1) << lane);
+      end
+    if (lane_status(lstat, 1)[0] || lane_status(lstat, 1)[7:3] != 5'd0)
+      fail($sformatf("case %0d, %s: lane 1 still busy or queued (LSTAT %08h)", index, what, lstat));
+    expected_loads[1].delete();
+  endtask
+
+  task automatic test_pushreset();
+    bit [31:0] value;
+    int        waits;
+    int        unused;
+    int        cases = 0;
+    int        phases = 0;
+
+    for (int group = 0; group < GROUPS; group++) begin
+      port_latency_min[group] = 4;
+      port_latency_max[group] = 4;
+    end
+    reg_write(REG_HOLD, 32'h8);
+    pushreset_queued = 0;
+    pushreset_dropped = 0;
+    push_under_fabric_reset(0, -1.0, waits);
+    $display("a PUSH alone waits %0d hclk cycles", waits);
+    pushreset_queued = 0;
+    for (real offset = 0.05; offset < (waits + 2) * HCLK_PERIOD; offset += 0.1) begin
+      cases++;
+      push_under_fabric_reset(cases, offset, unused);
+    end
+    foreach (pushreset_phases[p])
+      phases += pushreset_phases[p];
+    $display("%0d fabric resets over the PUSH: %0d descriptors queued whole, %0d dropped, falls in %0d of 8 clk phases",
+             cases, pushreset_queued, pushreset_dropped, phases);
+    reg_read(REG_HOLD, value);
+    if (value[3:0] != 4'h8)
+      fail($sformatf("HOLD reads %08h after the fabric resets, 8 was written before them", value));
+    reg_write(REG_HOLD, 32'h0);
+    wait_quiet();
+  endtask
+
+  // SHORT CORE RESETS
+  // rst_n pulses of 200 ps to 2 ns, each after an odd number of core accesses since the last
+  // reset, the last of them a PUSH. The fall is placed against both clocks: at a chosen clk phase
+  // of an hclk edge, then a chosen time after that edge. Cases take turns: a load on lane 0, a
+  // store on lane 1, and a load queued on lane 3 under HOLD followed by a read of lane 0's DESC,
+  // which moves the address to another lane. After the reset every lane must be idle with stores
+  // done, no error and an empty queue, HOLD must read 0, and no port may move data, since no
+  // command has been issued since.
+  int shortreset_failed;
+
+  function automatic void count_transfers(output int requests, output int loads, output int stores);
+    requests = 0;
+    loads = 0;
+    stores = 0;
+    foreach (request_lines[group])
+      requests += request_lines[group].size();
+    for (int lane = 0; lane < LANES; lane++) begin
+      loads += load_cycles[lane].size();
+      stores += store_cycles[lane].size();
+    end
+  endfunction
+
+  task automatic short_core_reset(int index, real width, real clk_phase, real hclk_offset,
+                                  descriptor_t load_a, descriptor_t store_s, descriptor_t load_b);
+    int        variant = index % 3;
+    int        errors_before = errors;
+    int        requests;
+    int        loads;
+    int        stores;
+    int        requests_after;
+    int        loads_after;
+    int        stores_after;
+    real       fall_phase;
+    bit [31:0] value;
+    bit [31:0] lstat;
+    bit        accepted;
+    string     what;
+
+    what = $sformatf("case %0d, rst_n low %0.2f ns from %0.2f ns after an hclk edge", index, width, hclk_offset);
+
+    // three core accesses, the PUSH last
+    reg_write(REG_HOLD, 32'h8);
+    reg_read(REG_LSTAT, lstat);
+    case (variant)
+      0: begin
+        push_as(0, load_a, reference, accepted, -1, 1'b1);
+        wait_streams();
+      end
+      1: begin
+        push_as(1, store_s, reference, accepted, -1, 1'b1);
+        wait_streams();
+      end
+      default: begin
+        push_as(3, load_b, reference, accepted, -1, 1'b1);
+        reg_read(desc_register(0, 0), value);
+      end
+    endcase
+    if (!accepted)
+      fail($sformatf("%s: the PUSH was refused", what));
+    wait_cycles(30);
+
+    // the pulse
+    align_clk_phase(clk_phase);
+    #(hclk_offset);
+    rst_n = 1'b0;
+    fall_phase = $realtime - clk_edge_time;
+    core_reset_fall = cycle;
+    clear_traffic();
+    #(width);
+    rst_n = 1'b1;
+    core_reset_rise = cycle;
+    count_transfers(requests, loads, stores);
+    for (int lane = 0; lane < LANES; lane++)
+      expected_error[lane] = 1'b0;
+
+    // the state after it
+    repeat (20) @(posedge hclk);
+    for (int poll = 0; poll < 20; poll++) begin
+      reg_read(REG_FSTAT, value);
+      if (!value[0])
+        break;
+    end
+    if (value[0])
+      fail($sformatf("%s: FSTAT still shows the core in reset", what));
+    reg_read(REG_LSTAT, lstat);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_status(lstat, lane) != 8'h02)
+        fail($sformatf("%s: lane %0d shows LSTAT byte %02h after the reset, not idle with stores done, no error and an empty queue",
+                       what, lane, lane_status(lstat, lane)));
+    reg_read(REG_HOLD, value);
+    if (value[3:0] != 4'h0)
+      fail($sformatf("%s: HOLD reads %08h after the reset", what, value));
+    count_transfers(requests_after, loads_after, stores_after);
+    if (requests_after != requests || loads_after != loads || stores_after != stores)
+      fail($sformatf("%s: %0d scratchpad requests, %0d load beats and %0d store beats after the reset, though no command was issued after it",
+                     what, requests_after - requests, loads_after - loads, stores_after - stores));
+    reference.copy_from(scratchpad);
+
+    // A failed case starts the next from a long reset, so that each case stands alone
+    if (errors != errors_before) begin
+      note($sformatf("%s, %0.2f ns after a clk edge, failed", what, fall_phase));
+      shortreset_failed++;
+      core_reset_assert();
+      wait_cycles(20);
+      core_reset_release();
+      repeat (20) @(posedge hclk);
+    end
+  endtask
+
+  task automatic test_shortreset();
+    real         widths [11] = '{0.2, 0.35, 0.5, 0.65, 0.8, 1.0, 1.2, 1.4, 1.6, 1.8, 2.0};
+    descriptor_t load_a = unit_descriptor(1'b0, region(0, 4) + 32'd64, 2);
+    descriptor_t store_s = unit_descriptor(1'b1, region(1, 4) + 32'd128, 2);
+    descriptor_t load_b = unit_descriptor(1'b0, region(3, 4) + 32'd192, 2);
+    int          index = 0;
+    int          failed_before;
+
+    for (int group = 0; group < GROUPS; group++) begin
+      port_latency_min[group] = 4;
+      port_latency_max[group] = 4;
+    end
+
+    // DESC keeps its words through a core reset, so each lane's words are written once
+    for (int word = 0; word < 7; word++) begin
+      reg_write(desc_register(0, word), descriptor_word(load_a, word));
+      reg_write(desc_register(1, word), descriptor_word(store_s, word));
+      reg_write(desc_register(3, word), descriptor_word(load_b, word));
+    end
+
+    shortreset_failed = 0;
+    foreach (widths[w]) begin
+      failed_before = shortreset_failed;
+      for (int combination = 0; combination < 12; combination++) begin
+        short_core_reset(index, widths[w], (real'((combination * 5 + w * 3) % 8) + 0.5) * clk_period / 8.0,
+                         0.25 + 0.5 * (combination % 4) + 0.03 * w, load_a, store_s, load_b);
+        index++;
+      end
+      $display("rst_n low %0.2f ns: %0d of 12 cases failed", widths[w], shortreset_failed - failed_before);
+    end
+    $display("%0d short core resets, %0d failed", index, shortreset_failed);
+  endtask
+
   // RUN
   string test_name;
   int    seed;
@@ -2525,6 +3034,11 @@ module agu_top_tb;
       "latency":      test_latency();
       "ordering":     test_ordering();
       "random":       test_random();
+      "storesahead":  test_storesahead();
+      "writedrain":   test_writedrain();
+      "storebusy":    test_storebusy();
+      "pushreset":    test_pushreset();
+      "shortreset":   test_shortreset();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

@@ -170,6 +170,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make flat-timing` | every level's final netlist and parasitics in one sta session a mode and corner |
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
 | `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history) |
+| `make directed`, `directed-base` | the top bench's directed runs for stores done beside a beat taken ahead, a write beside read streams, busy during a store, a fabric reset during a PUSH and short core resets, on the working tree's RTL, and on that of `DIRECTED_BASE` (default `b25773c`, read from git), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same five as an extra bench |
 | `make merge-lines`, `merge-lines-bad` | the top bench's runs that drain pending entries, with a checker bound into `merge_pending` that holds the drain's copy of each line to its tag (outside CI, since each build takes over two minutes) |
 | `make crossings LEVEL= DB=` | nets across each vertical line of a placed level, traced to their source, against the horizontal tracks |
 | `make review` | the floorplan runs of the design review (DR2, DR8, DR9, DR10) |
