@@ -238,8 +238,9 @@ Layout runs and their records are kept under ``runs/``.
        ``merge_in``, ahead of the same-line check. A read of A from lane 1
        after the barrier finds no pending entry and returns the old bytes.
      - serious
-     - ``LSTAT`` gives each lane a stores-done bit, set when every store the
-       lane has taken is visible to the same-line check. Barriers wait for it.
+     - ``LSTAT`` gives each lane a stores-done bit, set when every store
+       descriptor pushed to the lane has taken its beats and they are visible
+       to the same-line check. Barriers wait for it.
        Pending entries drain by the rule at the end of ``doc/interface.rst``.
      - ``+test=ordering`` (a load of another lane after stores done)
      - passes: ``+test=ordering``

@@ -226,11 +226,23 @@ address         name   side   access  contents
                                       onto lane ``l``'s queue
 =============== ====== ====== ======= =============================================
 
-``busy`` is 1 while the lane holds an active descriptor or has load data in
-flight. ``stores done`` is 1 when every store that lane ``l`` has taken from
-its engine is visible to the merge partition's same-line check, so a later read
-of the line from any lane returns the stored bytes. Software signals a barrier
-only after it has seen ``stores done``.
+A descriptor counts in the queue level until the dispatcher takes it off the
+queue, and in ``busy`` from then until lane ``l`` is done with it. A load is
+done when the engine has taken its last beat or element, a store when its last
+beat has been taken from the engine and passed on as a write, and an invalid
+descriptor when the lane drops it. A lane that shows ``busy`` 0 and queue level
+0 therefore holds no descriptor. ``busy`` does not wait for the writes of a
+store to become visible, which ``stores done`` shows.
+
+``stores done`` is 1 when every store descriptor pushed to lane ``l`` has taken
+all its beats and every one of those beats is visible to the merge partition's
+same-line check, so a later read of the line from any lane returns the stored
+bytes. It is 0 from the PUSH of a store descriptor until then, while the
+descriptor waits in the queue and while it has taken only part of its beats,
+even when those are already visible. An invalid store descriptor counts until
+the lane drops it. A beat that the lane has taken ahead of any pushed store
+descriptor does not hold ``stores done`` at 0. Software signals a barrier only
+after it has seen ``stores done``.
 
 Error responses (two cycles, ``ahb_hresp`` = 1, ``ahb_hreadyout`` low then
 high):
@@ -274,7 +286,8 @@ port                dir   width meaning
 ``err_clear``       in    1     one-cycle pulse, clears ``error``
 ``busy``            out   1     registered
 ``error``           out   1     registered, sticky
-``st_idle``         out   1     registered: no store in the lane
+``st_idle``         out   1     registered: no store descriptor and no
+                                write in the lane
 ``req_valid``       out   1     request to the merge partition
 ``req_ready``       in    1     from a register in ``merge_in``
 ``req_write``       out   1
@@ -306,9 +319,14 @@ port                    dir   width meaning
 ======================= ===== ===== ============================================
 
 The read tag is ``{l, req_slot}``, formed in ``merge_in`` from the link number.
-The top's ``stores done`` for lane ``l`` is set when ``st_idle`` of lane ``l``
+The top's ``stores done`` for lane ``l`` is set when no store descriptor of
+lane ``l`` waits in the queue or the dispatcher, and ``st_idle`` of lane ``l``
 and ``wr_idle[l]`` have both been 1 for four consecutive cycles, which covers
-the one-cycle lag between the two registered flags.
+the one-cycle lag between the two registered flags. The top counts a
+descriptor as in the dispatcher up to the cycle after its last beat, and from
+the next cycle on the lane's registered ``busy`` and ``st_idle`` show it.
+``LSTAT`` busy is the lane's ``busy`` or a descriptor of the lane in the
+dispatcher.
 
 Ordering and contention
 -----------------------

@@ -288,8 +288,9 @@ The rules are:
 * Between lanes no order is promised without a barrier in software.
 
 The barrier is built on the per-lane stores-done bit in ``LSTAT``. It is set
-once every store that the lane has taken from its engine is visible to the
-merge partition's same-line check, which the top derives from the lane's
+once every store descriptor pushed to the lane has taken its beats and they
+are visible to the merge partition's same-line check. The top derives it from
+its count of store descriptors not yet handed to the lane, the lane's
 ``st_idle`` and the merge partition's ``wr_idle`` as given in
 ``doc/interface.rst``. From then on, a read of the line from any lane either
 finds the pending entry and is held behind its drain, or finds the line already

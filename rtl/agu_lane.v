@@ -56,6 +56,7 @@ module agu_lane #(
   wire [3:0]   active_single;
   wire         active_split;
   wire         next_full;
+  wire         next_store;
   wire         invalid;
 
   lane_desc u_desc (
@@ -72,6 +73,7 @@ module agu_lane #(
     .active_single (active_single),
     .active_split  (active_split),
     .next_full     (next_full),
+    .next_store    (next_store),
     .invalid       (invalid)
   );
 
@@ -293,8 +295,12 @@ module agu_lane #(
   reg busy_q;
   reg st_idle_q;
 
-  wire load_in_lane  = active_valid | next_full | load_held | queue_occupied | line_valid | rotate_active;
-  wire store_in_lane = store_valid | store_held | write_held;
+  // A store beat taken ahead is left out of st_idle. While a store descriptor waits
+  // for it here or in the top's queue, that descriptor keeps stores done low.
+  wire desc_in_lane  = next_full | active_valid | load_held | store_held;
+  wire load_in_lane  = queue_occupied | line_valid | rotate_active;
+  wire store_desc    = (next_full & next_store) | (active_valid & active[32]) | store_held;
+  wire store_in_lane = store_desc | write_held;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -303,7 +309,7 @@ module agu_lane #(
       st_idle_q <= 1'b0;
     end else begin
       error_q   <= invalid | store_error | (error_q & ~err_clear);
-      busy_q    <= load_in_lane;
+      busy_q    <= desc_in_lane | load_in_lane;
       st_idle_q <= ~store_in_lane;
     end
   end

@@ -15,6 +15,7 @@ module lane_desc (
   output reg  [3:0]   active_single,  // level runs once
   output reg          active_split,   // unaligned unit-stride load, one extra line
   output reg          next_full,
+  output wire         next_store,     // the waiting descriptor is a store
   output wire         invalid         // a complete descriptor is dropped this cycle
 );
 
@@ -79,6 +80,8 @@ module lane_desc (
   wire       strided_ok = (size_log2 <= 3'd5) & aligned & wrap_ok;
 
   wire next_ok = counts_ok & (unit ? unit_ok : strided_ok);
+
+  assign next_store = next_desc[32];
 
   // HAND-OVER TO THE ADDRESS GENERATOR
   assign invalid = next_full & ~next_ok;

@@ -44,6 +44,8 @@ module top_descq (
   reg  [1:0] state;
   reg  [1:0] pointer;
   reg  [1:0] send_lane;
+  reg        send_store;     // the descriptor in the dispatcher is a store
+  reg        handed;         // its last beat was taken at the last edge
   reg  [1:0] beat;
   wire [3:0] candidate;
   reg  [1:0] pick;
@@ -107,9 +109,12 @@ module top_descq (
       state <= IDLE;
       pointer <= 2'd0;
       send_lane <= 2'd0;
+      send_store <= 1'b0;
+      handed <= 1'b0;
       beat <= 2'd0;
       desc_valid <= 4'd0;
     end else begin
+      handed <= (state == SEND) & sent & (beat == 2'd3);
       case (state)
         IDLE: begin
           if (start) begin
@@ -120,6 +125,7 @@ module top_descq (
         end
         READ: begin
           state <= SEND;
+          send_store <= ram_rdata[32];
           beat <= 2'd0;
           desc_valid <= 4'd1 << send_lane;
         end
@@ -149,13 +155,45 @@ module top_descq (
       desc_data <= ram_rdata[64*next_beat +: 64];
   end
 
+  // LANE HANDOVER
+  // A descriptor counts in the queue level until it leaves the ring, and in
+  // dispatching until the lane's registered flags show it. The lane registers it
+  // at the edge that ends its last beat and its flags follow one edge later, so
+  // the count of queued stores drops one edge after that last beat.
+  wire [3:0] dispatching;
+  wire [3:0] stores_idle;
+  reg  [4:0] stores_queued [0:3];  // up to 16 in the ring and one in the dispatcher
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_handover
+      localparam [1:0] NUMBER = lane;
+
+      wire selected     = send_lane == NUMBER;
+      wire store_pushed = push & cmd_data[32] & (cmd_lane == NUMBER);
+      wire store_handed = handed & send_store & selected;
+
+      assign dispatching[lane] = ((state != IDLE) | handed) & selected;
+      assign stores_idle[lane] = lane_st_idle[lane] & wr_idle[lane] & (stores_queued[lane] == 5'd0);
+
+      always @(posedge clk) begin
+        if (!rst_n)
+          stores_queued[lane] <= 5'd0;
+        else if (store_pushed & ~store_handed)
+          stores_queued[lane] <= stores_queued[lane] + 5'd1;
+        else if (store_handed & ~store_pushed)
+          stores_queued[lane] <= stores_queued[lane] - 5'd1;
+      end
+    end
+  endgenerate
+
   // STORES DONE
   reg [1:0] idle_run [0:3];
   reg [3:0] stores_done;
 
   always @(posedge clk) begin
     for (i = 0; i < 4; i = i + 1) begin
-      if (!rst_n || !(lane_st_idle[i] & wr_idle[i])) begin
+      if (!rst_n || !stores_idle[i]) begin
         idle_run[i] <= 2'd0;
         stores_done[i] <= 1'b0;
       end else begin
@@ -168,11 +206,12 @@ module top_descq (
 
   // CORE REGISTERS
   wire [31:0] lane_status;
+  wire [3:0]  status_busy = lane_busy | dispatching;
 
-  assign lane_status[7:0]   = {level[0], lane_error[0], stores_done[0], lane_busy[0]};
-  assign lane_status[15:8]  = {level[1], lane_error[1], stores_done[1], lane_busy[1]};
-  assign lane_status[23:16] = {level[2], lane_error[2], stores_done[2], lane_busy[2]};
-  assign lane_status[31:24] = {level[3], lane_error[3], stores_done[3], lane_busy[3]};
+  assign lane_status[7:0]   = {level[0], lane_error[0], stores_done[0], status_busy[0]};
+  assign lane_status[15:8]  = {level[1], lane_error[1], stores_done[1], status_busy[1]};
+  assign lane_status[23:16] = {level[2], lane_error[2], stores_done[2], status_busy[2]};
+  assign lane_status[31:24] = {level[3], lane_error[3], stores_done[3], status_busy[3]};
 
   always @(posedge clk) begin
     if (!rst_n) begin
