@@ -354,20 +354,26 @@ the written bytes. At the top's ports the case of two lanes without a barrier
 stays order free, because the ports do not show when a write is admitted.
 
 Pending entries drain by this rule. An entry becomes eligible once no write
-has merged into it for 8 cycles, once it has been open across two ticks of a
-64-cycle timer (so within 128 cycles even while writes keep merging into it),
-at once when a read is held on it, and at once when 48 or more entries are in
-use. The count of entries in use that this rule reads is one cycle old. A
-write waits in its input register while all 64 entries are in use, even when
-it would merge into one of them. The data macros have one port, so at most one
-drain leaves the partition a cycle. Each port chooses one request a cycle in this order: a drain that a
-held read waits for, or any drain while 48 or more entries are in use; then
-released reads, oldest first; then new reads; then other eligible drains,
-oldest first. The age of an entry counts the cycles since its last write, up to 15, and
-drains are ordered by age in groups of four cycles (0 to 3, 4 to 7 and so on),
-with the lower entry number winning within a group. A drain candidate that
-loses on its port gives the next pick to the other bank groups for one cycle,
-so one port that is busy with reads does not stop drains on the others. A
-drain never leaves ahead of an older read of its line on the same port. With
-credits returned, every accepted write reaches the scratchpad within a bounded
-time.
+has merged into it for 8 cycles, once it has expired, at once when a read is
+held on it, and at once when 48 or more entries are in use. An entry expires
+when it has been open across two ticks of a 64-cycle timer, so within 128
+cycles of its allocation even while writes keep merging into it. The count of
+entries in use that this rule reads is one cycle old. A write waits in its
+input register while all 64 entries are in use, even when it would merge into
+one of them. The data macros have one port, so at most one drain leaves the
+partition a cycle.
+
+A drain is first class when a read is held on its entry, when its entry has
+expired, or while 48 or more entries are in use. Each port chooses one request
+a cycle in this order: a first-class drain; then released reads, oldest first;
+then new reads; then other eligible drains, oldest first. While a first-class
+drain of its bank group waits only for the drain choice and a credit, a port
+sends a read only if it holds more than one credit, so reads never take the
+credit that the drain needs. The age of an entry counts the cycles since its
+last write, up to 15, and drains are ordered by age in groups of four cycles
+(0 to 3, 4 to 7 and so on), with the lower entry number winning within a
+group. A drain candidate that loses on its port gives the next pick to the
+other bank groups for one cycle, so one port that is busy with reads does not
+stop drains on the others. A drain never leaves ahead of an older read of its
+line on the same port. With credits returned, every accepted write reaches the
+scratchpad within a bounded time, and reads of other lines do not lengthen it.

@@ -38,12 +38,16 @@ once no write has merged into it for 8 cycles, at once when a read has marked
 it, at once when 48 or more entries are in use, and at once when it has
 expired (see below). The data macros have one port, so one drain a cycle is
 chosen for the whole partition, one cycle ahead, and only for a port that has
-a credit. Marked entries, or all entries while 48 or more are in use, come
-first. Within a class the entry with the most cycles since its last write goes
-first, counted in steps of four up to 15, and the lowest entry number breaks a
-tie. Each port then picks one request a cycle in the order of the interface:
-a first-class drain, released reads (oldest first), new reads (round robin
-among lanes, the older slot first within a lane), any other drain.
+a credit. Marked and expired entries, or all entries while 48 or more are in
+use, come first. Within a class the entry with the most cycles since its last
+write goes first, counted in steps of four up to 15, and the lowest entry
+number breaks a tie. Each port then picks one request a cycle in the order of
+the interface: a first-class drain, released reads (oldest first), new reads
+(round robin among lanes, the older slot first within a lane), any other
+drain. While a first-class drain of its bank group needs only the choice and a
+credit, a port grants a read only from its second credit onwards. The pending
+entries register which groups have such a drain, leaving out the credits and
+the choice steps.
 
 The drain is chosen in three registered steps, and the grant feeds none of
 them:
@@ -97,8 +101,14 @@ choices below.
   A strided store with a 64-byte wrap merges into one line every two cycles
   for as long as its descriptor runs, so that entry never idles for 8 cycles.
   We close it as well when it has been open across two ticks of a free-running
-  64-cycle timer, so no entry stays open for more than 128 cycles. The
-  interface should state this rule.
+  64-cycle timer, so no entry stays open for more than 128 cycles.
+* Closing is not enough when reads keep the port busy, because an ordinary
+  drain waits while any read waits for its port. An expired entry is
+  therefore a first-class drain. For the same reason a port keeps its last
+  credit for a waiting first-class drain, since reads would otherwise take
+  each returning credit between the choice and the offer. With both rules a
+  write reaches its port within a bound that reads do not lengthen (derived
+  in ``doc/plan.rst``).
 * "Oldest first" among drains is measured from the last write, in the steps
   given above, and not from allocation. Correctness does not rest on it,
   because entries of one line are ordered by their predecessor links.
@@ -150,10 +160,10 @@ deadlock                    from every reachable state, a state with every
 =================== ===================================================== ========== ======
 model               size                                                  states     time
 =================== ===================================================== ========== ======
-``messages.m``      2 lanes with 2 requests each, 1 read tag a lane,      2,131,750  96 s
+``messages.m``      2 lanes with 2 requests each, 1 read tag a lane,      2,131,750  85 s
                     2 lines on 2 ports, 2 entries, 2 bytes a line,
                     1 credit a port
-``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,417,219  102 s
+``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,507,501  146 s
                     slot a lane, 2 lines on 2 ports, 2 entries, 2 bytes
                     a line, 1 credit a port that can start in use
 =================== ===================================================== ========== ======
@@ -176,7 +186,14 @@ Both models had to be cut to stay under five minutes.
 * The 64-cycle expiry, the age steps and the skip of a losing bank group are
   left out. The pipeline model picks the drain candidate by class and lowest
   entry, and it picks the free entry freely, which covers the lowest-entry
-  choice of the RTL.
+  choice of the RTL. An expiry that may fall on any live entry in any cycle,
+  closing it and making it first class, took ``merge_pipe.m`` to 4,264,713
+  states and 522 s. That run passed, but it is not part of ``make model``.
+* Each port carries one line, so a read and a drain on one port are always
+  of the same line. The order between a first-class drain and reads of other
+  lines, and the last credit that a port keeps for such a drain, never take
+  effect in ``merge_pipe.m``. The model holds the rule, and the same model
+  without it reaches the same 1,507,501 states.
 * ``merge_pipe.m`` holds one tag an entry. The RTL keeps a second copy
   (``merge_lines``) from which the presented drain reads its line. The copy
   is written in the same cycle, with the same enable and address, as the

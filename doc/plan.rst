@@ -287,6 +287,32 @@ The rules are:
   return.
 * Between lanes no order is promised without a barrier in software.
 
+An expired entry is a first-class drain, and a port keeps its last credit for
+a waiting first-class drain of its group, so reads do not lengthen the time
+that a write takes to the scratchpad. We count it from the cycle X in which
+the write enters the merge partition's input register to the cycle in which
+it shows on ``sp{g}_req_valid``:
+
+* The write is admitted in X+1 and takes or merges into its entry in the apply
+  cycle X+2. That entry was allocated in X+2 or earlier.
+* The timer ticks every 64 cycles, and an entry expires at the second tick
+  after its allocation (the first, when it is allocated in a tick cycle). The
+  entry has therefore expired by cycle X+130, which is reached when it is
+  allocated in X+2 just after a tick.
+* The three steps of the drain choice and the arbitration and port output
+  registers take 5 more cycles.
+* An entry that expires while it passes through the choice as an ordinary
+  drain loses that offer, its group skips one pick, and it is chosen again, at
+  most 3 more cycles.
+
+A write whose port carries only reads therefore reaches that port at most 138
+cycles after it enters the input register, however long the reads go on, as
+long as the port has a credit. Without one, the drain takes the next credit
+that returns. Older requests of its own line go first (its predecessor entry
+and reads that were in a read slot when the entry was allocated), and other
+writes add the data macro cycles of their merges and the drains chosen ahead
+of it. First-class drains are ordered by age step and then by entry number.
+
 The barrier is built on the per-lane stores-done bit in ``LSTAT``. It is set
 once every store that the lane has taken from its engine is visible to the
 merge partition's same-line check, which the top derives from the lane's

@@ -229,6 +229,7 @@ module agu_merge (
   wire          candidate_ok;
   wire [1:0]    candidate_group;
   wire          candidate_first;
+  wire [3:0]    first_waiting;
   wire [511:0]  drain_data;
   wire [63:0]   drain_mask;
 
@@ -263,6 +264,7 @@ module agu_merge (
     .credit_kept       (credit_kept),
     .credit_left       (credit_left),
     .drain_grant       (port_drain_grant),
+    .first_waiting     (first_waiting),
     .candidate_ok      (candidate_ok),
     .candidate_group   (candidate_group),
     .candidate_first   (candidate_first),
@@ -302,6 +304,7 @@ module agu_merge (
     .drain_data      (drain_data),
     .drain_mask      (drain_mask),
     .drain_grant     (port_drain_grant[0]),
+    .first_waiting   (first_waiting[0]),
     .credit_ok       (credit_ok[0]),
     .credit_kept     (credit_kept[0]),
     .credit_left     (credit_left[0]),
@@ -337,6 +340,7 @@ module agu_merge (
     .drain_data      (drain_data),
     .drain_mask      (drain_mask),
     .drain_grant     (port_drain_grant[1]),
+    .first_waiting   (first_waiting[1]),
     .credit_ok       (credit_ok[1]),
     .credit_kept     (credit_kept[1]),
     .credit_left     (credit_left[1]),
@@ -372,6 +376,7 @@ module agu_merge (
     .drain_data      (drain_data),
     .drain_mask      (drain_mask),
     .drain_grant     (port_drain_grant[2]),
+    .first_waiting   (first_waiting[2]),
     .credit_ok       (credit_ok[2]),
     .credit_kept     (credit_kept[2]),
     .credit_left     (credit_left[2]),
@@ -407,6 +412,7 @@ module agu_merge (
     .drain_data      (drain_data),
     .drain_mask      (drain_mask),
     .drain_grant     (port_drain_grant[3]),
+    .first_waiting   (first_waiting[3]),
     .credit_ok       (credit_ok[3]),
     .credit_kept     (credit_kept[3]),
     .credit_left     (credit_left[3]),

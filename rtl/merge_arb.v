@@ -26,6 +26,7 @@ module merge_arb #(
   input  wire [511:0]  drain_data,      // data macro output, the cycle after the grant
   input  wire [63:0]   drain_mask,
   input  wire          drain_grant,     // decided beside the pending entries by the same order
+  input  wire          first_waiting,   // a first-class drain of this group waits
   output wire          credit_ok,
   output wire          credit_kept,     // credit_ok of the next cycle, whatever is granted
   output wire          credit_left,     // the same if nothing but a read is granted
@@ -98,14 +99,16 @@ module merge_arb #(
 
   // PRIORITY
   // Urgent drains, then released reads, then new reads, then other drains.
+  // A read leaves the last credit to a waiting first-class drain.
   reg  [5:0] credits_q;
   reg        credit_ok_q;
   wire urgent_drain = candidate_ok & (candidate_group == GROUP) & candidate_first;
   wire any_released = |released_request;
   wire any_new = |new_request;
+  wire read_ok = credit_ok_q & ~urgent_drain & (~first_waiting | (|credits_q[5:1]));
 
   assign credit_ok = credit_ok_q;
-  assign slot_grant = {8{credit_ok_q & ~urgent_drain}} & (any_released ? released_oldest : new_pick);
+  assign slot_grant = {8{read_ok}} & (any_released ? released_oldest : new_pick);
 
   wire grant = drain_grant | (|slot_grant);
 
@@ -138,7 +141,7 @@ module merge_arb #(
     end else begin
       credits_q <= credits_next;
       credit_ok_q <= credit_next;
-      if (!any_released && !urgent_drain && any_new && credit_ok_q)
+      if (!any_released && any_new && read_ok)
         pointer_q <= pointer_next;
     end
   end

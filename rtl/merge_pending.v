@@ -40,6 +40,7 @@ module merge_pending (
   input  wire [3:0]    credit_kept,
   input  wire [3:0]    credit_left,
   output wire [3:0]    drain_grant,
+  output wire [3:0]    first_waiting,   // a first-class drain of the group can go once chosen
   output wire          candidate_ok,
   output wire [1:0]    candidate_group,
   output wire          candidate_first,
@@ -99,6 +100,7 @@ module merge_pending (
   reg           present_waiting_q;     // a read that was in a slot waits for the presented group
   reg           offer_q;               // presented drain and no reserved write cycle
   reg           drain_read_q;
+  reg  [3:0]    first_waiting_q;
 
   // ENTRY SELECTS
   // The claimed, candidate and presented entries are kept as numbers and
@@ -421,13 +423,37 @@ module merge_pending (
     for (e = 0; e < 64; e = e + 1) begin : g_eligible
       wire [1:0] group = group_q[2*e +: 2];
       assign eligible[e] = valid_q[e] & (age_q[4*e+3] | marked[e] | full | expired_q[e]);   // age bit 3: 8 cycles idle
-      assign first_class[e] = marked[e] | full;
+      assign first_class[e] = marked[e] | full | expired_q[e];
       assign drainable[e] = eligible[e] & ~inflight[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8])
                           & group_ok_q[group] & ~candidate_onehot[e] & ~present_onehot[e];
     end
   endgenerate
 
-  // Step 1: first priority for entries with a held read or when 48 are in use, then by bucket of age
+  // FIRST-CLASS DRAINS BY GROUP
+  // A port keeps its last credit while one of these waits, because reads
+  // would otherwise take every credit that returns between the choice and
+  // the offer. Credits and the choice steps are left out of the flag, since
+  // the kept credit must not be needed to raise it.
+  wire [63:0] first_ready = valid_q & first_class & ~inflight_q & ~pred_valid_q;
+  reg  [3:0]  first_ready_group;
+  integer     n;
+
+  always @(*) begin
+    first_ready_group = 4'd0;
+    for (n = 0; n < 64; n = n + 1) begin
+      if (first_ready[n] && !(|blockers_q[8*n +: 8]))
+        first_ready_group[group_q[2*n +: 2]] = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      first_waiting_q <= 4'd0;
+    else
+      first_waiting_q <= first_ready_group;
+  end
+
+  // Step 1: first priority for entries with a held read, expired entries, or all when 48 are in use, then by bucket of age
   wire [511:0] level_vector;
   wire [7:0]   level_any;
   wire [7:0]   level_top;
@@ -577,6 +603,7 @@ module merge_pending (
   assign drain_grant[1] = drain_now & (present_group_q == 2'd1);
   assign drain_grant[2] = drain_now & (present_group_q == 2'd2);
   assign drain_grant[3] = drain_now & (present_group_q == 2'd3);
+  assign first_waiting = first_waiting_q;
   assign candidate_ok = offer_q;
   assign candidate_group = present_group_q;
   assign candidate_first = present_first_q;

@@ -125,6 +125,7 @@ type
     candidate: entry_t;
     present_valid: boolean;                   -- step 3, offered to the ports
     present: entry_t;
+    first_waiting: array [port_t] of boolean;   -- a first-class drain of the port needs only the choice and a credit
     last_writer: lane_t;         -- write arbitration among input registers
     free_valid: boolean;         -- lowest free entry of the cycle before
     free: entry_t;
@@ -265,11 +266,12 @@ begin
         grant_valid[p] := true;
         grant_write[p] := true;
       endif;
-      -- released reads, then new reads; round robin is left out with one slot a lane
+      -- released reads, then new reads; round robin is left out with one slot a lane.
+      -- A read leaves the last credit to a waiting first-class drain.
       for pass: 0..1 do
         for l: lane_t do
           if !grant_valid[p] & m.slots[l].valid & !m.slots[l].held & m.slots[l].line = p
-             & (m.slots[l].released = (pass = 0)) then
+             & (m.slots[l].released = (pass = 0)) & (ports[p].credits > 1 | !m.first_waiting[p]) then
             grant_valid[p] := true;
             grant_lane[p] := l;
           endif;
@@ -589,6 +591,13 @@ begin
       endif;
     endfor;
   endfor;
+  -- first-class drains by port, registered; credits and the choice steps are left out
+  for p: port_t do
+    n.first_waiting[p] := exists e: entry_t do
+      m.entries[e].valid & m.entries[e].line = p & first_priority(m, e) & !m.entries[e].inflight
+      & !m.entries[e].pred_valid & forall k: lane_t do !m.entries[e].blockers[k] endforall
+    endexists;
+  endfor;
   -- step 2: lowest entry not merged into or chosen since step 1
   n.candidate_valid := false;
   undefine n.candidate;
@@ -752,6 +761,9 @@ begin
   undefine m.candidate;
   m.present_valid := false;
   undefine m.present;
+  for p: port_t do
+    m.first_waiting[p] := false;
+  endfor;
   m.last_writer := LANES - 1;
   m.free_valid := true;
   m.free := 0;
