@@ -2592,8 +2592,28 @@ module agu_top_tb;
       fail($sformatf("lane 1 stores done read 0 in %0d of 20 reads over 2,000 cycles (first LSTAT byte %02h), although every store pushed to it is visible; the lane holds one beat taken ahead of any store descriptor",
                      zero_reads, zero_status));
 
-    // The tile's store is pushed at last and takes the held beat first
+    // The tile's store is pushed at last and takes the held beat and the one presented after it.
+    // The engine then withholds beats 3 and 4 for 200 cycles, and stores done must read 0 while
+    // the descriptor has taken only part of its beats.
+    store_beats_allowed[1] = 0;
+    mark = store_cycles[1].size();
     push(1, next_tile);
+    for (int waited = 0; waited < 100 && store_cycles[1].size() == mark; waited++)
+      @(posedge clk);
+    if (store_cycles[1].size() - mark != 1)
+      fail($sformatf("lane 1 took %0d beats after the PUSH of its next tile, 1 was presented", store_cycles[1].size() - mark));
+    zero_reads = 0;
+    for (int poll = 0; poll < 2; poll++) begin
+      wait_cycles(100);
+      read_status(1, status);
+      if (status[1])
+        fail($sformatf("lane 1 stores done read 1 while its pushed store had taken 2 of its 4 beats (read %0d, LSTAT byte %02h)",
+                       poll, status));
+      else
+        zero_reads++;
+    end
+    $display("lane 1 store with 2 of 4 beats taken: stores done 0 in %0d of 2 reads", zero_reads);
+    store_beats_allowed[1] = -1;
     wait_for_stores(1);
     wait_stores_done(1);
 
@@ -2628,18 +2648,58 @@ module agu_top_tb;
   // Its entry is eligible after 8 idle cycles and has expired within 128 cycles, and the stores
   // run allows 20 cycles for the pipes on both sides of the pending buffer, so about 150 cycles
   // bound the write. The check allows twice that.
+  // In the second phase port 2 holds back its credits and returns one every 5 to 7 cycles, so the
+  // reads use up every credit that comes back. An expired entry keeps the port's last credit, so
+  // one credit interval more bounds a second lone write and the same check holds. That write is
+  // followed for 1,500 cycles with credits still scarce, so that a write held back until they
+  // return shows as such.
   localparam int WRITE_BOUND = 300;
+  localparam int SCARCE_PATIENCE = 1500;
+
+  longint credit_cycles [$];   // credit pulses of the scarce port
+
+  // Looks for the write of the line at address on the port for up to patience cycles after lane
+  // 3's beat, and counts the reads that the port carried until then.
+  task automatic lone_write(int group, bit [31:0] address, int patience, string what, output int found,
+                            output longint beat_cycle, output longint window_end, output int reads);
+    line_address_t line = line_of(address);
+    int            mark = request_lines[group].size();
+    int            scanned = mark;
+
+    found = -1;
+    reads = 0;
+    push(3, strided_descriptor(1'b1, address, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+    wait_for_stores(3);
+    beat_cycle = store_cycles[3][store_cycles[3].size() - 1];
+    while (found < 0 && cycle <= beat_cycle + patience) begin
+      @(posedge clk);
+      for (; scanned < request_lines[group].size(); scanned++)
+        if (found < 0 && request_writes[group][scanned] && request_lines[group][scanned] == line)
+          found = scanned;
+    end
+    window_end = found < 0 ? beat_cycle + patience : request_cycles[group][found];
+    for (int i = mark; i < request_lines[group].size(); i++)
+      if (!request_writes[group][i] && request_cycles[group][i] > beat_cycle && request_cycles[group][i] < window_end)
+        reads++;
+    if (found < 0 || window_end > beat_cycle + WRITE_BOUND)
+      fail($sformatf("%s: the write of line %07h was not on sp%0d_req_valid within %0d cycles of its beat, while lanes 0 to 2 read on the port; with credits returned an accepted write must reach the scratchpad in bounded time",
+                     what, line, group, WRITE_BOUND));
+  endtask
 
   task automatic test_writedrain();
     int            group = 2;
     bit [31:0]     address = region(3) + 32'(64 * group) + 8;
-    line_address_t line = line_of(address);
-    int            mark;
-    int            found = -1;
-    int            reads = 0;
-    int            scanned;
+    bit [31:0]     scarce_address = region(3) + 32'(1024 + 64 * group) + 16;
+    int            found;
+    int            scarce_found;
+    int            reads;
+    int            scarce_reads;
+    int            credits = 0;
     longint        beat_cycle;
+    longint        scarce_beat_cycle;
     longint        window_end;
+    longint        scarce_window_end;
+    bit            scarce = 1'b1;
 
     for (int port = 0; port < GROUPS; port++) begin
       port_latency_min[port] = 1;
@@ -2651,46 +2711,78 @@ module agu_top_tb;
     release_all();
     wait_cycles(200);
 
-    mark = request_lines[group].size();
-    push(3, strided_descriptor(1'b1, address, 3, 1, 1, 1, 1, 0, 0, 0, 0));
-    wait_for_stores(3);
-    beat_cycle = store_cycles[3][store_cycles[3].size() - 1];
-    scanned = mark;
-    while (found < 0 && cycle <= beat_cycle + WRITE_BOUND) begin
-      @(posedge clk);
-      for (; scanned < request_lines[group].size(); scanned++)
-        if (found < 0 && request_writes[group][scanned] && request_lines[group][scanned] == line)
-          found = scanned;
-    end
-    window_end = found < 0 ? beat_cycle + WRITE_BOUND : request_cycles[group][found];
-    for (int i = mark; i < request_lines[group].size(); i++)
-      if (!request_writes[group][i] && request_cycles[group][i] > beat_cycle && request_cycles[group][i] < window_end)
-        reads++;
-    if (found < 0)
-      fail($sformatf("the write of line %07h was not on sp%0d_req_valid within %0d cycles of its beat, while lanes 0 to 2 read on the port; with credits returned an accepted write must reach the scratchpad in bounded time",
-                     line, group, WRITE_BOUND));
+    // credits returned at once
+    lone_write(group, address, WRITE_BOUND, "credits returned at once", found, beat_cycle, window_end, reads);
     if (reads < (window_end - beat_cycle - 1) * 9 / 10)
       fail($sformatf("port %0d carried only %0d reads in the %0d cycles after the beat, so the case no longer keeps it busy",
                      group, reads, window_end - beat_cycle - 1));
 
+    // credits returned one every 5 to 7 cycles
+    credit_cycles.delete();
+    port_stalled[group] = 1'b1;
+    fork
+      begin
+        while (scarce) begin
+          repeat ($urandom_range(7, 5)) begin
+            @(posedge clk);
+            if (sp_req_credit[group])
+              credit_cycles.push_back(cycle);
+          end
+          port_release[group] = 1;
+        end
+      end
+      begin
+        wait_cycles(100);
+        lone_write(group, scarce_address, SCARCE_PATIENCE, "one credit every 5 to 7 cycles", scarce_found,
+                   scarce_beat_cycle, scarce_window_end, scarce_reads);
+        scarce = 1'b0;
+      end
+    join
+    port_stalled[group] = 1'b0;
+    port_release[group] = 0;
+    foreach (credit_cycles[i])
+      if (credit_cycles[i] > scarce_beat_cycle && credit_cycles[i] < scarce_window_end)
+        credits++;
+    if (scarce_reads + 3 < credits || scarce_reads > credits + 2)
+      fail($sformatf("port %0d carried %0d reads on the %0d credits it returned in the %0d cycles after the beat, so the case no longer keeps its credits scarce and taken by reads",
+                     group, scarce_reads, credits, scarce_window_end - scarce_beat_cycle - 1));
+
     wait_quiet();
+    report_lone_write(group, address, found, beat_cycle, reads, "credits returned at once");
+    report_lone_write(group, scarce_address, scarce_found, scarce_beat_cycle, scarce_reads,
+                      $sformatf("one credit every 5 to 7 cycles, %0d credits meanwhile", credits));
+  endtask
+
+  task automatic report_lone_write(int group, bit [31:0] address, int found, longint beat_cycle, int reads,
+                                   string what);
+    line_address_t line = line_of(address);
     if (found < 0)
-      for (int i = mark; i < request_lines[group].size(); i++)
+      for (int i = 0; i < request_lines[group].size(); i++)
         if (found < 0 && request_writes[group][i] && request_lines[group][i] == line)
           found = i;
     if (found < 0)
-      fail($sformatf("the write of line %07h never reached port %0d", line, group));
+      fail($sformatf("%s: the write of line %07h never reached port %0d", what, line, group));
     else
-      $display("the write of line %07h reached port %0d %0d cycles after its beat (bound %0d), %0d reads of lanes 0 to 2 on the port meanwhile",
-               line, group, request_cycles[group][found] - beat_cycle, WRITE_BOUND, reads);
+      $display("%s: the write of line %07h reached port %0d %0d cycles after its beat (bound %0d), %0d reads of lanes 0 to 2 on the port meanwhile",
+               what, line, group, request_cycles[group][found] - beat_cycle, WRITE_BOUND, reads);
   endtask
 
   // BUSY DURING A STORE
-  // The engine presents the first two beats and then nothing for 300 cycles.
+  // The engine presents the first two beats and then nothing for 300 cycles. Meanwhile lane 3
+  // loads the line of the first element, and the stored bytes that it returns show that the beats
+  // taken so far are visible. Stores done must still read 0, because the descriptor has taken only
+  // part of its beats.
   task automatic store_waits_for_beats(int lane, descriptor_t d, string what);
-    bit [7:0] status;
-    int       mark = store_cycles[lane].size();
-    int       settled = -1;
+    descriptor_t   probe = unit_descriptor(1'b0, d.base & ~32'h3F, 1);
+    line_data_t    probe_line;
+    bit [7:0]      status;
+    int            mark = store_cycles[lane].size();
+    int            probe_mark = delivered_loads[3].size();
+    int            probe_id;
+    int            settled = -1;
+    int            done_reads = 0;
+    bit            probe_stored = 1'b0;
+    longint        last_beat;
 
     store_beats_allowed[lane] = 0;
     push(lane, d);
@@ -2708,19 +2800,43 @@ module agu_top_tb;
       store_beats_allowed[lane] = -1;
       return;
     end
+
+    // lane 3 reads the first element's line back
+    wait_cycles(20);
+    probe_line = load_beat(reference, probe, 0);
+    expected_loads[3].push_back('{probe_line, 1'b1, -1, 0, 1'b0, '0, 1'b1});
+    for (int word = 0; word < 7; word++)
+      void'(ahb_queue(desc_register(3, word), 1'b1, descriptor_word(probe, word)));
+    probe_id = ahb_queue(push_register(3), 1'b1, descriptor_word(probe, 7));
+
     for (int poll = 0; poll < 3; poll++) begin
       wait_cycles(80);
       read_status(lane, status);
       if (!status[0])
         fail($sformatf("%s: lane %0d busy 0 %0d cycles after beat 2 while its active store descriptor waits for beats 3 and 4 (LSTAT byte %02h)",
                        what, lane, cycle - store_cycles[lane][mark + 1], status));
+      done_reads += status[1];
+      if (status[1])
+        fail($sformatf("%s: lane %0d stores done 1 %0d cycles after beat 2 while its store descriptor has taken 2 of its 4 beats (LSTAT byte %02h)",
+                       what, lane, cycle - store_cycles[lane][mark + 1], status));
     end
     if (store_cycles[lane].size() - mark != 2)
       fail($sformatf("%s: lane %0d took a beat that the engine did not offer", what, lane));
+    if (ahb_results[probe_id].error || ahb_results[probe_id].aborted)
+      fail($sformatf("%s: the PUSH of lane 3's read was refused", what));
+    if (delivered_loads[3].size() == probe_mark) begin
+      fail($sformatf("%s: lane 3's read of line %07h did not return within the gap", what, line_of(probe.base)));
+      expected_loads[3].delete();
+    end else if (delivered_loads[3][probe_mark] == probe_line)
+      probe_stored = 1'b1;
+    else
+      fail($sformatf("%s: lane 3 read line %07h without the bytes of beat 1 (%s), so the case no longer shows the beats taken so far visible",
+                     what, line_of(probe.base), first_byte_difference(delivered_loads[3][probe_mark], probe_line)));
 
-    // busy falls once the last beat is taken and written
+    // busy falls and stores done rises once the last beat is taken and written
     store_beats_allowed[lane] = -1;
     wait_for_stores(lane);
+    last_beat = store_cycles[lane][store_cycles[lane].size() - 1];
     for (int poll = 0; poll < 20 && settled < 0; poll++) begin
       read_status(lane, status);
       if (!status[0] && status[1] && status[7:3] == 5'd0)
@@ -2729,7 +2845,8 @@ module agu_top_tb;
     if (settled < 0)
       fail($sformatf("%s: lane %0d still shows LSTAT byte %02h after its last beat", what, lane, status));
     else
-      $display("%s: lane %0d idle with stores done at read %0d after its last beat", what, lane, settled);
+      $display("%s: lane 3 read %s bytes during the gap, stores done 1 in %0d of 3 reads, lane %0d idle with stores done at read %0d, %0d cycles after its last beat",
+               what, probe_stored ? "the stored" : "other", done_reads, lane, settled, cycle - last_beat);
   endtask
 
   task automatic test_storebusy();
@@ -2745,23 +2862,60 @@ module agu_top_tb;
   // DESC words are staged and a read of them follows the PUSH on the bus, so the address moves to
   // another lane while the PUSH waits. The descriptor must arrive whole, as two beats of its own
   // lines, or not at all, and HOLD and the error flags must not change.
+  // A second sweep of 28 falls over the same time repeats this with three loads pushed to each
+  // of lanes 1 and 0 while HOLD stops both. Those must keep their place in LSTAT through the
+  // reset and then, released, all execute whole.
+  localparam int QUEUED_FALLS = 28;
+
   int pushreset_queued;
   int pushreset_dropped;
   bit pushreset_phases [8];
 
-  task automatic push_under_fabric_reset(int index, real offset, output int waits);
+  function automatic int unchecked_loads(int lane);
+    int count = 0;
+    foreach (expected_loads[lane][k])
+      count += !expected_loads[lane][k].kept;
+    return count;
+  endfunction
+
+  task automatic push_under_fabric_reset(int index, real offset, output int waits, input bit queued = 1'b0);
     descriptor_t d = unit_descriptor(1'b0, region(1, 3) + 32'(128 * index), 2);
     descriptor_t other = unit_descriptor(1'b0, region(2, 3) + 32'(128 * index), 3);
+    descriptor_t waiting [2];
     bit          other_lane = index % 2 == 1;
     int          mark = delivered_loads[1].size();
     int          push_id;
     int          last_id;
     int          delivered;
+    int          rise;
     real         phase;
     bit [31:0]   lstat;
+    bit [31:0]   lstat_before;
+    bit          accepted;
     string       what;
 
     what = offset < 0.0 ? "PUSH without reset" : $sformatf("fabric reset %0.2f ns into the PUSH", offset);
+    if (queued)
+      what = {what, " with descriptors queued"};
+
+    // A held lane takes at most two descriptors, so one of three stays in its queue
+    if (queued) begin
+      reg_write(REG_HOLD, 32'hB);
+      for (int lane = 1; lane >= 0; lane--) begin
+        waiting[lane] = unit_descriptor(1'b0, region(lane, 5) + 32'(128 * index), 1);
+        push(lane, waiting[lane]);
+        for (int again = 0; again < 2; again++) begin
+          push_as(lane, waiting[lane], reference, accepted, -1, 1'b1);
+          if (!accepted)
+            fail($sformatf("case %0d, %s: a PUSH to lane %0d was refused", index, what, lane));
+        end
+      end
+      reg_read(REG_LSTAT, lstat_before);
+      if (lane_status(lstat_before, 1)[7:3] == 5'd0 || lane_status(lstat_before, 0)[7:3] == 5'd0)
+        fail($sformatf("case %0d, %s: LSTAT %08h shows no descriptor left in the queues of lanes 0 and 1, so the case no longer reaches queued descriptors",
+                       index, what, lstat_before));
+    end
+
     align_clk_phase((real'((index * 3) % 8) + 0.5) * clk_period / 8.0);
     for (int k = 0; k < 2; k++)
       expected_loads[1].push_back('{load_beat(reference, d, k), k == 1, -1, k, 1'b0, '0, 1'b1});
@@ -2795,6 +2949,27 @@ module agu_top_tb;
     ahb_wait(last_id);
     waits = ahb_results[push_id].waits;
     wait_cycles(30);
+
+    // The queued loads keep their place, and the PUSH adds one to lane 1's level or nothing
+    if (queued) begin
+      reg_read(REG_LSTAT, lstat);
+      rise = int'(lane_status(lstat, 1)[7:3]) - int'(lane_status(lstat_before, 1)[7:3]);
+      if (rise != 0 && rise != 1)
+        fail($sformatf("case %0d, %s: lane 1 queue level went from %0d to %0d", index, what,
+                       lane_status(lstat_before, 1)[7:3], lane_status(lstat, 1)[7:3]));
+      if (lane_status(lstat, 0) != lane_status(lstat_before, 0))
+        fail($sformatf("case %0d, %s: lane 0 LSTAT byte went from %02h to %02h through a fabric reset", index, what,
+                       lane_status(lstat_before, 0), lane_status(lstat, 0)));
+      reg_write(REG_HOLD, 32'h8);
+      for (int waited = 0; waited < 600 && unchecked_loads(0) + unchecked_loads(1) > 0; waited++)
+        @(posedge clk);
+      if (unchecked_loads(0) + unchecked_loads(1) > 0) begin
+        fail($sformatf("case %0d, %s: lanes 0 and 1 still wait for %0d and %0d beats of their queued descriptors",
+                       index, what, unchecked_loads(0), unchecked_loads(1)));
+        expected_loads[0].delete();
+      end
+      wait_cycles(30);
+    end
     reg_read(REG_LSTAT, lstat);
 
     delivered = delivered_loads[1].size() - mark;
@@ -2813,6 +2988,9 @@ module agu_top_tb;
     end else
       fail($sformatf("case %0d, %s: lane 1 delivered %0d beats for a descriptor of 2, so it was neither queued whole nor dropped",
                      index, what, delivered));
+    if (queued && rise != (delivered == 2 ? 1 : 0))
+      fail($sformatf("case %0d, %s: lane 1 queue level rose by %0d through the PUSH and %0d beats of it were delivered",
+                     index, what, rise, delivered));
     for (int lane = 0; lane < LANES; lane++)
       if (lane_status(lstat, lane)[2]) begin
         fail($sformatf("case %0d, %s: lane %0d error flag set (LSTAT %08h), so a torn descriptor was queued or an error flag changed",
@@ -2830,6 +3008,9 @@ module agu_top_tb;
     int        unused;
     int        cases = 0;
     int        phases = 0;
+    int        errors_before;
+    int        failed = 0;
+    int        queued_failed = 0;
 
     for (int group = 0; group < GROUPS; group++) begin
       port_latency_min[group] = 4;
@@ -2843,12 +3024,27 @@ module agu_top_tb;
     pushreset_queued = 0;
     for (real offset = 0.05; offset < (waits + 2) * HCLK_PERIOD; offset += 0.1) begin
       cases++;
+      errors_before = errors;
       push_under_fabric_reset(cases, offset, unused);
+      failed += errors != errors_before;
     end
     foreach (pushreset_phases[p])
       phases += pushreset_phases[p];
-    $display("%0d fabric resets over the PUSH: %0d descriptors queued whole, %0d dropped, falls in %0d of 8 clk phases",
-             cases, pushreset_queued, pushreset_dropped, phases);
+    $display("%0d fabric resets over the PUSH: %0d descriptors queued whole, %0d dropped, %0d cases failed, falls in %0d of 8 clk phases",
+             cases, pushreset_queued, pushreset_dropped, failed, phases);
+
+    // the same with descriptors queued on lanes 1 and 0
+    pushreset_queued = 0;
+    pushreset_dropped = 0;
+    for (int step = 0; step < QUEUED_FALLS; step++) begin
+      errors_before = errors;
+      push_under_fabric_reset(cases + 1 + step, 0.05 + step * (waits + 2) * HCLK_PERIOD / QUEUED_FALLS, unused,
+                              1'b1);
+      queued_failed += errors != errors_before;
+    end
+    $display("%0d fabric resets over the PUSH with descriptors queued: %0d descriptors queued whole, %0d dropped, %0d cases failed",
+             QUEUED_FALLS, pushreset_queued, pushreset_dropped, queued_failed);
+
     reg_read(REG_HOLD, value);
     if (value[3:0] != 4'h8)
       fail($sformatf("HOLD reads %08h after the fabric resets, 8 was written before them", value));
