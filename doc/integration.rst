@@ -54,7 +54,17 @@ Resets
 side of the four bank-group ports, so that every credit and return of a request
 made before the reset is dropped with it. After the reset the block starts with
 32 credits on each port and expects no return. Both resets may be asserted and
-released asynchronously, because the block synchronizes them.
+released asynchronously, because the block synchronizes them. Either may be of
+any width, down to a pulse that falls and rises between two ``clk`` edges. The
+block acts on the fall at once, and a short pulse leaves it in the same state
+as a long reset.
+
+The block's own reset reaches its ports two ``clk`` cycles after ``rst_n``
+falls, and a short pulse can rise again before that. So ``sp{g}_req_valid``
+may still be high at the first two rising edges of ``clk`` after ``rst_n``
+falls, and the scratchpad must drop those requests, together with the
+credits and returns that they would earn, even when ``rst_n`` is high again by
+then.
 
 While the logic behind a port is in reset, that port takes no transfer.
 
@@ -74,14 +84,20 @@ While the logic behind a port is in reset, that port takes no transfer.
    * - ``hresetn``
      - Keeps running. Queued descriptors execute, and ``HOLD``, ``LSTAT`` and
        the error flags are unchanged.
-     - The slave and ``DESC`` are cleared and a descriptor that was crossing is
-       dropped. ``ahb_hreadyout`` is high while ``hresetn`` is low.
+     - The slave and ``DESC`` are cleared. A PUSH that the reset meets before
+       its request has left the slave is dropped. One whose request has
+       already left is queued whole, although its transfer ends with the
+       reset. ``ahb_hreadyout`` is high while ``hresetn`` is low.
 
-A descriptor is either queued whole or dropped by either reset, never torn. An
+A descriptor is either queued whole or dropped by either reset, never torn, and
+no register command issued before a core reset is carried out after it. An
 AHB-Lite transfer that starts in the first cycle after ``hresetn`` rises is held
-with ``ahb_hreadyout`` low for a few cycles and then completed normally. The
-engines and the scratchpad should hold off until the ready of each link rises,
-which happens a few ``clk`` cycles after ``rst_n`` rises.
+with ``ahb_hreadyout`` low for a few cycles and then completed normally. When
+a fabric reset meets a PUSH on the crossing, accesses to ``DESC``, ``PUSH`` and
+the core registers after the reset are also held for a few cycles, until the
+crossing has cleared and ``DESC`` reads 0. The engines and the scratchpad
+should hold off until the ready of each link rises, which happens a few ``clk``
+cycles after ``rst_n`` rises.
 
 Scratchpad ports
 ----------------

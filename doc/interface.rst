@@ -251,7 +251,10 @@ bus, also while they stretch ``ahb_hready`` low. A core access still waiting
 A core access can get ERROR for up to about 8 ``hclk`` cycles after ``rst_n``
 rises, while the core's reset reaches the fabric side. FSTAT bit 0 reads 0 for
 the first 2 ``hclk`` cycles after a fabric reset, even if the core is in reset,
-because its synchronizer is cleared by that reset.
+because its synchronizer is cleared by that reset. While FSTAT bit 1 is 1 after
+a reset, accesses to DESC, PUSH and the core registers wait with
+``ahb_hreadyout`` low. After a fabric reset they wait until DESC has been
+cleared, so they never see the staged words of before the reset.
 
 Links between the partitions
 ----------------------------

@@ -211,27 +211,50 @@ Crossings
 
 Every path between ``clk`` and ``hclk`` ends in one of these places.
 
-========================================================================================================================================= ======== ============ ============================================
-source                                                                                                                                    to       scheme       destination
-========================================================================================================================================= ======== ============ ============================================
-``u_cdc.request``                                                                                                                         ``clk``  synchronizer ``u_cdc.u_request_sync``
-``u_cdc.answer``                                                                                                                          ``hclk`` synchronizer ``u_cdc.u_answer_sync``
-``u_reset.core_reset_long``                                                                                                               ``hclk`` synchronizer ``u_reset.u_core_to_hclk``
-``u_reset.cdc_rst_h_n``                                                                                                                   ``clk``  synchronizer ``u_reset.u_fabric_to_clk``
-``u_cdc.op_hold``, ``lane_hold``, ``word_hold``, ``u_ahb`` staging words and the ``u_ahb.address`` bits that select them (``start_lane``) ``clk``  qualified    ``u_cdc.cmd_op``, ``cmd_lane``, ``cmd_data``
-``u_cdc.answer_error``, ``answer_rdata``                                                                                                  ``hclk`` qualified    ``u_cdc.done_error``, ``done_rdata``
-========================================================================================================================================= ======== ============ ============================================
+=================================================================================================== ======== ============ ============================================
+source                                                                                              to       scheme       destination
+=================================================================================================== ======== ============ ============================================
+``u_cdc.request``                                                                                   ``clk``  synchronizer ``u_cdc.u_request_sync``
+``u_cdc.answer``                                                                                    ``hclk`` synchronizer ``u_cdc.u_answer_sync``
+``u_reset.core_reset_long``                                                                         ``hclk`` synchronizer ``u_reset.u_core_to_hclk``
+``u_reset.cdc_rst_c_n``                                                                             ``hclk`` synchronizer ``u_reset.u_core_half_to_hclk``
+``u_reset.cdc_run_h``                                                                               ``clk``  synchronizer ``u_reset.u_fabric_to_clk``
+``u_cdc.op_hold``, ``lane_hold``, ``word_hold``, the ``u_ahb`` staging words and their lane selects ``clk``  qualified    ``u_cdc.cmd_op``, ``cmd_lane``, ``cmd_data``
+``u_cdc.answer_error``, ``answer_rdata``                                                            ``hclk`` qualified    ``u_cdc.done_error``, ``done_rdata``
+=================================================================================================== ======== ============ ============================================
+
+The three reset levels form a handshake, and each is held until the other
+side has answered it:
+
+* Either reset first holds the clk half in reset (``cdc_rst_c_n`` low). A core
+  reset does so directly. A fabric reset drops ``cdc_run_h``, and the clk half
+  stops once it sees that.
+* The hclk half is cleared (``cdc_rst_h_n`` low) only while it sees the clk
+  half stopped. ``cdc_run_h`` rises again only after that clear, and after
+  ``core_reset_long`` has fallen.
+* ``core_reset_long`` stays high after a core reset until the clk side has
+  seen ``cdc_run_h`` low, and the clk half is released only once it then
+  sees ``cdc_run_h`` high. ``u_fabric_to_clk`` is cleared to 1 by the core
+  reset, so only a value sampled after the reset can answer it.
+
+A request toggled before either reset is therefore never taken by the clk half
+after that reset, whatever the width of the reset and its phase against either
+clock.
 
 The 943 ps bound on the held words is what makes the qualified crossings safe:
 
-* For a request, the fabric half loads the words and toggles ``request`` on
-  one ``hclk`` edge and holds both until ``done``. The AHB-Lite slave keeps
-  ``ahb_hreadyout`` low meanwhile, so ``u_ahb.address``, which selects the
-  staged words of one lane, and the staged words themselves cannot change. The core half loads
-  ``cmd_*`` through ``u_capture_gate`` only once ``request_seen`` differs from
-  ``answer``, at least two ``clk`` edges after the toggle reaches the first
-  synchronizer stage. Words that arrive within 943 ps are then stable for a
-  whole period before that edge.
+* For a request, the fabric half loads ``op_hold``, ``lane_hold``,
+  ``word_hold`` and the lane selects, which pick the staged words of one lane,
+  and toggles ``request`` on one ``hclk`` edge. The staged words change only
+  while no request is out (``cdc_busy`` low), through DESC writes, which the
+  slave holds off while the crossing is busy, or through the clear of a fabric
+  reset, which waits for the request to end. The request ends with its answer
+  or with the clear of the hclk half, and that clear comes only while the clk
+  half is stopped. The core half loads ``cmd_*`` through ``u_capture_gate``
+  once ``request_seen`` differs from ``answer``, at least two ``clk`` edges
+  after the toggle reaches the first synchronizer stage. Words that arrive
+  within 943 ps are then stable for a whole period before that edge, and stay
+  so until the core half has answered or been stopped.
 * For an answer, the core half loads ``answer_rdata`` and ``answer_error`` on
   the edge that toggles ``answer`` and holds them until the next command,
   which cannot start before ``done``. The fabric half reads them two ``hclk``

@@ -123,6 +123,7 @@ module agu_top (
   wire       fabric_rst_n;
   wire       core_in_reset_h;
   wire       cdc_rst_h_n;
+  wire       cdc_run_h;
   wire       cdc_rst_c_n;
 
   top_reset u_reset (
@@ -136,6 +137,7 @@ module agu_top (
     .fabric_rst_n    (fabric_rst_n),
     .core_in_reset_h (core_in_reset_h),
     .cdc_rst_h_n     (cdc_rst_h_n),
+    .cdc_run_h       (cdc_run_h),
     .cdc_rst_c_n     (cdc_rst_c_n)
   );
 
@@ -430,6 +432,7 @@ module agu_top (
     .scan_en     (scan_en),
     .hclk        (hclk),
     .hrst_n      (cdc_rst_h_n),
+    .hrun        (cdc_run_h),
     .start       (cdc_start),
     .start_op    (cdc_start_op),
     .start_lane  (cdc_start_lane),

@@ -101,17 +101,21 @@ module top_ahb (
   end
 
   // DATA PHASE
+  // After a reset that met a request on the crossing, accesses to DESC, PUSH
+  // and the core registers wait until the crossing is idle and DESC cleared.
   reg  [2:0] state;
   reg  [2:0] next_state;
-  wire       active = valid & (state == IDLE);
+  reg        clear_owed;
+  wire       stalled = (at_lane | core_access) & (cdc_busy | clear_owed);
+  wire       active = valid & (state == IDLE) & ~stalled;
 
   always @(*) begin
     next_state = state;
     case (state)
       IDLE: begin
-        if (valid & bad_access)
+        if (active & bad_access)
           next_state = ERROR2;
-        else if (valid & core_access)
+        else if (active & core_access)
           next_state = core_in_reset ? ERROR2 : LAUNCH;
       end
       LAUNCH: begin
@@ -149,8 +153,8 @@ module top_ahb (
   always @(*) begin
     case (state)
       IDLE: begin
-        ready_out = ~(valid & (bad_access | core_access));
-        error_out = valid & (bad_access | (core_access & core_in_reset));
+        ready_out = ~(valid & (stalled | bad_access | core_access));
+        error_out = active & (bad_access | (core_access & core_in_reset));
       end
       ERROR1: begin
         ready_out = 1'b0;
@@ -196,11 +200,19 @@ module top_ahb (
 
   // DESCRIPTOR STAGING
   // Every staging word has its own copy of the lane select for the crossing,
-  // loaded with the address. The copies are marked keep so that synthesis
-  // does not merge them, and the crossing mux then takes no fanout of the
-  // address flops.
+  // loaded when the request starts. The copies are marked keep so that
+  // synthesis does not merge them, and the crossing mux then takes no fanout
+  // of the address flops.
   wire [895:0] cross_terms;
   wire [895:0] read_terms;
+
+  // A fabric reset clears DESC only once no request is out, because the clk
+  // half may still load the staged words until the crossing has stopped it.
+  wire clear_words = (~rst_n | clear_owed) & ~cdc_busy & ~start;
+
+  always @(posedge hclk) begin
+    clear_owed <= (~rst_n | clear_owed) & ~clear_words;
+  end
 
   genvar l;
   genvar w;
@@ -213,14 +225,14 @@ module top_ahb (
 
         agu_clock_gate u_gate (
           .clk     (hclk),
-          .rst_n   (rst_n),
+          .rst_n   (~clear_words),
           .en      (write_word),
           .test_en (scan_en),
           .gclk    (word_clock)
         );
 
         always @(posedge word_clock) begin
-          if (!rst_n)
+          if (clear_words)
             stage_word <= 32'd0;
           else
             stage_word <= ahb_hwdata;
@@ -229,8 +241,8 @@ module top_ahb (
         (* keep *) reg lane_select;
 
         always @(posedge hclk) begin
-          if (ahb_hready)
-            lane_select <= ({ahb_haddr[7], ahb_haddr[5]} == l);
+          if (start)
+            lane_select <= (lane == l);
         end
 
         assign cross_terms[32*(7*l+w) +: 32] = {32{lane_select}} & stage_word;

@@ -4,12 +4,13 @@ module top_cdc (
 
   // FABRIC SIDE
   input  wire         hclk,
-  input  wire         hrst_n,         // hclk half, clear on either reset
+  input  wire         hrst_n,         // hclk half, clear while the clk half is stopped
+  input  wire         hrun,           // released by the fabric side
   input  wire         start,
   input  wire [2:0]   start_op,
   input  wire [1:0]   start_lane,
   input  wire [31:0]  start_word,
-  input  wire [223:0] stage_words,    // held by the slave while the request is out
+  input  wire [223:0] stage_words,    // held by the slave while busy
   output wire         ready,
   output wire         busy,
   output reg          done,           // one cycle
@@ -39,7 +40,7 @@ module top_cdc (
   reg         answer_error;
   reg  [31:0] answer_rdata;
 
-  assign ready = hrst_n & ~pending;
+  assign ready = hrun & hrst_n & ~pending;
   assign busy = pending;
 
   agu_sync #(.RESET_VALUE(1'b0)) u_answer_sync (
@@ -96,7 +97,7 @@ module top_cdc (
     .q     (request_seen)
   );
 
-  // The payload is stable in hclk flops for as long as the request is out
+  // The payload is stable in hclk flops while the request is out and this half runs
   agu_clock_gate u_capture_gate (
     .clk     (clk),
     .rst_n   (crst_n),

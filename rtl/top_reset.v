@@ -11,6 +11,7 @@ module top_reset (
   output wire       fabric_rst_n,
   output wire       core_in_reset_h,  // core reset as seen in hclk
   output reg        cdc_rst_h_n,      // hclk half of the crossing
+  output reg        cdc_run_h,        // hclk half may start a request
   output reg        cdc_rst_c_n       // clk half of the crossing
 );
 
@@ -54,20 +55,14 @@ module top_reset (
   end
 
   // CORE RESET TOWARD HCLK
-  // A core reset can be as short as two clk cycles, which hclk may miss.
-  // The copy sent to hclk is stretched by six cycles so that it spans more than two hclk periods.
-  reg [2:0] stretch_count;
-  reg       core_reset_long;
+  // The copy sent to hclk stays high after the core reset until the fabric
+  // side has answered by stopping the crossing, so hclk sees a reset of any
+  // width.
+  reg  core_reset_long;
+  wire cdc_run_c;
 
   always @(posedge clk) begin
-    if (!core_rst_n) begin
-      stretch_count <= 3'd6;
-      core_reset_long <= 1'b1;
-    end else begin
-      if (stretch_count != 3'd0)
-        stretch_count <= stretch_count - 3'd1;
-      core_reset_long <= (stretch_count != 3'd0);
-    end
+    core_reset_long <= ~core_rst_n | (core_reset_long & cdc_run_c);
   end
 
   agu_sync #(.RESET_VALUE(1'b0)) u_core_to_hclk (
@@ -78,23 +73,37 @@ module top_reset (
   );
 
   // CROSSING RESETS
-  // The hclk half clears on either reset. The clk half also stays clear
-  // while the hclk half is held, so a request toggled before a reset is never replayed.
-  wire fabric_half_run_c;
+  // Either reset first stops the clk half, and the hclk half is cleared only
+  // while it sees the clk half stopped. The clk half restarts only once
+  // cdc_run_h has fallen and risen again around that clear, so a request
+  // toggled before a reset of any width is never taken after it.
+  reg  fabric_cleared;
+  wire core_half_run_h;
+
+  // No reset, so that a reset of either domain never shows the clk half stopped when it is not
+  agu_sync #(.RESET_VALUE(1'b0)) u_core_half_to_hclk (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (cdc_rst_c_n),
+    .q     (core_half_run_h)
+  );
 
   always @(posedge hclk) begin
-    cdc_rst_h_n <= fabric_rst_n & ~core_in_reset_h;
+    cdc_rst_h_n <= core_half_run_h;
+    fabric_cleared <= ~cdc_run_h & (fabric_cleared | ~cdc_rst_h_n);
+    cdc_run_h <= fabric_rst_n & ~core_in_reset_h & (cdc_run_h | fabric_cleared);
   end
 
-  agu_sync #(.RESET_VALUE(1'b0)) u_fabric_to_clk (
+  // Cleared to 1, so that the core reset is answered only by a cdc_run_h sampled after it
+  agu_sync #(.RESET_VALUE(1'b1)) u_fabric_to_clk (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (cdc_rst_h_n),
-    .q     (fabric_half_run_c)
+    .d     (cdc_run_h),
+    .q     (cdc_run_c)
   );
 
   always @(posedge clk) begin
-    cdc_rst_c_n <= core_rst_n & fabric_half_run_c;
+    cdc_rst_c_n <= core_rst_n & ~core_reset_long & cdc_run_c;
   end
 
 endmodule
