@@ -62,7 +62,8 @@ as a long reset.
 The block's own reset reaches its ports two ``clk`` cycles after ``rst_n``
 falls, and a short pulse can rise again before that. So ``sp{g}_req_valid``
 may still be high at the first two rising edges of ``clk`` after ``rst_n``
-falls, and the scratchpad must drop those requests, together with the
+falls, or at the first three when the fall comes just ahead of an edge, and
+the scratchpad must drop those requests, together with the
 credits and returns that they would earn, even when ``rst_n`` is high again by
 then.
 

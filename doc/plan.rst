@@ -389,8 +389,9 @@ and ``FSTAT`` bit 0 shows the core reset. A core access waiting on the crossing
 when the reset arrives gets ERROR.
 
 A fabric reset alone clears ``top_ahb``, the ``DESC`` staging words and both
-halves of every crossing. A descriptor that was crossing is dropped. The core
-keeps running, and the lanes work through the descriptors already queued with
+halves of every crossing. A PUSH that the reset meets before its request has
+left the slave is dropped, and one whose request has already left is queued
+whole. The core keeps running, and the lanes work through the descriptors already queued with
 ``HOLD``, ``LSTAT`` and the error flags unchanged.
 
 The address-phase capture register of the slave is not held by the delayed
