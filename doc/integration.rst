@@ -60,12 +60,14 @@ block acts on the fall at once, and a short pulse leaves it in the same state
 as a long reset.
 
 The block's own reset reaches its ports two ``clk`` cycles after ``rst_n``
-falls, and a short pulse can rise again before that. So ``sp{g}_req_valid``
-may still be high at the first two rising edges of ``clk`` after ``rst_n``
-falls, or at the first three when the fall comes just ahead of an edge, and
-the scratchpad must drop those requests, together with the
-credits and returns that they would earn, even when ``rst_n`` is high again by
-then.
+falls, and a short pulse can rise again before that. So ``sp{g}_req_valid``,
+``sp{g}_rsp_ready``, ``te{l}_ld_valid`` and ``te{l}_st_ready`` may still be
+high at the first two rising edges of ``clk`` after ``rst_n`` falls, or at the
+first three when the fall comes just ahead of an edge. The scratchpad must
+drop the requests at those edges, together with the credits and returns that
+they would earn, and the engines must drop the load beats, even when
+``rst_n`` is high again by then. Returns and store beats transferred at those
+edges are dropped by the block.
 
 While the logic behind a port is in reset, that port takes no transfer.
 
@@ -79,7 +81,8 @@ While the logic behind a port is in reset, that port takes no transfer.
    * - ``rst_n``
      - Lanes, merge partition, crossbar and descriptor queue are cleared,
        pending writes are dropped and ``HOLD`` is 0. ``te{l}_ld_valid``,
-       ``te{l}_st_ready``, ``sp{g}_req_valid`` and ``sp{g}_rsp_ready`` are 0.
+       ``te{l}_st_ready``, ``sp{g}_req_valid`` and ``sp{g}_rsp_ready`` are 0
+       after the first three ``clk`` edges that follow the fall of ``rst_n``.
      - ``ID``, ``FSTAT`` and ``DESC`` answer and keep their contents. Core
        accesses get ERROR, and ``FSTAT`` bit 0 is 1.
    * - ``hresetn``
@@ -165,7 +168,10 @@ Software
   data for it and goes on with the next one. Clear the flag with ``ERRCLR``.
 * Between lanes, order needs a barrier. After the producing lanes' stores,
   poll ``LSTAT`` until the stores-done bit is 1 on every lane that stored, and
-  only then signal the barrier. Reads from any lane after that return the
+  only then signal the barrier. Stores done covers every store descriptor
+  pushed to the lane, so push the next store descriptor to a producing lane
+  only after its stores done has been seen, or the barrier waits for that
+  store as well. Reads from any lane after that return the
   stored bytes, unless they hit a stale open line.
 * A lane's open lines are not kept coherent with other lanes' stores. In the
   base revision a load after a barrier can still hit a stale line that the

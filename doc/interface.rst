@@ -101,8 +101,9 @@ Scratchpad port rules
 * A write writes exactly the bytes whose mask bit is 1.
 * Returns need not come in request order. The tag routes them: bits 7:6 name
   the lane and bits 5:0 the staging slot.
-* ``sp{g}_rsp_ready`` is high while the core is out of reset and the port's
-  return register is empty or its entry goes to its lane in this cycle. It is
+* ``sp{g}_rsp_ready`` is high while the core is out of reset (it falls within
+  three ``clk`` edges of the fall of ``rst_n``) and the port's return register
+  is empty or its entry goes to its lane in this cycle. It is
   formed from registers only and depends on no input of the same cycle.
 * ``rst_n`` is also the scratchpad's reset for these ports. No credit or return
   of a request made before a core reset may arrive after it.

@@ -373,7 +373,9 @@ its queue whole or not at all.
 While the logic behind a port is in reset, that port takes no transfer:
 
 * ``te{l}_ld_valid``, ``te{l}_st_ready``, ``sp{g}_req_valid`` and
-  ``sp{g}_rsp_ready`` are 0 from their reset registers.
+  ``sp{g}_rsp_ready`` are 0 from their reset registers, which the reset
+  copies reach at the second ``clk`` edge after ``rst_n`` falls (the third
+  when the fall comes just ahead of an edge).
 * ``sp{g}_req_credit`` pulses are ignored, and the credit count restarts at 32.
 * The AHB-Lite slave answers core accesses with ERROR while the core is in
   reset, and drives ``ahb_hreadyout`` high while ``hresetn`` is low.
