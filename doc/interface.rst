@@ -405,12 +405,17 @@ a cycle in this order: a first-class drain; then released reads, oldest first;
 then new reads; then other eligible drains, oldest first. While a first-class
 drain of its bank group waits only for the drain choice and a credit, a port
 sends a read only if it holds more than one credit, so reads never take the
-credit that the drain needs. The age of an entry counts the cycles since its
-last write, up to 15, and drains are ordered by age in groups of four cycles
-(0 to 3, 4 to 7 and so on), with the lower entry number winning within a
-group. A drain candidate that loses on its port gives the next pick to the
-other bank groups for one cycle, so one port that is busy with reads does not
-stop drains on the others. A drain never leaves ahead of an older read of its
-line on the same port. With credits returned, every accepted write reaches the
-scratchpad within a bounded time, and reads of other lines do not lengthen it.
-Under contention a read has no latency bound.
+credit that the drain needs. One drain a cycle is chosen for the whole
+partition. Entries with a held read and expired entries are chosen first, by
+the number of timer ticks across which they have been open, counted up to 7 and
+taken in pairs (0 and 1, 2 and 3, 4 and 5, 6 and 7), most first. Every other
+eligible entry follows, also one that is first class only because 48 or more
+entries are in use, by age. The age counts the cycles since the last write, up
+to 15, in groups of four cycles (0 to 3, 4 to 7 and so on), oldest first. The
+lower entry number wins within a pair or group. A drain candidate that loses on
+its port gives the next pick to the other bank groups for one cycle, so one
+port that is busy with reads does not stop drains on the others. A drain never
+leaves ahead of an older read of its line on the same port. With credits
+returned, every accepted write reaches the scratchpad within a bounded time
+(derived in ``doc/plan.rst``, Ordering), however many lanes write, and reads of
+other lines do not lengthen it. Under contention a read has no latency bound.

@@ -38,16 +38,18 @@ once no write has merged into it for 8 cycles, at once when a read has marked
 it, at once when 48 or more entries are in use, and at once when it has
 expired (see below). The data macros have one port, so one drain a cycle is
 chosen for the whole partition, one cycle ahead, and only for a port that has
-a credit. Marked and expired entries, or all entries while 48 or more are in
-use, come first. Within a class the entry with the most cycles since its last
-write goes first, counted in steps of four up to 15, and the lowest entry
-number breaks a tie. Each port then picks one request a cycle in the order of
-the interface: a first-class drain, released reads (oldest first), new reads
-(round robin among lanes, the older slot first within a lane), any other
-drain. While a first-class drain of its bank group needs only the choice and a
-credit, a port grants a read only from its second credit onwards. The pending
-entries register which groups have such a drain, leaving out the credits and
-the choice steps.
+a credit. Marked and expired entries come first, the one open across the most
+timer ticks first, counted up to 7 in pairs. Every other eligible entry
+follows, the one with the most cycles since its last write first, counted in
+steps of four up to 15. The lowest entry number breaks a tie. While 48 or more
+entries are in use every entry is eligible and first class at its port, but it
+keeps its place in this order. Each port then picks one request a cycle in the
+order of the interface: a first-class drain, released reads (oldest first),
+new reads (round robin among lanes, the older slot first within a lane), any
+other drain. While a first-class drain of its bank group needs only the choice
+and a credit, a port grants a read only from its second credit onwards. The
+pending entries register which groups have such a drain, leaving out the
+credits and the choice steps.
 
 The drain is chosen in three registered steps, and the grant feeds none of
 them:
@@ -109,9 +111,17 @@ choices below.
   each returning credit between the choice and the offer. With both rules a
   write reaches its port within a bound that reads do not lengthen (derived
   in ``doc/plan.rst``).
-* "Oldest first" among drains is measured from the last write, in the steps
-  given above, and not from allocation. Correctness does not rest on it,
-  because entries of one line are ordered by their predecessor links.
+* Being first class because 48 or more entries are in use does not move an
+  entry up in the drain choice. Otherwise every entry of one age step would
+  tie, and the lowest entry number would win. New writes take the lowest free
+  entry, so writes that keep the buffer full would turn the low entries over
+  while an expired entry with a higher number waited without limit. Marked
+  and expired entries are ranked by the ticks they have been open, so only
+  entries allocated before a waiting entry expired can go ahead of it, for at
+  least six ticks (``doc/plan.rst`` derives the bound).
+* "Oldest first" among other drains is measured from the last write, in the
+  steps given above, and not from allocation. Correctness does not rest on
+  it, because entries of one line are ordered by their predecessor links.
 * A write is admitted only while a pending entry is free, even when it would
   merge into an open entry. This keeps the tag compare out of the admission
   and out of the lane's ready. It matters only when all 64 entries are in use,
@@ -160,10 +170,10 @@ deadlock                    from every reachable state, a state with every
 =================== ===================================================== ========== ======
 model               size                                                  states     time
 =================== ===================================================== ========== ======
-``messages.m``      2 lanes with 2 requests each, 1 read tag a lane,      2,131,750  85 s
+``messages.m``      2 lanes with 2 requests each, 1 read tag a lane,      2,131,750  88 s
                     2 lines on 2 ports, 2 entries, 2 bytes a line,
                     1 credit a port
-``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,507,501  146 s
+``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,507,717  132 s
                     slot a lane, 2 lines on 2 ports, 2 entries, 2 bytes
                     a line, 1 credit a port that can start in use
 =================== ===================================================== ========== ======
@@ -183,17 +193,18 @@ Both models had to be cut to stay under five minutes.
   requests in all. With four requests it did not finish in 15 minutes.
 * The idle limit is 1 cycle instead of 8, and "48 or more in use" becomes
   "both entries in use".
-* The 64-cycle expiry, the age steps and the skip of a losing bank group are
-  left out. The pipeline model picks the drain candidate by class and lowest
-  entry, and it picks the free entry freely, which covers the lowest-entry
-  choice of the RTL. An expiry that may fall on any live entry in any cycle,
-  closing it and making it first class, took ``merge_pipe.m`` to 4,264,713
-  states and 522 s. That run passed, but it is not part of ``make model``.
+* The 64-cycle expiry, the tick count, the age steps and the skip of a losing
+  bank group are left out. The pipeline model picks the drain candidate with
+  marked entries first and then by lowest entry, and it picks the free entry
+  freely, which covers the lowest-entry choice of the RTL. An expiry that may
+  fall on any live entry in any cycle, closing it and making it first class,
+  took ``merge_pipe.m`` to 4,278,297 states and 516 s. That run passed, but it
+  is not part of ``make model``.
 * Each port carries one line, so a read and a drain on one port are always
   of the same line. The order between a first-class drain and reads of other
   lines, and the last credit that a port keeps for such a drain, never take
   effect in ``merge_pipe.m``. The model holds the rule, and the same model
-  without it reaches the same 1,507,501 states.
+  without it reaches the same 1,507,717 states.
 * ``merge_pipe.m`` holds one tag an entry. The RTL keeps a second copy
   (``merge_lines``) from which the presented drain reads its line. The copy
   is written in the same cycle, with the same enable and address, as the

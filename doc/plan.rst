@@ -298,29 +298,47 @@ The rules are:
 
 An expired entry is a first-class drain, and a port keeps its last credit for
 a waiting first-class drain of its group, so reads do not lengthen the time
-that a write takes to the scratchpad. We count it from the cycle X in which
-the write enters the merge partition's input register to the cycle in which
-it shows on ``sp{g}_req_valid``:
+that a write takes to the scratchpad. Entries with a held read and expired
+entries are chosen ahead of entries that are first class only because 48 or
+more are in use, and among themselves by the timer ticks they have been open,
+so writes that keep the buffer full do not lengthen it either. We count it
+from the cycle X in which the write enters the merge partition's input
+register to the cycle in which it shows on ``sp{g}_req_valid``, while every
+port has a credit:
 
 * The write is admitted in X+1 and takes or merges into its entry in the apply
   cycle X+2. That entry was allocated in X+2 or earlier.
 * The timer ticks every 64 cycles, and an entry expires at the second tick
   after its allocation (the first, when it is allocated in a tick cycle). The
   entry has therefore expired by cycle X+130, which is reached when it is
-  allocated in X+2 just after a tick.
+  allocated in X+2 just after a tick. We call that tick T.
+* From T on, another entry is chosen ahead of the write's entry only if it has
+  a held read or has expired, and its tick count is in the same pair of the
+  drain order or a higher one. Until tick T+6 every such entry was allocated
+  by tick T, and a drained entry that is allocated again starts from zero
+  ticks, so at most 63 drains go ahead of the write's entry. A later entry
+  can first reach its pair at T+6, when it has been open across 6 ticks and
+  the write's entry across 7.
+* A drain leaves at least every second cycle, because writes reserve at most
+  every other data macro cycle, the presented drain is held across a reserved
+  cycle, and a first-class drain goes ahead of reads on its port. The 63
+  drains take at most 126 cycles, far less than the 384 cycles to T+6.
 * The three steps of the drain choice and the arbitration and port output
   registers take 5 more cycles.
 * An entry that expires while it passes through the choice as an ordinary
   drain loses that offer, its group skips one pick, and it is chosen again, at
   most 3 more cycles.
 
-A write whose port carries only reads therefore reaches that port at most 138
-cycles after it enters the input register, however long the reads go on, as
-long as the port has a credit. Without one, the drain takes the next credit
-that returns. Older requests of its own line go first (its predecessor entry
-and reads that were in a read slot when the entry was allocated), and other
-writes add the data macro cycles of their merges and the drains chosen ahead
-of it. First-class drains are ordered by age step and then by entry number.
+A write therefore reaches its port at most 264 cycles (130 + 126 + 5 + 3)
+after it enters the input register, with any number of lanes writing and the
+buffer full, however long reads of other lines go on. When no other entry has
+a held read or has expired, no drain goes ahead of it and the bound is 138
+cycles. A port without a credit holds its drains until credits return. Every
+entry chosen ahead of the write's entry from then on was allocated by the next
+tick, so the same count gives at most 134 cycles once the ports have credits
+again. Older requests of its own line go first. Its predecessor entry is one
+of the 63, and reads that were in a read slot when the entry was allocated add
+the time they take to leave on the port.
 
 The barrier is built on the per-lane stores-done bit in ``LSTAT``. It is set
 once every store descriptor pushed to the lane has taken its beats and they

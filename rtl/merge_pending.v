@@ -61,8 +61,7 @@ module merge_pending (
   reg  [63:0]   pred_valid_q;
   reg  [511:0]  blockers_q;
   reg  [255:0]  age_q;                 // cycles since the last write, saturating
-  reg  [63:0]   seen_q;                // open across one expiry tick
-  reg  [63:0]   expired_q;             // open across two ticks
+  reg  [191:0]  ticks_q;               // expiry ticks seen while open, saturating at 7
   wire [383:0]  pred_q;
   wire [1663:0] tag_q;
   wire [127:0]  group_q;
@@ -154,6 +153,7 @@ module merge_pending (
 
       wire       pred_drains = drain_now & (present_entry_q == pred_q[6*e +: 6]);
       wire [3:0] age = age_q[4*e +: 4];
+      wire [2:0] ticks = ticks_q[3*e +: 3];
       wire [7:0] blockers = blockers_q[8*e +: 8];
 
       always @(posedge clk) begin
@@ -181,15 +181,13 @@ module merge_pending (
           pred_valid_q[e] <= 1'b0;
           blockers_q[8*e +: 8] <= 8'd0;
           age_q[4*e +: 4] <= 4'd0;
-          seen_q[e] <= 1'b0;
-          expired_q[e] <= 1'b0;
+          ticks_q[3*e +: 3] <= 3'd0;
         end else if (claim_onehot[e]) begin
           marked_q[e] <= 1'b0;
           pred_valid_q[e] <= pred_valid_next;
           blockers_q[8*e +: 8] <= apply_blockers;
           age_q[4*e +: 4] <= 4'd1;
-          seen_q[e] <= tick;
-          expired_q[e] <= 1'b0;
+          ticks_q[3*e +: 3] <= {2'd0, tick};
         end else begin
           marked_q[e] <= marked[e];
           pred_valid_q[e] <= pred_valid_q[e] & ~pred_drains;
@@ -198,10 +196,8 @@ module merge_pending (
             age_q[4*e +: 4] <= 4'd1;
           else if (age != 4'd15)
             age_q[4*e +: 4] <= age + 4'd1;
-          if (tick) begin
-            seen_q[e] <= valid_q[e];
-            expired_q[e] <= expired_q[e] | (valid_q[e] & seen_q[e]);
-          end
+          if (tick & valid_q[e] & (ticks != 3'd7))
+            ticks_q[3*e +: 3] <= ticks + 3'd1;
         end
       end
 
@@ -402,6 +398,9 @@ module merge_pending (
   wire [63:0] eligible;
   wire [63:0] drainable;
   wire [63:0] first_class;
+  wire [63:0] expired;
+  wire [63:0] urgent;
+  wire [127:0] rank;
 
   // The entry that the applied write merges into counts as in flight already
   wire [63:0] inflight = inflight_q | apply_target;
@@ -422,8 +421,11 @@ module merge_pending (
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_eligible
       wire [1:0] group = group_q[2*e +: 2];
-      assign eligible[e] = valid_q[e] & (age_q[4*e+3] | marked[e] | full | expired_q[e]);   // age bit 3: 8 cycles idle
-      assign first_class[e] = marked[e] | full | expired_q[e];
+      assign expired[e] = |ticks_q[3*e+1 +: 2];
+      assign urgent[e] = marked[e] | expired[e];
+      assign rank[2*e +: 2] = urgent[e] ? ticks_q[3*e+1 +: 2] : age_q[4*e+2 +: 2];
+      assign eligible[e] = valid_q[e] & (age_q[4*e+3] | urgent[e] | full);   // age bit 3: 8 cycles idle
+      assign first_class[e] = urgent[e] | full;
       assign drainable[e] = eligible[e] & ~inflight[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8])
                           & group_ok_q[group] & ~candidate_onehot[e] & ~present_onehot[e];
     end
@@ -453,7 +455,10 @@ module merge_pending (
       first_waiting_q <= first_ready_group;
   end
 
-  // Step 1: first priority for entries with a held read, expired entries, or all when 48 are in use, then by bucket of age
+  // Step 1: entries with a held read and expired entries first, by pairs of
+  // expiry ticks, then all others by bucket of age. Being first class only
+  // because 48 are in use gives no rank, because new writes take the lowest
+  // free entry and would keep overtaking an expired entry with a higher number.
   wire [511:0] level_vector;
   wire [7:0]   level_any;
   wire [7:0]   level_top;
@@ -463,7 +468,11 @@ module merge_pending (
     for (level = 0; level < 8; level = level + 1) begin : g_level
       localparam [2:0] KEY = level;
       for (e = 0; e < 64; e = e + 1) begin : g_member
-        assign level_vector[64*level+e] = drainable[e] & (first_class[e] == KEY[2]) & (age_q[4*e+2 +: 2] == KEY[1:0]);
+        if (KEY[2]) begin : g_urgent
+          assign level_vector[64*level+e] = drainable[e] & urgent[e] & (ticks_q[3*e+1 +: 2] == KEY[1:0]);
+        end else begin : g_other
+          assign level_vector[64*level+e] = drainable[e] & ~urgent[e] & (age_q[4*e+2 +: 2] == KEY[1:0]);
+        end
       end
       assign level_any[level] = |level_vector[64*level +: 64];
       if (level == 7) begin : g_highest
@@ -474,7 +483,7 @@ module merge_pending (
     end
   endgenerate
 
-  // The entries of the top level are those whose class and age bucket equal its key
+  // The entries of the top level are those whose class and rank equal its key
   wire [2:0]  top_key;
   wire [63:0] level_pick;
 
@@ -484,7 +493,7 @@ module merge_pending (
 
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_pick
-      assign level_pick[e] = drainable[e] & (first_class[e] == top_key[2]) & (age_q[4*e+2 +: 2] == top_key[1:0]);
+      assign level_pick[e] = drainable[e] & (urgent[e] == top_key[2]) & (rank[2*e +: 2] == top_key[1:0]);
     end
   endgenerate
 
@@ -612,7 +621,7 @@ module merge_pending (
   assign candidate_newest = |(newest_q & present_onehot);
   assign entry_valid = valid_q;
   assign entry_newest = newest_q;
-  assign entry_open = valid_q & newest_q & ~marked & ~expired_q & ~candidate_onehot & ~present_onehot;
+  assign entry_open = valid_q & newest_q & ~marked & ~expired & ~candidate_onehot & ~present_onehot;
   assign entry_tag = tag_q;
   assign free_valid = free_valid_q;
   assign pipe_accept = ~apply_valid_q & (~pipe_valid_q | reserved_q);

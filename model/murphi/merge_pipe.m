@@ -573,17 +573,18 @@ begin
 
   -- DRAIN CHOICE in three registered steps; the grant is not looked at, and
   -- entries held in a later step are left out of the earlier ones
-  -- step 1: drainable entries of the best class
+  -- step 1: drainable entries of the best class, marked entries ahead of those
+  -- that are first class only because both entries are in use
   for e: entry_t do
     n.level_pick[e] := false;
   endfor;
   for pass: 0..1 do
     for e: entry_t do
       if !exists f: entry_t do n.level_pick[f] endexists
-         & drainable(m, e) & credit_ok[m.entries[e].line] & (first_priority(m, e) = (pass = 0))
+         & drainable(m, e) & credit_ok[m.entries[e].line] & (m.entries[e].marked = (pass = 0))
          & !(m.candidate_valid & m.candidate = e) & !(m.present_valid & m.present = e) then
         for f: entry_t do
-          if drainable(m, f) & credit_ok[m.entries[f].line] & (first_priority(m, f) = (pass = 0))
+          if drainable(m, f) & credit_ok[m.entries[f].line] & (m.entries[f].marked = (pass = 0))
              & !(m.candidate_valid & m.candidate = f) & !(m.present_valid & m.present = f) then
             n.level_pick[f] := true;
           endif;
