@@ -57,7 +57,10 @@ made before the reset is dropped with it. After the reset the block starts with
 released asynchronously, because the block synchronizes them. Either may be of
 any width, down to a pulse that falls and rises between two ``clk`` edges. The
 block acts on the fall at once, and a short pulse leaves it in the same state
-as a long reset.
+as a long reset. Resets of either kind may follow each other at any spacing.
+A reset that starts while the register crossing is still restarting after the
+previous one restarts it again, and a core access after it is either
+completed or answered with ERROR.
 
 The block's own reset reaches its ports two ``clk`` cycles after ``rst_n``
 falls, and a short pulse can rise again before that. So ``sp{g}_req_valid``

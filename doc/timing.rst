@@ -219,27 +219,43 @@ source                                                                          
 ``u_reset.core_reset_long``                                                                         ``hclk`` synchronizer ``u_reset.u_core_to_hclk``
 ``u_reset.cdc_rst_c_n``                                                                             ``hclk`` synchronizer ``u_reset.u_core_half_to_hclk``
 ``u_reset.cdc_run_h``                                                                               ``clk``  synchronizer ``u_reset.u_fabric_to_clk``
+``u_reset.run_echo_c``                                                                              ``hclk`` synchronizer ``u_reset.u_echo_to_hclk``
 ``u_cdc.op_hold``, ``lane_hold``, ``word_hold``, the ``u_ahb`` staging words and their lane selects ``clk``  qualified    ``u_cdc.cmd_op``, ``cmd_lane``, ``cmd_data``
 ``u_cdc.answer_error``, ``answer_rdata``                                                            ``hclk`` qualified    ``u_cdc.done_error``, ``done_rdata``
 =================================================================================================== ======== ============ ============================================
 
-The three reset levels form a handshake, and each is held until the other
-side has answered it:
+The reset levels form a handshake, and each is held until the other side has
+answered it:
 
 * Either reset first holds the clk half in reset (``cdc_rst_c_n`` low). A core
-  reset does so directly. A fabric reset drops ``cdc_run_h``, and the clk half
-  stops once it sees that.
-* The hclk half is cleared (``cdc_rst_h_n`` low) only while it sees the clk
-  half stopped. ``cdc_run_h`` rises again only after that clear, and after
-  ``core_reset_long`` has fallen.
-* ``core_reset_long`` stays high after a core reset until the clk side has
-  seen ``cdc_run_h`` low, and the clk half is released only once it then
-  sees ``cdc_run_h`` high. ``u_fabric_to_clk`` is cleared to 1 by the core
-  reset, so only a value sampled after the reset can answer it.
+  reset does so directly and raises ``core_reset_long``, which hclk sees
+  because it stays high for at least three ``clk`` cycles. Both resets drop
+  ``cdc_run_h``, and the clk half stops once it sees that.
+* ``cdc_run_h`` and ``run_echo_c``, the clk side's registered copy of it, form
+  a four-phase handshake. ``cdc_run_h`` falls only once the echo has answered
+  its last rise, and rises only once the echo has answered its fall, the hclk
+  half has been cleared after that answer and ``core_reset_long`` has fallen.
+  Every level of the echo therefore answers the current reset, and a low echo
+  left from an earlier reset is never taken as the answer to a later one.
+* A fabric reset must stop the hclk half at once, so it clears
+  ``u_echo_to_hclk`` to 1 for its two ``hclk`` edges and ``cdc_run_h`` falls
+  without waiting. The high level that it cuts short lasts at least one
+  ``hclk`` period, so the clk side still sees it. The echo sampled after the
+  reset is never older than that level, which holds for a ``clk`` period
+  below 1.5 ns.
+* The hclk half is held in reset (``cdc_rst_h_n`` low) while it sees the clk
+  half stopped or the echo low, so it runs only after the echo has answered
+  the release.
+* ``core_reset_long`` stays high until the clk side has seen ``cdc_run_h``
+  low, and the clk half is released only once it then sees ``cdc_run_h``
+  high. ``u_fabric_to_clk`` and ``u_core_half_to_hclk`` have no reset, so the
+  echo follows every level of ``cdc_run_h``.
 
 A request toggled before either reset is therefore never taken by the clk half
-after that reset, whatever the width of the reset and its phase against either
-clock.
+after that reset, and a second reset that starts before the crossing has
+restarted gets a handshake of its own, whatever the widths of the resets and
+their phases against either clock. The slave also ends a transfer with ERROR
+when the hclk half is cleared while its request is out without an answer.
 
 The 943 ps bound on the held words is what makes the qualified crossings safe:
 

@@ -103,6 +103,8 @@ module top_ahb (
   // DATA PHASE
   // After a reset that met a request on the crossing, accesses to DESC, PUSH
   // and the core registers wait until the crossing is idle and DESC cleared.
+  // A request whose hclk half is cleared without done ends with ERROR, so the
+  // transfer never waits for an answer that cannot come.
   reg  [2:0] state;
   reg  [2:0] next_state;
   reg        clear_owed;
@@ -129,6 +131,8 @@ module top_ahb (
           next_state = ERROR1;
         else if (done)
           next_state = done_error ? ERROR1 : OKAY;
+        else if (!cdc_busy)
+          next_state = ERROR1;
       end
       ERROR1:  next_state = ERROR2;
       default: next_state = IDLE;

@@ -55,14 +55,16 @@ module top_reset (
   end
 
   // CORE RESET TOWARD HCLK
-  // The copy sent to hclk stays high after the core reset until the fabric
-  // side has answered by stopping the crossing, so hclk sees a reset of any
-  // width.
+  // The copy sent to hclk stays high for at least three cycles, so hclk sees
+  // a core reset of any width, and until the clk side has seen cdc_run_h low.
   reg  core_reset_long;
+  reg  core_rst_q_n;
+  reg  run_echo_c;
   wire cdc_run_c;
 
   always @(posedge clk) begin
-    core_reset_long <= ~core_rst_n | (core_reset_long & cdc_run_c);
+    core_rst_q_n <= core_rst_n;
+    core_reset_long <= ~core_rst_n | ~core_rst_q_n | (core_reset_long & cdc_run_c);
   end
 
   agu_sync #(.RESET_VALUE(1'b0)) u_core_to_hclk (
@@ -73,12 +75,18 @@ module top_reset (
   );
 
   // CROSSING RESETS
-  // Either reset first stops the clk half, and the hclk half is cleared only
-  // while it sees the clk half stopped. The clk half restarts only once
-  // cdc_run_h has fallen and risen again around that clear, so a request
-  // toggled before a reset of any width is never taken after it.
+  // cdc_run_h and its echo from the clk side form a four-phase handshake.
+  // cdc_run_h falls only once the echo has answered its last rise, and rises
+  // only once the echo has answered its fall and the hclk half has been
+  // cleared after that answer. So every level of the echo belongs to the
+  // current round, and a clk half stopped for an earlier reset never counts.
+  // A fabric reset forces the echo high, so cdc_run_h falls at once. The high
+  // level that it cuts short still reaches the clk side, since it lasts a
+  // whole hclk period.
   reg  fabric_cleared;
   wire core_half_run_h;
+  wire run_echo_h;
+  wire stop_h = ~fabric_rst_n | core_in_reset_h;
 
   // No reset, so that a reset of either domain never shows the clk half stopped when it is not
   agu_sync #(.RESET_VALUE(1'b0)) u_core_half_to_hclk (
@@ -88,21 +96,29 @@ module top_reset (
     .q     (core_half_run_h)
   );
 
+  agu_sync #(.RESET_VALUE(1'b1)) u_echo_to_hclk (
+    .clk   (hclk),
+    .rst_n (fabric_rst_n),
+    .d     (run_echo_c),
+    .q     (run_echo_h)
+  );
+
   always @(posedge hclk) begin
-    cdc_rst_h_n <= core_half_run_h;
-    fabric_cleared <= ~cdc_run_h & (fabric_cleared | ~cdc_rst_h_n);
-    cdc_run_h <= fabric_rst_n & ~core_in_reset_h & (cdc_run_h | fabric_cleared);
+    cdc_rst_h_n <= core_half_run_h & run_echo_h;
+    fabric_cleared <= fabric_rst_n & ~cdc_run_h & (fabric_cleared | (~run_echo_h & ~cdc_rst_h_n));
+    cdc_run_h <= (cdc_run_h & ~(stop_h & run_echo_h)) | (~cdc_run_h & fabric_cleared & ~stop_h);
   end
 
-  // Cleared to 1, so that the core reset is answered only by a cdc_run_h sampled after it
-  agu_sync #(.RESET_VALUE(1'b1)) u_fabric_to_clk (
+  // No reset, so that the echo follows every level of cdc_run_h
+  agu_sync #(.RESET_VALUE(1'b0)) u_fabric_to_clk (
     .clk   (clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (cdc_run_h),
     .q     (cdc_run_c)
   );
 
   always @(posedge clk) begin
+    run_echo_c <= cdc_run_c;
     cdc_rst_c_n <= core_rst_n & ~core_reset_long & cdc_run_c;
   end
 

@@ -84,13 +84,13 @@ reason = "request and answer toggles of the register crossing, each into a two-s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset.core_reset_long", "u_reset.cdc_run_h", "u_reset.cdc_rst_c_n"]
-reason = "levels of the crossing's reset handshake, each held until the other side has answered it: the core reset into hclk, the fabric side's release into clk and the clk half's reset into hclk, each into a two-stage agu_sync"
+from = ["u_reset.core_reset_long", "u_reset.cdc_run_h", "u_reset.run_echo_c", "u_reset.cdc_rst_c_n"]
+reason = "levels of the crossing's reset handshake, each held until the other side has answered it: the core reset into hclk, the fabric side's run level into clk, its echo back into hclk and the clk half's reset into hclk, each into a two-stage agu_sync"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc.op_hold", "u_cdc.lane_hold", "u_cdc.word_hold", "u_ahb.stage*"]
-reason = "command words, the staged descriptor words and their lane selects change only at the request's launch, or while no request is out, or while the fabric half sees the core half held in reset, so a fabric reset waits to clear them until the core half can no longer load them; the core half loads them through a clock gate opened by the synchronized toggle"
+reason = "command words, the staged descriptor words and their lane selects change only at the request's launch or while no request is out, and a request ends only with its answer or with the clear of the hclk half, which comes once the core half has stopped, so a fabric reset waits to clear them until the core half can no longer load them; the core half loads them through a clock gate opened by the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
