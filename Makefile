@@ -281,12 +281,12 @@ merge-compare-bad:
 # DIRECTED RUNS
 # The runs of the top's testbench for stores done with a beat taken ahead, a
 # write beside read streams, busy during a store, a fabric reset during a
-# PUSH and short core resets. directed-base runs them on the RTL of
-# DIRECTED_BASE, read from git, where each must fail; it needs the history,
-# so it runs outside CI.
+# PUSH, short core resets and a second reset close behind the first.
+# directed-base runs them on the RTL of DIRECTED_BASE, read from git, where
+# each must fail; it needs the history, so it runs outside CI.
 .PHONY: directed directed-base
 DIRECTED_BASE ?= b25773c
-DIRECTED_RUNS := storesahead writedrain storebusy pushreset shortreset
+DIRECTED_RUNS := storesahead writedrain storebusy pushreset shortreset resetpairs
 
 directed:
 	@bash tests/directed.sh -o build/directed -t "$(DIRECTED_RUNS)"

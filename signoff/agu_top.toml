@@ -116,7 +116,8 @@ files = [
   "tb/agu_te_lane.sv",
   "tb/agu_top_tb.sv"
 ]
-plusargs = ["+test=storesahead", "+test=writedrain", "+test=storebusy", "+test=pushreset", "+test=shortreset"]
+plusargs = ["+test=storesahead", "+test=writedrain", "+test=storebusy", "+test=pushreset", "+test=shortreset",
+            "+test=resetpairs"]
 
 [power]
 workload = "test=workload"

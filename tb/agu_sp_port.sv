@@ -38,6 +38,7 @@ module agu_sp_port #(
   int        outstanding;        // requests that hold one of the block's credits
   longint    last_due;
   bit        presenting;
+  int        after_fall;         // rising clk edges since rst_n fell, saturating
 
   initial begin
     req_credit = 1'b0;
@@ -47,8 +48,17 @@ module agu_sp_port #(
     outstanding = 0;
     last_due = 0;
     presenting = 1'b0;
+    after_fall = 0;
   end
 
+  always @(negedge rst_n)
+    after_fall <= 0;
+
+  always @(posedge clk)
+    if (after_fall < RESET_LAG_EDGES)
+      after_fall <= after_fall + 1;
+
+  // A request at the first edges after a fall is dropped like one made before the reset
   always @(posedge clk or negedge rst_n) begin
     request_t  request;
     response_t response;
@@ -56,7 +66,7 @@ module agu_sp_port #(
     int        latency;
     int        pick;
 
-    if (!rst_n) begin
+    if (!rst_n || after_fall < RESET_LAG_EDGES) begin
 
       // RESET DROPS EVERYTHING IN FLIGHT
       foreach (queue[i])

@@ -38,6 +38,10 @@ package agu_tb_pkg;
   bit     checking;
   int     errors;
 
+  // The block's ports can still show a handshake at the first three rising clk edges after rst_n
+  // falls, even when rst_n is high again by then. The engines and the scratchpad drop those.
+  localparam int RESET_LAG_EDGES = 3;
+
   // ENGINE AND SCRATCHPAD SETTINGS
   int     load_ready_percent [LANES];
   int     load_ready_period [LANES];      // 0, or one low cycle in this many

@@ -21,6 +21,7 @@ module agu_te_lane #(
   logic         offered_last;
   logic         beat_started;    // first_valid already holds this beat's cycle
   logic         reset_seen;
+  int           after_fall;      // rising clk edges since rst_n fell, saturating
 
   initial begin
     ld_ready = 1'b0;
@@ -32,17 +33,28 @@ module agu_te_lane #(
     offered_last = 1'b0;
     beat_started = 1'b0;
     reset_seen = 1'b1;
+    after_fall = 0;
   end
 
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     reset_seen <= 1'b1;
+    after_fall <= 0;
+  end
+
+  always @(posedge clk)
+    if (after_fall < RESET_LAG_EDGES)
+      after_fall <= after_fall + 1;
+
+  function automatic bit settled();
+    return rst_n && after_fall >= RESET_LAG_EDGES;
+  endfunction
 
   // LOAD STREAM
   always @(posedge clk) begin
     beat_t wanted;
     logic  ready;
 
-    if (checking && rst_n && !reset_seen) begin
+    if (checking && settled() && !reset_seen) begin
       if (offered && !ld_valid)
         fail($sformatf("lane %0d dropped te_ld_valid before the transfer", LANE));
       else if (offered && (ld_data != offered_data || ld_last != offered_last))
@@ -73,7 +85,7 @@ module agu_te_lane #(
     end else
       beat_started <= 1'b0;
 
-    offered <= rst_n && ld_valid && !ld_ready;
+    offered <= settled() && ld_valid && !ld_ready;
     offered_data <= ld_data;
     offered_last <= ld_last;
     reset_seen <= !rst_n;
@@ -89,18 +101,21 @@ module agu_te_lane #(
   end
 
   // STORE STREAM
-  always @(posedge clk) begin
+  // The engine is reset with the block and offers nothing until the first edges after a fall of
+  // rst_n have passed.
+  always @(posedge clk or negedge rst_n) begin
     beat_t beat;
     logic  transferred;
 
-    transferred = st_valid && st_ready && rst_n;
+    transferred = st_valid && st_ready && settled();
     if (transferred && store_stream[LANE].size() > 0) begin
       void'(store_stream[LANE].pop_front());
       store_cycles[LANE].push_back(cycle);
     end
 
-    if (!rst_n) begin
+    if (!settled()) begin
       st_valid <= 1'b0;
+      st_last <= 1'b0;
     end else if (!st_valid || transferred) begin
       if (store_stream[LANE].size() > 0 && store_beats_allowed[LANE] != 0 &&
           (store_valid_percent[LANE] >= 100 || $urandom_range(99, 0) < store_valid_percent[LANE])) begin

@@ -272,8 +272,36 @@ module agu_top_tb;
     return low == 0 || high == LINE_BYTES - 1 || (size <= 32 && (size & (size - 1)) == 0 && low % size == 0);
   endfunction
 
+  // Requests at the first edges after a fall of rst_n are dropped by the scratchpad
+  int edges_after_fall = 0;
+
+  always @(negedge rst_n)
+    edges_after_fall <= 0;
+
+  always @(posedge clk)
+    if (edges_after_fall < RESET_LAG_EDGES)
+      edges_after_fall <= edges_after_fall + 1;
+
+  // handshakes that the block still shows at those edges
+  int lag_requests = 0;
+  int lag_returns = 0;
+  int lag_loads = 0;
+  int lag_stores = 0;
+
+  always @(posedge clk)
+    if (checking && edges_after_fall < RESET_LAG_EDGES) begin
+      for (int group = 0; group < GROUPS; group++) begin
+        lag_requests += sp_req_valid[group];
+        lag_returns += sp_rsp_valid[group] && sp_rsp_ready[group];
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        lag_loads += te_ld_valid[lane] && te_ld_ready[lane];
+        lag_stores += te_st_valid[lane] && te_st_ready[lane];
+      end
+    end
+
   always @(posedge clk) begin
-    if (checking && rst_n)
+    if (checking && rst_n && edges_after_fall >= RESET_LAG_EDGES)
       for (int group = 0; group < GROUPS; group++)
         if (sp_req_valid[group]) begin
           if (first_request_cycle < 0)
@@ -2751,6 +2779,100 @@ module agu_top_tb;
     report_lone_write(group, address, found, beat_cycle, reads, "credits returned at once");
     report_lone_write(group, scarce_address, scarce_found, scarce_beat_cycle, scarce_reads,
                       $sformatf("one credit every 5 to 7 cycles, %0d credits meanwhile", credits));
+    write_flood();
+  endtask
+
+  // MANY WRITERS AFTER A CREDIT STALL
+  // All four lanes store distinct full lines as fast as the block takes them. Every port holds
+  // back its credits for the first 400 cycles and then returns each credit 10 cycles after its
+  // request. The stall fills the pending buffer, and the writes that follow keep 48 or more
+  // entries in use. Counted from its beat, or from the end of the stall if that is later, a write
+  // has expired and reached the drain choice within 138 cycles. At most 63 other entries can go
+  // ahead of it, and each costs two cycles of the data macros, one for its drain and one for a
+  // merge. With 20 cycles for the lane's pipes and 10 for a credit to come back, every write must
+  // be on its port within 294 cycles, and the check allows FLOOD_BOUND.
+  localparam int FLOOD_BEATS = 500;
+  localparam int FLOOD_STALL = 400;
+  localparam int FLOOD_BOUND = 300;
+
+  task automatic write_flood();
+    descriptor_t   stores [LANES];
+    int            request_marks [GROUPS];
+    int            store_marks [LANES];
+    longint        reached [line_address_t];
+    longint        stall_end;
+    longint        start;
+    longint        latency;
+    longint        worst = -1;
+    line_address_t worst_line;
+    line_address_t line;
+    int            late = 0;
+    int            missing = 0;
+
+    // a held lane can take its first beat before the release, so the marks come first
+    for (int lane = 0; lane < LANES; lane++)
+      store_marks[lane] = store_cycles[lane].size();
+    reg_write(REG_HOLD, 32'hF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      stores[lane] = unit_descriptor(1'b1, region(lane, 8), FLOOD_BEATS);
+      push(lane, stores[lane]);
+    end
+    for (int port = 0; port < GROUPS; port++) begin
+      port_latency_min[port] = 10;
+      port_latency_max[port] = 10;
+      port_stalled[port] = 1'b1;
+      port_release[port] = 0;
+      request_marks[port] = request_lines[port].size();
+    end
+    reg_write(REG_HOLD, 32'h0);
+    start = cycle;
+
+    wait_cycles(FLOOD_STALL);
+    for (int port = 0; port < GROUPS; port++)
+      port_stalled[port] = 1'b0;
+    stall_end = cycle;
+    wait_quiet();
+
+    // first write of each line on its port
+    for (int port = 0; port < GROUPS; port++)
+      for (int i = request_marks[port]; i < request_lines[port].size(); i++)
+        if (request_writes[port][i] && !reached.exists(request_lines[port][i]))
+          reached[request_lines[port][i]] = request_cycles[port][i];
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (store_cycles[lane].size() - store_marks[lane] != FLOOD_BEATS) begin
+        fail($sformatf("lane %0d took %0d of its %0d store beats", lane, store_cycles[lane].size() - store_marks[lane],
+                       FLOOD_BEATS));
+        continue;
+      end
+      for (int k = 0; k < FLOOD_BEATS; k++) begin
+        line = line_of(stores[lane].base) + line_address_t'(k);
+        if (!reached.exists(line)) begin
+          missing++;
+          continue;
+        end
+        latency = reached[line] - (store_cycles[lane][store_marks[lane] + k] > stall_end ?
+                                   store_cycles[lane][store_marks[lane] + k] : stall_end);
+        if (latency > worst) begin
+          worst = latency;
+          worst_line = line;
+        end
+        if (latency > FLOOD_BOUND)
+          late++;
+      end
+    end
+    $display("four lanes stored %0d lines from cycle %0d, credits held back until cycle %0d: the last beat at cycle %0d, longest wait to the port %0d cycles (line %07h), %0d writes over %0d cycles, %0d never on a port",
+             LANES * FLOOD_BEATS, start, stall_end, store_cycles[0][store_cycles[0].size() - 1], worst, worst_line,
+             late, FLOOD_BOUND, missing);
+    if (missing > 0)
+      fail($sformatf("%0d of %0d written lines never reached their port", missing, LANES * FLOOD_BEATS));
+    if (late > 0)
+      fail($sformatf("%0d of %0d writes reached their port more than %0d cycles after their beat or the end of the credit stall, the worst line %07h after %0d cycles; with credits returned every accepted write must reach the scratchpad in bounded time",
+                     late, LANES * FLOOD_BEATS, FLOOD_BOUND, worst_line, worst));
+    for (int port = 0; port < GROUPS; port++) begin
+      port_latency_min[port] = 1;
+      port_latency_max[port] = 3;
+    end
   endtask
 
   task automatic report_lone_write(int group, bit [31:0] address, int found, longint beat_cycle, int reads,
@@ -3002,6 +3124,199 @@ module agu_top_tb;
     expected_loads[1].delete();
   endtask
 
+  // BACK-TO-BACK RESETS
+  // A reset of 5 ns is followed, 0 to 20 ns after its release in steps of 0.5 ns, by a second
+  // reset of 0.3 to 5 ns. Either may be a core or a fabric reset. In the first hclk cycle after
+  // the second release the master writes HOLD and then reads LSTAT and HOLD. Each transfer must
+  // end within PAIR_PATIENCE hclk cycles. The write answers OKAY and HOLD then reads the written
+  // value, or, only when a core reset took part, it answers ERROR and HOLD keeps what the resets
+  // left. A transfer that never ends is recovered by long resets of both domains.
+  localparam real PAIR_FIRST_WIDTH = 5.0;
+  localparam int  PAIR_PATIENCE = 64;
+  localparam int  PAIR_STARTS = 41;
+
+  bit [3:0] pair_hold;   // HOLD as the resets and writes so far leave it
+  int       pair_failed;
+  int       pair_hangs;
+  int       pair_errors;
+  int       pair_longest;  // wait states of the slowest transfer that ended
+
+  function automatic string reset_name(bit core);
+    if (core)
+      return "core";
+    return "fabric";
+  endfunction
+
+  function automatic string pair_access(int offset);
+    string name [3] = '{"HOLD write in the first cycle after it", "LSTAT read after it", "HOLD read after it"};
+    return name[offset];
+  endfunction
+
+  task automatic bounded_wait(int id, output bit ended);
+    for (int waited = 0; waited < PAIR_PATIENCE && ahb_done <= id; waited++)
+      @(posedge hclk);
+    ended = ahb_done > id;
+  endtask
+
+  task automatic reset_pulse(bit core, real width);
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_fall = cycle;
+      clear_traffic();
+      #(width);
+      rst_n = 1'b1;
+      core_reset_rise = cycle;
+      for (int lane = 0; lane < LANES; lane++)
+        expected_error[lane] = 1'b0;
+    end else begin
+      // the master is reset as well and drives IDLE
+      hresetn = 1'b0;
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'd0;
+      #(width);
+      hresetn = 1'b1;
+    end
+  endtask
+
+  // Long resets of both domains, then every queued transfer is let through. The case has
+  // already failed, so the port and bus checks rest meanwhile.
+  task automatic pair_recover();
+    bit ended;
+    checking = 1'b0;
+    hresetn = 1'b0;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'd0;
+    core_reset_assert();
+    wait_cycles(8);
+    core_reset_release();
+    repeat (3) @(posedge hclk);
+    fabric_reset_release();
+    bounded_wait(ahb_issued - 1, ended);
+    if (!ended) begin
+      fail("a transfer still did not end after long resets of both domains");
+      finish_run();
+    end
+    repeat (8) @(posedge hclk);
+    checking = 1'b1;
+    reg_write(REG_HOLD, 32'h0);
+    pair_hold = 4'h0;
+  endtask
+
+  task automatic reset_pair(int index, bit first_core, bit second_core, real start, real width);
+    bit          core_seen = first_core || second_core;
+    bit [3:0]    value = pair_hold + 4'd1 + 4'(index % 13);
+    bit [3:0]    expected;
+    int          write_id;
+    int          lstat_id;
+    int          hold_id;
+    bit          ended = 1'b1;
+    int          errors_before = errors;
+    bit [31:0]   again;
+    ahb_result_t result;
+    string       what;
+
+    if (value == 4'h0)
+      value = 4'h9;
+    what = $sformatf("%s reset of %0.1f ns, then a %s reset of %0.1f ns from %0.1f ns after its release",
+                     reset_name(first_core), PAIR_FIRST_WIDTH, reset_name(second_core), width, start);
+
+    @(posedge hclk);
+    #(0.25);
+    reset_pulse(first_core, PAIR_FIRST_WIDTH);
+    #(start);
+    reset_pulse(second_core, width);
+    write_id = ahb_queue(REG_HOLD, 1'b1, 32'(value));
+    lstat_id = ahb_queue(REG_LSTAT, 1'b0, '0);
+    hold_id = ahb_queue(REG_HOLD, 1'b0, '0);
+    for (int id = write_id; id <= hold_id && ended; id++) begin
+      bounded_wait(id, ended);
+      if (!ended) begin
+        fail($sformatf("case %0d, %s: the %s did not end within %0d hclk cycles", index, what,
+                       pair_access(id - write_id),
+                       PAIR_PATIENCE));
+        pair_hangs++;
+      end
+    end
+    if (!ended) begin
+      pair_failed++;
+      pair_recover();
+      return;
+    end
+
+    // the write took effect once or, refused, not at all
+    for (int id = write_id; id <= hold_id; id++)
+      if (ahb_results[id].waits > pair_longest)
+        pair_longest = ahb_results[id].waits;
+    result = ahb_results[write_id];
+    expected = core_seen ? 4'h0 : pair_hold;
+    if (!result.error)
+      expected = value;
+    else if (!core_seen)
+      fail($sformatf("case %0d, %s: the HOLD write answered ERROR, though the core was never reset", index, what));
+    else
+      pair_errors++;
+    result = ahb_results[lstat_id];
+    if (!result.error && result.rdata != 32'h0202_0202)
+      fail($sformatf("case %0d, %s: LSTAT reads %08h, every lane should be idle with stores done", index, what,
+                     result.rdata));
+    if (result.error && !core_seen)
+      fail($sformatf("case %0d, %s: the LSTAT read answered ERROR, though the core was never reset", index, what));
+    result = ahb_results[hold_id];
+    if (result.error) begin
+      if (!core_seen)
+        fail($sformatf("case %0d, %s: the HOLD read answered ERROR, though the core was never reset", index, what));
+      repeat (20) @(posedge hclk);
+      hold_id = ahb_queue(REG_HOLD, 1'b0, '0);
+      bounded_wait(hold_id, ended);
+      if (!ended) begin
+        fail($sformatf("case %0d, %s: a later HOLD read did not end within %0d hclk cycles", index, what,
+                       PAIR_PATIENCE));
+        pair_hangs++;
+        pair_failed++;
+        pair_recover();
+        return;
+      end
+      result = ahb_results[hold_id];
+    end
+    if (result.error)
+      fail($sformatf("case %0d, %s: HOLD reads still answer ERROR 20 hclk cycles after the resets", index, what));
+    else if (result.rdata[3:0] != expected)
+      fail($sformatf("case %0d, %s: the HOLD write of %0h answered %s and HOLD then reads %0h, expected %0h", index,
+                     what, value, ahb_results[write_id].error ? "ERROR" : "OKAY", result.rdata[3:0], expected));
+    pair_hold = result.error ? expected : result.rdata[3:0];
+    if (errors != errors_before)
+      pair_failed++;
+  endtask
+
+  task automatic reset_pair_sweep(bit first_core, bit second_core);
+    real widths [5] = '{0.3, 0.8, 1.5, 3.0, 5.0};
+    int  failed_before = pair_failed;
+    int  hangs_before = pair_hangs;
+    int  errors_before = pair_errors;
+    real started = $realtime;
+    bit [31:0] value;
+
+    pair_longest = 0;
+    reg_read(REG_HOLD, value);
+    pair_hold = value[3:0];
+    for (int step = 0; step < PAIR_STARTS; step++)
+      reset_pair(step, first_core, second_core, 0.5 * step, widths[step % 5]);
+    $display("%s reset followed by a %s reset, %0d starts over 0 to 20 ns: %0d cases failed, %0d transfers hung, %0d HOLD writes answered ERROR, longest wait of the others %0d hclk cycles, %0.1f us",
+             reset_name(first_core), reset_name(second_core), PAIR_STARTS, pair_failed - failed_before,
+             pair_hangs - hangs_before, pair_errors - errors_before, pair_longest, ($realtime - started) / 1000.0);
+    reg_write(REG_HOLD, 32'h0);
+  endtask
+
+  task automatic test_resetpairs();
+    pair_failed = 0;
+    pair_hangs = 0;
+    pair_errors = 0;
+    for (int pair = 0; pair < 4; pair++)
+      reset_pair_sweep(pair[1], pair[0]);
+    $display("%0d back-to-back resets, %0d failed", 4 * PAIR_STARTS, pair_failed);
+    wait_quiet();
+  endtask
+
   task automatic test_pushreset();
     bit [31:0] value;
     int        waits;
@@ -3161,11 +3476,140 @@ module agu_top_tb;
     end
   endtask
 
+  // SHORT RESET IN MID-TRAFFIC
+  // Lane 0 is stopped by HOLD in the middle of a load with two more queued behind it, lane 1 loads,
+  // lane 2 stores, and lane 3 stores lines and loads them back, while every port has several
+  // requests out and returns waiting. The rst_n pulse falls a chosen time ahead of a clk edge.
+  // Afterwards every lane must be idle with stores done, no error and an empty queue, HOLD must
+  // read 0, and no port may move anything until a command is issued. The scratchpad then holds
+  // back every credit, and each port must send exactly 32 requests, so no credit of before the
+  // reset is counted. Released, loads and stores must run to the same memory as the model, with
+  // no return, load beat or write of before the reset.
+  int traffic_failed;
+
+  task automatic pulse_in_traffic(int index, real width, real lead);
+    int        errors_before = errors;
+    int        request_marks [GROUPS];
+    int        busy_ports = 0;
+    bit        launched = 1'b0;
+    int        requests;
+    int        loads;
+    int        stores;
+    int        requests_after;
+    int        loads_after;
+    int        stores_after;
+    bit [31:0] value;
+    bit [31:0] lstat;
+    string     what;
+
+    what = $sformatf("pulse %0d, rst_n low %0.2f ns from %0.2f ns ahead of a clk edge", index, width, lead);
+    for (int group = 0; group < GROUPS; group++) begin
+      port_latency_min[group] = 6;
+      port_latency_max[group] = 14;
+      port_shuffle[group] = 1'b1;
+    end
+
+    // traffic on every lane
+    push(0, unit_descriptor(1'b0, phased_base(0, 6) + 32'h2000 * index, 400));
+    push(0, unit_descriptor(1'b0, phased_base(0, 7) + 32'h2000 * index, 40));
+    push(0, unit_descriptor(1'b0, phased_base(0, 7) + 32'h2000 * index + 32'h1000, 40));
+    push(1, unit_descriptor(1'b0, phased_base(1, 6) + 32'h2000 * index, 600));
+    push(2, unit_descriptor(1'b1, phased_base(2, 6) + 32'h2000 * index, 400));
+    push(3, unit_descriptor(1'b1, phased_base(3, 6) + 32'h2000 * index, 200));
+    push(3, unit_descriptor(1'b0, phased_base(3, 6) + 32'h2000 * index, 200));
+    wait_cycles(20);
+    reg_write(REG_HOLD, 32'h1);
+    wait_cycles(30);
+    for (int group = 0; group < GROUPS; group++)
+      if (request_cycles[group].size() > 0 && request_cycles[group][request_cycles[group].size() - 1] >= cycle - 8)
+        busy_ports++;
+    reg_read(REG_LSTAT, lstat);
+    if (busy_ports < 3 || lane_status(lstat, 0)[7:3] == 5'd0 || !lane_status(lstat, 2)[0])
+      fail($sformatf("%s: %0d ports busy and LSTAT %08h before the pulse, so the case no longer resets traffic in flight",
+                     what, busy_ports, lstat));
+
+    // The pulse falls ahead of the edge that samples a request just launched
+    for (int waited = 0; waited < 50 && !launched; waited++) begin
+      @(posedge clk);
+      #0.01;
+      foreach (sp_req_valid[group])
+        launched |= sp_req_valid[group];
+    end
+    #(clk_period - lead - 0.01);
+    rst_n = 1'b0;
+    core_reset_fall = cycle;
+    clear_traffic();
+    #(width);
+    rst_n = 1'b1;
+    core_reset_rise = cycle;
+    count_transfers(requests, loads, stores);
+    for (int lane = 0; lane < LANES; lane++)
+      expected_error[lane] = 1'b0;
+
+    // the state after it
+    repeat (20) @(posedge hclk);
+    for (int poll = 0; poll < 20; poll++) begin
+      reg_read(REG_FSTAT, value);
+      if (!value[0])
+        break;
+    end
+    if (value[0])
+      fail($sformatf("%s: FSTAT still shows the core in reset", what));
+    reg_read(REG_LSTAT, lstat);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_status(lstat, lane) != 8'h02)
+        fail($sformatf("%s: lane %0d shows LSTAT byte %02h after the reset, not idle with stores done, no error and an empty queue",
+                       what, lane, lane_status(lstat, lane)));
+    reg_read(REG_HOLD, value);
+    if (value[3:0] != 4'h0)
+      fail($sformatf("%s: HOLD reads %08h after the reset", what, value));
+    count_transfers(requests_after, loads_after, stores_after);
+    if (requests_after != requests || loads_after != loads || stores_after != stores)
+      fail($sformatf("%s: %0d scratchpad requests, %0d load beats and %0d store beats after the reset, though no command was issued after it",
+                     what, requests_after - requests, loads_after - loads, stores_after - stores));
+    reference.copy_from(scratchpad);
+
+    // credits start again at 32
+    for (int group = 0; group < GROUPS; group++) begin
+      port_latency_min[group] = 4;
+      port_latency_max[group] = 4;
+      port_shuffle[group] = 1'b0;
+      port_stalled[group] = 1'b1;
+      request_marks[group] = request_lines[group].size();
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      push(lane, unit_descriptor(1'b0, phased_base(lane, 8) + 32'h2000 * index, 48));
+    wait_cycles(150);
+    for (int group = 0; group < GROUPS; group++) begin
+      if (request_lines[group].size() - request_marks[group] != PORT_CREDITS)
+        fail($sformatf("%s: port %0d took %0d requests while the scratchpad held back every credit, so it did not start again with %0d",
+                       what, group, request_lines[group].size() - request_marks[group], PORT_CREDITS));
+      port_stalled[group] = 1'b0;
+    end
+
+    // a store and its read-back with credits flowing
+    push(3, unit_descriptor(1'b1, phased_base(3, 8) + 32'h2000 * index + 32'h1000, 64));
+    push(3, unit_descriptor(1'b0, phased_base(3, 8) + 32'h2000 * index + 32'h1000, 64));
+    push(2, unit_descriptor(1'b0, phased_base(2, 6) + 32'h2000 * index, 64));
+    wait_quiet();
+
+    if (errors != errors_before) begin
+      note($sformatf("%s failed", what));
+      traffic_failed++;
+      core_reset_assert();
+      wait_cycles(20);
+      core_reset_release();
+      repeat (20) @(posedge hclk);
+    end
+  endtask
+
   task automatic test_shortreset();
     real         widths [11] = '{0.2, 0.35, 0.5, 0.65, 0.8, 1.0, 1.2, 1.4, 1.6, 1.8, 2.0};
     descriptor_t load_a = unit_descriptor(1'b0, region(0, 4) + 32'd64, 2);
     descriptor_t store_s = unit_descriptor(1'b1, region(1, 4) + 32'd128, 2);
     descriptor_t load_b = unit_descriptor(1'b0, region(3, 4) + 32'd192, 2);
+    real         traffic_widths [5] = '{0.2, 0.6, 0.3, 1.2, 2.0};
+    real         traffic_leads [5] = '{0.4, 0.05, 0.8, 0.02, 0.6};
     int          index = 0;
     int          failed_before;
 
@@ -3192,6 +3636,19 @@ module agu_top_tb;
       $display("rst_n low %0.2f ns: %0d of 12 cases failed", widths[w], shortreset_failed - failed_before);
     end
     $display("%0d short core resets, %0d failed", index, shortreset_failed);
+
+    // short pulses with loads and stores in flight
+    traffic_failed = 0;
+    lag_requests = 0;
+    lag_returns = 0;
+    lag_loads = 0;
+    lag_stores = 0;
+    foreach (traffic_widths[p])
+      pulse_in_traffic(p, traffic_widths[p], traffic_leads[p]);
+    $display("%0d short core resets in mid-traffic, %0d failed; at the first three clk edges after the falls the block showed %0d requests, %0d returns taken, %0d load beats and %0d store beats taken, all dropped",
+             $size(traffic_widths), traffic_failed, lag_requests, lag_returns, lag_loads, lag_stores);
+    if (lag_requests == 0)
+      fail("no request was on a port at the first clk edges after a fall of rst_n, so the pulses in mid-traffic no longer reach the case");
   endtask
 
   // RUN
@@ -3235,6 +3692,7 @@ module agu_top_tb;
       "storebusy":    test_storebusy();
       "pushreset":    test_pushreset();
       "shortreset":   test_shortreset();
+      "resetpairs":   test_resetpairs();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
