@@ -7,10 +7,14 @@ DR10 come from that review and were fixed in the plan. Findings R2-1 to R2-5
 come from a second review of the plan and are settled in ``doc/plan.rst`` and
 ``doc/interface.rst``. Findings R3-1 and R3-2 come from a review of the copy
 of the merge partition's tags (``merge_lines``), added so that the strip's
-middle routes (``runs/merge_rtl_b.rst``).
+middle routes (``runs/merge_rtl_b.rst``). Findings R4-1 to R4-4 come from a review of
+the RTL repairs of the stores-done rule, the pending drain order and the
+crossing's reset handshake (``runs/rtl_repairs_a.rst``), and are fixed in the
+RTL or the documents.
 
-Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``, and all twelve pass in
-``signoff run signoff/agu_top.toml --only design,bench``. Murphi models are run
+Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. The twelve of the
+design's bench pass in ``signoff run signoff/agu_top.toml --only design,bench``,
+and the six directed runs of its extra bench in ``make directed``. Murphi models are run
 by ``make model`` and the four-state reset check by ``make reset-xcheck``.
 Layout runs and their records are kept under ``runs/``.
 
@@ -328,3 +332,63 @@ Layout runs and their records are kept under ``runs/``.
        70 ns on the held-entry message for the written neighbour and at
        80 ns on the drain message for the read neighbour. Neither is in
        ``make test``, because each builds the bench in over two minutes
+   * - R4-1
+     - After a reset is released, ``cdc_run_h`` is 1 while ``cdc_rst_h_n``
+       is still 0. A second reset in that window found the fabric half's
+       clear already given, so ``cdc_run_h`` rose without a new handshake.
+       A fabric reset of 5 ns, a second one of 1.5 ns 8 ns after it, and a
+       HOLD write in the first ``hclk`` cycle after: the write waits with
+       ``ahb_hreadyout`` low for good, and the core half takes commands that
+       were never issued.
+     - serious
+     - A four-phase handshake between ``cdc_run_h`` and its echo from the
+       core half (``run_echo_c``, back through ``u_echo_to_hclk``), so a
+       level left by an earlier reset never counts as the answer. A core
+       access in WAIT ends with ERROR if the crossing is cleared without an
+       answer.
+     - ``+test=resetpairs`` (fabric and core resets in all four orders, the
+       second swept over 0 to 20 ns after the first's release, an access in
+       the first cycle after), ``make directed``
+     - passes; before the fix 23 of 164 cases hung
+   * - R4-2
+     - With 48 or more entries in use every entry was first class, ties went
+       to the lowest entry number, and new writes take the lowest free
+       entry. Four lanes writing new lines while the scratchpad withholds
+       credits for 400 cycles: entries 0 to about 6 rotate and a write in a
+       higher entry still waits 5,726 cycles later.
+     - serious
+     - Entries with a held read or past expiry rank ahead of all others by
+       the timer ticks they have been open, and a full buffer no longer
+       ranks an entry. ``doc/plan.rst`` (Ordering) derives 264 cycles from
+       the merge input register with a full buffer.
+     - ``+test=writedrain`` (its last phase, every write within 300 cycles
+       of its beat or of the end of the stall), ``make model``
+     - passes; before the fix 53 of 2,000 writes were late, the worst by
+       3,687 cycles
+   * - R4-3
+     - Stores done covers every store descriptor pushed to the lane, so
+       software that pushes the next store (double buffering) before the
+       barrier for the previous one waits for both, and for ever when the
+       engine offers the next store's beats only after the barrier.
+     - minor
+     - No change to the rule, which the specification states. The software
+       notes in ``doc/integration.rst`` say to push a producing lane's next
+       store only after its stores done has been seen.
+     - documents only
+     - closed in the documents
+   * - R4-4
+     - A request formed before a short ``rst_n`` pulse can still be on
+       ``sp{g}_req_valid`` at the first two or three ``clk`` edges after the
+       fall, with ``rst_n`` high again, and so can ``te{l}_ld_valid``,
+       ``te{l}_st_ready`` and ``sp{g}_rsp_ready``. A scratchpad reset only
+       while ``rst_n`` is low takes that request after the reset, and the
+       documents said these outputs are 0 under reset.
+     - minor
+     - The documents give the window for all four handshakes, and the
+       scratchpad and engines drop transfers at those edges. The bench's
+       port models follow that rule.
+     - ``+test=shortreset`` (five pulses of 0.2 to 2 ns in mid-traffic,
+       then a checked workload and a count of 32 requests a port with
+       credits withheld)
+     - passes; returns at those edges are not exercised, since the
+       scratchpad model presents none there
