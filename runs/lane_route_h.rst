@@ -1,0 +1,46 @@
+Lane at the repaired RTL
+========================
+
+The lane was built from synthesis at the RTL of the stores-done and busy
+repair (be54061, ``runs/rtl_repairs_a.rst``) with ``make THREADS=4
+ROUTE_THREADS=8 views-agu_lane``, with the flow of ``lane_route_g``. The
+later repairs (the merge drain order and the register crossing) do not
+change the lane's sources. The repair takes the held store beat out of
+``st_idle`` and adds a store descriptor flag and ``store_held`` to the
+status registers; synthesis gives 48,628 cells against 49,041.
+
+Stage figures
+-------------
+
+From the run's ``*.summary`` files and the make log:
+
+=================== ========= ========= ========= ========= ======= =======
+stage               WNS ps    TNS ns    hold ps   cells     util.   time
+=================== ========= ========= ========= ========= ======= =======
+2_floorplan                                       50,672    47.95%  107 s
+3_place             0.0       0.000     -10.4     50,558    48.34%  706 s
+4_cts               -48.0     -0.937    0.0       56,564    52.70%  519 s
+5_1_route_global    0.0       0.000     -1.4      57,503    53.18%  1,420 s
+=================== ========= ========= ========= ========= ======= =======
+
+Against ``lane_route_g`` (-65.7 ps after the tree, -16.8 ps and 54.69% at
+global route), the global route meets setup, and the clock stage and
+global route add 0.9 points less utilization.
+
+Detailed route
+--------------
+
+Markers after each pass (``DRT-0199`` in ``detail_route.log``), at 8
+threads, beside the merge partition's placement, the top's placement and
+the function checks::
+
+  29433 6950 6058
+
+(``lane_route_g``: 29516 7329 6620). The route was still running when this
+record was written.
+
+Open
+----
+
+* The detailed route's end, the routed repair, the supply marker repair,
+  the final stage, views and ``signoff run signoff/agu_lane.toml``.

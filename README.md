@@ -21,19 +21,27 @@ The figures below were brought together at the commit that last changed this
 file; each comes from the run record named in the table (`runs/`), which gives
 its own commit, or from the command named there. The block is **not signed
 off**, and the RTL is not frozen (the candidate and its areas are under
-"RTL freeze" below). The last session began on a new machine with an empty
-build folder, and rebuilt every level from synthesis at the candidate RTL
-with the clock stage's new steps for far registers (`flow/lib/clock_taps.tcl`)
-and the routed repair's estimated wires. The lane was routed again with the
-power grid's fix (`runs/lane_route_g.rst`); the merge partition reached its
-global route at -18.1 ps and its detailed route was running
-(`runs/merge_route_f.rst`); the top was taken through its clock tree on early
-views of the partitions (`runs/top_route_l.rst`). The signed-off figures
-below are still those of the previous layouts (`runs/lane_route_f.rst`,
-`runs/merge_route_e.rst`), which came from older flow and, for the merge
-partition, older RTL, so a rebuild from this commit differs from them. The
-top has no GDS or sign-off. Figures that rest on the typical-only SRAM views
-or on the partitions' abstracts or early views are estimates.
+"RTL freeze" below).
+
+The RTL changed at 3c48ca8 (`runs/rtl_repairs_a.rst`): stores done and busy
+follow the store descriptors pushed to a lane, an expired or read-held
+pending write drains ahead of reads and of entries ranked only by a full
+buffer, a port keeps its last credit for such a drain, and the register
+crossing's halves reset each other through a four-phase handshake, so that
+a fabric reset never tears a PUSH and a reset of any width or spacing
+replays no command. Each fault has a directed run that fails on b25773c and
+passes now (`make directed`, `make directed-base`). Every level is being
+laid out again at this RTL, and none of those layouts has reached its
+sign-off yet: the lane (`runs/lane_route_h.rst`) was in its detailed route,
+the merge partition (`runs/merge_route_g.rst`) in placement, and the top was
+placed for a floorplan probe (`runs/top_route_m.rst`). **The layout figures
+in the table (setup, hold, utilization, IR drop, DRC and LVS, port
+registers) are those of the layouts of the RTL before these repairs**
+(`runs/lane_route_g.rst`, `runs/merge_route_e.rst` and `merge_route_f.rst`,
+`runs/top_route_g.rst` and `top_route_l.rst`), and a rebuild from this
+commit differs from them. The top has no GDS or sign-off. Figures that rest
+on the typical-only SRAM views or on the partitions' abstracts or early
+views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -70,9 +78,13 @@ What is closed:
   failing on a merge check without the bypass.
 * The whole RTL, with the reference model and a self-checking testbench that
   passes at every level, with coverage above 90% of lines and branches.
+* The repairs of stores done, busy, the pending drain order and the
+  register crossing's resets, each with a directed run that fails on
+  b25773c and passes now, and the review of those repairs (R4-1 to R4-4 in
+  `doc/design_review.rst`, `runs/rtl_repairs_a.rst`).
 * `make test` runs the landing checks in CI, coverage included.
-* Both partitions have run from synthesis to GDS, views and a whole
-  sign-off: clock tree, global route with hold repair that keeps setup,
+* Both partitions have run, at the RTL before the repairs, from synthesis
+  to GDS, views and a whole sign-off: clock tree, global route with hold repair that keeps setup,
   detailed route, fill, extraction, GDS, LEF and Liberty at SS, TT and FF
   each in a session of its own, with their records in `runs/signoff.csv`
   (`runs/lane_route_f.rst`, `runs/merge_route_e.rst`). The top has its own
@@ -84,6 +96,12 @@ What is closed:
 
 What is open:
 
+* The layout and sign-off of every level at the repaired RTL (3c48ca8):
+  the lane's detailed route, routed repair, final stage, views and
+  `signoff run` (`runs/lane_route_h.rst`), the merge partition from
+  placement on (`runs/merge_route_g.rst`), and the top on the partitions'
+  final views. The items below describe the layouts of the RTL before the
+  repairs, whose causes and remedies carry over.
 * Lane (`runs/lane_route_f.rst`, `runs/lane_route_g.rst`): the signed-off
   layout reads setup -24.1 ps at SS on 27 endpoints, hold -13.7 ps at FF on
   36 staging memory inputs, 30 to 32 slew misses, 54.69% utilization, and
@@ -108,7 +126,7 @@ What is open:
   -0.100 ns, hold -4.1 ps, no overflow). Its detailed route (about four
   hours and 34 GB at 8 threads), routed repair, final stage and sign-off
   are open.
-* Top (`runs/top_route_i.rst` to `runs/top_route_l.rst`): the floorplan keeps
+* Top (`runs/top_route_i.rst` to `runs/top_route_m.rst`): the floorplan keeps
   a 24.4 um queue fence behind a 2.16 um strip without rows along the
   queue memory's pins; on it the previous partitions' final views gave a
   global route without overflow and a detailed route at 10,267 markers
@@ -117,22 +135,25 @@ What is open:
   20 ps ahead of the registers' mean, which takes them off the worst paths
   (-49.2 ps after the tree against -119.5 ps), but leaves a scan hop from a
   reset copy 41.7 ps short of hold at FF, and that run's global route was
-  stopped unfinished. The routed repair stage (`make top-route-eco`) has not
-  run. The top has no GDS or sign-off.
+  stopped unfinished. Placed at the repaired RTL, its five-round probe
+  leaves 288 congested tiles at the west end (`top_route_m`), where the
+  slave's staging logic and lane 0's return data share one column, so the
+  west fence needs more room. The routed repair stage (`make
+  top-route-eco`) has not run. The top has no GDS or sign-off.
 * Flat timing and a whole `make signoff` have not run, since the top has no
   final database.
 * Every level is far above its cell estimate (`doc/plan.rst`).
-* The RTL freeze, and the ECO revisions. The freeze waits for the top's
-  GDS and sign-off and for the merge partition's layout at the candidate
-  RTL, whose detailed route was running (`runs/merge_route_f.rst`).
+* The RTL freeze, and the ECO revisions. The freeze waits for every
+  level's layout at the repaired RTL and the top's GDS and sign-off.
 
 ## RTL freeze
 
-The RTL is not frozen yet. The candidate is `rtl/` at eb7809b, the last
-commit that changed it (the merge check's split encode,
-`runs/merge_rtl_e.rst`), and no later run has called for an RTL change:
-the misses left are in layout, clock trees and the top's floorplan. The
-freeze is declared once the top has its GDS and a whole sign-off.
+The RTL is not frozen yet. The candidate is `rtl/` at 3c48ca8, the last
+commit that changed it (the repairs of `runs/rtl_repairs_a.rst`). The
+layouts of the earlier candidate (eb7809b) left misses in layout, clock
+trees and the top's floorplan, not in the RTL. The freeze is declared once
+every level has been laid out at this RTL and the top has its GDS and a
+whole sign-off.
 
 The outlines below are those of the current layouts. Utilization counts
 standard cells and taps over the core less macros, and the 48% outline
@@ -169,8 +190,8 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make signoff` | every level rebuilt to its views, `signoff run` on each, and the project's own checks (hours, outside CI) |
 | `make flat-timing` | every level's final netlist and parasitics in one sta session a mode and corner |
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
-| `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history) |
-| `make directed`, `directed-base` | the top bench's directed runs for stores done beside a beat taken ahead, a write beside read streams, busy during a store, a fabric reset during a PUSH and short core resets, on the working tree's RTL, and on that of `DIRECTED_BASE` (default `b25773c`, read from git), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same five as an extra bench |
+| `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history); since d961ddb the drain order differs from that base on purpose, so `make merge-compare` fails, and it serves only for RTL up to b25773c |
+| `make directed`, `directed-base` | the top bench's six directed runs (stores done beside a beat taken ahead, a write beside read streams and beside a full buffer, busy during a store, a fabric reset during a PUSH, short core resets in mid-traffic, and two resets in a row), on the working tree's RTL, and on that of `DIRECTED_BASE` (default `b25773c`, read from git), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same six as an extra bench |
 | `make merge-lines`, `merge-lines-bad` | the top bench's runs that drain pending entries, with a checker bound into `merge_pending` that holds the drain's copy of each line to its tag (outside CI, since each build takes over two minutes) |
 | `make crossings LEVEL= DB=` | nets across each vertical line of a placed level, traced to their source, against the horizontal tracks |
 | `make review` | the floorplan runs of the design review (DR2, DR8, DR9, DR10) |
