@@ -34,13 +34,21 @@ Markers after each pass (``DRT-0199`` in ``detail_route.log``), at 8
 threads, beside the merge partition's placement, the top's placement and
 the function checks::
 
-  29433 6950 6058
+  29433 6950 6058 524 218 36 25 25 0
 
-(``lane_route_g``: 29516 7329 6620). The route was still running when this
-record was written.
+It ended after pass 8 with no marker in 8,281 s, against 3 markers after
+pass 20 in 8,274 s for ``lane_route_g``. Extraction took 87 s, and the
+routed repair (``route_eco.tcl``) was running when this record was
+written.
+
+.. image:: lane_route_h.png
+
+The routed lane (``5_2_route.odb``, ``scripts/layout_picture.tcl``): the
+two staging memories on the west edge, the staging buffer beside them and
+the request and load paths to the east.
 
 Open
 ----
 
-* The detailed route's end, the routed repair, the supply marker repair,
-  the final stage, views and ``signoff run signoff/agu_lane.toml``.
+* The routed repair, the supply marker repair if a marker is left, the
+  final stage, views and ``signoff run signoff/agu_lane.toml``.

@@ -32,9 +32,12 @@ a fabric reset never tears a PUSH and a reset of any width or spacing
 replays no command. Each fault has a directed run that fails on b25773c and
 passes now (`make directed`, `make directed-base`). Every level is being
 laid out again at this RTL, and none of those layouts has reached its
-sign-off yet: the lane (`runs/lane_route_h.rst`) was in its detailed route,
-the merge partition (`runs/merge_route_g.rst`) in placement, and the top was
-placed for a floorplan probe (`runs/top_route_m.rst`). **The layout figures
+sign-off yet. The lane (`runs/lane_route_h.rst`) meets setup at global
+route and its detailed route ended with no marker after pass 8; its routed
+repair was running. The merge partition (`runs/merge_route_g.rst`) placed
+at -152.4 ps, all of it in the drain choice's new rank select, which must
+come from registers before the partition goes on. The top was placed for
+a floorplan probe (`runs/top_route_m.rst`). **The layout figures
 in the table (setup, hold, utilization, IR drop, DRC and LVS, port
 registers) are those of the layouts of the RTL before these repairs**
 (`runs/lane_route_g.rst`, `runs/merge_route_e.rst` and `merge_route_f.rst`,
@@ -97,10 +100,10 @@ What is closed:
 What is open:
 
 * The layout and sign-off of every level at the repaired RTL (3c48ca8):
-  the lane's detailed route, routed repair, final stage, views and
-  `signoff run` (`runs/lane_route_h.rst`), the merge partition from
-  placement on (`runs/merge_route_g.rst`), and the top on the partitions'
-  final views. The items below describe the layouts of the RTL before the
+  the lane's routed repair, final stage, views and `signoff run`
+  (`runs/lane_route_h.rst`); the merge partition's drain choice, which
+  places at -152.4 ps through the new rank select, and its layout
+  (`runs/merge_route_g.rst`); and the top on the partitions' final views. The items below describe the layouts of the RTL before the
   repairs, whose causes and remedies carry over.
 * Lane (`runs/lane_route_f.rst`, `runs/lane_route_g.rst`): the signed-off
   layout reads setup -24.1 ps at SS on 27 endpoints, hold -13.7 ps at FF on
