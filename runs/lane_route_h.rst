@@ -43,9 +43,8 @@ written.
 
 .. image:: lane_route_h.png
 
-The routed lane (``5_2_route.odb``, ``scripts/layout_picture.tcl``): the
-two staging memories on the west edge, the staging buffer beside them and
-the request and load paths to the east.
+The routed lane (``5_2_route.odb``, ``scripts/layout_picture.tcl``), with
+the two staging memories on the west edge.
 
 Open
 ----
