@@ -109,7 +109,9 @@ if {$merge_x - $core_left - $macro_halo >= $memory_width} {
   }
   set queue_right [snap_up [expr {$fence_left + $queue_width}] $placement_grid]
   set queue_fence [list $fence_left $merge_top $queue_right $lane_y]
-  set west_fence [list $queue_right $merge_top [expr {$core_left + $west_width}] $lane_y]
+  set crossing_top [snap_up [expr {$merge_top + $crossing_height}] 0.27]
+  set crossing_fence [list $queue_right $merge_top [expr {$core_left + $west_width}] $crossing_top]
+  set west_fence [list $queue_right $crossing_top [expr {$core_left + $west_width}] $lane_y]
   set west_pin_span [list [expr {$merge_top + 1}] [expr {$lane_y - 1}]]
 } else {
   utl::error FLW 79 "The queue memory fits neither the south-west corner nor the band."
@@ -153,23 +155,23 @@ proc make_region {name boxes prefixes} {
   utl::report "Region $name: $members cells."
 }
 
-# With the memory in the band, the queue and the crossing get a fence of
-# their own against the memory's pin edge, and the AHB-Lite slave stands east
-# of it. In one fence the slave packed the column beside the memory to 86%,
-# drawn by its pins on the west edge, and the memory's 520 wires crossed that
-# column to the queue logic at the fence's east end. At 19.2 um the queue
-# fence and the slave's west end packed their 5 um bins up to 1.07 full, and
-# 79% of the first detailed route's markers stood there (top_route_i). Wider
-# fences lengthen the horizontal runs of the memory's and the slave's wires
-# in the band: at 30.5 um and a 34.8 um slave fence five rounds of global
-# route left 8,636 overflow against 5,867 (top_route_j). The queue fence is
-# 24.4 um wide and the slave's 33.0 um, and the rows of a 2.16 um strip
-# between the memory's halo and the queue fence are cut, so that the
-# memory's wires reach their first vias clear of cell pins. That left 4,442
-# and no congested tile at the west end, and no column there above 0.59
-# full.
+# With the memory in the band, the queue logic gets a fence of its own
+# against the memory's pin edge, and the AHB-Lite slave stands east of it. A
+# 2.16 um strip between the memory's halo and the queue fence has no rows, so
+# that the memory's 520 wires reach their first vias clear of cell pins
+# (top_route_j).
+#
+# The crossing gets a strip along the south of the slave's fence, and the
+# queue fence, without it, is 19.0 um wide. The slave's 896 staging flops
+# feed the crossing's command word through per-word lane selects. With the
+# crossing in the queue fence, 941 of the slave's wires crossed x = 70 um
+# beside lane 0's 512 return wires, and five rounds of global route left 288
+# congested tiles at that seam (top_route_m). With the crossing below the
+# slave, 456 cross x = 70 um, and the same probe finds no congested tile at
+# the west end (top_route_n).
 if {[info exists queue_fence]} {
-  make_region queue [list $queue_fence] {u_descq u_cdc}
+  make_region queue [list $queue_fence] {u_descq}
+  make_region crossing [list $crossing_fence] {u_cdc}
   make_region west [list $west_fence] {u_ahb u_reset}
 } else {
   make_region west [list $west_fence] {u_ahb u_cdc u_descq u_reset}

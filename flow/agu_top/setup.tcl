@@ -33,10 +33,12 @@ set end_channel 6.912               ;# lane row to the west and east edges
 set lane_channel 6.048              ;# between neighbouring lanes
 set band_height 49.14               ;# crossbar band between lane row and merge strip
 set west_width 95.04                ;# west fences, when the queue memory stands in the band
-set queue_width 24.192              ;# queue fence beside the memory's pin edge
+set queue_width 19.008              ;# queue fence beside the memory's pin edge
 set queue_pin_strip 2.16            ;# rows cut between the memory's halo and the queue fence
+set crossing_height 12.96           ;# crossing fence along the south of the slave's fence
 # Floorplan trials give these from the environment.
-foreach {name variable} {WEST_WIDTH west_width QUEUE_WIDTH queue_width QUEUE_PIN_STRIP queue_pin_strip} {
+foreach {name variable} {WEST_WIDTH west_width QUEUE_WIDTH queue_width QUEUE_PIN_STRIP queue_pin_strip
+    CROSSING_HEIGHT crossing_height} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
