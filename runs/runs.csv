@@ -115,3 +115,4 @@ lane_route_g,agu_lane,6_final,-33.1,-1.138,-7.7,0,2,8016.0,a85e05f,rebuilt on a 
 lane_route_h,agu_lane,5_2_route,0.0,0.000,-1.4,0,0,7794.0,be54061,repaired lane RTL (stores done and busy); 48628 cells after synthesis; tree -48.0 ps; 53.18% at global route; detailed route 0 markers after pass 8 in 8281 s (global-route figures); routed repair running
 top_route_m,agu_top,3_place,-46.6,-0.052,0.0,5894,,5000.8,d32c639,repaired RTL before the review's handshake fix; abstracts of lane_route_h and the merge placed at d961ddb; 33042 cells 15.72%; 5-round probe 5894 overflow with 288 west-end tiles from u_ahb staging logic beside lane 0's return data
 merge_route_g,agu_merge,3_place,-152.4,-7.996,0.0,,,10001.6,7231c0a,repaired merge RTL with the drain rank by timer ticks; 55522 cells after synthesis; worst paths inside u_pending from the presented-entry registers through the rank select and level pick into candidate_first_q and level_pick_q; stopped after placement
+top_route_n,agu_top,3_place,-4.1,-0.011,0.0,5491,,4909.5,0ce3183,west-end trials at 2 threads on the main build's placed partitions; five-round probes: a (slave fence 8.64 um east of the queue fence) 7104 overflow and 187 west-end tiles with 1985 nets across x = 75 um; b (u_cdc in a 12.96 um strip below the slave and the queue fence 19.0 um) 5491 and 0 with 1607 across x = 70 um against 5894 and 288 in top_route_m; b made the default
