@@ -86,6 +86,7 @@ module merge_pending (
   // DRAIN CHOICE, CANDIDATE AND PRESENTED DRAIN
   reg  [3:0]    group_ok_q;            // credit seen, and not the group that just lost its port
   reg  [63:0]   level_pick_q;
+  reg  [63:0]   held_q;                // candidate or presented entry, one-hot
   reg           candidate_valid_q;
   reg  [5:0]    candidate_entry_q;
   reg  [1:0]    candidate_group_q;
@@ -104,6 +105,7 @@ module merge_pending (
   // ENTRY SELECTS
   // The claimed, candidate and presented entries are kept as numbers and
   // decoded beside each entry, so that only six wires each run along the entries.
+  // Steps 1 and 2 of the drain choice read a one-hot copy instead (held_q).
   wire [63:0] claim_onehot;
   wire [63:0] candidate_onehot;
   wire [63:0] present_onehot;
@@ -427,7 +429,7 @@ module merge_pending (
       assign eligible[e] = valid_q[e] & (age_q[4*e+3] | urgent[e] | full);   // age bit 3: 8 cycles idle
       assign first_class[e] = urgent[e] | full;
       assign drainable[e] = eligible[e] & ~inflight[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8])
-                          & group_ok_q[group] & ~candidate_onehot[e] & ~present_onehot[e];
+                          & group_ok_q[group] & ~held_q[e];
     end
   endgenerate
 
@@ -461,7 +463,6 @@ module merge_pending (
   // free entry and would keep overtaking an expired entry with a higher number.
   wire [511:0] level_vector;
   wire [7:0]   level_any;
-  wire [7:0]   level_top;
 
   genvar level;
   generate
@@ -475,25 +476,19 @@ module merge_pending (
         end
       end
       assign level_any[level] = |level_vector[64*level +: 64];
-      if (level == 7) begin : g_highest
-        assign level_top[level] = level_any[level];
-      end else begin : g_lower
-        assign level_top[level] = level_any[level] & ~(|level_any[7:level+1]);
-      end
     end
   endgenerate
 
-  // The entries of the top level are those whose class and rank equal its key
-  wire [2:0]  top_key;
+  // A drainable entry is in the top level when no level above its own has an
+  // entry. Each entry masks the levels from its own key, which keeps the
+  // priority and encode of the levels off the path.
   wire [63:0] level_pick;
-
-  assign top_key[2] = |level_any[7:4];
-  assign top_key[1] = level_top[7] | level_top[6] | level_top[3] | level_top[2];
-  assign top_key[0] = level_top[7] | level_top[5] | level_top[3] | level_top[1];
 
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_pick
-      assign level_pick[e] = drainable[e] & (urgent[e] == top_key[2]) & (rank[2*e +: 2] == top_key[1:0]);
+      wire [2:0] key = {urgent[e], rank[2*e +: 2]};
+      wire [7:0] above = 8'hfe << key;
+      assign level_pick[e] = drainable[e] & ~(|(level_any & above));
     end
   endgenerate
 
@@ -506,7 +501,7 @@ module merge_pending (
 
   // Step 2: lowest entry. An entry merged into in the last cycle, or chosen
   // in it, has moved on since step 1.
-  wire [63:0] pick_request = level_pick_q & ~inflight & ~candidate_onehot & ~present_onehot;
+  wire [63:0] pick_request = level_pick_q & ~inflight & ~held_q;
   wire [63:0] pick_onehot;
   wire [5:0]  pick_index;
 
@@ -562,6 +557,18 @@ module merge_pending (
         present_valid_q <= candidate_valid_q & ~candidate_written;
       offer_q <= present_next & ~reserved_next;
     end
+  end
+
+  // Entries held in steps 2 and 3 are also kept one-hot, a cycle ahead, so
+  // that steps 1 and 2 leave them out without decoding the entry numbers. The
+  // next candidate is this cycle's pick.
+  wire [63:0] present_onehot_next = present_hold ? present_onehot : candidate_onehot & {64{~candidate_written}};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      held_q <= 64'd0;
+    else
+      held_q <= pick_onehot | present_onehot_next;
   end
 
   // The drain's line is read by number from a copy of the tags, because a
@@ -621,7 +628,7 @@ module merge_pending (
   assign candidate_newest = |(newest_q & present_onehot);
   assign entry_valid = valid_q;
   assign entry_newest = newest_q;
-  assign entry_open = valid_q & newest_q & ~marked & ~expired & ~candidate_onehot & ~present_onehot;
+  assign entry_open = valid_q & newest_q & ~marked & ~expired & ~held_q;
   assign entry_tag = tag_q;
   assign free_valid = free_valid_q;
   assign pipe_accept = ~apply_valid_q & (~pipe_valid_q | reserved_q);
