@@ -116,3 +116,4 @@ lane_route_h,agu_lane,5_2_route,0.0,0.000,-1.4,0,0,7794.0,be54061,repaired lane 
 top_route_m,agu_top,3_place,-46.6,-0.052,0.0,5894,,5000.8,d32c639,repaired RTL before the review's handshake fix; abstracts of lane_route_h and the merge placed at d961ddb; 33042 cells 15.72%; 5-round probe 5894 overflow with 288 west-end tiles from u_ahb staging logic beside lane 0's return data
 merge_route_g,agu_merge,3_place,-152.4,-7.996,0.0,,,10001.6,7231c0a,repaired merge RTL with the drain rank by timer ticks; 55522 cells after synthesis; worst paths inside u_pending from the presented-entry registers through the rank select and level pick into candidate_first_q and level_pick_q; stopped after placement
 top_route_n,agu_top,3_place,-4.1,-0.011,0.0,5491,,4909.5,0ce3183,west-end trials at 2 threads on the main build's placed partitions; five-round probes: a (slave fence 8.64 um east of the queue fence) 7104 overflow and 187 west-end tiles with 1985 nets across x = 75 um; b (u_cdc in a 12.96 um strip below the slave and the queue fence 19.0 um) 5491 and 0 with 1607 across x = 70 um against 5894 and 288 in top_route_m; b made the default
+merge_rtl_f,agu_merge,3_place,-34.8,-0.422,-6.7,,,10114.7,109c4e7,candidate and presented entries also kept one-hot (held_q) for steps 1 and 2 and an entry picked when no level above its own key has an entry (no level priority or key encode); same choice in every cycle (merge_compare against 7231c0a passes); 55416 cells and 12806 flops after synthesis; 65408 cells 30.42% placed at 2 threads; worst u_pending/group_ok_q[0] into level_pick_q[44]; 7231c0a placed -152.4 ps TNS -7.996 ns from present_entry_q through the level encode
