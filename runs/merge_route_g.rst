@@ -30,11 +30,13 @@ its age, and the level pick (``u_pick_first``) into
   Endpoint: u_pending/level_pick_q[19]$_SDFF_PN0_      -146.2 ps
   Endpoint: u_pending/candidate_entry_q[1]$_DFF_P_     -144.5 ps
 
-The rank select and its levels have to come from registers before the
-partition is worth a clock tree, so the run was stopped here.
+The drain choice had to be shortened before the partition was worth a
+clock tree, so the run was stopped here.
 
 Open
 ----
 
-* The drain choice's depth (an RTL change that registers the rank terms),
-  then the partition from placement through sign-off.
+* The drain choice's depth was taken up at 109c4e7 without registering the
+  rank terms, since the decodes of the held entries were most of it
+  (``runs/merge_rtl_f.rst``, placed at -34.8 ps). The partition at that RTL
+  from its tree through sign-off is open.

@@ -23,7 +23,7 @@ its own commit, or from the command named there. The block is **not signed
 off**, and the RTL is not frozen (the candidate and its areas are under
 "RTL freeze" below).
 
-The RTL changed at 3c48ca8 (`runs/rtl_repairs_a.rst`): stores done and busy
+The RTL changed at 3c48ca8 and 109c4e7 (`runs/rtl_repairs_a.rst`, `runs/merge_rtl_f.rst`): stores done and busy
 follow the store descriptors pushed to a lane, an expired or read-held
 pending write drains ahead of reads and of entries ranked only by a full
 buffer, a port keeps its last credit for such a drain, and the register
@@ -34,10 +34,13 @@ passes now (`make directed`, `make directed-base`). Every level is being
 laid out again at this RTL, and none of those layouts has reached its
 sign-off yet. The lane (`runs/lane_route_h.rst`) meets setup at global
 route and its detailed route ended with no marker after pass 8; its routed
-repair was running. The merge partition (`runs/merge_route_g.rst`) placed
-at -152.4 ps, all of it in the drain choice's new rank select, which must
-come from registers before the partition goes on. The top was placed for
-a floorplan probe (`runs/top_route_m.rst`). **The layout figures
+repair was running. The merge partition placed at -152.4 ps in the drain
+choice (`runs/merge_route_g.rst`); with that choice reading a one-hot
+register of its held entries and without its level encode (109c4e7, the
+same choice in every cycle) it places at -34.8 ps (`runs/merge_rtl_f.rst`).
+The top was placed for a floorplan probe (`runs/top_route_m.rst`), and
+with the crossing's logic in a strip of its own below the slave the probe
+finds no congested tile at the west end (`runs/top_route_n.rst`). **The layout figures
 in the table (setup, hold, utilization, IR drop, DRC and LVS, port
 registers) are those of the layouts of the RTL before these repairs**
 (`runs/lane_route_g.rst`, `runs/merge_route_e.rst` and `merge_route_f.rst`,
@@ -99,11 +102,11 @@ What is closed:
 
 What is open:
 
-* The layout and sign-off of every level at the repaired RTL (3c48ca8):
+* The layout and sign-off of every level at the repaired RTL (109c4e7):
   the lane's routed repair, final stage, views and `signoff run`
-  (`runs/lane_route_h.rst`); the merge partition's drain choice, which
-  places at -152.4 ps through the new rank select, and its layout
-  (`runs/merge_route_g.rst`); and the top on the partitions' final views. The items below describe the layouts of the RTL before the
+  (`runs/lane_route_h.rst`); the merge partition from its placement at
+  109c4e7 (-34.8 ps, `runs/merge_rtl_f.rst`) through sign-off; and the top
+  on the partitions' final views with the west end of `top_route_n`. The items below describe the layouts of the RTL before the
   repairs, whose causes and remedies carry over.
 * Lane (`runs/lane_route_f.rst`, `runs/lane_route_g.rst`): the signed-off
   layout reads setup -24.1 ps at SS on 27 endpoints, hold -13.7 ps at FF on
@@ -139,9 +142,10 @@ What is open:
   (-49.2 ps after the tree against -119.5 ps), but leaves a scan hop from a
   reset copy 41.7 ps short of hold at FF, and that run's global route was
   stopped unfinished. Placed at the repaired RTL, its five-round probe
-  leaves 288 congested tiles at the west end (`top_route_m`), where the
-  slave's staging logic and lane 0's return data share one column, so the
-  west fence needs more room. The routed repair stage (`make
+  left 288 congested tiles at the west end (`top_route_m`), where the
+  slave's staging logic and lane 0's return data share one column; with
+  the crossing's logic in its own strip below the slave, none
+  (`top_route_n`), and 207 tiles over lane 1 that have not been studied. The routed repair stage (`make
   top-route-eco`) has not run. The top has no GDS or sign-off.
 * Flat timing and a whole `make signoff` have not run, since the top has no
   final database.
@@ -151,8 +155,9 @@ What is open:
 
 ## RTL freeze
 
-The RTL is not frozen yet. The candidate is `rtl/` at 3c48ca8, the last
-commit that changed it (the repairs of `runs/rtl_repairs_a.rst`). The
+The RTL is not frozen yet. The candidate is `rtl/` at 109c4e7, the last
+commit that changed it (the repairs of `runs/rtl_repairs_a.rst` and the
+drain choice's timing, `runs/merge_rtl_f.rst`). The
 layouts of the earlier candidate (eb7809b) left misses in layout, clock
 trees and the top's floorplan, not in the RTL. The freeze is declared once
 every level has been laid out at this RTL and the top has its GDS and a
