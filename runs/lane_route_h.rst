@@ -37,9 +37,29 @@ the function checks::
   29433 6950 6058 524 218 36 25 25 0
 
 It ended after pass 8 with no marker in 8,281 s, against 3 markers after
-pass 20 in 8,274 s for ``lane_route_g``. Extraction took 87 s, and the
-routed repair (``route_eco.tcl``) was running when this record was
-written.
+pass 20 in 8,274 s for ``lane_route_g``. Extraction took 87 s.
+
+Routed repair, final stage
+--------------------------
+
+The routed repair (3,511 s) read -32.6 ps of setup and 1.5 ps of hold on
+the extracted wires. From ``route_eco.log``: 5 clock leaves split at 70
+ps, one delay buffer ahead of the ungated registers, 15 buffers on 9 nets
+from ``repair_design``, no clock gate delayed, hold repair on 139
+endpoints with 41 buffers to its 10 ps margin, and setup left at -1.8 ps
+on ``scan_out[2]`` on the estimated wires of the changed nets. 351
+instances were new, resized or moved, and the route of their nets ended
+with no marker (4900 475 320 35 6 6 0), so the supply marker repair found
+nothing to do (21 s).
+
+The final stage (fill and extraction, 270 s) reads -26.7 ps at SS (TNS
+-0.737 ns), worst ``u_staging/line_bypass`` into
+``u_load_rotate/first_data[192]``, and hold -23.4 ps at FF into the
+staging memory's ``wd_in[7]``: the memory's clock arrives at 252.2 ps
+against 167.9 ps at the launching ``buffer_high[263]``, with the macro's
+50 ps hold time, and the four hold buffers on that input were sized on
+estimated wires. These are the flow's figures; the views were being
+written when this record was last updated, and sign-off has not run.
 
 .. image:: lane_route_h.png
 
@@ -49,5 +69,6 @@ the two staging memories on the west edge.
 Open
 ----
 
-* The routed repair, the supply marker repair if a marker is left, the
-  final stage, views and ``signoff run signoff/agu_lane.toml``.
+* Views and ``signoff run signoff/agu_lane.toml``.
+* Hold into the staging memory's data inputs (-23.4 ps at FF in the flow),
+  whose clock arrives 84 ps after the staging buffer's.
