@@ -33,8 +33,10 @@ replays no command. Each fault has a directed run that fails on b25773c and
 passes now (`make directed`, `make directed-base`). Every level is being
 laid out again at this RTL, and none of those layouts has reached its
 sign-off yet. The lane (`runs/lane_route_h.rst`) meets setup at global
-route and its detailed route ended with no marker after pass 8; its routed
-repair was running. The merge partition placed at -152.4 ps in the drain
+route, its detailed route and routed repair end with no marker, and its
+final stage reads -26.7 ps at SS and -23.4 ps of hold at FF into the
+staging memory's data inputs (flow figures; views and sign-off were
+running). The merge partition placed at -152.4 ps in the drain
 choice (`runs/merge_route_g.rst`); with that choice reading a one-hot
 register of its held entries and without its level encode (109c4e7, the
 same choice in every cycle) it places at -34.8 ps (`runs/merge_rtl_f.rst`).
@@ -103,7 +105,7 @@ What is closed:
 What is open:
 
 * The layout and sign-off of every level at the repaired RTL (109c4e7):
-  the lane's routed repair, final stage, views and `signoff run`
+  the lane's views, `signoff run` and its hold into the staging memory
   (`runs/lane_route_h.rst`); the merge partition from its placement at
   109c4e7 (-34.8 ps, `runs/merge_rtl_f.rst`) through sign-off; and the top
   on the partitions' final views with the west end of `top_route_n`. The items below describe the layouts of the RTL before the
