@@ -58,8 +58,32 @@ The final stage (fill and extraction, 270 s) reads -26.7 ps at SS (TNS
 staging memory's ``wd_in[7]``: the memory's clock arrives at 252.2 ps
 against 167.9 ps at the launching ``buffer_high[263]``, with the macro's
 50 ps hold time, and the four hold buffers on that input were sized on
-estimated wires. These are the flow's figures; the views were being
-written when this record was last updated, and sign-off has not run.
+estimated wires. These are the flow's figures. ``make views-agu_lane`` then wrote the GDS,
+LEF, netlist, SPEF and the SS, TT and FF views, one corner a session.
+
+Sign-off
+--------
+
+``signoff run signoff/agu_lane.toml -j 4 --record`` was started on the
+final database beside CI and had not ended when this record was written,
+so there is no verdict and nothing was recorded in ``runs/signoff.csv``.
+Its finished checks, from its log after 3,020 s:
+
+* pass: lock, placement, size, structure, design, grid, LVS (318 s),
+  crossings, macros, equivalence (1,034 s), parasitics, corners, routing
+  (1,898 s), rtl, coverage and bench;
+* open, on the pending rows: slack, with setup -26.7 ps at SS on 106 of
+  18,913 endpoints (-0.665 ns in all, worst ``u_staging/line_bypass`` into
+  ``u_load_rotate/first_data[192]``), the output ``req_valid`` -21.9 ps
+  at its budget (4 endpoints), hold -23.4 ps at FF on 89 endpoints
+  (-0.329 ns, the staging memory's data inputs) and -3.3 ps at TT on 4
+  scan hops; electrical, with 23, 27 and 35 pins over the 320 ps slew
+  limit at SS, TT and FF (worst ``u_element_queue/_4880_/A``, 335.5 ps at
+  SS).
+
+``lane_route_g`` signed off -33.1 ps on 111 endpoints and hold -7.7 ps on
+12, so setup is better and hold worse. DRC, IR drop, clocks, gate-level
+simulation and mutants had not reported.
 
 .. image:: lane_route_h.png
 
@@ -69,6 +93,7 @@ the two staging memories on the west edge.
 Open
 ----
 
-* Views and ``signoff run signoff/agu_lane.toml``.
+* A whole ``signoff run signoff/agu_lane.toml`` (DRC, IR drop, clocks,
+  gate-level simulation and mutants had not reported).
 * Hold into the staging memory's data inputs (-23.4 ps at FF in the flow),
   whose clock arrives 84 ps after the staging buffer's.
