@@ -64,10 +64,13 @@ LEF, netlist, SPEF and the SS, TT and FF views, one corner a session.
 Sign-off
 --------
 
-``signoff run signoff/agu_lane.toml -j 4 --record`` was started on the
-final database beside CI and had not ended when this record was written,
-so there is no verdict and nothing was recorded in ``runs/signoff.csv``.
-Its finished checks, from its log after 3,020 s:
+``signoff run signoff/agu_lane.toml -j 4 --record`` on the final database,
+beside CI, about 64 minutes: ``SIGNOFF FAIL agu_lane-base (not signed off):
+25 passed; failed: clocks; open: slack, electrical``. The figures went to
+``runs/signoff.csv``. The new failure is port skew at SS: 3 of 4,389 port
+registers over 47.15 ps, worst ``u_load_rotate/first_valid`` at 331.2 ps
+against the mean of 279.9 ps (51.3 ps); it is now a pending row
+(``agu_lane:clocks``). Checks:
 
 * pass: lock, placement, size, structure, design, grid, LVS (318 s),
   crossings, macros, equivalence (1,034 s), parasitics, corners, routing
@@ -82,8 +85,8 @@ Its finished checks, from its log after 3,020 s:
   SS).
 
 ``lane_route_g`` signed off -33.1 ps on 111 endpoints and hold -7.7 ps on
-12, so setup is better and hold worse. DRC, IR drop, clocks, gate-level
-simulation and mutants had not reported.
+12, so setup is better and hold worse. DRC (3,584 s), IR drop and mutants
+pass as well.
 
 .. image:: lane_route_h.png
 
@@ -93,7 +96,7 @@ the two staging memories on the west edge.
 Open
 ----
 
-* A whole ``signoff run signoff/agu_lane.toml`` (DRC, IR drop, clocks,
-  gate-level simulation and mutants had not reported).
+* Port skew of ``u_load_rotate/first_valid`` and two more port registers
+  (``agu_lane:clocks``), setup, hold and slews.
 * Hold into the staging memory's data inputs (-23.4 ps at FF in the flow),
   whose clock arrives 84 ps after the staging buffer's.

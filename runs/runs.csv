@@ -112,7 +112,7 @@ top_route_k,agu_top,5_2_route (running),-201.2,-1.080,-41.2,0,10267,5395.4,f53a2
 merge_route_f,agu_merge,5_1_route_global,-18.1,-0.100,-4.1,0,,11522.2,9bfa124,candidate RTL rebuilt from synthesis on a new machine; placement repeats merge_rtl_e (-34.3 ps 29.91%); clock stage taps u_in/req_ready[3] from a clock gate's feed 3.1 um away with 2 buffers (393.1 ps against the gated mean 391.1 ps; 185.1 um from its old leaf); after the tree -52.3 ps TNS -1.744 ns 33.83% (a first try with the reattachment alone read -147.5 ps with the register's clock at 476.2 ps and 193.9 ps of slew); global route without overflow after 6 extra rounds in 4581 s; worst u_in/req_ready[3] into lane3_req_ready; detailed route at 8 threads started
 top_route_l,agu_top,4_cts (global route stopped),-49.2,-1.838,-41.7,,,5038.5,9bfa124,early views of the partitions' clock-tree databases (make top-early-views); placed -10.7 ps 14.83% 31900 cells; tree first try -109.0 ps (reset copy moved to a leaf 249.8 um away with 471 ps of clock slew) second -68.8 ps (reattachment within 80 um) third -49.2 ps with the five reset copies clocked 20 ps ahead of the mean (setup on the reset pins 48.7 to 122.5 ps on the second try's database); hold -41.7 ps on the scan hop u_reset/lane_rst_n[0] into u_descq/desc_data[45] after hold repair stopped with RSZ-0064; global route stopped after 25 extra rounds with the machine's memory full
 lane_route_g,agu_lane,6_final,-33.1,-1.138,-7.7,0,2,8016.0,a85e05f,rebuilt on a new machine with the grid fix; global route -16.8 ps; detailed route 3 markers after pass 20 in 8274 s; routed repair with estimated wires on changed nets -14.0 ps and hold to its margin; supply marker repair 4455 s; final -32.3 ps; signoff FAIL only on the agu_lane:ir row whose check now passes (0.39%); open slack (setup -33.1 ps on 111 endpoints; hold -7.7 ps on 12) and electrical (26 to 31 pins); utilization 54.90%; SLVT 22.65%; scan shift PASS
-lane_route_h,agu_lane,6_final,-26.7,-0.737,-23.4,0,0,7794.0,be54061,repaired lane RTL (stores done and busy); 48628 cells after synthesis; tree -48.0 ps; 53.18% at global route; detailed route 0 markers after pass 8 in 8281 s; routed repair 3511 s ends with 0 markers; final -26.7 ps and hold -23.4 ps at FF into staging memory wd_in (flow figures; cell area is the global route's); sign-off unfinished: setup -26.7 ps on 106 endpoints, hold -23.4 ps on 89, 23 to 35 slew misses, LVS, equivalence and routing pass
+lane_route_h,agu_lane,6_final,-26.7,-0.737,-23.4,0,0,7794.0,be54061,repaired lane RTL (stores done and busy); 48628 cells after synthesis; tree -48.0 ps; 53.18% at global route; detailed route 0 markers after pass 8 in 8281 s; routed repair 3511 s ends with 0 markers; final -26.7 ps and hold -23.4 ps at FF into staging memory wd_in (flow figures; cell area is the global route's); signoff FAIL on clocks (port skew 51.3 ps on u_load_rotate/first_valid), open setup -26.7 ps on 106 endpoints, hold -23.4 ps on 89, 23 to 35 slew misses; DRC, LVS, IR and routing pass
 top_route_m,agu_top,3_place,-46.6,-0.052,0.0,5894,,5000.8,d32c639,repaired RTL before the review's handshake fix; abstracts of lane_route_h and the merge placed at d961ddb; 33042 cells 15.72%; 5-round probe 5894 overflow with 288 west-end tiles from u_ahb staging logic beside lane 0's return data
 merge_route_g,agu_merge,3_place,-152.4,-7.996,0.0,,,10001.6,7231c0a,repaired merge RTL with the drain rank by timer ticks; 55522 cells after synthesis; worst paths inside u_pending from the presented-entry registers through the rank select and level pick into candidate_first_q and level_pick_q; stopped after placement
 top_route_n,agu_top,3_place,-4.1,-0.011,0.0,5491,,4909.5,0ce3183,west-end trials at 2 threads on the main build's placed partitions; five-round probes: a (slave fence 8.64 um east of the queue fence) 7104 overflow and 187 west-end tiles with 1985 nets across x = 75 um; b (u_cdc in a 12.96 um strip below the slave and the queue fence 19.0 um) 5491 and 0 with 1607 across x = 70 um against 5894 and 288 in top_route_m; b made the default

@@ -35,10 +35,10 @@ laid out again at this RTL, and none of those layouts has reached its
 sign-off yet. The lane (`runs/lane_route_h.rst`) meets setup at global
 route, its detailed route and routed repair end with no marker, and its
 final stage reads -26.7 ps at SS and -23.4 ps of hold at FF into the
-staging memory's data inputs. Its sign-off run had not ended: LVS,
-equivalence, routing and the bench pass, and setup (-26.7 ps on 106
-endpoints), hold (-23.4 ps on 89) and slew (23 to 35 pins) are open on
-the pending rows. The merge partition placed at -152.4 ps in the drain
+staging memory's data inputs. Its sign-off fails on port skew (3
+registers over 47.15 ps, worst 51.3 ps) and leaves setup (-26.7 ps on 106
+endpoints), hold (-23.4 ps on 89) and slew (23 to 35 pins) open on the
+pending rows; DRC, LVS, IR, routing and the rest pass. The merge partition placed at -152.4 ps in the drain
 choice (`runs/merge_route_g.rst`); with that choice reading a one-hot
 register of its held entries and without its level encode (109c4e7, the
 same choice in every cycle) it places at -34.8 ps (`runs/merge_rtl_f.rst`).
