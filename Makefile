@@ -5,8 +5,8 @@ ROUTE_THREADS ?= $(THREADS)
 LEVELS := agu_lane agu_merge
 LEVEL ?= agu_lane
 DB ?= 3_place
-FINAL_SOURCE_agu_lane ?= 5_4_marker_eco
-FINAL_SOURCE_agu_merge ?= 5_4_marker_eco
+FINAL_SOURCE_agu_lane ?= 5_5_timing_eco
+FINAL_SOURCE_agu_merge ?= 5_5_timing_eco
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -exit
@@ -32,6 +32,8 @@ route_inputs = flow/lib/detail_route.tcl $(call level_files,$(1))
 route_eco_inputs = flow/lib/route_eco.tcl flow/lib/clock_fixes.tcl flow/lib/clock_taps.tcl flow/lib/gate_skew.tcl $(wildcard flow/$(1)/route_eco.tcl) \
   flow/lib/route_extract.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 marker_eco_inputs = flow/lib/marker_eco.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
+timing_eco_inputs = flow/lib/timing_eco.tcl flow/lib/stage_extract.tcl flow/lib/net_names.tcl flow/lib/clock_fixes.tcl flow/lib/gate_skew.tcl \
+  flow/lib/clock_tree.tcl $(wildcard flow/$(1)/timing_eco.tcl) flow/$(1)/clock.tcl $(call level_files,$(1))
 final_inputs = flow/lib/final.tcl $(call level_files,$(1))
 gds_inputs = flow/lib/gds.sh
 
@@ -53,6 +55,7 @@ route-global-%: build/%/5_1_route_global.odb ;
 route-%: build/%/5_2_route.odb ;
 route-eco-%: build/%/5_3_route_eco.odb ;
 marker-eco-%: build/%/5_4_marker_eco.odb ;
+timing-eco-%: build/%/5_5_timing_eco.odb ;
 final-%: build/%/6_final.gds ;
 
 # CHECKSUMS
@@ -87,6 +90,7 @@ $(foreach level,$(stamp_levels), \
   $(call update_stamp,$(level),route,$(call route_inputs,$(level)),threads $(ROUTE_THREADS)) \
   $(call update_stamp,$(level),route_eco,$(call route_eco_inputs,$(level)),threads $(THREADS) $(ROUTE_THREADS)) \
   $(call update_stamp,$(level),marker_eco,$(call marker_eco_inputs,$(level)),threads $(ROUTE_THREADS)) \
+  $(call update_stamp,$(level),timing_eco,$(call timing_eco_inputs,$(level)),threads $(ROUTE_THREADS)) \
   $(call update_stamp,$(level),final,$(call final_inputs,$(level)),threads $(THREADS) from $(FINAL_SOURCE_$(level))) \
   $(call update_stamp,$(level),gds,$(call gds_inputs,$(level))))
 endif
@@ -151,7 +155,19 @@ build/%/5_4_marker_eco.odb: build/%/marker_eco.md5 build/%/5_3_route_eco.odb
 	@$(call run_openroad,marker_eco,$*,,$(ROUTE_THREADS))
 	@grep -h 'markers after the routed repair\|nets routed again\|Total number of violations\|obstructions removed' build/$*/marker_eco.log | tail -5
 
-# The final stage starts from the supply marker repair, the last ECO on the
+# The timing repair on the routed wires (flow/lib/timing_eco.tcl) reads the
+# supply marker repair's database with its own extraction, made in a session
+# of its own (flow/lib/stage_extract.tcl).
+build/%/5_4_marker_eco.spef: build/%/timing_eco.md5 build/%/5_4_marker_eco.odb
+	@echo "extraction of the routed $* after the supply marker repair"
+	@$(call run_openroad,stage_extract,$*,EXTRACT_STAGE=5_4_marker_eco)
+
+build/%/5_5_timing_eco.odb: build/%/timing_eco.md5 build/%/5_4_marker_eco.odb build/%/5_4_marker_eco.spef
+	@echo "timing repair of the routed $*"
+	@$(call run_openroad,timing_eco,$*,,$(ROUTE_THREADS))
+	@grep -h 'registers moved to an earlier leaf\|instances new\|nets routed again\|Total number of violations' build/$*/timing_eco.log | tail -5
+
+# The final stage starts from the timing repair, the last ECO on the
 # routed database. FINAL_SOURCE_<level>=5_2_route takes it straight from the
 # detailed route instead, for a first pass on a level whose routed repair
 # has not run.

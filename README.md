@@ -196,7 +196,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
 | `make model` | the two Murphi models of the merge protocol (about five minutes, outside CI) |
-| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (4 for both partitions) and one `ROUTE_THREADS` for its detailed routes (8), as `scripts/signoff_all.sh` does |
+| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `timing-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, the timing repair on the routed wires, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (4 for both partitions) and one `ROUTE_THREADS` for its detailed routes (8), as `scripts/signoff_all.sh` does |
 | `make views-<level>` | the hand-off views of a level in `build/views/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
 | `make top-place`, `top-cts`, `top-route-global`, `top-route`, `top-final` | the top with the partitions' abstracts placed, then with their final views (`PARTITION_VIEWS`, default `build/views`) through clock tree, routing, fill and GDS, into `build/agu_top/` (`TOP_THREADS=4`) |
 | `make signoff` | every level rebuilt to its views, `signoff run` on each, and the project's own checks (hours, outside CI) |
