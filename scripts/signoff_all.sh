@@ -12,8 +12,8 @@ rm -f "$out"/results/*
 # were made with.
 lane_threads=4
 lane_route_threads=8
-merge_threads=4
-merge_route_threads=8
+merge_threads=8
+merge_route_threads=12
 
 step() {
   local name=$1

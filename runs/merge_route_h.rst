@@ -1,0 +1,60 @@
+Merge partition at the repaired RTL
+===================================
+
+The merge partition was built from synthesis at 109c4e7 (the drain choice
+of ``merge_rtl_f``) with the flow of ``merge_route_f``::
+
+  make THREADS=8 ROUTE_THREADS=8 route-global-agu_merge
+  make THREADS=8 ROUTE_THREADS=12 route-agu_merge
+
+Placement repeats the figures of ``merge_rtl_f`` (-34.8 ps, TNS -0.422
+ns), which was placed at 2 threads in a build folder of its own.
+
+=================== ========= ========= ========= ========= ======= =======
+stage               WNS ps    TNS ns    hold ps   cells     util.   time
+=================== ========= ========= ========= ========= ======= =======
+2_floorplan                                       58,615    27.38%  233 s
+3_place             -34.8     -0.422    -6.7      65,408    30.42%  990 s
+4_cts               -88.9     -3.300    0.0       79,527    34.92%  1,520 s
+5_1_route_global    -88.4     -1.476    -9.6      83,815    36.21%  5,343 s
+=================== ========= ========= ========= ========= ======= =======
+
+The clock stage delayed the ungated subtree by seven buffers, from 271.2 to
+376.7 ps against 378.2 ps for the gated mean on estimated wires. On the
+lane the same balance read 38 ps late on the routed wires
+(``runs/lane_route_i.rst``), so the figures after the tree are estimates
+until the timing repair on the routed wires has run here.
+
+The global route left no overflow (M2 53.8%, M3 44.3%, M6 43.2%). Its hold
+repair found 2,114 endpoints at -42.9 ps and inserted 3,032 buffers; its
+setup repair took the stage from -185.0 ps (TNS -10.704 ns) after
+legalization to -88.4 ps (TNS -1.476 ns) on 103 endpoints or fewer. The
+worst path is the last register of scan chain 7, ``u_in/data_q[1972]``,
+into ``scan_out[7]`` at its 715 ps output budget: its clock arrives 37.5
+ps after the capture reference through a split leaf, and two rebuffers and
+the port buffer take 178 ps of wire to the pin. Next come
+``u_in/check_addr[87]`` into ``u_check/fresh_waiting`` (-50.2 ps) and
+``u_check/apply_target[18]`` into ``u_pending/free_entry_q`` (-47.4 ps).
+
+The detailed route was started on this global route although setup is not
+met. Another pass through the tree and global route takes about two hours
+and the detailed route about four, and on the lane most misses of the
+global route's estimate were taken out by the timing repair on the routed
+wires.
+
+Detailed route
+--------------
+
+``make THREADS=8 ROUTE_THREADS=12 route-agu_merge`` started at 06:06
+beside the lane's sign-off. Its first two passes took about 40 and 48
+minutes and left 62,413 and 26,749 markers (56,799 and 20,380 in
+``merge_route_e`` at 8 threads), at 36 GB. The route had not ended when
+this record was written.
+
+Open
+----
+
+* The merge partition's timing repair on the routed wires, final stage on
+  it, views and sign-off.
+* The scan chain 7 output path and the check's address fan-out into
+  ``fresh_waiting``.

@@ -8,7 +8,7 @@ AHB-Lite slave on the west edge. The block is built in ASAP7 with a 943 ps core
 clock and is hardened as a lane partition placed four times (`agu_lane`), a
 merge partition (`agu_merge`) and a top (`agu_top`), with 12 SRAM macros.
 
-![The routed lane partition](runs/lane_route_b.png)
+![The routed lane partition, signed off at the repaired RTL](runs/lane_route_i.png)
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`, `ordering.rst`,
 `timing.rst`, `integration.rst`, `design_review.rst`), the RTL in `rtl/`, the
@@ -31,27 +31,24 @@ crossing's halves reset each other through a four-phase handshake, so that
 a fabric reset never tears a PUSH and a reset of any width or spacing
 replays no command. Each fault has a directed run that fails on b25773c and
 passes now (`make directed`, `make directed-base`). Every level is being
-laid out again at this RTL, and none of those layouts has reached its
-sign-off yet. The lane (`runs/lane_route_h.rst`) meets setup at global
-route, its detailed route and routed repair end with no marker, and its
-final stage reads -26.7 ps at SS and -23.4 ps of hold at FF into the
-staging memory's data inputs. Its sign-off fails on port skew (3
-registers over 47.15 ps, worst 51.3 ps) and leaves setup (-26.7 ps on 106
-endpoints), hold (-23.4 ps on 89) and slew (23 to 35 pins) open on the
-pending rows; DRC, LVS, IR, routing and the rest pass. The merge partition placed at -152.4 ps in the drain
-choice (`runs/merge_route_g.rst`); with that choice reading a one-hot
-register of its held entries and without its level encode (109c4e7, the
-same choice in every cycle) it places at -34.8 ps (`runs/merge_rtl_f.rst`).
-The top was placed for a floorplan probe (`runs/top_route_m.rst`), and
-with the crossing's logic in a strip of its own below the slave the probe
-finds no congested tile at the west end (`runs/top_route_n.rst`). **The layout figures
-in the table (setup, hold, utilization, IR drop, DRC and LVS, port
-registers) are those of the layouts of the RTL before these repairs**
-(`runs/lane_route_g.rst`, `runs/merge_route_e.rst` and `merge_route_f.rst`,
-`runs/top_route_g.rst` and `top_route_l.rst`), and a rebuild from this
-commit differs from them. The top has no GDS or sign-off. Figures that rest
-on the typical-only SRAM views or on the partitions' abstracts or early
-views are estimates.
+laid out again at this RTL. The lane is **signed off** at it
+(`runs/lane_route_i.rst`, `SIGNOFF PASS agu_lane-base`): a timing repair on
+the routed wires (stage 5_5) took out two delay buffers by which the
+routed repair had over-delayed the ungated registers on estimated wires,
+and repaired hold at SS, TT and FF and the slews. Its utilization (53.31%)
+stays open against 48%. The merge partition (`runs/merge_route_h.rst`)
+places at -34.8 ps and reads -88.4 ps at global route (TNS -1.476 ns, no
+overflow); its detailed route was running when this file was written, and
+its timing repair, views and sign-off are open. The top was placed at this
+RTL on the floorplan of `runs/top_route_n.rst` and taken through its tree
+and global route on an early view of the merge partition
+(`runs/top_route_o.rst`): no overflow, and -169.9 ps on a scratchpad return
+net that the global route makes about six times its length. The merge and
+top figures in the table that name `merge_route_e`, `merge_route_f`,
+`top_route_g` or `top_route_l` are of the layouts of the RTL before the
+repairs. The top has no GDS or sign-off. Figures that rest on the
+typical-only SRAM views or on the partitions' abstracts or early views are
+estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -59,20 +56,20 @@ views are estimates.
 | strided loads | 1.0 element a lane-cycle | 1.0000 | bench `+test=strided` |
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
-| setup at SS, lane | 943 ps met | -33.1 ps signed off (111 endpoints, worst `rsp_valid` into staging clock gate copies) | `runs/lane_route_g.rst` |
-| setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; at the candidate RTL -18.1 ps at global route (TNS -0.100 ns), worst the tapped lane 3 ready register into its port | `runs/merge_route_e.rst`, `runs/merge_route_f.rst` |
-| setup at SS, top (estimate) | 943 ps met | on the partitions' final views of the previous layouts, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); on early views of the rebuilt partitions with the reset copies clocked early, -49.2 ps after the tree (worst lane 3's status into the descriptor queue) | `runs/top_route_g.rst`, `runs/top_route_l.rst` |
-| hold at FF | 0 or better | lane -7.7 ps signed off (12 staging memory data inputs, `runs/lane_route_g.rst`); merge -6.6 ps on the final database; top -2.0 ps after the tree and -37.5 ps at global route without its hold repair (estimate) | same runs |
-| port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 38.6 ps; merge 101.5 ps on one register (`u_in/req_ready[3]`), which the clock stage now taps from a clock gate's feed (2.0 ps from the gated mean on estimated wires, `runs/merge_route_f.rst`) | same runs |
-| cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 49,041 / 54,534 / 17,852 | signoff record, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 54.69% and merge 35.13% on their final databases | `make utilization`, same runs |
-| SLVT share | at most 35% | lane 25.19% on the final database of `lane_route_d`, merge 16.77% and top 17.81% placed | `make vt-share` |
+| setup at SS, lane | 943 ps met | +1.7 ps signed off (worst `u_addrgen/first` into `u_addrgen/partial[3][31]`) | `runs/lane_route_i.rst` |
+| setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; at the repaired RTL (109c4e7) -88.4 ps at global route (TNS -1.476 ns), worst the last register of scan chain 7 into `scan_out[7]` | `runs/merge_route_e.rst`, `runs/merge_route_h.rst` |
+| setup at SS, top (estimate) | 943 ps met | on the partitions' final views of the previous layouts, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); on early views of the rebuilt partitions with the reset copies clocked early, -49.2 ps after the tree; at the repaired RTL on an early merge view, -61.1 ps after the tree and -169.9 ps at global route (worst a scratchpad return bit into the crossbar) | `runs/top_route_g.rst`, `runs/top_route_l.rst`, `runs/top_route_o.rst` |
+| hold at FF | 0 or better | lane +3.7 ps signed off (+14.8 ps at TT, `runs/lane_route_i.rst`); merge -6.6 ps on the final database of the RTL before the repairs, -9.6 ps at global route at 109c4e7; top -25.6 ps at global route on the early merge view (estimate) | same runs |
+| port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 27.9 ps signed off (`runs/lane_route_i.rst`); merge 101.5 ps on one register (`u_in/req_ready[3]`), which the clock stage now taps from a clock gate's feed (2.0 ps from the gated mean on estimated wires, `runs/merge_route_f.rst`) | same runs |
+| cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 48,628 / 55,416 / 17,852 | signoff record, `runs/merge_route_h.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
+| utilization, partitions | 48% | lane 53.31% on its signed-off database (`runs/lane_route_i.rst`), merge 35.13% on the final database of the RTL before the repairs and 36.21% at global route at 109c4e7 | `make utilization`, same runs |
+| SLVT share | at most 35% | lane 22.95% on its signed-off database (`lane_route_i`), merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 284.58 um (1.806) | `make outline`, `runs/top_place_f.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | no overflow after 12 extra rounds on the 78.84 um strip with the partitions' slew limit (`top_route_g`) | `runs/top_route_g.rst`, `runs/dr2_band.rst` |
 | merge route (DR8) | no overflow | no overflow at global route with the data pins spread (`merge_route_d`); detailed route ends with 5 markers after 20 passes (`merge_route_e`) | `runs/merge_route_d.rst`, `runs/merge_route_e.rst` |
-| static IR drop | 3% a rail, 1% a partition | lane VDD 0.39%, VSS 0.38% (`runs/lane_route_g.rst`); merge VDD 0.75%, VSS 0.74% | same runs |
-| DRC and LVS | no class of error beyond a stock block's | lane: DRC, routing and LVS pass after the supply marker repair; merge: DRC passes, LVS 3 shorts (5 routing markers) | same runs |
+| static IR drop | 3% a rail, 1% a partition | lane VDD 0.41%, VSS 0.40% signed off (`runs/lane_route_i.rst`); merge VDD 0.75%, VSS 0.74% | same runs |
+| DRC and LVS | no class of error beyond a stock block's | lane: DRC, routing and LVS pass on its signed-off database (`lane_route_i`); merge: DRC passes, LVS 3 shorts (5 routing markers) | same runs |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
 | mutants | 85% of 30 and 70% of 20 | every level passes; merge 28 of 30 and 17 of 20 | `runs/merge_mutants.rst`, CI |
 | scan chains | 8 a partition, 9 at the top | all shift through on the lane's and the merge partition's final databases | `make scan-shift` |
@@ -93,6 +90,7 @@ What is closed:
   b25773c and passes now, and the review of those repairs (R4-1 to R4-4 in
   `doc/design_review.rst`, `runs/rtl_repairs_a.rst`).
 * `make test` runs the landing checks in CI, coverage included.
+* The lane at the repaired RTL, signed off (`runs/lane_route_i.rst`).
 * Both partitions have run, at the RTL before the repairs, from synthesis
   to GDS, views and a whole sign-off: clock tree, global route with hold repair that keeps setup,
   detailed route, fill, extraction, GDS, LEF and Liberty at SS, TT and FF
@@ -106,25 +104,18 @@ What is closed:
 
 What is open:
 
-* The layout and sign-off of every level at the repaired RTL (109c4e7):
-  the lane's views, `signoff run` and its hold into the staging memory
-  (`runs/lane_route_h.rst`); the merge partition from its placement at
-  109c4e7 (-34.8 ps, `runs/merge_rtl_f.rst`) through sign-off; and the top
-  on the partitions' final views with the west end of `top_route_n`. The items below describe the layouts of the RTL before the
+* The layout and sign-off of the merge partition and the top at the
+  repaired RTL (109c4e7): the merge partition's detailed route, timing
+  repair on the routed wires, views and sign-off (`runs/merge_route_h.rst`),
+  and the top on the partitions' final views (`runs/top_route_o.rst`). The
+  merge and top items below describe the layouts of the RTL before the
   repairs, whose causes and remedies carry over.
-* Lane (`runs/lane_route_f.rst`, `runs/lane_route_g.rst`): the signed-off
-  layout reads setup -24.1 ps at SS on 27 endpoints, hold -13.7 ps at FF on
-  36 staging memory inputs, 30 to 32 slew misses, 54.69% utilization, and
-  VSS IR drop of 2.47% against 1% on one rail under a memory's halo. The
-  rebuild with the power grid's fix for that rail and the routed repair's
-  estimated wires (`lane_route_g`) ends its detailed route with 3 markers,
-  and its routed repair reads -14.0 ps on 5 staging clock gate enables with
-  hold met to its 10 ps margin on those estimates, leaving one supply
-  marker for the supply marker repair (stage 5_4). Its whole sign-off
-  passes IR (0.39%), DRC, LVS, routing and clocks, and leaves setup -33.1
-  ps at SS on 111 endpoints (staging clock gate copies from the routed
-  repair's leaf split), hold -7.7 ps at FF on 12 and 26 to 31 slew misses
-  open; utilization 54.90%.
+* Lane (`runs/lane_route_i.rst`): signed off, with utilization at 53.31%
+  against 48% (`make utilization` fails, pending row `lane_utilization`).
+  The clock stage and the routed repair balance the ungated registers on
+  estimated wires, which read 38 ps early against the routed ones; the
+  timing repair on the routed wires corrects that after the route, not
+  before it.
 * Merge partition (`runs/merge_route_e.rst`, `runs/merge_route_f.rst`): the
   signed-off layout is at older RTL and its final stage came straight from
   the detailed route, without the routed repair (-300.3 ps at SS, 5
@@ -196,7 +187,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | --- | --- |
 | `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
 | `make model` | the two Murphi models of the merge protocol (about five minutes, outside CI) |
-| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `timing-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, the timing repair on the routed wires, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (4 for both partitions) and one `ROUTE_THREADS` for its detailed routes (8), as `scripts/signoff_all.sh` does |
+| `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `timing-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, the timing repair on the routed wires, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (4 for the lane, 8 for the merge partition) and one `ROUTE_THREADS` for its detailed routes (8 and 12), as `scripts/signoff_all.sh` does |
 | `make views-<level>` | the hand-off views of a level in `build/views/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
 | `make top-place`, `top-cts`, `top-route-global`, `top-route`, `top-final` | the top with the partitions' abstracts placed, then with their final views (`PARTITION_VIEWS`, default `build/views`) through clock tree, routing, fill and GDS, into `build/agu_top/` (`TOP_THREADS=4`) |
 | `make signoff` | every level rebuilt to its views, `signoff run` on each, and the project's own checks (hours, outside CI) |
