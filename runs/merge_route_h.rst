@@ -46,15 +46,22 @@ Detailed route
 --------------
 
 ``make THREADS=8 ROUTE_THREADS=12 route-agu_merge`` started at 06:06
-beside the lane's sign-off. Its first two passes took about 40 and 48
-minutes and left 62,413 and 26,749 markers (56,799 and 20,380 in
-``merge_route_e`` at 8 threads), at 36 GB. The route had not ended when
-this record was written.
+beside the lane's sign-off and CI, at about 36 GB. It took 17,665 s (15,240
+s for ``merge_route_e`` at 8 threads), and its markers after each of its 20
+passes were::
+
+  62413 26749 27283 7562 4360 3059 2091 1716 1311 1148 736 419 294 250 191
+  139 125 125 77 42
+
+It ends with 42 markers and no antenna violation. The first three passes
+took 40 to 48 minutes each and the last ten 7 to 15 minutes. No
+extraction, repair or final stage has run on this route yet.
 
 Open
 ----
 
-* The merge partition's timing repair on the routed wires, final stage on
-  it, views and sign-off.
+* The 42 markers of the detailed route, the merge partition's timing
+  repair on the routed wires (which must also take up the marked nets when
+  it starts from ``5_2_route``), final stage, views and sign-off.
 * The scan chain 7 output path and the check's address fan-out into
   ``fresh_waiting``.

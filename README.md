@@ -38,7 +38,7 @@ routed repair had over-delayed the ungated registers on estimated wires,
 and repaired hold at SS, TT and FF and the slews. Its utilization (53.31%)
 stays open against 48%. The merge partition (`runs/merge_route_h.rst`)
 places at -34.8 ps and reads -88.4 ps at global route (TNS -1.476 ns, no
-overflow); its detailed route was running when this file was written, and
+overflow); its detailed route ends with 42 markers after 20 passes, and
 its timing repair, views and sign-off are open. The top was placed at this
 RTL on the floorplan of `runs/top_route_n.rst` and taken through its tree
 and global route on an early view of the merge partition
@@ -105,7 +105,7 @@ What is closed:
 What is open:
 
 * The layout and sign-off of the merge partition and the top at the
-  repaired RTL (109c4e7): the merge partition's detailed route, timing
+  repaired RTL (109c4e7): the merge partition's 42 route markers, timing
   repair on the routed wires, views and sign-off (`runs/merge_route_h.rst`),
   and the top on the partitions' final views (`runs/top_route_o.rst`). The
   merge and top items below describe the layouts of the RTL before the
