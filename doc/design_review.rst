@@ -359,8 +359,9 @@ Layout runs and their records are kept under ``runs/``.
      - serious
      - Entries with a held read or past expiry rank ahead of all others by
        the timer ticks they have been open, and a full buffer no longer
-       ranks an entry. ``doc/plan.rst`` (Ordering) derives 264 cycles from
-       the merge input register with a full buffer.
+       ranks an entry. ``doc/plan.rst`` (Ordering) derives the bound from
+       the merge input register with a full buffer (453 cycles with the
+       turns of reads and first-class drains of R5-1).
      - ``+test=writedrain`` (its last phase, every write within 300 cycles
        of its beat or of the end of the stall), ``make model``
      - passes; before the fix 53 of 2,000 writes were late, the worst by

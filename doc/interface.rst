@@ -403,10 +403,13 @@ partition a cycle.
 A drain is first class when a read is held on its entry, when its entry has
 expired, or while 48 or more entries are in use. Each port chooses one request
 a cycle in this order: a first-class drain; then released reads, oldest first;
-then new reads; then other eligible drains, oldest first. While a first-class
-drain of its bank group waits only for the drain choice and a credit, a port
-sends a read only if it holds more than one credit, so reads never take the
-credit that the drain needs. One drain a cycle is chosen for the whole
+then new reads; then other eligible drains, oldest first. While reads and
+first-class drains both wait, a port grants them in turn. After a drain on the
+port, a waiting read goes next, and a first-class drain that was presented
+then stays presented for the next cycle. After a read, a first-class drain
+goes next, and while one of its bank group waits only for the drain choice and
+a credit, a port sends a read only if it holds more than one credit, so reads
+do not take the credit that the drain needs. One drain a cycle is chosen for the whole
 partition. Entries with a held read and expired entries are chosen first, by
 the number of timer ticks across which they have been open, counted up to 7 and
 taken in pairs (0 and 1, 2 and 3, 4 and 5, 6 and 7), most first. Every other
@@ -419,4 +422,9 @@ port that is busy with reads does not stop drains on the others. A drain never
 leaves ahead of an older read of its line on the same port. With credits
 returned, every accepted write reaches the scratchpad within a bounded time
 (derived in ``doc/plan.rst``, Ordering), however many lanes write, and reads of
-other lines do not lengthen it. Under contention a read has no latency bound.
+other lines lengthen it only through an older read of its own line on the same
+port. A read that waits for its port, with no released read coming ahead of
+it, is granted after at most 7 other reads and 8 drains there, so within 16
+cycles while the port holds two or more credits, however many lanes write.
+Released reads go ahead of new reads, so reads that drains keep releasing on
+the same port can hold back a new read, and a write behind it, without limit.

@@ -46,8 +46,10 @@ entries are in use every entry is eligible and first class at its port, but it
 keeps its place in this order. Each port then picks one request a cycle in the
 order of the interface: a first-class drain, released reads (oldest first),
 new reads (round robin among lanes, the older slot first within a lane), any
-other drain. While a first-class drain of its bank group needs only the choice
-and a credit, a port grants a read only from its second credit onwards. The
+other drain. While reads and first-class drains both wait, a port grants them
+in turn, a read after each drain and a first-class drain after each read. In
+the drains' turn, while a first-class drain of its bank group needs only the
+choice and a credit, a port grants a read only from its second credit onwards. The
 pending entries register which groups have such a drain, leaving out the
 credits and the choice steps.
 
@@ -68,8 +70,10 @@ every other cycle and a drain that was chosen again each time could keep
 falling on them.
 
 The presented drain is granted beside the pending entries, by the order of the
-interface. A first-class drain is granted as soon as its port has a credit, and
-any other drain when its port has a credit and no read waits for it. Nothing
+interface. A first-class drain is granted as soon as its port has a credit,
+unless a read waits and the turn on that port is the reads'. The drain then
+stays presented for one more cycle, as across a reserved cycle. Any other
+drain is granted when its port has a credit and no read waits for it. Nothing
 is checked again at the grant. Only the presented drain can leave, an entry in
 the second or third step takes no merge, and predecessor links and blocker bits
 of an existing entry only clear.
@@ -108,9 +112,15 @@ choices below.
   drain waits while any read waits for its port. An expired entry is
   therefore a first-class drain. For the same reason a port keeps its last
   credit for a waiting first-class drain, since reads would otherwise take
-  each returning credit between the choice and the offer. With both rules a
-  write reaches its port within a bound that reads do not lengthen (derived
-  in ``doc/plan.rst``).
+  each returning credit between the choice and the offer. That credit is kept
+  only in the drains' turn, because reads and first-class drains take turns
+  while both wait. With the drains always first, a port whose credits return
+  one at a time would give every credit to drains while other lanes keep the
+  buffer full, and a read would wait, with a write of its line behind it,
+  until they stopped.
+  With these rules a write reaches its port within a bound that reads of other
+  lines lengthen only through an older read of its line (derived in
+  ``doc/plan.rst``).
 * Being first class because 48 or more entries are in use does not move an
   entry up in the drain choice. Otherwise every entry of one age step would
   tie, and the lowest entry number would win. New writes take the lowest free
@@ -202,8 +212,8 @@ Both models had to be cut to stay under five minutes.
   is not part of ``make model``.
 * Each port carries one line, so a read and a drain on one port are always
   of the same line. The order between a first-class drain and reads of other
-  lines, and the last credit that a port keeps for such a drain, never take
-  effect in ``merge_pipe.m``. The model holds the rule, and the same model
+  lines, the turns they take, and the last credit that a port keeps for such a
+  drain, never take effect in ``merge_pipe.m``. The model holds the rule, and the same model
   without it reaches the same 1,507,717 states.
 * ``merge_pipe.m`` holds one tag an entry. The RTL keeps a second copy
   (``merge_lines``) from which the presented drain reads its line. The copy

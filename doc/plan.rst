@@ -237,10 +237,14 @@ makes the lane fall back to the staging macros, and the coalescer then pauses
 until the lines staged during the stall have been read back, so returns arrive
 in stream order again. This issue pause serves unit-stride loads only.
 
-The FIFO absorbs stalls of up to three cycles on unit-stride loads. On a
-strided load that opens a line for every element (a transposed fp32 walk), a
-stall of two cycles or more costs about 30 to 80 cycles at a scratchpad
-latency of 6 cycles.
+The FIFO absorbs a unit-stride stall of up to three cycles, so that it costs
+its own length, unless another stall came within one round trip before it
+(the scratchpad latency and about 14 cycles). Stalls that close together can
+add up past the FIFO, and the staging read-back then costs about twice the
+scratchpad latency and 13 cycles more. On a strided load that opens a line
+for every element (a transposed fp32 walk), a stall of 2 to 48 cycles costs
+about 30 to 90 cycles at a scratchpad latency of 6 cycles, and a longer one
+its own length and up to about 100 cycles more.
 
 Strided loads reach one element a cycle because the two staging macros are
 addressed separately. An element read uses the macro that holds its half of the
@@ -296,9 +300,10 @@ The rules are:
   return.
 * Between lanes no order is promised without a barrier in software.
 
-An expired entry is a first-class drain, and a port keeps its last credit for
-a waiting first-class drain of its group, so reads do not lengthen the time
-that a write takes to the scratchpad. Entries with a held read and expired
+An expired entry is a first-class drain. A port grants reads and first-class
+drains in turn while both wait, and in the drains' turn it keeps its last
+credit for a waiting first-class drain of its group, so reads add at most a
+cycle to each drain. Entries with a held read and expired
 entries are chosen ahead of entries that are first class only because 48 or
 more are in use, and among themselves by the timer ticks they have been open,
 so writes that keep the buffer full do not lengthen it either. We count it
@@ -319,26 +324,37 @@ port has a credit:
   ticks, so at most 63 drains go ahead of the write's entry. A later entry
   can first reach its pair at T+6, when it has been open across 6 ticks and
   the write's entry across 7.
-* A drain leaves at least every second cycle, because writes reserve at most
-  every other data macro cycle, the presented drain is held across a reserved
-  cycle, and a first-class drain goes ahead of reads on its port. The 63
-  drains take at most 126 cycles, far less than the 384 cycles to T+6.
+* A drain leaves at least every fifth cycle. Writes reserve at most every
+  other data macro cycle, and the presented drain is held across a reserved
+  cycle. A first-class drain gives way to at most one read on its port,
+  because the read hands the turn back, and is held across that cycle too.
+  The read's cycle makes its group skip one pick, so the next drain of the
+  group is presented at most 5 cycles after this one was. The 63 drains take
+  at most 315 cycles, less than the 384 cycles to T+6.
 * The three steps of the drain choice and the arbitration and port output
   registers take 5 more cycles.
 * An entry that expires while it passes through the choice as an ordinary
   drain loses that offer, its group skips one pick, and it is chosen again, at
   most 3 more cycles.
 
-A write therefore reaches its port at most 264 cycles (130 + 126 + 5 + 3)
+A write therefore reaches its port at most 453 cycles (130 + 315 + 5 + 3)
 after it enters the input register, with any number of lanes writing and the
 buffer full, however long reads of other lines go on. When no other entry has
-a held read or has expired, no drain goes ahead of it and the bound is 138
-cycles. A port without a credit holds its drains until credits return. Every
-entry chosen ahead of the write's entry from then on was allocated by the next
-tick, so the same count gives at most 134 cycles once the ports have credits
-again. Older requests of its own line go first. Its predecessor entry is one
-of the 63, and reads that were in a read slot when the entry was allocated add
-the time they take to leave on the port.
+a held read or has expired, no drain goes ahead of it, and with a read and a
+reserved cycle ahead of it the bound is 140 cycles. A port without a credit
+holds its drains until credits return. Every entry chosen ahead of the write's
+entry from then on was allocated by the next tick, so the same count gives at
+most 323 cycles once the ports have credits again. Older requests of its own
+line go first. Its predecessor entry is one of the 63. A read of its line that
+was in a read slot when the entry was allocated adds the time it takes to
+leave on the port. Released reads go oldest first, then new reads by lane in
+turn, the older slot of a lane first, so at most 7 other reads go ahead of
+such a read, each after at most one drain, and one drain more before it. With
+no released read coming ahead of it, the read therefore leaves as the 16th
+grant on its port at the latest, within 16 cycles while the port holds two or
+more credits, and the write's bound grows by as much. Reads that drains keep
+releasing on that port can hold the read back, and the write with it, without
+limit.
 
 The barrier is built on the per-lane stores-done bit in ``LSTAT``. It is set
 once every store descriptor pushed to the lane has taken its beats and they

@@ -226,6 +226,7 @@ module agu_merge (
   wire [3:0]    credit_ok;
   wire [3:0]    credit_kept;
   wire [3:0]    credit_left;
+  wire [3:0]    read_turn;
   wire          candidate_ok;
   wire [1:0]    candidate_group;
   wire          candidate_first;
@@ -263,6 +264,7 @@ module agu_merge (
     .credit_ok         (credit_ok),
     .credit_kept       (credit_kept),
     .credit_left       (credit_left),
+    .read_turn         (read_turn),
     .drain_grant       (port_drain_grant),
     .first_waiting     (first_waiting),
     .candidate_ok      (candidate_ok),
@@ -308,6 +310,7 @@ module agu_merge (
     .credit_ok       (credit_ok[0]),
     .credit_kept     (credit_kept[0]),
     .credit_left     (credit_left[0]),
+    .read_turn       (read_turn[0]),
     .sp_req_valid    (sp0_req_valid),
     .sp_req_write    (sp0_req_write),
     .sp_req_addr     (sp0_req_addr),
@@ -344,6 +347,7 @@ module agu_merge (
     .credit_ok       (credit_ok[1]),
     .credit_kept     (credit_kept[1]),
     .credit_left     (credit_left[1]),
+    .read_turn       (read_turn[1]),
     .sp_req_valid    (sp1_req_valid),
     .sp_req_write    (sp1_req_write),
     .sp_req_addr     (sp1_req_addr),
@@ -380,6 +384,7 @@ module agu_merge (
     .credit_ok       (credit_ok[2]),
     .credit_kept     (credit_kept[2]),
     .credit_left     (credit_left[2]),
+    .read_turn       (read_turn[2]),
     .sp_req_valid    (sp2_req_valid),
     .sp_req_write    (sp2_req_write),
     .sp_req_addr     (sp2_req_addr),
@@ -416,6 +421,7 @@ module agu_merge (
     .credit_ok       (credit_ok[3]),
     .credit_kept     (credit_kept[3]),
     .credit_left     (credit_left[3]),
+    .read_turn       (read_turn[3]),
     .sp_req_valid    (sp3_req_valid),
     .sp_req_write    (sp3_req_write),
     .sp_req_addr     (sp3_req_addr),

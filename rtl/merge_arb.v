@@ -27,6 +27,7 @@ module merge_arb #(
   input  wire [63:0]   drain_mask,
   input  wire          drain_grant,     // decided beside the pending entries by the same order
   input  wire          first_waiting,   // a first-class drain of this group waits
+  input  wire          read_turn,       // a waiting read goes ahead of a first-class drain
   output wire          credit_ok,
   output wire          credit_kept,     // credit_ok of the next cycle, whatever is granted
   output wire          credit_left,     // the same if nothing but a read is granted
@@ -98,14 +99,18 @@ module merge_arb #(
   endgenerate
 
   // PRIORITY
-  // Urgent drains, then released reads, then new reads, then other drains.
-  // A read leaves the last credit to a waiting first-class drain.
+  // Urgent drains, then released reads, then new reads, then other drains,
+  // except that reads and first-class drains take turns while both wait.
+  // After a drain a waiting read goes next, even over a presented urgent
+  // drain. After a read a first-class drain goes next, and a read leaves it
+  // the last credit while it waits. A fixed order starves one side when the
+  // other keeps the port busy or its credits return one at a time.
   reg  [5:0] credits_q;
   reg        credit_ok_q;
   wire urgent_drain = candidate_ok & (candidate_group == GROUP) & candidate_first;
   wire any_released = |released_request;
   wire any_new = |new_request;
-  wire read_ok = credit_ok_q & ~urgent_drain & (~first_waiting | (|credits_q[5:1]));
+  wire read_ok = credit_ok_q & (read_turn | (~urgent_drain & (~first_waiting | (|credits_q[5:1]))));
 
   assign credit_ok = credit_ok_q;
   assign slot_grant = {8{read_ok}} & (any_released ? released_oldest : new_pick);

@@ -40,6 +40,7 @@ module merge_pending (
   input  wire [3:0]    credit_kept,
   input  wire [3:0]    credit_left,
   output wire [3:0]    drain_grant,
+  output wire [3:0]    read_turn,       // a waiting read goes ahead of a first-class drain of the group
   output wire [3:0]    first_waiting,   // a first-class drain of the group can go once chosen
   output wire          candidate_ok,
   output wire [1:0]    candidate_group,
@@ -101,6 +102,7 @@ module merge_pending (
   reg           offer_q;               // presented drain and no reserved write cycle
   reg           drain_read_q;
   reg  [3:0]    first_waiting_q;
+  reg  [3:0]    read_turn_q;
 
   // ENTRY SELECTS
   // The claimed, candidate and presented entries are kept as numbers and
@@ -121,10 +123,13 @@ module merge_pending (
 
   // DRAIN GRANT
   // The presented drain is granted here, from registers only, by the rule the
-  // arbiters use for their reads: a first-class drain goes ahead of reads, any
-  // other waits until no read is left for its port.
+  // arbiters use for their reads: a first-class drain goes ahead of reads
+  // unless it is the reads' turn on its port, any other waits until no read
+  // is left for its port.
   wire        read_waits = present_waiting_q | fresh_waiting[present_group_q];
-  wire        drain_now = offer_q & present_credit_q & (present_first_q | ~read_waits);
+  wire        read_ahead = present_first_q & read_turn_q[present_group_q] & read_waits;
+  wire        drain_now = offer_q & present_credit_q & ((present_first_q & ~read_ahead) | ~read_waits);
+  wire        drain_yield = offer_q & present_credit_q & read_ahead;
   wire [63:0] drain_onehot = present_onehot & {64{drain_now}};
 
   // APPLY STAGE
@@ -540,12 +545,13 @@ module merge_pending (
   // Step 3: the candidate is presented unless a write applied in the cycle
   // it was chosen merged into it; the apply stage or the write pipe then holds
   // its entry. A presented drain that meets a reserved write cycle stays one
-  // more cycle, because sustained writes reserve every other cycle.
+  // more cycle, because sustained writes reserve every other cycle. So does a
+  // first-class drain that gives way to a read, since the turn is then its own.
   // The offer is registered on its own, from the next present and reserved
   // states, so that the grant starts from one flop.
   wire candidate_written = (pipe_valid_q & (pipe_entry_q == candidate_entry_q))
                          | (apply_merge & candidate_valid_q & (apply_newest == candidate_entry_q));
-  wire present_hold = present_valid_q & reserved_q;
+  wire present_hold = present_valid_q & (reserved_q | drain_yield);
   wire present_next = present_hold | (candidate_valid_q & ~candidate_written);
 
   always @(posedge clk) begin
@@ -614,12 +620,26 @@ module merge_pending (
     end
   end
 
+  // TURNS OF READS AND FIRST-CLASS DRAINS
+  // A port takes them in turn while both wait. Any drain hands the turn to
+  // the port's reads and any read hands it back. A read was granted when the
+  // port had a credit that nothing but a read could have taken.
+  wire [3:0] read_granted = credit_ok & ~credit_left;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      read_turn_q <= 4'd0;
+    else
+      read_turn_q <= drain_grant | (read_turn_q & ~read_granted);
+  end
+
   // OUTPUTS
   assign drain_grant[0] = drain_now & (present_group_q == 2'd0);
   assign drain_grant[1] = drain_now & (present_group_q == 2'd1);
   assign drain_grant[2] = drain_now & (present_group_q == 2'd2);
   assign drain_grant[3] = drain_now & (present_group_q == 2'd3);
   assign first_waiting = first_waiting_q;
+  assign read_turn = read_turn_q;
   assign candidate_ok = offer_q;
   assign candidate_group = present_group_q;
   assign candidate_first = present_first_q;
