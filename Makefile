@@ -296,28 +296,37 @@ merge-compare-bad:
 
 # DIRECTED RUNS
 # The runs of the top's testbench for stores done with a beat taken ahead, a
-# write beside read streams, busy during a store, a fabric reset during a
-# PUSH, short core resets and a second reset close behind the first.
-# directed-base runs them on the RTL of DIRECTED_BASE, read from git, where
-# each must fail; it needs the history, so it runs outside CI.
+# write beside read streams, a read and a write beside write streams on a port
+# with scarce credits, busy during a store, a fabric reset during a PUSH, short
+# core resets and a second reset close behind the first.
+# directed-base runs each on the RTL of its base, read from git, where each
+# must fail. scarceread passes on DIRECTED_BASE, so it runs on
+# DIRECTED_TURN_BASE, where first-class drains keep a port with scarce credits
+# from its reads. The target needs the history, so it runs outside CI.
 .PHONY: directed directed-base
 DIRECTED_BASE ?= b25773c
-DIRECTED_RUNS := storesahead writedrain storebusy pushreset shortreset resetpairs
+DIRECTED_TURN_BASE ?= cdf3f54
+DIRECTED_RUNS := storesahead writedrain scarceread storebusy pushreset shortreset resetpairs
+DIRECTED_TURN_RUNS := scarceread
+DIRECTED_BASE_RUNS := $(filter-out $(DIRECTED_TURN_RUNS),$(DIRECTED_RUNS))
 
 directed:
 	@bash tests/directed.sh -o build/directed -t "$(DIRECTED_RUNS)"
 
 directed-base:
-	@mkdir -p build/directed_base
-	@status=0; bash tests/directed.sh -b $(DIRECTED_BASE) -o build/directed_base -t "$(DIRECTED_RUNS)" \
+	@mkdir -p build/directed_base/turn
+	@status=0; bash tests/directed.sh -b $(DIRECTED_BASE) -o build/directed_base -t "$(DIRECTED_BASE_RUNS)" \
 	  > build/directed_base/check.log 2>&1 || status=$$?; \
-	grep -v '^directed: RTL of' build/directed_base/check.log; \
-	if [ $$status -eq 1 ] && [ $$(grep -c '^directed: [a-z]* FAIL ' build/directed_base/check.log) -eq $(words $(DIRECTED_RUNS)) ]; then \
-	  echo "every directed run fails on $(DIRECTED_BASE), as it must"; \
-	elif [ $$status -le 1 ]; then \
-	  echo "a directed run passed on $(DIRECTED_BASE)"; exit 1; \
+	turn_status=0; bash tests/directed.sh -b $(DIRECTED_TURN_BASE) -o build/directed_base/turn -t "$(DIRECTED_TURN_RUNS)" \
+	  > build/directed_base/turn/check.log 2>&1 || turn_status=$$?; \
+	grep -hv '^directed: RTL of' build/directed_base/check.log build/directed_base/turn/check.log; \
+	failed=$$(cat build/directed_base/check.log build/directed_base/turn/check.log | grep -c '^directed: [a-z]* FAIL '); \
+	if [ $$status -eq 1 ] && [ $$turn_status -eq 1 ] && [ $$failed -eq $(words $(DIRECTED_RUNS)) ]; then \
+	  echo "every directed run fails on its base ($(DIRECTED_TURN_RUNS) on $(DIRECTED_TURN_BASE), the others on $(DIRECTED_BASE)), as it must"; \
+	elif [ $$status -le 1 ] && [ $$turn_status -le 1 ]; then \
+	  echo "a directed run passed on its base"; exit 1; \
 	else \
-	  echo "the directed runs could not be built on $(DIRECTED_BASE)"; exit 1; \
+	  echo "the directed runs could not be built on $(DIRECTED_BASE) or $(DIRECTED_TURN_BASE)"; exit 1; \
 	fi
 
 model:

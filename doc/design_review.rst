@@ -10,11 +10,12 @@ of the merge partition's tags (``merge_lines``), added so that the strip's
 middle routes (``runs/merge_rtl_b.rst``). Findings R4-1 to R4-4 come from a review of
 the RTL repairs of the stores-done rule, the pending drain order and the
 crossing's reset handshake (``runs/rtl_repairs_a.rst``), and are fixed in the
-RTL or the documents.
+RTL or the documents. Finding R5-1 is a directed case against the repair of
+R4-2, fixed in the RTL (``runs/merge_rtl_g.rst``).
 
 Bench runs are ``+test=NAME`` of ``tb/agu_top_tb.sv``. The twelve of the
 design's bench pass in ``signoff run signoff/agu_top.toml --only design,bench``,
-and the six directed runs of its extra bench in ``make directed``. Murphi models are run
+and the seven directed runs of its extra bench in ``make directed``. Murphi models are run
 by ``make model`` and the four-state reset check by ``make reset-xcheck``.
 Layout runs and their records are kept under ``runs/``.
 
@@ -393,3 +394,24 @@ Layout runs and their records are kept under ``runs/``.
        credits withheld)
      - passes; returns at those edges are not exercised, since the
        scratchpad model presents none there
+   * - R5-1
+     - The port kept its last credit for a waiting first-class drain, and
+       with 48 or more entries in use every entry is first class. Port 1
+       returns a credit 1 to 3 cycles after each request, never two within
+       3 cycles, while lanes 0 to 2 store 2,500 elements each, one a line of
+       group 1. Lane 3's read of a line of group 1, and its write of that
+       line behind it, left 20,912 and 20,919 cycles after lane 3's release,
+       once the stores had ended.
+     - serious
+     - Reads and first-class drains of a port take turns while both wait
+       (``read_turn`` in ``merge_pending``). In the reads' turn a read goes
+       ahead of a presented first-class drain, which stays presented for
+       one more cycle. ``doc/plan.rst`` (Ordering) derives 16 grants on the
+       port for such a read, and 453 cycles for a write from the merge
+       input register. Released reads still go ahead of new reads without
+       limit.
+     - ``+test=scarceread`` (read within 64 cycles of the release, write
+       within 600 cycles of its beat, while lanes 0 to 2 still store),
+       ``make directed``
+     - passes, read 13 to 14 and write 134 to 261 cycles over 24 seeds;
+       fails on cdf3f54 (``make directed-base``)

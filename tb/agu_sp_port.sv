@@ -37,6 +37,7 @@ module agu_sp_port #(
   response_t executed [$];       // read data waiting to be returned
   int        outstanding;        // requests that hold one of the block's credits
   longint    last_due;
+  longint    last_credit;
   bit        presenting;
   int        after_fall;         // rising clk edges since rst_n fell, saturating
 
@@ -47,6 +48,7 @@ module agu_sp_port #(
     rsp_data = '0;
     outstanding = 0;
     last_due = 0;
+    last_credit = 0;
     presenting = 1'b0;
     after_fall = 0;
   end
@@ -65,6 +67,7 @@ module agu_sp_port #(
     bit        credit;
     int        latency;
     int        pick;
+    bit        spaced;
 
     if (!rst_n || after_fall < RESET_LAG_EDGES) begin
 
@@ -80,6 +83,7 @@ module agu_sp_port #(
       executed.delete();
       outstanding = 0;
       last_due = 0;
+      last_credit = 0;
       presenting = 1'b0;
       req_credit <= 1'b0;
       rsp_valid <= 1'b0;
@@ -132,7 +136,8 @@ module agu_sp_port #(
 
       // EXECUTE IN ORDER
       credit = 1'b0;
-      if ((!port_stalled[GROUP] || port_release[GROUP] > 0) && queue.size() > 0 && queue[0].due <= cycle) begin
+      spaced = port_credit_spacing[GROUP] == 0 || cycle >= last_credit + port_credit_spacing[GROUP];
+      if (spaced && (!port_stalled[GROUP] || port_release[GROUP] > 0) && queue.size() > 0 && queue[0].due <= cycle) begin
         if (port_stalled[GROUP])
           port_release[GROUP]--;
         request = queue.pop_front();
@@ -145,10 +150,12 @@ module agu_sp_port #(
         end
         outstanding--;
         credit = 1'b1;
-      end else if (port_extra_credit[GROUP]) begin
+      end else if (spaced && port_extra_credit[GROUP]) begin
         port_extra_credit[GROUP] = 1'b0;
         credit = 1'b1;
       end
+      if (credit)
+        last_credit = cycle;
       req_credit <= credit;
 
       // PRESENT A RETURN

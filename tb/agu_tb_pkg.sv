@@ -57,6 +57,7 @@ package agu_tb_pkg;
   int     port_return_period [GROUPS];    // 0, or returns start only on multiples of it
   bit     port_extra_credit [GROUPS];     // one credit pulse that matches no request
   int     port_release [GROUPS];          // requests a stalled port may still execute
+  int     port_credit_spacing [GROUPS];   // 0, or the fewest cycles from one credit pulse to the next
 
   function automatic void fail(string message);
     errors++;
@@ -109,6 +110,7 @@ package agu_tb_pkg;
       port_return_period[group] = 0;
       port_extra_credit[group] = 1'b0;
       port_release[group] = 0;
+      port_credit_spacing[group] = 0;
     end
   endfunction
 

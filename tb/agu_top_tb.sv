@@ -2889,6 +2889,145 @@ module agu_top_tb;
                what, line, group, request_cycles[group][found] - beat_cycle, WRITE_BOUND, reads);
   endtask
 
+  // READ AND WRITE ON A SCARCE PORT
+  // Every port returns a credit 1 to 3 cycles after each request, and port 1 never returns two
+  // credits less than three cycles apart. Lanes 0 to 2 store 8-byte elements one a line to group
+  // 1, so the pending buffer is full within a few hundred cycles and its drains, all first class,
+  // take every credit that comes back. 1,500 cycles after they start, lane 3 is released with a
+  // load of one element of line X of group 1 and a store of one element to X.
+  // The read cannot be seen before the port, so it is counted from the release of HOLD as in the
+  // latency run. The crossing takes at most 16 hclk cycles (34 clk cycles) and the request path
+  // 7. The port grants reads and first-class drains in turn while both wait, so the read leaves
+  // behind at most one drain once a credit is back, that is within two credit intervals of 3 to
+  // 6 cycles. The read then leaves within 53 cycles, and the check allows SCARCE_READ_BOUND.
+  // The write is counted from its beat, or from the release if the lane took the beat while held.
+  // It reaches the input registers within 20 cycles and is admitted behind at most three older
+  // writes of lanes 0 to 2, each of which waits for a drain to free an entry. Its entry has
+  // expired within 130 cycles, and at most 63 drains go ahead of it, each one credit interval.
+  // With 20 cycles for the pipes the write leaves within about 570 cycles, and the check allows
+  // SCARCE_WRITE_BOUND. Both must leave while lanes 0 to 2 still store, or the case is void.
+  localparam int SCARCE_STORES = 2500;
+  localparam int SCARCE_START = 1500;
+  localparam int SCARCE_READ_BOUND = 64;
+  localparam int SCARCE_WRITE_BOUND = 600;
+
+  task automatic test_scarceread();
+    int            group = 1;
+    bit [31:0]     address = region(3, 2) + 32'(64 * group) + 24;
+    line_address_t line = line_of(address);
+    int            id;
+    int            mark;
+    int            scanned;
+    int            read_found = -1;
+    int            write_found = -1;
+    int            drains = 0;
+    real           sample_time;
+    longint        streams_start;
+    longint        release_edge;
+    longint        write_start = -1;
+    longint        read_end;
+    longint        write_end;
+    longint        last_beat;
+    longint        streams_end = -1;
+
+    for (int port = 0; port < GROUPS; port++) begin
+      port_latency_min[port] = 1;
+      port_latency_max[port] = 3;
+    end
+    port_credit_spacing[group] = 3;
+
+    // store streams of lanes 0 to 2
+    reg_write(REG_HOLD, 32'hF);
+    for (int lane = 0; lane < 3; lane++)
+      push(lane, strided_descriptor(1'b1, region(lane) + 32'(64 * group), 3, SCARCE_STORES, 1, 1, 1, 256, 0, 0, 0));
+    clear_statistics();
+    reg_write(REG_HOLD, 32'h8);
+    streams_start = cycle;
+
+    // lane 3 held with its load and store of X
+    push(3, strided_descriptor(1'b0, address, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+    push(3, strided_descriptor(1'b1, address, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+    while (cycle < streams_start + SCARCE_START)
+      @(posedge clk);
+
+    // release of lane 3
+    mark = request_lines[group].size();
+    id = ahb_queue(REG_HOLD, 1'b1, 32'h0);
+    while (!ahb_start_times.exists(id))
+      @(posedge hclk);
+    sample_time = ahb_start_times[id] + HCLK_PERIOD;
+    while ($realtime <= sample_time)
+      @(posedge clk);
+    release_edge = cycle;
+
+    // read and write of X on the port
+    scanned = mark;
+    while (write_found < 0 && cycle <= (write_start < 0 ? release_edge : write_start) + SCARCE_WRITE_BOUND) begin
+      @(posedge clk);
+      if (write_start < 0 && store_cycles[3].size() > 0)
+        write_start = store_cycles[3][0] > release_edge ? store_cycles[3][0] : release_edge;
+      for (; scanned < request_lines[group].size(); scanned++)
+        if (request_lines[group][scanned] == line) begin
+          if (!request_writes[group][scanned] && read_found < 0)
+            read_found = scanned;
+          if (request_writes[group][scanned] && write_found < 0)
+            write_found = scanned;
+        end
+    end
+    ahb_wait(id);
+
+    read_end = release_edge + SCARCE_READ_BOUND;
+    if (read_found < 0 || request_cycles[group][read_found] > read_end)
+      fail($sformatf("lane 3's read of line %07h was not on sp%0d_req_valid within %0d cycles of its release, while lanes 0 to 2 kept the pending buffer full with writes to the port; reads and first-class drains must take turns on a port",
+                     line, group, SCARCE_READ_BOUND));
+    else
+      read_end = request_cycles[group][read_found];
+    if (write_start < 0) begin
+      fail($sformatf("lane 3 did not take its store beat to line %07h within %0d cycles of its release", line,
+                     SCARCE_WRITE_BOUND));
+      write_end = cycle;
+    end else begin
+      write_end = write_start + SCARCE_WRITE_BOUND;
+      if (write_found < 0 || request_cycles[group][write_found] > write_end)
+        fail($sformatf("lane 3's write of line %07h was not on sp%0d_req_valid within %0d cycles of its beat, while lanes 0 to 2 kept the pending buffer full with writes to the port; with credits returned an accepted write must reach the scratchpad in bounded time",
+                       line, group, SCARCE_WRITE_BOUND));
+      else
+        write_end = request_cycles[group][write_found];
+    end
+    for (int i = mark; i < request_lines[group].size() && request_cycles[group][i] <= write_end; i++)
+      drains += request_writes[group][i] && request_lines[group][i] != line;
+
+    // The last 64 entries drain one every three cycles, longer than the quiet wait allows.
+    wait_streams(9 * 3 * SCARCE_STORES);
+    wait_cycles(400);
+    wait_quiet();
+
+    // lanes 0 to 2 still storing
+    for (int lane = 0; lane < 3; lane++) begin
+      last_beat = store_cycles[lane].size() > 0 ? store_cycles[lane][store_cycles[lane].size() - 1] : -1;
+      if (lane == 0 || last_beat < streams_end)
+        streams_end = last_beat;
+      if (last_beat <= read_end || last_beat <= write_end)
+        fail($sformatf("lane %0d took its last store beat at cycle %0d, before lane 3's read and write of line %07h had left or run out of time (cycles %0d and %0d), so the case is void",
+                       lane, last_beat, line, read_end, write_end));
+    end
+
+    // figures, found again if they left after the window
+    for (int i = mark; i < request_lines[group].size(); i++)
+      if (request_lines[group][i] == line) begin
+        if (!request_writes[group][i] && read_found < 0)
+          read_found = i;
+        if (request_writes[group][i] && write_found < 0)
+          write_found = i;
+      end
+    if (read_found < 0 || write_found < 0 || write_start < 0)
+      fail($sformatf("lane 3's read or write of line %07h never reached port %0d", line, group));
+    else
+      $display("scarce port %0d: lane 3's read of line %07h left %0d cycles after its release (bound %0d), its write %0d cycles after its beat (bound %0d), %0d drains of lanes 0 to 2 on the port meanwhile; lanes 0 to 2 stored until cycle %0d",
+               group, line, request_cycles[group][read_found] - release_edge, SCARCE_READ_BOUND,
+               request_cycles[group][write_found] - write_start, SCARCE_WRITE_BOUND, drains, streams_end);
+  endtask
+
   // BUSY DURING A STORE
   // The engine presents the first two beats and then nothing for 300 cycles. Meanwhile lane 3
   // loads the line of the first element, and the stored bytes that it returns show that the beats
@@ -3689,6 +3828,7 @@ module agu_top_tb;
       "random":       test_random();
       "storesahead":  test_storesahead();
       "writedrain":   test_writedrain();
+      "scarceread":   test_scarceread();
       "storebusy":    test_storebusy();
       "pushreset":    test_pushreset();
       "shortreset":   test_shortreset();

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 base=
 out=build/directed
-runs="storesahead writedrain storebusy pushreset shortreset resetpairs"
+runs="storesahead writedrain scarceread storebusy pushreset shortreset resetpairs"
 while [ $# -gt 0 ]; do
   case $1 in
     -b) base=$2; shift 2 ;;

@@ -1,0 +1,53 @@
+Turns of reads and first-class drains on a port
+===============================================
+
+Since the drain order repair (``runs/rtl_repairs_a.rst``) a port kept its
+last credit while a first-class drain of its group waited, so that reads
+could not take every credit that came back between the drain choice and the
+offer. With 48 or more entries in use every entry is first class, so while
+other lanes kept the pending buffer full, ``first_waiting`` stayed 1. On a
+port whose credits return one at a time every credit then went to a drain,
+and a read of that port waited for as long as the other lanes wrote. A
+write of the read's line waits for the read, so it waited too.
+
+The directed run ``+test=scarceread`` builds that case. Port 1 returns each
+credit 1 to 3 cycles after its request but never two within 3 cycles, lanes
+0 to 2 each store 2,500 elements of 8 bytes with a 256-byte stride (one line
+of group 1 an element), and 1,500 cycles later lane 3 reads one element of a
+line of group 1 and then writes it.
+
+Fix
+---
+
+``merge_pending`` keeps a turn bit for each port (``read_turn``). Any drain
+of the group hands the turn to the port's reads, and any read hands it back.
+In the reads' turn the arbiter grants a waiting read even over a presented
+first-class drain, and the pending entries hold that drain presented for the
+next cycle, as across a reserved write cycle. In the drains' turn the port
+keeps its last credit for a waiting first-class drain, as before. The turn
+bits sit beside the drain grant, which reads them for the presented group
+from flops; the arbiters read them as they read ``first_waiting``.
+
+``doc/plan.rst`` (Ordering) now bounds a write at 453 cycles from the merge
+input register (264 before), because a first-class drain can give way to
+one read on its port, and a read at 16 grants on its port. Released reads
+still go ahead of new reads, so a stream of released reads can hold back a
+new read without limit, which the interface now states.
+
+Results
+-------
+
+=================================== ================ ================
+``+test=scarceread``                cdf3f54           429b660
+=================================== ================ ================
+lane 3's read after its release     20,912 cycles     13 to 14 cycles
+lane 3's write after its beat       20,919 cycles     134 to 261 cycles
+=================================== ================ ================
+
+The figures at 429b660 are from 24 seeds; at b25773c, before the kept
+credit, the same run read 20 and 47 cycles. The run's bounds are 64 and 600
+cycles. On 429b660 the twelve runs of the bench and the seven directed runs
+pass, and ``make directed-base`` fails every directed run on its base
+(``scarceread`` on cdf3f54, the others on b25773c).
+
+Not run: ``make merge-compare``, which fails by design against its base.
