@@ -404,6 +404,8 @@ module merge_pending (
   // none is chosen twice and the grant never feeds the choice.
   wire [63:0] eligible;
   wire [63:0] drainable;
+  wire [63:0] ready;                   // drainable but for its group's port
+  wire [255:0] in_group;
   wire [63:0] first_class;
   wire [63:0] expired;
   wire [63:0] urgent;
@@ -433,8 +435,11 @@ module merge_pending (
       assign rank[2*e +: 2] = urgent[e] ? ticks_q[3*e+1 +: 2] : age_q[4*e+2 +: 2];
       assign eligible[e] = valid_q[e] & (age_q[4*e+3] | urgent[e] | full);   // age bit 3: 8 cycles idle
       assign first_class[e] = urgent[e] | full;
-      assign drainable[e] = eligible[e] & ~inflight[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8])
-                          & group_ok_q[group] & ~held_q[e];
+      assign ready[e] = eligible[e] & ~inflight[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8]) & ~held_q[e];
+      assign drainable[e] = ready[e] & group_ok_q[group];
+      for (g = 0; g < 4; g = g + 1) begin : g_member
+        assign in_group[64*g+e] = (group == g);
+      end
     end
   endgenerate
 
@@ -466,7 +471,11 @@ module merge_pending (
   // expiry ticks, then all others by bucket of age. Being first class only
   // because 48 are in use gives no rank, because new writes take the lowest
   // free entry and would keep overtaking an expired entry with a higher number.
-  wire [511:0] level_vector;
+  // The levels are gathered by group first and the ports' flags applied
+  // last, because a flag that went into every entry's term started the
+  // longest path of the partition through the 64-entry ORs.
+  wire [511:0] level_ready;
+  wire [31:0]  level_group_any;
   wire [7:0]   level_any;
 
   genvar level;
@@ -475,12 +484,15 @@ module merge_pending (
       localparam [2:0] KEY = level;
       for (e = 0; e < 64; e = e + 1) begin : g_member
         if (KEY[2]) begin : g_urgent
-          assign level_vector[64*level+e] = drainable[e] & urgent[e] & (ticks_q[3*e+1 +: 2] == KEY[1:0]);
+          assign level_ready[64*level+e] = ready[e] & urgent[e] & (ticks_q[3*e+1 +: 2] == KEY[1:0]);
         end else begin : g_other
-          assign level_vector[64*level+e] = drainable[e] & ~urgent[e] & (age_q[4*e+2 +: 2] == KEY[1:0]);
+          assign level_ready[64*level+e] = ready[e] & ~urgent[e] & (age_q[4*e+2 +: 2] == KEY[1:0]);
         end
       end
-      assign level_any[level] = |level_vector[64*level +: 64];
+      for (g = 0; g < 4; g = g + 1) begin : g_group
+        assign level_group_any[4*level+g] = |(level_ready[64*level +: 64] & in_group[64*g +: 64]);
+      end
+      assign level_any[level] = |(level_group_any[4*level +: 4] & group_ok_q);
     end
   endgenerate
 

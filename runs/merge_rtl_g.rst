@@ -51,3 +51,23 @@ pass, and ``make directed-base`` fails every directed run on its base
 (``scarceread`` on cdf3f54, the others on b25773c).
 
 Not run: ``make merge-compare``, which fails by design against its base.
+
+``make merge-lines`` passes on 429b660, and ``make model`` passes with the
+state count of ``merge_pipe.m`` unchanged (1,507,717), since the models
+leave the turns out.
+
+Drain choice with the ports' flags applied last
+-----------------------------------------------
+
+The first placement at 429b660 read -101.1 ps (TNS -3.671 ns), 19 of its
+worst 23 paths from ``group_ok_q[1]``, against -34.8 ps for the same path
+family at 109c4e7. Each port's flag went into the drainable term of all 64
+entries, through a buffer tree of 35 and 21 loads (128 ps in one inverter),
+and then through the 64-entry ORs of the drain levels into
+``level_pick_q``. The levels are now gathered by group first, and the four
+flags are applied to the four group terms of each level, so the flags pass
+two gates before the level masks. The drainable term of each entry keeps
+its flag for the entry's own pick. The choice is the same in every cycle:
+``equiv_make`` and ``equiv_simple -seq 2`` in Yosys prove all 13,819
+compared signals of ``merge_pending`` equal to 429b660's, with the
+submodules as black boxes. The bench and the seven directed runs pass.
