@@ -1339,6 +1339,140 @@ module agu_top_tb;
       end
   endtask
 
+  // DRAIN ORDER BY AGE IN A FULL BUFFER
+  // Ports 0 and 1 are withheld while lane 0 fills entries 0 to 51 with lines of group 1, except for
+  // entries 2, 3, 17 and 18, which take lines of group 0 and drain again on four credits of port 0.
+  // With 48 or more entries in use every entry is eligible at once, so the drain choice ranks the
+  // entries of group 0 by age alone. In each trial lane 0 writes line A and then line B of group 0
+  // into the two free entries, and writes A again, one beat every few cycles, so that B holds the
+  // higher entry and the older write. One credit of port 0 comes back a cycle later in each trial,
+  // and the first drain must be the entry that the age rule picks.
+  // A lone line leaves DRAIN_CYCLES after its beat when it turns eligible at age 8, so the age at the
+  // choice is the drain's cycle less the beat, less DRAIN_CYCLES - 8. A write applied in the cycle of
+  // the choice or the one before is still in the write pipe, so such an entry may or may not take part.
+  localparam int AGE_TRIALS = 10;
+  localparam int AGE_SETTLED = 2;
+
+  // Age at the choice from the latest write applied by then, or -1 if none was
+  function automatic int age_at_choice(longint drain_cycle, longint beats [$]);
+    longint age = -1;
+    foreach (beats[i])
+      if (drain_cycle - beats[i] - (DRAIN_CYCLES - 8) >= 0)
+        age = drain_cycle - beats[i] - (DRAIN_CYCLES - 8);
+    return age > 15 ? 15 : int'(age);
+  endfunction
+
+  // The engine offers one beat at a time, so that every beat meets an empty lane pipe
+  task automatic paced_beats(int lane, int count, inout longint beats [$]);
+    int taken;
+    for (int beat = 0; beat < count; beat++) begin
+      taken = store_cycles[lane].size();
+      @(negedge clk);
+      store_beats_allowed[lane] = 1;
+      while (store_cycles[lane].size() == taken)
+        @(posedge clk);
+      beats.push_back(store_cycles[lane][taken]);
+    end
+  endtask
+
+  task automatic age_order_trials(int entry, int part, inout int contested);
+    bit [31:0] base;
+    longint    beats [$];
+    longint    line_beats [2][$];
+    int        age [2];
+    int        mark;
+    int        first;
+    int        drained [2];
+    int        best;
+    bit        allowed;
+
+    for (int trial = 0; trial < AGE_TRIALS; trial++) begin
+      base = region(0, part) + 32'(4096 * trial);
+      mark = request_lines[0].size();
+      beats.delete();
+      store_beats_allowed[0] = 0;
+      push(0, strided_descriptor(1'b1, base, 2, 2, 1, 1, 1, 256, 0, 0, 0));
+      push(0, strided_descriptor(1'b1, base + 8, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+      paced_beats(0, 3, beats);
+      store_beats_allowed[0] = -1;
+      line_beats[0] = '{beats[0], beats[2]};
+      line_beats[1] = '{beats[1]};
+      wait_cycles(trial);
+      port_release[0] = 1;
+      wait_cycles(30);
+      port_release[0] = 1;
+      wait_cycles(30);
+
+      first = -1;
+      drained = '{-1, -1};
+      for (int i = mark; i < request_lines[0].size(); i++)
+        for (int line = 0; line < 2; line++)
+          if (request_writes[0][i] && request_lines[0][i] == line_of(base + 32'(256 * line))) begin
+            if (drained[line] >= 0)
+              fail($sformatf("drain order by age: line %07h drained twice", request_lines[0][i]));
+            drained[line] = i;
+            if (first < 0)
+              first = line;
+          end
+      if (drained[0] < 0 || drained[1] < 0) begin
+        fail($sformatf("drain order by age, entry %0d trial %0d: lines A and B did not drain on two credits",
+                       entry, trial));
+        continue;
+      end
+      for (int line = 0; line < 2; line++)
+        if (request_tags[0][drained[line]][5:0] != 6'(entry - 1 + line))
+          fail($sformatf("drain order by age: line %s used entry %0d, so the case no longer reaches entry %0d",
+                         line == 0 ? "A" : "B", request_tags[0][drained[line]][5:0], entry));
+
+      // oldest age group first, the lower entry within a group
+      best = -1;
+      for (int line = 0; line < 2; line++) begin
+        age[line] = age_at_choice(request_cycles[0][drained[first]], line_beats[line]);
+        if (age[line] >= AGE_SETTLED && (best < 0 || age[line] / 4 > age[best] / 4))
+          best = line;
+      end
+      allowed = first == best || age[first] < AGE_SETTLED &&
+                (best < 0 || age[first] / 4 > age[best] / 4 || age[first] / 4 == age[best] / 4 && first < best);
+      if (best == 1 && age[0] >= AGE_SETTLED && allowed)
+        contested++;
+      $display("drain order by age, entries %0d and %0d, trial %0d: ages %0d and %0d at the choice, entry %0d first",
+               entry - 1, entry, trial, age[0], age[1], entry - 1 + first);
+      if (!allowed)
+        fail($sformatf("drain order by age: entries %0d and %0d were %0d and %0d cycles past their last write at the choice, and entry %0d drained first",
+                       entry - 1, entry, age[0], age[1], entry - 1 + first));
+    end
+  endtask
+
+  task automatic drain_order_by_age();
+    bit [31:0] fill = region(0, 5) + 32'h8000;
+    int        contested = 0;
+
+    withhold_credits(0, 3);
+    withhold_credits(1, 2);
+    push(0, strided_descriptor(1'b1, fill + 32'h0040, 2, 2, 1, 1, 1, 256, 0, 0, 0));
+    push(0, strided_descriptor(1'b1, fill + 32'h0200, 2, 2, 1, 1, 1, 256, 0, 0, 0));
+    push(0, strided_descriptor(1'b1, fill + 32'h0240, 2, 13, 1, 1, 1, 256, 0, 0, 0));
+    push(0, strided_descriptor(1'b1, fill + 32'h1000, 2, 2, 1, 1, 1, 256, 0, 0, 0));
+    push(0, strided_descriptor(1'b1, fill + 32'h1240, 2, 33, 1, 1, 1, 256, 0, 0, 0));
+    wait_for_stores(0);
+    wait_cycles(20);
+    port_release[0] = 4;
+    wait_cycles(40);
+
+    age_order_trials(3, 3, contested);
+    push(0, strided_descriptor(1'b1, fill + 32'h4040, 2, 2, 1, 1, 1, 256, 0, 0, 0));
+    wait_for_stores(0);
+    wait_cycles(20);
+    age_order_trials(18, 4, contested);
+
+    port_stalled[0] = 1'b0;
+    port_stalled[1] = 1'b0;
+    wait_quiet();
+    if (contested < 2)
+      fail($sformatf("drain order by age: only %0d trials had the lower entry at a younger age group and past its write pipe, so the case no longer tests the rule",
+                     contested));
+  endtask
+
   // CREDITS
   task automatic test_credits();
     bit [31:0] line_a;
@@ -1437,6 +1571,9 @@ module agu_top_tb;
       aged_drain_above_full(entry);
     contended_group(2, 1'b1);
     contended_group(3, 1'b0);
+    contended_group(0, 1'b0);
+    drain_order_by_age();
+    scarce_port_drain();
 
     // returns of every port for one lane at once
     for (int group = 0; group < GROUPS; group++)
@@ -2710,8 +2847,56 @@ module agu_top_tb;
       if (!request_writes[group][i] && request_cycles[group][i] > beat_cycle && request_cycles[group][i] < window_end)
         reads++;
     if (found < 0 || window_end > beat_cycle + WRITE_BOUND)
-      fail($sformatf("%s: the write of line %07h was not on sp%0d_req_valid within %0d cycles of its beat, while lanes 0 to 2 read on the port; with credits returned an accepted write must reach the scratchpad in bounded time",
+      fail($sformatf("%s: the write of line %07h was not on sp%0d_req_valid within %0d cycles of its beat, while other lanes read on the port; with credits returned an accepted write must reach the scratchpad in bounded time",
                      what, line, group, WRITE_BOUND));
+  endtask
+
+  // FIRST-CLASS DRAIN ABOVE OTHER ENTRIES ON A SCARCE PORT
+  // Port 3 is withheld while lane 3 writes 13 lines of group 3, which stay in entries 0 to 12.
+  // Lanes 0 and 1 then read lines of group 2 while port 2 returns a credit at most every 6 cycles,
+  // so reads wait for every credit that comes back, and lane 3 writes a lone line of group 2 into
+  // entry 13. As with the lone writes above, the entry has expired within 128 cycles and then keeps
+  // the port's last credit in the drains' turn, so WRITE_BOUND holds. The reads must still be
+  // running when the write leaves, or the case is void.
+  task automatic scarce_port_drain();
+    int        group = 2;
+    bit [31:0] address = region(3, 13) + 32'(64 * group) + 40;
+    int        found;
+    int        reads;
+    longint    beat_cycle;
+    longint    window_end;
+
+    withhold_credits(3, 2);
+    push(3, strided_descriptor(1'b1, region(3, 13) + 32'h1000 + 32'(64 * 3), 2, 13, 1, 1, 1, 256, 0, 0, 0));
+    wait_for_stores(3);
+    wait_cycles(20);
+
+    port_credit_spacing[group] = 6;
+    reg_write(REG_HOLD, 32'h3);
+    for (int lane = 0; lane < 2; lane++)
+      push(lane, strided_descriptor(1'b0, region(lane, 13) + 32'h8000 + 32'(64 * group), 5, 120, 1, 1, 1, 256,
+                                    0, 0, 0));
+    reg_write(REG_HOLD, 32'h0);
+    wait_cycles(100);
+    lone_write(group, address, WRITE_BOUND, "lone write to entry 13 on a scarce port", found, beat_cycle, window_end,
+               reads);
+    if (expected_loads[0].size() == 0 || expected_loads[1].size() == 0)
+      fail($sformatf("lanes 0 and 1 ended their reads before cycle %0d, so the case of entry 13 on a scarce port is void",
+                     window_end));
+    if (reads < (window_end - beat_cycle) / 6 - 3)
+      fail($sformatf("port %0d carried only %0d reads in the %0d cycles after the beat, so the case no longer keeps its credits scarce and taken by reads",
+                     group, reads, window_end - beat_cycle - 1));
+    if (found >= 0) begin
+      $display("lone write to entry %0d on a scarce port: reached port %0d %0d cycles after its beat (bound %0d), %0d reads meanwhile",
+               request_tags[group][found][5:0], group, window_end - beat_cycle, WRITE_BOUND, reads);
+      if (request_tags[group][found][5:0] != 6'd13)
+        fail($sformatf("the lone write used entry %0d, so the case no longer reaches entry 13",
+                       request_tags[group][found][5:0]));
+    end
+
+    port_credit_spacing[group] = 0;
+    port_stalled[3] = 1'b0;
+    wait_quiet();
   endtask
 
   task automatic test_writedrain();
