@@ -130,3 +130,44 @@ Two survivors of the wider draw remain.
 
 Both bars are met with two control mutants to spare. A change of the draw or
 of the merge RTL can still take the figures down again.
+
+At the turns of reads and first-class drains
+--------------------------------------------
+
+The RTL of 429b660 and 45e0eda changed the text of the arbiter's read term
+and of the drain choice's levels, so the draw moved. On 45e0eda the check
+caught 25 of 30 (83.3%, bar 85%) and 16 of 20. Each survivor of the 30 is
+one unrolled instance:
+
+* 22, port 0's round-robin pointer never moves (``merge_arb.v:149``), so
+  lane 0 always goes first among new reads.
+* 0 and 27, entry 18 and entry 3 left out of age level 1 (ages 4 to 7) of
+  the ordinary drains (``merge_pending.v:489``). Such ages are eligible
+  only while 48 or more entries are in use.
+* 12, entry 13 never raising ``first_waiting`` (``merge_pending.v:458``), so
+  the port does not keep its last credit for that entry's drain.
+* 29, the written flag of entry 18, as before.
+
+Three cases joined ``+test=credits`` (ff704e4), each first run against a copy
+of the RTL with the mutant written in by hand:
+
+* Lanes 1 to 3 stream reads of group 0 and always have one waiting, so every
+  three consecutive reads on port 0 must come from three lanes. The mutant
+  gave lanes 1, 1, 1.
+* With ports 0 and 1 withheld and 48 to 52 entries in use, two lines of
+  group 0 are written into a free pair of entries (2 and 3, then 17 and 18)
+  and the first again, and one credit comes back. The first drain must
+  follow the age groups of four cycles, the lower entry within a group. Ten
+  trials step the credit's cycle. The mutants drained entry 2 before the
+  older entry 3, and entry 17 before 18.
+* Thirteen lines of a withheld group take entries 0 to 12, two lanes read
+  group 2 while port 2 returns a credit at most every 6 cycles, and a lone
+  write lands in entry 13. It must leave within 300 cycles. It took 172
+  cycles with 27 reads meanwhile, and did not leave within 300 on the
+  mutant. ``+test=writedrain``'s lone write lands in entry 0, which is why
+  that run missed the mutant.
+
+``signoff run signoff/agu_merge.toml --only mutants`` then read 29 of 30
+(96.7%) and 16 of 20 (80%), with only mutant 29 and the four control
+survivors above left. Coverage stayed at 100% of the merge RTL's lines and
+branches, and the twelve bench runs took 6.1 s of wall time.
