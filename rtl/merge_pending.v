@@ -68,7 +68,7 @@ module merge_pending (
   wire [127:0]  group_q;
 
   reg  [6:0]    in_use_q;              // one cycle behind, which only delays the full flag
-  reg           full_q;
+  reg  [3:0]    full_q;                // a copy for each quarter of the entries
   reg  [5:0]    tick_q;
   reg           free_valid_q;
   reg  [5:0]    free_entry_q;
@@ -152,7 +152,9 @@ module merge_pending (
   wire        merge_read = pipe_valid_q & ~reserved_q & pipe_merge_q & ~pipe_read_done_q & ~drain_now;
   wire        write_now = pipe_valid_q & reserved_q;
   wire        tick = &tick_q;
-  wire        full = full_q;
+  // The full flag reaches every entry's eligibility, so each quarter of the
+  // entries reads a copy of its own that stands beside it.
+  (* keep *) wire [3:0] full_copy = full_q;
 
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_entry
@@ -255,12 +257,12 @@ module merge_pending (
   always @(posedge clk) begin
     if (!rst_n) begin
       in_use_q <= 7'd0;
-      full_q <= 1'b0;
+      full_q <= 4'd0;
       tick_q <= 6'd0;
       free_valid_q <= 1'b0;
     end else begin
       in_use_q <= in_use_next;
-      full_q <= in_use_next >= FULL_LEVEL;
+      full_q <= {4{in_use_next >= FULL_LEVEL}};
       tick_q <= tick_q + 6'd1;
       free_valid_q <= ~&taken;
     end
@@ -433,8 +435,8 @@ module merge_pending (
       assign expired[e] = |ticks_q[3*e+1 +: 2];
       assign urgent[e] = marked[e] | expired[e];
       assign rank[2*e +: 2] = urgent[e] ? ticks_q[3*e+1 +: 2] : age_q[4*e+2 +: 2];
-      assign eligible[e] = valid_q[e] & (age_q[4*e+3] | urgent[e] | full);   // age bit 3: 8 cycles idle
-      assign first_class[e] = urgent[e] | full;
+      assign eligible[e] = valid_q[e] & (age_q[4*e+3] | urgent[e] | full_copy[e/16]);   // age bit 3: 8 cycles idle
+      assign first_class[e] = urgent[e] | full_copy[e/16];
       assign ready[e] = eligible[e] & ~inflight[e] & ~pred_valid_q[e] & ~(|blockers_q[8*e +: 8]) & ~held_q[e];
       assign drainable[e] = ready[e] & group_ok_q[group];
       for (g = 0; g < 4; g = g + 1) begin : g_member
@@ -489,8 +491,15 @@ module merge_pending (
           assign level_ready[64*level+e] = ready[e] & ~urgent[e] & (age_q[4*e+2 +: 2] == KEY[1:0]);
         end
       end
+      // Each quarter of the entries is joined apart from the others, and
+      // kept, so that the OR stands beside its entries
       for (g = 0; g < 4; g = g + 1) begin : g_group
-        assign level_group_any[4*level+g] = |(level_ready[64*level +: 64] & in_group[64*g +: 64]);
+        (* keep *) wire [3:0] quarter_any;
+        genvar c;
+        for (c = 0; c < 4; c = c + 1) begin : g_quarter
+          assign quarter_any[c] = |(level_ready[64*level+16*c +: 16] & in_group[64*g+16*c +: 16]);
+        end
+        assign level_group_any[4*level+g] = |quarter_any;
       end
       assign level_any[level] = |(level_group_any[4*level +: 4] & group_ok_q);
     end

@@ -71,3 +71,32 @@ its flag for the entry's own pick. The choice is the same in every cycle:
 ``equiv_make`` and ``equiv_simple -seq 2`` in Yosys prove all 13,819
 compared signals of ``merge_pending`` equal to 429b660's, with the
 submodules as black boxes. The bench and the seven directed runs pass.
+
+Placed at 45e0eda the partition read -123.3 ps (TNS -5.043 ns), now with 13
+of the worst paths from the full flag (``full_q``) and 4 from the entries'
+group registers, and -113.1 ps after its tree (``4_cts``), worst the lane 3
+valid input into its link's clock gate and the drain levels at -98 ps. The
+full flag went through three BUFx16f stages, 257 ps, before the first
+entry's eligibility, and each level's OR spanned the whole fence before its
+result went back to all 64 entries. Two changes, tried in a placement of
+their own at 6 threads before the partition was run again:
+
+* The full flag is kept in four copies, one for each quarter of the
+  entries, marked keep so that synthesis does not fold them.
+* Each level's OR of a group is joined by quarter first, and the quarter
+  terms are kept, as in the same-line compare, so that each OR stands by
+  its entries and four wires a level and group cross the fence.
+
+=================== ============= ============= =============
+placement           WNS ps        TNS ns        cells
+=================== ============= ============= =============
+429b660             -101.1        -3.671        65,274
+45e0eda             -123.3        -5.043        66,930
+with the copies     -74.3         -1.975        67,691
+=================== ============= ============= =============
+
+The worst paths still start at a copy of the full flag, whose quarter of
+the entries is spread over the fence. The choice is unchanged: with the
+four copies written as one register (they take the same input), Yosys's
+``equiv_simple -seq 2`` proves ``merge_pending`` equal to 45e0eda's, 14,682
+compared signals.
