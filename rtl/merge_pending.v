@@ -68,7 +68,6 @@ module merge_pending (
   wire [127:0]  group_q;
 
   reg  [6:0]    in_use_q;              // one cycle behind, which only delays the full flag
-  reg  [3:0]    full_q;                // a copy for each quarter of the entries
   reg  [5:0]    tick_q;
   reg           free_valid_q;
   reg  [5:0]    free_entry_q;
@@ -152,9 +151,7 @@ module merge_pending (
   wire        merge_read = pipe_valid_q & ~reserved_q & pipe_merge_q & ~pipe_read_done_q & ~drain_now;
   wire        write_now = pipe_valid_q & reserved_q;
   wire        tick = &tick_q;
-  // The full flag reaches every entry's eligibility, so each quarter of the
-  // entries reads a copy of its own that stands beside it.
-  (* keep *) wire [3:0] full_copy = full_q;
+  wire [3:0]  full_copy;                // the full flag, a copy for each quarter of the entries
 
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_entry
@@ -254,15 +251,31 @@ module merge_pending (
     .index  (free_index)
   );
 
+  // FULL FLAG COPIES
+  // Each quarter of the entries reads a copy that stands beside it. The
+  // copies are marked keep so that synthesis does not merge them, and take
+  // no reset, like the other register copies: the count of entries in use is
+  // already 0 in the second cycle of a reset, and the partition's reset lasts
+  // two cycles or more.
+  genvar c;
+  generate
+    for (c = 0; c < 4; c = c + 1) begin : g_full
+      (* keep *) reg full_q;
+
+      always @(posedge clk)
+        full_q <= in_use_next >= FULL_LEVEL;
+
+      assign full_copy[c] = full_q;
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (!rst_n) begin
       in_use_q <= 7'd0;
-      full_q <= 4'd0;
       tick_q <= 6'd0;
       free_valid_q <= 1'b0;
     end else begin
       in_use_q <= in_use_next;
-      full_q <= {4{in_use_next >= FULL_LEVEL}};
       tick_q <= tick_q + 6'd1;
       free_valid_q <= ~&taken;
     end
@@ -495,7 +508,6 @@ module merge_pending (
       // kept, so that the OR stands beside its entries
       for (g = 0; g < 4; g = g + 1) begin : g_group
         (* keep *) wire [3:0] quarter_any;
-        genvar c;
         for (c = 0; c < 4; c = c + 1) begin : g_quarter
           assign quarter_any[c] = |(level_ready[64*level+16*c +: 16] & in_group[64*g+16*c +: 16]);
         end

@@ -1045,13 +1045,19 @@ module agu_top_tb;
 
   // An ordinary drain waits while new reads wait for its port, and still leaves exactly once. Lane 0
   // reads 48 lines of group 1, one a cycle, while lane 2 writes the line at address, which takes
-  // the given entry and turns eligible while the reads still wait.
+  // the given entry and turns eligible while the reads still wait. The entry holds no held read and
+  // fewer than 48 entries are in use, and it cannot expire within 64 cycles of its first beat, so
+  // until then it must not leave ahead of any of the reads.
   task automatic drain_beside_reads(bit [31:0] address, int entry);
     line_address_t line = line_of(address);
     int            mark = request_lines[1].size();
     int            writes = 0;
     int            ahead = 0;
     int            found = -1;
+    longint        first_beat;
+    longint        last_beat;
+    longint        last_read = -1;
+    longint        gap = 0;
 
     reg_write(REG_HOLD, 32'h5);
     push(0, strided_descriptor(1'b0, region(0, 9) + 64, 2, 48, 1, 1, 1, 256, 0, 0, 0));
@@ -1060,6 +1066,10 @@ module agu_top_tb;
     while (expected_loads[0].size() > 0)
       @(posedge clk);
     wait_for_stores(2);
+
+    // release_all cleared the beat records, so lane 2's beats start at index 0
+    first_beat = store_cycles[2][0];
+    last_beat = store_cycles[2][store_cycles[2].size() - 1];
     wait_cycles(DRAIN_CYCLES + 30);
     for (int i = mark; i < request_lines[1].size(); i++)
       if (request_writes[1][i] && request_lines[1][i] == line) begin
@@ -1067,18 +1077,34 @@ module agu_top_tb;
         if (found < 0)
           found = i;
       end
-      else if (!request_writes[1][i] && request_tags[1][i][7:6] == 2'd0 && found < 0)
-        ahead++;
+      else if (!request_writes[1][i] && request_tags[1][i][7:6] == 2'd0) begin
+        if (found < 0)
+          ahead++;
+        if (last_read >= 0 && request_cycles[1][i] - last_read - 1 > gap)
+          gap = request_cycles[1][i] - last_read - 1;
+        last_read = request_cycles[1][i];
+      end
     $display("drain beside reads: line %07h drained %0d times, after %0d of lane 0's 48 reads", line, writes, ahead);
-    if (writes != 1)
+    if (writes != 1) begin
       fail($sformatf("drain beside reads: line %07h drained %0d times", line, writes));
-    else if (request_tags[1][found][5:0] != 6'(entry))
+      return;
+    end
+    if (request_tags[1][found][5:0] != 6'(entry))
       fail($sformatf("drain beside reads: the write used entry %0d, so the case no longer reaches entry %0d",
                      request_tags[1][found][5:0], entry));
+
+    // the reads must still wait once the entry is eligible, one a cycle, or the case is void
+    if (last_read <= last_beat + DRAIN_CYCLES || gap > 1)
+      fail($sformatf("drain beside reads, entry %0d: lane 0's reads ended %0d cycles after the last beat with gaps up to %0d cycles, so they no longer wait while the entry is eligible",
+                     entry, last_read - last_beat, gap));
+    if (ahead < 48 && request_cycles[1][found] - first_beat < 64)
+      fail($sformatf("drain beside reads: entry %0d left port 1 %0d cycles after its first beat, ahead of %0d of lane 0's reads; an entry that has not expired, with no held read and fewer than 48 entries in use, must wait while a read waits for its port",
+                     entry, request_cycles[1][found] - first_beat, 48 - ahead));
   endtask
 
   // Port 0 is withheld, so lines of group 0 stay pending and fill the entries from 0 up. Probes on
   // port 1 then take the next entry, and a line of group 0 gets a second entry behind a held read.
+  // Entry 17 also takes a write beside a stream of reads, as entry 46 does later.
   task automatic pending_entries_by_number();
     bit [31:0] line_a = region(0, 8);
     int        mark;
@@ -1096,6 +1122,8 @@ module agu_top_tb;
       fill_entries(1, filled);
       drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry + 14)), entry,
                   $sformatf("probe with %0d entries in use", entry));
+      if (entry == 17)
+        drain_beside_reads(region(2, 7) + 64 + 32'(256 * 44), 17);
     end
     fill_entries(1, filled);
 
