@@ -82,7 +82,7 @@ result went back to all 64 entries. Two changes, tried in a placement of
 their own at 6 threads before the partition was run again:
 
 * The full flag is kept in four copies, one for each quarter of the
-  entries, marked keep so that synthesis does not fold them.
+  entries, marked keep.
 * Each level's OR of a group is joined by quarter first, and the quarter
   terms are kept, as in the same-line compare, so that each OR stands by
   its entries and four wires a level and group cross the fence.
@@ -95,8 +95,14 @@ placement           WNS ps        TNS ns        cells
 with the copies     -74.3         -1.975        67,691
 =================== ============= ============= =============
 
-The worst paths still start at a copy of the full flag, whose quarter of
-the entries is spread over the fence. The choice is unchanged: with the
-four copies written as one register (they take the same input), Yosys's
-``equiv_simple -seq 2`` proves ``merge_pending`` equal to 45e0eda's, 14,682
-compared signals.
+The worst paths still start at the full flag. The copies had a reset, and
+the synthesis script keeps only copies without one, so the netlist of
+32d68b5 held a single flop (``full_copy[0]``) and the gain came from the
+quarter terms alone. At 0a36953 the copies take no reset, like the flow's
+other register copies, and the netlist holds four (``g_full[c].full_q``).
+They are 0 from the second cycle of a reset, because the count of entries
+in use is then 0, and the partition's reset lasts two cycles or more
+(``rtl/top_reset.v``). The choice is unchanged: with the four copies
+written as one register, Yosys's ``equiv_simple -seq 2`` proves
+``merge_pending`` of 32d68b5 equal to 45e0eda's, 14,682 compared signals.
+The partition is laid out at 0a36953 (``runs/merge_route_i.rst``).
