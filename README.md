@@ -26,27 +26,33 @@ off**, and the RTL is not frozen (the candidate and its areas are under
 The RTL changed at 3c48ca8 and 109c4e7 (`runs/rtl_repairs_a.rst`, `runs/merge_rtl_f.rst`): stores done and busy
 follow the store descriptors pushed to a lane, an expired or read-held
 pending write drains ahead of reads and of entries ranked only by a full
-buffer, a port keeps its last credit for such a drain, and the register
-crossing's halves reset each other through a four-phase handshake, so that
-a fabric reset never tears a PUSH and a reset of any width or spacing
-replays no command. Each fault has a directed run that fails on b25773c and
-passes now (`make directed`, `make directed-base`). Every level is being
-laid out again at this RTL. The lane is **signed off** at it
-(`runs/lane_route_i.rst`, `SIGNOFF PASS agu_lane-base`): a timing repair on
-the routed wires (stage 5_5) took out two delay buffers by which the
-routed repair had over-delayed the ungated registers on estimated wires,
-and repaired hold at SS, TT and FF and the slews. Its utilization (53.31%)
-stays open against 48%. The merge partition (`runs/merge_route_h.rst`)
-places at -34.8 ps and reads -88.4 ps at global route (TNS -1.476 ns, no
-overflow); its detailed route ends with 42 markers after 20 passes, and
-its timing repair, views and sign-off are open. The top was placed at this
-RTL on the floorplan of `runs/top_route_n.rst` and taken through its tree
-and global route on an early view of the merge partition
+buffer, and the register crossing's halves reset each other through a
+four-phase handshake, so that a fabric reset never tears a PUSH and a reset
+of any width or spacing replays no command. It changed again in the merge
+partition at 429b660 to 0a36953 (`runs/merge_rtl_g.rst`): reads and
+first-class drains of a port take turns while both wait, so that a port
+whose credits return one at a time no longer gives every credit to drains
+while other lanes write, and the drain choice keeps four copies of its full
+flag and joins its levels by quarter, which takes 49 ps off its placement.
+Each fault has a directed run that fails on its base and passes now (`make
+directed`, `make directed-base`). The lane RTL did not change, and the lane
+is **signed off** at it (`runs/lane_route_i.rst`, `SIGNOFF PASS
+agu_lane-base`): a timing repair on the routed wires (stage 5_5) took out
+two delay buffers by which the routed repair had over-delayed the ungated
+registers on estimated wires, and repaired hold at SS, TT and FF and the
+slews. Its utilization (53.31%) stays open against 48%. The merge partition
+is being laid out at 0a36953 (`runs/merge_route_i.rst`); its detailed route,
+repairs, views and sign-off are open. Its layout at 109c4e7
+(`runs/merge_route_h.rst`) read -88.4 ps at global route and ended its
+detailed route with 42 markers, and serves only as a record. The top was
+placed at 109c4e7 on the floorplan of `runs/top_route_n.rst` and taken
+through its tree and global route on an early view of the merge partition
 (`runs/top_route_o.rst`): no overflow, and -169.9 ps on a scratchpad return
-net that the global route makes about six times its length. The merge and
-top figures in the table that name `merge_route_e`, `merge_route_f`,
-`top_route_g` or `top_route_l` are of the layouts of the RTL before the
-repairs. The top has no GDS or sign-off. Figures that rest on the
+net that the global route makes about six times its length. Its detailed
+route on that database gave 50,956 markers after pass 0
+(`runs/top_route_p.rst`). The merge and top figures in the table that name
+`merge_route_e`, `merge_route_f`, `top_route_g` or `top_route_l` are of the
+layouts of the RTL before the repairs. The top has no GDS or sign-off. Figures that rest on the
 typical-only SRAM views or on the partitions' abstracts or early views are
 estimates.
 
@@ -88,7 +94,9 @@ What is closed:
 * The repairs of stores done, busy, the pending drain order and the
   register crossing's resets, each with a directed run that fails on
   b25773c and passes now, and the review of those repairs (R4-1 to R4-4 in
-  `doc/design_review.rst`, `runs/rtl_repairs_a.rst`).
+  `doc/design_review.rst`, `runs/rtl_repairs_a.rst`). The turns of reads
+  and first-class drains on a port (R5-1, `runs/merge_rtl_g.rst`), whose
+  directed run fails on cdf3f54 and passes now.
 * `make test` runs the landing checks in CI, coverage included.
 * The lane at the repaired RTL, signed off (`runs/lane_route_i.rst`).
 * Both partitions have run, at the RTL before the repairs, from synthesis
@@ -105,11 +113,16 @@ What is closed:
 What is open:
 
 * The layout and sign-off of the merge partition and the top at the
-  repaired RTL (109c4e7): the merge partition's 42 route markers, timing
-  repair on the routed wires, views and sign-off (`runs/merge_route_h.rst`),
-  and the top on the partitions' final views (`runs/top_route_o.rst`). The
-  merge and top items below describe the layouts of the RTL before the
-  repairs, whose causes and remedies carry over.
+  repaired RTL (0a36953): the merge partition's detailed route, routed
+  repairs, views and sign-off (`runs/merge_route_i.rst`), and the top on
+  the partitions' final views (`runs/top_route_o.rst`,
+  `runs/top_route_p.rst`). The merge and top items below describe the
+  layouts of the RTL before the repairs, whose causes and remedies carry
+  over.
+* Released reads go ahead of new reads on a port, so reads that drains keep
+  releasing on one port can hold back a new read, and a write of its line
+  behind it, without limit (`doc/interface.rst`, Ordering and contention).
+  No run covers such a stream.
 * Lane (`runs/lane_route_i.rst`): signed off, with utilization at 53.31%
   against 48% (`make utilization` fails, pending row `lane_utilization`).
   The clock stage and the routed repair balance the ungated registers on
@@ -150,9 +163,10 @@ What is open:
 
 ## RTL freeze
 
-The RTL is not frozen yet. The candidate is `rtl/` at 109c4e7, the last
-commit that changed it (the repairs of `runs/rtl_repairs_a.rst` and the
-drain choice's timing, `runs/merge_rtl_f.rst`). The
+The RTL is not frozen yet. The candidate is `rtl/` at 0a36953, the last
+commit that changed it (the repairs of `runs/rtl_repairs_a.rst`, the drain
+choice's timing of `runs/merge_rtl_f.rst`, and the turns and drain choice
+copies of `runs/merge_rtl_g.rst`). The
 layouts of the earlier candidate (eb7809b) left misses in layout, clock
 trees and the top's floorplan, not in the RTL. The freeze is declared once
 every level has been laid out at this RTL and the top has its GDS and a
@@ -194,7 +208,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make flat-timing` | every level's final netlist and parasitics in one sta session a mode and corner |
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
 | `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history); since d961ddb the drain order differs from that base on purpose, so `make merge-compare` fails, and it serves only for RTL up to b25773c |
-| `make directed`, `directed-base` | the top bench's six directed runs (stores done beside a beat taken ahead, a write beside read streams and beside a full buffer, busy during a store, a fabric reset during a PUSH, short core resets in mid-traffic, and two resets in a row), on the working tree's RTL, and on that of `DIRECTED_BASE` (default `b25773c`, read from git), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same six as an extra bench |
+| `make directed`, `directed-base` | the top bench's seven directed runs (stores done beside a beat taken ahead, a write beside read streams and beside a full buffer, a read and a write of one line beside three lanes' store streams on a port whose credits return one at a time, busy during a store, a fabric reset during a PUSH, short core resets in mid-traffic, and two resets in a row), on the working tree's RTL, and on that of their bases read from git (`scarceread` on `DIRECTED_TURN_BASE`, default `cdf3f54`, the others on `DIRECTED_BASE`, default `b25773c`), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same seven as an extra bench |
 | `make merge-lines`, `merge-lines-bad` | the top bench's runs that drain pending entries, with a checker bound into `merge_pending` that holds the drain's copy of each line to its tag (outside CI, since each build takes over two minutes) |
 | `make crossings LEVEL= DB=` | nets across each vertical line of a placed level, traced to their source, against the horizontal tracks |
 | `make review` | the floorplan runs of the design review (DR2, DR8, DR9, DR10) |
