@@ -1,0 +1,45 @@
+Merge partition at the turns of reads and first-class drains
+============================================================
+
+The merge partition was built from synthesis at 0a36953 (the turns of
+reads and first-class drains, the full flag copies and the quarter terms
+of ``runs/merge_rtl_g.rst``) with the flow of ``merge_route_h``::
+
+  make THREADS=8 ROUTE_THREADS=12 route-global-agu_merge
+
+Three earlier starts at 429b660, 45e0eda and 32d68b5 were stopped after
+placement or the tree, for the RTL changes that ``runs/merge_rtl_g.rst``
+describes.
+
+=================== ========= ========= ========= ========= ======= =======
+stage               WNS ps    TNS ns    hold ps   cells     util.   time
+=================== ========= ========= ========= ========= ======= =======
+2_floorplan                                       61,215    28.23%  215 s
+3_place             -71.6     -0.978    0.0       67,561    30.95%  1,127 s
+4_cts               -65.1     -3.694    8.2       80,621    35.17%  1,826 s
+=================== ========= ========= ========= ========= ======= =======
+
+The 3_place time is global placement, design repair and detailed
+placement together. Against the layout of 109c4e7 (``merge_route_h``) the
+tree stage reads -65.1 ps against -88.9 ps.
+
+Placement
+---------
+
+The drain levels are no longer the worst paths. The worst six go from the
+applied entry number (``u_pending/apply_free_q[2]``) into the next free
+entry (``free_entry_q``, -71.6 ps), and then from the check's applied
+target (``u_check/apply_target[45]``) into the drain levels (-56.8 ps and
+less).
+
+Clock tree
+----------
+
+The stage balanced the ungated registers with six delay buffers
+(``clk_regs_delay``), which took their mean from 342.1 to 394.4 ps against
+385.4 ps for the gated registers at SS on estimated wires. Its hold repair
+found 3,441 endpoints and inserted 11,024 buffers, which leaves hold at
++8.2 ps. The worst 17 of the first 20 setup paths are the lane 2 link's
+valid input into the clock gates of its input register (-65.1 ps), whose
+enable arrives 500 ps into the cycle by the link's budget; in
+``merge_route_h`` the global route's repair took that family off the top.
