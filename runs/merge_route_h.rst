@@ -65,3 +65,29 @@ Open
   it starts from ``5_2_route``), final stage, views and sign-off.
 * The scan chain 7 output path and the check's address fan-out into
   ``fresh_waiting``.
+
+Trial of the routed repair
+--------------------------
+
+The routed repair had never run on the merge partition, so it was tried on
+this detailed route while the partition was laid out again at 0a36953,
+to time it. It ran ``flow/lib/route_extract.tcl`` and then
+``flow/lib/route_eco.tcl`` at 6 threads in a copy of this build folder,
+outside make, with ``eco_route_end_iter`` 20 from a level file that was not
+kept.
+
+* Extraction took about 5 minutes.
+* The repair read -118.5 ps on the extracted wires (469 endpoints), inserted
+  372 hold buffers, resized 641 cells, and changed 2,656 instances in all.
+  With the 37 nets that carried the route's 42 markers, 5,163 nets were
+  taken up, about 27 minutes into the stage.
+* The incremental global route of those nets took about 1 h 45 min. It
+  dropped the non-default rule of the two clock root nets to reduce
+  congestion (GRT-0273).
+* The detailed route's first pass was 20% through after 20 minutes, at 29
+  GB. It was stopped there, because the partition's new global route ran
+  beside it and the machine's memory was nearly used.
+
+So the routed repair on this partition costs at least two hours before its
+route passes, which the next layout's plan must allow for. The clock roots
+losing their rule needs a look before that stage runs for sign-off.
