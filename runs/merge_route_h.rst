@@ -54,8 +54,9 @@ passes were::
   139 125 125 77 42
 
 It ends with 42 markers and no antenna violation. The first three passes
-took 40 to 48 minutes each and the last ten 7 to 15 minutes. No
-extraction, repair or final stage has run on this route yet.
+took 40 to 48 minutes each and the last ten 7 to 15 minutes. No final
+stage has run on this route, and the routed repair only as the trial
+below.
 
 Open
 ----
