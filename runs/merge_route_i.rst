@@ -17,6 +17,7 @@ stage               WNS ps    TNS ns    hold ps   cells     util.   time
 2_floorplan                                       61,215    28.23%  215 s
 3_place             -71.6     -0.978    0.0       67,561    30.95%  1,127 s
 4_cts               -65.1     -3.694    8.2       80,621    35.17%  1,826 s
+5_1_route_global    -98.6     -5.053    5.1       84,565    36.42%  5,221 s
 =================== ========= ========= ========= ========= ======= =======
 
 The 3_place time is global placement, design repair and detailed
@@ -43,3 +44,26 @@ found 3,441 endpoints and inserted 11,024 buffers, which leaves hold at
 valid input into the clock gates of its input register (-65.1 ps), whose
 enable arrives 500 ps into the cycle by the link's budget; in
 ``merge_route_h`` the global route's repair took that family off the top.
+
+Global route
+------------
+
+The global route left no overflow (M2 52.6%, M3 47.0%, M4 54.1%, M6
+40.8%). Its repair found 1,176 setup endpoints and 1,694 hold endpoints and
+inserted 238 hold buffers in its first round, and ends at -98.6 ps (TNS
+-5.053 ns) with hold at +5.1 ps. The worst paths now go from a read slot's
+valid flag in the check (``u_check/slot_valid[1]``) to the arbitration
+register of port 3 (``u_arb3/arb_addr_q``), from -98.6 ps down. That flag
+is an ungated register, clocked at 432.1 ps through the six delay buffers
+of the tree, against about 385 ps for the gated registers; the path then
+crosses about 270 ps of wire to the east end and spends 165 ps in one
+buffer of the slot grant's fan-out before the address select. On the lane
+the delay of the ungated registers read 38 ps high on the routed wires,
+and the timing repair on the routed wires took it back
+(``runs/lane_route_i.rst``). Next comes the lane 3 link's valid input into
+its clock gates.
+
+The database is saved as ``build/agu_merge/5_1_route_global.odb``. Its
+detailed route (``make THREADS=8 ROUTE_THREADS=12 route-agu_merge``, about
+five hours and 36 GB at 12 threads in ``merge_route_h``), the routed
+repairs, the views and the sign-off are next.

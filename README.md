@@ -41,8 +41,9 @@ agu_lane-base`): a timing repair on the routed wires (stage 5_5) took out
 two delay buffers by which the routed repair had over-delayed the ungated
 registers on estimated wires, and repaired hold at SS, TT and FF and the
 slews. Its utilization (53.31%) stays open against 48%. The merge partition
-is being laid out at 0a36953 (`runs/merge_route_i.rst`); its detailed route,
-repairs, views and sign-off are open. Its layout at 109c4e7
+is being laid out at 0a36953 (`runs/merge_route_i.rst`): -65.1 ps after its
+tree and -98.6 ps at global route (TNS -5.053 ns, no overflow); its detailed
+route, repairs, views and sign-off are open. Its layout at 109c4e7
 (`runs/merge_route_h.rst`) read -88.4 ps at global route and ended its
 detailed route with 42 markers, and serves only as a record. The top was
 placed at 109c4e7 on the floorplan of `runs/top_route_n.rst` and taken
@@ -63,12 +64,12 @@ estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | +1.7 ps signed off (worst `u_addrgen/first` into `u_addrgen/partial[3][31]`) | `runs/lane_route_i.rst` |
-| setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; at the repaired RTL (109c4e7) -88.4 ps at global route (TNS -1.476 ns), worst the last register of scan chain 7 into `scan_out[7]` | `runs/merge_route_e.rst`, `runs/merge_route_h.rst` |
+| setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; at 0a36953 -98.6 ps at global route (TNS -5.053 ns, no overflow), worst a read slot's valid flag into port 3's arbitration register | `runs/merge_route_e.rst`, `runs/merge_route_i.rst` |
 | setup at SS, top (estimate) | 943 ps met | on the partitions' final views of the previous layouts, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); on early views of the rebuilt partitions with the reset copies clocked early, -49.2 ps after the tree; at the repaired RTL on an early merge view, -61.1 ps after the tree and -169.9 ps at global route (worst a scratchpad return bit into the crossbar) | `runs/top_route_g.rst`, `runs/top_route_l.rst`, `runs/top_route_o.rst` |
-| hold at FF | 0 or better | lane +3.7 ps signed off (+14.8 ps at TT, `runs/lane_route_i.rst`); merge -6.6 ps on the final database of the RTL before the repairs, -9.6 ps at global route at 109c4e7; top -25.6 ps at global route on the early merge view (estimate) | same runs |
+| hold at FF | 0 or better | lane +3.7 ps signed off (+14.8 ps at TT, `runs/lane_route_i.rst`); merge -6.6 ps on the final database of the RTL before the repairs, +5.1 ps at global route at 0a36953; top -25.6 ps at global route on the early merge view (estimate) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 27.9 ps signed off (`runs/lane_route_i.rst`); merge 101.5 ps on one register (`u_in/req_ready[3]`), which the clock stage now taps from a clock gate's feed (2.0 ps from the gated mean on estimated wires, `runs/merge_route_f.rst`) | same runs |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 48,628 / 55,416 / 17,852 | signoff record, `runs/merge_route_h.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 53.31% on its signed-off database (`runs/lane_route_i.rst`), merge 35.13% on the final database of the RTL before the repairs and 36.21% at global route at 109c4e7 | `make utilization`, same runs |
+| utilization, partitions | 48% | lane 53.31% on its signed-off database (`runs/lane_route_i.rst`), merge 35.13% on the final database of the RTL before the repairs and 36.42% at global route at 0a36953 (`runs/merge_route_i.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 22.95% on its signed-off database (`lane_route_i`), merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 284.58 um (1.806) | `make outline`, `runs/top_place_f.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
