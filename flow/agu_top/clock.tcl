@@ -17,6 +17,10 @@ set scan_reorder 0
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 15
 
+# Only clk's registers count in the mean arrivals that the balance, the
+# early clocks and the tree repairs aim at, since hclk is asynchronous.
+set mean_clock clk
+
 # EARLY CLOCKS
 # The reset copies stand beside each partition's reset pin, far from the
 # rest of the register tree, and the partitions' views give the reset pins

@@ -4,6 +4,23 @@
 # and adds only what is still missing. Timing must be set up on propagated
 # clocks before either is called.
 
+# REGISTER MEANS
+# A level with a second, asynchronous clock names the clock whose registers
+# count in the means below (mean_clock). At the top the hclk registers
+# arrive 100 to 500 ps ahead of clk's and pulled each mean down by about
+# 90 ps.
+proc in_mean_clock {inst} {
+  if {![info exists ::mean_clock]} {
+    return 1
+  }
+  foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+    if {[get_full_name $clock] eq $::mean_clock} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # UNGATED REGISTERS
 # The tree builder gives the registers without a clock gate a subtree of
 # their own (clk_root_regs) that arrives a gate delay ahead of the gated
@@ -17,7 +34,7 @@ proc register_means {} {
     set master [$inst getMaster]
     set clock_pin [$inst findITerm CLK]
     if {[$master isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" \
-          || [string match ICG* [$master getName]]} {
+          || [string match ICG* [$master getName]] || ![in_mean_clock $inst]} {
       continue
     }
     set gated 0

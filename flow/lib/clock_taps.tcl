@@ -162,7 +162,7 @@ proc register_mean {skip} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [$master getName]] \
-          || [dict exists $skip [$inst getName]]} {
+          || [dict exists $skip [$inst getName]] || ![in_mean_clock $inst]} {
       continue
     }
     set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]

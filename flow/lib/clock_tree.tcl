@@ -365,10 +365,12 @@ if {[info exists clock_fixes] && $clock_fixes} {
 }
 
 # PARTITION BALANCE
-# The registers of the top and of the partitions should see one mean arrival
-# at the slow corner. A partition's own latency is the clock tree path of
-# its slow view. Buffers go in front of the later side's port buffer, one at
-# a time, until the two means meet within half a buffer.
+# The registers of the top and of every partition should see one mean
+# arrival at the slow corner. A partition's own latency is the clock tree
+# path of its slow view, and those paths differ by partition (270 ps in the
+# lane against 404 ps in the merge partition's early view), so a single
+# delay in front of all partition pins left the lanes 95 to 140 ps ahead of
+# the top's registers (top_route_q).
 proc view_latency {master} {
   global abstract_dir
   set handle [open $abstract_dir/$master/${master}_SS.lib]
@@ -391,49 +393,138 @@ proc clock_means {} {
   set count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
+    if {[$master isBlock] || [$inst findITerm CLK] eq "NULL" || [string match ICG* [$master getName]] \
+          || ![in_mean_clock $inst]} {
       continue
     }
     set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
     incr count
   }
-  set registers [expr {$total / $count}]
-  set total 0.0
+  set arrivals {}
   foreach iterm $partition_clocks {
     set inst [$iterm getInst]
-    set total [expr {$total + [get_property [get_pins [$inst getName]/clk] arrival_max_rise] \
+    lappend arrivals [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] \
       + [view_latency [[$inst getMaster] getName]]}]
   }
-  return [list $registers [expr {$total / [llength $partition_clocks]}]]
+  return [list [expr {$total / $count}] $arrivals]
+}
+
+# A delay buffer between an input pin and its net, placed at the pin.
+proc insert_clock_delay {master input name} {
+  set block [ord::get_db_block]
+  set net [$input getNet]
+  set delay [odb::dbInst_create $block $master $name]
+  set delay_net [odb::dbNet_create $block $name]
+  $delay_net setSigType CLOCK
+  $input disconnect
+  $input connect $delay_net
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delay_net
+  set box [$input getBBox]
+  $delay setLocation [$box xMin] [$box yMin]
+  $delay setPlacementStatus PLACED
+}
+
+# A port wired straight to a partition pin has no row for repair, so its
+# setup at SS and its hold at FF rest on the partition's clock alone, and
+# the corners do not scale alike: with the means balanced at SS the lanes'
+# registers came about 50 ps after the top's at FF, and their engine data
+# inputs missed hold by 53.9 ps (top_route_r). A partition with such ports
+# is therefore placed by their slack. A later clock helps the setup of its
+# inputs and the hold of its outputs, an earlier one the other two, and the
+# partition moves while the group that a move helps is more than a step
+# worse than the other. One without such ports follows the means.
+proc worst_slack {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      set worst [expr {min($worst, $slack)}]
+    }
+  }
+  return $worst
+}
+
+proc partition_moves {} {
+  global partition_clocks feedthroughs clock_delay_step
+  lassign [clock_means] registers arrivals
+  set moves {}
+  foreach iterm $partition_clocks arrival $arrivals {
+    set name [[$iterm getInst] getName]
+    lassign [dict get $feedthroughs $iterm] inputs outputs
+    set offset [expr {$arrival - $registers}]
+    if {[llength $inputs] + [llength $outputs] > 0} {
+      set input_setup [worst_slack $inputs slack_max]
+      set input_hold [worst_slack $inputs slack_min]
+      set output_setup [worst_slack $outputs slack_max]
+      set output_hold [worst_slack $outputs slack_min]
+      utl::report [format "%s: %.1f ps on the means, feedthrough inputs %.1f ps setup and %.1f ps hold, outputs %.1f and %.1f ps." \
+        $name $offset $input_setup $input_hold $output_setup $output_hold]
+      set later [expr {min($input_setup, $output_hold)}]
+      set earlier [expr {min($input_hold, $output_setup)}]
+      lappend moves [expr {$later + $clock_delay_step < $earlier ? 1 : ($earlier + $clock_delay_step < $later ? -1 : 0)}]
+    } else {
+      utl::report [format "%s: %.1f ps on the means." $name $offset]
+      lappend moves [expr {$offset < -$clock_delay_step / 2.0 ? 1 : ($offset > $clock_delay_step / 2.0 ? -1 : 0)}]
+    }
+  }
+  return $moves
 }
 
 if {[llength $partition_clocks] > 0} {
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
   read_constraints
+  set feedthroughs [dict create]
+  foreach iterm $partition_clocks {
+    set inst [$iterm getInst]
+    set inputs {}
+    set outputs {}
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]] == 0 || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set sta_pin [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+      if {[$pin isOutputSignal]} {
+        lappend outputs $sta_pin
+      } else {
+        lappend inputs $sta_pin
+      }
+    }
+    dict set feedthroughs $iterm [list $inputs $outputs]
+  }
   set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-  for {set stage 0} {$stage < 40} {incr stage} {
-    lassign [clock_means] registers partitions_mean
-    utl::report [format "Clock means: top registers %.1f ps, partition registers %.1f ps." $registers $partitions_mean]
-    set gap [expr {$partitions_mean - $registers}]
-    if {abs($gap) <= $clock_delay_step / 2.0} {
+  set added 0
+
+  # A buffer in front of the top's port buffer moves every partition earlier
+  # against the top's registers, one in front of the partitions' buffer
+  # moves them all later, and one at a partition pin moves that partition
+  # alone.
+  for {set stage 0} {$stage < 60} {incr stage} {
+    set moves [partition_moves]
+    if {-1 in $moves} {
+      set inputs [list [[$block findInst clk_port_buffer] findITerm A]]
+    } elseif {0 ni $moves} {
+      set inputs [list [[$block findInst clk_partition_buffer] findITerm A]]
+    } else {
+      set inputs {}
+      foreach iterm $partition_clocks move $moves {
+        if {$move == 1} {
+          lappend inputs $iterm
+        }
+      }
+    }
+    if {[llength $inputs] == 0} {
       break
     }
-    set late [expr {$gap > 0 ? "clk_port_buffer" : "clk_partition_buffer"}]
-    set target [$block findInst $late]
-    set input [$target findITerm A]
-    set net [$input getNet]
-    set delay [odb::dbInst_create $block $delay_master clk_balance_$stage]
-    set delay_net [odb::dbNet_create $block clk_balance_$stage]
-    $input disconnect
-    $input connect $delay_net
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $delay_net
-    lassign [$target getLocation] x y
-    $delay setLocation $x [expr {$y + [[$target getMaster] getHeight]}]
-    $delay setPlacementStatus PLACED
+    foreach input $inputs {
+      insert_clock_delay $delay_master $input clk_balance_$added
+      incr added
+    }
     detailed_placement -max_displacement {1000 100}
   }
+  utl::report "Partition balance: $added delay buffers."
 }
 
 # EARLY CLOCKS
