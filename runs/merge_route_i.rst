@@ -67,3 +67,25 @@ The database is saved as ``build/agu_merge/5_1_route_global.odb``. Its
 detailed route (``make THREADS=8 ROUTE_THREADS=12 route-agu_merge``, about
 five hours and 36 GB at 12 threads in ``merge_route_h``), the routed
 repairs, the views and the sign-off are next.
+
+Detailed route, first start
+---------------------------
+
+The detailed route ran at 12 threads from that database and was stopped
+with its session during pass 17, before it wrote a database. The markers
+read from its log at the end of each pass it finished were:
+
+====== =======
+pass   markers
+====== =======
+0      61,327
+1      25,003
+4      3,989
+8      1,168
+11     252
+16     102
+====== =======
+
+Its memory stood at about 37 GB. The build folder was lost with the
+machine, so the partition was built again from synthesis with the same
+command and thread counts (second start, below).
