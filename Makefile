@@ -329,6 +329,95 @@ directed-base:
 	  echo "the directed runs could not be built on $(DIRECTED_BASE) or $(DIRECTED_TURN_BASE)"; exit 1; \
 	fi
 
+# ECO REVISION
+# The next stepping's RTL is a copy of rtl/ with the patches in eco/ applied,
+# in build/eco/rtl. rtl/ itself stays the frozen base revision. A patch must
+# apply exactly, with no offset or fuzz. The bench and model take the ECO
+# revision from the define AGU_ECO.
+.PHONY: eco-rtl eco-bench eco-directed eco-directed-base
+ECO_DIR := build/eco
+ECO_PATCHES := eco/agu_merge.patch eco/agu_lane.patch
+ECO_BENCH_RUNS = $(shell jq -r '.bench.plusargs[]' designs/agu_top.json | sed 's/^+test=//')
+ECO_RUNS := xorgroups idleclose
+
+eco-rtl:
+	@rm -rf $(ECO_DIR)/rtl
+	@mkdir -p $(ECO_DIR)
+	@cp -r rtl $(ECO_DIR)/rtl
+	@for patch in $(ECO_PATCHES); do \
+	  log=$(ECO_DIR)/$$(basename $$patch .patch).log; \
+	  if patch -d $(ECO_DIR) -p1 -F0 -N --no-backup-if-mismatch -i $(CURDIR)/$$patch > $$log 2>&1 \
+	      && ! grep -qi 'offset\|fuzz' $$log; then \
+	    echo "eco-rtl: $$patch applied to $(ECO_DIR)/rtl"; \
+	  else \
+	    cat $$log; echo "eco-rtl: $$patch does not apply cleanly to rtl/"; exit 1; \
+	  fi; \
+	done
+
+# The top's bench runs, which are also the partitions' bench runs in
+# signoff, the directed runs and the ECO runs, on the patched copy with the
+# model in the ECO revision.
+eco-bench: eco-rtl
+	@bash tests/directed.sh -r $(ECO_DIR)/rtl -d AGU_ECO -o $(ECO_DIR)/bench \
+	  -t "$(ECO_BENCH_RUNS) $(DIRECTED_RUNS) $(ECO_RUNS)"
+
+# The two ECO runs alone, on the patched copy.
+eco-directed: eco-rtl
+	@bash tests/directed.sh -r $(ECO_DIR)/rtl -d AGU_ECO -o $(ECO_DIR)/directed -t "$(ECO_RUNS)"
+
+# Synthesis of a partition's ECO RTL with the flow's own script, in
+# build/eco/LEVEL, and the cells it adds over the base synthesis in
+# build/LEVEL: the totals, the cells of each module that changed, over all
+# its copies, and the partition's cells by type with the threshold flavours
+# taken together. ABC maps every module again, so modules that the patches
+# do not touch can also move by a few percent.
+.PHONY: eco-cells
+eco_module_cells = awk '/^module / { name = $$2; sub(/^\\/, "", name); sub(/[$$(].*/, "", name) } \
+  $$1 ~ /_ASAP7_75t_|^fakere/ { count[name]++ } END { for (name in count) print name, count[name] }' $(1) | sort
+
+eco-synth-%: eco-rtl
+	@mkdir -p $(ECO_DIR)/$*
+	@echo "synthesis of the ECO revision of $*"
+	@start=$$(date +%s); LEVEL=$* OUT_DIR=$(ECO_DIR)/$* RTL_FILES="$(subst rtl/,$(ECO_DIR)/rtl/,$(RTL_$*))" \
+	  YOSYS_MAX_THREADS=$(THREADS) $(YOSYS) -c flow/synth/synth.tcl > $(ECO_DIR)/$*/synth.log 2>&1 \
+	  || { tail -30 $(ECO_DIR)/$*/synth.log; exit 1; }; \
+	  echo "synthesis of the ECO revision of $*: $$(( $$(date +%s) - start )) s"
+
+eco-cells: $(addprefix eco-synth-,$(LEVELS))
+	@$(MAKE) --no-print-directory synth
+	@for level in $(LEVELS); do \
+	  base=build/$$level; eco=$(ECO_DIR)/$$level; \
+	  echo "$$level: $$(awk '$$1 == "cells" || $$1 == "flops" { printf "%s ", $$0 }' $$base/synth_cells.txt) base, $$(awk '$$1 == "cells" || $$1 == "flops" { printf "%s ", $$0 }' $$eco/synth_cells.txt) ECO" | tr -s ' '; \
+	  $(call eco_module_cells,$$base/1_synth.v) > $$eco/modules_base.txt; \
+	  $(call eco_module_cells,$$eco/1_synth.v) > $$eco/modules.txt; \
+	  join -a1 -a2 -e 0 -o 0,1.2,2.2 $$eco/modules_base.txt $$eco/modules.txt \
+	    | awk -v level=$$level '$$2 != $$3 { printf "%s module %s: %d cells, ECO %d (%+d)\n", level, $$1, $$2, $$3, $$3 - $$2 }'; \
+	  awk -v level=$$level 'FNR == 1 { file++ } \
+	    $$1 ~ /^[0-9]+$$/ && $$3 ~ /_ASAP7_75t_/ { cell = $$3; sub(/_ASAP7_75t_.*/, "", cell); count[file, cell] += $$1; cells[cell] = 1 } \
+	    END { for (cell in cells) { delta = count[2, cell] - count[1, cell]; \
+	            if (delta > 0) { added += delta; printf "%s cell %s %+d\n", level, cell, delta } \
+	            else if (delta < 0) { removed -= delta; printf "%s cell %s %+d\n", level, cell, delta } } \
+	          printf "%s: %d cells added and %d removed by type, net %+d\n", level, added, removed, added - removed }' \
+	    $$base/synth_stat.txt $$eco/synth_stat.txt | sort; \
+	done
+
+# Each ECO run must fail on the base RTL with the model in the ECO revision,
+# on its own message: xorgroups on a request at the port of a[1:0], and
+# idleclose on the stale line or the line kept open.
+eco-directed-base:
+	@mkdir -p $(ECO_DIR)/directed_base
+	@status=0; bash tests/directed.sh -d AGU_ECO -o $(ECO_DIR)/directed_base -t "$(ECO_RUNS)" \
+	  > $(ECO_DIR)/directed_base/check.log 2>&1 || status=$$?; \
+	grep '^directed: [a-z]* \(PASS\|FAIL\)' $(ECO_DIR)/directed_base/check.log; \
+	if [ $$status -ne 1 ]; then \
+	  tail -20 $(ECO_DIR)/directed_base/check.log; echo "the ECO runs could not be built or passed on the base RTL"; exit 1; \
+	elif grep -q '^ERROR .*port [0-3] got line [0-9a-f]* of bank group' $(ECO_DIR)/directed_base/xorgroups.log \
+	    && grep -q '^ERROR .*idleclose' $(ECO_DIR)/directed_base/idleclose.log; then \
+	  echo "both ECO runs fail on the base RTL with the ECO model, as they must"; \
+	else \
+	  echo "an ECO run passed on the base RTL or failed for another reason"; exit 1; \
+	fi
+
 model:
 	@command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	@$(MAKE) --no-print-directory -C model/murphi

@@ -9,4 +9,5 @@ Bawku-AGU
    ordering
    timing
    integration
+   eco
    design_review

@@ -113,7 +113,32 @@ Bank groups
 
 The base revision maps line address ``a`` to bank group ``a[1:0]``. A unit-stride
 stream therefore visits the groups in turn. The ECO revision maps it to
-``{a[1]^a[3]^a[5], a[0]^a[2]^a[4]}``.
+``{a[1]^a[3]^a[5], a[0]^a[2]^a[4]}``. Every aligned run of four lines still
+covers the four groups, so a lone unit-stride stream keeps its full rate, and a
+walk whose stride is a multiple of four lines spreads over the groups instead of
+staying on one. Four unit-stride streams that advance together meet four
+different groups in every cycle only while their line addresses differ by 16,
+32 and 48 modulo 64. The same mapping serves reads, the drains of pending
+entries and the same-line check, so a read held on a pending line leaves on the
+port of that line's drain.
+
+Open lines
+----------
+
+Each lane keeps ``OPEN_LINES`` (4) open lines. A load element whose line is
+open is served from the lane's staging buffer and sends no request. A load
+element that misses opens its line in the next position of the table, which
+closes the line held there, and sends one read. A lane's own store to an open
+line closes it. In the base revision nothing else closes a line.
+
+In the ECO revision a line also closes after 16 cycles without a hit. A hit is
+a load element of the lane that the coalescer takes and that falls in the line.
+Each open line counts every ``clk`` cycle after the one in which it was opened
+or last hit, also while the lane is idle, held by ``HOLD`` or stalled by its
+engine. A line opened or hit in cycle ``n`` can be hit up to cycle ``n + 16``
+and is closed from cycle ``n + 17``, and the next load element that falls in it
+reads it again. A line hit at least every 16 cycles stays open however long the
+lane works on other lines. A reset closes every line in both revisions.
 
 Descriptors
 -----------
@@ -382,6 +407,8 @@ reset in mid-traffic                            ``rst_n`` clears lanes, merge, c
                                                 queue and the scratchpad ports
 load hits a stale open line (base revision)     returns the stale bytes; a lane's own
                                                 store to an open line closes it
+load of a line the lane has not hit for 16      the line is read again and the load
+cycles (ECO revision)                           returns the scratchpad's bytes
 =============================================== =====================================
 
 Inside the merge partition, the order of two requests for one line is their

@@ -7,8 +7,18 @@ package agu_ref_pkg;
   localparam int QUEUE_DEPTH  = 16;
   localparam int PORT_CREDITS = 32;
 
-  // The ECO revision sets this to select bank groups by an XOR of six address bits
-  localparam bit XOR_BANK_SELECT = 1'b0;
+  // REVISION
+  // AGU_ECO selects the ECO revision: bank groups by an XOR of six address bits, and open
+  // lines closed after IDLE_CLOSE_CYCLES cycles without a hit.
+`ifdef AGU_ECO
+  localparam bit ECO_REVISION = 1'b1;
+`else
+  localparam bit ECO_REVISION = 1'b0;
+`endif
+
+  localparam bit XOR_BANK_SELECT   = ECO_REVISION;
+  localparam bit IDLE_CLOSE        = ECO_REVISION;
+  localparam int IDLE_CLOSE_CYCLES = 16;
 
   typedef bit [25:0]  line_address_t;
   typedef bit [511:0] line_data_t;
@@ -146,6 +156,29 @@ package agu_ref_pkg;
     if (XOR_BANK_SELECT)
       return int'({line[1] ^ line[3] ^ line[5], line[0] ^ line[2] ^ line[4]});
     return int'(line[1:0]);
+  endfunction
+
+  // The line of bank group g that differs from the given one in bits 1:0 only
+  function automatic line_address_t line_of_group(line_address_t line, int group);
+    line_address_t placed = line;
+    placed[1:0] = 2'(group);
+    if (XOR_BANK_SELECT)
+      placed[1:0] = placed[1:0] ^ {line[3] ^ line[5], line[2] ^ line[4]};
+    return placed;
+  endfunction
+
+  // Byte stride of a strided walk whose lines all fall in one bank group. The XOR mapping
+  // reads bits up to 5 of the line address, so its walks step 64 lines.
+  localparam int GROUP_STRIDE = XOR_BANK_SELECT ? 4096 : 256;
+
+  // Lines between the unit-stride streams of neighbouring lanes, so that four streams started
+  // together meet four different bank groups in every cycle
+  localparam int PHASE_LINES = XOR_BANK_SELECT ? 16 : 1;
+
+  // OPEN LINES
+  // Whether an open line is still hit after this many cycles without a hit
+  function automatic bit line_still_open(int idle_cycles);
+    return !IDLE_CLOSE || idle_cycles < IDLE_CLOSE_CYCLES;
   endfunction
 
   // MEMORY IMAGE

@@ -321,6 +321,21 @@ module agu_top_tb;
         end
   end
 
+  // TRACE
+  // +trace prints every scratchpad request, AHB-Lite transfer and PUSH, so that the stimulus of
+  // two builds of the bench can be compared line by line.
+  bit trace_on = 1'b0;
+
+  initial
+    trace_on = $test$plusargs("trace");
+
+  always @(posedge clk)
+    if (trace_on)
+      for (int group = 0; group < GROUPS; group++)
+        if (sp_req_valid[group])
+          $display("TRACE cycle %0d port %0d %s line %07h mask %016h", cycle, group,
+                   sp_req_write[group] ? "write" : "read", sp_req_addr[group], sp_req_mask[group]);
+
   // Every port must be quiet while the core is in reset; four cycles are left for the reset to act.
   always @(posedge clk) begin
     if (checking && !rst_n && core_reset_fall >= 0 && cycle >= core_reset_fall + 4) begin
@@ -477,6 +492,9 @@ module agu_top_tb;
         ahb_hsize <= address_command.size;
         ahb_htrans <= address_command.trans;
         ahb_hburst <= (address_command.trans == 2'd1) ? 3'd1 : 3'd0;
+        if (trace_on && !address_command.other)
+          $display("TRACE cycle %0d ahb %s %03h %08h", cycle, address_command.write ? "write" : "read",
+                   address_command.address, address_command.wdata);
       end else begin
         ahb_hsel <= 1'b0;
         ahb_htrans <= 2'd0;
@@ -576,6 +594,9 @@ module agu_top_tb;
     store_mark = store_stream[lane].size();
     count = element_count(d);
     descriptors_pushed++;
+    if (trace_on)
+      $display("TRACE cycle %0d push lane %0d%s descriptor %064h", cycle, lane, staged ? " staged" : "",
+               descriptor_bits(d));
 
     beat.either = 1'b0;
     beat.other = '0;
@@ -739,9 +760,30 @@ module agu_top_tb;
     return 32'h0100_0000 + 32'h0010_0000 * lane + 32'h0001_0000 * part;
   endfunction
 
-  // Base whose line address bits 1:0 equal the lane, so lanes released together use different groups
+  // Lines between the lanes' unit-stride streams. +phase_lines=1 gives the ECO revision the
+  // base revision's spacing, to measure what the XOR mapping costs there.
+  int phase_lines = PHASE_LINES;
+
+  initial
+    void'($value$plusargs("phase_lines=%d", phase_lines));
+
+  // Base of lane l's unit-stride stream, so that lanes released together use different groups
   function automatic bit [31:0] phased_base(int lane, int part = 0);
-    return region(lane, part) + 32'(64 * lane);
+    return region(lane, part) + 32'(64 * phase_lines * lane);
+  endfunction
+
+  // The address moved to the line of bank group g among the four that share its upper bits
+  function automatic bit [31:0] at_group(bit [31:0] address, int group);
+    return {line_of_group(line_of(address), group), address[5:0]};
+  endfunction
+
+  // Strided walk of count elements on the lines of one bank group, starting at base. A walk
+  // longer than a lane's megabyte wraps in it, so that it stays clear of other lanes.
+  function automatic descriptor_t group_walk(bit store, bit [31:0] base, int size_log2, int count);
+    descriptor_t d = strided_descriptor(store, base, size_log2, count, 1, 1, 1, GROUP_STRIDE, 0, 0, 0);
+    if (longint'(count) * GROUP_STRIDE > 64'h10_0000)
+      d.wrap_log2 = 5'd20;
+    return d;
   endfunction
 
   // RESETS
@@ -938,6 +980,14 @@ module agu_top_tb;
   endtask
 
   // BACKPRESSURE
+  // With the XOR mapping, a lane that has fallen behind meets the others on the ports until it
+  // is a multiple of 64 lines behind them, so lanes 1 to 3 end before lane 0's rate is measured.
+  // +backpressure_others=1600 keeps them streaming, to measure that cost.
+  int backpressure_others = XOR_BANK_SELECT ? 380 : 1600;
+
+  initial
+    void'($value$plusargs("backpressure_others=%d", backpressure_others));
+
   task automatic test_backpressure();
     longint released;
     longint stall_from;
@@ -947,7 +997,7 @@ module agu_top_tb;
 
     reg_write(REG_HOLD, 32'hF);
     for (int lane = 0; lane < LANES; lane++)
-      push(lane, unit_descriptor(1'b0, phased_base(lane), 1600));
+      push(lane, unit_descriptor(1'b0, phased_base(lane), lane == 0 ? 1600 : backpressure_others));
     release_all();
     released = cycle;
     stall_from = released + 300;
@@ -1035,9 +1085,13 @@ module agu_top_tb;
       fail($sformatf("%s: drain %0d cycles after the last beat, expected %0d", what, latency, DRAIN_CYCLES));
   endtask
 
+  // The ECO revision starts the fill lines 20 lines into their block, which keeps the long walks
+  // of the XOR mapping off line A.
+  localparam int FILL_OFFSET = XOR_BANK_SELECT ? 1280 : 0;
+
   // Lane 0 writes one byte to each of count new lines of bank group 0
   task automatic fill_entries(int count, inout int filled);
-    push(0, strided_descriptor(1'b1, region(0, 7) + 32'(256 * filled), 0, count, 1, 1, 1, 256, 0, 0, 0));
+    push(0, group_walk(1'b1, at_group(region(0, 7) + FILL_OFFSET + 32'(GROUP_STRIDE * filled), 0), 0, count));
     filled += count;
     wait_for_stores(0);
     wait_cycles(12);
@@ -1060,7 +1114,7 @@ module agu_top_tb;
     longint        gap = 0;
 
     reg_write(REG_HOLD, 32'h5);
-    push(0, strided_descriptor(1'b0, region(0, 9) + 64, 2, 48, 1, 1, 1, 256, 0, 0, 0));
+    push(0, group_walk(1'b0, at_group(region(0, 9), 1), 2, 48));
     push(2, strided_descriptor(1'b1, address, 2, 6, 1, 1, 1, 8, 0, 0, 0));
     release_all();
     while (expected_loads[0].size() > 0)
@@ -1113,17 +1167,17 @@ module agu_top_tb;
 
     withhold_credits(0, 3);
     mark = request_lines[0].size();
-    drain_probe(2, region(2, 7) + 64, 0, "probe with no entry in use");
+    drain_probe(2, at_group(region(2, 7), 1), 0, "probe with no entry in use");
     fill_entries(1, filled);
-    drain_probe(2, region(2, 7) + 64 + 256, 1, "probe with 1 entry in use");
+    drain_probe(2, at_group(region(2, 7) + 256, 1), 1, "probe with 1 entry in use");
     fill_entries(1, filled);
-    drain_probe(2, region(2, 7) + 64 + 1280, 2, "probe with 2 entries in use");
+    drain_probe(2, at_group(region(2, 7) + 1280, 1), 2, "probe with 2 entries in use");
     for (int entry = 3; entry <= 22; entry++) begin
       fill_entries(1, filled);
-      drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry + 14)), entry,
+      drain_probe(2, at_group(region(2, 7) + 32'(256 * (entry + 14)), 1), entry,
                   $sformatf("probe with %0d entries in use", entry));
       if (entry == 17)
-        drain_beside_reads(region(2, 7) + 64 + 32'(256 * 44), 17);
+        drain_beside_reads(at_group(region(2, 7) + 32'(256 * 44), 1), 17);
     end
     fill_entries(1, filled);
 
@@ -1132,26 +1186,26 @@ module agu_top_tb;
     wait_cycles(20);
     push(1, unit_descriptor(1'b0, line_a, 1));
     wait_cycles(30);
-    drain_probe(2, region(2, 9) + 64 * 5, 24, "probe with 24 entries in use");
+    drain_probe(2, at_group(region(2, 9) + 256, 1), 24, "probe with 24 entries in use");
     push(0, strided_descriptor(1'b1, line_a + 4, 2, 1, 1, 1, 1, 0, 0, 0, 0));
     wait_for_stores(0);
     wait_cycles(12);
 
     fill_entries(2, filled);
-    drain_probe(2, region(2, 7) + 64 + 512, 27, "probe with 27 entries in use");
+    drain_probe(2, at_group(region(2, 7) + 512, 1), 27, "probe with 27 entries in use");
     fill_entries(2, filled);
-    drain_probe(2, region(2, 7) + 64 + 768, 29, "probe with 29 entries in use");
+    drain_probe(2, at_group(region(2, 7) + 768, 1), 29, "probe with 29 entries in use");
     for (int entry = 30; entry <= 40; entry++) begin
       fill_entries(1, filled);
-      drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry - 24)), entry,
+      drain_probe(2, at_group(region(2, 7) + 32'(256 * (entry - 24)), 1), entry,
                   $sformatf("probe with %0d entries in use", entry));
     end
     for (int entry = 41; entry <= 46; entry++) begin
       fill_entries(1, filled);
-      drain_probe(2, region(2, 7) + 64 + 32'(256 * (entry - 4)), entry,
+      drain_probe(2, at_group(region(2, 7) + 32'(256 * (entry - 4)), 1), entry,
                   $sformatf("probe with %0d entries in use", entry));
     end
-    drain_beside_reads(region(2, 7) + 64 + 32'(256 * 43), 46);
+    drain_beside_reads(at_group(region(2, 7) + 32'(256 * 43), 1), 46);
     port_stalled[0] = 1'b0;
     wait_quiet();
 
@@ -1170,10 +1224,9 @@ module agu_top_tb;
     for (int group = 0; group < GROUPS; group++) begin
       mark = request_lines[group].size();
       port_stalled[group] = 1'b1;
-      push(3, strided_descriptor(1'b0, region(3, 12) + 32'(64 * group), 2, PORT_CREDITS - 1, 1, 1, 1, 256,
-                                 0, 0, 0));
+      push(3, group_walk(1'b0, at_group(region(3, 12), group), 2, PORT_CREDITS - 1));
       wait_cycles(100);
-      push(1, strided_descriptor(1'b0, region(1, 12) + 32'(64 * group), 2, 1, 1, 1, 1, 0, 0, 0, 0));
+      push(1, strided_descriptor(1'b0, at_group(region(1, 12), group), 2, 1, 1, 1, 1, 0, 0, 0, 0));
       wait_cycles(60);
       if (request_lines[group].size() - mark != PORT_CREDITS)
         fail($sformatf("port %0d sent %0d requests on its %0d credits", group, request_lines[group].size() - mark,
@@ -1200,7 +1253,7 @@ module agu_top_tb;
   // no credit. Lane 1's write, its held read and the three steps of the drain choice take about
   // ten cycles, so the drain must leave port 0 well inside lane 3's stream.
   task automatic first_class_drain_beside_reads();
-    bit [31:0] address = region(1, 15) + 32'(256 * 3);
+    bit [31:0] address = at_group(region(1, 15) + 32'(256 * 3), 0);
     int        mark = request_lines[0].size();
     int        ahead = 0;
     int        behind = 0;
@@ -1208,7 +1261,7 @@ module agu_top_tb;
 
     withhold_credits(2, 0);
     reg_write(REG_HOLD, 32'hA);
-    push(3, strided_descriptor(1'b0, region(3, 15), 2, 48, 1, 1, 1, 256, 0, 0, 0));
+    push(3, group_walk(1'b0, at_group(region(3, 15), 0), 2, 48));
     push(1, strided_descriptor(1'b1, address + 20, 2, 1, 1, 1, 1, 0, 0, 0, 0));
     push(1, unit_descriptor(1'b0, address, 1));
     wait_cycles(20);
@@ -1281,7 +1334,7 @@ module agu_top_tb;
   // leave 40 entries in use, lane 0 writes P again in a short burst, and port 1 gets its credits
   // back. P must drain exactly as a probe does, DRAIN_CYCLES after the burst's last beat.
   task automatic aged_drain_above_full(int entry);
-    bit [31:0]     address = region(0, 14) + 64 + 32'(256 * entry);
+    bit [31:0]     address = at_group(region(0, 14) + 32'(256 * entry), 1);
     line_address_t line = line_of(address);
     int            filled = 0;
     int            mark;
@@ -1329,7 +1382,7 @@ module agu_top_tb;
   // a read waits. With stall set, the port holds back its credits for a while, after returning
   // them in the same cycles as requests.
   task automatic contended_group(int group, bit stall);
-    bit [31:0] write_address = region(0, 6) + 32'(64 * group) + 8;
+    bit [31:0] write_address = at_group(region(0, 6) + 8, group);
     int        mark = request_lines[group].size();
     int        lanes [$];
     int        last_read = -1;
@@ -1337,7 +1390,7 @@ module agu_top_tb;
 
     reg_write(REG_HOLD, 32'hE);
     for (int lane = 1; lane < LANES; lane++)
-      push(lane, strided_descriptor(1'b0, region(lane, 6) + 32'(64 * group), 2, 40, 1, 1, 1, 256, 0, 0, 0));
+      push(lane, group_walk(1'b0, at_group(region(lane, 6), group), 2, 40));
     release_all();
     if (stall) begin
       wait_cycles(50);
@@ -1415,11 +1468,11 @@ module agu_top_tb;
     bit        allowed;
 
     for (int trial = 0; trial < AGE_TRIALS; trial++) begin
-      base = region(0, part) + 32'(4096 * trial);
+      base = region(0, part) + 32'(16 * GROUP_STRIDE * trial);
       mark = request_lines[0].size();
       beats.delete();
       store_beats_allowed[0] = 0;
-      push(0, strided_descriptor(1'b1, base, 2, 2, 1, 1, 1, 256, 0, 0, 0));
+      push(0, group_walk(1'b1, base, 2, 2));
       push(0, strided_descriptor(1'b1, base + 8, 2, 1, 1, 1, 1, 0, 0, 0, 0));
       paced_beats(0, 3, beats);
       store_beats_allowed[0] = -1;
@@ -1435,7 +1488,7 @@ module agu_top_tb;
       drained = '{-1, -1};
       for (int i = mark; i < request_lines[0].size(); i++)
         for (int line = 0; line < 2; line++)
-          if (request_writes[0][i] && request_lines[0][i] == line_of(base + 32'(256 * line))) begin
+          if (request_writes[0][i] && request_lines[0][i] == line_of(base + 32'(GROUP_STRIDE * line))) begin
             if (drained[line] >= 0)
               fail($sformatf("drain order by age: line %07h drained twice", request_lines[0][i]));
             drained[line] = i;
@@ -1471,24 +1524,28 @@ module agu_top_tb;
     end
   endtask
 
+  // The ECO revision starts the last fill walk 8 lines later, so that it does not meet the
+  // walk of 13 lines.
+  localparam bit [31:0] LAST_FILL_OFFSET = XOR_BANK_SELECT ? 32'h1400 : 32'h1200;
+
   task automatic drain_order_by_age();
     bit [31:0] fill = region(0, 5) + 32'h8000;
     int        contested = 0;
 
     withhold_credits(0, 3);
     withhold_credits(1, 2);
-    push(0, strided_descriptor(1'b1, fill + 32'h0040, 2, 2, 1, 1, 1, 256, 0, 0, 0));
-    push(0, strided_descriptor(1'b1, fill + 32'h0200, 2, 2, 1, 1, 1, 256, 0, 0, 0));
-    push(0, strided_descriptor(1'b1, fill + 32'h0240, 2, 13, 1, 1, 1, 256, 0, 0, 0));
-    push(0, strided_descriptor(1'b1, fill + 32'h1000, 2, 2, 1, 1, 1, 256, 0, 0, 0));
-    push(0, strided_descriptor(1'b1, fill + 32'h1240, 2, 33, 1, 1, 1, 256, 0, 0, 0));
+    push(0, group_walk(1'b1, at_group(fill, 1), 2, 2));
+    push(0, group_walk(1'b1, at_group(fill + 32'h0200, 0), 2, 2));
+    push(0, group_walk(1'b1, at_group(fill + 32'h0200, 1), 2, 13));
+    push(0, group_walk(1'b1, at_group(fill + 32'h1000, 0), 2, 2));
+    push(0, group_walk(1'b1, at_group(fill + LAST_FILL_OFFSET, 1), 2, 33));
     wait_for_stores(0);
     wait_cycles(20);
     port_release[0] = 4;
     wait_cycles(40);
 
     age_order_trials(3, 3, contested);
-    push(0, strided_descriptor(1'b1, fill + 32'h4040, 2, 2, 1, 1, 1, 256, 0, 0, 0));
+    push(0, group_walk(1'b1, at_group(fill + 32'h4000, 1), 2, 2));
     wait_for_stores(0);
     wait_cycles(20);
     age_order_trials(18, 4, contested);
@@ -1512,11 +1569,11 @@ module agu_top_tb;
 
     // A read waits for a credit on port 2 while a store of the same lane to its line drains
     port_stalled[2] = 1'b1;
-    push(0, strided_descriptor(1'b0, region(0) + 128, 2, 33, 1, 1, 1, 256, 0, 0, 0));
-    line_a = region(0) + 128 + 32 * 256;
+    push(0, group_walk(1'b0, at_group(region(0), 2), 2, 33));
+    line_a = at_group(region(0), 2) + 32 * GROUP_STRIDE;
     push(0, strided_descriptor(1'b1, line_a + 8, 2, 1, 1, 1, 1, 0, 0, 0, 0));
-    push(1, strided_descriptor(1'b0, region(1) + 64, 2, 64, 1, 1, 1, 256, 0, 0, 0));
-    push(3, strided_descriptor(1'b0, region(3) + 192, 2, 64, 1, 1, 1, 256, 0, 0, 0));
+    push(1, group_walk(1'b0, at_group(region(1), 1), 2, 64));
+    push(3, group_walk(1'b0, at_group(region(3), 3), 2, 64));
     waited = 0;
     while ((expected_loads[1].size() > 0 || expected_loads[3].size() > 0) && waited < 2000) begin
       @(posedge clk);
@@ -1548,7 +1605,7 @@ module agu_top_tb;
     wait_cycles(4);
     port_stalled[2] = 1'b1;
     mark = request_lines[2].size();
-    push(1, strided_descriptor(1'b0, region(1, 1) + 128, 2, 40, 1, 1, 1, 256, 0, 0, 0));
+    push(1, group_walk(1'b0, at_group(region(1, 1), 2), 2, 40));
     wait_cycles(300);
     if (request_lines[2].size() - mark != PORT_CREDITS)
       fail($sformatf("port 2 took %0d requests after a spare credit pulse", request_lines[2].size() - mark));
@@ -1559,7 +1616,7 @@ module agu_top_tb;
     // writes it again. The read is held on the first entry, so the second write takes an entry of
     // its own and the read returns the first write's bytes.
     port_stalled[1] = 1'b1;
-    push(3, strided_descriptor(1'b0, region(3, 4) + 64 + 1024, 2, 32, 1, 1, 1, 256, 0, 0, 0));
+    push(3, group_walk(1'b0, at_group(region(3, 4) + 1024, 1), 2, 32));
     push(3, strided_descriptor(1'b1, region(3, 4) + 64 + 4, 2, 1, 1, 1, 1, 0, 0, 0, 0));
     push(3, unit_descriptor(1'b0, region(3, 4) + 64, 1));
     push(3, strided_descriptor(1'b1, region(3, 4) + 64 + 4, 2, 1, 1, 1, 1, 0, 0, 0, 0));
@@ -1586,7 +1643,7 @@ module agu_top_tb;
     // four lanes on one bank group
     reg_write(REG_HOLD, 32'hF);
     for (int lane = 0; lane < LANES; lane++)
-      push(lane, strided_descriptor(1'b0, region(lane, 2) + 64, 2, 48, 1, 1, 1, 256, 0, 0, 0));
+      push(lane, group_walk(1'b0, at_group(region(lane, 2), 1), 2, 48));
     release_all();
     wait_quiet();
 
@@ -2221,8 +2278,9 @@ module agu_top_tb;
     push(0, exchanged(strided_descriptor(1'b0, region(3), 2, 8, 16, 1, 1, 4, 64, 0, 0), 0, 1));
     wait_quiet();
 
-    // Stale open line of the base revision. Lane 2 opens line X, lane 3 stores to it behind a
-    // barrier, and lane 2 still reads its open copy. Lane 2's own store then closes the line.
+    // Stale open line. Lane 2 opens line X, lane 3 stores to it behind a barrier, and lane 2
+    // still reads its open copy in the base revision. The ECO revision has closed the line
+    // by then. Lane 2's own store then closes the line in either revision.
     line_x = region(2, 5);
     push(2, unit_descriptor(1'b0, line_x, 1));
     wait_streams();
@@ -2232,7 +2290,7 @@ module agu_top_tb;
     wait_streams();
     wait_stores_done(3);
     wait_cycles(100);
-    push_as(2, unit_descriptor(1'b0, line_x, 1), stale, accepted);
+    push_as(2, unit_descriptor(1'b0, line_x, 1), line_still_open(100) ? stale : reference, accepted);
     push(2, strided_descriptor(1'b1, line_x + 12, 2, 1, 1, 1, 1, 0, 0, 0, 0));
     push(2, unit_descriptor(1'b0, line_x, 1));
     push(1, unit_descriptor(1'b0, line_x, 1));
@@ -2467,8 +2525,7 @@ module agu_top_tb;
   task automatic withhold_credits(int group, int bystander);
     int mark = request_lines[group].size();
     port_stalled[group] = 1'b1;
-    push(bystander, strided_descriptor(1'b0, region(bystander, 10) + 32'(64 * group), 2, PORT_CREDITS,
-                                       1, 1, 1, 256, 0, 0, 0));
+    push(bystander, group_walk(1'b0, at_group(region(bystander, 10), group), 2, PORT_CREDITS));
     for (int wait_count = 0; wait_count < 400 && request_lines[group].size() - mark < PORT_CREDITS; wait_count++)
       @(posedge clk);
     if (request_lines[group].size() - mark != PORT_CREDITS)
@@ -2477,7 +2534,7 @@ module agu_top_tb;
   endtask
 
   function automatic bit [31:0] line_in_group(int group, int part);
-    return region(0, 11) + 32'(1024 * part) + 32'(64 * group);
+    return at_group(region(0, 11) + 32'(1024 * part), group);
   endfunction
 
   task automatic wait_for_stores(int lane);
@@ -2888,22 +2945,21 @@ module agu_top_tb;
   // running when the write leaves, or the case is void.
   task automatic scarce_port_drain();
     int        group = 2;
-    bit [31:0] address = region(3, 13) + 32'(64 * group) + 40;
+    bit [31:0] address = at_group(region(3, 13) + 40, group);
     int        found;
     int        reads;
     longint    beat_cycle;
     longint    window_end;
 
     withhold_credits(3, 2);
-    push(3, strided_descriptor(1'b1, region(3, 13) + 32'h1000 + 32'(64 * 3), 2, 13, 1, 1, 1, 256, 0, 0, 0));
+    push(3, group_walk(1'b1, at_group(region(3, 13) + 32'h1000, 3), 2, 13));
     wait_for_stores(3);
     wait_cycles(20);
 
     port_credit_spacing[group] = 6;
     reg_write(REG_HOLD, 32'h3);
     for (int lane = 0; lane < 2; lane++)
-      push(lane, strided_descriptor(1'b0, region(lane, 13) + 32'h8000 + 32'(64 * group), 5, 120, 1, 1, 1, 256,
-                                    0, 0, 0));
+      push(lane, group_walk(1'b0, at_group(region(lane, 13) + 32'h8000, group), 5, 120));
     reg_write(REG_HOLD, 32'h0);
     wait_cycles(100);
     lone_write(group, address, WRITE_BOUND, "lone write to entry 13 on a scarce port", found, beat_cycle, window_end,
@@ -2929,8 +2985,8 @@ module agu_top_tb;
 
   task automatic test_writedrain();
     int            group = 2;
-    bit [31:0]     address = region(3) + 32'(64 * group) + 8;
-    bit [31:0]     scarce_address = region(3) + 32'(1024 + 64 * group) + 16;
+    bit [31:0]     address = at_group(region(3) + 8, group);
+    bit [31:0]     scarce_address = at_group(region(3) + 1024 + 16, group);
     int            found;
     int            scarce_found;
     int            reads;
@@ -2948,7 +3004,7 @@ module agu_top_tb;
     end
     reg_write(REG_HOLD, 32'h7);
     for (int lane = 0; lane < 3; lane++)
-      push(lane, strided_descriptor(1'b0, region(lane) + 32'(64 * group), 5, 2000, 1, 1, 1, 256, 0, 0, 0));
+      push(lane, group_walk(1'b0, at_group(region(lane), group), 5, 2000));
     release_all();
     wait_cycles(200);
 
@@ -3126,7 +3182,7 @@ module agu_top_tb;
 
   task automatic test_scarceread();
     int            group = 1;
-    bit [31:0]     address = region(3, 2) + 32'(64 * group) + 24;
+    bit [31:0]     address = at_group(region(3, 2) + 24, group);
     line_address_t line = line_of(address);
     int            id;
     int            mark;
@@ -3152,7 +3208,7 @@ module agu_top_tb;
     // store streams of lanes 0 to 2
     reg_write(REG_HOLD, 32'hF);
     for (int lane = 0; lane < 3; lane++)
-      push(lane, strided_descriptor(1'b1, region(lane) + 32'(64 * group), 3, SCARCE_STORES, 1, 1, 1, 256, 0, 0, 0));
+      push(lane, group_walk(1'b1, at_group(region(lane), group), 3, SCARCE_STORES));
     clear_statistics();
     reg_write(REG_HOLD, 32'h8);
     streams_start = cycle;
@@ -3839,6 +3895,11 @@ module agu_top_tb;
   // no return, load beat or write of before the reset.
   int traffic_failed;
 
+  // A port counts as busy before a pulse when it had a request in the last BUSY_WINDOW cycles.
+  // The ECO revision takes 16, because there one pulse found two ports quiet for 10 and 12 cycles
+  // in ongoing traffic.
+  localparam int BUSY_WINDOW = ECO_REVISION ? 16 : 8;
+
   task automatic pulse_in_traffic(int index, real width, real lead);
     int        errors_before = errors;
     int        request_marks [GROUPS];
@@ -3873,7 +3934,7 @@ module agu_top_tb;
     reg_write(REG_HOLD, 32'h1);
     wait_cycles(30);
     for (int group = 0; group < GROUPS; group++)
-      if (request_cycles[group].size() > 0 && request_cycles[group][request_cycles[group].size() - 1] >= cycle - 8)
+      if (request_cycles[group].size() > 0 && request_cycles[group][request_cycles[group].size() - 1] >= cycle - BUSY_WINDOW)
         busy_ports++;
     reg_read(REG_LSTAT, lstat);
     if (busy_ports < 3 || lane_status(lstat, 0)[7:3] == 5'd0 || !lane_status(lstat, 2)[0])
@@ -4003,6 +4064,208 @@ module agu_top_tb;
       fail("no request was on a port at the first clk edges after a fall of rst_n, so the pulses in mid-traffic no longer reach the case");
   endtask
 
+  // ===========================================================================
+  // ECO REVISION CASES
+  // ===========================================================================
+
+  // BANK GROUPS
+  // Lane 0 reads 64 lines in a row and lane 1 a walk of 64 lines four lines apart, which covers
+  // every value of the six address bits that the XOR mapping reads. Lanes 2 and 3 write 16 lines
+  // four lines apart and read each back at once, so that each read is held on its entry and
+  // follows the entry's drain on the port of the line. Every request must be on the port of its
+  // line's group, which the port model checks, and each port must take exactly the reads of
+  // lanes 0 and 1 that the model gives it.
+  task automatic test_xorgroups();
+    int            marks [GROUPS];
+    int            expected [GROUPS];
+    int            reads [GROUPS];
+    int            drains [GROUPS];
+    bit [31:0]     address;
+    line_address_t line;
+    int            group;
+    int            write_index;
+    int            read_index;
+
+    for (int port = 0; port < GROUPS; port++) begin
+      marks[port] = request_lines[port].size();
+      expected[port] = 0;
+      reads[port] = 0;
+      drains[port] = 0;
+    end
+    for (int k = 0; k < 64; k++) begin
+      expected[bank_group(line_of(region(0, 1)) + 26'(k))]++;
+      expected[bank_group(line_of(region(1, 1)) + 26'(4 * k))]++;
+    end
+
+    push(0, unit_descriptor(1'b0, region(0, 1), 64));
+    push(1, strided_descriptor(1'b0, region(1, 1), 2, 64, 1, 1, 1, 256, 0, 0, 0));
+    for (int k = 0; k < 16; k++)
+      for (int lane = 2; lane < LANES; lane++) begin
+        address = region(lane, 1) + 32'(256 * k + 64 * (lane - 2));
+        push(lane, strided_descriptor(1'b1, address + 8, 2, 1, 1, 1, 1, 0, 0, 0, 0));
+        push(lane, unit_descriptor(1'b0, address, 1));
+      end
+    wait_quiet();
+
+    for (int port = 0; port < GROUPS; port++)
+      for (int i = marks[port]; i < request_lines[port].size(); i++)
+        if (request_writes[port][i])
+          drains[port]++;
+        else if (request_tags[port][i][7:6] < 2'd2)
+          reads[port]++;
+    for (int port = 0; port < GROUPS; port++) begin
+      $display("xorgroups: port %0d took %0d reads of lanes 0 and 1 (model %0d) and %0d drains", port, reads[port],
+               expected[port], drains[port]);
+      if (reads[port] != expected[port])
+        fail($sformatf("xorgroups: port %0d took %0d reads of lanes 0 and 1, the model gives it %0d", port,
+                       reads[port], expected[port]));
+    end
+
+    // each held read follows its line's drain on the line's port
+    for (int k = 0; k < 16; k++)
+      for (int lane = 2; lane < LANES; lane++) begin
+        line = line_of(region(lane, 1) + 32'(256 * k + 64 * (lane - 2)));
+        group = bank_group(line);
+        write_index = -1;
+        read_index = -1;
+        for (int i = marks[group]; i < request_lines[group].size(); i++)
+          if (request_lines[group][i] == line) begin
+            if (request_writes[group][i] && write_index < 0)
+              write_index = i;
+            if (!request_writes[group][i] && read_index < 0)
+              read_index = i;
+          end
+        if (write_index < 0 || read_index < write_index)
+          fail($sformatf("xorgroups: line %07h of lane %0d left port %0d as drain %0d and read %0d", line, lane,
+                         group, write_index, read_index));
+      end
+  endtask
+
+  // OPEN LINES CLOSED WHEN IDLE
+  // Reads of a line on its port from the marks on, and the cycles of the first two
+  function automatic int line_reads(line_address_t line, int marks [GROUPS], output longint first,
+                                    output longint second);
+    int group = bank_group(line);
+    int found = 0;
+    first = -1;
+    second = -1;
+    for (int i = marks[group]; i < request_lines[group].size(); i++)
+      if (request_lines[group][i] == line && !request_writes[group][i]) begin
+        if (found == 0)
+          first = request_cycles[group][i];
+        if (found == 1)
+          second = request_cycles[group][i];
+        found++;
+      end
+    return found;
+  endfunction
+
+  // Lane 0 walks 4-byte elements, one a cycle: the last element of line Y, then the first
+  // `others` elements of the next line, and again for `rounds` rounds. Y is hit again after
+  // `others` cycles without a hit, and is read once more each round if it has closed by then.
+  // Strided elements come one a cycle, so a second read leaves others + 1 cycles after the first.
+  task automatic idle_walk(bit [31:0] address, int others, int rounds);
+    line_address_t line = line_of(address);
+    int            marks [GROUPS];
+    int            wanted;
+    int            found;
+    longint        first;
+    longint        second;
+
+    for (int port = 0; port < GROUPS; port++)
+      marks[port] = request_lines[port].size();
+    push(0, strided_descriptor(1'b0, address + 60, 2, others + 1, rounds, 1, 1, 4, 0, 0, 0));
+    wait_quiet();
+    wanted = line_still_open(others) ? 1 : rounds;
+    found = line_reads(line, marks, first, second);
+    $display("idleclose: line %07h hit again after %0d cycles without a hit, %0d rounds: %0d reads (model %0d)", line,
+             others, rounds, found, wanted);
+    if (found != wanted)
+      fail($sformatf("idleclose: line %07h was read %0d times in %0d rounds with %0d cycles between its hits, the model gives %0d",
+                     line, found, rounds, others, wanted));
+    else if (found > 1 && second - first != others + 1)
+      fail($sformatf("idleclose: line %07h was read again %0d cycles after its first read, not %0d", line,
+                     second - first, others + 1));
+  endtask
+
+  // Lane 2 opens line X, lane 3 stores to X and shows stores done, and lane 2 loads X again.
+  // With busy set, lane 2 hits line B all the while, from its first load of X through the
+  // barrier. The load returns the stored bytes once X has gone the model's count of cycles
+  // without a hit, and the stale bytes before.
+  task automatic stale_after_barrier(bit [31:0] address, bit [31:0] busy_address, int busy);
+    memory_image stale;
+    descriptor_t walk;
+    line_data_t  old_line;
+    line_data_t  new_line;
+    line_data_t  seen;
+    longint      idle;
+    int          kept;
+    beat_t       beat;
+    bit          accepted;
+    string       got;
+    string       wanted;
+
+    push(2, unit_descriptor(1'b0, address, 1));
+    wait_streams();
+    stale = new();
+    stale.copy_from(reference);
+    if (busy > 0) begin
+      walk = strided_descriptor(1'b0, busy_address, 2, busy, 1, 1, 1, 4, 0, 0, 0);
+      walk.wrap_log2 = 5'd6;
+      push(2, walk);
+    end
+    push(3, unit_descriptor(1'b1, address, 1));
+    wait_for_stores(3);
+    wait_stores_done(3);
+    if (busy > 0 && expected_loads[2].size() < 16)
+      fail($sformatf("idleclose: lane 2 ended its walk of line %07h before the barrier, so the case is void",
+                     line_of(busy_address)));
+
+    // the lower bound of X's idle cycles is the time since the lane's last load transfer,
+    // or the walk, which takes at least a cycle an element
+    idle = busy > 0 ? busy : cycle - load_cycles[2][load_cycles[2].size() - 1];
+    kept = delivered_loads[2].size();
+    push_as(2, unit_descriptor(1'b0, address, 1), reference, accepted);
+    if (!accepted)
+      fail("idleclose: PUSH to lane 2 was refused");
+    beat = expected_loads[2][expected_loads[2].size() - 1];
+    beat.kept = 1'b1;
+    expected_loads[2][expected_loads[2].size() - 1] = beat;
+    wait_streams();
+
+    old_line = stale.read_line(line_of(address));
+    new_line = reference.read_line(line_of(address));
+    seen = delivered_loads[2].size() > kept ? delivered_loads[2][kept] : '0;
+    if (seen == new_line)
+      got = "the stored bytes";
+    else if (seen == old_line)
+      got = "the stale bytes";
+    else
+      got = "other bytes";
+    wanted = line_still_open(int'(idle)) ? string'("the stale bytes") : string'("the stored bytes");
+    if (busy > 0)
+      $display("idleclose: lane 2 loaded line %07h at least %0d cycles after its last hit, hitting line %07h meanwhile, and got %s (model %s)",
+               line_of(address), idle, line_of(busy_address), got, wanted);
+    else
+      $display("idleclose: lane 2 loaded line %07h at least %0d cycles after its last hit, and got %s (model %s)",
+               line_of(address), idle, got, wanted);
+    if (got != wanted)
+      fail($sformatf("idleclose: lane 2 loaded line %07h at least %0d cycles after its last hit and got %s, the model gives %s",
+                     line_of(address), idle, got, wanted));
+  endtask
+
+  task automatic test_idleclose();
+    // a line hit again within 16 cycles stays open, at 16 it has closed, and hits keep it open
+    idle_walk(region(0, 1), IDLE_CLOSE_CYCLES - 1, 2);
+    idle_walk(region(0, 1) + 32'h1000, IDLE_CLOSE_CYCLES, 3);
+    idle_walk(region(0, 1) + 32'h2000, IDLE_CLOSE_CYCLES / 2, 8);
+
+    // the barrier of the integration notes, with the lane idle and with it hitting another line
+    stale_after_barrier(region(2, 2), 32'h0, 0);
+    stale_after_barrier(region(2, 2) + 32'h1000, region(2, 3), 2000);
+    wait_quiet();
+  endtask
+
   // RUN
   string test_name;
   int    seed;
@@ -4046,6 +4309,8 @@ module agu_top_tb;
       "pushreset":    test_pushreset();
       "shortreset":   test_shortreset();
       "resetpairs":   test_resetpairs();
+      "xorgroups":    test_xorgroups();
+      "idleclose":    test_idleclose();
       default:        fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

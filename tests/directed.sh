@@ -1,17 +1,23 @@
 #!/usr/bin/env bash
-# Usage: tests/directed.sh [-b COMMIT] [-o DIR] [-t "RUN..."]
-# Runs the directed runs of the top's testbench on the working tree's RTL, or
-# with -b on the RTL of COMMIT read from git. The testbench is always the
+# Usage: tests/directed.sh [-b COMMIT | -r RTL_DIR] [-d DEFINE] [-o DIR] [-t "RUN..."]
+# Runs the directed runs of the top's testbench on the working tree's RTL, with
+# -b on the RTL of COMMIT read from git, or with -r on a copy of the RTL in
+# RTL_DIR (the ECO revision in build/eco/rtl). -d defines a macro for the
+# bench and model (AGU_ECO for the ECO revision). The testbench is always the
 # working tree's.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 base=
+rtl_copy=
+defines=()
 out=build/directed
 runs="storesahead writedrain scarceread storebusy pushreset shortreset resetpairs"
 while [ $# -gt 0 ]; do
   case $1 in
     -b) base=$2; shift 2 ;;
+    -r) rtl_copy=$2; shift 2 ;;
+    -d) defines+=("+define+$2"); shift 2 ;;
     -o) out=$2; shift 2 ;;
     -t) runs=$2; shift 2 ;;
     *) echo "directed: unknown argument $1"; exit 2 ;;
@@ -26,7 +32,15 @@ done
 # SOURCES
 mkdir -p "$out"
 mapfile -t bench < <(jq -r '.bench.files[]' designs/agu_top.json)
-if [ -z "$base" ]; then
+if [ -n "$rtl_copy" ]; then
+  rtl=()
+  for file in $(jq -r '.files[]' designs/agu_top.json); do
+    [ -f "$rtl_copy/$(basename "$file")" ] || { echo "directed: $file not in $rtl_copy"; exit 2; }
+    rtl+=("$rtl_copy/$(basename "$file")")
+  done
+  macros=("$rtl_copy"/macros/*.v)
+  echo "directed: RTL of $rtl_copy"
+elif [ -z "$base" ]; then
   mapfile -t rtl < <(jq -r '.files[]' designs/agu_top.json)
   macros=(rtl/macros/*.v)
 else
@@ -55,7 +69,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module agu_top_tb --Mdir "$out/obj" -o bench \
   --output-split 20000 --output-split-cfuncs 1000 -j "${THREADS:-2}" -MAKEFLAGS OPT_FAST=-O0 \
   -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
-  -Imodel -Itb "${macros[@]}" tb/kit/ICGx1_ASAP7_75t_R.v "${rtl[@]}" "${bench[@]}" \
+  "${defines[@]}" -Imodel -Itb "${macros[@]}" tb/kit/ICGx1_ASAP7_75t_R.v "${rtl[@]}" "${bench[@]}" \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "directed: build failed"; exit 2; }
 echo "directed: built in $((SECONDS - start)) s"
 

@@ -1,0 +1,243 @@
+ECO revision
+============
+
+The ECO revision is the next stepping of Bawku-AGU. It takes two functional
+changes, one in the merge partition and one in every lane, and keeps the
+outline, pins, macros, power grid and every port of the base revision. The
+base revision's RTL in ``rtl/`` and its flow scripts stay frozen, so ``make``
+rebuilds its databases as before. The ECO RTL is the base RTL with two patches
+applied to a copy:
+
+* ``eco/agu_merge.patch`` changes ``rtl/merge_bank_select.v`` (ECO 1).
+* ``eco/agu_lane.patch`` changes ``rtl/lane_coalesce.v`` (ECO 2).
+
+``make eco-rtl`` copies ``rtl/`` to ``build/eco/rtl`` and applies both. It
+stops when a patch needs an offset or fuzz, because that means the frozen RTL
+has moved under it.
+
+ECO 1, bank-group select
+------------------------
+
+``merge_bank_select`` maps a line address ``a`` to its bank group. The base
+revision takes ``a[1:0]``, and the ECO revision takes
+``{a[1]^a[3]^a[5], a[0]^a[2]^a[4]}``. The module is instanced five times in
+``merge_check``, once for each input lane and once on the admitted write. So
+the read slots, the fresh-read flags of the port arbiters, the drains and the
+same-line check change together. Tags keep the full line address, so no flop
+changes width and none is added.
+
+At the ports, each line moves to the ``sp{g}_req_*`` port of its new group, and
+nothing else changes. The scratchpad must decode the same mapping. A walk whose
+stride is a multiple of four lines now spreads over the four ports instead of
+loading one, which is the purpose of the change. The mapping also costs port
+rate in three cases:
+
+* Four unit-stride streams meet four different groups in every cycle only while
+  their line addresses differ by 16, 32 and 48 modulo 64. The workload run
+  therefore places its lanes 16 lines apart in the ECO revision, against one
+  line in the base revision.
+* A lane that falls behind the others, for example after its engine stalls,
+  meets them on the ports until it is a multiple of 64 lines behind. The
+  backpressure run therefore ends lanes 1 to 3 after 380 lines in the ECO
+  revision, before it measures lane 0's recovery.
+* The transposed tile walks of the strided run open a line for every element at
+  4 open lines, and the four lanes' walks meet on the ports.
+
+We measured these with the ECO build of the testbench from ``make eco-bench``,
+as ``build/eco/bench/obj/bench PLUSARGS +period_ns=0.943``. The two plusargs
+``+phase_lines`` and ``+backpressure_others`` restore the base revision's
+spacing and run length. The base column is the same run built on ``rtl/``
+without ``AGU_ECO``.
+
+=================================================== ======================== ========
+plusargs                                            ECO revision             base
+=================================================== ======================== ========
+``+test=workload +phase_lines=1``                   205.08 GB/s              271.47
+``+test=workload``                                  271.47 GB/s              271.47
+``+test=backpressure +backpressure_others=1600``    0.732 lines a cycle      1.000
+``+test=backpressure``                              1.000 lines a cycle      1.000
+``+test=strided``                                   0.6348 elements a lane   1.0000
+                                                    cycle
+=================================================== ======================== ========
+
+The recovery figure is lane 0's rate in the 280 cycles after a 20-cycle stall.
+The run requires 0.9, so it fails with ``+backpressure_others=1600`` on the ECO
+revision (``lane 0 delivered 205 lines in the 280 cycles after its stall``).
+Whether these rates are acceptable belongs to the scratchpad team's approval of
+the mapping, which is still outstanding.
+
+ECO 2, idle lines close
+-----------------------
+
+In the base revision an open line of a lane closes only when its table position
+is allocated again or when the lane stores to it. The ECO revision also closes
+a line after 16 cycles without a hit, so that a load after a barrier does not
+return a stale copy. The rule as seen from outside is given in
+``doc/interface.rst`` (Open lines). A line opened or hit in cycle ``n`` can be
+hit up to cycle ``n + 16`` and is closed from cycle ``n + 17``.
+
+Each open line has its own count (design review R2-5). One count for
+the whole table, restarted by any hit, would keep line A open while the lane
+goes on hitting line B, and a load of A after a barrier would still be stale.
+
+In ``lane_coalesce`` each table position gains a 5-bit count ``line_idle``.
+Allocation of the position or a hit on its line loads 1, and every other cycle
+adds 1, so bit 4 rises in the 16th cycle without a hit. The line then closes
+through ``line_close``, unless it is hit in that cycle. The count has no reset,
+because ``line_valid`` masks it until the position is first allocated, and it
+wraps freely once the line has closed. Only the next state of ``line_valid``
+gains the new term, so the routed ECO touches the allocate loop in one place a
+line. The coalescer has no clock gate, so the counts are clocked while the lane
+is idle and the 20 new flops of a lane join the coalescer's own clock leaf.
+
+Flops and cells
+---------------
+
+We synthesized both revisions of both partitions with the flow's own script
+(``make eco-cells``), the base in ``build/LEVEL`` and the ECO revision in
+``build/eco/LEVEL``. ABC maps every module of a partition again, so modules
+that the patches do not touch also move, by up to 138 cells in the lane.
+
+====================== ============ ============ ========== ==========================
+partition              base cells   ECO cells    flops      changed module
+====================== ============ ============ ========== ==========================
+lane (each of four)    48,628       48,910       +20        ``lane_coalesce`` +147
+merge                  58,016       58,036       0          ``merge_bank_select`` +20
+====================== ============ ============ ========== ==========================
+
+The merge partition gains exactly the XOR logic, four ``XNOR2x1`` cells in each
+of the five ``merge_bank_select`` copies.
+
+To count the idle logic without that noise, we also synthesized the count of
+one line as a module of its own, in a scratch copy of the ECO RTL. It takes 20
+cells, five of them ``DFFHQNx1``. With about three more gates a line for the
+hit, the restart and the close term, we estimate the lane's ECO at about 92
+added cells, 20 of them flops, against the limit of 300. The figure of +147 for
+``lane_coalesce`` is an upper bound, because ABC also rearranged logic that the
+patch does not change. Scan flops, hold buffers and moved cells on the routed
+database come on top.
+
+Testbench and model
+-------------------
+
+One testbench and one reference model serve both revisions. The define
+``AGU_ECO`` selects the ECO revision in ``model/agu_ref_pkg.sv``, which sets the
+bank-group mapping and the idle close together. A define suits this better than
+a plusarg, because the two revisions are built from different RTL anyway and the
+model's constants are needed at elaboration.
+
+Built without ``AGU_ECO``, the bench drives exactly the requests of the base
+revision's own bench (commit ``5fd6828``), in the same cycles, in every run. So
+the base revision's bench, mutant and coverage figures still hold. Every
+difference of the ECO revision hangs on a constant that the define sets:
+
+==================================== =============== =============== =====================================
+constant                             base            ECO             used by
+==================================== =============== =============== =====================================
+``GROUP_STRIDE``                     256 bytes       4,096 bytes     walks that stay on one port
+``PHASE_LINES``                      1               16              unit-stride streams of the lanes
+``FILL_OFFSET``                      0               1,280 bytes     fill lines of the credits run
+``LAST_FILL_OFFSET``                 ``0x1200``      ``0x1400``      last fill walk of the drain order case
+``backpressure_others``              1,600 lines     380 lines       lanes 1 to 3 of the backpressure run
+``BUSY_WINDOW``                      8 cycles        16 cycles       busy ports before a shortreset pulse
+``line_still_open(n)``               always          ``n < 16``      ordering and ``idleclose``
+==================================== =============== =============== =====================================
+
+In the ECO revision the fill lines start 20 lines later to keep the long walks
+off line A of the credits run, and the last fill walk starts 8 lines later so
+that it does not meet the walk of 13 lines. The shortreset run counts a port as
+busy over 16 cycles because one pulse found two ports quiet for 10 and 12
+cycles in ongoing traffic. The ordering run expects the stored bytes where the
+base revision returns a stale line.
+
+We checked the base stimulus with the plusarg ``+trace``, which prints every
+request on the four scratchpad ports (cycle, port, line, read or write, mask),
+every AHB-Lite transfer to the block and every PUSH with its descriptor. The
+bench of ``5fd6828`` was given the same trace lines in a scratch copy. Both
+were built on ``rtl/`` with ``tests/directed.sh -t ""`` and run with
+``+trace +period_ns=0.943`` for each of the 12 runs of the bench and the 7
+directed runs. All 19 traces are identical, and so are the other log lines
+apart from the simulator's closing report.
+
+Two runs test the ECOs themselves. Each checks the revision that the model is
+built for, so both also pass on the base revision.
+
+=============== ===================================================================
+run             what it checks
+=============== ===================================================================
+``xorgroups``   Lane 0 reads 64 lines in a row and lane 1 a walk of 64 lines four
+                lines apart. Each port must take exactly the reads that the model
+                maps to it, and the port model rejects any request on another
+                port. Lanes 2 and 3 write 16 lines each and read them back, so
+                every read is held and must follow its line's drain on the port
+                of the line.
+``idleclose``   Lane 0 walks a line Y and its neighbour one element a cycle.
+                With 15 cycles between the hits of Y it is read once, with 16 it
+                is read in each of 3 rounds, the second read 17 cycles after the
+                first, and with 8 it stays open for 8 rounds. Lane 2 then
+                loads a line X after lane 3's store to it and stores done, once
+                after 64 idle cycles and once after hitting another line for
+                2,000 cycles, and must get the stored bytes.
+=============== ===================================================================
+
+Commands and results
+--------------------
+
+Every command ran with two threads. No layout stage ran.
+
+=================================================================== ============================================
+command                                                             result
+=================================================================== ============================================
+``make eco-rtl``                                                    both patches apply with no offset or fuzz
+``make eco-bench``                                                  21 of 21 runs pass on ``build/eco/rtl`` with
+                                                                    ``AGU_ECO``: the 12 runs of the bench, the 7
+                                                                    directed runs, ``xorgroups`` and
+                                                                    ``idleclose``
+``make eco-directed``                                               ``xorgroups`` and ``idleclose`` pass
+``make eco-directed-base``                                          both ECO runs fail on the base RTL with
+                                                                    ``AGU_ECO``, ``xorgroups`` on
+                                                                    ``port 0 got line 0040404 of bank group 1``
+                                                                    and ``idleclose`` on 3 errors (line 0040440
+                                                                    read once in 3 rounds, and the stale bytes
+                                                                    of lines 0048800 and 0048840)
+``tests/directed.sh`` on ``rtl/``, no define, the 19 runs with      19 of 19 pass with traces identical to those
+``+trace``                                                          of ``5fd6828``, and the base revision's
+                                                                    figures (271.47 GB/s, 1.0000 element a lane
+                                                                    cycle, 0.500 store beats a cycle)
+``signoff run signoff/NAME.toml --only lock,design,bench``          PARTIAL with lock, design and bench passing
+for ``agu_top``, ``agu_lane`` and ``agu_merge``                     for each level (16, 15 and 15 bench items)
+``signoff run --only design,bench`` on a scratch ECO configuration  PARTIAL with design and bench passing (16
+in ``build/eco/signoff``, with ``AGU_ECO`` and the two ECO runs     bench items), strided figure 0.6348
+``scripts/reset_xcheck.sh`` with the two ECO files                  PASS, no output unknown after reset
+``scripts/read_latency.sh`` with the two ECO files                  PASS, 6 and 6 cycles against 7
+``make eco-cells``                                                  the cell counts above
+=================================================================== ============================================
+
+In ``make eco-bench`` the ECO revision gives 271.47 GB/s in the workload run,
+0.6348 elements a lane cycle in the strided run, 0.500 store beats a cycle,
+13 cycles from HOLD to the first request and 6 cycles from return to load.
+
+What was not run
+----------------
+
+* The ECO revision has no sign-off configuration or design file in the project
+  yet. It needs the define ``AGU_ECO`` on the bench and on every extra bench,
+  and the runs ``xorgroups`` and ``idleclose``.
+* Mutants and coverage were not run on the ECO revision. They were not run
+  again on the base revision either, because its RTL and its stimulus are
+  unchanged.
+* Gate-level simulation of the ECO netlists was not run.
+* The scan shift simulation, the merge comparison and the line copy check were
+  not run on the ECO copy.
+* There is no layout ECO yet. No ECO script ran on a routed database, so there
+  is no count of cells added and moved there, no equivalence check of the ECO
+  netlists against the patched RTL, and no sign-off of the partitions or the top
+  in the ECO revision. Every cell figure above is from synthesis.
+
+Open items
+----------
+
+* The port rates of ECO 1 under contention (205.08 GB/s with lanes one line
+  apart, 0.732 lines a cycle after a stall, 0.6348 elements a lane cycle on
+  transposed walks) need the scratchpad team's approval of the mapping.
+* The ECO revision's own sign-off configuration, with a ``[frozen]`` table.
