@@ -418,6 +418,22 @@ eco-directed-base:
 	  echo "an ECO run passed on the base RTL or failed for another reason"; exit 1; \
 	fi
 
+# Built without AGU_ECO, the bench must drive the block exactly as the bench of
+# ECO_STIMULUS_BASE did, in every run of the bench and every directed run, so
+# that the base revision's bench, mutant and coverage figures still hold. That
+# bench is checked out into a temporary worktree, and the target needs the
+# history, so it runs outside CI.
+.PHONY: eco-stimulus
+ECO_STIMULUS_BASE ?= 5fd6828
+
+eco-stimulus:
+	@checkout=$$(mktemp -d /tmp/agu_stimulus.XXXXXX); \
+	git worktree add --detach -q $$checkout $(ECO_STIMULUS_BASE) || exit 2; \
+	status=0; bash tests/stimulus_compare.sh -c $$checkout -o $(ECO_DIR)/stimulus \
+	  -t "$(ECO_BENCH_RUNS) $(DIRECTED_RUNS)" || status=$$?; \
+	git worktree remove --force $$checkout; \
+	exit $$status
+
 model:
 	@command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	@$(MAKE) --no-print-directory -C model/murphi

@@ -87,8 +87,9 @@ through ``line_close``, unless it is hit in that cycle. The count has no reset,
 because ``line_valid`` masks it until the position is first allocated, and it
 wraps freely once the line has closed. Only the next state of ``line_valid``
 gains the new term, so the routed ECO touches the allocate loop in one place a
-line. The coalescer has no clock gate, so the counts are clocked while the lane
-is idle and the 20 new flops of a lane join the coalescer's own clock leaf.
+line. The coalescer has no clock gate and runs on the lane's ungated ``clk``,
+so the counts are clocked while the lane is idle, and the 20 new flops of a
+lane join the nearest leaf of that clock.
 
 Flops and cells
 ---------------
@@ -150,14 +151,26 @@ busy over 16 cycles because one pulse found two ports quiet for 10 and 12
 cycles in ongoing traffic. The ordering run expects the stored bytes where the
 base revision returns a stale line.
 
-We checked the base stimulus with the plusarg ``+trace``, which prints every
-request on the four scratchpad ports (cycle, port, line, read or write, mask),
-every AHB-Lite transfer to the block and every PUSH with its descriptor. The
-bench of ``5fd6828`` was given the same trace lines in a scratch copy. Both
-were built on ``rtl/`` with ``tests/directed.sh -t ""`` and run with
-``+trace +period_ns=0.943`` for each of the 12 runs of the bench and the 7
-directed runs. All 19 traces are identical, and so are the other log lines
-apart from the simulator's closing report.
+We check this with ``make eco-stimulus``. It checks out the bench of
+``5fd6828`` into a temporary worktree and builds it and the working tree's
+bench on ``rtl/``, both with ``tests/stimulus_trace.sv`` bound into
+``agu_top``. That module writes a line for every cycle in which one of these
+changes:
+
+* the AHB-Lite inputs, sampled on ``hclk``, which carry every descriptor write
+  and PUSH;
+* the engines' load ready and store beats, and the block's load valid and store
+  ready;
+* the credits and returns of the four scratchpad ports, with tag and data, and
+  the block's request valid and return ready.
+
+It also writes every edge of ``rst_n`` and ``hresetn`` with its time. Data is
+written only with its valid. Each of the 12 runs of the bench and the 7
+directed runs gives the same trace on both benches, and the same log apart from
+the simulator's closing report. Built with ``AGU_ECO`` instead, the working
+tree's bench differs from that of ``5fd6828`` in the first descriptor writes of
+the credits, backpressure and shortreset runs, so the trace does see the ECO
+revision's changes.
 
 Two runs test the ECOs themselves. Each checks the revision that the model is
 built for, so both also pass on the base revision.
@@ -200,10 +213,9 @@ command                                                             result
                                                                     and ``idleclose`` on 3 errors (line 0040440
                                                                     read once in 3 rounds, and the stale bytes
                                                                     of lines 0048800 and 0048840)
-``tests/directed.sh`` on ``rtl/``, no define, the 19 runs with      19 of 19 pass with traces identical to those
-``+trace``                                                          of ``5fd6828``, and the base revision's
-                                                                    figures (271.47 GB/s, 1.0000 element a lane
-                                                                    cycle, 0.500 store beats a cycle)
+``make eco-stimulus``                                               19 of 19 runs drive the block exactly as the
+                                                                    bench of ``5fd6828`` does, and pass on both
+                                                                    benches
 ``signoff run signoff/NAME.toml --only lock,design,bench``          PARTIAL with lock, design and bench passing
 for ``agu_top``, ``agu_lane`` and ``agu_merge``                     for each level (16, 15 and 15 bench items)
 ``signoff run --only design,bench`` on a scratch ECO configuration  PARTIAL with design and bench passing (16

@@ -708,15 +708,16 @@ ECO 2 adds one 5-bit idle counter to each open line in every lane. A counter
 starts at 0 when its line opens, is restarted only by a hit on that line,
 counts every cycle without one, including cycles in which the lane is idle, and
 closes the line when it reaches 16. The counters must keep their clock while
-the lane is idle. The coalescer has no clock gate, so they need none and join
-its own clock leaf. The patch adds 20 flops to each lane, five for each of the
-4 open lines, and none of them takes a reset, because ``line_valid`` masks a
-count until its line first opens. A counter costs about 25 cells (five scan
-flops, the incrementer, the compare and the restart), so the ECO adds about
-25 x ``OPEN_LINES`` cells to each lane. These count against the 300-cell limit
-when ``OPEN_LINES`` is chosen. With room kept for moved cells, ``OPEN_LINES``
-must not exceed 10, and at the chosen 4 the counters add about 100 cells to
-each lane.
+the lane is idle. ``lane_coalesce`` has no clock gate, and its open-line state
+flops take the lane's ungated ``clk``, so the counters need no gate either and
+join the nearest leaf of that clock. The patch adds 20 flops to each lane, five
+for each of the 4 open lines, and none of them takes a reset, because
+``line_valid`` masks a count until its line first opens. A counter costs about
+25 cells (five scan flops, the incrementer, the compare and the restart), so
+the ECO adds about 25 x ``OPEN_LINES`` cells to each lane. These count against
+the 300-cell limit when ``OPEN_LINES`` is chosen. With room kept for moved
+cells, ``OPEN_LINES`` must not exceed 10, and at the chosen 4 the counters add
+about 100 cells to each lane.
 
 The same-line check is the deepest logic in the merge partition and is expected
 to need LVT cells at SS.

@@ -321,21 +321,6 @@ module agu_top_tb;
         end
   end
 
-  // TRACE
-  // +trace prints every scratchpad request, AHB-Lite transfer and PUSH, so that the stimulus of
-  // two builds of the bench can be compared line by line.
-  bit trace_on = 1'b0;
-
-  initial
-    trace_on = $test$plusargs("trace");
-
-  always @(posedge clk)
-    if (trace_on)
-      for (int group = 0; group < GROUPS; group++)
-        if (sp_req_valid[group])
-          $display("TRACE cycle %0d port %0d %s line %07h mask %016h", cycle, group,
-                   sp_req_write[group] ? "write" : "read", sp_req_addr[group], sp_req_mask[group]);
-
   // Every port must be quiet while the core is in reset; four cycles are left for the reset to act.
   always @(posedge clk) begin
     if (checking && !rst_n && core_reset_fall >= 0 && cycle >= core_reset_fall + 4) begin
@@ -492,9 +477,6 @@ module agu_top_tb;
         ahb_hsize <= address_command.size;
         ahb_htrans <= address_command.trans;
         ahb_hburst <= (address_command.trans == 2'd1) ? 3'd1 : 3'd0;
-        if (trace_on && !address_command.other)
-          $display("TRACE cycle %0d ahb %s %03h %08h", cycle, address_command.write ? "write" : "read",
-                   address_command.address, address_command.wdata);
       end else begin
         ahb_hsel <= 1'b0;
         ahb_htrans <= 2'd0;
@@ -594,9 +576,6 @@ module agu_top_tb;
     store_mark = store_stream[lane].size();
     count = element_count(d);
     descriptors_pushed++;
-    if (trace_on)
-      $display("TRACE cycle %0d push lane %0d%s descriptor %064h", cycle, lane, staged ? " staged" : "",
-               descriptor_bits(d));
 
     beat.either = 1'b0;
     beat.other = '0;
