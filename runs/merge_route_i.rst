@@ -89,3 +89,28 @@ pass   markers
 Its memory stood at about 37 GB. The build folder was lost with the
 machine, so the partition was built again from synthesis with the same
 command and thread counts (second start, below).
+
+Second start
+------------
+
+Synthesis, placement and the tree repeated the first start exactly
+(58,016 cells after synthesis, -71.6 ps placed, -65.1 ps and TNS -3.694
+ns after the tree). The global route also repeated its congestion (M2
+52.62%, M3 47.01%, M4 54.09%, M6 40.80%, no overflow) and its first
+repair (1,176 setup and 1,694 hold endpoints, 238 hold buffers), but it
+ended elsewhere: -277.5 ps (TNS -25.890 ns), hold +5.1 ps, 84,588 cells
+and 36.44%, against -98.6 ps and 84,565 cells in the first start. The
+repair's own figures were -50.0 ps after its first round and -72.9 ps
+after its last, so the loss shows only in the report after the final
+legalisation. The worst path is the one of the first start
+(``u_check/slot_valid[1]`` into ``u_arb3/arb_addr_q``), and on it one
+buffer of the slot grant's fan-out in ``u_arb3`` now reads 326.6 ps
+(``load_slew10524``, a wire from ``wire10525`` that drives 62.9 fF). We
+have not found what differs between the two starts: the inputs, the
+thread counts and the first repair are the same, and the stage ran
+beside other jobs this time. It took 3,620 s against 5,221 s.
+
+Its detailed route was killed by the kernel for memory during pass 0
+(31,958 markers at 70% of the pass, 28 GB), while the lane's routed
+repair and a trial of the lane's layout ECO ran beside it, and was
+started again alone.
