@@ -14,6 +14,7 @@ set gate_clone_master ICGx5_ASAP7_75t_L
 set scan_reorder 0
 
 # PARTITION BALANCE
+set partition_clock_spacing 60
 set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 15
 

@@ -309,7 +309,11 @@ utl::report "[llength $memory_clocks] memory clock pins taken off the tree build
 # so its clock pin arrives one gate delay ahead of its registers; a tree
 # below the copies took that lead to over 150 ps.
 set root_nets {}
-foreach name {clk_root hclk_root clk_partitions} {
+set tree_nets {clk_root hclk_root clk_partitions}
+if {[info exists partition_clock_spacing]} {
+  set tree_nets {clk_root hclk_root}
+}
+foreach name $tree_nets {
   if {[$block findNet $name] ne "NULL"} {
     lappend root_nets $name
   }
@@ -322,6 +326,48 @@ if {![info exists cts_args]} {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_sink_cluster_size \
   -repair_clock_nets -clk_nets $root_nets {*}$cts_args
+
+# PARTITION CLOCK CHAINS
+# Built as a tree, the partitions' net left lane 3's pin at the end of a
+# 110 um wire from the last tree buffer, whose delay rose from 48.7 ps on
+# the clock stage's wire estimate to 86.6 ps on the global route (run
+# top_route_v). Each pin therefore gets a chain of its own from the
+# partitions' buffer, one buffer every partition_clock_spacing um along the
+# way and the last at the pin, so that no wire is long enough to move it.
+if {[info exists partition_clock_spacing] && [llength $partition_clocks] > 0} {
+  set chain_master [[ord::get_db] findMaster $cts_root_buffer]
+  set spacing [ord::microns_to_dbu $partition_clock_spacing]
+  lassign [[$block findInst clk_partition_buffer] getLocation] start_x start_y
+  [$block findNet clk_partitions] setSigType CLOCK
+  foreach iterm $partition_clocks {
+    set name [[$iterm getInst] getName]
+    set box [$iterm getBBox]
+    set pin_x [$box xMin]
+    set pin_y [$box yMin]
+    set length [expr {abs($pin_x - $start_x) + abs($pin_y - $start_y)}]
+    set count [expr {max(1, int(ceil(double($length) / $spacing)))}]
+    set driver_net [$block findNet clk_partitions]
+    $iterm disconnect
+    for {set index 1} {$index <= $count} {incr index} {
+      set along [expr {$length * $index / $count}]
+      set run_x [expr {min($along, abs($pin_x - $start_x))}]
+      set x [expr {$start_x + ($pin_x >= $start_x ? $run_x : -$run_x)}]
+      set rise [expr {$along - $run_x}]
+      set y [expr {$start_y + ($pin_y >= $start_y ? $rise : -$rise)}]
+      set buffer [odb::dbInst_create $block $chain_master clk_chain_${name}_$index]
+      set net [odb::dbNet_create $block clk_chain_${name}_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $driver_net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set driver_net $net
+    }
+    $iterm connect $driver_net
+    utl::report [format "%s: clock chain of %d buffers over %.1f um." $name $count [ord::dbu_to_microns $length]]
+  }
+  detailed_placement -max_displacement {1000 100}
+}
 
 foreach entry $memory_clocks {
   lassign $entry iterm root
