@@ -117,3 +117,6 @@ top_route_m,agu_top,3_place,-46.6,-0.052,0.0,5894,,5000.8,d32c639,repaired RTL b
 merge_route_g,agu_merge,3_place,-152.4,-7.996,0.0,,,10001.6,7231c0a,repaired merge RTL with the drain rank by timer ticks; 55522 cells after synthesis; worst paths inside u_pending from the presented-entry registers through the rank select and level pick into candidate_first_q and level_pick_q; stopped after placement
 top_route_n,agu_top,3_place,-4.1,-0.011,0.0,5491,,4909.5,0ce3183,west-end trials at 2 threads on the main build's placed partitions; five-round probes: a (slave fence 8.64 um east of the queue fence) 7104 overflow and 187 west-end tiles with 1985 nets across x = 75 um; b (u_cdc in a 12.96 um strip below the slave and the queue fence 19.0 um) 5491 and 0 with 1607 across x = 70 um against 5894 and 288 in top_route_m; b made the default
 merge_rtl_f,agu_merge,3_place,-34.8,-0.422,-6.7,,,10114.7,109c4e7,candidate and presented entries also kept one-hot (held_q) for steps 1 and 2 and an entry picked when no level above its own key has an entry (no level priority or key encode); same choice in every cycle (merge_compare against 7231c0a passes); 55416 cells and 12806 flops after synthesis; 65408 cells 30.42% placed at 2 threads; worst u_pending/group_ok_q[0] into level_pick_q[44]; 7231c0a placed -152.4 ps TNS -7.996 ns from present_entry_q through the level encode
+merge_route_i_b,agu_merge,5_1_route_global,-277.5,-25.890,5.1,0,,12115.3,f31fcd7,second start at 0a36953 RTL; synthesis to tree identical to the first start; global route same congestion and first repair but -277.5 ps against -98.6 ps after the final legalisation (84588 cells 36.44%); detailed route killed for memory in pass 0 and restarted alone
+top_route_v,agu_top,5_1_route_global,-114.2,-7.656,-52.6,0,,5270.0,f31fcd7,early views of both partitions; balance by feedthrough slack with 29 delay buffers; tree -50.3 ps; lane 3 clock pin on a 110 um leaf wire (48.7 to 86.6 ps at global route); worst lane 3 descriptor ready into the queue head
+top_route_w,agu_top,5_1_route_global,-100.2,-1.057,-44.0,0,,5276.7,2db766e,as top_route_v with a buffer chain to each partition clock pin every 60 um; tree -58.7 ps hold -7.8 ps; worst lane 3 reset copy clocked early and scratchpad return bits into the crossbar
