@@ -4,7 +4,7 @@ design = "designs/agu_lane.json"
 
 [vars]
 rev = "base"
-# the base revision builds in build/, the ECO revision in build/eco/ (-D rev=eco -D build=build/eco)
+# the ECO revision has its own configuration, signoff/agu_lane_eco.toml
 build = "build"
 
 [files]

@@ -4,7 +4,7 @@ design = "designs/agu_top.json"
 
 [vars]
 rev = "base"
-# the base revision builds in build/, the ECO revision in build/eco/ (-D rev=eco -D build=build/eco)
+# the ECO revision has its own configuration, signoff/agu_top_eco.toml
 build = "build"
 # Partition views; an early run can point this at views of placed partitions.
 views = "$build/views"
