@@ -434,6 +434,23 @@ eco-stimulus:
 	git worktree remove --force $$checkout; \
 	exit $$status
 
+# The ECO revision's sign-off configurations, function checks only, since the
+# layout ECO has no database yet. The levels run one after another, because
+# the mutants of each take about ten minutes at two jobs.
+.PHONY: eco-signoff-function
+ECO_CONFIGS := agu_lane_eco agu_merge_eco agu_top_eco
+ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+
+eco-signoff-function: eco-rtl
+	@mkdir -p $(ECO_DIR)/signoff
+	@status=0; for config in $(ECO_CONFIGS); do \
+	  log=$(ECO_DIR)/signoff/function_$$config.log; \
+	  signoff run signoff/$$config.toml -j 2 --only $(ECO_FUNCTION_CHECKS) \
+	    --out $(ECO_DIR)/signoff/function_$$config > $$log 2>&1; \
+	  grep '^\(PASS\|FAIL\|OPEN\) \|^SIGNOFF' $$log; \
+	  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' $$log || status=1; \
+	done; exit $$status
+
 model:
 	@command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	@$(MAKE) --no-print-directory -C model/murphi

@@ -83,9 +83,22 @@ netlists() {
     --early build/agu_top/1_synth.v --out "$out/so_early_agu_top"
 }
 
+# ECO REVISION
+# The ECO configurations' lock, design and bench checks on the patched copy,
+# one level after another with one job each. Their mutants and coverage run
+# outside CI (make eco-signoff-function).
+eco_function() {
+  step eco_rtl make eco-rtl
+  for config in agu_lane_eco agu_merge_eco agu_top_eco; do
+    step "function_$config" signoff_step run "signoff/$config.toml" -j 1 \
+      --only lock,design,bench --out "$out/so_function_$config"
+  done
+}
+
 function_checks &
 lane_flow &
 netlists &
+eco_function &
 wait
 
 # SUMMARY
