@@ -193,10 +193,71 @@ run             what it checks
                 2,000 cycles, and must get the stored bytes.
 =============== ===================================================================
 
+Sign-off configurations
+-----------------------
+
+The ECO revision has a sign-off configuration of its own at every level,
+beside that of the base revision. Each includes the same locked limits file as
+its base, so every limit and goal of the base revision holds for it too.
+
+========= ============================== ============================== ================================ ===================================
+level     configuration                  design file                    start of ``[frozen]``            ECO database
+========= ============================== ============================== ================================ ===================================
+lane      ``signoff/agu_lane_eco.toml``  ``designs/agu_lane_eco.json``  ``build/agu_lane/6_final.odb``   ``build/eco/agu_lane/6_final.odb``
+merge     ``signoff/agu_merge_eco.toml`` ``designs/agu_merge_eco.json`` ``build/agu_merge/6_final.odb``  ``build/eco/agu_merge/6_final.odb``
+top       ``signoff/agu_top_eco.toml``   ``designs/agu_top_eco.json``   ``build/agu_top/6_final.odb``    ``build/eco/agu_top/6_final.odb``
+========= ============================== ============================== ================================ ===================================
+
+The design files are those of the base revision with every RTL file taken from
+the patched copy in ``build/eco/rtl``, so ``make eco-rtl`` must run first. The
+bench sets ``AGU_ECO``. The extra bench sets it too and runs ``xorgroups`` and
+``idleclose`` after the seven directed runs. The macro models are also read
+from the copy. The GDS of each level sits beside its ECO database.
+
+A partition's ``files.synth`` is its ECO synthesis from ``make
+eco-synth-LEVEL`` (``build/eco/LEVEL/1_synth.v``), which is the resynthesized
+RTL that equivalence compares the ECO netlist with. The top's own RTL is the
+same in both revisions, so the top keeps the base revision's synthesized
+netlist. The top reads the partitions from ``build/eco/views`` and
+``build/eco/LEVEL/6_final.gds``, and its levels check reads the reports of the
+partitions' whole runs in ``build/signoff/agu_lane_eco`` and
+``build/signoff/agu_merge_eco``.
+
+The start of each ``[frozen]`` table is the base revision's final database of
+that level, as ``make`` rebuilds it. The tables keep what the ECO rules hold
+fixed:
+
+========= ==================================================================== ====================
+level     kept                                                                 except
+========= ==================================================================== ====================
+lane      ports, pins, pin order, outline, clock tree                          ``*line_idle*``
+merge     ports, pins, pin order, outline, clock tree
+top       ports, logic, placement, clock tree, pins, pin order, outline
+========= ==================================================================== ====================
+
+The 20 idle-count flops of a lane are new sinks on existing leaves of ``clk``,
+so the lane's clock tree is kept with them excepted. The layout ECO script must
+therefore keep the RTL register names ``line_idle``, which equivalence also
+prefers. The merge partition's ECO adds no flop, so its tree is kept whole. The
+partitions do not keep their placement, because the ECO may move cells, and
+they cannot keep their logic or netlist, because the ECO changes both. The top
+takes no functional change, so it keeps its logic and placement and may only
+resize cells or add buffers.
+
+Each partition has one ECO goal, ``eco_cells_added_or_moved``, computed as
+``cells_added + cells_moved`` from the frozen check, with a maximum of 300.
+Resized cells are not counted, because the limit names cells added and moved.
+The top has no such goal, since the limit applies per partition.
+
+Note that signoff's bench check runs only the 12 runs of the design file. The
+directed runs and the two ECO runs form the extra bench, which counts in
+coverage and mutants.
+
 Commands and results
 --------------------
 
-Every command ran with two threads. No layout stage ran.
+Every command ran with two threads or jobs, unless the table says otherwise.
+No layout stage ran.
 
 =================================================================== ============================================
 command                                                             result
@@ -218,8 +279,19 @@ command                                                             result
                                                                     benches
 ``signoff run signoff/NAME.toml --only lock,design,bench``          PARTIAL with lock, design and bench passing
 for ``agu_top``, ``agu_lane`` and ``agu_merge``                     for each level (16, 15 and 15 bench items)
-``signoff run --only design,bench`` on a scratch ECO configuration  PARTIAL with design and bench passing (16
-in ``build/eco/signoff``, with ``AGU_ECO`` and the two ECO runs     bench items), strided figure 0.6348
+``signoff validate signoff/NAME_eco.toml`` for each level           the keys, types and limits are valid
+``signoff lock``                                                    ``LOCK PASS``, 0 of 3 locked files missing or
+                                                                    changed
+``signoff run signoff/NAME_eco.toml --only lock,design,bench``      PARTIAL with lock, design and bench passing
+for each level                                                      for each level (14 design items, and 16, 15
+                                                                    and 15 bench items for the top, lane and
+                                                                    merge partition)
+``signoff run signoff/NAME_eco.toml --only mutants,coverage``       PARTIAL with mutants and coverage passing
+for each level                                                      for each level, as below
+``signoff run signoff/agu_top_eco.toml --only bench,goals``         goals open, ``fail
+                                                                    bench_strided_elements_per_lane_cycle:
+                                                                    0.6348 (at least 1)``, which stands in
+                                                                    ``signoff/pending``
 ``scripts/reset_xcheck.sh`` with the two ECO files                  PASS, no output unknown after reset
 ``scripts/read_latency.sh`` with the two ECO files                  PASS, 6 and 6 cycles against 7
 ``make eco-cells``                                                  the cell counts above
@@ -227,17 +299,60 @@ in ``build/eco/signoff``, with ``AGU_ECO`` and the two ECO runs     bench items)
 
 In ``make eco-bench`` the ECO revision gives 271.47 GB/s in the workload run,
 0.6348 elements a lane cycle in the strided run, 0.500 store beats a cycle,
-13 cycles from HOLD to the first request and 6 cycles from return to load.
+13 cycles from HOLD to the first request and 6 cycles from return to load. The
+bench checks of the ECO configurations print the same figures.
+
+The function checks of the ECO configurations ran with ``-j 2``, one level at a
+time, while place-and-route runs shared the machine. ``make
+eco-signoff-function`` repeats them.
+
+========= ==================== ==================== ================ ================ ========
+level     lines                branches             mutants, all     mutants, control time
+========= ==================== ==================== ================ ================ ========
+lane      387 of 387 (100%)    246 of 246 (100%)    27 of 30 (90%)   16 of 20 (80%)   1,009 s
+merge     319 of 319 (100%)    115 of 115 (100%)    30 of 30 (100%)  16 of 20 (80%)   991 s
+top       1,011 of 1,016       487 of 490 (99.4%)   28 of 30 (93.3%) 19 of 20 (95%)   1,731 s
+          (99.5%)
+========= ==================== ==================== ================ ================ ========
+
+The bars are 90% for lines and branches, 85% of all mutants and 70% of those
+in control logic. The lines and branches that the top's runs miss are in
+``top_ahb.v`` line 134 and ``top_descq.v`` lines 133 and 142, which the patches
+do not touch. Most survivors lie outside the ECO logic (clock gate resets, the
+staging buffer, the coalescer's victim and slot choice, the merge partition's
+entry ages and arbiter, a store rotator constant). One lane survivor is in the
+ECO logic itself:
+
+* Mutant 108 of the lane holds ``allocate_here | line_hit[line]`` at 1 for
+  table position 3, so that count always restarts and the line never closes
+  when idle. No run catches it. The same mutant at position 2 (mutant 27) is
+  caught by ``idleclose``. So ``idleclose`` never leaves a line at position 3
+  idle for 16 cycles and then loads it again.
+
+In the merge partition, the one mutant drawn in ``merge_bank_select`` (an
+inverted ``line_addr[1] ^ line_addr[3]``) is caught by the latency run.
+
+CI runs ``make eco-rtl`` and the lock, design and bench checks of the three ECO
+configurations, one level after another with one job each, beside the other
+groups of ``make test``. Alone on this machine that group took 654 s (about
+3.5 minutes a level, mostly the Verilator build of the bench). The base
+revision's function checks run beside it and include mutants, which took 991 to
+1,731 s a level here for the ECO revision, so the group should add about 11
+minutes of one core and little or no wall time. A full ``make test`` was not
+run to confirm this. The ECO configurations' mutants and coverage run
+outside CI, because they would add about 60 minutes of two jobs.
 
 What was not run
 ----------------
 
-* The ECO revision has no sign-off configuration or design file in the project
-  yet. It needs the define ``AGU_ECO`` on the bench and on every extra bench,
-  and the runs ``xorgroups`` and ``idleclose``.
-* Mutants and coverage were not run on the ECO revision. They were not run
-  again on the base revision either, because its RTL and its stimulus are
-  unchanged.
+* A whole ``signoff run`` of an ECO configuration. It would fail on every check
+  that reads the ECO database, its netlist, parasitics, views or GDS, and on
+  the frozen check, since no ECO script has written ``build/eco/LEVEL/6_final``
+  yet. The start databases ``build/LEVEL/6_final.odb`` are also absent from this
+  build folder. No pending rows stand for these checks, so that a whole run
+  says FAIL until the layout ECO exists.
+* Mutants and coverage were not run again on the base revision, because its RTL
+  and its stimulus are unchanged.
 * Gate-level simulation of the ECO netlists was not run.
 * The scan shift simulation, the merge comparison and the line copy check were
   not run on the ECO copy.
@@ -245,11 +360,24 @@ What was not run
   is no count of cells added and moved there, no equivalence check of the ECO
   netlists against the patched RTL, and no sign-off of the partitions or the top
   in the ECO revision. Every cell figure above is from synthesis.
+* ``make signoff`` does not run the ECO configurations yet.
 
 Open items
 ----------
 
 * The port rates of ECO 1 under contention (205.08 GB/s with lanes one line
   apart, 0.732 lines a cycle after a stall, 0.6348 elements a lane cycle on
-  transposed walks) need the scratchpad team's approval of the mapping.
-* The ECO revision's own sign-off configuration, with a ``[frozen]`` table.
+  transposed walks) need the scratchpad team's approval of the mapping. The
+  strided figure misses the top's goal of 1.0 in ``agu_top_eco``, and stands in
+  ``signoff/pending`` under ``agu_top_eco:goals:bench_strided_elements_per_lane_cycle``.
+* The layout ECO script for each level. It must write
+  ``build/eco/LEVEL/6_final.odb`` and its GDS from the base revision's final
+  database, keep the register names ``line_idle`` for the new flops, and write
+  the partitions' views into ``build/eco/views`` for the top.
+* The fixed macros and power grid of a partition are not held by ``[frozen]``,
+  because keeping the placement would also forbid the moves that the ECO may
+  make.
+* Lane mutant 108, the idle close of table position 3, needs a run that
+  reaches it.
+* ``make signoff`` must rebuild the ECO revision and run its three
+  configurations once the layout ECO exists.

@@ -200,7 +200,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
+| `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, its lock, design and bench checks of the ECO revision's configurations, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
 | `make model` | the two Murphi models of the merge protocol (about five minutes, outside CI) |
 | `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `timing-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, the timing repair on the routed wires, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (4 for the lane, 8 for the merge partition) and one `ROUTE_THREADS` for its detailed routes (8 and 12), as `scripts/signoff_all.sh` does |
 | `make views-<level>` | the hand-off views of a level in `build/views/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
@@ -210,6 +210,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
 | `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history); since d961ddb the drain order differs from that base on purpose, so `make merge-compare` fails, and it serves only for RTL up to b25773c |
 | `make directed`, `directed-base` | the top bench's seven directed runs (stores done beside a beat taken ahead, a write beside read streams and beside a full buffer, a read and a write of one line beside three lanes' store streams on a port whose credits return one at a time, busy during a store, a fabric reset during a PUSH, short core resets in mid-traffic, and two resets in a row), on the working tree's RTL, and on that of their bases read from git (`scarceread` on `DIRECTED_TURN_BASE`, default `cdf3f54`, the others on `DIRECTED_BASE`, default `b25773c`), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same seven as an extra bench |
+| `make eco-rtl`, `eco-bench`, `eco-directed`, `eco-directed-base`, `eco-stimulus`, `eco-cells`, `eco-signoff-function` | the ECO revision (`doc/eco.rst`): the patched copy of the RTL in `build/eco/rtl`, the bench on it with `AGU_ECO`, the two ECO runs on it and on the base RTL, the base stimulus against that of `5fd6828`, the ECO synthesis of both partitions against the base, and the lock, design, bench, mutants and coverage checks of `signoff/agu_lane_eco.toml`, `agu_merge_eco.toml` and `agu_top_eco.toml`, one level after another (about an hour, outside CI) |
 | `make merge-lines`, `merge-lines-bad` | the top bench's runs that drain pending entries, with a checker bound into `merge_pending` that holds the drain's copy of each line to its tag (outside CI, since each build takes over two minutes) |
 | `make crossings LEVEL= DB=` | nets across each vertical line of a placed level, traced to their source, against the horizontal tracks |
 | `make review` | the floorplan runs of the design review (DR2, DR8, DR9, DR10) |
