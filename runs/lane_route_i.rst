@@ -108,3 +108,16 @@ Open
   ``rtl/lane_coalesce.v`` line 110); the check passes.
 * The timing repair has run only on the lane. Its late-register step moved
   nothing here and has not yet been seen to act.
+
+Rebuild
+-------
+
+The build folder was lost with its machine, and the lane was built again
+from synthesis at f31fcd7 with ``make THREADS=4 ROUTE_THREADS=8
+route-agu_lane``. Synthesis (48,628 cells), placement (48.34%), the tree
+(-48.0 ps, TNS -0.937 ns) and the global route (0.0 ps, 57,503 cells,
+53.18%) gave the figures of ``lane_route_h``. The detailed route ended
+with no marker after 13 passes (29,442 markers after the first) in 3,489
+s. Its routed repair was stopped after extraction, to leave the memory to
+the merge partition's detailed route, so the signed-off database has not
+been rebuilt to its end.
