@@ -42,8 +42,12 @@ two delay buffers by which the routed repair had over-delayed the ungated
 registers on estimated wires, and repaired hold at SS, TT and FF and the
 slews. Its utilization (53.31%) stays open against 48%. The merge partition
 is being laid out at 0a36953 (`runs/merge_route_i.rst`): -65.1 ps after its
-tree and -98.6 ps at global route (TNS -5.053 ns, no overflow); its detailed
-route, repairs, views and sign-off are open. Its layout at 109c4e7
+tree and -98.6 ps at global route (TNS -5.053 ns, no overflow). Its first
+detailed route came down to 102 markers after pass 16 and was stopped with
+its session. Built again from synthesis on another machine, it repeated
+its placement, tree and congestion exactly but read -277.5 ps at global
+route, for a cause we have not found; its detailed route, repairs, views
+and sign-off are open. Its layout at 109c4e7
 (`runs/merge_route_h.rst`) read -88.4 ps at global route and ended its
 detailed route with 42 markers, and serves only as a record. The top was
 placed at 109c4e7 on the floorplan of `runs/top_route_n.rst` and taken
@@ -51,7 +55,12 @@ through its tree and global route on an early view of the merge partition
 (`runs/top_route_o.rst`): no overflow, and -169.9 ps on a scratchpad return
 net that the global route makes about six times its length. Its detailed
 route on that database gave 50,956 markers after pass 0
-(`runs/top_route_p.rst`). The merge and top figures in the table that name
+(`runs/top_route_p.rst`). Placed again at f31fcd7 and taken through its
+tree and global route on early views of both rebuilt partitions, the top
+now gives each partition clock pin a buffer chain of its own, which takes
+the global route from -114.2 to -100.2 ps (TNS -7.656 to -1.057 ns,
+`runs/top_route_v.rst`); the clock stage's balances still drift by 25 to
+45 ps on the routed clock wires. The merge and top figures in the table that name
 `merge_route_e`, `merge_route_f`, `top_route_g` or `top_route_l` are of the
 layouts of the RTL before the repairs. The top has no GDS or sign-off. Figures that rest on the
 typical-only SRAM views or on the partitions' abstracts or early views are
@@ -117,7 +126,9 @@ What is open:
   repaired RTL (0a36953): the merge partition's detailed route, routed
   repairs, views and sign-off (`runs/merge_route_i.rst`), and the top on
   the partitions' final views (`runs/top_route_o.rst`,
-  `runs/top_route_p.rst`). The merge and top items below describe the
+  `runs/top_route_p.rst`, `runs/top_route_q.rst`, `runs/top_route_v.rst`).
+  The merge partition's global route at 0a36953 does not repeat between
+  two builds (-98.6 and -277.5 ps, `runs/merge_route_i.rst`). The merge and top items below describe the
   layouts of the RTL before the repairs, whose causes and remedies carry
   over.
 * Released reads go ahead of new reads on a port, so reads that drains keep
@@ -159,8 +170,21 @@ What is open:
 * Flat timing and a whole `make signoff` have not run, since the top has no
   final database.
 * Every level is far above its cell estimate (`doc/plan.rst`).
-* The RTL freeze, and the ECO revisions. The freeze waits for every
-  level's layout at the repaired RTL and the top's GDS and sign-off.
+* The RTL freeze. It waits for every level's layout at the repaired RTL
+  and the top's GDS and sign-off.
+* The ECO revision (`doc/eco.rst`): its patches, bench runs and sign-off
+  configurations exist, and their lock, design, bench, mutants and
+  coverage checks pass at every level, with one surviving lane mutant in
+  the idle count. Its strided rate (0.6348 against 1.0) is pending on the
+  scratchpad team's approval of the bank mapping. No layout ECO has run,
+  so there is no ECO database, equivalence check, cell count on a routed
+  database or ECO sign-off.
+* The lane's routed repair names one net of its own, `net9333`
+  (`eco_extra_nets` in `flow/agu_lane/route_eco.tcl`), whose wires it
+  destroys before its route because that route once stopped on it. At the
+  signed-off layout (`runs/lane_route_i.rst`, flow of be54061) it names a
+  hold buffer's net and changes nothing else; it stays in the flow so that
+  the signed-off lane rebuilds exactly, and runs in the routed repair only.
 
 ## RTL freeze
 
