@@ -13,9 +13,6 @@ set gate_clone_master ICGx5_ASAP7_75t_L
 # The top's chains run through the partitions, so they keep their order.
 set scan_reorder 0
 
-# The tree stage times the clock on a global route.
-set clock_route_estimate 1
-
 # PARTITION BALANCE
 set partition_clock_spacing 60
 set clock_delay_buffer BUFx4f_ASAP7_75t_L

@@ -71,7 +71,7 @@ $(call update_stamp,agu_top,detail,flow/agu_top/detail_place.tcl flow/agu_top/gr
 ifeq ($(origin PARTITION_VIEWS),file)
 $(foreach partition,$(PARTITIONS),$(shell mkdir -p $(PARTITION_VIEWS) && ln -sfn $(abspath $(VIEWS_$(partition))) $(PARTITION_VIEWS)/$(partition)))
 endif
-$(call update_stamp,agu_top,clock,flow/agu_top/clock_tree.tcl flow/agu_top/partition_m7.tcl flow/agu_top/view_obstructions.tcl flow/lib/clock_tree.tcl flow/lib/clock_fixes.tcl flow/lib/clock_taps.tcl $(TOP_BACK),threads $(TOP_THREADS))
+$(call update_stamp,agu_top,clock,flow/agu_top/clock_tree.tcl flow/lib/clock_tree.tcl flow/lib/clock_fixes.tcl flow/lib/clock_taps.tcl $(TOP_BACK),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,route_global,flow/agu_top/global_route.tcl flow/agu_top/partition_m7.tcl flow/agu_top/view_obstructions.tcl flow/lib/global_route.tcl $(TOP_BACK),threads $(TOP_THREADS))
 $(call update_stamp,agu_top,route,flow/lib/detail_route.tcl $(TOP_SETUP),threads $(TOP_ROUTE_THREADS))
 $(call update_stamp,agu_top,route_eco,flow/lib/route_extract.tcl flow/agu_top/route_repair.tcl flow/lib/route_eco.tcl flow/lib/clock_fixes.tcl flow/lib/clock_taps.tcl $(TOP_BACK),threads $(TOP_THREADS) $(TOP_ROUTE_THREADS))

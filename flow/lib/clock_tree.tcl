@@ -376,37 +376,6 @@ foreach entry $memory_clocks {
   utl::report "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$leaf getName]."
 }
 
-# ROUTED CLOCK ESTIMATES
-# At the top the clock wires came 25 to 45 ps slower on the global route
-# than on the placement estimate, so every balance made on that estimate
-# drifted after the route (top_route_v). A level that sets
-# clock_route_estimate routes the whole design here, and the repairs and
-# balances below time the clock on that route, taking the nets of new and
-# moved cells again each time.
-proc clock_estimate {} {
-  if {[info exists ::clock_route_estimate] && $::clock_route_estimate} {
-    global_route -end_incremental
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
-if {[info exists clock_route_estimate] && $clock_route_estimate} {
-  set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set kept_obstructions [dict create]
-  foreach obstruction [$block getObstructions] {
-    dict set kept_obstructions $obstruction 1
-  }
-  pin_access
-  global_route -allow_congestion -congestion_iterations 30
-  global_route -start_incremental
-}
-
 # TREE REPAIRS
 # A level's clock.tcl turns these on with clock_fixes (flow/lib/clock_fixes.tcl):
 # registers left far from their leaf move first to a nearer leaf of the same
@@ -428,16 +397,16 @@ if {[info exists clock_fixes] && $clock_fixes} {
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
   read_constraints
-  clock_estimate
+  estimate_parasitics -placement
   reattach_far_sinks $far_sink_limit
-  clock_estimate
+  estimate_parasitics -placement
   source flow/lib/clock_taps.tcl
   tap_lone_registers $far_sink_limit $ungated_delay_buffer $ungated_delay_step clk_tap \
-    clock_estimate
+    {estimate_parasitics -placement}
   split_slow_clock_leaves $leaf_slew_limit_cts split
-  clock_estimate
+  estimate_parasitics -placement
   delay_ungated_registers $ungated_delay_buffer $ungated_delay_step clk_regs_delay \
-    clock_estimate
+    {estimate_parasitics -placement}
   detailed_placement -max_displacement {1000 100}
 }
 
@@ -465,7 +434,7 @@ proc view_latency {master} {
 
 proc clock_means {} {
   global block partition_clocks
-  clock_estimate
+  estimate_parasitics -placement
   set total 0.0
   set count 0
   foreach inst [$block getInsts] {
@@ -615,9 +584,9 @@ if {[info exists early_clock_patterns]} {
   set_propagated_clock [all_clocks]
   set ::clock_tree_built 1
   read_constraints
-  clock_estimate
+  estimate_parasitics -placement
   tap_early_registers $early_clock_patterns $early_clock_lead_ps $far_sink_limit \
-    $clock_delay_buffer $clock_delay_step clk_early clock_estimate
+    $clock_delay_buffer $clock_delay_step clk_early {estimate_parasitics -placement}
 }
 
 if {$scan_reorder} {
@@ -627,7 +596,7 @@ if {$scan_reorder} {
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
-clock_estimate
+estimate_parasitics -placement
 report_clock_skew -digits 1
 
 # LEGALISATION
@@ -636,35 +605,12 @@ detailed_placement -max_displacement $displacement
 
 # SETUP AND HOLD REPAIR
 # Port budgets now count from the tree's mean arrival, so the constraints are
-# read again before repair. The repair refuses parasitics of a route that
-# is still open for incremental changes (EST-0104), so the route is closed
-# for it and opened again for the legalisation.
-set routed_estimate [expr {[info exists clock_route_estimate] && $clock_route_estimate}]
-if {$routed_estimate} {
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+# read again before repair.
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $cts_setup_iterations
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 20 -allow_setup_violations
-if {$routed_estimate} {
-  global_route -start_incremental
-}
 detailed_placement -max_displacement $displacement
 check_placement -verbose
 
-if {$routed_estimate} {
-  global_route -end_incremental
-  report_stage 4_cts 1 global_routing
-
-  # The route stage lays its own routing obstructions again.
-  foreach obstruction [$block getObstructions] {
-    if {![dict exists $kept_obstructions $obstruction]} {
-      odb::dbObstruction_destroy $obstruction
-    }
-  }
-} else {
-  report_stage 4_cts
-}
+report_stage 4_cts
 save_stage 4_cts
