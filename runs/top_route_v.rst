@@ -85,8 +85,9 @@ Open
 ----
 
 * The tree stage should time the clock on routed estimates before it
-  balances: a global route of the clock nets in the tree stage, or an
-  estimate layer drawn from the routed tree of run w. Neither has run.
+  balances. Run x shows the balance on a global route, but its repair
+  has to run on parasitics that the resizer accepts, which no run has
+  shown yet.
 * The scratchpad return bits into the crossbar miss setup and hold on
   different bits of one bus, a spread of wire delay from the south pins
   around the merge strip that the placement does not even out.
@@ -95,3 +96,31 @@ Open
 
 The layout picture ``runs/top_route_w.png`` shows run w's global-route
 database.
+
+Run x: the clock timed on a global route
+----------------------------------------
+
+A trial (d98666e) routed the whole top after the tree and let the tree
+repairs, the balance and the early clocks time the clock on that route,
+taking the nets of new and moved cells again with incremental routes.
+The balance then ended with 33 delay buffers and every partition's
+feedthrough slack at or above zero but one merge input:
+
+============ ============= ============ ============
+partition    on the means  inputs       inputs
+                           setup ps     hold ps
+============ ============= ============ ============
+u_lane0      -67.8 ps      2.7          6.9
+u_lane1      -61.1 ps      8.0          17.0
+u_lane2      -61.3 ps      7.6          15.4
+u_lane3      -62.2 ps      6.9          7.8
+u_merge      -8.6 ps       -2.6         5.9
+============ ============= ============ ============
+
+The stage then stopped in its setup repair with ``[ERROR EST-0104]
+inconsistent parasitics state``, first with the incremental route still
+open and again after it was closed and the parasitics estimated anew from
+it, so the stage wrote no database and the global route of run x did not
+run. The trial was taken out again (e5a247c); the flow keeps the chains
+of run w. The tree stage took about 40 minutes to that point against 23
+for run w.
