@@ -60,7 +60,8 @@ tree and global route on early views of both rebuilt partitions, the top
 now gives each partition clock pin a buffer chain of its own, which takes
 the global route from -114.2 to -100.2 ps (TNS -7.656 to -1.057 ns,
 `runs/top_route_v.rst`); the clock stage's balances still drift by 25 to
-45 ps on the routed clock wires. The merge and top figures in the table that name
+45 ps on the routed clock wires, and a trial that timed the clock on a
+global route in the tree stage stopped in its repair (run x, same record). The merge and top figures in the table that name
 `merge_route_e`, `merge_route_f`, `top_route_g` or `top_route_l` are of the
 layouts of the RTL before the repairs. The top has no GDS or sign-off. Figures that rest on the
 typical-only SRAM views or on the partitions' abstracts or early views are
