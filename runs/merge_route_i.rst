@@ -114,3 +114,30 @@ Its detailed route was killed by the kernel for memory during pass 0
 (31,958 markers at 70% of the pass, 28 GB), while the lane's routed
 repair and a trial of the lane's layout ECO ran beside it, and was
 started again alone.
+
+The restarted detailed route ran alone at 12 threads and ended after its
+20 passes with 26 markers, in 9,132 s at a peak of 36.0 GB:
+
+====== =======
+pass   markers
+====== =======
+0      60,424
+1      24,010
+3      6,040
+5      1,689
+10     260
+15     62
+20     26
+====== =======
+
+Extracted (``make THREADS=8 ROUTE_THREADS=12 build/agu_merge/5_2_route.spef``,
+106 s) and timed in its own session at SS and FF with the flow's
+constraints, the routed database reads -456.1 ps of setup (TNS -107.967
+ns) and -3.9 ps of hold. The worst path is again ``u_check/slot_valid[1]``
+into ``u_arb3/arb_addr_q[15]``, now with 389.8 ps into
+``u_arb3/load_slew10524`` on the net of ``u_arb3/wire10525``, which has 15
+loads in a box of 86.5 x 20.8 um and carries 74.2 fF, about three times
+the capacitance that its half-perimeter would give. The slot grant's
+fan-out is repaired on estimated wires and then routed the long way
+through the strip, and the routed repair (``make route-eco-agu_merge``),
+which would buffer it again on the routed wires, has not run.

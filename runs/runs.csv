@@ -121,3 +121,4 @@ merge_route_i_b,agu_merge,5_1_route_global,-277.5,-25.890,5.1,0,,12115.3,f31fcd7
 top_route_v,agu_top,5_1_route_global,-114.2,-7.656,-52.6,0,,5270.0,f31fcd7,early views of both partitions; balance by feedthrough slack with 29 delay buffers; tree -50.3 ps; lane 3 clock pin on a 110 um leaf wire (48.7 to 86.6 ps at global route); worst lane 3 descriptor ready into the queue head
 top_route_w,agu_top,5_1_route_global,-100.2,-1.057,-44.0,0,,5276.7,2db766e,as top_route_v with a buffer chain to each partition clock pin every 60 um; tree -58.7 ps hold -7.8 ps; worst lane 3 reset copy clocked early and scratchpad return bits into the crossbar
 top_route_x,agu_top,3_place,,,,,,,d98666e,trial of the clock timed on a global route in the tree stage; balance with 33 delay buffers leaves every feedthrough input at or above zero but one merge input at -2.6 ps; the stage stopped in its setup repair with EST-0104 twice and wrote no database; taken out in e5a247c
+merge_route_i_b_route,agu_merge,5_2_route,-456.1,-107.967,-3.9,,26,,f31fcd7,second start's detailed route alone at 12 threads: 26 markers after 20 passes in 9132 s at 36.0 GB peak; timed on its extraction: worst u_check/slot_valid[1] into u_arb3/arb_addr_q with 389.8 ps on the net of u_arb3/wire10525 (74.2 fF in an 86.5 x 20.8 um box); routed repair not run
