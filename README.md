@@ -46,8 +46,11 @@ tree and -98.6 ps at global route (TNS -5.053 ns, no overflow). Its first
 detailed route came down to 102 markers after pass 16 and was stopped with
 its session. Built again from synthesis on another machine, it repeated
 its placement, tree and congestion exactly but read -277.5 ps at global
-route, for a cause we have not found; its detailed route, repairs, views
-and sign-off are open. Its layout at 109c4e7
+route, for a cause we have not found. Its detailed route then ended with
+26 markers after 20 passes and reads -456.1 ps on its extraction (TNS
+-107.967 ns), through one net of the slot grant's fan-out that is routed
+the long way through the strip; its routed repairs, views and sign-off
+are open. Its layout at 109c4e7
 (`runs/merge_route_h.rst`) read -88.4 ps at global route and ended its
 detailed route with 42 markers, and serves only as a record. The top was
 placed at 109c4e7 on the floorplan of `runs/top_route_n.rst` and taken
