@@ -186,11 +186,14 @@ run             what it checks
                 of the line.
 ``idleclose``   Lane 0 walks a line Y and its neighbour one element a cycle.
                 With 15 cycles between the hits of Y it is read once, with 16 it
-                is read in each of 3 rounds, the second read 17 cycles after the
-                first, and with 8 it stays open for 8 rounds. Lane 2 then
-                loads a line X after lane 3's store to it and stores done, once
-                after 64 idle cycles and once after hitting another line for
-                2,000 cycles, and must get the stored bytes.
+                is read in each of 6 rounds, the second read 17 cycles after the
+                first, and with 8 it stays open for 8 rounds. In the walk at 16,
+                Y opens in the next table position each round and pushes out
+                its neighbour in the fifth round, so it closes idle in every one
+                of the 4 positions, whatever position the walk starts at. Lane 2
+                then loads a line X after lane 3's store to it and stores done,
+                once after at least 63 idle cycles and once after hitting
+                another line for 2,000 cycles, and must get the stored bytes.
 =============== ===================================================================
 
 Sign-off configurations
@@ -267,18 +270,21 @@ command                                                             result
                                                                     ``AGU_ECO``: the 12 runs of the bench, the 7
                                                                     directed runs, ``xorgroups`` and
                                                                     ``idleclose``
-``make eco-directed``                                               ``xorgroups`` and ``idleclose`` pass
+``make eco-directed``                                               ``xorgroups`` and ``idleclose`` pass,
+                                                                    ``idleclose`` in 3,697 cycles
 ``make eco-directed-base``                                          both ECO runs fail on the base RTL with
                                                                     ``AGU_ECO``, ``xorgroups`` on
                                                                     ``port 0 got line 0040404 of bank group 1``
                                                                     and ``idleclose`` on 3 errors (line 0040440
-                                                                    read once in 3 rounds, and the stale bytes
+                                                                    read once in 6 rounds, and the stale bytes
                                                                     of lines 0048800 and 0048840)
 ``make eco-stimulus``                                               19 of 19 runs drive the block exactly as the
                                                                     bench of ``5fd6828`` does, and pass on both
                                                                     benches
 ``signoff run signoff/NAME.toml --only lock,design,bench``          PARTIAL with lock, design and bench passing
-for ``agu_top``, ``agu_lane`` and ``agu_merge``                     for each level (16, 15 and 15 bench items)
+for ``agu_top``, ``agu_lane`` and ``agu_merge``                     for each level (16, 15 and 15 bench items),
+                                                                    and the same for ``agu_lane`` after the
+                                                                    change to ``idleclose``
 ``signoff validate signoff/NAME_eco.toml`` for each level           the keys, types and limits are valid
 ``signoff lock``                                                    ``LOCK PASS``, 0 of 3 locked files missing or
                                                                     changed
@@ -302,16 +308,17 @@ In ``make eco-bench`` the ECO revision gives 271.47 GB/s in the workload run,
 13 cycles from HOLD to the first request and 6 cycles from return to load. The
 bench checks of the ECO configurations print the same figures.
 
-The function checks of the ECO configurations ran with ``-j 2``, one level at a
-time, while place-and-route runs shared the machine. ``make
-eco-signoff-function`` repeats them.
+The function checks of the ECO configurations ran through ``make
+eco-signoff-function``, which runs the levels one after another with ``-j 2``.
+It took 4,683 s while place-and-route runs shared the machine. The time column
+is that of the mutants check.
 
 ========= ==================== ==================== ================ ================ ========
 level     lines                branches             mutants, all     mutants, control time
 ========= ==================== ==================== ================ ================ ========
-lane      387 of 387 (100%)    246 of 246 (100%)    27 of 30 (90%)   16 of 20 (80%)   1,009 s
-merge     319 of 319 (100%)    115 of 115 (100%)    30 of 30 (100%)  16 of 20 (80%)   991 s
-top       1,011 of 1,016       487 of 490 (99.4%)   28 of 30 (93.3%) 19 of 20 (95%)   1,731 s
+lane      387 of 387 (100%)    246 of 246 (100%)    27 of 30 (90%)   17 of 20 (85%)   1,392 s
+merge     319 of 319 (100%)    115 of 115 (100%)    30 of 30 (100%)  16 of 20 (80%)   1,302 s
+top       1,011 of 1,016       487 of 490 (99.4%)   28 of 30 (93.3%) 19 of 20 (95%)   1,982 s
           (99.5%)
 ========= ==================== ==================== ================ ================ ========
 
@@ -320,14 +327,27 @@ in control logic. The lines and branches that the top's runs miss are in
 ``top_ahb.v`` line 134 and ``top_descq.v`` lines 133 and 142, which the patches
 do not touch. Most survivors lie outside the ECO logic (clock gate resets, the
 staging buffer, the coalescer's victim and slot choice, the merge partition's
-entry ages and arbiter, a store rotator constant). One lane survivor is in the
-ECO logic itself:
+entry ages and arbiter, a store rotator constant). None is in the ECO logic.
 
-* Mutant 108 of the lane holds ``allocate_here | line_hit[line]`` at 1 for
-  table position 3, so that count always restarts and the line never closes
-  when idle. No run catches it. The same mutant at position 2 (mutant 27) is
-  caught by ``idleclose``. So ``idleclose`` never leaves a line at position 3
-  idle for 16 cycles and then loads it again.
+Lane mutant 108 holds ``allocate_here | line_hit[line]`` at 1 for table
+position 3, so that count always restarts and the line never closes when idle.
+It survived while the walk at 16 cycles of ``idleclose`` had 3 rounds. There Y
+started in position 2 and closed idle only in positions 2 and 0, while its
+neighbour held position 3 and was hit in every round. The same mutant at
+position 2 (mutant 27) was caught. With 6 rounds, Y closes idle in all four
+positions, and ``idleclose`` catches mutant 108 with ``line 0040440 was read 5
+times in 6 rounds with 16 cycles between its hits, the model gives 6``. The run
+grows by 3 rounds of 17 cycles and still takes about a second.
+
+========================================= ================ ================ ==================
+lane mutants check                        all              control          mutant 108
+========================================= ================ ================ ==================
+3 rounds (``--only mutants``, 719 s)      27 of 30 (90%)   16 of 20 (80%)   survived
+6 rounds (``make eco-signoff-function``)  27 of 30 (90%)   17 of 20 (85%)   caught
+========================================= ================ ================ ==================
+
+Both ran with ``-j 2`` and the same draw. Mutant 108 is in the control draw, so
+only that figure moves.
 
 In the merge partition, the one mutant drawn in ``merge_bank_select`` (an
 inverted ``line_addr[1] ^ line_addr[3]``) is caught by the latency run.
@@ -377,7 +397,5 @@ Open items
 * The fixed macros and power grid of a partition are not held by ``[frozen]``,
   because keeping the placement would also forbid the moves that the ECO may
   make.
-* Lane mutant 108, the idle close of table position 3, needs a run that
-  reaches it.
 * ``make signoff`` must rebuild the ECO revision and run its three
   configurations once the layout ECO exists.

@@ -4236,7 +4236,9 @@ module agu_top_tb;
   task automatic test_idleclose();
     // a line hit again within 16 cycles stays open, at 16 it has closed, and hits keep it open
     idle_walk(region(0, 1), IDLE_CLOSE_CYCLES - 1, 2);
-    idle_walk(region(0, 1) + 32'h1000, IDLE_CLOSE_CYCLES, 3);
+    // At 16, Y opens in the next table position each round and pushes out its neighbour in the
+    // fifth, so six rounds close Y in each of the four positions from any start position.
+    idle_walk(region(0, 1) + 32'h1000, IDLE_CLOSE_CYCLES, 6);
     idle_walk(region(0, 1) + 32'h2000, IDLE_CLOSE_CYCLES / 2, 8);
 
     // the barrier of the integration notes, with the lane idle and with it hitting another line
