@@ -178,8 +178,7 @@ What is open:
   and the top's GDS and sign-off.
 * The ECO revision (`doc/eco.rst`): its patches, bench runs and sign-off
   configurations exist, and their lock, design, bench, mutants and
-  coverage checks pass at every level, with one surviving lane mutant in
-  the idle count. Its strided rate (0.6348 against 1.0) is pending on the
+  coverage checks pass at every level (`make eco-signoff-function`). Its strided rate (0.6348 against 1.0) is pending on the
   scratchpad team's approval of the bank mapping. No layout ECO has run,
   so there is no ECO database, equivalence check, cell count on a routed
   database or ECO sign-off.
