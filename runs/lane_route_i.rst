@@ -118,6 +118,15 @@ route-agu_lane``. Synthesis (48,628 cells), placement (48.34%), the tree
 (-48.0 ps, TNS -0.937 ns) and the global route (0.0 ps, 57,503 cells,
 53.18%) gave the figures of ``lane_route_h``. The detailed route ended
 with no marker after 13 passes (29,442 markers after the first) in 3,489
-s. Its routed repair was stopped after extraction, to leave the memory to
-the merge partition's detailed route, so the signed-off database has not
-been rebuilt to its end.
+s. Its routed repair was stopped once after extraction, to leave the
+memory to the merge partition's detailed route, and ran after that route
+had ended (``make THREADS=4 ROUTE_THREADS=8 views-agu_lane``): the routed
+repair in 3,262 s with no marker left, the supply marker repair with no
+marker, and the timing repair in 1,694 s. The timing repair took out the
+same two delay buffers as in the signed-off run (ungated mean 334.9 to
+299.1 ps against 297.8 ps gated) but changed 47 instances and routed 50
+nets again, against 65 and 61, so the databases are no longer the same
+after the detailed route. The rebuilt final stage reads -15.9 ps of setup
+(TNS -0.016 ns) and 0.0 ps of hold, against +1.7 ps and +3.7 ps for the
+signed-off database. The signed-off lane therefore does not rebuild
+exactly from the present flow.
