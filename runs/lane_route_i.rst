@@ -130,3 +130,19 @@ after the detailed route. The rebuilt final stage reads -15.9 ps of setup
 (TNS -0.016 ns) and 0.0 ps of hold, against +1.7 ps and +3.7 ps for the
 signed-off database. The signed-off lane therefore does not rebuild
 exactly from the present flow.
+
+The rebuilt views were signed off as ``signoff run signoff/agu_lane.toml
+-j 4 --out build/agu_lane_signoff_rebuild``, without ``--record``. Every
+check that had ended 40 minutes in passed (lock, placement, size,
+structure, grid, design, LVS, equivalence, macros, crossings, power,
+routing, RTL, parasitics, electrical, corners, bench, coverage and IR
+drop) but one::
+
+  FAIL  slack        35 of 36 items passed, 2132 s
+        fail output_setup/func/SS: -0.016371 ns (at least 0),
+        u_load_rotate/first_data[353]$_DFF_P_/QN to scan_out[2]; 1 of 1137 endpoints miss
+
+A scan output misses its functional-mode output budget by 16.4 ps at SS.
+The mutants check and the verdict had not ended when this record was
+written, so the rebuild has no verdict here; the signed-off figures
+above remain those of the original databases.

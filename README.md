@@ -40,7 +40,12 @@ is **signed off** at it (`runs/lane_route_i.rst`, `SIGNOFF PASS
 agu_lane-base`): a timing repair on the routed wires (stage 5_5) took out
 two delay buffers by which the routed repair had over-delayed the ungated
 registers on estimated wires, and repaired hold at SS, TT and FF and the
-slews. Its utilization (53.31%) stays open against 48%. The merge partition
+slews. Its utilization (53.31%) stays open against 48%. Rebuilt from
+synthesis at f31fcd7 the lane does not repeat that layout after its
+detailed route: the rebuilt final stage reads -15.9 ps, and sign-off of the
+rebuild fails one output budget by 16.4 ps (a scan output in functional
+mode), with the mutants check and the verdict unfinished
+(`runs/lane_route_i.rst`, Rebuild). The merge partition
 is being laid out at 0a36953 (`runs/merge_route_i.rst`): -65.1 ps after its
 tree and -98.6 ps at global route (TNS -5.053 ns, no overflow). Its first
 detailed route came down to 102 markers after pass 16 and was stopped with
