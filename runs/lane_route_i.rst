@@ -143,6 +143,12 @@ drop) but one::
         u_load_rotate/first_data[353]$_DFF_P_/QN to scan_out[2]; 1 of 1137 endpoints miss
 
 A scan output misses its functional-mode output budget by 16.4 ps at SS.
-The mutants check and the verdict had not ended when this record was
-written, so the rebuild has no verdict here; the signed-off figures
-above remain those of the original databases.
+The run ended after 3,186 s with a second miss, in the clock slews::
+
+  FAIL  clocks       8 of 10 items passed, 2993 s
+        fail slew/func/TT: 62.03 ps (at most 60), u_coalesce/line_tag[1][0]$_DFFE_PP_/CLK; 3 of 8874 pins over
+  SIGNOFF FAIL agu_lane-base (not signed off): 27 passed; failed: slack, clocks
+
+The mutants, DRC, SDC, gate simulation and record checks passed. The
+rebuild is therefore not signed off, and the signed-off figures above
+remain those of the original databases.

@@ -43,9 +43,9 @@ registers on estimated wires, and repaired hold at SS, TT and FF and the
 slews. Its utilization (53.31%) stays open against 48%. Rebuilt from
 synthesis at f31fcd7 the lane does not repeat that layout after its
 detailed route: the rebuilt final stage reads -15.9 ps, and sign-off of the
-rebuild fails one output budget by 16.4 ps (a scan output in functional
-mode), with the mutants check and the verdict unfinished
-(`runs/lane_route_i.rst`, Rebuild). The merge partition
+rebuild gives SIGNOFF FAIL on one output budget missed by 16.4 ps (a scan
+output in functional mode) and three clock pins at 62.03 ps of slew at TT
+against 60 ps (`runs/lane_route_i.rst`, Rebuild). The merge partition
 is being laid out at 0a36953 (`runs/merge_route_i.rst`): -65.1 ps after its
 tree and -98.6 ps at global route (TNS -5.053 ns, no overflow). Its first
 detailed route came down to 102 markers after pass 16 and was stopped with
