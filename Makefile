@@ -297,36 +297,45 @@ merge-compare-bad:
 # DIRECTED RUNS
 # The runs of the top's testbench for stores done with a beat taken ahead, a
 # write beside read streams, a read and a write beside write streams on a port
-# with scarce credits, busy during a store, a fabric reset during a PUSH, short
-# core resets and a second reset close behind the first.
+# with scarce credits, a read and a write beside reads that drains keep
+# releasing, busy during a store, a fabric reset during a PUSH, short core
+# resets and a second reset close behind the first.
 # directed-base runs each on the RTL of its base, read from git, where each
 # must fail. scarceread passes on DIRECTED_BASE, so it runs on
 # DIRECTED_TURN_BASE, where first-class drains keep a port with scarce credits
-# from its reads. The target needs the history, so it runs outside CI.
+# from its reads. releasedread runs on DIRECTED_RELEASE_BASE, the last RTL in
+# which released reads go ahead of every new read, so that a new read beside
+# reads that drains keep releasing waits there without bound. The target needs
+# the history, so it runs outside CI.
 .PHONY: directed directed-base
 DIRECTED_BASE ?= b25773c
 DIRECTED_TURN_BASE ?= cdf3f54
-DIRECTED_RUNS := storesahead writedrain scarceread storebusy pushreset shortreset resetpairs
+DIRECTED_RELEASE_BASE ?= e7778c1
+DIRECTED_RUNS := storesahead writedrain scarceread releasedread storebusy pushreset shortreset resetpairs
 DIRECTED_TURN_RUNS := scarceread
-DIRECTED_BASE_RUNS := $(filter-out $(DIRECTED_TURN_RUNS),$(DIRECTED_RUNS))
+DIRECTED_RELEASE_RUNS := releasedread
+DIRECTED_BASE_RUNS := $(filter-out $(DIRECTED_TURN_RUNS) $(DIRECTED_RELEASE_RUNS),$(DIRECTED_RUNS))
 
 directed:
 	@bash tests/directed.sh -o build/directed -t "$(DIRECTED_RUNS)"
 
 directed-base:
-	@mkdir -p build/directed_base/turn
+	@mkdir -p build/directed_base/turn build/directed_base/release
 	@status=0; bash tests/directed.sh -b $(DIRECTED_BASE) -o build/directed_base -t "$(DIRECTED_BASE_RUNS)" \
 	  > build/directed_base/check.log 2>&1 || status=$$?; \
 	turn_status=0; bash tests/directed.sh -b $(DIRECTED_TURN_BASE) -o build/directed_base/turn -t "$(DIRECTED_TURN_RUNS)" \
 	  > build/directed_base/turn/check.log 2>&1 || turn_status=$$?; \
-	grep -hv '^directed: RTL of' build/directed_base/check.log build/directed_base/turn/check.log; \
-	failed=$$(cat build/directed_base/check.log build/directed_base/turn/check.log | grep -c '^directed: [a-z]* FAIL '); \
-	if [ $$status -eq 1 ] && [ $$turn_status -eq 1 ] && [ $$failed -eq $(words $(DIRECTED_RUNS)) ]; then \
-	  echo "every directed run fails on its base ($(DIRECTED_TURN_RUNS) on $(DIRECTED_TURN_BASE), the others on $(DIRECTED_BASE)), as it must"; \
-	elif [ $$status -le 1 ] && [ $$turn_status -le 1 ]; then \
+	release_status=0; bash tests/directed.sh -b $(DIRECTED_RELEASE_BASE) -o build/directed_base/release \
+	  -t "$(DIRECTED_RELEASE_RUNS)" > build/directed_base/release/check.log 2>&1 || release_status=$$?; \
+	logs="build/directed_base/check.log build/directed_base/turn/check.log build/directed_base/release/check.log"; \
+	grep -hv '^directed: RTL of' $$logs; \
+	failed=$$(cat $$logs | grep -c '^directed: [a-z]* FAIL '); \
+	if [ $$status -eq 1 ] && [ $$turn_status -eq 1 ] && [ $$release_status -eq 1 ] && [ $$failed -eq $(words $(DIRECTED_RUNS)) ]; then \
+	  echo "every directed run fails on its base ($(DIRECTED_TURN_RUNS) on $(DIRECTED_TURN_BASE), $(DIRECTED_RELEASE_RUNS) on $(DIRECTED_RELEASE_BASE), the others on $(DIRECTED_BASE)), as it must"; \
+	elif [ $$status -le 1 ] && [ $$turn_status -le 1 ] && [ $$release_status -le 1 ]; then \
 	  echo "a directed run passed on its base"; exit 1; \
 	else \
-	  echo "the directed runs could not be built on $(DIRECTED_BASE) or $(DIRECTED_TURN_BASE)"; exit 1; \
+	  echo "the directed runs could not be built on $(DIRECTED_BASE), $(DIRECTED_TURN_BASE) or $(DIRECTED_RELEASE_BASE)"; exit 1; \
 	fi
 
 # ECO REVISION
@@ -422,15 +431,17 @@ eco-directed-base:
 # ECO_STIMULUS_BASE did, in every run of the bench and every directed run, so
 # that the base revision's bench, mutant and coverage figures still hold. That
 # bench is checked out into a temporary worktree, and the target needs the
-# history, so it runs outside CI.
+# history, so it runs outside CI. releasedread is left out, because that bench
+# has no such run to compare with.
 .PHONY: eco-stimulus
 ECO_STIMULUS_BASE ?= 5fd6828
+ECO_STIMULUS_NEWER := releasedread
 
 eco-stimulus:
 	@checkout=$$(mktemp -d /tmp/agu_stimulus.XXXXXX); \
 	git worktree add --detach -q $$checkout $(ECO_STIMULUS_BASE) || exit 2; \
 	status=0; bash tests/stimulus_compare.sh -c $$checkout -o $(ECO_DIR)/stimulus \
-	  -t "$(ECO_BENCH_RUNS) $(DIRECTED_RUNS)" || status=$$?; \
+	  -t "$(ECO_BENCH_RUNS) $(filter-out $(ECO_STIMULUS_NEWER),$(DIRECTED_RUNS))" || status=$$?; \
 	git worktree remove --force $$checkout; \
 	exit $$status
 

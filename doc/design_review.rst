@@ -408,10 +408,26 @@ Layout runs and their records are kept under ``runs/``.
        ahead of a presented first-class drain, which stays presented for
        one more cycle. ``doc/plan.rst`` (Ordering) derives 16 grants on the
        port for such a read, and 453 cycles for a write from the merge
-       input register. Released reads still go ahead of new reads without
-       limit.
+       input register. Released reads then still went ahead of new reads
+       (R5-2).
      - ``+test=scarceread`` (read within 64 cycles of the release, write
        within 600 cycles of its beat, while lanes 0 to 2 still store),
        ``make directed``
      - passes, read 13 to 14 and write 134 to 261 cycles over 24 seeds;
        fails on cdf3f54 (``make directed-base``)
+   * - R5-2
+     - Released reads went ahead of new reads on a port. Lane 0 stores
+       2,500 elements of 8 bytes, one a line of group g, while lanes 1 and
+       2 load its even and odd lines 24 elements behind, so every load is
+       held and released by a drain. Lane 3's load of another line of the
+       group, and its store of that line behind it, left about 3,540 and
+       3,520 cycles later, once lanes 1 and 2 had about 10 loads left.
+     - serious
+     - Released and new reads of a port take turns while both wait
+       (``new_turn_q`` in ``merge_arb``). A released read that waits its
+       turn still blocks every newer entry of its line. ``doc/plan.rst``
+       (Ordering) derives 32 grants on the port for any read, and the
+       write's bound grows by as much.
+     - ``+test=releasedread``, ``make directed``
+     - passes, read 13 to 14 and write 97 to 146 cycles over 8 probes;
+       fails on e7778c1 (``make directed-base``)

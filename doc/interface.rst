@@ -394,8 +394,9 @@ two writes to one line from two lanes, same     order of arrival in the input
 cycle                                           registers, lane 0 first on a tie
 a read and a write of one line from two lanes   the write waits one cycle, so the
 in one cycle                                    read returns the old bytes
-requests of several lanes for one port          one a cycle, round robin among lanes,
-                                                drains and released reads
+requests of several lanes for one port          one a cycle, in the port order
+                                                below; new reads round robin among
+                                                lanes
 several returns for one lane in one cycle       one a cycle, round robin among ports,
                                                 the others wait in their port registers
 zero credits on a port                          requests for that port wait in
@@ -430,7 +431,9 @@ partition a cycle.
 A drain is first class when a read is held on its entry, when its entry has
 expired, or while 48 or more entries are in use. Each port chooses one request
 a cycle in this order: a first-class drain; then released reads, oldest first;
-then new reads; then other eligible drains, oldest first. While reads and
+then new reads; then other eligible drains, oldest first. While released and
+new reads both wait, a port grants them in turn, a new read after each
+released read and a released read after each new one. While reads and
 first-class drains both wait, a port grants them in turn. After a drain on the
 port, a waiting read goes next, and a first-class drain that was presented
 then stays presented for the next cycle. After a read, a first-class drain
@@ -450,8 +453,7 @@ leaves ahead of an older read of its line on the same port. With credits
 returned, every accepted write reaches the scratchpad within a bounded time
 (derived in ``doc/plan.rst``, Ordering), however many lanes write, and reads of
 other lines lengthen it only through an older read of its own line on the same
-port. A read that waits for its port, with no released read coming ahead of
-it, is granted after at most 7 other reads and 8 drains there, so within 16
-cycles while the port holds two or more credits, however many lanes write.
-Released reads go ahead of new reads, so reads that drains keep releasing on
-the same port can hold back a new read, and a write behind it, without limit.
+port. A read that waits for its port is granted after at most 15 other reads
+and 16 drains there, so within 32 cycles while the port holds two or more
+credits, however many lanes read and write. A released read still leaves
+ahead of any newer drain of its line, so it returns the written bytes.

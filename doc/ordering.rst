@@ -46,8 +46,11 @@ entries are in use every entry is eligible and first class at its port, but it
 keeps its place in this order. Each port then picks one request a cycle in the
 order of the interface: a first-class drain, released reads (oldest first),
 new reads (round robin among lanes, the older slot first within a lane), any
-other drain. While reads and first-class drains both wait, a port grants them
-in turn, a read after each drain and a first-class drain after each read. In
+other drain. While released and new reads both wait, a port grants them in
+turn, and a released read that waits its turn still blocks every entry
+allocated for its line after it was loaded. While reads and first-class drains
+both wait, a port grants them in turn, a read after each drain and a
+first-class drain after each read. In
 the drains' turn, while a first-class drain of its bank group needs only the
 choice and a credit, a port grants a read only from its second credit onwards. The
 pending entries register which groups have such a drain, leaving out the
@@ -183,7 +186,7 @@ model               size                                                  states
 ``messages.m``      2 lanes with 2 requests each, 1 read tag a lane,      2,131,750  88 s
                     2 lines on 2 ports, 2 entries, 2 bytes a line,
                     1 credit a port
-``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,507,717  132 s
+``merge_pipe.m``    2 lanes with 3 requests in all, 1 read tag and 1 read 1,534,045  83 s
                     slot a lane, 2 lines on 2 ports, 2 entries, 2 bytes
                     a line, 1 credit a port that can start in use
 =================== ===================================================== ========== ======
@@ -214,7 +217,12 @@ Both models had to be cut to stay under five minutes.
   of the same line. The order between a first-class drain and reads of other
   lines, the turns they take, and the last credit that a port keeps for such a
   drain, never take effect in ``merge_pipe.m``. The model holds the rule, and the same model
-  without it reaches the same 1,507,717 states.
+  without it reaches the same 1,534,045 states.
+* ``merge_pipe.m`` takes released and new reads of a port in turn, as the
+  RTL does, but with three requests in all a released and a new read never
+  wait for one port together. The model without the turns reaches the same
+  1,534,045 states. The bound that the turns give is checked by
+  ``+test=releasedread``.
 * ``merge_pipe.m`` holds one tag an entry. The RTL keeps a second copy
   (``merge_lines``) from which the presented drain reads its line. The copy
   is written in the same cycle, with the same enable and address, as the

@@ -347,14 +347,16 @@ entry from then on was allocated by the next tick, so the same count gives at
 most 323 cycles once the ports have credits again. Older requests of its own
 line go first. Its predecessor entry is one of the 63. A read of its line that
 was in a read slot when the entry was allocated adds the time it takes to
-leave on the port. Released reads go oldest first, then new reads by lane in
-turn, the older slot of a lane first, so at most 7 other reads go ahead of
-such a read, each after at most one drain, and one drain more before it. With
-no released read coming ahead of it, the read therefore leaves as the 16th
-grant on its port at the latest, within 16 cycles while the port holds two or
-more credits, and the write's bound grows by as much. Reads that drains keep
-releasing on that port can hold the read back, and the write with it, without
-limit.
+leave on the port. Released reads go oldest first, and a released read waits
+for at most 7 older ones. New reads go by lane in turn, the older slot of a
+lane first, so at most 7 other new reads go ahead of a new read. Released and
+new reads take turns while both wait, so at most one read of the other kind
+goes before each of these grants and before the read's own, and at most 15
+other reads go ahead of it. Each of them, and the read itself, follows at most
+one drain, because reads and first-class drains take turns. The read therefore
+leaves as the 32nd grant on its port at the latest, within 32 cycles while the
+port holds two or more credits, and the write's bound grows by as much,
+however long other lanes' reads and writes go on.
 
 The barrier is built on the per-lane stores-done bit in ``LSTAT``. It is set
 once every store descriptor pushed to the lane has taken its beats and they

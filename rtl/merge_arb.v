@@ -99,21 +99,27 @@ module merge_arb #(
   endgenerate
 
   // PRIORITY
-  // Urgent drains, then released reads, then new reads, then other drains,
-  // except that reads and first-class drains take turns while both wait.
-  // After a drain a waiting read goes next, even over a presented urgent
-  // drain. After a read a first-class drain goes next, and a read leaves it
-  // the last credit while it waits. A fixed order starves one side when the
-  // other keeps the port busy or its credits return one at a time.
+  // Urgent drains, then reads, then other drains, except that reads and
+  // first-class drains take turns while both wait. After a drain a waiting
+  // read goes next, even over a presented urgent drain. After a read a
+  // first-class drain goes next, and a read leaves it the last credit while
+  // it waits. Among reads, released and new reads take turns while both
+  // wait: after a released read a new read goes next, after a new read a
+  // released one. A fixed order starves one side when the other keeps the
+  // port busy or its credits return one at a time. A released read that
+  // waits its turn still leaves ahead of any newer drain of its line,
+  // because its slot blocks every entry allocated for that line after it.
   reg  [5:0] credits_q;
   reg        credit_ok_q;
+  reg        new_turn_q;
   wire urgent_drain = candidate_ok & (candidate_group == GROUP) & candidate_first;
   wire any_released = |released_request;
   wire any_new = |new_request;
+  wire take_new = any_new & (new_turn_q | ~any_released);
   wire read_ok = credit_ok_q & (read_turn | (~urgent_drain & (~first_waiting | (|credits_q[5:1]))));
 
   assign credit_ok = credit_ok_q;
-  assign slot_grant = {8{read_ok}} & (any_released ? released_oldest : new_pick);
+  assign slot_grant = {8{read_ok}} & (take_new ? new_pick : released_oldest);
 
   wire grant = drain_grant | (|slot_grant);
 
@@ -143,11 +149,14 @@ module merge_arb #(
       credits_q <= CREDITS;
       credit_ok_q <= 1'b1;
       pointer_q <= 2'd0;
+      new_turn_q <= 1'b0;
     end else begin
       credits_q <= credits_next;
       credit_ok_q <= credit_next;
-      if (!any_released && any_new && read_ok)
+      if (take_new && read_ok)
         pointer_q <= pointer_next;
+      if ((any_released || any_new) && read_ok)
+        new_turn_q <= ~take_new;
     end
   end
 

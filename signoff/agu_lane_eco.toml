@@ -114,7 +114,7 @@ files = [
   "tb/agu_top_tb.sv"
 ]
 plusargs = ["+test=storesahead", "+test=writedrain", "+test=storebusy", "+test=pushreset", "+test=shortreset",
-            "+test=resetpairs", "+test=scarceread", "+test=xorgroups", "+test=idleclose"]
+            "+test=resetpairs", "+test=scarceread", "+test=releasedread", "+test=xorgroups", "+test=idleclose"]
 
 [power]
 workload = "test=workload"

@@ -99,7 +99,7 @@ files = [
   "tb/agu_top_tb.sv"
 ]
 plusargs = ["+test=storesahead", "+test=writedrain", "+test=storebusy", "+test=pushreset", "+test=shortreset",
-            "+test=resetpairs", "+test=scarceread"]
+            "+test=resetpairs", "+test=scarceread", "+test=releasedread"]
 
 [power]
 workload = "test=workload"

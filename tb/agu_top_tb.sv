@@ -3276,6 +3276,240 @@ module agu_top_tb;
                request_cycles[group][write_found] - write_start, SCARCE_WRITE_BOUND, drains, streams_end);
   endtask
 
+  // NEW READ BESIDE RELEASED READS
+  // Every port returns a credit 1 to 3 cycles after each request. Lane 0 stores 8-byte elements
+  // one a line to group 2. 800 cycles later lanes 1 and 2 are pushed with loads of the even and
+  // the odd lines of that walk, from 24 elements behind the element k that lane 0 has stored when
+  // they are released. Their reads then keep up with lane 0's entries, so nearly every one is
+  // held on a pending entry and released by its drain. They are released at k rather than at
+  // once, because a start further behind leaves their reads behind the drains, where they are new
+  // reads and the case is void. These loads meet lane 0's writes without a barrier, so each may
+  // return the old or the new bytes. From 400 cycles later lane 3 is released eight times, at
+  // different phases of that traffic, each time with a load of one element of an untouched line X
+  // of group 2 and a store of one element to X. In the ECO revision the walk leaves lane 0's
+  // megabyte, but its lines keep address bits 11:8 at zero and the lines X do not.
+  // The read is counted from the release of HOLD as in the scarce port run. The crossing takes at
+  // most 16 hclk cycles (34 clk cycles) and the request path 7. The port then grants it after at
+  // most 15 other reads and 16 drains, within 32 cycles, since credits that come back within 3
+  // cycles leave it far more than two. That makes 73 cycles.
+  // The write is counted from its beat, or from the release if the lane took the beat while held.
+  // It reaches the input register within 20 cycles and is admitted behind at most one write of
+  // lane 0, each waiting for a drain to free an entry (5 cycles). From the input register it
+  // leaves within 453 cycles plus the 32 that lane 3's own read of X may take ahead of it. That
+  // makes 515 cycles.
+  // Lanes 1 and 2 must still load when both have left, and nine in ten of their reads during the
+  // probes must leave within 8 cycles of the write of their line, which shows them held and
+  // released. Otherwise the case is void.
+  localparam int RELEASED_STORES = 2500;
+  localparam int RELEASED_LOADS_AT = 800;
+  localparam int RELEASED_LEAD = 64;          // more than lane 0 stores while lanes 1 and 2 are pushed
+  localparam int RELEASED_LAG = 24;
+  localparam int RELEASED_PROBE_AT = 400;
+  localparam int RELEASED_PROBES = 8;
+  localparam int RELEASED_SPACING = 263;      // odd, so that the probes meet the traffic at different phases
+  localparam int RELEASED_READ_BOUND = 80;    // 34 crossing, 7 request path and 32 grants make 73
+  localparam int RELEASED_WRITE_BOUND = 540;  // 30 to admission, 453 and 32 for the read of X make 515
+
+  // Lane 3 is held with a load and a store of one element at address. It is released at the
+  // first edge at or after start, and port g is watched until the write of the line leaves or
+  // its bound runs out.
+  task automatic release_probe(int group, bit [31:0] address, longint start, output int read_found,
+                               output int write_found, output longint release_edge, output longint write_start);
+    line_address_t line = line_of(address);
+    int            mark = request_lines[group].size();
+    int            store_mark = store_cycles[3].size();
+    int            scanned;
+    int            id;
+    real           sample_time;
+
+    read_found = -1;
+    write_found = -1;
+    write_start = -1;
+    push(3, strided_descriptor(1'b0, address, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+    push(3, strided_descriptor(1'b1, address, 3, 1, 1, 1, 1, 0, 0, 0, 0));
+    while (cycle < start)
+      @(posedge clk);
+
+    // release of lane 3
+    id = ahb_queue(REG_HOLD, 1'b1, 32'h0);
+    while (!ahb_start_times.exists(id))
+      @(posedge hclk);
+    sample_time = ahb_start_times[id] + HCLK_PERIOD;
+    while ($realtime <= sample_time)
+      @(posedge clk);
+    release_edge = cycle;
+
+    // read and write of the line on the port
+    scanned = mark;
+    while (write_found < 0 && cycle <= (write_start < 0 ? release_edge : write_start) + RELEASED_WRITE_BOUND) begin
+      @(posedge clk);
+      if (write_start < 0 && store_cycles[3].size() > store_mark)
+        write_start = store_cycles[3][store_mark] > release_edge ? store_cycles[3][store_mark] : release_edge;
+      for (; scanned < request_lines[group].size(); scanned++)
+        if (request_lines[group][scanned] == line) begin
+          if (!request_writes[group][scanned] && read_found < 0)
+            read_found = scanned;
+          if (request_writes[group][scanned] && write_found < 0)
+            write_found = scanned;
+        end
+    end
+    ahb_wait(id);
+  endtask
+
+  task automatic test_releasedread();
+    int            group = 2;
+    descriptor_t   stores = strided_descriptor(1'b1, at_group(region(0), group), 3, RELEASED_STORES, 1, 1, 1,
+                                               GROUP_STRIDE, 0, 0, 0);
+    descriptor_t   loads;
+    memory_image   untouched = new();
+    beat_t         beat;
+    bit [31:0]     address [RELEASED_PROBES];
+    int            read_found [RELEASED_PROBES];
+    int            write_found [RELEASED_PROBES];
+    longint        release_edge [RELEASED_PROBES];
+    longint        write_start [RELEASED_PROBES];
+    longint        read_end;
+    longint        write_end;
+    longint        leave_end = 0;
+    longint        streams_start;
+    longint        loads_start;
+    longint        loads_end = -1;
+    longint        last_load;
+    string         read_figures = "";
+    string         write_figures = "";
+    int            stored;
+    int            port_mark;
+    int            stream_reads = 0;
+    int            followed = 0;
+    longint        written [line_address_t];
+    int            first;
+    int            element;
+    int            mark;
+    int            probes = 0;
+    int            late = 0;
+    line_address_t line;
+
+    for (int port = 0; port < GROUPS; port++) begin
+      port_latency_min[port] = 1;
+      port_latency_max[port] = 3;
+    end
+
+    // store walk of lane 0
+    reg_write(REG_HOLD, 32'hF);
+    untouched.copy_from(reference);
+    push(0, stores);
+    reg_write(REG_HOLD, 32'hE);
+    streams_start = cycle;
+    while (cycle < streams_start + RELEASED_LOADS_AT)
+      @(posedge clk);
+
+    // loads of lanes 1 and 2 on lane 0's lines, held until lane 0 has stored element k
+    stored = store_cycles[0].size() + RELEASED_LEAD;
+    first = (stored - RELEASED_LAG) & ~1;
+    for (int lane = 1; lane < 3; lane++) begin
+      element = first + lane - 1;
+      loads = strided_descriptor(1'b0, element_address(stores, element), 3, (RELEASED_STORES - element + 1) / 2, 1, 1,
+                                 1, 2 * GROUP_STRIDE, 0, 0, 0);
+      mark = expected_loads[lane].size();
+      push(lane, loads);
+      for (int k = mark; k < expected_loads[lane].size(); k++) begin
+        beat = expected_loads[lane][k];
+        beat.either = 1'b1;
+        beat.other = load_beat(untouched, loads, k - mark);
+        expected_loads[lane][k] = beat;
+      end
+    end
+    while (store_cycles[0].size() < stored)
+      @(posedge clk);
+    port_mark = request_lines[group].size();
+    reg_write(REG_HOLD, 32'h8);
+    loads_start = cycle;
+
+    // probes of lane 3, until one misses a bound
+    for (int probe = 0; probe < RELEASED_PROBES && late == 0; probe++) begin
+      address[probe] = at_group(region(3, 2 + probe) + 32'h800 + 24, group);
+      line = line_of(address[probe]);
+      if (probe > 0)
+        reg_write(REG_HOLD, 32'h8);
+      release_probe(group, address[probe], loads_start + RELEASED_PROBE_AT + probe * RELEASED_SPACING,
+                    read_found[probe], write_found[probe], release_edge[probe], write_start[probe]);
+      probes++;
+
+      read_end = release_edge[probe] + RELEASED_READ_BOUND;
+      if (read_found[probe] < 0 || request_cycles[group][read_found[probe]] > read_end) begin
+        fail($sformatf("probe %0d: lane 3's read of line %07h was not on sp%0d_req_valid within %0d cycles of its release, while lanes 1 and 2 kept reads on the port that its drains release; released and new reads must take turns on a port",
+                       probe, line, group, RELEASED_READ_BOUND));
+        late++;
+      end else
+        read_end = request_cycles[group][read_found[probe]];
+      if (write_start[probe] < 0) begin
+        fail($sformatf("probe %0d: lane 3 did not take its store beat to line %07h within %0d cycles of its release",
+                       probe, line, RELEASED_WRITE_BOUND));
+        write_end = cycle;
+        late++;
+      end else begin
+        write_end = write_start[probe] + RELEASED_WRITE_BOUND;
+        if (write_found[probe] < 0 || request_cycles[group][write_found[probe]] > write_end) begin
+          fail($sformatf("probe %0d: lane 3's write of line %07h was not on sp%0d_req_valid within %0d cycles of its beat, while lanes 1 and 2 kept reads on the port that its drains release; with credits returned an accepted write must reach the scratchpad in bounded time",
+                         probe, line, group, RELEASED_WRITE_BOUND));
+          late++;
+        end else
+          write_end = request_cycles[group][write_found[probe]];
+      end
+      if (read_end > leave_end)
+        leave_end = read_end;
+      if (write_end > leave_end)
+        leave_end = write_end;
+    end
+
+    // reads of lanes 1 and 2 that follow the write of their line on the port
+    for (int i = port_mark; i < request_lines[group].size() && request_cycles[group][i] <= leave_end; i++)
+      if (request_writes[group][i])
+        written[request_lines[group][i]] = request_cycles[group][i];
+      else if (request_tags[group][i][7:6] != 2'd3 && request_cycles[group][i] > release_edge[0]) begin
+        stream_reads++;
+        if (written.exists(request_lines[group][i]) && request_cycles[group][i] - written[request_lines[group][i]] <= 8)
+          followed++;
+      end
+    if (stream_reads == 0 || followed < stream_reads * 9 / 10)
+      fail($sformatf("only %0d of the %0d reads of lanes 1 and 2 on port %0d during the probes left within 8 cycles of the write of their line, so the case no longer holds their reads on lane 0's entries",
+                     followed, stream_reads, group));
+
+    wait_streams(20 * RELEASED_STORES);
+    wait_quiet();
+
+    // lanes 1 and 2 still loading
+    for (int lane = 1; lane < 3; lane++) begin
+      last_load = load_cycles[lane].size() > 0 ? load_cycles[lane][load_cycles[lane].size() - 1] : -1;
+      if (loads_end < 0 || last_load < loads_end)
+        loads_end = last_load;
+      if (last_load <= leave_end)
+        fail($sformatf("lane %0d took its last load beat at cycle %0d, before lane 3's reads and writes had left or run out of time (cycle %0d), so the case is void",
+                       lane, last_load, leave_end));
+    end
+
+    // figures, found again for a probe that left after its window
+    for (int probe = 0; probe < probes; probe++) begin
+      line = line_of(address[probe]);
+      for (int i = 0; i < request_lines[group].size(); i++)
+        if (request_lines[group][i] == line && request_cycles[group][i] > release_edge[probe]) begin
+          if (!request_writes[group][i] && read_found[probe] < 0)
+            read_found[probe] = i;
+          if (request_writes[group][i] && write_found[probe] < 0)
+            write_found[probe] = i;
+        end
+      if (read_found[probe] < 0 || write_found[probe] < 0 || write_start[probe] < 0) begin
+        fail($sformatf("probe %0d: lane 3's read or write of line %07h never reached port %0d", probe, line, group));
+        continue;
+      end
+      read_figures = {read_figures, $sformatf(" %0d", request_cycles[group][read_found[probe]] - release_edge[probe])};
+      write_figures = {write_figures, $sformatf(" %0d", request_cycles[group][write_found[probe]] - write_start[probe])};
+    end
+    $display("released reads on port %0d, %0d of %0d probes: lane 3's read left%s cycles after its release (bound %0d), its write%s cycles after its beat (bound %0d); lanes 1 and 2 loaded from element %0d of lane 0 until cycle %0d",
+             group, probes, RELEASED_PROBES, read_figures, RELEASED_READ_BOUND, write_figures, RELEASED_WRITE_BOUND,
+             first, loads_end);
+  endtask
+
   // BUSY DURING A STORE
   // The engine presents the first two beats and then nothing for 300 cycles. Meanwhile lane 3
   // loads the line of the first element, and the stored bytes that it returns show that the beats
@@ -4286,6 +4520,7 @@ module agu_top_tb;
       "storesahead":  test_storesahead();
       "writedrain":   test_writedrain();
       "scarceread":   test_scarceread();
+      "releasedread": test_releasedread();
       "storebusy":    test_storebusy();
       "pushreset":    test_pushreset();
       "shortreset":   test_shortreset();

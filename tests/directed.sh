@@ -12,7 +12,7 @@ base=
 rtl_copy=
 defines=()
 out=build/directed
-runs="storesahead writedrain scarceread storebusy pushreset shortreset resetpairs"
+runs="storesahead writedrain scarceread releasedread storebusy pushreset shortreset resetpairs"
 while [ $# -gt 0 ]; do
   case $1 in
     -b) base=$2; shift 2 ;;

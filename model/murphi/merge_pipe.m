@@ -126,6 +126,7 @@ type
     present_valid: boolean;                   -- step 3, offered to the ports
     present: entry_t;
     first_waiting: array [port_t] of boolean;   -- a first-class drain of the port needs only the choice and a credit
+    new_turn: array [port_t] of boolean;        -- a new read goes ahead of a released read
     last_writer: lane_t;         -- write arbitration among input registers
     free_valid: boolean;         -- lowest free entry of the cycle before
     free: entry_t;
@@ -266,14 +267,17 @@ begin
         grant_valid[p] := true;
         grant_write[p] := true;
       endif;
-      -- released reads, then new reads; round robin is left out with one slot a lane.
+      -- released reads and new reads in turn while both wait, released first
+      -- after a new read; round robin is left out with one slot a lane.
       -- A read leaves the last credit to a waiting first-class drain.
       for pass: 0..1 do
         for l: lane_t do
           if !grant_valid[p] & m.slots[l].valid & !m.slots[l].held & m.slots[l].line = p
-             & (m.slots[l].released = (pass = 0)) & (ports[p].credits > 1 | !m.first_waiting[p]) then
+             & (m.slots[l].released = ((pass = 0) != m.new_turn[p]))
+             & (ports[p].credits > 1 | !m.first_waiting[p]) then
             grant_valid[p] := true;
             grant_lane[p] := l;
+            n.new_turn[p] := m.slots[l].released;
           endif;
         endfor;
       endfor;
@@ -764,6 +768,7 @@ begin
   undefine m.present;
   for p: port_t do
     m.first_waiting[p] := false;
+    m.new_turn[p] := false;
   endfor;
   m.last_writer := LANES - 1;
   m.free_valid := true;

@@ -115,7 +115,9 @@ What is closed:
   b25773c and passes now, and the review of those repairs (R4-1 to R4-4 in
   `doc/design_review.rst`, `runs/rtl_repairs_a.rst`). The turns of reads
   and first-class drains on a port (R5-1, `runs/merge_rtl_g.rst`), whose
-  directed run fails on cdf3f54 and passes now.
+  directed run fails on cdf3f54 and passes now, and the turns of released
+  and new reads on a port (R5-2, `runs/merge_rtl_h.rst`), whose directed
+  run fails on e7778c1 and passes now.
 * `make test` runs the landing checks in CI, coverage included.
 * The lane at the repaired RTL, signed off (`runs/lane_route_i.rst`).
 * Both partitions have run, at the RTL before the repairs, from synthesis
@@ -140,10 +142,6 @@ What is open:
   two builds (-98.6 and -277.5 ps, `runs/merge_route_i.rst`). The merge and top items below describe the
   layouts of the RTL before the repairs, whose causes and remedies carry
   over.
-* Released reads go ahead of new reads on a port, so reads that drains keep
-  releasing on one port can hold back a new read, and a write of its line
-  behind it, without limit (`doc/interface.rst`, Ordering and contention).
-  No run covers such a stream.
 * Lane (`runs/lane_route_i.rst`): signed off, with utilization at 53.31%
   against 48% (`make utilization` fails, pending row `lane_utilization`).
   The clock stage and the routed repair balance the ungated registers on
@@ -241,7 +239,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make flat-timing` | every level's final netlist and parasitics in one sta session a mode and corner |
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
 | `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history); since d961ddb the drain order differs from that base on purpose, so `make merge-compare` fails, and it serves only for RTL up to b25773c |
-| `make directed`, `directed-base` | the top bench's seven directed runs (stores done beside a beat taken ahead, a write beside read streams and beside a full buffer, a read and a write of one line beside three lanes' store streams on a port whose credits return one at a time, busy during a store, a fabric reset during a PUSH, short core resets in mid-traffic, and two resets in a row), on the working tree's RTL, and on that of their bases read from git (`scarceread` on `DIRECTED_TURN_BASE`, default `cdf3f54`, the others on `DIRECTED_BASE`, default `b25773c`), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same seven as an extra bench |
+| `make directed`, `directed-base` | the top bench's eight directed runs (stores done beside a beat taken ahead, a write beside read streams and beside a full buffer, a read and a write of one line beside three lanes' store streams on a port whose credits return one at a time, a read and a write of one line beside reads that drains keep releasing, busy during a store, a fabric reset during a PUSH, short core resets in mid-traffic, and two resets in a row), on the working tree's RTL, and on that of their bases read from git (`scarceread` on `DIRECTED_TURN_BASE`, default `cdf3f54`, `releasedread` on `DIRECTED_RELEASE_BASE`, default `e7778c1`, the others on `DIRECTED_BASE`, default `b25773c`), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same eight as an extra bench |
 | `make eco-rtl`, `eco-bench`, `eco-directed`, `eco-directed-base`, `eco-stimulus`, `eco-cells`, `eco-signoff-function` | the ECO revision (`doc/eco.rst`): the patched copy of the RTL in `build/eco/rtl`, the bench on it with `AGU_ECO`, the two ECO runs on it and on the base RTL, the base stimulus against that of `5fd6828`, the ECO synthesis of both partitions against the base, and the lock, design, bench, mutants and coverage checks of `signoff/agu_lane_eco.toml`, `agu_merge_eco.toml` and `agu_top_eco.toml`, one level after another (about an hour, outside CI) |
 | `make merge-lines`, `merge-lines-bad` | the top bench's runs that drain pending entries, with a checker bound into `merge_pending` that holds the drain's copy of each line to its tag (outside CI, since each build takes over two minutes) |
 | `make crossings LEVEL= DB=` | nets across each vertical line of a placed level, traced to their source, against the horizontal tracks |
