@@ -68,3 +68,11 @@ each on its base (``releasedread`` on e7778c1). ``make model`` passes, with
 ``merge_pipe.m`` at 1,534,045 states. A copy of the model without the turns
 reaches the same states, so with three requests the turns never take
 effect there.
+
+``signoff run signoff/agu_merge.toml -j 2 --only
+lock,design,bench,mutants,coverage`` on b385408, with ``releasedread`` in
+the extra bench, passes: bench 15 of 15, coverage 100% of lines and
+branches, mutants 29 of 30 and 16 of 20 control mutants. The survivors are
+mutant 29 and the four control survivors that ``runs/merge_mutants.rst``
+already lists (the written flag of entry 18, the age reset and increment,
+and two clock-gate resets). None of the draw falls in ``merge_arb``.

@@ -122,4 +122,4 @@ top_route_v,agu_top,5_1_route_global,-114.2,-7.656,-52.6,0,,5270.0,f31fcd7,early
 top_route_w,agu_top,5_1_route_global,-100.2,-1.057,-44.0,0,,5276.7,2db766e,as top_route_v with a buffer chain to each partition clock pin every 60 um; tree -58.7 ps hold -7.8 ps; worst lane 3 reset copy clocked early and scratchpad return bits into the crossbar
 top_route_x,agu_top,3_place,,,,,,,d98666e,trial of the clock timed on a global route in the tree stage; balance with 33 delay buffers leaves every feedthrough input at or above zero but one merge input at -2.6 ps; the stage stopped in its setup repair with EST-0104 twice and wrote no database; taken out in e5a247c
 merge_route_i_b_route,agu_merge,5_2_route,-456.1,-107.967,-3.9,,26,,f31fcd7,second start's detailed route alone at 12 threads: 26 markers after 20 passes in 9132 s at 36.0 GB peak; timed on its extraction: worst u_check/slot_valid[1] into u_arb3/arb_addr_q with 389.8 ps on the net of u_arb3/wire10525 (74.2 fF in an 86.5 x 20.8 um box); routed repair not run
-merge_rtl_h,agu_merge,rtl,,,,,,,COMMIT,released and new reads of a port take turns while both wait (new_turn_q in merge_arb); +test=releasedread read 13 to 14 and write 97 to 146 cycles after release and beat over 8 probes against 3676 and 3681 on e7778c1
+merge_rtl_h,agu_merge,rtl,,,,,,,b385408,released and new reads of a port take turns while both wait (new_turn_q in merge_arb); +test=releasedread read 13 to 14 and write 97 to 146 cycles after release and beat over 8 probes against 3676 and 3681 on e7778c1
