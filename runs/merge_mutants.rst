@@ -171,3 +171,69 @@ of the RTL with the mutant written in by hand:
 (96.7%) and 16 of 20 (80%), with only mutant 29 and the four control
 survivors above left. Coverage stayed at 100% of the merge RTL's lines and
 branches, and the twelve bench runs took 6.1 s of wall time.
+
+At the turns of released and new reads
+--------------------------------------
+
+The turns of released and new reads on one port (``b385408``) changed the
+text of ``merge_pending.v`` again, so the draw moved. The function sign-off
+of ``b385408`` caught 29 of 30 and 16 of 20. Mutant 29 is the written flag of
+entry 18 as before. Of the four control survivors, two are ones explained
+above under new numbers:
+
+* 91, the reset value of one entry's age (``merge_pending.v:185``).
+* 106, the reset override of entry 48's tag clock gate
+  (``agu_clock_gate.v:11``).
+
+The other two looked new, but neither changes anything at the partition's
+ports, so no case was added.
+
+* 97 inverts bit 0 of entry 42's age on the hold input of the counter's
+  multiplexer (``merge_pending.v:204``, pin A), not on the increment. That
+  input is taken only once the age has reached 15, so a saturated entry 42
+  counts 15, 14, 15 and so on. Only bits 3 and 2 of an age are read, for the
+  8-cycle eligibility and for the age group of the drain choice, and both are
+  1 at 14 and at 15. This is the same case as entry 61's saturated age in the
+  earlier draw.
+* 104 removes the reset of ``apply_valid_q`` (``merge_pending.v:298``). The
+  report names the flattened reset net by one of its aliases, the reset pin
+  of entry 0's clock gate in ``merge_lines``, but the mutated logic is that
+  register's reset, which is explained under Survivors above. The reading by
+  the alias is not observable either. The 26 line flops behind that gate have
+  no reset, and they are read only for a drain candidate. An entry becomes a
+  candidate only after it is claimed, and the claim writes its line and its
+  tag on the same edge.
+
+We checked each reading on a copy of the RTL with the mutant written in by
+hand. The twelve bench runs and the eight directed runs all pass on the copy
+with mutant 97, on the copy without the reset of ``apply_valid_q``, and on
+the copy with entry 0's line gate closed during reset. A further copy
+inverts bit 0 at the increment of entry 42 instead, which holds the entry at
+age 1 after each write. The existing probes of ``+test=credits`` catch it:
+
+.. code-block:: text
+
+   probe with 41 entries in use: entry 41 drained 17 cycles after the last beat
+   ERROR cycle 9930: probe with 42 entries in use: line 0049c99 drained 0 times
+
+``signoff run signoff/agu_merge.toml --only mutants,coverage`` on the same
+RTL and bench then read:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 657 s
+   PASS  mutants      2 of 2 items passed, 1021 s
+   96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+================================ ===============
+figure                           ``b385408``
+================================ ===============
+caught of 30, all modules        29 (96.7%)
+caught of 20, control logic      16 (80%)
+line coverage, merge RTL         100% (322 of 322)
+branch coverage, merge RTL       100% (117 of 117)
+================================ ===============
+
+The survivors are the same five as in the function sign-off. The bars hold
+with two control mutants to spare, and the bench is unchanged.
