@@ -152,3 +152,87 @@ The run ended after 3,186 s with a second miss, in the clock slews::
 The mutants, DRC, SDC, gate simulation and record checks passed. The
 rebuild is therefore not signed off, and the signed-off figures above
 remain those of the original databases.
+
+Closure ECO
+-----------
+
+We traced both misses of the rebuilt lane to the timing repair on the routed
+wires, which resizes only and judges clock slews only at SS.
+
+* ``scan_out[2]`` is driven by the last register of its chain,
+  ``u_load_rotate/first_data[353]``, which stands 120 um north of the pin.
+  Between ``rebuffer9275`` (BUFx10, SLVT) and ``scan_out_buffer_2`` (BUFx12f,
+  SLVT) the wire took 70.2 ps at SS and ended at 211 ps of slew. Both buffers
+  were already the largest, scan flops are never resized, and the repair
+  keeps every net, so it stopped at -13.6 ps with no margin. The flow
+  constrains the port as sign-off does (10 fF, 715 ps), so the final stage's
+  -15.9 ps and sign-off's -16.4 ps differ only by the route and extraction.
+* ``clknet_leaf_21_clk_root_regs`` (BUFx12f at 98.7, 28.4 um) drove 20
+  registers, four of them 13 to 31 um further north. The wire sets their
+  slew, so it read 69.9 ps at SS, just under the routed repair's 70 ps split
+  limit, and 62.0 ps at TT against sign-off's 60 ps. A trial with BUFx16f
+  and BUFx24 in its place still read 59.0 to 60.0 ps. A copy of the driver
+  would have joined the trunk net above, whose routed parasitics the
+  repair then replaces by an estimate, and that estimate put about 300
+  registers 50 ps early.
+
+The timing repair (``flow/lib/timing_eco.tcl``) now takes two more steps:
+
+* Every register over 54 ps at TT (sign-off's 60 ps less 10%) moves to the
+  nearest leaf of the same root within 40 um whose registers stay under that
+  limit and arrive within 30 ps of the mean at SS.
+* Every output under 10 ps of slack at SS after the resizing gets a BUFx6f
+  repeater halfway along the longest wire of its worst path, driving only
+  that path's load, while that wire takes more than 15 ps.
+
+``make THREADS=4 ROUTE_THREADS=8 timing-eco-agu_lane`` and then
+``views-agu_lane`` ran both stages again from the supply marker repair. From
+``build/agu_lane/timing_eco.log``::
+
+  u_coalesce/line_tag\[1\]\[0\]$_DFFE_PP_: 61.9 ps at TT, moved from clknet_leaf_21_clk_root_regs to clknet_leaf_12_clk_root_regs (300.2 ps at SS, 5.8 um).
+  6 registers moved for clock slew over 54.0 ps at TT.
+  Worst register clock slew at TT: 51.6 ps.
+  scan_out[2]: -13.6 ps at SS; repeater at (41.9, 66.2) ahead of scan_out_buffer_2/A, whose wire took 70.1 ps.
+  47 instances new, resized or moved.
+  57 nets routed again.
+
+The four far registers of leaf 21 went to leaves 12, 20 and 22, and
+``u_load_rotate/first_offset[2]`` and ``[3]`` (55.6 ps) back to
+``clknet_leaf_7_clk_root_regs``. The route ended with no marker after six
+passes (863, 55, 28, 6, 6, 0). The extraction took 48 s, the stage 1,465 s
+and the final stage 200 s.
+
+==================================== ================ ================
+figure                               rebuild          closure ECO
+==================================== ================ ================
+setup, final stage                   -15.9 ps         +3.6 ps
+setup TNS, final stage               -0.016 ns        0
+hold at FF, final stage              +8.3 ps          +1.4 ps
+sign-off output setup, scan_out[2]   -16.4 ps         +4.5 ps
+sign-off setup at SS                 -16.4 ps         +3.6 ps
+sign-off hold at FF                  +8.3 ps          +1.4 ps
+sign-off hold at TT                  +18.6 ps         +16.4 ps
+clock slew at TT, worst              62.0 ps          51.6 ps
+clock pins over 60 ps at TT          3                0
+==================================== ================ ================
+
+``signoff run signoff/agu_lane.toml -j 2 --out build/agu_lane_signoff_fix``
+(about 71 minutes, beside the merge partition's detailed route) reads::
+
+  PASS  slack        36 of 36 items passed, 2484 s
+  PASS  clocks       10 of 10 items passed, 3811 s
+  SIGNOFF PASS agu_lane-base: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults
+
+The failed run is kept as ``build/agu_lane_signoff_rebuild``. The rebuilt
+lane with this ECO is signed off. Neither run used ``--record``.
+
+Still open:
+
+* Hold at FF is +1.4 ps on the scan hop from ``u_addrgen/item_addr[17]``
+  into ``u_req/req_data[284]``, under the flow's 10 ps margin for flat
+  timing. Leaf 21 lost its far registers, and the repair timed its wire to
+  that register on an estimate (10.8 ps at FF) where the route gave 0.7 ps.
+* The repeater's wires came out 13.5 ps slower than their estimate
+  (+18.6 ps at SS in a trial on the rebuilt database, +5.1 ps routed).
+* Both steps have not yet run on the merge partition.

@@ -285,6 +285,123 @@ foreach {name value} {late_register_window 45.0 late_register_target 30.0 late_r
 move_late_registers $late_register_window $late_register_target $late_register_radius
 annotate_changed_nets
 
+# CLOCK SLEWS AT TT
+# Sign-off holds every register's clock pin to 60 ps at TT, while the clock
+# repairs split leaves by their slew at SS. The far registers of a long leaf
+# see nearly the same slew at both corners, because the wire sets it: in the
+# rebuilt lane clknet_leaf_21_clk_root_regs reached 69.9 ps at SS, under the
+# 70 ps split limit, and 62.0 ps at TT on registers up to 31 um from its
+# driver. A register over $eco_clock_slew_limit ps at TT moves to the nearest
+# leaf of the same root whose driver stands within $radius um, whose
+# registers stay under the limit and arrive within $target ps of the mean at
+# SS. A copy of the leaf driver is not used here, because its input would
+# join the trunk net above, whose routed parasitics are then replaced by an
+# estimate. On that trunk the estimate put about 300 registers 50 ps early,
+# which would mislead the hold repair.
+proc typical_clock_slews {} {
+  set scene [sta::find_scene tt]
+  set slews [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" \
+          || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/CLK]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
+      }
+    }
+    dict set slews [$inst getName] $worst
+  }
+  return $slews
+}
+proc move_slow_clock_registers {limit target radius} {
+  global clock_root_names
+  set block [ord::get_db_block]
+  set clock_root_names {}
+  foreach name {clk_root hclk_root clk_partitions} {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend clock_root_names $name
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set mean [mean_register_arrival]
+  set leaves [leaf_arrivals]
+  set slews [typical_clock_slews]
+  set leaf_slews [dict create]
+  dict for {name slew} $slews {
+    set leaf [[[[$block findInst $name] findITerm CLK] getNet] getName]
+    if {![dict exists $leaf_slews $leaf] || [dict get $leaf_slews $leaf] < $slew} {
+      dict set leaf_slews $leaf $slew
+    }
+  }
+  set moved {}
+  dict for {name slew} $slews {
+    if {$slew <= $limit} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set found [clock_leaf_driver $old_net]
+    if {$found eq {}} {
+      utl::report [format "%s: %.1f ps at TT on a gated or unbuffered leaf, left." $name $slew]
+      continue
+    }
+    set root [lindex $found 1]
+    lassign [$inst getLocation] x y
+    set best NULL
+    set best_distance 1e9
+    dict for {leaf entry} $leaves {
+      lassign $entry leaf_mean leaf_x leaf_y
+      if {$leaf eq [$old_net getName] || abs($leaf_mean - $mean) > $target \
+            || ![dict exists $leaf_slews $leaf] || [dict get $leaf_slews $leaf] > $limit} {
+        continue
+      }
+      set distance [expr {double(abs($x - $leaf_x) + abs($y - $leaf_y)) / $dbu}]
+      if {$distance > $radius || $distance >= $best_distance} {
+        continue
+      }
+      set net [$block findNet $leaf]
+      set leaf_found [clock_leaf_driver $net]
+      if {$leaf_found eq {} || [lindex $leaf_found 1] ne $root} {
+        continue
+      }
+      set best $net
+      set best_distance $distance
+    }
+    if {$best eq "NULL"} {
+      utl::report [format "%s: %.1f ps at TT; no leaf within %.0f um." $name $slew $radius]
+      continue
+    }
+    lappend moved [list $clock_pin $best $slew [$old_net getName] $best_distance]
+  }
+  foreach entry $moved {
+    lassign $entry clock_pin net slew old_name distance
+    $clock_pin disconnect
+    $clock_pin connect $net
+    utl::report [format "%s: %.1f ps at TT, moved from %s to %s (%.1f ps at SS, %.1f um)." \
+      [[$clock_pin getInst] getName] $slew $old_name [$net getName] \
+      [lindex [dict get $leaves [$net getName]] 0] $distance]
+  }
+  global_connect
+  utl::report [format "%d registers moved for clock slew over %.1f ps at TT." [llength $moved] $limit]
+  return [llength $moved]
+}
+if {![info exists eco_clock_slew_limit]} {
+  set eco_clock_slew_limit 54.0
+}
+move_slow_clock_registers $eco_clock_slew_limit $late_register_target $late_register_radius
+annotate_changed_nets
+set worst_slew [tcl::mathfunc::max 0.0 {*}[dict values [typical_clock_slews]]]
+utl::report [format "Worst register clock slew at TT: %.1f ps." $worst_slew]
+
 # LEVEL SETTINGS
 if {[file exists flow/$level/timing_eco.tcl]} {
   source flow/$level/timing_eco.tcl
@@ -306,6 +423,80 @@ repair_design -slew_margin $eco_slew_margin
 annotate_changed_nets
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning -skip_pin_swap
+
+# OUTPUT BUDGETS
+# Setup repair here only resizes, which cannot close a port path whose delay
+# is mostly one long wire. In the rebuilt lane scan_out[2] came from the last
+# register of a chain 120 um from its pin, and after the largest buffers at
+# both ends its wire still took 70 ps at SS, 13.6 ps too many. An output
+# under $port_setup_margin ps of slack at SS gets a repeater halfway along the
+# longest wire of its worst path, driving only that path's load, while that
+# wire takes more than $port_repeater_wire ps. The margin covers the change
+# from estimated to routed wires (2.3 ps on that path, and 13.5 ps on the
+# repeater's new wires in a trial) and the gap to sign-off's own extraction
+# (0.5 ps).
+proc longest_wire {path} {
+  set longest {}
+  set longest_delay 0.0
+  set previous {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne {}} {
+      lassign $previous driver driver_arrival
+      set delay [expr {$arrival - $driver_arrival}]
+      if {[get_property $driver direction] eq "output" && [get_property $pin direction] eq "input" \
+            && $delay > $longest_delay} {
+        set longest [list $driver $pin]
+        set longest_delay $delay
+      }
+    }
+    set previous [list $pin $arrival]
+  }
+  return [list $longest $longest_delay]
+}
+proc repeat_output_wires {margin shortest master limit} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set added 0
+  for {set round 0} {$round < 3 && $added < $limit} {incr round} {
+    set paths [find_timing_paths -to [all_outputs] -path_delay max -corner ss -slack_max $margin \
+      -group_path_count $limit -endpoint_path_count 1 -sort_by_slack]
+    set repeated 0
+    foreach path $paths {
+      set port [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      lassign [longest_wire $path] pins delay
+      if {$pins eq {} || $delay <= $shortest || $added >= $limit} {
+        utl::report [format "%s: %.1f ps at SS, longest wire %.1f ps; no repeater." $port $slack $delay]
+        continue
+      }
+      lassign $pins driver load
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] driver_x driver_y
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+      set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+      set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+      insert_buffer -buffer_cell $master -load_pins [list $load] -location [list $x $y] \
+        -buffer_name output_repeater -net_name output_repeater
+      utl::report [format "%s: %.1f ps at SS; repeater at (%.1f, %.1f) ahead of %s, whose wire took %.1f ps." \
+        $port $slack $x $y [get_full_name $load] $delay]
+      incr added
+      incr repeated
+    }
+    if {$repeated == 0} {
+      break
+    }
+    annotate_changed_nets
+  }
+  utl::report "$added output repeaters."
+  return $added
+}
+foreach {name value} [list port_setup_margin 10.0 port_repeater_wire 15.0 port_repeater_limit 40 \
+                        port_repeater_cell BUFx6f_ASAP7_75t_$primary_suffix] {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
+repeat_output_wires $port_setup_margin $port_repeater_wire $port_repeater_cell $port_repeater_limit
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin $route_hold_setup_margin \
   -max_buffer_percent 5
 annotate_changed_nets
