@@ -47,3 +47,7 @@ set route_setup_iterations 200
 # about 100 ps of setup after the repair had run (runs/merge_rtl_d.rst), so
 # setup is repaired once more on that route.
 set route_final_repair 1
+# The incremental routes of that repair detoured new nets through the
+# arbiters, so the repair and the saved guides use fresh routes of the whole
+# strip (runs/merge_route_j.rst).
+set route_fresh 1

@@ -50,7 +50,27 @@ check_placement -verbose
 # route_final_repair repairs once more on that route and legalises again, so
 # that the saved database is the one repaired. Buffers are not removed, to
 # keep the hold buffers.
+#
+# The incremental route gives new nets what the routed ones leave. In the
+# merge partition's crowded arbiters it took a 90 um slot-grant net of the
+# last repair three times its length through the lower layers, 351 ps of
+# wire, and the stage read -345.4 ps where a new route of the same database
+# read -104.8 ps. A level that sets route_fresh routes the whole design anew
+# before the last repair and again after its legalisation, so that the
+# repair and the saved guides see a negotiated route.
+proc route_afresh {report} {
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $report
+  estimate_parasitics -global_routing
+}
+
+if {![info exists route_fresh]} {
+  set route_fresh 0
+}
 if {[info exists route_final_repair] && $route_final_repair} {
+  if {$route_fresh} {
+    route_afresh $out_dir/5_1_congestion_fresh.rpt
+  }
   report_stage 5_1_route_global_first 1 global_routing
   repair_design
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $route_setup_iterations \
@@ -61,9 +81,14 @@ if {[info exists route_final_repair] && $route_final_repair} {
   report_worst_slack -max -digits 1
   report_tns -digits 1
 
-  global_route -start_incremental
-  detailed_placement -max_displacement $displacement
-  global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_final.rpt
+  if {$route_fresh} {
+    detailed_placement -max_displacement $displacement
+    route_afresh $out_dir/5_1_congestion_final.rpt
+  } else {
+    global_route -start_incremental
+    detailed_placement -max_displacement $displacement
+    global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_final.rpt
+  }
   check_placement -verbose
 }
 
