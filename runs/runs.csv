@@ -123,3 +123,9 @@ top_route_w,agu_top,5_1_route_global,-100.2,-1.057,-44.0,0,,5276.7,2db766e,as to
 top_route_x,agu_top,3_place,,,,,,,d98666e,trial of the clock timed on a global route in the tree stage; balance with 33 delay buffers leaves every feedthrough input at or above zero but one merge input at -2.6 ps; the stage stopped in its setup repair with EST-0104 twice and wrote no database; taken out in e5a247c
 merge_route_i_b_route,agu_merge,5_2_route,-456.1,-107.967,-3.9,,26,,f31fcd7,second start's detailed route alone at 12 threads: 26 markers after 20 passes in 9132 s at 36.0 GB peak; timed on its extraction: worst u_check/slot_valid[1] into u_arb3/arb_addr_q with 389.8 ps on the net of u_arb3/wire10525 (74.2 fF in an 86.5 x 20.8 um box); routed repair not run
 merge_rtl_h,agu_merge,rtl,,,,,,,b385408,released and new reads of a port take turns while both wait (new_turn_q in merge_arb); +test=releasedread read 13 to 14 and write 97 to 146 cycles after release and beat over 8 probes against 3676 and 3681 on e7778c1
+top_route_y1,agu_top,5_1_route_global,-160.4,-1.127,-30.2,0,,5277.8,e7778c1,trial on copies of the flow; the clk channel keeps its top rows so the clk port buffer stands at its pin and the partition clock chains run along y first; clock input 13.9 ps at a 32.5 ps slew on the tree against 157.7 ps at 245.5 ps; tree -57.3 ps hold -0.5 ps; worst lane 3 reset copy on a five-buffer early clock and sp3_rsp_data[151] at an 822 ps slew
+top_route_y2,agu_top,5_1_route_global,-187.1,-1.166,-61.9,0,,5266.1,e7778c1,trial with clock wires estimated at 19.3 ohm/um and 0.25 fF/um in place of M5; tree -63.8 ps; worst two return nets after the incremental route and hold on port 3 entries behind one routed tree detour
+top_route_y3,agu_top,5_1_route_global,-160.4,-0.648,-30.2,0,,5280.7,e7778c1,global route of the top_route_y1 tree with route_final_repair; 5 slew violations repaired on the last route; return data -152.4 to -9.0 ps
+top_route_y4,agu_top,5_1_route_global,-50.7,-0.994,-37.1,0,,5280.9,e7778c1,trial with the pin pad and chains along y and the new clock estimate and early clock tries; tree -25.8 ps hold -13.9 ps; reset pins +54.0 ps at global route; partition pins drift within 11 ps of the register mean from tree to route; worst lane 3 desc_ready into u_descq
+top_route_y5,agu_top,5_1_route_global,-47.7,-0.897,-37.1,0,,5287.7,e7778c1,global route of the top_route_y4 tree with route_final_repair; feedthrough setup and hold within 26 ps of each other; best global route of top_route_y
+top_route_y6,agu_top,5_1_route_global,-52.7,-0.330,-41.9,0,,5279.3,e7778c1,as top_route_y4 with route_final_repair but clock wires estimated on M5; tree -39.9 ps; feedthrough setup and hold 45 to 84 ps apart at global route; worst scratchpad credits into u_merge

@@ -95,6 +95,30 @@ proc center_inside {inst boxes} {
 # rather than blocked, because the legaliser puts fence cells into a
 # placement blockage. The strip along the queue memory's pin edge is cut in
 # the floorplan (flow/agu_top/floorplan.tcl).
+#
+# A channel with a port pin on the north edge keeps its top rows, to
+# pin_pad_depth um below the core's edge, so that the port's buffer stands
+# at its pin. Without them the clk port buffer was put on the band's top row
+# 155 um below its pin, and the outside driver carried that wire, 30.8 fF at
+# a 248 ps slew (top_route_w).
+set pin_pad_depth 2.16
+
+proc channel_top {x0 x1} {
+  global pin_pad_depth
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die_top [[$block getDieArea] yMax]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {[$box yMax] == $die_top && [$box xMin] >= $x0 && [$box xMax] <= $x1} {
+        return [expr {[$core yMax] - [ord::microns_to_dbu $pin_pad_depth]}]
+      }
+    }
+  }
+  return [$core yMax]
+}
+
 proc place_keepouts {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -108,10 +132,10 @@ proc place_keepouts {} {
   set cut 0
   set left [$core xMin]
   foreach lane $lanes {
-    incr cut [cut_rows_in_box $left [$lane yMin] [$lane xMin] [$core yMax]]
+    incr cut [cut_rows_in_box $left [$lane yMin] [$lane xMin] [channel_top $left [$lane xMin]]]
     set left [$lane xMax]
   }
-  incr cut [cut_rows_in_box $left [[lindex $lanes end] yMin] [$core xMax] [$core yMax]]
+  incr cut [cut_rows_in_box $left [[lindex $lanes end] yMin] [$core xMax] [channel_top $left [$core xMax]]]
 
   if {$cut > 0} {
     utl::report "Keep-outs: $cut rows cut."

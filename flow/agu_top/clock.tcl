@@ -1,7 +1,13 @@
 # CLOCK TREE
-# Clock wires are estimated on M5, whose resistance is far below the
-# platform's default clock estimate.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated at M5's resistance and 0.25 fF/um, against M5's
+# 0.172. The global route lays the top's clock nets about half as long again
+# as the Steiner estimate of the placement (clknet_0_clk_root 109 um for
+# 70 um), and on M5 alone the registers' clocks came 41 ps later on the
+# route of top_route_w and the partitions' clock pins 8 to 26 ps later, which
+# moved every balance made on the estimate. With this value the partitions'
+# clock pins moved within 11 ps of the registers' mean from the tree to the
+# global route, against 21 to 42 ps on M5 (top_route_y).
+set_wire_rc -clock -resistance 0.0193 -capacitance 0.25
 set cts_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_sink_cluster_size 20
@@ -74,6 +80,13 @@ set cts_setup_iterations 300
 set route_adjustment 0.10
 set route_layer_adjustments {}
 set route_setup_iterations 200
+
+# The incremental route after the repair takes some return nets much longer
+# than the repair saw them. In top_route_w sp3_rsp_data[151] reached its
+# entry register with a 681 ps slew through 59.3 fF, and -99.9 ps of setup.
+# The stage repairs once more on that route, which took the return data from
+# -152.4 to -9.0 ps in top_route_y.
+set route_final_repair 1
 
 # Clock wires run on M4 and above, as the tree was built for. On all layers
 # the router laid the trunks mostly on M2 and M3 (clknet_3_7_0_clk_root 137

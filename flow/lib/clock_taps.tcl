@@ -156,6 +156,14 @@ proc tap_lone_registers {limit master step prefix update} {
 # apart), comes nearest below that target, and more buffers stand beside it
 # while it is still more than half a step early. $update brings the
 # parasitics up to date after each buffer.
+#
+# The choice of the tap rests on a rough estimate of each buffer and its
+# wire, and a far tap can end later than the register's own leaf: in
+# top_route_w the copy into u_lane3/rst_n took three buffers over 223 um
+# and arrived at 900.5 ps against 860.0 ps before and a target of 770.5 ps.
+# A branch that ends more than half a step after the target is therefore
+# taken out again and the next tap is tried. If none arrives in time, the
+# earliest branch stays, or the old leaf where that was earlier.
 proc register_mean {skip} {
   set total 0.0
   set count 0
@@ -169,6 +177,16 @@ proc register_mean {skip} {
     incr count
   }
   return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+# A branch that a try built, as its buffers and nets in order.
+proc remove_branch {branch} {
+  foreach {buffer net} $branch {
+    odb::dbInst_destroy $buffer
+  }
+  foreach {buffer net} $branch {
+    odb::dbNet_destroy $net
+  }
 }
 
 proc tap_early_registers {patterns lead limit master step prefix update} {
@@ -194,9 +212,14 @@ proc tap_early_registers {patterns lead limit master step prefix update} {
   set target [expr {$mean - $lead}]
   utl::report [format "Early clocks: %d registers, register mean %.1f ps at SS, target %.1f ps." \
     [dict size $chosen] $mean $target]
-  # An estimate of one buffer and its stretch of wire, for the choice of the
-  # tap; the arrivals after each buffer decide the rest.
-  set buffer_estimate 20.0
+  # An estimate of each buffer and of the wire to the register, for the
+  # choice of the tap; the arrivals after each buffer decide the rest. A
+  # BUFx4f took 50 to 90 ps at SS for 75 um of the estimated wire at the top,
+  # where a flat 20 ps a buffer was assumed before. Each try costs a timing
+  # update per buffer, so at most three taps are tried.
+  set buffer_estimate 15.0
+  set wire_estimate 0.5
+  set early_tries 3
   set added 0
   set index 0
   dict for {name inst} $chosen {
@@ -210,7 +233,7 @@ proc tap_early_registers {patterns lead limit master step prefix update} {
     lassign [$inst getLocation] x y
     # Every net below the root through buffers, with its driver's arrival
     # and the point on it nearest the register.
-    set best {}
+    set candidates {}
     set pending [list [$block findNet $root]]
     while {[llength $pending] > 0} {
       set net [lindex $pending 0]
@@ -245,42 +268,78 @@ proc tap_early_registers {patterns lead limit master step prefix update} {
       set arrival [get_property [get_pins [$driver_inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
       lassign $near distance tap_x tap_y
       set spans [expr {max(1, int(ceil(double($distance) / ($limit * $dbu))))}]
-      set estimate [expr {$arrival + $spans * $buffer_estimate}]
-      if {$estimate <= $target && ($best eq {} || $estimate > [lindex $best 0])} {
-        set best [list $estimate $net $spans $tap_x $tap_y]
+      set estimate [expr {$arrival + $spans * $buffer_estimate + $wire_estimate * $distance / $dbu}]
+      if {$estimate <= $target} {
+        lappend candidates [list $estimate $net $spans $tap_x $tap_y]
       }
     }
-    if {$best eq {}} {
+    if {[llength $candidates] == 0} {
       utl::report "$name: no net of its tree arrives early enough."
       continue
     }
-    lassign $best estimate tap_net spans tap_x tap_y
     set old_net [$clock_pin getNet]
     set old_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-    set upstream $tap_net
-    for {set stage 0} {$stage < $spans + 6} {incr stage} {
-      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_${index}_$stage]
-      set buffer_net [odb::dbNet_create $block ${prefix}_${index}_$stage]
-      $buffer_net setSigType CLOCK
-      [$buffer findITerm A] connect $upstream
-      [$buffer findITerm Y] connect $buffer_net
+    set kept {}
+    set tries 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+      lassign $candidate estimate tap_net spans tap_x tap_y
+      set branch {}
+      set upstream $tap_net
+      for {set stage 0} {$stage < $spans + 6} {incr stage} {
+        set buffer [odb::dbInst_create $block $buffer_master ${prefix}_${index}_${tries}_$stage]
+        set buffer_net [odb::dbNet_create $block ${prefix}_${index}_${tries}_$stage]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $upstream
+        [$buffer findITerm Y] connect $buffer_net
+        $clock_pin disconnect
+        $clock_pin connect $buffer_net
+        set fraction [expr {min(1.0, double($stage) / $spans)}]
+        $buffer setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
+          [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
+        $buffer setPlacementStatus PLACED
+        lappend branch $buffer $buffer_net
+        global_connect
+        set upstream $buffer_net
+        eval $update
+        set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+        if {$stage >= $spans - 1 && $target - $arrival <= $step / 2.0} {
+          break
+        }
+      }
+      incr tries
+      utl::report [format "%s: tap %s, %d buffers, arrival %.1f ps against the target %.1f ps at SS." \
+        $name [$tap_net getName] [expr {$stage + 1}] $arrival $target]
       $clock_pin disconnect
-      $clock_pin connect $buffer_net
-      set fraction [expr {min(1.0, double($stage) / $spans)}]
-      $buffer setLocation [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
-        [expr {round($tap_y + ($y - $tap_y) * $fraction)}]
-      $buffer setPlacementStatus PLACED
-      incr added
-      global_connect
-      set upstream $buffer_net
-      eval $update
-      set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
-      if {$stage >= $spans - 1 && $target - $arrival <= $step / 2.0} {
+      if {$kept eq {} || $arrival < [lindex $kept 0]} {
+        if {$kept ne {}} {
+          remove_branch [lindex $kept 2]
+        }
+        set kept [list $arrival $tap_net $branch [expr {$stage + 1}]]
+      } else {
+        remove_branch $branch
+      }
+      if {$arrival - $target <= $step / 2.0 || $tries == $early_tries} {
         break
       }
+      $clock_pin connect $old_net
+      eval $update
     }
+    lassign $kept arrival tap_net branch count
+    if {$arrival >= $old_arrival} {
+      remove_branch $branch
+      $clock_pin connect $old_net
+      eval $update
+      utl::report [format "%s: no tap arrives before its own leaf (%.1f ps on %s), which it keeps." \
+        $name $old_arrival [$old_net getName]]
+      incr index
+      continue
+    }
+    $clock_pin connect [lindex $branch end]
+    eval $update
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    incr added [expr {[llength $branch] / 2}]
     utl::report [format "%s: clock from %s, %d buffers, arrival %.1f ps (was %.1f ps on %s) against the target %.1f ps at SS." \
-      $name [$tap_net getName] [expr {$stage + 1}] $arrival $old_arrival [$old_net getName] $target]
+      $name [$tap_net getName] $count $arrival $old_arrival [$old_net getName] $target]
     # Wire buffers left driving nothing go, up the chain.
     set net $old_net
     while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {

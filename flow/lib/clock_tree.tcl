@@ -334,6 +334,9 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 # top_route_v). Each pin therefore gets a chain of its own from the
 # partitions' buffer, one buffer every partition_clock_spacing um along the
 # way and the last at the pin, so that no wire is long enough to move it.
+# The way runs along y first: from a partitions' buffer at a pin on the
+# north edge it follows the channel down to the band, where the rows are,
+# rather than the lanes' top edge, which has none.
 if {[info exists partition_clock_spacing] && [llength $partition_clocks] > 0} {
   set chain_master [[ord::get_db] findMaster $cts_root_buffer]
   set spacing [ord::microns_to_dbu $partition_clock_spacing]
@@ -350,10 +353,10 @@ if {[info exists partition_clock_spacing] && [llength $partition_clocks] > 0} {
     $iterm disconnect
     for {set index 1} {$index <= $count} {incr index} {
       set along [expr {$length * $index / $count}]
-      set run_x [expr {min($along, abs($pin_x - $start_x))}]
-      set x [expr {$start_x + ($pin_x >= $start_x ? $run_x : -$run_x)}]
-      set rise [expr {$along - $run_x}]
+      set rise [expr {min($along, abs($pin_y - $start_y))}]
       set y [expr {$start_y + ($pin_y >= $start_y ? $rise : -$rise)}]
+      set run_x [expr {$along - $rise}]
+      set x [expr {$start_x + ($pin_x >= $start_x ? $run_x : -$run_x)}]
       set buffer [odb::dbInst_create $block $chain_master clk_chain_${name}_$index]
       set net [odb::dbNet_create $block clk_chain_${name}_$index]
       $net setSigType CLOCK
