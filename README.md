@@ -28,52 +28,42 @@ follow the store descriptors pushed to a lane, an expired or read-held
 pending write drains ahead of reads and of entries ranked only by a full
 buffer, and the register crossing's halves reset each other through a
 four-phase handshake, so that a fabric reset never tears a PUSH and a reset
-of any width or spacing replays no command. It changed again in the merge
+of any width or spacing replays no command. It changed in the merge
 partition at 429b660 to 0a36953 (`runs/merge_rtl_g.rst`): reads and
-first-class drains of a port take turns while both wait, so that a port
-whose credits return one at a time no longer gives every credit to drains
-while other lanes write, and the drain choice keeps four copies of its full
-flag and joins its levels by quarter, which takes 49 ps off its placement.
-Each fault has a directed run that fails on its base and passes now (`make
-directed`, `make directed-base`). The lane RTL did not change, and the lane
-is **signed off** at it (`runs/lane_route_i.rst`, `SIGNOFF PASS
-agu_lane-base`): a timing repair on the routed wires (stage 5_5) took out
-two delay buffers by which the routed repair had over-delayed the ungated
-registers on estimated wires, and repaired hold at SS, TT and FF and the
-slews. Its utilization (53.31%) stays open against 48%. Rebuilt from
-synthesis at f31fcd7 the lane does not repeat that layout after its
-detailed route: the rebuilt final stage reads -15.9 ps, and sign-off of the
-rebuild gives SIGNOFF FAIL on one output budget missed by 16.4 ps (a scan
-output in functional mode) and three clock pins at 62.03 ps of slew at TT
-against 60 ps (`runs/lane_route_i.rst`, Rebuild). The merge partition
-is being laid out at 0a36953 (`runs/merge_route_i.rst`): -65.1 ps after its
-tree and -98.6 ps at global route (TNS -5.053 ns, no overflow). Its first
-detailed route came down to 102 markers after pass 16 and was stopped with
-its session. Built again from synthesis on another machine, it repeated
-its placement, tree and congestion exactly but read -277.5 ps at global
-route, for a cause we have not found. Its detailed route then ended with
-26 markers after 20 passes and reads -456.1 ps on its extraction (TNS
--107.967 ns), through one net of the slot grant's fan-out that is routed
-the long way through the strip; its routed repairs, views and sign-off
-are open. Its layout at 109c4e7
-(`runs/merge_route_h.rst`) read -88.4 ps at global route and ended its
-detailed route with 42 markers, and serves only as a record. The top was
-placed at 109c4e7 on the floorplan of `runs/top_route_n.rst` and taken
-through its tree and global route on an early view of the merge partition
-(`runs/top_route_o.rst`): no overflow, and -169.9 ps on a scratchpad return
-net that the global route makes about six times its length. Its detailed
-route on that database gave 50,956 markers after pass 0
-(`runs/top_route_p.rst`). Placed again at f31fcd7 and taken through its
-tree and global route on early views of both rebuilt partitions, the top
-now gives each partition clock pin a buffer chain of its own, which takes
-the global route from -114.2 to -100.2 ps (TNS -7.656 to -1.057 ns,
-`runs/top_route_v.rst`); the clock stage's balances still drift by 25 to
-45 ps on the routed clock wires, and a trial that timed the clock on a
-global route in the tree stage stopped in its repair (run x, same record). The merge and top figures in the table that name
-`merge_route_e`, `merge_route_f`, `top_route_g` or `top_route_l` are of the
-layouts of the RTL before the repairs. The top has no GDS or sign-off. Figures that rest on the
-typical-only SRAM views or on the partitions' abstracts or early views are
-estimates.
+first-class drains of a port take turns while both wait, and the drain
+choice keeps four copies of its full flag. It changed there again at
+b385408 (`runs/merge_rtl_h.rst`): released and new reads of a port take
+turns while both wait, so that reads which drains keep releasing no longer
+hold back a new read, and a write of its line, without bound. Each fault
+has a directed run that fails on its base and passes now (`make directed`,
+`make directed-base`).
+
+The lane RTL did not change, and the lane is **signed off** at it
+(`runs/lane_route_i.rst`, `SIGNOFF PASS agu_lane-base`, 29 passed). The
+signed-off database of that record was lost with its machine; the lane
+rebuilt from synthesis at f31fcd7 missed one output budget and three TT
+clock slews, and the routed timing repair now closes both (be94ae3): +3.6
+ps setup at SS, +1.4 ps hold at FF and 51.6 ps worst clock slew at TT on the
+rebuilt database. Its utilization (53.31%) stays open against 48%.
+
+The merge partition is being laid out at b385408 (`runs/merge_route_j.rst`):
+-98.7 ps after its tree, and -175.7 ps at global route (TNS -15.440 ns, hold
+-46.6 ps, no overflow), whose detailed route is running. The global route
+stage now routes the strip afresh around its last repair (`route_fresh`),
+because the incremental route had given a repeater net of that repair 351
+ps of wire (-345.4 ps), which was also why the merge's global route at
+0a36953 did not repeat (`runs/merge_route_i.rst`). Its routed repairs, views
+and sign-off are open, and its layout at 0a36953 serves only as a record.
+The top has not been laid out at b385408. On the placement of
+`runs/top_route_v.rst` and early views of both partitions, its clock stage
+now keeps the clk port buffer at its pin, estimates clock wires at 0.25
+fF/um and tries the reset copies' early clocks by measured arrival, which
+takes its global route from -100.2 to -47.7 ps (TNS -0.897 ns, hold -37.1
+ps, `runs/top_route_y.rst`). The merge and top figures in the table that
+name `merge_route_e`, `merge_route_f`, `top_route_g` or `top_route_l` are
+of the layouts of the RTL before the repairs. The top has no GDS or
+sign-off. Figures that rest on the typical-only SRAM views or on the
+partitions' abstracts or early views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -81,22 +71,22 @@ estimates.
 | strided loads | 1.0 element a lane-cycle | 1.0000 | bench `+test=strided` |
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
-| setup at SS, lane | 943 ps met | +1.7 ps signed off (worst `u_addrgen/first` into `u_addrgen/partial[3][31]`) | `runs/lane_route_i.rst` |
-| setup at SS, merge | 943 ps met | -300.3 ps on the final database's extraction (TNS -140.2 ns), worst `u_in/check_addr[99]` into `u_check/fresh_waiting[1]` through the address fan-out to 64 comparators; at 0a36953 -98.6 ps at global route (TNS -5.053 ns, no overflow), worst a read slot's valid flag into port 3's arbitration register | `runs/merge_route_e.rst`, `runs/merge_route_i.rst` |
-| setup at SS, top (estimate) | 943 ps met | on the partitions' final views of the previous layouts, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); on early views of the rebuilt partitions with the reset copies clocked early, -49.2 ps after the tree; at the repaired RTL on an early merge view, -61.1 ps after the tree and -169.9 ps at global route (worst a scratchpad return bit into the crossbar) | `runs/top_route_g.rst`, `runs/top_route_l.rst`, `runs/top_route_o.rst` |
-| hold at FF | 0 or better | lane +3.7 ps signed off (+14.8 ps at TT, `runs/lane_route_i.rst`); merge -6.6 ps on the final database of the RTL before the repairs, +5.1 ps at global route at 0a36953; top -25.6 ps at global route on the early merge view (estimate) | same runs |
-| port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 27.9 ps signed off (`runs/lane_route_i.rst`); merge 101.5 ps on one register (`u_in/req_ready[3]`), which the clock stage now taps from a clock gate's feed (2.0 ps from the gated mean on estimated wires, `runs/merge_route_f.rst`) | same runs |
+| setup at SS, lane | 943 ps met | +3.6 ps signed off on the rebuilt lane with the closure repair (worst `u_addrgen/partial[3][31]`); +1.7 ps on the lost database of the first sign-off | `runs/lane_route_i.rst` |
+| setup at SS, merge | 943 ps met | -300.3 ps on the final database of the RTL before the repairs (TNS -140.2 ns); at b385408 -175.7 ps at global route (TNS -15.440 ns, no overflow), worst a read slot's held flag into `u_in/req_ready[3]` through the slot grant | `runs/merge_route_e.rst`, `runs/merge_route_j.rst` |
+| setup at SS, top (estimate) | 943 ps met | on early views of both partitions with the clock at its pin, -25.8 ps after the tree and -47.7 ps at global route (`top_route_y`, worst lane 3's descriptor ready into `u_descq`); on the partitions' final views of the previous layouts, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); on early views of the rebuilt partitions with the reset copies clocked early, -49.2 ps after the tree; at the repaired RTL on an early merge view, -61.1 ps after the tree and -169.9 ps at global route (worst a scratchpad return bit into the crossbar) | `runs/top_route_y.rst`, `runs/top_route_g.rst`, `runs/top_route_l.rst`, `runs/top_route_o.rst` |
+| hold at FF | 0 or better | lane +1.4 ps signed off (+16.4 ps at TT, `runs/lane_route_i.rst`); merge -6.6 ps on the final database of the RTL before the repairs, -46.6 ps at global route at b385408 before the routed repair; top -37.1 ps at global route on early views (estimate, `top_route_y`) | same runs |
+| port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 32.4 ps signed off (`runs/lane_route_i.rst`); merge 101.5 ps on one register (`u_in/req_ready[3]`) of the RTL before the repairs, which the clock stage now taps from a clock gate's feed (`runs/merge_route_f.rst`) | same runs |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 48,628 / 55,416 / 17,852 | signoff record, `runs/merge_route_h.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 53.31% on its signed-off database (`runs/lane_route_i.rst`), merge 35.13% on the final database of the RTL before the repairs and 36.42% at global route at 0a36953 (`runs/merge_route_i.rst`) | `make utilization`, same runs |
+| utilization, partitions | 48% | lane 53.31% on the database of its first sign-off, not measured again on the rebuild (`runs/lane_route_i.rst`), merge 35.13% on the final database of the RTL before the repairs and 36.54% at global route at b385408 (`runs/merge_route_j.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 22.95% on its signed-off database (`lane_route_i`), merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 284.58 um (1.806) | `make outline`, `runs/top_place_f.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
 | crossbar band (DR2) | no overflow | no overflow after 12 extra rounds on the 78.84 um strip with the partitions' slew limit (`top_route_g`) | `runs/top_route_g.rst`, `runs/dr2_band.rst` |
 | merge route (DR8) | no overflow | no overflow at global route with the data pins spread (`merge_route_d`); detailed route ends with 5 markers after 20 passes (`merge_route_e`) | `runs/merge_route_d.rst`, `runs/merge_route_e.rst` |
-| static IR drop | 3% a rail, 1% a partition | lane VDD 0.41%, VSS 0.40% signed off (`runs/lane_route_i.rst`); merge VDD 0.75%, VSS 0.74% | same runs |
+| static IR drop | 3% a rail, 1% a partition | lane 0.40% signed off (`runs/lane_route_i.rst`); merge VDD 0.75%, VSS 0.74% on the layout before the repairs | same runs |
 | DRC and LVS | no class of error beyond a stock block's | lane: DRC, routing and LVS pass on its signed-off database (`lane_route_i`); merge: DRC passes, LVS 3 shorts (5 routing markers) | same runs |
 | coverage | 90% of lines and branches | passes at every level | `signoff run --only coverage` in CI |
-| mutants | 85% of 30 and 70% of 20 | every level passes; merge 28 of 30 and 17 of 20 | `runs/merge_mutants.rst`, CI |
+| mutants | 85% of 30 and 70% of 20 | every level passes; merge 29 of 30 and 16 of 20 at b385408 | `runs/merge_mutants.rst`, CI |
 | scan chains | 8 a partition, 9 at the top | all shift through on the lane's and the merge partition's final databases | `make scan-shift` |
 
 What is closed:
@@ -133,32 +123,26 @@ What is closed:
 
 What is open:
 
-* The layout and sign-off of the merge partition and the top at the
-  repaired RTL (0a36953): the merge partition's detailed route, routed
-  repairs, views and sign-off (`runs/merge_route_i.rst`), and the top on
-  the partitions' final views (`runs/top_route_o.rst`,
-  `runs/top_route_p.rst`, `runs/top_route_q.rst`, `runs/top_route_v.rst`).
-  The merge partition's global route at 0a36953 does not repeat between
-  two builds (-98.6 and -277.5 ps, `runs/merge_route_i.rst`). The merge and top items below describe the
-  layouts of the RTL before the repairs, whose causes and remedies carry
-  over.
+* The layout and sign-off of the merge partition and the top at b385408:
+  the merge partition's detailed route (running), routed repairs, views
+  and sign-off (`runs/merge_route_j.rst`), and the top on the partitions'
+  final views (`runs/top_route_y.rst` for its latest clock and route
+  trials). The global route stage's repairs still run on incremental
+  estimates, and a fresh route after a repair takes part of it back
+  (-88.1 to -175.7 ps on the merge partition). The merge and top items
+  below describe the layouts of the RTL before the repairs, whose causes
+  and remedies carry over.
 * Lane (`runs/lane_route_i.rst`): signed off, with utilization at 53.31%
   against 48% (`make utilization` fails, pending row `lane_utilization`).
-  The clock stage and the routed repair balance the ungated registers on
-  estimated wires, which read 38 ps early against the routed ones; the
-  timing repair on the routed wires corrects that after the route, not
-  before it.
+  Hold at FF is +1.4 ps on one scan hop, under the 10 ps margin that flat
+  timing at the top may need. The signed-off database of the first
+  sign-off does not rebuild exactly from the flow; the rebuild signs off
+  with the closure repair.
 * Merge partition (`runs/merge_route_e.rst`, `runs/merge_route_f.rst`): the
   signed-off layout is at older RTL and its final stage came straight from
   the detailed route, without the routed repair (-300.3 ps at SS, 5
   routing markers with 3 LVS shorts, 35.13% utilization on a strip whose
-  height its east-west wiring sets). At the candidate RTL the check's split
-  address copies and encode (`runs/merge_rtl_c.rst` to `runs/merge_rtl_e.rst`)
-  and the clock stage's tap for the lane 3 ready register bring the
-  partition to -52.3 ps after the tree and -18.1 ps at global route (TNS
-  -0.100 ns, hold -4.1 ps, no overflow). Its detailed route (about four
-  hours and 34 GB at 8 threads), routed repair, final stage and sign-off
-  are open.
+  height its east-west wiring sets).
 * Top (`runs/top_route_i.rst` to `runs/top_route_m.rst`): the floorplan keeps
   a 24.4 um queue fence behind a 2.16 um strip without rows along the
   queue memory's pins; on it the previous partitions' final views gave a
@@ -182,22 +166,26 @@ What is open:
 * The ECO revision (`doc/eco.rst`): its patches, bench runs and sign-off
   configurations exist, and their lock, design, bench, mutants and
   coverage checks pass at every level (`make eco-signoff-function`). Its strided rate (0.6348 against 1.0) is pending on the
-  scratchpad team's approval of the bank mapping. No layout ECO has run,
-  so there is no ECO database, equivalence check, cell count on a routed
-  database or ECO sign-off.
+  scratchpad team's approval of the bank mapping. The layout ECO scripts
+  are on branch `eco-layout`, not yet merged; the lane's layout ECO on its
+  signed-off database and its ECO sign-off are running there, and the
+  merge partition's wait for its final database.
 * The lane's routed repair names one net of its own, `net9333`
   (`eco_extra_nets` in `flow/agu_lane/route_eco.tcl`), whose wires it
-  destroys before its route because that route once stopped on it. At the
-  signed-off layout (`runs/lane_route_i.rst`, flow of be54061) it names a
-  hold buffer's net and changes nothing else; it stays in the flow so that
-  the signed-off lane rebuilds exactly, and runs in the routed repair only.
+  destroys before its route because that route once stopped on it. In the
+  rebuilt and signed-off lane it names the net of a hold buffer
+  (`hold9341` to `hold14604`), which the repair routes again, and changes
+  nothing else. The present layout does not need it, but taking it out
+  of the build means running the lane's routed repair and every stage
+  after it, and the sign-off, again, which has not been done.
 
 ## RTL freeze
 
-The RTL is not frozen yet. The candidate is `rtl/` at 0a36953, the last
+The RTL is not frozen yet. The candidate is `rtl/` at b385408, the last
 commit that changed it (the repairs of `runs/rtl_repairs_a.rst`, the drain
-choice's timing of `runs/merge_rtl_f.rst`, and the turns and drain choice
-copies of `runs/merge_rtl_g.rst`). The
+choice's timing of `runs/merge_rtl_f.rst`, the turns and drain choice
+copies of `runs/merge_rtl_g.rst`, and the turns of released and new reads
+of `runs/merge_rtl_h.rst`). The
 layouts of the earlier candidate (eb7809b) left misses in layout, clock
 trees and the top's floorplan, not in the RTL. The freeze is declared once
 every level has been laid out at this RTL and the top has its GDS and a
