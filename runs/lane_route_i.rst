@@ -236,3 +236,11 @@ Still open:
 * The repeater's wires came out 13.5 ps slower than their estimate
   (+18.6 ps at SS in a trial on the rebuilt database, +5.1 ps routed).
 * Both steps have not yet run on the merge partition.
+
+``signoff run signoff/agu_lane.toml -j 2 --record --out
+build/agu_lane_signoff_record`` on the same database (be94ae3) wrote the
+figures of this layout into ``runs/signoff.csv`` (setup +3.55 ps, hold +1.39
+ps, 28 passed)::
+
+  SIGNOFF PASS agu_lane-base: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record

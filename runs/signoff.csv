@@ -4,18 +4,18 @@ agu_lane-base,bench_return_to_load_cycles,6
 agu_lane-base,bench_store_beats_per_cycle,0.5
 agu_lane-base,bench_strided_elements_per_lane_cycle,1
 agu_lane-base,bench_unit_stride_gb_per_s,271.47
-agu_lane-base,cell_area_um2,7753.94
+agu_lane-base,cell_area_um2,7754.74
 agu_lane-base,core_area_um2,17769.4
 agu_lane-base,die_area_um2,18354
 agu_lane-base,excepted_endpoints,0
 agu_lane-base,exceptions,2
-agu_lane-base,hold_slack_ns,0.00369
+agu_lane-base,hold_slack_ns,0.001394
 agu_lane-base,period_ns,0.943
-agu_lane-base,power_mw,42.7881
-agu_lane-base,setup_slack_ns,0.00166
+agu_lane-base,power_mw,42.7891
+agu_lane-base,setup_slack_ns,0.003552
 agu_lane-base,synth_cells,48628
 agu_lane-base,timed_endpoints,40100
-agu_lane-base,wire_length_um,519440
+agu_lane-base,wire_length_um,519790
 agu_merge-base,bench_first_request_cycles_after_hold,13
 agu_merge-base,bench_return_to_load_cycles,6
 agu_merge-base,bench_store_beats_per_cycle,0.5
