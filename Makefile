@@ -401,6 +401,55 @@ eco-cells: $(addprefix eco-synth-,$(LEVELS))
 	    $$base/synth_stat.txt $$eco/synth_stat.txt | sort; \
 	done
 
+# LAYOUT ECO
+# Each partition's ECO is a script on its routed database of the base
+# revision (flow/eco/LEVEL.tcl), by default the one that the final stage
+# reads, and writes build/eco/LEVEL/5_6_eco.odb with its netlist. The ECO
+# revision's final stage, GDS and views follow from it in build/eco/LEVEL.
+# ECO_SOURCE_DB names another database for a trial, such as a copy of a
+# global route, where the detailed route is skipped.
+.PHONY: eco-layout eco-final
+ECO_SOURCE_agu_lane ?= $(FINAL_SOURCE_agu_lane)
+ECO_SOURCE_agu_merge ?= $(FINAL_SOURCE_agu_merge)
+eco_source_db = $(if $(ECO_SOURCE_DB),$(ECO_SOURCE_DB),build/$(1)/$(ECO_SOURCE_$(1)).odb)
+eco_layout_inputs = flow/eco/start.tcl flow/eco/cells.tcl flow/eco/finish.tcl flow/eco/$(1).tcl flow/$(1)/eco.tcl \
+  flow/$(1)/clock.tcl $(call level_files,$(1))
+eco_synth_inputs = $(ECO_PATCHES) $(call synth_inputs,$(1))
+
+ifneq ($(filter eco-layout% eco-final%,$(MAKECMDGOALS)),)
+$(foreach level,$(filter $(if $(filter eco-layout eco-final,$(MAKECMDGOALS)),$(LEVELS),$(foreach goal,$(MAKECMDGOALS),$(lastword $(subst -, ,$(goal))))),$(LEVELS)), \
+  $(call update_stamp,eco/$(level),synth,$(call eco_synth_inputs,$(level))) \
+  $(call update_stamp,eco/$(level),eco_layout,$(call eco_layout_inputs,$(level)),threads $(THREADS) from $(call eco_source_db,$(level))) \
+  $(call update_stamp,eco/$(level),final,$(call final_inputs,$(level)) $(gds_inputs),threads $(THREADS)))
+endif
+
+eco-layout: $(addprefix eco-layout-,$(LEVELS))
+eco-final: $(addprefix eco-final-,$(LEVELS))
+eco-layout-%: $(ECO_DIR)/%/5_6_eco.odb ;
+eco-final-%: $(ECO_DIR)/%/6_final.gds ;
+
+$(ECO_DIR)/%/1_synth.v: $(ECO_DIR)/%/synth.md5
+	@$(MAKE) --no-print-directory eco-synth-$*
+
+$(ECO_DIR)/%/5_6_eco.odb: $(ECO_DIR)/%/eco_layout.md5 $(ECO_DIR)/%/1_synth.v build/%/1_synth.v $$(call eco_source_db,$$*)
+	@echo "layout ECO of $* on $(call eco_source_db,$*)"
+	@start=$$(date +%s); LEVEL=$* OUT_DIR=$(ECO_DIR)/$* SDC_FILE=constraints/$*.sdc THREADS=$(THREADS) \
+	  ECO_LAYOUT_SOURCE=$(call eco_source_db,$*) ECO_NETLIST=$(ECO_DIR)/$*/1_synth.v ECO_BASE_NETLIST=build/$*/1_synth.v \
+	  $(OPENROAD) flow/eco/$*.tcl > $(ECO_DIR)/$*/eco_layout.log 2>&1 || { tail -30 $(ECO_DIR)/$*/eco_layout.log; exit 1; }; \
+	  echo "layout ECO of $*: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/$*/runtimes.txt
+	@grep -h 'cells added\|nets routed again\|Total number of violations' $(ECO_DIR)/$*/eco_layout.log | tail -3
+	@cat $(ECO_DIR)/$*/5_6_eco.summary
+
+$(ECO_DIR)/%/6_final.odb: $(ECO_DIR)/%/final.md5 $(ECO_DIR)/%/5_6_eco.odb
+	@echo "fill and extraction of the ECO revision of $*"
+	@start=$$(date +%s); LEVEL=$* OUT_DIR=$(ECO_DIR)/$* SDC_FILE=constraints/$*.sdc THREADS=$(THREADS) ROUTE_STAGE=5_6_eco \
+	  $(OPENROAD) flow/lib/final.tcl > $(ECO_DIR)/$*/final.log 2>&1 || { tail -30 $(ECO_DIR)/$*/final.log; exit 1; }; \
+	  echo "final of the ECO revision of $*: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/$*/runtimes.txt
+	@cat $(ECO_DIR)/$*/6_final.summary
+
+$(ECO_DIR)/%/6_final.gds: $(ECO_DIR)/%/6_final.odb
+	@bash flow/lib/gds.sh $* $(ECO_DIR)/$* > $(ECO_DIR)/$*/gds.log 2>&1 || { tail -20 $(ECO_DIR)/$*/gds.log; exit 1; }
+
 # Each ECO run must fail on the base RTL with the model in the ECO revision,
 # on its own message: xorgroups on a request at the port of a[1:0], and
 # idleclose on the stale line or the line kept open.
