@@ -4,6 +4,9 @@ set eco_cell_limit 300
 set eco_units {u_check u_arb*}
 set eco_leaf_sinks 5
 
+# REPAIR
+set eco_setup_iterations 100
+
 # ROUTE
 set eco_route_end_iter 20
 

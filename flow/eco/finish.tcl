@@ -7,20 +7,27 @@ foreach inst [$block getInsts] {
 global_connect
 
 # LEGALISATION
-# Every cell of the base stays LOCKED, so that only the new cells move, each
-# from the cell it was placed on to the nearest free sites.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Every cell of the base with its own master stays LOCKED, so that only new
+# and resized cells move, each from where it was put to the nearest free
+# sites.
+proc legalize_new_cells {} {
+  global before_insts
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_new_cells
 
 # CLOCK LEAVES
 # The new flops join the leaf of the nearest ungated register of the changed
@@ -158,6 +165,51 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts $record "chain $chain length [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
 }
 close $record
+
+# REPAIR OF THE NEW NETS
+# The new nets are routed globally first, so that repair judges them on the
+# route's estimate, as the base's global route stage did. Copied behind a
+# bank-group XNOR2x1, the first level of a group tree drew 31 fF and 321 ps
+# of slew where the base drove it from an INVx5, and its paths missed setup
+# by 38 ps on the route's estimate, while placement estimates showed no miss.
+global_route -end_incremental
+
+# After the session's own edits, repair stopped with EST-0104 (inconsistent
+# parasitics state) on the route's estimate alone. An estimate on placement
+# first clears it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+# Every net of the base whose pins the ECO left alone is held dont_touch,
+# and setup repair only buffers, so that only the nets that the ECO made or
+# loaded gain buffers or new driver sizes. Held cells would refuse the
+# buffers ahead of their pins (RSZ-3006), and the repair's last gasp swapped
+# the threshold of 198 cells of the base. An address bit of a bank select,
+# u_in/_7921_ (INVx1), reached 319 ps of slew once it also fed the XNOR2.
+set held {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+repair_design
+repair_timing -setup -setup_margin 0 -max_iterations $eco_setup_iterations -sequence "buffer,split" \
+  -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -skip_size_down -skip_vt_swap -skip_crit_vt_swap \
+  -skip_last_gasp
+foreach net $held {
+  $net setDoNotTouch 0
+}
+global_route -start_incremental
+legalize_new_cells
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before_insts [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+global_connect
 
 # CELLS AGAINST THE LIMIT
 set added [llength $new_insts]
