@@ -405,9 +405,9 @@ eco-cells: $(addprefix eco-synth-,$(LEVELS))
 # Each partition's ECO is a script on its routed database of the base
 # revision (flow/eco/LEVEL.tcl), by default the one that the final stage
 # reads, and writes build/eco/LEVEL/5_6_eco.odb with its netlist. The ECO
-# revision's final stage, GDS and views follow from it in build/eco/LEVEL.
-# ECO_SOURCE_DB names another database for a trial, such as a copy of a
-# global route, where the detailed route is skipped.
+# revision's final stage and GDS follow from it in build/eco/LEVEL, beside
+# its synthesis. ECO_SOURCE_DB names another database for a trial, such as a
+# copy of a global route, where the detailed route is skipped.
 .PHONY: eco-layout eco-final
 ECO_SOURCE_agu_lane ?= $(FINAL_SOURCE_agu_lane)
 ECO_SOURCE_agu_merge ?= $(FINAL_SOURCE_agu_merge)
@@ -431,10 +431,10 @@ eco-final-%: $(ECO_DIR)/%/6_final.gds ;
 $(ECO_DIR)/%/1_synth.v: $(ECO_DIR)/%/synth.md5
 	@$(MAKE) --no-print-directory eco-synth-$*
 
-$(ECO_DIR)/%/5_6_eco.odb: $(ECO_DIR)/%/eco_layout.md5 $(ECO_DIR)/%/1_synth.v build/%/1_synth.v $$(call eco_source_db,$$*)
+$(ECO_DIR)/%/5_6_eco.odb: $(ECO_DIR)/%/eco_layout.md5 $(ECO_DIR)/%/1_synth.v $$(call eco_source_db,$$*)
 	@echo "layout ECO of $* on $(call eco_source_db,$*)"
 	@start=$$(date +%s); LEVEL=$* OUT_DIR=$(ECO_DIR)/$* SDC_FILE=constraints/$*.sdc THREADS=$(THREADS) \
-	  ECO_LAYOUT_SOURCE=$(call eco_source_db,$*) ECO_NETLIST=$(ECO_DIR)/$*/1_synth.v ECO_BASE_NETLIST=build/$*/1_synth.v \
+	  ECO_LAYOUT_SOURCE=$(call eco_source_db,$*) ECO_NETLIST=$(ECO_DIR)/$*/1_synth.v \
 	  $(OPENROAD) flow/eco/$*.tcl > $(ECO_DIR)/$*/eco_layout.log 2>&1 || { tail -30 $(ECO_DIR)/$*/eco_layout.log; exit 1; }; \
 	  echo "layout ECO of $*: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/$*/runtimes.txt
 	@grep -h 'cells added\|nets routed again\|Total number of violations' $(ECO_DIR)/$*/eco_layout.log | tail -3

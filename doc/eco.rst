@@ -196,7 +196,8 @@ run             what it checks
 Commands and results
 --------------------
 
-Every command ran with two threads. No layout stage ran.
+Every command ran with two threads. The layout ECO and its runs are
+described in the next section.
 
 =================================================================== ============================================
 command                                                             result
@@ -229,6 +230,213 @@ In ``make eco-bench`` the ECO revision gives 271.47 GB/s in the workload run,
 0.6348 elements a lane cycle in the strided run, 0.500 store beats a cycle,
 13 cycles from HOLD to the first request and 6 cycles from return to load.
 
+Layout ECO
+----------
+
+Each ECO is a script on its partition's routed database of the base
+revision. ``make eco-layout-LEVEL`` runs ``flow/eco/LEVEL.tcl`` on the
+database that the base revision's final stage reads
+(``build/LEVEL/5_5_timing_eco.odb``) and writes ``build/eco/LEVEL/5_6_eco.odb``
+with its netlist ``5_6_eco.v`` and the chain record ``scan_chains.txt``. The
+base build folder is only read. ``make eco-final-LEVEL`` runs the flow's own
+final stage and GDS on that database in ``build/eco/LEVEL``. With the ECO
+synthesis in ``build/eco/LEVEL/1_synth.v`` these are the files that the ECO
+revision's sign-off reads (``-D build=build/eco``). For a trial,
+``ECO_SOURCE_DB`` names another database, and one without detailed wires is
+routed only globally.
+
+Both scripts share a start and a finish (``flow/eco/start.tcl`` and
+``flow/eco/finish.tcl``), with the limits and settings of each level in
+``flow/LEVEL/eco.tcl``:
+
+* The start loads the database with both corners and the layout
+  constraints, records every cell's master and place and every net's pins,
+  and makes a global route in the session. It times the design on that
+  route's estimate and turns the route incremental. The detailed wires are
+  left as they are.
+* The level script finds its objects by query, makes the new cells and nets,
+  and puts each new cell on a cell of the base beside its loads or drivers.
+* The finish legalizes with every cell of the base LOCKED, so that only new
+  cells move. A new flop joins the clock leaf of the nearest ungated register
+  of the changed unit (``eco_units``), at most five new flops a leaf, and
+  enters a scan chain ahead of a register of the same leaf, from which it
+  takes the shift enable. No chain is added, and the chains are traced
+  again into ``scan_chains.txt``.
+* The new nets are then routed globally and repaired on that route's
+  estimate (``repair_design`` and a setup repair that only buffers), with
+  every net of the base that the ECO leaves alone held dont_touch. The new
+  cells, and any driver that the repair resized, are legalized again.
+* Cells added, moved, resized and removed are counted against
+  ``eco_cell_limit`` (300), and the stage stops above it. Nets whose pins
+  changed and the nets of new cells lose their wires, the incremental global
+  route takes them, and the detailed route runs to pass 20
+  (``eco_route_end_iter``), followed by the antenna check.
+* The report gives timing before and after on the global route's estimate,
+  at SS for setup and FF for hold, and the worst paths through the new cells
+  in ``5_6_eco_paths.rpt``.
+
+Lane
+~~~~
+
+Synthesis keeps the names of registers (``u_coalesce/line_valid[0]$_SDFFE_PN0P_``)
+but not of the logic between them, so the lane script finds its objects as
+follows.
+
+=============================== ================================================================
+object                          found as
+=============================== ================================================================
+``line_valid``, ``victim``,     registers of ``u_coalesce`` by name, which give 4 lines, 2 victim
+``line_tag``                    bits and 26 tag bits a line
+idle count registers            registers of ``lane_coalesce`` in the ECO netlist that the
+                                database lacks, 5 a line, named as there
+                                (``line_idle[0][0]$_SDFF_PP1_``) so that equivalence pairs them
+``load_go``, ``alloc``          the nets ``queue_push`` and ``alloc``, which must be driven from
+                                ``u_coalesce``
+``match[line]``                 the net of ``u_coalesce`` with the smallest fan-in that reaches
+                                all 26 tag bits of the line and its ``line_valid``, and no
+                                register of another position. Its polarity follows from
+                                ``line_valid`` held at 0 by case analysis. Here it is the
+                                inverted output of the tag compare's last NAND2
+                                (``u_coalesce/_1518_`` for line 0).
+=============================== ================================================================
+
+Each line then takes 22 cells, and two inverters of the victim bits serve
+every line. The count flops are the scan twins (``SDFHx1``) and give only QN,
+so the count logic works on the inverted bits.
+
+====================================================== ================================ =====
+function                                               cells                            count
+====================================================== ================================ =====
+allocation of this position (``alloc & victim == n``)  AND2 of the victim bits           1
+``match`` made true                                    INV                               1
+``restart = alloc & here | load_go & match``           AO22                              1
+idle count                                             SDFHx1                            5
+next count (``restart ? 1 : count + 1``)               NOR2, NOR3, NOR2, AND2 for the   13
+                                                       carries, OR2 for bit 0, XNOR2 or
+                                                       XOR2 and NOR2 for bits 1 to 4
+idle close                                             OA31 ahead of ``line_valid.D``    1
+====================================================== ================================ =====
+
+The idle close masks the base's next state of ``line_valid`` as
+``D & (~line_valid | ~count[4] | restart)``, which equals the patched RTL,
+because allocation restarts the count and wins over every close. The lane
+therefore gains 4 x 22 + 2 = 90 cells, 20 of them flops, against the estimate
+of 92 from synthesis. The five flops of a count share a leaf, because the
+count's own paths are short.
+
+Merge partition
+~~~~~~~~~~~~~~~
+
+``merge_bank_select`` is a module of its own in both netlists, and the ECO
+synthesis maps each of its five instances to four XNOR2 cells. The merge
+script copies those cells from the ECO netlist. The flat database has lost
+the module's ports, and in the base revision its group is the same net as
+``line_addr[1:0]``, so ``flow/eco/module_ports.tcl`` queries the hierarchical
+ECO netlist in OpenSTA for each instance's cells and for the leaf pins beyond
+each port bit, which are the drivers of its address and the loads of its
+group. Every other module is the same in both netlists, so these pins name
+cells of the database.
+
+* The cells stand by the drivers of the six address bits that they read and
+  take the copy of each bit in its buffer tree nearest to them, so that the
+  address nets, which also feed the tag compares, gain only short stubs.
+  Cells of the check fence join its group. Placed at their loads instead, on
+  a copy of ``4_cts``, the stubs slowed ``u_in/in_addr[80]`` to the
+  pipeline's clock gates from -183.5 to -293.0 ps.
+* Each base group load must reach the root of its base bit
+  (``eco_base_group``, which is ``line_addr[1:0]``) through buffers. A load
+  whose pins repair swapped is found on its other input, and the stage stops
+  on any other mismatch. The buffers between root and load are copied behind
+  the new group, so that the 128 D pins of the entries' group registers in
+  ``u_pending`` keep the drive that repair built for them.
+* A clone that repair made and that reads a group bit's root is reported,
+  because the query cannot tell whether it is a group load. None was found.
+
+Runs
+~~~~
+
+The routed databases of the base revision's default source
+(``5_5_timing_eco``) did not exist yet, so the stage ran on copies of earlier
+ones in ``build/eco/LEVEL/source``, at four threads. The detailed routes
+(``5_2_route``) are the only routed databases among them, the lane's without
+markers and the merge partition's with 26. Their runs are the whole stage,
+detailed route included. The lane's trial on its global route ran with the
+scripts of commit ``8e3f315``, before the repair of the new nets, and the
+other runs with those of this revision.
+
+===== ==================== ======== ===== ===== ======= ===== ====== ========== ====================
+level source copy          detailed cells cells cells   flops nets   markers    runtime
+                           route    added moved resized       routed after the
+                                                              again  route
+===== ==================== ======== ===== ===== ======= ===== ====== ========== ====================
+lane  ``5_1_route_global`` no       90    0     0       20    116               2 min
+lane  ``5_2_route``        yes      90    0     0       20    116    0          46 min
+merge ``5_1_route_global`` no       59    0     0       0     105               13 min
+merge ``5_2_route``        yes      54    0     2       0     100    unfinished stopped after 80 min
+===== ==================== ======== ===== ===== ======= ===== ====== ========== ====================
+
+No cell of the base moved in any run. On the merge partition's global route
+the 59 cells are the 20 XNOR2 cells, 20 copied buffers, 6 buffers of
+``repair_design`` on 3 group nets and 13 of the setup repair. On its detailed
+route ``repair_design`` added 14 buffers on 8 nets and resized two drivers of
+address bits that feed the new cells. The lane's detailed route started from
+490 markers after its first pass, where new cells stood on wires of the
+base, had 116 and 94 after the next two and ended clean, with no antenna
+violation.
+The merge partition's detailed route started from 3,250 markers after its
+first pass and stood at 2,534 halfway through its second. It was stopped with
+its session, so that run saved no database, and its timing after the ECO was
+not reached.
+
+Timing on the global route's estimate, before and after the ECO in the same
+session, at SS for setup and FF for hold:
+
+===== ==================== ===================== ================= ===================== ==================
+level source copy          setup WNS             setup TNS         hold WNS              through new cells,
+                                                                                         setup / hold
+===== ==================== ===================== ================= ===================== ==================
+lane  ``5_1_route_global`` -8.0, -8.0 ps         -0.009, -0.009 ns -8.6, -8.6 ps         +157.2 / +22.2 ps
+lane  ``5_2_route``        +32.2, +32.2 ps       0, 0              -31.7, -31.7 ps       +223.3 / +22.3 ps
+merge ``5_1_route_global`` -69.9, -69.9 ps       -1.133, -1.133 ns -26.2, -26.2 ps       +48.6 / +32.8 ps
+merge ``5_2_route``        +45.2 ps, not reached 0, not reached    -37.2 ps, not reached
+===== ==================== ===================== ================= ===================== ==================
+
+The misses are the base's own, since these databases come before the base's
+routed repair stages, and no path through a new cell fails. In the merge
+partition the slowest paths through new cells run from ``u_check/apply_addr``
+through both XNOR2 cells and the copied tree to the group registers of
+``u_pending``. Before the repair of the new nets they missed by 38.2 ps.
+
+On the lane's routed ECO we also ran the final stage, and the same stage on
+the source copy for the base, both with fill and extracted parasitics:
+
+=================== ========= ========= ======== ==================
+lane database       setup WNS setup TNS hold WNS through new cells,
+                                                 setup / hold
+=================== ========= ========= ======== ==================
+base, ``5_2_route`` -42.4 ps  -1.504 ns +1.3 ps
+ECO, ``5_6_eco``    -42.3 ps  -1.363 ns +1.3 ps  +153.3 / +22.4 ps
+=================== ========= ========= ======== ==================
+
+The worst path of both is ``u_staging/line_bypass`` to
+``u_load_rotate/first_data[402]``, which the base's routed repair stages
+close. The ECO database has the same 61 pins over the slew limit as the
+base at this stage, none on a new net. The scan chain 6 now holds 1,129
+flops and the others 1,109 or 1,110.
+
+Checks of the ECO databases:
+
+================================================================================ =================================================
+command                                                                          result
+================================================================================ =================================================
+``signoff run signoff/agu_lane.toml --only equiv -D rev=eco -D build=build/eco`` PASS, 6 of 6 items, compared with ``scan_en = 0``
+the same with ``-D build`` on a folder that holds the ECO synthesis and a trial  PASS, 6 of 6 items on each
+database as ``6_final.odb``: the lane on its global route, the merge partition
+on its clock tree and on its global route
+``scripts/scan_shift.sh`` on the lane's ECO of its global route and on its       8 chains, 8,894 flops, PASS
+routed ``6_final``
+================================================================================ =================================================
+
 What was not run
 ----------------
 
@@ -239,12 +447,15 @@ What was not run
   again on the base revision either, because its RTL and its stimulus are
   unchanged.
 * Gate-level simulation of the ECO netlists was not run.
-* The scan shift simulation, the merge comparison and the line copy check were
-  not run on the ECO copy.
-* There is no layout ECO yet. No ECO script ran on a routed database, so there
-  is no count of cells added and moved there, no equivalence check of the ECO
-  netlists against the patched RTL, and no sign-off of the partitions or the top
-  in the ECO revision. Every cell figure above is from synthesis.
+* The merge comparison and the line copy check were not run on the ECO copy.
+  The scan shift simulation ran only on the lane's ECO layout.
+* The layout ECO ran only on copies of early databases, because the base
+  revision's ``5_5_timing_eco`` did not exist yet. Its cell counts and timing
+  will change on that database, whose routed repair stages add hold buffers
+  and move clock taps.
+* Sign-off of the partitions and the top in the ECO revision was not run.
+  Of its checks only ``equiv`` ran, against the ECO synthesis, and ``rtl``
+  against the patched RTL did not. The merge partition has no routed ECO database yet.
 
 Open items
 ----------

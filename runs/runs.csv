@@ -117,3 +117,5 @@ top_route_m,agu_top,3_place,-46.6,-0.052,0.0,5894,,5000.8,d32c639,repaired RTL b
 merge_route_g,agu_merge,3_place,-152.4,-7.996,0.0,,,10001.6,7231c0a,repaired merge RTL with the drain rank by timer ticks; 55522 cells after synthesis; worst paths inside u_pending from the presented-entry registers through the rank select and level pick into candidate_first_q and level_pick_q; stopped after placement
 top_route_n,agu_top,3_place,-4.1,-0.011,0.0,5491,,4909.5,0ce3183,west-end trials at 2 threads on the main build's placed partitions; five-round probes: a (slave fence 8.64 um east of the queue fence) 7104 overflow and 187 west-end tiles with 1985 nets across x = 75 um; b (u_cdc in a 12.96 um strip below the slave and the queue fence 19.0 um) 5491 and 0 with 1607 across x = 70 um against 5894 and 288 in top_route_m; b made the default
 merge_rtl_f,agu_merge,3_place,-34.8,-0.422,-6.7,,,10114.7,109c4e7,candidate and presented entries also kept one-hot (held_q) for steps 1 and 2 and an entry picked when no level above its own key has an entry (no level priority or key encode); same choice in every cycle (merge_compare against 7231c0a passes); 55416 cells and 12806 flops after synthesis; 65408 cells 30.42% placed at 2 threads; worst u_pending/group_ok_q[0] into level_pick_q[44]; 7231c0a placed -152.4 ps TNS -7.996 ns from present_entry_q through the level encode
+eco_layout_lane_a,agu_lane,6_final of 5_6_eco,-42.3,-1.363,1.3,,0,7809.5,0ccc63e,layout ECO on a copy of 5_2_route with fill and extraction; 90 cells added and 0 moved (20 scan flops on 4 coalescer leaves); detailed route 490 markers after pass 0 and 0 after pass 4; base from the same copy -42.4 TNS -1.504 hold +1.3; equiv and scan shift pass
+eco_layout_merge_a,agu_merge,5_6_eco (global route),-69.9,-1.133,-26.2,,,12125.6,0ccc63e,layout ECO on a copy of 5_1_route_global on the global route's estimate; 59 cells added and 0 moved; base -69.9 TNS -1.133 hold -26.2; paths through new cells +48.6 ps after repair of the new nets (-38.2 before); equiv passes

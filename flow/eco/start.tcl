@@ -7,7 +7,6 @@ source flow/eco/cells.tcl
 # into the ECO build folder. The base folder is never written.
 set source_db $::env(ECO_LAYOUT_SOURCE)
 set eco_netlist $::env(ECO_NETLIST)
-set base_netlist $::env(ECO_BASE_NETLIST)
 set detail_route [expr {[info exists ::env(ECO_DETAIL_ROUTE)] ? $::env(ECO_DETAIL_ROUTE) : 1}]
 read_timing_views
 read_db $source_db
