@@ -108,3 +108,47 @@ Open
   ``rtl/lane_coalesce.v`` line 110); the check passes.
 * The timing repair has run only on the lane. Its late-register step moved
   nothing here and has not yet been seen to act.
+
+Rebuild
+-------
+
+The build folder was lost with its machine, and the lane was built again
+from synthesis at f31fcd7 with ``make THREADS=4 ROUTE_THREADS=8
+route-agu_lane``. Synthesis (48,628 cells), placement (48.34%), the tree
+(-48.0 ps, TNS -0.937 ns) and the global route (0.0 ps, 57,503 cells,
+53.18%) gave the figures of ``lane_route_h``. The detailed route ended
+with no marker after 13 passes (29,442 markers after the first) in 3,489
+s. Its routed repair was stopped once after extraction, to leave the
+memory to the merge partition's detailed route, and ran after that route
+had ended (``make THREADS=4 ROUTE_THREADS=8 views-agu_lane``): the routed
+repair in 3,262 s with no marker left, the supply marker repair with no
+marker, and the timing repair in 1,694 s. The timing repair took out the
+same two delay buffers as in the signed-off run (ungated mean 334.9 to
+299.1 ps against 297.8 ps gated) but changed 47 instances and routed 50
+nets again, against 65 and 61, so the databases are no longer the same
+after the detailed route. The rebuilt final stage reads -15.9 ps of setup
+(TNS -0.016 ns) and 0.0 ps of hold, against +1.7 ps and +3.7 ps for the
+signed-off database. The signed-off lane therefore does not rebuild
+exactly from the present flow.
+
+The rebuilt views were signed off as ``signoff run signoff/agu_lane.toml
+-j 4 --out build/agu_lane_signoff_rebuild``, without ``--record``. Every
+check that had ended 40 minutes in passed (lock, placement, size,
+structure, grid, design, LVS, equivalence, macros, crossings, power,
+routing, RTL, parasitics, electrical, corners, bench, coverage and IR
+drop) but one::
+
+  FAIL  slack        35 of 36 items passed, 2132 s
+        fail output_setup/func/SS: -0.016371 ns (at least 0),
+        u_load_rotate/first_data[353]$_DFF_P_/QN to scan_out[2]; 1 of 1137 endpoints miss
+
+A scan output misses its functional-mode output budget by 16.4 ps at SS.
+The run ended after 3,186 s with a second miss, in the clock slews::
+
+  FAIL  clocks       8 of 10 items passed, 2993 s
+        fail slew/func/TT: 62.03 ps (at most 60), u_coalesce/line_tag[1][0]$_DFFE_PP_/CLK; 3 of 8874 pins over
+  SIGNOFF FAIL agu_lane-base (not signed off): 27 passed; failed: slack, clocks
+
+The mutants, DRC, SDC, gate simulation and record checks passed. The
+rebuild is therefore not signed off, and the signed-off figures above
+remain those of the original databases.

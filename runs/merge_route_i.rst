@@ -89,3 +89,55 @@ pass   markers
 Its memory stood at about 37 GB. The build folder was lost with the
 machine, so the partition was built again from synthesis with the same
 command and thread counts (second start, below).
+
+Second start
+------------
+
+Synthesis, placement and the tree repeated the first start exactly
+(58,016 cells after synthesis, -71.6 ps placed, -65.1 ps and TNS -3.694
+ns after the tree). The global route also repeated its congestion (M2
+52.62%, M3 47.01%, M4 54.09%, M6 40.80%, no overflow) and its first
+repair (1,176 setup and 1,694 hold endpoints, 238 hold buffers), but it
+ended elsewhere: -277.5 ps (TNS -25.890 ns), hold +5.1 ps, 84,588 cells
+and 36.44%, against -98.6 ps and 84,565 cells in the first start. The
+repair's own figures were -50.0 ps after its first round and -72.9 ps
+after its last, so the loss shows only in the report after the final
+legalisation. The worst path is the one of the first start
+(``u_check/slot_valid[1]`` into ``u_arb3/arb_addr_q``), and on it one
+buffer of the slot grant's fan-out in ``u_arb3`` now reads 326.6 ps
+(``load_slew10524``, a wire from ``wire10525`` that drives 62.9 fF). We
+have not found what differs between the two starts: the inputs, the
+thread counts and the first repair are the same, and the stage ran
+beside other jobs this time. It took 3,620 s against 5,221 s.
+
+Its detailed route was killed by the kernel for memory during pass 0
+(31,958 markers at 70% of the pass, 28 GB), while the lane's routed
+repair and a trial of the lane's layout ECO ran beside it, and was
+started again alone.
+
+The restarted detailed route ran alone at 12 threads and ended after its
+20 passes with 26 markers, in 9,132 s at a peak of 36.0 GB:
+
+====== =======
+pass   markers
+====== =======
+0      60,424
+1      24,010
+3      6,040
+5      1,689
+10     260
+15     62
+20     26
+====== =======
+
+Extracted (``make THREADS=8 ROUTE_THREADS=12 build/agu_merge/5_2_route.spef``,
+106 s) and timed in its own session at SS and FF with the flow's
+constraints, the routed database reads -456.1 ps of setup (TNS -107.967
+ns) and -3.9 ps of hold. The worst path is again ``u_check/slot_valid[1]``
+into ``u_arb3/arb_addr_q[15]``, now with 389.8 ps into
+``u_arb3/load_slew10524`` on the net of ``u_arb3/wire10525``, which has 15
+loads in a box of 86.5 x 20.8 um and carries 74.2 fF, about three times
+the capacitance that its half-perimeter would give. The slot grant's
+fan-out is repaired on estimated wires and then routed the long way
+through the strip, and the routed repair (``make route-eco-agu_merge``),
+which would buffer it again on the routed wires, has not run.

@@ -117,5 +117,10 @@ top_route_m,agu_top,3_place,-46.6,-0.052,0.0,5894,,5000.8,d32c639,repaired RTL b
 merge_route_g,agu_merge,3_place,-152.4,-7.996,0.0,,,10001.6,7231c0a,repaired merge RTL with the drain rank by timer ticks; 55522 cells after synthesis; worst paths inside u_pending from the presented-entry registers through the rank select and level pick into candidate_first_q and level_pick_q; stopped after placement
 top_route_n,agu_top,3_place,-4.1,-0.011,0.0,5491,,4909.5,0ce3183,west-end trials at 2 threads on the main build's placed partitions; five-round probes: a (slave fence 8.64 um east of the queue fence) 7104 overflow and 187 west-end tiles with 1985 nets across x = 75 um; b (u_cdc in a 12.96 um strip below the slave and the queue fence 19.0 um) 5491 and 0 with 1607 across x = 70 um against 5894 and 288 in top_route_m; b made the default
 merge_rtl_f,agu_merge,3_place,-34.8,-0.422,-6.7,,,10114.7,109c4e7,candidate and presented entries also kept one-hot (held_q) for steps 1 and 2 and an entry picked when no level above its own key has an entry (no level priority or key encode); same choice in every cycle (merge_compare against 7231c0a passes); 55416 cells and 12806 flops after synthesis; 65408 cells 30.42% placed at 2 threads; worst u_pending/group_ok_q[0] into level_pick_q[44]; 7231c0a placed -152.4 ps TNS -7.996 ns from present_entry_q through the level encode
+merge_route_i_b,agu_merge,5_1_route_global,-277.5,-25.890,5.1,0,,12115.3,f31fcd7,second start at 0a36953 RTL; synthesis to tree identical to the first start; global route same congestion and first repair but -277.5 ps against -98.6 ps after the final legalisation (84588 cells 36.44%); detailed route killed for memory in pass 0 and restarted alone
+top_route_v,agu_top,5_1_route_global,-114.2,-7.656,-52.6,0,,5270.0,f31fcd7,early views of both partitions; balance by feedthrough slack with 29 delay buffers; tree -50.3 ps; lane 3 clock pin on a 110 um leaf wire (48.7 to 86.6 ps at global route); worst lane 3 descriptor ready into the queue head
+top_route_w,agu_top,5_1_route_global,-100.2,-1.057,-44.0,0,,5276.7,2db766e,as top_route_v with a buffer chain to each partition clock pin every 60 um; tree -58.7 ps hold -7.8 ps; worst lane 3 reset copy clocked early and scratchpad return bits into the crossbar
+top_route_x,agu_top,3_place,,,,,,,d98666e,trial of the clock timed on a global route in the tree stage; balance with 33 delay buffers leaves every feedthrough input at or above zero but one merge input at -2.6 ps; the stage stopped in its setup repair with EST-0104 twice and wrote no database; taken out in e5a247c
+merge_route_i_b_route,agu_merge,5_2_route,-456.1,-107.967,-3.9,,26,,f31fcd7,second start's detailed route alone at 12 threads: 26 markers after 20 passes in 9132 s at 36.0 GB peak; timed on its extraction: worst u_check/slot_valid[1] into u_arb3/arb_addr_q with 389.8 ps on the net of u_arb3/wire10525 (74.2 fF in an 86.5 x 20.8 um box); routed repair not run
 eco_layout_lane_a,agu_lane,6_final of 5_6_eco,-42.3,-1.363,1.3,,0,7809.5,0ccc63e,layout ECO on a copy of 5_2_route with fill and extraction; 90 cells added and 0 moved (20 scan flops on 4 coalescer leaves); detailed route 490 markers after pass 0 and 0 after pass 4; base from the same copy -42.4 TNS -1.504 hold +1.3; equiv and scan shift pass
 eco_layout_merge_a,agu_merge,5_6_eco (global route),-69.9,-1.133,-26.2,,,12125.6,0ccc63e,layout ECO on a copy of 5_1_route_global on the global route's estimate; 59 cells added and 0 moved; base -69.9 TNS -1.133 hold -26.2; paths through new cells +48.6 ps after repair of the new nets (-38.2 before); equiv passes

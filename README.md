@@ -40,10 +40,22 @@ is **signed off** at it (`runs/lane_route_i.rst`, `SIGNOFF PASS
 agu_lane-base`): a timing repair on the routed wires (stage 5_5) took out
 two delay buffers by which the routed repair had over-delayed the ungated
 registers on estimated wires, and repaired hold at SS, TT and FF and the
-slews. Its utilization (53.31%) stays open against 48%. The merge partition
+slews. Its utilization (53.31%) stays open against 48%. Rebuilt from
+synthesis at f31fcd7 the lane does not repeat that layout after its
+detailed route: the rebuilt final stage reads -15.9 ps, and sign-off of the
+rebuild gives SIGNOFF FAIL on one output budget missed by 16.4 ps (a scan
+output in functional mode) and three clock pins at 62.03 ps of slew at TT
+against 60 ps (`runs/lane_route_i.rst`, Rebuild). The merge partition
 is being laid out at 0a36953 (`runs/merge_route_i.rst`): -65.1 ps after its
-tree and -98.6 ps at global route (TNS -5.053 ns, no overflow); its detailed
-route, repairs, views and sign-off are open. Its layout at 109c4e7
+tree and -98.6 ps at global route (TNS -5.053 ns, no overflow). Its first
+detailed route came down to 102 markers after pass 16 and was stopped with
+its session. Built again from synthesis on another machine, it repeated
+its placement, tree and congestion exactly but read -277.5 ps at global
+route, for a cause we have not found. Its detailed route then ended with
+26 markers after 20 passes and reads -456.1 ps on its extraction (TNS
+-107.967 ns), through one net of the slot grant's fan-out that is routed
+the long way through the strip; its routed repairs, views and sign-off
+are open. Its layout at 109c4e7
 (`runs/merge_route_h.rst`) read -88.4 ps at global route and ended its
 detailed route with 42 markers, and serves only as a record. The top was
 placed at 109c4e7 on the floorplan of `runs/top_route_n.rst` and taken
@@ -51,7 +63,13 @@ through its tree and global route on an early view of the merge partition
 (`runs/top_route_o.rst`): no overflow, and -169.9 ps on a scratchpad return
 net that the global route makes about six times its length. Its detailed
 route on that database gave 50,956 markers after pass 0
-(`runs/top_route_p.rst`). The merge and top figures in the table that name
+(`runs/top_route_p.rst`). Placed again at f31fcd7 and taken through its
+tree and global route on early views of both rebuilt partitions, the top
+now gives each partition clock pin a buffer chain of its own, which takes
+the global route from -114.2 to -100.2 ps (TNS -7.656 to -1.057 ns,
+`runs/top_route_v.rst`); the clock stage's balances still drift by 25 to
+45 ps on the routed clock wires, and a trial that timed the clock on a
+global route in the tree stage stopped in its repair (run x, same record). The merge and top figures in the table that name
 `merge_route_e`, `merge_route_f`, `top_route_g` or `top_route_l` are of the
 layouts of the RTL before the repairs. The top has no GDS or sign-off. Figures that rest on the
 typical-only SRAM views or on the partitions' abstracts or early views are
@@ -117,7 +135,9 @@ What is open:
   repaired RTL (0a36953): the merge partition's detailed route, routed
   repairs, views and sign-off (`runs/merge_route_i.rst`), and the top on
   the partitions' final views (`runs/top_route_o.rst`,
-  `runs/top_route_p.rst`). The merge and top items below describe the
+  `runs/top_route_p.rst`, `runs/top_route_q.rst`, `runs/top_route_v.rst`).
+  The merge partition's global route at 0a36953 does not repeat between
+  two builds (-98.6 and -277.5 ps, `runs/merge_route_i.rst`). The merge and top items below describe the
   layouts of the RTL before the repairs, whose causes and remedies carry
   over.
 * Released reads go ahead of new reads on a port, so reads that drains keep
@@ -159,8 +179,20 @@ What is open:
 * Flat timing and a whole `make signoff` have not run, since the top has no
   final database.
 * Every level is far above its cell estimate (`doc/plan.rst`).
-* The RTL freeze, and the ECO revisions. The freeze waits for every
-  level's layout at the repaired RTL and the top's GDS and sign-off.
+* The RTL freeze. It waits for every level's layout at the repaired RTL
+  and the top's GDS and sign-off.
+* The ECO revision (`doc/eco.rst`): its patches, bench runs and sign-off
+  configurations exist, and their lock, design, bench, mutants and
+  coverage checks pass at every level (`make eco-signoff-function`). Its strided rate (0.6348 against 1.0) is pending on the
+  scratchpad team's approval of the bank mapping. No layout ECO has run,
+  so there is no ECO database, equivalence check, cell count on a routed
+  database or ECO sign-off.
+* The lane's routed repair names one net of its own, `net9333`
+  (`eco_extra_nets` in `flow/agu_lane/route_eco.tcl`), whose wires it
+  destroys before its route because that route once stopped on it. At the
+  signed-off layout (`runs/lane_route_i.rst`, flow of be54061) it names a
+  hold buffer's net and changes nothing else; it stays in the flow so that
+  the signed-off lane rebuilds exactly, and runs in the routed repair only.
 
 ## RTL freeze
 
@@ -200,7 +232,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
+| `make test` | the landing checks that CI runs (`.ci/run`): signoff's lock, design, bench, mutants and coverage checks of every level, its lock, design and bench checks of the ECO revision's configurations, the four-state reset check and the project's RTL checks with their bad cases, the lane through global placement with its floorplan check, and early sign-off of every level; ends with `N passed, N failed` |
 | `make model` | the two Murphi models of the merge protocol (about five minutes, outside CI) |
 | `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `timing-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, the timing repair on the routed wires, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (4 for the lane, 8 for the merge partition) and one `ROUTE_THREADS` for its detailed routes (8 and 12), as `scripts/signoff_all.sh` does |
 | `make views-<level>` | the hand-off views of a level in `build/views/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
@@ -210,6 +242,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
 | `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history); since d961ddb the drain order differs from that base on purpose, so `make merge-compare` fails, and it serves only for RTL up to b25773c |
 | `make directed`, `directed-base` | the top bench's seven directed runs (stores done beside a beat taken ahead, a write beside read streams and beside a full buffer, a read and a write of one line beside three lanes' store streams on a port whose credits return one at a time, busy during a store, a fabric reset during a PUSH, short core resets in mid-traffic, and two resets in a row), on the working tree's RTL, and on that of their bases read from git (`scarceread` on `DIRECTED_TURN_BASE`, default `cdf3f54`, the others on `DIRECTED_BASE`, default `b25773c`), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same seven as an extra bench |
+| `make eco-rtl`, `eco-bench`, `eco-directed`, `eco-directed-base`, `eco-stimulus`, `eco-cells`, `eco-signoff-function` | the ECO revision (`doc/eco.rst`): the patched copy of the RTL in `build/eco/rtl`, the bench on it with `AGU_ECO`, the two ECO runs on it and on the base RTL, the base stimulus against that of `5fd6828`, the ECO synthesis of both partitions against the base, and the lock, design, bench, mutants and coverage checks of `signoff/agu_lane_eco.toml`, `agu_merge_eco.toml` and `agu_top_eco.toml`, one level after another (about an hour, outside CI) |
 | `make merge-lines`, `merge-lines-bad` | the top bench's runs that drain pending entries, with a checker bound into `merge_pending` that holds the drain's copy of each line to its tag (outside CI, since each build takes over two minutes) |
 | `make crossings LEVEL= DB=` | nets across each vertical line of a placed level, traced to their source, against the horizontal tracks |
 | `make review` | the floorplan runs of the design review (DR2, DR8, DR9, DR10) |
