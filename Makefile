@@ -70,8 +70,10 @@ update_stamp = $(shell mkdir -p build/$(1) && \
   else mv build/$(1)/$(2).md5.new build/$(1)/$(2).md5; fi)
 
 # Only the levels that the goals build have their stamps checked, so that a
-# make of one level, or of a check, leaves the others' stamps alone.
-stamp_goals := $(if $(MAKECMDGOALS),$(MAKECMDGOALS),all)
+# make of one level, or of a check, leaves the others' stamps alone. The ECO
+# revision's goals name a level too, but only read its final database, so
+# they never stamp the base revision's stages.
+stamp_goals := $(filter-out eco-%,$(if $(MAKECMDGOALS),$(MAKECMDGOALS),all))
 # A floorplan check stamps only the level it reads, so that a check of one
 # partition at its own thread count leaves the other's stamps alone.
 stamp_levels := $(foreach level,$(LEVELS),$(if $(or $(findstring $(level),$(stamp_goals)), \
@@ -402,42 +404,50 @@ eco-cells: $(addprefix eco-synth-,$(LEVELS))
 	done
 
 # LAYOUT ECO
-# Each partition's ECO is a script on its routed database of the base
-# revision (flow/eco/LEVEL.tcl), by default the one that the final stage
-# reads, and writes build/eco/LEVEL/5_6_eco.odb with its netlist. The ECO
-# revision's final stage and GDS follow from it in build/eco/LEVEL, beside
-# its synthesis. ECO_SOURCE_DB names another database for a trial, such as a
-# copy of a global route, where the detailed route is skipped.
-.PHONY: eco-layout eco-final
-ECO_SOURCE_agu_lane ?= $(FINAL_SOURCE_agu_lane)
-ECO_SOURCE_agu_merge ?= $(FINAL_SOURCE_agu_merge)
-eco_source_db = $(if $(ECO_SOURCE_DB),$(ECO_SOURCE_DB),build/$(1)/$(ECO_SOURCE_$(1)).odb)
-eco_layout_inputs = flow/eco/start.tcl flow/eco/cells.tcl flow/eco/finish.tcl flow/eco/$(1).tcl flow/$(1)/eco.tcl \
-  flow/$(1)/clock.tcl $(call level_files,$(1))
+# Each partition's ECO is a script (flow/eco/LEVEL.tcl) on the base
+# revision's final database, build/LEVEL/6_final.odb, which is also the start
+# of the [frozen] table in signoff/LEVEL_eco.toml. It writes
+# build/eco/LEVEL/5_6_eco.odb with its netlist, and the flow's final stage,
+# GDS and views follow in build/eco/LEVEL and build/eco/views, where the ECO
+# configurations read them. ECO_SOURCE_DB names another database for a
+# trial, such as a copy of a global route, where the detailed route is
+# skipped.
+# The base database is read and never built from here, so that an ECO goal
+# cannot rebuild or restamp the base revision's layout. Its checksum is part
+# of the ECO stamp instead, so the ECO runs again whenever the base's final
+# database changes.
+.PHONY: eco-layout eco-final eco-views
+eco_source_db = $(if $(ECO_SOURCE_DB),$(ECO_SOURCE_DB),build/$(1)/6_final.odb)
+eco_layout_inputs = $(call eco_source_db,$(1)) flow/eco/start.tcl flow/eco/cells.tcl flow/eco/finish.tcl \
+  flow/eco/$(1).tcl $(ECO_SCRIPTS_$(1)) flow/$(1)/eco.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
+ECO_SCRIPTS_agu_merge := flow/eco/module_ports.tcl
 eco_synth_inputs = $(ECO_PATCHES) $(call synth_inputs,$(1))
+eco_layout_goals := eco-layout% eco-final% eco-views%
 
-ifneq ($(filter eco-layout% eco-final%,$(MAKECMDGOALS)),)
-$(foreach level,$(filter $(if $(filter eco-layout eco-final,$(MAKECMDGOALS)),$(LEVELS),$(foreach goal,$(MAKECMDGOALS),$(lastword $(subst -, ,$(goal))))),$(LEVELS)), \
+ifneq ($(filter $(eco_layout_goals),$(MAKECMDGOALS)),)
+$(foreach level,$(filter $(if $(filter eco-layout eco-final eco-views,$(MAKECMDGOALS)),$(LEVELS),$(foreach goal,$(filter $(eco_layout_goals),$(MAKECMDGOALS)),$(lastword $(subst -, ,$(goal))))),$(LEVELS)), \
   $(call update_stamp,eco/$(level),synth,$(call eco_synth_inputs,$(level))) \
-  $(call update_stamp,eco/$(level),eco_layout,$(call eco_layout_inputs,$(level)),threads $(THREADS) from $(call eco_source_db,$(level))) \
+  $(call update_stamp,eco/$(level),eco_layout,$(call eco_layout_inputs,$(level)),threads $(THREADS)) \
   $(call update_stamp,eco/$(level),final,$(call final_inputs,$(level)) $(gds_inputs),threads $(THREADS)))
 endif
 
 eco-layout: $(addprefix eco-layout-,$(LEVELS))
 eco-final: $(addprefix eco-final-,$(LEVELS))
+eco-views: $(addprefix eco-views-,$(LEVELS))
 eco-layout-%: $(ECO_DIR)/%/5_6_eco.odb ;
 eco-final-%: $(ECO_DIR)/%/6_final.gds ;
 
 $(ECO_DIR)/%/1_synth.v: $(ECO_DIR)/%/synth.md5
 	@$(MAKE) --no-print-directory eco-synth-$*
 
-$(ECO_DIR)/%/5_6_eco.odb: $(ECO_DIR)/%/eco_layout.md5 $(ECO_DIR)/%/1_synth.v $$(call eco_source_db,$$*)
+$(ECO_DIR)/%/5_6_eco.odb: $(ECO_DIR)/%/eco_layout.md5 $(ECO_DIR)/%/1_synth.v
+	@test -f $(call eco_source_db,$*) || { echo "$(call eco_source_db,$*) is missing: the base revision's final stage (make final-$*) comes first"; exit 1; }
 	@echo "layout ECO of $* on $(call eco_source_db,$*)"
 	@start=$$(date +%s); LEVEL=$* OUT_DIR=$(ECO_DIR)/$* SDC_FILE=constraints/$*.sdc THREADS=$(THREADS) \
 	  ECO_LAYOUT_SOURCE=$(call eco_source_db,$*) ECO_NETLIST=$(ECO_DIR)/$*/1_synth.v \
 	  $(OPENROAD) flow/eco/$*.tcl > $(ECO_DIR)/$*/eco_layout.log 2>&1 || { tail -30 $(ECO_DIR)/$*/eco_layout.log; exit 1; }; \
 	  echo "layout ECO of $*: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_DIR)/$*/runtimes.txt
-	@grep -h 'cells added\|nets routed again\|Total number of violations' $(ECO_DIR)/$*/eco_layout.log | tail -3
+	@grep -h 'fillers removed\|cells added\|nets routed again\|Total number of violations' $(ECO_DIR)/$*/eco_layout.log | tail -4
 	@cat $(ECO_DIR)/$*/5_6_eco.summary
 
 $(ECO_DIR)/%/6_final.odb: $(ECO_DIR)/%/final.md5 $(ECO_DIR)/%/5_6_eco.odb
@@ -483,9 +493,9 @@ eco-stimulus:
 	git worktree remove --force $$checkout; \
 	exit $$status
 
-# The ECO revision's sign-off configurations, function checks only, since the
-# layout ECO has no database yet. The levels run one after another, because
-# the mutants of each take about ten minutes at two jobs.
+# The ECO revision's sign-off configurations, function checks only, which
+# need no layout. The levels run one after another, because the mutants of
+# each take about ten minutes at two jobs.
 .PHONY: eco-signoff-function
 ECO_CONFIGS := agu_lane_eco agu_merge_eco agu_top_eco
 ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -665,31 +675,35 @@ clock-gate-assert-bad:
 # HAND-OFF VIEWS
 # Each level's views come from its final database: the abstract, one timing
 # model a corner, each written in a session of its own, the netlist, the
-# extracted parasitics, the functional constraints and the GDS.
+# extracted parasitics, the functional constraints and the GDS. The
+# arguments are the level, its build folder, the views folder and the goal's
+# prefix, so the ECO revision's partitions get their own views beside their
+# final databases.
 VIEW_CORNERS := SS TT FF
 VIEW_DIR := build/views
 
 define view_rules
-views-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(1)/$(1)_$(corner).lib) $(VIEW_DIR)/$(1)/$(1).lef $(VIEW_DIR)/$(1)/$(1).sdc
+$(4)-$(1): $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)/$(1)_$(corner).lib) $(3)/$(1)/$(1).lef $(3)/$(1)/$(1).sdc
 
-$(VIEW_DIR)/$(1)/$(1).lef: build/$(1)/6_final.gds
+$(3)/$(1)/$(1).lef: $(2)/6_final.gds
 	@mkdir -p $$(@D)
-	@cp build/$(1)/6_final.gds $$(@D)/$(1).gds
-	@cp build/$(1)/6_final.v $$(@D)/$(1).v
-	@cp build/$(1)/6_final.spef $$(@D)/$(1).spef
-	@PARTITION=$(1) PLACED_DB=build/$(1)/6_final.odb OUT_DIR=$$(@D) THREADS=$(THREADS) \
+	@cp $(2)/6_final.gds $$(@D)/$(1).gds
+	@cp $(2)/6_final.v $$(@D)/$(1).v
+	@cp $(2)/6_final.spef $$(@D)/$(1).spef
+	@PARTITION=$(1) PLACED_DB=$(2)/6_final.odb OUT_DIR=$$(@D) THREADS=$(THREADS) \
 	  $(OPENROAD) flow/abstract/lef.tcl > $$(@D)/lef.log 2>&1 || { tail -20 $$(@D)/lef.log; exit 1; }
 
-$(VIEW_DIR)/$(1)/$(1).sdc: build/$(1)/6_final.gds
+$(3)/$(1)/$(1).sdc: $(2)/6_final.gds
 	@mkdir -p $$(@D)
-	@LEVEL=$(1) SDC_OUT=$$@ $(OPENROAD) flow/abstract/sdc.tcl > $$(@D)/sdc.log 2>&1 || { tail -20 $$(@D)/sdc.log; exit 1; }
+	@LEVEL=$(1) LEVEL_DIR=$(2) SDC_OUT=$$@ $(OPENROAD) flow/abstract/sdc.tcl > $$(@D)/sdc.log 2>&1 || { tail -20 $$(@D)/sdc.log; exit 1; }
 
-$(VIEW_DIR)/$(1)/$(1)_%.lib: build/$(1)/6_final.gds
+$(3)/$(1)/$(1)_%.lib: $(2)/6_final.gds
 	@mkdir -p $$(@D)
-	@PARTITION=$(1) PLACED_DB=build/$(1)/6_final.odb SPEF=build/$(1)/6_final.spef OUT_DIR=$$(@D) CORNER=$$* THREADS=$(THREADS) \
+	@PARTITION=$(1) PLACED_DB=$(2)/6_final.odb SPEF=$(2)/6_final.spef OUT_DIR=$$(@D) CORNER=$$* THREADS=$(THREADS) \
 	  $(OPENROAD) flow/abstract/timing.tcl > $$(@D)/timing_$$*.log 2>&1 || { tail -20 $$(@D)/timing_$$*.log; exit 1; }
 endef
-$(foreach level,$(LEVELS) agu_top,$(eval $(call view_rules,$(level))))
+$(foreach level,$(LEVELS) agu_top,$(eval $(call view_rules,$(level),build/$(level),$(VIEW_DIR),views)))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level),$(ECO_DIR)/$(level),$(ECO_DIR)/views,eco-views)))
 
 # FLAT TIMING
 # Every level's final netlist and extracted parasitics in one sta session a

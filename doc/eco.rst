@@ -366,27 +366,43 @@ outside CI, because they would add about 60 minutes of two jobs.
 Layout ECO
 ----------
 
-Each ECO is a script on its partition's routed database of the base
-revision. ``make eco-layout-LEVEL`` runs ``flow/eco/LEVEL.tcl`` on the
-database that the base revision's final stage reads
-(``build/LEVEL/5_5_timing_eco.odb``) and writes ``build/eco/LEVEL/5_6_eco.odb``
-with its netlist ``5_6_eco.v`` and the chain record ``scan_chains.txt``. The
-base build folder is only read. ``make eco-final-LEVEL`` runs the flow's own
-final stage and GDS on that database in ``build/eco/LEVEL``. With the ECO
-synthesis in ``build/eco/LEVEL/1_synth.v`` these are the files that the ECO
-revision's sign-off reads (``-D build=build/eco``). For a trial,
-``ECO_SOURCE_DB`` names another database, and one without detailed wires is
-routed only globally.
+Each ECO is a script on its partition's final database of the base
+revision, ``build/LEVEL/6_final.odb``, which is also the start of the
+``[frozen]`` table in ``signoff/LEVEL_eco.toml``. The targets build the ECO
+revision's files where its configuration reads them:
+
+======================== ======================================================================
+target                   writes
+======================== ======================================================================
+``eco-layout-LEVEL``     ``build/eco/LEVEL/5_6_eco.odb``, its netlist ``5_6_eco.v``, the chain
+                         record ``scan_chains.txt`` and ``5_6_eco.summary`` with the cell counts
+``eco-final-LEVEL``      ``build/eco/LEVEL/6_final.odb``, ``.v``, ``.spef``, ``.def`` and
+                         ``.gds``, from the flow's own final stage and GDS script
+``eco-views-LEVEL``      ``build/eco/views/LEVEL``, the abstract, timing models, netlist,
+                         parasitics, constraints and GDS that ``agu_top_eco`` reads
+======================== ======================================================================
+
+Each target also makes those above it in the table, and ``make
+eco-synth-LEVEL`` makes ``build/eco/LEVEL/1_synth.v``, the netlist that
+equivalence compares with. These goals read the base's final database but
+never build it or rewrite the base revision's stamps, so the base level's
+final stage must come first. The stage stops when that database is missing
+and runs again whenever its checksum changes. ``make signoff`` runs the
+partitions' ECO after the base revision's layout and sign-off, and then the
+three ECO configurations. No CI step runs these targets. For a trial,
+``ECO_SOURCE_DB`` names another database, and one without detailed wires
+is routed only globally.
 
 Both scripts share a start and a finish (``flow/eco/start.tcl`` and
 ``flow/eco/finish.tcl``), with the limits and settings of each level in
 ``flow/LEVEL/eco.tcl``:
 
 * The start loads the database with both corners and the layout
-  constraints, records every cell's master and place and every net's pins,
-  and makes a global route in the session. It times the design on that
-  route's estimate and turns the route incremental. The detailed wires are
-  left as they are.
+  constraints and removes the fillers, which the ECO revision's final stage
+  places again. It records every other cell's master and place and every
+  net's pins, and makes a global route in the session. It times the design
+  on that route's estimate and turns the route incremental. The detailed
+  wires are left as they are.
 * The level script finds its objects by query, makes the new cells and nets,
   and puts each new cell on a cell of the base beside its loads or drivers.
 * The finish legalizes with every cell of the base LOCKED, so that only new
@@ -488,14 +504,15 @@ cells of the database.
 Runs
 ~~~~
 
-The routed databases of the base revision's default source
-(``5_5_timing_eco``) did not exist yet, so the stage ran on copies of earlier
-ones in ``build/eco/LEVEL/source``, at four threads. The detailed routes
-(``5_2_route``) are the only routed databases among them, the lane's without
-markers and the merge partition's with 26. Their runs are the whole stage,
-detailed route included. The lane's trial on its global route ran with the
-scripts of commit ``8e3f315``, before the repair of the new nets, and the
-other runs with those of this revision.
+The stage has not yet run on the base revision's final databases. When
+these runs were made, those databases did not exist, so the stage ran on
+copies of earlier ones in ``build/eco/LEVEL/source``, at four threads. None
+of these copies holds fillers, so their removal has not been tried. The
+detailed routes (``5_2_route``) are the only routed databases among them,
+the lane's without markers and the merge partition's with 26. Their runs are
+the whole stage, detailed route included. The lane's trial on its global
+route ran with the scripts of commit ``8e3f315``, before the repair of the
+new nets, and the other runs with those of commit ``0ccc63e``.
 
 ===== ==================== ======== ===== ===== ======= ===== ====== ========== ====================
 level source copy          detailed cells cells cells   flops nets   markers    runtime
@@ -557,7 +574,8 @@ close. The ECO database has the same 61 pins over the slew limit as the
 base at this stage, none on a new net. The scan chain 6 now holds 1,129
 flops and the others 1,109 or 1,110.
 
-Checks of the ECO databases:
+Checks of the ECO databases, made before the ECO configurations existed,
+through the base configuration with its build folder set to ``build/eco``:
 
 ================================================================================ =================================================
 command                                                                          result
@@ -575,23 +593,22 @@ What was not run
 
 * A whole ``signoff run`` of an ECO configuration. It would fail on every check
   that reads the ECO database, its netlist, parasitics, views or GDS, and on
-  the frozen check, since no ECO script has written ``build/eco/LEVEL/6_final``
-  yet. The start databases ``build/LEVEL/6_final.odb`` are also absent from this
-  build folder. No pending rows stand for these checks, so that a whole run
-  says FAIL until the layout ECO exists.
+  the frozen check, since the layout ECO has not yet run on a base
+  revision's final database. No pending rows stand for these checks, so that
+  a whole run says FAIL until it has.
 * Mutants and coverage were not run again on the base revision, because its RTL
   and its stimulus are unchanged.
 * Gate-level simulation of the ECO netlists was not run.
 * The merge comparison and the line copy check were not run on the ECO copy.
   The scan shift simulation ran only on the lane's trial ECO layouts.
-* The layout ECO ran only on copies of early databases, because the base
-  revision's ``5_5_timing_eco`` did not exist yet. Its cell counts and timing
-  will change on that database, whose routed repair stages add hold buffers
-  and move clock taps. The merge partition has no routed ECO database yet.
+* The layout ECO ran only on copies of early databases. Its cell counts and
+  timing will change on the final databases, because the base's routed
+  repair stages add hold buffers and move clock taps. The merge partition has
+  no routed ECO database at all.
 * Of the sign-off checks of the ECO revision, only ``equiv`` ran on a layout,
   against the ECO synthesis, and ``rtl`` against the patched RTL did not. No
   partition or top of the ECO revision has been signed off.
-* ``make signoff`` does not run the ECO configurations yet.
+* The ECO steps of ``make signoff`` have not run.
 
 Open items
 ----------
@@ -601,12 +618,16 @@ Open items
   transposed walks) need the scratchpad team's approval of the mapping. The
   strided figure misses the top's goal of 1.0 in ``agu_top_eco``, and stands in
   ``signoff/pending`` under ``agu_top_eco:goals:bench_strided_elements_per_lane_cycle``.
-* The layout ECO script for each level. It must write
-  ``build/eco/LEVEL/6_final.odb`` and its GDS from the base revision's final
-  database, keep the register names ``line_idle`` for the new flops, and write
-  the partitions' views into ``build/eco/views`` for the top.
+* The partitions' layout ECO on the base revision's final databases, their
+  views and their sign-off. The merge partition's detailed route of the ECO
+  took 29 minutes and 33 GB for its first pass at four threads on an early
+  copy, so it must not share the machine with another large job.
+* The stage's own count of cells added and moved leaves out the fillers
+  that it removes and the final stage places again. Whether the frozen
+  check counts those fillers in ``cells_added`` and ``cells_moved`` is not
+  yet known, since no ECO has started from a filled database.
+* The top has no layout ECO script, so ``build/eco/agu_top/6_final.odb`` is
+  not made and ``agu_top_eco`` fails in ``make signoff``.
 * The fixed macros and power grid of a partition are not held by ``[frozen]``,
   because keeping the placement would also forbid the moves that the ECO may
   make.
-* ``make signoff`` must rebuild the ECO revision and run its three
-  configurations once the layout ECO exists.

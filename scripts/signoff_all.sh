@@ -50,6 +50,22 @@ for level in agu_lane agu_merge agu_top; do
   step "utilization_$level" make utilization LEVEL=$level
   step "vt_share_$level" make vt-share LEVEL=$level
 done
+
+# ECO REVISION
+# The partitions' layout ECO starts from their final databases above, and
+# its stamp holds only its own thread count. The top has no layout ECO yet,
+# so its configuration fails on the missing database.
+step eco_layout_agu_lane make THREADS=$lane_threads eco-views-agu_lane
+step eco_layout_agu_merge make THREADS=$merge_threads eco-views-agu_merge
+step signoff_agu_lane_eco signoff_level agu_lane_eco
+step signoff_agu_merge_eco signoff_level agu_merge_eco
+step signoff_agu_top_eco signoff_level agu_top_eco
+for level in agu_lane agu_merge; do
+  database=build/eco/$level/6_final.odb
+  step "scan_shift_${level}_eco" make scan-shift LEVEL=$level DB=$database SCAN_DIR=build/eco/scan
+  step "utilization_${level}_eco" make utilization LEVEL=$level DB=$database
+  step "vt_share_${level}_eco" make vt-share LEVEL=$level DB=$database
+done
 step outline make outline
 step channels make channels
 step read_latency make read-latency

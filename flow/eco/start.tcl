@@ -3,8 +3,8 @@ source flow/$level/eco.tcl
 source flow/eco/cells.tcl
 
 # SOURCE DATABASE
-# The ECO reads a routed database of the base revision and writes its own
-# into the ECO build folder. The base folder is never written.
+# The ECO reads the base revision's final database and writes its own into
+# the ECO build folder. The base folder is never written.
 set source_db $::env(ECO_LAYOUT_SOURCE)
 set eco_netlist $::env(ECO_NETLIST)
 set detail_route [expr {[info exists ::env(ECO_DETAIL_ROUTE)] ? $::env(ECO_DETAIL_ROUTE) : 1}]
@@ -18,6 +18,20 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# FILL
+# The final stage filled every free site, and detailed placement must not
+# run on a database with fillers. They are removed here and the ECO
+# revision's final stage fills again, so they are neither counted nor
+# compared below.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fillers
+  }
+}
+remove_fillers
+utl::report "$fillers fillers removed."
 
 # A database whose nets carry no detailed wires yet (a global route or a
 # clock tree, for trials of the script) is only routed globally.

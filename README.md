@@ -184,9 +184,11 @@ What is open:
 * The ECO revision (`doc/eco.rst`): its patches, bench runs and sign-off
   configurations exist, and their lock, design, bench, mutants and
   coverage checks pass at every level (`make eco-signoff-function`). Its strided rate (0.6348 against 1.0) is pending on the
-  scratchpad team's approval of the bank mapping. No layout ECO has run,
-  so there is no ECO database, equivalence check, cell count on a routed
-  database or ECO sign-off.
+  scratchpad team's approval of the bank mapping. The partitions' layout
+  ECO has run only on copies of early databases (`runs/eco_layout_a.rst`),
+  so there is no ECO database from a base revision's final database, no
+  cell count against the frozen start and no ECO sign-off. The top has no
+  layout ECO.
 * The lane's routed repair names one net of its own, `net9333`
   (`eco_extra_nets` in `flow/agu_lane/route_eco.tcl`), whose wires it
   destroys before its route because that route once stopped on it. At the
@@ -237,12 +239,13 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`.
 | `make place-<level>`, `cts-<level>`, `route-global-<level>`, `route-<level>`, `route-eco-<level>`, `marker-eco-<level>`, `timing-eco-<level>`, `final-<level>` | a partition through placement, clock tree, global and detailed route, repair on the routed database, the supply marker repair, the timing repair on the routed wires, and fill, extraction and GDS, into `build/<level>/`; `FINAL_SOURCE_<level>=5_2_route` takes the final stage straight from the detailed route; use one `THREADS` for a level's stages (4 for the lane, 8 for the merge partition) and one `ROUTE_THREADS` for its detailed routes (8 and 12), as `scripts/signoff_all.sh` does |
 | `make views-<level>` | the hand-off views of a level in `build/views/<level>/`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC |
 | `make top-place`, `top-cts`, `top-route-global`, `top-route`, `top-final` | the top with the partitions' abstracts placed, then with their final views (`PARTITION_VIEWS`, default `build/views`) through clock tree, routing, fill and GDS, into `build/agu_top/` (`TOP_THREADS=4`) |
-| `make signoff` | every level rebuilt to its views, `signoff run` on each, and the project's own checks (hours, outside CI) |
+| `make signoff` | every level rebuilt to its views, `signoff run` on each, and the project's own checks, then the partitions' layout ECO with the same checks and the three ECO configurations (hours, outside CI) |
 | `make flat-timing` | every level's final netlist and parasitics in one sta session a mode and corner |
 | `make scan-shift LEVEL=`, `utilization`, `channels`, `outline`, `vt-share`, `read-latency`, `reset-xcheck`, `clock-gate-assert` | the project's own checks; each has a `-bad` target that must fail |
 | `make merge-compare`, `merge-compare-bad` | the merge RTL against that of `COMPARE_BASE` (default `3091ec4`, read from git) under one random traffic, every output compared in every cycle (outside CI, since it needs the history); since d961ddb the drain order differs from that base on purpose, so `make merge-compare` fails, and it serves only for RTL up to b25773c |
 | `make directed`, `directed-base` | the top bench's seven directed runs (stores done beside a beat taken ahead, a write beside read streams and beside a full buffer, a read and a write of one line beside three lanes' store streams on a port whose credits return one at a time, busy during a store, a fabric reset during a PUSH, short core resets in mid-traffic, and two resets in a row), on the working tree's RTL, and on that of their bases read from git (`scarceread` on `DIRECTED_TURN_BASE`, default `cdf3f54`, the others on `DIRECTED_BASE`, default `b25773c`), where each run must fail (outside CI, since it needs the history); signoff's coverage and mutants checks run the same seven as an extra bench |
 | `make eco-rtl`, `eco-bench`, `eco-directed`, `eco-directed-base`, `eco-stimulus`, `eco-cells`, `eco-signoff-function` | the ECO revision (`doc/eco.rst`): the patched copy of the RTL in `build/eco/rtl`, the bench on it with `AGU_ECO`, the two ECO runs on it and on the base RTL, the base stimulus against that of `5fd6828`, the ECO synthesis of both partitions against the base, and the lock, design, bench, mutants and coverage checks of `signoff/agu_lane_eco.toml`, `agu_merge_eco.toml` and `agu_top_eco.toml`, one level after another (about an hour, outside CI) |
+| `make eco-layout-<level>`, `eco-final-<level>`, `eco-views-<level>` | the layout ECO of a partition on its base revision's `build/<level>/6_final.odb`, which must exist, then fill, extraction and GDS, and the views, into `build/eco/<level>/` and `build/eco/views/<level>/`, where `signoff/<level>_eco.toml` and `agu_top_eco.toml` read them; never run by CI |
 | `make merge-lines`, `merge-lines-bad` | the top bench's runs that drain pending entries, with a checker bound into `merge_pending` that holds the drain's copy of each line to its tag (outside CI, since each build takes over two minutes) |
 | `make crossings LEVEL= DB=` | nets across each vertical line of a placed level, traced to their source, against the horizontal tracks |
 | `make review` | the floorplan runs of the design review (DR2, DR8, DR9, DR10) |
