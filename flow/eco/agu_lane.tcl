@@ -58,7 +58,9 @@ foreach {variable name} {load_go queue_push alloc alloc} {
 # Synthesis keeps no name for match[line]. It is found as the net of the
 # coalescer with the smallest fan-in that reaches every tag bit of the line
 # and its line_valid, and no register of another table position, and its
-# polarity follows from line_valid held at 0 by case analysis.
+# polarity follows from line_valid held at 0 by case analysis. Buffers and
+# inverters outside the coalescer are followed too, because the base's routed
+# repairs put some of theirs (wire15457) at the lane's top on tag outputs.
 proc register_support {net} {
   global support
   set name [$net getName]
@@ -73,7 +75,8 @@ proc register_support {net} {
     set inst [$driver getInst]
     if {[is_register $inst]} {
       set result [list [regsub {\$.*} [plain_name [$inst getName]] ""]]
-    } elseif {![string match u_coalesce/* [$inst getName]]} {
+    } elseif {![string match u_coalesce/* [$inst getName]]
+              && ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
       set result [list net:$name]
     } else {
       foreach iterm [$inst getITerms] {
