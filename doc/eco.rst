@@ -449,6 +449,12 @@ idle count registers            registers of ``lane_coalesce`` in the ECO netlis
                                 (``u_coalesce/_1518_`` for line 0).
 =============================== ================================================================
 
+The search follows buffers and inverters outside ``u_coalesce`` as well.
+The base's routed repairs place some of theirs at the lane's top level, and
+one of them (``wire15457``, a BUFx2 on ``line_tag[3][25]``) cut line 3's
+compare off from a tag bit, so that the first run on the final database
+stopped with FLW-0614.
+
 Each line then takes 22 cells, and two inverters of the victim bits serve
 every line. The count flops are the scan twins (``SDFHx1``) and give only QN,
 so the count logic works on the inverted bits.
@@ -501,13 +507,43 @@ cells of the database.
 * A clone that repair made and that reads a group bit's root is reported,
   because the query cannot tell whether it is a group load. None was found.
 
-Runs
-~~~~
+Lane on its final database
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage has not yet run on the base revision's final databases. When
-these runs were made, those databases did not exist, so the stage ran on
-copies of earlier ones in ``build/eco/LEVEL/source``, at four threads. None
-of these copies holds fillers, so their removal has not been tried. The
+The lane's ECO has run on the base revision's signed-off final database
+(``runs/eco_layout_b.rst``) with ``make THREADS=4 eco-views-agu_lane``. The
+stage removed 224,896 fillers, added 90 cells, 20 of them flops, and moved
+or resized none. Its detailed route ended with no marker after seven passes
+and no antenna violation. The sign-off figures, with extracted parasitics:
+
+=================================== =================== ===================
+figure                              base                ECO
+=================================== =================== ===================
+cells added / moved (frozen check)                      90 / 0, limit 300
+setup at SS                         +3.6 ps             +3.5 ps
+hold at FF                          +1.4 ps             +0.8 ps
+hold at TT                          +16.4 ps            +16.4 ps
+clock slew at TT, worst             51.6 ps             51.6 ps
+scan shift, 8 chains                8,874 flops, PASS   8,894 flops, PASS
+=================================== =================== ===================
+
+The frozen check counts the same 90 cells as the stage, so the fillers that
+the stage removes and the final stage places again are not counted.
+``signoff run signoff/agu_lane_eco.toml -j 2`` passed 29 checks, frozen,
+equiv, rtl, slack, clocks and goals among them, and ended ``SIGNOFF FAIL``
+on ``record`` alone, because ``runs/signoff.csv`` has no row for
+``agu_lane_eco`` yet. The lane of the ECO revision is therefore not signed
+off until a run with ``--record`` has written that row.
+
+The stage needs about 20 GB at four threads on the lane, and its detailed
+route took 25 of its 34 minutes.
+
+Trials on earlier databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the final databases existed, the stage ran on copies of earlier
+ones in ``build/eco/LEVEL/source``, at four threads
+(``runs/eco_layout_a.rst``). None of these copies holds fillers. The
 detailed routes (``5_2_route``) are the only routed databases among them,
 the lane's without markers and the merge partition's with 26. Their runs are
 the whole stage, detailed route included. The lane's trial on its global
@@ -591,24 +627,18 @@ routed ``6_final``
 What was not run
 ----------------
 
-* A whole ``signoff run`` of an ECO configuration. It would fail on every check
-  that reads the ECO database, its netlist, parasitics, views or GDS, and on
-  the frozen check, since the layout ECO has not yet run on a base
-  revision's final database. No pending rows stand for these checks, so that
-  a whole run says FAIL until it has.
+* The sign-off of ``agu_lane_eco`` with ``--record``, which it needs to pass
+  its record check. No pending row stands for that check.
+* The merge partition's layout ECO on its final database, which does not
+  exist yet, and the whole ``signoff run`` of ``agu_merge_eco`` and
+  ``agu_top_eco``.
 * Mutants and coverage were not run again on the base revision, because its RTL
   and its stimulus are unchanged.
-* Gate-level simulation of the ECO netlists was not run.
+* Gate-level simulation of the merge partition's ECO netlist. That of the
+  lane passed within its sign-off run.
 * The merge comparison and the line copy check were not run on the ECO copy.
-  The scan shift simulation ran only on the lane's trial ECO layouts.
-* The layout ECO ran only on copies of early databases. Its cell counts and
-  timing will change on the final databases, because the base's routed
-  repair stages add hold buffers and move clock taps. The merge partition has
-  no routed ECO database at all.
-* Of the sign-off checks of the ECO revision, only ``equiv`` ran on a layout,
-  against the ECO synthesis, and ``rtl`` against the patched RTL did not. No
-  partition or top of the ECO revision has been signed off.
-* The ECO steps of ``make signoff`` have not run.
+* ``make utilization`` and ``make vt-share`` on the lane's ECO database.
+* The ECO steps of ``make signoff`` have not run as a whole.
 
 Open items
 ----------
@@ -618,14 +648,12 @@ Open items
   transposed walks) need the scratchpad team's approval of the mapping. The
   strided figure misses the top's goal of 1.0 in ``agu_top_eco``, and stands in
   ``signoff/pending`` under ``agu_top_eco:goals:bench_strided_elements_per_lane_cycle``.
-* The partitions' layout ECO on the base revision's final databases, their
-  views and their sign-off. The merge partition's detailed route of the ECO
-  took 29 minutes and 33 GB for its first pass at four threads on an early
-  copy, so it must not share the machine with another large job.
-* The stage's own count of cells added and moved leaves out the fillers
-  that it removes and the final stage places again. Whether the frozen
-  check counts those fillers in ``cells_added`` and ``cells_moved`` is not
-  yet known, since no ECO has started from a filled database.
+* The lane's ECO sign-off with ``--record`` (about 80 minutes at two jobs),
+  and a commit of the rows that it writes to ``runs/signoff.csv``.
+* The merge partition's layout ECO on its final database, its views and its
+  sign-off. Its detailed route of the ECO took 29 minutes and 33 GB for its
+  first pass at four threads on an early copy, so it must not share the
+  machine with another large job.
 * The top has no layout ECO script, so ``build/eco/agu_top/6_final.odb`` is
   not made and ``agu_top_eco`` fails in ``make signoff``.
 * The fixed macros and power grid of a partition are not held by ``[frozen]``,

@@ -125,3 +125,4 @@ merge_route_i_b_route,agu_merge,5_2_route,-456.1,-107.967,-3.9,,26,,f31fcd7,seco
 eco_layout_lane_a,agu_lane,6_final of 5_6_eco,-42.3,-1.363,1.3,,0,7809.5,0ccc63e,layout ECO on a copy of 5_2_route with fill and extraction; 90 cells added and 0 moved (20 scan flops on 4 coalescer leaves); detailed route 490 markers after pass 0 and 0 after pass 4; base from the same copy -42.4 TNS -1.504 hold +1.3; equiv and scan shift pass
 eco_layout_merge_a,agu_merge,5_6_eco (global route),-69.9,-1.133,-26.2,,,12125.6,0ccc63e,layout ECO on a copy of 5_1_route_global on the global route's estimate; 59 cells added and 0 moved; base -69.9 TNS -1.133 hold -26.2; paths through new cells +48.6 ps after repair of the new nets (-38.2 before); equiv passes
 merge_rtl_h,agu_merge,rtl,,,,,,,b385408,released and new reads of a port take turns while both wait (new_turn_q in merge_arb); +test=releasedread read 13 to 14 and write 97 to 146 cycles after release and beat over 8 probes against 3676 and 3681 on e7778c1
+eco_layout_lane_b,agu_lane,6_final of 5_6_eco,3.5,0.000,0.8,,0,7829.8,e5ddc18,layout ECO on the signed-off final database of lane_route_i; 90 cells added and 0 moved (20 scan flops on leaves 14 to 17); detailed route 406 markers after pass 0 and 0 after pass 6; base +3.6 TNS 0 hold +1.4; signoff agu_lane_eco SIGNOFF FAIL on record alone (no row in signoff.csv); scan shift 8 chains 8894 flops pass

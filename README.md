@@ -182,11 +182,13 @@ What is open:
 * The ECO revision (`doc/eco.rst`): its patches, bench runs and sign-off
   configurations exist, and their lock, design, bench, mutants and
   coverage checks pass at every level (`make eco-signoff-function`). Its strided rate (0.6348 against 1.0) is pending on the
-  scratchpad team's approval of the bank mapping. The partitions' layout
-  ECO has run only on copies of early databases (`runs/eco_layout_a.rst`),
-  so there is no ECO database from a base revision's final database, no
-  cell count against the frozen start and no ECO sign-off. The top has no
-  layout ECO.
+  scratchpad team's approval of the bank mapping. The lane's layout ECO
+  on its signed-off final database adds 90 cells and moves none, against
+  300, and routes clean (`runs/eco_layout_b.rst`). Its sign-off passes
+  every check but `record`, which needs a first run with `--record`, so
+  it reads SIGNOFF FAIL and the ECO lane is not signed off. The merge
+  partition's layout ECO has run only on copies of early databases
+  (`runs/eco_layout_a.rst`), and the top has no layout ECO.
 * The lane's routed repair names one net of its own, `net9333`
   (`eco_extra_nets` in `flow/agu_lane/route_eco.tcl`), whose wires it
   destroys before its route because that route once stopped on it. At the
