@@ -122,6 +122,8 @@ top_route_v,agu_top,5_1_route_global,-114.2,-7.656,-52.6,0,,5270.0,f31fcd7,early
 top_route_w,agu_top,5_1_route_global,-100.2,-1.057,-44.0,0,,5276.7,2db766e,as top_route_v with a buffer chain to each partition clock pin every 60 um; tree -58.7 ps hold -7.8 ps; worst lane 3 reset copy clocked early and scratchpad return bits into the crossbar
 top_route_x,agu_top,3_place,,,,,,,d98666e,trial of the clock timed on a global route in the tree stage; balance with 33 delay buffers leaves every feedthrough input at or above zero but one merge input at -2.6 ps; the stage stopped in its setup repair with EST-0104 twice and wrote no database; taken out in e5a247c
 merge_route_i_b_route,agu_merge,5_2_route,-456.1,-107.967,-3.9,,26,,f31fcd7,second start's detailed route alone at 12 threads: 26 markers after 20 passes in 9132 s at 36.0 GB peak; timed on its extraction: worst u_check/slot_valid[1] into u_arb3/arb_addr_q with 389.8 ps on the net of u_arb3/wire10525 (74.2 fF in an 86.5 x 20.8 um box); routed repair not run
+eco_layout_lane_a,agu_lane,6_final of 5_6_eco,-42.3,-1.363,1.3,,0,7809.5,0ccc63e,layout ECO on a copy of 5_2_route with fill and extraction; 90 cells added and 0 moved (20 scan flops on 4 coalescer leaves); detailed route 490 markers after pass 0 and 0 after pass 4; base from the same copy -42.4 TNS -1.504 hold +1.3; equiv and scan shift pass
+eco_layout_merge_a,agu_merge,5_6_eco (global route),-69.9,-1.133,-26.2,,,12125.6,0ccc63e,layout ECO on a copy of 5_1_route_global on the global route's estimate; 59 cells added and 0 moved; base -69.9 TNS -1.133 hold -26.2; paths through new cells +48.6 ps after repair of the new nets (-38.2 before); equiv passes
 merge_rtl_h,agu_merge,rtl,,,,,,,b385408,released and new reads of a port take turns while both wait (new_turn_q in merge_arb); +test=releasedread read 13 to 14 and write 97 to 146 cycles after release and beat over 8 probes against 3676 and 3681 on e7778c1
 top_route_y1,agu_top,5_1_route_global,-160.4,-1.127,-30.2,0,,5277.8,e7778c1,trial on copies of the flow; the clk channel keeps its top rows so the clk port buffer stands at its pin and the partition clock chains run along y first; clock input 13.9 ps at a 32.5 ps slew on the tree against 157.7 ps at 245.5 ps; tree -57.3 ps hold -0.5 ps; worst lane 3 reset copy on a five-buffer early clock and sp3_rsp_data[151] at an 822 ps slew
 top_route_y2,agu_top,5_1_route_global,-187.1,-1.166,-61.9,0,,5266.1,e7778c1,trial with clock wires estimated at 19.3 ohm/um and 0.25 fF/um in place of M5; tree -63.8 ps; worst two return nets after the incremental route and hold on port 3 entries behind one routed tree detour
@@ -130,3 +132,4 @@ top_route_y4,agu_top,5_1_route_global,-50.7,-0.994,-37.1,0,,5280.9,e7778c1,trial
 top_route_y5,agu_top,5_1_route_global,-47.7,-0.897,-37.1,0,,5287.7,e7778c1,global route of the top_route_y4 tree with route_final_repair; feedthrough setup and hold within 26 ps of each other; best global route of top_route_y
 top_route_y6,agu_top,5_1_route_global,-52.7,-0.330,-41.9,0,,5279.3,e7778c1,as top_route_y4 with route_final_repair but clock wires estimated on M5; tree -39.9 ps; feedthrough setup and hold 45 to 84 ps apart at global route; worst scratchpad credits into u_merge
 merge_route_j,agu_merge,5_1_route_global,-175.7,-15.440,-46.6,0,,12148.9,3c04617,b385408 RTL; route_fresh: whole global route before the last repair and after its legalisation; first fresh route -113.0 ps TNS -8.129 ns; the incremental stage of the same tree read -345.4 ps TNS -24.006 ns with u_arb2/wire10563's 88 um net at 351 ps of wire; worst u_check/slot_held[3] into u_in/req_ready[3] through an 11-load OA21x2 at 180 ps slew; detailed route started
+eco_layout_lane_b,agu_lane,6_final of 5_6_eco,3.5,0.000,0.8,,0,7829.8,e5ddc18,layout ECO on the signed-off final database of lane_route_i; 90 cells added and 0 moved (20 scan flops on leaves 14 to 17); detailed route 406 markers after pass 0 and 0 after pass 6; base +3.6 TNS 0 hold +1.4; signoff agu_lane_eco SIGNOFF FAIL on record alone (no row in signoff.csv); scan shift 8 chains 8894 flops pass
