@@ -76,12 +76,37 @@ detailed route follows are those of a negotiated route. The routed repair
 (``make route-eco-agu_merge``) repairs setup and hold on the extraction of
 the detailed route.
 
+Detailed route
+--------------
+
+The detailed route on the fresh route's guides (12 threads) converged more
+slowly than that of ``merge_route_i``'s second start on its incremental
+guides, and was stopped after pass 12, because the remaining passes would
+not have ended within the session:
+
+====== ============== ============== ============
+pass   markers        markers        elapsed
+       (this run)     (merge_route_i) (this run)
+====== ============== ============== ============
+0      61,736         60,424         28 min
+3      7,250          6,040          11 min
+5      3,703          1,689          5 min
+9      2,066          364            9 min
+10     1,577          260            14 min
+12     1,033          126            14 min
+====== ============== ============== ============
+
+Its peak was 36.7 GB. The later passes ran beside the lane's ECO sign-off
+and the CI suite, at about two threads' worth of CPU each, against three to
+four minutes a pass in ``merge_route_i``. Whether the fresh guides or the
+denser database (85,179 cells against 84,565) slow it was not found out.
+
 Open
 ----
 
-* The detailed route (started 13:05 UTC, about 2.5 hours), the routed
-  repair, supply marker repair, timing repair, final stage, views and
-  sign-off.
+* The detailed route again, alone, from the saved global route (about four
+  hours at this rate), then the routed repair, supply marker repair, timing
+  repair, final stage, views and sign-off.
 * The stage's repairs still run on incremental estimates. A repair that
   sees the fresh route of its own changes would need another route after
   each repair.

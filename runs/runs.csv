@@ -131,5 +131,5 @@ top_route_y3,agu_top,5_1_route_global,-160.4,-0.648,-30.2,0,,5280.7,e7778c1,glob
 top_route_y4,agu_top,5_1_route_global,-50.7,-0.994,-37.1,0,,5280.9,e7778c1,trial with the pin pad and chains along y and the new clock estimate and early clock tries; tree -25.8 ps hold -13.9 ps; reset pins +54.0 ps at global route; partition pins drift within 11 ps of the register mean from tree to route; worst lane 3 desc_ready into u_descq
 top_route_y5,agu_top,5_1_route_global,-47.7,-0.897,-37.1,0,,5287.7,e7778c1,global route of the top_route_y4 tree with route_final_repair; feedthrough setup and hold within 26 ps of each other; best global route of top_route_y
 top_route_y6,agu_top,5_1_route_global,-52.7,-0.330,-41.9,0,,5279.3,e7778c1,as top_route_y4 with route_final_repair but clock wires estimated on M5; tree -39.9 ps; feedthrough setup and hold 45 to 84 ps apart at global route; worst scratchpad credits into u_merge
-merge_route_j,agu_merge,5_1_route_global,-175.7,-15.440,-46.6,0,,12148.9,3c04617,b385408 RTL; route_fresh: whole global route before the last repair and after its legalisation; first fresh route -113.0 ps TNS -8.129 ns; the incremental stage of the same tree read -345.4 ps TNS -24.006 ns with u_arb2/wire10563's 88 um net at 351 ps of wire; worst u_check/slot_held[3] into u_in/req_ready[3] through an 11-load OA21x2 at 180 ps slew; detailed route started
+merge_route_j,agu_merge,5_1_route_global,-175.7,-15.440,-46.6,0,,12148.9,3c04617,b385408 RTL; route_fresh: whole global route before the last repair and after its legalisation; first fresh route -113.0 ps TNS -8.129 ns; the incremental stage of the same tree read -345.4 ps TNS -24.006 ns with u_arb2/wire10563's 88 um net at 351 ps of wire; worst u_check/slot_held[3] into u_in/req_ready[3] through an 11-load OA21x2 at 180 ps slew; detailed route stopped after pass 12 at 1033 markers (merge_route_i had 126 there)
 eco_layout_lane_b,agu_lane,6_final of 5_6_eco,3.5,0.000,0.8,,0,7829.8,e5ddc18,layout ECO on the signed-off final database of lane_route_i; 90 cells added and 0 moved (20 scan flops on leaves 14 to 17); detailed route 406 markers after pass 0 and 0 after pass 6; base +3.6 TNS 0 hold +1.4; signoff agu_lane_eco SIGNOFF FAIL on record alone (no row in signoff.csv); scan shift 8 chains 8894 flops pass

@@ -48,7 +48,9 @@ rebuilt database. Its utilization (53.31%) stays open against 48%.
 
 The merge partition is being laid out at b385408 (`runs/merge_route_j.rst`):
 -98.7 ps after its tree, and -175.7 ps at global route (TNS -15.440 ns, hold
--46.6 ps, no overflow), whose detailed route is running. The global route
+-46.6 ps, no overflow). Its detailed route converged more slowly than at
+0a36953 (1,033 markers after pass 12 against 126) and was stopped there
+with the session. The global route
 stage now routes the strip afresh around its last repair (`route_fresh`),
 because the incremental route had given a repeater net of that repair 351
 ps of wire (-345.4 ps), which was also why the merge's global route at
@@ -124,7 +126,7 @@ What is closed:
 What is open:
 
 * The layout and sign-off of the merge partition and the top at b385408:
-  the merge partition's detailed route (running), routed repairs, views
+  the merge partition's detailed route (stopped after pass 12), routed repairs, views
   and sign-off (`runs/merge_route_j.rst`), and the top on the partitions'
   final views (`runs/top_route_y.rst` for its latest clock and route
   trials). The global route stage's repairs still run on incremental
