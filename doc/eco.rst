@@ -531,9 +531,10 @@ The frozen check counts the same 90 cells as the stage, so the fillers that
 the stage removes and the final stage places again are not counted.
 ``signoff run signoff/agu_lane_eco.toml -j 2`` passed 29 checks, frozen,
 equiv, rtl, slack, clocks and goals among them, and ended ``SIGNOFF FAIL``
-on ``record`` alone, because ``runs/signoff.csv`` has no row for
-``agu_lane_eco`` yet. The lane of the ECO revision is therefore not signed
-off until a run with ``--record`` has written that row.
+on ``record`` alone, because ``runs/signoff.csv`` had no row for
+``agu_lane_eco``. The same run with ``--record`` wrote that row and gave
+``SIGNOFF PASS agu_lane_eco`` (29 passed), so the lane of the ECO revision
+is signed off (``runs/eco_layout_b.rst``).
 
 The stage needs about 20 GB at four threads on the lane, and its detailed
 route took 25 of its 34 minutes.
@@ -627,8 +628,6 @@ routed ``6_final``
 What was not run
 ----------------
 
-* The sign-off of ``agu_lane_eco`` with ``--record``, which it needs to pass
-  its record check. No pending row stands for that check.
 * The merge partition's layout ECO on its final database, which does not
   exist yet, and the whole ``signoff run`` of ``agu_merge_eco`` and
   ``agu_top_eco``.
@@ -648,8 +647,6 @@ Open items
   transposed walks) need the scratchpad team's approval of the mapping. The
   strided figure misses the top's goal of 1.0 in ``agu_top_eco``, and stands in
   ``signoff/pending`` under ``agu_top_eco:goals:bench_strided_elements_per_lane_cycle``.
-* The lane's ECO sign-off with ``--record`` (about 80 minutes at two jobs),
-  and a commit of the rows that it writes to ``runs/signoff.csv``.
 * The merge partition's layout ECO on its final database, its views and its
   sign-off. Its detailed route of the ECO took 29 minutes and 33 GB for its
   first pass at four threads on an early copy, so it must not share the

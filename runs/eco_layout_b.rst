@@ -99,13 +99,18 @@ The run ended with one failed check, ``record``, in its last second::
            error run: runs/signoff.csv has no row for agu_lane_eco: run once with --record, and commit it
    SIGNOFF FAIL agu_lane_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
-The ECO revision's lane is therefore not signed off. Every other check
-passed, and none of them needs the record. ``runs/signoff.csv`` has rows
-only for the base configurations, and a row is written only by a run with
-``--record``. That run was not started, because it takes about 80 minutes
-and the merge partition's detailed route left under 20 GB free. The next
-step is ``signoff run signoff/agu_lane_eco.toml -j 2 --record`` and a commit
-of the rows it writes.
+Every other check passed, and none of them needs the record.
+``runs/signoff.csv`` had rows only for the base configurations, and a row is
+written only by a run with ``--record``. ``signoff run
+signoff/agu_lane_eco.toml -j 2 --record --out
+build/agu_lane_eco_signoff_record`` on the same databases at 8f3f6e8 (about
+90 minutes, beside the merge partition's detailed route) wrote its 18
+figures and reads::
+
+  SIGNOFF PASS agu_lane_eco: 29 passed; not applicable: antenna, rebuilt,
+  levels, faults, record
+
+The lane of the ECO revision is signed off.
 
 =================================== =================== ===================
 sign-off figure                     base (lane_route_i) ECO

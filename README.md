@@ -170,9 +170,8 @@ What is open:
   coverage checks pass at every level (`make eco-signoff-function`). Its strided rate (0.6348 against 1.0) is pending on the
   scratchpad team's approval of the bank mapping. The lane's layout ECO
   on its signed-off final database adds 90 cells and moves none, against
-  300, and routes clean (`runs/eco_layout_b.rst`). Its sign-off passes
-  every check but `record`, which needs a first run with `--record`, so
-  it reads SIGNOFF FAIL and the ECO lane is not signed off. The merge
+  300, and routes clean, and it is signed off (`runs/eco_layout_b.rst`,
+  `SIGNOFF PASS agu_lane_eco`, 29 passed). The merge
   partition's layout ECO has run only on copies of early databases
   (`runs/eco_layout_a.rst`), and the top has no layout ECO.
 * The lane's routed repair names one net of its own, `net9333`
