@@ -28,7 +28,7 @@ repair_inputs = flow/lib/repair_design.tcl $(call level_files,$(1))
 detail_inputs = flow/lib/detail_place.tcl $(call level_files,$(1))
 clock_inputs = flow/lib/clock_tree.tcl flow/lib/clock_fixes.tcl flow/lib/clock_taps.tcl flow/scan/reorder.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 route_global_inputs = flow/lib/global_route.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
-route_inputs = flow/lib/detail_route.tcl $(call level_files,$(1))
+route_inputs = flow/lib/detail_route.tcl $(wildcard flow/$(1)/detail_route.tcl) $(call level_files,$(1))
 route_eco_inputs = flow/lib/route_eco.tcl flow/lib/clock_fixes.tcl flow/lib/clock_taps.tcl flow/lib/gate_skew.tcl $(wildcard flow/$(1)/route_eco.tcl) \
   flow/lib/route_extract.tcl flow/$(1)/clock.tcl $(call level_files,$(1))
 marker_eco_inputs = flow/lib/marker_eco.tcl flow/$(1)/clock.tcl $(call level_files,$(1))

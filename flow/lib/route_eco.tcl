@@ -39,16 +39,34 @@ foreach net [$block getNets] {
   }
 }
 
+# LEVEL SETTINGS
+# A level's file only sets variables of this stage.
+if {[file exists flow/$level/route_eco.tcl]} {
+  source flow/$level/route_eco.tcl
+}
+
 # GLOBAL ROUTE STATE
-# The incremental round updates a global route made in the same session.
-# Without one the removed nets got no guides, and the detailed router worked
-# through the whole lane again (runs/lane_route_eco_a.rst).
+# The nets taken up below need guides. By default an incremental round
+# updates a global route made in the same session. Without one the removed
+# nets got no guides, and the detailed router worked through the whole lane
+# again (runs/lane_route_eco_a.rst). A level that sets route_eco_fresh
+# instead routes the whole design globally afresh once the wires are taken
+# up (pin access and a global route, below): on the merge partition the
+# incremental round took about 1 h 45 min and gave up the clock roots' wide
+# rule (GRT-0273), where the stage's own global route takes minutes
+# (runs/merge_route_h.rst). Either way every net gets new guides, and the
+# detailed route keeps the wires of the nets that are not taken up.
+if {![info exists route_eco_fresh]} {
+  set route_eco_fresh 0
+}
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30
-global_route -start_incremental
+if {!$route_eco_fresh} {
+  global_route -congestion_iterations 30
+  global_route -start_incremental
+}
 
 # ESTIMATED WIRES
 # A net whose pins change loses its extracted parasitics. Those the repairs
@@ -108,11 +126,6 @@ annotate_changed_nets
 delay_ungated_registers $ungated_delay_buffer $ungated_delay_step clk_regs_delay_eco annotate_changed_nets
 annotate_changed_nets
 
-
-# LEVEL SETTINGS
-if {[file exists flow/$level/route_eco.tcl]} {
-  source flow/$level/route_eco.tcl
-}
 
 # REPAIR
 # A net whose pins change loses its extracted parasitics and is timed on
@@ -224,7 +237,12 @@ foreach net [$block getNets] {
   }
 }
 utl::report "$rerouted nets routed again."
-global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion.rpt
+if {$route_eco_fresh} {
+  pin_access
+  global_route -congestion_iterations 100 -congestion_report_file $out_dir/5_3_congestion.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion.rpt
+}
 
 # DETAILED ROUTE
 # A marker that survives its first passes costs a whole-die pass of about five

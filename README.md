@@ -38,33 +38,48 @@ hold back a new read, and a write of its line, without bound. Each fault
 has a directed run that fails on its base and passes now (`make directed`,
 `make directed-base`).
 
-The lane RTL did not change, and the lane is **signed off** at it
-(`runs/lane_route_i.rst`, `SIGNOFF PASS agu_lane-base`, 29 passed). The
-signed-off database of that record was lost with its machine; the lane
-rebuilt from synthesis at f31fcd7 missed one output budget and three TT
-clock slews, and the routed timing repair now closes both (be94ae3): +3.6
-ps setup at SS, +1.4 ps hold at FF and 51.6 ps worst clock slew at TT on the
-rebuilt database. Its utilization (53.31%) stays open against 48%.
+The lane RTL did not change, and the lane was **signed off** at it
+(`runs/lane_route_i.rst`, `SIGNOFF PASS agu_lane-base`, 29 passed, recorded
+in `runs/signoff.csv`): the lane rebuilt from synthesis at f31fcd7 missed
+one output budget and three TT clock slews, and the routed timing repair
+closes both (be94ae3): +3.6 ps setup at SS, +1.4 ps hold at FF and 51.6 ps
+worst clock slew at TT. Its utilization (53.31%) stays open against 48%.
+The databases of both of its sign-offs, and of its layout ECO's, were lost
+with their machines. Built once more from synthesis (`runs/lane_route_j.rst`),
+the lane repeated every figure up to its global route, but its detailed
+route did not repeat the last rebuild's (29,474 markers after pass 0
+against 29,442), and it was stopped in pass 3 to leave the memory to the
+merge partition. So the next lane database is a new layout, whose routed
+repairs, views and sign-off must run again before the top reads it.
 
-The merge partition is being laid out at b385408 (`runs/merge_route_j.rst`):
--98.7 ps after its tree, and -175.7 ps at global route (TNS -15.440 ns, hold
--46.6 ps, no overflow). Its detailed route converged more slowly than at
-0a36953 (1,033 markers after pass 12 against 126) and was stopped there
-with the session. The global route
-stage now routes the strip afresh around its last repair (`route_fresh`),
+The merge partition is being laid out at b385408. Its build of
+`runs/merge_route_j.rst` was lost with its machine, and the build of
+`runs/merge_route_k.rst` repeated synthesis, placement (-95.4 ps), the
+tree (-98.7 ps) and the global route's first repair, but its last fresh
+route read -289.1 ps (TNS -52.194 ns, hold -120.6 ps, no overflow) against
+-175.7 ps, on the slot grant's fan-out into `u_in/req_ready[3]`. The global
+route stage routes the strip afresh around its last repair (`route_fresh`),
 because the incremental route had given a repeater net of that repair 351
-ps of wire (-345.4 ps), which was also why the merge's global route at
-0a36953 did not repeat (`runs/merge_route_i.rst`). Its routed repairs, views
-and sign-off are open, and its layout at 0a36953 serves only as a record.
-The top has not been laid out at b385408. On the placement of
-`runs/top_route_v.rst` and early views of both partitions, its clock stage
-now keeps the clk port buffer at its pin, estimates clock wires at 0.25
-fF/um and tries the reset copies' early clocks by measured arrival, which
-takes its global route from -100.2 to -47.7 ps (TNS -0.897 ns, hold -37.1
-ps, `runs/top_route_y.rst`). The merge and top figures in the table that
-name `merge_route_e`, `merge_route_f`, `top_route_g` or `top_route_l` are
-of the layouts of the RTL before the repairs. The top has no GDS or
-sign-off. Figures that rest on the typical-only SRAM views or on the
+ps of wire (-345.4 ps). The partition's detailed route now stops after
+pass 14, and its routed repair gives the nets that it takes up a whole new
+global route instead of an incremental round (`route_eco_fresh`), which
+took 1 h 45 min in a trial; that path has not yet run. The detailed route
+was running when these figures were brought together; its routed repairs,
+views and sign-off are open. The last finished merge layout, with GDS,
+views and a whole sign-off, is of 03a89f8 (`runs/merge_route_e.rst`),
+before every repair of the merge RTL above, and its layout at 0a36953
+(`runs/merge_route_i.rst`) serves only as a record.
+The top has no finished layout at any commit: no GDS or sign-off. It was
+placed again at b385408 on the abstracts of the partitions' latest
+builds (`runs/top_route_z.rst`, -100.3 ps placed on the crossbar's ready
+outputs), and on early views of both partitions its tree read -89.5 ps and
+its global route -47.1 ps (TNS -0.323 ns, hold -53.9 ps before the routed
+repair); a fresh route around its last repair read -60.5 ps and TNS -3.472
+ns there, so the top keeps the incremental route. So the repairs of the
+merge and top RTL above are in no finished layout of those levels. The
+merge and top figures in the table that name `merge_route_e`,
+`merge_route_f`, `top_route_g` or `top_route_l` are of the layouts of the
+RTL before the repairs. Figures that rest on the typical-only SRAM views or on the
 partitions' abstracts or early views are estimates.
 
 | target | specification | measured | run |
@@ -74,12 +89,12 @@ partitions' abstracts or early views are estimates.
 | read latency, address generation to scratchpad port | at most 7 cycles | 6 cycles | `make read-latency` |
 | read latency, return to `te_ld_valid` | at most 7 cycles | 6 cycles | `make read-latency`, bench `+test=latency` |
 | setup at SS, lane | 943 ps met | +3.6 ps signed off on the rebuilt lane with the closure repair (worst `u_addrgen/partial[3][31]`); +1.7 ps on the lost database of the first sign-off | `runs/lane_route_i.rst` |
-| setup at SS, merge | 943 ps met | -300.3 ps on the final database of the RTL before the repairs (TNS -140.2 ns); at b385408 -175.7 ps at global route (TNS -15.440 ns, no overflow), worst a read slot's held flag into `u_in/req_ready[3]` through the slot grant | `runs/merge_route_e.rst`, `runs/merge_route_j.rst` |
-| setup at SS, top (estimate) | 943 ps met | on early views of both partitions with the clock at its pin, -25.8 ps after the tree and -47.7 ps at global route (`top_route_y`, worst lane 3's descriptor ready into `u_descq`); on the partitions' final views of the previous layouts, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); on early views of the rebuilt partitions with the reset copies clocked early, -49.2 ps after the tree; at the repaired RTL on an early merge view, -61.1 ps after the tree and -169.9 ps at global route (worst a scratchpad return bit into the crossbar) | `runs/top_route_y.rst`, `runs/top_route_g.rst`, `runs/top_route_l.rst`, `runs/top_route_o.rst` |
-| hold at FF | 0 or better | lane +1.4 ps signed off (+16.4 ps at TT, `runs/lane_route_i.rst`); merge -6.6 ps on the final database of the RTL before the repairs, -46.6 ps at global route at b385408 before the routed repair; top -37.1 ps at global route on early views (estimate, `top_route_y`) | same runs |
+| setup at SS, merge | 943 ps met | -300.3 ps on the final database of the RTL before the repairs (TNS -140.2 ns); at b385408 -289.1 ps at global route (TNS -52.194 ns, no overflow; -175.7 ps in the lost build of `merge_route_j`), worst a read slot's port into `u_in/req_ready[3]` through the slot grant | `runs/merge_route_e.rst`, `runs/merge_route_k.rst` |
+| setup at SS, top (estimate) | 943 ps met | placed at b385408 and on early views of both partitions' latest builds, -89.5 ps after the tree and -47.1 ps at global route (TNS -0.323 ns, `top_route_z`, worst a scratchpad return bit into the crossbar); on the earlier placement, -25.8 ps after the tree and -47.7 ps at global route (`top_route_y`, worst lane 3's descriptor ready into `u_descq`); on the partitions' final views of the previous layouts, -64.8 ps after the clock tree and -142.0 ps on global-route parasitics after setup repair (28 endpoints, worst `u_lane3/rst_n`); on early views of the rebuilt partitions with the reset copies clocked early, -49.2 ps after the tree; at the repaired RTL on an early merge view, -61.1 ps after the tree and -169.9 ps at global route (worst a scratchpad return bit into the crossbar) | `runs/top_route_z.rst`, `runs/top_route_y.rst`, `runs/top_route_g.rst`, `runs/top_route_l.rst`, `runs/top_route_o.rst` |
+| hold at FF | 0 or better | lane +1.4 ps signed off (+16.4 ps at TT, `runs/lane_route_i.rst`); merge -6.6 ps on the final database of the RTL before the repairs, -120.6 ps at global route at b385408 before the routed repair (`merge_route_k`); top -53.9 ps at global route on early views before the routed repair (estimate, `top_route_z`) | same runs |
 | port registers within 5% of the period of the mean clock arrival | 47.15 ps | lane 32.4 ps signed off (`runs/lane_route_i.rst`); merge 101.5 ps on one register (`u_in/req_ready[3]`) of the RTL before the repairs, which the clock stage now taps from a clock gate's feed (`runs/merge_route_f.rst`) | same runs |
 | cells after synthesis, lane / merge / top's own | 23,000 / 18,000 / 12,000 (estimates) | 48,628 / 55,416 / 17,852 | signoff record, `runs/merge_route_h.rst`, `runs/merge_rtl_b.rst`, `runs/top_floorplan.rst` |
-| utilization, partitions | 48% | lane 53.31% on the database of its first sign-off, not measured again on the rebuild (`runs/lane_route_i.rst`), merge 35.13% on the final database of the RTL before the repairs and 36.54% at global route at b385408 (`runs/merge_route_j.rst`) | `make utilization`, same runs |
+| utilization, partitions | 48% | lane 53.31% on the database of its first sign-off, not measured again on the rebuild (`runs/lane_route_i.rst`), merge 35.13% on the final database of the RTL before the repairs and 36.54% at global route at b385408 (`runs/merge_route_k.rst`) | `make utilization`, same runs |
 | SLVT share | at most 35% | lane 22.95% on its signed-off database (`lane_route_i`), merge 16.77% and top 17.81% placed | `make vt-share` |
 | outline | about 2:1 | 514.08 x 284.58 um (1.806) | `make outline`, `runs/top_place_f.rst` |
 | top channels | at most 10 um | widest 6.912 um | `make channels` |
@@ -126,20 +141,23 @@ What is closed:
 What is open:
 
 * The layout and sign-off of the merge partition and the top at b385408:
-  the merge partition's detailed route (stopped after pass 12), routed repairs, views
-  and sign-off (`runs/merge_route_j.rst`), and the top on the partitions'
-  final views (`runs/top_route_y.rst` for its latest clock and route
-  trials). The global route stage's repairs still run on incremental
-  estimates, and a fresh route after a repair takes part of it back
-  (-88.1 to -175.7 ps on the merge partition). The merge and top items
+  the merge partition's detailed route, routed repairs (whose fresh global
+  route, `route_eco_fresh`, has not yet run), views and sign-off
+  (`runs/merge_route_k.rst`), and the top on the partitions' final views
+  (`runs/top_route_z.rst` for its placement and preview). The global route
+  stage's repairs still run on incremental estimates, and a fresh route
+  after a repair takes part of it back (-88.1 ps on the repair's estimate
+  to -175.7 and -289.1 ps in two builds of the same inputs); why the two
+  builds' last routes differ was not found out. The merge and top items
   below describe the layouts of the RTL before the repairs, whose causes
   and remedies carry over.
 * Lane (`runs/lane_route_i.rst`): signed off, with utilization at 53.31%
   against 48% (`make utilization` fails, pending row `lane_utilization`).
   Hold at FF is +1.4 ps on one scan hop, under the 10 ps margin that flat
-  timing at the top may need. The signed-off database of the first
-  sign-off does not rebuild exactly from the flow; the rebuild signs off
-  with the closure repair.
+  timing at the top may need. No build of the lane repeats the last one
+  from the detailed route on, and the signed-off databases are lost
+  (`runs/lane_route_j.rst`), so the lane's layout, routed repairs, views
+  and sign-off must run again, and its layout ECO after them.
 * Merge partition (`runs/merge_route_e.rst`, `runs/merge_route_f.rst`): the
   signed-off layout is at older RTL and its final stage came straight from
   the detailed route, without the routed repair (-300.3 ps at SS, 5
@@ -170,8 +188,10 @@ What is open:
   coverage checks pass at every level (`make eco-signoff-function`). Its strided rate (0.6348 against 1.0) is pending on the
   scratchpad team's approval of the bank mapping. The lane's layout ECO
   on its signed-off final database adds 90 cells and moves none, against
-  300, and routes clean, and it is signed off (`runs/eco_layout_b.rst`,
-  `SIGNOFF PASS agu_lane_eco`, 29 passed). The merge
+  300, and routes clean, and it was signed off (`runs/eco_layout_b.rst`,
+  `SIGNOFF PASS agu_lane_eco`, 29 passed) on the lane database of
+  `runs/lane_route_i.rst`, which is lost; it runs again on the next lane
+  layout. The merge
   partition's layout ECO has run only on copies of early databases
   (`runs/eco_layout_a.rst`), and the top has no layout ECO.
 * The lane's routed repair names one net of its own, `net9333`
