@@ -41,6 +41,7 @@ What this leaves
   from the detailed route on, so the next build of the lane is a new
   layout: its routed repairs, views and sign-off must run again before the
   top reads its views.
-* ``build/agu_lane/5_1_route_global.odb`` of this build is kept, so the next
-  run on this machine starts at the detailed route (about an hour alone at
-  eight threads, ``lane_route_i``).
+* The detailed route was started again from this build's
+  ``5_1_route_global.odb`` (``make THREADS=4 ROUTE_THREADS=8
+  route-agu_lane``) once the merge partition's route had been stopped
+  (``merge_route_k``), about an hour before the session's end.

@@ -69,5 +69,41 @@ Two changes went into the flow before the detailed route started:
   stage's whole route, pin access included, takes about 17 minutes here.
   The lane and the top keep the incremental round.
 
-The detailed route started at 10:55 with 12 threads, alone but for the
-top's trial below, from ``5_1_route_global.odb`` of the table.
+The detailed route started with 12 threads from ``5_1_route_global.odb``
+of the table, beside the CI suite and, for its first minutes, the top's
+trial (``top_route_z``). Markers at the end of each pass, against the
+routes of ``merge_route_i`` (second start, incremental guides) and
+``merge_route_j`` (fresh guides):
+
+====== ============== ============== ============== ============
+pass   this run       merge_route_i  merge_route_j  elapsed
+                                                    (this run)
+====== ============== ============== ============== ============
+0      60,891         60,424         61,736         43 min 51 s
+1      25,026         24,010                        50 min 8 s
+====== ============== ============== ============== ============
+
+Its memory reached 35.8 GB in pass 1. The first two passes match
+``merge_route_i``'s within 4%, so these fresh guides, whatever their
+timing, do not start the route worse than the incremental ones did. The
+passes took longer than there because the CI suite ran beside them. Pass
+2 stood at 24,805 markers 40% through, 15 minutes in, when the route was
+stopped: its twelve remaining passes could not end before the session's
+end, and no database would have been written. The machine went to the
+lane's detailed route instead (``lane_route_j``).
+
+One suspected cause of the non-repeating fresh route was checked and ruled
+out: a second and a third global route in one session, with pin access
+again before the third, see the same resources and give the same usage as
+the first (the lane's global route database, 2,155,664 resources and
+880,914 used, 40.87%, three times; script outside the flow).
+
+Open
+----
+
+* The detailed route again from ``5_1_route_global.odb``, alone (about two
+  and a half hours at 12 threads by ``merge_route_i``), then the routed
+  repair with its first fresh global route, the supply marker and timing
+  repairs, the final stage, views and sign-off.
+* Why the last fresh route of the global route stage reads -175.7 ps in
+  one build and -289.1 ps in another of the same inputs.

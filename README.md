@@ -64,8 +64,9 @@ ps of wire (-345.4 ps). The partition's detailed route now stops after
 pass 14, and its routed repair gives the nets that it takes up a whole new
 global route instead of an incremental round (`route_eco_fresh`), which
 took 1 h 45 min in a trial; that path has not yet run. The detailed route
-was running when these figures were brought together; its routed repairs,
-views and sign-off are open. The last finished merge layout, with GDS,
+matched that of 0a36953 for two passes (25,026 markers after pass 1) and
+was stopped in pass 2, since it could not end within the session; the
+detailed route, routed repairs, views and sign-off are open. The last finished merge layout, with GDS,
 views and a whole sign-off, is of 03a89f8 (`runs/merge_route_e.rst`),
 before every repair of the merge RTL above, and its layout at 0a36953
 (`runs/merge_route_i.rst`) serves only as a record.
