@@ -44,4 +44,7 @@ What this leaves
 * The detailed route was started again from this build's
   ``5_1_route_global.odb`` (``make THREADS=4 ROUTE_THREADS=8
   route-agu_lane``) once the merge partition's route had been stopped
-  (``merge_route_k``), about an hour before the session's end.
+  (``merge_route_k``), about an hour before the session's end. It read
+  29,474 markers after pass 0 again, so on one machine the route repeats,
+  and it stood 70% through pass 1 (17,589 markers) 20 minutes before the
+  session's end, which stops it before it writes a database.
